@@ -1,0 +1,139 @@
+Grundy-XPIC interface
+=====================
+
+This page gives what is seen at the ports and in the registers, with the
+outcome wherever two requests meet on one address or resource. The arithmetic
+and the order rules behind it are in the specification.
+
+Ports
+-----
+
+=====================  =====  ==========  ============================================
+port                   dir    clock       function
+=====================  =====  ==========  ============================================
+``core_clk``           in                 core clock, 140 MHz
+``core_rst_n``         in     async       core reset, active low
+``tx_clk``             in                 transmit bus clock, 125 MHz
+``tx_rst_n``           in     async       transmit bus reset, active low
+``s_axis_tdata[47:0]`` in     core_clk    receive stream data
+``s_axis_tuser[1:0]``  in     core_clk    receive beat type
+``s_axis_tvalid``      in     core_clk    receive valid
+``s_axis_tready``      out    core_clk    receive ready, registered
+``m_axis_tdata[47:0]`` out    core_clk    output stream data
+``m_axis_tuser[1:0]``  out    core_clk    output beat type
+``m_axis_tvalid``      out    core_clk    output valid
+``m_axis_tready``      in     core_clk    output ready
+``tx_bus_in[127:0]``   in     tx_clk      transmit bus from the framer
+``tx_bus_out[127:0]``  out    tx_clk      transmit bus to the modulator
+``scan_en``            in                 scan shift enable, 0 in functional mode
+``test_mode``          in                 bypasses the reset synchronizers, 0 in functional mode
+``scan_in[7:0]``       in     core_clk    core scan chain inputs
+``scan_out[7:0]``      out    core_clk    core scan chain outputs
+``scan_tx_in``         in     tx_clk      transmit scan chain input
+``scan_tx_out``        out    tx_clk      transmit scan chain output
+=====================  =====  ==========  ============================================
+
+Both streams follow AXI4-Stream: a beat moves in a cycle in which valid and
+ready are both high, and a source holds its beat and valid until then. Every
+output comes straight from a flop.
+
+Beat types
+----------
+
+==============  ========  ===================================================
+``tuser``       name      ``tdata``
+==============  ========  ===================================================
+0               data      input: one T/2 sample pair; output: one symbol pair
+1               write     ``[47:40]`` register address, ``[31:0]`` data
+2               read      input: ``[47:40]`` address; output: the reply
+3               spare     input: accepted and dropped; never sent
+==============  ========  ===================================================
+
+Bits not named are zero when sent and ignored when received.
+
+=============  ==================  ==================  ==================  ==================
+beat           ``[47:36]``         ``[35:24]``         ``[23:12]``         ``[11:0]``
+=============  ==================  ==================  ==================  ==================
+input data     0                   see below           see below           see below
+output data    y2 Q                y2 I                y1 Q                y1 I
+=============  ==================  ==================  ==================  ==================
+
+An input data beat carries H I in ``[9:0]``, H Q in ``[19:10]``, V I in
+``[29:20]`` and V Q in ``[39:30]``. A reply carries the address in ``[47:40]``
+and the data in ``[31:0]``.
+
+Handshake timing
+----------------
+
+The core runs frames of 12 clocks once start-up has ended. ``s_axis_tready``
+is high when the block can take any beat that may come next:
+
+* while no first sample is held: in every cycle, if an output place is free;
+* after a first sample: only in the last two cycles of a frame, if an output
+  place is free;
+* never while a configuration beat is waiting to be carried out, during
+  start-up or in reset.
+
+With a source that always has data, the block takes the first sample in the
+first cycle of a frame and the last in its eleventh, one symbol every 12
+clocks. A configuration beat costs one idle frame, plus the time that earlier
+symbols take to leave the error unit (under 36 clocks).
+
+The output holds four places. ``m_axis_tdata`` and ``m_axis_tuser`` hold while
+``m_axis_tvalid`` is high and ``m_axis_tready`` low.
+
+Registers
+---------
+
+Addresses are eight bits. A write to a read-only or unused address is
+dropped, and a read of an unused address returns zero.
+
+=========  ==================  ====  ===========  =============================================
+address    name                type  reset        fields
+=========  ==================  ====  ===========  =============================================
+0x00       ``VERSION``         RO    see fields   ``[31:16]`` 0x5850, ``[15:8]`` LANES, ``[7:0]`` TAPS
+0x01       ``CONTROL``         RW    0x3          ``[0]`` ADAPT_EN, ``[1]`` DECORR_EN
+0x02       ``STEP``            RW    see model    ``[4:0]`` CMA_SHIFT, ``[12:8]`` DD_SHIFT, ``[20:16]`` PENALTY_SHIFT
+0x03       ``MODULUS``         RW    see model    ``[15:0]`` R, unsigned
+0x04       ``CONV_THRESHOLD``  RW    see model    ``[19:0]``
+0x05       ``LOSS_THRESHOLD``  RW    see model    ``[19:0]``
+0x06       ``COMMAND``         WO    0            ``[0]`` RESTORE, ``[1]`` RESTART; reads return 0
+0x07       ``STATUS``          RO    0            ``[0]`` output 1 in DD, ``[1]`` output 2 in DD, ``[2]`` a snapshot has completed
+0x08       ``WINDOW_ERROR1``   RO    0            ``[19:0]`` last completed window sum of output 1
+0x09       ``WINDOW_ERROR2``   RO    0            ``[19:0]`` last completed window sum of output 2
+0x0A       ``SYMBOL_COUNT``    RO    0            ``[31:0]`` symbols computed since start-up, modulo 2^32
+0x40-0x7F  ``TAP``             RW                 working tap: address ``[5:4]`` subfilter k, ``[3:0]`` tap t
+0x80-0xBF  ``SAVED_TAP``       RW                 saved tap, laid out as ``TAP``
+0xC0-0xC9  ``CORRELATION``     RW    0            lag l at 0xC0 + 2 (l+2) real part, +1 imaginary part
+=========  ==================  ====  ===========  =============================================
+
+A tap reads and writes as ``[15:0]`` real and ``[31:16]`` imaginary. Taps with
+t at or above TAPS read as zero and drop writes. A correlation register is one
+32-bit rail of C_l.
+
+Where requests meet
+-------------------
+
+================================================  ===================================================
+requests                                          outcome
+================================================  ===================================================
+tap write and the update of that tap              in stream order: an update whose error belongs to
+                                                  a symbol before the write is applied after it, to
+                                                  the written value
+tap write or read and a snapshot in progress      the snapshot copies each word as the MAC reads it
+                                                  in its slot, so a word written before its slot is
+                                                  saved with the written value
+``RESTORE`` and the update                        the restore fills the working taps in its own
+                                                  frame; later updates apply to the restored taps
+``RESTORE`` and a snapshot in progress            the restore copies the saved words as they stand;
+                                                  the snapshot goes on with its remaining words
+correlation write and the correlation update      every earlier symbol's products have entered and
+                                                  left before the write; later ones add to the
+                                                  written value
+correlation read and the correlation update       the read returns the sum through the last symbol
+two configuration beats                           carried out in the order received
+reply and symbol                                  sent in stream order
+register write and the error of earlier symbols   earlier errors keep the old value
+``RESTART`` and a window end                      the windows keep their boundaries; the running
+                                                  sums restart from zero
+================================================  ===================================================

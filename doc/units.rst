@@ -1,0 +1,84 @@
+Grundy-XPIC units
+=================
+
+The core is split into units that meet at the signals below. Every unit runs
+on ``core_clk`` (or a gated copy of it) and resets on ``rst_n``, the
+synchronized core reset, asynchronously. Complex values are packed as
+``{Q, I}``, I in the low half. ``LANES`` is a parameter of the top and of each
+unit that depends on it.
+
+Hierarchy
+---------
+
+==========================  ======================  =========================================
+instance                    module                  contents
+==========================  ======================  =========================================
+``u_core_reset``            ``reset_sync``          core reset synchronizer
+``u_tx_reset``              ``reset_sync``          transmit reset synchronizer
+``u_stream_in``             ``stream_in``           input register slice and type decode
+``u_slot_control``          ``slot_control``        frames, start-up, ready, output credits, configuration order
+``u_config_regs``           ``config_regs``         registers, indirect access, replies
+``u_delay_line``            ``delay_line``          LINE_DEPTH samples of each branch, MAC and update read ports
+``gen_lane[k].u_mac_lane``  ``mac_lane``            complex MAC, two accumulators, tap bank ``u_bank``
+``u_combiner``              ``combiner``            lane sums, rounding and saturation
+``u_tap_update``            ``tap_update``          update products, bank write-back, snapshot, restore
+``u_error_unit``            ``error_unit``          slicer, CMA and DD errors, windows, modes
+``u_decorrelator``          ``decorrelator``        correlation sums and penalties, banks ``u_history1``, ``u_history2``, ``u_correlation_bank``
+``u_stream_out``            ``stream_out``          four-place output queue and output register
+``u_tx_bus_pipe``           ``tx_bus_pipe``         two stages of the transmit bus
+==========================  ======================  =========================================
+
+Signals between units
+---------------------
+
+=================================  ==================  ===============================  ==========================================
+signal                             from                to                               meaning
+=================================  ==================  ===============================  ==========================================
+``startup``                        slot_control        all                              start-up in progress (level)
+``startup_count[8:0]``             slot_control        all                              0 to STARTUP_CYCLES-1 during start-up
+``frame_phase[3:0]``               slot_control        datapath                         0 to 11, 0 starts a frame
+``slot_start``                     slot_control        datapath                         frame phase 0 of a symbol slot
+``symbol_index[31:0]``             slot_control        datapath, config_regs            n of the current or last slot
+``sample_valid``                   stream_in           delay_line, slot_control         one input sample pair, one cycle
+``sample_h[19:0]``, ``sample_v``   stream_in           delay_line                       the pair, ``{Q, I}``
+``y_valid``                        combiner            error_unit, decorrelator,        one symbol pair, one cycle
+                                                       stream_out
+``y1[23:0]``, ``y2[23:0]``         combiner            same                             ``{Q, I}``, 12 bits a rail
+``err_valid``                      error_unit          tap_update                       errors of one symbol, one cycle
+``err1[23:0]``, ``err2[23:0]``     error_unit          tap_update                       total errors ``{Q, I}``
+``err_cma1``, ``err_cma2``         error_unit          tap_update                       1 if that error was formed in CMA mode
+``snapshot_start``                 error_unit          tap_update                       with ``err_valid`` of a window end that starts a snapshot
+``symbol_done``                    error_unit          slot_control                     one symbol has left the error unit and the decorrelator
+``adapt_en`` ... ``loss_threshold`` config_regs        datapath                         register fields
+``cfg_go``                         slot_control        config_regs                      carry out the held configuration beat now
+``cfg_done``                       config_regs         slot_control                     it has been carried out
+``tap_req``, ``tap_write``,        config_regs         tap_update                       indirect tap access, in an idle frame
+``tap_saved``, ``tap_subfilter``,
+``tap_index``, ``tap_wdata``
+``tap_ack``, ``tap_rdata[31:0]``   tap_update          config_regs
+``restore_req``                    config_regs         tap_update                       RESTORE, in an idle frame
+``corr_req``, ``corr_write``,      config_regs         decorrelator                     indirect correlation access
+``corr_address[3:0]``,
+``corr_wdata``
+``corr_ack``, ``corr_rdata``       decorrelator        config_regs
+``restart_req``                    config_regs         error_unit                       RESTART
+``mode_dd[1:0]``, ``window_error1``,  error_unit       config_regs                      status
+``window_error2``
+``snapshot_taken``                 tap_update          config_regs                      a snapshot has completed
+``reply_valid``, ``reply_data``    config_regs         stream_out                       one reply beat
+=================================  ==================  ===============================  ==========================================
+
+Timing between units
+--------------------
+
+=========================================================  =======================
+event                                                      at most, after slot start
+=========================================================  =======================
+``y_valid`` of symbol n                                    18 clocks
+``err_valid`` of symbol n                                  30 clocks
+``symbol_done`` of symbol n (correlation written back)     30 clocks
+=========================================================  =======================
+
+The error unit and the decorrelator take a new symbol every 12 clocks. The
+update of slot n needs ``err_valid`` of symbol n-3, which comes at least 6
+clocks before slot n starts.
