@@ -1,0 +1,45 @@
+{
+  "top": "grundy_xpic",
+  "files": [
+    "rtl/grundy_xpic_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_64x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/stream_in.sv",
+    "rtl/slot_control.sv",
+    "rtl/config_regs.sv",
+    "rtl/delay_line.sv",
+    "rtl/mac_lane.sv",
+    "rtl/combiner.sv",
+    "rtl/tap_update.sv",
+    "rtl/error_unit.sv",
+    "rtl/decorrelator.sv",
+    "rtl/stream_out.sv",
+    "rtl/tx_bus_pipe.sv",
+    "rtl/grundy_xpic.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.1428, "target_ns": 7.1428},
+    {"port": "tx_clk", "period_ns": 8.0, "target_ns": 8.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "tx_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "grundy_xpic_tb",
+    "files": ["tb/grundy_xpic_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/grundy_xpic_model.py",
+  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_cycles_per_symbol", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
