@@ -40,6 +40,18 @@ def match(y, streams, first, last, delays=range(0, 16)):
     return stream, delay, rotation, abs(value)
 
 
+def stream_correlation(y, streams, stream, first, last, delays=range(0, 16)):
+    """Largest normalized correlation of y with one stream over the delays."""
+    segment = y[first:last]
+    best = 0.0
+    for delay in delays:
+        a = streams[stream, first - delay:last - delay]
+        value = abs(np.vdot(a, segment)) / np.sqrt(
+            np.vdot(a, a).real * np.vdot(segment, segment).real + 1e-30)
+        best = max(best, value)
+    return best
+
+
 def slice_rail(rail):
     level = np.clip(np.floor(rail / 128), -8, 7)
     return 128 * level + 64

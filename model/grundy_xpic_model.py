@@ -29,13 +29,13 @@ BEAT_SPARE = 3
 
 # Reset values
 CONTROL_RESET = 0x3
-CMA_SHIFT_RESET = 15
-DD_SHIFT_RESET = 14
-PENALTY_SHIFT_RESET = 10
+CMA_SHIFT_RESET = 13
+DD_SHIFT_RESET = 10
+PENALTY_SHIFT_RESET = 15
 STEP_RESET = CMA_SHIFT_RESET | DD_SHIFT_RESET << 8 | PENALTY_SHIFT_RESET << 16
 MODULUS_RESET = 2435
-CONV_THRESHOLD_RESET = 9000
-LOSS_THRESHOLD_RESET = 14000
+CONV_THRESHOLD_RESET = 15200
+LOSS_THRESHOLD_RESET = 16000
 
 INIT_TAP = 8192
 WINDOW = 256
@@ -184,6 +184,7 @@ class GrundyXpicModel:
         self.dd_mode = [False, False]
         self.window_sum = [0, 0]
         self.window_error = [0, 0]
+        self.window_cut = False
         self.pending_errors = {}
         self.snapshot_first = None
         self.snapshot_taken = False
@@ -305,10 +306,7 @@ class GrundyXpicModel:
         slicer = []
         for output, (y, pen) in enumerate(((y1, pen1), (y2, pen2))):
             dd = tuple(dd_error(rail) for rail in y)
-            if self.dd_mode[output]:
-                mode_error = dd
-            else:
-                mode_error = tuple(cma_error(rail, self.modulus) for rail in y)
+            mode_error = self.mode_error(output, y, dd)
             errors.append(tuple(sat(mode_error[i] + pen[i], 12) for i in range(2)))
             modes.append(self.dd_mode[output])
             slicer.append(dd)
@@ -328,17 +326,20 @@ class GrundyXpicModel:
         # Window end
         window_sums = list(self.window_sum)
         if n % WINDOW == WINDOW - 1:
+            judged = not self.window_cut
             for output in range(2):
                 total = self.window_sum[output]
-                if not self.dd_mode[output] and total < self.conv_threshold:
+                if judged and not self.dd_mode[output] and total < self.conv_threshold:
                     self.dd_mode[output] = True
-                elif self.dd_mode[output] and total > self.loss_threshold:
+                elif judged and self.dd_mode[output] and total > self.loss_threshold:
                     self.dd_mode[output] = False
                 self.window_error[output] = total
                 self.window_sum[output] = 0
-            if (all(self.dd_mode) and all(s < self.conv_threshold for s in window_sums)
+            if (judged and all(self.dd_mode)
+                    and all(s < self.conv_threshold for s in window_sums)
                     and self.snapshot_first is None):
                 self.snapshot_first = n + 3
+            self.window_cut = False
 
         # Tap update of slot n
         k = n % 4
@@ -373,6 +374,11 @@ class GrundyXpicModel:
         self.symbol += 1
         return y1, y2
 
+    def mode_error(self, output, y, dd):
+        if self.dd_mode[output]:
+            return dd
+        return tuple(cma_error(rail, self.modulus) for rail in y)
+
     def product(self, lag, j):
         if lag >= 0:
             return cmul_conj(self.y(0, j), self.y(1, j - lag))
@@ -396,6 +402,7 @@ class GrundyXpicModel:
             if data & 2:
                 self.dd_mode = [False, False]
                 self.window_sum = [0, 0]
+                self.window_cut = True
         elif TAP_BASE <= address < TAP_BASE + 0x80:
             bank = self.working if address < SAVED_TAP_BASE else self.saved
             k = (address >> 4) & 3

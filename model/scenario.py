@@ -13,13 +13,13 @@ class Scenario:
     symbols: int = 3000
     snr_db: float = 32.0
     crosstalk_db: tuple = (-12.0, -14.0)
-    phase_deg: tuple = (20.0, -35.0)
+    phase_deg: tuple = (20.0, -25.0)
     rolloff: float = 0.25
     timing_offset: float = 0.1
     rms: float = 190.0
     # Paths at T/2 spacing, main path at index 2
-    direct_paths: tuple = ((0.06 - 0.03j, -0.1 + 0.05j, 1.0, 0.25 + 0.1j, -0.08j),
-                           (0.04j, 0.08 - 0.06j, 1.0, -0.2 + 0.15j, 0.06))
+    direct_paths: tuple = ((0.03j, -0.06 + 0.03j, 1.0, 0.1 + 0.05j, -0.03j),
+                           (0.02j, 0.05 - 0.03j, 1.0, -0.08 + 0.06j, 0.03))
     cross_paths: tuple = ((0.1, 1.0, 0.3j, -0.2),
                           (-0.15j, 1.0, 0.25, 0.1 + 0.1j))
     streams: np.ndarray = field(default=None, repr=False)

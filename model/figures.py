@@ -1,0 +1,86 @@
+#!/usr/bin/env python3
+"""Convergence, error floor and separation figures of the model on the scenario."""
+
+import argparse
+import sys
+from multiprocessing import Pool
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import analysis  # noqa: E402
+import make_cases  # noqa: E402
+from scenario import Scenario, generate, sample_beats  # noqa: E402
+
+
+def acquisition(seed, symbols, snr_db=32.0):
+    samples, streams = generate(Scenario(seed=seed, symbols=symbols, snr_db=snr_db))
+    model, y1, y2, _ = analysis.run(sample_beats(samples))
+    switches = analysis.mode_switches(model)
+    flips = sum(1 for n in range(1, len(model.trace)) for key in ("dd1", "dd2")
+                if model.trace[n][key] != model.trace[n - 1][key])
+    last = symbols
+    first = symbols - 2000
+    rows = analysis.summary(model, y1, y2, streams, first, last)
+    start = analysis.correlation_magnitude(model, 255)
+    end = analysis.correlation_magnitude(model, symbols - 1)
+    return seed, switches, flips, rows, start, end
+
+
+def print_acquisition(result):
+    seed, switches, flips, rows, start, end = result
+    text = []
+    for row in rows:
+        text.append(f"out{row['output']}=stream{row['stream']} {row['mse_db']:.1f} dB "
+                    f"{row['symbol_errors']}/{row['symbols']} errors")
+    print(f"seed {seed}: DD from {switches[0]} / {switches[1]}, {flips} mode changes, "
+          + ", ".join(text) + f", |C0| {start:.3g} at 255, {end:.3g} at end")
+
+
+def decorrelation_run(lag_taps, decorr_en, symbols=4000):
+    _, streams = generate(Scenario(seed=2, symbols=symbols))
+    model, y1, y2, _ = analysis.run(make_cases.decorrelation_beats(lag_taps, decorr_en, symbols))
+    last = symbols
+    first = symbols - 1000
+    lines = []
+    for name, y in (("out1", y1), ("out2", y2)):
+        matches = [analysis.stream_correlation(y, streams, stream, first, last)
+                   for stream in range(2)]
+        lines.append(f"{name} H {matches[0]:.2f} V {matches[1]:.2f}")
+    lag = -1 if lag_taps else 0
+    before = analysis.correlation_magnitude(model, 255, lag)
+    after = analysis.correlation_magnitude(model, symbols - 1, lag)
+    print(f"lag {lag:+d} DECORR_EN {int(decorr_en)}: " + ", ".join(lines)
+          + f", |C{lag:+d}| {before:.3g} at 255, {after:.3g} at {symbols - 1}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--seeds", type=int, default=8)
+    parser.add_argument("--symbols", type=int, default=24000)
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    print("Wiener bound, 10 taps per subfilter, main scenario:")
+    samples, streams = generate(Scenario(seed=1, symbols=3000))
+    for stream, (mse, delay) in enumerate(analysis.wiener_mse_db(samples, streams, last=3000)):
+        print(f"  stream {stream + 1}: {mse:.1f} dB at delay {delay}")
+
+    print(f"Acquisition, {args.symbols} symbols, SNR 32 dB:")
+    with Pool(args.threads) as pool:
+        jobs = [(seed, args.symbols) for seed in range(1, args.seeds + 1)]
+        for result in pool.starmap(acquisition, jobs):
+            print_acquisition(result)
+        print(f"Acquisition, {args.symbols} symbols, no noise:")
+        jobs = [(seed, args.symbols, 200.0) for seed in range(1, 3)]
+        for result in pool.starmap(acquisition, jobs):
+            print_acquisition(result)
+
+    print("Decorrelation case, both outputs started on the H stream:")
+    for lag_taps in (0, 2):
+        for decorr_en in (True, False):
+            decorrelation_run(lag_taps, decorr_en)
+
+
+if __name__ == "__main__":
+    main()
