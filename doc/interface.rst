@@ -93,10 +93,10 @@ address    name                type  reset        fields
 =========  ==================  ====  ===========  =============================================
 0x00       ``VERSION``         RO    see fields   ``[31:16]`` 0x5850, ``[15:8]`` LANES, ``[7:0]`` TAPS
 0x01       ``CONTROL``         RW    0x3          ``[0]`` ADAPT_EN, ``[1]`` DECORR_EN
-0x02       ``STEP``            RW    see model    ``[4:0]`` CMA_SHIFT, ``[12:8]`` DD_SHIFT, ``[20:16]`` PENALTY_SHIFT
-0x03       ``MODULUS``         RW    see model    ``[15:0]`` R, unsigned
-0x04       ``CONV_THRESHOLD``  RW    see model    ``[19:0]``
-0x05       ``LOSS_THRESHOLD``  RW    see model    ``[19:0]``
+0x02       ``STEP``            RW    0x0F0A0D     ``[4:0]`` CMA_SHIFT, ``[12:8]`` DD_SHIFT, ``[20:16]`` PENALTY_SHIFT
+0x03       ``MODULUS``         RW    0x0983       ``[15:0]`` R, unsigned
+0x04       ``CONV_THRESHOLD``  RW    0x03B60      ``[19:0]``
+0x05       ``LOSS_THRESHOLD``  RW    0x03E80      ``[19:0]``
 0x06       ``COMMAND``         WO    0            ``[0]`` RESTORE, ``[1]`` RESTART; reads return 0
 0x07       ``STATUS``          RO    0            ``[0]`` output 1 in DD, ``[1]`` output 2 in DD, ``[2]`` a snapshot has completed
 0x08       ``WINDOW_ERROR1``   RO    0            ``[19:0]`` last completed window sum of output 1

@@ -34,8 +34,10 @@ Number formats
 --------------
 
 All values are two's complement. A right shift by k "with rounding" adds
-2^(k-1) and then shifts arithmetically, so halves round up. ``sat(v, b)`` limits
-v to the symmetric range -(2^(b-1)-1) to 2^(b-1)-1.
+2^(k-1) and then shifts arithmetically, so halves round up. A shift by 0
+leaves the value unchanged. ``sat(v, b)`` limits v to the symmetric range
+-(2^(b-1)-1) to 2^(b-1)-1. Intermediate sums are exact and only C wraps, so
+the rounding of a correlation sum near 2^31 needs a 33-bit adder.
 
 =========================  ==========================================
 quantity                   format
@@ -101,6 +103,7 @@ The mode error is ``cm`` in CMA mode and ``dd`` in DD mode. The total error is
    e2(n) = sat(mode error of y2(n) + pen2(n), 12)
 
 with the penalties below, or zero penalty while ``CONTROL.DECORR_EN`` is 0.
+R, ``PENALTY_SHIFT`` and ``DECORR_EN`` are the values in effect for symbol n.
 
 Decorrelation
 -------------
@@ -128,9 +131,9 @@ P is ``STEP.PENALTY_SHIFT``. The sums are exact (31 bits suffice). Output 1 is
 pushed away from output 2 at lags 0 to +2 and output 2 away from output 1 at
 lags -2 to 0, so every lag acts on one of the outputs.
 
-The largest |C_l| is 256 x 2 x 2047^2, which is below 2^31, because outputs
-saturate symmetrically. Configuration can write any value, and the sum then
-wraps.
+The sums run whatever ``DECORR_EN`` is. The largest value of ``|C_l|`` is
+256 x 2 x 2047^2, which is below 2^31, because outputs saturate symmetrically.
+Configuration can write any value, and the sum then wraps.
 
 Convergence
 -----------
@@ -147,10 +150,18 @@ with n mod 256 = 255), after the error of symbol n is formed:
 
 The completed sum is kept for the status registers. ``RESTART`` puts both
 outputs in CMA and clears both running sums; the window boundaries stay where
-they are.
+they are. The first window end after a ``RESTART`` keeps its sums for the
+status registers but changes no mode and starts no snapshot, because those
+sums cover only part of a window.
 
 A window end at which both outputs are in DD after the switch above, and both
 sums are below ``CONV_THRESHOLD``, starts a snapshot of the taps (below).
+
+With the reset values, on the main scenario of the model document (256-QAM,
+cross-talk of -12 and -14 dB, branch phases of 20 and -25 degrees, 32 dB SNR),
+both outputs settle in DD, one stream each, within 18,000 symbols, and their
+slicer error is then at most -30 dB relative to the constellation power. That
+figure is the error floor of the block.
 
 Tap update
 ----------
@@ -165,7 +176,10 @@ and samples of symbol m = n - 3:
    w[t]   <- sat(w[t] - (g[t] >> s with rounding), 16)
 
 for every t. The taps after this update are used from symbol n+1 on. No update
-is made while ``CONTROL.ADAPT_EN`` is 0 or while m is negative. The lag of 3
+is made while ``CONTROL.ADAPT_EN`` is 0 or while m is negative, and a skipped
+update is not made up later. ``ADAPT_EN`` and the shifts are the values in
+effect for symbol n, the slot of the update, while the choice between them
+follows the mode of symbol m. The lag of 3
 symbols leaves the error about 30 clocks after its own slot starts, and the
 next slot that may use it starts at least 36 clocks after that.
 
@@ -175,7 +189,10 @@ Snapshot and restore
 Each lane's bank holds a working copy and a saved copy of its taps. Start-up
 writes the initial taps into both. A snapshot that starts at the window end of
 symbol n copies tap word i of every bank, as read for symbol n+3+i, to its
-saved place, for i = 0 to TAP_WORDS-1. A snapshot that is in progress is not
+saved place, for i = 0 to TAP_WORDS-1. Word i is copied in the slot of symbol
+n+3+i, before that slot's update, and the snapshot completes with the last
+word, in the slot of symbol n+2+TAP_WORDS. From then until the next core reset
+``STATUS`` bit 2 reads 1. A snapshot that is in progress is not
 restarted by another window end. The ``RESTORE`` command copies every saved
 word to its working place, in a frame of its own, so no symbol is ever
 computed from a mixture of restored and earlier taps.

@@ -82,6 +82,20 @@ def mode_switches(model):
     return first
 
 
+def settled_switches(model):
+    """First symbol of the DD period that lasts to the end of the run, or None."""
+    settled = [None, None]
+    previous = [False, False]
+    for entry in model.trace:
+        for output, key in enumerate(("dd1", "dd2")):
+            if entry[key] and not previous[output]:
+                settled[output] = entry["n"]
+            if not entry[key]:
+                settled[output] = None
+            previous[output] = entry[key]
+    return settled
+
+
 def correlation_magnitude(model, n, lag=0):
     value = model.trace[n]["correlation"][lag]
     return abs(complex(*value))

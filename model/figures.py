@@ -17,6 +17,7 @@ def acquisition(seed, symbols, snr_db=32.0):
     samples, streams = generate(Scenario(seed=seed, symbols=symbols, snr_db=snr_db))
     model, y1, y2, _ = analysis.run(sample_beats(samples))
     switches = analysis.mode_switches(model)
+    settled = analysis.settled_switches(model)
     flips = sum(1 for n in range(1, len(model.trace)) for key in ("dd1", "dd2")
                 if model.trace[n][key] != model.trace[n - 1][key])
     last = symbols
@@ -24,16 +25,17 @@ def acquisition(seed, symbols, snr_db=32.0):
     rows = analysis.summary(model, y1, y2, streams, first, last)
     start = analysis.correlation_magnitude(model, 255)
     end = analysis.correlation_magnitude(model, symbols - 1)
-    return seed, switches, flips, rows, start, end
+    return seed, switches, settled, flips, rows, start, end
 
 
 def print_acquisition(result):
-    seed, switches, flips, rows, start, end = result
+    seed, switches, settled, flips, rows, start, end = result
     text = []
     for row in rows:
         text.append(f"out{row['output']}=stream{row['stream']} {row['mse_db']:.1f} dB "
                     f"{row['symbol_errors']}/{row['symbols']} errors")
-    print(f"seed {seed}: DD from {switches[0]} / {switches[1]}, {flips} mode changes, "
+    print(f"seed {seed}: first DD {switches[0]} / {switches[1]}, settled DD {settled[0]} /"
+          f" {settled[1]}, {flips} mode changes, "
           + ", ".join(text) + f", |C0| {start:.3g} at 255, {end:.3g} at end")
 
 
@@ -65,6 +67,9 @@ def main():
     samples, streams = generate(Scenario(seed=1, symbols=3000))
     for stream, (mse, delay) in enumerate(analysis.wiener_mse_db(samples, streams, last=3000)):
         print(f"  stream {stream + 1}: {mse:.1f} dB at delay {delay}")
+    samples, streams = generate(Scenario(seed=1, symbols=3000, snr_db=200.0))
+    for stream, (mse, delay) in enumerate(analysis.wiener_mse_db(samples, streams, last=3000)):
+        print(f"  stream {stream + 1}, no noise: {mse:.1f} dB at delay {delay}")
 
     print(f"Acquisition, {args.symbols} symbols, SNR 32 dB:")
     with Pool(args.threads) as pool:

@@ -100,11 +100,13 @@ def write_case(name, beats, lanes, lines):
 
 # Cases
 def workload():
-    stream = Stream(scenario_beats(1, WORKLOAD_SYMBOLS))
+    stream = Stream(scenario_beats(WORKLOAD_SEED, WORKLOAD_SYMBOLS))
     stream.after(WORKLOAD_SYMBOLS - 1, [read_beat(address) for address in STATUS_READS])
     write_case("workload", stream.beats(), 4, [
-        "Main scenario with the reset register values, sustained, then reads of",
-        "STATUS, WINDOW_ERROR1, WINDOW_ERROR2 and SYMBOL_COUNT."])
+        f"Main scenario, seed {WORKLOAD_SEED}, with the reset register values, sustained."
+        " Both outputs",
+        "switch to DD (output 1 after symbol 10239, output 2 after 10751) and stay",
+        "there. Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2 and SYMBOL_COUNT."])
 
 
 def decorrelation():
@@ -114,9 +116,9 @@ def decorrelation():
         f"(VH centre tap {DECORRELATION_VH_TAP}, VV centre tap 0) with PENALTY_SHIFT"
         f" {DECORRELATION_PENALTY_SHIFTS[0]},",
         f"raised to {DECORRELATION_PENALTY_SHIFTS[1]} after symbol {DECORRELATION_SWITCH}."
-        " The penalty moves output 2 towards the V stream;",
-        "with DECORR_EN = 0 both outputs stay on the H stream. Figures in the model",
-        "document."])
+        " The penalty moves output 2 off the H stream",
+        "and towards the V stream, and C_0 falls; with DECORR_EN = 0 both outputs",
+        "stay on the H stream. Figures in the model document."])
 
 
 def decorrelation_beats(lag_taps, decorr_en, symbols=4000):
@@ -383,10 +385,11 @@ def lanes_case(lanes, seed):
         "each symbol while it copies, then every saved tap read back."])
 
 
-WORKLOAD_SYMBOLS = 3500
+WORKLOAD_SEED = 4
+WORKLOAD_SYMBOLS = 12000
 DECORRELATION_VH_TAP = 4096
 DECORRELATION_PENALTY_SHIFTS = (10, 13)
-DECORRELATION_SWITCH = 1500
+DECORRELATION_SWITCH = 2000
 
 
 def main():

@@ -5,6 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 LEVELS = np.arange(-15, 16, 2)
+BLOCK = 32768
 
 
 @dataclass
@@ -37,31 +38,37 @@ def pulse(rolloff, offset, span=6):
 
 
 def make_streams(rng, symbols):
-    return (rng.choice(LEVELS, (2, symbols)) + 1j * rng.choice(LEVELS, (2, symbols)))
+    return rng.choice(LEVELS, (2, symbols)) + 1j * rng.choice(LEVELS, (2, symbols))
 
 
 def generate(scenario):
-    """Return (samples, streams): samples[branch, index] as 10-bit complex integers."""
+    """Return (samples, streams): samples[branch, index] as 10-bit complex integers.
+
+    Draws are made for at least BLOCK symbols and cut, so a shorter run of the
+    same seed is a prefix of a longer one.
+    """
     rng = np.random.default_rng(scenario.seed)
-    streams = scenario.streams if scenario.streams is not None else make_streams(
-        rng, scenario.symbols)
-    count = streams.shape[1]
+    count = scenario.symbols
+    length = max(count, BLOCK)
+    streams = make_streams(rng, length)
+    if scenario.streams is not None:
+        streams[:, :count] = scenario.streams
 
     # Streams at T/2 through the pulse
-    upsampled = np.zeros((2, 2 * count), complex)
+    upsampled = np.zeros((2, 2 * length), complex)
     upsampled[:, ::2] = streams
     shape = pulse(scenario.rolloff, scenario.timing_offset)
-    shaped = [np.convolve(upsampled[i], shape)[:2 * count] for i in range(2)]
+    shaped = [np.convolve(upsampled[i], shape)[:2 * length] for i in range(2)]
 
     # 2x2 channel
     received = []
     for branch in range(2):
         other = 1 - branch
-        direct = np.convolve(shaped[branch], scenario.direct_paths[branch])[:2 * count]
+        direct = np.convolve(shaped[branch], scenario.direct_paths[branch])[:2 * length]
         cross_gain = 10 ** (scenario.crosstalk_db[branch] / 20)
         cross_taps = np.array(scenario.cross_paths[branch])
         cross_taps = cross_taps / np.linalg.norm(cross_taps) * cross_gain
-        cross = np.convolve(shaped[other], cross_taps)[:2 * count]
+        cross = np.convolve(shaped[other], cross_taps)[:2 * length]
         phase = np.exp(1j * np.deg2rad(scenario.phase_deg[branch]))
         received.append((direct + cross) * phase)
     received = np.array(received)
@@ -72,10 +79,10 @@ def generate(scenario):
     noise = rng.standard_normal(received.shape) + 1j * rng.standard_normal(received.shape)
     received = received + noise * np.sqrt(noise_power / 2)
     scale = scenario.rms / np.sqrt(np.mean(np.abs(received) ** 2) / 2)
-    received = received * scale
+    received = received[:, :2 * count] * scale
     real = np.clip(np.round(received.real), -512, 511).astype(int)
     imag = np.clip(np.round(received.imag), -512, 511).astype(int)
-    return real + 1j * imag, streams
+    return real + 1j * imag, streams[:, :count]
 
 
 def sample_beats(samples):
