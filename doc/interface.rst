@@ -8,9 +8,9 @@ and the order rules behind it are in the specification.
 Ports
 -----
 
-=====================  =====  ==========  ============================================
+====================== =====  ==========  ============================================
 port                   dir    clock       function
-=====================  =====  ==========  ============================================
+====================== =====  ==========  ============================================
 ``core_clk``           in                 core clock, 140 MHz
 ``core_rst_n``         in     async       core reset, active low
 ``tx_clk``             in                 transmit bus clock, 125 MHz
@@ -31,7 +31,7 @@ port                   dir    clock       function
 ``scan_out[7:0]``      out    core_clk    core scan chain outputs
 ``scan_tx_in``         in     tx_clk      transmit scan chain input
 ``scan_tx_out``        out    tx_clk      transmit scan chain output
-=====================  =====  ==========  ============================================
+====================== =====  ==========  ============================================
 
 Both streams follow AXI4-Stream: a beat moves in a cycle in which valid and
 ready are both high, and a source holds its beat and valid until then. Every

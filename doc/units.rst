@@ -49,7 +49,7 @@ signal                             from                to                       
 ``err_cma1``, ``err_cma2``         error_unit          tap_update                       1 if that error was formed in CMA mode
 ``snapshot_start``                 error_unit          tap_update                       with ``err_valid`` of a window end that starts a snapshot
 ``symbol_done``                    error_unit          slot_control                     one symbol has left the error unit and the decorrelator
-``adapt_en`` ... ``loss_threshold`` config_regs        datapath                         register fields
+register fields                    config_regs         datapath                         ``adapt_en`` to ``loss_threshold``
 ``cfg_go``                         slot_control        config_regs                      carry out the held configuration beat now
 ``cfg_done``                       config_regs         slot_control                     it has been carried out
 ``tap_req``, ``tap_write``,        config_regs         tap_update                       indirect tap access, in an idle frame
@@ -62,8 +62,7 @@ signal                             from                to                       
 ``corr_wdata``
 ``corr_ack``, ``corr_rdata``       decorrelator        config_regs
 ``restart_req``                    config_regs         error_unit                       RESTART
-``mode_dd[1:0]``, ``window_error1``,  error_unit       config_regs                      status
-``window_error2``
+``mode_dd[1:0]``, ``window_error*``  error_unit          config_regs                      status
 ``snapshot_taken``                 tap_update          config_regs                      a snapshot has completed
 ``reply_valid``, ``reply_data``    config_regs         stream_out                       one reply beat
 =================================  ==================  ===============================  ==========================================
