@@ -62,7 +62,7 @@ register fields                    config_regs         datapath                 
 ``corr_wdata``
 ``corr_ack``, ``corr_rdata``       decorrelator        config_regs
 ``restart_req``                    config_regs         error_unit                       RESTART
-``mode_dd[1:0]``, ``window_error*``  error_unit          config_regs                      status
+``mode_dd``, ``window_error*``     error_unit          config_regs                      status
 ``snapshot_taken``                 tap_update          config_regs                      a snapshot has completed
 ``reply_valid``, ``reply_data``    config_regs         stream_out                       one reply beat
 =================================  ==================  ===============================  ==========================================
