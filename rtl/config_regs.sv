@@ -74,12 +74,12 @@ module config_regs
 
   // Reset values
   localparam logic [1:0]  CONTROL_RESET = 2'h3;
-  localparam logic [4:0]  CMA_SHIFT_RESET = 5'd8;
-  localparam logic [4:0]  DD_SHIFT_RESET = 5'd12;
-  localparam logic [4:0]  PENALTY_SHIFT_RESET = 5'd10;
+  localparam logic [4:0]  CMA_SHIFT_RESET = 5'd13;
+  localparam logic [4:0]  DD_SHIFT_RESET = 5'd10;
+  localparam logic [4:0]  PENALTY_SHIFT_RESET = 5'd15;
   localparam logic [15:0] MODULUS_RESET = 16'd2435;
-  localparam logic [19:0] CONV_THRESHOLD_RESET = 20'd6144;
-  localparam logic [19:0] LOSS_THRESHOLD_RESET = 20'd16384;
+  localparam logic [19:0] CONV_THRESHOLD_RESET = 20'd15200;
+  localparam logic [19:0] LOSS_THRESHOLD_RESET = 20'd16000;
 
   localparam logic [31:0] VERSION_WORD = {16'h5850, 8'(LANES), 8'(TAPS)};
 

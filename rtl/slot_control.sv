@@ -198,7 +198,7 @@ module slot_control
     beat_sent & ~reserve |-> reserved != 3'd0);
 
   assert property (@(posedge clk)
-    slot_start |-> reserved != 3'd0);
+    slot_start |-> reserved_next != 3'd0);
 
   assert property (@(posedge clk)
     last_sample |-> frame_phase == FRAME_LAST | frame_phase == 4'd0);
