@@ -1,0 +1,78 @@
+# Testbench build and runs, included by the project Makefile
+
+BENCH_DIR ?= build/bench
+BENCH_THREADS ?= 4
+BENCH_PERIOD_NS ?= 7.1428
+BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB = tb/grundy_xpic_tb.sv
+BENCH_PLUSARGS ?=
+
+# SRAM and clock-gate models are read in place from the PDK
+BENCH_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+BENCH_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_MODELS = \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	$(BENCH_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BENCH_CELL_MODELS)/sg13g2_udp.v \
+	$(BENCH_CELL_MODELS)/sg13g2_stdcell.v
+
+BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) --threads 1 \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	--timescale 1ns/1ps -DFUNCTIONAL --top-module grundy_xpic_tb -Itb
+
+# Sign-off runs, at most twelve
+BENCH_RUNS = workload decorrelation config config-backpressure backpressure \
+	core-reset tx-reset restore clipped
+
+bench_args_workload = +test=workload
+bench_args_decorrelation = +test=decorrelation +seed=11
+bench_args_config = +test=config +seed=21
+bench_args_config-backpressure = +test=config +seed=22 +ready=random
+bench_args_backpressure = +test=backpressure +seed=31
+bench_args_core-reset = +test=core_reset +seed=41
+bench_args_tx-reset = +test=tx_reset +seed=51
+bench_args_restore = +test=restore +seed=61
+bench_args_clipped = +test=clipped +seed=71
+bench_args_lanes3 = +test=lanes +case=lanes3 +seed=83
+bench_args_lanes5 = +test=lanes +case=lanes5 +seed=85
+
+bench_lanes_lanes3 = 3
+bench_lanes_lanes5 = 5
+
+.PHONY: bench bench-build bench-lanes3 bench-lanes5 $(addprefix bench-,$(BENCH_RUNS))
+
+bench: $(addprefix bench-,$(BENCH_RUNS))
+
+bench-build: $(BENCH_DIR)/lanes4/Vgrundy_xpic_tb
+
+$(BENCH_DIR)/lanes4/Vgrundy_xpic_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(@D)
+	verilator $(BENCH_VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
+
+$(BENCH_DIR)/lanes3/Vgrundy_xpic_tb $(BENCH_DIR)/lanes5/Vgrundy_xpic_tb: $(BENCH_DIR)/lanes%/Vgrundy_xpic_tb: \
+		$(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(@D)
+	verilator $(BENCH_VERILATOR_FLAGS) -DBENCH_LANES=$* -Mdir $(@D) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
+
+# A run passes when its last line of its own is BENCH PASS and no line says
+# BENCH FAIL. The simulator's closing report lines start with a dash.
+define bench_run
+	@mkdir -p $(BENCH_DIR)/logs
+	@echo "bench $(2): $(bench_args_$(2))"
+	@start=$$(date +%s%N); \
+	./$(1) $(bench_args_$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$(2).log 2>&1; \
+	end=$$(date +%s%N); \
+	grep -E '^(FIGURE|BENCH|MISMATCH|bench:)' $(BENCH_DIR)/logs/$(2).log | tail -n 12; \
+	echo "bench $(2): $$(( (end - start) / 1000000 )) ms"; \
+	grep -v '^- ' $(BENCH_DIR)/logs/$(2).log | tail -n 1 | grep -qx 'BENCH PASS' && \
+	! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$(2).log
+endef
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/lanes4/Vgrundy_xpic_tb
+	$(call bench_run,$<,$*)
+
+bench-lanes3 bench-lanes5: bench-%: $(BENCH_DIR)/%/Vgrundy_xpic_tb
+	$(call bench_run,$<,$*)

@@ -1,0 +1,746 @@
+// Self-checking top-level testbench of grundy_xpic, run by +test=NAME
+`timescale 1ns / 1ps
+
+module grundy_xpic_tb;
+
+  localparam int LATENCY_LIMIT = 24;
+  localparam real CYCLES_PER_SYMBOL_LIMIT = 12.0;
+  localparam int RESET_ACT_EDGES = 3;
+  localparam int STARTUP_MIN_CYCLES = 256;
+  localparam int STARTUP_MAX_CYCLES = 1024;
+  localparam int TX_RESUME_EDGES = 8;
+  localparam int PROGRESS_WATCHDOG = 4000;
+  localparam int DRAIN_CYCLES = 200;
+  localparam int MISMATCH_REPORTS = 8;
+  localparam int STEADY_SKIP = 16;
+  localparam int STEADY_MIN_SYMBOLS = 64;
+  localparam logic [51:0] TERMINATOR = 52'h8000000000000;
+
+  typedef logic [51:0] beat_t;
+
+  // Ports
+  logic         core_clk = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic         tx_clk = 1'b0;
+  logic         tx_rst_n = 1'b0;
+  logic [47:0]  s_axis_tdata = '0;
+  logic [1:0]   s_axis_tuser = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [47:0]  m_axis_tdata;
+  logic [1:0]   m_axis_tuser;
+  logic         m_axis_tvalid;
+  logic         m_axis_tready = 1'b0;
+  logic [127:0] tx_bus_in = '0;
+  logic [127:0] tx_bus_out;
+  logic [7:0]   scan_out;
+  logic         scan_tx_out;
+
+  // The lane builds pass BENCH_LANES. The sign-off build leaves the
+  // parameter at its default.
+`ifdef BENCH_LANES
+  grundy_xpic #(.LANES(`BENCH_LANES)) dut (
+`else
+  grundy_xpic dut (
+`endif
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .tx_clk        (tx_clk),
+    .tx_rst_n      (tx_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tuser  (s_axis_tuser),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tuser  (m_axis_tuser),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .tx_bus_in     (tx_bus_in),
+    .tx_bus_out    (tx_bus_out),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out),
+    .scan_tx_in    (1'b0),
+    .scan_tx_out   (scan_tx_out)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  string case_root = "tests/cases";
+  string first_case = "";
+  string second_case = "";
+  int unsigned seed = 1;
+  real core_period_ns = 7.1428;
+  bit random_gaps = 1'b0;
+  bit random_ready = 1'b0;
+  bit core_reset_run = 1'b0;
+  bit tx_reset_run = 1'b0;
+  bit figures_run = 1'b0;
+  bit config_phase_run = 1'b0;
+  int tx_reset_pulses = 0;
+
+  // Vectors
+  beat_t first_input[$];
+  beat_t first_expected[$];
+  beat_t second_input[$];
+  beat_t second_expected[$];
+  beat_t source_beats[$];
+  beat_t expect_beats[$];
+  bit settings_done = 1'b0;
+  bit finished = 1'b0;
+
+  // Random streams, each from its own seed so that a change to one kind of
+  // stimulus leaves the others as they were. Verilator 5.046 lost updates
+  // through an inout argument here, so the state is indexed instead.
+  localparam int GAP_STREAM = 0;
+  localparam int READY_STREAM = 1;
+  localparam int IDLE_STREAM = 2;
+  localparam int TX_STREAM = 3;
+  localparam int RESET_STREAM = 4;
+  logic [63:0] random_state[5];
+
+  function automatic logic [63:0] next_random(input int stream);
+    logic [63:0] state;
+    state = random_state[stream];
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    random_state[stream] = state;
+    return state;
+  endfunction
+
+  function automatic int random_below(input int stream, input int limit);
+    logic [63:0] value;
+    value = next_random(stream);
+    return int'(value[62:32] % limit);
+  endfunction
+
+  task automatic seed_streams(input int unsigned value);
+    for (int stream = 0; stream < 5; stream++) begin
+      random_state[stream] = {32'h9e3779b9 + stream, value ^ (32'h85ebca6b * stream)};
+      repeat (8) void'(next_random(stream));
+    end
+  endtask
+
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL %s: %s", test_name, reason);
+      $finish;
+    end
+  endtask
+
+  // Vector files
+  function automatic string load_beats(input string path, ref beat_t beats[$]);
+    int fd;
+    int count;
+    int line_number;
+    string line;
+    string text;
+    beat_t value;
+    bit terminated;
+    beats.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) return $sformatf("cannot open %s", path);
+    terminated = 1'b0;
+    line_number = 0;
+    while (!terminated && $fgets(line, fd) > 0) begin
+      line_number++;
+      text = "";
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] != "\n" && line[i] != "\r" && line[i] != " ") text = {text, line.substr(i, i)};
+      end
+      if (text.len() == 0) continue;
+      if (text.len() != 13) begin
+        $fclose(fd);
+        return $sformatf("%s line %0d is not 13 hex digits", path, line_number);
+      end
+      count = $sscanf(text, "%h", value);
+      if (count != 1) begin
+        $fclose(fd);
+        return $sformatf("%s line %0d is not hex", path, line_number);
+      end
+      if (value == TERMINATOR) terminated = 1'b1;
+      else if (value[51:50] != 2'b00) begin
+        $fclose(fd);
+        return $sformatf("%s line %0d has bits above tuser set", path, line_number);
+      end
+      else beats.push_back(value);
+    end
+    $fclose(fd);
+    if (!terminated) return $sformatf("%s has no terminator line", path);
+    if (beats.size() == 0) return $sformatf("%s holds no beats", path);
+    return "";
+  endfunction
+
+  function automatic string describe(input logic [49:0] beat);
+    logic [1:0] kind;
+    kind = beat[49:48];
+    if (kind == 2'd0)
+      return $sformatf("data y1 (%0d, %0d) y2 (%0d, %0d) [%h]",
+                       $signed(beat[11:0]), $signed(beat[23:12]),
+                       $signed(beat[35:24]), $signed(beat[47:36]), beat);
+    if (kind == 2'd2)
+      return $sformatf("reply address 0x%h data 0x%h [%h]", beat[47:40], beat[31:0], beat);
+    return $sformatf("type %0d [%h]", kind, beat);
+  endfunction
+
+  // Settings and vectors
+  initial begin
+    string reason;
+    string text;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+
+    if (test_name == "workload") begin
+      first_case = "workload";
+      figures_run = 1'b1;
+    end else if (test_name == "decorrelation") begin
+      first_case = "decorrelation";
+      random_gaps = 1'b1;
+    end else if (test_name == "config") begin
+      first_case = "config";
+      random_gaps = 1'b1;
+      config_phase_run = 1'b1;
+    end else if (test_name == "backpressure") begin
+      first_case = "workload";
+      random_gaps = 1'b1;
+      random_ready = 1'b1;
+    end else if (test_name == "core_reset") begin
+      first_case = "reset_a";
+      second_case = "reset_b";
+      random_gaps = 1'b1;
+      core_reset_run = 1'b1;
+    end else if (test_name == "tx_reset") begin
+      first_case = "workload";
+      random_gaps = 1'b1;
+      tx_reset_run = 1'b1;
+      tx_reset_pulses = 4;
+    end else if (test_name == "restore") begin
+      first_case = "restore";
+      random_gaps = 1'b1;
+    end else if (test_name == "clipped") begin
+      first_case = "clipped";
+      random_gaps = 1'b1;
+    end else if (test_name == "lanes") begin
+      first_case = "lanes3";
+      random_gaps = 1'b1;
+      random_ready = 1'b1;
+    end else begin
+      fail($sformatf("unknown test '%s'", test_name));
+    end
+
+    if ($value$plusargs("case=%s", text)) first_case = text;
+    if ($value$plusargs("ready=%s", text)) begin
+      if (text == "random") random_ready = 1'b1;
+      else if (text == "always") random_ready = 1'b0;
+      else fail($sformatf("unknown ready pattern '%s'", text));
+    end
+    if ($value$plusargs("gaps=%s", text)) begin
+      if (text == "random") random_gaps = 1'b1;
+      else if (text == "none") random_gaps = 1'b0;
+      else fail($sformatf("unknown gap pattern '%s'", text));
+    end
+    if (core_period_ns < 1.0 || core_period_ns > 100.0)
+      fail($sformatf("core_clk period %f ns is out of range", core_period_ns));
+
+    seed_streams(seed);
+
+    reason = load_beats({case_root, "/", first_case, "/input.hex"}, first_input);
+    if (reason == "") reason = load_beats({case_root, "/", first_case, "/expected.hex"}, first_expected);
+    if (reason == "" && second_case != "") begin
+      reason = load_beats({case_root, "/", second_case, "/input.hex"}, second_input);
+      if (reason == "") reason = load_beats({case_root, "/", second_case, "/expected.hex"}, second_expected);
+      if (reason == "" && second_input[0][49:48] != 2'd2)
+        reason = $sformatf("%s must open with a read, to access the block in its first ready cycle", second_case);
+    end
+    if (reason != "") fail(reason);
+
+    source_beats = first_input;
+    expect_beats = first_expected;
+    text = first_case;
+    if (second_case != "") text = {first_case, " then ", second_case};
+    $display("bench: test %s, case %s, seed %0d, core_clk %.4f ns", test_name, text, seed, core_period_ns);
+    text = random_gaps ? "random" : "none";
+    $display("bench: input gaps %s", text);
+    text = random_ready ? "random" : "always high";
+    $display("bench: m_axis_tready %s", text);
+    $display("bench: %0d input beats, %0d expected beats", first_input.size() + second_input.size(),
+             first_expected.size() + second_expected.size());
+    settings_done = 1'b1;
+  end
+
+  // Clocks
+  initial begin
+    wait (settings_done);
+    forever begin
+      #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.7;
+    forever begin
+      #4.0 tx_clk = ~tx_clk;
+    end
+  end
+
+  // Core state as seen at the ports
+  longint cycle = 0;
+  bit core_in_reset = 1'b0;
+  int core_reset_edges = 0;
+  bit core_starting = 1'b0;
+  int startup_edges = 0;
+  bit core_running = 1'b0;
+  longint frame_origin = 0;
+  int core_resets_seen = 0;
+  int epoch = 0;
+  longint progress_cycle = 0;
+  longint cycle_limit = 0;
+
+  // Source
+  int source_index = 0;
+  int gap_left = 0;
+  bit second_sample = 1'b0;
+  bit config_since_symbol = 1'b0;
+  longint last_sample_cycle[$];
+  bit symbol_clean[$];
+  int config_phase_next = 0;
+  bit config_phase_seen[12] = '{default: 1'b0};
+  bit held_phase_seen[12] = '{default: 1'b0};
+  int config_beats_sent = 0;
+
+  // Sink
+  int expect_index = 0;
+  bit head_seen = 1'b0;
+  bit was_stalled = 1'b0;
+  logic [49:0] held_beat = '0;
+  longint last_stall_cycle = -1;
+  longint symbol_shown_cycle[$];
+  int worst_latency = 0;
+  int latency_symbols = 0;
+  int mismatches = 0;
+  string first_mismatch = "";
+  int ready_hold = 0;
+  bit draining = 1'b0;
+  int drain_left = 0;
+
+  // Transmit bus state
+  logic [127:0] tx_sent[3] = '{default: '0};
+  int tx_low_edges = 0;
+  int tx_high_edges = 0;
+  bit tx_reset_acted = 1'b0;
+  bit tx_resumed = 1'b0;
+  bit tx_judged = 1'b0;
+  int tx_resets_done = 0;
+  int tx_checked = 0;
+
+  task automatic start_epoch();
+    second_sample = 1'b0;
+    config_since_symbol = 1'b0;
+    last_sample_cycle.delete();
+    symbol_clean.delete();
+    symbol_shown_cycle.delete();
+    head_seen = 1'b0;
+    was_stalled = 1'b0;
+    gap_left = 0;
+    held_phase_seen = '{default: 1'b0};
+  endtask
+
+  // Reset and start-up
+  task automatic reset_step();
+    if (core_rst_n !== 1'b1) begin
+      if (!core_in_reset) begin
+        core_in_reset = 1'b1;
+        core_reset_edges = 0;
+        core_starting = 1'b0;
+        core_running = 1'b0;
+      end
+      core_reset_edges++;
+      if (core_reset_edges > RESET_ACT_EDGES) begin
+        if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b in core reset, cycle %0d", s_axis_tready, cycle));
+        if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b in core reset, cycle %0d", m_axis_tvalid, cycle));
+      end
+      if (core_reset_edges == RESET_ACT_EDGES + 1) begin
+        core_resets_seen++;
+        if (core_resets_seen > 1) begin
+          if (epoch != 0 || second_case == "") fail("core reset with no case to follow it");
+          if (expect_index == 0 || expect_index >= expect_beats.size())
+            fail($sformatf("core reset came outside traffic, after %0d of %0d beats", expect_index, expect_beats.size()));
+          $display("bench: core reset at cycle %0d after %0d of %0d output beats of %s, which matched",
+                   cycle, expect_index, expect_beats.size(), first_case);
+          check_held_phases();
+          epoch = 1;
+          source_beats = second_input;
+          expect_beats = second_expected;
+          source_index = 0;
+          expect_index = 0;
+        end
+        start_epoch();
+      end
+    end else if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_starting = 1'b1;
+      startup_edges = 0;
+    end
+
+    if (core_starting) begin
+      startup_edges++;
+      if (s_axis_tready === 1'b1) begin
+        if (startup_edges <= STARTUP_MIN_CYCLES)
+          fail($sformatf("s_axis_tready rose %0d cycles after core reset, before start-up can have cleared the history banks", startup_edges));
+        core_starting = 1'b0;
+        core_running = 1'b1;
+        frame_origin = cycle;
+        progress_cycle = cycle;
+        $display("bench: start-up ended %0d cycles after core reset, cycle %0d", startup_edges, cycle);
+      end else begin
+        if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b during start-up, cycle %0d", s_axis_tready, cycle));
+        if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b during start-up, cycle %0d", m_axis_tvalid, cycle));
+        if (startup_edges > STARTUP_MAX_CYCLES) fail($sformatf("start-up did not end within %0d cycles", STARTUP_MAX_CYCLES));
+      end
+    end
+  endtask
+
+  // Output stream
+  task automatic show_step();
+    int symbol;
+    int latency;
+    if (expect_beats[expect_index][49:48] != 2'd0) return;
+    symbol = symbol_shown_cycle.size();
+    symbol_shown_cycle.push_back(cycle);
+    if (symbol >= last_sample_cycle.size()) begin
+      fail($sformatf("output beat %0d shows symbol %0d before its last sample was accepted", expect_index, symbol));
+      return;
+    end
+    latency = int'(cycle - last_sample_cycle[symbol]);
+    if (last_stall_cycle < last_sample_cycle[symbol]) begin
+      latency_symbols++;
+      if (latency > worst_latency) worst_latency = latency;
+      if (latency > LATENCY_LIMIT)
+        fail($sformatf("symbol %0d (output beat %0d) took %0d cycles, more than %0d", symbol, expect_index, latency, LATENCY_LIMIT));
+    end
+  endtask
+
+  task automatic sink_step();
+    logic [49:0] beat;
+    beat = {m_axis_tuser, m_axis_tdata};
+    if (was_stalled && !core_in_reset) begin
+      if (m_axis_tvalid !== 1'b1)
+        fail($sformatf("m_axis_tvalid fell without a handshake on output beat %0d, cycle %0d", expect_index, cycle));
+      else if (beat !== held_beat)
+        fail($sformatf("output beat %0d changed while stalled, cycle %0d: %s became %s", expect_index, cycle,
+                       describe(held_beat), describe(beat)));
+    end
+    was_stalled = 1'b0;
+    if (finished) return;
+
+    if (m_axis_tvalid === 1'b1) begin
+      if ($isunknown(beat)) fail($sformatf("output beat %0d has unknown bits, cycle %0d", expect_index, cycle));
+      if (expect_index >= expect_beats.size()) begin
+        fail($sformatf("unexpected output beat %0d after all %0d expected ones: %s", expect_index, expect_beats.size(), describe(beat)));
+        return;
+      end
+      if (!head_seen) begin
+        head_seen = 1'b1;
+        show_step();
+      end
+      if (m_axis_tready) begin
+        if (beat !== expect_beats[expect_index][49:0]) begin
+          mismatches++;
+          if (mismatches == 1)
+            first_mismatch = $sformatf("output beat %0d differs", expect_index);
+          $display("MISMATCH output beat %0d, cycle %0d: expected %s, got %s", expect_index, cycle,
+                   describe(expect_beats[expect_index][49:0]), describe(beat));
+          if (mismatches >= MISMATCH_REPORTS) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
+        end
+        expect_index++;
+        head_seen = 1'b0;
+        progress_cycle = cycle;
+      end else begin
+        was_stalled = 1'b1;
+        held_beat = beat;
+        last_stall_cycle = cycle;
+      end
+    end else if (m_axis_tvalid !== 1'b0 && (core_running || core_starting)) begin
+      fail($sformatf("m_axis_tvalid is %b, cycle %0d", m_axis_tvalid, cycle));
+    end
+  endtask
+
+  // Input stream
+  function automatic int next_gap(input beat_t beat, input longint present_cycle);
+    int draw;
+    int phase;
+    if (config_phase_run && beat[49:48] != 2'd0) begin
+      phase = int'((present_cycle - frame_origin) % 12);
+      draw = (config_phase_next - phase + 12) % 12;
+      config_phase_seen[config_phase_next] = 1'b1;
+      config_phase_next = (config_phase_next + 1 + random_below(GAP_STREAM, 2) * 5) % 12;
+      return draw + 12 * random_below(GAP_STREAM, 2);
+    end
+    if (!random_gaps) return 0;
+    draw = random_below(GAP_STREAM, 100);
+    if (draw < 55) return 0;
+    if (draw < 90) return 1 + random_below(GAP_STREAM, 6);
+    if (draw < 98) return 7 + random_below(GAP_STREAM, 20);
+    return 30 + random_below(GAP_STREAM, 60);
+  endfunction
+
+  task automatic accept_step(input beat_t beat);
+    if (second_sample) held_phase_seen[int'((cycle - frame_origin) % 12)] = 1'b1;
+    if (beat[49:48] == 2'd0) begin
+      if (second_sample) begin
+        last_sample_cycle.push_back(cycle);
+        symbol_clean.push_back(!config_since_symbol);
+        config_since_symbol = 1'b0;
+      end
+      second_sample = !second_sample;
+    end else begin
+      config_since_symbol = 1'b1;
+      config_beats_sent++;
+    end
+  endtask
+
+  task automatic source_step();
+    bit accepted;
+    logic [63:0] idle_data;
+    bit in_early_reset;
+    in_early_reset = core_in_reset && core_reset_edges <= RESET_ACT_EDGES;
+    accepted = s_axis_tvalid && s_axis_tready === 1'b1;
+    if (accepted) begin
+      if (!in_early_reset) accept_step(source_beats[source_index]);
+      source_index++;
+      progress_cycle = cycle;
+      if (source_index < source_beats.size()) gap_left = next_gap(source_beats[source_index], cycle + 1);
+    end
+
+    // A source in reset drops its beat. The next case's first beat is then
+    // held from the moment the block is certain to be in reset.
+    if (in_early_reset) begin
+      s_axis_tvalid <= 1'b0;
+      gap_left = 0;
+      return;
+    end
+
+    if (s_axis_tvalid && !accepted) return;
+    if (source_index < source_beats.size() && gap_left == 0) begin
+      s_axis_tdata <= source_beats[source_index][47:0];
+      s_axis_tuser <= source_beats[source_index][49:48];
+      s_axis_tvalid <= 1'b1;
+    end else begin
+      if (gap_left > 0) gap_left--;
+      idle_data = next_random(IDLE_STREAM);
+      s_axis_tdata <= idle_data[47:0];
+      s_axis_tuser <= idle_data[49:48];
+      s_axis_tvalid <= 1'b0;
+    end
+  endtask
+
+  task automatic ready_step();
+    if (!random_ready) begin
+      m_axis_tready <= 1'b1;
+      return;
+    end
+    if (ready_hold > 0) begin
+      ready_hold--;
+      return;
+    end
+    if (m_axis_tready) begin
+      m_axis_tready <= 1'b0;
+      if (random_below(READY_STREAM, 2) == 0) ready_hold = 0;
+      else ready_hold = random_below(READY_STREAM, 30);
+    end else begin
+      m_axis_tready <= 1'b1;
+      ready_hold = 8 + random_below(READY_STREAM, 140);
+    end
+  endtask
+
+  // Beats taken while a first sample is held must all fall in the same two
+  // adjacent cycles of the 12-cycle frame.
+  task automatic check_held_phases();
+    int phases;
+    phases = 0;
+    for (int i = 0; i < 12; i++) begin
+      if (held_phase_seen[i]) phases++;
+    end
+    if (phases > 2) fail($sformatf("beats after a first sample were taken at %0d different frame phases", phases));
+    if (phases == 2) begin
+      for (int i = 0; i < 12; i++) begin
+        if (held_phase_seen[i] && !held_phase_seen[(i + 1) % 12] && !held_phase_seen[(i + 11) % 12])
+          fail("beats after a first sample were taken at two frame phases that are not adjacent");
+      end
+    end
+  endtask
+
+  // Figures and end of run
+  task automatic finish_run();
+    real average;
+    int steady;
+    longint steady_cycles;
+    for (int i = 0; i < 12; i++) begin
+      if (config_phase_run && config_beats_sent >= 12 && !config_phase_seen[i])
+        fail($sformatf("no configuration beat was presented at frame phase %0d", i));
+    end
+    check_held_phases();
+    if (core_reset_run && core_resets_seen < 2) fail("the core reset never came");
+    if (tx_reset_run && tx_resets_done < tx_reset_pulses)
+      fail($sformatf("only %0d of %0d transmit resets came in traffic", tx_resets_done, tx_reset_pulses));
+    if (mismatches > 0) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
+    if (latency_symbols == 0) fail("no symbol left without an output stall in front of it, so latency went unchecked");
+
+    $display("bench: latency checked on %0d symbols, worst %0d cycles", latency_symbols, worst_latency);
+    if (config_phase_run) $display("bench: %0d configuration beats, presented at every frame phase", config_beats_sent);
+    if (tx_reset_run) $display("bench: %0d transmit resets in traffic", tx_resets_done);
+    $display("bench: transmit bus checked on %0d tx_clk cycles", tx_checked);
+
+    if (figures_run) begin
+      steady = 0;
+      steady_cycles = 0;
+      for (int s = STEADY_SKIP; s < symbol_shown_cycle.size(); s++) begin
+        if (symbol_clean[s]) begin
+          steady++;
+          steady_cycles += symbol_shown_cycle[s] - symbol_shown_cycle[s - 1];
+        end
+      end
+      if (steady < STEADY_MIN_SYMBOLS) fail($sformatf("only %0d steady symbols to measure", steady));
+      average = real'(steady_cycles) / real'(steady);
+      $display("FIGURE cycles_per_symbol %.2f", average);
+      $display("FIGURE latency_cycles %0d", worst_latency);
+      if (average > CYCLES_PER_SYMBOL_LIMIT)
+        fail($sformatf("%.2f cycles per symbol, more than %.1f", average, CYCLES_PER_SYMBOL_LIMIT));
+    end
+
+    if (!finished) begin
+      finished = 1'b1;
+      $display("bench: %s passed at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  task automatic watchdog_step();
+    if (cycle_limit == 0) cycle_limit = 64 * longint'(first_input.size() + first_expected.size() +
+                                                      second_input.size() + second_expected.size()) + 20000;
+    if (cycle > cycle_limit)
+      fail($sformatf("watchdog: run passed %0d cycles, with %0d of %0d input beats taken and %0d of %0d output beats seen",
+                     cycle_limit, source_index, source_beats.size(), expect_index, expect_beats.size()));
+    if (core_running && !draining && cycle - progress_cycle > PROGRESS_WATCHDOG)
+      fail($sformatf("watchdog: no transfer for %0d cycles, with %0d of %0d input beats taken and %0d of %0d output beats seen",
+                     PROGRESS_WATCHDOG, source_index, source_beats.size(), expect_index, expect_beats.size()));
+  endtask
+
+  always @(posedge core_clk) begin
+    cycle++;
+    if (!finished) reset_step();
+    if (!finished) sink_step();
+    if (!finished) source_step();
+    if (!finished) ready_step();
+    if (!finished) watchdog_step();
+    if (!finished && !draining && core_running && epoch == (second_case != "" ? 1 : 0) &&
+        source_index == source_beats.size() && expect_index == expect_beats.size()) begin
+      draining = 1'b1;
+      drain_left = DRAIN_CYCLES;
+    end
+    if (!finished && draining) begin
+      if (drain_left == 0) finish_run();
+      else drain_left--;
+    end
+  end
+
+  // Core resets
+  initial begin
+    real offset;
+    core_rst_n = 1'b0;
+    wait (settings_done);
+    repeat (12) @(posedge core_clk);
+    #(core_period_ns / 3.0) core_rst_n = 1'b1;
+
+    if (core_reset_run) begin
+      wait (core_running && source_index >= source_beats.size() / 2 && expect_index > 0);
+      @(posedge core_clk);
+      offset = core_period_ns * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
+      #(offset) core_rst_n = 1'b0;
+      repeat (8 + random_below(RESET_STREAM, 16)) @(posedge core_clk);
+      offset = core_period_ns * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
+      #(offset) core_rst_n = 1'b1;
+    end
+  end
+
+  // Transmit bus
+  always @(posedge tx_clk) begin
+    logic [127:0] observed;
+    logic [127:0] expected;
+    logic [127:0] next_word;
+    observed = tx_bus_out;
+    expected = tx_sent[2];
+
+    if (!finished) begin
+      if (tx_rst_n !== 1'b1) begin
+        if (tx_low_edges == 0) tx_high_edges = 0;
+        tx_low_edges++;
+        if (tx_low_edges > RESET_ACT_EDGES) begin
+          tx_reset_acted = 1'b1;
+          tx_judged = 1'b1;
+          tx_resumed = 1'b0;
+          if (observed !== '0) fail($sformatf("tx_bus_out is %h in transmit reset", observed));
+        end else if (tx_judged && observed !== '0 && observed !== expected) begin
+          fail($sformatf("tx_bus_out is %h as transmit reset asserts, neither zero nor the input %h", observed, expected));
+        end
+        tx_checked++;
+      end else begin
+        tx_low_edges = 0;
+        tx_high_edges++;
+        if (tx_judged) begin
+          tx_checked++;
+          if (!tx_resumed && tx_reset_acted && tx_high_edges <= 3) begin
+            if (observed !== '0)
+              fail($sformatf("tx_bus_out is %h in tx_clk cycle %0d after transmit reset, not zero", observed, tx_high_edges));
+          end else if (!tx_resumed) begin
+            if (observed === expected && observed !== '0) begin
+              tx_resumed = 1'b1;
+              tx_reset_acted = 1'b0;
+            end else if (observed !== '0) begin
+              fail($sformatf("tx_bus_out is %h after transmit reset, neither zero nor the input %h", observed, expected));
+            end else if (tx_high_edges > TX_RESUME_EDGES) begin
+              fail($sformatf("tx_bus_out still zero %0d tx_clk cycles after transmit reset", tx_high_edges));
+            end
+          end else if (observed !== expected) begin
+            fail($sformatf("tx_bus_out is %h, expected the input of two cycles before, %h", observed, expected));
+          end
+        end
+      end
+    end
+
+    next_word = {next_random(TX_STREAM), next_random(TX_STREAM)};
+    tx_sent[2] = tx_sent[1];
+    tx_sent[1] = tx_sent[0];
+    tx_sent[0] = next_word;
+    tx_bus_in <= next_word;
+  end
+
+  // Transmit resets
+  initial begin
+    real offset;
+    tx_rst_n = 1'b0;
+    wait (settings_done);
+    repeat (10) @(posedge tx_clk);
+    #2.9 tx_rst_n = 1'b1;
+
+    if (tx_reset_run) begin
+      for (int pulse = 0; pulse < tx_reset_pulses; pulse++) begin
+        wait (core_running && source_index >= source_beats.size() * (pulse + 1) / (tx_reset_pulses + 1));
+        @(posedge tx_clk);
+        offset = 8.0 * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
+        #(offset) tx_rst_n = 1'b0;
+        repeat (4 + random_below(RESET_STREAM, 12)) @(posedge tx_clk);
+        offset = 8.0 * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
+        #(offset) tx_rst_n = 1'b1;
+        tx_resets_done++;
+      end
+    end
+  end
+
+endmodule
