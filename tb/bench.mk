@@ -3,7 +3,9 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 7.1428
-BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifndef BENCH_RTL
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
 BENCH_TB = tb/grundy_xpic_tb.sv
 BENCH_PLUSARGS ?=
 
@@ -62,11 +64,12 @@ $(BENCH_DIR)/lanes3/Vgrundy_xpic_tb $(BENCH_DIR)/lanes5/Vgrundy_xpic_tb: $(BENCH
 define bench_run
 	@mkdir -p $(BENCH_DIR)/logs
 	@echo "bench $(2): $(bench_args_$(2))"
-	@start=$$(date +%s%N); \
-	./$(1) $(bench_args_$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$(2).log 2>&1; \
+	@start=$$(date +%s%N); status=0; \
+	./$(1) $(bench_args_$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$(2).log 2>&1 || status=$$?; \
 	end=$$(date +%s%N); \
-	grep -E '^(FIGURE|BENCH|MISMATCH|bench:)' $(BENCH_DIR)/logs/$(2).log | tail -n 12; \
-	echo "bench $(2): $$(( (end - start) / 1000000 )) ms"; \
+	grep -E '^(FIGURE|BENCH|MISMATCH|bench:)' $(BENCH_DIR)/logs/$(2).log | tail -n 12 || true; \
+	echo "bench $(2): $$(( (end - start) / 1000000 )) ms, exit $$status"; \
+	test $$status -eq 0 && \
 	grep -v '^- ' $(BENCH_DIR)/logs/$(2).log | tail -n 1 | grep -qx 'BENCH PASS' && \
 	! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$(2).log
 endef

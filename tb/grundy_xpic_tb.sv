@@ -14,6 +14,7 @@ module grundy_xpic_tb;
   localparam int MISMATCH_REPORTS = 8;
   localparam int STEADY_SKIP = 16;
   localparam int STEADY_MIN_SYMBOLS = 64;
+  localparam int WINDOW_CHECK_SYMBOLS = 271;
   localparam logic [51:0] TERMINATOR = 52'h8000000000000;
 
   typedef logic [51:0] beat_t;
@@ -131,6 +132,10 @@ module grundy_xpic_tb;
     end
   endtask
 
+  task automatic note(input string text);
+    if (!finished) $display("%s", text);
+  endtask
+
   // Vector files
   function automatic string load_beats(input string path, ref beat_t beats[$]);
     int fd;
@@ -174,6 +179,15 @@ module grundy_xpic_tb;
     return "";
   endfunction
 
+  function automatic int count_symbols(ref beat_t beats[$]);
+    int count;
+    count = 0;
+    foreach (beats[i]) begin
+      if (beats[i][49:48] == 2'd0) count++;
+    end
+    return count;
+  endfunction
+
   function automatic string describe(input logic [49:0] beat);
     logic [1:0] kind;
     kind = beat[49:48];
@@ -187,7 +201,7 @@ module grundy_xpic_tb;
   endfunction
 
   // Settings and vectors
-  initial begin
+  initial begin : settings
     string reason;
     string text;
     void'($value$plusargs("test=%s", test_name));
@@ -246,6 +260,7 @@ module grundy_xpic_tb;
     end
     if (core_period_ns < 1.0 || core_period_ns > 100.0)
       fail($sformatf("core_clk period %f ns is out of range", core_period_ns));
+    if (finished) disable settings;
 
     seed_streams(seed);
 
@@ -256,20 +271,24 @@ module grundy_xpic_tb;
       if (reason == "") reason = load_beats({case_root, "/", second_case, "/expected.hex"}, second_expected);
       if (reason == "" && second_input[0][49:48] != 2'd2)
         reason = $sformatf("%s must open with a read, to access the block in its first ready cycle", second_case);
+      if (reason == "" && count_symbols(second_expected) < WINDOW_CHECK_SYMBOLS)
+        reason = $sformatf("%s has %0d symbols, too few to pass symbol %0d, where the first products leave the correlation window",
+                           second_case, count_symbols(second_expected), WINDOW_CHECK_SYMBOLS - 1);
     end
     if (reason != "") fail(reason);
+    if (finished) disable settings;
 
     source_beats = first_input;
     expect_beats = first_expected;
     text = first_case;
     if (second_case != "") text = {first_case, " then ", second_case};
-    $display("bench: test %s, case %s, seed %0d, core_clk %.4f ns", test_name, text, seed, core_period_ns);
+    note($sformatf("bench: test %s, case %s, seed %0d, core_clk %.4f ns", test_name, text, seed, core_period_ns));
     text = random_gaps ? "random" : "none";
-    $display("bench: input gaps %s", text);
+    note($sformatf("bench: input gaps %s", text));
     text = random_ready ? "random" : "always high";
-    $display("bench: m_axis_tready %s", text);
-    $display("bench: %0d input beats, %0d expected beats", first_input.size() + second_input.size(),
-             first_expected.size() + second_expected.size());
+    note($sformatf("bench: m_axis_tready %s", text));
+    note($sformatf("bench: %0d input beats, %0d expected beats", first_input.size() + second_input.size(),
+             first_expected.size() + second_expected.size()));
     settings_done = 1'b1;
   end
 
@@ -370,8 +389,8 @@ module grundy_xpic_tb;
           if (epoch != 0 || second_case == "") fail("core reset with no case to follow it");
           if (expect_index == 0 || expect_index >= expect_beats.size())
             fail($sformatf("core reset came outside traffic, after %0d of %0d beats", expect_index, expect_beats.size()));
-          $display("bench: core reset at cycle %0d after %0d of %0d output beats of %s, which matched",
-                   cycle, expect_index, expect_beats.size(), first_case);
+          note($sformatf("bench: core reset at cycle %0d after %0d of %0d output beats of %s, which matched",
+                   cycle, expect_index, expect_beats.size(), first_case));
           check_held_phases();
           epoch = 1;
           source_beats = second_input;
@@ -396,7 +415,7 @@ module grundy_xpic_tb;
         core_running = 1'b1;
         frame_origin = cycle;
         progress_cycle = cycle;
-        $display("bench: start-up ended %0d cycles after core reset, cycle %0d", startup_edges, cycle);
+        note($sformatf("bench: start-up ended %0d cycles after core reset, cycle %0d", startup_edges, cycle));
       end else begin
         if (s_axis_tready !== 1'b0) fail($sformatf("s_axis_tready is %b during start-up, cycle %0d", s_axis_tready, cycle));
         if (m_axis_tvalid !== 1'b0) fail($sformatf("m_axis_tvalid is %b during start-up, cycle %0d", m_axis_tvalid, cycle));
@@ -453,8 +472,8 @@ module grundy_xpic_tb;
           mismatches++;
           if (mismatches == 1)
             first_mismatch = $sformatf("output beat %0d differs", expect_index);
-          $display("MISMATCH output beat %0d, cycle %0d: expected %s, got %s", expect_index, cycle,
-                   describe(expect_beats[expect_index][49:0]), describe(beat));
+          note($sformatf("MISMATCH output beat %0d, cycle %0d: expected %s, got %s", expect_index, cycle,
+                   describe(expect_beats[expect_index][49:0]), describe(beat)));
           if (mismatches >= MISMATCH_REPORTS) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
         end
         expect_index++;
@@ -591,10 +610,10 @@ module grundy_xpic_tb;
     if (mismatches > 0) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
     if (latency_symbols == 0) fail("no symbol left without an output stall in front of it, so latency went unchecked");
 
-    $display("bench: latency checked on %0d symbols, worst %0d cycles", latency_symbols, worst_latency);
-    if (config_phase_run) $display("bench: %0d configuration beats, presented at every frame phase", config_beats_sent);
-    if (tx_reset_run) $display("bench: %0d transmit resets in traffic", tx_resets_done);
-    $display("bench: transmit bus checked on %0d tx_clk cycles", tx_checked);
+    note($sformatf("bench: latency checked on %0d symbols, worst %0d cycles", latency_symbols, worst_latency));
+    if (config_phase_run) note($sformatf("bench: %0d configuration beats, presented at every frame phase", config_beats_sent));
+    if (tx_reset_run) note($sformatf("bench: %0d transmit resets in traffic", tx_resets_done));
+    note($sformatf("bench: transmit bus checked on %0d tx_clk cycles", tx_checked));
 
     if (figures_run) begin
       steady = 0;
@@ -607,8 +626,8 @@ module grundy_xpic_tb;
       end
       if (steady < STEADY_MIN_SYMBOLS) fail($sformatf("only %0d steady symbols to measure", steady));
       average = real'(steady_cycles) / real'(steady);
-      $display("FIGURE cycles_per_symbol %.2f", average);
-      $display("FIGURE latency_cycles %0d", worst_latency);
+      note($sformatf("FIGURE cycles_per_symbol %.2f", average));
+      note($sformatf("FIGURE latency_cycles %0d", worst_latency));
       if (average > CYCLES_PER_SYMBOL_LIMIT)
         fail($sformatf("%.2f cycles per symbol, more than %.1f", average, CYCLES_PER_SYMBOL_LIMIT));
     end
