@@ -80,6 +80,7 @@ module grundy_xpic_tb;
   bit figures_run = 1'b0;
   bit config_phase_run = 1'b0;
   int tx_reset_pulses = 0;
+  int beat_limit = 0;
 
   // Vectors
   beat_t first_input[$];
@@ -188,6 +189,30 @@ module grundy_xpic_tb;
     return count;
   endfunction
 
+  // A case cut after its first beats expects the replies and symbols that
+  // those beats complete, which are the first ones of expected.hex.
+  function automatic string cut_case(input int beats);
+    int outputs;
+    bit held;
+    outputs = 0;
+    held = 1'b0;
+    if (beats < 2) return $sformatf("+beats=%0d leaves no symbol", beats);
+    first_input = first_input[0:beats - 1];
+    foreach (first_input[i]) begin
+      if (first_input[i][49:48] == 2'd0) begin
+        if (held) outputs++;
+        held = !held;
+      end else if (first_input[i][49:48] == 2'd2) begin
+        outputs++;
+      end
+    end
+    if (outputs > first_expected.size())
+      return $sformatf("%s has %0d expected beats, fewer than its first %0d input beats need", first_case,
+                       first_expected.size(), beats);
+    first_expected = first_expected[0:outputs - 1];
+    return "";
+  endfunction
+
   function automatic string describe(input logic [49:0] beat);
     logic [1:0] kind;
     kind = beat[49:48];
@@ -275,6 +300,8 @@ module grundy_xpic_tb;
         reason = $sformatf("%s has %0d symbols, too few to pass symbol %0d, where the first products leave the correlation window",
                            second_case, count_symbols(second_expected), WINDOW_CHECK_SYMBOLS - 1);
     end
+    if (reason == "" && $value$plusargs("beats=%d", beat_limit) && beat_limit < first_input.size())
+      reason = cut_case(beat_limit);
     if (reason != "") fail(reason);
     if (finished) disable settings;
 
