@@ -1,0 +1,541 @@
+// The decorrelator keeps the five sliding correlation sums between the two
+// outputs and forms each symbol's penalties from the sums through the symbol
+// before. Over the 12 clocks that follow y_valid, the penalty multiplier takes
+// the six penalty products and the correlation multiplier the leaving and
+// entering product of each lag in turn, and every sum is read, updated and
+// written back in its own pair of bank cycles. The rounded top halves of the
+// sums are kept in flops as they are written, so the penalties never wait for
+// a bank read.
+module decorrelator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        startup,
+  input  logic [8:0]  startup_count,
+
+  // Output symbols
+  input  logic        y_valid,
+  input  logic [23:0] y1,
+  input  logic [23:0] y2,
+  input  logic [7:0]  symbol_position,
+
+  // Register fields
+  input  logic        decorr_en,
+  input  logic [4:0]  penalty_shift,
+
+  // Indirect correlation access
+  input  logic        corr_req,
+  input  logic        corr_write,
+  input  logic [3:0]  corr_address,
+  input  logic [31:0] corr_wdata,
+  output logic        corr_ack,
+  output logic [31:0] corr_rdata,
+
+  // Error unit
+  output logic        penalty_valid,
+  output logic        penalty_output,
+  output logic [23:0] penalty,
+  output logic        correlation_done
+);
+
+  // Rounds the top half of a sum, given from bit 15 up
+  function automatic logic signed [15:0] round_sum(input logic [16:0] top);
+    if (top[16:1] == 16'h7fff) begin
+      return 16'sh7fff;
+    end else if (top[16:1] == 16'h8000) begin
+      return 16'sh8001;
+    end else begin
+      return top[16:1] + 16'(top[0]);
+    end
+  endfunction
+
+  function automatic logic signed [11:0] round_penalty(input logic signed [30:0] value);
+    logic signed [31:0] rounded;
+    rounded = (32'(value) + 32'sd1) >>> 1;
+    if (rounded > 32'sd2047) begin
+      return 12'sd2047;
+    end else if (rounded < -32'sd2047) begin
+      return -12'sd2047;
+    end else begin
+      return rounded[11:0];
+    end
+  endfunction
+
+  function automatic logic [31:0] history_word(input logic [23:0] symbol);
+    return {{4{symbol[23]}}, symbol[23:12], {4{symbol[11]}}, symbol[11:0]};
+  endfunction
+
+  // Symbol steps, 1 to 11 after y_valid
+  logic [3:0] step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (y_valid) begin
+      step <= 4'd1;
+    end else if (step == 4'd11) begin
+      step <= '0;
+    end else if (step != 4'd0) begin
+      step <= step + 4'd1;
+    end
+  end
+
+  // Recent outputs y(n), y(n-1), y(n-2), shifted at y_valid
+  logic [23:0] y1_recent [3];
+  logic [23:0] y2_recent [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        y1_recent[k] <= '0;
+        y2_recent[k] <= '0;
+      end
+    end else if (y_valid) begin
+      y1_recent[0] <= y1;
+      y2_recent[0] <= y2;
+      for (int k = 1; k < 3; k++) begin
+        y1_recent[k] <= y1_recent[k-1];
+        y2_recent[k] <= y2_recent[k-1];
+      end
+    end
+  end
+
+  // History banks
+  logic        history_startup;
+  logic        history_enable;
+  logic        history_write;
+  logic [7:0]  history_address;
+  logic [31:0] history1_data;
+  logic [31:0] history2_data;
+
+  assign history_startup = startup & ~startup_count[8];
+  assign history_enable = history_startup | (step == 4'd1) | (step == 4'd6);
+  assign history_write = history_startup | (step == 4'd1);
+  assign history_address = startup ? startup_count[7:0] : symbol_position;
+
+  sram_256x32 u_history1 (
+    .clk        (clk),
+    .enable     (history_enable),
+    .write      (history_write),
+    .address    (history_address),
+    .write_data (history_word(y1_recent[0])),
+    .write_mask ('1),
+    .read_data  (history1_data)
+  );
+
+  sram_256x32 u_history2 (
+    .clk        (clk),
+    .enable     (history_enable),
+    .write      (history_write),
+    .address    (history_address),
+    .write_data (history_word(y2_recent[0])),
+    .write_mask ('1),
+    .read_data  (history2_data)
+  );
+
+  // Leaving outputs y(n-256), y(n-257), y(n-258); the read of step 6 brings
+  // the next symbol's y(n-255) before its word is overwritten
+  logic [23:0] y1_leaving [3];
+  logic [23:0] y2_leaving [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        y1_leaving[k] <= '0;
+        y2_leaving[k] <= '0;
+      end
+    end else if (step == 4'd8) begin
+      y1_leaving[0] <= {history1_data[27:16], history1_data[11:0]};
+      y2_leaving[0] <= {history2_data[27:16], history2_data[11:0]};
+      for (int k = 1; k < 3; k++) begin
+        y1_leaving[k] <= y1_leaving[k-1];
+        y2_leaving[k] <= y2_leaving[k-1];
+      end
+    end
+  end
+
+  // Penalty products: output 1 at steps 0 to 2, output 2 at steps 3 to 5
+  logic signed [15:0] rounded_re [5];
+  logic signed [15:0] rounded_im [5];
+  logic        [23:0] penalty_symbol;
+  logic        [2:0]  penalty_word;
+  logic signed [27:0] penalty_re_re;
+  logic signed [27:0] penalty_im_im;
+  logic signed [27:0] penalty_re_im;
+  logic signed [27:0] penalty_im_re;
+
+  always_comb begin
+    case (step)
+      4'd1: begin
+        penalty_symbol = y2_recent[1];
+        penalty_word = 3'd3;
+      end
+      4'd2: begin
+        penalty_symbol = y2_recent[0];
+        penalty_word = 3'd2;
+      end
+      4'd3: begin
+        penalty_symbol = y1_recent[2];
+        penalty_word = 3'd0;
+      end
+      4'd4: begin
+        penalty_symbol = y1_recent[1];
+        penalty_word = 3'd1;
+      end
+      4'd5: begin
+        penalty_symbol = y1_recent[0];
+        penalty_word = 3'd2;
+      end
+      // Step 0 is also the idle state, and its product needs nothing of
+      // symbol n
+      default: begin
+        penalty_symbol = y2_recent[1];
+        penalty_word = 3'd4;
+      end
+    endcase
+  end
+
+  correlation_multiplier #(
+    .A_BITS (12),
+    .B_BITS (16)
+  ) u_penalty_multiplier (
+    .clk   (clk),
+    .a_re  (penalty_symbol[11:0]),
+    .a_im  (penalty_symbol[23:12]),
+    .b_re  (rounded_re[penalty_word]),
+    .b_im  (rounded_im[penalty_word]),
+    .re_re (penalty_re_re),
+    .im_im (penalty_im_im),
+    .re_im (penalty_re_im),
+    .im_re (penalty_im_re)
+  );
+
+  // Penalty sums; output 2 takes conj(c) and restarts at step 4
+  logic               penalty_conj;
+  logic               penalty_first;
+  logic signed [28:0] penalty_term_re;
+  logic signed [28:0] penalty_term_im;
+  logic signed [29:0] penalty_sum_re;
+  logic signed [29:0] penalty_sum_im;
+
+  assign penalty_conj = (step == 4'd4) | (step == 4'd5) | (step == 4'd6);
+  assign penalty_first = (step == 4'd1) | (step == 4'd4);
+
+  always_comb begin
+    if (penalty_conj) begin
+      penalty_term_re = 29'(penalty_re_re) + 29'(penalty_im_im);
+      penalty_term_im = 29'(penalty_im_re) - 29'(penalty_re_im);
+    end else begin
+      penalty_term_re = 29'(penalty_re_re) - 29'(penalty_im_im);
+      penalty_term_im = 29'(penalty_im_re) + 29'(penalty_re_im);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (penalty_first) begin
+      penalty_sum_re <= 30'(penalty_term_re);
+      penalty_sum_im <= 30'(penalty_term_im);
+    end else begin
+      penalty_sum_re <= penalty_sum_re + 30'(penalty_term_re);
+      penalty_sum_im <= penalty_sum_im + 30'(penalty_term_im);
+    end
+  end
+
+  // Penalty shift and rounding, output 1 at steps 4 to 6, output 2 at 7 to 9.
+  // The sum is doubled first, so a shift of 0 passes it unchanged.
+  logic signed [30:0] penalty_shifted_re;
+  logic signed [30:0] penalty_shifted_im;
+
+  always_ff @(posedge clk) begin
+    penalty_shifted_re <= $signed({penalty_sum_re, 1'b0}) >>> penalty_shift;
+    penalty_shifted_im <= $signed({penalty_sum_im, 1'b0}) >>> penalty_shift;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      penalty <= '0;
+      penalty_valid <= 1'b0;
+      penalty_output <= 1'b0;
+    end else begin
+      if (decorr_en) begin
+        penalty <= {round_penalty(penalty_shifted_im), round_penalty(penalty_shifted_re)};
+      end else begin
+        penalty <= '0;
+      end
+      penalty_valid <= (step == 4'd5) | (step == 4'd8);
+      penalty_output <= step == 4'd8;
+    end
+  end
+
+  // Correlation products: lag l leaves at step 2i and enters at step 2i+1,
+  // with i = 2 - l
+  logic        [23:0] product_first;
+  logic        [23:0] product_second;
+  logic signed [23:0] product_re_re;
+  logic signed [23:0] product_im_im;
+  logic signed [23:0] product_re_im;
+  logic signed [23:0] product_im_re;
+
+  always_comb begin
+    case (step)
+      4'd1: begin
+        product_first = y1_recent[0];
+        product_second = y2_recent[2];
+      end
+      4'd2: begin
+        product_first = y1_leaving[0];
+        product_second = y2_leaving[1];
+      end
+      4'd3: begin
+        product_first = y1_recent[0];
+        product_second = y2_recent[1];
+      end
+      4'd4: begin
+        product_first = y1_leaving[0];
+        product_second = y2_leaving[0];
+      end
+      4'd5: begin
+        product_first = y1_recent[0];
+        product_second = y2_recent[0];
+      end
+      4'd6: begin
+        product_first = y1_leaving[1];
+        product_second = y2_leaving[0];
+      end
+      4'd7: begin
+        product_first = y1_recent[1];
+        product_second = y2_recent[0];
+      end
+      4'd8: begin
+        product_first = y1_leaving[2];
+        product_second = y2_leaving[0];
+      end
+      4'd9: begin
+        product_first = y1_recent[2];
+        product_second = y2_recent[0];
+      end
+      default: begin
+        product_first = y1_leaving[0];
+        product_second = y2_leaving[2];
+      end
+    endcase
+  end
+
+  correlation_multiplier #(
+    .A_BITS (12),
+    .B_BITS (12)
+  ) u_correlation_multiplier (
+    .clk   (clk),
+    .a_re  (product_first[11:0]),
+    .a_im  (product_first[23:12]),
+    .b_re  (product_second[11:0]),
+    .b_im  (product_second[23:12]),
+    .re_re (product_re_re),
+    .im_im (product_im_im),
+    .re_im (product_re_im),
+    .im_re (product_im_re)
+  );
+
+  // y1 times conj(y2)
+  logic signed [24:0] conj_re;
+  logic signed [24:0] conj_im;
+  logic signed [24:0] leaving_re;
+  logic signed [24:0] leaving_im;
+
+  assign conj_re = 25'(product_re_re) + 25'(product_im_im);
+  assign conj_im = 25'(product_im_re) - 25'(product_re_im);
+
+  always_ff @(posedge clk) begin
+    leaving_re <= conj_re;
+    leaving_im <= conj_im;
+  end
+
+  // Correlation bank
+  logic        [63:0] correlation_data;
+  logic        [63:0] correlation_word;
+  logic signed [31:0] updated_re;
+  logic signed [31:0] updated_im;
+  logic               update_read;
+  logic               update_write;
+  logic               update_sum;
+  logic        [2:0]  update_address;
+  logic               startup_write;
+  logic        [1:0]  access_state;
+  logic        [2:0]  access_word;
+  logic               access_imag;
+  logic               access_write;
+  logic               access_bank;
+  logic               correlation_enable;
+  logic               correlation_write;
+  logic        [2:0]  correlation_address;
+  logic        [1:0]  correlation_rails;
+
+  assign updated_re = $signed(correlation_data[31:0]) + 32'(conj_re) - 32'(leaving_re);
+  assign updated_im = $signed(correlation_data[63:32]) + 32'(conj_im) - 32'(leaving_im);
+
+  // Reads at steps 0 to 8 and writes at steps 3 to 11, word 4 first
+  always_comb begin
+    update_read = 1'b0;
+    update_write = 1'b0;
+    update_address = 3'd4;
+    case (step)
+      4'd0: begin
+        update_read = y_valid;
+        update_address = 3'd4;
+      end
+      4'd2: begin
+        update_read = 1'b1;
+        update_address = 3'd3;
+      end
+      4'd3: begin
+        update_write = 1'b1;
+        update_address = 3'd4;
+      end
+      4'd4: begin
+        update_read = 1'b1;
+        update_address = 3'd2;
+      end
+      4'd5: begin
+        update_write = 1'b1;
+        update_address = 3'd3;
+      end
+      4'd6: begin
+        update_read = 1'b1;
+        update_address = 3'd1;
+      end
+      4'd7: begin
+        update_write = 1'b1;
+        update_address = 3'd2;
+      end
+      4'd8: begin
+        update_read = 1'b1;
+        update_address = 3'd0;
+      end
+      4'd9: begin
+        update_write = 1'b1;
+        update_address = 3'd1;
+      end
+      4'd11: begin
+        update_write = 1'b1;
+        update_address = 3'd0;
+      end
+      default: begin
+        update_address = 3'd4;
+      end
+    endcase
+  end
+
+  assign update_sum = (step == 4'd2) | (step == 4'd4) | (step == 4'd6) | (step == 4'd8) | (step == 4'd10);
+  assign startup_write = startup & (startup_count < 9'd5);
+  assign access_bank = access_state == 2'd1;
+
+  assign correlation_enable = update_read | update_write | startup_write | access_bank;
+  assign correlation_write = update_write | startup_write | (access_bank & access_write);
+
+  always_comb begin
+    if (startup) begin
+      correlation_address = startup_count[2:0];
+    end else if (access_bank) begin
+      correlation_address = access_word;
+    end else begin
+      correlation_address = update_address;
+    end
+  end
+
+  assign correlation_rails = access_bank ? {access_imag, ~access_imag} : 2'b11;
+
+  sram_64x64 u_correlation_bank (
+    .clk        (clk),
+    .enable     (correlation_enable),
+    .write      (correlation_write),
+    .address    ({3'd0, correlation_address}),
+    .write_data (correlation_word),
+    .write_mask ({{32{correlation_rails[1]}}, {32{correlation_rails[0]}}}),
+    .read_data  (correlation_data)
+  );
+
+  // Word to write: the update, or a configuration rail on both halves.
+  // Start-up writes the reset value, zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlation_word <= '0;
+    end else if (update_sum) begin
+      correlation_word <= {updated_im, updated_re};
+    end else if (corr_req & (access_state == 2'd0) & corr_write) begin
+      correlation_word <= {corr_wdata, corr_wdata};
+    end
+  end
+
+  // Rounded sums follow every write of the bank
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int w = 0; w < 5; w++) begin
+        rounded_re[w] <= '0;
+        rounded_im[w] <= '0;
+      end
+    end else if (correlation_write) begin
+      if (correlation_rails[0]) begin
+        rounded_re[correlation_address] <= round_sum(correlation_word[31:15]);
+      end
+      if (correlation_rails[1]) begin
+        rounded_im[correlation_address] <= round_sum(correlation_word[63:47]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlation_done <= 1'b0;
+    end else begin
+      correlation_done <= step == 4'd10;
+    end
+  end
+
+  // Indirect access: bank cycle, two cycles of read latency, acknowledge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_state <= '0;
+      access_word <= '0;
+      access_imag <= 1'b0;
+      access_write <= 1'b0;
+      corr_ack <= 1'b0;
+    end else begin
+      if (access_state != 2'd0) begin
+        access_state <= access_state + 2'd1;
+      end else if (corr_req) begin
+        access_state <= 2'd1;
+        access_word <= corr_address[3:1];
+        access_imag <= corr_address[0];
+        access_write <= corr_write;
+      end
+      corr_ack <= access_state == 2'd2;
+    end
+  end
+
+  assign corr_rdata = access_imag ? correlation_data[63:32] : correlation_data[31:0];
+
+  // Port plans
+  logic [2:0] history_users;
+  logic [2:0] correlation_users;
+
+  assign history_users = 3'(history_startup) + 3'(step == 4'd1) + 3'(step == 4'd6);
+  assign correlation_users = 3'(update_read) + 3'(update_write) + 3'(startup_write) + 3'(access_bank);
+
+  assert property (@(posedge clk)
+    history_enable |-> history_users == 3'd1);
+
+  assert property (@(posedge clk)
+    history_enable & ~startup |-> (step == 4'd1) == history_write);
+
+  assert property (@(posedge clk)
+    correlation_enable |-> correlation_users == 3'd1);
+
+  assert property (@(posedge clk)
+    y_valid |-> (step == 4'd0) & (access_state == 2'd0) & ~startup);
+
+  assert property (@(posedge clk)
+    corr_req & (access_state == 2'd0) |-> (step == 4'd0) & ~y_valid & ~startup);
+
+  assert property (@(posedge clk)
+    corr_req |-> corr_address < 4'd10);
+
+endmodule
