@@ -1,0 +1,358 @@
+// One lane of the butterfly: its tap bank, one complex multiplier and the accumulators
+//
+// In a symbol slot the lane reads its five tap words in frame phases 1, 3, 5,
+// 7 and 9 and multiplies one tap per cycle with the broadcast sample, so MAC
+// cycle c has its operands in cycle c+4 after slot_start and its product in
+// c+5. When tap_update marks a tap for adaptation, the lane subtracts the
+// correction from the tap it has just used and writes the word back in frame
+// phase 6, 8, 10, 0 or 2. Every other bank access (snapshot, restore,
+// configuration, start-up) is requested by tap_update one cycle ahead.
+module mac_lane
+  import grundy_xpic_pkg::*;
+#(
+  parameter int LANES = 4,
+  parameter int LANE = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Slot timing
+  input  logic        slot_start,
+  input  logic [3:0]  frame_phase,
+
+  // Sample broadcast
+  input  logic        mac_valid,
+  input  logic [3:0]  mac_cycle,
+  input  logic [19:0] mac_h,
+  input  logic [19:0] mac_v,
+  input  logic [19:0] mac_h_next,
+  input  logic [19:0] mac_v_next,
+
+  // Bank requests from tap_update
+  input  logic        port_request,
+  input  logic        port_write,
+  input  logic [5:0]  port_address,
+  input  logic [1:0]  port_mask,
+  input  logic [1:0]  port_source,
+  input  logic [31:0] port_data,
+  input  logic        snapshot_capture,
+
+  // Tap correction of the current MAC cycle
+  input  logic        update_now,
+  input  logic [33:0] update_delta,
+
+  output logic [63:0] read_data,
+  output logic        acc_valid,
+  output logic [63:0] acc1,
+  output logic [63:0] acc2
+);
+
+  localparam int TAPS = taps_for(LANES);
+  localparam int MAC_CYCLES = mac_cycles_for(LANES);
+
+  localparam logic [1:0] SOURCE_DATA = 2'd0;
+  localparam logic [1:0] SOURCE_COPY = 2'd1;
+  localparam logic [1:0] SOURCE_SNAPSHOT = 2'd2;
+
+  // Product p = c * LANES + LANE of MAC cycle c, for tap p / 4 of subfilter p mod 4
+  function automatic logic [15:0] cycles_where(input int what);
+    logic [15:0] mask;
+    int product;
+    mask = '0;
+    for (int cycle = 0; cycle < MAC_CYCLES; cycle++) begin
+      product = cycle * LANES + LANE;
+      if (product < 4 * TAPS) begin
+        case (what)
+          0: mask[cycle] = (product % 4) / 2 == 0;
+          1: mask[cycle] = (product % 4) / 2 == 1;
+          2: mask[cycle] = (product % 4) % 2 == 1;
+          default: mask[cycle] = product / 4 != (cycle * LANES) / 4;
+        endcase
+      end
+    end
+    return mask;
+  endfunction
+
+  localparam logic [15:0] TO_OUTPUT1 = cycles_where(0);
+  localparam logic [15:0] TO_OUTPUT2 = cycles_where(1);
+  localparam logic [15:0] FROM_V = cycles_where(2);
+  localparam logic [15:0] FROM_NEXT_TAP = cycles_where(3);
+
+  // Saturation of an adapted tap rail
+  function automatic logic [15:0] adapt(input logic [15:0] tap, input logic [16:0] delta);
+    logic signed [17:0] difference;
+    difference = 18'(signed'(tap)) - 18'(signed'(delta));
+    if (difference > 18'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (difference < -18'sd32767) begin
+      return 16'h8001;
+    end
+    return difference[15:0];
+  endfunction
+
+  // Slot frame
+  logic slot_frame;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_frame <= 1'b0;
+    end else if (slot_start) begin
+      slot_frame <= 1'b1;
+    end else if (frame_phase == 4'd11) begin
+      slot_frame <= 1'b0;
+    end
+  end
+
+  // Operand stage, MAC cycle c in cycle c+4
+  logic        operand_valid;
+  logic [3:0]  operand_cycle;
+  logic [19:0] sample_operand;
+  logic [31:0] tap_operand;
+  logic [31:0] high_half;
+  logic        read_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_cycle <= '0;
+    end else begin
+      operand_valid <= mac_valid;
+      operand_cycle <= mac_cycle;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case ({FROM_NEXT_TAP[mac_cycle], FROM_V[mac_cycle]})
+      2'b00: sample_operand <= mac_h;
+      2'b01: sample_operand <= mac_v;
+      2'b10: sample_operand <= mac_h_next;
+      default: sample_operand <= mac_v_next;
+    endcase
+    high_half <= read_data[63:32];
+    tap_operand <= read_valid ? read_data[31:0] : high_half;
+  end
+
+  // Complex product
+  logic signed [25:0] product_rr;
+  logic signed [25:0] product_ii;
+  logic signed [25:0] product_ri;
+  logic signed [25:0] product_ir;
+  logic               product_valid;
+  logic [3:0]         product_cycle;
+
+  always_ff @(posedge clk) begin
+    product_rr <= signed'(tap_operand[15:0]) * signed'(sample_operand[9:0]);
+    product_ii <= signed'(tap_operand[31:16]) * signed'(sample_operand[19:10]);
+    product_ri <= signed'(tap_operand[15:0]) * signed'(sample_operand[19:10]);
+    product_ir <= signed'(tap_operand[31:16]) * signed'(sample_operand[9:0]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_cycle <= '0;
+    end else begin
+      product_valid <= operand_valid;
+      product_cycle <= operand_cycle;
+    end
+  end
+
+  // Accumulators, one per output that the lane feeds
+  logic signed [31:0] product_real;
+  logic signed [31:0] product_imag;
+  logic               first_product;
+
+  assign product_real = 32'(product_rr) - 32'(product_ii);
+  assign product_imag = 32'(product_ri) + 32'(product_ir);
+  assign first_product = product_cycle == 4'd0;
+
+  if (TO_OUTPUT1 != '0) begin : gen_output1
+    logic signed [31:0] acc_real;
+    logic signed [31:0] acc_imag;
+
+    always_ff @(posedge clk) begin
+      if (product_valid) begin
+        if (TO_OUTPUT1[product_cycle]) begin
+          acc_real <= (first_product ? 32'sd0 : acc_real) + product_real;
+          acc_imag <= (first_product ? 32'sd0 : acc_imag) + product_imag;
+        end else if (first_product) begin
+          acc_real <= '0;
+          acc_imag <= '0;
+        end
+      end
+    end
+
+    assign acc1 = {acc_imag, acc_real};
+  end else begin : gen_no_output1
+    assign acc1 = '0;
+  end
+
+  if (TO_OUTPUT2 != '0) begin : gen_output2
+    logic signed [31:0] acc_real;
+    logic signed [31:0] acc_imag;
+
+    always_ff @(posedge clk) begin
+      if (product_valid) begin
+        if (TO_OUTPUT2[product_cycle]) begin
+          acc_real <= (first_product ? 32'sd0 : acc_real) + product_real;
+          acc_imag <= (first_product ? 32'sd0 : acc_imag) + product_imag;
+        end else if (first_product) begin
+          acc_real <= '0;
+          acc_imag <= '0;
+        end
+      end
+    end
+
+    assign acc2 = {acc_imag, acc_real};
+  end else begin : gen_no_output2
+    assign acc2 = '0;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+    end else begin
+      acc_valid <= product_valid && product_cycle == 4'(MAC_CYCLES - 1);
+    end
+  end
+
+  // Tap adaptation on the operand stage, both halves written after the odd cycle
+  logic [31:0] adapted_tap;
+  logic [31:0] adapted_low_half;
+  logic        adapt_low_half;
+
+  assign adapted_tap = {adapt(tap_operand[31:16], update_delta[33:17]),
+                        adapt(tap_operand[15:0], update_delta[16:0])};
+
+  always_ff @(posedge clk) begin
+    adapted_low_half <= adapted_tap;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adapt_low_half <= 1'b0;
+    end else begin
+      adapt_low_half <= update_now;
+    end
+  end
+
+  // Bank port, one access per cycle
+  logic       mac_read_next;
+  logic       update_write_next;
+  logic       bank_enable;
+  logic       bank_write;
+  logic [5:0] bank_address;
+  logic [1:0] bank_mask;
+  logic [63:0] bank_data;
+  logic       mac_read;
+  logic       mac_read_delayed;
+  logic       snapshot_write;
+
+  assign mac_read_next = (slot_start || slot_frame) && !frame_phase[0] && frame_phase <= 4'd8;
+  assign update_write_next = operand_valid && operand_cycle[0] && (update_now || adapt_low_half);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= 1'b0;
+      bank_write <= 1'b0;
+      bank_address <= '0;
+      bank_mask <= '0;
+      mac_read <= 1'b0;
+      mac_read_delayed <= 1'b0;
+      read_valid <= 1'b0;
+      snapshot_write <= 1'b0;
+    end else begin
+      bank_enable <= mac_read_next || update_write_next || port_request;
+      bank_write <= update_write_next || (port_request && port_write);
+      if (mac_read_next) begin
+        bank_address <= {3'b000, frame_phase[3:1]};
+      end else if (update_write_next) begin
+        bank_address <= {3'b000, operand_cycle[3:1]};
+      end else begin
+        bank_address <= port_address;
+      end
+      bank_mask <= update_write_next ? {update_now, adapt_low_half} : port_mask;
+      mac_read <= mac_read_next;
+      mac_read_delayed <= mac_read;
+      read_valid <= mac_read_delayed;
+      snapshot_write <= port_request && port_write && port_source == SOURCE_SNAPSHOT;
+    end
+  end
+
+  // Snapshot word, held from its MAC read to its write in the next frame
+  logic        snapshot_clk;
+  logic [63:0] snapshot_word;
+
+  clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (snapshot_capture),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot_word <= read_data;
+  end
+
+  // Write data is zero unless a write takes it, so no unknown reaches the bank
+  logic select_update;
+  logic select_data;
+  logic select_copy;
+  logic select_snapshot;
+
+  assign select_update = update_write_next;
+  assign select_data = port_request && port_write && port_source == SOURCE_DATA;
+  assign select_copy = port_request && port_write && port_source == SOURCE_COPY;
+  assign select_snapshot = port_request && port_write && port_source == SOURCE_SNAPSHOT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_data <= '0;
+    end else begin
+      bank_data <= ({64{select_update}} & {adapted_tap, adapted_low_half})
+                 | ({64{select_data}} & {port_data, port_data})
+                 | ({64{select_copy}} & read_data)
+                 | ({64{select_snapshot}} & snapshot_word);
+    end
+  end
+
+  sram_64x64 u_bank (
+    .clk        (clk),
+    .enable     (bank_enable),
+    .write      (bank_write),
+    .address    (bank_address),
+    .write_data (bank_data),
+    .write_mask ({{32{bank_mask[1]}}, {32{bank_mask[0]}}}),
+    .read_data  (read_data)
+  );
+
+  // Port plan: MAC reads in phases 1 to 9, update writes in 6, 8, 10, 0 and 2,
+  // snapshot writes in 4, and a request from tap_update never meets either
+  logic update_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_write <= 1'b0;
+    end else begin
+      update_write <= update_write_next;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot0({mac_read_next, update_write_next, port_request}));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    mac_read |-> frame_phase[0] && frame_phase <= 4'd9);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    update_write |-> !frame_phase[0] && frame_phase != 4'd4);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    snapshot_write |-> frame_phase == 4'd4);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    update_write |=> !update_write);
+
+endmodule
