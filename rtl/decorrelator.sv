@@ -9,6 +9,7 @@
 module decorrelator (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        startup,
   input  logic [8:0]  startup_count,
 
@@ -66,30 +67,124 @@ module decorrelator (
 
   // Symbol steps, 1 to 11 after y_valid
   logic [3:0] step;
+  logic [3:0] step_next;
+
+  always_comb begin
+    if (y_valid) begin
+      step_next = 4'd1;
+    end else if ((step == 4'd0) | (step == 4'd11)) begin
+      step_next = 4'd0;
+    end else begin
+      step_next = step + 4'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
-    end else if (y_valid) begin
-      step <= 4'd1;
-    end else if (step == 4'd11) begin
-      step <= '0;
-    end else if (step != 4'd0) begin
-      step <= step + 4'd1;
+    end else begin
+      step <= step_next;
+    end
+  end
+
+  // Multiplier operands are chosen by one-hot flops set a step ahead, to keep
+  // the step decode out of the multiplier paths
+  logic [4:0] symbol_select;
+  logic [4:0] factor_select;
+  logic [5:0] first_select;
+  logic [5:0] second_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_select <= 5'b00001;
+      factor_select <= 5'b00001;
+      first_select <= 6'b000001;
+      second_select <= 6'b000001;
+    end else begin
+      case (step_next)
+        4'd1: begin
+          symbol_select <= 5'b00001;
+          factor_select <= 5'b00010;
+          first_select <= 6'b000010;
+          second_select <= 6'b000010;
+        end
+        4'd2: begin
+          symbol_select <= 5'b00010;
+          factor_select <= 5'b00100;
+          first_select <= 6'b000001;
+          second_select <= 6'b000100;
+        end
+        4'd3: begin
+          symbol_select <= 5'b00100;
+          factor_select <= 5'b10000;
+          first_select <= 6'b000010;
+          second_select <= 6'b001000;
+        end
+        4'd4: begin
+          symbol_select <= 5'b01000;
+          factor_select <= 5'b01000;
+          first_select <= 6'b000001;
+          second_select <= 6'b010000;
+        end
+        4'd5: begin
+          symbol_select <= 5'b10000;
+          factor_select <= 5'b00100;
+          first_select <= 6'b000010;
+          second_select <= 6'b100000;
+        end
+        4'd6: begin
+          symbol_select <= 5'b00001;
+          factor_select <= 5'b00001;
+          first_select <= 6'b000100;
+          second_select <= 6'b010000;
+        end
+        4'd7: begin
+          symbol_select <= 5'b00001;
+          factor_select <= 5'b00001;
+          first_select <= 6'b001000;
+          second_select <= 6'b100000;
+        end
+        4'd8: begin
+          symbol_select <= 5'b00001;
+          factor_select <= 5'b00001;
+          first_select <= 6'b010000;
+          second_select <= 6'b010000;
+        end
+        4'd9: begin
+          symbol_select <= 5'b00001;
+          factor_select <= 5'b00001;
+          first_select <= 6'b100000;
+          second_select <= 6'b100000;
+        end
+        default: begin
+          symbol_select <= 5'b00001;
+          factor_select <= 5'b00001;
+          first_select <= 6'b000001;
+          second_select <= 6'b000001;
+        end
+      endcase
     end
   end
 
   // Recent outputs y(n), y(n-1), y(n-2), shifted at y_valid
+  logic        recent_clk;
   logic [23:0] y1_recent [3];
   logic [23:0] y2_recent [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_recent_gate (
+    .clk       (clk),
+    .enable    (y_valid),
+    .scan_en   (scan_en),
+    .gated_clk (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
         y1_recent[k] <= '0;
         y2_recent[k] <= '0;
       end
-    end else if (y_valid) begin
+    end else begin
       y1_recent[0] <= y1;
       y2_recent[0] <= y2;
       for (int k = 1; k < 3; k++) begin
@@ -134,16 +229,24 @@ module decorrelator (
 
   // Leaving outputs y(n-256), y(n-257), y(n-258); the read of step 6 brings
   // the next symbol's y(n-255) before its word is overwritten
+  logic        leaving_clk;
   logic [23:0] y1_leaving [3];
   logic [23:0] y2_leaving [3];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_leaving_gate (
+    .clk       (clk),
+    .enable    (step == 4'd8),
+    .scan_en   (scan_en),
+    .gated_clk (leaving_clk)
+  );
+
+  always_ff @(posedge leaving_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
         y1_leaving[k] <= '0;
         y2_leaving[k] <= '0;
       end
-    end else if (step == 4'd8) begin
+    end else begin
       y1_leaving[0] <= {history1_data[27:16], history1_data[11:0]};
       y2_leaving[0] <= {history2_data[27:16], history2_data[11:0]};
       for (int k = 1; k < 3; k++) begin
@@ -157,42 +260,41 @@ module decorrelator (
   logic signed [15:0] rounded_re [5];
   logic signed [15:0] rounded_im [5];
   logic        [23:0] penalty_symbol;
-  logic        [2:0]  penalty_word;
+  logic signed [15:0] penalty_factor_re;
+  logic signed [15:0] penalty_factor_im;
   logic signed [27:0] penalty_re_re;
   logic signed [27:0] penalty_im_im;
   logic signed [27:0] penalty_re_im;
   logic signed [27:0] penalty_im_re;
 
-  always_comb begin
-    case (step)
-      4'd1: begin
-        penalty_symbol = y2_recent[1];
-        penalty_word = 3'd3;
-      end
-      4'd2: begin
-        penalty_symbol = y2_recent[0];
-        penalty_word = 3'd2;
-      end
-      4'd3: begin
-        penalty_symbol = y1_recent[2];
-        penalty_word = 3'd0;
-      end
-      4'd4: begin
-        penalty_symbol = y1_recent[1];
-        penalty_word = 3'd1;
-      end
-      4'd5: begin
-        penalty_symbol = y1_recent[0];
-        penalty_word = 3'd2;
-      end
-      // Step 0 is also the idle state, and its product needs nothing of
-      // symbol n
-      default: begin
-        penalty_symbol = y2_recent[1];
-        penalty_word = 3'd4;
-      end
-    endcase
+  // Output 1: y2(n-2) c2 at step 0, y2(n-1) c1, y2(n) c0. Output 2:
+  // y1(n-2) c-2, y1(n-1) c-1, y1(n) c0. Step 0 is also the idle state, and its
+  // product needs nothing of symbol n.
+  logic        [23:0] symbol_source [5];
+  logic        [31:0] factor_source [5];
+  logic        [31:0] penalty_factor;
+
+  assign symbol_source[0] = y2_recent[1];
+  assign symbol_source[1] = y2_recent[0];
+  assign symbol_source[2] = y1_recent[2];
+  assign symbol_source[3] = y1_recent[1];
+  assign symbol_source[4] = y1_recent[0];
+
+  for (genvar k = 0; k < 5; k++) begin : gen_factor_source
+    assign factor_source[k] = {rounded_im[4 - k], rounded_re[4 - k]};
   end
+
+  always_comb begin
+    penalty_symbol = '0;
+    penalty_factor = '0;
+    for (int k = 0; k < 5; k++) begin
+      penalty_symbol = penalty_symbol | ({24{symbol_select[k]}} & symbol_source[k]);
+      penalty_factor = penalty_factor | ({32{factor_select[k]}} & factor_source[k]);
+    end
+  end
+
+  assign penalty_factor_re = penalty_factor[15:0];
+  assign penalty_factor_im = penalty_factor[31:16];
 
   correlation_multiplier #(
     .A_BITS (12),
@@ -201,8 +303,8 @@ module decorrelator (
     .clk   (clk),
     .a_re  (penalty_symbol[11:0]),
     .a_im  (penalty_symbol[23:12]),
-    .b_re  (rounded_re[penalty_word]),
-    .b_im  (rounded_im[penalty_word]),
+    .b_re  (penalty_factor_re),
+    .b_im  (penalty_factor_im),
     .re_re (penalty_re_re),
     .im_im (penalty_im_im),
     .re_im (penalty_re_im),
@@ -240,15 +342,13 @@ module decorrelator (
     end
   end
 
-  // Penalty shift and rounding, output 1 at steps 4 to 6, output 2 at 7 to 9.
-  // The sum is doubled first, so a shift of 0 passes it unchanged.
+  // Penalty shift and rounding, output 1 at step 4, output 2 at step 7. The
+  // sum is doubled first, so a shift of 0 passes it unchanged.
   logic signed [30:0] penalty_shifted_re;
   logic signed [30:0] penalty_shifted_im;
 
-  always_ff @(posedge clk) begin
-    penalty_shifted_re <= $signed({penalty_sum_re, 1'b0}) >>> penalty_shift;
-    penalty_shifted_im <= $signed({penalty_sum_im, 1'b0}) >>> penalty_shift;
-  end
+  assign penalty_shifted_re = $signed({penalty_sum_re, 1'b0}) >>> penalty_shift;
+  assign penalty_shifted_im = $signed({penalty_sum_im, 1'b0}) >>> penalty_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,8 +361,8 @@ module decorrelator (
       end else begin
         penalty <= '0;
       end
-      penalty_valid <= (step == 4'd5) | (step == 4'd8);
-      penalty_output <= step == 4'd8;
+      penalty_valid <= (step == 4'd4) | (step == 4'd7);
+      penalty_output <= step == 4'd7;
     end
   end
 
@@ -275,49 +375,23 @@ module decorrelator (
   logic signed [23:0] product_re_im;
   logic signed [23:0] product_im_re;
 
+  logic        [23:0] first_source [6];
+  logic        [23:0] second_source [6];
+
+  for (genvar k = 0; k < 3; k++) begin : gen_product_source
+    assign first_source[2 * k] = y1_leaving[k];
+    assign first_source[2 * k + 1] = y1_recent[k];
+    assign second_source[2 * k] = y2_leaving[2 - k];
+    assign second_source[2 * k + 1] = y2_recent[2 - k];
+  end
+
   always_comb begin
-    case (step)
-      4'd1: begin
-        product_first = y1_recent[0];
-        product_second = y2_recent[2];
-      end
-      4'd2: begin
-        product_first = y1_leaving[0];
-        product_second = y2_leaving[1];
-      end
-      4'd3: begin
-        product_first = y1_recent[0];
-        product_second = y2_recent[1];
-      end
-      4'd4: begin
-        product_first = y1_leaving[0];
-        product_second = y2_leaving[0];
-      end
-      4'd5: begin
-        product_first = y1_recent[0];
-        product_second = y2_recent[0];
-      end
-      4'd6: begin
-        product_first = y1_leaving[1];
-        product_second = y2_leaving[0];
-      end
-      4'd7: begin
-        product_first = y1_recent[1];
-        product_second = y2_recent[0];
-      end
-      4'd8: begin
-        product_first = y1_leaving[2];
-        product_second = y2_leaving[0];
-      end
-      4'd9: begin
-        product_first = y1_recent[2];
-        product_second = y2_recent[0];
-      end
-      default: begin
-        product_first = y1_leaving[0];
-        product_second = y2_leaving[2];
-      end
-    endcase
+    product_first = '0;
+    product_second = '0;
+    for (int k = 0; k < 6; k++) begin
+      product_first = product_first | ({24{first_select[k]}} & first_source[k]);
+      product_second = product_second | ({24{second_select[k]}} & second_source[k]);
+    end
   end
 
   correlation_multiplier #(
@@ -455,29 +529,65 @@ module decorrelator (
 
   // Word to write: the update, or a configuration rail on both halves.
   // Start-up writes the reset value, zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic access_start;
+  logic word_clk;
+
+  assign access_start = corr_req & (access_state == 2'd0);
+
+  clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (update_sum | (access_start & corr_write)),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       correlation_word <= '0;
     end else if (update_sum) begin
       correlation_word <= {updated_im, updated_re};
-    end else if (corr_req & (access_state == 2'd0) & corr_write) begin
+    end else begin
       correlation_word <= {corr_wdata, corr_wdata};
     end
   end
 
   // Rounded sums follow every write of the bank
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int w = 0; w < 5; w++) begin
-        rounded_re[w] <= '0;
-        rounded_im[w] <= '0;
+  logic signed [15:0] written_re;
+  logic signed [15:0] written_im;
+
+  assign written_re = round_sum(correlation_word[31:15]);
+  assign written_im = round_sum(correlation_word[63:47]);
+
+  for (genvar word = 0; word < 5; word++) begin : gen_rounded
+    logic        [1:0]  rounded_clk;
+    logic signed [15:0] stored_re;
+    logic signed [15:0] stored_im;
+
+    assign rounded_re[word] = stored_re;
+    assign rounded_im[word] = stored_im;
+
+    for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (correlation_write & (correlation_address == 3'(word)) & correlation_rails[rail]),
+        .scan_en   (scan_en),
+        .gated_clk (rounded_clk[rail])
+      );
+    end
+
+    always_ff @(posedge rounded_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_re <= '0;
+      end else begin
+        stored_re <= written_re;
       end
-    end else if (correlation_write) begin
-      if (correlation_rails[0]) begin
-        rounded_re[correlation_address] <= round_sum(correlation_word[31:15]);
-      end
-      if (correlation_rails[1]) begin
-        rounded_im[correlation_address] <= round_sum(correlation_word[63:47]);
+    end
+
+    always_ff @(posedge rounded_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_im <= '0;
+      end else begin
+        stored_im <= written_im;
       end
     end
   end
@@ -501,7 +611,7 @@ module decorrelator (
     end else begin
       if (access_state != 2'd0) begin
         access_state <= access_state + 2'd1;
-      end else if (corr_req) begin
+      end else if (access_start) begin
         access_state <= 2'd1;
         access_word <= corr_address[3:1];
         access_imag <= corr_address[0];
@@ -533,7 +643,7 @@ module decorrelator (
     y_valid |-> (step == 4'd0) & (access_state == 2'd0) & ~startup);
 
   assert property (@(posedge clk)
-    corr_req & (access_state == 2'd0) |-> (step == 4'd0) & ~y_valid & ~startup);
+    access_start |-> (step == 4'd0) & ~y_valid & ~startup);
 
   assert property (@(posedge clk)
     corr_req |-> corr_address < 4'd10);

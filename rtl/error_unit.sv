@@ -1,12 +1,14 @@
 // The error unit forms the total error of both outputs for every symbol and
-// keeps their windowed slicer error and mode. One pipeline of four stages takes
-// output 1 in the cycle after y_valid and output 2 in the cycle after that, and
-// leaves each mode error in a register until the decorrelator sends that
-// output's penalty. The window sums, mode switches, RESTART and the snapshot
-// start follow the convergence rules, and the symbol count sets the windows.
+// keeps their windowed slicer error and mode. One real datapath of three
+// stages takes the four rails in turn (output 1 I and Q, then output 2) from
+// the cycle after y_valid, and each mode error waits in a register until the
+// decorrelator sends that output's penalty. The window sums, mode switches,
+// RESTART and the snapshot start follow the convergence rules, and the symbol
+// count sets the windows.
 module error_unit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        startup,
 
   // Output symbols
@@ -66,20 +68,22 @@ module error_unit (
     return rail - point;
   endfunction
 
-  function automatic logic [11:0] magnitude(input logic signed [11:0] value);
-    return value[11] ? 12'(-value) : value;
-  endfunction
-
   // Input capture
+  logic        hold_clk;
   logic [23:0] y1_hold;
   logic [23:0] y2_hold;
   logic        window_end;
 
-  always_ff @(posedge clk) begin
-    if (y_valid) begin
-      y1_hold <= y1;
-      y2_hold <= y2;
-    end
+  clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (y_valid),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    y1_hold <= y1;
+    y2_hold <= y2;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -90,17 +94,17 @@ module error_unit (
     end
   end
 
-  // Issue of output 1, then output 2
-  logic issue_valid;
-  logic issue_output;
+  // Rails in turn: output 1 I and Q, output 2 I and Q
+  logic       issue_valid;
+  logic [1:0] issue_rail;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
-      issue_output <= 1'b0;
+      issue_rail <= '0;
     end else begin
-      issue_valid <= y_valid | (issue_valid & ~issue_output);
-      issue_output <= ~y_valid;
+      issue_valid <= y_valid | (issue_valid & (issue_rail != 2'd3));
+      issue_rail <= y_valid ? 2'd0 : issue_rail + 2'd1;
     end
   end
 
@@ -110,106 +114,73 @@ module error_unit (
       symbol_position <= '0;
     end else if (startup) begin
       symbol_position <= '0;
-    end else if (issue_valid & ~issue_output) begin
+    end else if (issue_valid & (issue_rail == 2'd0)) begin
       symbol_position <= symbol_position + 8'd1;
     end
   end
 
-  // Stage 1: square and slicer
-  logic signed [11:0] issue_re;
-  logic signed [11:0] issue_im;
+  // Stage 1: distance of the rail's power from the modulus, slicer error
+  logic signed [11:0] issue_y;
 
-  assign issue_re = issue_output ? y2_hold[11:0] : y1_hold[11:0];
-  assign issue_im = issue_output ? y2_hold[23:12] : y1_hold[23:12];
-
-  logic               power_valid;
-  logic               power_output;
-  logic        [14:0] power_re;
-  logic        [14:0] power_im;
-  logic signed [11:0] power_y_re;
-  logic signed [11:0] power_y_im;
-  logic signed [11:0] power_dd_re;
-  logic signed [11:0] power_dd_im;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      power_valid <= 1'b0;
-      power_output <= 1'b0;
-    end else begin
-      power_valid <= issue_valid;
-      power_output <= issue_output;
-    end
+  always_comb begin
+    case (issue_rail)
+      2'd0: issue_y = y1_hold[11:0];
+      2'd1: issue_y = y1_hold[23:12];
+      2'd2: issue_y = y2_hold[11:0];
+      default: issue_y = y2_hold[23:12];
+    endcase
   end
 
-  always_ff @(posedge clk) begin
-    power_re <= 15'(24'(issue_re * issue_re) >> 8);
-    power_im <= 15'(24'(issue_im * issue_im) >> 8);
-    power_y_re <= issue_re;
-    power_y_im <= issue_im;
-    power_dd_re <= slicer_error(issue_re);
-    power_dd_im <= slicer_error(issue_im);
-  end
-
-  // Stage 2: distance from the modulus and slicer magnitude
   logic               distance_valid;
-  logic               distance_output;
-  logic signed [17:0] distance_re;
-  logic signed [17:0] distance_im;
-  logic signed [11:0] distance_y_re;
-  logic signed [11:0] distance_y_im;
-  logic signed [11:0] distance_dd_re;
-  logic signed [11:0] distance_dd_im;
-  logic        [12:0] distance_slicer_sum;
+  logic        [1:0]  distance_rail;
+  logic signed [17:0] distance;
+  logic signed [11:0] distance_y;
+  logic signed [11:0] distance_dd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       distance_valid <= 1'b0;
-      distance_output <= 1'b0;
+      distance_rail <= '0;
     end else begin
-      distance_valid <= power_valid;
-      distance_output <= power_output;
+      distance_valid <= issue_valid;
+      distance_rail <= issue_rail;
     end
   end
 
   always_ff @(posedge clk) begin
-    distance_re <= $signed({3'd0, power_re}) - $signed({2'd0, modulus});
-    distance_im <= $signed({3'd0, power_im}) - $signed({2'd0, modulus});
-    distance_y_re <= power_y_re;
-    distance_y_im <= power_y_im;
-    distance_dd_re <= power_dd_re;
-    distance_dd_im <= power_dd_im;
-    distance_slicer_sum <= {1'b0, magnitude(power_dd_re)} + {1'b0, magnitude(power_dd_im)};
+    distance <= $signed({3'd0, 15'(24'(issue_y * issue_y) >> 8)}) - $signed({2'd0, modulus});
+    distance_y <= issue_y;
+    distance_dd <= slicer_error(issue_y);
   end
 
-  // Stage 3: modulus product and window sums
+  // Stage 2: modulus product and window sums
   logic               product_valid;
-  logic               product_output;
-  logic signed [29:0] product_re;
-  logic signed [29:0] product_im;
-  logic signed [11:0] product_dd_re;
-  logic signed [11:0] product_dd_im;
-  logic        [19:0] window_sum [2];
+  logic        [1:0]  product_rail;
+  logic signed [29:0] product;
+  logic signed [11:0] product_dd;
+  logic        [11:0] slicer_magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      product_output <= 1'b0;
+      product_rail <= '0;
     end else begin
       product_valid <= distance_valid;
-      product_output <= distance_output;
+      product_rail <= distance_rail;
     end
   end
 
   always_ff @(posedge clk) begin
-    product_re <= distance_y_re * distance_re;
-    product_im <= distance_y_im * distance_im;
-    product_dd_re <= distance_dd_re;
-    product_dd_im <= distance_dd_im;
+    product <= distance_y * distance;
+    product_dd <= distance_dd;
   end
 
-  // Stage 4: mode error, window end
-  logic signed [17:0] cma_re;
-  logic signed [17:0] cma_im;
+  assign slicer_magnitude = distance_dd[11] ? 12'(-distance_dd) : distance_dd;
+
+  // Stage 3: mode error, window end after the Q rail
+  logic               product_output;
+  logic               product_last;
+  logic signed [17:0] cma;
   logic        [19:0] window_total;
   logic               below_conv;
   logic               above_loss;
@@ -219,16 +190,12 @@ module error_unit (
   logic               judge;
   logic               snapshot_first;
   logic               snapshot_pending;
-  logic        [23:0] mode_error [2];
-  logic               mode_cma [2];
 
-  assign cma_re = 18'((product_re + 30'sd2048) >>> 12);
-  assign cma_im = 18'((product_im + 30'sd2048) >>> 12);
-  assign window_total = window_sum[product_output];
-  assign below_conv = window_total < conv_threshold;
-  assign above_loss = window_total > loss_threshold;
+  assign product_output = product_rail[1];
+  assign product_last = product_valid & product_rail[0];
+  assign cma = 18'((product + 30'sd2048) >>> 12);
   assign mode_now = mode_dd[product_output];
-  assign judge = product_valid & window_end & ~window_cut;
+  assign judge = product_last & window_end & ~window_cut;
 
   always_comb begin
     mode_next = mode_now;
@@ -237,39 +204,73 @@ module error_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      if (mode_now) begin
-        mode_error[product_output] <= {product_dd_im, product_dd_re};
-      end else begin
-        mode_error[product_output] <= {sat12(cma_im), sat12(cma_re)};
-      end
+  // Mode errors, one register per rail
+  logic        [3:0]  mode_error_enable;
+  logic        [3:0]  mode_error_clk;
+  logic signed [11:0] mode_error [4];
+
+  for (genvar rail = 0; rail < 4; rail++) begin : gen_mode_error
+    logic signed [11:0] stored;
+
+    assign mode_error_enable[rail] = product_valid & (product_rail == 2'(rail));
+    assign mode_error[rail] = stored;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (mode_error_enable[rail]),
+      .scan_en   (scan_en),
+      .gated_clk (mode_error_clk[rail])
+    );
+
+    always_ff @(posedge mode_error_clk[rail]) begin
+      stored <= mode_now ? product_dd : sat12(cma);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      mode_cma[0] <= 1'b1;
-      mode_cma[1] <= 1'b1;
-    end else if (product_valid) begin
-      mode_cma[product_output] <= ~mode_now;
+      err_cma1 <= 1'b1;
+      err_cma2 <= 1'b1;
+    end else if (product_last & ~product_output) begin
+      err_cma1 <= ~mode_now;
+    end else if (product_last & product_output) begin
+      err_cma2 <= ~mode_now;
     end
   end
 
   // Window sums restart at each window end and at RESTART
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_sum[0] <= '0;
-      window_sum[1] <= '0;
-    end else if (startup | restart_req) begin
-      window_sum[0] <= '0;
-      window_sum[1] <= '0;
-    end else begin
-      if (distance_valid) begin
-        window_sum[distance_output] <= window_sum[distance_output] + 20'(distance_slicer_sum);
-      end
-      if (product_valid & window_end) begin
-        window_sum[product_output] <= '0;
+  logic [1:0]  window_enable;
+  logic [1:0]  window_clk;
+  logic [19:0] window_sum [2];
+
+  assign window_total = window_sum[product_output];
+  assign below_conv = window_total < conv_threshold;
+  assign above_loss = window_total > loss_threshold;
+
+  for (genvar output_index = 0; output_index < 2; output_index++) begin : gen_window
+    logic        window_add;
+    logic        window_clear;
+    logic [19:0] sum;
+
+    assign window_sum[output_index] = sum;
+    assign window_add = distance_valid & (distance_rail[1] == 1'(output_index));
+    assign window_clear = product_last & window_end & (product_output == 1'(output_index));
+    assign window_enable[output_index] = window_add | window_clear | startup | restart_req;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (window_enable[output_index]),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk[output_index])
+    );
+
+    always_ff @(posedge window_clk[output_index] or negedge rst_n) begin
+      if (!rst_n) begin
+        sum <= '0;
+      end else if (window_add & ~startup & ~restart_req) begin
+        sum <= sum + 20'(slicer_magnitude);
+      end else begin
+        sum <= '0;
       end
     end
   end
@@ -277,22 +278,33 @@ module error_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mode_dd <= '0;
-      window_error1 <= '0;
-      window_error2 <= '0;
     end else if (startup | restart_req) begin
       mode_dd <= '0;
-      if (startup) begin
-        window_error1 <= '0;
-        window_error2 <= '0;
-      end
-    end else if (product_valid) begin
+    end else if (product_last) begin
       mode_dd[product_output] <= mode_next;
-      if (window_end & ~product_output) begin
-        window_error1 <= window_total;
-      end
-      if (window_end & product_output) begin
-        window_error2 <= window_total;
-      end
+    end
+  end
+
+  logic status_clk;
+
+  clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (startup | (product_last & window_end)),
+    .scan_en   (scan_en),
+    .gated_clk (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_error1 <= '0;
+      window_error2 <= '0;
+    end else if (startup) begin
+      window_error1 <= '0;
+      window_error2 <= '0;
+    end else if (product_output) begin
+      window_error2 <= window_total;
+    end else begin
+      window_error1 <= window_total;
     end
   end
 
@@ -304,7 +316,7 @@ module error_unit (
       window_cut <= 1'b0;
     end else if (restart_req) begin
       window_cut <= 1'b1;
-    end else if (product_valid & product_output & window_end) begin
+    end else if (product_last & product_output & window_end) begin
       window_cut <= 1'b0;
     end
   end
@@ -313,35 +325,54 @@ module error_unit (
     if (!rst_n) begin
       snapshot_first <= 1'b0;
       snapshot_pending <= 1'b0;
-    end else if (product_valid & ~product_output) begin
+    end else if (product_last & ~product_output) begin
       snapshot_first <= judge & mode_next & below_conv;
-    end else if (product_valid & product_output) begin
+    end else if (product_last & product_output) begin
       snapshot_pending <= judge & snapshot_first & mode_next & below_conv;
     end
   end
 
-  // Stage 5: penalty and total error
-  logic        [23:0] penalty_base;
+  // Penalty and total error
+  logic signed [11:0] base_re;
+  logic signed [11:0] base_im;
   logic signed [17:0] total_re;
   logic signed [17:0] total_im;
+  logic        [1:0]  err_clk;
 
-  assign penalty_base = mode_error[penalty_output];
-  assign total_re = 18'($signed(penalty_base[11:0])) + 18'($signed(penalty[11:0]));
-  assign total_im = 18'($signed(penalty_base[23:12])) + 18'($signed(penalty[23:12]));
+  assign base_re = penalty_output ? mode_error[2] : mode_error[0];
+  assign base_im = penalty_output ? mode_error[3] : mode_error[1];
+  assign total_re = 18'(base_re) + 18'($signed(penalty[11:0]));
+  assign total_im = 18'(base_im) + 18'($signed(penalty[23:12]));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_err1_gate (
+    .clk       (clk),
+    .enable    (penalty_valid & ~penalty_output),
+    .scan_en   (scan_en),
+    .gated_clk (err_clk[0])
+  );
+
+  clock_gate u_err2_gate (
+    .clk       (clk),
+    .enable    (penalty_valid & penalty_output),
+    .scan_en   (scan_en),
+    .gated_clk (err_clk[1])
+  );
+
+  always_ff @(posedge err_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       err1 <= '0;
-      err2 <= '0;
-    end else if (penalty_valid & ~penalty_output) begin
+    end else begin
       err1 <= {sat12(total_im), sat12(total_re)};
-    end else if (penalty_valid & penalty_output) begin
-      err2 <= {sat12(total_im), sat12(total_re)};
     end
   end
 
-  assign err_cma1 = mode_cma[0];
-  assign err_cma2 = mode_cma[1];
+  always_ff @(posedge err_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      err2 <= '0;
+    end else begin
+      err2 <= {sat12(total_im), sat12(total_re)};
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,15 +401,15 @@ module error_unit (
 
   // Order checks
   assert property (@(posedge clk)
-    y_valid |-> ~issue_valid & ~power_valid & ~distance_valid & ~product_valid & ~errors_sent);
+    y_valid |-> ~issue_valid & ~distance_valid & ~product_valid & ~errors_sent);
 
   assert property (@(posedge clk)
-    penalty_valid & ~penalty_output |-> ~power_valid & ~distance_valid & ~product_valid);
+    penalty_valid |-> ~(product_valid & (product_output == penalty_output)) & ~(distance_valid & (distance_rail[1] == penalty_output)));
 
   assert property (@(posedge clk)
     correlation_done |-> errors_sent);
 
   assert property (@(posedge clk)
-    restart_req |-> ~issue_valid & ~power_valid & ~distance_valid & ~product_valid);
+    restart_req |-> ~issue_valid & ~distance_valid & ~product_valid);
 
 endmodule
