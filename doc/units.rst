@@ -60,8 +60,12 @@ register fields                    config_regs         datapath                 
 ``corr_req``, ``corr_write``,      config_regs         decorrelator                     indirect correlation access
 ``corr_address[3:0]``,
 ``corr_wdata``
-``corr_ack``, ``corr_rdata``       decorrelator        config_regs
+``corr_ack``, ``corr_rdata``       decorrelator        config_regs                      one cycle, 3 clocks after ``corr_req`` is taken; ``corr_rdata`` valid with it
 ``restart_req``                    config_regs         error_unit                       RESTART
+``symbol_position[7:0]``           error_unit          decorrelator                     n mod 256 of the symbol in flight, advancing one clock after its ``y_valid``
+``penalty_valid``,                 decorrelator        error_unit                       one output's penalty, one cycle, output 1 (``penalty_output`` 0) first;
+``penalty_output``, ``penalty``                                                         zero while ``decorr_en`` is 0
+``correlation_done``               decorrelator        error_unit                       cycle of the last correlation write of a symbol
 ``mode_dd``, ``window_error*``     error_unit          config_regs                      status
 ``snapshot_taken``                 tap_update          config_regs                      a snapshot has completed
 ``reply_valid``, ``reply_data``    config_regs         stream_out                       one reply beat
