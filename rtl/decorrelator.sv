@@ -528,7 +528,8 @@ module decorrelator (
   );
 
   // Word to write: the update, or a configuration rail on both halves.
-  // Start-up writes the reset value, zero.
+  // Start-up writes the reset value, zero, which holds because start-up only
+  // ever follows a core reset.
   logic access_start;
   logic word_clk;
 
