@@ -313,7 +313,6 @@ def read_lef_macros(paths):
     for path in paths:
         with open(path) as handle:
             text = handle.read()
-        found = 0
         for name, body in LEF_MACRO.findall(text):
             size = LEF_SIZE.search(body)
             if not size:
@@ -321,7 +320,6 @@ def read_lef_macros(paths):
             kind = LEF_CLASS.search(body)
             macro_class = " ".join(part for part in kind.groups() if part) if kind else ""
             macros[name] = (float(size.group(1)), float(size.group(2)), macro_class)
-            found += 1
-        if not found:
-            raise CheckError(f"{path}: no MACRO")
+    if not macros:
+        raise CheckError(f"no MACRO in {' '.join(paths)}")
     return macros
