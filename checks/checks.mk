@@ -1,0 +1,82 @@
+# Project checks beside sign-off, included by the project Makefile
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 4
+OPENROAD ?= openroad
+PNR_DIR ?= build/pnr
+LIB_DIR ?= build/lib
+NETLIST ?= build/synth/grundy_xpic.v
+KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Views
+CHECK_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+CHECK_SRAM_LEFS := $(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+CHECK_TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CHECK_LEFS := $(CHECK_TECH_LEF) $(LIB_DIR)/sg13g2_stdcell.lef $(CHECK_SRAM_LEFS)
+CHECK_KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECK_SRAM_LEFS)
+CHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/verilog/$(sram).v) \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_RC_FILE ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Layouts judged, the flow's stage files by default
+FINAL_DEF ?= $(PNR_DIR)/6_final.def
+SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
+CLOCK_DEF ?= $(FINAL_DEF)
+CLOCK_SPEF_SLOW ?= $(wildcard $(PNR_DIR)/6_final_slow.spef)
+CLOCK_SPEF_FAST ?= $(wildcard $(PNR_DIR)/6_final_fast.spef)
+UTILIZATION_STAGES ?= floorplan=$(PNR_DIR)/1_floorplan.def place=$(PNR_DIR)/3_place.def \
+	cts=$(PNR_DIR)/4_cts.def route=$(PNR_DIR)/5_route.def final=$(PNR_DIR)/6_final.def
+
+# The simulator's command line comes from the tools include
+define need_simulator
+$(if $(SIM_FOUR_STATE),,$(error SIM_FOUR_STATE is not set: the tools include must give the four-state simulator command))
+endef
+
+.PHONY: checks check-cells check-cells-synth check-hold check-clocks check-utilization check-scan check-reset
+
+checks: check-cells check-hold check-clocks check-utilization check-scan check-reset
+
+check-cells:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/cell_usage.py --def $(FINAL_DEF) --kit-lef $(CHECK_KIT_LEFS) \
+		--allowed-lef $(LIB_DIR)/sg13g2_stdcell.lef $(CHECK_SRAM_LEFS) \
+		--removed flow/library/removed_cells.txt --scan --output $(CHECKS_DIR)/cell_usage.rpt
+
+check-cells-synth: $(NETLIST)
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/cell_usage.py --verilog $(NETLIST) --kit-lef $(CHECK_KIT_LEFS) \
+		--allowed-lef $(LIB_DIR)/sg13g2_stdcell.lef $(CHECK_SRAM_LEFS) \
+		--removed flow/library/removed_cells.txt --output $(CHECKS_DIR)/cell_usage_synth.rpt
+
+check-hold:
+	@mkdir -p $(CHECKS_DIR)
+	CHECK_DESIGN=$(FINAL_DEF) CHECK_LEF_FILES="$(CHECK_LEFS)" \
+		$(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit checks/hold_buffers.tcl 2>&1 \
+		| grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(CHECKS_DIR)/hold_buffers.rpt
+
+check-clocks:
+	python3 checks/clock_report.py --tool "$(OPENROAD)" --threads $(CHECK_THREADS) --design $(CLOCK_DEF) \
+		--lef $(CHECK_LEFS) --sdc constraints/func.sdc --clocks core_clk tx_clk --corners slow fast \
+		--liberty slow=$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+		$(foreach sram,$(CHECK_SRAMS),--liberty slow=$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
+		--liberty fast=$(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+		$(foreach sram,$(CHECK_SRAMS),--liberty fast=$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib) \
+		$(if $(CLOCK_SPEF_SLOW),--spef slow=$(CLOCK_SPEF_SLOW)) $(if $(CLOCK_SPEF_FAST),--spef fast=$(CLOCK_SPEF_FAST)) \
+		--rc-script $(CHECK_RC_FILE) --work $(CHECKS_DIR)/clocks | tee $(CHECKS_DIR)/clock_report.rpt
+
+check-utilization:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/utilization.py --lef $(CHECK_LEFS) --stage $(UTILIZATION_STAGES) \
+		| tee $(CHECKS_DIR)/utilization.rpt
+
+check-scan:
+	$(need_simulator)
+	python3 checks/scan_shift.py --netlist $(SCAN_NETLIST) --lef $(CHECK_KIT_LEFS) --models $(CHECK_MODELS) \
+		--simulator '$(SIM_FOUR_STATE)' --work $(CHECKS_DIR)/scan_shift | tee $(CHECKS_DIR)/scan_shift.rpt
+
+check-reset: $(NETLIST)
+	$(need_simulator)
+	python3 checks/reset_check.py --rtl $(RTL) --netlist $(NETLIST) --models $(CHECK_MODELS) \
+		--simulator '$(SIM_FOUR_STATE)' --work $(CHECKS_DIR)/reset | tee $(CHECKS_DIR)/reset_check.rpt
