@@ -331,31 +331,22 @@ module tap_update
     end
   end
 
-  // Indirect tap access, issued the cycle after tap_req
+  // Indirect tap access, issued the cycle after tap_req. The request fields
+  // hold until tap_ack, so they are used as they come.
   logic       tap_seen;
   logic [2:0] tap_step;
-  logic       access_write;
-  logic       access_in_range;
-  logic [2:0] access_lane;
-  logic [5:0] access_address;
-  logic       access_half;
-  logic [31:0] access_data;
   logic [5:0] tap_product;
+  logic [2:0] tap_lane;
   logic [3:0] tap_cycle;
 
   assign tap_product = {tap_index, tap_subfilter};
+  assign tap_lane = lane_of(tap_product);
   assign tap_cycle = cycle_of(tap_product);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_seen <= 1'b0;
       tap_step <= '0;
-      access_write <= 1'b0;
-      access_in_range <= 1'b0;
-      access_lane <= '0;
-      access_address <= '0;
-      access_half <= 1'b0;
-      access_data <= '0;
       tap_ack <= 1'b0;
       tap_rdata <= '0;
     end else begin
@@ -363,21 +354,14 @@ module tap_update
       tap_ack <= 1'b0;
       if (tap_req && !tap_seen && tap_step == 3'd0) begin
         tap_step <= 3'd1;
-        access_write <= tap_write;
-        access_in_range <= tap_index < 4'(TAPS);
-        access_lane <= lane_of(tap_product);
-        access_address <= {tap_saved, 2'b00, tap_cycle[3:1]};
-        access_half <= tap_cycle[0];
-        access_data <= tap_wdata;
-      end else if (tap_step == 3'd1 && (access_write || !access_in_range)) begin
+      end else if (tap_step == 3'd1 && tap_write) begin
         tap_step <= '0;
         tap_ack <= 1'b1;
-        tap_rdata <= '0;
       end else if (tap_step == 3'd4) begin
         tap_step <= '0;
         tap_ack <= 1'b1;
-        tap_rdata <= access_half ? lane_read_data[64 * int'(access_lane) + 32 +: 32]
-                                 : lane_read_data[64 * int'(access_lane) +: 32];
+        tap_rdata <= tap_cycle[0] ? lane_read_data[64 * int'(tap_lane) + 32 +: 32]
+                                  : lane_read_data[64 * int'(tap_lane) +: 32];
       end else if (tap_step != 3'd0) begin
         tap_step <= tap_step + 3'd1;
       end
@@ -401,7 +385,7 @@ module tap_update
 
   assign startup_access = startup && startup_count < 9'd14;
   assign restore_access = restore_go || restore_step != 4'd0;
-  assign tap_access = tap_step == 3'd1 && access_in_range;
+  assign tap_access = tap_step == 3'd1;
 
   always_comb begin
     port_request = '0;
@@ -452,11 +436,11 @@ module tap_update
       port_mask = 2'b11;
       port_source = SOURCE_SNAPSHOT;
     end else if (tap_access) begin
-      port_request[LANE_BITS'(access_lane)] = 1'b1;
-      port_write = access_write;
-      port_address = access_address;
-      port_mask = access_half ? 2'b10 : 2'b01;
-      port_data = access_data;
+      port_request[LANE_BITS'(tap_lane)] = 1'b1;
+      port_write = tap_write;
+      port_address = {tap_saved, 2'b00, tap_cycle[3:1]};
+      port_mask = tap_cycle[0] ? 2'b10 : 2'b01;
+      port_data = tap_wdata;
     end
   end
 
