@@ -38,9 +38,11 @@ module mac_lane
   input  logic [31:0] port_data,
   input  logic        snapshot_capture,
 
-  // Tap correction of the current MAC cycle
+  // Tap correction of the current MAC cycle; with five lanes lane 4 takes
+  // the second one
   input  logic        update_now,
   input  logic [33:0] update_delta,
+  input  logic [33:0] update_delta_next,
 
   output logic [63:0] read_data,
   output logic        acc_valid,
@@ -105,12 +107,14 @@ module mac_lane
     end
   end
 
-  // Operand stage, MAC cycle c in cycle c+4
+  // Operand stage, MAC cycle c in cycle c+4. The macro keeps its output until
+  // its next read (the wrapper holds its read enable low for writes), so
+  // read_data still holds a word in the cycle after it arrives and the high
+  // half is taken from there.
   logic        operand_valid;
   logic [3:0]  operand_cycle;
   logic [19:0] sample_operand;
   logic [31:0] tap_operand;
-  logic [31:0] high_half;
   logic        read_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -130,8 +134,7 @@ module mac_lane
       2'b10: sample_operand <= mac_h_next;
       default: sample_operand <= mac_v_next;
     endcase
-    high_half <= read_data[63:32];
-    tap_operand <= read_valid ? read_data[31:0] : high_half;
+    tap_operand <= read_valid ? read_data[31:0] : read_data[63:32];
   end
 
   // Complex product
@@ -219,12 +222,14 @@ module mac_lane
   end
 
   // Tap adaptation on the operand stage, both halves written after the odd cycle
+  logic [33:0] delta;
   logic [31:0] adapted_tap;
   logic [31:0] adapted_low_half;
   logic        adapt_low_half;
 
-  assign adapted_tap = {adapt(tap_operand[31:16], update_delta[33:17]),
-                        adapt(tap_operand[15:0], update_delta[16:0])};
+  assign delta = (LANE == 4) ? update_delta_next : update_delta;
+  assign adapted_tap = {adapt(tap_operand[31:16], delta[33:17]),
+                        adapt(tap_operand[15:0], delta[16:0])};
 
   always_ff @(posedge clk) begin
     adapted_low_half <= adapted_tap;
