@@ -1,0 +1,256 @@
+# Floorplan: die and core, tracks, macros, keep-outs, pins, scan flops and bus bands
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_libraries
+read_verilog $netlist
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Scan twins
+# Every flop becomes its scan twin before the core is sized, so the core is
+# sized from the scan-inserted netlist. The grid must not exist yet, because
+# swapping masters under a built grid has crashed on this kit.
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Core size from the netlist's area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+foreach lib [$db getLibs] {
+  set site [$lib findSite CoreSite]
+  if {$site ne "NULL"} break
+}
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set rows [expr {int(round(sqrt($core_area / $die_aspect) / $row_height))}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(round($die_aspect * $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
+  $cell_area $macro_area $core_width $core_height $rows $sites]
+
+# Margins keep the die's ratio, on the row and site grid that the core starts on
+set core_margin_y [expr {$core_margin_rows * $row_height}]
+set core_margin_x [expr {round($die_aspect * $core_margin_y / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2.0 * $core_margin_x}]
+set die_height [expr {$core_height + 2.0 * $core_margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y \
+    [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+
+# Tracks on the cells' pin grid, which the die margins keep in step
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+set third [expr {($core_x1 - $core_x0) / 3.0}]
+set west_third_end [expr {$core_x0 + $third}]
+set east_third_start [expr {$core_x0 + 2.0 * $third}]
+
+# Macros
+# Positions snap down to the site and row grid so that rows end cleanly at a macro.
+proc snap_x {x} {
+  return [expr {$::core_x0 + floor(($x - $::core_x0) / $::site_width + 1e-6) * $::site_width}]
+}
+
+proc snap_y {y} {
+  return [expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height + 1e-6) * $::row_height}]
+}
+
+proc find_macro {master_name path_pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} continue
+    if {[string match $path_pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master_name match $path_pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc put_macro {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu [snap_x $x]] [dbu [snap_y $y]]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  puts [format "macro %-45s %-4s at %.2f %.2f" [$inst getName] $orient \
+    [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+set bank_master [$db findMaster $tap_bank_master]
+set bank_width [microns [$bank_master getHeight]]
+set bank_height [microns [$bank_master getWidth]]
+set history_width [microns [[$db findMaster $history_master] getWidth]]
+set history_height [microns [[$db findMaster $history_master] getHeight]]
+set bank_y [expr {$core_y0 + ($core_y1 - $core_y0 - $bank_height) / 2.0}]
+
+# The SRAM pins sit on the bottom edge of the LEF view, so R90 turns them to
+# the east and R270 to the west.
+# Lanes 0 and 1 share a channel, as do lanes 2 and 3, each pair with its pins inward.
+set x [expr {$core_x1 - $east_strip - $bank_width}]
+foreach {lane orient gap} [list 3 R270 $bank_channel 2 R90 $bank_pair_gap 1 R270 $bank_channel 0 R90 0] {
+  set inst [find_macro $tap_bank_master "gen_lane?$lane?*u_mac_lane*u_bank*"]
+  put_macro $inst $x $bank_y $orient
+  set x [expr {$x - $gap - $bank_width}]
+}
+
+set correlation_x [expr {$west_third_end - $correlation_gap - $bank_width}]
+put_macro [find_macro $tap_bank_master "*u_decorrelator*u_correlation_bank*"] \
+  $correlation_x $bank_y R270
+
+# The history banks sit in the corners, flush with the core, so no sliver of
+# rows is left between them and the edges.
+put_macro [find_macro $history_master "*u_decorrelator*u_history1*"] \
+  $core_x0 [expr {$core_y1 - $history_height}] R0
+put_macro [find_macro $history_master "*u_decorrelator*u_history2*"] \
+  $core_x0 $core_y0 MX
+
+# Keep-outs
+# Rows are cut back around each macro by the halo, which keeps cells off its pins.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+# Fixed pins first, then the streams spread over their stretch of edge.
+proc put_pin {name edge position layer} {
+  switch $edge {
+    north { set location [list $position [microns [[$::block getDieArea] yMax]]] }
+    south { set location [list $position [microns [[$::block getDieArea] yMin]]] }
+    west { set location [list [microns [[$::block getDieArea] xMin]] $position] }
+    east { set location [list [microns [[$::block getDieArea] xMax]] $position] }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+
+set bus_x0 [expr {$west_third_end + $bus_end_margin}]
+set bus_pitch [expr {($third - 2.0 * $bus_end_margin) / 128.0}]
+for {set bit 0} {$bit < 128} {incr bit} {
+  set x [expr {$bus_x0 + ($bit + 0.5) * $bus_pitch}]
+  put_pin "tx_bus_in\[$bit\]" north $x $pin_layer_vertical
+  put_pin "tx_bus_out\[$bit\]" south $x $pin_layer_vertical
+}
+put_pin tx_clk north [expr {$bus_x0 + 64 * $bus_pitch}] $pin_layer_vertical
+put_pin scan_tx_in north [expr {$bus_x0 - 2.0}] $pin_layer_vertical
+put_pin tx_rst_n north [expr {$bus_x0 - 5.0}] $pin_layer_vertical
+put_pin scan_tx_out south [expr {$bus_x0 - 2.0}] $pin_layer_vertical
+
+# The core clock enters at the middle of the west edge, where its tree is rooted.
+set middle_y [expr {($core_y0 + $core_y1) / 2.0}]
+put_pin core_clk west $middle_y $pin_layer_horizontal
+put_pin core_rst_n west [expr {$middle_y + 4.0}] $pin_layer_horizontal
+put_pin scan_en west [expr {$middle_y - 4.0}] $pin_layer_horizontal
+put_pin test_mode west [expr {$middle_y - 8.0}] $pin_layer_horizontal
+
+# Chain i runs through the i-th band of flops from the south, so its ports are
+# spread in that order over the west edge between the history banks.
+set open_y0 [expr {$core_y0 + $history_height + $macro_halo}]
+set open_y1 [expr {$core_y1 - $history_height - $macro_halo}]
+set band_height [expr {($open_y1 - $open_y0) / $core_chains}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set y [expr {$open_y0 + ($chain + 0.5) * $band_height}]
+  put_pin "scan_in\[$chain\]" west [expr {$y + 2.0}] $pin_layer_horizontal
+  put_pin "scan_out\[$chain\]" west [expr {$y - 2.0}] $pin_layer_horizontal
+}
+
+set stream_span 150.0
+set west_region "left:[expr {$middle_y - $stream_span}]-[expr {$middle_y + $stream_span}]"
+set east_region "right:[expr {$middle_y - $stream_span}]-[expr {$middle_y + $stream_span}]"
+set_io_pin_constraint -pin_names [get_ports s_axis_*] -region $west_region
+set_io_pin_constraint -pin_names [get_ports m_axis_*] -region $east_region
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+
+# Bus bands
+# Each bus stage is fenced into a band of rows at its own edge of the middle
+# third, so the bus keeps its bit order and the stage stays next to its pins.
+# A port may reach its flop through a buffer or two.
+proc bus_flop {net side depth} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set buffer [expr {$depth > 0 && [string match *_buf_* [$master getName]]}]
+    if {$side eq "in" && [$iterm isInputSignal]} {
+      if {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {$buffer} {
+        set flop [bus_flop [[$inst findITerm X] getNet] in [expr {$depth - 1}]]
+        if {$flop ne ""} {
+          return $flop
+        }
+      }
+    }
+    if {$side eq "out" && [$iterm isOutputSignal]} {
+      if {[$master isSequential]} {
+        return $inst
+      }
+      if {$buffer} {
+        return [bus_flop [[$inst findITerm A] getNet] out [expr {$depth - 1}]]
+      }
+    }
+  }
+  return ""
+}
+
+proc bus_flops {port_pattern side} {
+  set flops {}
+  foreach port [get_ports $port_pattern] {
+    set net [[$::block findBTerm [get_full_name $port]] getNet]
+    set flop [bus_flop $net $side 2]
+    if {$flop ne ""} {
+      lappend flops $flop
+    }
+  }
+  return $flops
+}
+
+proc fence {name x0 y0 x1 y1 insts} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  $region setRegionType EXCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "fence %s: %d cells in %.2f %.2f %.2f %.2f" $name [llength $insts] $x0 $y0 $x1 $y1]
+}
+
+set band [expr {$bus_band_rows * $row_height}]
+set stage1 [bus_flops tx_bus_in* in]
+set stage2 [bus_flops tx_bus_out* out]
+if {[llength $stage1] != 128 || [llength $stage2] != 128} {
+  error "floorplan: found [llength $stage1] and [llength $stage2] bus flops, expected 128 and 128"
+}
+fence bus_stage1 $west_third_end [expr {$core_y1 - $band}] $east_third_start $core_y1 $stage1
+fence bus_stage2 $west_third_end $core_y0 $east_third_start [expr {$core_y0 + $band}] $stage2
+
+save_stage 1_floorplan

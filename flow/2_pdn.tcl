@@ -1,0 +1,156 @@
+# Power grid: Metal1 rails, TopMetal1 straps, Metal5 over the history banks
+
+source [file join [file dirname [info script]] settings.tcl]
+
+read_libraries
+read_db $pnr_dir/1_floorplan.odb
+set block [ord::get_db_block]
+
+# Supply nets
+# VDDARRAY! is the SRAM array supply and joins VDD.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# Rails on Metal1 and vertical TopMetal1 straps, which are the block's supply
+# pins. The straps are laid out from the floorplan: close VDD and VSS pairs at
+# about the strap pitch in every column that is free of upright banks, so that
+# every channel between banks gets a pair, and one strap over each supply
+# window of each upright bank.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_x1 [microns [$core xMax]]
+
+proc on_grid {microns} {
+  return [format %.2f $microns]
+}
+
+proc topmetal1_strap {net center width} {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $width -pitch [expr {$::core_x1 - $::core_x0}] \
+    -offset [on_grid [expr {$center - $width / 2.0 - $::core_x0}]] -number_of_straps 1 -nets $net
+}
+
+# A pair must be one strap set: two separate straps this close lose the second.
+proc topmetal1_pair {center} {
+  set width $::topmetal1_strap_width
+  set spacing $::topmetal1_strap_spacing
+  add_pdn_stripe -grid core -layer TopMetal1 -width $width -spacing $spacing \
+    -pitch [expr {$::core_x1 - $::core_x0}] -number_of_straps 1 -nets {VDD VSS} \
+    -offset [on_grid [expr {$center - $width - $spacing / 2.0 - $::core_x0}]]
+}
+
+# The grid takes instance names as regular expressions
+proc exact_name {inst} {
+  return [list "^[string map {\\ \\\\ [ \\[ ] \\] . \\.} [$inst getName]]\$"]
+}
+
+# SRAM supply windows, measured from the pin edge of the macro
+set vdd_window 38.825
+set array_window 45.465
+set window_strap_width 6.0
+
+# Upright banks
+# Their Metal4 supply stripes run west-east, so a strap crosses every stripe
+# of its window and joins it by a via stack. The windows are 38.8 um (VDD!)
+# and 18.9 um (VDDARRAY!) wide, so regular straps would miss some of them.
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_bank_master} continue
+  set box [$inst getBBox]
+  set x0 [microns [$box xMin]]
+  set width [microns [$box getDX]]
+  set centers [list VDD 8.0 VSS 26.0 VDD [expr {($array_window + $width) / 2.0}]]
+  foreach {net center} $centers {
+    if {[$inst getOrient] eq "R90"} {
+      set center [expr {$width - $center}]
+    }
+    topmetal1_strap $net [expr {$x0 + $center}] $window_strap_width
+  }
+  lappend banks [list [expr {$x0 - $macro_halo}] [expr {$x0 + $width + $macro_halo}]]
+
+  define_pdn_grid -name "bank_[$inst getId]" -macro -instances [exact_name $inst] -halo 0 -grid_over_boundary
+  add_pdn_connect -grid "bank_[$inst getId]" -layers {Metal4 TopMetal1}
+}
+
+# Strap pairs in the free columns
+set free_start $core_x0
+foreach bank [lsort -real -index 0 $banks] {
+  lassign $bank bank_x0 bank_x1
+  lappend columns [list $free_start $bank_x0]
+  set free_start $bank_x1
+}
+lappend columns [list $free_start $core_x1]
+foreach column $columns {
+  lassign $column x0 x1
+  set pairs [expr {max(1, round(($x1 - $x0) / $topmetal1_strap_pitch))}]
+  for {set pair 0} {$pair < $pairs} {incr pair} {
+    topmetal1_pair [expr {$x0 + ($pair + 0.5) * ($x1 - $x0) / $pairs}]
+  }
+}
+
+# A pair in the gap beside each history bank, whose rows no column pair reaches
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $history_master} continue
+  set history_x1 [microns [[$inst getBBox] xMax]]
+  set next_x0 $core_x1
+  foreach bank $banks {
+    set bank_x0 [expr {[lindex $bank 0] + $macro_halo}]
+    if {$bank_x0 > $history_x1 && $bank_x0 < $next_x0} {
+      set next_x0 $bank_x0
+    }
+  }
+  topmetal1_pair [expr {($history_x1 + $next_x0) / 2.0}]
+  break
+}
+
+# History banks
+# Their stripes run north-south, so Metal5 straps cross them, two in the VDD!
+# band and two in the VDDARRAY! band, and join the TopMetal1 straps above.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $history_master} continue
+  set grid "history_[$inst getId]"
+  set height [microns [[$inst getBBox] getDY]]
+  define_pdn_grid -name $grid -macro -instances [exact_name $inst] -halo 0 -grid_over_boundary
+  set centers [list VDD 10.0 VSS 26.0 VDD [expr {$array_window + 16.0}] VSS [expr {$height - 16.0}]]
+  foreach {net center} $centers {
+    if {[$inst getOrient] eq "MX"} {
+      set center [expr {$height - $center}]
+    }
+    add_pdn_stripe -grid $grid -layer Metal5 -width $window_strap_width -pitch [expr {2 * $height}] \
+      -offset [on_grid [expr {$center - $window_strap_width / 2.0}]] -nets $net
+  }
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
+
+pdngen
+
+# Supply checks
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} {
+      puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "pdn: $unconnected supply pins are unconnected"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning -error_file $pnr_dir/reports/2_pdn_$net.rpt
+}
+
+save_stage 2_pdn
