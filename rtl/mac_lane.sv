@@ -334,7 +334,7 @@ module mac_lane
   );
 
   // Port plan: MAC reads in phases 1 to 9, update writes in 6, 8, 10, 0 and 2,
-  // snapshot writes in 4, and a request from tap_update never meets either
+  // snapshot writes in 4, everything else in frames without a slot
   logic update_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -359,5 +359,8 @@ module mac_lane
 
   assert property (@(posedge clk) disable iff (!rst_n)
     update_write |=> !update_write);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    port_request && !(port_write && port_source == SOURCE_SNAPSHOT) |-> !slot_frame && !slot_start);
 
 endmodule
