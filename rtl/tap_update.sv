@@ -151,7 +151,8 @@ module tap_update
     end
   end
 
-  // Error and step of the slot
+  // Error and step of the slot. A shift beyond 23 leaves nothing of a 22-bit
+  // gradient, just as 23 does, so the shifter stops there.
   logic [23:0] error_operand;
   logic [4:0]  step_shift;
   logic [4:0]  chosen_shift;
