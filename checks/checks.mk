@@ -23,6 +23,7 @@ CHECK_RC_FILE ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # Layouts judged, the flow's stage files by default
 FINAL_DEF ?= $(PNR_DIR)/6_final.def
 SCAN_DEF ?= $(FINAL_DEF)
+SCAN_CHAINS ?= $(wildcard $(PNR_DIR)/scan_chains.txt)
 CLOCK_DEF ?= $(FINAL_DEF)
 CLOCK_SPEF_SLOW ?= $(wildcard $(PNR_DIR)/6_final_slow.spef)
 CLOCK_SPEF_FAST ?= $(wildcard $(PNR_DIR)/6_final_fast.spef)
@@ -78,7 +79,8 @@ check-scan:
 		$(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit checks/write_netlist.tcl > $(CHECKS_DIR)/scan_shift/netlist.log 2>&1 \
 		|| { tail -n 5 $(CHECKS_DIR)/scan_shift/netlist.log; echo "SCAN SHIFT ERROR: no netlist from $(SCAN_DEF)"; exit 2; }
 	python3 checks/scan_shift.py --netlist $(CHECKS_DIR)/scan_shift/netlist.v --lef $(CHECK_KIT_LEFS) \
-		--models $(CHECK_MODELS) --simulator '$(SIM_FOUR_STATE)' --work $(CHECKS_DIR)/scan_shift \
+		--models $(CHECK_MODELS) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --simulator '$(SIM_FOUR_STATE)' \
+		--work $(CHECKS_DIR)/scan_shift \
 		| tee $(CHECKS_DIR)/scan_shift.rpt
 
 check-reset: $(NETLIST)

@@ -130,6 +130,7 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--simulator", default=os.environ.get("SIM_FOUR_STATE", ""),
                         help="four-state simulator command with {top} and {filelist}")
+    parser.add_argument("--chains", help="chain list of the layout flow: scan input, scan output, length, flops")
     parser.add_argument("--work", required=True, help="build folder of this check")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
@@ -150,6 +151,28 @@ def main():
     for scan_in, scan_out, flops, inverted, problem in chains:
         print(f"{scan_in + ' -> ' + scan_out:<28} {len(flops):>6} {inverted:>8}  {problem or 'complete'}")
     print(f"scan flops on no chain: {len(unchained)}" + (f" (such as {sorted(unchained)[0]})" if unchained else ""))
+
+    # Lengths that the layout flow stitched, where it lists them
+    listed = {}
+    if args.chains:
+        try:
+            with open(args.chains) as handle:
+                for line in handle:
+                    fields = line.split()
+                    if len(fields) >= 3 and fields[2].isdigit():
+                        listed[(fields[0], fields[1])] = int(fields[2])
+        except OSError as error:
+            print(f"SCAN SHIFT ERROR: {error}")
+            return 2
+        missing = [scan_in for scan_in, scan_out, _, _, _ in chains if (scan_in, scan_out) not in listed]
+        if missing:
+            print(f"SCAN SHIFT ERROR: {args.chains} does not list {', '.join(missing)}")
+            return 2
+        for index, (scan_in, scan_out, flops, inverted, problem) in enumerate(chains):
+            if not problem and listed[(scan_in, scan_out)] != len(flops):
+                chains[index] = (scan_in, scan_out, flops, inverted,
+                                 f"traced {len(flops)} flops, the flow lists {listed[(scan_in, scan_out)]}")
+                print(f"{scan_in}: {chains[index][4]}")
 
     if not args.simulator:
         print("SCAN SHIFT ERROR: no simulator command (SIM_FOUR_STATE)")
