@@ -40,3 +40,21 @@ $(PNR_DIR)/2_pdn.odb: flow/2_pdn.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.od
 
 $(PNR_DIR)/3_place.odb: flow/3_place.tcl flow/scan_stitch.tcl flow/settings.tcl $(PNR_DIR)/2_pdn.odb
 	$(call pnr_stage,3_place)
+
+# Picture of the placed layout
+PLACE_PICTURE ?= doc/placement.png
+
+place-picture: $(PLACE_PICTURE)
+
+$(PLACE_PICTURE): flow/picture.tcl $(PNR_DIR)/3_place.odb
+	$(PNR_ENV) DEF=$(PNR_DIR)/3_place.def PNG=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+# Floorplan and scan targets held against the placed layout, and the check
+# shown to fail on a copy with one bus pin moved
+check-place: $(PNR_DIR)/3_place.odb
+	python3 checks/placement_check.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/3_place.def \
+		--settings flow/settings.tcl --lef $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --self-test \
+		> $(PNR_DIR)/reports/placement_check.rpt || { grep -E '^FAIL|passed' $(PNR_DIR)/reports/placement_check.rpt; exit 1; }
+	grep -E 'passed|self test' $(PNR_DIR)/reports/placement_check.rpt

@@ -1,0 +1,589 @@
+#!/usr/bin/env python3
+"""Hold the placed layout and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import shutil
+import sys
+import tempfile
+
+CORE_CHAINS = 8
+TARGET_UTILIZATION = 0.52
+UTILIZATION_TOLERANCE = 0.01
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.005
+BANK_CHANNEL = 60.0
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+TAP_BANK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+HISTORY_BANK = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+
+# Views
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        macro = None
+        pin = None
+        layer = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+                    masters[words[1]] = macro
+                elif macro is None:
+                    continue
+                elif words[0] == "CLASS" and pin is None:
+                    macro["class"] = words[1]
+                elif words[0] == "SIZE":
+                    macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN":
+                    pin = {"direction": "", "use": "SIGNAL", "rects": []}
+                    macro["pins"][words[1]] = pin
+                elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] in macro["pins"]:
+                    pin = None
+                elif pin is not None and words[0] == "DIRECTION":
+                    pin["direction"] = words[1]
+                elif pin is not None and words[0] == "USE":
+                    pin["use"] = words[1]
+                elif pin is not None and words[0] == "LAYER":
+                    layer = words[1]
+                elif pin is not None and words[0] == "RECT":
+                    pin["rects"].append((layer, *map(float, words[1:5])))
+    return masters
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "regions": {}, "groups": {},
+              "special_layers": set(), "units": 1000.0}
+    with open(path) as source:
+        text = source.read()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    design["units"] = float(units.group(1))
+    scale = design["units"]
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) / scale for value in die.groups())
+
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+        design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale, y / scale))
+
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for statement in section.split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        status = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        place = None
+        if status:
+            place = (status.group(1), int(status.group(2)) / scale, int(status.group(3)) / scale, status.group(4))
+        design["components"][unescape(words[1])] = {"master": words[2], "place": place}
+
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for statement in section.split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        pin = {"net": None, "layer": None, "location": None, "special": "+ SPECIAL" in statement,
+               "direction": direction.group(1) if direction else "",
+               "layers": re.findall(r"\+ LAYER (\S+)", statement)}
+        net = re.search(r"\+ NET (\S+)", statement)
+        if net:
+            pin["net"] = unescape(net.group(1))
+        if pin["layers"]:
+            pin["layer"] = pin["layers"][0]
+        placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+        if placed:
+            pin["location"] = (int(placed.group(1)) / scale, int(placed.group(2)) / scale)
+        design["pins"][unescape(words[1])] = pin
+
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for statement in section.split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        terms = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+        design["nets"][unescape(words[1])] = [(unescape(inst), pin) for inst, pin in terms]
+
+    section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
+    if section:
+        design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\w+) \d+", section.group(1)))
+
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if section:
+        for region in re.finditer(r"- (\S+) \( (\d+) (\d+) \) \( (\d+) (\d+) \)", section.group(1)):
+            design["regions"][region.group(1)] = tuple(int(value) / scale for value in region.groups()[1:])
+    section = re.search(r"^GROUPS \d+ ;(.*?)^END GROUPS", text, re.M | re.S)
+    if section:
+        for statement in section.group(1).split(";"):
+            words = statement.split()
+            if len(words) >= 2 and words[0] == "-":
+                members = [unescape(word) for word in statement.split("+")[0].split()[2:]]
+                region = re.search(r"\+ REGION (\S+)", statement)
+                design["groups"][words[1]] = {"members": members,
+                                              "region": region.group(1) if region else words[1]}
+    return design
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+# Geometry
+
+def transform(rect, orient, width, height):
+    """A rectangle of a master in the placed orientation, relative to the placed origin."""
+    x0, y0, x1, y1 = rect
+    points = [(x0, y0), (x1, y1)]
+    mapped = []
+    for x, y in points:
+        if orient == "N":
+            mapped.append((x, y))
+        elif orient == "S":
+            mapped.append((width - x, height - y))
+        elif orient == "W":
+            mapped.append((height - y, x))
+        elif orient == "E":
+            mapped.append((y, width - x))
+        elif orient == "FN":
+            mapped.append((width - x, y))
+        elif orient == "FS":
+            mapped.append((x, height - y))
+        elif orient == "FW":
+            mapped.append((y, x))
+        elif orient == "FE":
+            mapped.append((height - y, width - x))
+    xs = [point[0] for point in mapped]
+    ys = [point[1] for point in mapped]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def outline(component, masters):
+    width, height = masters[component["master"]]["size"]
+    _, x, y, orient = component["place"]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return x, y, x + width, y + height
+
+
+def pin_edge(component, masters):
+    """Which edge of a placed macro holds its signal pins."""
+    master = masters[component["master"]]
+    width, height = master["size"]
+    _, x, y, orient = component["place"]
+    box = outline(component, masters)
+    counts = {"west": 0, "east": 0, "south": 0, "north": 0}
+    for pin in master["pins"].values():
+        if pin["use"] != "SIGNAL":
+            continue
+        for _, *rect in pin["rects"]:
+            x0, y0, x1, y1 = transform(rect, orient, width, height)
+            x0, y0, x1, y1 = x0 + x, y0 + y, x1 + x, y1 + y
+            distances = {"west": x0 - box[0], "east": box[2] - x1, "south": y0 - box[1], "north": box[3] - y1}
+            counts[min(distances, key=distances.get)] += 1
+    return max(counts, key=counts.get)
+
+
+# Checks
+
+class Checks:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def expect(self, condition, name, detail):
+        if condition:
+            self.passes += 1
+            print(f"pass  {name}: {detail}")
+        else:
+            self.failures.append(name)
+            print(f"FAIL  {name}: {detail}")
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as source:
+        for line in source:
+            match = re.match(r"set (\w+) (\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def core_box(design):
+    rows = design["rows"]
+    return (min(row[0] for row in rows), min(row[1] for row in rows),
+            max(row[2] for row in rows), max(row[1] for row in rows))
+
+
+def driver_of(design, masters, net):
+    for inst, pin in design["nets"].get(net, []):
+        if inst == "PIN":
+            if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                return ("PIN", pin)
+            continue
+        component = design["components"].get(inst)
+        if component and masters[component["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+            return (inst, pin)
+    return None
+
+
+def net_of(design, inst, pin):
+    for net, terms in design["nets_by_term"].get(inst, {}).items():
+        if pin in terms:
+            return net
+    return None
+
+
+def index_terms(design):
+    by_term = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            by_term.setdefault(inst, {}).setdefault(net, set()).add(pin)
+    design["nets_by_term"] = by_term
+
+
+def trace_back(design, masters, net, through=("A", "CLK"), depth=20):
+    """The port at the root of a net, through buffers, inverters and clock gates."""
+    for _ in range(depth):
+        driver = driver_of(design, masters, net)
+        if driver is None:
+            return None
+        inst, pin = driver
+        if inst == "PIN":
+            return pin
+        master = masters[design["components"][inst]["master"]]
+        inputs = [name for name in through if name in master["pins"]]
+        if not inputs:
+            return None
+        net = net_of(design, inst, inputs[0])
+        if net is None:
+            return None
+    return None
+
+
+def check_floorplan(checks, floorplan, masters):
+    die = floorplan["die"]
+    core = core_box(floorplan)
+    core_height = core[3] - core[1] + masters_row_height(floorplan)
+    core = (core[0], core[1], core[2], core[1] + core_height)
+    die_aspect = (die[2] - die[0]) / (die[3] - die[1])
+    core_aspect = (core[2] - core[0]) / (core[3] - core[1])
+    checks.expect(abs(die_aspect / ASPECT - 1) < ASPECT_TOLERANCE, "die_aspect", f"{die_aspect:.4f}")
+    checks.expect(abs(core_aspect / ASPECT - 1) < ASPECT_TOLERANCE, "core_aspect", f"{core_aspect:.4f}")
+    margins = (core[0] - die[0], core[1] - die[1])
+    checks.expect(abs(margins[0] / margins[1] / ASPECT - 1) < 0.02, "margins",
+                  f"{margins[0]:.2f} um west and east, {margins[1]:.2f} um south and north")
+
+    area = 0.0
+    for component in floorplan["components"].values():
+        width, height = masters[component["master"]]["size"]
+        area += width * height
+    utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
+    checks.expect(abs(utilization - TARGET_UTILIZATION) < UTILIZATION_TOLERANCE, "utilization",
+                  f"{100 * utilization:.1f}% of the core at the floorplan, cells and macros")
+    return core
+
+
+def masters_row_height(design):
+    heights = sorted({row[1] for row in design["rows"]})
+    return min(b - a for a, b in zip(heights, heights[1:]))
+
+
+def check_macros(checks, placed, masters, core, halo):
+    third = (core[2] - core[0]) / 3.0
+    middle = (core[0] + third, core[0] + 2 * third)
+    macros = {name: component for name, component in placed["components"].items()
+              if masters[component["master"]]["class"] == "BLOCK"}
+    checks.expect(len(macros) == 7, "macro_count", f"{len(macros)} macros")
+
+    boxes = {}
+    for name, component in sorted(macros.items()):
+        status, x, y, orient = component["place"]
+        box = outline(component, masters)
+        boxes[name] = box
+        on_grid = abs(x * 1000 / 5 - round(x * 1000 / 5)) < 1e-6 and abs(y * 1000 / 5 - round(y * 1000 / 5)) < 1e-6
+        inside = box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6
+        clear = box[2] <= middle[0] or box[0] >= middle[1]
+        checks.expect(status in ("FIXED", "FIRM") and on_grid and inside, f"macro_legal {name}",
+                      f"{status} at {x:.3f} {y:.3f} {orient}")
+        checks.expect(clear, f"macro_outside_middle {name}", f"x {box[0]:.2f} to {box[2]:.2f}, middle third {middle[0]:.2f} to {middle[1]:.2f}")
+
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        for second in names[index + 1:]:
+            a, b = boxes[first], boxes[second]
+            overlap = a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+            if overlap:
+                checks.expect(False, "macro_overlap", f"{first} and {second}")
+
+    crowding = 0
+    for name, component in placed["components"].items():
+        if name in macros or component["place"] is None:
+            continue
+        cell = outline(component, masters)
+        for box in boxes.values():
+            if cell[0] < box[2] + halo - 1e-6 and box[0] - halo < cell[2] - 1e-6 and \
+                    cell[1] < box[3] + halo - 1e-6 and box[1] - halo < cell[3] - 1e-6:
+                crowding += 1
+                break
+    checks.expect(crowding == 0, "macro_keepout", f"{crowding} cells within {halo} um of a macro")
+
+    # Tap banks upright in the east third, each pair's pins facing its channel
+    banks = {}
+    for name, component in macros.items():
+        lane = re.search(r"gen_lane\[(\d+)\]", name)
+        if component["master"] == TAP_BANK and lane:
+            banks[int(lane.group(1))] = (name, component)
+    checks.expect(sorted(banks) == [0, 1, 2, 3], "tap_banks", f"lanes {sorted(banks)}")
+    for lane, (name, component) in sorted(banks.items()):
+        box = boxes[name]
+        edge = pin_edge(component, masters)
+        wanted = "east" if lane % 2 == 0 else "west"
+        upright = box[3] - box[1] > box[2] - box[0]
+        checks.expect(upright and box[0] >= middle[1] and edge == wanted, f"tap_bank {lane}",
+                      f"{'upright' if upright else 'lying'}, pins {edge}, x {box[0]:.2f}")
+    for left, right in ((0, 1), (2, 3)):
+        if left in banks and right in banks:
+            channel = boxes[banks[right][0]][0] - boxes[banks[left][0]][2]
+            checks.expect(abs(channel - BANK_CHANNEL) < 0.5, f"bank_channel {left}-{right}", f"{channel:.2f} um")
+
+    for name, component in macros.items():
+        box = boxes[name]
+        edge = pin_edge(component, masters)
+        if "correlation_bank" in name:
+            upright = box[3] - box[1] > box[2] - box[0]
+            checks.expect(upright and box[2] <= middle[0] and edge == "west", "correlation_bank",
+                          f"{'upright' if upright else 'lying'}, pins {edge}, east edge {box[2]:.2f}")
+        elif "history1" in name:
+            checks.expect(box[2] <= middle[0] and abs(box[3] - core[3]) < 5.0 and edge == "south", "history1",
+                          f"north edge {box[3]:.2f}, pins {edge}")
+        elif "history2" in name:
+            checks.expect(box[2] <= middle[0] and abs(box[1] - core[1]) < 5.0 and edge == "north", "history2",
+                          f"south edge {box[1]:.2f}, pins {edge}")
+
+
+def pin_side(pin, die):
+    x, y = pin["location"]
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def check_pins(checks, placed, core):
+    die = placed["die"]
+    third = (core[2] - core[0]) / 3.0
+    middle = (core[0] + third, core[0] + 2 * third)
+    sides = {"west": [r"s_axis_.*", "core_clk", "core_rst_n", "scan_en", "test_mode", r"scan_in\[\d+\]", r"scan_out\[\d+\]"],
+             "east": [r"m_axis_.*"],
+             "north": ["tx_clk", "tx_rst_n", r"tx_bus_in\[\d+\]", "scan_tx_in"],
+             "south": [r"tx_bus_out\[\d+\]", "scan_tx_out"]}
+    misplaced = []
+    for name, pin in placed["pins"].items():
+        if pin["special"]:
+            continue
+        wanted = [side for side, patterns in sides.items() if any(re.fullmatch(pattern, name) for pattern in patterns)]
+        if len(wanted) != 1 or pin["location"] is None or pin_side(pin, die) != wanted[0]:
+            misplaced.append(name)
+    checks.expect(not misplaced, "pin_sides", f"{len(misplaced)} misplaced {misplaced[:6]}")
+
+    layers = {pin["layer"] for pin in placed["pins"].values() if not pin["special"]}
+    checks.expect(layers <= set(SIGNAL_LAYERS), "pin_layers", f"{sorted(layers)}")
+
+    for bus in ("tx_bus_in", "tx_bus_out"):
+        xs = [placed["pins"][f"{bus}[{bit}]"]["location"][0] for bit in range(128) if f"{bus}[{bit}]" in placed["pins"]]
+        ordered = len(xs) == 128 and all(a < b for a, b in zip(xs, xs[1:]))
+        within = bool(xs) and min(xs) >= middle[0] and max(xs) <= middle[1]
+        checks.expect(ordered and within, f"{bus}_order",
+                      f"{len(xs)} bits, x {min(xs, default=0):.2f} to {max(xs, default=0):.2f}, bit 0 west")
+        scan = "scan_tx_in" if bus == "tx_bus_in" else "scan_tx_out"
+        if scan in placed["pins"] and xs:
+            x = placed["pins"][scan]["location"][0]
+            beside = min(abs(x - xs[0]), abs(x - xs[-1])) < 20.0
+            checks.expect(beside, f"{scan}_beside_bus", f"x {x:.2f}")
+
+
+def check_layers(checks, placed, settings):
+    low, high = settings.get("signal_layers", "-").split("-")
+    checks.expect(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, "signal_layers", f"{low} to {high}")
+    checks.expect("TopMetal2" not in placed["special_layers"], "no_topmetal2",
+                  f"supply layers {sorted(placed['special_layers'])}")
+
+
+def check_bands(checks, placed, masters, core, band_rows):
+    row_height = masters_row_height(placed)
+    for group, port, edge in (("bus_stage1", "tx_bus_in", "north"), ("bus_stage2", "tx_bus_out", "south")):
+        region = placed["regions"].get(group)
+        members = placed["groups"].get(group, {}).get("members", [])
+        if region is None:
+            checks.expect(False, f"{group}_band", "no region")
+            continue
+        rows = round((region[3] - region[1]) / row_height)
+        at_edge = abs(region[3] - core[3]) < 1e-3 if edge == "north" else abs(region[1] - core[1]) < 1e-3
+        outside = 0
+        for name in members:
+            component = placed["components"].get(name)
+            if component is None or component["place"] is None:
+                outside += 1
+                continue
+            box = outline(component, masters)
+            if box[0] < region[0] - 1e-6 or box[2] > region[2] + 1e-6 or box[1] < region[1] - 1e-6 or box[3] > region[3] + 1e-6:
+                outside += 1
+        checks.expect(rows == band_rows and at_edge and outside == 0, f"{group}_band",
+                      f"{rows} rows at the {edge} edge, {len(members)} members, {outside} outside")
+
+        # Bit order of the stage: x of each bit's flop against its bit index
+        xs = []
+        for bit in range(128):
+            flop = bus_flop(placed, masters, f"{port}[{bit}]", edge == "north")
+            if flop:
+                xs.append(outline(placed["components"][flop], masters)[0])
+        inversions = sum(1 for a, b in zip(xs, xs[1:]) if b < a - 20.0)
+        checks.expect(len(xs) == 128 and inversions <= 4, f"{group}_bit_order",
+                      f"{len(xs)} flops found, {inversions} steps back by over 20 um")
+
+
+def bus_flop(placed, masters, port, input_side):
+    net = placed["pins"].get(port, {}).get("net")
+    for _ in range(4):
+        if net is None:
+            return None
+        terms = placed["nets"].get(net, [])
+        if input_side:
+            loads = [(inst, pin) for inst, pin in terms if inst != "PIN"]
+            flops = [inst for inst, pin in loads if pin == "D"]
+            if flops:
+                return flops[0]
+            buffers = [inst for inst, pin in loads if pin == "A"]
+            if not buffers:
+                return None
+            net = net_of(placed, buffers[0], "X")
+        else:
+            driver = driver_of(placed, masters, net)
+            if driver is None or driver[0] == "PIN":
+                return None
+            if "SCD" in masters[placed["components"][driver[0]]["master"]]["pins"]:
+                return driver[0]
+            net = net_of(placed, driver[0], "A")
+    return None
+
+
+def scan_loads(placed, net, pin_name="SCD", depth=12):
+    """Scan inputs (or ports) that a net reaches, through the buffers and inverter pairs that repair put in."""
+    found = []
+    for inst, pin in placed["nets"].get(net, []):
+        if pin_name == "PIN" and inst == "PIN":
+            found.append(pin)
+        elif pin_name != "PIN" and pin == pin_name:
+            found.append(inst)
+        elif pin == "A" and depth > 0 and inst != "PIN":
+            master = placed["components"][inst]["master"]
+            output = "X" if "_buf_" in master else "Y" if "_inv_" in master else None
+            if output:
+                found.extend(scan_loads(placed, net_of(placed, inst, output), pin_name, depth - 1))
+    return found
+
+
+def check_chains(checks, placed, masters):
+    flops = {name for name, component in placed["components"].items()
+             if "SCD" in masters[component["master"]]["pins"] and "GCLK" not in masters[component["master"]]["pins"]}
+    plain = [name for name, component in placed["components"].items()
+             if masters[component["master"]]["class"] == "CORE" and "CLK" in masters[component["master"]]["pins"]
+             and "SCD" not in masters[component["master"]]["pins"] and "GCLK" not in masters[component["master"]]["pins"]]
+    checks.expect(not plain, "all_scan", f"{len(plain)} flops without scan {plain[:3]}")
+
+    resets = {pin for pin in placed["pins"] if re.fullmatch(r"\w*rst_n", pin)}
+    first_stages = set()
+    for name in flops:
+        net = net_of(placed, name, "D")
+        if net and trace_back(placed, masters, net, through=("A",)) in resets:
+            first_stages.add(name)
+
+    chains = {}
+    seen = set()
+    for index in range(CORE_CHAINS):
+        chains[f"scan_in[{index}]"] = f"scan_out[{index}]"
+    chains["scan_tx_in"] = "scan_tx_out"
+    lengths = {}
+    for scan_in, scan_out in chains.items():
+        net = placed["pins"].get(scan_in, {}).get("net")
+        order = []
+        while net is not None:
+            loads = scan_loads(placed, net)
+            if len(loads) != 1 or loads[0] in seen:
+                break
+            order.append(loads[0])
+            seen.add(loads[0])
+            net = net_of(placed, loads[0], "Q")
+        ends_at_port = net is not None and scan_out in scan_loads(placed, net, "PIN")
+        roots = {trace_back(placed, masters, net_of(placed, flop, "CLK")) for flop in order}
+        last_stage = bool(order) and order[-1] in first_stages
+        lengths[scan_in] = len(order)
+        checks.expect(ends_at_port and len(roots) == 1 and not last_stage, f"chain {scan_in}",
+                      f"{len(order)} flops to {scan_out if ends_at_port else 'nowhere'}, clocks {sorted(r or '?' for r in roots)}"
+                      + (", ends on a synchronizer's first stage" if last_stage else ""))
+    checks.expect(seen == flops, "chains_cover", f"{len(seen)} of {len(flops)} scan flops in a chain")
+    core = [lengths[f"scan_in[{index}]"] for index in range(CORE_CHAINS)]
+    checks.expect(max(core) - min(core) <= 2, "chains_balanced", f"core chains of {min(core)} to {max(core)} flops")
+
+
+def run(arguments):
+    masters = read_lef(arguments.lef)
+    floorplan = read_def(arguments.floorplan)
+    placed = read_def(arguments.placed)
+    index_terms(placed)
+    settings = read_settings(arguments.settings)
+    checks = Checks()
+    core = check_floorplan(checks, floorplan, masters)
+    check_macros(checks, placed, masters, core, float(settings["macro_halo"]))
+    check_pins(checks, placed, core)
+    check_layers(checks, placed, settings)
+    check_bands(checks, placed, masters, core, int(settings["bus_band_rows"]))
+    check_chains(checks, placed, masters)
+    print(f"{checks.passes} passed, {len(checks.failures)} failed")
+    return not checks.failures
+
+
+def self_test(arguments):
+    """The check must fail on a placed layout with one bus pin moved to the wrong edge."""
+    with tempfile.TemporaryDirectory() as folder:
+        moved = os.path.join(folder, "moved_pin.def")
+        with open(arguments.placed) as source:
+            text = source.read()
+        statement = re.search(r"(    - tx_bus_in\[5\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.S)
+        if statement is None:
+            print("FAIL  self_test: no placed pin tx_bus_in[5] to move")
+            return False
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
+        moved_text = text[:statement.start(2)] + f"{die[2]} {int(die[3]) // 2}" + statement.group(4) + "W" + text[statement.end(5):]
+        with open(moved, "w") as target:
+            target.write(moved_text)
+        shutil.copy(arguments.floorplan, os.path.join(folder, "floorplan.def"))
+        bad = argparse.Namespace(**vars(arguments))
+        bad.placed = moved
+        print("self test: tx_bus_in[5] moved to the east edge")
+        failed = not run(bad)
+    print(f"self test: the moved pin {'was' if failed else 'was NOT'} caught")
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--placed", required=True, help="DEF of the placement stage")
+    parser.add_argument("--settings", required=True, help="the flow's settings script")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF views")
+    parser.add_argument("--self-test", action="store_true", help="also show that a moved pin fails")
+    arguments = parser.parse_args()
+    passed = run(arguments)
+    if arguments.self_test:
+        passed = self_test(arguments) and passed
+    sys.exit(0 if passed else 1)
+
+
+if __name__ == "__main__":
+    main()
