@@ -223,7 +223,7 @@ def main():
         total = sum(lengths)
         print(f"SCAN SHIFT PASS: {len(chains)} chains, {total} flops, lengths {' '.join(map(str, lengths))}")
         return 0
-    print(f"SCAN SHIFT FAIL: {len(broken)} chains broken in the netlist; simulation says "
+    print(f"SCAN SHIFT FAIL: the trace fails on {len(broken)} of {len(chains)} chains, the simulation says "
           f"{re.search(r'^SHIFT .*$', text, re.M).group()}")
     return 1
 
