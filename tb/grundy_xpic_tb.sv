@@ -11,7 +11,6 @@ module grundy_xpic_tb;
   localparam int TX_RESUME_EDGES = 8;
   localparam int PROGRESS_WATCHDOG = 4000;
   localparam int DRAIN_CYCLES = 200;
-  localparam int MISMATCH_REPORTS = 8;
   localparam int STEADY_SKIP = 16;
   localparam int STEADY_MIN_SYMBOLS = 64;
   localparam int WINDOW_CHECK_SYMBOLS = 271;
@@ -81,6 +80,7 @@ module grundy_xpic_tb;
   bit config_phase_run = 1'b0;
   int tx_reset_pulses = 0;
   int beat_limit = 0;
+  int mismatch_reports = 8;
 
   // Vectors
   beat_t first_input[$];
@@ -233,6 +233,7 @@ module grundy_xpic_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("mismatches=%d", mismatch_reports));
 
     if (test_name == "workload") begin
       first_case = "workload";
@@ -501,7 +502,7 @@ module grundy_xpic_tb;
             first_mismatch = $sformatf("output beat %0d differs", expect_index);
           note($sformatf("MISMATCH output beat %0d, cycle %0d: expected %s, got %s", expect_index, cycle,
                    describe(expect_beats[expect_index][49:0]), describe(beat)));
-          if (mismatches >= MISMATCH_REPORTS) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
+          if (mismatches >= mismatch_reports) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
         end
         expect_index++;
         head_seen = 1'b0;
@@ -626,19 +627,8 @@ module grundy_xpic_tb;
     real average;
     int steady;
     longint steady_cycles;
-    for (int i = 0; i < 12; i++) begin
-      if (config_phase_run && config_beats_sent >= 12 && !config_phase_seen[i])
-        fail($sformatf("no configuration beat was presented at frame phase %0d", i));
-    end
-    check_held_phases();
-    if (core_reset_run && core_resets_seen < 2) fail("the core reset never came");
-    if (tx_reset_run && tx_resets_done < tx_reset_pulses)
-      fail($sformatf("only %0d of %0d transmit resets came in traffic", tx_resets_done, tx_reset_pulses));
-    if (mismatches > 0) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
-    if (latency_symbols == 0) fail("no symbol left without an output stall in front of it, so latency went unchecked");
-
     note($sformatf("bench: latency checked on %0d symbols, worst %0d cycles", latency_symbols, worst_latency));
-    if (config_phase_run) note($sformatf("bench: %0d configuration beats, presented at every frame phase", config_beats_sent));
+    if (config_phase_run) note($sformatf("bench: %0d configuration beats", config_beats_sent));
     if (tx_reset_run) note($sformatf("bench: %0d transmit resets in traffic", tx_resets_done));
     note($sformatf("bench: transmit bus checked on %0d tx_clk cycles", tx_checked));
 
@@ -658,6 +648,17 @@ module grundy_xpic_tb;
       if (average > CYCLES_PER_SYMBOL_LIMIT)
         fail($sformatf("%.2f cycles per symbol, more than %.1f", average, CYCLES_PER_SYMBOL_LIMIT));
     end
+
+    for (int i = 0; i < 12; i++) begin
+      if (config_phase_run && config_beats_sent >= 12 && !config_phase_seen[i])
+        fail($sformatf("no configuration beat was presented at frame phase %0d", i));
+    end
+    check_held_phases();
+    if (core_reset_run && core_resets_seen < 2) fail("the core reset never came");
+    if (tx_reset_run && tx_resets_done < tx_reset_pulses)
+      fail($sformatf("only %0d of %0d transmit resets came in traffic", tx_resets_done, tx_reset_pulses));
+    if (mismatches > 0) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
+    if (latency_symbols == 0) fail("no symbol left without an output stall in front of it, so latency went unchecked");
 
     if (!finished) begin
       finished = 1'b1;
