@@ -191,7 +191,7 @@ foreach chain $chains {
     }
   }
 
-  puts $chain_file "$scan_in $scan_out [llength $flops] [lmap inst $flops {plain_name $inst}]"
+  puts $chain_file "$scan_in $scan_out [llength $flops] [join [lmap inst $flops {plain_name $inst}] " "]"
   puts $report [format "%-12s %-12s %6d  %s ... %s" $scan_in $scan_out [llength $flops] \
     [plain_name [lindex $flops 0]] [plain_name [lindex $flops end]]]
 }

@@ -46,7 +46,7 @@ set topmetal1_strap_spacing 2.0
 # Placement and routing
 set signal_layers Metal2-Metal5
 set place_density 0.62
-set wire_layer_adjustment 0.30
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # Reading the views and checkpoints
 
