@@ -92,6 +92,11 @@ module config_regs
   logic [31:0] register_word;
   logic [31:0] reply_word;
 
+  logic        load_control;
+  logic        load_step;
+  logic        load_modulus;
+  logic        load_conv;
+  logic        load_loss;
   logic        control_clk;
   logic        step_clk;
   logic        modulus_clk;
@@ -104,7 +109,6 @@ module config_regs
                     & (config_address[3:0] < 4'(TAPS));
   assign corr_access = (config_address[7:4] == 4'hC) & (config_address[3:0] < CORRELATION_WORDS);
   assign register_go = cfg_go & ~tap_access & ~corr_access;
-  assign register_write = register_go & config_write;
 
   // Indirect access fields come straight from the held beat
   assign tap_write = config_write;
@@ -117,37 +121,46 @@ module config_regs
   assign corr_wdata = config_data;
 
   // Writable registers, each on its own gated clock
+  // The gates also open during reset, so the registers take their reset
+  // values in a simulator that starts with the reset already low.
+  assign register_write = register_go & config_write;
+  assign load_control = ~rst_n | (register_write & (config_address == ADDRESS_CONTROL));
+  assign load_step = ~rst_n | (register_write & (config_address == ADDRESS_STEP));
+  assign load_modulus = ~rst_n | (register_write & (config_address == ADDRESS_MODULUS));
+  assign load_conv = ~rst_n | (register_write & (config_address == ADDRESS_CONV_THRESHOLD));
+  assign load_loss = ~rst_n | (register_write & (config_address == ADDRESS_LOSS_THRESHOLD));
+
   clock_gate u_control_gate (
     .clk       (clk),
-    .enable    (register_write & (config_address == ADDRESS_CONTROL)),
+    .enable    (load_control),
     .scan_en   (scan_en),
     .gated_clk (control_clk)
   );
 
   clock_gate u_step_gate (
     .clk       (clk),
-    .enable    (register_write & (config_address == ADDRESS_STEP)),
+    .enable    (load_step),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
 
   clock_gate u_modulus_gate (
     .clk       (clk),
-    .enable    (register_write & (config_address == ADDRESS_MODULUS)),
+    .enable    (load_modulus),
     .scan_en   (scan_en),
     .gated_clk (modulus_clk)
   );
 
   clock_gate u_conv_gate (
     .clk       (clk),
-    .enable    (register_write & (config_address == ADDRESS_CONV_THRESHOLD)),
+    .enable    (load_conv),
     .scan_en   (scan_en),
     .gated_clk (conv_clk)
   );
 
   clock_gate u_loss_gate (
     .clk       (clk),
-    .enable    (register_write & (config_address == ADDRESS_LOSS_THRESHOLD)),
+    .enable    (load_loss),
     .scan_en   (scan_en),
     .gated_clk (loss_clk)
   );

@@ -20,7 +20,6 @@ module slot_control
   output logic [8:0]  startup_count,
   output logic [3:0]  frame_phase,
   output logic        slot_start,
-  output logic [31:0] symbol_index,
   output logic [31:0] symbol_count,
 
   input  logic        symbol_done,
@@ -38,7 +37,6 @@ module slot_control
   logic       first_held;
   logic       last_sample;
   logic       slot_pending;
-  logic [31:0] slot_index;
   logic [1:0] in_flight;
   logic [2:0] reserved;
   logic [2:0] reserved_next;
@@ -107,18 +105,14 @@ module slot_control
     end
   end
 
-  // Symbol numbers
+  // Symbols computed since start-up
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= '0;
-      slot_index <= '0;
     end else if (slot_start) begin
       symbol_count <= symbol_count + 32'd1;
-      slot_index <= symbol_count;
     end
   end
-
-  assign symbol_index = slot_start ? symbol_count : slot_index;
 
   // Symbols between slot start and the end of the loop
   always_ff @(posedge clk or negedge rst_n) begin
