@@ -38,9 +38,15 @@ signal                             from                to                       
 ``startup_count[8:0]``             slot_control        all                              0 to STARTUP_CYCLES-1 during start-up
 ``frame_phase[3:0]``               slot_control        datapath                         0 to 11, 0 starts a frame
 ``slot_start``                     slot_control        datapath                         frame phase 0 of a symbol slot
-``symbol_index[31:0]``             slot_control        datapath, config_regs            n of the current or last slot
-``sample_valid``                   stream_in           delay_line, slot_control         one input sample pair, one cycle
+``symbol_count[31:0]``             slot_control        config_regs                      slots started since start-up
+``sample_valid``                   stream_in           delay_line, slot_control         one input sample pair, one cycle; a slot's last sample
+                                                                                        comes in frame phase 11 or with ``slot_start``
 ``sample_h[19:0]``, ``sample_v``   stream_in           delay_line                       the pair, ``{Q, I}``
+``handshake``                      stream_in           slot_control                     a beat is taken at ``s_axis`` in this cycle
+``config_valid``, ``config_read``  stream_in           slot_control                     a configuration beat reached the input slice, one cycle
+``config_write``,                  stream_in           config_regs                      the held configuration beat, stable until ``cfg_done``
+``config_address[7:0]``,
+``config_data[31:0]``
 ``y_valid``                        combiner            error_unit, decorrelator,        one symbol pair, one cycle
                                                        stream_out
 ``y1[23:0]``, ``y2[23:0]``         combiner            same                             ``{Q, I}``, 12 bits a rail
@@ -53,12 +59,12 @@ register fields                    config_regs         datapath                 
 ``cfg_go``                         slot_control        config_regs                      carry out the held configuration beat now
 ``cfg_done``                       config_regs         slot_control                     it has been carried out
 ``tap_req``, ``tap_write``,        config_regs         tap_update                       indirect tap access, in an idle frame
-``tap_saved``, ``tap_subfilter``,
+``tap_saved``, ``tap_subfilter``,                                                       ``tap_req`` is held up to and including the ``tap_ack`` cycle
 ``tap_index``, ``tap_wdata``
 ``tap_ack``, ``tap_rdata[31:0]``   tap_update          config_regs
 ``restore_req``                    config_regs         tap_update                       RESTORE, in an idle frame
 ``corr_req``, ``corr_write``,      config_regs         decorrelator                     indirect correlation access
-``corr_address[3:0]``,
+``corr_address[3:0]``,                                                                  ``corr_req`` is held up to and including the ``corr_ack`` cycle
 ``corr_wdata``
 ``corr_ack``, ``corr_rdata``       decorrelator        config_regs                      one cycle, 3 clocks after ``corr_req`` is taken; ``corr_rdata`` valid with it
 ``restart_req``                    config_regs         error_unit                       RESTART
@@ -68,7 +74,8 @@ register fields                    config_regs         datapath                 
 ``correlation_done``               decorrelator        error_unit                       cycle of the last correlation write of a symbol
 ``mode_dd``, ``window_error*``     error_unit          config_regs                      status
 ``snapshot_taken``                 tap_update          config_regs                      a snapshot has completed
-``reply_valid``, ``reply_data``    config_regs         stream_out                       one reply beat
+``reply_valid``, ``reply_data``    config_regs         stream_out                       one reply beat, ``reply_data[47:0]`` as sent, before or with ``cfg_done``
+``beat_sent``                      stream_out          slot_control                     a beat left ``m_axis`` in the cycle before
 =================================  ==================  ===============================  ==========================================
 
 Timing between units
