@@ -24,17 +24,20 @@ BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) --threads 1 \
 	--timescale 1ns/1ps -DFUNCTIONAL --top-module grundy_xpic_tb -Itb
 
 # Sign-off runs, at most twelve
-BENCH_RUNS = workload decorrelation config config-backpressure backpressure \
-	core-reset tx-reset restore clipped
+BENCH_RUNS = workload decorrelation decorrelation-backpressure config config-backpressure \
+	backpressure core-reset core-reset-backpressure tx-reset restore restore-backpressure clipped
 
 bench_args_workload = +test=workload
 bench_args_decorrelation = +test=decorrelation +seed=11
+bench_args_decorrelation-backpressure = +test=decorrelation +seed=12 +ready=random
 bench_args_config = +test=config +seed=21
 bench_args_config-backpressure = +test=config +seed=22 +ready=random
 bench_args_backpressure = +test=backpressure +seed=31
 bench_args_core-reset = +test=core_reset +seed=41
+bench_args_core-reset-backpressure = +test=core_reset +seed=42 +ready=random
 bench_args_tx-reset = +test=tx_reset +seed=51
 bench_args_restore = +test=restore +seed=61
+bench_args_restore-backpressure = +test=restore +seed=62 +ready=random
 bench_args_clipped = +test=clipped +seed=71
 bench_args_lanes3 = +test=lanes +case=lanes3 +seed=83
 bench_args_lanes5 = +test=lanes +case=lanes5 +seed=85

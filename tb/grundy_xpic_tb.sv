@@ -20,9 +20,9 @@ module grundy_xpic_tb;
 
   // Ports
   logic         core_clk = 1'b0;
-  logic         core_rst_n = 1'b0;
+  logic         core_rst_n = 1'b1;
   logic         tx_clk = 1'b0;
-  logic         tx_rst_n = 1'b0;
+  logic         tx_rst_n = 1'b1;
   logic [47:0]  s_axis_tdata = '0;
   logic [1:0]   s_axis_tuser = '0;
   logic         s_axis_tvalid = 1'b0;
@@ -555,7 +555,7 @@ module grundy_xpic_tb;
     bit accepted;
     logic [63:0] idle_data;
     bit in_early_reset;
-    in_early_reset = core_in_reset && core_reset_edges <= RESET_ACT_EDGES;
+    in_early_reset = (core_in_reset && core_reset_edges <= RESET_ACT_EDGES) || core_resets_seen == 0;
     accepted = s_axis_tvalid && s_axis_tready === 1'b1;
     if (accepted) begin
       if (!in_early_reset) accept_step(source_beats[source_index]);
@@ -564,8 +564,9 @@ module grundy_xpic_tb;
       if (source_index < source_beats.size()) gap_left = next_gap(source_beats[source_index], cycle + 1);
     end
 
-    // A source in reset drops its beat. The next case's first beat is then
-    // held from the moment the block is certain to be in reset.
+    // The source is idle until the first reset and drops its beat when the
+    // block is reset. The next case's first beat is then held from the
+    // moment the block is certain to be in reset.
     if (in_early_reset) begin
       s_axis_tvalid <= 1'b0;
       gap_left = 0;
@@ -682,7 +683,7 @@ module grundy_xpic_tb;
   always @(posedge core_clk) begin
     cycle++;
     if (!finished) reset_step();
-    if (!finished) sink_step();
+    if (!finished && core_resets_seen > 0) sink_step();
     if (!finished) source_step();
     if (!finished) ready_step();
     if (!finished) watchdog_step();
@@ -697,11 +698,15 @@ module grundy_xpic_tb;
     end
   end
 
-  // Core resets
+  // Core resets. Each reset is a pulse from high, so that the synchronized
+  // reset falls even where a two-state simulator starts it at zero, and the
+  // registers behind clock gates are cleared by their asynchronous reset.
   initial begin
     real offset;
-    core_rst_n = 1'b0;
+    core_rst_n = 1'b1;
     wait (settings_done);
+    repeat (8) @(posedge core_clk);
+    #(core_period_ns / 4.0) core_rst_n = 1'b0;
     repeat (12) @(posedge core_clk);
     #(core_period_ns / 3.0) core_rst_n = 1'b1;
 
@@ -771,8 +776,10 @@ module grundy_xpic_tb;
   // Transmit resets
   initial begin
     real offset;
-    tx_rst_n = 1'b0;
+    tx_rst_n = 1'b1;
     wait (settings_done);
+    repeat (8) @(posedge tx_clk);
+    #1.3 tx_rst_n = 1'b0;
     repeat (10) @(posedge tx_clk);
     #2.9 tx_rst_n = 1'b1;
 
