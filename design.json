@@ -11,9 +11,11 @@
     "rtl/config_regs.sv",
     "rtl/delay_line.sv",
     "rtl/mac_lane.sv",
+    "rtl/update_product.sv",
     "rtl/combiner.sv",
     "rtl/tap_update.sv",
     "rtl/error_unit.sv",
+    "rtl/correlation_multiplier.sv",
     "rtl/decorrelator.sv",
     "rtl/stream_out.sv",
     "rtl/tx_bus_pipe.sv",
@@ -21,25 +23,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.1428, "target_ns": 7.1428},
-    {"port": "tx_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.1428,
+      "target_ns": 7.1428
+    },
+    {
+      "port": "tx_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "tx_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "tx_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "grundy_xpic_tb",
-    "files": ["tb/grundy_xpic_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/grundy_xpic_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=decorrelation +seed=11",
+      "+test=decorrelation +seed=12 +ready=random",
+      "+test=config +seed=21",
+      "+test=config +seed=22 +ready=random",
+      "+test=backpressure +seed=31",
+      "+test=core_reset +seed=41",
+      "+test=core_reset +seed=42 +ready=random",
+      "+test=tx_reset +seed=51",
+      "+test=restore +seed=61",
+      "+test=restore +seed=62 +ready=random",
+      "+test=clipped +seed=71"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/grundy_xpic_model.py",
-  "macros": ["RM_IHPSG13_1P_64x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_symbol", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
