@@ -136,6 +136,33 @@ put_macro [find_macro $history_master "*u_decorrelator*u_history1*"] \
 put_macro [find_macro $history_master "*u_decorrelator*u_history2*"] \
   $core_x0 $core_y0 MX
 
+# Every macro inside the core, on the manufacturing grid and clear of the others
+set grid [[$db getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    error "floorplan: [$inst getName] is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+      [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: [$inst getName] leaves the core"
+  }
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set next [$other getBBox]
+    if {[$box xMin] < [$next xMax] && [$next xMin] < [$box xMax] &&
+        [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+      error "floorplan: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
 # Keep-outs
 # Rows are cut back around each macro by the halo, which keeps cells off its pins.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -136,19 +136,7 @@ foreach inst [$block getInsts] {
 pdngen
 
 # Supply checks
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} {
-      puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
-      incr unconnected
-    }
-  }
-}
-if {$unconnected > 0} {
-  error "pdn: $unconnected supply pins are unconnected"
-}
+check_supply_pins
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $pnr_dir/reports/2_pdn_$net.rpt
 }

@@ -21,6 +21,11 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose -report_file_name $pnr_dir/reports/3_place_legality.rpt
+global_connect
+check_supply_pins
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file $pnr_dir/reports/3_place_$net.rpt
+}
 
 # Constraint checks
 # An endpoint without a check fails the stage. The reset inputs carry no input

@@ -12,4 +12,4 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option [list "Tracks/Pref" false] -display_option [list "Tracks/Non Pref" false]
-save_image -width 800 {*}$options $::env(PNG)
+save_image -width 560 {*}$options $::env(PNG)

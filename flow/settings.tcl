@@ -59,7 +59,8 @@ proc read_libraries {} {
   }
 }
 
-# Constraints must read cleanly, because a pattern that matches nothing only warns
+# Constraints must read without a warning, because a pattern that matches
+# nothing only warns
 proc read_constraints {} {
   utl::redirectStringBegin
   set failed [catch {read_sdc $::func_sdc} message]
@@ -68,9 +69,9 @@ proc read_constraints {} {
   if {$failed} {
     error "constraints: $message"
   }
-  set misses [regexp -all -line {^.*(not found|does nothing|matches nothing).*$} $log]
-  if {$misses > 0} {
-    error "constraints: $misses lines of $::func_sdc match nothing"
+  set warnings [regexp -all -line -nocase {^\[?(warning|error)} $log]
+  if {$warnings > 0} {
+    error "constraints: $warnings warnings while reading $::func_sdc"
   }
   source $::rc_file
 }
@@ -93,4 +94,21 @@ proc dbu {microns} {
 
 proc microns {units} {
   return [expr {double($units) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Every supply pin must be on a supply net, new buffers and tie cells included
+proc check_supply_pins {} {
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} {
+        puts "supply: [$inst getName]/[[$iterm getMTerm] getName] has no net"
+        incr unconnected
+      }
+    }
+  }
+  if {$unconnected > 0} {
+    error "supply: $unconnected supply pins are unconnected"
+  }
 }
