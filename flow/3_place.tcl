@@ -1,4 +1,4 @@
-# Placement: a first global placement, scan stitching, timing-driven placement, repair and legalization
+# Placement: timing-driven global placement, scan stitching, repair and legalization
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -9,13 +9,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# First placement, for the scan order
-global_placement -density $place_density
+# Timing-driven placement, then the chains by location
+# The chains go in after the cells have their places, because stitched before,
+# their nets pull each flop towards its chain neighbours and away from its logic.
+global_placement -timing_driven -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
-
-# Placement with the chains in
-global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
@@ -78,6 +77,8 @@ foreach clock {core_clk tx_clk} {
     set total [expr {$total + min(0.0, [get_property $path slack])}]
   }
   puts [format "place: %s setup WNS %.3f ns, TNS %.3f ns over %d endpoints" $clock $worst $total [llength $paths]]
+  set path [find_timing_paths -path_delay min -path_group $clock -group_path_count 1]
+  puts [format "place: %s hold WNS %.3f ns, ideal clocks" $clock [get_property [lindex $path 0] slack]]
 }
 report_design_area
 
