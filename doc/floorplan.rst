@@ -17,7 +17,7 @@ checkpoint from ``build/pnr``: ``1_floorplan.tcl``, ``2_pdn.tcl`` and
 ``scan_stitch.tcl`` and every size and margin in ``settings.tcl``. ``make
 place`` runs them, ``make check-place`` holds the result to the targets below,
 and ``tools/README.rst`` names the tools behind each step. The figures in this
-document come from the first netlist that held every unit (41,344 cells,
+document come from the first netlist that held every unit (41,260 cells,
 5,170 flops). The scripts compute every size again from the netlist they are
 given.
 
@@ -32,15 +32,15 @@ becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2), so the scan flops are counted.
 ===============================  ==============================================
 quantity                         value
 ===============================  ==============================================
-standard cells, scan twins in    696,619 um2
+standard cells, scan twins in    695,610 um2
 macros                           5 x 784.48 x 64.36 + 2 x 416.64 x 118.78
                                  = 351,423 um2
-core area needed                 (696,619 + 351,423) / 0.52 = 2,015,465 um2
-core height                      sqrt(2,015,465 / 1.6) = 1122.3, rounded to
+core area needed                 (695,610 + 351,423) / 0.52 = 2,013,525 um2
+core height                      sqrt(2,013,525 / 1.6) = 1121.8, rounded to
                                  297 rows of 3.78 = 1122.66 um
 core width                       1.6 x 1122.66 = 1796.26, rounded to
                                  3742 sites of 0.48 = 1796.16 um
-utilization at the floorplan     1,048,042 / 2,016,477 = 52.0%
+utilization at the floorplan     1,047,033 / 2,016,477 = 51.9%
 margins                          2 rows (7.56 um) north and south,
                                  1.6 x 7.56 = 12.10, rounded to 25 sites
                                  (12.00 um) west and east
@@ -202,9 +202,12 @@ Scan
 ----
 
 Every flop is a scan flop and every clock gate takes ``scan_en`` on its test
-input. After a first global placement the flops are stitched by location into
-eight core chains on ``core_clk`` and one transmit chain on ``tx_clk``, since
-the library has no lockup latch. The core flops are sorted by height and cut
+input. Once global placement has given the flops their places, they are
+stitched by location into eight core chains on ``core_clk`` and one transmit
+chain on ``tx_clk``, since the library has no lockup latch. Stitched before
+placement, the chain nets pulled flops towards their chain neighbours and away
+from their logic (one lane's operand register landed 730 um from its
+multiplier), so the stitch comes after it. The core flops are sorted by height and cut
 into eight bands of equal count, chain 0 the southmost. A chain enters from the
 west edge, runs east through the upper half of its band and comes back west
 through the lower half. The transmit chain enters beside bit 0 on the north
@@ -228,8 +231,8 @@ chain                  flops   clock
 Placement
 ---------
 
-After the stitch the design is placed again, timing-driven, then repaired for
-slew, capacitance and fanout, and legalized. Timing is read at the slow corner
+The design is placed timing-driven, stitched, then repaired for slew,
+capacitance and fanout, and legalized. Timing is read at the slow corner
 (1.08 V, 125 C) with ideal clocks, wires estimated from the kit's per-layer
 values, the functional constraints with 5% derates and the clock
 uncertainties. Utilization by third counts the cells placed in it over its rows
@@ -238,18 +241,18 @@ outside the macros.
 =================================  ===========================================
 figure                             value
 =================================  ===========================================
-``core_clk`` setup WNS / TNS       +0.564 ns / 0 ns (limit -0.36 ns, 5%)
-``tx_clk`` setup WNS / TNS         +2.984 ns / 0 ns
-utilization after repair           west 36.2%, middle 49.9%, east 43.1%
-global route                       no overflow of the real capacity; 106
-                                   gcell edges over the derated capacity by
-                                   118 tracks, the tightest over lane 0's
-                                   bank at 102% of what detailed routing
-                                   can fill
+``core_clk`` setup WNS / TNS       +0.210 ns / 0 ns (limit -0.36 ns, 5%)
+``tx_clk`` setup WNS / TNS         +2.982 ns / 0 ns
+utilization after repair           west 34.4%, middle 52.7%, east 41.1%
+global route                       no overflow of the real capacity, and
+                                   137 gcell edges over the derated
+                                   capacity by 151 tracks in all, the
+                                   tightest over lane 0's bank at 103% of
+                                   what detailed routing can fill
 =================================  ===========================================
 
-The worst ``core_clk`` path runs from a lane's sample operand through the
-product to its register. The tightest routing sits over the tap banks, where
+The worst ``core_clk`` path runs from the frame phase counter in slot control
+to the update sample registers of the delay line. The tightest routing sits over the tap banks, where
 Metal5 is the only layer left for the lanes' signals into the channels. The
 stage fails on an unconstrained endpoint, a constraint that matches nothing,
 an illegal placement or an unconnected supply pin. The endpoints reached only
