@@ -37,8 +37,14 @@ def simulate(args, name, sources):
     for line in re.findall(r"^UNKNOWN .*$", text, re.M):
         print(f"{name}: {line}")
     verdicts = re.findall(r"^RESET CHECK (PASS|FAIL): (.*)$", text, re.M)
-    if status != 0 or len(verdicts) != 1:
+    if len(verdicts) != 1:
         return "ERROR", f"status {status} and no single verdict ({log_path})"
+    errors = re.findall(r"^ERROR: .*$", text, re.M)
+    for line in errors[:3]:
+        print(f"{name}: {line}")
+    if status != 0:
+        return "FAIL", f"the simulator ended with status {status} after {len(errors)} errors, " \
+                       f"testbench: {verdicts[0][0]} {verdicts[0][1]}"
     return verdicts[0]
 
 

@@ -65,7 +65,7 @@ module reset_tb;
   task automatic report(string name, string domain);
     unknowns++;
     if (unknowns <= REPORTS) begin
-      $display("UNKNOWN %s at %0t ps, %s %s", name, $time, domain, phase);
+      $display("UNKNOWN %s at %0.1f ns, %s %s", name, $realtime, domain, phase);
     end
   endtask
 
