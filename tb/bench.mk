@@ -68,7 +68,7 @@ define bench_run
 	@mkdir -p $(BENCH_DIR)/logs
 	@echo "bench $(2): $(bench_args_$(2))"
 	@start=$$(date +%s%N); status=0; \
-	./$(1) $(bench_args_$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$(2).log 2>&1 || status=$$?; \
+	$(1) $(bench_args_$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$(2).log 2>&1 || status=$$?; \
 	end=$$(date +%s%N); \
 	grep -E '^(FIGURE|BENCH|MISMATCH|bench:)' $(BENCH_DIR)/logs/$(2).log | tail -n 12 || true; \
 	echo "bench $(2): $$(( (end - start) / 1000000 )) ms, exit $$status"; \
