@@ -1,0 +1,16 @@
+Grundy-XPIC runs
+================
+
+One row per layout run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with the functional constraints. Before the clock tree the
+clocks are ideal, so the hold figure shows the SRAM inputs that the clock
+advance is meant to fix. Area is the placed standard cells and macros, and at
+the grid stage the netlist's own.
+
+=================================  ============================  =========  ===============  =========  =============================================  ==========  =============
+run                                netlist                       reached    setup WNS / TNS  hold WNS   overflow                                       DRC         area
+=================================  ============================  =========  ===============  =========  =============================================  ==========  =============
+`pnr-01 <pnr-01-power-grid.rst>`_  integrated top, 41,260 cells  grid       not timed        not timed  not routed                                     not routed  1,047,033 um2
+`pnr-02 <pnr-02-scan-order.rst>`_  same                          placement  +0.112 / 0 ns    -0.691 ns  0 (169 gcell edges over the derated capacity)  not routed  1,079,008 um2
+`pnr-03 <pnr-02-scan-order.rst>`_  same                          placement  +0.210 / 0 ns    -0.694 ns  0 (137 gcell edges over the derated capacity)  not routed  1,078,487 um2
+=================================  ============================  =========  ===============  =========  =============================================  ==========  =============
