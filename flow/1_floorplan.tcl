@@ -16,8 +16,7 @@ set db [ord::get_db]
 
 # Scan twins
 # Every flop becomes its scan twin before the core is sized, so the core is
-# sized from the scan-inserted netlist. The grid must not exist yet, because
-# swapping masters under a built grid has crashed on this kit.
+# sized from the scan-inserted netlist.
 source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Core size from the netlist's area

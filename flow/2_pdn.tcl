@@ -40,7 +40,8 @@ proc topmetal1_strap {net center width} {
     -offset [on_grid [expr {$center - $width / 2.0 - $::core_x0}]] -number_of_straps 1 -nets $net
 }
 
-# A pair must be one strap set: two separate straps this close lose the second.
+# A pair is one strap set, because of two separate straps this close the
+# second is dropped.
 proc topmetal1_pair {center} {
   set width $::topmetal1_strap_width
   set spacing $::topmetal1_strap_spacing
@@ -69,7 +70,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x0 [microns [$box xMin]]
   set width [microns [$box getDX]]
-  set centers [list VDD 8.0 VSS 26.0 VDD [expr {($array_window + $width) / 2.0}]]
+  set centers [list VDD [expr {$vdd_window / 4.0}] VSS [expr {$vdd_window * 3.0 / 4.0}] \
+    VDD [expr {($array_window + $width) / 2.0}]]
   foreach {net center} $centers {
     if {[$inst getOrient] eq "R90"} {
       set center [expr {$width - $center}]
@@ -98,7 +100,8 @@ foreach column $columns {
   }
 }
 
-# A pair in the gap beside each history bank, whose rows no column pair reaches
+# A pair in the gap east of the history banks, which share their x, because
+# no column pair reaches the rows there
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $history_master} continue
   set history_x1 [microns [[$inst getBBox] xMax]]
@@ -121,7 +124,9 @@ foreach inst [$block getInsts] {
   set grid "history_[$inst getId]"
   set height [microns [[$inst getBBox] getDY]]
   define_pdn_grid -name $grid -macro -instances [exact_name $inst] -halo 0 -grid_over_boundary
-  set centers [list VDD 10.0 VSS 26.0 VDD [expr {$array_window + 16.0}] VSS [expr {$height - 16.0}]]
+  set array_band [expr {$height - $array_window}]
+  set centers [list VDD [expr {$vdd_window / 4.0}] VSS [expr {$vdd_window * 3.0 / 4.0}] \
+    VDD [expr {$array_window + $array_band / 4.0}] VSS [expr {$array_window + $array_band * 3.0 / 4.0}]]
   foreach {net center} $centers {
     if {[$inst getOrient] eq "MX"} {
       set center [expr {$height - $center}]

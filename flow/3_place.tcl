@@ -110,5 +110,5 @@ region_use "middle third" [expr {$core_x0 + $third}] [expr {$core_x0 + 2.0 * $th
 region_use "east third" [expr {$core_x0 + 2.0 * $third}] [expr {$core_x0 + 3.0 * $third}]
 
 # Routability
-# The placed design must route globally without overflow; the routes are not kept.
+# The placed design must route globally without overflow. The routes are not kept.
 global_route -verbose -congestion_report_file $pnr_dir/reports/3_place_congestion.rpt
