@@ -157,11 +157,13 @@ On an upright bank the Metal4 supply stripes run west-east. ``VSS!`` runs the
 full bank width, ``VDD!`` only the 38.8 um on the pin side and ``VDDARRAY!``
 only the far 18.9 um (45.5 to 64.4 um from the pin edge). A regular strap
 pattern would miss some windows, so the grid script places the straps from
-each bank's own position and orientation: VDD 8 um from the pin edge, VSS at
-26 um and VDDARRAY at 54.9 um. On a history bank the stripes run north-south,
-so Metal5 straps cross them, at 10 um (VDD) and 26 um (VSS) from the pin edge
-in the ``VDD!`` band and at 61.5 um (VDDARRAY) and 102.8 um (VSS) in the
-``VDDARRAY!`` band.
+each bank's own position and orientation, at a quarter and three quarters of
+the ``VDD!`` window (VDD 9.7 um from the pin edge, VSS at 29.1 um) and in the
+middle of the ``VDDARRAY!`` window (54.9 um). On a history bank the stripes
+run north-south, so Metal5 straps cross them at a quarter and three quarters
+of each band: 9.7 um (VDD) and 29.1 um (VSS) from the pin edge in the
+``VDD!`` band, 63.8 um (VDDARRAY) and 100.5 um (VSS) in the ``VDDARRAY!``
+band.
 
 We lay the core straps column by column rather than at one pitch across the
 core. A pair lands in every channel and gap between tap banks, and in the gap
