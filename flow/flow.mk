@@ -32,7 +32,8 @@ floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 
-$(PNR_DIR)/1_floorplan.odb: flow/1_floorplan.tcl flow/scan_swap.tcl flow/settings.tcl $(NETLIST) $(FUNC_SDC)
+$(PNR_DIR)/1_floorplan.odb: flow/1_floorplan.tcl flow/scan_swap.tcl flow/settings.tcl $(NETLIST) $(FUNC_SDC) \
+		$(PNR_CELL_LEFS) $(PNR_SLOW_LIBS)
 	$(call pnr_stage,1_floorplan)
 
 $(PNR_DIR)/2_pdn.odb: flow/2_pdn.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.odb

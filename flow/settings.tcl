@@ -54,9 +54,6 @@ proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
   }
-  if {[info exists ::env(DONT_USE)] && $::env(DONT_USE) ne ""} {
-    set_dont_use $::env(DONT_USE)
-  }
 }
 
 # Constraints must read without a warning, because a pattern that matches
@@ -85,6 +82,7 @@ proc open_stage {odb} {
 proc save_stage {name} {
   write_db $::pnr_dir/$name.odb
   write_def $::pnr_dir/$name.def
+  write_verilog $::pnr_dir/$name.v
 }
 
 # Microns to database units
