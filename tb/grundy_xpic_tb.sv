@@ -703,6 +703,7 @@ module grundy_xpic_tb;
   // registers behind clock gates are cleared by their asynchronous reset.
   initial begin
     real offset;
+    int reset_point;
     core_rst_n = 1'b1;
     wait (settings_done);
     repeat (8) @(posedge core_clk);
@@ -711,7 +712,8 @@ module grundy_xpic_tb;
     #(core_period_ns / 3.0) core_rst_n = 1'b1;
 
     if (core_reset_run) begin
-      wait (core_running && source_index >= source_beats.size() / 2 && expect_index > 0);
+      reset_point = source_beats.size() * (30 + random_below(RESET_STREAM, 41)) / 100;
+      wait (core_running && source_index >= reset_point && expect_index > 0);
       @(posedge core_clk);
       offset = core_period_ns * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
       #(offset) core_rst_n = 1'b0;
