@@ -254,8 +254,16 @@ global route                       no overflow of the real capacity, and
 =================================  ===========================================
 
 The worst ``core_clk`` path runs from the frame phase counter in slot control
-to the update sample registers of the delay line. The tightest routing sits over the tap banks, where
-Metal5 is the only layer left for the lanes' signals into the channels. The
-stage fails on an unconstrained endpoint, a constraint that matches nothing,
-an illegal placement or an unconnected supply pin. The endpoints reached only
-from the reset inputs, which a set_max_delay bounds, are left to that bound.
+to the update sample registers of the delay line. The tightest routing sits
+over the tap banks, where Metal5 is the only layer left for the lanes' signals
+into the channels.
+
+Every stage fails on a warning while the constraints are read, such as a name
+that matches nothing. The floorplan fails on a macro off the grid, outside the
+core or on another macro, the grid stage on a supply pin without a net or a
+grid that is not connected, and the placement on an illegal placement, a
+supply pin left open by repair or an unconstrained endpoint. The endpoints
+reached only from the reset inputs, which a set_max_delay bounds, are left to
+that bound. Each stage writes its database, a DEF and a Verilog netlist, and
+the placed netlist (``build/pnr/3_place.v``) is the one that the equivalence
+check takes.
