@@ -19,7 +19,7 @@ BENCH_MODELS = \
 	$(BENCH_CELL_MODELS)/sg13g2_udp.v \
 	$(BENCH_CELL_MODELS)/sg13g2_stdcell.v
 
-BENCH_VERILATOR_FLAGS = --binary --timing -j $(BENCH_THREADS) --threads 1 \
+BENCH_VERILATOR_FLAGS = --binary --timing --assert -j $(BENCH_THREADS) --threads 1 \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	--timescale 1ns/1ps -DFUNCTIONAL --top-module grundy_xpic_tb -Itb
 
