@@ -42,9 +42,6 @@ bench_args_clipped = +test=clipped +seed=71
 bench_args_lanes3 = +test=lanes +case=lanes3 +seed=83
 bench_args_lanes5 = +test=lanes +case=lanes5 +seed=85
 
-bench_lanes_lanes3 = 3
-bench_lanes_lanes5 = 5
-
 .PHONY: bench bench-build bench-lanes3 bench-lanes5 $(addprefix bench-,$(BENCH_RUNS))
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
@@ -62,8 +59,9 @@ $(BENCH_DIR)/lanes3/Vgrundy_xpic_tb $(BENCH_DIR)/lanes5/Vgrundy_xpic_tb: $(BENCH
 	@mkdir -p $(@D)
 	verilator $(BENCH_VERILATOR_FLAGS) -DBENCH_LANES=$* -Mdir $(@D) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
-# A run passes when its last line of its own is BENCH PASS and no line says
-# BENCH FAIL. The simulator's closing report lines start with a dash.
+# A run passes when it exits 0, no line says BENCH FAIL and its last line
+# before the simulator's closing report (lines that start with a dash) is
+# BENCH PASS.
 define bench_run
 	@mkdir -p $(BENCH_DIR)/logs
 	@echo "bench $(2): $(bench_args_$(2))"

@@ -36,8 +36,8 @@ module grundy_xpic_tb;
   logic [7:0]   scan_out;
   logic         scan_tx_out;
 
-  // The lane builds pass BENCH_LANES. The sign-off build leaves the
-  // parameter at its default.
+  // Verilator's -G reaches only this bench, so the lane builds pass
+  // BENCH_LANES instead. The sign-off build leaves LANES at its default.
 `ifdef BENCH_LANES
   grundy_xpic #(.LANES(`BENCH_LANES)) dut (
 `else
@@ -463,6 +463,8 @@ module grundy_xpic_tb;
       fail($sformatf("output beat %0d shows symbol %0d before its last sample was accepted", expect_index, symbol));
       return;
     end
+    // A symbol counts toward the latency figure only if no output stall
+    // came between its last sample and its first cycle at the port.
     latency = int'(cycle - last_sample_cycle[symbol]);
     if (last_stall_cycle < last_sample_cycle[symbol]) begin
       latency_symbols++;
