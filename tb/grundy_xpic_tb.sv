@@ -36,8 +36,8 @@ module grundy_xpic_tb;
   logic [7:0]   scan_out;
   logic         scan_tx_out;
 
-  // Verilator's -G reaches only this bench, so the lane builds pass
-  // BENCH_LANES instead. The sign-off build leaves LANES at its default.
+  // The lane builds pass BENCH_LANES, because -G reaches only the top, which
+  // is this bench. The sign-off build leaves LANES at its default.
 `ifdef BENCH_LANES
   grundy_xpic #(.LANES(`BENCH_LANES)) dut (
 `else
