@@ -122,10 +122,10 @@ module stream_out
   end
 
   // Queue checks
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     push |-> count != 2'(QUEUE_DEPTH));
 
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     ~(y_valid & reply_valid));
 
 endmodule

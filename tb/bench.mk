@@ -39,21 +39,21 @@ bench_args_tx-reset = +test=tx_reset +seed=51
 bench_args_restore = +test=restore +seed=61
 bench_args_restore-backpressure = +test=restore +seed=62 +ready=random
 bench_args_clipped = +test=clipped +seed=71
-bench_args_lanes3 = +test=lanes +case=lanes3 +seed=83
+bench_args_lanes4 = +test=lanes +case=lanes4 +seed=84
 bench_args_lanes5 = +test=lanes +case=lanes5 +seed=85
 
-.PHONY: bench bench-build bench-lanes3 bench-lanes5 $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-lanes4 bench-lanes5 $(addprefix bench-,$(BENCH_RUNS))
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
-bench-build: $(BENCH_DIR)/lanes4/Vgrundy_xpic_tb
+bench-build: $(BENCH_DIR)/default/Vgrundy_xpic_tb
 
-$(BENCH_DIR)/lanes4/Vgrundy_xpic_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
+$(BENCH_DIR)/default/Vgrundy_xpic_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(@D)
 	verilator $(BENCH_VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
-$(BENCH_DIR)/lanes3/Vgrundy_xpic_tb $(BENCH_DIR)/lanes5/Vgrundy_xpic_tb: $(BENCH_DIR)/lanes%/Vgrundy_xpic_tb: \
+$(BENCH_DIR)/lanes4/Vgrundy_xpic_tb $(BENCH_DIR)/lanes5/Vgrundy_xpic_tb: $(BENCH_DIR)/lanes%/Vgrundy_xpic_tb: \
 		$(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(@D)
@@ -75,8 +75,8 @@ define bench_run
 	! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$(2).log
 endef
 
-$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/lanes4/Vgrundy_xpic_tb
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/default/Vgrundy_xpic_tb
 	$(call bench_run,$<,$*)
 
-bench-lanes3 bench-lanes5: bench-%: $(BENCH_DIR)/%/Vgrundy_xpic_tb
+bench-lanes4 bench-lanes5: bench-%: $(BENCH_DIR)/%/Vgrundy_xpic_tb
 	$(call bench_run,$<,$*)

@@ -266,7 +266,7 @@ module grundy_xpic_tb;
       first_case = "clipped";
       random_gaps = 1'b1;
     end else if (test_name == "lanes") begin
-      first_case = "lanes3";
+      first_case = "lanes4";
       random_gaps = 1'b1;
       random_ready = 1'b1;
     end else begin
