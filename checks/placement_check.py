@@ -14,6 +14,7 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
 BANK_CHANNEL = 60.0
+REGION_LIMIT = 0.62
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TAP_BANK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 HISTORY_BANK = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -300,7 +301,7 @@ def check_macros(checks, placed, masters, core, halo):
     middle = (core[0] + third, core[0] + 2 * third)
     macros = {name: component for name, component in placed["components"].items()
               if masters[component["master"]]["class"] == "BLOCK"}
-    checks.expect(len(macros) == 7, "macro_count", f"{len(macros)} macros")
+    checks.expect(len(macros) == 6, "macro_count", f"{len(macros)} macros")
 
     boxes = {}
     for name, component in sorted(macros.items()):
@@ -334,24 +335,28 @@ def check_macros(checks, placed, masters, core, halo):
                 break
     checks.expect(crowding == 0, "macro_keepout", f"{crowding} cells within {halo} um of a macro")
 
-    # Tap banks upright in the east third, each pair's pins facing its channel
+    # Tap banks upright in the east third. Lanes 1 and 2 face each other across
+    # their channel at the east end, and lane 0 faces west to its own logic.
     banks = {}
     for name, component in macros.items():
         lane = re.search(r"gen_lane\[(\d+)\]", name)
         if component["master"] == TAP_BANK and lane:
             banks[int(lane.group(1))] = (name, component)
-    checks.expect(sorted(banks) == [0, 1, 2, 3], "tap_banks", f"lanes {sorted(banks)}")
+    checks.expect(sorted(banks) == [0, 1, 2], "tap_banks", f"lanes {sorted(banks)}")
     for lane, (name, component) in sorted(banks.items()):
         box = boxes[name]
         edge = pin_edge(component, masters)
-        wanted = "east" if lane % 2 == 0 else "west"
+        wanted = "east" if lane == 1 else "west"
         upright = box[3] - box[1] > box[2] - box[0]
         checks.expect(upright and box[0] >= middle[1] and edge == wanted, f"tap_bank {lane}",
                       f"{'upright' if upright else 'lying'}, pins {edge}, x {box[0]:.2f}")
-    for left, right in ((0, 1), (2, 3)):
-        if left in banks and right in banks:
-            channel = boxes[banks[right][0]][0] - boxes[banks[left][0]][2]
-            checks.expect(abs(channel - BANK_CHANNEL) < 0.5, f"bank_channel {left}-{right}", f"{channel:.2f} um")
+    if 1 in banks and 2 in banks:
+        channel = boxes[banks[2][0]][0] - boxes[banks[1][0]][2]
+        checks.expect(abs(channel - BANK_CHANNEL) < 0.5, "bank_channel 1-2", f"{channel:.2f} um")
+    if banks:
+        east = max(boxes[name][2] for name, _ in banks.values())
+        checks.expect(core[2] - east < 0.1 * (core[2] - core[0]), "banks_pushed_east",
+                      f"{core[2] - east:.2f} um from the east edge of the core")
 
     for name, component in macros.items():
         box = boxes[name]
@@ -366,6 +371,27 @@ def check_macros(checks, placed, masters, core, halo):
         elif "history2" in name:
             checks.expect(box[2] <= middle[0] and abs(box[1] - core[1]) < 5.0 and edge == "north", "history2",
                           f"south edge {box[1]:.2f}, pins {edge}")
+
+
+def check_regions(checks, placed, masters, core):
+    """Cells by third over the rows of that third, which the keep-outs have already cut."""
+    third = (core[2] - core[0]) / 3.0
+    row_height = masters_row_height(placed)
+    for index, name in enumerate(("west", "middle", "east")):
+        x0 = core[0] + index * third
+        x1 = x0 + third
+        rows = sum(max(0.0, min(x1, row[2]) - max(x0, row[0])) * row_height for row in placed["rows"])
+        cells = 0.0
+        for component in placed["components"].values():
+            master = masters[component["master"]]
+            if component["place"] is None or master["class"] != "CORE":
+                continue
+            box = outline(component, masters)
+            if x0 <= (box[0] + box[2]) / 2.0 < x1:
+                cells += (box[2] - box[0]) * (box[3] - box[1])
+        use = cells / rows if rows else 1.0
+        checks.expect(use <= REGION_LIMIT, f"region_use {name}",
+                      f"{cells:.0f} um2 of cells on {rows:.0f} um2 of rows, {100 * use:.1f}%")
 
 
 def pin_side(pin, die):
@@ -540,6 +566,7 @@ def run(arguments):
     checks = Checks()
     core = check_floorplan(checks, floorplan, masters)
     check_macros(checks, placed, masters, core, float(settings["macro_halo"]))
+    check_regions(checks, placed, masters, core)
     check_pins(checks, placed, core)
     check_layers(checks, placed, settings)
     check_bands(checks, placed, masters, core, int(settings["bus_band_rows"]))

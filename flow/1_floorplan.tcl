@@ -114,11 +114,25 @@ set history_width [microns [[$db findMaster $history_master] getWidth]]
 set history_height [microns [[$db findMaster $history_master] getHeight]]
 set bank_y [expr {$core_y0 + ($core_y1 - $core_y0 - $bank_height) / 2.0}]
 
+# The east third is drawn for three lanes. Another lane count needs its own
+# arrangement of the banks, so the floorplan stops rather than guess one.
+set lanes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_bank_master &&
+      [string match "gen_lane*u_mac_lane*u_bank*" [string map {\\ {}} [$inst getName]]]} {
+    incr lanes
+  }
+}
+if {$lanes != 3} {
+  error "floorplan: the east third is drawn for 3 tap banks, the netlist has $lanes"
+}
+
 # The SRAM pins sit on the bottom edge of the LEF view, so R90 turns them to
 # the east and R270 to the west.
-# Lanes 0 and 1 share a channel, as do lanes 2 and 3, each pair with its pins inward.
+# Lanes 1 and 2 face each other across a shared channel at the east end, and
+# lane 0 stands back to back with lane 1, its pins facing its own logic to the west.
 set x [expr {$core_x1 - $east_strip - $bank_width}]
-foreach {lane orient gap} [list 3 R270 $bank_channel 2 R90 $bank_pair_gap 1 R270 $bank_channel 0 R90 0] {
+foreach {lane orient gap} [list 2 R270 $bank_channel 1 R90 $bank_pair_gap 0 R270 0] {
   set inst [find_macro $tap_bank_master "gen_lane?$lane?*u_mac_lane*u_bank*"]
   put_macro $inst $x $bank_y $orient
   set x [expr {$x - $gap - $bank_width}]
@@ -278,5 +292,44 @@ if {[llength $stage1] != 128 || [llength $stage2] != 128} {
 }
 fence bus_stage1 $west_third_end [expr {$core_y1 - $band}] $east_third_start $core_y1 $stage1
 fence bus_stage2 $west_third_end $core_y0 $east_third_start [expr {$core_y0 + $band}] $stage2
+
+# Planned use by region
+# The input side and the decorrelation cluster fill the west third. The lanes
+# spread over the east half of the middle third and the east third, so the
+# rest of the logic is weighed against the rows of both together. Bus cells
+# are left out, since their bands hold them.
+proc row_area {x0 x1} {
+  set area 0.0
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set overlap [expr {min($x1, [microns [$box xMax]]) - max($x0, [microns [$box xMin]])}]
+    if {$overlap > 0} {
+      set area [expr {$area + $overlap * [microns [$box getDY]]}]
+    }
+  }
+  return $area
+}
+
+set west_units {u_stream_in u_config_regs u_decorrelator u_error_unit u_core_reset}
+set bus_units {u_tx_bus_pipe u_tx_reset}
+set west_cells 0.0
+set east_cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set unit [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {$unit in $west_units} {
+    set west_cells [expr {$west_cells + $area}]
+  } elseif {$unit ni $bus_units} {
+    set east_cells [expr {$east_cells + $area}]
+  }
+}
+set west_rows [row_area $core_x0 $west_third_end]
+set east_rows [expr {[row_area $west_third_end $core_x1] - 2.0 * $third * $band}]
+puts [format "floorplan: west third %.0f um2 of cells on %.0f um2 of rows, %.1f%%" \
+  $west_cells $west_rows [expr {100.0 * $west_cells / $west_rows}]]
+puts [format "floorplan: middle and east thirds %.0f um2 of cells on %.0f um2 of rows, %.1f%%" \
+  $east_cells $east_rows [expr {100.0 * $east_cells / $east_rows}]]
 
 save_stage 1_floorplan
