@@ -38,6 +38,7 @@ def trace(module, pins):
     """Each chain's flops from its scan input to the scan output it reaches"""
     aliases = Aliases(module.assigns)
     loads = {}
+    drivers = {}
     scan_flops = set()
     outputs = {}
     for name, master, connections in module.instances:
@@ -56,6 +57,7 @@ def trace(module, pins):
                 loads.setdefault(net, []).append((name, master, pin))
             elif direction == "OUTPUT":
                 outputs[(name, pin)] = net
+                drivers.setdefault(net, []).append(name)
     scan_outputs = {scan_out for _, scan_out in CHAINS}
     port_of = {}
     for direction, name, bits in module.ports:
@@ -105,6 +107,8 @@ def trace(module, pins):
             if kind == "port":
                 if name != scan_out:
                     problem = f"ends at {name}, not {scan_out}"
+                elif len(drivers.get(aliases.find(scan_out), [])) > 1:
+                    problem = f"{scan_out} is driven by {', '.join(drivers[aliases.find(scan_out)][:3])}"
                 break
             if name in chained:
                 problem = f"reaches {name} a second time"
