@@ -38,6 +38,35 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set prefixes [setting HOLD_PREFIXES hold]
 set limit_pct [setting HOLD_LIMIT_PCT 8.0]
 
+# Buffers that synthesis, design repair, port buffering and the clock tree name
+# are never taken for hold buffers, even in a chain at a port or SRAM input
+set other_prefixes [setting HOLD_OTHER_PREFIXES \
+    {rebuffer fanout load_slew wire split max_cap max_length input output clkbuf clkload delaybuf}]
+array set other_count {}
+
+proc claimed_by_other {inst} {
+    set name [$inst getName]
+    if {[regexp {^_[0-9]+_$} $name]} {
+        set prefix synthesis
+    } else {
+        set prefix ""
+        foreach other $::other_prefixes {
+            if {[regexp "^${other}(_|\[0-9\])" $name]} {
+                set prefix $other
+                break
+            }
+        }
+    }
+    if {$prefix eq ""} {
+        return 0
+    }
+    if {![info exists ::other_count($prefix)]} {
+        set ::other_count($prefix) 0
+    }
+    incr ::other_count($prefix)
+    return 1
+}
+
 proc area_of {inst} {
     set master [$inst getMaster]
     return [expr {[$master getWidth] * [$master getHeight] / ($::dbu * $::dbu)}]
@@ -152,7 +181,7 @@ foreach bterm [$block getBTerms] {
             if {![is_buffer $inst]} {
                 if {[is_data_pin $load]} {
                     foreach member $chain {
-                        if {![info exists hold([$member getName])]} {
+                        if {![info exists hold([$member getName])] && ![claimed_by_other $member]} {
                             set hold([$member getName]) $member
                             incr port_chain
                         }
@@ -186,7 +215,7 @@ foreach macro [$block getInsts] {
                 break
             }
             set inst [$driver getInst]
-            if {![info exists hold([$inst getName])]} {
+            if {![info exists hold([$inst getName])] && ![claimed_by_other $inst]} {
                 set hold([$inst getName]) $inst
                 incr sram_chain
             }
@@ -270,6 +299,13 @@ puts [format "%-34s %8d %12.1f" "at SRAM inputs" $place_count(sram) $place_area(
 puts [format "%-34s %8d %12.1f" "between registers" $place_count(register) $place_area(register)]
 puts "named by hold repair ([join $prefixes {, }]): $named"
 puts "further buffers on port paths: $port_chain, on SRAM input paths: $sram_chain"
+set others {}
+foreach prefix [lsort [array names other_count]] {
+    lappend others "$prefix $other_count($prefix)"
+}
+if {[llength $others]} {
+    puts "not counted on those paths, named by other steps: [join $others {, }]"
+}
 puts [format "standard cells: %d, %.1f um2 (fill and decap aside)" $cell_count $cell_area]
 
 set total [array size hold]
