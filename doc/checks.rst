@@ -1,0 +1,154 @@
+Grundy-XPIC project checks
+==========================
+
+Sign-off judges timing, layout, equivalence and the testbench, but several of
+the block's targets are ours to measure: the restricted cell list, the
+hold-buffer budget, the clock structure, the starting utilization, the scan
+chains and the four-state reset behaviour. The scripts in ``checks/`` cover
+exactly these and nothing that sign-off already checks. Each one prints a
+report and a last line that starts with its name and PASS, FAIL or ERROR, and
+exits 0 only on PASS. An input that is missing, unreadable or incomplete gives
+ERROR, never a pass.
+
+Every check has a make target, and ``make checks`` runs them all. Reports go
+to ``build/checks``. The simulator and timer commands come from the tools
+include (see ``tools/README.rst``).
+
+Checks
+------
+
+==================  =========================  ====================================  =====================================
+target              reads                      limit                                 fails on
+==================  =========================  ====================================  =====================================
+check-cells         final DEF (or a netlist    no instance of a removed cell, no     a removed or unlisted cell, no scan
+                    with check-cells-synth),   cell outside the restricted views,    flops, a flop that is not a scan flop
+                    kit and restricted LEF     every flop a scan flop
+check-hold          final DEF                  hold buffers under 8% of              8% or more, or no hold buffer found
+                                               standard-cell area
+check-clocks        DEF after the clock tree,  both clocks and both corners          a missing clock, corner or Liberty
+                    slow and fast Liberty,     present, every register clocked       file, a register with no clock
+                    functional SDC, SPEF
+check-utilization   DEF of each layout stage   52% +/- 1 at the floorplan            any other figure at the floorplan
+check-scan          stitched netlist, cell     every chain shifts in exactly its     a broken, branched or misrouted
+                    and SRAM models            traced length                         chain, or a pattern that arrives
+                                                                                     early, late or never
+check-reset         RTL, synthesized netlist,  no unknown control output             ``s_axis_tready``, ``m_axis_tvalid``,
+                    cell and SRAM models                                             ``m_axis_tuser``, ``scan_out``,
+                                                                                     ``tx_bus_out`` or ``scan_tx_out``
+                                                                                     unknown after its reset acts
+==================  =========================  ====================================  =====================================
+
+Cell usage
+~~~~~~~~~~
+
+The report lists every master with its count and area, grouped as logic,
+buffers, flops, scan flops, clock gates, ties, physical cells and macros. The
+list of removed cells is read from ``flow/library/removed_cells.txt``, the
+same file that builds the restricted views, and areas come from the kit's
+LEF. The report on the routed DEF is the cell-usage report handed to chip
+integration. Run on the synthesized netlist, it does not ask for scan flops,
+because the flops are swapped after the floorplan.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Hold repair names its buffers ``hold`` and a number, in both the router and
+OpenROAD, which we saw in a ``repair_timing -hold`` run on a small shift
+register. The check counts those, and adds any buffer in a chain of
+single-load buffers between an input port's own buffer and a register, or in
+front of an SRAM data input, so that hold buffers placed by a script under
+another name still count. Buffers on those paths that another step names are
+not counted: synthesis (``_123_``), design repair (``rebuffer``, ``fanout``,
+``load_slew`` and the like), port buffering and the clock tree. On a placed
+layout, before any hold repair, 123 ``rebuffer`` and 20 ``load_slew`` buffers
+sat in such chains at SRAM inputs. The report splits the area between input
+ports, SRAM inputs and register-to-register paths. Fill and decap cells are
+left out of the standard-cell area. ``HOLD_PREFIXES`` and
+``HOLD_OTHER_PREFIXES`` change the two lists.
+
+Clocks
+~~~~~~
+
+The report runs one timer session per corner, so that no figure mixes the
+slow and fast views. For each clock it gives the late arrival at the flops'
+clock pins (minimum, mean and maximum) and the skew between them. For each
+SRAM it gives the late arrival at the clock pin and the advance, which is the
+flops' mean early arrival minus that arrival, so OCV is counted. The plan
+wants at least 0.85 ns of advance at the slow corner. The report states
+whether it is met, but the limit that binds is the hold-buffer budget. It also
+gives the worst hold slack into each SRAM's inputs at each corner. A corner
+without its own SPEF (``CLOCK_SPEF_SLOW``, ``CLOCK_SPEF_FAST``) is timed with
+placement parasitics, and the report says which was used.
+
+Utilization
+~~~~~~~~~~~
+
+Utilization is the area of standard cells and macros over the core, which is
+the bounding box of the rows. Fill and decap cells (LEF class CORE SPACER)
+are left out. The first stage given (the floorplan) is judged, and the later
+stages are only reported, since clock tree and hold repair add cells on
+purpose. A later stage that has not been built yet is shown as such.
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is written from the stitched DEF, so the check sees the layout
+and not a separate file. The chains are first traced in it, from each
+``scan_in`` through buffers and inverters to a scan flop's ``SCD`` pin, then
+from its ``Q`` to the next, until a scan output is reached. The trace gives
+each chain's length and polarity, and reports scan flops that are on no
+chain, a chain that branches or ends elsewhere, and a scan output with more
+than one driver. Where the layout flow lists its chains
+(``build/pnr/scan_chains.txt``), every traced length must equal the listed
+one. The testbench then
+holds ``scan_en`` and ``test_mode`` at 1, clocks both domains at 25 MHz from
+unknown flops and shifts a random pattern into all nine chains at once. A
+chain passes when every output bit after its traced length equals the input
+bit exactly that many clocks earlier, and no shorter delay matches. So the
+simulation also catches faults that the trace cannot see, such as a scan
+enable that does not reach a flop.
+
+Reset
+~~~~~
+
+The testbench starts with every flop and SRAM word unknown, asserts both
+resets, releases them after 8 cycles and then offers sample beats for 400
+cycles after a 400-cycle start-up window. From the third clock edge of each
+reset on, the control outputs are checked at every falling edge. It runs on
+the RTL and on the synthesized netlist with the kit's cell and SRAM models.
+Data outputs are not checked, because an unknown in ``m_axis_tdata`` while
+``m_axis_tvalid`` is low is harmless.
+
+Bad inputs
+----------
+
+Each check was seen to fail once on the input below. The small ones are in
+``tests/cases/checks``, and the others were made in ``build/checks`` from a
+good input by the command given.
+
+=================  ================================================================  =====================================
+check              bad input                                                         result
+=================  ================================================================  =====================================
+check-cells        ``removed_cells.v``: a four-input AND, a delay cell and           FAIL, 3 removed-cell instances
+                   ``buf_1`` in front of a scan flop
+check-hold         placed DEF before hold repair                                     ERROR, no hold buffer identified
+check-hold         DEF after ``repair_timing -hold -hold_margin 0.35``               FAIL, 21,282 buffers, 26.45% of cell
+                                                                                     area
+check-clocks       ``no_tx_clock.sdc``, which never creates ``tx_clk``               FAIL, clock missing and 258 registers
+                                                                                     without a clock at both corners
+check-clocks       fast-corner Liberty path that does not exist                      FAIL, corner fast has no Liberty
+check-utilization  ``utilization_sparse.def``: 20 flops in a 100 x 38 um core        FAIL, 33.65% at the floorplan
+check-scan         stitched netlist with one ``SCD`` tied to ``1'b0``                FAIL, chain 2 broken after 209 flops,
+                                                                                     its pattern never arrives
+check-scan         stitched netlist with one ``SCE`` tied to ``1'b0``                FAIL, chain 4 traces complete but its
+                                                                                     pattern arrives after 398 of 417 clocks
+check-scan         placed layout whose stitching left the old tie-off buffers on     FAIL, all nine scan outputs have two
+                   nets named ``scan_out[i]``                                        drivers and no pattern arrives
+check-reset        copy of the RTL in which ``first_held`` of ``slot_control`` has   FAIL, ``s_axis_tready`` unknown from
+                   no reset                                                          1949.8 ns on, when start-up ends
+=================  ================================================================  =====================================
+
+The last scan case was not made on purpose. The flow stitched the chains by
+moving each scan output pin to its chain's last net and kept the buffer that
+had tied the output low, now on a net that still carries the port's name. A
+netlist written from that layout drives each scan output twice.
