@@ -13,7 +13,8 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 PLAIN_FLOP = re.compile(r"^sg13g2_df")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
 BUFFER = re.compile(r"^sg13g2_(buf|inv)_")
-PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|sighold)")
+PHYSICAL = re.compile(r"^sg13g2_(fill|decap)")
+ANTENNA = re.compile(r"^sg13g2_antenna")
 TIE = re.compile(r"^sg13g2_tie")
 
 
@@ -21,7 +22,7 @@ def cell_class(master, lef_class):
     if lef_class.startswith("BLOCK"):
         return "macro"
     for pattern, name in ((SCAN_FLOP, "scan flop"), (PLAIN_FLOP, "flop"), (CLOCK_GATE, "clock gate"),
-                          (BUFFER, "buffer"), (PHYSICAL, "physical"), (TIE, "tie")):
+                          (BUFFER, "buffer"), (PHYSICAL, "physical"), (ANTENNA, "antenna"), (TIE, "tie")):
         if pattern.match(master):
             return name
     return "logic"
@@ -107,7 +108,7 @@ def main():
         lines.append(f"{kind:<11} {totals[kind][0]:>9} {totals[kind][1]:>12.1f}")
     lines.append("")
     lines.append(f"instances              {len(instances)}")
-    lines.append(f"standard-cell area     {cell_area:.1f} um2 (physical cells excluded)")
+    lines.append(f"standard-cell area     {cell_area:.1f} um2 (fill and decap excluded)")
     lines.append(f"macro area             {macro_area:.1f} um2")
     lines.append(f"scan flops             {scan_flops}")
     lines.append(f"non-scan flops         {plain_flops}")
