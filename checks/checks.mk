@@ -25,8 +25,9 @@ FINAL_DEF ?= $(PNR_DIR)/6_final.def
 SCAN_DEF ?= $(FINAL_DEF)
 SCAN_CHAINS ?= $(wildcard $(PNR_DIR)/scan_chains.txt)
 CLOCK_DEF ?= $(FINAL_DEF)
-CLOCK_SPEF_SLOW ?= $(wildcard $(PNR_DIR)/6_final_slow.spef)
-CLOCK_SPEF_FAST ?= $(wildcard $(PNR_DIR)/6_final_fast.spef)
+CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
+CLOCK_SPEF_SLOW ?= $(CLOCK_SPEF)
+CLOCK_SPEF_FAST ?= $(CLOCK_SPEF)
 UTILIZATION_STAGES ?= floorplan=$(PNR_DIR)/1_floorplan.def place=$(PNR_DIR)/3_place.def \
 	cts=$(PNR_DIR)/4_cts.def route=$(PNR_DIR)/5_route.def final=$(PNR_DIR)/6_final.def
 
