@@ -87,6 +87,7 @@ def trace(module, pins):
         return found
 
     results = []
+    reached = set()
     chained = set()
     for scan_in, scan_out in CHAINS:
         flops = []
@@ -105,6 +106,8 @@ def trace(module, pins):
             kind, name, flip = targets[0]
             inverted ^= flip
             if kind == "port":
+                if name == scan_out:
+                    reached.add(scan_out)
                 if name != scan_out:
                     problem = f"ends at {name}, not {scan_out}"
                 elif len(drivers.get(aliases.find(scan_out), [])) > 1:
@@ -123,7 +126,7 @@ def trace(module, pins):
                 problem = f"{name} drives nothing"
                 break
         results.append((scan_in, scan_out, flops, inverted, problem))
-    return results, scan_flops - chained
+    return results, scan_flops - chained, reached
 
 
 def main():
@@ -145,7 +148,7 @@ def main():
         hierarchical = [name for name, master, _ in module.instances if master in modules]
         if hierarchical:
             raise CheckError(f"the netlist is not flat ({hierarchical[0]} and {len(hierarchical) - 1} more)")
-        chains, unchained = trace(module, read_lef_pins(args.lef))
+        chains, unchained, reached = trace(module, read_lef_pins(args.lef))
     except (CheckError, OSError) as error:
         print(f"scan shift: {error}")
         print("SCAN SHIFT ERROR: the netlist could not be traced")
@@ -182,10 +185,10 @@ def main():
         print("SCAN SHIFT ERROR: no simulator command (SIM_FOUR_STATE)")
         return 2
 
-    # Expected lengths for the testbench; a broken chain gets -1
+    # Expected lengths for the testbench; a chain that misses its scan output gets -1
     os.makedirs(args.work, exist_ok=True)
     package = os.path.join(args.work, "scan_shift_chains.sv")
-    lengths = [len(flops) if not problem else -1 for _, _, flops, _, problem in chains]
+    lengths = [len(flops) if scan_out in reached else -1 for _, scan_out, flops, _, _ in chains]
     inversions = [inverted for _, _, _, inverted, _ in chains]
     with open(package, "w") as handle:
         handle.write("package scan_shift_chains;\n")
