@@ -70,10 +70,6 @@ class Parser:
         self.index += 1
         return token
 
-    def skip_to(self, symbol):
-        while self.take()[1] != symbol:
-            pass
-
     def skip_group(self, opening, closing):
         depth = 0
         while True:
@@ -93,7 +89,7 @@ class Parser:
         self.take("]")
         return msb, lsb
 
-    def bits_of(self, module, name, bounds):
+    def bits_of(self, name, bounds):
         if bounds is None:
             return [name]
         msb, lsb = bounds
@@ -121,7 +117,7 @@ class Parser:
                     self.take(":")
                     second = int(self.take()[1])
                     self.take("]")
-                    return self.bits_of(module, value, (first, second))
+                    return self.bits_of(value, (first, second))
                 self.take("]")
                 return [f"{value}[{first}]"]
             return list(module.vectors.get(value, [value]))
@@ -166,7 +162,7 @@ class Parser:
         bounds = self.range() if self.peek()[1] == "[" else None
         while True:
             name = self.take()[1]
-            bits = self.bits_of(module, name, bounds)
+            bits = self.bits_of(name, bounds)
             if bounds is not None:
                 module.vectors[name] = bits
             if direction in ("input", "output", "inout"):
@@ -268,7 +264,6 @@ def flat_instances(modules, module, prefix=""):
             yield f"{prefix}{name}", master
 
 
-DEF_UNITS = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", re.M)
 DEF_COMPONENTS = re.compile(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", re.M | re.S)
 DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
 
