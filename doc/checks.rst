@@ -117,7 +117,10 @@ cycles after a 400-cycle start-up window. From the third clock edge of each
 reset on, the control outputs are checked at every falling edge. It runs on
 the RTL and on the synthesized netlist with the kit's cell and SRAM models.
 Data outputs are not checked, because an unknown in ``m_axis_tdata`` while
-``m_axis_tvalid`` is low is harmless.
+``m_axis_tvalid`` is low is harmless. A run whose simulator reports an error,
+such as a failed assertion, fails even when the outputs stay known. Note that
+an assertion with ``disable iff (!rst_n)`` still fires at the first clock
+edge, before the synchronizer has driven ``rst_n`` out of the unknown state.
 
 Bad inputs
 ----------
