@@ -122,10 +122,10 @@ module stream_out
   end
 
   // Queue checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     push |-> count != 2'(QUEUE_DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ~(y_valid & reply_valid));
 
 endmodule
