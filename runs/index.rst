@@ -1,15 +1,19 @@
 Grundy-XPIC runs
 ================
 
-One row per layout run that decided something. Timing is at the slow corner
+One row per run that decided something. Timing is at the slow corner
 (1.08 V, 125 C) with the functional constraints. Before the clock tree the
 clocks are ideal, so the hold figure shows the SRAM inputs that the clock
-advance is meant to fix. Area is the placed standard cells and macros, and at
-the grid stage the netlist's own.
+advance is meant to fix. Synthesis rows give the synthesis tool's own timing,
+with wires by fan-out and before any repair. Area is the placed standard
+cells and macros, and at the grid stage and after synthesis the netlist's own.
 
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
 run                                netlist                       reached    setup WNS / TNS  hold WNS   overflow                                       DRC         area
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
+`synth-01 <synthesis_lanes.rst>`_  LANES = 3, 40,202 cells       synthesis  -1.13 / -241 ns  not timed  not placed                                     not routed  893,820 um2
+`synth-02 <synthesis_lanes.rst>`_  LANES = 4, 41,260 cells       synthesis  -1.07 / -233 ns  not timed  not placed                                     not routed  971,989 um2
+`synth-03 <synthesis_lanes.rst>`_  LANES = 5, 57,938 cells       synthesis  -1.03 / -228 ns  not timed  not placed                                     not routed  1,229,122 um2
 `pnr-01 <pnr-01-power-grid.rst>`_  integrated top, 41,260 cells  grid       not timed        not timed  not routed                                     not routed  1,047,033 um2
 `pnr-02 <pnr-02-scan-order.rst>`_  same                          placement  +0.112 / 0 ns    -0.691 ns  0 (169 gcell edges over the derated capacity)  not routed  1,079,008 um2
 `pnr-03 <pnr-02-scan-order.rst>`_  same                          placement  +0.210 / 0 ns    -0.694 ns  0 (137 gcell edges over the derated capacity)  not routed  1,078,487 um2
