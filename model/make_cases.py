@@ -9,13 +9,14 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from grundy_xpic_model import (  # noqa: E402
-    GrundyXpicModel, write_hex, read_beat, write_beat, pack_samples, tap_word, sizes,
+    GrundyXpicModel, write_hex, read_beat, write_beat, pack_samples, tap_word, sizes, WINDOW,
     BEAT_DATA, BEAT_SPARE, VERSION, CONTROL, STEP, MODULUS, CONV_THRESHOLD,
     LOSS_THRESHOLD, COMMAND, STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT,
     TAP_BASE, SAVED_TAP_BASE, CORRELATION_BASE, STEP_RESET, MODULUS_RESET,
     CONV_THRESHOLD_RESET, LOSS_THRESHOLD_RESET)
 from scenario import Scenario, generate, sample_beats  # noqa: E402
 
+LANES = 3
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 COMMAND_LINE = "python3 model/make_cases.py"
@@ -102,16 +103,18 @@ def write_case(name, beats, lanes, lines):
 def workload():
     stream = Stream(scenario_beats(WORKLOAD_SEED, WORKLOAD_SYMBOLS))
     stream.after(WORKLOAD_SYMBOLS - 1, [read_beat(address) for address in STATUS_READS])
-    write_case("workload", stream.beats(), 4, [
+    write_case("workload", stream.beats(), LANES, [
         f"Main scenario, seed {WORKLOAD_SEED}, with the reset register values, sustained."
-        " Both outputs",
-        "switch to DD (output 1 after symbol 10239, output 2 after 10751) and stay",
-        "there. Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2 and SYMBOL_COUNT."])
+        " Output 1 switches",
+        "to DD after symbol 10751, back to CMA after 11007 and to DD again after 11775,",
+        "where output 2 follows and a snapshot starts. Output 2 falls back after 12287",
+        "and returns to DD after 12799 with a second snapshot, so both end in DD. Then",
+        "reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2 and SYMBOL_COUNT."])
 
 
 def decorrelation():
     beats = decorrelation_beats(0, True)
-    write_case("decorrelation", beats, 4, [
+    write_case("decorrelation", beats, LANES, [
         "Main scenario, seed 2. Writes at the start put both outputs on the H stream",
         f"(VH centre tap {DECORRELATION_VH_TAP}, VV centre tap 0) with PENALTY_SHIFT"
         f" {DECORRELATION_PENALTY_SHIFTS[0]},",
@@ -121,9 +124,9 @@ def decorrelation():
         "stay on the H stream. Figures in the model document."])
 
 
-def decorrelation_beats(lag_taps, decorr_en, symbols=4000):
+def decorrelation_beats(lag_taps, decorr_en, symbols=4000, lanes=LANES):
     """Both outputs on the H stream, output 2 delayed by lag_taps / 2 symbols."""
-    centre = sizes(4)["CENTRE_TAP"]
+    centre = sizes(lanes)["CENTRE_TAP"]
     cma, dd = STEP_RESET & 0x1F, (STEP_RESET >> 8) & 0x1F
     first, second = DECORRELATION_PENALTY_SHIFTS
     stream = Stream(scenario_beats(2, symbols))
@@ -142,7 +145,7 @@ def config():
     symbols = 1400
     rng = np.random.default_rng(3)
     stream = Stream(scenario_beats(3, symbols))
-    taps = sizes(4)["TAPS"]
+    taps = sizes(LANES)["TAPS"]
 
     def place(symbol, beats):
         # Alternate between the two slot phases that a beat can meet
@@ -205,6 +208,52 @@ def config():
     place(140, [write_beat(CONTROL, 2)])
     place(150, [write_beat(CONTROL, 3), write_beat(STEP, STEP_RESET)])
 
+    # Taps at the rails of their range, two per lane, none at the centre. With
+    # both shifts at 24 every correction rounds to zero, so a tap written as
+    # -32768 must read back as -32767 after the update of its subfilter.
+    centre = sizes(LANES)["CENTRE_TAP"]
+    rail_taps = []
+    for lane in range(LANES):
+        own = [(k, t) for t in range(taps) for k in range(4)
+               if (4 * t + k) % LANES == lane and t != centre]
+        rail_taps += own[:2]
+    low_taps = rail_taps[0::2]
+    high_taps = rail_taps[1::2]
+    stream.after(TAP_RAIL_FIRST, [write_beat(STEP, step_value(24, 24, 15))]
+                 + [write_beat(tap_address(k, t), tap_value(-32768, -32768)) for k, t in low_taps]
+                 + [write_beat(tap_address(k, t), tap_value(32767, 32767)) for k, t in high_taps])
+    stream.after(TAP_RAIL_FIRST + 4, [read_beat(tap_address(k, t)) for k, t in rail_taps])
+
+    # Then ordinary corrections on taps at -32767 and +32767, which saturate
+    # about half of them
+    stream.after(TAP_RAIL_FIRST + 4, [write_beat(STEP, step_value(12, 10, 15))]
+                 + [write_beat(tap_address(k, t), tap_value(-32767, -32767)) for k, t in low_taps]
+                 + [write_beat(tap_address(k, t), tap_value(32767, -32760)) for k, t in high_taps])
+    for symbol in range(TAP_RAIL_FIRST + 6, TAP_RAIL_FIRST + 13, 2):
+        stream.after(symbol, [read_beat(tap_address(k, t)) for k, t in rail_taps])
+    stream.after(TAP_RAIL_LAST, [write_beat(STEP, STEP_RESET)]
+                 + [write_beat(tap_address(k, t), 0) for k, t in rail_taps])
+
+    # Correlation words at the rounding and saturation edges of c_l. The lag 0
+    # imaginary rail is written again before each of four symbols, so both
+    # outputs carry the penalty into an update, and a low CMA_SHIFT turns a
+    # change of one in the error into a change of the taps.
+    stream.after(CORRELATION_EDGE_FIRST - 1, [write_beat(CONTROL, 3),
+                                              write_beat(STEP, step_value(8, 10, 15))]
+                 + [write_beat(address, 0) for address in correlation_addresses()])
+    symbol = CORRELATION_EDGE_FIRST
+    for value in CORRELATION_EDGES:
+        for _ in range(4):
+            stream.after(symbol - 1, [write_beat(CORRELATION_BASE + 4, 0),
+                                      write_beat(CORRELATION_BASE + 5, value)])
+            symbol += 1
+        stream.after(symbol + 2, [read_beat(CORRELATION_BASE + 4), read_beat(CORRELATION_BASE + 5)]
+                     + [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)])
+        symbol += 3
+    stream.after(symbol, [write_beat(STEP, STEP_RESET), write_beat(COMMAND, RESTORE)]
+                 + [write_beat(address, 0) for address in correlation_addresses()])
+    quiet = ((TAP_RAIL_FIRST, TAP_RAIL_LAST), (CORRELATION_EDGE_FIRST - 1, symbol))
+
     # Forced switch to DD and a snapshot at the window end of symbol 511
     place(500, [write_beat(CONV_THRESHOLD, 0xFFFFF), write_beat(LOSS_THRESHOLD, 0xFFFFF)])
     for symbol in range(511, 520):
@@ -228,6 +277,8 @@ def config():
     # Random beats at random places
     for _ in range(60):
         symbol = int(rng.integers(160, symbols - 1))
+        while any(first <= symbol <= last for first, last in quiet):
+            symbol = int(rng.integers(160, symbols - 1))
         choice = int(rng.integers(0, 6))
         if choice == 0:
             beats = [read_beat(int(rng.choice(REGISTERS)))]
@@ -246,19 +297,26 @@ def config():
             beats = [write_beat(MODULUS, int(rng.integers(2200, 2700)))]
         place(symbol, beats)
     stream.after(symbols - 1, [read_beat(address) for address in REGISTERS])
-    write_case("config", stream.beats(), 4, [
+    write_case("config", stream.beats(), LANES, [
         "Main scenario, seed 3. Writes and reads of every register class (CONTROL,",
         "STEP, MODULUS, thresholds, COMMAND, TAP, SAVED_TAP, CORRELATION, read-only",
         "and unused addresses) and spare beats, placed between the two samples of a",
-        "symbol, after a last sample and back to back. Thresholds force a switch to",
-        "DD and a snapshot at the window end of symbol 511 with tap writes during it,",
-        "then RESTART in the middle of a window (its end at 767 changes no mode), a",
-        "switch to DD at 1023, a loss back to CMA at 1279, and RESTART with RESTORE."])
+        "symbol, after a last sample and back to back. After symbol"
+        f" {TAP_RAIL_FIRST} two taps of each",
+        "lane are written at -32768, -32767 and +32767 and read back as their updates",
+        f"saturate them. From symbol {CORRELATION_EDGE_FIRST} the imaginary rail of C_0 is"
+        f" written with {len(CORRELATION_EDGES)}",
+        "values at the rounding and saturation edges of c_l, each before four symbols",
+        "with the penalty on, and every tap is read back after their updates.",
+        "Thresholds force a switch to DD and a snapshot at the window end of symbol",
+        "511 with tap writes during it, then RESTART in the middle of a window (its",
+        "end at 767 changes no mode), a switch to DD at 1023, a loss back to CMA at",
+        "1279, and RESTART with RESTORE."])
 
 
 def restore():
     symbols = 1600
-    taps = sizes(4)["TAPS"]
+    taps = sizes(LANES)["TAPS"]
     stream = Stream(scenario_beats(4, symbols))
     all_taps = [(k, t) for k in range(4) for t in range(taps)]
     stream.before_sample(0, [write_beat(COMMAND, RESTORE)]
@@ -279,7 +337,7 @@ def restore():
     stream.after(symbols - 1, [read_beat(tap_address(k, t)) for k, t in all_taps]
                  + [read_beat(tap_address(k, t, True)) for k, t in all_taps]
                  + [read_beat(STATUS)])
-    write_case("restore", stream.beats(), 4, [
+    write_case("restore", stream.beats(), LANES, [
         "Main scenario, seed 4. RESTORE before the first symbol and again at symbol",
         "300, before any snapshot, so the saved taps are the start-up taps. Then",
         "CONV_THRESHOLD at its maximum makes a snapshot at the window end of symbol",
@@ -302,32 +360,43 @@ def corner_samples(symbols, rng, pattern):
 
 def clipped():
     rng = np.random.default_rng(5)
-    taps = sizes(4)["TAPS"]
+    taps = sizes(LANES)["TAPS"]
     full = [(k, t) for k in (0, 2) for t in range(taps)]
-    beats = [write_beat(CONTROL, 2)]
-    beats += [write_beat(tap_address(k, t), tap_value(32767)) for k, t in full]
-    beats += corner_samples(300, rng, ((-512, -512), (511, 511)))
-    beats += [read_beat(address) for address in correlation_addresses()]
-    beats += [write_beat(tap_address(2, t), tap_value(-32767)) for t in range(taps)]
-    beats += corner_samples(300, rng, ((511, -512), (-512, 511)))
-    beats += [read_beat(address) for address in correlation_addresses()]
-    beats += [write_beat(tap_address(2, t), tap_value(0, 32767)) for t in range(taps)]
-    beats += corner_samples(300, rng, ((-512, 511), (511, -512)))
-    beats += [read_beat(address) for address in correlation_addresses()]
-    beats += corner_samples(300, rng, "random")
-    beats += [read_beat(address) for address in correlation_addresses()]
-    beats += [write_beat(CONTROL, 3)]
-    beats += corner_samples(400, rng, "random")
-    beats += [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)]
-    beats += [read_beat(address) for address in correlation_addresses()]
-    beats += corner_samples(300, rng, ((511, 511), (-512, -512)))
-    beats += [read_beat(address) for address in correlation_addresses() + list(STATUS_READS)]
-    write_case("clipped", beats, 4, [
+    correlations = [read_beat(address) for address in correlation_addresses()]
+    segments = [
+        ([write_beat(CONTROL, 2)]
+         + [write_beat(tap_address(k, t), tap_value(32767)) for k, t in full],
+         300, ((-512, -512), (511, 511))),
+        (correlations + [write_beat(tap_address(2, t), tap_value(-32767)) for t in range(taps)],
+         300, ((511, -512), (-512, 511))),
+        (correlations + [write_beat(tap_address(2, t), tap_value(0, 32767)) for t in range(taps)],
+         300, ((-512, 511), (511, -512))),
+        (correlations, 300, "random"),
+        (correlations + [write_beat(CONTROL, 3)], 400, "random"),
+        ([read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)] + correlations,
+         300, ((511, 511), (-512, -512))),
+    ]
+    data = []
+    starts = []
+    for _, count, pattern in segments:
+        starts.append(len(data) // 2)
+        data += corner_samples(count, rng, pattern)
+    stream = Stream(data)
+    for (beats, _, _), first in zip(segments, starts):
+        stream.before_sample(2 * first, beats)
+
+    # Window sums and modes after every window end, where rails sit at -2047
+    symbols = len(data) // 2
+    for symbol in range(WINDOW - 1, symbols, WINDOW):
+        stream.after(symbol, [read_beat(STATUS), read_beat(WINDOW_ERROR1), read_beat(WINDOW_ERROR2)])
+    stream.after(symbols - 1, correlations + [read_beat(address) for address in STATUS_READS])
+    write_case("clipped", stream.beats(), LANES, [
         "Both branches at the -512/+511 corners. With adaptation off and HH and VH",
         "taps at full scale, both outputs sit at +/-2047 on both rails for 300 symbols",
         "at a time, so every correlation sum reaches about +/-(256 x 2 x 2047^2), with",
         "y2 = y1, y2 = -y1 and y2 = j y1. Then random corners, adaptation on at full",
-        "error, with taps and penalties saturating."])
+        "error, with taps and penalties saturating. STATUS, WINDOW_ERROR1 and",
+        "WINDOW_ERROR2 are read after every window end."])
 
 
 def reset_a():
@@ -337,7 +406,7 @@ def reset_a():
                        write_beat(tap_address(1, 2), tap_value(-500, 300))])
     for symbol in range(150, symbols, 50):
         stream.mid(symbol, [read_beat(SYMBOL_COUNT), read_beat(tap_address(symbol % 4, 5))])
-    write_case("reset_a", stream.beats(), 4, [
+    write_case("reset_a", stream.beats(), LANES, [
         "First part of the core reset run: traffic with writes and reads. The bench",
         "asserts the core reset partway through and checks the outputs it received",
         "before the reset against the start of expected.hex."])
@@ -350,7 +419,7 @@ def reset_b():
     for symbol in list(range(248, 262)) + [265, 270, 275]:
         stream.after(symbol, [read_beat(address) for address in correlation_addresses()])
     stream.after(symbols - 1, [read_beat(address) for address in STATUS_READS])
-    write_case("reset_b", stream.beats(), 4, [
+    write_case("reset_b", stream.beats(), LANES, [
         "Second part of the core reset run, from a fresh start after the reset:",
         "register reads at reset values, then every correlation word read after",
         "symbols 248 to 261, 265, 270 and 275, where the first products leave the",
@@ -377,16 +446,36 @@ def lanes_case(lanes, seed):
                               for k, t in writes])
     stream.after(270, [read_beat(STATUS)]
                  + [read_beat(tap_address(k, t, True)) for k in range(4) for t in range(16)])
+
+    # One tap per lane at -32768, which the next update saturates to -32767
+    centre = sizes(lanes)["CENTRE_TAP"]
+    low_taps = [next((k, t) for t in range(taps) for k in range(4)
+                     if (4 * t + k) % lanes == lane and t != centre) for lane in range(lanes)]
+    stream.after(400, [write_beat(STEP, step_value(24, 24, 15))]
+                 + [write_beat(tap_address(k, t), tap_value(-32768, -32768)) for k, t in low_taps])
+    stream.after(404, [read_beat(tap_address(k, t)) for k, t in low_taps]
+                 + [write_beat(STEP, STEP_RESET)]
+                 + [write_beat(tap_address(k, t), 0) for k, t in low_taps])
     stream.after(symbols - 1, [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)]
                  + [read_beat(address) for address in STATUS_READS])
     write_case(f"lanes{lanes}", stream.beats(), lanes, [
         f"Short run at LANES = {lanes} (TAPS = {taps}): tap writes and reads of every",
         "address, a snapshot at the window end of symbol 255 with tap writes after",
-        "each symbol while it copies, then every saved tap read back."])
+        "each symbol while it copies, then every saved tap read back. After symbol",
+        "400 one tap of each lane is written as -32768 with both shifts at 24, and",
+        "reads back as -32767 after its update."])
 
 
-WORKLOAD_SEED = 4
-WORKLOAD_SYMBOLS = 12000
+TAP_RAIL_FIRST = 200
+TAP_RAIL_LAST = 215
+CORRELATION_EDGE_FIRST = 300
+# Imaginary rail of C_0: either side of the 16-bit saturation of c_l, and sums
+# whose bits 31:16 are 0x7FBF, 0x7FBE, 0x7F7F or 0x7F7E, with negatives
+CORRELATION_EDGES = (0x7FFF7FFF, 0x7FFF8000, 0x7FFFFFFF, 0x7FBF7FFF, 0x7FBF8000, 0x7FBFFFFF,
+                     0x7FBE8000, 0x7FBEFFFF, 0x7F7F8000, 0x7F7E8000,
+                     0x80008001, 0x80008000, 0x80007FFF, 0x80408001, 0x80408000, 0x80410000)
+WORKLOAD_SEED = 5
+WORKLOAD_SYMBOLS = 13000
 DECORRELATION_VH_TAP = 4096
 DECORRELATION_PENALTY_SHIFTS = (10, 13)
 DECORRELATION_SWITCH = 2000
@@ -400,7 +489,7 @@ def main():
     clipped()
     reset_a()
     reset_b()
-    lanes_case(3, 8)
+    lanes_case(4, 8)
     lanes_case(5, 9)
 
 
