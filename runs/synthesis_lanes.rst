@@ -46,21 +46,26 @@ against 6,000) and the lanes (about 5,100 against 3,000 each). The flop count
 is 4,810 against the planned 3,400. The size target itself is missed, and
 no lane count closes that gap.
 
-The lines that synthesis printed for three lanes::
-
-    [FLOW-040] 40202 cells, 4810 of them registers, area 893819.6; the clock of
-    7.14 ns is met with 0.07 ns to spare, by an estimate of the layout
-    [FLOW-046] the latest path runs from u_tap_update/step_shift[2] to
-    u_tap_update/u_product/rounded_real[23]
-
-Its own timing report, with ideal clocks, wires by fan-out and no repair,
-gives a worst slack of -1.133 ns and a total of -241.4 ns at three lanes
-(-1.071 / -232.9 ns at four, -1.034 / -227.8 ns at five). The worst paths are
-the lanes' 10 x 16 products into their registers. The layout estimate counts
-the sizing that placement does, and a four-lane placement (pnr-03) met
+Synthesis estimates the layout and called the clock met at every lane count,
+with 0.07 ns to spare at three lanes (0.02 at four, 0.12 at five). Its log
+lines are kept in ``tools/logs/synthesis_lanes.txt``. Its own timing report,
+with ideal clocks, wires by fan-out and no repair, gives a worst slack of
+-1.133 ns and a total of -241.4 ns at three lanes (-1.071 / -232.9 ns at four,
+-1.034 / -227.8 ns at five). The worst paths end at product registers, the
+error unit's product and the lanes' 10 x 16 products. The estimate
+counts the sizing that placement does, and a four-lane placement (pnr-03) met
 ``core_clk`` with +0.210 ns, so the -1.1 ns is not a miss in itself.
 
-At three lanes the netlist was proved equal to the RTL, and the constraint
-check and the early sign-off run (lock, sdc, constrained, exceptions) passed
-on it in both modes. Not checked for four and five lanes: equivalence, the
-constraints and anything after synthesis.
+At three lanes the netlist was proved equal to the RTL, and so was the
+netlist placed from it with its scan chains stitched. The constraint check
+and the early sign-off run passed on it in both modes::
+
+    CHECK func: PASS
+    CHECK shift: PASS
+    PASS  constrained  19 of 19 items passed
+          note: timed by set_max_delay alone, with no port budget: core_rst_n, tx_rst_n
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+
+Not checked for four and five lanes: equivalence, the constraints and
+anything after synthesis.
