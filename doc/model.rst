@@ -30,7 +30,8 @@ lane count is read from the case's ``info.txt``.
 
 ``python3 model/make_cases.py`` writes every case under ``tests/cases``, and
 running it again gives the same files. ``python3 model/figures.py`` prints
-every figure on this page (about 15 s on four processes).
+every figure on this page, for LANES = 3 and 4 (about 35 s on four processes),
+and ``--lanes`` picks other sizes.
 
 Test cases
 ----------
@@ -42,20 +43,37 @@ the terminator ``8000000000000``.
 ===============  ======  =======  ===================================================
 case             LANES   symbols  what it exercises
 ===============  ======  =======  ===================================================
-workload         4       12,000   main scenario with reset values, both outputs reach DD
-decorrelation    4       4,000    both outputs started on the H stream, penalty on
-config           4       1,400    every register class at both slot phases, spare beats,
-                                  forced DD, a snapshot with tap writes, RESTART
-restore          4       1,600    RESTORE before any snapshot, a RESTORE during a snapshot
-clipped          4       1,900    corner inputs, outputs at +/-2047, correlation bound
-reset_a          4       700      traffic before the core reset
-reset_b          4       420      fresh start, correlation reads at symbols 248 to 275
-lanes3           3       600      taps, tap reads and a snapshot at TAPS = 7
-lanes5           5       600      taps, tap reads and a snapshot at TAPS = 12
+workload         3       13,000   main scenario with reset values, both outputs reach DD
+decorrelation    3       4,000    both outputs started on the H stream, penalty on
+config           3       1,400    every register class at both slot phases, spare beats,
+                                  taps saturating in every lane, C_0 at the rounding
+                                  edges, forced DD, a snapshot with tap writes, RESTART
+restore          3       1,600    RESTORE before any snapshot, a RESTORE during a snapshot
+clipped          3       1,900    corner inputs, outputs at +/-2047, correlation bound,
+                                  window sums read after every window end
+reset_a          3       700      traffic before the core reset
+reset_b          3       420      fresh start, correlation reads at symbols 248 to 275
+lanes4           4       600      taps, tap reads, a snapshot and a saturating tap in
+                                  every lane at TAPS = 10
+lanes5           5       600      the same at TAPS = 12
 ===============  ======  =======  ===================================================
 
-The set takes about 1.1 MB. The workload is longer than the others because the
-outputs need about 10,000 symbols to reach DD (below).
+The main cases are built at LANES = 3, the size of the block, and the two
+lane cases are for the RTL built at 4 and 5. The set takes about 1.2 MB. The
+workload is longer than the others because the outputs need about 12,000
+symbols to reach DD at LANES = 3 (below).
+
+Two parts of the config case reach saturation logic that ordinary traffic
+never does. After symbol 200 both shifts are set to 24, so every correction
+rounds to zero, and two taps of each lane are written. One of them holds
+-32768 on both rails and must read back as -32767 once its subfilter has been
+updated, because the update saturates symmetrically. Both taps are then
+written at -32767 and +32767 and adapted with ordinary shifts, which
+saturates about half of the rails. From symbol 300 the imaginary rail of C_0
+is written with 16 values at the edges of c_l (for example 0x7FFF8000, which
+rounds up past 32767, and 0x7FBF8000, just below it) before each of four
+symbols, with the penalty on and CMA_SHIFT at 8, so a change of one in c_l
+changes the penalty, and every tap is read back three symbols later.
 
 Scenario
 --------
@@ -68,8 +86,9 @@ stream through four paths at -12 dB (H) and -14 dB (V) in total. The branches
 are turned by 20 and -25 degrees, white noise gives 32 dB SNR, and the result
 is scaled to 190 rms per rail and rounded to 10 bits. Draws are made for at
 least 32,768 symbols and cut, so a short run of a seed is a prefix of a long
-one. The 10-tap Wiener solution on this channel reaches -33.4 dB (slicer error
-power relative to the constellation power, 696,320 at the output scale).
+one. The Wiener solution with the block's tap span reaches -32.9 dB with 7
+taps (LANES = 3) and -33.4 dB with 10 taps (LANES = 4), as slicer error power
+relative to the constellation power, which is 696,320 at the output scale.
 
 Reset values
 ------------
@@ -94,17 +113,42 @@ The window sum of an output whose decisions are random is close to
 it. We measured that DD with DD_SHIFT = 10 pulls in from a window sum of about
 15,000 once the phase is within a few degrees, which is what CMA can deliver.
 
+The values were chosen at LANES = 4 and are kept at 3, where every seed still
+acquires (below). The window sums hardly depend on the tap count. Over the
+eight seeds, CMA windows between symbols 2,560 and 8,000 average 17,060 at
+LANES = 3 and 17,045 at 4 (standard deviation 570), and DD windows after
+symbol 20,000 average 6,660 and 6,510.
+
 Acquisition and error floor
 ---------------------------
 
 With the reset values, every seed of the main scenario reaches DD on both
-outputs with one stream each. The table gives the symbol from which each
-output stays in DD, and the slicer error and symbol errors over the last
-2,000 of 24,000 symbols.
+outputs with one stream each, at LANES = 3 and at 4. The tables give the
+symbol from which each output stays in DD, and the slicer error and symbol
+errors over the last 2,000 of 24,000 symbols. LANES = 3 comes first, since it
+is the size of the block.
 
 ====  ==============  ==============  =================  ============  ===========  ===========
+LANES = 3 (7 taps)
+-----------------------------------------------------------------------------------------------
 seed  DD from, out 1  DD from, out 2  MSE out 1 / out 2  symbol        abs(C_0)     abs(C_0)
-                                                          errors        at 255       at end
+                                                         errors        at 255       at end
+====  ==============  ==============  =================  ============  ===========  ===========
+1     17,152          16,640          -30.7 / -31.5 dB   0 / 0         2.3e7        1.3e7
+2     14,080          14,592          -30.9 / -31.5 dB   1 / 2         2.4e7        2.9e6
+3     15,616          14,592          -30.9 / -31.3 dB   1 / 0         2.6e7        1.8e7
+4     10,496          14,848          -30.8 / -31.5 dB   4 / 0         2.3e7        7.5e6
+5     11,776          12,800          -30.8 / -31.7 dB   3 / 1         2.4e7        1.2e7
+6     12,288          13,568          -30.9 / -31.6 dB   4 / 0         2.7e7        1.4e7
+7     16,896          11,520          -30.7 / -31.5 dB   4 / 0         3.7e7        2.0e6
+8     12,544          16,896          -31.1 / -31.6 dB   2 / 0         3.0e7        7.8e6
+====  ==============  ==============  =================  ============  ===========  ===========
+
+====  ==============  ==============  =================  ============  ===========  ===========
+LANES = 4 (10 taps)
+-----------------------------------------------------------------------------------------------
+seed  DD from, out 1  DD from, out 2  MSE out 1 / out 2  symbol        abs(C_0)     abs(C_0)
+                                                         errors        at 255       at end
 ====  ==============  ==============  =================  ============  ===========  ===========
 1     16,640          9,472           -31.3 / -31.4 dB   0 / 2         2.2e7        1.1e7
 2     11,008          11,008          -31.6 / -31.4 dB   2 / 1         2.3e7        2.6e6
@@ -116,16 +160,34 @@ seed  DD from, out 1  DD from, out 2  MSE out 1 / out 2  symbol        abs(C_0) 
 8     13,824          10,752          -31.5 / -31.5 dB   2 / 0         3.0e7        9.4e6
 ====  ==============  ==============  =================  ============  ===========  ===========
 
-The symbol error rate after convergence is about 8e-4 (26 errors in 32,000
-output symbols). At the start, the cross-talk gives abs(C_0) of about 2.5e7
-over the first window. After separation it falls to the level of chance
-correlation between independent streams over 256 symbols, about 1.1e7. The
-workload case is seed 4.
+=====================================  ===================  ===================
+figure (eight seeds, 32 dB SNR)        LANES = 3            LANES = 4
+=====================================  ===================  ===================
+Wiener bound, stream 1 / stream 2      -32.7 / -33.0 dB     -33.3 / -33.5 dB
+both outputs in DD from, mean          15,300               13,000
+both outputs in DD from, worst seed    17,152               17,152
+mode changes per run                   4 to 6               2 to 4
+slicer error, mean / worst output      -31.2 / -30.7 dB     -31.4 / -31.0 dB
+symbol errors in 32,000 symbols        22 (6.9e-4)          26 (8.1e-4)
+slicer error with the noise removed    -36.0 to -40.4 dB    -39.1 to -41.2 dB
+=====================================  ===================  ===================
 
-The 16-bit taps reach -31.5 dB on average (worst output -31.0 dB) against
-the Wiener bound of -33.4 dB at 32 dB SNR, and -39 to -41 dB with the noise
-removed. We take -30 dB on the main scenario at 32 dB SNR as the error floor
-of the block. The taps are not what limits it. At the floor the update term
+With 7 taps the outputs take about 2,300 symbols longer on average to settle,
+and an output more often drops back to CMA for a window or two before it
+stays in DD. The slowest seed settles at symbol 17,152 at both sizes. After
+convergence the slicer error is 0.2 to 0.3 dB worse, in line with the
+0.5 dB that the Wiener bound loses, and the symbol error rate is the same
+within its scatter.
+
+At the start, the cross-talk gives abs(C_0) of about 2.5e7 over the first
+window. After separation it falls to the level of chance correlation between
+independent streams over 256 symbols, about 1e7. The workload case is seed 5,
+the seed whose outputs settle first at LANES = 3.
+
+The 16-bit taps stop about 2 dB short of the Wiener bound, and reach -36 to
+-41 dB with the noise removed. We take -30 dB on the main scenario at 32 dB
+SNR as the error floor of the block at either size, which leaves 0.7 dB in
+hand at LANES = 3. The taps are not what limits it. At the floor the update term
 e x* is about 4,000 per rail, so with DD_SHIFT = 10 a tap still moves by about
 4 LSB per update and updates do not stall.
 
@@ -161,29 +223,37 @@ The decorrelation case writes the VH centre tap to 4096 and the VV centre tap
 to 0, so both outputs start on the H stream, and sets PENALTY_SHIFT to 10 for
 the first 2,000 symbols and 13 after. The table compares it with the same run
 at DECORR_EN = 0, and with a variant in which the VH tap sits one symbol
-later (t = 7), so the two outputs meet at lag -1. The stream columns give the
-normalized correlation of output 2 with each stream over the last 1,000 of
-4,000 symbols. Output 1 stays on the H stream in every run (0.94 to 0.98).
+later (two taps after the centre, t = 5 at LANES = 3 and t = 7 at 4), so the
+two outputs meet at lag -1. The stream columns give the normalized
+correlation of output 2 with each stream over the last 1,000 of 4,000
+symbols. Output 1 stays on the H stream in every run (0.94 to 0.98).
 
-=======  ==========  ======================  ======================  ==============  ==============
-lag      DECORR_EN   output 2 with H stream  output 2 with V stream  abs(C) at 255   abs(C) at end
-=======  ==========  ======================  ======================  ==============  ==============
-0        1           0.59                    0.39                    4.0e7           1.1e7
-0        0           0.93                    0.24                    4.2e7           1.5e8
--1       1           0.47                    0.69                    4.0e7           2.3e7
--1       0           0.92                    0.28                    4.2e7           1.5e8
-=======  ==========  ======================  ======================  ==============  ==============
+=====  =====  ==========  ======================  ======================  ==============  ==============
+LANES  lag    DECORR_EN   output 2 with H stream  output 2 with V stream  abs(C) at 255   abs(C) at end
+=====  =====  ==========  ======================  ======================  ==============  ==============
+3      0      1           0.49                    0.52                    4.0e7           2.4e7
+3      0      0           0.91                    0.28                    4.3e7           1.4e8
+3      -1     1           0.43                    0.70                    4.0e7           1.6e7
+3      -1     0           0.93                    0.24                    4.2e7           1.4e8
+4      0      1           0.59                    0.39                    4.0e7           1.1e7
+4      0      0           0.93                    0.24                    4.2e7           1.5e8
+4      -1     1           0.47                    0.69                    4.0e7           2.3e7
+4      -1     0           0.92                    0.28                    4.2e7           1.5e8
+=====  =====  ==========  ======================  ======================  ==============  ==============
 
 Without the penalty both outputs stay on one stream and the correlation grows
 to its same-stream value (256 x 696,320 = 1.8e8). With it, output 2 leaves
 the H stream at lag 0 and picks up part of the V stream, but within 4,000
 symbols, and still after 16,000, it ends as a mixture rather than a clean V
-stream. At the end of the lag-0 run, output 2 carries the H stream one to two
-symbols ahead of output 1 (abs(C_1) = 5.5e7, abs(C_2) = 4.6e7, the other lags
-near 1e7). Lags +1 and +2 push only output 1, which holds on to the H stream,
-so the pair settles there instead of separating. A penalty shift below 10
-moves output 2 faster but leaves both outputs noisy, and one of 14 or more
-hardly moves it in this time.
+stream (at 16,000 symbols, 0.71 H and 0.48 V at LANES = 3, 0.61 and 0.35 at
+4). At the end of the lag-0 run at LANES = 4, output 2 carries the H stream
+one to two symbols ahead of output 1 (abs(C_1) = 5.5e7, abs(C_2) = 4.6e7,
+the other lags near 1e7). At LANES = 3 the correlation is spread over lags -1
+to +1 (2.4e7 to 3.1e7) after 4,000 symbols and gathers at lag +1 (7.3e7)
+after 16,000. Lags +1 and +2 push only output 1, which holds on to the H
+stream, so the pair settles there instead of separating. A penalty shift
+below 10 moves output 2 faster but leaves both outputs noisy, and one of 14
+or more hardly moves it in this time.
 
 What the model leaves out
 -------------------------

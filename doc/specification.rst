@@ -18,16 +18,17 @@ figure that the testbench compares comes from it.
 Sizes
 -----
 
-``LANES`` sets the size. It is 4, and the RTL also builds at 3 and 5.
+``LANES`` sets the size. It is 3, the value at which the first synthesis came
+nearest 30,000 cells, and the RTL also builds at 4 and 5.
 
 =====================  =============================  ==================
-name                   value                          LANES = 4
+name                   value                          LANES = 3
 =====================  =============================  ==================
-``TAPS``               floor(10 x LANES / 4)          10
-``CENTRE_TAP``         floor(TAPS / 2)                5
+``TAPS``               floor(10 x LANES / 4)          7
+``CENTRE_TAP``         floor(TAPS / 2)                3
 ``MAC_CYCLES``         ceil(4 x TAPS / LANES)         10
 ``TAP_WORDS``          ceil(MAC_CYCLES / 2)           5
-``LINE_DEPTH``         TAPS + 8 samples per branch    18
+``LINE_DEPTH``         TAPS + 8 samples per branch    15
 =====================  =============================  ==================
 
 Number formats

@@ -6,16 +6,19 @@ import sys
 from multiprocessing import Pool
 from pathlib import Path
 
+import numpy as np
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import analysis  # noqa: E402
 import make_cases  # noqa: E402
+from grundy_xpic_model import WINDOW, sizes  # noqa: E402
 from scenario import Scenario, generate, sample_beats  # noqa: E402
 
 
-def acquisition(seed, symbols, snr_db=32.0):
+def acquisition(seed, symbols, snr_db=32.0, lanes=4):
     samples, streams = generate(Scenario(seed=seed, symbols=symbols, snr_db=snr_db))
-    model, y1, y2, _ = analysis.run(sample_beats(samples))
+    model, y1, y2, _ = analysis.run(sample_beats(samples), lanes)
     switches = analysis.mode_switches(model)
     settled = analysis.settled_switches(model)
     flips = sum(1 for n in range(1, len(model.trace)) for key in ("dd1", "dd2")
@@ -25,11 +28,24 @@ def acquisition(seed, symbols, snr_db=32.0):
     rows = analysis.summary(model, y1, y2, streams, first, last)
     start = analysis.correlation_magnitude(model, 255)
     end = analysis.correlation_magnitude(model, symbols - 1)
-    return seed, switches, settled, flips, rows, start, end
+    return seed, switches, settled, flips, rows, start, end, window_sums(model)
+
+
+def window_sums(model):
+    """Window sums of CMA windows ending in symbols 2,560 to 8,000 and of DD windows after 20,000."""
+    cma, dd = [], []
+    for entry in model.trace[WINDOW - 1::WINDOW]:
+        for output in (1, 2):
+            total = entry[f"window{output}"]
+            if not entry[f"dd{output}"] and 2560 <= entry["n"] < 8000:
+                cma.append(total)
+            elif entry[f"dd{output}"] and entry["n"] >= 20000:
+                dd.append(total)
+    return cma, dd
 
 
 def print_acquisition(result):
-    seed, switches, settled, flips, rows, start, end = result
+    seed, switches, settled, flips, rows, start, end, _ = result
     text = []
     for row in rows:
         text.append(f"out{row['output']}=stream{row['stream']} {row['mse_db']:.1f} dB "
@@ -39,9 +55,10 @@ def print_acquisition(result):
           + ", ".join(text) + f", |C0| {start:.3g} at 255, {end:.3g} at end")
 
 
-def decorrelation_run(lag_taps, decorr_en, symbols=4000):
+def decorrelation_run(lag_taps, decorr_en, lanes, symbols=4000):
     _, streams = generate(Scenario(seed=2, symbols=symbols))
-    model, y1, y2, _ = analysis.run(make_cases.decorrelation_beats(lag_taps, decorr_en, symbols))
+    beats = make_cases.decorrelation_beats(lag_taps, decorr_en, symbols, lanes)
+    model, y1, y2, _ = analysis.run(beats, lanes)
     last = symbols
     first = symbols - 1000
     lines = []
@@ -52,39 +69,51 @@ def decorrelation_run(lag_taps, decorr_en, symbols=4000):
     lag = -1 if lag_taps else 0
     before = analysis.correlation_magnitude(model, 255, lag)
     after = analysis.correlation_magnitude(model, symbols - 1, lag)
-    print(f"lag {lag:+d} DECORR_EN {int(decorr_en)}: " + ", ".join(lines)
-          + f", |C{lag:+d}| {before:.3g} at 255, {after:.3g} at {symbols - 1}")
+    others = ", ".join(f"|C{other:+d}| {analysis.correlation_magnitude(model, symbols - 1, other):.2g}"
+                       for other in (-2, -1, 0, 1, 2) if other != lag)
+    return (f"lag {lag:+d} DECORR_EN {int(decorr_en)}: " + ", ".join(lines)
+            + f", |C{lag:+d}| {before:.3g} at 255, {after:.3g} at {symbols - 1} ({others})")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lanes", type=int, nargs="+", default=[3, 4])
     parser.add_argument("--seeds", type=int, default=8)
     parser.add_argument("--symbols", type=int, default=24000)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
-    print("Wiener bound, 10 taps per subfilter, main scenario:")
-    samples, streams = generate(Scenario(seed=1, symbols=3000))
-    for stream, (mse, delay) in enumerate(analysis.wiener_mse_db(samples, streams, last=3000)):
-        print(f"  stream {stream + 1}: {mse:.1f} dB at delay {delay}")
-    samples, streams = generate(Scenario(seed=1, symbols=3000, snr_db=200.0))
-    for stream, (mse, delay) in enumerate(analysis.wiener_mse_db(samples, streams, last=3000)):
-        print(f"  stream {stream + 1}, no noise: {mse:.1f} dB at delay {delay}")
-
-    print(f"Acquisition, {args.symbols} symbols, SNR 32 dB:")
     with Pool(args.threads) as pool:
-        jobs = [(seed, args.symbols) for seed in range(1, args.seeds + 1)]
-        for result in pool.starmap(acquisition, jobs):
-            print_acquisition(result)
-        print(f"Acquisition, {args.symbols} symbols, no noise:")
-        jobs = [(seed, args.symbols, 200.0) for seed in range(1, 3)]
-        for result in pool.starmap(acquisition, jobs):
-            print_acquisition(result)
+        for lanes in args.lanes:
+            taps = sizes(lanes)["TAPS"]
+            print(f"LANES = {lanes}, {taps} taps per subfilter")
 
-    print("Decorrelation case, both outputs started on the H stream:")
-    for lag_taps in (0, 2):
-        for decorr_en in (True, False):
-            decorrelation_run(lag_taps, decorr_en)
+            print("Wiener bound, main scenario:")
+            for snr_db, label in ((32.0, ""), (200.0, ", no noise")):
+                samples, streams = generate(Scenario(seed=1, symbols=3000, snr_db=snr_db))
+                bounds = analysis.wiener_mse_db(samples, streams, lanes, last=3000)
+                for stream, (mse, delay) in enumerate(bounds):
+                    print(f"  stream {stream + 1}{label}: {mse:.1f} dB at delay {delay}")
+
+            print(f"Acquisition, {args.symbols} symbols, SNR 32 dB:")
+            jobs = [(seed, args.symbols, 32.0, lanes) for seed in range(1, args.seeds + 1)]
+            cma, dd = [], []
+            for result in pool.starmap(acquisition, jobs):
+                print_acquisition(result)
+                cma += result[-1][0]
+                dd += result[-1][1]
+            print(f"Window sums: CMA from 2,560 to 8,000 mean {np.mean(cma):.0f} sd {np.std(cma):.0f},"
+                  f" DD after 20,000 mean {np.mean(dd):.0f}")
+            print(f"Acquisition, {args.symbols} symbols, no noise:")
+            jobs = [(seed, args.symbols, 200.0, lanes) for seed in range(1, 3)]
+            for result in pool.starmap(acquisition, jobs):
+                print_acquisition(result)
+
+            print("Decorrelation case, both outputs started on the H stream:")
+            jobs = [(lag_taps, decorr_en, lanes) for lag_taps in (0, 2) for decorr_en in (True, False)]
+            jobs.append((0, True, lanes, 16000))
+            for line in pool.starmap(decorrelation_run, jobs):
+                print(line)
 
 
 if __name__ == "__main__":
