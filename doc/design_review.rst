@@ -104,8 +104,8 @@ First review
      - Five lanes outgrew the delay line.
      - minor
      - TAPS + 8 samples per branch.
-     - RTL builds at 3 and 5 lanes compared with the model
-       (``make bench-lanes3``, ``make bench-lanes5``)
+     - RTL builds at 4 and 5 lanes compared with the model
+       (``make bench-lanes4``, ``make bench-lanes5``)
    * - R15
      - A core reset cleared the transmit bus.
      - minor
