@@ -16,7 +16,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 include tools/tools.mk
 
-.PHONY: all ci lib synth eqcheck eqcheck-place check-sdc early-synth early-place signoff-ci FORCE
+.PHONY: all ci signoff lib synth eqcheck eqcheck-place check-sdc early-synth early-place signoff-ci FORCE
 
 # The included makefiles add their own stages to these two
 all: lib synth check-sdc eqcheck place eqcheck-place
@@ -118,6 +118,10 @@ early-place: $(PNR_DIR)/3_place.odb
 
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out build/signoff_ci
+
+# Every stage, the project's own checks, then the whole sign-off run
+signoff: all checks
+	signoff run signoff/$(TOP).toml --out build/signoff
 
 # Testbench, layout and project checks
 include tb/bench.mk
