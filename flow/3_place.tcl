@@ -16,6 +16,26 @@ global_placement -timing_driven -density $place_density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Port buffers
+# Every port meets a buffer of its own, so the block's port timing does not
+# hang on the logic behind it. The scan and test inputs are held by case
+# analysis in the functional constraints, which buffer_ports skips, so they
+# get theirs one by one.
+buffer_ports
+foreach port {scan_en test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+      -buffer_name "${port}_port_buffer" -net_name "${port}_buffered"
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
