@@ -1,6 +1,7 @@
 # Layout flow settings, shared by every stage
 
 set design grundy_xpic
+set flow_dir [file dirname [file normalize [info script]]]
 set pnr_dir $::env(PNR_DIR)
 set netlist $::env(NETLIST)
 set func_sdc $::env(FUNC_SDC)
@@ -8,7 +9,9 @@ set tech_lef $::env(TECH_LEF)
 set cell_lefs $::env(CELL_LEFS)
 set macro_lefs $::env(MACRO_LEFS)
 set slow_libs $::env(SLOW_LIBS)
+set fast_libs $::env(FAST_LIBS)
 set rc_file $::env(RC_FILE)
+set rcx_rules $::env(RCX_RULES)
 
 # Floorplan
 set target_utilization 0.52
@@ -43,10 +46,33 @@ set topmetal1_strap_width 3.20
 set topmetal1_strap_pitch 80.64
 set topmetal1_strap_spacing 2.0
 
+# Clock trees
+# The liberty fanout limit of 8 binds clock nets too, so leaf clusters hold 8.
+# No buffer distance is given, because the tree builder then went from 9 to
+# 17 levels and from 1.3 to 2.4 ns of latency.
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set sram_clock_buffer sg13g2_buf_8
+set sram_trunk_buffer sg13g2_buf_16
+set sram_repeater_distance 500.0
+set register_tree_delay_buffer sg13g2_buf_2
+set register_tree_delay_stages 6
+
+# Repair margins
+# Hold into the SRAMs is repaired with some margin, because the timer of the
+# router reads the clock tree a little differently from sign-off.
+set setup_margin 0.05
+set hold_margin 0.05
+set eco_setup_margin 0.02
+set eco_hold_margin 0.02
+
 # Placement and routing
 set signal_layers Metal2-Metal5
 set place_density 0.62
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_4 sg13g2_decap_8}
 
 # Reading the views and checkpoints
 
@@ -54,6 +80,33 @@ proc read_libraries {} {
   foreach lib $::slow_libs {
     read_liberty $lib
   }
+}
+
+# From the clock tree on, hold is repaired at the fast corner while setup is
+# judged at the slow one
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# The restricted views already lack the removed cells. They are barred here
+# too, so that a run pointed at the kit's own views by mistake stays clean.
+proc bar_removed_cells {} {
+  set names {}
+  set list [open [file join $::flow_dir library removed_cells.txt]]
+  foreach line [split [read $list] \n] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match #* $line]} {
+      lappend names $line
+    }
+  }
+  close $list
+  set_dont_use $names
 }
 
 # Constraints must read without a warning, because a pattern that matches
@@ -73,8 +126,12 @@ proc read_constraints {} {
   source $::rc_file
 }
 
-proc open_stage {odb} {
-  read_libraries
+proc open_stage {odb {corners slow}} {
+  if {$corners eq "slow"} {
+    read_libraries
+  } else {
+    read_corner_libraries
+  }
   read_db $odb
   read_constraints
 }
@@ -108,5 +165,34 @@ proc check_supply_pins {} {
   }
   if {$unconnected > 0} {
     error "supply: $unconnected supply pins are unconnected"
+  }
+}
+
+# Worst setup (max) or hold (min) slack over every clock and corner
+proc worst_slack {delay} {
+  set path [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  return [get_property [lindex $path 0] slack]
+}
+
+# Setup and hold by clock, worst over the loaded corners, with a report of the
+# worst paths
+proc report_stage_timing {stage} {
+  set report $::pnr_dir/reports/${stage}_timing.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $report
+  report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
+  foreach clock {core_clk tx_clk} {
+    set paths [find_timing_paths -path_delay max -path_group $clock -group_path_count 100000 -endpoint_path_count 1]
+    set total 0.0
+    foreach path $paths {
+      set total [expr {$total + min(0.0, [get_property $path slack])}]
+    }
+    puts [format "%s: %s setup WNS %.3f ns, TNS %.3f ns over %d endpoints" $stage $clock \
+      [get_property [lindex $paths 0] slack] $total [llength $paths]]
+    set paths [find_timing_paths -path_delay min -path_group $clock -group_path_count 100000 -endpoint_path_count 1]
+    set total 0.0
+    foreach path $paths {
+      set total [expr {$total + min(0.0, [get_property $path slack])}]
+    }
+    puts [format "%s: %s hold WNS %.3f ns, TNS %.3f ns" $stage $clock [get_property [lindex $paths 0] slack] $total]
   }
 }

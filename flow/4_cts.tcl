@@ -1,0 +1,112 @@
+# Clock trees, the SRAM clock branch, then setup and hold repair on propagated clocks
+
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage $pnr_dir/3_place.odb both
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+bar_removed_cells
+estimate_parasitics -placement
+
+# SRAM clock pins off the register tree
+# The SRAMs hold their data and mask inputs up to 1.05 ns after the clock, so
+# they must see the clock well before the registers that feed them. They are
+# left out of the balanced tree and get a short branch of their own below.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm A_CLK]
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+
+# Register trees
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+proc center {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [$box xCenter]] [microns [$box yCenter]]]
+}
+
+proc add_buffer {name master input x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block "${name}_clock"]
+  [$inst findITerm X] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+set db [ord::get_db]
+set clock_port [$block findBTerm core_clk]
+set root_y [lindex [center [lindex [$clock_port getBPins] 0]] 1]
+set root_x [expr {[microns [[$block getCoreArea] xMin]] + 4.0}]
+
+# Register tree delay
+# The far tap banks sit about 1,600 um from the clock pin, and even a direct
+# branch reaches them only about 0.5 ns before the balanced registers. A chain
+# of buffers at the root of the register tree makes up the rest of the
+# advance. The chain is common to every register path, so it adds no skew.
+set register_tree_root {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  lappend register_tree_root $iterm
+}
+set net [$clock_port getNet]
+for {set stage 0} {$stage < $register_tree_delay_stages} {incr stage} {
+  set net [add_buffer "core_clk_delay$stage" $register_tree_delay_buffer $net $root_x $root_y]
+}
+foreach iterm $register_tree_root {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# SRAM clock branch
+# A trunk of repeaters runs east from the clock pin along the middle of the
+# core, and each SRAM clock pin gets a buffer of its own beside it, fed from
+# the nearest repeater to its west.
+set farthest 0.0
+foreach iterm $sram_clock_pins {
+  set farthest [expr {max($farthest, [lindex [center $iterm] 0])}]
+}
+set taps [expr {int(ceil(($farthest - $root_x) / $sram_repeater_distance))}]
+set trunk [list [add_buffer sram_clock_root $sram_trunk_buffer [$clock_port getNet] $root_x $root_y]]
+for {set tap 1} {$tap < $taps} {incr tap} {
+  set x [expr {$root_x + $tap * $sram_repeater_distance}]
+  lappend trunk [add_buffer "sram_clock_repeater$tap" $sram_trunk_buffer [lindex $trunk end] $x $root_y]
+}
+foreach iterm $sram_clock_pins {
+  lassign [center $iterm] x y
+  set tap [expr {min($taps - 1, int(($x - $root_x) / $sram_repeater_distance))}]
+  set name "sram_clock_[[$iterm getInst] getId]"
+  set net [add_buffer $name $sram_clock_buffer [lindex $trunk $tap] $x $y]
+  $iterm connect $net
+}
+# Later repair must leave both hand-built parts as they are
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_* [$inst getName]] || [string match core_clk_delay* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+detailed_placement
+
+# Constraints on the built tree
+# The port budgets now count from the mean arrival at the port registers.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Setup at the slow corner, hold at both
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose -report_file_name $pnr_dir/reports/4_cts_legality.rpt
+global_connect
+check_supply_pins
+
+save_stage 4_cts
+
+# Timing on propagated clocks
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_design_area
