@@ -1,56 +1,148 @@
-# Layout flow through placement; the top Makefile includes this after tools/tools.mk
+# Layout flow, one target a stage; the top Makefile includes this after tools/tools.mk
 
 ROUTER ?= openroad
 OPENROAD ?= openroad
+PYTHON_LAYOUT ?= $(or $(PYTHON_EXE),python3)
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 LIB_DIR ?= build/lib
 NETLIST ?= build/synth/grundy_xpic.v
 
 PNR_DIR ?= build/pnr
 FUNC_SDC ?= constraints/func.sdc
+PNR_SDC_FILES ?= $(FUNC_SDC) constraints/interfaces.sdc
 PNR_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 PNR_TECH_LEF ?= $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 PNR_CELL_LEFS ?= $(LIB_DIR)/sg13g2_stdcell.lef
 PNR_MACRO_LEFS ?= $(foreach sram,$(PNR_SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef)
 PNR_SLOW_LIBS ?= $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach sram,$(PNR_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
-PNR_RC_FILE ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+PNR_FAST_LIBS ?= $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(PNR_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib)
+PNR_RC_FILE ?= $(PLATFORM)/setRC.tcl
+PNR_RCX_RULES ?= $(PLATFORM)/IHP_rcx_patterns.rules
+PNR_GDS ?= $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(PNR_SRAMS),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+PNR_LAYER_MAP ?= $(PLATFORM)/sg13g2.map
+SIGNOFF_SPEF_DIR ?= build/signoff_timing/parasitics
 
+PNR_VIEWS := $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) $(PNR_SLOW_LIBS) $(PNR_FAST_LIBS)
 PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) TECH_LEF=$(PNR_TECH_LEF) \
 	CELL_LEFS='$(PNR_CELL_LEFS)' MACRO_LEFS='$(PNR_MACRO_LEFS)' SLOW_LIBS='$(PNR_SLOW_LIBS)' \
-	RC_FILE=$(PNR_RC_FILE)
+	FAST_LIBS='$(PNR_FAST_LIBS)' RC_FILE=$(PNR_RC_FILE) RCX_RULES=$(PNR_RCX_RULES) \
+	SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
 
-# $(call pnr_stage,STAGE)
+# $(call pnr_stage,STAGE,THREADS)
 pnr_stage = mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports && \
-	$(PNR_ENV) $(ROUTER) -exit -no_init -threads $(THREADS) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
+	$(PNR_ENV) $(ROUTER) -exit -no_init -threads $(2) flow/$(1).tcl > $(PNR_DIR)/logs/$(1).log 2>&1 \
 	|| { tail -n 30 $(PNR_DIR)/logs/$(1).log; exit 1; }
 
-.PHONY: floorplan pdn place check-place place-picture
+# A stage reruns when the content of its inputs changes, never on a new date
+# alone: its checksum file is rewritten only when the sum changes.
+# $(call pnr_inputs,CHECKSUM_FILE,INPUT_FILES)
+define pnr_inputs
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(ROUTER) $(THREADS) $(ROUTE_THREADS)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+PNR_COMMON := flow/settings.tcl flow/library/removed_cells.txt $(PNR_SDC_FILES) $(PNR_VIEWS)
+
+.PHONY: floorplan pdn place cts route finish eco gds check-place place-picture layout-picture \
+	cts-report pnr-inputs-changed
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+finish: $(PNR_DIR)/6_final.odb
+eco: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.gds
+gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/1_floorplan.odb: flow/1_floorplan.tcl flow/scan_swap.tcl flow/settings.tcl $(NETLIST) $(FUNC_SDC) \
-		$(PNR_CELL_LEFS) $(PNR_SLOW_LIBS)
-	$(call pnr_stage,1_floorplan)
+pnr-inputs-changed:
 
-$(PNR_DIR)/2_pdn.odb: flow/2_pdn.tcl flow/settings.tcl $(PNR_DIR)/1_floorplan.odb
-	$(call pnr_stage,2_pdn)
+$(PNR_DIR)/1_floorplan.sha256: pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/1_floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(PNR_COMMON))
 
-$(PNR_DIR)/3_place.odb: flow/3_place.tcl flow/scan_stitch.tcl flow/settings.tcl $(PNR_DIR)/2_pdn.odb
-	$(call pnr_stage,3_place)
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
+	$(call pnr_stage,1_floorplan,$(THREADS))
 
-# Picture of the placed layout
+$(PNR_DIR)/2_pdn.sha256: $(PNR_DIR)/1_floorplan.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/2_pdn.tcl $< $(PNR_COMMON))
+
+$(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sha256
+	$(call pnr_stage,2_pdn,$(THREADS))
+
+$(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_pdn.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/3_place.tcl flow/scan_stitch.tcl $< $(PNR_COMMON))
+
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha256
+	$(call pnr_stage,3_place,$(THREADS))
+
+$(PNR_DIR)/4_cts.sha256: $(PNR_DIR)/3_place.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/4_cts.tcl $< $(PNR_COMMON))
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
+	$(call pnr_stage,4_cts,$(THREADS))
+
+$(PNR_DIR)/5_route.sha256: $(PNR_DIR)/4_cts.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/5_route.tcl $< $(PNR_COMMON))
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
+	$(call pnr_stage,5_route,$(ROUTE_THREADS))
+
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/6_finish.tcl $< $(PNR_RCX_RULES) $(PNR_COMMON))
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
+	$(call pnr_stage,6_finish,$(THREADS))
+
+# The hand-off is 6_final. When sign-off timing on it fails, the ECO round
+# repairs it with sign-off's parasitics into 7_eco, which then takes its place.
+$(PNR_DIR)/7_eco.sha256: $(PNR_DIR)/6_final.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/7_eco.tcl $< $(wildcard $(SIGNOFF_SPEF_DIR)/*.spef) $(PNR_COMMON))
+
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco.sha256
+	$(call pnr_stage,7_eco,$(ROUTE_THREADS))
+
+# GDS from the kit's cell and SRAM layouts
+$(PNR_DIR)/%.gds: flow/gds_merge.py $(PNR_DIR)/%.odb $(PNR_GDS) $(PNR_LAYER_MAP)
+	$(PYTHON_LAYOUT) flow/gds_merge.py --def $(PNR_DIR)/$*.def --map $(PNR_LAYER_MAP) \
+		--lef $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --gds $(PNR_GDS) --output $@ \
+		> $(PNR_DIR)/logs/$*_gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/$*_gds.log; exit 1; }
+	tail -n 1 $(PNR_DIR)/logs/$*_gds.log
+
+# Clock report on the routed block: insertion delay, skew, SRAM clock advance
+# and SRAM hold at both corners, from the final extraction
+cts-report: $(PNR_DIR)/6_final.odb
+	python3 checks/clock_report.py --tool "$(OPENROAD)" --threads $(THREADS) --design $(PNR_DIR)/6_final.def \
+		--lef $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --sdc $(FUNC_SDC) --clocks core_clk tx_clk \
+		--corners slow fast $(foreach lib,$(PNR_SLOW_LIBS),--liberty slow=$(lib)) \
+		$(foreach lib,$(PNR_FAST_LIBS),--liberty fast=$(lib)) \
+		--spef slow=$(PNR_DIR)/6_final.spef --spef fast=$(PNR_DIR)/6_final.spef \
+		--rc-script $(PNR_RC_FILE) --work $(PNR_DIR)/reports/clocks > $(PNR_DIR)/reports/6_final_clocks.rpt \
+		|| { cat $(PNR_DIR)/reports/6_final_clocks.rpt; exit 1; }
+	cat $(PNR_DIR)/reports/6_final_clocks.rpt
+
+# Pictures of the placed and the routed layout
 PLACE_PICTURE ?= doc/placement.png
+LAYOUT_PICTURE ?= doc/layout.png
 
 place-picture: $(PLACE_PICTURE)
+
+layout-picture: $(LAYOUT_PICTURE)
 
 $(PLACE_PICTURE): flow/picture.tcl $(PNR_DIR)/3_place.odb
 	$(PNR_ENV) DEF=$(PNR_DIR)/3_place.def PNG=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
+
+$(LAYOUT_PICTURE): flow/picture.tcl $(PNR_DIR)/6_final.odb
+	$(PNR_ENV) DEF=$(PNR_DIR)/6_final.def PNG=$@ WIRES=1 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/layout_picture.log; exit 1; }
 
 # Floorplan and scan targets held against the placed layout, and the check
 # shown to fail on a copy with one bus pin moved
