@@ -63,7 +63,11 @@ gds: $(PNR_DIR)/6_final.gds
 
 pnr-inputs-changed:
 
-$(PNR_DIR)/1_floorplan.sha256: pnr-inputs-changed
+all: gds
+
+# The netlist and the restricted views are built first when the top Makefile
+# knows how
+$(PNR_DIR)/1_floorplan.sha256: pnr-inputs-changed | $(NETLIST) $(PNR_CELL_LEFS) $(PNR_SLOW_LIBS) $(PNR_FAST_LIBS)
 	$(call pnr_inputs,$@,flow/1_floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(PNR_COMMON))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
