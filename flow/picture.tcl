@@ -1,4 +1,4 @@
-# Picture of a placed layout, drawn from its DEF
+# Picture of a placed or routed layout, drawn from its DEF
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -6,9 +6,15 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(DEF)
 
-# Cells and macros only; wires, rails and tracks would hide them
+# A placement shows cells and macros only, since wires, rails and tracks
+# would hide them. A routed layout keeps its signal wires and the TopMetal1
+# straps and leaves out the Metal1 rails.
+set hidden {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+if {[info exists ::env(WIRES)] && $::env(WIRES)} {
+  set hidden {Metal1 TopMetal2}
+}
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+foreach layer $hidden {
   lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option [list "Tracks/Pref" false] -display_option [list "Tracks/Non Pref" false]
