@@ -6,20 +6,41 @@ enter on the west edge, separated symbols leave on the east edge, and the
 transmit framer's 128-bit bus crosses the middle third from north to south on
 its own clock. The floorplan follows that data flow: the decorrelation cluster
 and its three SRAMs fill the west third, the delay line, the update unit and
-the lanes' arithmetic the middle third, and the four tap banks with the
+the lanes' arithmetic the middle third, and the three tap banks with the
 combiner and the output slice the east third. No SRAM sits in the middle
 third, because the SRAMs block Metal1 to Metal4 and the bus needs Metal2 and
 Metal4 tracks from edge to edge.
 
+The floorplan is drawn for three lanes (``LANES = 3``), the count that
+synthesis chose. The floorplan stage stops on a netlist with another number
+of tap banks, since four or five lanes need their own arrangement of the east
+third.
+
 The flow is one script per stage in ``flow/``, each reading the previous
-checkpoint from ``build/pnr``: ``1_floorplan.tcl``, ``2_pdn.tcl`` and
-``3_place.tcl``, with the scan steps in ``scan_swap.tcl`` and
-``scan_stitch.tcl`` and every size and margin in ``settings.tcl``. ``make
-place`` runs them, ``make check-place`` holds the result to the targets below,
-and ``tools/README.rst`` names the tools behind each step. The figures in this
-document come from the first netlist that held every unit (41,260 cells,
-5,170 flops). The scripts compute every size again from the netlist they are
-given.
+checkpoint from ``build/pnr``, with every size and margin in
+``settings.tcl``:
+
+==========  ====================  ================================================
+target      script                result
+==========  ====================  ================================================
+floorplan   ``1_floorplan.tcl``   die, macros, pins, bus bands, scan flops swapped
+pdn         ``2_pdn.tcl``         power grid
+place       ``3_place.tcl``       placement, scan chains (``scan_stitch.tcl``),
+                                  port buffers
+cts         ``4_cts.tcl``         clock trees, SRAM clock branch, setup and hold
+                                  repair
+route       ``5_route.tcl``       global route, antennas, fill, detailed route
+finish      ``6_finish.tcl``      ``6_final.odb``, ``.def``, ``.v`` and ``.spef``
+gds         ``gds_merge.py``      ``6_final.gds``
+eco         ``7_eco.tcl``         timing ECO with sign-off's parasitics
+==========  ====================  ================================================
+
+A stage reruns only when the content of one of its inputs changes.
+``make check-place`` holds the placement to the targets below, ``make
+cts-report`` gives the routed clock figures, and ``tools/README.rst`` names
+the tools behind each step. The figures in this document come from the
+three-lane netlist (40,202 cells, 4,810 flops). The scripts compute every
+size again from the netlist they are given.
 
 Die and core
 ------------
@@ -32,29 +53,28 @@ becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2), so the scan flops are counted.
 ===============================  ==============================================
 quantity                         value
 ===============================  ==============================================
-standard cells, scan twins in    695,610 um2
-macros                           5 x 784.48 x 64.36 + 2 x 416.64 x 118.78
-                                 = 351,423 um2
-core area needed                 (695,610 + 351,423) / 0.52 = 2,013,525 um2
-core height                      sqrt(2,013,525 / 1.6) = 1121.8, rounded to
-                                 297 rows of 3.78 = 1122.66 um
-core width                       1.6 x 1122.66 = 1796.26, rounded to
-                                 3742 sites of 0.48 = 1796.16 um
-utilization at the floorplan     1,047,033 / 2,016,477 = 51.9%
+standard cells, scan twins in    662,704 um2
+macros                           4 x 784.48 x 64.36 + 2 x 416.64 x 118.78
+                                 = 300,934 um2
+core area needed                 (662,704 + 300,934) / 0.52 = 1,853,150 um2
+core height                      sqrt(1,853,150 / 1.6) = 1076.2, rounded to
+                                 285 rows of 3.78 = 1077.30 um
+core width                       1.6 x 1077.30 = 1723.68, which is
+                                 3591 sites of 0.48 um
+utilization at the floorplan     963,638 / 1,856,920 = 51.9%
 margins                          2 rows (7.56 um) north and south,
                                  1.6 x 7.56 = 12.10, rounded to 25 sites
                                  (12.00 um) west and east
-die                              1820.16 x 1137.78 um (1.5998:1)
+die                              1747.68 x 1092.42 um (1.5998:1)
 ===============================  ==============================================
 
 The margins are whole rows and whole sites, so the core starts on the cells'
 own grid and the routing tracks (0.48 um in x, 0.42 um in y on Metal1 to
-Metal5) line up with every cell pin without an offset. With these margins the
-die keeps its 1.6:1 ratio within 0.02%.
+Metal5) line up with every cell pin without an offset.
 
-Each third of the core is 598.72 um wide. In die coordinates the west third
-runs from x = 12.00 to 610.72 um, the middle third to 1209.44 um and the east
-third to 1808.16 um.
+Each third of the core is 574.56 um wide. In die coordinates the west third
+runs from x = 12.00 to 586.56 um, the middle third to 1161.12 um and the east
+third to 1735.68 um.
 
 Macros
 ------
@@ -70,65 +90,88 @@ the pins.
 =================================================  ======  =======================  ==========
 instance                                           orient  lower-left (um)          pins face
 =================================================  ======  =======================  ==========
-``gen_lane[0].u_mac_lane.u_bank.u_macro``           R90    1360.32, 173.88          east
-``gen_lane[1].u_mac_lane.u_bank.u_macro``           R270   1484.64, 173.88          west
-``gen_lane[2].u_mac_lane.u_bank.u_macro``           R90    1579.20, 173.88          east
-``gen_lane[3].u_mac_lane.u_bank.u_macro``           R270   1703.52, 173.88          west
-``u_decorrelator.u_correlation_bank.u_macro``       R270   534.24, 173.88           west
-``u_decorrelator.u_history1.u_macro``               R0     12.00, 1009.26           south
+``gen_lane[0].u_mac_lane.u_bank.u_macro``           R270   1412.16, 151.20          west
+``gen_lane[1].u_mac_lane.u_bank.u_macro``           R90    1506.72, 151.20          east
+``gen_lane[2].u_mac_lane.u_bank.u_macro``           R270   1631.04, 151.20          west
+``u_decorrelator.u_correlation_bank.u_macro``       R270   509.76, 151.20           west
+``u_decorrelator.u_history1.u_macro``               R0     12.00, 963.90            south
 ``u_decorrelator.u_history2.u_macro``               MX     12.00, 7.56              north
 =================================================  ======  =======================  ==========
 
 The tap banks stand upright (64.36 um wide, 784.48 um tall), centred in height
-with about 170 um of core above and below. They form two facing pairs, lanes 0
-and 1 and lanes 2 and 3, pushed east and packed from the east edge: a 40 um
-strip for the combiner and the output slice, lane 3, a 60 um channel, lane 2,
-a 30 um gap, lane 1, a 60 um channel and lane 0. The pairs take 407 um of the
-east third, which leaves 151 um west of lane 0 for lane arithmetic. Each
-channel holds both lanes' bank registers, about 140 scan flops a lane or
-17,800 um2, in 48 um of rows between the halos (37,600 um2 over the bank
-height), so a channel is about half full.
+with about 144 um of core above and below. They are packed from the east edge
+of the core: a 40 um strip for the combiner and the output slice, lane 2, a
+60 um channel, lane 1, a 30 um gap and lane 0. Lanes 1 and 2 face each other
+across the channel, which holds both lanes' bank registers, about 140 scan
+flops a lane or 17,800 um2, in 48 um of rows between the halos (37,600 um2
+over the bank height), so the channel is about half full. Lane 0 stands back
+to back with lane 1 and faces west, so its bank registers sit among its own
+multipliers and accumulators. The three banks take 323 um of the east third
+and leave 251 um west of lane 0 for lane arithmetic, which also spreads into
+the east half of the middle third.
 
 The correlation bank stands upright at the east side of the west third, its
 east edge 12 um inside the boundary, with its pins facing the decorrelator to
 the west. The history banks lie in the north-west and south-west corners,
 flush with the core edges so that no sliver of rows is left beside them, with
-their pins facing each other across the decorrelation cluster. The gap between
-them and the correlation bank is 106 um wide.
+their pins facing each other across the decorrelation cluster.
+
+Region use
+----------
+
+The floorplan stage weighs each region's units against its rows. The input
+side, the configuration registers, the decorrelator and the error unit belong
+to the west third. The lanes spread over the east half of the middle third and
+the east third, so the rest is weighed against both together. The placement
+check measures the placed cells of each third against its rows, with the
+halos already cut out.
+
+=================================  ======================================  =======
+region                             cells over rows                         use
+=================================  ======================================  =======
+planned, west third                220,141 / 448,732 um2                   49.1%
+planned, middle and east thirds    426,161 / 1,018,564 um2                 41.8%
+placed, west third                 176,746 / 448,732 um2                   39.4%
+placed, middle third               326,151 / 618,973 um2                   52.7%
+placed, east third                 191,328 / 434,340 um2                   44.1%
+=================================  ======================================  =======
+
+Every region stays under the 62% that the placement check allows.
 
 Pins
 ----
 
 Signal pins sit on Metal3 on the west and east edges and on Metal4 on the
-north and south edges. TopMetal2 is never used.
+north and south edges. TopMetal2 is never used. Every port meets a buffer of
+its own, which placement inserts.
 
 ============================================  =====  ===================================================
 ports                                         edge   position
 ============================================  =====  ===================================================
-``core_clk``                                  west   middle of the edge (y = 569.1 um)
+``core_clk``                                  west   middle of the core height (y = 546.21 um)
 ``core_rst_n``, ``scan_en``, ``test_mode``    west   within 8 um of ``core_clk``
 ``s_axis_*``                                  west   within 150 um of the middle, placed for wire length
 ``scan_in[i]``, ``scan_out[i]``               west   spread between the history banks, chain 0 southmost
 ``m_axis_*``                                  east   within 150 um of the middle
-``tx_bus_in[127:0]``                          north  middle third, bit 0 west, pitch 4.52 um
-``tx_clk``                                    north  between bits 63 and 64 (x = 910.08 um)
+``tx_bus_in[127:0]``                          north  middle third, bit 0 west, pitch 4.33 um
+``tx_clk``                                    north  between bits 63 and 64 (x = 873.84 um)
 ``scan_tx_in``, ``tx_rst_n``                  north  just west of bit 0
-``tx_bus_out[127:0]``                         south  middle third, bit 0 west, pitch 4.52 um
+``tx_bus_out[127:0]``                         south  middle third, bit 0 west, pitch 4.33 um
 ``scan_tx_out``                               south  just west of bit 0
 ============================================  =====  ===================================================
 
 The bus pitch is the middle third less 10 um at each end, over 128 bits:
-(598.72 - 20) / 128 = 4.52 um.
+(574.56 - 20) / 128 = 4.33 um.
 
 Bus bands
 ---------
 
 A bus stage does not fit in a row: 128 scan flops need 2,150 um of row
-against a 599 um third. Each stage is fenced into a band of 8 rows (30.24 um)
+against a 575 um third. Each stage is fenced into a band of 8 rows (30.24 um)
 across the middle third, stage 1 under the north pins and stage 2 above the
-south pins. A band holds 598.72 x 30.24 = 18,105 um2 of rows for
-128 x 63.5 = 8,129 um2 of flops, 45% full, which leaves room for the hold
-buffers that the bus inputs will need. The fences are exclusive, so no other
+south pins. A band holds 574.56 x 30.24 = 17,375 um2 of rows for
+128 x 63.5 = 8,129 um2 of flops, 47% full, which leaves room for the hold
+buffers that the bus inputs need. The fences are exclusive, so no other
 cell takes their rows. The pins are in bit order and the placer puts each flop
 under its own pin, so the bit order is kept without a fence a bit.
 
@@ -171,34 +214,72 @@ beside the history banks, so every stretch of rail reaches a strap. A strap set
 of two nets is one command, because two separate straps 2 um apart lose the
 second one in the grid generator.
 
-A core mesh of Metal5 straps was tried, midway between rails and also centred
-on rails of its own net. Both times the grid generator left the rails within
-about 8 um of each Metal5 strap of the other net without a via to TopMetal1,
-could not repair them and stopped. Metal5 runs parallel to the rails, so a
-core mesh on it would only tie neighbouring TopMetal1 straps together, and we
-left it out.
+The plan also asks for horizontal Metal5 straps across the core. The grid
+generator could not build them next to the upright banks: the rails of a
+strap's own net within two rows of it kept no via to TopMetal1, and the run
+stopped with channels it could not repair (``runs/pnr-04-metal5.rst``). Metal5
+runs parallel to the rails, so a core mesh on it would only tie neighbouring
+TopMetal1 straps together, and the grid goes without it.
 
 The static drop is small at this size. The Metal1 rails (0.135 ohm/sq, so
-0.31 ohm/um at 0.44 um) are fed from both ends of 80 um spans. At an assumed
-50 mW, about 0.2 uA a micron of VDD rail, the rail drop is
-0.2e-6 x 0.31 x 80.6^2 / 8 = 0.05 mV. A TopMetal1 strap (0.021 ohm/sq, so
-0.0066 ohm/um) fed only at the north and south ends carries 1.9 mA over
-1123 um and drops 1.7e-6 x 0.0066 x 1123^2 / 8 = 1.8 mV, against 36 mV for
-3% at 1.2 V. These are estimates from an assumed power, and the sign-off IR
-run with the chip's feed points gives the real figure.
+0.31 ohm/um at 0.44 um) are fed from both ends of 80 um spans. At the 71.5 mW
+that sign-off measured on the workload, about 0.28 uA a micron of VDD rail,
+the rail drop is 0.28e-6 x 0.31 x 80.6^2 / 8 = 0.07 mV. A TopMetal1 strap
+(0.021 ohm/sq, so 0.0066 ohm/um) fed only at the north and south ends carries
+about 2.7 mA over 1077 um and drops 2.5e-6 x 0.0066 x 1077^2 / 8 = 2.4 mV,
+against 36 mV for 3% at 1.2 V. Sign-off, feeding every TopMetal1 pin shape,
+found 1.73 mV (0.14%). The figure with the chip's own TopMetal2 crossings as
+feed points waits for their pitch.
 
 Clock plan
 ----------
 
 ``core_clk`` enters at the middle of the west edge, where its tree is rooted.
-The SRAM clock pins lie on the pin edges, at mid-height for the upright banks,
-537 um (correlation bank) to 1,706 um (lane 3) from the root by Manhattan
-distance, while the farthest registers are about 2,300 um away. The SRAMs must
-see the clock at least 0.85 ns ahead of the registers at the slow corner, so
-the clock-tree stage gives the seven SRAM clock pins their own short branch and
-balances the register tree to that advance. ``tx_clk`` enters at the middle of
-the bus on the north edge and runs down the middle third to the two bands,
-1,100 um apart.
+The tree builder balances the registers in clusters of at most 8, the
+fanout limit of the kit's Liberty, which binds clock nets too. We give it no
+buffer distance: with 200 um the tree went from 9 to 17 levels and from 1.3
+to 2.4 ns of latency.
+
+The SRAMs hold ``A_DIN`` and ``A_BM`` up to 1.05 ns and the address up to
+0.97 ns after their clock at the slow corner, while a scan flop's
+clock-to-output is about 0.34 ns. Their clock pins therefore come off the
+register tree before it is built and hang on a branch of their own: a trunk
+of ``sg13g2_buf_16`` repeaters every 500 um east from the clock pin along the
+middle of the core, and one ``sg13g2_buf_8`` beside each SRAM clock pin, fed
+from the nearest repeater to its west. The far tap banks lie about 1,600 um
+from the clock pin, and even this direct branch reaches them only about
+0.5 ns before the balanced registers. Six ``sg13g2_buf_2`` in series at the
+root of the register tree make up the rest. They are common to every register
+path, so they add no skew, and the port budgets count from the mean arrival
+at the port registers, so the port timing does not move either. Both parts
+are marked dont-touch, so that repair leaves them alone.
+
+``tx_clk`` enters at the middle of the bus on the north edge, and its tree
+runs down the middle third to the two bands. ``scan_en`` gets its own buffer
+tree from placement repair, behind its port buffer.
+
+The routed figures, from the flow's own extraction, one timer session a corner
+(``make cts-report``):
+
+====================================  ===========  ===========
+figure                                slow         fast
+====================================  ===========  ===========
+``core_clk`` latency at the flops     1.935 to     0.849 to
+                                      2.071 ns     0.909 ns
+``core_clk`` skew                     0.136 ns     0.060 ns
+``tx_clk`` latency / skew             0.642 /      0.297 /
+                                      0.013 ns     0.004 ns
+SRAM clock advance, least             0.998 ns     0.419 ns
+(tap banks of lanes 1 and 2)
+SRAM clock advance, west SRAMs        1.40 ns      0.60 ns
+SRAM hold slack, least                +0.425 ns    +0.180 ns
+====================================  ===========  ===========
+
+The advance is the flops' mean early arrival less the SRAM pin's late
+arrival, so OCV is counted. The remaining hold misses were mended with
+``sg13g2_buf_2`` and ``sg13g2_buf_4``: 307 hold buffers of 2,850 um2 in the
+routed block, 0.40% of the cell area against the 8% budget, 145 of them at
+SRAM inputs and 149 at input ports.
 
 Scan
 ----
@@ -209,12 +290,12 @@ stitched by location into eight core chains on ``core_clk`` and one transmit
 chain on ``tx_clk``, since the library has no lockup latch. Stitched before
 placement, the chain nets pulled flops towards their chain neighbours and away
 from their logic (one lane's operand register landed 730 um from its
-multiplier), so the stitch comes after it. The core flops are sorted by height and cut
-into eight bands of equal count, chain 0 the southmost. A chain enters from the
-west edge, runs east through the upper half of its band and comes back west
-through the lower half. The transmit chain enters beside bit 0 on the north
-edge, runs east through stage 1, through the transmit reset synchronizer and
-west through stage 2 to the south edge.
+multiplier), so the stitch comes after it. The core flops are sorted by height
+and cut into eight bands of equal count, chain 0 the southmost. A chain enters
+from the west edge, runs east through the upper half of its band and comes
+back west through the lower half. The transmit chain enters beside bit 0 on
+the north edge, runs east through stage 1, through the transmit reset
+synchronizer and west through stage 2 to the south edge.
 
 Each reset synchronizer is one unit in its chain, its first stage feeding the
 second stage's scan input, so no chain ends on a first stage and the first
@@ -225,45 +306,63 @@ stitch moves each onto the last flop of its chain. The chain list is written to
 =====================  ======  ======================================
 chain                  flops   clock
 =====================  ======  ======================================
-``scan_in[0..7]``      614     ``core_clk``, 4,912 flops in all
+``scan_in[0..7]``      569     ``core_clk``, 4,552 flops in all
 ``scan_tx_in``         258     ``tx_clk``, both bus stages and the
                                transmit reset synchronizer
 =====================  ======  ======================================
 
-Placement
----------
+Placement, routing and finish
+-----------------------------
 
-The design is placed timing-driven, stitched, then repaired for slew,
-capacitance and fanout, and legalized. Timing is read at the slow corner
-(1.08 V, 125 C) with ideal clocks, wires estimated from the kit's per-layer
-values, the functional constraints with 5% derates and the clock
-uncertainties. Utilization by third counts the cells placed in it over its rows
-outside the macros.
+The design is placed timing-driven, stitched, given its port buffers, then
+repaired for slew, capacitance and fanout, and legalized. Placed timing is
+read at the slow corner with ideal clocks. From the clock tree on, every
+stage loads the slow and the fast corner, so setup is repaired at the slow
+corner and hold at both, with a margin of 0.05 ns. Global routing uses
+Metal2 to Metal5 with capacity cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15
+above, and a route that overflows stops the stage. The gaps are filled with
+plain fill cells before detailed routing. Decap cells are barred, because
+they break the Metal1 spacing rule M1.b, and the router would otherwise use
+them to refill gaps it opens for antenna diodes.
 
-=================================  ===========================================
-figure                             value
-=================================  ===========================================
-``core_clk`` setup WNS / TNS       +0.210 ns / 0 ns (limit -0.36 ns, 5%)
-``tx_clk`` setup WNS / TNS         +2.982 ns / 0 ns
-utilization after repair           west 34.4%, middle 52.7%, east 41.1%
-global route                       no overflow of the real capacity, and
-                                   137 gcell edges over the derated
-                                   capacity by 151 tracks in all, the
-                                   tightest over lane 0's bank at 103% of
-                                   what detailed routing can fill
-=================================  ===========================================
+===============================  ===============  ===============  ===============
+figure                           placement        clock tree       routed (sign-off)
+===============================  ===============  ===============  ===============
+``core_clk`` setup WNS / TNS     +0.501 / 0 ns    +0.617 / 0 ns    +0.535 / 0 ns
+``tx_clk`` setup WNS             +2.853 ns        +2.630 ns        +2.649 ns
+hold WNS                         ideal clocks     +0.050 ns        +0.057 ns
+standard cells                   694,226 um2      710,813 um2      710,238 um2
+global route                     5 gcell edges    not routed       11 gcell edges
+                                 over the                          over the
+                                 derated                           derated
+                                 capacity                          capacity
+detailed route                   not routed       not routed       0 violations
+===============================  ===============  ===============  ===============
 
-The worst ``core_clk`` path runs from the frame phase counter in slot control
-to the update sample registers of the delay line. The tightest routing sits
-over the tap banks, where Metal5 is the only layer left for the lanes' signals
-into the channels.
+The routed column is sign-off's timing run on ``6_final.def`` with its own
+extraction. No gcell edge overflows the real capacity, and the tightest
+spot, at 101% of what detailed routing can fill, lies west of lane 0's bank,
+where the lanes' signals enter the east third. The router cured 101 antenna
+violations with metal bridges and needed no diode.
 
 Every stage fails on a warning while the constraints are read, such as a name
 that matches nothing. The floorplan fails on a macro off the grid, outside the
-core or on another macro, the grid stage on a supply pin without a net or a
-grid that is not connected, and the placement on an illegal placement, a
-supply pin left open by repair or an unconstrained endpoint. The endpoints
-reached only from the reset inputs, which a set_max_delay bounds, are left to
-that bound. Each stage writes its database, a DEF and a Verilog netlist, and
-the placed netlist (``build/pnr/3_place.v``) is the one that the equivalence
-check takes.
+core or on another macro, or on a lane count it was not drawn for. The grid
+stage fails on a supply pin without a net or a grid that is not connected, the
+placement on an illegal placement, a supply pin left open by repair or an
+unconstrained endpoint, the routing on global overflow, and the finish on an
+antenna violation. The endpoints reached only from the reset inputs, which a
+set_max_delay bounds, are left to that bound. Each stage writes its database,
+a DEF and a Verilog netlist, and the placed netlist (``build/pnr/3_place.v``)
+is the one that the equivalence check takes.
+
+ECO
+---
+
+``6_final`` is the hand-off. The ECO stage reads it with the parasitics of
+the last sign-off timing run (``build/signoff_timing/parasitics``), repairs
+setup and hold only where they fail, legalizes the new cells with every other
+cell locked, routes the touched nets and fills again. Its output
+``7_eco`` then takes the place of ``6_final``. On the present layout it found
+setup and hold met (+0.534 and +0.056 ns with sign-off's parasitics) and
+changed nothing.

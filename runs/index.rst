@@ -7,6 +7,8 @@ clocks are ideal, so the hold figure shows the SRAM inputs that the clock
 advance is meant to fix. Synthesis rows give the synthesis tool's own timing,
 with wires by fan-out and before any repair. Area is the placed standard
 cells and macros, and at the grid stage and after synthesis the netlist's own.
+From the clock tree on, hold is the worst of the slow and fast corners, and
+the routed row gives sign-off's own figures on the final layout.
 
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
 run                                netlist                       reached    setup WNS / TNS  hold WNS   overflow                                       DRC         area
@@ -17,4 +19,8 @@ run                                netlist                       reached    setu
 `pnr-01 <pnr-01-power-grid.rst>`_  integrated top, 41,260 cells  grid       not timed        not timed  not routed                                     not routed  1,047,033 um2
 `pnr-02 <pnr-02-scan-order.rst>`_  same                          placement  +0.112 / 0 ns    -0.691 ns  0 (169 gcell edges over the derated capacity)  not routed  1,079,008 um2
 `pnr-03 <pnr-02-scan-order.rst>`_  same                          placement  +0.210 / 0 ns    -0.694 ns  0 (137 gcell edges over the derated capacity)  not routed  1,078,487 um2
+`pnr-04 <pnr-04-metal5.rst>`_      LANES = 3, 40,202 cells       grid       not timed        not timed  not routed                                     not routed  963,638 um2
+`pnr-05 <pnr-05-lanes3.rst>`_      same                          placement  +0.501 / 0 ns    -0.695 ns  0 (5 gcell edges over the derated capacity)    not routed  995,159 um2
+`pnr-06 <pnr-06-clocks.rst>`_      same                          tree       +0.617 / 0 ns    +0.050 ns  not routed                                     not routed  1,011,747 um2
+`pnr-07 <pnr-07-routing.rst>`_     same                          sign-off   +0.535 / 0 ns    +0.057 ns  0 (11 gcell edges over the derated capacity)   0           1,011,171 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
