@@ -14,11 +14,9 @@ The first try put the VDD and VSS straps 8 rows apart at a pitch of 16 rows.
 The rails alternate VSS, VDD from the bottom row, so 8 rows apart puts both
 straps over rails of the same parity, and every VSS strap sat on a VDD rail.
 The VDD stacks under those straps could not be built, which the generator
-reported as 144 remaining channels, and it then removed 287 slivers of rows
-that it took to be unreachable (PDN-0253)::
-
-    [WARNING PDN-0178] Remaining channel (12.0000, 139.6400) - (503.5200, 155.2000) on Metal1 for nets: VDD
-    [WARNING PDN-0253] Removing 287 slivers of rows that no strap of full width can reach, with 0 cells on them.
+reported as 144 remaining channels on Metal1 for VDD, the first from
+(12.00, 139.64) to (503.52, 155.20) um, and it then removed 287 slivers of
+rows that it took to be unreachable.
 
 Note that this try still ended with both nets reported as connected, because
 the rows that had lost their vias were gone. A grid check alone would have
@@ -41,7 +39,7 @@ of it (about 7.8 um either side) lost their via to TopMetal1, and only in the
 height of the upright banks, where the Metal5 straps are cut into pieces
 between banks. Full-width straps above and below the banks built cleanly.
 Adding a Metal1 to Metal5 connection halved the channels but did not clear
-them, and the generator stopped with ``Unable to repair all channels``.
+them, and the generator stopped because it could not repair every channel.
 
 We stopped there and kept the pnr-01 grid: Metal1 rails, TopMetal1 straps
 laid from the floorplan, and Metal5 only over the history banks. The core

@@ -10,11 +10,10 @@ Register tree
 -------------
 
 The first tree had clusters of at most 8 sinks within 60 um and a buffer
-every 150 um. It came out 25 levels deep with about 1,800 buffers. The tree
-builder then warned that it had joined far cells in twos to fours::
-
-    [INFO CTS-0901]  Latency 2895.2 - 2992.2 ps, skew 97.0 ps, largest slew at a register 86.8 ps
-    [INFO CTS-0995] The tree is very deep. Paths lose less if cells that lie far apart are joined in twos to fours, so it is built that way.
+every 150 um. It came out 25 levels deep with about 1,800 buffers, most of
+them driving two to four loads, and a latency of 2.90 to 2.99 ns with 97 ps
+of skew. The small clusters left far too many of them to join, and the tree
+builder joined them a few at a time.
 
 We then varied one setting at a time, with the SRAM clock pins taken off the
 tree. Latency is the tree builder's own figure at the slow corner.
