@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 }
 
 # Register trees
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size
 
 proc center {iterm} {
   set box [$iterm getBBox]

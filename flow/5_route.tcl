@@ -18,11 +18,11 @@ global_route -congestion_report_file $pnr_dir/reports/5_global_route_congestion.
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route
 
-# Setup on global-route wires
+# Setup on global-route wires, with the routes of the touched nets redone
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -start_incremental
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route_repaired

@@ -51,7 +51,6 @@ set topmetal1_strap_spacing 2.0
 # No buffer distance is given, because the tree builder then went from 9 to
 # 17 levels and from 1.3 to 2.4 ns of latency.
 set clock_cluster_size 8
-set clock_max_skew 0.15
 set sram_clock_buffer sg13g2_buf_8
 set sram_trunk_buffer sg13g2_buf_16
 set sram_repeater_distance 500.0
