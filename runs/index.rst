@@ -21,6 +21,6 @@ run                                netlist                       reached    setu
 `pnr-03 <pnr-02-scan-order.rst>`_  same                          placement  +0.210 / 0 ns    -0.694 ns  0 (137 gcell edges over the derated capacity)  not routed  1,078,487 um2
 `pnr-04 <pnr-04-metal5.rst>`_      LANES = 3, 40,202 cells       grid       not timed        not timed  not routed                                     not routed  963,638 um2
 `pnr-05 <pnr-05-lanes3.rst>`_      same                          placement  +0.501 / 0 ns    -0.695 ns  0 (5 gcell edges over the derated capacity)    not routed  995,159 um2
-`pnr-06 <pnr-06-clocks.rst>`_      same                          tree       +0.617 / 0 ns    +0.050 ns  not routed                                     not routed  1,011,747 um2
-`pnr-07 <pnr-07-routing.rst>`_     same                          sign-off   +0.535 / 0 ns    +0.057 ns  0 (11 gcell edges over the derated capacity)   0           1,011,171 um2
+`pnr-06 <pnr-06-clocks.rst>`_      same                          tree       +0.459 / 0 ns    +0.053 ns  not routed                                     not routed  1,014,405 um2
+`pnr-07 <pnr-07-routing.rst>`_     same                          sign-off   +0.511 / 0 ns    +0.059 ns  0 (4 gcell edges over the derated capacity)    0           1,014,005 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============

@@ -45,18 +45,18 @@ skips inputs held by case analysis.
 Result
 ------
 
-Global routing left 11 gcell edges over the derated capacity by 12 tracks
-and none over the real capacity. Detailed routing reached no violation in
-seven iterations, and the 101 antenna violations found after it were cured
-with metal bridges, without a diode.
+Global routing left 4 gcell edges over the derated capacity by 4 tracks and
+none over the real capacity. Detailed routing reached no violation, and the
+104 antenna violations found after it were cured with metal bridges, without
+a diode.
 
 Sign-off's timing groups on ``build/pnr/6_final.def``, with its own
 extraction (``signoff run ... --only slack,electrical,clocks``)::
 
-    PASS  electrical   19 of 19 items passed, 76 s
-    PASS  slack        39 of 39 items passed, 76 s
-    PASS  clocks       16 of 16 items passed, 188 s
-    figures: period_ns=7.1428 setup_slack_ns=0.53463 hold_slack_ns=0.057139
+    PASS  slack        39 of 39 items passed, 74 s
+    PASS  electrical   19 of 19 items passed, 74 s
+    PASS  clocks       16 of 16 items passed, 161 s
+    figures: period_ns=7.1428 setup_slack_ns=0.51058 hold_slack_ns=0.059304
 
 =================================  =========================  =========================
 figure                             first route                flow
@@ -65,48 +65,49 @@ hold buffers added at global       2,015                      1
 route
 decap cells in the layout          22                         0
 ports without a buffer             240                        0
-``core_clk`` setup, slow corner    not timed at sign-off      +0.535 ns (lane 2's
-                                                              ``product_cycle`` to an
+``core_clk`` setup, slow corner    not timed at sign-off      +0.511 ns (lane 2's
+                                                              ``product_ii`` to an
                                                               accumulator bit)
-``tx_clk`` setup, slow corner      not timed at sign-off      +2.649 ns
-hold, fast corner                  not timed at sign-off      +0.057 ns (``core_clk``,
-                                                              at ``s_axis_tdata[0]``),
-                                                              +0.067 ns (``tx_clk``)
+``tx_clk`` setup, slow corner      not timed at sign-off      +2.660 ns
+hold, fast corner                  not timed at sign-off      +0.059 ns (``core_clk``,
+                                                              ``scan_in[4]`` to the
+                                                              input slice),
+                                                              +0.083 ns (``tx_clk``)
 =================================  =========================  =========================
 
 The ECO stage read ``6_final`` with sign-off's parasitics and found nothing
-to repair. Its own timing agreed with sign-off's to the picosecond::
+to repair. Its own timing agreed with sign-off's within 4 ps::
 
-    7_eco_input: core_clk setup WNS 0.534 ns, TNS 0.000 ns over 9836 endpoints
-    7_eco_input: core_clk hold WNS 0.056 ns, TNS 0.000 ns
-    eco: setup 0.534 ns and hold 0.056 ns are met, nothing to repair
+    7_eco_input: core_clk setup WNS 0.510 ns, TNS 0.000 ns over 9836 endpoints
+    7_eco_input: core_clk hold WNS 0.055 ns, TNS 0.000 ns
+    eco: setup 0.510 ns and hold 0.055 ns are met, nothing to repair
 
 The sign-off layout and deck groups on the same layout and ``6_final.gds``:
 
 =============  =========================================================
 check          result
 =============  =========================================================
+equiv          pass, 6 of 6, routed netlist against the synthesized one
 placement      pass, 3 of 3
 macros         pass, 11 of 11
 grid           pass, 7 of 7
 antenna        pass
 routing        pass, 6 of 6
-power          pass, 4 of 4, 71.5 mW on the workload at the typical corner
-ir             pass, 2 of 2, 0.14% on VDD and VSS (1.73 mV), fed over
-               every TopMetal1 pin shape
+power          pass, 4 of 4, 71.8 mW on the workload at the typical corner
+ir             pass, 2 of 2, 0.15% on VSS and 0.14% on VDD (1.75 mV), fed
+               over every TopMetal1 pin shape
 lvs            pass, 11 of 11, SRAMs as black boxes
 drc            pass, 0 markers of 862 rules with the extra rules, GDS
                equal to the database, density not checked
 =============  =========================================================
 
 The project checks on the routed DEF: no removed cell and all 4,810 flops
-scan flops (``check-cells``), and 307 hold buffers of 2,850 um2, 0.40% of the
+scan flops (``check-cells``), and 327 hold buffers of 3,010 um2, 0.42% of the
 cell area (``check-hold``).
 
-Sign-off's equivalence check proved the routed netlist equal to the
-synthesized one (6 of 6, with ``scan_en`` at 0), and the project's scan shift
-simulation on the routed DEF shifted all nine chains through in exactly their
-traced lengths (8 x 569 and 258). Not run: the IR drop with the chip's
+The equivalence check compared with ``scan_en`` at 0, and the project's scan
+shift simulation on the routed DEF shifted all nine chains through in exactly
+their traced lengths (8 x 569 and 258). Not run: the IR drop with the chip's
 TopMetal2 crossing points as feed points, since their pitch is not stated
 yet, and the rest of sign-off (bench, coverage, mutants, gate simulation,
 crossings and the project groups), which the full run covers.
