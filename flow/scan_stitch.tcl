@@ -136,8 +136,10 @@ set order [concat [lsort -real -index 0 $north] [lsort -real -decreasing -index 
 lappend chains [list scan_tx_in scan_tx_out [unit_flops $order]]
 
 # Stitching
-# The scan outputs are tied low in the netlist; each is moved onto the Q net of
-# its chain's last flop, and a tie cell left driving nothing is removed.
+# The scan outputs are tied low in the netlist, directly or through a buffer;
+# each is moved onto the Q net of its chain's last flop. The old driver is then
+# removed back to the tie, so that no net keeps the port's name without the
+# port, which a netlist writer would have to rename.
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -161,6 +163,33 @@ proc output_net {inst} {
   return $net
 }
 
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [$net getBTermCount] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set master [[$driver getMaster] getName]
+    set input "NULL"
+    if {[string match *_buf_* $master]} {
+      set input [[$driver findITerm A] getNet]
+    } elseif {![string match *tie* $master]} {
+      return
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 set chain_file [open $pnr_dir/scan_chains.txt w]
 set report [open $pnr_dir/reports/scan_chains.rpt w]
 puts $report [format "%-12s %-12s %6s  %s" chain_in chain_out flops "first and last flop"]
@@ -173,23 +202,10 @@ foreach chain $chains {
   }
 
   set bterm [$block findBTerm $scan_out]
-  set tie_net [$bterm getNet]
+  set old_net [$bterm getNet]
   $bterm disconnect
   $bterm connect $previous
-  if {$tie_net ne "NULL" && [$tie_net getBTermCount] == 0} {
-    set ties {}
-    foreach iterm [$tie_net getITerms] {
-      if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      }
-    }
-    if {[llength $ties] == [$tie_net getITermCount]} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  remove_dead_drivers $old_net
 
   puts $chain_file "$scan_in $scan_out [llength $flops] [join [lmap inst $flops {plain_name $inst}] " "]"
   puts $report [format "%-12s %-12s %6d  %s ... %s" $scan_in $scan_out [llength $flops] \
