@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 # Register trees
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size
 
+# Hand-built clock buffers
 proc center {iterm} {
   set box [$iterm getBBox]
   return [list [microns [$box xCenter]] [microns [$box yCenter]]]
@@ -82,6 +83,7 @@ foreach iterm $sram_clock_pins {
   set net [add_buffer $name $sram_clock_buffer [lindex $trunk $tap] $x $y]
   $iterm connect $net
 }
+
 # Later repair must leave both hand-built parts as they are
 foreach inst [$block getInsts] {
   if {[string match sram_clock_* [$inst getName]] || [string match core_clk_delay* [$inst getName]]} {
