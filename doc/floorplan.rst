@@ -131,7 +131,7 @@ region                             cells over rows                         use
 =================================  ======================================  =======
 planned, west third                220,141 / 448,732 um2                   49.1%
 planned, middle and east thirds    426,161 / 1,018,564 um2                 41.8%
-placed, west third                 176,746 / 448,732 um2                   39.4%
+placed, west third                 176,654 / 448,732 um2                   39.4%
 placed, middle third               326,151 / 618,973 um2                   52.7%
 placed, east third                 191,328 / 434,340 um2                   44.1%
 =================================  ======================================  =======
@@ -222,13 +222,13 @@ runs parallel to the rails, so a core mesh on it would only tie neighbouring
 TopMetal1 straps together, and the grid goes without it.
 
 The static drop is small at this size. The Metal1 rails (0.135 ohm/sq, so
-0.31 ohm/um at 0.44 um) are fed from both ends of 80 um spans. At the 71.8 mW
+0.31 ohm/um at 0.44 um) are fed from both ends of 80 um spans. At the 71.9 mW
 that sign-off measured on the workload, about 0.28 uA a micron of VDD rail,
 the rail drop is 0.28e-6 x 0.31 x 80.6^2 / 8 = 0.07 mV. A TopMetal1 strap
 (0.021 ohm/sq, so 0.0066 ohm/um) fed only at the north and south ends carries
 about 2.7 mA over 1077 um and drops 2.5e-6 x 0.0066 x 1077^2 / 8 = 2.4 mV,
 against 36 mV for 3% at 1.2 V. Sign-off, feeding every TopMetal1 pin shape,
-found 1.75 mV (0.15%). The figure with the chip's own TopMetal2 crossings as
+found 1.74 mV (0.15%). The figure with the chip's own TopMetal2 crossings as
 feed points waits for their pitch.
 
 Clock plan
@@ -264,22 +264,22 @@ The routed figures, from the flow's own extraction, one timer session a corner
 ====================================  ===========  ===========
 figure                                slow         fast
 ====================================  ===========  ===========
-``core_clk`` latency at the flops     1.965 to     0.867 to
-                                      2.098 ns     0.918 ns
-``core_clk`` skew                     0.133 ns     0.051 ns
-``tx_clk`` latency / skew             0.720 /      0.316 /
-                                      0.012 ns     0.005 ns
-SRAM clock advance, least             1.045 ns     0.441 ns
+``core_clk`` latency at the flops     1.957 to     0.861 to
+                                      2.091 ns     0.916 ns
+``core_clk`` skew                     0.133 ns     0.055 ns
+``tx_clk`` latency / skew             0.738 /      0.324 /
+                                      0.011 ns     0.005 ns
+SRAM clock advance, least             1.039 ns     0.437 ns
 (tap banks of lanes 1 and 2)
-SRAM clock advance, west SRAMs        1.44 ns      0.62 ns
-SRAM hold slack, least                +0.459 ns    +0.194 ns
+SRAM clock advance, west SRAMs        1.43 ns      0.62 ns
+SRAM hold slack, least                +0.457 ns    +0.191 ns
 ====================================  ===========  ===========
 
 The advance is the flops' mean early arrival less the SRAM pin's late
 arrival, so OCV is counted. The remaining hold misses were mended with
-``sg13g2_buf_2`` and ``sg13g2_buf_4``: 327 hold buffers of 3,010 um2 in the
-routed block, 0.42% of the cell area against the 8% budget, 174 of them at
-SRAM inputs and 150 at input ports.
+``sg13g2_buf_2`` and ``sg13g2_buf_4``: 326 hold buffers of 3,023 um2 in the
+routed block, 0.42% of the cell area against the 8% budget, 176 of them at
+SRAM inputs and 147 at input ports.
 
 Scan
 ----
@@ -328,11 +328,11 @@ them to refill gaps it opens for antenna diodes.
 ===============================  ===============  ===============  ===============
 figure                           placement        clock tree       routed (sign-off)
 ===============================  ===============  ===============  ===============
-``core_clk`` setup WNS / TNS     +0.501 / 0 ns    +0.459 / 0 ns    +0.511 / 0 ns
-``tx_clk`` setup WNS             +2.853 ns        +2.650 ns        +2.660 ns
-hold WNS                         ideal clocks     +0.053 ns        +0.059 ns
-standard cells                   694,226 um2      713,471 um2      713,072 um2
-global route                     5 gcell edges    not routed       4 gcell edges
+``core_clk`` setup WNS / TNS     +0.501 / 0 ns    +0.560 / 0 ns    +0.651 / 0 ns
+``tx_clk`` setup WNS             +2.853 ns        +2.655 ns        +2.661 ns
+hold WNS                         ideal clocks     +0.059 ns        +0.059 ns
+standard cells                   694,133 um2      713,188 um2      714,126 um2
+global route                     3 gcell edges    not routed       4 gcell edges
                                  over the                          over the
                                  derated                           derated
                                  capacity                          capacity
@@ -341,10 +341,10 @@ detailed route                   not routed       not routed       0 violations
 
 The routed column is sign-off's timing run on ``6_final.def`` with its own
 extraction. Its worst setup path runs inside lane 2, from a product register
-to an accumulator, and its worst hold path from a scan input to the input
+to an accumulator, and its worst hold path from a stream input to the input
 slice. No gcell edge overflows the real capacity, and the tightest spot, at
-100% of what detailed routing can fill, lies west of lane 0's bank, where the
-lanes' signals enter the east third. The router cured 104 antenna violations
+101% of what detailed routing can fill, lies over lane 0's bank, where the
+bank leaves only Metal5 to signals. The router cured 109 antenna violations
 with metal bridges and needed no diode.
 
 Every stage fails on a warning while the constraints are read, such as a name
@@ -366,5 +366,5 @@ the last sign-off timing run (``build/signoff_timing/parasitics``), repairs
 setup and hold only where they fail, legalizes the new cells with every other
 cell locked, routes the touched nets and fills again. Its output
 ``7_eco`` then takes the place of ``6_final``. On the present layout it found
-setup and hold met (+0.510 and +0.055 ns with sign-off's parasitics) and
+setup and hold met (+0.650 and +0.059 ns with sign-off's parasitics) and
 changed nothing.

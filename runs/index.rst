@@ -20,7 +20,7 @@ run                                netlist                       reached    setu
 `pnr-02 <pnr-02-scan-order.rst>`_  same                          placement  +0.112 / 0 ns    -0.691 ns  0 (169 gcell edges over the derated capacity)  not routed  1,079,008 um2
 `pnr-03 <pnr-02-scan-order.rst>`_  same                          placement  +0.210 / 0 ns    -0.694 ns  0 (137 gcell edges over the derated capacity)  not routed  1,078,487 um2
 `pnr-04 <pnr-04-metal5.rst>`_      LANES = 3, 40,202 cells       grid       not timed        not timed  not routed                                     not routed  963,638 um2
-`pnr-05 <pnr-05-lanes3.rst>`_      same                          placement  +0.501 / 0 ns    -0.695 ns  0 (5 gcell edges over the derated capacity)    not routed  995,159 um2
-`pnr-06 <pnr-06-clocks.rst>`_      same                          tree       +0.459 / 0 ns    +0.053 ns  not routed                                     not routed  1,014,405 um2
-`pnr-07 <pnr-07-routing.rst>`_     same                          sign-off   +0.511 / 0 ns    +0.059 ns  0 (4 gcell edges over the derated capacity)    0           1,014,005 um2
+`pnr-05 <pnr-05-lanes3.rst>`_      same                          placement  +0.501 / 0 ns    -0.695 ns  0 (3 gcell edges over the derated capacity)    not routed  995,067 um2
+`pnr-06 <pnr-06-clocks.rst>`_      same                          tree       +0.560 / 0 ns    +0.059 ns  not routed                                     not routed  1,014,122 um2
+`pnr-07 <pnr-07-routing.rst>`_     same                          sign-off   +0.651 / 0 ns    +0.059 ns  0 (4 gcell edges over the derated capacity)    0           1,015,060 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============

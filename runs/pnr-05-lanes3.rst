@@ -22,7 +22,7 @@ placed use over free area, west /    34.4 / 52.7 / 41.1%      37.6 / 52.7 / 40.9
 middle / east
 ``core_clk`` setup WNS / TNS         +0.210 / 0 ns            +0.501 / 0 ns
 ``tx_clk`` setup WNS                 +2.982 ns                +2.853 ns
-gcell edges over the derated         137 (151 tracks)         5 (5 tracks)
+gcell edges over the derated         137 (151 tracks)         3 (3 tracks)
 capacity, none over the real
 chains                               8 x 614 and 258          8 x 569 and 258
 ===================================  =======================  =======================
@@ -36,9 +36,8 @@ The lines the flow printed::
 
 With one bank fewer, the lanes' logic has 100 um more room west of lane 0,
 and the congestion over the tap banks that pnr-03 showed is nearly gone. The
-tightest gcell is now at 101% of what detailed
-routing can fill, just west of lane 0's bank, where the lanes' signals enter
-the east third.
+tightest gcell is now at 100% of what detailed routing can fill, just west
+of lane 0's bank, where the lanes' signals enter the east third.
 
 This run also puts a buffer on every port (190 inputs, 189 outputs, and
 ``scan_en`` and ``test_mode`` one by one, since case analysis hides them from

@@ -32,7 +32,7 @@ The flow keeps the cluster size of 8, which the fanout limit needs, and gives
 no diameter and no buffer distance. A skew limit of 0.15 ns changed nothing
 in these trees, so the flow sets none. On the routed block the tree without
 it gave +0.511 ns of setup at sign-off, against +0.535 ns with it, and
-+0.059 against +0.057 ns of hold.
++0.059 against +0.057 ns of hold (both before the scan output fix of pnr-07).
 
 SRAM clock branch
 -----------------
@@ -63,8 +63,8 @@ repeater every 500 um, 6 root buffers        0.960 /         0.401 /
 ===========================================  ==============  ==============
 
 The last row is after hold repair. On the routed block, with the flow's own
-extraction, the least advance is 1.045 ns at the slow corner and 0.441 ns at
-the fast one, and the least SRAM hold slack +0.459 and +0.194 ns. The plan
+extraction, the least advance is 1.039 ns at the slow corner and 0.437 ns at
+the fast one, and the least SRAM hold slack +0.457 and +0.191 ns. The plan
 asked for 0.85 and about 0.45 ns. The fast-corner advance stays a little
 short of that, and the hold buffers at the SRAM inputs make up for it.
 
@@ -78,16 +78,16 @@ OpenSTA on the same DEF gave 0.266 ns at the fast corner, so it saw only
 would have passed. The hold margin of 0.05 ns covers the rest of the
 difference. In the routed block the hold buffers are well inside the budget::
 
-    HOLD BUFFERS PASS: 327 buffers, 3010.1 um2, 0.42% of cell area (limit 8.0%)
-    at input ports                          150       1366.2
-    at SRAM inputs                          174       1616.6
+    HOLD BUFFERS PASS: 326 buffers, 3022.8 um2, 0.42% of cell area (limit 8.0%)
+    at input ports                          147       1333.6
+    at SRAM inputs                          176       1662.0
     between registers                         3         27.2
 
 The stage's own figures, slow corner for setup and both corners for hold::
 
-    4_cts: core_clk setup WNS 0.459 ns, TNS 0.000 ns over 9836 endpoints
-    4_cts: core_clk hold WNS 0.053 ns, TNS 0.000 ns
-    4_cts: tx_clk setup WNS 2.650 ns, TNS 0.000 ns over 644 endpoints
+    4_cts: core_clk setup WNS 0.560 ns, TNS 0.000 ns over 9836 endpoints
+    4_cts: core_clk hold WNS 0.059 ns, TNS 0.000 ns
+    4_cts: tx_clk setup WNS 2.655 ns, TNS 0.000 ns over 644 endpoints
     4_cts: tx_clk hold WNS 0.076 ns, TNS 0.000 ns
 
 Not checked: the advance with sign-off's own parasitics at each corner. The

@@ -2,7 +2,7 @@ pnr-07: routing, finish and sign-off timing
 ===========================================
 
 The three-lane block (pnr-05, pnr-06) was routed on Metal2 to Metal5, filled,
-extracted and streamed to GDS. Three faults turned up on the way, each fixed
+extracted and streamed to GDS. Four faults turned up on the way, each fixed
 in the flow before the run recorded here.
 
 Ideal clocks at global route
@@ -42,21 +42,32 @@ logic. Placement now buffers every port (190 inputs and 189 outputs), and
 ``scan_en`` and ``test_mode`` one by one, since the port buffering command
 skips inputs held by case analysis.
 
+Scan outputs
+------------
+
+The netlist ties each scan output low through a buffer. The stitch moved the
+port onto its chain's last flop but left that buffer driving a net that still
+bore the port's name. The DEF was sound, and LVS and the equivalence check
+passed, but a netlist written from it drove ``scan_out[0]`` from both the old
+buffer and the new port buffer, and the scan shift check on the routed block
+failed all nine chains. The stitch now removes the old driver back to the
+tie, and the same check passes.
+
 Result
 ------
 
 Global routing left 4 gcell edges over the derated capacity by 4 tracks and
 none over the real capacity. Detailed routing reached no violation, and the
-104 antenna violations found after it were cured with metal bridges, without
+109 antenna violations found after it were cured with metal bridges, without
 a diode.
 
 Sign-off's timing groups on ``build/pnr/6_final.def``, with its own
 extraction (``signoff run ... --only slack,electrical,clocks``)::
 
-    PASS  slack        39 of 39 items passed, 74 s
-    PASS  electrical   19 of 19 items passed, 74 s
-    PASS  clocks       16 of 16 items passed, 161 s
-    figures: period_ns=7.1428 setup_slack_ns=0.51058 hold_slack_ns=0.059304
+    PASS  slack        39 of 39 items passed, 63 s
+    PASS  electrical   19 of 19 items passed, 63 s
+    PASS  clocks       16 of 16 items passed, 153 s
+    figures: period_ns=7.1428 setup_slack_ns=0.65095 hold_slack_ns=0.058802
 
 =================================  =========================  =========================
 figure                             first route                flow
@@ -65,22 +76,24 @@ hold buffers added at global       2,015                      1
 route
 decap cells in the layout          22                         0
 ports without a buffer             240                        0
-``core_clk`` setup, slow corner    not timed at sign-off      +0.511 ns (lane 2's
+scan chains shifting in the        0 of 9                     9 of 9
+routed netlist
+``core_clk`` setup, slow corner    not timed at sign-off      +0.651 ns (lane 2's
                                                               ``product_ii`` to an
                                                               accumulator bit)
-``tx_clk`` setup, slow corner      not timed at sign-off      +2.660 ns
+``tx_clk`` setup, slow corner      not timed at sign-off      +2.661 ns
 hold, fast corner                  not timed at sign-off      +0.059 ns (``core_clk``,
-                                                              ``scan_in[4]`` to the
-                                                              input slice),
-                                                              +0.083 ns (``tx_clk``)
+                                                              ``s_axis_tdata[2]`` to
+                                                              the input slice),
+                                                              +0.081 ns (``tx_clk``)
 =================================  =========================  =========================
 
 The ECO stage read ``6_final`` with sign-off's parasitics and found nothing
-to repair. Its own timing agreed with sign-off's within 4 ps::
+to repair. Its own timing agreed with sign-off's within 1 ps::
 
-    7_eco_input: core_clk setup WNS 0.510 ns, TNS 0.000 ns over 9836 endpoints
-    7_eco_input: core_clk hold WNS 0.055 ns, TNS 0.000 ns
-    eco: setup 0.510 ns and hold 0.055 ns are met, nothing to repair
+    7_eco_input: core_clk setup WNS 0.650 ns, TNS 0.000 ns over 9836 endpoints
+    7_eco_input: core_clk hold WNS 0.059 ns, TNS 0.000 ns
+    eco: setup 0.650 ns and hold 0.059 ns are met, nothing to repair
 
 The sign-off layout and deck groups on the same layout and ``6_final.gds``:
 
@@ -93,8 +106,8 @@ macros         pass, 11 of 11
 grid           pass, 7 of 7
 antenna        pass
 routing        pass, 6 of 6
-power          pass, 4 of 4, 71.8 mW on the workload at the typical corner
-ir             pass, 2 of 2, 0.15% on VSS and 0.14% on VDD (1.75 mV), fed
+power          pass, 4 of 4, 71.9 mW on the workload at the typical corner
+ir             pass, 2 of 2, 0.15% on VSS and 0.14% on VDD (1.74 mV), fed
                over every TopMetal1 pin shape
 lvs            pass, 11 of 11, SRAMs as black boxes
 drc            pass, 0 markers of 862 rules with the extra rules, GDS
@@ -102,7 +115,7 @@ drc            pass, 0 markers of 862 rules with the extra rules, GDS
 =============  =========================================================
 
 The project checks on the routed DEF: no removed cell and all 4,810 flops
-scan flops (``check-cells``), and 327 hold buffers of 3,010 um2, 0.42% of the
+scan flops (``check-cells``), and 326 hold buffers of 3,023 um2, 0.42% of the
 cell area (``check-hold``).
 
 The equivalence check compared with ``scan_en`` at 0, and the project's scan
