@@ -127,3 +127,4 @@ signoff: all checks
 include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/views.mk

@@ -1,0 +1,87 @@
+# Parasitics and timing model of the routed block at one corner
+
+set design grundy_xpic
+set views_dir $::env(VIEWS_DIR)
+set corner $::env(VIEWS_CORNER)
+set rcx_rules $::env(VIEWS_RCX_RULES)
+
+# One corner a session, because with several corners loaded the timing model
+# takes the slow clock-to-output at every corner
+foreach lib $::env(VIEWS_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEWS_DB)
+set tech [ord::get_db_tech]
+
+# Via resistance
+# Every cut takes the technology LEF's resistance, as sign-off's extraction
+# does. The database still holds the estimates of setRC.tcl, ten times lower.
+set lef [open $::env(VIEWS_TECH_LEF)]
+set layer NULL
+foreach line [split [read $lef] \n] {
+  if {[regexp {^LAYER\s+(\S+)\s*$} $line -> name]} {
+    set layer [$tech findLayer $name]
+  } elseif {[regexp {^END\s} $line]} {
+    set layer NULL
+  } elseif {$layer ne "NULL" && [$layer getType] eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms]} {
+    $layer setResistance $ohms
+    puts "views: [$layer getName] $ohms ohm per cut"
+  }
+}
+close $lef
+
+# Parasitics
+# Max and min RC are made as sign-off makes them: the nominal extraction with
+# every capacitance scaled (1.12 at the slow corner, 0.88 at the fast one) and
+# resistance left alone. Only the SPEF's capacitance unit changes.
+define_process_corner -ext_model_index 0 $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules
+set spef $views_dir/${design}_$corner.spef
+write_spef $spef.nominal
+
+set capacitance_scale $::env(VIEWS_CAPACITANCE_SCALE)
+set nominal [open $spef.nominal]
+set scaled [open $spef w]
+set unit_found 0
+while {[gets $nominal line] >= 0} {
+  if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+    puts $scaled "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
+    set unit_found 1
+    break
+  }
+  puts $scaled $line
+}
+fcopy $nominal $scaled
+close $nominal
+close $scaled
+file delete $spef.nominal
+if {!$unit_found} {
+  error "views: no *C_UNIT line in the extracted SPEF"
+}
+read_spef $spef
+
+# Timing model
+# The constraints are the functional ones without set_driving_cell, which
+# would put the slow library's buffer into every arc.
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+
+# Flat arrivals at the outputs
+# The model's delay arcs carry no derate, so the arrivals that the check
+# compares them with are taken without one too.
+unset_timing_derate
+file mkdir $views_dir/check
+set arrivals [open $views_dir/check/flat_$corner.txt w]
+foreach port [get_ports -filter "direction == output"] {
+  set late [lindex [find_timing_paths -to $port -path_delay max] 0]
+  set early [lindex [find_timing_paths -to $port -path_delay min] 0]
+  if {$late eq "" || $early eq ""} {
+    puts $arrivals "[get_full_name $port] unclocked"
+    continue
+  }
+  puts $arrivals [format "%s %s %.4f %.4f" [get_full_name $port] [get_name [get_property $late endpoint_clock]] \
+    [get_property [lindex [get_property $late points] end] arrival] \
+    [get_property [lindex [get_property $early points] end] arrival]]
+}
+close $arrivals
