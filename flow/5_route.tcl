@@ -27,6 +27,14 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage_timing 5_global_route_repaired
 
+# Detailed routing starts only with setup within 5% of the period, since a
+# wider miss would need new placement rather than routing
+set worst [worst_slack max]
+set period [get_property [get_clocks core_clk] period]
+if {$worst < -0.05 * $period} {
+  error [format "route: setup misses by %.3f ns on global routes, over 5%% of the period" [expr {-$worst}]]
+}
+
 # Antennas
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 detailed_placement

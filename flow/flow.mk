@@ -50,7 +50,7 @@ endef
 PNR_COMMON := flow/settings.tcl flow/library/removed_cells.txt $(PNR_SDC_FILES) $(PNR_VIEWS)
 
 .PHONY: floorplan pdn place cts route finish eco gds check-place place-picture layout-picture \
-	cts-report pnr-inputs-changed
+	cts-report feed-points pnr-inputs-changed
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
@@ -117,6 +117,11 @@ $(PNR_DIR)/%.gds: flow/gds_merge.py $(PNR_DIR)/%.odb $(PNR_GDS) $(PNR_LAYER_MAP)
 		--lef $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --gds $(PNR_GDS) --output $@ \
 		> $(PNR_DIR)/logs/$*_gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/$*_gds.log; exit 1; }
 	tail -n 1 $(PNR_DIR)/logs/$*_gds.log
+
+# Feed points for the IR check, where the chip's TopMetal2 mesh crosses the
+# block's straps, as a table for the sign-off configuration
+feed-points: $(PNR_DIR)/6_final.odb
+	python3 flow/feed_points.py --def $(PNR_DIR)/6_final.def
 
 # Clock report on the routed block: insertion delay, skew, SRAM clock advance
 # and SRAM hold at both corners, from the final extraction
