@@ -227,9 +227,19 @@ that sign-off measured on the workload, about 0.28 uA a micron of VDD rail,
 the rail drop is 0.28e-6 x 0.31 x 80.6^2 / 8 = 0.07 mV. A TopMetal1 strap
 (0.021 ohm/sq, so 0.0066 ohm/um) fed only at the north and south ends carries
 about 2.7 mA over 1077 um and drops 2.5e-6 x 0.0066 x 1077^2 / 8 = 2.4 mV,
-against 36 mV for 3% at 1.2 V. Sign-off, feeding every TopMetal1 pin shape,
-found 1.74 mV (0.15%). The figure with the chip's own TopMetal2 crossings as
-feed points waits for their pitch.
+against 36 mV for 3% at 1.2 V.
+
+Sign-off measures the drop with the supplies fed only where the chip's
+TopMetal2 mesh crosses our straps. The chip runs VDD and VSS straps every
+100 um, the pairs 50 um apart, so ``flow/feed_points.py`` (``make
+feed-points``) places a VDD feed every 100 um along each VDD strap from
+y = 50 um and a VSS feed every 100 um along each VSS strap from y = 100 um.
+That gives 297 VDD and 230 VSS points, which stand in the sign-off
+configuration. Sign-off found 1.70 mV (0.14%) on VDD and 1.85 mV (0.15%) on
+VSS, against 1.74 mV with every strap fed along its whole length. The drop
+sits in the rails and vias near the north edge, not in the straps, which is
+why the feed points change it so little. The points follow the straps, so
+they are derived again whenever the floorplan moves a strap.
 
 Clock plan
 ----------

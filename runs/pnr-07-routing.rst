@@ -108,7 +108,8 @@ antenna        pass
 routing        pass, 6 of 6
 power          pass, 4 of 4, 71.9 mW on the workload at the typical corner
 ir             pass, 2 of 2, 0.15% on VSS and 0.14% on VDD (1.74 mV), fed
-               over every TopMetal1 pin shape
+               over every TopMetal1 pin shape, and 0.15% (1.85 mV) fed
+               only at the 527 crossings of the chip's TopMetal2 mesh
 lvs            pass, 11 of 11, SRAMs as black boxes
 drc            pass, 0 markers of 862 rules with the extra rules, GDS
                equal to the database, density not checked
@@ -120,7 +121,6 @@ cell area (``check-hold``).
 
 The equivalence check compared with ``scan_en`` at 0, and the project's scan
 shift simulation on the routed DEF shifted all nine chains through in exactly
-their traced lengths (8 x 569 and 258). Not run: the IR drop with the chip's
-TopMetal2 crossing points as feed points, since their pitch is not stated
-yet, and the rest of sign-off (bench, coverage, mutants, gate simulation,
-crossings and the project groups), which the full run covers.
+their traced lengths (8 x 569 and 258). Not run: the rest of sign-off (bench,
+coverage, mutants, gate simulation, crossings and the project groups), which
+the full run covers.
