@@ -86,5 +86,6 @@ check-scan:
 
 check-reset: $(NETLIST)
 	$(need_simulator)
+	@mkdir -p $(CHECKS_DIR)
 	python3 checks/reset_check.py --rtl $(RTL) --netlist $(NETLIST) --models $(CHECK_MODELS) \
 		--simulator '$(SIM_FOUR_STATE)' --work $(CHECKS_DIR)/reset | tee $(CHECKS_DIR)/reset_check.rpt
