@@ -281,3 +281,11 @@ Transmit bus
 ------------
 
 ``tx_bus_out`` is ``tx_bus_in`` delayed by two ``tx_clk`` cycles, bit for bit.
+
+Freeze
+------
+
+The RTL is frozen at commit 441e76a with ``LANES = 3``. The outline that 52%
+starting utilization gives for it is a die of 1747.68 x 1092.42 um
+(1,909,201 um2) around a core of 1723.68 x 1077.30 um. A later change to the
+RTL or the outline is made as an ECO.
