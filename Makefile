@@ -16,12 +16,12 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 include tools/tools.mk
 
-.PHONY: all ci signoff lib synth eqcheck eqcheck-place check-sdc early-synth early-place signoff-ci FORCE
+.PHONY: all ci signoff lib synth equivalence equivalence-place check-sdc early-synth early-place signoff-ci FORCE
 
 # The included makefiles add their own stages to these two
-all: lib synth check-sdc eqcheck place eqcheck-place
+all: lib synth check-sdc equivalence place equivalence-place
 
-ci: lib synth check-sdc eqcheck early-synth place check-place eqcheck-place early-place signoff-ci bench-lanes4 bench-lanes5
+ci: lib synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci bench-lanes4 bench-lanes5
 
 # A stage's inputs are summed into a checksum file that is rewritten only when
 # the sum changes, so stages rerun on new content and never on a new date alone.
@@ -81,10 +81,10 @@ check-sdc: $(NETLIST)
 	done
 
 # Equivalence of the synthesized netlist and the RTL
-EQUIV_DIR := build/eqcheck
+EQUIV_DIR := build/equivalence
 EQUIV_LIBS := $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 
-eqcheck: $(EQUIV_DIR)/passed
+equivalence: $(EQUIV_DIR)/passed
 
 $(EQUIV_DIR)/inputs.sha256: FORCE | $(NETLIST)
 	$(call checksum,$@,$(NETLIST) $(RTL) tools/equivalence.yaml $(EQUIV_LIBS),lanes=$(LANES) $(TOOL_VERSIONS))
@@ -97,9 +97,9 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 # Equivalence of the placed netlist, with its scan chains stitched
 PNR_DIR ?= build/pnr
 PLACED_NETLIST := $(PNR_DIR)/3_place.v
-EQUIV_PLACE_DIR := build/eqcheck_place
+EQUIV_PLACE_DIR := build/equivalence_place
 
-eqcheck-place: $(EQUIV_PLACE_DIR)/passed
+equivalence-place: $(EQUIV_PLACE_DIR)/passed
 
 $(EQUIV_PLACE_DIR)/inputs.sha256: FORCE | $(PNR_DIR)/3_place.odb
 	$(call checksum,$@,$(PLACED_NETLIST) $(RTL) tools/equivalence.yaml tools/drop_outputs.py $(EQUIV_LIBS),lanes=$(LANES) $(TOOL_VERSIONS))
