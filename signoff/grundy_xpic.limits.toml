@@ -1,6 +1,8 @@
 # Grundy-XPIC sign-off limits, from the specification
 kind = "block"
 kit = "ihp-sg13g2"
+# A ceiling for the size check, twice the first estimate of about 30,000
+# cells; the planned size itself is in the specification
 cells = 60000
 
 [limits]
@@ -79,3 +81,12 @@ max = 12.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 24
+
+# Outline: a 1.6:1 rectangle at 52% starting utilization of the four-lane scan
+# netlist and its seven SRAMs. About 1,047,000 um2 of cells and macros gave a
+# core of about 2,014,000 um2 and a die of about 2,072,000 um2 before the
+# five-lag penalty; the bound leaves room for its registers and the longer
+# delay line.
+[[goal]]
+figure = "die_area_um2"
+max = 2200000
