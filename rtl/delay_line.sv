@@ -152,6 +152,17 @@ module delay_line
     update_sample <= update_branch ? update_pair[39:20] : update_pair[19:0];
   end
 
+  // Samples written beyond the current symbol's last one
+  logic [2:0] ahead;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead <= '0;
+    end else begin
+      ahead <= ahead + 3'(sample_valid) - (slot_start ? 3'd2 : 3'd0);
+    end
+  end
+
   // With three or five lanes a MAC cycle spans two taps, and with five the
   // update takes two taps in some cycles
   if (LANES == 4) begin : gen_one_tap
@@ -182,5 +193,21 @@ module delay_line
   end else begin : gen_update_single
     assign update_sample_next = '0;
   end
+
+  // Every read reaches back over fewer samples than the line holds, counting
+  // those of the next symbol already written
+  localparam int REACH = (LANES == 5) ? 1 : 0;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    6'(update_offset) + 6'(REACH) + 6'(ahead) < 6'(DEPTH));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    mac_read |-> 6'(first_tap(read_cycle)) + 6'(LANES == 4 ? 0 : 1) + 6'(ahead) < 6'(DEPTH));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    ahead <= 3'd2);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    slot_start |-> ahead + 3'(sample_valid) >= 3'd2);
 
 endmodule

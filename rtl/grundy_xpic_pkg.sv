@@ -14,8 +14,12 @@ package grundy_xpic_pkg;
     return (mac_cycles_for(lanes) + 1) / 2;
   endfunction
 
+  // Symbols between an output and the tap update that uses its error
+  parameter int UPDATE_LAG = 5;
+
+  // The update reads symbol n-5 while symbol n+1 is being written
   function automatic int line_depth_for(input int lanes);
-    return taps_for(lanes) + 8;
+    return taps_for(lanes) + 2 * UPDATE_LAG + 2;
   endfunction
 
   // Symbol slot
