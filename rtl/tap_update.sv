@@ -1,7 +1,7 @@
 // Tap adaptation, snapshot, restore, indirect tap access and start-up writes
 //
 // In the slot of symbol n we adapt subfilter n mod 4 with the error of symbol
-// n-3, kept here since it arrived. One complex multiplier (two with five
+// n-5, kept here since it arrived. One complex multiplier (two with five
 // lanes) forms e * conj(x) for the taps of MAC cycle c in cycle c+1, and the
 // rounded, shifted correction reaches the lanes in cycle c+4, together with the
 // tap that the lane has just used. Every other bank access is planned here and
@@ -100,7 +100,7 @@ module tap_update
   logic [1:0]  slot_subfilter;
   logic [1:0]  next_subfilter;
   logic [1:0]  slot_entry;
-  logic [1:0]  slots_seen;
+  logic [2:0]  slots_seen;
   logic        update_enable;
 
   assign next_subfilter = slot_subfilter + 2'd1;
@@ -109,7 +109,7 @@ module tap_update
     if (!rst_n) begin
       slot_frame <= 1'b0;
       slot_subfilter <= 2'd3;
-      slot_entry <= '0;
+      slot_entry <= 2'(2 * UPDATE_LAG % 3);
       slots_seen <= '0;
       update_enable <= 1'b0;
     end else begin
@@ -121,23 +121,24 @@ module tap_update
       if (slot_start) begin
         slot_subfilter <= next_subfilter;
         slot_entry <= (slot_entry == 2'd2) ? 2'd0 : slot_entry + 2'd1;
-        update_enable <= adapt_en && slots_seen == 2'd3;
-        if (slots_seen != 2'd3) begin
-          slots_seen <= slots_seen + 2'd1;
+        update_enable <= adapt_en && slots_seen == 3'(UPDATE_LAG);
+        if (slots_seen != 3'(UPDATE_LAG)) begin
+          slots_seen <= slots_seen + 3'd1;
         end
       end
     end
   end
 
-  // Errors wait here until the slot three symbols later. Symbol m's error is
-  // kept for subfilter (m+3) mod 4 only, in entry m mod 3.
+  // Errors wait here until the slot five symbols later. Symbol m's error is
+  // kept for subfilter (m+5) mod 4 only, in entry m mod 3. It arrives in slot
+  // m+2 at the earliest, so three entries hold every error still waiting.
   logic [1:0]  error_subfilter;
   logic [1:0]  error_entry;
   logic [24:0] error_store [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_subfilter <= 2'd3;
+      error_subfilter <= 2'(UPDATE_LAG % 4);
       error_entry <= '0;
     end else if (err_valid) begin
       error_subfilter <= error_subfilter + 2'd1;
@@ -173,7 +174,7 @@ module tap_update
 
   assign update_reading = slot_frame && frame_phase >= 4'd1 && frame_phase < 4'(MAC_CYCLES);
   assign read_tap = update_tap(frame_phase, slot_subfilter);
-  assign update_offset = update_reading ? 5'd6 + {1'b0, read_tap} : 5'd4;
+  assign update_offset = update_reading ? 5'(2 * UPDATE_LAG) + {1'b0, read_tap} : 5'(2 * UPDATE_LAG - 2);
   assign update_branch = update_reading ? slot_subfilter[0] : ~slot_subfilter[0];
 
   // Lanes that take a correction in the MAC cycle now at the operand stage
@@ -251,7 +252,7 @@ module tap_update
     assign update_delta_next = '0;
   end
 
-  // Snapshot: word i of every bank as read for symbol n+3+i, written to its
+  // Snapshot: word i of every bank as read for symbol n+5+i, written to its
   // saved place in frame phase 4 of the following frame
   logic       snapshot_armed;
   logic [1:0] snapshot_subfilter;
@@ -459,8 +460,8 @@ module tap_update
   assert property (@(posedge clk) disable iff (!rst_n)
     slot_start |-> !startup);
 
-  // Error of symbol n-3 in before slot n
+  // Error of symbol n-5 in before slot n
   assert property (@(posedge clk) disable iff (!rst_n)
-    slot_start && slots_seen == 2'd3 |-> error_subfilter != next_subfilter || error_entry != slot_entry);
+    slot_start && slots_seen == 3'(UPDATE_LAG) |-> error_subfilter != next_subfilter || error_entry != slot_entry);
 
 endmodule
