@@ -1,11 +1,11 @@
 // The decorrelator keeps the five sliding correlation sums between the two
-// outputs and forms each symbol's penalties from the sums through the symbol
-// before. Over the 12 clocks that follow y_valid, the penalty multiplier takes
-// the six penalty products and the correlation multiplier the leaving and
-// entering product of each lag in turn, and every sum is read, updated and
-// written back in its own pair of bank cycles. The rounded top halves of the
-// sums are kept in flops as they are written, so the penalties never wait for
-// a bank read.
+// outputs and, when y(k) arrives, forms the penalties of symbol k-2 from the
+// sums through k-1. Over the 12 clocks that follow y_valid the penalty
+// multiplier takes the ten penalty products, two per lag, and the correlation
+// multiplier the leaving and entering product of each lag, while every sum is
+// read, updated and written back in its own pair of bank cycles. The rounded
+// top halves of the sums are kept in flops as they are written, so the
+// penalties never wait for a bank read.
 module decorrelator (
   input  logic        clk,
   input  logic        rst_n,
@@ -49,12 +49,12 @@ module decorrelator (
     end
   endfunction
 
-  function automatic logic signed [11:0] round_penalty(input logic signed [30:0] value);
-    logic signed [31:0] rounded;
-    rounded = (32'(value) + 32'sd1) >>> 1;
-    if (rounded > 32'sd2047) begin
+  function automatic logic signed [11:0] round_penalty(input logic signed [31:0] value);
+    logic signed [32:0] rounded;
+    rounded = (33'(value) + 33'sd1) >>> 1;
+    if (rounded > 33'sd2047) begin
       return 12'sd2047;
-    end else if (rounded < -32'sd2047) begin
+    end else if (rounded < -33'sd2047) begin
       return -12'sd2047;
     end else begin
       return rounded[11:0];
@@ -89,76 +89,76 @@ module decorrelator (
 
   // Multiplier operands are chosen by one-hot flops set a step ahead, to keep
   // the step decode out of the multiplier paths
-  logic [4:0] symbol_select;
+  logic [8:0] symbol_select;
   logic [4:0] factor_select;
   logic [5:0] first_select;
   logic [5:0] second_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_select <= 5'b00001;
-      factor_select <= 5'b00001;
+      symbol_select <= 9'b000000001;
+      factor_select <= 5'b10000;
       first_select <= 6'b000001;
       second_select <= 6'b000001;
     end else begin
       case (step_next)
         4'd1: begin
-          symbol_select <= 5'b00001;
-          factor_select <= 5'b00010;
+          symbol_select <= 9'b000000010;
+          factor_select <= 5'b10000;
           first_select <= 6'b000010;
           second_select <= 6'b000010;
         end
         4'd2: begin
-          symbol_select <= 5'b00010;
-          factor_select <= 5'b00100;
+          symbol_select <= 9'b000000001;
+          factor_select <= 5'b01000;
           first_select <= 6'b000001;
           second_select <= 6'b000100;
         end
         4'd3: begin
-          symbol_select <= 5'b00100;
-          factor_select <= 5'b10000;
+          symbol_select <= 9'b000000100;
+          factor_select <= 5'b01000;
           first_select <= 6'b000010;
           second_select <= 6'b001000;
         end
         4'd4: begin
-          symbol_select <= 5'b01000;
-          factor_select <= 5'b01000;
+          symbol_select <= 9'b000001000;
+          factor_select <= 5'b00100;
           first_select <= 6'b000001;
           second_select <= 6'b010000;
         end
         4'd5: begin
-          symbol_select <= 5'b10000;
+          symbol_select <= 9'b000010000;
           factor_select <= 5'b00100;
           first_select <= 6'b000010;
           second_select <= 6'b100000;
         end
         4'd6: begin
-          symbol_select <= 5'b00001;
-          factor_select <= 5'b00001;
+          symbol_select <= 9'b000100000;
+          factor_select <= 5'b00010;
           first_select <= 6'b000100;
           second_select <= 6'b010000;
         end
         4'd7: begin
-          symbol_select <= 5'b00001;
-          factor_select <= 5'b00001;
+          symbol_select <= 9'b001000000;
+          factor_select <= 5'b00010;
           first_select <= 6'b001000;
           second_select <= 6'b100000;
         end
         4'd8: begin
-          symbol_select <= 5'b00001;
+          symbol_select <= 9'b010000000;
           factor_select <= 5'b00001;
           first_select <= 6'b010000;
           second_select <= 6'b010000;
         end
         4'd9: begin
-          symbol_select <= 5'b00001;
+          symbol_select <= 9'b100000000;
           factor_select <= 5'b00001;
           first_select <= 6'b100000;
           second_select <= 6'b100000;
         end
         default: begin
-          symbol_select <= 5'b00001;
-          factor_select <= 5'b00001;
+          symbol_select <= 9'b000000001;
+          factor_select <= 5'b10000;
           first_select <= 6'b000001;
           second_select <= 6'b000001;
         end
@@ -166,10 +166,10 @@ module decorrelator (
     end
   end
 
-  // Recent outputs y(n), y(n-1), y(n-2), shifted at y_valid
+  // Recent outputs y(k) to y(k-4), shifted at y_valid
   logic        recent_clk;
-  logic [23:0] y1_recent [3];
-  logic [23:0] y2_recent [3];
+  logic [23:0] y1_recent [5];
+  logic [23:0] y2_recent [5];
 
   clock_gate u_recent_gate (
     .clk       (clk),
@@ -180,14 +180,14 @@ module decorrelator (
 
   always_ff @(posedge recent_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 3; k++) begin
+      for (int k = 0; k < 5; k++) begin
         y1_recent[k] <= '0;
         y2_recent[k] <= '0;
       end
     end else begin
       y1_recent[0] <= y1;
       y2_recent[0] <= y2;
-      for (int k = 1; k < 3; k++) begin
+      for (int k = 1; k < 5; k++) begin
         y1_recent[k] <= y1_recent[k-1];
         y2_recent[k] <= y2_recent[k-1];
       end
@@ -227,8 +227,8 @@ module decorrelator (
     .read_data  (history2_data)
   );
 
-  // Leaving outputs y(n-256), y(n-257), y(n-258); the read of step 6 brings
-  // the next symbol's y(n-255) before its word is overwritten
+  // Leaving outputs y(k-256), y(k-257), y(k-258); the read of step 6 brings
+  // the next symbol's y(k-255) before its word is overwritten
   logic        leaving_clk;
   logic [23:0] y1_leaving [3];
   logic [23:0] y2_leaving [3];
@@ -256,45 +256,46 @@ module decorrelator (
     end
   end
 
-  // Penalty products: output 1 at steps 0 to 2, output 2 at steps 3 to 5
+  // Penalty products, lag +2 first, output 1 at even steps 0 to 8 and output 2
+  // at odd steps 1 to 9. Each lag's pair comes before the write of its sum,
+  // which replaces the rounded value. Step 0 is also the idle state, and its
+  // product, c(+2) y2(k-4), needs nothing of symbol k.
   logic signed [15:0] rounded_re [5];
   logic signed [15:0] rounded_im [5];
   logic        [23:0] penalty_symbol;
-  logic signed [15:0] penalty_factor_re;
-  logic signed [15:0] penalty_factor_im;
+  logic        [31:0] penalty_factor;
   logic signed [27:0] penalty_re_re;
   logic signed [27:0] penalty_im_im;
   logic signed [27:0] penalty_re_im;
   logic signed [27:0] penalty_im_re;
 
-  // Output 1: y2(n-2) c2 at step 0, y2(n-1) c1, y2(n) c0. Output 2:
-  // y1(n-2) c-2, y1(n-1) c-1, y1(n) c0. Step 0 is also the idle state, and its
-  // product needs nothing of symbol n.
-  logic        [23:0] symbol_source [5];
+  logic        [23:0] symbol_source [9];
   logic        [31:0] factor_source [5];
-  logic        [31:0] penalty_factor;
 
-  assign symbol_source[0] = y2_recent[1];
-  assign symbol_source[1] = y2_recent[0];
-  assign symbol_source[2] = y1_recent[2];
-  assign symbol_source[3] = y1_recent[1];
-  assign symbol_source[4] = y1_recent[0];
+  assign symbol_source[0] = y2_recent[3];
+  assign symbol_source[1] = y1_recent[0];
+  assign symbol_source[2] = y1_recent[1];
+  assign symbol_source[3] = y2_recent[2];
+  assign symbol_source[4] = y1_recent[2];
+  assign symbol_source[5] = y2_recent[1];
+  assign symbol_source[6] = y1_recent[3];
+  assign symbol_source[7] = y2_recent[0];
+  assign symbol_source[8] = y1_recent[4];
 
-  for (genvar k = 0; k < 5; k++) begin : gen_factor_source
-    assign factor_source[k] = {rounded_im[4 - k], rounded_re[4 - k]};
+  for (genvar word = 0; word < 5; word++) begin : gen_factor_source
+    assign factor_source[word] = {rounded_im[word], rounded_re[word]};
   end
 
   always_comb begin
     penalty_symbol = '0;
     penalty_factor = '0;
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 9; k++) begin
       penalty_symbol = penalty_symbol | ({24{symbol_select[k]}} & symbol_source[k]);
+    end
+    for (int k = 0; k < 5; k++) begin
       penalty_factor = penalty_factor | ({32{factor_select[k]}} & factor_source[k]);
     end
   end
-
-  assign penalty_factor_re = penalty_factor[15:0];
-  assign penalty_factor_im = penalty_factor[31:16];
 
   correlation_multiplier #(
     .A_BITS (12),
@@ -303,27 +304,29 @@ module decorrelator (
     .clk   (clk),
     .a_re  (penalty_symbol[11:0]),
     .a_im  (penalty_symbol[23:12]),
-    .b_re  (penalty_factor_re),
-    .b_im  (penalty_factor_im),
+    .b_re  (penalty_factor[15:0]),
+    .b_im  (penalty_factor[31:16]),
     .re_re (penalty_re_re),
     .im_im (penalty_im_im),
     .re_im (penalty_re_im),
     .im_re (penalty_im_re)
   );
 
-  // Penalty sums; output 2 takes conj(c) and restarts at step 4
-  logic               penalty_conj;
-  logic               penalty_first;
+  // Penalty sums, one per output; output 2 takes conj(c)
+  logic               term_output1;
+  logic               term_output2;
   logic signed [28:0] penalty_term_re;
   logic signed [28:0] penalty_term_im;
-  logic signed [29:0] penalty_sum_re;
-  logic signed [29:0] penalty_sum_im;
+  logic signed [30:0] penalty_sum1_re;
+  logic signed [30:0] penalty_sum1_im;
+  logic signed [30:0] penalty_sum2_re;
+  logic signed [30:0] penalty_sum2_im;
 
-  assign penalty_conj = (step == 4'd4) | (step == 4'd5) | (step == 4'd6);
-  assign penalty_first = (step == 4'd1) | (step == 4'd4);
+  assign term_output1 = (step == 4'd1) | (step == 4'd3) | (step == 4'd5) | (step == 4'd7) | (step == 4'd9);
+  assign term_output2 = (step == 4'd2) | (step == 4'd4) | (step == 4'd6) | (step == 4'd8) | (step == 4'd10);
 
   always_comb begin
-    if (penalty_conj) begin
+    if (term_output2) begin
       penalty_term_re = 29'(penalty_re_re) + 29'(penalty_im_im);
       penalty_term_im = 29'(penalty_im_re) - 29'(penalty_re_im);
     end else begin
@@ -333,20 +336,25 @@ module decorrelator (
   end
 
   always_ff @(posedge clk) begin
-    if (penalty_first) begin
-      penalty_sum_re <= 30'(penalty_term_re);
-      penalty_sum_im <= 30'(penalty_term_im);
-    end else begin
-      penalty_sum_re <= penalty_sum_re + 30'(penalty_term_re);
-      penalty_sum_im <= penalty_sum_im + 30'(penalty_term_im);
+    if (term_output1) begin
+      penalty_sum1_re <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_re) + 31'(penalty_term_re);
+      penalty_sum1_im <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_im) + 31'(penalty_term_im);
+    end
+    if (term_output2) begin
+      penalty_sum2_re <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_re) + 31'(penalty_term_re);
+      penalty_sum2_im <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_im) + 31'(penalty_term_im);
     end
   end
 
-  // Penalty shift and rounding, output 1 at step 4, output 2 at step 7. The
+  // Penalty shift and rounding, output 1 at step 10, output 2 at step 11. The
   // sum is doubled first, so a shift of 0 passes it unchanged.
-  logic signed [30:0] penalty_shifted_re;
-  logic signed [30:0] penalty_shifted_im;
+  logic signed [30:0] penalty_sum_re;
+  logic signed [30:0] penalty_sum_im;
+  logic signed [31:0] penalty_shifted_re;
+  logic signed [31:0] penalty_shifted_im;
 
+  assign penalty_sum_re = (step == 4'd11) ? penalty_sum2_re : penalty_sum1_re;
+  assign penalty_sum_im = (step == 4'd11) ? penalty_sum2_im : penalty_sum1_im;
   assign penalty_shifted_re = $signed({penalty_sum_re, 1'b0}) >>> penalty_shift;
   assign penalty_shifted_im = $signed({penalty_sum_im, 1'b0}) >>> penalty_shift;
 
@@ -361,8 +369,8 @@ module decorrelator (
       end else begin
         penalty <= '0;
       end
-      penalty_valid <= (step == 4'd4) | (step == 4'd7);
-      penalty_output <= step == 4'd7;
+      penalty_valid <= (step == 4'd10) | (step == 4'd11);
+      penalty_output <= step == 4'd11;
     end
   end
 
@@ -423,7 +431,13 @@ module decorrelator (
     leaving_im <= conj_im;
   end
 
-  // Correlation bank
+  // Correlation bank. Each sum has two places, addresses w and w+8, and
+  // location(w) says which one holds it. A configuration write puts its rail
+  // in the other place, and the next update of the sum writes the remaining
+  // rails there and moves the sum over. That update still comes from the old
+  // value, because the write must first shape the error of the symbol whose
+  // last sample follows it, and that error takes the sum one update later.
+  // The update after the move keeps the written rail as it is.
   logic        [63:0] correlation_data;
   logic        [63:0] correlation_word;
   logic signed [31:0] updated_re;
@@ -432,6 +446,7 @@ module decorrelator (
   logic               update_write;
   logic               update_sum;
   logic        [2:0]  update_address;
+  logic        [2:0]  sum_word;
   logic               startup_write;
   logic        [1:0]  access_state;
   logic        [2:0]  access_word;
@@ -441,10 +456,14 @@ module decorrelator (
   logic               correlation_enable;
   logic               correlation_write;
   logic        [2:0]  correlation_address;
+  logic               correlation_place;
   logic        [1:0]  correlation_rails;
 
-  assign updated_re = $signed(correlation_data[31:0]) + 32'(conj_re) - 32'(leaving_re);
-  assign updated_im = $signed(correlation_data[63:32]) + 32'(conj_im) - 32'(leaving_im);
+  logic [4:0] location;
+  logic [1:0] written [5];
+  logic [1:0] kept [5];
+  logic [1:0] sum_kept;
+  logic       moving;
 
   // Reads at steps 0 to 8 and writes at steps 3 to 11, word 4 first
   always_comb begin
@@ -498,9 +517,17 @@ module decorrelator (
     endcase
   end
 
+  // Sum of word 4 at step 2, down to word 0 at step 10
   assign update_sum = (step == 4'd2) | (step == 4'd4) | (step == 4'd6) | (step == 4'd8) | (step == 4'd10);
+  assign sum_word = 3'd5 - 3'(step[3:1]);
+  assign sum_kept = kept[sum_word];
+
+  assign updated_re = $signed(correlation_data[31:0]) + (sum_kept[0] ? 32'sd0 : 32'(conj_re) - 32'(leaving_re));
+  assign updated_im = $signed(correlation_data[63:32]) + (sum_kept[1] ? 32'sd0 : 32'(conj_im) - 32'(leaving_im));
+
   assign startup_write = startup & (startup_count < 9'd5);
   assign access_bank = access_state == 2'd1;
+  assign moving = update_write & (written[update_address] != 2'b00);
 
   assign correlation_enable = update_read | update_write | startup_write | access_bank;
   assign correlation_write = update_write | startup_write | (access_bank & access_write);
@@ -508,24 +535,47 @@ module decorrelator (
   always_comb begin
     if (startup) begin
       correlation_address = startup_count[2:0];
+      correlation_place = 1'b0;
+      correlation_rails = 2'b11;
     end else if (access_bank) begin
       correlation_address = access_word;
+      correlation_place = location[access_word] ^ access_write;
+      correlation_rails = {access_imag, ~access_imag};
     end else begin
       correlation_address = update_address;
+      correlation_place = location[update_address] ^ moving;
+      correlation_rails = update_write ? ~written[update_address] : 2'b11;
     end
   end
-
-  assign correlation_rails = access_bank ? {access_imag, ~access_imag} : 2'b11;
 
   sram_64x64 u_correlation_bank (
     .clk        (clk),
     .enable     (correlation_enable),
     .write      (correlation_write),
-    .address    ({3'd0, correlation_address}),
+    .address    ({2'd0, correlation_place, correlation_address}),
     .write_data (correlation_word),
     .write_mask ({{32{correlation_rails[1]}}, {32{correlation_rails[0]}}}),
     .read_data  (correlation_data)
   );
+
+  // Written rails wait for the next update of their sum, then stay for one
+  // more. Start-up only ever follows a core reset, so the places and marks
+  // start from their reset values.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      location <= '0;
+      for (int word = 0; word < 5; word++) begin
+        written[word] <= '0;
+        kept[word] <= '0;
+      end
+    end else if (update_write) begin
+      location[update_address] <= location[update_address] ^ moving;
+      written[update_address] <= '0;
+      kept[update_address] <= written[update_address];
+    end else if (access_bank & access_write) begin
+      written[access_word] <= written[access_word] | {access_imag, ~access_imag};
+    end
+  end
 
   // Word to write: the update, or a configuration rail on both halves.
   // Start-up writes the reset value, zero, which holds because start-up only
@@ -552,7 +602,7 @@ module decorrelator (
     end
   end
 
-  // Rounded sums follow every write of the bank
+  // Rounded sums follow every update write, whatever rails reach the bank
   logic signed [15:0] written_re;
   logic signed [15:0] written_im;
 
@@ -560,34 +610,26 @@ module decorrelator (
   assign written_im = round_sum(correlation_word[63:47]);
 
   for (genvar word = 0; word < 5; word++) begin : gen_rounded
-    logic        [1:0]  rounded_clk;
+    logic               rounded_clk;
     logic signed [15:0] stored_re;
     logic signed [15:0] stored_im;
 
     assign rounded_re[word] = stored_re;
     assign rounded_im[word] = stored_im;
 
-    for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
-      clock_gate u_gate (
-        .clk       (clk),
-        .enable    (correlation_write & (correlation_address == 3'(word)) & correlation_rails[rail]),
-        .scan_en   (scan_en),
-        .gated_clk (rounded_clk[rail])
-      );
-    end
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (update_write & (update_address == 3'(word))),
+      .scan_en   (scan_en),
+      .gated_clk (rounded_clk)
+    );
 
-    always_ff @(posedge rounded_clk[0] or negedge rst_n) begin
+    always_ff @(posedge rounded_clk or negedge rst_n) begin
       if (!rst_n) begin
         stored_re <= '0;
-      end else begin
-        stored_re <= written_re;
-      end
-    end
-
-    always_ff @(posedge rounded_clk[1] or negedge rst_n) begin
-      if (!rst_n) begin
         stored_im <= '0;
       end else begin
+        stored_re <= written_re;
         stored_im <= written_im;
       end
     end
@@ -638,7 +680,19 @@ module decorrelator (
     history_enable & ~startup |-> (step == 4'd1) == history_write);
 
   assert property (@(posedge clk)
-    correlation_enable |-> correlation_users == 3'd1);
+    correlation_enable |-> correlation_users == 3'd1 & correlation_address < 3'd5);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    correlation_enable & ~startup & ~correlation_write |-> correlation_place == location[correlation_address]);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    access_bank & access_write |-> correlation_place != location[correlation_address] & (correlation_rails != 2'b11));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    update_write |-> (step[0] & step != 4'd1) & (correlation_rails == ~written[update_address]));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    update_read |-> ~step[0] & step <= 4'd8);
 
   assert property (@(posedge clk)
     y_valid |-> (step == 4'd0) & (access_state == 2'd0) & ~startup);
