@@ -1,10 +1,10 @@
 // The error unit forms the total error of both outputs for every symbol and
 // keeps their windowed slicer error and mode. One real datapath of three
-// stages takes the four rails in turn (output 1 I and Q, then output 2) from
-// the cycle after y_valid, and each mode error waits in a register until the
-// decorrelator sends that output's penalty. The window sums, mode switches,
-// RESTART and the snapshot start follow the convergence rules, and the symbol
-// count sets the windows.
+// stages takes the four rails of y(k) in turn (output 1 I and Q, then output
+// 2) from the cycle after y_valid, and the mode errors of symbol k wait in one
+// of three entries until the decorrelator sends the penalties of k, two
+// symbols later. The window sums, mode switches, RESTART and the snapshot
+// start follow the convergence rules, and the symbol count sets the windows.
 module error_unit (
   input  logic        clk,
   input  logic        rst_n,
@@ -189,7 +189,6 @@ module error_unit (
   logic               window_cut;
   logic               judge;
   logic               snapshot_first;
-  logic               snapshot_pending;
 
   assign product_output = product_rail[1];
   assign product_last = product_valid & product_rail[0];
@@ -204,37 +203,50 @@ module error_unit (
     end
   end
 
-  // Mode errors, one register per rail
-  logic        [3:0]  mode_error_enable;
-  logic        [3:0]  mode_error_clk;
-  logic signed [11:0] mode_error [4];
+  // Mode errors of the last three symbols, entry k mod 3 for symbol k, each
+  // with the modes it was formed in and its snapshot start
+  logic        [1:0]  write_entry;
+  logic        [1:0]  read_entry;
+  logic signed [11:0] mode_error [3][4];
+  logic        [1:0]  entry_cma [3];
+  logic        [2:0]  entry_snapshot;
+  logic               snapshot_judged;
 
-  for (genvar rail = 0; rail < 4; rail++) begin : gen_mode_error
-    logic signed [11:0] stored;
+  for (genvar entry = 0; entry < 3; entry++) begin : gen_entry
+    for (genvar rail = 0; rail < 4; rail++) begin : gen_rail
+      logic               rail_clk;
+      logic signed [11:0] stored;
 
-    assign mode_error_enable[rail] = product_valid & (product_rail == 2'(rail));
-    assign mode_error[rail] = stored;
+      assign mode_error[entry][rail] = stored;
 
-    clock_gate u_gate (
-      .clk       (clk),
-      .enable    (mode_error_enable[rail]),
-      .scan_en   (scan_en),
-      .gated_clk (mode_error_clk[rail])
-    );
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (product_valid & (product_rail == 2'(rail)) & (write_entry == 2'(entry))),
+        .scan_en   (scan_en),
+        .gated_clk (rail_clk)
+      );
 
-    always_ff @(posedge mode_error_clk[rail]) begin
-      stored <= mode_now ? product_dd : sat12(cma);
+      always_ff @(posedge rail_clk) begin
+        stored <= mode_now ? product_dd : sat12(cma);
+      end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_cma1 <= 1'b1;
-      err_cma2 <= 1'b1;
-    end else if (product_last & ~product_output) begin
-      err_cma1 <= ~mode_now;
-    end else if (product_last & product_output) begin
-      err_cma2 <= ~mode_now;
+      write_entry <= '0;
+      entry_snapshot <= '0;
+      for (int entry = 0; entry < 3; entry++) begin
+        entry_cma[entry] <= 2'b11;
+      end
+    end else if (startup) begin
+      write_entry <= '0;
+    end else if (product_last) begin
+      entry_cma[write_entry][product_output] <= ~mode_now;
+      if (product_output) begin
+        entry_snapshot[write_entry] <= snapshot_judged;
+        write_entry <= (write_entry == 2'd2) ? 2'd0 : write_entry + 2'd1;
+      end
     end
   end
 
@@ -324,36 +336,56 @@ module error_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_first <= 1'b0;
-      snapshot_pending <= 1'b0;
     end else if (product_last & ~product_output) begin
       snapshot_first <= judge & mode_next & below_conv;
-    end else if (product_last & product_output) begin
-      snapshot_pending <= judge & snapshot_first & mode_next & below_conv;
     end
   end
 
-  // Penalty and total error
+  assign snapshot_judged = judge & snapshot_first & mode_next & below_conv;
+
+  // Penalty and total error. The decorrelator sends penalties from the first
+  // slot on, and those of its first two slots belong to symbols -2 and -1, so
+  // they are dropped.
+  logic [1:0]         penalties_seen;
+  logic               penalty_used;
   logic signed [11:0] base_re;
   logic signed [11:0] base_im;
   logic signed [17:0] total_re;
   logic signed [17:0] total_im;
   logic        [1:0]  err_clk;
 
-  assign base_re = penalty_output ? mode_error[2] : mode_error[0];
-  assign base_im = penalty_output ? mode_error[3] : mode_error[1];
+  assign penalty_used = penalty_valid & (penalties_seen == 2'd2);
+  assign base_re = mode_error[read_entry][{penalty_output, 1'b0}];
+  assign base_im = mode_error[read_entry][{penalty_output, 1'b1}];
   assign total_re = 18'(base_re) + 18'($signed(penalty[11:0]));
   assign total_im = 18'(base_im) + 18'($signed(penalty[23:12]));
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      penalties_seen <= '0;
+      read_entry <= '0;
+    end else if (startup) begin
+      penalties_seen <= '0;
+      read_entry <= '0;
+    end else if (penalty_valid & penalty_output) begin
+      if (penalties_seen != 2'd2) begin
+        penalties_seen <= penalties_seen + 2'd1;
+      end else begin
+        read_entry <= (read_entry == 2'd2) ? 2'd0 : read_entry + 2'd1;
+      end
+    end
+  end
+
   clock_gate u_err1_gate (
     .clk       (clk),
-    .enable    (penalty_valid & ~penalty_output),
+    .enable    (penalty_used & ~penalty_output),
     .scan_en   (scan_en),
     .gated_clk (err_clk[0])
   );
 
   clock_gate u_err2_gate (
     .clk       (clk),
-    .enable    (penalty_valid & penalty_output),
+    .enable    (penalty_used & penalty_output),
     .scan_en   (scan_en),
     .gated_clk (err_clk[1])
   );
@@ -361,16 +393,20 @@ module error_unit (
   always_ff @(posedge err_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       err1 <= '0;
+      err_cma1 <= 1'b1;
     end else begin
       err1 <= {sat12(total_im), sat12(total_re)};
+      err_cma1 <= entry_cma[read_entry][0];
     end
   end
 
   always_ff @(posedge err_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       err2 <= '0;
+      err_cma2 <= 1'b1;
     end else begin
       err2 <= {sat12(total_im), sat12(total_re)};
+      err_cma2 <= entry_cma[read_entry][1];
     end
   end
 
@@ -378,36 +414,60 @@ module error_unit (
     if (!rst_n) begin
       err_valid <= 1'b0;
       snapshot_start <= 1'b0;
+      symbol_done <= 1'b0;
     end else begin
-      err_valid <= penalty_valid & penalty_output;
-      snapshot_start <= penalty_valid & penalty_output & snapshot_pending;
+      err_valid <= penalty_used & penalty_output;
+      snapshot_start <= penalty_used & penalty_output & entry_snapshot[read_entry];
+      symbol_done <= penalty_valid & penalty_output;
     end
   end
 
-  // Symbol done once the errors have left and the correlation is written back
-  logic errors_sent;
+  // Entries filled and not yet used
+  logic [1:0] entries_full;
+  logic       entry_filled;
+  logic       entry_used;
+  logic       correlation_written;
+
+  assign entry_filled = product_last & product_output;
+  assign entry_used = penalty_used & penalty_output;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      errors_sent <= 1'b0;
-    end else if (err_valid) begin
-      errors_sent <= 1'b1;
-    end else if (symbol_done) begin
-      errors_sent <= 1'b0;
+      entries_full <= '0;
+      correlation_written <= 1'b0;
+    end else begin
+      if (startup) begin
+        entries_full <= '0;
+      end else if (entry_filled & ~entry_used) begin
+        entries_full <= entries_full + 2'd1;
+      end else if (entry_used & ~entry_filled) begin
+        entries_full <= entries_full - 2'd1;
+      end
+      if (correlation_done) begin
+        correlation_written <= 1'b1;
+      end else if (symbol_done) begin
+        correlation_written <= 1'b0;
+      end
     end
   end
 
-  assign symbol_done = correlation_done & errors_sent;
-
-  // Order checks
+  // Order checks: a symbol's rails never land in an entry still waiting for
+  // its penalties, the penalties read the oldest entry, and the symbol leaves
+  // the loop only after its correlation is written back
   assert property (@(posedge clk)
-    y_valid |-> ~issue_valid & ~distance_valid & ~product_valid & ~errors_sent);
+    y_valid |-> ~issue_valid & ~distance_valid & ~product_valid);
 
-  assert property (@(posedge clk)
-    penalty_valid |-> ~(product_valid & (product_output == penalty_output)) & ~(distance_valid & (distance_rail[1] == penalty_output)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    product_valid & (product_rail == 2'd0) |-> entries_full != 2'd3);
 
-  assert property (@(posedge clk)
-    correlation_done |-> errors_sent);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    penalty_used |-> entries_full != 2'd0 & ~(product_valid & (write_entry == read_entry)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    symbol_done |-> correlation_written);
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    penalty_valid & ~penalty_output |=> penalty_valid & penalty_output);
 
   assert property (@(posedge clk)
     restart_req |-> ~issue_valid & ~distance_valid & ~product_valid);
