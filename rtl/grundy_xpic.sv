@@ -1,5 +1,5 @@
 module grundy_xpic #(
-  parameter int LANES = 3
+  parameter int LANES = 4
 ) (
   // Clocks and resets
   input  logic         core_clk,
