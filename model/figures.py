@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import analysis  # noqa: E402
 import make_cases  # noqa: E402
-from grundy_xpic_model import WINDOW, sizes  # noqa: E402
+from grundy_xpic_model import LAGS, WINDOW, sizes  # noqa: E402
 from scenario import Scenario, generate, sample_beats  # noqa: E402
 
 
@@ -27,7 +27,7 @@ def acquisition(seed, symbols, snr_db=32.0, lanes=4):
     first = symbols - 2000
     rows = analysis.summary(model, y1, y2, streams, first, last)
     start = analysis.correlation_magnitude(model, 255)
-    end = analysis.correlation_magnitude(model, symbols - 1)
+    end = max(analysis.correlation_magnitude(model, symbols - 1, lag) for lag in LAGS)
     return seed, switches, settled, flips, rows, start, end, window_sums(model)
 
 
@@ -52,12 +52,33 @@ def print_acquisition(result):
                     f"{row['symbol_errors']}/{row['symbols']} errors")
     print(f"seed {seed}: first DD {switches[0]} / {switches[1]}, settled DD {settled[0]} /"
           f" {settled[1]}, {flips} mode changes, "
-          + ", ".join(text) + f", |C0| {start:.3g} at 255, {end:.3g} at end")
+          + ", ".join(text) + f", |C0| {start:.3g} at 255, largest |C| {end:.3g} at end")
 
 
-def decorrelation_run(lag_taps, decorr_en, lanes, symbols=4000):
+def same_stream_run(offset, lanes, symbols=24000, seed=2):
+    """Both outputs started on the H stream, output 2 ahead of output 1 by offset symbols."""
+    _, streams = generate(Scenario(seed=seed, symbols=symbols))
+    beats = make_cases.decorrelation_beats(offset, True, symbols, lanes)
+    model, y1, y2, _ = analysis.run(beats, lanes)
+    settled = analysis.settled_switches(model)
+    first = symbols - 2000
+    rows = analysis.summary(model, y1, y2, streams, first, symbols)
+    outputs = []
+    for row, y in zip(rows, (y1, y2)):
+        matches = [analysis.stream_correlation(y, streams, stream, first, symbols)
+                   for stream in range(2)]
+        outputs.append(f"out{row['output']} H {matches[0]:.2f} V {matches[1]:.2f}"
+                       f" {row['mse_db']:.1f} dB")
+    magnitudes = " ".join(f"|C{lag:+d}| {analysis.correlation_magnitude(model, symbols - 1, lag):.2g}"
+                          for lag in LAGS)
+    peak = max(LAGS, key=lambda lag: analysis.correlation_magnitude(model, 255, lag))
+    return (f"offset {offset:+d}: peak at 255 on lag {peak:+d}, settled DD {settled[0]} / {settled[1]}, "
+            + ", ".join(outputs) + f", at {symbols - 1}: {magnitudes}")
+
+
+def decorrelation_run(offset, decorr_en, lanes, symbols=4000):
     _, streams = generate(Scenario(seed=2, symbols=symbols))
-    beats = make_cases.decorrelation_beats(lag_taps, decorr_en, symbols, lanes)
+    beats = make_cases.decorrelation_beats(offset, decorr_en, symbols, lanes)
     model, y1, y2, _ = analysis.run(beats, lanes)
     last = symbols
     first = symbols - 1000
@@ -66,7 +87,7 @@ def decorrelation_run(lag_taps, decorr_en, lanes, symbols=4000):
         matches = [analysis.stream_correlation(y, streams, stream, first, last)
                    for stream in range(2)]
         lines.append(f"{name} H {matches[0]:.2f} V {matches[1]:.2f}")
-    lag = -1 if lag_taps else 0
+    lag = offset
     before = analysis.correlation_magnitude(model, 255, lag)
     after = analysis.correlation_magnitude(model, symbols - 1, lag)
     others = ", ".join(f"|C{other:+d}| {analysis.correlation_magnitude(model, symbols - 1, other):.2g}"
@@ -77,13 +98,27 @@ def decorrelation_run(lag_taps, decorr_en, lanes, symbols=4000):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, nargs="+", default=[3, 4])
+    parser.add_argument("--lanes", type=int, nargs="+", default=[4, 3])
     parser.add_argument("--seeds", type=int, default=8)
     parser.add_argument("--symbols", type=int, default=24000)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--same-stream", action="store_true",
+                        help="only the same-stream starts at every lag offset, and the seeds")
     args = parser.parse_args()
 
     with Pool(args.threads) as pool:
+        if args.same_stream:
+            for lanes in args.lanes:
+                print(f"LANES = {lanes}, same-stream start, seed 2, {args.symbols} symbols:")
+                jobs = [(offset, lanes, args.symbols) for offset in LAGS]
+                for line in pool.starmap(same_stream_run, jobs):
+                    print(line)
+                print(f"Acquisition, {args.symbols} symbols, SNR 32 dB:")
+                jobs = [(seed, args.symbols, 32.0, lanes) for seed in range(1, args.seeds + 1)]
+                for result in pool.starmap(acquisition, jobs):
+                    print_acquisition(result)
+            return
+
         for lanes in args.lanes:
             taps = sizes(lanes)["TAPS"]
             print(f"LANES = {lanes}, {taps} taps per subfilter")
@@ -110,7 +145,7 @@ def main():
                 print_acquisition(result)
 
             print("Decorrelation case, both outputs started on the H stream:")
-            jobs = [(lag_taps, decorr_en, lanes) for lag_taps in (0, 2) for decorr_en in (True, False)]
+            jobs = [(offset, decorr_en, lanes) for offset in (0, -1) for decorr_en in (True, False)]
             jobs.append((0, True, lanes, 16000))
             for line in pool.starmap(decorrelation_run, jobs):
                 print(line)

@@ -124,9 +124,10 @@ def decorrelation():
         "stay on the H stream. Figures in the model document."])
 
 
-def decorrelation_beats(lag_taps, decorr_en, symbols=4000, lanes=LANES):
-    """Both outputs on the H stream, output 2 delayed by lag_taps / 2 symbols."""
+def decorrelation_beats(offset, decorr_en, symbols=4000, lanes=LANES):
+    """Both outputs on the H stream, output 2 ahead of output 1 by offset symbols."""
     centre = sizes(lanes)["CENTRE_TAP"]
+    lag_taps = -2 * offset
     cma, dd = STEP_RESET & 0x1F, (STEP_RESET >> 8) & 0x1F
     first, second = DECORRELATION_PENALTY_SHIFTS
     stream = Stream(scenario_beats(2, symbols))
