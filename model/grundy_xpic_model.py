@@ -40,6 +40,8 @@ LOSS_THRESHOLD_RESET = 16000
 INIT_TAP = 8192
 WINDOW = 256
 LAGS = (-2, -1, 0, 1, 2)
+PENALTY_DELAY = 2
+UPDATE_LAG = 5
 SUBFILTER_INPUT = (0, 1, 0, 1)
 SUBFILTER_OUTPUT = (0, 0, 1, 1)
 MASK32 = (1 << 32) - 1
@@ -53,7 +55,7 @@ def sizes(lanes):
         "CENTRE_TAP": taps // 2,
         "MAC_CYCLES": mac_cycles,
         "TAP_WORDS": -(-mac_cycles // 2),
-        "LINE_DEPTH": taps + 8,
+        "LINE_DEPTH": taps + 2 * UPDATE_LAG + 2,
     }
 
 
@@ -180,11 +182,13 @@ class GrundyXpicModel:
         self.y1 = {}
         self.y2 = {}
         self.correlation = {lag: [0, 0] for lag in LAGS}
+        self.correlation_writes = {}
 
         self.dd_mode = [False, False]
         self.window_sum = [0, 0]
         self.window_error = [0, 0]
         self.window_cut = False
+        self.pending_modes = {}
         self.pending_errors = {}
         self.snapshot_first = None
         self.snapshot_taken = False
@@ -278,48 +282,35 @@ class GrundyXpicModel:
         self.y1[n] = y1
         self.y2[n] = y2
 
-        # Penalties from the sums through symbol n-1
-        c = {}
-        for lag in LAGS:
-            c[lag] = tuple(sat(round_shift(rail, 16), 16)
-                           for rail in self.correlation[lag])
-        sum1 = [0, 0]
-        sum2 = [0, 0]
-        for lag in (0, 1, 2):
-            product = cmul(c[lag], self.y(1, n - lag))
-            sum1[0] += product[0]
-            sum1[1] += product[1]
-        for lag in (-2, -1, 0):
-            product = cmul_conj(self.y(0, n + lag), c[lag])
-            sum2[0] += product[0]
-            sum2[1] += product[1]
-        shift = self.penalty_shift
-        if self.decorr_en:
-            pen1 = tuple(sat(round_shift(v, shift), 12) for v in sum1)
-            pen2 = tuple(sat(round_shift(v, shift), 12) for v in sum2)
-        else:
-            pen1 = pen2 = (0, 0)
-
-        # Errors
-        errors = []
+        # Mode errors and window sums of symbol n
+        mode_errors = []
         modes = []
         slicer = []
-        for output, (y, pen) in enumerate(((y1, pen1), (y2, pen2))):
+        for output, y in enumerate((y1, y2)):
             dd = tuple(dd_error(rail) for rail in y)
-            mode_error = self.mode_error(output, y, dd)
-            errors.append(tuple(sat(mode_error[i] + pen[i], 12) for i in range(2)))
+            mode_errors.append(self.mode_error(output, y, dd))
             modes.append(self.dd_mode[output])
             slicer.append(dd)
             self.window_sum[output] += abs(dd[0]) + abs(dd[1])
-        self.pending_errors[n] = (errors, modes)
+        self.pending_modes[n] = (mode_errors, modes, self.decorr_en, self.penalty_shift)
+
+        # Errors of symbol n-2, from the sums through symbol n-1
+        m = n - PENALTY_DELAY
+        pen1 = pen2 = errors = None
+        if m >= 0:
+            mode_errors_m, modes_m, decorr_en, shift = self.pending_modes.pop(m)
+            sum1, sum2 = self.penalty_sums(m)
+            if decorr_en:
+                pen1 = tuple(sat(round_shift(v, shift), 12) for v in sum1)
+                pen2 = tuple(sat(round_shift(v, shift), 12) for v in sum2)
+            else:
+                pen1 = pen2 = (0, 0)
+            errors = [tuple(sat(mode_error[i] + pen[i], 12) for i in range(2))
+                      for mode_error, pen in zip(mode_errors_m, (pen1, pen2))]
+            self.pending_errors[m] = (errors, modes_m)
 
         # Correlation through symbol n
-        for lag in LAGS:
-            entering = self.product(lag, n)
-            leaving = self.product(lag, n - WINDOW)
-            for rail in range(2):
-                self.correlation[lag][rail] = wrap32(
-                    self.correlation[lag][rail] + entering[rail] - leaving[rail])
+        self.update_correlation(n)
         self.y1.pop(n - WINDOW - 2, None)
         self.y2.pop(n - WINDOW - 2, None)
 
@@ -343,7 +334,7 @@ class GrundyXpicModel:
 
         # Tap update of slot n
         k = n % 4
-        m = n - 3
+        m = n - UPDATE_LAG
         updated = None
         if m >= 0:
             errors_m, modes_m = self.pending_errors.pop(m)
@@ -363,7 +354,7 @@ class GrundyXpicModel:
             self.trace.append({
                 "n": n, "y1": y1, "y2": y2, "pen1": pen1, "pen2": pen2,
                 "slicer1": slicer[0], "slicer2": slicer[1],
-                "e1": errors[0], "e2": errors[1],
+                "e1": errors[0] if errors else None, "e2": errors[1] if errors else None,
                 "dd1": modes[0], "dd2": modes[1],
                 "window1": window_sums[0], "window2": window_sums[1],
                 "correlation": {lag: tuple(self.correlation[lag]) for lag in LAGS},
@@ -378,6 +369,33 @@ class GrundyXpicModel:
         if self.dd_mode[output]:
             return dd
         return tuple(cma_error(rail, self.modulus) for rail in y)
+
+    def penalty_sums(self, m):
+        """Exact penalty sums of symbol m from the sums as they stand (through m+1)."""
+        sum1 = [0, 0]
+        sum2 = [0, 0]
+        for lag in LAGS:
+            c = tuple(sat(round_shift(rail, 16), 16) for rail in self.correlation[lag])
+            product = cmul(c, self.y(1, m - lag))
+            sum1[0] += product[0]
+            sum1[1] += product[1]
+            product = cmul_conj(self.y(0, m + lag), c)
+            sum2[0] += product[0]
+            sum2[1] += product[1]
+        return sum1, sum2
+
+    def update_correlation(self, n):
+        """Add the products of symbol n and drop those of n-256, unless a write replaces it."""
+        written = self.correlation_writes.pop(n, {})
+        for lag in LAGS:
+            entering = self.product(lag, n)
+            leaving = self.product(lag, n - WINDOW)
+            for rail in range(2):
+                if (lag, rail) in written:
+                    self.correlation[lag][rail] = written[(lag, rail)]
+                else:
+                    self.correlation[lag][rail] = wrap32(
+                        self.correlation[lag][rail] + entering[rail] - leaving[rail])
 
     def product(self, lag, j):
         if lag >= 0:
@@ -410,8 +428,11 @@ class GrundyXpicModel:
             if t < self.taps:
                 bank[k][t] = (signed(data, 16), signed(data >> 16, 16))
         elif CORRELATION_BASE <= address < CORRELATION_BASE + 10:
+            # The write replaces the update of slot n+1, whose sum is the first
+            # to reach an error (that of symbol n) formed after the write.
             offset = address - CORRELATION_BASE
-            self.correlation[offset // 2 - 2][offset % 2] = signed(data, 32)
+            slot = self.correlation_writes.setdefault(self.symbol + 1, {})
+            slot[(offset // 2 - 2, offset % 2)] = signed(data, 32)
 
     def read(self, address):
         if address == VERSION:
@@ -477,15 +498,17 @@ def case_lanes(case):
 
 def format_trace(entry):
     def c(value):
+        if value is None:
+            return "-"
         return f"{value[0]:+d}{value[1]:+d}j"
     mode = {False: "CMA", True: "DD"}
     lines = [
         f"n={entry['n']} y1={c(entry['y1'])} y2={c(entry['y2'])}"
         f" slicer1={c(entry['slicer1'])} slicer2={c(entry['slicer2'])}"
-        f" pen1={c(entry['pen1'])} pen2={c(entry['pen2'])}"
-        f" e1={c(entry['e1'])} e2={c(entry['e2'])}"
         f" mode1={mode[entry['dd1']]} mode2={mode[entry['dd2']]}"
         f" window1={entry['window1']} window2={entry['window2']}",
+        f"  symbol {entry['n'] - PENALTY_DELAY}: pen1={c(entry['pen1'])} pen2={c(entry['pen2'])}"
+        f" e1={c(entry['e1'])} e2={c(entry['e2'])}",
         "  C " + " ".join(f"[{lag:+d}]={c(value)}" for lag, value in entry["correlation"].items()),
     ]
     if entry["updated"] is not None:
