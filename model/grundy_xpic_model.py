@@ -316,6 +316,7 @@ class GrundyXpicModel:
 
         # Window end
         window_sums = list(self.window_sum)
+        snapshot_started = False
         if n % WINDOW == WINDOW - 1:
             judged = not self.window_cut
             for output in range(2):
@@ -330,6 +331,7 @@ class GrundyXpicModel:
                     and all(s < self.conv_threshold for s in window_sums)
                     and self.snapshot_first is None):
                 self.snapshot_first = n + 3
+                snapshot_started = True
             self.window_cut = False
 
         # Tap update of slot n
@@ -358,7 +360,7 @@ class GrundyXpicModel:
                 "dd1": modes[0], "dd2": modes[1],
                 "window1": window_sums[0], "window2": window_sums[1],
                 "correlation": {lag: tuple(self.correlation[lag]) for lag in LAGS},
-                "updated": updated,
+                "updated": updated, "snapshot": snapshot_started,
                 "taps": list(self.working[updated]) if updated is not None else None,
             })
 
