@@ -166,10 +166,12 @@ module decorrelator (
     end
   end
 
-  // Recent outputs y(k) to y(k-4), shifted at y_valid
+  // Recent outputs y(k) to y(k-4), shifted at y_valid, and the penalty
+  // settings in effect for the last three symbols
   logic        recent_clk;
   logic [23:0] y1_recent [5];
   logic [23:0] y2_recent [5];
+  logic [5:0]  settings [3];
 
   clock_gate u_recent_gate (
     .clk       (clk),
@@ -184,6 +186,9 @@ module decorrelator (
         y1_recent[k] <= '0;
         y2_recent[k] <= '0;
       end
+      for (int k = 0; k < 3; k++) begin
+        settings[k] <= '0;
+      end
     end else begin
       y1_recent[0] <= y1;
       y2_recent[0] <= y2;
@@ -191,6 +196,9 @@ module decorrelator (
         y1_recent[k] <= y1_recent[k-1];
         y2_recent[k] <= y2_recent[k-1];
       end
+      settings[0] <= {decorr_en, penalty_shift};
+      settings[1] <= settings[0];
+      settings[2] <= settings[1];
     end
   end
 
@@ -346,8 +354,9 @@ module decorrelator (
     end
   end
 
-  // Penalty shift and rounding, output 1 at step 10, output 2 at step 11. The
-  // sum is doubled first, so a shift of 0 passes it unchanged.
+  // Penalty shift and rounding, output 1 at step 10, output 2 at step 11, with
+  // the settings of symbol k-2. The sum is doubled first, so a shift of 0
+  // passes it unchanged.
   logic signed [30:0] penalty_sum_re;
   logic signed [30:0] penalty_sum_im;
   logic signed [31:0] penalty_shifted_re;
@@ -355,8 +364,8 @@ module decorrelator (
 
   assign penalty_sum_re = (step == 4'd11) ? penalty_sum2_re : penalty_sum1_re;
   assign penalty_sum_im = (step == 4'd11) ? penalty_sum2_im : penalty_sum1_im;
-  assign penalty_shifted_re = $signed({penalty_sum_re, 1'b0}) >>> penalty_shift;
-  assign penalty_shifted_im = $signed({penalty_sum_im, 1'b0}) >>> penalty_shift;
+  assign penalty_shifted_re = $signed({penalty_sum_re, 1'b0}) >>> settings[2][4:0];
+  assign penalty_shifted_im = $signed({penalty_sum_im, 1'b0}) >>> settings[2][4:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -364,7 +373,7 @@ module decorrelator (
       penalty_valid <= 1'b0;
       penalty_output <= 1'b0;
     end else begin
-      if (decorr_en) begin
+      if (settings[2][5]) begin
         penalty <= {round_penalty(penalty_shifted_im), round_penalty(penalty_shifted_re)};
       end else begin
         penalty <= '0;
@@ -431,13 +440,15 @@ module decorrelator (
     leaving_im <= conj_im;
   end
 
-  // Correlation bank. Each sum has two places, addresses w and w+8, and
-  // location(w) says which one holds it. A configuration write puts its rail
-  // in the other place, and the next update of the sum writes the remaining
-  // rails there and moves the sum over. That update still comes from the old
-  // value, because the write must first shape the error of the symbol whose
-  // last sample follows it, and that error takes the sum one update later.
-  // The update after the move keeps the written rail as it is.
+  // Correlation bank. Each sum has three places, at addresses w, w+8 and
+  // w+16, and place(w) says which one holds it. A configuration write before
+  // symbol n must replace the update of slot n+1, the first whose sum reaches
+  // the error of n, while reads in between still return the true sums. So the
+  // written rail goes to a free place and waits there (pending) through the
+  // update of slot n, and the update of slot n+1 (due) writes only the other
+  // rail into that place and moves the sum over. The rounded value of a
+  // written rail is kept from the write, because the bank never returns it in
+  // time for the penalties.
   logic        [63:0] correlation_data;
   logic        [63:0] correlation_word;
   logic signed [31:0] updated_re;
@@ -446,24 +457,26 @@ module decorrelator (
   logic               update_write;
   logic               update_sum;
   logic        [2:0]  update_address;
-  logic        [2:0]  sum_word;
   logic               startup_write;
   logic        [1:0]  access_state;
   logic        [2:0]  access_word;
   logic               access_imag;
   logic               access_write;
   logic               access_bank;
+  logic        [1:0]  access_rails;
+  logic        [1:0]  access_place;
   logic               correlation_enable;
   logic               correlation_write;
   logic        [2:0]  correlation_address;
-  logic               correlation_place;
+  logic        [1:0]  correlation_place;
   logic        [1:0]  correlation_rails;
 
-  logic [4:0] location;
-  logic [1:0] written [5];
-  logic [1:0] kept [5];
-  logic [1:0] sum_kept;
-  logic       moving;
+  logic        [1:0]  place [5];
+  logic        [1:0]  pending_rails [5];
+  logic        [1:0]  pending_place [5];
+  logic        [1:0]  due_rails [5];
+  logic        [1:0]  due_place [5];
+  logic               moving;
 
   // Reads at steps 0 to 8 and writes at steps 3 to 11, word 4 first
   always_comb begin
@@ -517,17 +530,26 @@ module decorrelator (
     endcase
   end
 
-  // Sum of word 4 at step 2, down to word 0 at step 10
   assign update_sum = (step == 4'd2) | (step == 4'd4) | (step == 4'd6) | (step == 4'd8) | (step == 4'd10);
-  assign sum_word = 3'd5 - 3'(step[3:1]);
-  assign sum_kept = kept[sum_word];
-
-  assign updated_re = $signed(correlation_data[31:0]) + (sum_kept[0] ? 32'sd0 : 32'(conj_re) - 32'(leaving_re));
-  assign updated_im = $signed(correlation_data[63:32]) + (sum_kept[1] ? 32'sd0 : 32'(conj_im) - 32'(leaving_im));
+  assign updated_re = $signed(correlation_data[31:0]) + 32'(conj_re) - 32'(leaving_re);
+  assign updated_im = $signed(correlation_data[63:32]) + 32'(conj_im) - 32'(leaving_im);
 
   assign startup_write = startup & (startup_count < 9'd5);
   assign access_bank = access_state == 2'd1;
-  assign moving = update_write & (written[update_address] != 2'b00);
+  assign access_rails = {access_imag, ~access_imag};
+  assign moving = due_rails[update_address] != 2'b00;
+
+  // A written rail joins the pending place of its sum, or takes the place that
+  // is neither the sum's nor the one due in the next update
+  always_comb begin
+    if (pending_rails[access_word] != 2'b00) begin
+      access_place = pending_place[access_word];
+    end else if (due_rails[access_word] != 2'b00) begin
+      access_place = 2'd3 - place[access_word] - due_place[access_word];
+    end else begin
+      access_place = (place[access_word] == 2'd2) ? 2'd0 : place[access_word] + 2'd1;
+    end
+  end
 
   assign correlation_enable = update_read | update_write | startup_write | access_bank;
   assign correlation_write = update_write | startup_write | (access_bank & access_write);
@@ -535,16 +557,20 @@ module decorrelator (
   always_comb begin
     if (startup) begin
       correlation_address = startup_count[2:0];
-      correlation_place = 1'b0;
+      correlation_place = 2'd0;
       correlation_rails = 2'b11;
     end else if (access_bank) begin
       correlation_address = access_word;
-      correlation_place = location[access_word] ^ access_write;
-      correlation_rails = {access_imag, ~access_imag};
+      correlation_place = access_write ? access_place : place[access_word];
+      correlation_rails = access_rails;
+    end else if (update_write & moving) begin
+      correlation_address = update_address;
+      correlation_place = due_place[update_address];
+      correlation_rails = ~due_rails[update_address];
     end else begin
       correlation_address = update_address;
-      correlation_place = location[update_address] ^ moving;
-      correlation_rails = update_write ? ~written[update_address] : 2'b11;
+      correlation_place = place[update_address];
+      correlation_rails = 2'b11;
     end
   end
 
@@ -552,28 +578,33 @@ module decorrelator (
     .clk        (clk),
     .enable     (correlation_enable),
     .write      (correlation_write),
-    .address    ({2'd0, correlation_place, correlation_address}),
+    .address    ({1'b0, correlation_place, correlation_address}),
     .write_data (correlation_word),
     .write_mask ({{32{correlation_rails[1]}}, {32{correlation_rails[0]}}}),
     .read_data  (correlation_data)
   );
 
-  // Written rails wait for the next update of their sum, then stay for one
-  // more. Start-up only ever follows a core reset, so the places and marks
-  // start from their reset values.
+  // Start-up only ever follows a core reset, so every sum starts in place 0
+  // with nothing pending
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      location <= '0;
       for (int word = 0; word < 5; word++) begin
-        written[word] <= '0;
-        kept[word] <= '0;
+        place[word] <= '0;
+        pending_rails[word] <= '0;
+        pending_place[word] <= '0;
+        due_rails[word] <= '0;
+        due_place[word] <= '0;
       end
     end else if (update_write) begin
-      location[update_address] <= location[update_address] ^ moving;
-      written[update_address] <= '0;
-      kept[update_address] <= written[update_address];
+      if (moving) begin
+        place[update_address] <= due_place[update_address];
+      end
+      due_rails[update_address] <= pending_rails[update_address];
+      due_place[update_address] <= pending_place[update_address];
+      pending_rails[update_address] <= '0;
     end else if (access_bank & access_write) begin
-      written[access_word] <= written[access_word] | {access_imag, ~access_imag};
+      pending_rails[access_word] <= pending_rails[access_word] | access_rails;
+      pending_place[access_word] <= access_place;
     end
   end
 
@@ -602,7 +633,8 @@ module decorrelator (
     end
   end
 
-  // Rounded sums follow every update write, whatever rails reach the bank
+  // Rounded sums follow every update write, and a due rail takes the rounded
+  // value of its write
   logic signed [15:0] written_re;
   logic signed [15:0] written_im;
 
@@ -611,8 +643,12 @@ module decorrelator (
 
   for (genvar word = 0; word < 5; word++) begin : gen_rounded
     logic               rounded_clk;
+    logic               due_clk;
+    logic        [1:0]  pending_clk;
     logic signed [15:0] stored_re;
     logic signed [15:0] stored_im;
+    logic signed [15:0] pending_value [2];
+    logic signed [15:0] due_value [2];
 
     assign rounded_re[word] = stored_re;
     assign rounded_im[word] = stored_im;
@@ -629,8 +665,37 @@ module decorrelator (
         stored_re <= '0;
         stored_im <= '0;
       end else begin
-        stored_re <= written_re;
-        stored_im <= written_im;
+        stored_re <= due_rails[word][0] ? due_value[0] : written_re;
+        stored_im <= due_rails[word][1] ? due_value[1] : written_im;
+      end
+    end
+
+    // Pending rounded values move to due with the update, as the rails do
+    clock_gate u_due_gate (
+      .clk       (clk),
+      .enable    (update_write & (update_address == 3'(word)) & (pending_rails[word] != 2'b00)),
+      .scan_en   (scan_en),
+      .gated_clk (due_clk)
+    );
+
+    always_ff @(posedge due_clk) begin
+      due_value <= pending_value;
+    end
+
+    for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
+      logic signed [15:0] value;
+
+      assign pending_value[rail] = value;
+
+      clock_gate u_pending_gate (
+        .clk       (clk),
+        .enable    (access_bank & access_write & (access_word == 3'(word)) & access_rails[rail]),
+        .scan_en   (scan_en),
+        .gated_clk (pending_clk[rail])
+      );
+
+      always_ff @(posedge pending_clk[rail]) begin
+        value <= written_re;
       end
     end
   end
@@ -680,19 +745,23 @@ module decorrelator (
     history_enable & ~startup |-> (step == 4'd1) == history_write);
 
   assert property (@(posedge clk)
-    correlation_enable |-> correlation_users == 3'd1 & correlation_address < 3'd5);
+    correlation_enable |-> correlation_users == 3'd1 & correlation_address < 3'd5 & correlation_place != 2'd3);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    correlation_enable & ~startup & ~correlation_write |-> correlation_place == location[correlation_address]);
+    correlation_enable & ~startup & ~correlation_write |-> correlation_place == place[correlation_address]);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    access_bank & access_write |-> correlation_place != location[correlation_address] & (correlation_rails != 2'b11));
+    access_bank & access_write |-> correlation_place != place[access_word]
+                                   & ~((due_rails[access_word] != 2'b00) & (correlation_place == due_place[access_word])));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    update_write |-> (step[0] & step != 4'd1) & (correlation_rails == ~written[update_address]));
+    update_write & moving |-> due_place[update_address] != place[update_address]);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    update_read |-> ~step[0] & step <= 4'd8);
+    update_write |-> step[0] & (step != 4'd1));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    update_read |-> ~step[0] & (step <= 4'd8));
 
   assert property (@(posedge clk)
     y_valid |-> (step == 4'd0) & (access_state == 2'd0) & ~startup);
