@@ -36,6 +36,7 @@ module delay_line
   // Update port
   input  logic [4:0]  update_offset,
   input  logic        update_branch,
+  input  logic [1:0]  update_used,
   output logic [19:0] update_sample,
   output logic [19:0] update_sample_next
 );
@@ -194,12 +195,13 @@ module delay_line
     assign update_sample_next = '0;
   end
 
-  // Every read reaches back over fewer samples than the line holds, counting
-  // those of the next symbol already written
-  localparam int REACH = (LANES == 5) ? 1 : 0;
+  // Every read that a product takes reaches back over fewer samples than the
+  // line holds, counting those of the next symbol already written
+  assert property (@(posedge clk) disable iff (!rst_n)
+    update_used[0] |-> 6'(update_offset) + 6'(ahead) < 6'(DEPTH));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    6'(update_offset) + 6'(REACH) + 6'(ahead) < 6'(DEPTH));
+    update_used[1] |-> 6'(update_offset) + 6'd1 + 6'(ahead) < 6'(DEPTH));
 
   assert property (@(posedge clk) disable iff (!rst_n)
     mac_read |-> 6'(first_tap(read_cycle)) + 6'(LANES == 4 ? 0 : 1) + 6'(ahead) < 6'(DEPTH));

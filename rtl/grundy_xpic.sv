@@ -121,6 +121,7 @@ module grundy_xpic #(
   logic [19:0] mac_v_next;
   logic [4:0]  update_offset;
   logic        update_branch;
+  logic [1:0]  update_used;
   logic [19:0] update_sample;
   logic [19:0] update_sample_next;
 
@@ -249,6 +250,7 @@ module grundy_xpic #(
     .mac_v_next         (mac_v_next),
     .update_offset      (update_offset),
     .update_branch      (update_branch),
+    .update_used        (update_used),
     .update_sample      (update_sample),
     .update_sample_next (update_sample_next)
   );
@@ -333,6 +335,7 @@ module grundy_xpic #(
     .snapshot_taken     (snapshot_taken),
     .update_offset      (update_offset),
     .update_branch      (update_branch),
+    .update_used        (update_used),
     .update_sample      (update_sample),
     .update_sample_next (update_sample_next),
     .port_request       (port_request),

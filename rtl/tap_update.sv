@@ -49,6 +49,7 @@ module tap_update
   // Update port of the delay line
   output logic [4:0]            update_offset,
   output logic                  update_branch,
+  output logic [1:0]            update_used,
   input  logic [19:0]           update_sample,
   input  logic [19:0]           update_sample_next,
 
@@ -72,6 +73,8 @@ module tap_update
   localparam int TAP_WORDS = tap_words_for(LANES);
 
   localparam int LANE_BITS = $clog2(LANES);
+
+  localparam logic [1:0] SNAPSHOT_SUBFILTER = 2'd2;
 
   localparam logic [1:0] SOURCE_DATA = 2'd0;
   localparam logic [1:0] SOURCE_COPY = 2'd1;
@@ -177,6 +180,10 @@ module tap_update
   assign update_offset = update_reading ? 5'(2 * UPDATE_LAG) + {1'b0, read_tap} : 5'(2 * UPDATE_LAG - 2);
   assign update_branch = update_reading ? slot_subfilter[0] : ~slot_subfilter[0];
 
+  // Samples that a product will take, the named one and (five lanes) the next
+  assign update_used[0] = !update_reading || read_tap < 4'(TAPS);
+  assign update_used[1] = LANES == 5 && update_reading && read_tap < 4'(TAPS - 1);
+
   // Lanes that take a correction in the MAC cycle now at the operand stage
   logic             operand_active;
   logic [3:0]       operand_cycle;
@@ -252,10 +259,11 @@ module tap_update
     assign update_delta_next = '0;
   end
 
-  // Snapshot: word i of every bank as read for symbol n+5+i, written to its
-  // saved place in frame phase 4 of the following frame
+  // Snapshot: word i of every bank as read for symbol n+3+i, written to its
+  // saved place in frame phase 4 of the following frame. A window end n has
+  // n mod 4 = 3, and its start arrives after slot n has begun and before slot
+  // n+3, so the copy begins at the next slot of subfilter 2.
   logic       snapshot_armed;
-  logic [1:0] snapshot_subfilter;
   logic       copy_active;
   logic [2:0] copy_word;
   logic       snapshot_pending;
@@ -267,7 +275,6 @@ module tap_update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_armed <= 1'b0;
-      snapshot_subfilter <= '0;
       copy_active <= 1'b0;
       copy_word <= '0;
       snapshot_capture <= 1'b0;
@@ -275,15 +282,14 @@ module tap_update
       snapshot_word <= '0;
       snapshot_taken <= 1'b0;
     end else begin
-      if (err_valid && snapshot_start && !snapshot_armed && !copy_active && !snapshot_pending) begin
+      if (snapshot_start && !snapshot_armed && !copy_active && !snapshot_pending) begin
         snapshot_armed <= 1'b1;
-        snapshot_subfilter <= error_subfilter;
-      end else if (slot_start && snapshot_armed && next_subfilter == snapshot_subfilter) begin
+      end else if (slot_start && snapshot_armed && next_subfilter == SNAPSHOT_SUBFILTER) begin
         snapshot_armed <= 1'b0;
       end
 
       if (slot_start) begin
-        if (snapshot_armed && next_subfilter == snapshot_subfilter) begin
+        if (snapshot_armed && next_subfilter == SNAPSHOT_SUBFILTER) begin
           copy_active <= 1'b1;
           copy_word <= '0;
         end else if (copy_active && copy_word == 3'(TAP_WORDS - 1)) begin
@@ -459,6 +465,10 @@ module tap_update
 
   assert property (@(posedge clk) disable iff (!rst_n)
     slot_start |-> !startup);
+
+  // Snapshot start between slot n and slot n+3 of its window end n
+  assert property (@(posedge clk) disable iff (!rst_n)
+    snapshot_start |-> slot_subfilter != SNAPSHOT_SUBFILTER && !(slot_start && next_subfilter == SNAPSHOT_SUBFILTER));
 
   // Error of symbol n-5 in before slot n
   assert property (@(posedge clk) disable iff (!rst_n)
