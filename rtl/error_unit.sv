@@ -239,7 +239,11 @@ module error_unit (
     end else if (startup) begin
       write_entry <= '0;
     end else if (product_last) begin
-      entry_cma[write_entry][product_output] <= ~mode_now;
+      for (int entry = 0; entry < 3; entry++) begin
+        if (write_entry == 2'(entry)) begin
+          entry_cma[entry][product_output] <= ~mode_now;
+        end
+      end
       if (product_output) begin
         write_entry <= (write_entry == 2'd2) ? 2'd0 : write_entry + 2'd1;
       end
@@ -353,9 +357,30 @@ module error_unit (
   logic signed [17:0] total_im;
   logic        [1:0]  err_clk;
 
+  logic signed [11:0] read_error [4];
+  logic        [1:0]  read_cma;
+
+  // Entry read by an explicit case, so no index falls outside the three
+  always_comb begin
+    case (read_entry)
+      2'd1: begin
+        read_error = mode_error[1];
+        read_cma = entry_cma[1];
+      end
+      2'd2: begin
+        read_error = mode_error[2];
+        read_cma = entry_cma[2];
+      end
+      default: begin
+        read_error = mode_error[0];
+        read_cma = entry_cma[0];
+      end
+    endcase
+  end
+
   assign penalty_used = penalty_valid & (penalties_seen == 2'd2);
-  assign base_re = mode_error[read_entry][{penalty_output, 1'b0}];
-  assign base_im = mode_error[read_entry][{penalty_output, 1'b1}];
+  assign base_re = penalty_output ? read_error[2] : read_error[0];
+  assign base_im = penalty_output ? read_error[3] : read_error[1];
   assign total_re = 18'(base_re) + 18'($signed(penalty[11:0]));
   assign total_im = 18'(base_im) + 18'($signed(penalty[23:12]));
 
@@ -395,7 +420,7 @@ module error_unit (
       err_cma1 <= 1'b1;
     end else begin
       err1 <= {sat12(total_im), sat12(total_re)};
-      err_cma1 <= entry_cma[read_entry][0];
+      err_cma1 <= read_cma[0];
     end
   end
 
@@ -405,7 +430,7 @@ module error_unit (
       err_cma2 <= 1'b1;
     end else begin
       err2 <= {sat12(total_im), sat12(total_re)};
-      err_cma2 <= entry_cma[read_entry][1];
+      err_cma2 <= read_cma[1];
     end
   end
 
