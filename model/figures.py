@@ -12,19 +12,20 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import analysis  # noqa: E402
 import make_cases  # noqa: E402
-from grundy_xpic_model import LAGS, WINDOW, sizes  # noqa: E402
+from grundy_xpic_model import (  # noqa: E402
+    CONTROL, LAGS, STEP, STEP_RESET, WINDOW, sizes, write_beat)
 from scenario import Scenario, generate, sample_beats  # noqa: E402
 
 
-def acquisition(seed, symbols, snr_db=32.0, lanes=4):
+def acquisition(seed, symbols, snr_db=32.0, lanes=4, setup=(), measured=2000):
     samples, streams = generate(Scenario(seed=seed, symbols=symbols, snr_db=snr_db))
-    model, y1, y2, _ = analysis.run(sample_beats(samples), lanes)
+    model, y1, y2, _ = analysis.run(list(setup) + sample_beats(samples), lanes)
     switches = analysis.mode_switches(model)
     settled = analysis.settled_switches(model)
     flips = sum(1 for n in range(1, len(model.trace)) for key in ("dd1", "dd2")
                 if model.trace[n][key] != model.trace[n - 1][key])
     last = symbols
-    first = symbols - 2000
+    first = symbols - measured
     rows = analysis.summary(model, y1, y2, streams, first, last)
     start = analysis.correlation_magnitude(model, 255)
     end = max(analysis.correlation_magnitude(model, symbols - 1, lag) for lag in LAGS)
@@ -55,10 +56,13 @@ def print_acquisition(result):
           + ", ".join(text) + f", |C0| {start:.3g} at 255, largest |C| {end:.3g} at end")
 
 
-def same_stream_run(offset, lanes, symbols=24000, seed=2):
-    """Both outputs started on the H stream, output 2 ahead of output 1 by offset symbols."""
+def same_stream_run(offset, lanes, symbols=24000, seed=2, release=None):
+    """Both outputs started on the H stream, output 2 ahead of output 1 by offset symbols.
+
+    With release, PENALTY_SHIFT returns to its reset value after that symbol.
+    """
     _, streams = generate(Scenario(seed=seed, symbols=symbols))
-    beats = make_cases.decorrelation_beats(offset, True, symbols, lanes)
+    beats = make_cases.decorrelation_beats(offset, True, symbols, lanes, release)
     model, y1, y2, _ = analysis.run(beats, lanes)
     settled = analysis.settled_switches(model)
     first = symbols - 2000
@@ -104,17 +108,31 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--same-stream", action="store_true",
                         help="only the same-stream starts at every lag offset, and the seeds")
+    parser.add_argument("--release", type=int,
+                        help="same-stream starts: PENALTY_SHIFT back to its reset value after this symbol")
+    parser.add_argument("--penalty-shift", type=int,
+                        help="seeds: PENALTY_SHIFT written before the first sample")
+    parser.add_argument("--decorr-off", action="store_true", help="seeds: DECORR_EN = 0")
+    parser.add_argument("--measured", type=int, default=2000,
+                        help="seeds: symbols at the end over which the errors are taken")
     args = parser.parse_args()
+
+    setup = []
+    if args.penalty_shift is not None:
+        setup.append(write_beat(STEP, STEP_RESET & 0x1F1F | args.penalty_shift << 16))
+    if args.decorr_off:
+        setup.append(write_beat(CONTROL, 1))
 
     with Pool(args.threads) as pool:
         if args.same_stream:
             for lanes in args.lanes:
                 print(f"LANES = {lanes}, same-stream start, seed 2, {args.symbols} symbols:")
-                jobs = [(offset, lanes, args.symbols) for offset in LAGS]
+                jobs = [(offset, lanes, args.symbols, 2, args.release) for offset in LAGS]
                 for line in pool.starmap(same_stream_run, jobs):
                     print(line)
-                print(f"Acquisition, {args.symbols} symbols, SNR 32 dB:")
-                jobs = [(seed, args.symbols, 32.0, lanes) for seed in range(1, args.seeds + 1)]
+                print(f"Acquisition, {args.symbols} symbols, SNR 32 dB, errors over the last {args.measured}:")
+                jobs = [(seed, args.symbols, 32.0, lanes, setup, args.measured)
+                        for seed in range(1, args.seeds + 1)]
                 for result in pool.starmap(acquisition, jobs):
                     print_acquisition(result)
             return

@@ -148,7 +148,7 @@ def correlation_at(model, n, lag):
     return abs(complex(*model.trace[n]["correlation"][lag]))
 
 
-def decorrelation_beats(offset, decorr_en, symbols=4000, lanes=LANES):
+def decorrelation_beats(offset, decorr_en, symbols=4000, lanes=LANES, release=None):
     """Both outputs on the H stream, output 2 ahead of output 1 by offset symbols."""
     centre = sizes(lanes)["CENTRE_TAP"]
     lag_taps = -2 * offset
@@ -161,6 +161,8 @@ def decorrelation_beats(offset, decorr_en, symbols=4000, lanes=LANES):
         write_beat(tap_address(2, centre + lag_taps), tap_value(DECORRELATION_VH_TAP)),
         write_beat(tap_address(3, centre), 0)])
     stream.after(DECORRELATION_SWITCH, [write_beat(STEP, step_value(cma, dd, second))])
+    if release is not None:
+        stream.after(release, [write_beat(STEP, STEP_RESET)])
     stream.after(symbols - 1, [read_beat(address) for address in
                                correlation_addresses() + list(STATUS_READS)])
     return stream.beats()
