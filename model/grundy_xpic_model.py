@@ -330,7 +330,7 @@ class GrundyXpicModel:
             if (judged and all(self.dd_mode)
                     and all(s < self.conv_threshold for s in window_sums)
                     and self.snapshot_first is None):
-                self.snapshot_first = n + 3
+                self.snapshot_first = n + UPDATE_LAG
                 snapshot_started = True
             self.window_cut = False
 

@@ -437,8 +437,8 @@ def restore():
 
     # A snapshot of adapted taps, then a restore over written taps
     stream.after(600, [write_beat(CONV_THRESHOLD, 0xFFFFF)])
-    stream.mid(772, [write_beat(COMMAND, RESTORE)])
-    stream.after(775, [read_beat(STATUS)]
+    stream.mid(774, [write_beat(COMMAND, RESTORE)])
+    stream.after(777, [read_beat(STATUS)]
                  + [read_beat(tap_address(k, t, True)) for k, t in all_taps])
     stream.after(900, [write_beat(tap_address(k, t), tap_value(100 * t, -100 * k))
                        for k, t in all_taps])
@@ -451,8 +451,8 @@ def restore():
         "Main scenario, seed 4. RESTORE before the first symbol and again at symbol",
         "300, before any snapshot, so the saved taps are the start-up taps. Then",
         "CONV_THRESHOLD at its maximum makes a snapshot at the window end of symbol",
-        "767 (words copied for symbols 770 to 774), a RESTORE lands during it",
-        "(between the samples of symbol 772), written taps are restored after symbol",
+        "767 (words copied for symbols 772 to 776), a RESTORE lands during it",
+        "(between the samples of symbol 774), written taps are restored after symbol",
         "901, and every tap is read back."])
 
 
