@@ -18,18 +18,24 @@ figure that the testbench compares comes from it.
 Sizes
 -----
 
-``LANES`` sets the size. It is 3, the value at which the first synthesis came
-nearest 30,000 cells, and the RTL also builds at 4 and 5.
+``LANES`` sets the size. It is 4, as planned, and the RTL also builds at 3
+and 5.
 
 =====================  =============================  ==================
-name                   value                          LANES = 3
+name                   value                          LANES = 4
 =====================  =============================  ==================
-``TAPS``               floor(10 x LANES / 4)          7
-``CENTRE_TAP``         floor(TAPS / 2)                3
+``TAPS``               floor(10 x LANES / 4)          10
+``CENTRE_TAP``         floor(TAPS / 2)                5
 ``MAC_CYCLES``         ceil(4 x TAPS / LANES)         10
 ``TAP_WORDS``          ceil(MAC_CYCLES / 2)           5
-``LINE_DEPTH``         TAPS + 8 samples per branch    15
+``LINE_DEPTH``         TAPS + 12 samples per branch   22
 =====================  =============================  ==================
+
+The delay line holds TAPS + 2 x 5 + 2 samples per branch because the update
+of slot n reads the samples of symbol n-5 (below), down to sample
+2n - 8 - TAPS, while the two samples of symbol n+1 (up to 2n+3) are being
+written. With fewer, the update of the last tap would read a sample that has
+already been overwritten.
 
 Number formats
 --------------
@@ -96,6 +102,12 @@ the phase where the channel put it, and decisions would then be wrong for any
 channel phase other than a multiple of 90 degrees. The remaining ambiguity of
 90 degrees is that of every blind 256-QAM receiver and is resolved downstream.
 
+The clamp at -8 acts on every rail below -1024, and every one-bit change of
+it that alters the slicer changes outputs of several test cases in the model
+(``model/slicer_mutants.py``). Changing the bound to -7 alters nothing,
+because q = -8 is then clamped to -8 again, so no input can tell that mutant
+from the design.
+
 The mode error is ``cm`` in CMA mode and ``dd`` in DD mode. The total error is
 
 .. code-block:: text
@@ -104,45 +116,89 @@ The mode error is ``cm`` in CMA mode and ``dd`` in DD mode. The total error is
    e2(n) = sat(mode error of y2(n) + pen2(n), 12)
 
 with the penalties below, or zero penalty while ``CONTROL.DECORR_EN`` is 0.
-R, ``PENALTY_SHIFT`` and ``DECORR_EN`` are the values in effect for symbol n.
+The sum of the two 12-bit terms takes 13 bits before it saturates. The mode
+error of symbol n is formed in the slot of symbol n, with the mode then in
+effect, and waits two slots for its penalty. R, ``PENALTY_SHIFT`` and
+``DECORR_EN`` are the values in effect for symbol n, even though the penalty
+is formed in the slot of symbol n+2.
 
 Decorrelation
 -------------
 
-The decorrelator keeps five complex sums, one for each lag l from -2 to +2:
+The decorrelator keeps five complex sums, one for each lag l from -2 to +2.
+The sum at lag l pairs output 1 with output 2 taken l symbols earlier:
 
 .. code-block:: text
 
-   p_l(j) = y1(j) * conj(y2(j-l))      for l = 0, 1, 2
-   p_l(j) = y1(j+l) * conj(y2(j))      for l = -1, -2
+   C_l  =  sum over the last 256 pairs of  y1(m) * conj(y2(m-l))
+
+So if output 2 carries output 1's stream d symbols ahead, y2(k) = y1(k+d),
+the sum peaks at lag l = +d. For example, with y2(k) = y1(k+1) every term of
+C_+1 is y1(m) conj(y1(m)) = abs(y1(m))^2, while the other lags pair unrelated
+symbols. With output 2 one symbol behind, the peak is at l = -1.
+
+A pair enters the sum when the later of its two symbols is produced and leaves
+256 symbols later, so nothing waits for a symbol that does not exist yet:
+
+.. code-block:: text
+
+   p_l(j) = y1(j) * conj(y2(j-l))      for l = 0, 1, 2   (pair m = j)
+   p_l(j) = y1(j+l) * conj(y2(j))      for l = -1, -2    (pair m = j+l)
    C_l(n) = C_l(n-1) + p_l(n) - p_l(n-256)
 
-so each product enters when the later of its two symbols is produced and
-leaves 256 symbols later. Outputs of symbols before symbol 0 are zero, and
-start-up clears every C_l. The penalties of symbol n use the sums through
-symbol n-1 and only symbols already produced:
+Both lines are the pair y1(m) conj(y2(m-l)) above, written at the symbol j
+that completes it. Outputs of symbols before symbol 0 are zero, and start-up
+clears every C_l. A product takes 24 bits per rail (at most 2 x 2047^2), and
+C_l is 32 bits per rail and wraps.
+
+Both errors take all five lags. The penalty of symbol m is formed in the slot
+of symbol m+2, when y1(m+2) and y2(m+2) exist, from the sums through symbol
+m+1:
 
 .. code-block:: text
 
-   c_l     = sat((C_l(n-1) >> 16 with rounding), 16)          per rail
-   pen1(n) = sat((sum over l = 0, 1, 2   of c_l       * y2(n-l)) >> P with rounding, 12)
-   pen2(n) = sat((sum over l = -2, -1, 0 of conj(c_l) * y1(n+l)) >> P with rounding, 12)
+   c_l     = sat((C_l(m+1) >> 16 with rounding), 16)                          per rail
+   pen1(m) = sat((sum over l = -2 to 2 of c_l       * y2(m-l)) >> P with rounding, 12)
+   pen2(m) = sat((sum over l = -2 to 2 of conj(c_l) * y1(m+l)) >> P with rounding, 12)
 
-P is ``STEP.PENALTY_SHIFT``. The sums are exact (31 bits suffice). Output 1 is
-pushed away from output 2 at lags 0 to +2 and output 2 away from output 1 at
-lags -2 to 0, so every lag acts on one of the outputs.
+P is ``STEP.PENALTY_SHIFT``. Each product c_l y takes 28 bits per rail (at
+most 2 x 32767 x 2047) and the five-term sums are exact in 31 bits. pen1(m) is the direction in which y1(m) raises the sum of
+abs(C_l)^2, and pen2(m) the direction for y2(m), so with the error's sign each
+output is pushed away from the other at every lag. Output 1 at lag -2 needs
+y2(m+2) and output 2 at lag +2 needs y1(m+2), which is why the penalty waits
+two slots.
 
-The sums run whatever ``DECORR_EN`` is. The largest value of ``|C_l|`` is
+Counted in slots, the penalty formed in slot k uses the sums through symbol
+k-1 and shapes the error of symbol k-2. In each slot the decorrelator reads
+every C_l once, forms the penalty from it and writes it back with the
+products of its own symbol, so the sums through k-1 are the newest that slot
+k can use and the correlation loop stays one symbol long. The error that the
+update pairs with the samples of symbol k-2 is therefore formed from y(k-2),
+y(k) and the sums through k-1. A model that took the sums through n-1 for
+the error of symbol n would differ from the first symbol.
+
+An earlier version gave lags 0 to +2 to output 1 and lags -2 to 0 to output 2,
+so that no penalty waited for a later symbol. From a start with both outputs
+on one stream it let them settle one or two symbols apart on that stream,
+because lags +1 and +2 pushed only output 1.
+
+The sums run whatever ``DECORR_EN`` is. The largest value of ``abs(C_l)`` is
 256 x 2 x 2047^2, which is below 2^31, because outputs saturate symmetrically.
 Configuration can write any value, and the sum then wraps.
+
+The correlation bank holds one lag per word and is read and written once per
+lag in every slot, which takes 10 of the 12 cycles and leaves 2 for
+configuration.
 
 Convergence
 -----------
 
 Each output sums ``|ddI| + |ddQ|`` of its slicer error over windows of 256
 symbols, symbols 256 w to 256 w + 255, whatever its mode. The sum restarts at
-each window and after the ``RESTART`` command. At the end of a window (symbol n
-with n mod 256 = 255), after the error of symbol n is formed:
+each window and after the ``RESTART`` command. The window sums take only the
+slicer error, which is formed in the slot of its own symbol, so the window end
+does not wait for the penalty. At the end of a window (symbol n with
+n mod 256 = 255), after the slicer error of symbol n is added:
 
 * in CMA mode, a sum below ``CONV_THRESHOLD`` switches the output to DD from
   symbol n+1;
@@ -160,15 +216,16 @@ sums are below ``CONV_THRESHOLD``, starts a snapshot of the taps (below).
 
 With the reset values, on the main scenario of the model document (256-QAM,
 cross-talk of -12 and -14 dB, branch phases of 20 and -25 degrees, 32 dB SNR),
-both outputs settle in DD, one stream each, within 18,000 symbols, and their
-slicer error is then at most -30 dB relative to the constellation power. That
-figure is the error floor of the block.
+both outputs settle in DD, one stream each, within 20,000 symbols (the
+slowest of eight seeds at symbol 19,200), and their slicer error is then at
+most -30 dB relative to the constellation power. That figure is the error
+floor of the block.
 
 Tap update
 ----------
 
 In the slot of symbol n the update adapts subfilter k = n mod 4 from the error
-and samples of symbol m = n - 3:
+and samples of symbol m = n - 5:
 
 .. code-block:: text
 
@@ -180,20 +237,25 @@ for every t. The taps after this update are used from symbol n+1 on. No update
 is made while ``CONTROL.ADAPT_EN`` is 0 or while m is negative, and a skipped
 update is not made up later. ``ADAPT_EN`` and the shifts are the values in
 effect for symbol n, the slot of the update, while the choice between them
-follows the mode of symbol m. The lag of 3
-symbols leaves the error about 30 clocks after its own slot starts, and the
-next slot that may use it starts at least 36 clocks after that.
+follows the mode of symbol m.
+
+The lag is 5 symbols because the error of symbol m is complete only about 54
+clocks after slot m starts, once the penalty has waited for y(m+2). Slot m+4
+starts 48 clocks after slot m, which is too early, and slot m+5 starts 60
+clocks after it.
 
 Snapshot and restore
 --------------------
 
 Each lane's bank holds a working copy and a saved copy of its taps. Start-up
 writes the initial taps into both. A snapshot that starts at the window end of
-symbol n copies tap word i of every bank, as read for symbol n+3+i, to its
+symbol n copies tap word i of every bank, as read for symbol n+5+i, to its
 saved place, for i = 0 to TAP_WORDS-1. Word i is copied in the slot of symbol
-n+3+i, before that slot's update, and the snapshot completes with the last
-word, in the slot of symbol n+2+TAP_WORDS. From then until the next core reset
-``STATUS`` bit 2 reads 1. A snapshot that is in progress is not
+n+5+i, before that slot's update, and the snapshot completes with the last
+word, in the slot of symbol n+4+TAP_WORDS (symbol n+9 at LANES = 4). The
+first copy is in the slot whose update takes the error of symbol n, the
+first slot after that error is complete. From the completion until the next
+core reset ``STATUS`` bit 2 reads 1. A snapshot that is in progress is not
 restarted by another window end. The ``RESTORE`` command copies every saved
 word to its working place, in a frame of its own, so no symbol is ever
 computed from a mixture of restored and earlier taps.
@@ -246,20 +308,33 @@ cycle in which ``m_axis_tvalid`` shows that symbol. It is at most 24 clocks.
 Configuration in stream order
 -----------------------------
 
-A configuration beat is carried out after every symbol whose last sample
-precedes it in the input stream has left the error unit and the decorrelator,
-and before any later symbol's slot starts. It takes an idle frame of its own.
-Hence:
+A configuration beat is carried out in an idle frame of its own, after the
+slot of every symbol whose last sample precedes it in the input stream and
+before the slot of any later symbol. By then each earlier symbol has its mode
+error and its products in the sums, but the errors of the last two of them
+are completed later, when their penalties are formed. Hence, for a beat that
+precedes the last sample of symbol n:
 
-* a register write takes effect from the first symbol whose last sample
-  follows it;
-* a tap write replaces the tap for every later symbol, and the pending
-  updates of earlier errors are then applied to the written value;
-* a correlation write replaces the sum after the products of every earlier
-  symbol have entered and left, and before those of any later one;
-* a read returns the state after every earlier symbol and before any later
-  one: the taps that the next symbol will use, the correlation through the
-  last symbol, the modes and sums after the last symbol's error.
+* a register write takes effect from symbol n. The errors of symbols n-2 and
+  n-1, completed after the write, keep the R, ``PENALTY_SHIFT`` and
+  ``DECORR_EN`` of their own symbols, and the update of slot n and later
+  take ``ADAPT_EN`` and the shifts from the write;
+* a tap write replaces the tap for symbol n and later. The updates of slots n
+  to n+4, whose errors belong to symbols n-5 to n-1, are then applied to the
+  written value, as is every later one;
+* a correlation write replaces the correlation update of slot n+1, whose
+  result is the first that reaches the error of symbol n. The sum after slot
+  n+1 is the written value, the errors of symbols n-2 and n-1 still use the
+  sums through n-1 and n, and the products of symbol n+2 on are added to the
+  written value. Of several writes to one register before the same last
+  sample, the last one counts;
+* ``RESTART`` puts both outputs in CMA from symbol n. The errors of earlier
+  symbols keep the mode in which they were formed, and so does the choice of
+  shift for their updates;
+* a read returns the state after the slot of symbol n-1: the taps that symbol
+  n will use, the correlation through symbol n-1 (a correlation write that
+  waits for slot n+1 is not seen), and the modes, window sums and status
+  after the window end of symbol n-1, if it was one.
 
 Every read gets exactly one reply, in stream order with the symbols: a reply
 leaves after every symbol whose last sample preceded the read and before every
