@@ -76,8 +76,8 @@ is high when the block can take any beat that may come next:
 
 With a source that always has data, the block takes the first sample in the
 first cycle of a frame and the last in its eleventh, one symbol every 12
-clocks. A configuration beat costs one idle frame, plus the time that earlier
-symbols take to leave the error unit (under 36 clocks).
+clocks. A configuration beat costs one idle frame, plus the time that the last
+earlier symbol takes to reach the correlation sums (under 36 clocks).
 
 The output holds four places. ``m_axis_tdata`` and ``m_axis_tuser`` hold while
 ``m_axis_tvalid`` is high and ``m_axis_tready`` low.
@@ -109,7 +109,18 @@ address    name                type  reset        fields
 
 A tap reads and writes as ``[15:0]`` real and ``[31:16]`` imaginary. Taps with
 t at or above TAPS read as zero and drop writes. A correlation register is one
-32-bit rail of C_l.
+32-bit rail of C_l, the sum of y1(m) conj(y2(m-l)) over the last 256 pairs. If
+output 2 carries output 1's stream d symbols ahead, y2(k) = y1(k+d), the sum
+peaks at lag l = +d, so 0xC6 and 0xC7 (lag +1) grow when output 2 is one
+symbol ahead and 0xC2 and 0xC3 (lag -1) when it is one symbol behind.
+
+A write to a correlation register that precedes the last sample of symbol n
+in the input stream replaces the correlation update whose result first shapes
+the error of symbol n. That is the update in the slot of symbol n+1, so the
+sum after symbol n+1 is the written value and the products of symbol n+2 on
+are added to it. The errors of symbols before n never see the write, because
+their samples came before it. A read before that slot still returns the sum
+as updated, without the write.
 
 Where requests meet
 -------------------
@@ -117,9 +128,10 @@ Where requests meet
 ================================================  ===================================================
 requests                                          outcome
 ================================================  ===================================================
-tap write and the update of that tap              in stream order: an update whose error belongs to
-                                                  a symbol before the write is applied after it, to
-                                                  the written value
+tap write and the update of that tap              the tap is used from the symbol whose last sample
+                                                  follows the write, symbol n; the updates of slots
+                                                  n to n+4, whose errors belong to symbols n-5 to
+                                                  n-1, are applied after it, to the written value
 tap write or read and a snapshot in progress      the snapshot copies each word as the MAC reads it
                                                   in its slot, so a word written before its slot is
                                                   saved with the written value
@@ -127,13 +139,18 @@ tap write or read and a snapshot in progress      the snapshot copies each word 
                                                   frame; later updates apply to the restored taps
 ``RESTORE`` and a snapshot in progress            the restore copies the saved words as they stand;
                                                   the snapshot goes on with its remaining words
-correlation write and the correlation update      every earlier symbol's products have entered and
-                                                  left before the write; later ones add to the
-                                                  written value
-correlation read and the correlation update       the read returns the sum through the last symbol
+correlation write and the correlation update      the write replaces the update of slot n+1 (above);
+                                                  the update of slot n is made as usual, and those
+                                                  of symbols n+2 on add to the written value
+two correlation writes to one register            before the same last sample: the last one counts;
+                                                  before consecutive ones: each replaces its own
+                                                  slot's update
+correlation read and the correlation update       the read returns the sum through the last symbol,
+                                                  without a write that waits for its slot
 two configuration beats                           carried out in the order received
 reply and symbol                                  sent in stream order
-register write and the error of earlier symbols   earlier errors keep the old value
+register write and the error of earlier symbols   earlier errors keep the old value, including
+                                                  the two whose penalties are formed after it
 ``RESTART`` and a window end                      the windows keep their boundaries; the running
                                                   sums restart from zero
 ================================================  ===================================================
