@@ -50,11 +50,11 @@ signal                             from                to                       
 ``y_valid``                        combiner            error_unit, decorrelator,        one symbol pair, one cycle
                                                        stream_out
 ``y1[23:0]``, ``y2[23:0]``         combiner            same                             ``{Q, I}``, 12 bits a rail
-``err_valid``                      error_unit          tap_update                       errors of one symbol, one cycle
+``err_valid``                      error_unit          tap_update                       errors of symbol n-2, one cycle, in the slot of symbol n
 ``err1[23:0]``, ``err2[23:0]``     error_unit          tap_update                       total errors ``{Q, I}``
 ``err_cma1``, ``err_cma2``         error_unit          tap_update                       1 if that error was formed in CMA mode
 ``snapshot_start``                 error_unit          tap_update                       with ``err_valid`` of a window end that starts a snapshot
-``symbol_done``                    error_unit          slot_control                     one symbol has left the error unit and the decorrelator
+``symbol_done``                    error_unit          slot_control                     one symbol's mode error is held and its products are in the sums
 register fields                    config_regs         datapath                         ``adapt_en`` to ``loss_threshold``
 ``cfg_go``                         slot_control        config_regs                      carry out the held configuration beat now
 ``cfg_done``                       config_regs         slot_control                     it has been carried out
@@ -69,7 +69,8 @@ register fields                    config_regs         datapath                 
 ``corr_ack``, ``corr_rdata``       decorrelator        config_regs                      one cycle, 3 clocks after ``corr_req`` is taken; ``corr_rdata`` valid with it
 ``restart_req``                    config_regs         error_unit                       RESTART
 ``symbol_position[7:0]``           error_unit          decorrelator                     n mod 256 of the symbol in flight, advancing one clock after its ``y_valid``
-``penalty_valid``,                 decorrelator        error_unit                       one output's penalty, one cycle, output 1 (``penalty_output`` 0) first;
+``penalty_valid``,                 decorrelator        error_unit                       one output's penalty of symbol n-2 in the slot of symbol n, one cycle,
+                                                                                        output 1 (``penalty_output`` 0) first;
 ``penalty_output``, ``penalty``                                                         zero while ``decorr_en`` is 0
 ``correlation_done``               decorrelator        error_unit                       cycle of the last correlation write of a symbol
 ``mode_dd``, ``window_error*``     error_unit          config_regs                      status
@@ -85,10 +86,14 @@ Timing between units
 event                                                      at most, after slot start
 =========================================================  =======================
 ``y_valid`` of symbol n                                    18 clocks
-``err_valid`` of symbol n                                  30 clocks
+``err_valid`` of symbol n (after ``y_valid`` of n+2)        54 clocks
 ``symbol_done`` of symbol n (correlation written back)     30 clocks
 =========================================================  =======================
 
 The error unit and the decorrelator take a new symbol every 12 clocks. The
-update of slot n needs ``err_valid`` of symbol n-3, which comes at least 6
-clocks before slot n starts.
+delay line holds TAPS + 12 samples of each branch, so the update port can
+still read the samples of symbol n-5 while those of symbol n+1 come in. The
+error of symbol n waits in the error unit for its penalty, which the
+decorrelator forms in the slot of symbol n+2 from the sums through n+1. The
+update of slot n needs ``err_valid`` of symbol n-5, which comes at least 6
+clocks before slot n starts (60 clocks after slot n-5).
