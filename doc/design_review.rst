@@ -179,3 +179,69 @@ Second review
      - ``RESTORE`` is carried out in an idle frame of its own, so no symbol
        sees a mixture.
      - ``restore`` run and ``config`` with backpressure
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - With the penalty split (lags 0 to +2 on output 1, -2 to 0 on output
+       2), a start with both outputs on the H stream ended with output 2 on
+       the H stream one to two symbols ahead of output 1 (abs(C_1) = 5.5e7,
+       abs(C_2) = 4.6e7 at four lanes), because lags +1 and +2 pushed only
+       output 1.
+     - serious
+     - Both errors take all five lags. The penalty of symbol m is formed when
+       y(m+2) arrives, from the sums through m+1, and the update lag is 5
+       symbols.
+     - model runs from a same-stream start at offsets -2 to +2
+       (``model/figures.py --same-stream``), and the ``same_stream`` case,
+       which is not yet in the bench's run list
+   * - R23
+     - The delay line kept TAPS + 8 samples, sized for an update lag of 3. At
+       lag 5 and TAPS = 10 the update of tap 9 in slot n would read x(2n) in
+       place of x(2n-18).
+     - serious
+     - TAPS + 12 samples per branch (22 at four lanes), and an assertion that
+       the update port never reads an overwritten sample.
+     - that assertion in every bench run, and every case compared bit for bit
+       with the model
+   * - R25
+     - The penalty formed in slot k uses the sums through k-1 but shapes the
+       error of symbol k-2, so the rule that the sums through n-1 shape the
+       error of n no longer holds, and a model written from it would differ
+       from the first symbol.
+     - serious
+     - The specification states the relation and why it holds, and the model
+       follows it.
+     - every bench run from reset, compared bit for bit with the model
+   * - R26
+     - With C_l the sum of y1(m) conj(y2(m-l)), output 2 d symbols ahead of
+       output 1 peaks at l = +d. A model that indexed the lags the other way
+       would pair the wrong samples at lags 1 and 2.
+     - serious
+     - The convention and the example are in the specification and the
+       register map. ``model/test_lag_convention.py`` checks the model
+       against them and fails with the sign reversed in the correlation or
+       in the penalty.
+     - ``model/test_lag_convention.py``, and the same-stream model runs,
+       whose correlation peaks after symbol 255 at lag +d for every offset d
+   * - R27
+     - With the penalty two slots late, a correlation write placed before
+       symbol n that took the update of slot n would first reach the error
+       of symbol n-2, whose samples came before the write.
+     - minor
+     - The write replaces the correlation update whose result first shapes
+       the error of symbol n, the update of slot n+1. The rule is in the
+       interface description.
+     - ``config`` case from symbol 430, which writes correlation words in
+       traffic and reads them before and after the update that each write
+       replaces
