@@ -3,35 +3,59 @@ Grundy-XPIC reference model
 
 The reference model in ``model/grundy_xpic_model.py`` computes what the block
 sends for a given input beat sequence, bit for bit, following the
-specification. It takes ``LANES`` (3, 4 or 5) and works one beat at a time:
-a data beat adds a sample, the last sample of a symbol runs that symbol's
-slot, and a write, read or spare beat is carried out where it stands in the
-stream. Sums are exact Python integers, and only the correlation words wrap to
-32 bits. The lane mapping changes no result except the order in which a
-snapshot copies the taps, so the model keeps the taps by (subfilter, tap) and
-uses the mapping only to group them into the words that a snapshot copies.
+specification. It takes ``LANES`` (3, 4 or 5, default 4) and works one beat at
+a time: a data beat adds a sample, the last sample of a symbol runs that
+symbol's slot, and a write, read or spare beat is carried out where it stands
+in the stream. Sums are exact Python integers, and only the correlation words
+wrap to 32 bits. The lane mapping changes no result except the order in which
+a snapshot copies the taps, so the model keeps the taps by (subfilter, tap)
+and uses the mapping only to group them into the words that a snapshot copies.
 
-A slot runs in this order: the snapshot copy of the word read for this symbol,
-the butterfly, the penalties from the sums through the previous symbol, the
-errors and window sums, the correlation update, the window end, and the tap
-update of subfilter n mod 4 with the error of symbol n-3. The model has no
-notion of clocks, so stalls, backpressure and latency are left to the
-testbench.
+A slot n runs in this order: the snapshot copy of the word read for this
+symbol, the butterfly, the slicer and mode errors of symbol n with the window
+sums, the penalties and total errors of symbol n-2 from the sums through
+symbol n-1, the correlation update with the products of symbol n (or the
+correlation write that replaces it), the window end, and the tap update of
+subfilter n mod 4 with the error of symbol n-5. The mode error of a symbol is
+held with the ``DECORR_EN`` and ``PENALTY_SHIFT`` of its own slot until its
+penalty is formed. A correlation write is held until the slot whose update it
+replaces, and the read of a correlation register returns the sum without it.
+The model has no notion of clocks, so stalls, backpressure and latency are
+left to the testbench.
 
 Running it
 ----------
 
 ``python3 model/grundy_xpic_model.py --case tests/cases/NAME --trace FIRST:LAST``
-runs a case and prints one entry per symbol: y1 and y2, the slicer errors,
-the penalties, the total errors, both modes, both running window sums, the
-five correlation sums after the symbol, and the taps of the subfilter that the
-slot updated. ``--check`` compares the output with ``expected.hex``. The
-lane count is read from the case's ``info.txt``.
+runs a case and prints one entry per symbol n: y1 and y2, the slicer errors,
+both modes and both running window sums of symbol n, then the penalties and
+total errors of symbol n-2, the five correlation sums after the slot, and the
+taps of the subfilter that the slot updated. ``--check`` compares the output
+with ``expected.hex``. The lane count is read from the case's ``info.txt``.
 
 ``python3 model/make_cases.py`` writes every case under ``tests/cases``, and
-running it again gives the same files. ``python3 model/figures.py`` prints
-every figure on this page, for LANES = 3 and 4 (about 35 s on four processes),
-and ``--lanes`` picks other sizes.
+running it again gives the same files. ``python3 model/figures.py`` prints the
+Wiener bounds, acquisition of eight seeds and the decorrelation runs for
+LANES = 4 and 3 (about 25 s on four processes). ``--same-stream`` prints the
+same-stream starts at every lag offset and the eight seeds only, and
+``--symbols``, ``--release``, ``--measured``, ``--penalty-shift`` and
+``--decorr-off`` set the run length, a return of PENALTY_SHIFT to its reset
+value, the length over which errors are taken and the seeds' penalty
+settings.
+
+Two checks of the model itself stand beside it. ``python3
+model/test_lag_convention.py`` builds y2(k) = y1(k+d) for d from -2 to +2,
+checks that the correlation peaks at lag +d and that each output's penalty
+points along its own symbol, and prints PASS. With ``--flip correlation`` or
+``--flip penalty`` it runs against the model with the lag sign reversed in
+that place, and fails (eight and four failures). ``python3
+model/slicer_mutants.py`` runs every case with each one-bit change of the
+slicer's clamp at -8 (each bit of the constant, the condition stuck at 0 or
+1, and inverted), as the RTL forms the slicer point. Every change that alters
+the slicer for some rail changes outputs of several cases, and the one that
+changes none, the bound moved to -7, gives the same slicer point for every
+rail. The check fails when a change that alters the slicer leaves every
+output as it was, as it does on ``--case reset_a`` alone.
 
 Test cases
 ----------
@@ -43,25 +67,40 @@ the terminator ``8000000000000``.
 ===============  ======  =======  ===================================================
 case             LANES   symbols  what it exercises
 ===============  ======  =======  ===================================================
-workload         3       13,000   main scenario with reset values, both outputs reach DD
-decorrelation    3       4,000    both outputs started on the H stream, penalty on
-config           3       1,400    every register class at both slot phases, spare beats,
+workload         4       13,000   main scenario, seed 7, with reset values, both
+                                  outputs reach DD and snapshots are taken
+decorrelation    4       4,000    both outputs started on the H stream, penalty on
+same_stream      4       4,000    five same-stream starts, output 2 ahead by d = -2
+                                  to +2, so the penalty acts at every lag
+config           4       1,400    every register class at both slot phases, spare beats,
                                   taps saturating in every lane, C_0 at the rounding
-                                  edges, forced DD, a snapshot with tap writes, RESTART
-restore          3       1,600    RESTORE before any snapshot, a RESTORE during a snapshot
-clipped          3       1,900    corner inputs, outputs at +/-2047, correlation bound,
+                                  edges, correlation writes in traffic, forced DD, a
+                                  snapshot with tap writes, RESTART
+restore          4       1,600    RESTORE before any snapshot, a RESTORE during a snapshot
+clipped          4       1,900    corner inputs, outputs at +/-2047, correlation bound,
                                   window sums read after every window end
-reset_a          3       700      traffic before the core reset
-reset_b          3       420      fresh start, correlation reads at symbols 248 to 275
-lanes4           4       600      taps, tap reads, a snapshot and a saturating tap in
-                                  every lane at TAPS = 10
+reset_a          4       700      traffic before the core reset
+reset_b          4       420      fresh start, correlation reads at symbols 248 to 275
+lanes3           3       600      taps, tap reads, a snapshot and a saturating tap in
+                                  every lane at TAPS = 7
 lanes5           5       600      the same at TAPS = 12
 ===============  ======  =======  ===================================================
 
-The main cases are built at LANES = 3, the size of the block, and the two
-lane cases are for the RTL built at 4 and 5. The set takes about 1.2 MB. The
-workload is longer than the others because the outputs need about 12,000
-symbols to reach DD at LANES = 3 (below).
+The main cases are built at LANES = 4, the size of the block, and the two
+lane cases are for the RTL built at 3 and 5. The set takes about 1.4 MB. The
+workload is longer than the others because both outputs are in DD only after
+11,500 to 19,200 symbols, depending on the seed (below). Its seed is the one whose outputs both settle
+first at LANES = 4, output 2 after symbol 11,007 and output 1 for good after
+11,519.
+
+The ``same_stream`` case shows that the penalty from a same-stream start works
+at every lag, bit for bit in the RTL. Each of its five segments of 800
+symbols begins with RESTART, writes of every working tap that put both
+outputs on the H stream with output 2 ahead by d symbols, and writes of zero
+to the correlation words. The sum at lag +d then falls from 3.9e7 to 5.2e7
+after the first window to 2.6e7 to 2.9e7 at the end of the segment. The case
+does not show separation or DD, which take tens of thousands of symbols
+(below) and are shown only by the model runs.
 
 Two parts of the config case reach saturation logic that ordinary traffic
 never does. After symbol 200 both shifts are set to 24, so every correction
@@ -74,6 +113,15 @@ is written with 16 values at the edges of c_l (for example 0x7FFF8000, which
 rounds up past 32767, and 0x7FBF8000, just below it) before each of four
 symbols, with the penalty on and CMA_SHIFT at 8, so a change of one in c_l
 changes the penalty, and every tap is read back three symbols later.
+
+From symbol 430 the config case writes correlation words in traffic. The word
+written before the last sample of symbol 430 still reads as the running sum
+after symbol 430 and as the written value after 431, whose update the write
+replaces. The case also writes one word before two consecutive symbols
+(each write replaces its own slot's update), one word twice before one
+symbol (the second counts) and all ten words at once, with the penalty shift
+at 9 and CMA_SHIFT at 10 so the written sums reach the taps, which are read
+back.
 
 Scenario
 --------
@@ -101,7 +149,8 @@ CMA_SHIFT          13        12 turns the phase faster but leaves the outputs to
 DD_SHIFT           10        DD has to finish the acquisition that CMA started, a time
                              constant of about 240 symbols, with negligible excess error
 PENALTY_SHIFT      15        a same-stream penalty of about 70 per rail, while the
-                             penalty from chance correlation stays near 4
+                             penalty from chance correlation over the five lags
+                             stays near 5
 MODULUS            2435      E[a^4] / E[a^2] per rail at the DD levels, divided by 256
 CONV_THRESHOLD     15200     an unconverged output sums 16,400 +/- 420 per window, a
                              converged one about 6,000
@@ -113,83 +162,79 @@ The window sum of an output whose decisions are random is close to
 it. We measured that DD with DD_SHIFT = 10 pulls in from a window sum of about
 15,000 once the phase is within a few degrees, which is what CMA can deliver.
 
-The values were chosen at LANES = 4 and are kept at 3, where every seed still
-acquires (below). The window sums hardly depend on the tap count. Over the
-eight seeds, CMA windows between symbols 2,560 and 8,000 average 17,060 at
-LANES = 3 and 17,045 at 4 (standard deviation 570), and DD windows after
-symbol 20,000 average 6,660 and 6,510.
+The values were chosen at LANES = 4 with the split penalty of the earlier
+plan and are kept for the five-lag penalty, with which every seed still
+acquires at 4 and at 3 lanes (below). The window sums hardly depend on the tap
+count or the penalty. Over the eight seeds, CMA windows between symbols 2,560
+and 8,000 average 17,040 at LANES = 4 and 17,060 at 3 (standard deviation
+about 540), and DD windows after symbol 20,000 average 6,870 and 6,770.
 
 Acquisition and error floor
 ---------------------------
 
 With the reset values, every seed of the main scenario reaches DD on both
-outputs with one stream each, at LANES = 3 and at 4. The tables give the
-symbol from which each output stays in DD, and the slicer error and symbol
-errors over the last 2,000 of 24,000 symbols. LANES = 3 comes first, since it
-is the size of the block.
-
-====  ==============  ==============  =================  ============  ===========  ===========
-LANES = 3 (7 taps)
------------------------------------------------------------------------------------------------
-seed  DD from, out 1  DD from, out 2  MSE out 1 / out 2  symbol        abs(C_0)     abs(C_0)
-                                                         errors        at 255       at end
-====  ==============  ==============  =================  ============  ===========  ===========
-1     17,152          16,640          -30.7 / -31.5 dB   0 / 0         2.3e7        1.3e7
-2     14,080          14,592          -30.9 / -31.5 dB   1 / 2         2.4e7        2.9e6
-3     15,616          14,592          -30.9 / -31.3 dB   1 / 0         2.6e7        1.8e7
-4     10,496          14,848          -30.8 / -31.5 dB   4 / 0         2.3e7        7.5e6
-5     11,776          12,800          -30.8 / -31.7 dB   3 / 1         2.4e7        1.2e7
-6     12,288          13,568          -30.9 / -31.6 dB   4 / 0         2.7e7        1.4e7
-7     16,896          11,520          -30.7 / -31.5 dB   4 / 0         3.7e7        2.0e6
-8     12,544          16,896          -31.1 / -31.6 dB   2 / 0         3.0e7        7.8e6
-====  ==============  ==============  =================  ============  ===========  ===========
+outputs with one stream each, at LANES = 4 and at 3. The tables give the
+symbol from which each output stays in DD, the slicer error and symbol errors
+over the last 2,000 of 24,000 symbols, abs(C_0) after symbol 255 and the
+largest abs(C_l) over the five lags at the end. They come from ``python3
+model/figures.py`` with the five-lag penalty.
 
 ====  ==============  ==============  =================  ============  ===========  ===========
 LANES = 4 (10 taps)
 -----------------------------------------------------------------------------------------------
-seed  DD from, out 1  DD from, out 2  MSE out 1 / out 2  symbol        abs(C_0)     abs(C_0)
+seed  DD from, out 1  DD from, out 2  MSE out 1 / out 2  symbol        abs(C_0)     largest C
                                                          errors        at 255       at end
 ====  ==============  ==============  =================  ============  ===========  ===========
-1     16,640          9,472           -31.3 / -31.4 dB   0 / 2         2.2e7        1.1e7
-2     11,008          11,008          -31.6 / -31.4 dB   2 / 1         2.3e7        2.6e6
-3     17,152          11,264          -31.0 / -31.4 dB   4 / 0         2.7e7        1.7e7
-4     10,240          10,752          -31.8 / -31.4 dB   2 / 0         2.4e7        8.7e6
-5     12,032          10,752          -31.7 / -31.3 dB   3 / 2         2.3e7        1.1e7
-6     11,264          9,472           -31.4 / -31.3 dB   4 / 0         2.6e7        1.3e7
-7     11,520          11,264          -31.6 / -31.3 dB   4 / 0         3.6e7        2.7e6
-8     13,824          10,752          -31.5 / -31.5 dB   2 / 0         3.0e7        9.4e6
+1     13,312          13,056          -31.4 / -30.8 dB   0 / 3         2.3e7        1.7e7
+2     15,104          12,544          -31.3 / -31.2 dB   2 / 0         2.4e7        1.3e7
+3     16,640          16,640          -31.2 / -30.5 dB   3 / 0         2.5e7        2.3e7
+4     14,336          9,216           -31.3 / -31.3 dB   2 / 0         2.3e7        1.1e7
+5     19,200          13,568          -30.4 / -31.0 dB   4 / 2         2.4e7        1.9e7
+6     8,448           14,336          -31.4 / -30.9 dB   4 / 0         2.7e7        2.3e7
+7     11,520          11,008          -31.2 / -31.0 dB   4 / 1         3.7e7        1.5e7
+8     16,128          11,008          -31.1 / -31.2 dB   2 / 0         3.0e7        1.3e7
+====  ==============  ==============  =================  ============  ===========  ===========
+
+====  ==============  ==============  =================  ============  ===========  ===========
+LANES = 3 (7 taps)
+-----------------------------------------------------------------------------------------------
+seed  DD from, out 1  DD from, out 2  MSE out 1 / out 2  symbol        abs(C_0)     largest C
+                                                         errors        at 255       at end
+====  ==============  ==============  =================  ============  ===========  ===========
+1     14,848          12,800          -30.6 / -31.3 dB   1 / 0         2.3e7        1.8e7
+2     14,080          17,408          -30.9 / -31.2 dB   0 / 3         2.4e7        1.3e7
+3     14,336          14,336          -30.9 / -31.3 dB   1 / 0         2.6e7        2.4e7
+4     11,776          16,384          -30.7 / -31.4 dB   4 / 1         2.3e7        1.2e7
+5     12,800          12,800          -30.7 / -31.5 dB   4 / 1         2.4e7        1.9e7
+6     11,776          12,800          -30.8 / -31.1 dB   3 / 0         2.7e7        2.3e7
+7     14,336          14,080          -30.7 / -31.4 dB   4 / 0         3.7e7        1.6e7
+8     13,056          12,800          -30.9 / -31.5 dB   3 / 0         3.0e7        1.3e7
 ====  ==============  ==============  =================  ============  ===========  ===========
 
 =====================================  ===================  ===================
-figure (eight seeds, 32 dB SNR)        LANES = 3            LANES = 4
+figure (eight seeds, 32 dB SNR)        LANES = 4            LANES = 3
 =====================================  ===================  ===================
-Wiener bound, stream 1 / stream 2      -32.7 / -33.0 dB     -33.3 / -33.5 dB
-both outputs in DD from, mean          15,300               13,000
-both outputs in DD from, worst seed    17,152               17,152
-mode changes per run                   4 to 6               2 to 4
-slicer error, mean / worst output      -31.2 / -30.7 dB     -31.4 / -31.0 dB
-symbol errors in 32,000 symbols        22 (6.9e-4)          26 (8.1e-4)
-slicer error with the noise removed    -36.0 to -40.4 dB    -39.1 to -41.2 dB
+Wiener bound, stream 1 / stream 2      -33.3 / -33.5 dB     -32.7 / -33.0 dB
+both outputs in DD from, mean          15,100               14,500
+both outputs in DD from, worst seed    19,200               17,408
+mode changes per run                   2 to 6               4 to 8
+slicer error, mean / worst output      -31.1 / -30.4 dB     -31.1 / -30.6 dB
+symbol errors in 32,000 symbols        27 (8.4e-4)          25 (7.8e-4)
+slicer error with the noise removed    -38.2 to -39.0 dB    -35.7 to -39.4 dB
 =====================================  ===================  ===================
-
-With 7 taps the outputs take about 2,300 symbols longer on average to settle,
-and an output more often drops back to CMA for a window or two before it
-stays in DD. The slowest seed settles at symbol 17,152 at both sizes. After
-convergence the slicer error is 0.2 to 0.3 dB worse, in line with the
-0.5 dB that the Wiener bound loses, and the symbol error rate is the same
-within its scatter.
 
 At the start, the cross-talk gives abs(C_0) of about 2.5e7 over the first
-window. After separation it falls to the level of chance correlation between
-independent streams over 256 symbols, about 1e7. The workload case is seed 5,
-the seed whose outputs settle first at LANES = 3.
+window. After separation every lag falls to the level of chance correlation
+between independent streams over 256 symbols, 1.1e7 to 2.3e7 for the largest
+of the five at the end of the run.
 
-The 16-bit taps stop about 2 dB short of the Wiener bound, and reach -36 to
--41 dB with the noise removed. We take -30 dB on the main scenario at 32 dB
-SNR as the error floor of the block at either size, which leaves 0.7 dB in
-hand at LANES = 3. The taps are not what limits it. At the floor the update term
-e x* is about 4,000 per rail, so with DD_SHIFT = 10 a tap still moves by about
-4 LSB per update and updates do not stall.
+The 16-bit taps stop about 2 dB short of the Wiener bound, and reach -38 to
+-39 dB with the noise removed at LANES = 4. We take -30 dB on the main
+scenario at 32 dB SNR as the error floor of the block, which leaves 0.4 dB in
+hand on the worst output of 24,000 symbols and 1.1 dB over the last 6,000 of
+32,000 (below). The taps are not what limits it. At the floor the update
+term e x* is about 4,000 per rail, so with DD_SHIFT = 10 a tap still moves by
+about 4 LSB per update and updates do not stall.
 
 Why acquisition takes 10,000 symbols
 ------------------------------------
@@ -216,6 +261,102 @@ into the DD pull-in range. A shorter acquisition needs either a carrier phase
 loop ahead of the slicer or a blind error with less self-noise than the
 constant-modulus error, both of which change the specification.
 
+Five-lag penalty: before and after
+----------------------------------
+
+The earlier plan split the lags, 0 to +2 to output 1 and -2 to 0 to output 2.
+The model now gives every lag to both errors, forms the penalty of symbol m in
+the slot of m+2 and updates at a lag of 5. The figures below compare the two
+at LANES = 4. "Before" is ``model/`` at commit ea4379d and "after" at the
+five-lag commits, each run as ``python3 model/figures.py --same-stream
+--lanes 4`` with the options named in each table.
+
+The same-stream runs use seed 2 and the set-up of the decorrelation case:
+both outputs on the H stream (VH tap 4096 at t = CENTRE_TAP - 2d, VV zero),
+so that output 2 carries output 1's stream d symbols ahead, with
+PENALTY_SHIFT 10 up to symbol 2,000 and 13 after. The stream columns give
+the normalized correlation of each output with the H and V streams over the
+last 2,000 of 24,000 symbols. The lag at which the sums peak after symbol 255
+is +d in every run, before and after, as the lag convention says.
+
+==  ======  =================  =================  ================  ===================  ==========
+d   model   out 1 with H / V   out 2 with H / V   DD from, out 1/2  MSE out 1 / out 2    largest C
+                                                                                         at end
+==  ======  =================  =================  ================  ===================  ==========
+-2  before  0.78 / 0.40        0.95 / 0.18        none / none       -22.5 / -22.9 dB     7.0e7
+-2  after   1.00 / 0.08        0.05 / 1.00        none / none       -23.9 / -24.0 dB     1.8e7
+-1  before  1.00 / 0.04        0.05 / 1.00        none / none       -24.2 / -23.6 dB     2.0e7
+-1  after   1.00 / 0.06        0.05 / 1.00        23,808 / none     -24.2 / -24.0 dB     1.9e7
+0   before  0.88 / 0.20        0.77 / 0.26        none / none       -22.1 / -21.9 dB     6.0e7
+0   after   0.99 / 0.06        0.05 / 1.00        none / none       -24.1 / -24.0 dB     1.6e7
++1  before  0.05 / 1.00        1.00 / 0.04        none / none       -24.0 / -24.2 dB     1.5e7
++1  after   1.00 / 0.06        0.03 / 1.00        none / none       -24.1 / -23.7 dB     1.8e7
++2  before  0.05 / 0.99        1.00 / 0.05        none / none       -23.9 / -24.0 dB     2.2e7
++2  after   1.00 / 0.06        0.06 / 0.99        none / none       -24.0 / -23.8 dB     2.2e7
+==  ======  =================  =================  ================  ===================  ==========
+
+Before, the outputs stayed on one stream at d = -2 and 0, with the sum at lag
++1 growing to 6e7 to 7e7, which is the fault that led to the change. At
+d = +1 and +2 they separated, but output 1 went over to the V stream, since
+only output 1 was pushed at positive lags. After, every offset separates with
+output 1 on H and output 2 on V, and the largest sum at the end (1.6e7 to
+2.2e7) is at the level of the main scenario's end (1.1e7 to 2.3e7).
+
+Neither model brings both outputs into DD within 24,000 symbols from these
+starts, so that criterion fails. The outputs sit at about -24 dB, the level
+that CMA alone reaches (see above). Two runs outside the criterion show where the time goes. With PENALTY_SHIFT returned to its
+reset value of 15 after symbol 8,000 (``--release 8000``), output 1 reaches
+DD at 13,800 to 18,400 after the change, but output 2 still does not within
+24,000. Over 48,000 symbols with the same release (``--symbols 48000
+--release 8000 --measured 6000``, a different draw of the noise and data,
+because the scenario draws 32,768 symbols only for runs up to that length):
+
+==  ======  ==================  ===================  ===================================
+d   model   DD from, out 1 / 2  MSE out 1 / out 2    outputs at the end
+==  ======  ==================  ===================  ===================================
+-2  before  28,160 / 47,616     -31.7 / -24.2 dB     H and V
+-2  after   21,504 / 41,984     -31.4 / -28.3 dB     H and V
+-1  before  none / none         -24.0 / -24.1 dB     both on H, abs(C_+2) = 1.6e8
+-1  after   21,504 / 32,768     -31.4 / -31.5 dB     H and V
+0   before  none / 31,744       -24.0 / -31.8 dB     both on H, abs(C_+1) = 1.6e8
+0   after   20,224 / 43,776     -31.3 / -27.8 dB     H and V
++1  before  44,032 / 22,528     -27.1 / -32.0 dB     V and H
++1  after   14,336 / 34,560     -31.3 / -31.6 dB     H and V
++2  before  none / 38,400       -24.2 / -26.1 dB     V and H
++2  after   21,504 / 45,312     -31.3 / -25.0 dB     H and V
+==  ======  ==================  ===================  ===================================
+
+So after the change every same-stream start ends with one stream per output
+and both outputs in DD, but output 2, which has to build its VV taps from
+zero, takes 33,000 to 45,000 symbols. Before, two of the five starts ended
+with both outputs on the H stream, one or two symbols apart.
+
+The eight seeds of the main scenario still reach DD within 24,000 symbols
+after the change, at 8,448 to 19,200 against 9,216 to 17,152 before. Their
+slicer error over the last 2,000 symbols is within 0.5 dB of the earlier
+figure on 13 of the 16 outputs, and 0.6, 0.9 and 1.3 dB worse on output 2 of
+seed 1, output 2 of seed 3 and output 1 of seed 5, so that criterion fails
+as stated. Those outputs settle late (seed 5's output 1 at 19,200), and over
+the last 6,000 of 32,000 symbols (``--symbols 32000 --measured 6000``) every
+output is within 0.1 to 0.4 dB of its figure before:
+
+=============================================  ===================  ===================
+figure (eight seeds, LANES = 4)                before               after
+=============================================  ===================  ===================
+both outputs in DD from, mean / worst          13,000 / 17,152      15,100 / 19,200
+slicer error, 24,000 symbols, mean / worst     -31.4 / -31.0 dB     -31.1 / -30.4 dB
+slicer error, 32,000 symbols, mean / worst     -31.6 / -31.4 dB     -31.3 / -31.1 dB
+largest C at the end of 24,000 symbols         1.1e7 to 2.4e7       1.1e7 to 2.3e7
+=============================================  ===================  ===================
+
+The steady cost of about 0.25 dB is the penalty from chance correlation,
+which now takes five lags on each output where it took three. With
+PENALTY_SHIFT 16 (``--penalty-shift 16``, for comparison only, the reset value
+is unchanged) the 24,000-symbol figures are -31.5 dB mean and -30.6 dB worst.
+With the penalty off (``--decorr-off``) output 1 of two seeds never settles
+in DD within 24,000 symbols and that of three more only after symbol 20,000,
+so on the main scenario the penalty also helps acquisition.
+
 Decorrelation
 -------------
 
@@ -223,37 +364,31 @@ The decorrelation case writes the VH centre tap to 4096 and the VV centre tap
 to 0, so both outputs start on the H stream, and sets PENALTY_SHIFT to 10 for
 the first 2,000 symbols and 13 after. The table compares it with the same run
 at DECORR_EN = 0, and with a variant in which the VH tap sits one symbol
-later (two taps after the centre, t = 5 at LANES = 3 and t = 7 at 4), so the
-two outputs meet at lag -1. The stream columns give the normalized
-correlation of output 2 with each stream over the last 1,000 of 4,000
-symbols. Output 1 stays on the H stream in every run (0.94 to 0.98).
+later (two taps after the centre), so output 2 is one symbol behind and the
+sums peak at lag -1. The stream columns give the normalized correlation of
+output 2 with each stream over the last 1,000 of 4,000 symbols. Output 1
+stays on the H stream in every run (0.94 to 0.98). The figures come from
+``python3 model/figures.py`` with the five-lag penalty.
 
 =====  =====  ==========  ======================  ======================  ==============  ==============
 LANES  lag    DECORR_EN   output 2 with H stream  output 2 with V stream  abs(C) at 255   abs(C) at end
 =====  =====  ==========  ======================  ======================  ==============  ==============
-3      0      1           0.49                    0.52                    4.0e7           2.4e7
-3      0      0           0.91                    0.28                    4.3e7           1.4e8
-3      -1     1           0.43                    0.70                    4.0e7           1.6e7
-3      -1     0           0.93                    0.24                    4.2e7           1.4e8
-4      0      1           0.59                    0.39                    4.0e7           1.1e7
-4      0      0           0.93                    0.24                    4.2e7           1.5e8
-4      -1     1           0.47                    0.69                    4.0e7           2.3e7
-4      -1     0           0.92                    0.28                    4.2e7           1.5e8
+4      0      1           0.16                    0.83                    3.9e7           1.2e7
+4      0      0           0.94                    0.23                    4.2e7           1.5e8
+4      -1     1           0.45                    0.58                    3.9e7           1.4e7
+4      -1     0           0.90                    0.29                    4.2e7           1.4e8
+3      0      1           0.17                    0.87                    3.9e7           2.0e7
+3      0      0           0.92                    0.28                    4.2e7           1.4e8
+3      -1     1           0.20                    0.86                    3.9e7           1.4e7
+3      -1     0           0.93                    0.24                    4.3e7           1.5e8
 =====  =====  ==========  ======================  ======================  ==============  ==============
 
 Without the penalty both outputs stay on one stream and the correlation grows
 to its same-stream value (256 x 696,320 = 1.8e8). With it, output 2 leaves
-the H stream at lag 0 and picks up part of the V stream, but within 4,000
-symbols, and still after 16,000, it ends as a mixture rather than a clean V
-stream (at 16,000 symbols, 0.71 H and 0.48 V at LANES = 3, 0.61 and 0.35 at
-4). At the end of the lag-0 run at LANES = 4, output 2 carries the H stream
-one to two symbols ahead of output 1 (abs(C_1) = 5.5e7, abs(C_2) = 4.6e7,
-the other lags near 1e7). At LANES = 3 the correlation is spread over lags -1
-to +1 (2.4e7 to 3.1e7) after 4,000 symbols and gathers at lag +1 (7.3e7)
-after 16,000. Lags +1 and +2 push only output 1, which holds on to the H
-stream, so the pair settles there instead of separating. A penalty shift
-below 10 moves output 2 faster but leaves both outputs noisy, and one of 14
-or more hardly moves it in this time.
+the H stream and takes the V stream. At lag 0 and LANES = 4 it carries mostly
+V after 4,000 symbols (0.83, where the split penalty left 0.39) and a clean V
+stream after 16,000 (0.99, with every lag at 4.3e6 to 1.9e7). At lag -1 it
+is still a mixture after 4,000 symbols at LANES = 4 (0.45 H, 0.58 V).
 
 What the model leaves out
 -------------------------
