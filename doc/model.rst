@@ -89,13 +89,13 @@ lanes5           5       600      the same at TAPS = 12
 The main cases are built at LANES = 4, the size of the block, and the two
 lane cases are for the RTL built at 3 and 5. The set takes about 1.4 MB. The
 workload is longer than the others because both outputs are in DD only after
-11,500 to 19,200 symbols, depending on the seed (below). Its seed is the one whose outputs both settle
-first at LANES = 4, output 2 after symbol 11,007 and output 1 for good after
-11,519.
+11,500 to 19,200 symbols, depending on the seed (below). Its seed is the one
+whose outputs both settle first at LANES = 4, output 2 after symbol 11,007
+and output 1 for good after 11,519.
 
-The ``same_stream`` case shows that the penalty from a same-stream start works
-at every lag, bit for bit in the RTL. Each of its five segments of 800
-symbols begins with RESTART, writes of every working tap that put both
+The ``same_stream`` case brings the penalty from a same-stream start to every
+lag in turn, for the bench to compare bit for bit. Each of its five segments
+of 800 symbols begins with RESTART, writes of every working tap that put both
 outputs on the H stream with output 2 ahead by d symbols, and writes of zero
 to the correlation words. The sum at lag +d then falls from 3.9e7 to 5.2e7
 after the first window to 2.6e7 to 2.9e7 at the end of the segment. The case
@@ -267,9 +267,11 @@ Five-lag penalty: before and after
 The earlier plan split the lags, 0 to +2 to output 1 and -2 to 0 to output 2.
 The model now gives every lag to both errors, forms the penalty of symbol m in
 the slot of m+2 and updates at a lag of 5. The figures below compare the two
-at LANES = 4. "Before" is ``model/`` at commit ea4379d and "after" at the
-five-lag commits, each run as ``python3 model/figures.py --same-stream
---lanes 4`` with the options named in each table.
+at LANES = 4, each run as ``python3 model/figures.py --same-stream --lanes 4``
+with the options named below. "Before" is the model of commit ea4379d, run
+with the figures script of commit a11620d and with the ``release`` argument
+of ``decorrelation_beats`` added to its case script. "After" is the model of
+commit 1b687d3.
 
 The same-stream runs use seed 2 and the set-up of the decorrelation case:
 both outputs on the H stream (VH tap 4096 at t = CENTRE_TAP - 2d, VV zero),
@@ -304,8 +306,9 @@ output 1 on H and output 2 on V, and the largest sum at the end (1.6e7 to
 
 Neither model brings both outputs into DD within 24,000 symbols from these
 starts, so that criterion fails. The outputs sit at about -24 dB, the level
-that CMA alone reaches (see above). Two runs outside the criterion show where the time goes. With PENALTY_SHIFT returned to its
-reset value of 15 after symbol 8,000 (``--release 8000``), output 1 reaches
+that CMA alone reaches (see above). Two runs outside the criterion show where
+the time goes. With PENALTY_SHIFT returned to its reset value of 15 after
+symbol 8,000 (``--release 8000``), output 1 reaches
 DD at 13,800 to 18,400 after the change, but output 2 still does not within
 24,000. Over 48,000 symbols with the same release (``--symbols 48000
 --release 8000 --measured 6000``, a different draw of the noise and data,
@@ -332,7 +335,7 @@ zero, takes 33,000 to 45,000 symbols. Before, two of the five starts ended
 with both outputs on the H stream, one or two symbols apart.
 
 The eight seeds of the main scenario still reach DD within 24,000 symbols
-after the change, at 8,448 to 19,200 against 9,216 to 17,152 before. Their
+after the change, at 8,448 to 19,200 against 9,472 to 17,152 before. Their
 slicer error over the last 2,000 symbols is within 0.5 dB of the earlier
 figure on 13 of the 16 outputs, and 0.6, 0.9 and 1.3 dB worse on output 2 of
 seed 1, output 2 of seed 3 and output 1 of seed 5, so that criterion fails
@@ -349,8 +352,9 @@ slicer error, 32,000 symbols, mean / worst     -31.6 / -31.4 dB     -31.3 / -31.
 largest C at the end of 24,000 symbols         1.1e7 to 2.4e7       1.1e7 to 2.3e7
 =============================================  ===================  ===================
 
-The steady cost of about 0.25 dB is the penalty from chance correlation,
-which now takes five lags on each output where it took three. With
+The steady cost of about 0.25 dB most likely comes from the penalty of
+chance correlation, which now takes five lags on each output where it took
+three. With
 PENALTY_SHIFT 16 (``--penalty-shift 16``, for comparison only, the reset value
 is unchanged) the 24,000-symbol figures are -31.5 dB mean and -30.6 dB worst.
 With the penalty off (``--decorr-off``) output 1 of two seeds never settles
