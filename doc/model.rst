@@ -148,9 +148,10 @@ CMA_SHIFT          13        12 turns the phase faster but leaves the outputs to
                              to pass CONV_THRESHOLD on some seeds, 14 is slower
 DD_SHIFT           10        DD has to finish the acquisition that CMA started, a time
                              constant of about 240 symbols, with negligible excess error
-PENALTY_SHIFT      15        a same-stream penalty of about 70 per rail, while the
-                             penalty from chance correlation over the five lags
-                             stays near 5
+PENALTY_SHIFT      15        a same-stream penalty of about 70 (abs(c) = 2,750 at
+                             abs(C) = 1.8e8, times an output of rms 834, over 2^15),
+                             while the penalty from chance correlation over the five
+                             lags has an rms of 9 to 11
 MODULUS            2435      E[a^4] / E[a^2] per rail at the DD levels, divided by 256
 CONV_THRESHOLD     15200     an unconverged output sums 16,400 +/- 420 per window, a
                              converged one about 6,000
@@ -354,7 +355,8 @@ largest C at the end of 24,000 symbols         1.1e7 to 2.4e7       1.1e7 to 2.3
 
 The steady cost of about 0.25 dB most likely comes from the penalty of
 chance correlation, which now takes five lags on each output where it took
-three. With
+three. Its rms over the last 2,000 symbols rises from 6.7 to 9.0 before to
+8.6 to 10.9 after, close to the ratio sqrt(5/3). With
 PENALTY_SHIFT 16 (``--penalty-shift 16``, for comparison only, the reset value
 is unchanged) the 24,000-symbol figures are -31.5 dB mean and -30.6 dB worst.
 With the penalty off (``--decorr-off``) output 1 of two seeds never settles

@@ -29,7 +29,10 @@ def acquisition(seed, symbols, snr_db=32.0, lanes=4, setup=(), measured=2000):
     rows = analysis.summary(model, y1, y2, streams, first, last)
     start = analysis.correlation_magnitude(model, 255)
     end = max(analysis.correlation_magnitude(model, symbols - 1, lag) for lag in LAGS)
-    return seed, switches, settled, flips, rows, start, end, window_sums(model)
+    penalties = [abs(complex(*entry[key])) for entry in model.trace[first:last]
+                 for key in ("pen1", "pen2") if entry[key] is not None]
+    penalty = float(np.sqrt(np.mean(np.square(penalties))))
+    return seed, switches, settled, flips, rows, start, end, penalty, window_sums(model)
 
 
 def window_sums(model):
@@ -46,14 +49,15 @@ def window_sums(model):
 
 
 def print_acquisition(result):
-    seed, switches, settled, flips, rows, start, end, _ = result
+    seed, switches, settled, flips, rows, start, end, penalty, _ = result
     text = []
     for row in rows:
         text.append(f"out{row['output']}=stream{row['stream']} {row['mse_db']:.1f} dB "
                     f"{row['symbol_errors']}/{row['symbols']} errors")
     print(f"seed {seed}: first DD {switches[0]} / {switches[1]}, settled DD {settled[0]} /"
           f" {settled[1]}, {flips} mode changes, "
-          + ", ".join(text) + f", |C0| {start:.3g} at 255, largest |C| {end:.3g} at end")
+          + ", ".join(text) + f", |C0| {start:.3g} at 255, largest |C| {end:.3g} at end,"
+          f" rms |pen| {penalty:.1f}")
 
 
 def same_stream_run(offset, lanes, symbols=24000, seed=2, release=None):
