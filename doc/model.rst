@@ -270,9 +270,9 @@ The model now gives every lag to both errors, forms the penalty of symbol m in
 the slot of m+2 and updates at a lag of 5. The figures below compare the two
 at LANES = 4, each run as ``python3 model/figures.py --same-stream --lanes 4``
 with the options named below. "Before" is the model of commit ea4379d, run
-with the figures script of commit a11620d and with the ``release`` argument
-of ``decorrelation_beats`` added to its case script. "After" is the model of
-commit 1b687d3.
+with the figures script of commit a11620d (e41455e for the rms penalty) and
+with the ``release`` argument of ``decorrelation_beats`` added to its case
+script. "After" is the model of commit 1b687d3.
 
 The same-stream runs use seed 2 and the set-up of the decorrelation case:
 both outputs on the H stream (VH tap 4096 at t = CENTRE_TAP - 2d, VV zero),
