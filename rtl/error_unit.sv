@@ -204,11 +204,13 @@ module error_unit (
   end
 
   // Mode errors of the last three symbols, entry k mod 3 for symbol k, each
-  // with the modes it was formed in
+  // with the modes it was formed in and its snapshot start
   logic        [1:0]  write_entry;
   logic        [1:0]  read_entry;
   logic signed [11:0] mode_error [3][4];
   logic        [1:0]  entry_cma [3];
+  logic        [2:0]  entry_snapshot;
+  logic               snapshot_judged;
 
   for (genvar entry = 0; entry < 3; entry++) begin : gen_entry
     for (genvar rail = 0; rail < 4; rail++) begin : gen_rail
@@ -233,6 +235,7 @@ module error_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_entry <= '0;
+      entry_snapshot <= '0;
       for (int entry = 0; entry < 3; entry++) begin
         entry_cma[entry] <= 2'b11;
       end
@@ -245,6 +248,7 @@ module error_unit (
         end
       end
       if (product_output) begin
+        entry_snapshot[write_entry] <= snapshot_judged;
         write_entry <= (write_entry == 2'd2) ? 2'd0 : write_entry + 2'd1;
       end
     end
@@ -333,18 +337,15 @@ module error_unit (
     end
   end
 
-  // The snapshot starts from the window end itself, not from its error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_first <= 1'b0;
-      snapshot_start <= 1'b0;
-    end else begin
-      if (product_last & ~product_output) begin
-        snapshot_first <= judge & mode_next & below_conv;
-      end
-      snapshot_start <= product_last & product_output & judge & snapshot_first & mode_next & below_conv;
+    end else if (product_last & ~product_output) begin
+      snapshot_first <= judge & mode_next & below_conv;
     end
   end
+
+  assign snapshot_judged = judge & snapshot_first & mode_next & below_conv;
 
   // Penalty and total error. The decorrelator sends penalties from the first
   // slot on, and those of its first two slots belong to symbols -2 and -1, so
@@ -437,9 +438,11 @@ module error_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_valid <= 1'b0;
+      snapshot_start <= 1'b0;
       symbol_done <= 1'b0;
     end else begin
       err_valid <= penalty_used & penalty_output;
+      snapshot_start <= penalty_used & penalty_output & entry_snapshot[read_entry];
       symbol_done <= penalty_valid & penalty_output;
     end
   end
