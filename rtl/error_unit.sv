@@ -248,7 +248,11 @@ module error_unit (
         end
       end
       if (product_output) begin
-        entry_snapshot[write_entry] <= snapshot_judged;
+        for (int entry = 0; entry < 3; entry++) begin
+          if (write_entry == 2'(entry)) begin
+            entry_snapshot[entry] <= snapshot_judged;
+          end
+        end
         write_entry <= (write_entry == 2'd2) ? 2'd0 : write_entry + 2'd1;
       end
     end
@@ -360,6 +364,7 @@ module error_unit (
 
   logic signed [11:0] read_error [4];
   logic        [1:0]  read_cma;
+  logic               read_snapshot;
 
   // Entry read by an explicit case, so no index falls outside the three
   always_comb begin
@@ -367,14 +372,17 @@ module error_unit (
       2'd1: begin
         read_error = mode_error[1];
         read_cma = entry_cma[1];
+        read_snapshot = entry_snapshot[1];
       end
       2'd2: begin
         read_error = mode_error[2];
         read_cma = entry_cma[2];
+        read_snapshot = entry_snapshot[2];
       end
       default: begin
         read_error = mode_error[0];
         read_cma = entry_cma[0];
+        read_snapshot = entry_snapshot[0];
       end
     endcase
   end
@@ -442,7 +450,7 @@ module error_unit (
       symbol_done <= 1'b0;
     end else begin
       err_valid <= penalty_used & penalty_output;
-      snapshot_start <= penalty_used & penalty_output & entry_snapshot[read_entry];
+      snapshot_start <= penalty_used & penalty_output & read_snapshot;
       symbol_done <= penalty_valid & penalty_output;
     end
   end

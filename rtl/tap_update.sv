@@ -74,8 +74,6 @@ module tap_update
 
   localparam int LANE_BITS = $clog2(LANES);
 
-  localparam logic [1:0] SNAPSHOT_SUBFILTER = 2'd2;
-
   localparam logic [1:0] SOURCE_DATA = 2'd0;
   localparam logic [1:0] SOURCE_COPY = 2'd1;
   localparam logic [1:0] SOURCE_SNAPSHOT = 2'd2;
@@ -259,11 +257,11 @@ module tap_update
     assign update_delta_next = '0;
   end
 
-  // Snapshot: word i of every bank as read for symbol n+3+i, written to its
-  // saved place in frame phase 4 of the following frame. A window end n has
-  // n mod 4 = 3, and its start arrives after slot n has begun and before slot
-  // n+3, so the copy begins at the next slot of subfilter 2.
+  // Snapshot: word i of every bank as read for symbol n+5+i, written to its
+  // saved place in frame phase 4 of the following frame. The copy begins in
+  // the slot whose update takes the error of the window end n.
   logic       snapshot_armed;
+  logic [1:0] snapshot_subfilter;
   logic       copy_active;
   logic [2:0] copy_word;
   logic       snapshot_pending;
@@ -275,6 +273,7 @@ module tap_update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_armed <= 1'b0;
+      snapshot_subfilter <= '0;
       copy_active <= 1'b0;
       copy_word <= '0;
       snapshot_capture <= 1'b0;
@@ -282,14 +281,16 @@ module tap_update
       snapshot_word <= '0;
       snapshot_taken <= 1'b0;
     end else begin
-      if (snapshot_start && !snapshot_armed && !copy_active && !snapshot_pending) begin
+      if (err_valid && snapshot_start && !snapshot_armed && !copy_active && !snapshot_pending) begin
         snapshot_armed <= 1'b1;
-      end else if (slot_start && snapshot_armed && next_subfilter == SNAPSHOT_SUBFILTER) begin
+        snapshot_subfilter <= error_subfilter;
+      end else if (slot_start && snapshot_armed && next_subfilter == snapshot_subfilter) begin
         snapshot_armed <= 1'b0;
+      snapshot_subfilter <= '0;
       end
 
       if (slot_start) begin
-        if (snapshot_armed && next_subfilter == SNAPSHOT_SUBFILTER) begin
+        if (snapshot_armed && next_subfilter == snapshot_subfilter) begin
           copy_active <= 1'b1;
           copy_word <= '0;
         end else if (copy_active && copy_word == 3'(TAP_WORDS - 1)) begin
@@ -466,9 +467,9 @@ module tap_update
   assert property (@(posedge clk) disable iff (!rst_n)
     slot_start |-> !startup);
 
-  // Snapshot start between slot n and slot n+3 of its window end n
+  // Snapshot start with the window end's error, which comes before slot n+5
   assert property (@(posedge clk) disable iff (!rst_n)
-    snapshot_start |-> slot_subfilter != SNAPSHOT_SUBFILTER && !(slot_start && next_subfilter == SNAPSHOT_SUBFILTER));
+    snapshot_start |-> err_valid && !(slot_start && next_subfilter == error_subfilter));
 
   // Error of symbol n-5 in before slot n
   assert property (@(posedge clk) disable iff (!rst_n)
