@@ -16,6 +16,11 @@ BUFFER = re.compile(r"^sg13g2_(buf|inv)_")
 PHYSICAL = re.compile(r"^sg13g2_(fill|decap)")
 ANTENNA = re.compile(r"^sg13g2_antenna")
 TIE = re.compile(r"^sg13g2_tie")
+HOLD = re.compile(r"^hold[_0-9]")
+
+DEF_NETS = re.compile(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS", re.M | re.S)
+DEF_NET = re.compile(r"^\s*-\s+(\S+)(.*?);", re.M | re.S)
+DEF_CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def cell_class(master, lef_class):
@@ -26,6 +31,27 @@ def cell_class(master, lef_class):
         if pattern.match(master):
             return name
     return "logic"
+
+
+def clock_instances(path):
+    """Instances with a pin on a net that the DEF marks USE CLOCK"""
+    with open(path) as handle:
+        text = handle.read()
+    section = DEF_NETS.search(text)
+    if not section:
+        raise CheckError(f"{path}: no NETS section")
+    found = set()
+    clock_nets = 0
+    for _, body in DEF_NET.findall(section.group(2)):
+        if not re.search(r"\+\s*USE\s+CLOCK\b", body):
+            continue
+        clock_nets += 1
+        for instance, _ in DEF_CONNECTION.findall(body):
+            if instance != "PIN":
+                found.add(instance.replace("\\", ""))
+    if clock_nets == 0:
+        raise CheckError(f"{path}: no net marked USE CLOCK")
+    return found
 
 
 def read_list(path):
@@ -47,6 +73,7 @@ def main():
     args = parser.parse_args()
 
     source_path = args.verilog or args.def_file
+    on_clock = set()
     try:
         removed = set(read_list(args.removed))
         if not removed:
@@ -58,6 +85,7 @@ def main():
             instances = list(flat_instances(modules, top_module(modules, args.top)))
         else:
             instances = read_def_components(args.def_file)
+            on_clock = clock_instances(args.def_file)
     except (CheckError, OSError) as error:
         print(f"cell usage: {error}")
         print("CELL USAGE ERROR: the inputs could not be read")
@@ -66,10 +94,16 @@ def main():
         print("CELL USAGE ERROR: no instances in " + source_path)
         return 2
 
-    # Count by master
+    # Count by master, with the clock tree and hold buffers apart
     counts = {}
-    for _, master in instances:
+    tree = {}
+    hold = {}
+    for name, master in instances:
         counts[master] = counts.get(master, 0) + 1
+        if BUFFER.match(master) and name in on_clock:
+            tree[master] = tree.get(master, 0) + 1
+        elif BUFFER.match(master) and HOLD.match(name):
+            hold[master] = hold.get(master, 0) + 1
     unknown = sorted(master for master in counts if master not in sizes)
     if unknown:
         print(f"cell usage: no LEF size for {', '.join(unknown)}")
@@ -98,10 +132,16 @@ def main():
     plain_flops = totals.get("flop", [0])[0]
 
     lines = [f"Cell usage of {source_path}", ""]
-    lines.append(f"{'class':<11} {'master':<34} {'count':>7} {'area um2':>12}")
+    lines.append(f"{'class':<11} {'master':<34} {'count':>7} {'tree':>6} {'hold':>6} {'area um2':>12}")
     for kind, master, count, area in rows:
         mark = "  REMOVED" if master in removed else ("  NOT IN LIST" if master not in allowed else "")
-        lines.append(f"{kind:<11} {master:<34} {count:>7} {area:>12.1f}{mark}")
+        lines.append(f"{kind:<11} {master:<34} {count:>7} {tree.get(master, 0):>6} {hold.get(master, 0):>6} "
+                     f"{area:>12.1f}{mark}")
+    lines.append("")
+    lines.append("Removed cells")
+    lines.append(f"{'master':<34} {'count':>7}")
+    for master in sorted(removed):
+        lines.append(f"{master:<34} {counts.get(master, 0):>7}")
     lines.append("")
     lines.append(f"{'class':<11} {'instances':>9} {'area um2':>12}")
     for kind in sorted(totals):
@@ -112,6 +152,9 @@ def main():
     lines.append(f"macro area             {macro_area:.1f} um2")
     lines.append(f"scan flops             {scan_flops}")
     lines.append(f"non-scan flops         {plain_flops}")
+    if args.def_file:
+        lines.append(f"clock tree buffers     {sum(tree.values())}")
+        lines.append(f"hold buffers           {sum(hold.values())}")
     lines.append(f"removed-cell instances {sum(count for _, count in banned)}")
     lines.append(f"cells outside the list {sum(count for _, count in outside)}")
 
@@ -124,6 +167,8 @@ def main():
         failures.append("no flops at all")
     if args.scan and scan_flops == 0:
         failures.append("no scan flops")
+    if args.def_file and not tree:
+        failures.append("no clock tree buffer found")
     if args.scan and plain_flops:
         failures.append(f"{plain_flops} flops are not scan flops")
     lines.append("")
