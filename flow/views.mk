@@ -26,16 +26,20 @@ VIEWS_SDC_CORNER := slow_1p08V_125C
 views_libs = $(LIB_DIR)/sg13g2_stdcell_$(1).lib \
 	$(foreach sram,$(PNR_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(VIEWS_SRAM_CORNER.$(1)).lib)
 
-VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v \
 	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/cell_usage.rpt
-VIEWS_CHECKS := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/check/model_$(corner).rpt \
+VIEWS_CHECKS := $(addprefix $(VIEWS_DIR)/check/,gds.rpt abstract.rpt supplies.rpt spef.rpt usage.rpt) \
+	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/check/model_$(corner).rpt \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/check/netlist_$(corner).$(mode).rpt))
 VIEWS_FLAT := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/check/flat_$(corner).txt)
+VIEWS_PINS := $(VIEWS_DIR)/check/layout_pins.txt
+VIEWS_LEFS := $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS)
 
 VIEWS_INPUTS := $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).gds \
 	flow/views.tcl flow/views_abstract.tcl flow/views_constraints.tcl \
-	flow/views_check_model.tcl flow/views_check_netlist.tcl \
+	flow/views_check_model.tcl flow/views_check_netlist.tcl flow/views_check_abstract.tcl \
+	flow/views_check_supplies.tcl flow/views_check_gds.py flow/views_check_spef.py flow/views_check_usage.py \
 	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl \
 	$(foreach corner,$(CORNERS),$(call views_libs,$(corner))) \
 	$(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) $(PNR_RCX_RULES) \
@@ -50,6 +54,9 @@ views_session = mkdir -p $(VIEWS_DIR)/logs && \
 
 views: $(VIEWS_DIR)/passed
 
+# The whole sign-off run hands off the views of the layout it judged
+signoff: views
+
 # Every view is written again when the content of an input changes
 $(VIEWS_DIR)/inputs.sha256: FORCE | $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds
 	$(call checksum,$@,$(VIEWS_INPUTS),$(VIEWS_STAGE) $(ROUTER) $(VIEWS_TOLERANCE))
@@ -57,7 +64,7 @@ $(VIEWS_DIR)/inputs.sha256: FORCE | $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).gds
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_DIR)/inputs.sha256
 	cp $(VIEWS_LAYOUT).gds $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_DIR)/inputs.sha256
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v $(VIEWS_PINS) &: $(VIEWS_DIR)/inputs.sha256
 	$(call views_session,flow/views_abstract.tcl,abstract,VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_LAYOUT).odb)
 
 # The timing models are written from the functional constraints without
@@ -82,8 +89,33 @@ $(VIEWS_DIR)/cell_usage.rpt: $(VIEWS_DIR)/inputs.sha256
 		> $(VIEWS_DIR)/logs/cell_usage.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/cell_usage.log; exit 1; }
 	cp $(VIEWS_DIR)/work/cell_usage.rpt $@
 
-# The abstract and each timing model read back, with the model's output
-# arrivals in a wrapper of one instance held to the flat layout's
+# $(call views_check,REPORT,COMMAND)
+views_check = $(2) > $(1).log 2>&1 || { grep -E '^FAIL|Error|Traceback' $(1).log | head -n 20; exit 1; }; mv $(1).log $(1)
+
+# The GDS is the file that sign-off's DRC and LVS read, held to the DEF
+$(VIEWS_DIR)/check/gds.rpt: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_PINS) signoff/$(TOP).toml
+	$(call views_check,$@,$(PYTHON_LAYOUT) flow/views_check_gds.py --gds $< --signoff signoff/$(TOP).toml \
+		--def $(VIEWS_LAYOUT).def --pins $(VIEWS_PINS))
+
+$(VIEWS_DIR)/check/abstract.rpt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_PINS)
+	$(call views_check,$@,CHECK_REFERENCE=$(VIEWS_PINS) CHECK_TECH_LEF=$(PNR_TECH_LEF) CHECK_ABSTRACT=$< \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/views_check_abstract.tcl)
+
+$(VIEWS_DIR)/check/supplies.rpt: $(VIEWS_DIR)/$(TOP)_supplies.v $(VIEWS_PINS)
+	$(call views_check,$@,CHECK_REFERENCE=$(VIEWS_PINS) CHECK_LEFS='$(VIEWS_LEFS)' CHECK_NETLIST=$< \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/views_check_supplies.tcl)
+
+$(VIEWS_DIR)/check/spef.rpt: $(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+	$(call views_check,$@,python3 flow/views_check_spef.py --design $(TOP) \
+		--spef $(foreach corner,$(CORNERS),$(corner)=$(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+		--scale $(foreach corner,$(CORNERS),$(corner)=$(VIEWS_CAPACITANCE_SCALE.$(corner))))
+
+$(VIEWS_DIR)/check/usage.rpt: $(VIEWS_DIR)/cell_usage.rpt $(VIEWS_DIR)/$(TOP).v
+	$(call views_check,$@,python3 flow/views_check_usage.py --report $< --netlist $(VIEWS_DIR)/$(TOP).v \
+		--removed flow/library/removed_cells.txt)
+
+# Each timing model read back, with its output arrivals in a wrapper of one
+# instance held to the flat layout's
 $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/check/flat_%.txt \
 		$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_func.sdc
 	CHECK_CORNER=$* CHECK_WORK=$(VIEWS_DIR)/work CHECK_TOLERANCE=$(VIEWS_TOLERANCE) \
@@ -95,15 +127,17 @@ $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/check/fla
 
 # The netlist with each corner's parasitics and each mode's constraints, in
 # the timer alone; the stem is CORNER.MODE
-$(VIEWS_DIR)/check/netlist_%.rpt: $(VIEWS)
+$(VIEWS_DIR)/check/netlist_%.rpt: $(VIEWS) $(VIEWS_PINS)
 	CHECK_CORNER=$(basename $*) CHECK_MODE=$(patsubst .%,%,$(suffix $*)) \
 		CHECK_LIBS='$(call views_libs,$(basename $*))' CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 		CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(basename $*).spef CHECK_SDC=$(VIEWS_DIR)/$(TOP)$(subst .,_,$(suffix $*)).sdc \
+		CHECK_REFERENCE=$(VIEWS_PINS) \
 		sta -no_init -no_splash -exit flow/views_check_netlist.tcl > $@.log 2>&1 \
 		|| { grep -E '^FAIL|Error' $@.log | head -n 20; exit 1; }
 	mv $@.log $@
 
 $(VIEWS_DIR)/passed: $(VIEWS) $(VIEWS_FLAT) $(VIEWS_CHECKS)
 	for view in $(VIEWS); do test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; done
-	grep -h -E '^(abstract|liberty|netlist)' $(VIEWS_CHECKS) | tee $(VIEWS_DIR)/check/summary.rpt
+	grep -h -E '^(gds|abstract|supplies|spef|usage|liberty|netlist)' $(VIEWS_CHECKS) | grep -v ': pass$$' \
+		| tee $(VIEWS_DIR)/check/summary.rpt
 	touch $@

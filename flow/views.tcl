@@ -65,7 +65,44 @@ read_spef $spef
 # would put the slow library's buffer into every arc.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+set model $views_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model.raw
+
+# Model notes
+# The chip needs the reference of the port budgets and the status of the SRAM
+# models, so both go into the library's comment.
+set notes {}
+foreach clock {core_clk tx_clk} {
+  lappend notes [format "%s port budgets count from the mean clock arrival at the registers, %.3f ns after the %s pin" \
+    $clock [mean_clock_arrival $clock] $clock]
+}
+foreach lib $::env(VIEWS_LIBS) {
+  set handle [open $lib]
+  set header [read $handle 4000]
+  close $handle
+  if {![regexp {library\s*\(\s*(RM_\w+)\s*\)} $header -> sram]} {
+    continue
+  }
+  set revision unknown
+  set temperature unknown
+  regexp {revision\s*:\s*([^;\s]+)} $header -> revision
+  regexp {nom_temperature\s*:\s*([^;\s]+)} $header -> temperature
+  lappend notes "SRAM model $sram, the kit's characterized view, revision $revision, at $temperature C"
+}
+if {[llength $notes] < 3} {
+  error "views: no SRAM Liberty among $::env(VIEWS_LIBS)"
+}
+set raw [open $model.raw]
+set text [read $raw]
+close $raw
+file delete $model.raw
+set comment "Routed block at $corner with its clock tree. [join $notes {. }]."
+if {![regsub {comment : "[^"]*";} $text "comment : \"$comment\";" text]} {
+  error "views: the timing model has no comment attribute"
+}
+set out [open $model w]
+puts -nonewline $out $text
+close $out
 
 # Flat arrivals at the outputs
 # The model's delay arcs carry no derate, so the arrivals that the check

@@ -1,4 +1,4 @@
-# Abstract and timing model read back, and one instance of the block timed
+# Timing model read back, with one instance of the block timed
 
 set design grundy_xpic
 set corner $::env(CHECK_CORNER)
@@ -32,80 +32,40 @@ if {[llength $bits] == 0} {
   error "no ports found in $::env(CHECK_NETLIST)"
 }
 
-# Abstract
+# The wrapper links against the abstract
 read_lef $::env(CHECK_TECH_LEF)
 read_lef $::env(CHECK_ABSTRACT)
-set master [[ord::get_db] findMaster $design]
-if {$master eq "NULL"} {
-  error "$::env(CHECK_ABSTRACT) has no macro $design"
-}
-if {[$master getType] ne "BLOCK"} {
-  fail "abstract: class [$master getType], not BLOCK"
-}
-set width [$master getWidth]
-set height [$master getHeight]
-
-set signal_pins {}
-set supply_pins {}
-foreach mterm [$master getMTerms] {
-  set name [$mterm getName]
-  set layers {}
-  foreach mpin [$mterm getMPins] {
-    foreach box [$mpin getGeometry] {
-      lappend layers [[$box getTechLayer] getName]
-    }
-  }
-  set layers [lsort -unique $layers]
-  if {[$mterm getSigType] in {POWER GROUND}} {
-    if {$layers ne "TopMetal1"} {
-      fail "abstract: supply pin $name on {$layers}, not on TopMetal1 alone"
-    }
-    lappend supply_pins $name
-  } else {
-    if {[llength $layers] == 0} {
-      fail "abstract: pin $name has no shape"
-    }
-    lappend signal_pins $name
-  }
-}
-if {[lsort $supply_pins] ne {VDD VSS}} {
-  fail "abstract: supply pins are {$supply_pins}, not VDD and VSS"
-}
-foreach bit $bits {
-  if {$bit ni $signal_pins} {
-    fail "abstract: no pin for port $bit"
-  }
-}
-foreach pin $signal_pins {
-  if {$pin ni $bits} {
-    fail "abstract: pin $pin is not a port of the netlist"
-  }
-}
-
-# Every layer from Metal1 to Metal5 blocked over the whole block, TopMetal1 left open
-set blocked {}
-foreach box [$master getObstructions] {
-  set layer [[$box getTechLayer] getName]
-  if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
-    lappend blocked $layer
-  }
-  if {$layer eq "TopMetal1"} {
-    fail "abstract: blockage on TopMetal1"
-  }
-}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  if {$layer ni $blocked} {
-    fail "abstract: $layer is not blocked over the whole block"
-  }
-}
-puts [format "abstract: %.2f x %.2f um, %d signal pins, supply pins on TopMetal1" \
-  [ord::dbu_to_microns $width] [ord::dbu_to_microns $height] [llength $signal_pins]]
 
 # Timing model in a wrapper of one instance
 read_liberty $::env(CHECK_LIBERTY)
 foreach bit $bits {
   if {[get_lib_pins -quiet $design/$bit] eq ""} {
     fail "liberty: no pin for port $bit"
+  }
+}
+set port_names {}
+foreach {direction msb lsb name} $ports {
+  lappend port_names $name
+}
+foreach pin [get_lib_pins -quiet $design/*] {
+  if {[get_name $pin] ni $bits && [get_name $pin] ni $port_names} {
+    fail "liberty: pin [get_name $pin] is not a port"
+  }
+}
+
+# The comment must state the budgets' reference and the SRAM models
+set model [open $::env(CHECK_LIBERTY)]
+set text [read $model]
+close $model
+if {![regexp {comment : "([^"]*)"} $text -> comment]} {
+  set comment ""
+}
+foreach {pattern what} {{core_clk port budgets count from the mean clock arrival} "the core budgets' reference"
+                        {tx_clk port budgets count from the mean clock arrival} "the transmit budgets' reference"
+                        {SRAM model RM_IHPSG13_1P_64x64_c2_bm_bist} "the 64x64 SRAM model"
+                        {SRAM model RM_IHPSG13_1P_256x32_c2_bm_bist} "the 256x32 SRAM model"} {
+  if {[string first $pattern $comment] < 0} {
+    fail "liberty: the comment does not state $what"
   }
 }
 
@@ -199,4 +159,4 @@ puts [format "liberty %s: %d outputs, latest clock to output %.3f ns, model less
 if {[llength $failures] > 0} {
   error "views $corner: [llength $failures] failures"
 }
-puts "views $corner: abstract and timing model pass"
+puts "views $corner: timing model pass"

@@ -10,6 +10,16 @@ foreach lib $::env(CHECK_LIBS) {
 read_verilog $::env(CHECK_NETLIST)
 link_design $design
 
+set reference [open $::env(CHECK_REFERENCE)]
+set expected ""
+regexp -line {^instances (\d+)$} [read $reference] -> expected
+close $reference
+set instances [llength [get_cells *]]
+if {$instances != $expected} {
+  puts "FAIL netlist: $instances instances, the layout has $expected"
+  incr failures
+}
+
 # Parasitics
 # A driver without a load (an SRAM output that nothing reads) has no wire and
 # so no SPEF net, and is not counted.
@@ -32,7 +42,16 @@ foreach line [split $report \n] {
 }
 incr failures $unannotated
 
-# Constraints must read without a warning
+# Constraints must stand alone and read without a warning
+set constraints [open $::env(CHECK_SDC)]
+set text [read $constraints]
+close $constraints
+foreach line [split $text \n] {
+  if {[regexp {^\s*source\M|\mat_mean_arrival\M|\mmean_clock_arrival\M} $line]} {
+    puts "FAIL sdc: needs a helper script: [string trim $line]"
+    incr failures
+  }
+}
 sta::redirect_string_begin
 set read_failed [catch {read_sdc $::env(CHECK_SDC)} message]
 set log [sta::redirect_string_end]
