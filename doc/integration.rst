@@ -1,191 +1,339 @@
 Grundy-XPIC integration notes
 =============================
 
-Grundy-XPIC is handed to chip integration as one hard block, ``grundy_xpic``,
-routed on Metal1 to Metal5 with its supply pins on TopMetal1. TopMetal2 is
-left free for the chip. This page gives what the chip needs to place, feed,
-clock and time the block. The ports and registers are in the interface
-description, the floorplan and clock tree in the floorplan document.
+Grundy-XPIC is handed to the chip as one hard block, ``grundy_xpic``, with
+four lanes and seven SRAMs. It is routed on Metal1 to Metal5, its supply pins
+are TopMetal1 straps, and TopMetal2 is left to the chip. The receive stream
+enters on the west edge, the separated symbols leave on the east edge, and the
+transmit framer's 128-bit bus crosses the middle third from the framer on the
+north side to the modulator on the south side. This page gives what the chip
+needs to place, feed, clock, test and time the block. The ports and registers
+are described in the interface document, the floorplan and clock tree in the
+floorplan document.
 
-Views
------
-
-``make views`` writes the hand-off set to ``build/views`` from the routed
-database, which is ``7_eco`` once the ECO stage has made one and ``6_final``
-before that. The target reruns only when the content of one of its inputs
-changes.
-
-=====================================  ==================================================
-file                                   contents
-=====================================  ==================================================
-``grundy_xpic.gds``                    layout, merged with the kit's cell and SRAM layouts
-``grundy_xpic.lef``                    abstract: outline, pins, blockages on Metal1 to
-                                       Metal5, supply straps on TopMetal1 as pins
-``grundy_xpic_CORNER.lib``             timing model at each corner (slow_1p08V_125C,
-                                       typ_1p20V_25C, fast_1p32V_m40C)
-``grundy_xpic.v``                      routed netlist, scan chains stitched
-``grundy_xpic_CORNER.spef``            parasitics at each corner
-``grundy_xpic_func.sdc``,              constraints of both modes, written out flat
-``grundy_xpic_shift.sdc``
-``cell_usage.rpt``                     cells by master, with no cell removed from the
-                                       restricted list
-=====================================  ==================================================
-
-Each corner gets a timer session of its own, with only that corner's cell and
-SRAM Liberty loaded (the SRAMs' fast view is ``fast_1p32V_m55C``), because a
-model written with several corners loaded can take the slow clock-to-output
-at every corner. The parasitics are extracted with the platform's IHP rules
-and every via takes the technology LEF's resistance per cut (20 ohm on Via1
-to Via4). The database itself still holds the 2 ohm of the platform's
-``setRC.tcl``, which would put a tenth of the via resistance into the SPEF.
-Max and min RC are made the way sign-off makes them, from the nominal
-extraction with every capacitance scaled by 1.12 (slow) or 0.88 (fast) and
-the resistance unchanged. The SPEF at the typical corner comes within 0.4% of
-sign-off's own extraction in total resistance and 2.4% in total capacitance.
-
-The models are written from the functional constraints without their
-``set_driving_cell`` line, which would add the slow library's input buffer to
-every arc. Note that a model holds the block's clock tree in separate clock
-tree arcs, so the chip must time it with propagated clocks. With an ideal
-clock the clock-to-output comes out short by the tree's insertion delay
-(2.0 ns at the slow corner). The delay arcs carry no OCV derate, while the
-setup and hold arcs include the block's own 5%.
-
-The constraint files are the committed ones read on the routed block and
-written out flat, so they need no helper script. Each port budget names the
-register nearest the mean clock arrival at the slow corner as its reference
-pin.
-
-Checks
-~~~~~~
-
-Every view is read back before the target passes:
-
-- The abstract is read with the technology LEF in OpenROAD. It must be a
-  block with a pin for every port of the netlist, VDD and VSS on TopMetal1
-  alone, Metal1 to Metal5 blocked over the whole block and no TopMetal1
-  blockage.
-- Each model is read in OpenROAD under a wrapper that holds one instance of
-  the block, with the functional clocks and output loads. Every output's late
-  and early arrival must lie within 30 ps of the flat layout's at the same
-  corner, taken from the session that wrote the model.
-- The netlist is read in OpenSTA with each corner's SPEF and each mode's
-  constraints. Every driver with a load must have parasitics, and the
-  constraints must read without a warning.
-
-On the present layout (``7_eco``):
-
-================  ===============  ================  ============  ============
-corner            clock-to-output  model less        func setup /  shift setup /
-                  latest           flat, worst       hold          hold
-================  ===============  ================  ============  ============
-slow_1p08V_125C   3.688 ns         +0.002 ns         +0.590 /      +33.447 /
-                                                     +0.229 ns     +0.229 ns
-typ_1p20V_25C     2.269 ns         0.000 ns          +2.593 /      +34.916 /
-                                                     +0.115 ns     +0.115 ns
-fast_1p32V_m40C   1.474 ns         0.000 ns          +3.067 /      +35.067 /
-                                                     +0.043 ns     +0.043 ns
-================  ===============  ================  ============  ============
-
-The slack columns only show that the views time together. They are not the
-sign-off figures, which sign-off takes with its own extraction and picks each
-reference pin at every corner.
-
-The checks were seen to fail on three bad inputs:
-
-====================================================  ==============================================
-bad input                                             result
-====================================================  ==============================================
-slow model given as the fast one                      FAIL, 378 arrivals about 2 ns off (3.457 ns in
-                                                      the model against 1.396 ns at
-                                                      ``m_axis_tdata[0]``)
-abstract written without taking out the TopMetal1     FAIL, blockage on TopMetal1
-blockage
-``m_axis_tready`` misspelt in the functional SDC      FAIL, 3 warnings while reading it
-====================================================  ==============================================
+Layout figures of the four-lane block come from its final run. Until that run
+is made they stand here as placeholders in square brackets, such as
+``[FINAL: die width, from grundy_xpic.lef]``, each naming the figure and the
+report that gives it. The limits and rules on this page do not depend on the
+lane count.
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 1.6:1 along west-east (the die size is in the
-floorplan document). It is placed unrotated, or mirrored about the
-north-south axis only if the transmit bus order is mirrored with it. The
-receive stream and the core clock and reset enter on the west edge, the
-output stream leaves on the east edge, and the transmit bus crosses the
-middle third from the north edge to the south edge with bit 0 at the west end
-of each. The framer's pins must keep that order, so the bus needs no
-crossing in the chip's routing.
+The block is a rectangle of 1.6:1 along west-east,
+``[FINAL: die width x height in um, from grundy_xpic.lef]``. It is placed
+unrotated. A mirror about the north-south axis is possible only if the
+framer and the modulator mirror their bus order with it.
 
-The chip may route over the block on TopMetal2 only. The abstract blocks
-Metal1 to Metal5 over the whole block. On TopMetal1 it holds only the supply
-straps, as pins, and no blockage, so that the chip's vias can land on them.
+Every signal pin is a Metal3 shape on the west and east edges or a Metal4
+shape on the north and south edges, on the outline.
+
+=====  ======  ==========================================  ==============================================  ======================
+edge   layer   ports                                       order                                           faces
+=====  ======  ==========================================  ==============================================  ======================
+north  Metal4  ``tx_rst_n``, ``scan_tx_in``,               west to east: ``tx_rst_n``, ``scan_tx_in``,     transmit framer
+               ``tx_bus_in[127:0]``, ``tx_clk``            bit 0 to bit 127, in the middle third;
+                                                           ``tx_clk`` between bits 63 and 64
+south  Metal4  ``scan_tx_out``, ``tx_bus_out[127:0]``      west to east: ``scan_tx_out``, bit 0 to         modulator
+                                                           bit 127, each bit straight below the same
+                                                           bit of ``tx_bus_in``
+west   Metal3  ``core_clk``, ``core_rst_n``, ``scan_en``,  around the middle of the edge; the stream       receive stream source
+               ``test_mode``, ``s_axis_*``                 bits are placed for wire length, not in bit
+                                                           order
+west   Metal3  ``scan_in[7:0]``, ``scan_out[7:0]``         spread along the edge, chain 0 southmost,       test controller
+                                                           ``scan_out[i]`` just south of ``scan_in[i]``
+east   Metal3  ``m_axis_*``                                around the middle of the edge, placed for       output stream sink
+                                                           wire length
+=====  ======  ==========================================  ==============================================  ======================
+
+The bus takes the middle third less 10 um at each end, so its pitch is a third
+of the core width less 20 um, over 128 bits,
+``[FINAL: bus pin pitch in um, from grundy_xpic.lef]``. Both bus edges keep
+bit 0 at the west end, which is the framer's and the modulator's own order, so
+the bus needs no crossing in the chip's routing. The exact place of every pin
+is in the abstract.
+
+Every pin carries its antenna figures in the abstract (gate area on inputs,
+diffusion area on outputs, and the partial metal area inside the block), so
+the chip's antenna check sees the gates and drivers behind the pins.
+
+Layers and keep-outs
+--------------------
+
+==============  ================================================================
+layer           over the block
+==============  ================================================================
+Metal1-Metal5   the block's own, blocked over the whole outline
+TopMetal1       the block's supply straps, each a pin and a blockage. The chip
+                must not route on TopMetal1 over the block.
+TopMetal2       free for the chip, which runs its supply mesh here
+==============  ================================================================
+
+Nothing of the chip may be placed inside the outline. The block keeps its own
+cells two rows (7.56 um) inside its north and south edges and 25 sites
+(12 um) inside its west and east edges, so it needs no halo outside the
+outline.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are TopMetal1 straps running north-south across the whole
-core. The core straps come in VDD and VSS pairs about 80 um apart, and every
-upright SRAM gets one strap over each of its supply windows, so there are 27
-VDD and 23 VSS straps. The chip feeds them from its TopMetal2 straps, which
-run west-east over the block and join each TopMetal1 strap of the same net
-where they cross.
+core: pairs of 3.2 um straps about 80 um apart, plus one 6 um strap over each
+supply window of every upright SRAM. There are
+``[FINAL: VDD and VSS strap counts, from build/views/check/abstract.rpt]``.
 
-The specification allows 3% static drop per rail. In a hierarchy the drops
-add, so the 3% is shared between the chip's grid and the block's. The block's
-share is measured with the block fed only at the crossings of a TopMetal2 mesh
-of VDD and VSS straps every 100 um (pairs 50 um apart), which the chip must
-provide at that pitch or finer. We place the VDD lines at y = 50, 150, ...,
-1050 um and the VSS lines at y = 100, 200, ..., 1000 um in block
-coordinates, which gives 297 VDD and 230 VSS feed points. They are derived
-from the routed DEF and stand in the ``[power]`` table of the sign-off
-configuration.
+The chip feeds the straps from a TopMetal2 mesh that runs west-east over the
+block, VDD and VSS straps each every 100 um with the pairs 50 um apart, and a
+via wherever a chip strap crosses a block strap of its own net. In block
+coordinates the VDD lines lie at y = 50, 150, 250 um and on, and the VSS lines
+at y = 100, 200, 300 um and on. The block's drop was measured with the supply
+fed only at these crossings, so the chip must provide this mesh or a finer
+one. The feed points are derived from the routed DEF by
+``flow/feed_points.py`` (``make feed-points``), which gives
+``[FINAL: number of VDD and VSS feed points, from make feed-points]``.
 
-Sign-off's power and drop groups (``signoff run signoff/grundy_xpic.toml
---only power,ir``) gave these figures on ``6_final`` at the typical corner,
-with 71.9 mW from the workload:
+The specification allows 3% static drop per rail. The chip's and the block's
+drops add, so the 3% is shared between them:
 
-=====================================  ========================================
-feed points                            worst static drop
-=====================================  ========================================
-every TopMetal1 pin shape              1.75 mV (0.15%)
-TopMetal2 crossings, 100 um pitch      1.85 mV (0.15%) on VSS, 1.70 mV on VDD
-=====================================  ========================================
+=========================================  ====================================================================
+figure                                     value
+=========================================  ====================================================================
+power on the workload, typical corner      ``[FINAL: power_mw, from the power group of build/signoff/report.json]``
+worst static drop in the block             ``[FINAL: ir_drop_pct and ir_drop_mv, from the ir group of
+                                           build/signoff/report.json]``
+left to the chip's grid                    3% less the block's drop, ``[FINAL: 3 - ir_drop_pct]``
+=========================================  ====================================================================
 
-The first row is the earlier sign-off run, which fed the straps over their
-whole length. The worst point lies near the north edge of the middle third (x = 830 um,
-y = 1058 um), in the 85 um of strap above the last VSS line. The block takes
-0.15% of the 3%, and the remaining 2.85% is the chip's.
+Current density is not judged at block level, and the drop was taken with an
+ideal mesh at the crossings, so the chip's own grid resistance comes out of
+its share.
 
-Clocks and resets
------------------
+Clocks
+------
 
-======================  ==========  ===========  ==================================
-clock                   functional  scan shift   reaches
-======================  ==========  ===========  ==================================
-``core_clk``            140 MHz     25 MHz       the equalizer and all six SRAMs
-``tx_clk``              125 MHz     25 MHz       the two transmit bus stages
-======================  ==========  ===========  ==================================
+==============  =======================  ===========  ==========  =============  ============  ==============================
+clock           pin                      functional   shift       setup          hold          reaches
+                                                                  uncertainty    uncertainty
+==============  =======================  ===========  ==========  =============  ============  ==============================
+``core_clk``    west, middle of the      7.1428 ns    40 ns       0.2 ns         0.05 ns       the equalizer and all seven
+                edge                     (140 MHz)    (25 MHz)                                 SRAMs
+``tx_clk``      north, between bus bits  8.0 ns       40 ns       0.25 ns        0.05 ns       the two bus stages and their
+                63 and 64                (125 MHz)    (25 MHz)                                 reset synchronizer
+==============  =======================  ===========  ==========  =============  ============  ==============================
 
-The clocks are asynchronous to each other, and no signal crosses between
-them inside the block. Both resets are active low and asynchronous at the
-pins. Each is synchronized in its own domain, so the block asserts and
-releases it on a clock edge, and the clock must run while a reset is
-asserted for the block to enter reset. A core reset never disturbs the
-transmit bus and a transmit reset never disturbs the core.
+``tx_clk`` is asynchronous to ``core_clk``, and no signal crosses between
+them inside the block, so the chip needs no relation between the two.
 
-The port budgets count from the mean clock arrival at the block's port
-registers, so the chip's clock tree must deliver ``core_clk`` and ``tx_clk``
-to the block pins with the insertion delay of the block's own tree taken
-into account. The Liberty views include it as clock tree arcs.
+The port budgets (receive inputs 2.9 ns, stream outputs 3.2 ns, bus input
+4.4 ns and output 3.6 ns, all with a minimum of 0) count from the mean clock
+arrival at the block's registers, which lies the block's insertion delay
+after its clock pin. The chip must deliver the clock to the block pin early
+by that delay, so that the block's registers see the same edge as the chip's
+registers they talk to. Any difference comes out of the port budgets. The
+registers at the ports lie within
+``[FINAL: port_skew_ns, from the clocks group of build/signoff/report.json]``
+of the mean at every corner.
+
+====================================  =========  =========  =========  ===============================================
+figure                                slow       typical    fast       from
+====================================  =========  =========  =========  ===============================================
+``core_clk`` insertion delay, pin     [FINAL]    [FINAL]    [FINAL]    the comment of ``grundy_xpic_CORNER.lib``
+to mean register arrival
+``tx_clk`` insertion delay            [FINAL]    [FINAL]    [FINAL]    the comment of ``grundy_xpic_CORNER.lib``
+``core_clk`` skew at the flops        [FINAL]               [FINAL]    ``build/pnr/reports/6_final_clocks.rpt``
+                                                                       (``make cts-report``)
+``tx_clk`` skew at the flops          [FINAL]               [FINAL]    ``build/pnr/reports/6_final_clocks.rpt``
+====================================  =========  =========  =========  ===============================================
+
+For example, with a core insertion delay of 2.0 ns at the slow corner, the
+chip's register that drives ``s_axis_tdata`` should take its edge 2.0 ns after
+the edge reaches the block's ``core_clk`` pin, as the block's registers do.
+Its data must then reach the block pin within 2.9 ns of that edge.
+
+The timing models carry the block's tree in their clock arcs, so the chip must
+time them with propagated clocks. With an ideal clock the
+block's clock-to-output comes out short by the insertion delay.
+
+Resets
+------
+
+Both resets are active low and asynchronous at the pins. In functional mode
+each passes a two-flop synchronizer in its own domain, so a reset takes effect
+on the second rising clock edge after the pin falls and ends on the second
+edge after it rises. The clock must run while a reset is asserted.
+
+==============  ===================================================  ===================================================
+reset           while asserted                                       after release
+==============  ===================================================  ===================================================
+``core_rst_n``  symbols in flight and unsent replies are dropped,    start-up writes the initial taps and clears the
+                every core register takes its reset value,           correlation and history words (about 260 clocks);
+                ``s_axis_tready`` and ``m_axis_tvalid`` are low.     both handshake outputs stay low until it ends.
+                The transmit bus keeps running.
+``tx_rst_n``    both bus stages are cleared and ``tx_bus_out`` is    ``tx_bus_out`` stays low for two more ``tx_clk``
+                low. The core keeps running.                         cycles, then follows ``tx_bus_in`` two cycles late.
+==============  ===================================================  ===================================================
+
+No port accepts a transfer while the logic behind it is in reset. The receive
+port holds ``s_axis_tready`` low through a core reset and the start-up that
+follows it, and the output port holds ``m_axis_tvalid`` low, so
+``m_axis_tready`` is ignored. The bus has no handshake; while the transmit
+domain is in reset its stages hold zero, so nothing on ``tx_bus_in`` is passed
+on.
 
 Test
 ----
 
-``scan_en`` selects shift and opens every clock gate through its test input.
-``test_mode`` takes both reset synchronizers out of the path, so the reset
-pins act on the flops directly while testing. There are eight core chains
-(``scan_in[i]`` to ``scan_out[i]``) on ``core_clk`` and one transmit chain
-(``scan_tx_in`` to ``scan_tx_out``) on ``tx_clk``. The chains never mix
-clocks, because the library keeps no lockup latch. The chain lengths are in
-the floorplan document. In functional mode ``scan_en`` and ``test_mode``
-must be held low.
+Every flop is a scan flop. There are eight core chains on ``core_clk`` and one
+transmit chain on ``tx_clk``, and no chain mixes clocks, because the library
+has no lockup latch.
+
+============  ================  =================  ============  ==============================================
+chain         scan input        scan output        clock         flops
+============  ================  =================  ============  ==============================================
+core 0 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  ``[FINAL: flops per core chain, from
+                                                                 build/pnr/scan_chains.txt]``
+transmit      ``scan_tx_in``    ``scan_tx_out``    ``tx_clk``    258: both bus stages and the two flops of the
+                                                                 transmit reset synchronizer
+============  ================  =================  ============  ==============================================
+
+``scan_en`` high selects shift and opens every clock gate through its test
+input. ``test_mode`` high takes both reset synchronizers out of the path, so
+the reset pins act on the flops directly. Both clocks shift at 25 MHz (40 ns)
+and may shift together. The scan ports have the budgets of the ports beside
+them (``scan_in`` 2.9 ns and ``scan_out`` 3.2 ns on ``core_clk``,
+``scan_tx_in`` 4.4 ns and ``scan_tx_out`` 3.6 ns on ``tx_clk``), since a
+chain's last flop is a functional one. In functional mode the chip must hold
+``scan_en`` and ``test_mode`` low.
+
+Fill and density
+----------------
+
+The block carries filler cells in its rows but no metal fill. Fill is the
+chip's step: the chip fills Metal1 to TopMetal2 over the block against the
+block's GDS, and the kit's density rules are judged on the filled chip. The
+block's DRC ran without the density rules.
+
+Views
+-----
+
+``make views`` writes the hand-off set to ``build/views`` from the routed
+database, ``6_final``, or ``7_eco`` once the ECO stage has made one. ``make
+signoff`` builds the views as well, before its sign-off run. Either target
+reruns a view only when the content of one of its inputs changes.
+
+=================================  ===========================================================
+file                               contents
+=================================  ===========================================================
+``grundy_xpic.gds``                the merged layout that sign-off's DRC and LVS read
+``grundy_xpic.lef``                abstract: outline, signal pins on their layers and edges,
+                                   ``VDD`` and ``VSS`` pins on TopMetal1, blockages over
+                                   Metal1 to Metal5 and over the straps, nothing on TopMetal2
+``grundy_xpic_CORNER.lib``         timing model at slow_1p08V_125C, typ_1p20V_25C and
+                                   fast_1p32V_m40C
+``grundy_xpic.v``                  routed netlist, scan chains stitched, filler cells in
+``grundy_xpic_supplies.v``         the same netlist with every cell's supply pins connected
+``grundy_xpic_CORNER.spef``        parasitics at each corner
+``grundy_xpic_func.sdc``,          constraints of each mode, flat
+``grundy_xpic_shift.sdc``
+``cell_usage.rpt``                 every cell type with its count and area, the clock-tree
+                                   and hold buffers of each, and every removed cell at zero
+=================================  ===========================================================
+
+The GDS also holds the unused cells of the kit's SRAM layouts as top cells of
+their own, beside ``grundy_xpic``, so the chip must name ``grundy_xpic`` when
+it reads the file.
+
+Each timing model is written in a timer session of its own with only its
+corner's cell and SRAM Liberty loaded. With several corners in one session the
+fast model takes the slow clock-to-output, which would hide hold misses at
+the chip. The models are written from the functional constraints without
+their ``set_driving_cell`` line, which would put the slow library's buffer
+into every arc at every corner. Their delay arcs carry no OCV derate, while
+their setup and hold arcs include the block's own 5%. The comment of each
+model states the insertion delay that the port budgets count from and the
+SRAM Liberty it rests on.
+
+The SRAM models are the kit's characterized views at all three corners (the
+64x64 at revision 1.0.4, the 256x32 at revision 1.0.0), not a typical-only or
+abstract model. The kit's fast SRAM view is characterized at -55 C, against
+-40 C for the cells, so fast-corner figures on SRAM paths are estimates.
+
+The parasitics are extracted with the platform's IHP rules, with every via at
+the technology LEF's resistance per cut. The database holds the ten times
+lower via resistance of the platform's ``setRC.tcl``, which the views do not
+use. Max and min RC are made as sign-off makes them, with every capacitance of
+the nominal extraction scaled by 1.12 at the slow corner and 0.88 at the fast
+one, and resistance unchanged.
+
+The constraint files are the committed ones read on the routed block and
+written flat, so they need no helper script. Each port budget names one
+register near the mean clock arrival at the slow corner as its reference pin.
+Sign-off picks that register at every corner, so its figures can differ from
+the flat files' by a few picoseconds.
+
+What was checked
+----------------
+
+Every view is read back by an open tool and held to the routed database
+before ``make views`` passes. A view that does not read fails the target.
+
+==================  =====================  =================================================================
+view                read by                held to
+==================  =====================  =================================================================
+GDS                 KLayout                byte for byte the file in sign-off's ``files.gds``; outline equal
+                                           to the DEF's die; every DEF instance placed, with a layout; a pin
+                                           label for every port; nothing on TopMetal2
+abstract            OpenROAD               size equal to the die; every pin shape on the layout's layer and
+                                           place; supply pins on TopMetal1 alone; every strap a pin and a
+                                           blockage; Metal1 to Metal5 blocked over the whole block; nothing
+                                           on TopMetal2
+timing models       OpenROAD               a pin for every port and no other; the comment's reference and
+                                           SRAM models; every output's late and early arrival, in a wrapper
+                                           of one instance, within 30 ps of the flat layout's at that corner
+netlist             OpenSTA                instance count equal to the layout's; linked with each corner's
+                                           Liberty
+netlist with        OpenROAD               instance count equal to the layout's; every supply pin on ``VDD``
+supplies                                   or ``VSS``
+SPEF                OpenSTA, and a parser  every driver with a load annotated; the slow and fast capacitance
+                                           1.12 and 0.88 times the typical, with equal resistance and nets
+SDC                 OpenSTA                no ``source`` line or helper call; read without a warning with
+                                           each corner's SPEF
+cell usage          parser                 each master's count equal to the netlist view's; every removed
+                                           cell listed at zero
+==================  =====================  =================================================================
+
+Each check was seen to fail on a bad input, on the three-lane development
+layout (``make views`` on commit 41629a2, ``6_final``):
+
+====================================================  ==================================================================
+bad input                                             result
+====================================================  ==================================================================
+GDS copy with one TopMetal2 box                       FAIL, differs from the judged file, 1 shape on TopMetal2
+abstract without the TopMetal1 strap blockages        FAIL, each of the 50 straps has no TopMetal1 blockage
+slow model given as the fast one                      FAIL, 378 arrivals about 2 ns off (3.457 ns in the model against
+                                                      1.396 ns at ``m_axis_tdata[0]``)
+plain netlist given as the one with supplies          FAIL, 247,366 supply pins off their nets, no ``VDD`` or ``VSS``
+                                                      port
+typical SPEF given as the slow one                    FAIL, capacitance 1.0000 of the typical, not 1.12
+committed ``func.sdc`` given as the flat file         FAIL, needs a helper script (it sources ``interfaces.sdc``)
+netlist with one ``buf_2`` made ``buf_1``             FAIL, ``sg13g2_buf_1`` 0 in the report and 1 in the netlist
+DEF with one clock-tree ``buf_2`` made ``buf_1``      cell-usage report FAIL, ``sg13g2_buf_1`` listed with 1 instance
+====================================================  ==================================================================
+
+On the same layout the views' SPEF differs from sign-off's own extraction
+(``signoff run --only slack``) by +2.40% in total capacitance and -0.39% in
+total resistance at each of the three corners.
+
+Not checked at block level
+--------------------------
+
+- Timing of the block inside the chip. Only the models' output arrivals were
+  compared with the flat layout, and their input setup and hold arcs were not.
+- Antennas on nets that cross the block's edge, which only the chip's check
+  can see.
+- Static drop with the chip's real grid. The figure above assumes an ideal
+  TopMetal2 mesh at the stated pitch, and current density was not judged.
+- A chip's vias landing on the TopMetal1 strap pins under their blockages,
+  which was not tried in a chip-level flow.
+- Density, which is the chip's after fill.
+- Crosstalk, which no limit of the specification asks for.
