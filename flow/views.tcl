@@ -104,21 +104,52 @@ set out [open $model w]
 puts -nonewline $out $text
 close $out
 
+# Flat required times at the inputs
+# The model's setup and hold arcs carry the 5% derate and no uncertainty, so
+# the required times are taken with the derate and without uncertainty. They
+# do not depend on the input delays, whose reference pins the model lacks.
+file mkdir $views_dir/check
+set flat [open $views_dir/check/flat_$corner.txt w]
+set_clock_uncertainty 0 [all_clocks]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set late [lindex [find_timing_paths -from $port -path_delay max] 0]
+  set early [lindex [find_timing_paths -from $port -path_delay min] 0]
+  if {$late eq "" && $early eq ""} {
+    puts $flat "input $name unclocked"
+  } elseif {$early eq ""} {
+    # A reset is bounded by a maximum delay with hold cut, where the model
+    # holds a setup arc to the synchronizer instead
+    puts $flat "input $name bounded"
+  } else {
+    puts $flat [format "input %s %s %.4f %.4f" $name [get_name [get_property $late endpoint_clock]] \
+      [expr {[get_property $late slack] + [get_property [lindex [get_property $late points] 0] arrival]}] \
+      [expr {[get_property [lindex [get_property $early points] 0] arrival] - [get_property $early slack]}]]
+  }
+}
+
 # Flat arrivals at the outputs
 # The model's delay arcs carry no derate, so the arrivals that the check
 # compares them with are taken without one too.
 unset_timing_derate
-file mkdir $views_dir/check
-set arrivals [open $views_dir/check/flat_$corner.txt w]
 foreach port [get_ports -filter "direction == output"] {
   set late [lindex [find_timing_paths -to $port -path_delay max] 0]
   set early [lindex [find_timing_paths -to $port -path_delay min] 0]
   if {$late eq "" || $early eq ""} {
-    puts $arrivals "[get_full_name $port] unclocked"
+    puts $flat "output [get_full_name $port] unclocked"
     continue
   }
-  puts $arrivals [format "%s %s %.4f %.4f" [get_full_name $port] [get_name [get_property $late endpoint_clock]] \
+  puts $flat [format "output %s %s %.4f %.4f" [get_full_name $port] [get_name [get_property $late endpoint_clock]] \
     [get_property [lindex [get_property $late points] end] arrival] \
     [get_property [lindex [get_property $early points] end] arrival]]
 }
-close $arrivals
+close $flat

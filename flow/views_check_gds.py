@@ -11,7 +11,7 @@ import tomllib
 import klayout.db as db
 
 TOP = "grundy_xpic"
-# GDS layer numbers of the kit, drawing and pin text
+# Pin text layers of the kit, and TopMetal2
 SIGNAL_PIN_TEXT = {(30, 25): "Metal3", (50, 25): "Metal4"}
 TOPMETAL2 = 134
 

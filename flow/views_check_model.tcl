@@ -102,7 +102,7 @@ foreach line [split [read $constraints] \n] {
 }
 close $constraints
 
-# Arrivals at the outputs against the flat layout's at the same corner
+# Output arrivals and input required times against the flat layout's
 proc arrival {port delay} {
   set path [lindex [find_timing_paths -to [get_ports $port] -path_delay $delay] 0]
   if {$path eq ""} {
@@ -111,23 +111,52 @@ proc arrival {port delay} {
   return [get_property [lindex [get_property $path points] end] arrival]
 }
 
+proc required {port delay} {
+  set path [lindex [find_timing_paths -from [get_ports $port] -path_delay $delay] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  set arrival [get_property [lindex [get_property $path points] 0] arrival]
+  if {$delay eq "max"} {
+    return [expr {[get_property $path slack] + $arrival}]
+  }
+  return [expr {$arrival - [get_property $path slack]}]
+}
+
 set flat [open $::env(CHECK_FLAT)]
-set layout_arrivals [split [string trim [read $flat]] \n]
+set layout_times [split [string trim [read $flat]] \n]
 close $flat
-foreach line $layout_arrivals {
-  lassign $line port clock
-  if {$clock ne "unclocked"} {
+foreach line $layout_times {
+  lassign $line kind port clock
+  if {$clock in {unclocked bounded}} {
+    continue
+  }
+  if {$kind eq "output"} {
     set_output_delay 0.0 -clock $clock [get_ports $port]
+  } else {
+    set_input_delay 0.0 -clock $clock [get_ports $port]
   }
 }
 
-set compared 0
-set worst_difference 0.0
+array set compared {input 0 output 0}
+array set worst {input 0.0 output 0.0}
 set latest 0.0
-foreach line $layout_arrivals {
-  lassign $line port clock layout_late layout_early
-  set model_late [arrival $port max]
-  set model_early [arrival $port min]
+set bounded 0
+foreach line $layout_times {
+  lassign $line kind port clock layout_late layout_early
+  if {$clock eq "bounded"} {
+    incr bounded
+    continue
+  }
+  if {$kind eq "output"} {
+    set model_late [arrival $port max]
+    set model_early [arrival $port min]
+    set what arrival
+  } else {
+    set model_late [required $port max]
+    set model_early [required $port min]
+    set what "required time"
+  }
   if {$clock eq "unclocked"} {
     if {$model_late ne ""} {
       fail "liberty: $port is clocked in the model and unclocked in the layout"
@@ -135,26 +164,30 @@ foreach line $layout_arrivals {
     continue
   }
   if {$model_late eq "" || $model_early eq ""} {
-    fail "liberty: $port has no clocked arrival in the model"
+    fail "liberty: $port has no clocked $what in the model"
     continue
   }
-  foreach {kind model layout} [list late $model_late $layout_late early $model_early $layout_early] {
+  foreach {edge model layout} [list late $model_late $layout_late early $model_early $layout_early] {
     set difference [expr {$model - $layout}]
-    if {abs($difference) > abs($worst_difference)} {
-      set worst_difference $difference
+    if {abs($difference) > abs($worst($kind))} {
+      set worst($kind) $difference
     }
     if {abs($difference) > $tolerance} {
-      fail [format "liberty: %s %s arrival %.3f ns in the model, %.3f ns in the layout" $port $kind $model $layout]
+      fail [format "liberty: %s %s %s %.3f ns in the model, %.3f ns in the layout" $port $edge $what $model $layout]
     }
   }
-  set latest [expr {max($latest, $model_late)}]
-  incr compared
+  if {$kind eq "output"} {
+    set latest [expr {max($latest, $model_late)}]
+  }
+  incr compared($kind)
 }
-if {$compared == 0} {
-  fail "liberty: no output arrival to compare"
+if {$compared(output) == 0 || $compared(input) == 0} {
+  fail "liberty: no output arrival or no input required time to compare"
 }
 puts [format "liberty %s: %d outputs, latest clock to output %.3f ns, model less layout at most %+.3f ns" \
-  $corner $compared $latest $worst_difference]
+  $corner $compared(output) $latest $worst(output)]
+puts [format "liberty %s: %d inputs, required times, model less layout at most %+.3f ns; %d bounded resets not compared" \
+  $corner $compared(input) $worst(input) $bounded]
 
 if {[llength $failures] > 0} {
   error "views $corner: [llength $failures] failures"
