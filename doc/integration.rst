@@ -288,8 +288,9 @@ abstract            OpenROAD               size equal to the die; every pin shap
                                            blockage; Metal1 to Metal5 blocked over the whole block; nothing
                                            on TopMetal2
 timing models       OpenROAD               a pin for every port and no other; the comment's reference and
-                                           SRAM models; every output's late and early arrival, in a wrapper
-                                           of one instance, within 30 ps of the flat layout's at that corner
+                                           SRAM models; in a wrapper of one instance, every output's late
+                                           and early arrival and every clocked input's late and early
+                                           required time within 30 ps of the flat layout's at that corner
 netlist             OpenSTA                instance count equal to the layout's; linked with each corner's
                                            Liberty
 netlist with        OpenROAD               instance count equal to the layout's; every supply pin on ``VDD``
@@ -303,15 +304,16 @@ cell usage          parser                 each master's count equal to the netl
 ==================  =====================  =================================================================
 
 Each check was seen to fail on a bad input, on the three-lane development
-layout (``make views`` on commit 41629a2, ``6_final``):
+layout (``make views`` on commit 82422df, ``6_final``):
 
 ====================================================  ==================================================================
 bad input                                             result
 ====================================================  ==================================================================
 GDS copy with one TopMetal2 box                       FAIL, differs from the judged file, 1 shape on TopMetal2
 abstract without the TopMetal1 strap blockages        FAIL, each of the 50 straps has no TopMetal1 blockage
-slow model given as the fast one                      FAIL, 378 arrivals about 2 ns off (3.457 ns in the model against
-                                                      1.396 ns at ``m_axis_tdata[0]``)
+slow model given as the fast one                      FAIL, 378 output arrivals about 2 ns off (3.457 ns in the model
+                                                      against 1.396 ns at ``m_axis_tdata[0]``) and 376 input required
+                                                      times off (late 6.985 ns against 7.152 ns at ``m_axis_tready``)
 plain netlist given as the one with supplies          FAIL, 247,366 supply pins off their nets, no ``VDD`` or ``VSS``
                                                       port
 typical SPEF given as the slow one                    FAIL, capacitance 1.0000 of the typical, not 1.12
@@ -327,8 +329,11 @@ total resistance at each of the three corners.
 Not checked at block level
 --------------------------
 
-- Timing of the block inside the chip. Only the models' output arrivals were
-  compared with the flat layout, and their input setup and hold arcs were not.
+- Timing of the block inside the chip. The models were compared with the flat
+  layout at the block's own ports only.
+- The two reset inputs of the models. The block's constraints bound each by a
+  maximum delay of one period with hold cut, while the model holds a setup arc
+  to the first synchronizer flop, so the two are not comparable.
 - Antennas on nets that cross the block's edge, which only the chip's check
   can see.
 - Static drop with the chip's real grid. The figure above assumes an ideal
