@@ -29,7 +29,7 @@ views_libs = $(LIB_DIR)/sg13g2_stdcell_$(1).lib \
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v \
 	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/cell_usage.rpt
-VIEWS_CHECKS := $(addprefix $(VIEWS_DIR)/check/,gds.rpt abstract.rpt supplies.rpt spef.rpt usage.rpt) \
+VIEWS_CHECKS := $(addprefix $(VIEWS_DIR)/check/,gds.rpt abstract.rpt feed.rpt supplies.rpt spef.rpt usage.rpt) \
 	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/check/model_$(corner).rpt \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/check/netlist_$(corner).$(mode).rpt))
 VIEWS_FLAT := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/check/flat_$(corner).txt)
@@ -39,7 +39,8 @@ VIEWS_LEFS := $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS)
 VIEWS_INPUTS := $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).gds \
 	flow/views.tcl flow/views_abstract.tcl flow/views_constraints.tcl \
 	flow/views_check_model.tcl flow/views_check_netlist.tcl flow/views_check_abstract.tcl \
-	flow/views_check_supplies.tcl flow/views_check_gds.py flow/views_check_spef.py flow/views_check_usage.py \
+	flow/views_check_feed.tcl flow/views_check_supplies.tcl flow/views_check_gds.py flow/views_check_spef.py \
+	flow/views_check_usage.py \
 	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl \
 	$(foreach corner,$(CORNERS),$(call views_libs,$(corner))) \
 	$(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) $(PNR_RCX_RULES) \
@@ -101,6 +102,12 @@ $(VIEWS_DIR)/check/abstract.rpt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_PINS)
 	$(call views_check,$@,CHECK_REFERENCE=$(VIEWS_PINS) CHECK_TECH_LEF=$(PNR_TECH_LEF) CHECK_ABSTRACT=$< \
 		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/views_check_abstract.tcl)
 
+# The abstract in a scratch chip whose TopMetal2 mesh must reach every strap
+$(VIEWS_DIR)/check/feed.rpt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_PINS)
+	$(call views_check,$@,CHECK_REFERENCE=$(VIEWS_PINS) CHECK_WORK=$(VIEWS_DIR)/work CHECK_TECH_LEF=$(PNR_TECH_LEF) \
+		CHECK_CELL_LEF=$(firstword $(PNR_CELL_LEFS)) CHECK_ABSTRACT=$< \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/views_check_feed.tcl)
+
 $(VIEWS_DIR)/check/supplies.rpt: $(VIEWS_DIR)/$(TOP)_supplies.v $(VIEWS_PINS)
 	$(call views_check,$@,CHECK_REFERENCE=$(VIEWS_PINS) CHECK_LEFS='$(VIEWS_LEFS)' CHECK_NETLIST=$< \
 		$(OPENROAD) -exit -no_init -no_splash -threads 1 flow/views_check_supplies.tcl)
@@ -138,6 +145,6 @@ $(VIEWS_DIR)/check/netlist_%.rpt: $(VIEWS) $(VIEWS_PINS)
 
 $(VIEWS_DIR)/passed: $(VIEWS) $(VIEWS_FLAT) $(VIEWS_CHECKS)
 	for view in $(VIEWS); do test -s $$view || { echo "views: $$view is missing or empty"; exit 1; }; done
-	grep -h -E '^(gds|abstract|supplies|spef|usage|liberty|netlist)' $(VIEWS_CHECKS) | grep -v ': pass$$' \
+	grep -h -E '^(gds|abstract|feed|supplies|spef|usage|liberty|netlist)' $(VIEWS_CHECKS) | grep -v ': pass$$' \
 		| tee $(VIEWS_DIR)/check/summary.rpt
 	touch $@

@@ -26,35 +26,10 @@ if {[llength $straps] == 0} {
 }
 
 # Abstract
-# Every layer in use is blocked over the whole die except TopMetal1, where the
-# blockage is cut back to the straps themselves. A full-width TopMetal1
-# blockage would also cover the straps' pins and could keep the chip's
-# TopVia2 off them.
-set abstract $views_dir/$design.lef
-write_abstract_lef -bloat_occupied_layers $abstract.full
-set full [open $abstract.full]
-set text [read $full]
-close $full
-file delete $abstract.full
-
-set obs_start [string first "\n  OBS" $text]
-if {$obs_start < 0} {
-  error "views: the abstract has no blockages"
-}
-set head [string range $text 0 $obs_start-1]
-set tail [string range $text $obs_start end]
-regsub {\n\s*LAYER TopMetal1 ;\n(\s*RECT[^;]*;\n)+} $tail \n tail
-
-set strap_obs "    LAYER TopMetal1 ;\n"
-foreach strap $straps {
-  append strap_obs [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}[lrange $strap 1 end]]
-}
-if {![regsub {\n  END\n} $tail "\n$strap_obs  END\n" tail]} {
-  error "views: the abstract's blockage section has no end"
-}
-set out [open $abstract w]
-puts -nonewline $out $head$tail
-close $out
+# Every layer in use, TopMetal1 included, is blocked over the whole block.
+# The chip's grid generator still lands its vias on the strap pins under the
+# TopMetal1 blockage, which the feed check shows.
+write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
 
 # Reference for the abstract's read-back: outline, signal pins and straps
 file mkdir $views_dir/check

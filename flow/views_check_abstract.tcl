@@ -118,7 +118,7 @@ if {[lsort $supply_pins] ne {VDD VSS}} {
   fail "supply pins are {$supply_pins}, not VDD and VSS"
 }
 
-# Every strap a pin of its own net and covered by a blockage
+# Every strap a pin of its own net
 set blockages {}
 foreach box [$master getObstructions] {
   dict lappend blockages [[$box getTechLayer] getName] $box
@@ -139,19 +139,10 @@ foreach strap $straps {
   if {!$pinned} {
     fail "$net strap at x = $x0 um is no $net pin"
   }
-  set covered 0
-  foreach box [expr {[dict exists $blockages TopMetal1] ? [dict get $blockages TopMetal1] : {}}] {
-    if {[covers $box $x0 $y0 $x1 $y1]} {
-      set covered 1
-    }
-  }
-  if {!$covered} {
-    fail "$net strap at x = $x0 um has no TopMetal1 blockage"
-  }
 }
 
-# Metal1 to Metal5 blocked over the whole block, TopMetal2 left free
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+# Metal1 to TopMetal1 blocked over the whole block, TopMetal2 left free
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   set whole 0
   foreach box [expr {[dict exists $blockages $layer] ? [dict get $blockages $layer] : {}}] {
     if {[covers $box 0 0 $width $height]} {
@@ -178,7 +169,7 @@ foreach mterm [$master getMTerms] {
 foreach key [lsort [dict keys $sides]] {
   puts [format "abstract pins: %-17s %3d" $key [llength [dict get $sides $key]]]
 }
-puts [format "abstract: %.2f x %.2f um, %d signal pins, %d straps as pins and blockages on TopMetal1" \
+puts [format "abstract: %.2f x %.2f um, %d signal pins, %d straps as pins on TopMetal1" \
   $width $height [llength $layout_pins] [llength $straps]]
 if {[llength $failures] > 0} {
   error "abstract: [llength $failures] failures"
