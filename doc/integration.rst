@@ -64,8 +64,9 @@ Layers and keep-outs
 layer           over the block
 ==============  ================================================================
 Metal1-Metal5   the block's own, blocked over the whole outline
-TopMetal1       the block's supply straps, each a pin and a blockage. The chip
-                must not route on TopMetal1 over the block.
+TopMetal1       the block's supply straps, as pins under a blockage over the
+                whole outline. The chip reaches them only by vias from
+                TopMetal2.
 TopMetal2       free for the chip, which runs its supply mesh here
 ==============  ================================================================
 
@@ -227,7 +228,8 @@ file                               contents
 ``grundy_xpic.gds``                the merged layout that sign-off's DRC and LVS read
 ``grundy_xpic.lef``                abstract: outline, signal pins on their layers and edges,
                                    ``VDD`` and ``VSS`` pins on TopMetal1, blockages over
-                                   Metal1 to Metal5 and over the straps, nothing on TopMetal2
+                                   Metal1 to TopMetal1 across the whole outline, nothing on
+                                   TopMetal2
 ``grundy_xpic_CORNER.lib``         timing model at slow_1p08V_125C, typ_1p20V_25C and
                                    fast_1p32V_m40C
 ``grundy_xpic.v``                  routed netlist, scan chains stitched, filler cells in
@@ -284,9 +286,11 @@ GDS                 KLayout                byte for byte the file in sign-off's 
                                            to the DEF's die; every DEF instance placed, with a layout; a pin
                                            label for every port; nothing on TopMetal2
 abstract            OpenROAD               size equal to the die; every pin shape on the layout's layer and
-                                           place; supply pins on TopMetal1 alone; every strap a pin and a
-                                           blockage; Metal1 to Metal5 blocked over the whole block; nothing
-                                           on TopMetal2
+                                           place; supply pins on TopMetal1 alone; every strap a pin;
+                                           Metal1 to TopMetal1 blocked over the whole block; nothing on
+                                           TopMetal2
+abstract in a       OpenROAD's grid        under a TopMetal2 mesh of VDD and VSS lines every 100 um, a via
+scratch chip        generator              at every crossing of a strap with a line of its net
 timing models       OpenROAD               a pin for every port and no other; the comment's reference and
                                            SRAM models; in a wrapper of one instance, every output's late
                                            and early arrival and every clocked input's late and early
@@ -304,13 +308,15 @@ cell usage          parser                 each master's count equal to the netl
 ==================  =====================  =================================================================
 
 Each check was seen to fail on a bad input, on the three-lane development
-layout (``make views`` on commit 82422df, ``6_final``):
+layout (``make views`` on commit a1c673e, ``6_final``):
 
 ====================================================  ==================================================================
 bad input                                             result
 ====================================================  ==================================================================
 GDS copy with one TopMetal2 box                       FAIL, differs from the judged file, 1 shape on TopMetal2
-abstract without the TopMetal1 strap blockages        FAIL, each of the 50 straps has no TopMetal1 blockage
+abstract without its TopMetal1 blockage               FAIL, TopMetal1 is not blocked over the whole block
+abstract without its ``VSS`` pin, in the scratch      FAIL, no ``VSS`` strap joined to the mesh
+chip
 slow model given as the fast one                      FAIL, 378 output arrivals about 2 ns off (3.457 ns in the model
                                                       against 1.396 ns at ``m_axis_tdata[0]``) and 376 input required
                                                       times off (late 6.985 ns against 7.152 ns at ``m_axis_tready``)
@@ -322,7 +328,9 @@ netlist with one ``buf_2`` made ``buf_1``             FAIL, ``sg13g2_buf_1`` 0 i
 DEF with one clock-tree ``buf_2`` made ``buf_1``      cell-usage report FAIL, ``sg13g2_buf_1`` listed with 1 instance
 ====================================================  ==================================================================
 
-On the same layout the views' SPEF differs from sign-off's own extraction
+In the scratch chip all 270 ``VDD`` and 253 ``VSS`` crossings got their via,
+with the TopMetal1 blockage over the whole outline as well as with one cut back
+to the straps. On the same layout the views' SPEF differs from sign-off's own extraction
 (``signoff run --only slack``) by +2.40% in total capacitance and -0.39% in
 total resistance at each of the three corners.
 
@@ -338,7 +346,7 @@ Not checked at block level
   can see.
 - Static drop with the chip's real grid. The figure above assumes an ideal
   TopMetal2 mesh at the stated pitch, and current density was not judged.
-- A chip's vias landing on the TopMetal1 strap pins under their blockages,
-  which was not tried in a chip-level flow.
+- Signal routing of a chip over the block. Only the grid generator's vias to
+  the straps were tried in a scratch chip.
 - Density, which is the chip's after fill.
 - Crosstalk, which no limit of the specification asks for.
