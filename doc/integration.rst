@@ -40,7 +40,7 @@ south  Metal4  ``scan_tx_out``, ``tx_bus_out[127:0]``      west to east: ``scan_
 west   Metal3  ``core_clk``, ``core_rst_n``, ``scan_en``,  around the middle of the edge; the stream       receive stream source
                ``test_mode``, ``s_axis_*``                 bits are placed for wire length, not in bit
                                                            order
-west   Metal3  ``scan_in[7:0]``, ``scan_out[7:0]``         spread along the edge, chain 0 southmost,       test controller
+west   Metal3  ``scan_in[7:0]``, ``scan_out[7:0]``         spread along the edge, chain 0 southmost,       chip's scan access
                                                            ``scan_out[i]`` just south of ``scan_in[i]``
 east   Metal3  ``m_axis_*``                                around the middle of the edge, placed for       output stream sink
                                                            wire length
@@ -152,8 +152,8 @@ the edge reaches the block's ``core_clk`` pin, as the block's registers do.
 Its data must then reach the block pin within 2.9 ns of that edge.
 
 The timing models carry the block's tree in their clock arcs, so the chip must
-time them with propagated clocks. With an ideal clock the
-block's clock-to-output comes out short by the insertion delay.
+time them with propagated clocks. With an ideal clock the block's
+clock-to-output comes out short by the insertion delay.
 
 Resets
 ------
@@ -220,7 +220,10 @@ Views
 ``make views`` writes the hand-off set to ``build/views`` from the routed
 database, ``6_final``, or ``7_eco`` once the ECO stage has made one. ``make
 signoff`` builds the views as well, before its sign-off run. Either target
-reruns a view only when the content of one of its inputs changes.
+reruns a view only when the content of one of its inputs changes. Once the ECO
+stage has run, the sign-off configuration must name ``7_eco`` in its
+``[files]`` as well, or the GDS check fails, since the GDS view must be the
+file that sign-off judged.
 
 =================================  ===========================================================
 file                               contents
@@ -232,7 +235,7 @@ file                               contents
                                    TopMetal2
 ``grundy_xpic_CORNER.lib``         timing model at slow_1p08V_125C, typ_1p20V_25C and
                                    fast_1p32V_m40C
-``grundy_xpic.v``                  routed netlist, scan chains stitched, filler cells in
+``grundy_xpic.v``                  routed netlist, scan chains stitched, filler cells included
 ``grundy_xpic_supplies.v``         the same netlist with every cell's supply pins connected
 ``grundy_xpic_CORNER.spef``        parasitics at each corner
 ``grundy_xpic_func.sdc``,          constraints of each mode, flat
@@ -270,8 +273,9 @@ one, and resistance unchanged.
 The constraint files are the committed ones read on the routed block and
 written flat, so they need no helper script. Each port budget names one
 register near the mean clock arrival at the slow corner as its reference pin.
-Sign-off picks that register at every corner, so its figures can differ from
-the flat files' by a few picoseconds.
+Sign-off picks that register at every corner and extracts its own parasitics,
+so timing on the views differs a little from sign-off's (figures at the end of
+the next section).
 
 What was checked
 ----------------
@@ -301,8 +305,8 @@ netlist with        OpenROAD               instance count equal to the layout's;
 supplies                                   or ``VSS``
 SPEF                OpenSTA, and a parser  every driver with a load annotated; the slow and fast capacitance
                                            1.12 and 0.88 times the typical, with equal resistance and nets
-SDC                 OpenSTA                no ``source`` line or helper call; read without a warning with
-                                           each corner's SPEF
+SDC                 OpenSTA                no ``source`` line or helper call; read without a warning on the
+                                           netlist with each corner's SPEF
 cell usage          parser                 each master's count equal to the netlist view's; every removed
                                            cell listed at zero
 ==================  =====================  =================================================================
@@ -329,10 +333,13 @@ DEF with one clock-tree ``buf_2`` made ``buf_1``      cell-usage report FAIL, ``
 ====================================================  ==================================================================
 
 In the scratch chip all 270 ``VDD`` and 253 ``VSS`` crossings got their via,
-with the TopMetal1 blockage over the whole outline as well as with one cut back
-to the straps. On the same layout the views' SPEF differs from sign-off's own extraction
-(``signoff run --only slack``) by +2.40% in total capacitance and -0.39% in
-total resistance at each of the three corners.
+with the TopMetal1 blockage over the whole outline as well as with one cut
+back to the straps. On the same layout the views' SPEF differs from sign-off's
+own extraction (``signoff run --only slack``) by +2.40% in total capacitance
+and -0.39% in total resistance at each of the three corners. The netlist view
+with the views' SPEF and the flat functional constraints gave +0.590 ns of
+setup slack at the slow corner and +0.043 ns of hold slack at the fast one,
+where sign-off gave +0.651 ns and +0.059 ns.
 
 Not checked at block level
 --------------------------
