@@ -271,7 +271,7 @@ the nominal extraction scaled by 1.12 at the slow corner and 0.88 at the fast
 one, and resistance unchanged.
 
 The constraint files are the committed ones read on the routed block and
-written flat, so they need no helper script. Each port budget names one
+written flat, so they source no other script. Each port budget names one
 register near the mean clock arrival at the slow corner as its reference pin.
 Sign-off picks that register at every corner and extracts its own parasitics,
 so timing on the views differs a little from sign-off's (figures at the end of
@@ -305,7 +305,7 @@ netlist with        OpenROAD               instance count equal to the layout's;
 supplies                                   or ``VSS``
 SPEF                OpenSTA, and a parser  every driver with a load annotated; the slow and fast capacitance
                                            1.12 and 0.88 times the typical, with equal resistance and nets
-SDC                 OpenSTA                no ``source`` line or helper call; read without a warning on the
+SDC                 OpenSTA                no ``source`` line or sign-off procedure; read without a warning on the
                                            netlist with each corner's SPEF
 cell usage          parser                 each master's count equal to the netlist view's; every removed
                                            cell listed at zero
@@ -327,7 +327,7 @@ slow model given as the fast one                      FAIL, 378 output arrivals 
 plain netlist given as the one with supplies          FAIL, 247,366 supply pins off their nets, no ``VDD`` or ``VSS``
                                                       port
 typical SPEF given as the slow one                    FAIL, capacitance 1.0000 of the typical, not 1.12
-committed ``func.sdc`` given as the flat file         FAIL, needs a helper script (it sources ``interfaces.sdc``)
+committed ``func.sdc`` given as the flat file         FAIL, sources another script (``interfaces.sdc``)
 netlist with one ``buf_2`` made ``buf_1``             FAIL, ``sg13g2_buf_1`` 0 in the report and 1 in the netlist
 DEF with one clock-tree ``buf_2`` made ``buf_1``      cell-usage report FAIL, ``sg13g2_buf_1`` listed with 1 instance
 ====================================================  ==================================================================

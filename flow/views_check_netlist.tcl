@@ -48,7 +48,7 @@ set text [read $constraints]
 close $constraints
 foreach line [split $text \n] {
   if {[regexp {^\s*source\M|\mat_mean_arrival\M|\mmean_clock_arrival\M} $line]} {
-    puts "FAIL sdc: needs a helper script: [string trim $line]"
+    puts "FAIL sdc: sources another script: [string trim $line]"
     incr failures
   }
 }

@@ -11,7 +11,7 @@ read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
 # The port budgets name the register nearest the mean clock arrival as their
-# reference pin, so the written file needs no helper script
+# reference pin, so the written file sources no other script
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 write_sdc -digits 4 $views_dir/${design}_$mode.sdc
