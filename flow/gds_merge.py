@@ -22,7 +22,7 @@ def read_def(path, map_file, lefs):
     return layout
 
 
-def fill_cells(layout, gds_files):
+def fill_cells(layout, wanted, gds_files):
     filled = set()
     for path in gds_files:
         library = db.Layout()
@@ -30,7 +30,9 @@ def fill_cells(layout, gds_files):
         if abs(library.dbu - layout.dbu) > 1e-9:
             sys.exit(f"gds merge: {path} has a database unit of {library.dbu}, the design {layout.dbu}")
         for source in library.each_cell():
-            if source.name in filled or not layout.has_cell(source.name):
+            # Only the placed masters: refilling a cell that an SRAM's own tree
+            # brought in would leave that tree's first copy behind as a top cell
+            if source.name in filled or source.name not in wanted:
                 continue
             target = layout.cell(source.name)
             target.clear()
@@ -50,7 +52,8 @@ def main():
 
     layout = read_def(arguments.def_file, arguments.map, arguments.lef)
     top = layout.top_cell()
-    filled = fill_cells(layout, arguments.gds)
+    wanted = {layout.cell(index).name for index in top.each_child_cell()}
+    filled = fill_cells(layout, wanted, arguments.gds)
 
     # Every placed master must have a layout, or the GDS would hold holes.
     # Vias are drawn by the DEF reader itself, so only empty cells count.
@@ -58,6 +61,10 @@ def main():
                      if layout.cell(index).name not in filled and layout.cell(index).is_empty())
     if missing:
         sys.exit(f"gds merge: no layout for {len(missing)} cells: {' '.join(missing[:10])}")
+
+    extra = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+    if extra:
+        sys.exit(f"gds merge: {len(extra)} top cells besides {top.name}: {' '.join(extra[:10])}")
 
     layout.write(arguments.output)
     print(f"gds merge: {arguments.output}, top {top.name}, {len(filled)} cell layouts from {len(arguments.gds)} files")
