@@ -15,6 +15,11 @@ module grundy_xpic_tb;
   localparam int STEADY_MIN_SYMBOLS = 64;
   localparam int WINDOW_CHECK_SYMBOLS = 271;
   localparam logic [51:0] TERMINATOR = 52'h8000000000000;
+`ifdef BENCH_LANES
+  localparam int BUILD_LANES = `BENCH_LANES;
+`else
+  localparam int BUILD_LANES = 3;
+`endif
 
   typedef logic [51:0] beat_t;
 
@@ -68,8 +73,7 @@ module grundy_xpic_tb;
   // Run settings
   string test_name = "workload";
   string case_root = "tests/cases";
-  string first_case = "";
-  string second_case = "";
+  string case_names[$];
   int unsigned seed = 1;
   real core_period_ns = 7.1428;
   bit random_gaps = 1'b0;
@@ -82,11 +86,11 @@ module grundy_xpic_tb;
   int beat_limit = 0;
   int mismatch_reports = 8;
 
-  // Vectors
-  beat_t first_input[$];
-  beat_t first_expected[$];
-  beat_t second_input[$];
-  beat_t second_expected[$];
+  // Vectors of every case, one after another
+  beat_t case_input[$];
+  beat_t case_expected[$];
+  int input_start[$];
+  int expected_start[$];
   beat_t source_beats[$];
   beat_t expect_beats[$];
   bit settings_done = 1'b0;
@@ -189,6 +193,47 @@ module grundy_xpic_tb;
     return count;
   endfunction
 
+  // A case is made for one lane count, given in its info.txt. A case of
+  // another count is refused here rather than left to mismatch on its first
+  // tap access.
+  function automatic string case_lanes(input string name);
+    int fd;
+    int lanes;
+    string line;
+    string path;
+    path = {case_root, "/", name, "/info.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) return $sformatf("cannot open %s", path);
+    lanes = 0;
+    while ($fgets(line, fd) > 0) begin
+      if (lanes == 0 && line.len() > 7 && line.substr(0, 6) == "lanes: ") void'($sscanf(line, "lanes: %d", lanes));
+    end
+    $fclose(fd);
+    if (lanes == 0) return $sformatf("%s gives no lane count", path);
+    if (lanes != BUILD_LANES) return $sformatf("%s is a case for %0d lanes, and this build has %0d", name, lanes, BUILD_LANES);
+    return "";
+  endfunction
+
+  function automatic string load_case(input string name);
+    string reason;
+    beat_t input_beats[$];
+    beat_t expected_beats[$];
+    reason = case_lanes(name);
+    if (reason == "") reason = load_beats({case_root, "/", name, "/input.hex"}, input_beats);
+    if (reason == "") reason = load_beats({case_root, "/", name, "/expected.hex"}, expected_beats);
+    if (reason != "") return reason;
+    input_start.push_back(case_input.size());
+    expected_start.push_back(case_expected.size());
+    foreach (input_beats[i]) case_input.push_back(input_beats[i]);
+    foreach (expected_beats[i]) case_expected.push_back(expected_beats[i]);
+    return "";
+  endfunction
+
+  task automatic select_case(input int index);
+    source_beats = case_input[input_start[index]:input_start[index + 1] - 1];
+    expect_beats = case_expected[expected_start[index]:expected_start[index + 1] - 1];
+  endtask
+
   // A case cut after its first beats expects the replies and symbols that
   // those beats complete, which are the first ones of expected.hex.
   function automatic string cut_case(input int beats);
@@ -197,19 +242,19 @@ module grundy_xpic_tb;
     outputs = 0;
     held = 1'b0;
     if (beats < 2) return $sformatf("+beats=%0d leaves no symbol", beats);
-    first_input = first_input[0:beats - 1];
-    foreach (first_input[i]) begin
-      if (first_input[i][49:48] == 2'd0) begin
+    source_beats = source_beats[0:beats - 1];
+    foreach (source_beats[i]) begin
+      if (source_beats[i][49:48] == 2'd0) begin
         if (held) outputs++;
         held = !held;
-      end else if (first_input[i][49:48] == 2'd2) begin
+      end else if (source_beats[i][49:48] == 2'd2) begin
         outputs++;
       end
     end
-    if (outputs > first_expected.size())
-      return $sformatf("%s has %0d expected beats, fewer than its first %0d input beats need", first_case,
-                       first_expected.size(), beats);
-    first_expected = first_expected[0:outputs - 1];
+    if (outputs > expect_beats.size())
+      return $sformatf("%s has %0d expected beats, fewer than its first %0d input beats need", case_names[0],
+                       expect_beats.size(), beats);
+    expect_beats = expect_beats[0:outputs - 1];
     return "";
   endfunction
 
@@ -236,44 +281,59 @@ module grundy_xpic_tb;
     void'($value$plusargs("mismatches=%d", mismatch_reports));
 
     if (test_name == "workload") begin
-      first_case = "workload";
+      case_names = '{"workload"};
       figures_run = 1'b1;
     end else if (test_name == "decorrelation") begin
-      first_case = "decorrelation";
+      case_names = '{"decorrelation"};
       random_gaps = 1'b1;
     end else if (test_name == "config") begin
-      first_case = "config";
+      case_names = '{"config"};
       random_gaps = 1'b1;
       config_phase_run = 1'b1;
     end else if (test_name == "backpressure") begin
-      first_case = "workload";
+      case_names = '{"workload"};
       random_gaps = 1'b1;
       random_ready = 1'b1;
     end else if (test_name == "core_reset") begin
-      first_case = "reset_a";
-      second_case = "reset_b";
+      case_names = '{"reset_a", "reset_b"};
       random_gaps = 1'b1;
       core_reset_run = 1'b1;
     end else if (test_name == "tx_reset") begin
-      first_case = "workload";
+      case_names = '{"workload"};
       random_gaps = 1'b1;
       tx_reset_run = 1'b1;
       tx_reset_pulses = 4;
     end else if (test_name == "restore") begin
-      first_case = "restore";
+      case_names = '{"restore"};
       random_gaps = 1'b1;
     end else if (test_name == "clipped") begin
-      first_case = "clipped";
+      case_names = '{"clipped"};
       random_gaps = 1'b1;
     end else if (test_name == "lanes") begin
-      first_case = "lanes4";
+      case_names = '{$sformatf("lanes%0d", BUILD_LANES)};
       random_gaps = 1'b1;
       random_ready = 1'b1;
     end else begin
       fail($sformatf("unknown test '%s'", test_name));
     end
 
-    if ($value$plusargs("case=%s", text)) first_case = text;
+    // A list such as +case=decorrelation+same_stream runs the cases in turn,
+    // with a core reset after each one has drained.
+    if ($value$plusargs("case=%s", text)) begin
+      case_names.delete();
+      while (text.len() > 0) begin
+        int split;
+        split = text.len();
+        for (int i = 0; i < text.len(); i++) begin
+          if (text[i] == "+" && split == text.len()) split = i;
+        end
+        if (split == 0) break;
+        case_names.push_back(text.substr(0, split - 1));
+        text = split + 1 < text.len() ? text.substr(split + 1, text.len() - 1) : "";
+      end
+      if (case_names.size() == 0) fail("+case= names no case");
+    end
+    if (core_reset_run && case_names.size() != 2) fail("the core reset test takes exactly two cases");
     if ($value$plusargs("ready=%s", text)) begin
       if (text == "random") random_ready = 1'b1;
       else if (text == "always") random_ready = 1'b0;
@@ -290,33 +350,34 @@ module grundy_xpic_tb;
 
     seed_streams(seed);
 
-    reason = load_beats({case_root, "/", first_case, "/input.hex"}, first_input);
-    if (reason == "") reason = load_beats({case_root, "/", first_case, "/expected.hex"}, first_expected);
-    if (reason == "" && second_case != "") begin
-      reason = load_beats({case_root, "/", second_case, "/input.hex"}, second_input);
-      if (reason == "") reason = load_beats({case_root, "/", second_case, "/expected.hex"}, second_expected);
-      if (reason == "" && second_input[0][49:48] != 2'd2)
-        reason = $sformatf("%s must open with a read, to access the block in its first ready cycle", second_case);
-      if (reason == "" && count_symbols(second_expected) < WINDOW_CHECK_SYMBOLS)
-        reason = $sformatf("%s has %0d symbols, too few to pass symbol %0d, where the first products leave the correlation window",
-                           second_case, count_symbols(second_expected), WINDOW_CHECK_SYMBOLS - 1);
+    reason = "";
+    foreach (case_names[index]) begin
+      if (reason == "") reason = load_case(case_names[index]);
     end
-    if (reason == "" && $value$plusargs("beats=%d", beat_limit) && beat_limit < first_input.size())
+    input_start.push_back(case_input.size());
+    expected_start.push_back(case_expected.size());
+    if (reason == "" && core_reset_run) begin
+      select_case(1);
+      if (source_beats[0][49:48] != 2'd2)
+        reason = $sformatf("%s must open with a read, to access the block in its first ready cycle", case_names[1]);
+      if (reason == "" && count_symbols(expect_beats) < WINDOW_CHECK_SYMBOLS)
+        reason = $sformatf("%s has %0d symbols, too few to pass symbol %0d, where the first products leave the correlation window",
+                           case_names[1], count_symbols(expect_beats), WINDOW_CHECK_SYMBOLS - 1);
+    end
+    if (reason == "") select_case(0);
+    if (reason == "" && $value$plusargs("beats=%d", beat_limit) && beat_limit < source_beats.size())
       reason = cut_case(beat_limit);
     if (reason != "") fail(reason);
     if (finished) disable settings;
 
-    source_beats = first_input;
-    expect_beats = first_expected;
-    text = first_case;
-    if (second_case != "") text = {first_case, " then ", second_case};
+    text = case_names[0];
+    for (int i = 1; i < case_names.size(); i++) text = {text, " then ", case_names[i]};
     note($sformatf("bench: test %s, case %s, seed %0d, core_clk %.4f ns", test_name, text, seed, core_period_ns));
     text = random_gaps ? "random" : "none";
     note($sformatf("bench: input gaps %s", text));
     text = random_ready ? "random" : "always high";
     note($sformatf("bench: m_axis_tready %s", text));
-    note($sformatf("bench: %0d input beats, %0d expected beats", first_input.size() + second_input.size(),
-             first_expected.size() + second_expected.size()));
+    note($sformatf("bench: %0d input beats, %0d expected beats", case_input.size(), case_expected.size()));
     settings_done = 1'b1;
   end
 
@@ -414,15 +475,19 @@ module grundy_xpic_tb;
       if (core_reset_edges == RESET_ACT_EDGES + 1) begin
         core_resets_seen++;
         if (core_resets_seen > 1) begin
-          if (epoch != 0 || second_case == "") fail("core reset with no case to follow it");
-          if (expect_index == 0 || expect_index >= expect_beats.size())
-            fail($sformatf("core reset came outside traffic, after %0d of %0d beats", expect_index, expect_beats.size()));
+          if (epoch + 1 >= case_names.size()) fail("core reset with no case to follow it");
+          if (core_reset_run && epoch == 0) begin
+            if (expect_index == 0 || expect_index >= expect_beats.size())
+              fail($sformatf("core reset came outside traffic, after %0d of %0d beats", expect_index, expect_beats.size()));
+          end else if (source_index != source_beats.size() || expect_index != expect_beats.size()) begin
+            fail($sformatf("core reset came before %s ended, after %0d of %0d output beats", case_names[epoch],
+                           expect_index, expect_beats.size()));
+          end
           note($sformatf("bench: core reset at cycle %0d after %0d of %0d output beats of %s, which matched",
-                   cycle, expect_index, expect_beats.size(), first_case));
+                   cycle, expect_index, expect_beats.size(), case_names[epoch]));
           check_held_phases();
-          epoch = 1;
-          source_beats = second_input;
-          expect_beats = second_expected;
+          epoch++;
+          select_case(epoch);
           source_index = 0;
           expect_index = 0;
         end
@@ -672,8 +737,7 @@ module grundy_xpic_tb;
   endtask
 
   task automatic watchdog_step();
-    if (cycle_limit == 0) cycle_limit = 64 * longint'(first_input.size() + first_expected.size() +
-                                                      second_input.size() + second_expected.size()) + 20000;
+    if (cycle_limit == 0) cycle_limit = 64 * longint'(case_input.size() + case_expected.size()) + 20000 * case_names.size();
     if (cycle > cycle_limit)
       fail($sformatf("watchdog: run passed %0d cycles, with %0d of %0d input beats taken and %0d of %0d output beats seen",
                      cycle_limit, source_index, source_beats.size(), expect_index, expect_beats.size()));
@@ -689,7 +753,7 @@ module grundy_xpic_tb;
     if (!finished) source_step();
     if (!finished) ready_step();
     if (!finished) watchdog_step();
-    if (!finished && !draining && core_running && epoch == (second_case != "" ? 1 : 0) &&
+    if (!finished && !draining && core_running && epoch == case_names.size() - 1 &&
         source_index == source_beats.size() && expect_index == expect_beats.size()) begin
       draining = 1'b1;
       drain_left = DRAIN_CYCLES;
@@ -713,15 +777,24 @@ module grundy_xpic_tb;
     repeat (12) @(posedge core_clk);
     #(core_period_ns / 3.0) core_rst_n = 1'b1;
 
-    if (core_reset_run) begin
-      reset_point = source_beats.size() * (30 + random_below(RESET_STREAM, 41)) / 100;
-      wait (core_running && source_index >= reset_point && expect_index > 0);
+    // The core reset test cuts its first case in traffic. Every other case
+    // drains before the reset that starts the next one, so a beat sent after
+    // the last expected one still fails.
+    for (int next = 1; next < case_names.size(); next++) begin
+      if (core_reset_run) begin
+        reset_point = source_beats.size() * (30 + random_below(RESET_STREAM, 41)) / 100;
+        wait (core_running && source_index >= reset_point && expect_index > 0);
+      end else begin
+        wait (core_running && source_index == source_beats.size() && expect_index == expect_beats.size());
+        repeat (DRAIN_CYCLES) @(posedge core_clk);
+      end
       @(posedge core_clk);
       offset = core_period_ns * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
       #(offset) core_rst_n = 1'b0;
       repeat (8 + random_below(RESET_STREAM, 16)) @(posedge core_clk);
       offset = core_period_ns * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
       #(offset) core_rst_n = 1'b1;
+      wait (epoch == next);
     end
   end
 
