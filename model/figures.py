@@ -12,22 +12,23 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import analysis  # noqa: E402
 import make_cases  # noqa: E402
-from grundy_xpic_model import WINDOW, sizes  # noqa: E402
+from grundy_xpic_model import (  # noqa: E402
+    CONTROL, LAGS, STEP, STEP_RESET, WINDOW, sizes, write_beat)
 from scenario import Scenario, generate, sample_beats  # noqa: E402
 
 
-def acquisition(seed, symbols, snr_db=32.0, lanes=4):
+def acquisition(seed, symbols, snr_db=32.0, lanes=4, setup=(), measured=2000):
     samples, streams = generate(Scenario(seed=seed, symbols=symbols, snr_db=snr_db))
-    model, y1, y2, _ = analysis.run(sample_beats(samples), lanes)
+    model, y1, y2, _ = analysis.run(list(setup) + sample_beats(samples), lanes)
     switches = analysis.mode_switches(model)
     settled = analysis.settled_switches(model)
     flips = sum(1 for n in range(1, len(model.trace)) for key in ("dd1", "dd2")
                 if model.trace[n][key] != model.trace[n - 1][key])
     last = symbols
-    first = symbols - 2000
+    first = symbols - measured
     rows = analysis.summary(model, y1, y2, streams, first, last)
     start = analysis.correlation_magnitude(model, 255)
-    end = analysis.correlation_magnitude(model, symbols - 1)
+    end = max(analysis.correlation_magnitude(model, symbols - 1, lag) for lag in LAGS)
     return seed, switches, settled, flips, rows, start, end, window_sums(model)
 
 
@@ -52,12 +53,36 @@ def print_acquisition(result):
                     f"{row['symbol_errors']}/{row['symbols']} errors")
     print(f"seed {seed}: first DD {switches[0]} / {switches[1]}, settled DD {settled[0]} /"
           f" {settled[1]}, {flips} mode changes, "
-          + ", ".join(text) + f", |C0| {start:.3g} at 255, {end:.3g} at end")
+          + ", ".join(text) + f", |C0| {start:.3g} at 255, largest |C| {end:.3g} at end")
 
 
-def decorrelation_run(lag_taps, decorr_en, lanes, symbols=4000):
+def same_stream_run(offset, lanes, symbols=24000, seed=2, release=None):
+    """Both outputs started on the H stream, output 2 ahead of output 1 by offset symbols.
+
+    With release, PENALTY_SHIFT returns to its reset value after that symbol.
+    """
+    _, streams = generate(Scenario(seed=seed, symbols=symbols))
+    beats = make_cases.decorrelation_beats(offset, True, symbols, lanes, release)
+    model, y1, y2, _ = analysis.run(beats, lanes)
+    settled = analysis.settled_switches(model)
+    first = symbols - 2000
+    rows = analysis.summary(model, y1, y2, streams, first, symbols)
+    outputs = []
+    for row, y in zip(rows, (y1, y2)):
+        matches = [analysis.stream_correlation(y, streams, stream, first, symbols)
+                   for stream in range(2)]
+        outputs.append(f"out{row['output']} H {matches[0]:.2f} V {matches[1]:.2f}"
+                       f" {row['mse_db']:.1f} dB")
+    magnitudes = " ".join(f"|C{lag:+d}| {analysis.correlation_magnitude(model, symbols - 1, lag):.2g}"
+                          for lag in LAGS)
+    peak = max(LAGS, key=lambda lag: analysis.correlation_magnitude(model, 255, lag))
+    return (f"offset {offset:+d}: peak at 255 on lag {peak:+d}, settled DD {settled[0]} / {settled[1]}, "
+            + ", ".join(outputs) + f", at {symbols - 1}: {magnitudes}")
+
+
+def decorrelation_run(offset, decorr_en, lanes, symbols=4000):
     _, streams = generate(Scenario(seed=2, symbols=symbols))
-    beats = make_cases.decorrelation_beats(lag_taps, decorr_en, symbols, lanes)
+    beats = make_cases.decorrelation_beats(offset, decorr_en, symbols, lanes)
     model, y1, y2, _ = analysis.run(beats, lanes)
     last = symbols
     first = symbols - 1000
@@ -66,7 +91,7 @@ def decorrelation_run(lag_taps, decorr_en, lanes, symbols=4000):
         matches = [analysis.stream_correlation(y, streams, stream, first, last)
                    for stream in range(2)]
         lines.append(f"{name} H {matches[0]:.2f} V {matches[1]:.2f}")
-    lag = -1 if lag_taps else 0
+    lag = offset
     before = analysis.correlation_magnitude(model, 255, lag)
     after = analysis.correlation_magnitude(model, symbols - 1, lag)
     others = ", ".join(f"|C{other:+d}| {analysis.correlation_magnitude(model, symbols - 1, other):.2g}"
@@ -77,13 +102,41 @@ def decorrelation_run(lag_taps, decorr_en, lanes, symbols=4000):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, nargs="+", default=[3, 4])
+    parser.add_argument("--lanes", type=int, nargs="+", default=[4, 3])
     parser.add_argument("--seeds", type=int, default=8)
     parser.add_argument("--symbols", type=int, default=24000)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--same-stream", action="store_true",
+                        help="only the same-stream starts at every lag offset, and the seeds")
+    parser.add_argument("--release", type=int,
+                        help="same-stream starts: PENALTY_SHIFT back to its reset value after this symbol")
+    parser.add_argument("--penalty-shift", type=int,
+                        help="seeds: PENALTY_SHIFT written before the first sample")
+    parser.add_argument("--decorr-off", action="store_true", help="seeds: DECORR_EN = 0")
+    parser.add_argument("--measured", type=int, default=2000,
+                        help="seeds: symbols at the end over which the errors are taken")
     args = parser.parse_args()
 
+    setup = []
+    if args.penalty_shift is not None:
+        setup.append(write_beat(STEP, STEP_RESET & 0x1F1F | args.penalty_shift << 16))
+    if args.decorr_off:
+        setup.append(write_beat(CONTROL, 1))
+
     with Pool(args.threads) as pool:
+        if args.same_stream:
+            for lanes in args.lanes:
+                print(f"LANES = {lanes}, same-stream start, seed 2, {args.symbols} symbols:")
+                jobs = [(offset, lanes, args.symbols, 2, args.release) for offset in LAGS]
+                for line in pool.starmap(same_stream_run, jobs):
+                    print(line)
+                print(f"Acquisition, {args.symbols} symbols, SNR 32 dB, errors over the last {args.measured}:")
+                jobs = [(seed, args.symbols, 32.0, lanes, setup, args.measured)
+                        for seed in range(1, args.seeds + 1)]
+                for result in pool.starmap(acquisition, jobs):
+                    print_acquisition(result)
+            return
+
         for lanes in args.lanes:
             taps = sizes(lanes)["TAPS"]
             print(f"LANES = {lanes}, {taps} taps per subfilter")
@@ -110,7 +163,7 @@ def main():
                 print_acquisition(result)
 
             print("Decorrelation case, both outputs started on the H stream:")
-            jobs = [(lag_taps, decorr_en, lanes) for lag_taps in (0, 2) for decorr_en in (True, False)]
+            jobs = [(offset, decorr_en, lanes) for offset in (0, -1) for decorr_en in (True, False)]
             jobs.append((0, True, lanes, 16000))
             for line in pool.starmap(decorrelation_run, jobs):
                 print(line)
