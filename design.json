@@ -61,8 +61,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=decorrelation +seed=11",
-      "+test=decorrelation +seed=12 +ready=random",
+      "+test=decorrelation +case=decorrelation+same_stream +seed=11",
+      "+test=decorrelation +case=same_stream+decorrelation +seed=12 +ready=random",
       "+test=config +seed=21",
       "+test=config +seed=22 +ready=random",
       "+test=backpressure +seed=31",

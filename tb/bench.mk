@@ -28,8 +28,8 @@ BENCH_RUNS = workload decorrelation decorrelation-backpressure config config-bac
 	backpressure core-reset core-reset-backpressure tx-reset restore restore-backpressure clipped
 
 bench_args_workload = +test=workload
-bench_args_decorrelation = +test=decorrelation +seed=11
-bench_args_decorrelation-backpressure = +test=decorrelation +seed=12 +ready=random
+bench_args_decorrelation = +test=decorrelation +case=decorrelation+same_stream +seed=11
+bench_args_decorrelation-backpressure = +test=decorrelation +case=same_stream+decorrelation +seed=12 +ready=random
 bench_args_config = +test=config +seed=21
 bench_args_config-backpressure = +test=config +seed=22 +ready=random
 bench_args_backpressure = +test=backpressure +seed=31
@@ -39,10 +39,10 @@ bench_args_tx-reset = +test=tx_reset +seed=51
 bench_args_restore = +test=restore +seed=61
 bench_args_restore-backpressure = +test=restore +seed=62 +ready=random
 bench_args_clipped = +test=clipped +seed=71
-bench_args_lanes4 = +test=lanes +case=lanes4 +seed=84
+bench_args_lanes3 = +test=lanes +case=lanes3 +seed=83
 bench_args_lanes5 = +test=lanes +case=lanes5 +seed=85
 
-.PHONY: bench bench-build bench-lanes4 bench-lanes5 $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-lanes3 bench-lanes5 $(addprefix bench-,$(BENCH_RUNS))
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
@@ -53,7 +53,7 @@ $(BENCH_DIR)/default/Vgrundy_xpic_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk desig
 	@mkdir -p $(@D)
 	verilator $(BENCH_VERILATOR_FLAGS) -Mdir $(@D) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
-$(BENCH_DIR)/lanes4/Vgrundy_xpic_tb $(BENCH_DIR)/lanes5/Vgrundy_xpic_tb: $(BENCH_DIR)/lanes%/Vgrundy_xpic_tb: \
+$(BENCH_DIR)/lanes3/Vgrundy_xpic_tb $(BENCH_DIR)/lanes5/Vgrundy_xpic_tb: $(BENCH_DIR)/lanes%/Vgrundy_xpic_tb: \
 		$(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(@D)
@@ -78,5 +78,5 @@ endef
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/default/Vgrundy_xpic_tb
 	$(call bench_run,$<,$*)
 
-bench-lanes4 bench-lanes5: bench-%: $(BENCH_DIR)/%/Vgrundy_xpic_tb
+bench-lanes3 bench-lanes5: bench-%: $(BENCH_DIR)/%/Vgrundy_xpic_tb
 	$(call bench_run,$<,$*)

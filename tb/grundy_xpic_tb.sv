@@ -18,7 +18,7 @@ module grundy_xpic_tb;
 `ifdef BENCH_LANES
   localparam int BUILD_LANES = `BENCH_LANES;
 `else
-  localparam int BUILD_LANES = 3;
+  localparam int BUILD_LANES = 4;
 `endif
 
   typedef logic [51:0] beat_t;
