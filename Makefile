@@ -21,7 +21,7 @@ include tools/tools.mk
 # The included makefiles add their own stages to these two
 all: lib synth check-sdc equivalence place equivalence-place
 
-ci: lib synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci bench-lanes4 bench-lanes5
+ci: lib synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci bench-lanes3 bench-lanes5
 
 # A stage's inputs are summed into a checksum file that is rewritten only when
 # the sum changes, so stages rerun on new content and never on a new date alone.
@@ -117,7 +117,7 @@ early-place: $(PNR_DIR)/3_place.odb
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/3_place.def --out build/signoff_early_place
 
 signoff-ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4 --out build/signoff_ci
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci
 
 # Every stage, the project's own checks, then the whole sign-off run
 signoff: all checks
