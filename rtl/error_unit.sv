@@ -204,13 +204,11 @@ module error_unit (
   end
 
   // Mode errors of the last three symbols, entry k mod 3 for symbol k, each
-  // with the modes it was formed in and its snapshot start
+  // with the modes it was formed in
   logic        [1:0]  write_entry;
   logic        [1:0]  read_entry;
   logic signed [11:0] mode_error [3][4];
   logic        [1:0]  entry_cma [3];
-  logic        [2:0]  entry_snapshot;
-  logic               snapshot_judged;
 
   for (genvar entry = 0; entry < 3; entry++) begin : gen_entry
     for (genvar rail = 0; rail < 4; rail++) begin : gen_rail
@@ -235,16 +233,18 @@ module error_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_entry <= '0;
-      entry_snapshot <= '0;
       for (int entry = 0; entry < 3; entry++) begin
         entry_cma[entry] <= 2'b11;
       end
     end else if (startup) begin
       write_entry <= '0;
     end else if (product_last) begin
-      entry_cma[write_entry][product_output] <= ~mode_now;
+      for (int entry = 0; entry < 3; entry++) begin
+        if (write_entry == 2'(entry)) begin
+          entry_cma[entry][product_output] <= ~mode_now;
+        end
+      end
       if (product_output) begin
-        entry_snapshot[write_entry] <= snapshot_judged;
         write_entry <= (write_entry == 2'd2) ? 2'd0 : write_entry + 2'd1;
       end
     end
@@ -333,15 +333,18 @@ module error_unit (
     end
   end
 
+  // The snapshot starts from the window end itself, not from its error
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_first <= 1'b0;
-    end else if (product_last & ~product_output) begin
-      snapshot_first <= judge & mode_next & below_conv;
+      snapshot_start <= 1'b0;
+    end else begin
+      if (product_last & ~product_output) begin
+        snapshot_first <= judge & mode_next & below_conv;
+      end
+      snapshot_start <= product_last & product_output & judge & snapshot_first & mode_next & below_conv;
     end
   end
-
-  assign snapshot_judged = judge & snapshot_first & mode_next & below_conv;
 
   // Penalty and total error. The decorrelator sends penalties from the first
   // slot on, and those of its first two slots belong to symbols -2 and -1, so
@@ -354,9 +357,30 @@ module error_unit (
   logic signed [17:0] total_im;
   logic        [1:0]  err_clk;
 
+  logic signed [11:0] read_error [4];
+  logic        [1:0]  read_cma;
+
+  // Entry read by an explicit case, so no index falls outside the three
+  always_comb begin
+    case (read_entry)
+      2'd1: begin
+        read_error = mode_error[1];
+        read_cma = entry_cma[1];
+      end
+      2'd2: begin
+        read_error = mode_error[2];
+        read_cma = entry_cma[2];
+      end
+      default: begin
+        read_error = mode_error[0];
+        read_cma = entry_cma[0];
+      end
+    endcase
+  end
+
   assign penalty_used = penalty_valid & (penalties_seen == 2'd2);
-  assign base_re = mode_error[read_entry][{penalty_output, 1'b0}];
-  assign base_im = mode_error[read_entry][{penalty_output, 1'b1}];
+  assign base_re = penalty_output ? read_error[2] : read_error[0];
+  assign base_im = penalty_output ? read_error[3] : read_error[1];
   assign total_re = 18'(base_re) + 18'($signed(penalty[11:0]));
   assign total_im = 18'(base_im) + 18'($signed(penalty[23:12]));
 
@@ -396,7 +420,7 @@ module error_unit (
       err_cma1 <= 1'b1;
     end else begin
       err1 <= {sat12(total_im), sat12(total_re)};
-      err_cma1 <= entry_cma[read_entry][0];
+      err_cma1 <= read_cma[0];
     end
   end
 
@@ -406,18 +430,16 @@ module error_unit (
       err_cma2 <= 1'b1;
     end else begin
       err2 <= {sat12(total_im), sat12(total_re)};
-      err_cma2 <= entry_cma[read_entry][1];
+      err_cma2 <= read_cma[1];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       err_valid <= 1'b0;
-      snapshot_start <= 1'b0;
       symbol_done <= 1'b0;
     end else begin
       err_valid <= penalty_used & penalty_output;
-      snapshot_start <= penalty_used & penalty_output & entry_snapshot[read_entry];
       symbol_done <= penalty_valid & penalty_output;
     end
   end
