@@ -576,6 +576,83 @@ def lanes_case(lanes, seed):
         "reads back as -32767 after its update."])
 
 
+def restart_snapshot():
+    symbols = 1100
+    taps = sizes(LANES)["TAPS"]
+    saved_taps = [(k, t) for k in range(4) for t in range(taps)]
+    stream = Stream(scenario_beats(3, symbols))
+    stream.before_sample(0, [write_beat(CONV_THRESHOLD, 0xFFFFF), write_beat(LOSS_THRESHOLD, 0xFFFFF)])
+
+    # RESTART at the window start right after the snapshot's window end
+    stream.after(255, [write_beat(COMMAND, RESTART), read_beat(STATUS)])
+
+    # Saved-tap writes on both sides of the copy of their word
+    for symbol, k, t, value in SAVED_TAP_WRITES:
+        stream.after(symbol, [write_beat(tap_address(k, t, True), value),
+                              read_beat(tap_address(k, t, True))])
+    stream.after(270, [read_beat(STATUS)] + [read_beat(tap_address(k, t, True)) for k, t in saved_taps])
+    stream.after(511, [read_beat(address) for address in STATUS_READS])
+
+    # RESTART in the middle of the window after the snapshot's window end
+    stream.mid(769, [write_beat(COMMAND, RESTART)])
+    stream.after(780, [read_beat(STATUS)] + [read_beat(tap_address(k, t, True)) for k, t in saved_taps])
+    stream.after(1023, [read_beat(address) for address in STATUS_READS])
+    stream.after(symbols - 1, [read_beat(address) for address in STATUS_READS])
+    writes = [f"  after {symbol}: 0x{tap_address(k, t, True):02X} (word {t // 2})"
+              for symbol, k, t, _ in SAVED_TAP_WRITES]
+    write_case("restart_snapshot", stream.beats(), LANES, lambda model: [
+        "Main scenario, seed 3, both thresholds at 0xFFFFF. The window end of symbol 255",
+        "switches both outputs to DD and starts a snapshot (word i copied in the slot",
+        "of symbol 260 + i). RESTART follows symbol 255, before that window end's error is",
+        "complete, so the snapshot still completes while the outputs go back to CMA,",
+        "and the full window 256 to 511 changes no mode. SAVED_TAP writes, each read",
+        "back at once, land on both sides of the copy of their word:"]
+        + writes + [
+        "The first, second and fourth precede that copy and are overwritten by it.",
+        "The window end of symbol 767 starts another snapshot, and a RESTART between",
+        "the samples of symbol 769 leaves it to complete as well.",
+        f"Snapshots start at the window ends of symbols {snapshot_starts(model)}."], trace=True)
+
+
+def real_samples(symbols, rng):
+    levels = np.array([-7, -5, -3, -1, 1, 3, 5, 7]) * 40
+    return [(BEAT_DATA, pack_samples((int(h), 0), (int(v), 0)))
+            for h, v in rng.choice(levels, (2 * symbols, 2))]
+
+
+def correlation_writes():
+    symbols = 700
+    rng = np.random.default_rng(12)
+    stream = Stream(real_samples(symbols, rng))
+    pair = (CORRELATION_BASE + 4, CORRELATION_BASE + 5)
+    stream.before_sample(0, [write_beat(STEP, step_value(13, 10, CORRELATION_WRITES_PENALTY_SHIFT))])
+
+    # With real samples and taps every imaginary product is zero, so the
+    # written imaginary rail of C_0 stays exact through the next updates.
+    # The real rail is written last, so the last access names its word.
+    first = CORRELATION_WRITES_FIRST
+    stream.after(first, [read_beat(pair[0]), read_beat(pair[1]),
+                         write_beat(pair[1], 0x7FFF8000), write_beat(pair[0], 0x7FFF8000)])
+    for symbol in range(first + 1, first + 4):
+        stream.after(symbol, [read_beat(pair[0]), read_beat(pair[1])])
+    stream.after(first + 100, [write_beat(CORRELATION_BASE + 6, 0x80008000),
+                               write_beat(CORRELATION_BASE + 7, 0x80007FFF)])
+    stream.after(first + 102, [read_beat(CORRELATION_BASE + 6), read_beat(CORRELATION_BASE + 7)])
+    stream.after(first + 200, [write_beat(pair[1], 0x7FBF8000), write_beat(pair[0], 0x80410000)])
+    stream.after(symbols - 1, [read_beat(address) for address in correlation_addresses()]
+                 + [read_beat(tap_address(k, t)) for k in range(4) for t in range(sizes(LANES)["TAPS"])])
+    write_case("correlation_writes", stream.beats(), LANES, [
+        "Real samples (eight levels, imaginary rails zero) with the initial taps, so",
+        "every output and product stays real until a penalty has an imaginary part.",
+        f"PENALTY_SHIFT is {CORRELATION_WRITES_PENALTY_SHIFT}.",
+        f"After symbol {first} both rails of C_0 are written as 0x7FFF8000, which c_l rounds",
+        "to 32768 and saturates to 32767. The imaginary rail then stays exact through",
+        "the updates that follow, so the rounding of an updated sum meets the same edge.",
+        f"After {first + 100} C_+1 is written at the negative edge (0x80008000, 0x80007FFF),",
+        f"after {first + 200} C_0 again (0x80410000 real, 0x7FBF8000 imaginary). The",
+        "written values change the penalties and, through the updates, the outputs."])
+
+
 TAP_RAIL_FIRST = 200
 TAP_RAIL_LAST = 215
 CORRELATION_EDGE_FIRST = 300
@@ -585,6 +662,11 @@ CORRELATION_WRITE_FIRST = 430
 CORRELATION_EDGES = (0x7FFF7FFF, 0x7FFF8000, 0x7FFFFFFF, 0x7FBF7FFF, 0x7FBF8000, 0x7FBFFFFF,
                      0x7FBE8000, 0x7FBEFFFF, 0x7F7F8000, 0x7F7E8000,
                      0x80008001, 0x80008000, 0x80007FFF, 0x80408001, 0x80408000, 0x80410000)
+CORRELATION_WRITES_FIRST = 300
+CORRELATION_WRITES_PENALTY_SHIFT = 12
+# Symbol after which the write is placed, subfilter, tap, value
+SAVED_TAP_WRITES = ((259, 1, 0, 0x00030003), (261, 0, 4, 0x00010001), (262, 2, 5, 0x00020002),
+                    (263, 3, 8, 0x00040004), (264, 0, 9, 0x00050005))
 WORKLOAD_SEED = 7
 SAME_STREAM_SEED = 10
 SAME_STREAM_SEGMENT = 800
@@ -595,17 +677,20 @@ DECORRELATION_PENALTY_SHIFTS = (10, 13)
 DECORRELATION_SWITCH = 2000
 
 
+CASE_WRITERS = ("workload", "decorrelation", "config", "restore", "clipped", "reset_a", "reset_b",
+                "same_stream", "restart_snapshot", "correlation_writes", "lanes3", "lanes5")
+
+
 def main():
-    workload()
-    decorrelation()
-    config()
-    restore()
-    clipped()
-    reset_a()
-    reset_b()
-    same_stream()
-    lanes_case(3, 8)
-    lanes_case(5, 9)
+    names = sys.argv[1:] or CASE_WRITERS
+    unknown = [name for name in names if name not in CASE_WRITERS]
+    if unknown:
+        sys.exit(f"unknown case {', '.join(unknown)}")
+    for name in names:
+        if name.startswith("lanes"):
+            lanes_case(int(name[5:]), {"lanes3": 8, "lanes5": 9}[name])
+        else:
+            globals()[name]()
 
 
 if __name__ == "__main__":
