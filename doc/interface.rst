@@ -132,9 +132,14 @@ tap write and the update of that tap              the tap is used from the symbo
                                                   follows the write, symbol n; the updates of slots
                                                   n to n+4, whose errors belong to symbols n-5 to
                                                   n-1, are applied after it, to the written value
-tap write or read and a snapshot in progress      the snapshot copies each word as the MAC reads it
+``TAP`` write or read and a snapshot in progress  the snapshot copies each word as the MAC reads it
                                                   in its slot, so a word written before its slot is
                                                   saved with the written value
+``SAVED_TAP`` write and a snapshot in progress    for a snapshot from the window end of symbol n,
+                                                  a write to word i that precedes the last sample
+                                                  of symbol n+5+i is overwritten by the copy of
+                                                  that word; a later write stays. Either reads back
+                                                  at once
 ``RESTORE`` and the update                        the restore fills the working taps in its own
                                                   frame; later updates apply to the restored taps
 ``RESTORE`` and a snapshot in progress            the restore copies the saved words as they stand;
@@ -152,5 +157,11 @@ reply and symbol                                  sent in stream order
 register write and the error of earlier symbols   earlier errors keep the old value, including
                                                   the two whose penalties are formed after it
 ``RESTART`` and a window end                      the windows keep their boundaries; the running
-                                                  sums restart from zero
+                                                  sums restart from zero; the next window end
+                                                  judges nothing, even when the ``RESTART`` came at
+                                                  a window start and that window is complete
+``RESTART`` or ``RESTORE`` and a new snapshot     a snapshot started at the window end of symbol n
+                                                  goes ahead when a ``RESTART`` or ``RESTORE``
+                                                  follows symbol n and sets ``STATUS`` bit 2; a
+                                                  ``RESTART`` puts the outputs in CMA all the same
 ================================================  ===================================================

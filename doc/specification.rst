@@ -177,6 +177,13 @@ update pairs with the samples of symbol k-2 is therefore formed from y(k-2),
 y(k) and the sums through k-1. A model that took the sums through n-1 for
 the error of symbol n would differ from the first symbol.
 
+The ten penalty products of slot k share one multiplier, and the sums are
+written back lag by lag in the same slot. Both products of lag l must
+therefore be taken before C_l is written back with the products of symbol k.
+A product taken after that write would use the sums through k in place of
+k-1. With output 2's products of lags +2 and +1 taken after their write-backs,
+the model's ``same_stream`` case differs from symbol 17 on.
+
 An earlier version gave lags 0 to +2 to output 1 and lags -2 to 0 to output 2,
 so that no penalty waited for a later symbol. From a start with both outputs
 on one stream it let them settle one or two symbols apart on that stream,
@@ -208,8 +215,20 @@ n mod 256 = 255), after the slicer error of symbol n is added:
 The completed sum is kept for the status registers. ``RESTART`` puts both
 outputs in CMA and clears both running sums; the window boundaries stay where
 they are. The first window end after a ``RESTART`` keeps its sums for the
-status registers but changes no mode and starts no snapshot, because those
-sums cover only part of a window.
+status registers but changes no mode and starts no snapshot. This holds
+wherever the ``RESTART`` falls, so after every ``RESTART`` the outputs run in
+CMA for at least one whole window before a window end can switch them again:
+257 to 512 symbols. A sum over part of a window would also read low and could
+switch an output back to DD after a few symbols. Note that a ``RESTART``
+before the last sample of the first symbol of a window leaves that window
+complete but still unjudged. For example, after a ``RESTART`` that follows
+symbol 255, the window end of 511 changes no mode and that of 767 is the
+first to judge.
+
+A snapshot started at the window end of symbol n is not stopped by a
+``RESTART`` or ``RESTORE`` that follows symbol n, although its first word is
+copied only in slot n+5. The outputs go back to CMA, the snapshot completes,
+and ``STATUS`` bit 2 is set. Only a core reset cancels it.
 
 A window end at which both outputs are in DD after the switch above, and both
 sums are below ``CONV_THRESHOLD``, starts a snapshot of the taps (below).
@@ -239,10 +258,14 @@ update is not made up later. ``ADAPT_EN`` and the shifts are the values in
 effect for symbol n, the slot of the update, while the choice between them
 follows the mode of symbol m.
 
-The lag is 5 symbols because the error of symbol m is complete only about 54
-clocks after slot m starts, once the penalty has waited for y(m+2). Slot m+4
-starts 48 clocks after slot m, which is too early, and slot m+5 starts 60
-clocks after it.
+The lag is 5 symbols because the error of symbol m is complete only once its
+penalty has waited for y(m+2), at most 30 clocks after the slot of symbol m+2
+starts. Slots start at least 12 clocks apart, so slot m+4 may start 24 clocks
+after slot m+2, which is too early. Slot m+5 starts at least 36 clocks after
+it, which leaves a margin of 6 clocks. With slots back to back the error is
+complete at most 54 clocks after slot m starts, and slots m+4 and m+5 start
+48 and 60 clocks after it. An idle frame between slots m and m+2 delays the
+error with slot m+2, so 54 clocks after slot m is no bound.
 
 Snapshot and restore
 --------------------

@@ -53,7 +53,8 @@ signal                             from                to                       
 ``err_valid``                      error_unit          tap_update                       errors of symbol n-2, one cycle, in the slot of symbol n
 ``err1[23:0]``, ``err2[23:0]``     error_unit          tap_update                       total errors ``{Q, I}``
 ``err_cma1``, ``err_cma2``         error_unit          tap_update                       1 if that error was formed in CMA mode
-``snapshot_start``                 error_unit          tap_update                       with ``err_valid`` of a window end that starts a snapshot
+``snapshot_start``                 error_unit          tap_update                       with ``err_valid`` of a window end that starts a snapshot;
+                                                                                        held with that symbol's mode errors, and not cleared by RESTART
 ``symbol_done``                    error_unit          slot_control                     one slot has left the error unit and the
                                                                                         decorrelator
 register fields                    config_regs         datapath                         ``adapt_en`` to ``loss_threshold``
@@ -81,7 +82,7 @@ register fields                    config_regs         datapath                 
 =================================  ==================  ===============================  ==========================================
 
 Timing between units
---------------------
+---------------------
 
 =========================================================  =======================
 event                                                      at most, after slot start
@@ -91,11 +92,69 @@ event                                                      at most, after slot s
 ``symbol_done`` of slot n (correlation written back)       30 clocks
 =========================================================  =======================
 
+Every bound is counted from the start of the slot named in its row. So the
+error of symbol n comes at most 30 clocks after the slot of symbol n+2 starts,
+however many idle frames fall between slots n and n+2. Only with slots n to
+n+2 back to back is that 54 clocks after slot n starts. The update of slot n
+needs ``err_valid`` of symbol n-5, which comes at least 6 clocks before slot
+n starts, because slot n starts at least 36 clocks after slot n-3.
+
 The error unit and the decorrelator take a new symbol every 12 clocks. The
 delay line holds TAPS + 12 samples of each branch, so the update port can
-still read the samples of symbol n-5 while those of symbol n+1 come in. The
-mode error of symbol n waits in the error unit for its penalties, which the
-decorrelator forms in the slot of symbol n+2 from the sums through n+1. The
-update of slot n needs ``err_valid`` of symbol n-5, which comes at least 6
-clocks before slot n starts (54 clocks after slot n-5 starts when slots
-follow back to back).
+still read the samples of symbol n-5 while those of symbol n+1 come in.
+
+Penalty and correlation schedule
+--------------------------------
+
+The mode error of symbol n waits in the error unit for its penalties, which
+the decorrelator forms in the slot of symbol n+2 from the sums through n+1.
+The error unit keeps the mode errors of the last three symbols, each in entry
+n mod 3 with the mode it was formed in and, for a window end, its snapshot
+start. ``RESTART`` clears none of this, and the penalties that the
+decorrelator sends in the first two slots after start-up belong to symbols -2
+and -1 and are dropped.
+
+Step s is s clocks after ``y_valid`` of symbol k. One multiplier takes the
+ten penalty products of symbol k-2, both products of a lag before that lag's
+sum is written back with the products of symbol k. The other multiplier takes
+the leaving and then the entering correlation product of each lag.
+
+====  ================  =====================  =====================
+step  penalty product   correlation bank       correlation product
+====  ================  =====================  =====================
+0     lag +2, output 1  read lag +2            leaving, lag +2
+1     lag +2, output 2                         entering, lag +2
+2     lag +1, output 1  read lag +1            leaving, lag +1
+3     lag +1, output 2  write lag +2           entering, lag +1
+4     lag 0, output 1   read lag 0             leaving, lag 0
+5     lag 0, output 2   write lag +1           entering, lag 0
+6     lag -1, output 1  read lag -1            leaving, lag -1
+7     lag -1, output 2  write lag 0            entering, lag -1
+8     lag -2, output 1  read lag -2            leaving, lag -2
+9     lag -2, output 2  write lag -1           entering, lag -2
+10    output 1 sent
+11    output 2 sent     write lag -2
+====  ================  =====================  =====================
+
+Each penalty is shifted, rounded and saturated in its step and reaches the
+error unit one clock later.
+
+The penalty products read c_l from flops that hold the rounded sum of each
+lag and follow its write-back, so they never wait for a bank read. The
+products read y1 and y2 of symbols k-4 to k from five recent-output registers
+per output. ``DECORR_EN`` and ``PENALTY_SHIFT`` are shifted into a three-deep
+register at each ``y_valid`` (18 flops), and the penalty of symbol k-2 is
+shifted, rounded or forced to zero with the values of its own symbol.
+
+A correlation write before the last sample of symbol n replaces the update of
+slot n+1, while reads and the update of slot n still see the old sum. Two such
+writes to one rail, before consecutive last samples, must wait at the same
+time. Each sum therefore has three places in the correlation bank, at
+addresses w, w+8 and w+16 for word w, and a pointer to the one that holds it.
+The write is carried out in its idle frame, with ``corr_ack`` as for a read,
+into a place that holds neither the sum nor a write already due. The update of
+slot n marks it due, and the update of slot n+1 writes only the other rail
+into that place and moves the pointer there. No extra bank cycle is needed.
+The rounded value of the written rail is kept in flops from the write until
+the update that takes it (160 flops pending and 160 due), because the bank
+cannot return it in time for the penalties.
