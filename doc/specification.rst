@@ -18,8 +18,7 @@ figure that the testbench compares comes from it.
 Sizes
 -----
 
-``LANES`` sets the size. It is 4, as planned, and the RTL also builds at 3
-and 5.
+``LANES`` sets the size. It is 4, and the RTL also builds at 3 and 5.
 
 =====================  =============================  ==================
 name                   value                          LANES = 4
@@ -36,6 +35,61 @@ of slot n reads the samples of symbol n-5 (below), down to sample
 2n - 8 - TAPS, while the two samples of symbol n+1 (up to 2n+3) are being
 written. With fewer, the update of the last tap would read a sample that has
 already been overwritten.
+
+The planned size is the count that synthesis gave for the four-lane RTL at
+commit 86565ed: 44,730 cells, 5,968 of them registers, and 1,038,906 um2
+including the seven SRAMs. It is counted before the layout adds hold
+buffers. Each unit's count includes the SRAM wrappers and clock gates inside
+it.
+
+=================  ========  =================
+unit               cells     first estimate
+=================  ========  =================
+``decorrelator``   12,944    6,000
+``mac_lane`` 0     4,416     3,000
+``mac_lane`` 1     4,445     3,000
+``mac_lane`` 2     4,471     3,000
+``mac_lane`` 3     4,429     3,000
+``tap_update``     4,008     3,000
+``delay_line``     3,982     2,300
+``error_unit``     2,769     3,000
+``combiner``       1,132     500
+``stream_out``     580       600
+``config_regs``    524       1,300
+top level          463
+``tx_bus_pipe``    257       300
+``slot_control``   195       700
+``stream_in``      111       600
+``reset_sync`` x2  4
+total              44,730    about 30,000
+=================  ========  =================
+
+The requirements give about 30,000 cells, and the first estimate matched
+that. Three lanes synthesized to 40,202 cells before the five-lag change, and
+no lane count from 3 to 5 reaches 30,000. Almost all of the excess sits in the
+decorrelator and the lanes.
+
+The decorrelator holds two complex multipliers, each built from four real
+products registered at full width: 12 x 16 bits for the penalty products
+c_l y and 12 x 12 bits for the correlation products. These two alone take
+7,203 cells, more than the whole unit was given. Around them are 1,530
+registers: the last five outputs of each output, which the penalties of lags
+-2 to +2 read, and the three leaving outputs of each from the history banks,
+two complex 31-bit penalty accumulators, the rounded c_l of all five lags
+(160 flops), the rounded values of written correlation rails that wait for
+their slot (320 flops), the place of each sum in the correlation bank, and
+``DECORR_EN`` and ``PENALTY_SHIFT`` of the last three symbols.
+
+A lane holds one complex multiplier as four registered 16 x 10 bit products,
+its operand registers and, at four lanes, one complex 32-bit accumulator. It
+also applies the update's corrections to the tap word it has just read (a
+saturating subtraction on each rail of two taps and a 32-bit register for the
+first half), keeps a 64-bit snapshot word and registers its bank's 64-bit read
+data. That makes about 470 registers a lane, while the first estimate named
+only the multiplier, the accumulators and the bank.
+
+Nothing was added or removed to move the count. Recovering area in the
+decorrelator and the lanes is left for later work.
 
 Number formats
 --------------
