@@ -64,27 +64,31 @@ Each line of ``input.hex`` and ``expected.hex`` is one beat,
 ``{2'b00, tuser[1:0], tdata[47:0]}`` in 13 hex digits, and the last line is
 the terminator ``8000000000000``.
 
-===============  ======  =======  ===================================================
-case             LANES   symbols  what it exercises
-===============  ======  =======  ===================================================
-workload         4       13,000   main scenario, seed 7, with reset values, both
-                                  outputs reach DD and snapshots are taken
-decorrelation    4       4,000    both outputs started on the H stream, penalty on
-same_stream      4       4,000    five same-stream starts, output 2 ahead by d = -2
-                                  to +2, so the penalty acts at every lag
-config           4       1,400    every register class at both slot phases, spare beats,
-                                  taps saturating in every lane, C_0 at the rounding
-                                  edges, correlation writes in traffic, forced DD, a
-                                  snapshot with tap writes, RESTART
-restore          4       1,600    RESTORE before any snapshot, a RESTORE during a snapshot
-clipped          4       1,900    corner inputs, outputs at +/-2047, correlation bound,
-                                  window sums read after every window end
-reset_a          4       700      traffic before the core reset
-reset_b          4       420      fresh start, correlation reads at symbols 248 to 275
-lanes3           3       600      taps, tap reads, a snapshot and a saturating tap in
-                                  every lane at TAPS = 7
-lanes5           5       600      the same at TAPS = 12
-===============  ======  =======  ===================================================
+==================  ======  =======  ===================================================
+case                LANES   symbols  what it exercises
+==================  ======  =======  ===================================================
+workload            4       13,000   main scenario, seed 7, with reset values, both
+                                     outputs reach DD and snapshots are taken
+decorrelation       4       4,000    both outputs started on the H stream, penalty on
+same_stream         4       4,000    five same-stream starts, output 2 ahead by d = -2
+                                     to +2, so the penalty acts at every lag
+config              4       1,400    every register class at both slot phases, spare beats,
+                                     taps saturating in every lane, C_0 at the rounding
+                                     edges, correlation writes in traffic, forced DD, a
+                                     snapshot with tap writes, RESTART
+restore             4       1,600    RESTORE before any snapshot, a RESTORE during a snapshot
+clipped             4       1,900    corner inputs, outputs at +/-2047, correlation bound,
+                                     window sums read after every window end
+reset_a             4       700      traffic before the core reset
+reset_b             4       420      fresh start, correlation reads at symbols 248 to 275
+restart_snapshot    4       1,100    RESTART just after a snapshot's window end and at a
+                                     window start, SAVED_TAP writes around each copy
+correlation_writes  4       700      real samples, correlation writes that change the
+                                     outputs through both rails' rounding
+lanes3              3       600      taps, tap reads, a snapshot and a saturating tap in
+                                     every lane at TAPS = 7
+lanes5              5       600      the same at TAPS = 12
+==================  ======  =======  ===================================================
 
 The main cases are built at LANES = 4, the size of the block, and the two
 lane cases are for the RTL built at 3 and 5. The set takes about 1.4 MB. The
@@ -122,6 +126,30 @@ replaces. The case also writes one word before two consecutive symbols
 symbol (the second counts) and all ten words at once, with the penalty shift
 at 9 and CMA_SHIFT at 10 so the written sums reach the taps, which are read
 back.
+
+The config case never lets a written rounded value change an output through
+both rails, so two mutants of the correlation write path survived it: the
+pending rounded value of C_0's real rail clocked at the wrong time, and a
+saturation constant in the rounding of the imaginary rail. The
+``correlation_writes`` case is made for them. Its samples are real, so with
+the initial taps every output, product and imaginary correlation rail stays
+exactly real until a penalty has an imaginary part. After symbol 300 both
+rails of C_0 are written as 0x7FFF8000, the real rail last, with
+PENALTY_SHIFT 12. The imaginary rail then holds 0x7FFF8000 through the next
+four updates, so the rounding of an updated sum meets the saturation edge as
+well as that of the written value. Later writes put C_+1 and C_0 at the
+negative edge and at 0x7FBF8000. With either mutant applied to a copy of the
+RTL, the bench fails on this case (first differing output beat 317 for the
+rounding constant, 315 for the pending value) and passes ``config``.
+
+The ``restart_snapshot`` case forces a snapshot at the window end of symbol
+255 (both thresholds at 0xFFFFF) and sends RESTART right after it, before that
+symbol's error is complete. The snapshot still completes and ``STATUS`` reads
+4 after symbol 270, and because the RESTART fell at a window start, the window
+end of 511 changes no mode although its window is complete. SAVED_TAP writes
+before and after the copy of their word show which are overwritten. A second
+snapshot from the window end of 767 meets a RESTART between the samples of
+769 and completes as well.
 
 Scenario
 --------
