@@ -1,10 +1,12 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, by readers who had no
-part in it and worked concrete cases through it. Each row below is a fault they
-could show, with the fix that went into the specification or the plan and the
-test or run that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed twice before the RTL was written, and again after each
+change to the architecture, by readers who had no part in it and worked
+concrete cases through it. Each row below is a fault they could show, with the
+fix that went into the specification, the plan or the RTL, or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+``+test`` argument, and by ``+case`` where they run another case.
 
 First review
 ------------
@@ -205,6 +207,17 @@ Third review
      - model runs from a same-stream start at offsets -2 to +2
        (``model/figures.py --same-stream``), and the ``same_stream`` case,
        which is not yet in the bench's run list
+   * - R22
+     - Three and four lanes synthesized 2.6% apart (40,202 and 41,260
+       cells), inside what synthesis settings alone move a count by, and the
+       lane-count rule read that tie as a choice. It took three lanes, six
+       SRAMs and 7-tap subfilters, where the requirements describe seven
+       SRAMs and 10-tap subfilters.
+     - serious
+     - Four lanes, and the planned size corrected to the four-lane count.
+     - synthesis of the four-lane RTL at commit 86565ed with its per-unit
+       report (44,730 cells, the table in the specification's Sizes), and
+       every bench run, which builds at four lanes
    * - R23
      - The delay line kept TAPS + 8 samples, sized for an update lag of 3. At
        lag 5 and TAPS = 10 the update of tap 9 in slot n would read x(2n) in
@@ -214,6 +227,17 @@ Third review
        the update port never reads an overwritten sample.
      - that assertion in every bench run, and every case compared bit for bit
        with the model
+   * - R24
+     - Four lanes still miss the required size of about 30,000 cells. No
+       lane count from 3 to 5 reaches it (40,202 to 57,938 cells), and the
+       five-lag penalty adds registers.
+     - moderate
+     - None to the design. The requirements' count is an estimate, so the
+       planned size is the four-lane synthesis count, with the decorrelator
+       and the lanes named as the excess. Nothing is padded or cut, and area
+       recovery in those two units is later work.
+     - the same synthesis and per-unit report as R22, and the specification's
+       Sizes, which says what those two units hold
    * - R25
      - The penalty formed in slot k uses the sums through k-1 but shapes the
        error of symbol k-2, so the rule that the sums through n-1 shape the
@@ -245,3 +269,119 @@ Third review
      - ``config`` case from symbol 430, which writes correlation words in
        traffic and reads them before and after the update that each write
        replaces
+
+Fourth review
+-------------
+
+The plan as changed for R21 to R27 was reviewed in its turn, once for its
+slot schedule and budgets and once for its ordering and state. The two found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R28
+     - A correlation write waits for the update of slot n+1, and two writes
+       to one rail before consecutive last samples wait at the same time. The
+       ``config`` case writes 0xC1 between the samples of symbols 433 and 434,
+       so the first value still waits for slot 434 when the second is carried
+       out. The plan gave no place for a waiting write, and a single
+       waiting value per rail would lose the first.
+     - moderate
+     - Each sum has three places in the correlation bank and a pointer to
+       its own. A write goes to a free place, and the update of slot n+1
+       writes the other rail there and moves the pointer, so no bank cycle
+       is added. 320 flops keep the rounded values of written rails until
+       they are taken. The units description gives the store.
+     - ``config`` with and without backpressure, ``+test=config
+       +case=correlation_writes``, and the decorrelator's assertion that a
+       write never lands on a sum's place or on a place already due
+   * - R29
+     - The ten penalty products share one multiplier, and the sums are
+       written back lag by lag in the same slot. The earlier sequence,
+       extended to output 1 at steps 0 to 4 and output 2 at steps 5 to 9,
+       takes output 2's products of lags +2 and +1 after their write-backs,
+       from the sums through k. The model with that order differs at symbol
+       17 of ``same_stream``, 32 of ``decorrelation`` and 64 of ``workload``.
+     - moderate
+     - Both products of a lag are taken before that lag's write-back: lag +2
+       first, output 1 at even steps 0 to 8 and output 2 at odd steps 1 to
+       9. The recent-output registers hold five symbols. The rule is in the
+       specification and the steps in the units description.
+     - ``decorrelation`` runs, which take ``decorrelation`` and
+       ``same_stream``, and ``workload``, compared bit for bit
+   * - R30
+     - The error of symbol n was bounded at 54 clocks after slot n starts.
+       A tap write after symbol 40 in ``config`` puts an idle frame before
+       slot 41. Slot 41 then starts at least 36 clocks after slot 39, and
+       the error of 39, up to 30 clocks later, can come 66 clocks after
+       slot 39, so an assertion written from the bound would fire.
+     - minor
+     - The bound is 30 clocks after the slot of symbol n+2 starts, and the
+       update takes the error of n-5 at least 6 clocks before slot n. The
+       specification derives the lag from these.
+     - the update's assertion that the error of n-5 is in before slot n, in
+       every bench run. No assertion holds the 30-clock bound itself.
+   * - R31
+     - The errors of symbols n-2 and n-1 keep the ``PENALTY_SHIFT`` and
+       ``DECORR_EN`` of their own symbols, but the units fed the live fields
+       to the decorrelator. With the live values of slot m+2 the model
+       differs at symbol 106 of ``config`` and of ``reset_a`` and at 2005 of
+       ``decorrelation``.
+     - moderate
+     - Both fields are shifted into a three-deep register with each symbol
+       (18 flops), and the penalty of symbol m uses those of m.
+     - ``config``, ``decorrelation`` and ``core_reset`` runs
+   * - R32
+     - With both thresholds at 0xFFFFF, the window end of symbol 255 starts
+       a snapshot whose start travels with the error of 255, complete only
+       in slot 257. A ``RESTART`` before the last sample of 256 or 257 falls
+       inside that hold, and the plan gave no outcome. An error unit that
+       dropped the held start gives ``STATUS`` 0 and the start-up saved taps
+       where the model gives 4 and the snapshot.
+     - minor
+     - The outcome is stated: the snapshot goes ahead whatever ``RESTART``
+       or ``RESTORE`` follows its window end. The start is held with that
+       symbol's mode errors and cleared only by start-up.
+     - ``+test=config +case=restart_snapshot``, with a ``RESTART`` after
+       symbol 255 and another between the samples of 769, after the window
+       end of 767
+   * - R33
+     - A ``SAVED_TAP`` write during a snapshot is overwritten when it
+       precedes the copy of its word. With the snapshot from 255, a write
+       to 0x84 (word 2) before the last sample of 261 or 262 reads back at
+       once but holds the copied tap after 270; one before the last sample
+       of 263 stays. The interface row held only for ``TAP``.
+     - minor
+     - An interface row gives the outcome as the model does: a write to
+       word i before the last sample of symbol n+5+i is overwritten.
+     - ``+test=config +case=restart_snapshot``, with writes on both sides of
+       the copies of words 0, 2 and 4
+   * - R34
+     - A ``RESTART`` before the last sample of symbol 256 leaves the window
+       256 to 511 complete, yet its end judges nothing, and the outputs stay
+       in CMA until 767. The stated reason, that the sums cover part of a
+       window, does not apply.
+     - minor
+     - None to the rule, which keeps every ``RESTART`` followed by at least
+       one whole window of CMA (257 to 512 symbols). The specification gives
+       that reason and the window-start example.
+     - ``+test=config +case=restart_snapshot``: ``STATUS`` reads 4 (both
+       outputs in CMA) after 511, and the window end of 767 starts a snapshot
+   * - R35
+     - The specification sized the block at four lanes, while its Freeze
+       section, the outline, the floorplan and the top's default were for
+       three, so a three-lane bench ran four-lane cases and the ``lanes4``
+       run named a case that no longer existed.
+     - serious
+     - One size, four lanes: the top defaults to 4, the bench builds at
+       four, and its side builds at 3 and 5 run ``lanes3`` and ``lanes5``.
+       The floorplan is still drawn for three tap banks, and the outline
+       and floorplan for four are open.
+     - ``make bench`` (12 runs) and ``make bench-lanes3 bench-lanes5``. The
+       floorplan stage on the four-lane netlist has not been run.
