@@ -82,10 +82,10 @@ their slot (320 flops), the place of each sum in the correlation bank, and
 
 A lane holds one complex multiplier as four registered 16 x 10 bit products,
 its operand registers and, at four lanes, one complex 32-bit accumulator. It
-also applies the update's corrections to the tap word it has just read (a
-saturating subtraction on each rail of two taps and a 32-bit register for the
-first half), keeps a 64-bit snapshot word and registers its bank's 64-bit read
-data. That makes about 470 registers a lane, while the first estimate named
+also applies the update's corrections to the taps it has just used (a
+saturating subtraction on each rail, and a 32-bit register that holds the
+word's first tap until the second is done), keeps a 64-bit snapshot word and
+registers its bank's 64-bit read data. That makes about 470 registers a lane, while the first estimate named
 only the multiplier, the accumulators and the bank.
 
 Nothing was added or removed to move the count. Recovering area in the
