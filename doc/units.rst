@@ -85,14 +85,14 @@ Timing between units
 ---------------------
 
 =========================================================  =======================
-event                                                      at most, after slot start
+event                                                      at most, after slot n starts
 =========================================================  =======================
 ``y_valid`` of symbol n                                    18 clocks
 ``err_valid`` of symbol n-2                                30 clocks
 ``symbol_done`` of slot n (correlation written back)       30 clocks
 =========================================================  =======================
 
-Every bound is counted from the start of the slot named in its row. So the
+Each bound counts from the start of slot n, the slot of symbol n. So the
 error of symbol n comes at most 30 clocks after the slot of symbol n+2 starts,
 however many idle frames fall between slots n and n+2. Only with slots n to
 n+2 back to back is that 54 clocks after slot n starts. The update of slot n
