@@ -18,8 +18,7 @@ figure that the testbench compares comes from it.
 Sizes
 -----
 
-``LANES`` sets the size. It is 4, as planned, and the RTL also builds at 3
-and 5.
+``LANES`` sets the size. It is 4, and the RTL also builds at 3 and 5.
 
 =====================  =============================  ==================
 name                   value                          LANES = 4
@@ -36,6 +35,61 @@ of slot n reads the samples of symbol n-5 (below), down to sample
 2n - 8 - TAPS, while the two samples of symbol n+1 (up to 2n+3) are being
 written. With fewer, the update of the last tap would read a sample that has
 already been overwritten.
+
+The planned size is the count that synthesis gave for the four-lane RTL at
+commit 86565ed: 44,730 cells, 5,968 of them registers, and 1,038,906 um2
+including the seven SRAMs. It is counted before the layout adds hold
+buffers. Each unit's count includes the SRAM wrappers and clock gates inside
+it.
+
+=================  ========  =================
+unit               cells     first estimate
+=================  ========  =================
+``decorrelator``   12,944    6,000
+``mac_lane`` 0     4,416     3,000
+``mac_lane`` 1     4,445     3,000
+``mac_lane`` 2     4,471     3,000
+``mac_lane`` 3     4,429     3,000
+``tap_update``     4,008     3,000
+``delay_line``     3,982     2,300
+``error_unit``     2,769     3,000
+``combiner``       1,132     500
+``stream_out``     580       600
+``config_regs``    524       1,300
+top level          463
+``tx_bus_pipe``    257       300
+``slot_control``   195       700
+``stream_in``      111       600
+``reset_sync`` x2  4
+total              44,730    about 30,000
+=================  ========  =================
+
+The requirements give about 30,000 cells, and the first estimate matched
+that. Three lanes synthesized to 40,202 cells before the five-lag change, and
+no lane count from 3 to 5 reaches 30,000. Almost all of the excess sits in the
+decorrelator and the lanes.
+
+The decorrelator holds two complex multipliers, each built from four real
+products registered at full width: 12 x 16 bits for the penalty products
+c_l y and 12 x 12 bits for the correlation products. These two alone take
+7,203 cells, more than the whole unit was given. Around them are 1,530
+registers: the last five outputs of each output, which the penalties of lags
+-2 to +2 read, and the three leaving outputs of each from the history banks,
+two complex 31-bit penalty accumulators, the rounded c_l of all five lags
+(160 flops), the rounded values of written correlation rails that wait for
+their slot (320 flops), the place of each sum in the correlation bank, and
+``DECORR_EN`` and ``PENALTY_SHIFT`` of the last three symbols.
+
+A lane holds one complex multiplier as four registered 16 x 10 bit products,
+its operand registers and, at four lanes, one complex 32-bit accumulator. It
+also applies the update's corrections to the taps it has just used (a
+saturating subtraction on each rail, and a 32-bit register that holds the
+word's first tap until the second is done), keeps a 64-bit snapshot word and
+registers its bank's 64-bit read data. That makes about 470 registers a lane, while the first estimate named
+only the multiplier, the accumulators and the bank.
+
+Nothing was added or removed to move the count. Recovering area in the
+decorrelator and the lanes is left for later work.
 
 Number formats
 --------------
@@ -177,6 +231,13 @@ update pairs with the samples of symbol k-2 is therefore formed from y(k-2),
 y(k) and the sums through k-1. A model that took the sums through n-1 for
 the error of symbol n would differ from the first symbol.
 
+The ten penalty products of slot k share one multiplier, and the sums are
+written back lag by lag in the same slot. Both products of lag l must
+therefore be taken before C_l is written back with the products of symbol k.
+A product taken after that write would use the sums through k in place of
+k-1. With output 2's products of lags +2 and +1 taken after their write-backs,
+the model's ``same_stream`` case differs from symbol 17 on.
+
 An earlier version gave lags 0 to +2 to output 1 and lags -2 to 0 to output 2,
 so that no penalty waited for a later symbol. From a start with both outputs
 on one stream it let them settle one or two symbols apart on that stream,
@@ -208,8 +269,20 @@ n mod 256 = 255), after the slicer error of symbol n is added:
 The completed sum is kept for the status registers. ``RESTART`` puts both
 outputs in CMA and clears both running sums; the window boundaries stay where
 they are. The first window end after a ``RESTART`` keeps its sums for the
-status registers but changes no mode and starts no snapshot, because those
-sums cover only part of a window.
+status registers but changes no mode and starts no snapshot. This holds
+wherever the ``RESTART`` falls, so after every ``RESTART`` the outputs run in
+CMA for at least one whole window before a window end can switch them again:
+257 to 512 symbols. A sum over part of a window would also read low and could
+switch an output back to DD after a few symbols. Note that a ``RESTART``
+before the last sample of the first symbol of a window leaves that window
+complete but still unjudged. For example, after a ``RESTART`` that follows
+symbol 255, the window end of 511 changes no mode and that of 767 is the
+first to judge.
+
+A snapshot started at the window end of symbol n is not stopped by a
+``RESTART`` or ``RESTORE`` that follows symbol n, although its first word is
+copied only in slot n+5. The outputs go back to CMA, the snapshot completes,
+and ``STATUS`` bit 2 is set. Only a core reset cancels it.
 
 A window end at which both outputs are in DD after the switch above, and both
 sums are below ``CONV_THRESHOLD``, starts a snapshot of the taps (below).
@@ -239,10 +312,14 @@ update is not made up later. ``ADAPT_EN`` and the shifts are the values in
 effect for symbol n, the slot of the update, while the choice between them
 follows the mode of symbol m.
 
-The lag is 5 symbols because the error of symbol m is complete only about 54
-clocks after slot m starts, once the penalty has waited for y(m+2). Slot m+4
-starts 48 clocks after slot m, which is too early, and slot m+5 starts 60
-clocks after it.
+The lag is 5 symbols because the error of symbol m is complete only once its
+penalty has waited for y(m+2), at most 30 clocks after the slot of symbol m+2
+starts. Slots start at least 12 clocks apart, so slot m+4 may start 24 clocks
+after slot m+2, which is too early. Slot m+5 starts at least 36 clocks after
+it, which leaves a margin of 6 clocks. With slots back to back the error is
+complete at most 54 clocks after slot m starts, and slots m+4 and m+5 start
+48 and 60 clocks after it. An idle frame between slots m and m+2 delays the
+error with slot m+2, so 54 clocks after slot m is no bound.
 
 Snapshot and restore
 --------------------
