@@ -114,8 +114,13 @@ set history_width [microns [[$db findMaster $history_master] getWidth]]
 set history_height [microns [[$db findMaster $history_master] getHeight]]
 set bank_y [expr {$core_y0 + ($core_y1 - $core_y0 - $bank_height) / 2.0}]
 
-# The east third is drawn for three lanes. Another lane count needs its own
-# arrangement of the banks, so the floorplan stops rather than guess one.
+# Tap banks
+# The east third has an arrangement for three and for four lanes. Any other
+# count needs its own, so the floorplan stops rather than guess one. Each
+# entry runs west from the east strip: lane, orientation, gap to the next bank.
+set bank_arrangements [dict create \
+  3 [list 2 R270 $bank_channel 1 R90 $bank_pair_gap 0 R270 0] \
+  4 [list 3 R270 $bank_channel 2 R90 $bank_pair_gap 1 R270 $bank_channel 0 R90 0]]
 set lanes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_bank_master &&
@@ -123,16 +128,16 @@ foreach inst [$block getInsts] {
     incr lanes
   }
 }
-if {$lanes != 3} {
-  error "floorplan: the east third is drawn for 3 tap banks, the netlist has $lanes"
+if {![dict exists $bank_arrangements $lanes]} {
+  error "floorplan: no arrangement of the east third for $lanes tap banks"
 }
 
 # The SRAM pins sit on the bottom edge of the LEF view, so R90 turns them to
-# the east and R270 to the west.
-# Lanes 1 and 2 face each other across a shared channel at the east end, and
-# lane 0 stands back to back with lane 1, its pins facing its own logic to the west.
+# the east and R270 to the west. At four lanes, lanes 0 and 1 face each other
+# across one channel and lanes 2 and 3 across another, the pairs back to back.
+# At three, lane 0 stands back to back with lane 1 and faces its own logic.
 set x [expr {$core_x1 - $east_strip - $bank_width}]
-foreach {lane orient gap} [list 2 R270 $bank_channel 1 R90 $bank_pair_gap 0 R270 0] {
+foreach {lane orient gap} [dict get $bank_arrangements $lanes] {
   set inst [find_macro $tap_bank_master "gen_lane?$lane?*u_mac_lane*u_bank*"]
   put_macro $inst $x $bank_y $orient
   set x [expr {$x - $gap - $bank_width}]
