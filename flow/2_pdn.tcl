@@ -1,4 +1,4 @@
-# Power grid: Metal1 rails, TopMetal1 straps, Metal5 over the history banks
+# Power grid: Metal1 rails, TopMetal1 straps, Metal5 straps across the core
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -138,9 +138,118 @@ foreach inst [$block getInsts] {
   add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
 }
 
+set rows_before [llength [$block getRows]]
+set row_length_before 0
+foreach row [$block getRows] {
+  incr row_length_before [[$row getBBox] getDX]
+}
+
 pdngen
 
+# Core Metal5 straps
+# They go in over the finished grid, because with Metal5 straps in the core
+# grid the generator left the rails of a strap's own net within two rows of it
+# without a via, in every column, and stopped. Each strap lies midway between
+# two rails, on the first such line near its nominal place that keeps clear of
+# the Metal5 shapes already there, the via stacks of the rails and the banks
+# included. It then crosses the upright banks unbroken, since their
+# blockages stop at Metal4, and no strap ends beside a bank.
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
+set core_y0 [microns [$core yMin]]
+set core_y1 [microns [$core yMax]]
+set row_height [microns [[[lindex [$block getRows] 0] getBBox] getDY]]
+
+proc metal5_boxes {net_name} {
+  set boxes {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $::metal5} continue
+          lappend boxes [list [expr {$y + [$box yMin]}] [expr {$y + [$box yMax]}]]
+        }
+      } elseif {[$sbox getTechLayer] eq $::metal5} {
+        lappend boxes [list [$sbox yMin] [$sbox yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# A line is clear when no Metal5 shape of the other net comes within the
+# spacing, and every shape of its own net either overlaps it or keeps the
+# spacing too, since a narrower gap to its own net is a spacing fault as well.
+proc clear_of {net_name y0 y1} {
+  set gap [dbu $::metal5_strap_spacing]
+  foreach {net boxes} $::metal5_shapes {
+    foreach box $boxes {
+      lassign $box box_y0 box_y1
+      set apart [expr {max($box_y0 - $y1, $y0 - $box_y1)}]
+      if {$apart >= $gap} continue
+      if {$net eq $net_name && $apart < 0} continue
+      return 0
+    }
+  }
+  return 1
+}
+
+set metal5_shapes [list VDD [metal5_boxes VDD] VSS [metal5_boxes VSS]]
+set rails [expr {int(round(($core_y1 - $core_y0) / $row_height))}]
+set metal5_straps {}
+set index 0
+for {set nominal $metal5_strap_first_row} {$nominal < $rails - 1} {incr nominal $metal5_strap_rows} {
+  set net_name [expr {$index % 2 ? "VDD" : "VSS"}]
+  incr index
+  set found 0
+  foreach step {0 -1 1 -2 2 -3 3} {
+    set row [expr {$nominal + $step}]
+    if {$row < 1 || $row > $rails - 2} continue
+    set y [expr {$core_y0 + ($row + 0.5) * $row_height}]
+    set y0 [dbu [expr {$y - $metal5_strap_width / 2.0}]]
+    set y1 [dbu [expr {$y + $metal5_strap_width / 2.0}]]
+    if {[clear_of $net_name $y0 $y1]} {
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    error "pdn: no clear line for the $net_name Metal5 strap within 3 rows of row $nominal"
+  }
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  odb::dbSBox_create $swire $metal5 [$core xMin] $y0 [$core xMax] $y1 STRIPE
+  lappend metal5_straps [list $net_name $y $step]
+}
+set moved 0
+foreach strap $metal5_straps {
+  if {[lindex $strap 2] != 0} {
+    incr moved
+  }
+}
+puts [format "pdn: %d Metal5 straps, %d of them moved off their nominal row" [llength $metal5_straps] $moved]
+
+# Metal5 to TopMetal1 vias, by a second pass over the wires now in place
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -existing -name metal5_joins
+add_pdn_connect -grid metal5_joins -layers {Metal5 TopMetal1}
+pdngen -dont_add_pins
+
 # Supply checks
+# The generator drops rows whose rails it cannot reach, and the nets then
+# still read as connected, so the rows are counted as well.
+set row_length_after 0
+foreach row [$block getRows] {
+  incr row_length_after [[$row getBBox] getDX]
+}
+if {[llength [$block getRows]] != $rows_before || $row_length_after != $row_length_before} {
+  error [format "pdn: the grid removed rows, %d of %.2f um before and %d of %.2f um after" \
+    $rows_before [microns $row_length_before] [llength [$block getRows]] [microns $row_length_after]]
+}
 check_supply_pins
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning -error_file $pnr_dir/reports/2_pdn_$net.rpt

@@ -45,6 +45,10 @@ set rail_width 0.44
 set topmetal1_strap_width 3.20
 set topmetal1_strap_pitch 80.64
 set topmetal1_strap_spacing 2.0
+set metal5_strap_width 2.0
+set metal5_strap_rows 9
+set metal5_strap_first_row 2
+set metal5_strap_spacing 0.24
 
 # Clock trees
 # The liberty fanout limit of 8 binds clock nets too, so leaf clusters hold 8.
