@@ -18,6 +18,15 @@ REGION_LIMIT = 0.62
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TAP_BANK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 HISTORY_BANK = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+# Lanes whose bank pins face east, and the pairs that share a channel, by lane count
+BANK_ARRANGEMENTS = {
+    3: {"pins_east": {1}, "channels": [(1, 2)]},
+    4: {"pins_east": {0, 2}, "channels": [(0, 1), (2, 3)]},
+}
+# Core Metal5 straps may move this many rows off their nominal line
+STRAP_SHIFT_ROWS = 3
+# Row pieces shorter than this, between banks and beside them, make the self test's bad grid
+SLIVER_LENGTH = 100.0
 
 
 # Views
@@ -111,9 +120,44 @@ def read_def(path):
         terms = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
         design["nets"][unescape(words[1])] = [(unescape(inst), pin) for inst, pin in terms]
 
+    design["via_layers"] = {}
+    section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.M | re.S)
+    if section:
+        design["via_metal"] = {}
+        for via in re.finditer(r"- (\S+) .*?\+ LAYERS (\S+) \S+ (\S+)(.*?);", section.group(1)):
+            design["via_layers"][via.group(1)] = (via.group(2), via.group(3))
+            array = re.search(r"CUTSIZE (\d+) (\d+) .*?CUTSPACING (\d+) (\d+) .*?ENCLOSURE (\d+) (\d+) (\d+) (\d+) .*?ROWCOL (\d+) (\d+)",
+                              via.group(0))
+            if array:
+                cut_x, cut_y, space_x, space_y, bottom_x, bottom_y, top_x, top_y = (int(value) / scale for value in array.groups()[:8])
+                rows, columns = (int(value) for value in array.groups()[8:])
+                half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+                half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+                design["via_metal"][via.group(1)] = {via.group(2): (half_x + bottom_x, half_y + bottom_y),
+                                                     via.group(3): (half_x + top_x, half_y + top_y)}
+
+    design["wires"] = []
+    design["vias"] = []
     section = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.M | re.S)
     if section:
         design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\w+) \d+", section.group(1)))
+        for statement in section.group(1).split(";"):
+            name = re.match(r"\s*- (\S+)", statement)
+            if not name:
+                continue
+            for piece in re.split(r"\+ ROUTED|\bNEW\b", statement)[1:]:
+                shape = re.match(r"\s*(\w+) (\d+) \+ SHAPE (\w+) \( (-?\d+) (-?\d+) \)\s*(?:\( (-?\d+|\*) (-?\d+|\*) \)|(\w+))", piece)
+                if shape is None:
+                    continue
+                layer, width, kind, x0, y0, x1, y1, via = shape.groups()
+                x0, y0 = int(x0) / scale, int(y0) / scale
+                if via:
+                    design["vias"].append((name.group(1), via, x0, y0))
+                    continue
+                x1 = x0 if x1 == "*" else int(x1) / scale
+                y1 = y0 if y1 == "*" else int(y1) / scale
+                design["wires"].append({"net": name.group(1), "layer": layer, "width": int(width) / scale,
+                                        "kind": kind, "from": (x0, y0), "to": (x1, y1)})
 
     section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
     if section:
@@ -301,7 +345,8 @@ def check_macros(checks, placed, masters, core, halo):
     middle = (core[0] + third, core[0] + 2 * third)
     macros = {name: component for name, component in placed["components"].items()
               if masters[component["master"]]["class"] == "BLOCK"}
-    checks.expect(len(macros) == 6, "macro_count", f"{len(macros)} macros")
+    lanes = sum(1 for name, component in macros.items() if component["master"] == TAP_BANK and "gen_lane" in name)
+    checks.expect(len(macros) == lanes + 3, "macro_count", f"{len(macros)} macros, {lanes} of them tap banks")
 
     boxes = {}
     for name, component in sorted(macros.items()):
@@ -335,28 +380,30 @@ def check_macros(checks, placed, masters, core, halo):
                 break
     checks.expect(crowding == 0, "macro_keepout", f"{crowding} cells within {halo} um of a macro")
 
-    # Tap banks upright in the east third. Lanes 1 and 2 face each other across
-    # their channel at the east end, and lane 0 faces west to its own logic.
+    # Tap banks upright in the east third, each pair facing across its channel
     banks = {}
     for name, component in macros.items():
         lane = re.search(r"gen_lane\[(\d+)\]", name)
         if component["master"] == TAP_BANK and lane:
             banks[int(lane.group(1))] = (name, component)
-    checks.expect(sorted(banks) == [0, 1, 2], "tap_banks", f"lanes {sorted(banks)}")
+    arrangement = BANK_ARRANGEMENTS.get(len(banks))
+    checks.expect(arrangement is not None and sorted(banks) == list(range(len(banks))), "tap_banks",
+                  f"lanes {sorted(banks)}")
+    if arrangement is None:
+        return
     for lane, (name, component) in sorted(banks.items()):
         box = boxes[name]
         edge = pin_edge(component, masters)
-        wanted = "east" if lane == 1 else "west"
+        wanted = "east" if lane in arrangement["pins_east"] else "west"
         upright = box[3] - box[1] > box[2] - box[0]
         checks.expect(upright and box[0] >= middle[1] and edge == wanted, f"tap_bank {lane}",
                       f"{'upright' if upright else 'lying'}, pins {edge}, x {box[0]:.2f}")
-    if 1 in banks and 2 in banks:
-        channel = boxes[banks[2][0]][0] - boxes[banks[1][0]][2]
-        checks.expect(abs(channel - BANK_CHANNEL) < 0.5, "bank_channel 1-2", f"{channel:.2f} um")
-    if banks:
-        east = max(boxes[name][2] for name, _ in banks.values())
-        checks.expect(core[2] - east < 0.1 * (core[2] - core[0]), "banks_pushed_east",
-                      f"{core[2] - east:.2f} um from the east edge of the core")
+    for west, east in arrangement["channels"]:
+        channel = boxes[banks[east][0]][0] - boxes[banks[west][0]][2]
+        checks.expect(abs(channel - BANK_CHANNEL) < 0.5, f"bank_channel {west}-{east}", f"{channel:.2f} um")
+    east = max(boxes[name][2] for name, _ in banks.values())
+    checks.expect(core[2] - east < 0.1 * (core[2] - core[0]), "banks_pushed_east",
+                  f"{core[2] - east:.2f} um from the east edge of the core")
 
     for name, component in macros.items():
         box = boxes[name]
@@ -438,6 +485,94 @@ def check_layers(checks, placed, settings):
     checks.expect(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, "signal_layers", f"{low} to {high}")
     checks.expect("TopMetal2" not in placed["special_layers"], "no_topmetal2",
                   f"supply layers {sorted(placed['special_layers'])}")
+
+
+def row_totals(design):
+    return len(design["rows"]), sum(row[2] - row[0] for row in design["rows"])
+
+
+def check_rows(checks, floorplan, later):
+    """Every row of the floorplan must still be there after the grid and after placement."""
+    count, length = row_totals(floorplan)
+    for stage, design in later:
+        after_count, after_length = row_totals(design)
+        checks.expect(after_count == count and abs(after_length - length) < 1e-3, f"rows_kept {stage}",
+                      f"{count} rows of {length:.2f} um at the floorplan, {after_count} of {after_length:.2f} um {stage}")
+
+
+def metal5_pad(design, vias):
+    """The Metal5 extent of a stack of vias at one point, as half sizes."""
+    sizes = [design["via_metal"].get(via[1], {}).get("Metal5", (0.0, 0.0)) for via in vias]
+    return max(size[0] for size in sizes), max(size[1] for size in sizes)
+
+
+def wire_box(wire):
+    half = wire["width"] / 2.0
+    (x0, y0), (x1, y1) = wire["from"], wire["to"]
+    if y0 == y1:
+        return min(x0, x1), y0 - half, max(x0, x1), y0 + half
+    return x0 - half, min(y0, y1), x0 + half, max(y0, y1)
+
+
+def check_grid(checks, design, core, settings):
+    """Metal5 straps across the core, joined to every TopMetal1 strap they cross, and a via on every rail."""
+    row_height = masters_row_height(design)
+    unknown = sorted({via for _, via, _, _ in design["vias"] if via not in design["via_layers"]})
+    checks.expect(not unknown, "grid_vias_known", f"{len(unknown)} vias without a definition {unknown[:3]}")
+    width = core[2] - core[0]
+    straps = sorted((wire for wire in design["wires"] if wire["layer"] == "Metal5" and wire["kind"] == "STRIPE"
+                     and wire["from"][1] == wire["to"][1] and abs(wire["to"][0] - wire["from"][0]) >= width - 1e-3),
+                    key=lambda wire: wire["from"][1])
+    ys = [core[1]] + [wire["from"][1] for wire in straps] + [core[3]]
+    gaps = [b - a for a, b in zip(ys, ys[1:])]
+    limit = (int(settings["metal5_strap_rows"]) + 2 * STRAP_SHIFT_ROWS) * row_height
+    nets = {wire["net"] for wire in straps}
+    checks.expect(len(straps) > 1 and max(gaps) <= limit and nets == {"VDD", "VSS"}, "metal5_straps",
+                  f"{len(straps)} straps across the core, {sorted(nets)}, mean pitch "
+                  f"{(ys[-2] - ys[1]) / max(1, len(straps) - 1):.2f} um, widest gap {max(gaps):.2f} um against {limit:.2f}")
+
+    # A crossing is joined by a Metal5 to TopMetal1 via whose Metal5 pad, with
+    # that of any via stacked under it, overlaps the crossing
+    stacks = {}
+    for via in design["vias"]:
+        stacks.setdefault((via[0], via[2], via[3]), []).append(via)
+    joins = []
+    for (net, x, y), vias in stacks.items():
+        if any(set(design["via_layers"].get(via[1], ())) == {"Metal5", "TopMetal1"} for via in vias):
+            joins.append((net, x, y) + metal5_pad(design, vias))
+    topmetal1 = [wire for wire in design["wires"] if wire["layer"] == "TopMetal1" and wire["kind"] == "STRIPE"
+                 and wire["from"][0] == wire["to"][0]]
+    crossings = 0
+    missing = []
+    for strap in straps:
+        strap_box = wire_box(strap)
+        for top in topmetal1:
+            if top["net"] != strap["net"]:
+                continue
+            top_box = wire_box(top)
+            box = (max(strap_box[0], top_box[0]), max(strap_box[1], top_box[1]),
+                   min(strap_box[2], top_box[2]), min(strap_box[3], top_box[3]))
+            if box[0] >= box[2] or box[1] >= box[3]:
+                continue
+            crossings += 1
+            if not any(net == strap["net"] and x - half_x < box[2] and box[0] < x + half_x
+                       and y - half_y < box[3] and box[1] < y + half_y for net, x, y, half_x, half_y in joins):
+                missing.append(f"{strap['net']} at ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f})")
+    checks.expect(crossings > 0 and not missing, "metal5_joins",
+                  f"{crossings - len(missing)} of {crossings} crossings with TopMetal1 straps have a via {missing[:20]}")
+
+    rail_vias = {}
+    for via in design["vias"]:
+        if design["via_layers"].get(via[1], ("",))[0] == "Metal1":
+            rail_vias.setdefault((via[0], round(via[3], 3)), []).append(via[2])
+    rails = [wire for wire in design["wires"] if wire["layer"] == "Metal1" and wire["kind"] == "FOLLOWPIN"]
+    bare = []
+    for rail in rails:
+        x0, x1 = sorted((rail["from"][0], rail["to"][0]))
+        xs = rail_vias.get((rail["net"], round(rail["from"][1], 3)), [])
+        if not any(x0 - 1e-6 <= x <= x1 + 1e-6 for x in xs):
+            bare.append(f"{rail['net']} {x0:.2f}-{x1:.2f} at y {rail['from'][1]:.2f}")
+    checks.expect(rails and not bare, "rails_with_vias", f"{len(rails) - len(bare)} of {len(rails)} rail pieces have a via {bare[:3]}")
 
 
 def check_bands(checks, placed, masters, core, band_rows):
@@ -569,14 +704,18 @@ def run(arguments):
     check_regions(checks, placed, masters, core)
     check_pins(checks, placed, core)
     check_layers(checks, placed, settings)
+    grid = read_def(arguments.grid)
+    check_rows(checks, floorplan, [("after the grid", grid), ("after placement", placed)])
+    check_grid(checks, grid, core, settings)
     check_bands(checks, placed, masters, core, int(settings["bus_band_rows"]))
     check_chains(checks, placed, masters)
     print(f"{checks.passes} passed, {len(checks.failures)} failed")
-    return not checks.failures
+    return checks.failures
 
 
 def self_test(arguments):
-    """The check must fail on a placed layout with one bus pin moved to the wrong edge."""
+    """The check must fail on a placed layout with one bus pin moved to the wrong edge, and on a grid
+    that has dropped the short row pieces between the banks, as the pnr-04 grid did."""
     with tempfile.TemporaryDirectory() as folder:
         moved = os.path.join(folder, "moved_pin.def")
         with open(arguments.placed) as source:
@@ -593,20 +732,37 @@ def self_test(arguments):
         bad = argparse.Namespace(**vars(arguments))
         bad.placed = moved
         print("self test: tx_bus_in[5] moved to the east edge")
-        failed = not run(bad)
-    print(f"self test: the moved pin {'was' if failed else 'was NOT'} caught")
-    return failed
+        failed = "pin_sides" in run(bad)
+        print(f"self test: the moved pin {'was' if failed else 'was NOT'} caught")
+
+        cut = os.path.join(folder, "rows_removed.def")
+        with open(arguments.grid) as source:
+            text = source.read()
+        scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        slivers = [row for row in re.finditer(r"^ROW \S+ \S+ \d+ \d+ \S+ DO (\d+) BY \d+ STEP (\d+) \d+ ;\n", text, re.M)
+                   if int(row.group(1)) * int(row.group(2)) / scale < SLIVER_LENGTH]
+        for row in reversed(slivers):
+            text = text[:row.start()] + text[row.end():]
+        with open(cut, "w") as target:
+            target.write(text)
+        bad = argparse.Namespace(**vars(arguments))
+        bad.grid = cut
+        print(f"self test: {len(slivers)} row pieces under {SLIVER_LENGTH:g} um taken out of the grid stage's layout")
+        caught = "rows_kept after the grid" in run(bad) and bool(slivers)
+        print(f"self test: the removed rows {'were' if caught else 'were NOT'} caught")
+    return failed and caught
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
+    parser.add_argument("--grid", required=True, help="DEF of the power grid stage")
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--settings", required=True, help="the flow's settings script")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF views")
-    parser.add_argument("--self-test", action="store_true", help="also show that a moved pin fails")
+    parser.add_argument("--self-test", action="store_true", help="also show that a moved pin and removed rows fail")
     arguments = parser.parse_args()
-    passed = run(arguments)
+    passed = not run(arguments)
     if arguments.self_test:
         passed = self_test(arguments) and passed
     sys.exit(0 if passed else 1)

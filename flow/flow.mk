@@ -153,10 +153,12 @@ $(LAYOUT_PICTURE): flow/picture.tcl $(PNR_DIR)/6_final.odb
 		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/layout_picture.log; exit 1; }
 
-# Floorplan and scan targets held against the placed layout, and the check
-# shown to fail on a copy with one bus pin moved
+# Floorplan, grid and scan targets held against the placed layout, and the
+# check shown to fail on a copy with one bus pin moved and on a grid stage
+# layout with its short row pieces taken out
 check-place: $(PNR_DIR)/3_place.odb
-	python3 checks/placement_check.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/3_place.def \
+	python3 checks/placement_check.py --floorplan $(PNR_DIR)/1_floorplan.def --grid $(PNR_DIR)/2_pdn.def \
+		--placed $(PNR_DIR)/3_place.def \
 		--settings flow/settings.tcl --lef $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --self-test \
 		> $(PNR_DIR)/reports/placement_check.rpt || { grep -E '^FAIL|passed' $(PNR_DIR)/reports/placement_check.rpt; exit 1; }
 	grep -E 'passed|self test' $(PNR_DIR)/reports/placement_check.rpt
