@@ -13,6 +13,9 @@ TARGET_UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
+SITE_WIDTH = 0.48
+# The specification's goal for the outline
+DIE_AREA_LIMIT = 2200000.0
 BANK_CHANNEL = 60.0
 REGION_LIMIT = 0.62
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -322,8 +325,11 @@ def check_floorplan(checks, floorplan, masters):
     checks.expect(abs(die_aspect / ASPECT - 1) < ASPECT_TOLERANCE, "die_aspect", f"{die_aspect:.4f}")
     checks.expect(abs(core_aspect / ASPECT - 1) < ASPECT_TOLERANCE, "core_aspect", f"{core_aspect:.4f}")
     margins = (core[0] - die[0], core[1] - die[1])
-    checks.expect(abs(margins[0] / margins[1] / ASPECT - 1) < 0.02, "margins",
+    # The west and east margins are whole sites, so they can miss the ratio by half a site
+    checks.expect(abs(margins[0] - ASPECT * margins[1]) <= SITE_WIDTH / 2 + 1e-6, "margins",
                   f"{margins[0]:.2f} um west and east, {margins[1]:.2f} um south and north")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    checks.expect(die_area <= DIE_AREA_LIMIT, "die_area", f"{die_area:,.0f} um2 against {DIE_AREA_LIMIT:,.0f}")
 
     area = 0.0
     for component in floorplan["components"].values():

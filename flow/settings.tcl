@@ -16,7 +16,9 @@ set rcx_rules $::env(RCX_RULES)
 # Floorplan
 set target_utilization 0.52
 set die_aspect 1.6
-set core_margin_rows 2
+# One row of margin keeps the four-lane die under its 2,200,000 um2 goal,
+# which two rows missed by 1.2%.
+set core_margin_rows 1
 set macro_halo 6.0
 set bank_channel 60.0
 set bank_pair_gap 30.0
