@@ -278,10 +278,10 @@ proc bus_flops {port_pattern side} {
   return $flops
 }
 
-proc fence {name x0 y0 x1 y1 insts} {
+proc fence {name x0 y0 x1 y1 insts {type EXCLUSIVE}} {
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $type
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
@@ -297,6 +297,57 @@ if {[llength $stage1] != 128 || [llength $stage2] != 128} {
 }
 fence bus_stage1 $west_third_end [expr {$core_y1 - $band}] $east_third_start $core_y1 $stage1
 fence bus_stage2 $west_third_end $core_y0 $east_third_start [expr {$core_y0 + $band}] $stage2
+
+# Tap bank read registers
+# Each bank's read data flops are held to the strip in front of its pins, over
+# the bank's height, since the placer otherwise pulls a lane's flops towards
+# its arithmetic, round the back of a bank whose pins face away from it. At
+# four lanes the strips of a facing pair are one and the same. Other cells may
+# still use the strip.
+set strips {}
+set strip_width [expr {$bank_channel - 2.0 * $macro_halo}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_bank_master} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match "gen_lane*" $name]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R90"} {
+    set x0 [expr {[microns [$box xMax]] + $macro_halo}]
+    set x1 [expr {$x0 + $strip_width}]
+  } else {
+    set x1 [expr {[microns [$box xMin]] - $macro_halo}]
+    set x0 [expr {$x1 - $strip_width}]
+  }
+  set wrapper "[string range $name 0 [expr {[string last . $name] - 1}]]."
+  set flops {}
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock] &&
+        [string first $wrapper [string map {\\ {}} [$cell getName]]] == 0} {
+      lappend flops $cell
+    }
+  }
+  lappend strips [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]] $flops]
+}
+
+# The two strips of a pair differ by the snapping of the banks, so strips
+# that overlap become one
+set merged {}
+foreach strip [lsort -real -index 0 $strips] {
+  lassign $strip x0 y0 x1 y1 flops
+  lassign [lindex $merged end] last_x0 last_y0 last_x1 last_y1 last_flops
+  if {[llength $merged] > 0 && $x0 < $last_x1} {
+    set merged [lreplace $merged end end [list $last_x0 [expr {min($y0, $last_y0)}] [expr {max($x1, $last_x1)}] \
+      [expr {max($y1, $last_y1)}] [concat $last_flops $flops]]]
+  } else {
+    lappend merged $strip
+  }
+}
+set index 0
+foreach strip $merged {
+  lassign $strip x0 y0 x1 y1 flops
+  fence "bank_registers_$index" $x0 $y0 $x1 $y1 $flops INCLUSIVE
+  incr index
+}
 
 # Planned use by region
 # The input side and the decorrelation cluster fill the west third. The lanes
