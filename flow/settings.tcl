@@ -66,7 +66,10 @@ set register_tree_delay_stages 6
 # Repair margins
 # Hold into the SRAMs is repaired with some margin, because the timer of the
 # router reads the clock tree a little differently from sign-off.
-set setup_margin 0.05
+# Setup is repaired to 0.25 ns, since sign-off read up to 0.16 ns less than
+# the routed flow at four lanes, and with 0.05 ns repair left weak gates
+# driving 50 to 115 fF on the lanes' tap write paths.
+set setup_margin 0.25
 set hold_margin 0.05
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
