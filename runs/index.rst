@@ -23,4 +23,7 @@ run                                netlist                       reached    setu
 `pnr-05 <pnr-05-lanes3.rst>`_      same                          placement  +0.501 / 0 ns    -0.695 ns  0 (3 gcell edges over the derated capacity)    not routed  995,067 um2
 `pnr-06 <pnr-06-clocks.rst>`_      same                          tree       +0.560 / 0 ns    +0.059 ns  not routed                                     not routed  1,014,122 um2
 `pnr-07 <pnr-07-routing.rst>`_     same                          sign-off   +0.651 / 0 ns    +0.059 ns  0 (4 gcell edges over the derated capacity)    0           1,015,060 um2
+`pnr-08 <pnr-08-lanes4.rst>`_      LANES = 4, 44,840 cells       sign-off   +0.406 / 0 ns    +0.062 ns  0 (85 gcell edges over the derated capacity)   0           1,190,017 um2
+`pnr-09 <pnr-09-metal5.rst>`_      same                          grid       not timed        not timed  not routed                                     not routed  1,127,035 um2
+`pnr-10 <pnr-10-timing.rst>`_      same                          sign-off   +0.551 / 0 ns    +0.046 ns  0 (85 gcell edges over the derated capacity)   0           1,192,635 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
