@@ -6,15 +6,15 @@ enter on the west edge, separated symbols leave on the east edge, and the
 transmit framer's 128-bit bus crosses the middle third from north to south on
 its own clock. The floorplan follows that data flow: the decorrelation cluster
 and its three SRAMs fill the west third, the delay line, the update unit and
-the lanes' arithmetic the middle third, and the three tap banks with the
+the lanes' arithmetic the middle third, and the four tap banks with the
 combiner and the output slice the east third. No SRAM sits in the middle
 third, because the SRAMs block Metal1 to Metal4 and the bus needs Metal2 and
 Metal4 tracks from edge to edge.
 
-The floorplan is drawn for three lanes (``LANES = 3``), the count that
-synthesis chose. The floorplan stage stops on a netlist with another number
-of tap banks, since four or five lanes need their own arrangement of the east
-third.
+The floorplan is drawn for four lanes (``LANES = 4``), and keeps the
+three-lane arrangement of the east third as well. The floorplan stage stops on
+a netlist with any other number of tap banks, since five lanes would need an
+arrangement of their own.
 
 The flow is one script per stage in ``flow/``, each reading the previous
 checkpoint from ``build/pnr``, with every size and margin in
@@ -36,10 +36,11 @@ eco         ``7_eco.tcl``         timing ECO with sign-off's parasitics
 ==========  ====================  ================================================
 
 A stage reruns only when the content of one of its inputs changes.
-``make check-place`` holds the placement to the targets below, ``make
+``make check-place`` holds the grid and the placement to the targets below, ``make
 cts-report`` gives the routed clock figures, and ``tools/README.rst`` names
-the tools behind each step. The figures in this document come from the
-three-lane netlist (40,202 cells, 4,810 flops). The scripts compute every
+the tools behind each step. The figures in this document come from run
+pnr-10, on the four-lane netlist with the five-lag penalty (44,840 cells,
+5,963 flops), and the grid figures from pnr-09. The scripts compute every
 size again from the netlist they are given.
 
 Die and core
@@ -53,28 +54,34 @@ becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2), so the scan flops are counted.
 ===============================  ==============================================
 quantity                         value
 ===============================  ==============================================
-standard cells, scan twins in    662,704 um2
-macros                           4 x 784.48 x 64.36 + 2 x 416.64 x 118.78
-                                 = 300,934 um2
-core area needed                 (662,704 + 300,934) / 0.52 = 1,853,150 um2
-core height                      sqrt(1,853,150 / 1.6) = 1076.2, rounded to
-                                 285 rows of 3.78 = 1077.30 um
-core width                       1.6 x 1077.30 = 1723.68, which is
-                                 3591 sites of 0.48 um
-utilization at the floorplan     963,638 / 1,856,920 = 51.9%
-margins                          2 rows (7.56 um) north and south,
-                                 1.6 x 7.56 = 12.10, rounded to 25 sites
-                                 (12.00 um) west and east
-die                              1747.68 x 1092.42 um (1.5998:1)
+standard cells, scan twins in    775,612 um2
+macros                           5 x 784.48 x 64.36 + 2 x 416.64 x 118.78
+                                 = 351,423 um2
+core area needed                 (775,612 + 351,423) / 0.52 = 2,167,375 um2
+core height                      sqrt(2,167,375 / 1.6) = 1163.9, rounded to
+                                 308 rows of 3.78 = 1164.24 um
+core width                       1.6 x 1164.24 = 1862.78, which is
+                                 3881 sites of 0.48 um = 1862.88 um
+utilization at the floorplan     1,127,035 / 2,168,839 = 52.0%
+margins                          1 row (3.78 um) north and south,
+                                 1.6 x 3.78 = 6.05, rounded to 13 sites
+                                 (6.24 um) west and east
+die                              1875.36 x 1171.80 um (1.6004:1),
+                                 2,197,547 um2
 ===============================  ==============================================
+
+The die must stay within the specification's 2,200,000 um2. With margins of
+two rows, as at three lanes, it came to 2,225,311 um2, so the margins are one
+row. The die now has 0.1% in hand, and any growth of the netlist will take it
+over, since the core is fixed by the 52% starting utilization.
 
 The margins are whole rows and whole sites, so the core starts on the cells'
 own grid and the routing tracks (0.48 um in x, 0.42 um in y on Metal1 to
 Metal5) line up with every cell pin without an offset.
 
-Each third of the core is 574.56 um wide. In die coordinates the west third
-runs from x = 12.00 to 586.56 um, the middle third to 1161.12 um and the east
-third to 1735.68 um.
+Each third of the core is 620.96 um wide. In die coordinates the west third
+runs from x = 6.24 to 627.20 um, the middle third to 1248.16 um and the east
+third to 1869.12 um.
 
 Macros
 ------
@@ -90,25 +97,35 @@ the pins.
 =================================================  ======  =======================  ==========
 instance                                           orient  lower-left (um)          pins face
 =================================================  ======  =======================  ==========
-``gen_lane[0].u_mac_lane.u_bank.u_macro``           R270   1412.16, 151.20          west
-``gen_lane[1].u_mac_lane.u_bank.u_macro``           R90    1506.72, 151.20          east
-``gen_lane[2].u_mac_lane.u_bank.u_macro``           R270   1631.04, 151.20          west
-``u_decorrelator.u_correlation_bank.u_macro``       R270   509.76, 151.20           west
-``u_decorrelator.u_history1.u_macro``               R0     12.00, 963.90            south
-``u_decorrelator.u_history2.u_macro``               MX     12.00, 7.56              north
+``gen_lane[0].u_mac_lane.u_bank.u_macro``           R90    1421.28, 192.78          east
+``gen_lane[1].u_mac_lane.u_bank.u_macro``           R270   1545.60, 192.78          west
+``gen_lane[2].u_mac_lane.u_bank.u_macro``           R90    1640.16, 192.78          east
+``gen_lane[3].u_mac_lane.u_bank.u_macro``           R270   1764.48, 192.78          west
+``u_decorrelator.u_correlation_bank.u_macro``       R270   550.56, 192.78           west
+``u_decorrelator.u_history1.u_macro``               R0     6.24, 1047.06            south
+``u_decorrelator.u_history2.u_macro``               MX     6.24, 3.78               north
 =================================================  ======  =======================  ==========
 
 The tap banks stand upright (64.36 um wide, 784.48 um tall), centred in height
-with about 144 um of core above and below. They are packed from the east edge
-of the core: a 40 um strip for the combiner and the output slice, lane 2, a
-60 um channel, lane 1, a 30 um gap and lane 0. Lanes 1 and 2 face each other
-across the channel, which holds both lanes' bank registers, about 140 scan
-flops a lane or 17,800 um2, in 48 um of rows between the halos (37,600 um2
-over the bank height), so the channel is about half full. Lane 0 stands back
-to back with lane 1 and faces west, so its bank registers sit among its own
-multipliers and accumulators. The three banks take 323 um of the east third
-and leave 251 um west of lane 0 for lane arithmetic, which also spreads into
-the east half of the middle third.
+with about 190 um of core above and below. They are packed from the east edge
+of the core: a 40 um strip for the combiner and the output slice, lane 3, a
+60 um channel, lane 2, a 30 um gap, lane 1, a 60 um channel and lane 0.
+Lanes 0 and 1 face each other across their channel, as do lanes 2 and 3, and
+each channel holds both lanes' bank registers. The four banks take 447 um of
+the east third and leave 173 um west of lane 0 for lane arithmetic, which
+also spreads into the east half of the middle third.
+
+The placer pulled some of lane 0's read registers to the west of its bank,
+towards the lane's multipliers, so the SRAM output ran round the bank and
+broke its capacitance limit (pnr-08). Each bank's 64 read data flops are
+therefore held to the strip in front of its pins, over the bank's height.
+The strips of a facing pair are one inclusive region, 48 um wide between the
+halos, which takes both lanes' 128 read flops (8,130 um2 in 37,700 um2) and
+leaves the rest of the channel to other cells.
+
+At three lanes (``LANES = 3``) lanes 1 and 2 face each other across one
+channel at the east end, and lane 0 stands back to back with lane 1 and faces
+west, its strip in front of it among its own logic.
 
 The correlation bank stands upright at the east side of the west third, its
 east edge 12 um inside the boundary, with its pins facing the decorrelator to
@@ -129,11 +146,11 @@ halos already cut out.
 =================================  ======================================  =======
 region                             cells over rows                         use
 =================================  ======================================  =======
-planned, west third                220,141 / 448,732 um2                   49.1%
-planned, middle and east thirds    426,161 / 1,018,564 um2                 41.8%
-placed, west third                 176,654 / 448,732 um2                   39.4%
-placed, middle third               326,151 / 618,973 um2                   52.7%
-placed, east third                 191,328 / 434,340 um2                   44.1%
+planned, west third                281,058 / 552,705 um2                   50.9%
+planned, middle and east thirds    478,152 / 1,162,159 um2                 41.1%
+placed, west third                 230,440 / 552,705 um2                   41.7%
+placed, middle third               375,684 / 722,946 um2                   52.0%
+placed, east third                 204,271 / 476,769 um2                   42.8%
 =================================  ======================================  =======
 
 Every region stays under the 62% that the placement check allows.
@@ -148,29 +165,29 @@ its own, which placement inserts.
 ============================================  =====  ===================================================
 ports                                         edge   position
 ============================================  =====  ===================================================
-``core_clk``                                  west   middle of the core height (y = 546.21 um)
+``core_clk``                                  west   middle of the core height (y = 585.90 um)
 ``core_rst_n``, ``scan_en``, ``test_mode``    west   within 8 um of ``core_clk``
 ``s_axis_*``                                  west   within 150 um of the middle, placed for wire length
 ``scan_in[i]``, ``scan_out[i]``               west   spread between the history banks, chain 0 southmost
 ``m_axis_*``                                  east   within 150 um of the middle
-``tx_bus_in[127:0]``                          north  middle third, bit 0 west, pitch 4.33 um
-``tx_clk``                                    north  between bits 63 and 64 (x = 873.84 um)
+``tx_bus_in[127:0]``                          north  middle third, bit 0 west, pitch 4.69 um
+``tx_clk``                                    north  between bits 63 and 64 (x = 937.92 um)
 ``scan_tx_in``, ``tx_rst_n``                  north  just west of bit 0
-``tx_bus_out[127:0]``                         south  middle third, bit 0 west, pitch 4.33 um
+``tx_bus_out[127:0]``                         south  middle third, bit 0 west, pitch 4.69 um
 ``scan_tx_out``                               south  just west of bit 0
 ============================================  =====  ===================================================
 
 The bus pitch is the middle third less 10 um at each end, over 128 bits:
-(574.56 - 20) / 128 = 4.33 um.
+(620.96 - 20) / 128 = 4.69 um.
 
 Bus bands
 ---------
 
 A bus stage does not fit in a row: 128 scan flops need 2,150 um of row
-against a 575 um third. Each stage is fenced into a band of 8 rows (30.24 um)
+against a 621 um third. Each stage is fenced into a band of 8 rows (30.24 um)
 across the middle third, stage 1 under the north pins and stage 2 above the
-south pins. A band holds 574.56 x 30.24 = 17,375 um2 of rows for
-128 x 63.5 = 8,129 um2 of flops, 47% full, which leaves room for the hold
+south pins. A band holds 620.96 x 30.24 = 18,778 um2 of rows for
+128 x 63.5 = 8,129 um2 of flops, 43% full, which leaves room for the hold
 buffers that the bus inputs need. The fences are exclusive, so no other
 cell takes their rows. The pins are in bit order and the placer puts each flop
 under its own pin, so the bit order is kept without a fence a bit.
@@ -178,17 +195,20 @@ under its own pin, so the bit order is kept without a fence a bit.
 Power grid
 ----------
 
-The grid has Metal1 rails along the rows and vertical TopMetal1 straps, which
-are the block's supply pins. Metal5 carries supply only over the history
-banks.
+The grid has Metal1 rails along the rows, horizontal Metal5 straps across
+the whole core and vertical TopMetal1 straps, which are the block's supply
+pins. TopMetal2 is left to the chip.
 
 ==============================  ===========================================================
 part                            design
 ==============================  ===========================================================
 rails                           Metal1, 0.44 um, on every row
-core straps                     TopMetal1, VDD and VSS pairs of 3.2 um straps 2 um apart,
-                                about 80.64 um between pairs in every column free of tap
-                                banks, and one pair in every channel and gap
+core straps, TopMetal1          VDD and VSS pairs of 3.2 um straps 2 um apart, about
+                                80.64 um between pairs in every column free of tap banks,
+                                and one pair in every channel and gap
+core straps, Metal5             2 um, across the whole core, VSS and VDD in turn every
+                                9 rows (34.02 um), each midway between two rails and joined
+                                to every TopMetal1 strap of its net that it crosses
 tap and correlation banks       one 6 um TopMetal1 strap over each supply window, with via
                                 stacks down to the Metal4 stripes
 history banks                   four 6 um Metal5 straps crossing the Metal4 stripes, joined
@@ -208,25 +228,34 @@ of each band: 9.7 um (VDD) and 29.1 um (VSS) from the pin edge in the
 ``VDD!`` band, 63.8 um (VDDARRAY) and 100.5 um (VSS) in the ``VDDARRAY!``
 band.
 
-We lay the core straps column by column rather than at one pitch across the
-core. A pair lands in every channel and gap between tap banks, and in the gap
-beside the history banks, so every stretch of rail reaches a strap. A strap set
-of two nets is one command, because two separate straps 2 um apart lose the
-second one in the grid generator.
+We lay the TopMetal1 straps column by column rather than at one pitch across
+the core. A pair lands in every channel and gap between tap banks, and in the
+gap beside the history banks, so every stretch of rail reaches a strap. A
+strap set of two nets is one command, because two separate straps 2 um apart
+lose the second one in the grid generator.
 
-The plan also asks for horizontal Metal5 straps across the core. The grid
-generator could not build them next to the upright banks: the rails of a
-strap's own net within two rows of it kept no via to TopMetal1, and the run
-stopped with channels it could not repair (``runs/pnr-04-metal5.rst``). Metal5
-runs parallel to the rails, so a core mesh on it would only tie neighbouring
-TopMetal1 straps together, and the grid goes without it.
+The Metal5 straps go in after the rest of the grid is built. With Metal5
+straps in the core grid itself, the grid generator left the rails of a
+strap's own net two rows either side of it without a via, in every column,
+and stopped (pnr-04, pnr-09). Each strap is drawn across the whole core on
+the first line, midway between two rails and within three rows of its
+nominal place, that keeps every Metal5 shape already there, rail via stacks
+and bank grids included, at least 0.24 um away, the kit's Metal5 spacing for
+wide wires. A shape of the strap's own net may overlap it instead. Over an
+upright bank a strap thus runs unbroken above the bank, whose blockages stop
+at Metal4, and lies over one of the bank's supply stripes of its own net. A
+second pass of the grid generator over the wires in place then adds the
+Metal5 to TopMetal1 vias. In pnr-10 the stage drew 34 straps, 10 of them
+moved off their nominal row, and the placement check found all 1,003
+crossings with a TopMetal1 strap joined, a via on each of the 1,364 rail
+pieces, and the same 1,368 rows before and after the grid.
 
 The static drop is small at this size. The Metal1 rails (0.135 ohm/sq, so
-0.31 ohm/um at 0.44 um) are fed from both ends of 80 um spans. At the 71.9 mW
-that sign-off measured on the workload, about 0.28 uA a micron of VDD rail,
-the rail drop is 0.28e-6 x 0.31 x 80.6^2 / 8 = 0.07 mV. A TopMetal1 strap
+0.31 ohm/um at 0.44 um) are fed from both ends of 80 um spans. At the 81.6 mW
+that sign-off measured on the workload, about 0.29 uA a micron of VDD rail,
+the rail drop is 0.29e-6 x 0.31 x 80.6^2 / 8 = 0.07 mV. A TopMetal1 strap
 (0.021 ohm/sq, so 0.0066 ohm/um) fed only at the north and south ends carries
-about 2.7 mA over 1077 um and drops 2.5e-6 x 0.0066 x 1077^2 / 8 = 2.4 mV,
+about 3.1 mA over 1164 um and drops 2.66e-6 x 0.0066 x 1164^2 / 8 = 3.0 mV,
 against 36 mV for 3% at 1.2 V.
 
 Sign-off measures the drop with the supplies fed only where the chip's
@@ -234,12 +263,21 @@ TopMetal2 mesh crosses our straps. The chip runs VDD and VSS straps every
 100 um, the pairs 50 um apart, so ``flow/feed_points.py`` (``make
 feed-points``) places a VDD feed every 100 um along each VDD strap from
 y = 50 um and a VSS feed every 100 um along each VSS strap from y = 100 um.
-That gives 297 VDD and 230 VSS points, which stand in the sign-off
-configuration. Sign-off found 1.70 mV (0.14%) on VDD and 1.85 mV (0.15%) on
-VSS, against 1.74 mV with every strap fed along its whole length. The drop
-sits in the rails and vias near the north edge, not in the straps, which is
-why the feed points change it so little. The points follow the straps, so
-they are derived again whenever the floorplan moves a strap.
+At four lanes that gives 384 VDD and 297 VSS points. The points follow the
+straps, so they are derived again whenever the floorplan moves a strap, and
+the sign-off configuration must take the table for the final layout. In
+pnr-09 sign-off found:
+
+=================  ===================  ===================
+net                Metal5 straps        without them
+=================  ===================  ===================
+VDD                1.82 mV (0.152%)     1.81 mV (0.150%)
+VSS                1.87 mV (0.156%)     1.85 mV (0.154%)
+=================  ===================  ===================
+
+The drop sits in the rails and vias near the north edge, between two
+TopMetal1 straps. The Metal5 straps run along the rails and shorten none of
+them, so they leave the drop where it was.
 
 Clock plan
 ----------
@@ -256,7 +294,7 @@ clock-to-output is about 0.34 ns. Their clock pins therefore come off the
 register tree before it is built and hang on a branch of their own: a trunk
 of ``sg13g2_buf_16`` repeaters every 500 um east from the clock pin along the
 middle of the core, and one ``sg13g2_buf_8`` beside each SRAM clock pin, fed
-from the nearest repeater to its west. The far tap banks lie about 1,600 um
+from the nearest repeater to its west. The far tap banks lie about 1,750 um
 from the clock pin, and even this direct branch reaches them only about
 0.5 ns before the balanced registers. Six ``sg13g2_buf_2`` in series at the
 root of the register tree make up the rest. They are common to every register
@@ -268,28 +306,30 @@ are marked dont-touch, so that repair leaves them alone.
 runs down the middle third to the two bands. ``scan_en`` gets its own buffer
 tree from placement repair, behind its port buffer.
 
-The routed figures, from the flow's own extraction, one timer session a corner
-(``make cts-report``):
+The routed figures of pnr-10, from the flow's own extraction, one timer
+session a corner (``make cts-report``):
 
 ====================================  ===========  ===========
 figure                                slow         fast
 ====================================  ===========  ===========
-``core_clk`` latency at the flops     1.957 to     0.861 to
-                                      2.091 ns     0.916 ns
-``core_clk`` skew                     0.133 ns     0.055 ns
-``tx_clk`` latency / skew             0.738 /      0.324 /
-                                      0.011 ns     0.005 ns
-SRAM clock advance, least             1.039 ns     0.437 ns
-(tap banks of lanes 1 and 2)
-SRAM clock advance, west SRAMs        1.43 ns      0.62 ns
-SRAM hold slack, least                +0.457 ns    +0.191 ns
+``core_clk`` latency at the flops     1.892 to     0.827 to
+                                      2.082 ns     0.909 ns
+``core_clk`` skew                     0.190 ns     0.082 ns
+``tx_clk`` latency / skew             0.679 /      0.314 /
+                                      0.012 ns     0.005 ns
+SRAM clock advance, least             0.910 ns     0.374 ns
+(tap banks of lanes 1 to 3)
+SRAM clock advance, west SRAMs        1.23 to      0.53 to
+                                      1.36 ns      0.58 ns
+SRAM hold slack, least                +0.567 ns    +0.245 ns
 ====================================  ===========  ===========
 
 The advance is the flops' mean early arrival less the SRAM pin's late
-arrival, so OCV is counted. The remaining hold misses were mended with
-``sg13g2_buf_2`` and ``sg13g2_buf_4``: 326 hold buffers of 3,023 um2 in the
-routed block, 0.42% of the cell area against the 8% budget, 176 of them at
-SRAM inputs and 147 at input ports.
+arrival, so OCV is counted. It meets the planned 0.85 ns with 60 ps to spare
+on the three banks beyond the second repeater. The remaining hold misses were
+mended with ``sg13g2_buf_2`` and ``sg13g2_buf_4``: 980 hold buffers of
+9,342 um2 in the routed block (``make check-hold``), 1.11% of the cell area
+against the 8% budget, 722 of them at SRAM inputs and 147 at input ports.
 
 Scan
 ----
@@ -316,7 +356,8 @@ stitch moves each onto the last flop of its chain. The chain list is written to
 =====================  ======  ======================================
 chain                  flops   clock
 =====================  ======  ======================================
-``scan_in[0..7]``      569     ``core_clk``, 4,552 flops in all
+``scan_in[0..7]``      713     ``core_clk``, 5,705 flops in all, one
+                               chain of 714
 ``scan_tx_in``         258     ``tx_clk``, both bus stages and the
                                transmit reset synchronizer
 =====================  ======  ======================================
@@ -328,7 +369,10 @@ The design is placed timing-driven, stitched, given its port buffers, then
 repaired for slew, capacitance and fanout, and legalized. Placed timing is
 read at the slow corner with ideal clocks. From the clock tree on, every
 stage loads the slow and the fast corner, so setup is repaired at the slow
-corner and hold at both, with a margin of 0.05 ns. Global routing uses
+corner to a margin of 0.25 ns and hold at both to 0.05 ns. The setup margin
+covers the 0.07 to 0.16 ns by which sign-off read the routed four-lane block
+below the flow, and lets repair size the weak gates on the lanes' long tap
+write-back wires (pnr-10). Global routing uses
 Metal2 to Metal5 with capacity cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15
 above, and a route that overflows stops the stage. The gaps are filled with
 plain fill cells before detailed routing. Decap cells are barred, because
@@ -338,29 +382,33 @@ them to refill gaps it opens for antenna diodes.
 ===============================  ===============  ===============  ===============
 figure                           placement        clock tree       routed (sign-off)
 ===============================  ===============  ===============  ===============
-``core_clk`` setup WNS / TNS     +0.501 / 0 ns    +0.560 / 0 ns    +0.651 / 0 ns
-``tx_clk`` setup WNS             +2.853 ns        +2.655 ns        +2.661 ns
-hold WNS                         ideal clocks     +0.059 ns        +0.059 ns
-standard cells                   694,133 um2      713,188 um2      714,126 um2
-global route                     3 gcell edges    not routed       4 gcell edges
+``core_clk`` setup WNS / TNS     -0.205 /         +0.447 / 0 ns    +0.551 / 0 ns
+                                 -0.205 ns
+``tx_clk`` setup WNS             +2.855 ns        +2.612 ns        +2.625 ns
+hold WNS                         ideal clocks     +0.055 ns        +0.046 ns
+standard cells                   810,394 um2      838,022 um2      841,212 um2
+global route                     85 gcell edges   not routed       117 gcell edges
                                  over the                          over the
                                  derated                           derated
                                  capacity                          capacity
 detailed route                   not routed       not routed       0 violations
 ===============================  ===============  ===============  ===============
 
-The routed column is sign-off's timing run on ``6_final.def`` with its own
-extraction. Its worst setup path runs inside lane 2, from a product register
-to an accumulator, and its worst hold path from a stream input to the input
-slice. No gcell edge overflows the real capacity, and the tightest spot, at
-101% of what detailed routing can fill, lies over lane 0's bank, where the
-bank leaves only Metal5 to signals. The router cured 109 antenna violations
-with metal bridges and needed no diode.
+These are the figures of pnr-10. The routed column is sign-off's timing run on
+``6_final.def`` with its own extraction. The one placed miss runs inside the
+delay line, from ``symbol_base`` to ``update_sample``, and the clock tree
+stage repairs it. The worst routed setup path writes an adapted tap into
+lane 3's bank, from the lane's ``tap_operand`` to its ``bank_data``, and the
+worst hold path runs from a stream input to the input slice. No gcell edge
+overflows the real capacity, and the tightest spot, at 108% of what detailed
+routing can fill, lies over lane 0's bank, where the bank leaves only Metal5
+to signals.
 
 Every stage fails on a warning while the constraints are read, such as a name
 that matches nothing. The floorplan fails on a macro off the grid, outside the
 core or on another macro, or on a lane count it was not drawn for. The grid
-stage fails on a supply pin without a net or a grid that is not connected, the
+stage fails on a supply pin without a net, a grid that is not connected, a
+Metal5 strap with no clear line or a row lost to the grid, the
 placement on an illegal placement, a supply pin left open by repair or an
 unconstrained endpoint, the routing on global overflow, and the finish on an
 antenna violation. The endpoints reached only from the reset inputs, which a
@@ -375,6 +423,6 @@ ECO
 the last sign-off timing run (``build/signoff_timing/parasitics``), repairs
 setup and hold only where they fail, legalizes the new cells with every other
 cell locked, routes the touched nets and fills again. Its output
-``7_eco`` then takes the place of ``6_final``. On the present layout it found
-setup and hold met (+0.650 and +0.059 ns with sign-off's parasitics) and
-changed nothing.
+``7_eco`` then takes the place of ``6_final``. On the three-lane layout of
+pnr-07 it found setup and hold met (+0.650 and +0.059 ns with sign-off's
+parasitics) and changed nothing. It has not been run at four lanes.
