@@ -119,6 +119,8 @@ gds        11 to 14 s
 =========  ==========
 
 Sign-off's slack and electrical groups took 58 to 83 s and its power and ir
-groups about 6 minutes. Not run on this layout: the equivalence check of the
-placed netlist, the scan shift and reset checks, DRC, LVS and the whole
-sign-off run.
+groups about 6 minutes. On the layout of pnr-10, which differs from this one
+only in the repair margin, the equivalence checks of the synthesized and the
+placed netlist passed (21 s for both), and the scan shift check passed all
+nine chains on the routed netlist (7 s). Not run: the reset check, DRC, LVS
+and the whole sign-off run.

@@ -95,6 +95,7 @@ the routed flow +0.256 ns against +0.698 ns. A real gain would come from
 keeping each lane's write-back adder beside its channel, which was not tried.
 
 Hold at sign-off fell from +0.062 to +0.046 ns with the larger setup repair,
-and is still met at every corner. Not run on this layout: DRC, LVS, the
-equivalence check of the placed and routed netlists and the whole sign-off
-run.
+and is still met at every corner. The equivalence check of the placed
+netlist and the scan shift check on the routed netlist passed on this
+layout. Not run: DRC, LVS, the equivalence check of the routed netlist and
+the whole sign-off run.
