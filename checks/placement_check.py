@@ -565,7 +565,7 @@ def check_grid(checks, design, core, settings):
                        and y - half_y < box[3] and box[1] < y + half_y for net, x, y, half_x, half_y in joins):
                 missing.append(f"{strap['net']} at ({(box[0] + box[2]) / 2:.2f}, {(box[1] + box[3]) / 2:.2f})")
     checks.expect(crossings > 0 and not missing, "metal5_joins",
-                  f"{crossings - len(missing)} of {crossings} crossings with TopMetal1 straps have a via {missing[:20]}")
+                  f"{crossings - len(missing)} of {crossings} crossings with TopMetal1 straps have a via {missing[:5]}")
 
     rail_vias = {}
     for via in design["vias"]:
