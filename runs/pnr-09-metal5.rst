@@ -19,7 +19,7 @@ Approach 1: Metal5 in the core grid, as in pnr-04
 
 We first rebuilt the pnr-04 grids on the four-lane floorplan, with 2 um
 horizontal Metal5 straps in the core grid and a Metal5 to TopMetal1
-connection. Neither try built:
+connection. None of the tries built:
 
 ======================================================  ================================================
 try                                                     result
@@ -37,10 +37,9 @@ below the strap, that has no via to TopMetal1. They lay in every column: the
 west third (x = 12 to 528 um), the middle column between the correlation
 bank and lane 0, every channel between tap banks, the east strip, and along
 the ten straps above and below the banks, three of which run the full width
-of the core. So the
-fault does not come from the banks, and straps stopped short of the halos or
-fed from TopMetal1 alone beside the banks would meet it too. We did not run
-that variant for this reason. The open placer's grid generator, given the same
+of the core. So the fault does not come from the banks, and straps stopped
+short of the halos, with the rows beside the banks fed from TopMetal1 alone,
+would meet it too. We did not run that variant for this reason. The open placer's grid generator, given the same
 floorplan as DEF, left the same 148 channels.
 
 Note that the pnr-04 record saw the first try end with 287 row pieces
@@ -54,7 +53,8 @@ the kind of loss pnr-04 saw::
     FAIL  rows_kept after the grid: 1368 rows of 463603.20 um at the floorplan, 520 of 432464.64 um after the grid
     self test: the removed rows were caught
 
-It also fails the grid of pnr-08's first build, which has no core straps::
+It also fails the grid of the first four-lane build on the old netlist,
+which had no core straps::
 
     FAIL  metal5_straps: 0 straps across the core, [], mean pitch -1122.66 um, widest gap 1122.66 um against 56.70
 
@@ -85,10 +85,9 @@ Metal5 and TopMetal1.
 
 The strap must keep its spacing from its own net as well. In the first build
 the straps were checked against the other net only, and 15 crossings over
-the banks were left without a via, each strap running 0.06 to 0.15 um from a
-bank's via pad of its own net, which the second pass took for an obstruction
-and the deck would read as a spacing fault. With the rule above every
-crossing is joined.
+the banks were left without a via. There each strap ran 0.06 to 0.15 um from
+a via pad of its own net on the bank, under the 0.21 um Metal5 spacing, and
+the second pass put no via in. With the rule above every crossing is joined.
 
 The grid is now:
 
@@ -96,9 +95,10 @@ The grid is now:
 part                            design
 ==============================  ===============================================
 core straps                     Metal5, 2 um, across the whole core, VSS and
-                                VDD in turn every 9 rows (34.02 um), so each
-                                net every 68.04 um; a strap moves by up to 3
-                                rows to clear the shapes already there
+                                VDD in turn every 9 rows (34.02 um), which
+                                puts each net every 68.04 um, and a strap
+                                moves by up to 3 rows to clear the shapes
+                                already there
 joins                           a via array at every crossing with a TopMetal1
                                 strap of its net, or the overlap with a via
                                 stack of its net that already reaches TopMetal1
@@ -122,9 +122,10 @@ rails with a via                   1,364 of 1,364 rail pieces
 =================================  ====================================================
 
 Sign-off's grid group passed all 7 items on the routed block with these
-straps, on the old netlist and on the five-lag one (pnr-10). Global routing over the straps, which take 2.4 um of
-every 34 um of Metal5, left 85 gcell edges over the derated capacity on the
-five-lag netlist (pnr-08), and detailed routing ended with no violation.
+straps, on the old netlist and on the five-lag one (pnr-10). Global routing
+over the straps, which take 2.4 um of every 34 um of Metal5, left 85 gcell
+edges over the derated capacity on the five-lag netlist (pnr-08), and
+detailed routing ended with no violation.
 
 Static drop
 -----------
@@ -134,8 +135,8 @@ where the chip's TopMetal2 mesh crosses our TopMetal1 straps. The four-lane
 straps lie elsewhere than the three-lane ones, so the feed points were
 derived again with ``flow/feed_points.py`` (384 VDD and 297 VSS points) and
 given to a copy of the sign-off configuration outside the repository. The
-case without straps is the same DEF with the 34 straps and the 878 vias that
-join them taken out.
+case without straps is the same DEF with the 34 straps and all 878 vias
+that join them taken out.
 
 =================  ===================  ===================
 net                with the straps      without them
@@ -150,8 +151,10 @@ point is the same cell near the north edge (VDD at (940.87, 1141.28) um).
 The drop sits in the Metal1 rails and their vias between two TopMetal1
 straps, and a Metal5 strap, which runs along the rails, shortens no rail.
 The power read 0.08 mW higher with the straps in, which fits the slightly
-higher drop. The straps are kept because the grid is specified on
-Metal5 and TopMetal1, and they tie the TopMetal1 straps together, which
-would matter if the chip fed the block from fewer points. The sign-off configuration in the
-repository still holds the three-lane feed points, and must take the table
-that ``make feed-points`` prints for the final layout.
+higher drop. The straps are kept because the grid is specified on Metal5 and
+TopMetal1, and they tie the TopMetal1 straps together, which counts for more
+where the chip feeds the block from fewer points.
+
+The sign-off configuration in the repository still holds the three-lane feed
+points, and must take the table that ``make feed-points`` prints for the
+final layout.
