@@ -46,7 +46,10 @@ The first route of this floorplan passed sign-off's slack group at
 +0.188 ns but failed the electrical group on one pin::
 
     FAIL  electrical   13 of 19 items passed, 83 s
-    capacitance/func/slow_1p08V_125C: 1 pins over; worst gen_lane[0].u_mac_lane.u_bank.u_macro/A_DOUT[38] 80.33 fF (at most 64)
+
+The six failed items were the capacitance of one pin in both modes at every
+corner: ``gen_lane[0].u_mac_lane.u_bank.u_macro/A_DOUT[38]`` drove 80.33 fF
+at the slow corner against a limit of 64 fF.
 
 Lane 0's bank faces east into its channel, while the lane's multipliers lie
 to the west of it. The placer had pulled the read register of bit 38 to

@@ -35,10 +35,12 @@ SRAM read data into the read registers          a read register behind its bank,
                                                 strips of pnr-08 (sign-off +0.188 to +0.406 ns,
                                                 and the electrical group passes)
 tap write-back into the east banks              weak gates on long wires that repair left alone,
-                                                since it stops at its setup margin; fixed below
-delay line update read at placement             repaired at the clock tree stage; no change
-SRAM clock advance                              0.868 ns at the slow corner, planned 0.85; SRAM
-                                                hold +0.539 ns slow and +0.217 ns fast; no change
+                                                since it stops at its setup margin, fixed below
+delay line update read at placement             repaired at the clock tree stage, no change
+SRAM clock advance                              0.868 ns at the slow corner in pnr-08 and
+                                                0.910 ns here, against the planned 0.85 ns, with
+                                                SRAM hold at +0.567 ns slow and +0.245 ns fast,
+                                                no change
 ==============================================  ====================================================
 
 Repair margin
