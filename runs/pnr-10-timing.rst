@@ -68,7 +68,7 @@ detailed route violations        0                     0
 
 The lines sign-off printed::
 
-    PASS  electrical   19 of 19 items passed
+    PASS  electrical   19 of 19 items passed, 67 s
     PASS  slack        39 of 39 items passed, 67 s
     figures: period_ns=7.1428 setup_slack_ns=0.55107 hold_slack_ns=0.046196
 
