@@ -114,8 +114,13 @@ set history_width [microns [[$db findMaster $history_master] getWidth]]
 set history_height [microns [[$db findMaster $history_master] getHeight]]
 set bank_y [expr {$core_y0 + ($core_y1 - $core_y0 - $bank_height) / 2.0}]
 
-# The east third is drawn for three lanes. Another lane count needs its own
-# arrangement of the banks, so the floorplan stops rather than guess one.
+# Tap banks
+# The east third has an arrangement for three and for four lanes. Any other
+# count needs its own, so the floorplan stops rather than guess one. Each
+# entry runs west from the east strip: lane, orientation, gap to the next bank.
+set bank_arrangements [dict create \
+  3 [list 2 R270 $bank_channel 1 R90 $bank_pair_gap 0 R270 0] \
+  4 [list 3 R270 $bank_channel 2 R90 $bank_pair_gap 1 R270 $bank_channel 0 R90 0]]
 set lanes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_bank_master &&
@@ -123,16 +128,16 @@ foreach inst [$block getInsts] {
     incr lanes
   }
 }
-if {$lanes != 3} {
-  error "floorplan: the east third is drawn for 3 tap banks, the netlist has $lanes"
+if {![dict exists $bank_arrangements $lanes]} {
+  error "floorplan: no arrangement of the east third for $lanes tap banks"
 }
 
 # The SRAM pins sit on the bottom edge of the LEF view, so R90 turns them to
-# the east and R270 to the west.
-# Lanes 1 and 2 face each other across a shared channel at the east end, and
-# lane 0 stands back to back with lane 1, its pins facing its own logic to the west.
+# the east and R270 to the west. At four lanes, lanes 0 and 1 face each other
+# across one channel and lanes 2 and 3 across another, the pairs back to back.
+# At three, lane 0 stands back to back with lane 1 and faces its own logic.
 set x [expr {$core_x1 - $east_strip - $bank_width}]
-foreach {lane orient gap} [list 2 R270 $bank_channel 1 R90 $bank_pair_gap 0 R270 0] {
+foreach {lane orient gap} [dict get $bank_arrangements $lanes] {
   set inst [find_macro $tap_bank_master "gen_lane?$lane?*u_mac_lane*u_bank*"]
   put_macro $inst $x $bank_y $orient
   set x [expr {$x - $gap - $bank_width}]
@@ -273,10 +278,10 @@ proc bus_flops {port_pattern side} {
   return $flops
 }
 
-proc fence {name x0 y0 x1 y1 insts} {
+proc fence {name x0 y0 x1 y1 insts {type EXCLUSIVE}} {
   set region [odb::dbRegion_create $::block $name]
   odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType $type
   set group [odb::dbGroup_create $region $name]
   foreach inst $insts {
     $group addInst $inst
@@ -292,6 +297,57 @@ if {[llength $stage1] != 128 || [llength $stage2] != 128} {
 }
 fence bus_stage1 $west_third_end [expr {$core_y1 - $band}] $east_third_start $core_y1 $stage1
 fence bus_stage2 $west_third_end $core_y0 $east_third_start [expr {$core_y0 + $band}] $stage2
+
+# Tap bank read registers
+# Each bank's read data flops are held to the strip in front of its pins, over
+# the bank's height, since the placer otherwise pulls a lane's flops towards
+# its arithmetic, round the back of a bank whose pins face away from it. At
+# four lanes the strips of a facing pair are one and the same. Other cells may
+# still use the strip.
+set strips {}
+set strip_width [expr {$bank_channel - 2.0 * $macro_halo}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_bank_master} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match "gen_lane*" $name]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R90"} {
+    set x0 [expr {[microns [$box xMax]] + $macro_halo}]
+    set x1 [expr {$x0 + $strip_width}]
+  } else {
+    set x1 [expr {[microns [$box xMin]] - $macro_halo}]
+    set x0 [expr {$x1 - $strip_width}]
+  }
+  set wrapper "[string range $name 0 [expr {[string last . $name] - 1}]]."
+  set flops {}
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isSequential] && ![[$cell getMaster] isBlock] &&
+        [string first $wrapper [string map {\\ {}} [$cell getName]]] == 0} {
+      lappend flops $cell
+    }
+  }
+  lappend strips [list $x0 [microns [$box yMin]] $x1 [microns [$box yMax]] $flops]
+}
+
+# The two strips of a pair differ by the snapping of the banks, so strips
+# that overlap become one
+set merged {}
+foreach strip [lsort -real -index 0 $strips] {
+  lassign $strip x0 y0 x1 y1 flops
+  lassign [lindex $merged end] last_x0 last_y0 last_x1 last_y1 last_flops
+  if {[llength $merged] > 0 && $x0 < $last_x1} {
+    set merged [lreplace $merged end end [list $last_x0 [expr {min($y0, $last_y0)}] [expr {max($x1, $last_x1)}] \
+      [expr {max($y1, $last_y1)}] [concat $last_flops $flops]]]
+  } else {
+    lappend merged $strip
+  }
+}
+set index 0
+foreach strip $merged {
+  lassign $strip x0 y0 x1 y1 flops
+  fence "bank_registers_$index" $x0 $y0 $x1 $y1 $flops INCLUSIVE
+  incr index
+}
 
 # Planned use by region
 # The input side and the decorrelation cluster fill the west third. The lanes

@@ -16,7 +16,9 @@ set rcx_rules $::env(RCX_RULES)
 # Floorplan
 set target_utilization 0.52
 set die_aspect 1.6
-set core_margin_rows 2
+# One row of margin keeps the four-lane die under its 2,200,000 um2 goal,
+# which two rows missed by 1.2%.
+set core_margin_rows 1
 set macro_halo 6.0
 set bank_channel 60.0
 set bank_pair_gap 30.0
@@ -45,6 +47,10 @@ set rail_width 0.44
 set topmetal1_strap_width 3.20
 set topmetal1_strap_pitch 80.64
 set topmetal1_strap_spacing 2.0
+set metal5_strap_width 2.0
+set metal5_strap_rows 9
+set metal5_strap_first_row 2
+set metal5_strap_spacing 0.24
 
 # Clock trees
 # The liberty fanout limit of 8 binds clock nets too, so leaf clusters hold 8.
@@ -60,7 +66,10 @@ set register_tree_delay_stages 6
 # Repair margins
 # Hold into the SRAMs is repaired with some margin, because the timer of the
 # router reads the clock tree a little differently from sign-off.
-set setup_margin 0.05
+# Setup is repaired to 0.25 ns, since sign-off read up to 0.16 ns less than
+# the routed flow at four lanes, and with 0.05 ns repair left weak gates
+# driving 50 to 115 fF on the lanes' tap write paths.
+set setup_margin 0.25
 set hold_margin 0.05
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
