@@ -63,8 +63,8 @@
       "+test=workload",
       "+test=decorrelation +case=decorrelation+same_stream +seed=11",
       "+test=decorrelation +case=same_stream+decorrelation +seed=12 +ready=random",
-      "+test=config +seed=21",
-      "+test=config +seed=22 +ready=random",
+      "+test=config +case=config+correlation_writes +seed=21",
+      "+test=config +case=restart_snapshot+config+correlation_writes +seed=22 +ready=random",
       "+test=backpressure +seed=31",
       "+test=core_reset +seed=41",
       "+test=core_reset +seed=42 +ready=random",

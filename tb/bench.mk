@@ -30,8 +30,8 @@ BENCH_RUNS = workload decorrelation decorrelation-backpressure config config-bac
 bench_args_workload = +test=workload
 bench_args_decorrelation = +test=decorrelation +case=decorrelation+same_stream +seed=11
 bench_args_decorrelation-backpressure = +test=decorrelation +case=same_stream+decorrelation +seed=12 +ready=random
-bench_args_config = +test=config +seed=21
-bench_args_config-backpressure = +test=config +seed=22 +ready=random
+bench_args_config = +test=config +case=config+correlation_writes +seed=21
+bench_args_config-backpressure = +test=config +case=restart_snapshot+config+correlation_writes +seed=22 +ready=random
 bench_args_backpressure = +test=backpressure +seed=31
 bench_args_core-reset = +test=core_reset +seed=41
 bench_args_core-reset-backpressure = +test=core_reset +seed=42 +ready=random
