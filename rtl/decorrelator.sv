@@ -747,20 +747,20 @@ module decorrelator (
   assert property (@(posedge clk)
     correlation_enable |-> correlation_users == 3'd1 & correlation_address < 3'd5 & correlation_place != 2'd3);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     correlation_enable & ~startup & ~correlation_write |-> correlation_place == place[correlation_address]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     access_bank & access_write |-> correlation_place != place[access_word]
                                    & ~((due_rails[access_word] != 2'b00) & (correlation_place == due_place[access_word])));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_write & moving |-> due_place[update_address] != place[update_address]);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_write |-> step[0] & (step != 4'd1));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_read |-> ~step[0] & (step <= 4'd8));
 
   assert property (@(posedge clk)

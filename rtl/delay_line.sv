@@ -197,19 +197,19 @@ module delay_line
 
   // Every read that a product takes reaches back over fewer samples than the
   // line holds, counting those of the next symbol already written
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_used[0] |-> 6'(update_offset) + 6'(ahead) < 6'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_used[1] |-> 6'(update_offset) + 6'd1 + 6'(ahead) < 6'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mac_read |-> 6'(first_tap(read_cycle)) + 6'(LANES == 4 ? 0 : 1) + 6'(ahead) < 6'(DEPTH));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ahead <= 3'd2);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_start |-> ahead + 3'(sample_valid) >= 3'd2);
 
 endmodule

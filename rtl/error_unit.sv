@@ -490,16 +490,16 @@ module error_unit (
   assert property (@(posedge clk)
     y_valid |-> ~issue_valid & ~distance_valid & ~product_valid);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     product_valid & (product_rail == 2'd0) |-> entries_full != 2'd3);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     penalty_used |-> entries_full != 2'd0 & ~(product_valid & (write_entry == read_entry)));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     symbol_done |-> correlation_written);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     penalty_valid & ~penalty_output |=> penalty_valid & penalty_output);
 
   assert property (@(posedge clk)

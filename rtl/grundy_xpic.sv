@@ -440,7 +440,7 @@ module grundy_xpic #(
   // Stream protocol at the ports
   // The pin reset disables the checks because a core reset may drop a
   // stalled beat, and it reaches the flops two clocks after the pin.
-  assert property (@(posedge core_clk) disable iff (!core_rst_n)
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
     m_axis_tvalid & ~m_axis_tready |=> m_axis_tvalid & $stable(m_axis_tdata) & $stable(m_axis_tuser));
 
   assert property (@(posedge core_clk)

@@ -345,22 +345,22 @@ module mac_lane
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({mac_read_next, update_write_next, port_request}));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mac_read |-> frame_phase[0] && frame_phase <= 4'd9);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_write |-> !frame_phase[0] && frame_phase != 4'd4);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     snapshot_write |-> frame_phase == 4'd4);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_write |=> !update_write);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     port_request && !(port_write && port_source == SOURCE_SNAPSHOT) |-> !slot_frame && !slot_start);
 
 endmodule

@@ -455,24 +455,24 @@ module tap_update
 
   // Request plan: restore and configuration only in frames without a slot in
   // progress, restore started by frame phase 1, no two kinds at once
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     $onehot0({startup_access, restore_access, snapshot_write, tap_access}));
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     restore_go |-> frame_phase <= 4'd1 && !slot_frame && !slot_start);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     tap_req && !tap_seen |-> frame_phase <= 4'd10 && !slot_frame && !slot_start);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_start |-> !startup);
 
   // Snapshot start with the window end's error, which comes before slot n+5
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     snapshot_start |-> err_valid && !(slot_start && next_subfilter == error_subfilter));
 
   // Error of symbol n-5 in before slot n
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     slot_start && slots_seen == 3'(UPDATE_LAG) |-> error_subfilter != next_subfilter || error_entry != slot_entry);
 
 endmodule
