@@ -119,9 +119,13 @@ early-place: $(PNR_DIR)/3_place.odb
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci
 
-# Every stage, the project's own checks, then the whole sign-off run
+# Every stage, the project's own checks, then the whole sign-off run;
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_CORES ?= 12
+SIGNOFF_ARGS ?=
+
 signoff: all checks
-	signoff run signoff/$(TOP).toml --out build/signoff
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff
 
 # Testbench, layout and project checks
 include tb/bench.mk
