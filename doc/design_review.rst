@@ -381,7 +381,8 @@ slot schedule and budgets and once for its ordering and state. The two found:
      - serious
      - One size, four lanes: the top defaults to 4, the bench builds at
        four, and its side builds at 3 and 5 run ``lanes3`` and ``lanes5``.
-       The floorplan is still drawn for three tap banks, and the outline
-       and floorplan for four are open.
-     - ``make bench`` (12 runs) and ``make bench-lanes3 bench-lanes5``. The
-       floorplan stage on the four-lane netlist has not been run.
+       The east third is drawn for four tap banks in two facing pairs, the
+       outline is sized again from the four-lane scan netlist, and the RTL
+       is frozen again at four lanes.
+     - ``make bench`` (12 runs), ``make bench-lanes3 bench-lanes5``, and the
+       floorplan and placement check on the four-lane netlist (pnr-08)

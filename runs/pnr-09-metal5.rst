@@ -155,6 +155,5 @@ higher drop. The straps are kept because the grid is specified on Metal5 and
 TopMetal1, and they tie the TopMetal1 straps together, which counts for more
 where the chip feeds the block from fewer points.
 
-The sign-off configuration in the repository still holds the three-lane feed
-points, and must take the table that ``make feed-points`` prints for the
-final layout.
+The sign-off configuration takes the table that ``make feed-points`` prints
+for the final four-lane layout.
