@@ -46,8 +46,13 @@ buffers, flops, scan flops, clock gates, ties, physical cells and macros. The
 list of removed cells is read from ``flow/library/removed_cells.txt``, the
 same file that builds the restricted views, and areas come from the kit's
 LEF. The report on the routed DEF is the cell-usage report handed to chip
-integration. Run on the synthesized netlist, it does not ask for scan flops,
-because the flops are swapped after the floorplan.
+integration. Each master's row also counts its clock-tree buffers (an
+instance with a pin on a clock net) and its hold buffers, and every removed
+cell is listed, with zero instances when none is used. On a routed DEF the
+check fails when no net is marked as a clock or no clock-tree buffer is
+found, since the tree's buffers would then go uncounted. Run on the
+synthesized netlist, it does not ask for scan flops, because the flops are
+swapped after the floorplan.
 
 Hold buffers
 ~~~~~~~~~~~~
