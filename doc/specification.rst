@@ -437,7 +437,9 @@ Transmit bus
 Freeze
 ------
 
-The RTL is frozen at commit 441e76a with ``LANES = 3``. The outline that 52%
-starting utilization gives for it is a die of 1747.68 x 1092.42 um
-(1,909,201 um2) around a core of 1723.68 x 1077.30 um. A later change to the
-RTL or the outline is made as an ECO.
+The RTL is frozen at commit b4fa304 with ``LANES = 4``. The first freeze, at
+three lanes, was lifted for the four-lane size and the five-lag penalty. The
+outline that 52% starting utilization gives for the four-lane scan netlist
+is a die of 1875.36 x 1171.80 um (2,197,547 um2), within the specification's
+2,200,000 um2. A later change to the RTL needs a reason from a report, a
+review or a failing test, and is made as an ECO on the frozen design.
