@@ -105,9 +105,10 @@ First review
    * - R14
      - Five lanes outgrew the delay line.
      - minor
-     - TAPS + 8 samples per branch.
-     - RTL builds at 4 and 5 lanes compared with the model
-       (``make bench-lanes4``, ``make bench-lanes5``)
+     - TAPS + 8 samples per branch, since grown to TAPS + 12 for the update
+       lag of 5 (R23).
+     - RTL builds at 3 and 5 lanes compared with the model
+       (``make bench-lanes3``, ``make bench-lanes5``)
    * - R15
      - A core reset cleared the transmit bus.
      - minor
@@ -205,8 +206,8 @@ Third review
        y(m+2) arrives, from the sums through m+1, and the update lag is 5
        symbols.
      - model runs from a same-stream start at offsets -2 to +2
-       (``model/figures.py --same-stream``), and the ``same_stream`` case,
-       which is not yet in the bench's run list
+       (``model/figures.py --same-stream``), and the ``same_stream`` case
+       in both ``decorrelation`` runs
    * - R22
      - Three and four lanes synthesized 2.6% apart (40,202 and 41,260
        cells), inside what synthesis settings alone move a count by, and the
