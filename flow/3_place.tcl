@@ -36,6 +36,9 @@ foreach port {scan_en test_mode} {
   }
 }
 
+# The library's slew limit lets a one-drive gate pull a 100 fF wire, which
+# cost the lanes' tap write paths over a nanosecond once routed
+set_max_transition $max_slew [current_design]
 estimate_parasitics -placement
 repair_design
 detailed_placement

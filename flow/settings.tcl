@@ -70,6 +70,7 @@ set register_tree_delay_stages 6
 # the routed flow at four lanes, and with 0.05 ns repair left weak gates
 # driving 50 to 115 fF on the lanes' tap write paths.
 set setup_margin 0.25
+set max_slew 0.5
 set hold_margin 0.05
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02

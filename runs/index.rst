@@ -26,4 +26,5 @@ run                                netlist                       reached    setu
 `pnr-08 <pnr-08-lanes4.rst>`_      LANES = 4, 44,840 cells       sign-off   +0.406 / 0 ns    +0.062 ns  0 (85 gcell edges over the derated capacity)   0           1,190,017 um2
 `pnr-09 <pnr-09-metal5.rst>`_      same                          grid       not timed        not timed  not routed                                     not routed  1,127,035 um2
 `pnr-10 <pnr-10-timing.rst>`_      same                          sign-off   +0.551 / 0 ns    +0.046 ns  0 (85 gcell edges over the derated capacity)   0           1,192,635 um2
+`pnr-11 <pnr-11-slew.rst>`_        LANES = 4, 44,730 cells       sign-off   +0.484 / 0 ns    +0.059 ns  0 (169 gcell edges over the derated capacity)  0           1,193,689 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
