@@ -366,7 +366,10 @@ Placement, routing and finish
 -----------------------------
 
 The design is placed timing-driven, stitched, given its port buffers, then
-repaired for slew, capacitance and fanout, and legalized. Placed timing is
+repaired for slew, capacitance and fanout, and legalized. The repair holds
+every net to a 0.5 ns transition, well under the library's own limit, so
+that no one-drive gate is left pulling a long wire between a lane's adder
+and its bank registers (pnr-11). Placed timing is
 read at the slow corner with ideal clocks. From the clock tree on, every
 stage loads the slow and the fast corner, so setup is repaired at the slow
 corner to a margin of 0.25 ns and hold at both to 0.05 ns. The setup margin
