@@ -11,17 +11,15 @@ needs to place, feed, clock, test and time the block. The ports and registers
 are described in the interface document, the floorplan and clock tree in the
 floorplan document.
 
-Layout figures of the four-lane block come from its final run. Until that run
-is made they stand here as placeholders in square brackets, such as
-``[FINAL: die width, from grundy_xpic.lef]``, each naming the figure and the
-report that gives it. The limits and rules on this page do not depend on the
-lane count.
+Layout figures on this page come from the whole sign-off run signoff-03 on
+commit 325ce17, built from a clean checkout, and from the views and project
+checks of the same build.
 
 Placement and pins
 ------------------
 
 The block is a rectangle of 1.6:1 along west-east,
-``[FINAL: die width x height in um, from grundy_xpic.lef]``. It is placed
+1875.36 x 1171.80 um. It is placed
 unrotated. A mirror about the north-south axis is possible only if the
 framer and the modulator mirror their bus order with it.
 
@@ -47,8 +45,9 @@ east   Metal3  ``m_axis_*``                                around the middle of 
 =====  ======  ==========================================  ==============================================  ======================
 
 The bus takes the middle third less 10 um at each end, so its pitch is a third
-of the core width less 20 um, over 128 bits,
-``[FINAL: bus pin pitch in um, from grundy_xpic.lef]``. Both bus edges keep
+of the core width less 20 um over 128 bits, about 4.7 um. Snapped to the
+routing grid, the pins stand 4.80 um apart, with every fifth gap or so
+4.32 um. Both bus edges keep
 bit 0 at the west end, which is the framer's and the modulator's own order, so
 the bus needs no crossing in the chip's routing. The exact place of every pin
 is in the abstract.
@@ -80,8 +79,8 @@ Power
 
 ``VDD`` and ``VSS`` are TopMetal1 straps running north-south across the whole
 core: pairs of 3.2 um straps about 80 um apart, plus one 6 um strap over each
-supply window of every upright SRAM. There are
-``[FINAL: VDD and VSS strap counts, from build/views/check/abstract.rpt]``.
+supply window of every upright SRAM. The abstract
+check counts 59 of them as pins.
 
 The chip feeds the straps from a TopMetal2 mesh that runs west-east over the
 block, VDD and VSS straps each every 100 um with the pairs 50 um apart, and a
@@ -91,7 +90,7 @@ at y = 100, 200, 300 um and on. The block's drop was measured with the supply
 fed only at these crossings, so the chip must provide this mesh or a finer
 one. The feed points are derived from the routed DEF by
 ``flow/feed_points.py`` (``make feed-points``), which gives
-``[FINAL: number of VDD and VSS feed points, from make feed-points]``.
+384 feed points on VDD and 297 on VSS.
 
 The specification allows 3% static drop per rail. The chip's and the block's
 drops add, so the 3% is shared between them:
@@ -99,10 +98,9 @@ drops add, so the 3% is shared between them:
 =========================================  ====================================================================
 figure                                     value
 =========================================  ====================================================================
-power on the workload, typical corner      ``[FINAL: power_mw, from the power group of build/signoff/report.json]``
-worst static drop in the block             ``[FINAL: ir_drop_pct and ir_drop_mv, from the ir group of
-                                           build/signoff/report.json]``
-left to the chip's grid                    3% less the block's drop, ``[FINAL: 3 - ir_drop_pct]``
+power on the workload, typical corner      82.3 mW
+worst static drop in the block             0.081% (0.97 mV) on VDD, 0.075% on VSS
+left to the chip's grid                    2.9%, 3% less the block's drop
 =========================================  ====================================================================
 
 Current density is not judged at block level, and the drop was taken with an
@@ -132,18 +130,18 @@ after its clock pin. The chip must deliver the clock to the block pin early
 by that delay, so that the block's registers see the same edge as the chip's
 registers they talk to. Any difference comes out of the port budgets. The
 registers at the ports lie within
-``[FINAL: port_skew_ns, from the clocks group of build/signoff/report.json]``
+0.054 ns
 of the mean at every corner.
 
 ====================================  =========  =========  =========  ===============================================
 figure                                slow       typical    fast       from
 ====================================  =========  =========  =========  ===============================================
-``core_clk`` insertion delay, pin     [FINAL]    [FINAL]    [FINAL]    the comment of ``grundy_xpic_CORNER.lib``
+``core_clk`` insertion delay, pin     2.075 ns   1.307 ns   0.877 ns    the comment of ``grundy_xpic_CORNER.lib``
 to mean register arrival
-``tx_clk`` insertion delay            [FINAL]    [FINAL]    [FINAL]    the comment of ``grundy_xpic_CORNER.lib``
-``core_clk`` skew at the flops        [FINAL]               [FINAL]    ``build/pnr/reports/6_final_clocks.rpt``
+``tx_clk`` insertion delay            0.685 ns   0.443 ns   0.311 ns    the comment of ``grundy_xpic_CORNER.lib``
+``core_clk`` skew at the flops        0.217 ns              0.097 ns    ``build/pnr/reports/6_final_clocks.rpt``
                                                                        (``make cts-report``)
-``tx_clk`` skew at the flops          [FINAL]               [FINAL]    ``build/pnr/reports/6_final_clocks.rpt``
+``tx_clk`` skew at the flops          0.009 ns              0.005 ns    ``build/pnr/reports/6_final_clocks.rpt``
 ====================================  =========  =========  =========  ===============================================
 
 For example, with a core insertion delay of 2.0 ns at the slow corner, the
@@ -191,8 +189,8 @@ has no lockup latch.
 ============  ================  =================  ============  ==============================================
 chain         scan input        scan output        clock         flops
 ============  ================  =================  ============  ==============================================
-core 0 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  ``[FINAL: flops per core chain, from
-                                                                 build/pnr/scan_chains.txt]``
+core 0 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  714 in chains 0, 1, 3, 4, 5 and 7, 713 in
+                                                                 chains 2 and 6
 transmit      ``scan_tx_in``    ``scan_tx_out``    ``tx_clk``    258: both bus stages and the two flops of the
                                                                  transmit reset synchronizer
 ============  ================  =================  ============  ==============================================
