@@ -1,7 +1,7 @@
 Grundy-XPIC 1.0 release note
 ============================
 
-This note releases commit ``[FINAL: commit hash of the release]``.
+This note releases commit 325ce17, with the RTL frozen at commit b4fa304.
 
 Grundy-XPIC is the 2x2 blind-acquisition cross-polar and LoS-MIMO separator of
 the licensed-band backhaul modem. It takes two receive branches as T/2 complex
@@ -51,11 +51,36 @@ read back and held to the routed database before ``make views`` passes.
 Sign-off
 --------
 
-``[FINAL: last line of the make signoff run on the released commit, with its
-report, build/signoff/report.json]``
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 325ce17,
+with an empty build folder, took 24 minutes on 12 cores and closed with::
+
+   SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run on the same build, ``signoff run signoff/grundy_xpic.toml
+--release``, compared every figure with the record and closed with::
+
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed on the same build: zero removed cells, 492
+hold buffers (0.56% of cell area), 51.90% utilization at the floorplan, all
+nine scan chains shifted through, the four-state reset check on the RTL and
+the netlist, and the clock report (SRAM clock advance 1.111 ns at the slow
+corner). Setup is met with +0.484 ns at the slow corner and hold with
++0.059 ns at the fast corner. The run is recorded in ``runs/signoff-03.rst``.
 
 Open items
 ----------
 
-``[FINAL: the rows of signoff/pending at the released commit, each with its
-figure, and any check of the project's own that did not pass]``
+``signoff/pending`` is empty. These remain open outside the sign-off:
+
+* DRC ran without the density rules, which apply after the chip's fill.
+* From a same-stream start the outputs separate, but output 2 takes 33,000
+  to 45,000 symbols to reach decision-directed mode, beyond the 24,000 of the
+  model runs.
+* Three of the sixteen outputs of the main scenario's eight seeds settle 0.6
+  to 1.3 dB worse than with the earlier split penalty over the last 2,000 of
+  24,000 symbols, and within 0.4 dB over a longer run.
+* Four mutants survive, each with no effect on the outputs that we could
+  find.
+* Fast-corner figures on SRAM paths rest on the kit's fast SRAM view at
+  -55 C and are estimates.

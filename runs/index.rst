@@ -27,4 +27,6 @@ run                                netlist                       reached    setu
 `pnr-09 <pnr-09-metal5.rst>`_      same                          grid       not timed        not timed  not routed                                     not routed  1,127,035 um2
 `pnr-10 <pnr-10-timing.rst>`_      same                          sign-off   +0.551 / 0 ns    +0.046 ns  0 (85 gcell edges over the derated capacity)   0           1,192,635 um2
 `pnr-11 <pnr-11-slew.rst>`_        LANES = 4, 44,730 cells       sign-off   +0.484 / 0 ns    +0.059 ns  0 (169 gcell edges over the derated capacity)  0           1,193,689 um2
+`signoff-02 <signoff-02.rst>`_     LANES = 4, 44,730 cells       sign-off   +0.193 / 0 ns    +0.066 ns  0 (159 gcell edges over the derated capacity)  0           1,187,578 um2
+`signoff-03 <signoff-03.rst>`_     same                          release    +0.484 / 0 ns    +0.059 ns  0 (169 gcell edges over the derated capacity)  0           1,193,689 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
