@@ -397,7 +397,9 @@ global route                     85 gcell edges   not routed       117 gcell edg
 detailed route                   not routed       not routed       0 violations
 ===============================  ===============  ===============  ===============
 
-These are the figures of pnr-10. The routed column is sign-off's timing run on
+These are the figures of pnr-10. The released block (signoff-03, with the slew
+limit of pnr-11) meets setup with +0.484 ns and hold with +0.059 ns. The
+routed column is sign-off's timing run on
 ``6_final.def`` with its own extraction. The one placed miss runs inside the
 delay line, from ``symbol_base`` to ``update_sample``, and the clock tree
 stage repairs it. The worst routed setup path writes an adapted tap into
