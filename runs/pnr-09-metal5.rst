@@ -125,7 +125,8 @@ Sign-off's grid group passed all 7 items on the routed block with these
 straps, on the old netlist and on the five-lag one (pnr-10). Global routing
 over the straps, which take 2.4 um of every 34 um of Metal5, left 85 gcell
 edges over the derated capacity on the five-lag netlist (pnr-08), and
-detailed routing ended with no violation.
+detailed routing ended with no violation. Sign-off's DRC and LVS groups
+passed on the routed block of pnr-10, straps and joins included.
 
 Static drop
 -----------

@@ -97,7 +97,23 @@ the routed flow +0.256 ns against +0.698 ns. A real gain would come from
 keeping each lane's write-back adder beside its channel, which was not tried.
 
 Hold at sign-off fell from +0.062 to +0.046 ns with the larger setup repair,
-and is still met at every corner. The equivalence check of the placed
-netlist and the scan shift check on the routed netlist passed on this
-layout. Not run: DRC, LVS, the equivalence check of the routed netlist and
-the whole sign-off run.
+and is still met at every corner.
+
+Other checks on this layout
+---------------------------
+
+=====================================  ============================================
+check                                  result
+=====================================  ============================================
+equivalence, placed netlist            equivalent (21 s with synthesis's own)
+scan shift, routed netlist             all nine chains shift (7 s)
+sign-off placement, macros, routing,   all pass, in 16 min 37 s
+antenna and drc groups
+sign-off lvs group                     pass, 11 of 11 items, in 5 min 32 s
+sign-off grid group                    pass, 7 of 7 items
+=====================================  ============================================
+
+Sign-off's DRC reads the SRAMs as black boxes and did not check density.
+Metal5 carries a minimum density of 35% in the technology LEF, and the block
+has no metal fill. Not run: the reset check, the equivalence check of the
+routed netlist and the whole sign-off run.
