@@ -111,6 +111,10 @@ sign-off placement, macros, routing,   all pass, in 16 min 37 s
 antenna and drc groups
 sign-off lvs group                     pass, 11 of 11 items, in 5 min 32 s
 sign-off grid group                    pass, 7 of 7 items
+sign-off clocks, parasitics and        pass, 16, 3 and 17 items, in 3 min 8 s
+corners groups
+sign-off sdc, constrained and          pass on the placed DEF, in 31 s
+exceptions groups (early run)
 =====================================  ============================================
 
 Sign-off's DRC reads the SRAMs as black boxes and did not check density.
