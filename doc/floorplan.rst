@@ -115,9 +115,9 @@ each channel holds both lanes' bank registers. The four banks take 447 um of
 the east third and leave 173 um west of lane 0 for lane arithmetic, which
 also spreads into the east half of the middle third.
 
-The placer pulled some of lane 0's read registers to the west of its bank,
-towards the lane's multipliers, so the SRAM output ran round the bank and
-broke its capacitance limit (pnr-08). Each bank's 64 read data flops are
+The placer pulled one of lane 0's read registers to the west of its bank,
+towards the lane's multipliers, so its SRAM output ran round the bank and
+broke the pin's capacitance limit (pnr-08). Each bank's 64 read data flops are
 therefore held to the strip in front of its pins, over the bank's height.
 The strips of a facing pair are one inclusive region, 48 um wide between the
 halos, which takes both lanes' 128 read flops (8,130 um2 in 37,700 um2) and
