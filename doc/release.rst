@@ -71,7 +71,10 @@ corner). Setup is met with +0.484 ns at the slow corner and hold with
 Open items
 ----------
 
-``signoff/pending`` is empty. These remain open outside the sign-off:
+``signoff/pending`` holds three rows of the project's own, for the two model
+criteria and the mutant survivors below, and no sign-off check. The release
+run passed again with those rows in (``SIGNOFF PASS grundy_xpic: 30
+passed``). These remain open outside the sign-off:
 
 * DRC ran without the density rules, which apply after the chip's fill.
 * From a same-stream start the outputs separate, but output 2 takes 33,000

@@ -50,6 +50,11 @@ they lie over lane 1's bank and near the lane channels. The cells over that
 weak stretch of rail moved with the new repair of pnr-11. Both figures are
 far inside the 3%.
 
+The release run was made again on commit 94efa25, after the project's own
+pending rows for the two missed model criteria and the four mutant survivors
+were added, and again closed with 30 passed and the record within its
+bounds (8 minutes 23 seconds).
+
 DRC ran without the density rules, which apply after the chip's fill. The
 equivalence of the RTL check rests 679 of 19,782 compare points on random
 cycles, as its note says.

@@ -79,7 +79,8 @@ Open items and known weaknesses:
   assertion of its own. Only the update's use of it is asserted (design
   review R30).
 
-`signoff/pending` is empty.
+The last three items stand in `signoff/pending` as the project's own rows. The
+release run passes with them listed, since they are not sign-off checks.
 
 ## Building and testing
 
