@@ -55,7 +55,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 if {[llength $clock_gates]} { set_dont_touch $clock_gates }
 
-synthesize -stages $out/stages
+synthesize -effort max -stages $out/stages
 
 # Results
 report_results > $out/results.rpt
