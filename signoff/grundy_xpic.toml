@@ -7,6 +7,11 @@ synth = "build/synth/grundy_xpic.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
+# Routed standard cells 10% under release 1.0 (842,266 um2)
+[[goal]]
+figure = "cell_area_um2"
+max = 758000
+
 # Restricted views, built by make lib
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "build/lib/sg13g2_stdcell.lef"]
