@@ -137,19 +137,28 @@ module mac_lane
     tap_operand <= read_valid ? read_data[31:0] : read_data[63:32];
   end
 
-  // Complex product
-  logic signed [25:0] product_rr;
-  logic signed [25:0] product_ii;
-  logic signed [25:0] product_ri;
-  logic signed [25:0] product_ir;
+  // Complex product from three real products. With tap a + jb and sample
+  // c + jd, the real part ac - bd is k1 - k2 and the imaginary part ad + bc is
+  // k1 + k3, exactly. Each product fits 27 bits for every operand value.
+  logic signed [15:0] tap_real;
+  logic signed [15:0] tap_imag;
+  logic signed [9:0]  sample_real;
+  logic signed [9:0]  sample_imag;
+  logic signed [26:0] product_k1;
+  logic signed [26:0] product_k2;
+  logic signed [26:0] product_k3;
   logic               product_valid;
   logic [3:0]         product_cycle;
 
+  assign tap_real = tap_operand[15:0];
+  assign tap_imag = tap_operand[31:16];
+  assign sample_real = sample_operand[9:0];
+  assign sample_imag = sample_operand[19:10];
+
   always_ff @(posedge clk) begin
-    product_rr <= signed'(tap_operand[15:0]) * signed'(sample_operand[9:0]);
-    product_ii <= signed'(tap_operand[31:16]) * signed'(sample_operand[19:10]);
-    product_ri <= signed'(tap_operand[15:0]) * signed'(sample_operand[19:10]);
-    product_ir <= signed'(tap_operand[31:16]) * signed'(sample_operand[9:0]);
+    product_k1 <= tap_real * (11'(sample_real) + 11'(sample_imag));
+    product_k2 <= sample_imag * (17'(tap_real) + 17'(tap_imag));
+    product_k3 <= sample_real * (17'(tap_imag) - 17'(tap_real));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -167,8 +176,8 @@ module mac_lane
   logic signed [31:0] product_imag;
   logic               first_product;
 
-  assign product_real = 32'(product_rr) - 32'(product_ii);
-  assign product_imag = 32'(product_ri) + 32'(product_ir);
+  assign product_real = 32'(product_k1) - 32'(product_k2);
+  assign product_imag = 32'(product_k1) + 32'(product_k3);
   assign first_product = product_cycle == 4'd0;
 
   if (TO_OUTPUT1 != '0) begin : gen_output1
