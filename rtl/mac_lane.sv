@@ -1,9 +1,9 @@
-// One lane of the butterfly: its tap bank, one complex multiplier and the accumulators
+// One lane of the butterfly: its tap bank and one complex multiplier
 //
 // In a symbol slot the lane reads its five tap words in frame phases 1, 3, 5,
 // 7 and 9 and multiplies one tap per cycle with the broadcast sample, so MAC
 // cycle c has its operands in cycle c+4 after slot_start and its product in
-// c+5. When tap_update marks a tap for adaptation, the lane subtracts the
+// c+5, where the combiner adds it to its output. When tap_update marks a tap for adaptation, the lane subtracts the
 // correction from the tap it has just used and writes the word back in frame
 // phase 6, 8, 10, 0 or 2. Every other bank access (snapshot, restore,
 // configuration, start-up) is requested by tap_update one cycle ahead.
@@ -45,9 +45,9 @@ module mac_lane
   input  logic [33:0] update_delta_next,
 
   output logic [63:0] read_data,
-  output logic        acc_valid,
-  output logic [63:0] acc1,
-  output logic [63:0] acc2
+  output logic        product_valid,
+  output logic [3:0]  product_cycle,
+  output logic [80:0] products
 );
 
   localparam int TAPS = taps_for(LANES);
@@ -66,9 +66,7 @@ module mac_lane
       product = cycle * LANES + LANE;
       if (product < 4 * TAPS) begin
         case (what)
-          0: mask[cycle] = (product % 4) / 2 == 0;
-          1: mask[cycle] = (product % 4) / 2 == 1;
-          2: mask[cycle] = (product % 4) % 2 == 1;
+          0: mask[cycle] = (product % 4) % 2 == 1;
           default: mask[cycle] = product / 4 != (cycle * LANES) / 4;
         endcase
       end
@@ -76,10 +74,8 @@ module mac_lane
     return mask;
   endfunction
 
-  localparam logic [15:0] TO_OUTPUT1 = cycles_where(0);
-  localparam logic [15:0] TO_OUTPUT2 = cycles_where(1);
-  localparam logic [15:0] FROM_V = cycles_where(2);
-  localparam logic [15:0] FROM_NEXT_TAP = cycles_where(3);
+  localparam logic [15:0] FROM_V = cycles_where(0);
+  localparam logic [15:0] FROM_NEXT_TAP = cycles_where(1);
 
   // Saturation of an adapted tap rail
   function automatic logic [15:0] adapt(input logic [15:0] tap, input logic [16:0] delta);
@@ -147,8 +143,6 @@ module mac_lane
   logic signed [26:0] product_k1;
   logic signed [26:0] product_k2;
   logic signed [26:0] product_k3;
-  logic               product_valid;
-  logic [3:0]         product_cycle;
 
   assign tap_real = tap_operand[15:0];
   assign tap_imag = tap_operand[31:16];
@@ -171,64 +165,7 @@ module mac_lane
     end
   end
 
-  // Accumulators, one per output that the lane feeds
-  logic signed [31:0] product_real;
-  logic signed [31:0] product_imag;
-  logic               first_product;
-
-  assign product_real = 32'(product_k1) - 32'(product_k2);
-  assign product_imag = 32'(product_k1) + 32'(product_k3);
-  assign first_product = product_cycle == 4'd0;
-
-  if (TO_OUTPUT1 != '0) begin : gen_output1
-    logic signed [31:0] acc_real;
-    logic signed [31:0] acc_imag;
-
-    always_ff @(posedge clk) begin
-      if (product_valid) begin
-        if (TO_OUTPUT1[product_cycle]) begin
-          acc_real <= (first_product ? 32'sd0 : acc_real) + product_real;
-          acc_imag <= (first_product ? 32'sd0 : acc_imag) + product_imag;
-        end else if (first_product) begin
-          acc_real <= '0;
-          acc_imag <= '0;
-        end
-      end
-    end
-
-    assign acc1 = {acc_imag, acc_real};
-  end else begin : gen_no_output1
-    assign acc1 = '0;
-  end
-
-  if (TO_OUTPUT2 != '0) begin : gen_output2
-    logic signed [31:0] acc_real;
-    logic signed [31:0] acc_imag;
-
-    always_ff @(posedge clk) begin
-      if (product_valid) begin
-        if (TO_OUTPUT2[product_cycle]) begin
-          acc_real <= (first_product ? 32'sd0 : acc_real) + product_real;
-          acc_imag <= (first_product ? 32'sd0 : acc_imag) + product_imag;
-        end else if (first_product) begin
-          acc_real <= '0;
-          acc_imag <= '0;
-        end
-      end
-    end
-
-    assign acc2 = {acc_imag, acc_real};
-  end else begin : gen_no_output2
-    assign acc2 = '0;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_valid <= 1'b0;
-    end else begin
-      acc_valid <= product_valid && product_cycle == 4'(MAC_CYCLES - 1);
-    end
-  end
+  assign products = {product_k3, product_k2, product_k1};
 
   // Tap adaptation on the operand stage, both halves written after the odd cycle
   logic [33:0] delta;
