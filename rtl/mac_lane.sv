@@ -167,19 +167,15 @@ module mac_lane
 
   assign products = {product_k3, product_k2, product_k1};
 
-  // Tap adaptation on the operand stage, both halves written after the odd cycle
+  // Tap adaptation on the operand stage, both halves written after the odd
+  // cycle. The even cycle's tap waits in the low half of bank_data.
   logic [33:0] delta;
   logic [31:0] adapted_tap;
-  logic [31:0] adapted_low_half;
   logic        adapt_low_half;
 
   assign delta = (LANE == 4) ? update_delta_next : update_delta;
   assign adapted_tap = {adapt(tap_operand[31:16], delta[33:17]),
                         adapt(tap_operand[15:0], delta[16:0])};
-
-  always_ff @(posedge clk) begin
-    adapted_low_half <= adapted_tap;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,25 +243,37 @@ module mac_lane
     snapshot_word <= read_data;
   end
 
-  // Write data is zero unless a write takes it, so no unknown reaches the bank
+  // Write data. The low half of bank_data takes the adapted tap in every
+  // cycle that issues no write, so it holds the even cycle's tap when the odd
+  // cycle issues the update write. The macro's write data is gated with the
+  // write, because it sees zero whenever the bank is not written.
   logic select_update;
   logic select_data;
   logic select_copy;
   logic select_snapshot;
+  logic write_next;
 
   assign select_update = update_write_next;
   assign select_data = port_request && port_write && port_source == SOURCE_DATA;
   assign select_copy = port_request && port_write && port_source == SOURCE_COPY;
   assign select_snapshot = port_request && port_write && port_source == SOURCE_SNAPSHOT;
+  assign write_next = update_write_next || (port_request && port_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_data <= '0;
     end else begin
-      bank_data <= ({64{select_update}} & {adapted_tap, adapted_low_half})
-                 | ({64{select_data}} & {port_data, port_data})
-                 | ({64{select_copy}} & read_data)
-                 | ({64{select_snapshot}} & snapshot_word);
+      bank_data[63:32] <= ({32{select_update}} & adapted_tap)
+                        | ({32{select_data}} & port_data)
+                        | ({32{select_copy}} & read_data[63:32])
+                        | ({32{select_snapshot}} & snapshot_word[63:32]);
+      if (!write_next) begin
+        bank_data[31:0] <= adapted_tap;
+      end else if (!select_update) begin
+        bank_data[31:0] <= ({32{select_data}} & port_data)
+                         | ({32{select_copy}} & read_data[31:0])
+                         | ({32{select_snapshot}} & snapshot_word[31:0]);
+      end
     end
   end
 
@@ -274,7 +282,7 @@ module mac_lane
     .enable     (bank_enable),
     .write      (bank_write),
     .address    (bank_address),
-    .write_data (bank_data),
+    .write_data ({bank_data[63:32], bank_data[31:0] & {32{bank_write}}}),
     .write_mask ({{32{bank_mask[1]}}, {32{bank_mask[0]}}}),
     .read_data  (read_data)
   );
@@ -305,6 +313,11 @@ module mac_lane
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_write |=> !update_write);
+
+  // The cycle before an update write issues no write, so bank_data holds the
+  // even cycle's adapted tap
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    update_write_next |-> !bank_write);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     port_request && !(port_write && port_source == SOURCE_SNAPSHOT) |-> !slot_frame && !slot_start);
