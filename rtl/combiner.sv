@@ -13,8 +13,8 @@ module combiner
 ) (
   input  logic                clk,
   input  logic                rst_n,
-  input  logic                product_valid,
-  input  logic [3:0]          product_cycle,
+  input  logic                mac_valid,
+  input  logic [3:0]          mac_cycle,
   input  logic [81*LANES-1:0] lane_products,
   output logic                y_valid,
   output logic [23:0]         y1,
@@ -72,6 +72,21 @@ module combiner
   function automatic logic [31:0] product_imag(input logic [80:0] products);
     return 32'(signed'(products[26:0])) + 32'(signed'(products[80:54]));
   endfunction
+
+  // The lanes' product registers hold the MAC cycle that the delay line
+  // broadcast one clock before
+  logic       product_valid;
+  logic [3:0] product_cycle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_cycle <= '0;
+    end else begin
+      product_valid <= mac_valid;
+      product_cycle <= mac_cycle;
+    end
+  end
 
   // Lane products of this MAC cycle, per output
   logic [31:0] cycle_real [2];

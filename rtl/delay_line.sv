@@ -5,8 +5,9 @@
 // back from the last sample of the current symbol (2n+1), never from the write
 // position, because the first sample of the next symbol can arrive while a
 // slot is running. The broadcast port gives the lanes the samples of MAC cycle
-// c in cycles 3 to 12 after slot_start, and the update port returns one sample
-// (two with five lanes) one cycle after tap_update names its offset.
+// c in cycle c+4 after slot_start, where they go straight into the lanes'
+// multipliers, and the update port returns one sample (two with five lanes)
+// one cycle after tap_update names its offset.
 module delay_line
   import grundy_xpic_pkg::*;
 #(
@@ -115,13 +116,15 @@ module delay_line
     end
   end
 
-  // Broadcast port, MAC cycle c read in frame phase c+2
+  // Broadcast port, MAC cycle c read in frame phase c+3. The last cycle is
+  // read in frame phase 0 of the next frame, which is still right because
+  // symbol_base moves only at the end of a slot_start cycle.
   logic       mac_read;
   logic [3:0] read_cycle;
   logic [4:0] mac_position;
 
-  assign mac_read = slot_frame && frame_phase >= 4'd2 && frame_phase < 4'(MAC_CYCLES + 2);
-  assign read_cycle = frame_phase - 4'd2;
+  assign mac_read = (slot_frame && frame_phase == 4'd3) || (mac_valid && mac_cycle != 4'(MAC_CYCLES - 1));
+  assign read_cycle = mac_valid ? mac_cycle + 4'd1 : 4'd0;
   assign mac_position = back(symbol_base, first_tap(read_cycle));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -205,6 +208,11 @@ module delay_line
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     mac_read |-> 6'(first_tap(read_cycle)) + 6'(LANES == 4 ? 0 : 1) + 6'(ahead) < 6'(DEPTH));
+
+  // Only the last MAC cycle is read outside the slot's own frame, in frame
+  // phase 0, before symbol_base can move
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    mac_read && frame_phase < 4'd3 |-> frame_phase == 4'd0 && read_cycle == 4'(MAC_CYCLES - 1));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ahead <= 3'd2);

@@ -136,12 +136,7 @@ module grundy_xpic #(
   logic [33:0]         update_delta;
   logic [33:0]         update_delta_next;
   logic [64*LANES-1:0] lane_read_data;
-  logic [LANES-1:0]    lane_product_valid;
-  logic [4*LANES-1:0]  lane_product_cycle;
   logic [81*LANES-1:0] lane_products;
-  logic                product_valid;
-  logic [3:0]          product_cycle;
-  logic [5*LANES-1:5]  unused_product_timing;
 
   logic        penalty_valid;
   logic        penalty_output;
@@ -283,24 +278,17 @@ module grundy_xpic #(
       .update_delta      (update_delta),
       .update_delta_next (update_delta_next),
       .read_data         (lane_read_data[64*lane +: 64]),
-      .product_valid     (lane_product_valid[lane]),
-      .product_cycle     (lane_product_cycle[4*lane +: 4]),
       .products          (lane_products[81*lane +: 81])
     );
   end
-
-  // Every lane multiplies in the same cycles, so lane 0 times the combiner
-  assign product_valid = lane_product_valid[0];
-  assign product_cycle = lane_product_cycle[3:0];
-  assign unused_product_timing = {lane_product_valid[LANES-1:1], lane_product_cycle[4*LANES-1:4]};
 
   combiner #(
     .LANES (LANES)
   ) u_combiner (
     .clk           (core_clk),
     .rst_n         (rst_n),
-    .product_valid (product_valid),
-    .product_cycle (product_cycle),
+    .mac_valid     (mac_valid),
+    .mac_cycle     (mac_cycle),
     .lane_products (lane_products),
     .y_valid       (y_valid),
     .y1            (y1),

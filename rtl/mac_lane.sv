@@ -45,8 +45,6 @@ module mac_lane
   input  logic [33:0] update_delta_next,
 
   output logic [63:0] read_data,
-  output logic        product_valid,
-  output logic [3:0]  product_cycle,
   output logic [80:0] products
 );
 
@@ -57,13 +55,18 @@ module mac_lane
   localparam logic [1:0] SOURCE_COPY = 2'd1;
   localparam logic [1:0] SOURCE_SNAPSHOT = 2'd2;
 
-  // Product p = c * LANES + LANE of MAC cycle c, for tap p / 4 of subfilter p mod 4
+  // Product p = c * LANES + LANE of MAC cycle c, for tap p / 4 of subfilter
+  // p mod 4. A sample source that serves every MAC cycle gets all ones, so no
+  // cycle decode sits in front of the multipliers at four lanes.
   function automatic logic [15:0] cycles_where(input int what);
     logic [15:0] mask;
+    logic [15:0] every;
     int product;
     mask = '0;
+    every = '0;
     for (int cycle = 0; cycle < MAC_CYCLES; cycle++) begin
       product = cycle * LANES + LANE;
+      every[cycle] = 1'b1;
       if (product < 4 * TAPS) begin
         case (what)
           0: mask[cycle] = (product % 4) % 2 == 1;
@@ -71,7 +74,7 @@ module mac_lane
         endcase
       end
     end
-    return mask;
+    return (mask == every) ? '1 : mask;
   endfunction
 
   localparam logic [15:0] FROM_V = cycles_where(0);
@@ -103,33 +106,29 @@ module mac_lane
     end
   end
 
-  // Operand stage, MAC cycle c in cycle c+4. The macro keeps its output until
-  // its next read (the wrapper holds its read enable low for writes), so
-  // read_data still holds a word in the cycle after it arrives and the high
-  // half is taken from there.
+  // Operand stage, MAC cycle c in cycle c+4, when the delay line's broadcast
+  // holds its samples. The macro keeps its output until its next read (the
+  // wrapper holds its read enable low for writes), so read_data still holds a
+  // word in the cycle after it arrives and the high half is taken from there.
   logic        operand_valid;
   logic [3:0]  operand_cycle;
   logic [19:0] sample_operand;
   logic [31:0] tap_operand;
   logic        read_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_valid <= 1'b0;
-      operand_cycle <= '0;
-    end else begin
-      operand_valid <= mac_valid;
-      operand_cycle <= mac_cycle;
-    end
+  assign operand_valid = mac_valid;
+  assign operand_cycle = mac_cycle;
+
+  always_comb begin
+    case ({FROM_NEXT_TAP[mac_cycle], FROM_V[mac_cycle]})
+      2'b00: sample_operand = mac_h;
+      2'b01: sample_operand = mac_v;
+      2'b10: sample_operand = mac_h_next;
+      default: sample_operand = mac_v_next;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    case ({FROM_NEXT_TAP[mac_cycle], FROM_V[mac_cycle]})
-      2'b00: sample_operand <= mac_h;
-      2'b01: sample_operand <= mac_v;
-      2'b10: sample_operand <= mac_h_next;
-      default: sample_operand <= mac_v_next;
-    endcase
     tap_operand <= read_valid ? read_data[31:0] : read_data[63:32];
   end
 
@@ -153,16 +152,6 @@ module mac_lane
     product_k1 <= tap_real * (11'(sample_real) + 11'(sample_imag));
     product_k2 <= sample_imag * (17'(tap_real) + 17'(tap_imag));
     product_k3 <= sample_real * (17'(tap_imag) - 17'(tap_real));
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_cycle <= '0;
-    end else begin
-      product_valid <= operand_valid;
-      product_cycle <= operand_cycle;
-    end
   end
 
   assign products = {product_k3, product_k2, product_k1};
