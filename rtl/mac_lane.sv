@@ -3,9 +3,9 @@
 // In a symbol slot the lane reads its five tap words in frame phases 1, 3, 5,
 // 7 and 9 and multiplies one tap per cycle with the broadcast sample, so MAC
 // cycle c has its operands in cycle c+4 after slot_start and its product in
-// c+5, where the combiner adds it to its output. When tap_update marks a tap for adaptation, the lane subtracts the
-// correction from the tap it has just used and writes the word back in frame
-// phase 6, 8, 10, 0 or 2. Every other bank access (snapshot, restore,
+// c+5, where the combiner adds it to its output. When tap_update marks a tap
+// for adaptation, the lane subtracts the correction from the tap it has just
+// used and writes the word back in frame phase 6, 8, 10, 0 or 2. Every other bank access (snapshot, restore,
 // configuration, start-up) is requested by tap_update one cycle ahead.
 module mac_lane
   import grundy_xpic_pkg::*;
@@ -110,14 +110,9 @@ module mac_lane
   // holds its samples. The macro keeps its output until its next read (the
   // wrapper holds its read enable low for writes), so read_data still holds a
   // word in the cycle after it arrives and the high half is taken from there.
-  logic        operand_valid;
-  logic [3:0]  operand_cycle;
   logic [19:0] sample_operand;
   logic [31:0] tap_operand;
   logic        read_valid;
-
-  assign operand_valid = mac_valid;
-  assign operand_cycle = mac_cycle;
 
   always_comb begin
     case ({FROM_NEXT_TAP[mac_cycle], FROM_V[mac_cycle]})
@@ -187,7 +182,7 @@ module mac_lane
   logic       snapshot_write;
 
   assign mac_read_next = (slot_start || slot_frame) && !frame_phase[0] && frame_phase <= 4'd8;
-  assign update_write_next = operand_valid && operand_cycle[0] && (update_now || adapt_low_half);
+  assign update_write_next = mac_valid && mac_cycle[0] && (update_now || adapt_low_half);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,7 +200,7 @@ module mac_lane
       if (mac_read_next) begin
         bank_address <= {3'b000, frame_phase[3:1]};
       end else if (update_write_next) begin
-        bank_address <= {3'b000, operand_cycle[3:1]};
+        bank_address <= {3'b000, mac_cycle[3:1]};
       end else begin
         bank_address <= port_address;
       end
@@ -234,8 +229,9 @@ module mac_lane
 
   // Write data. The low half of bank_data takes the adapted tap in every
   // cycle that issues no write, so it holds the even cycle's tap when the odd
-  // cycle issues the update write. The macro's write data is gated with the
-  // write, because it sees zero whenever the bank is not written.
+  // cycle issues the update write. That half is gated with the registered
+  // write on its way to the macro, to keep the data pins at zero whenever the
+  // bank is not written.
   logic select_update;
   logic select_data;
   logic select_copy;
