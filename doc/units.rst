@@ -18,9 +18,9 @@ instance                    module                  contents
 ``u_stream_in``             ``stream_in``           input register slice and type decode
 ``u_slot_control``          ``slot_control``        frames, start-up, ready, output credits, configuration order
 ``u_config_regs``           ``config_regs``         registers, indirect access, replies
-``u_delay_line``            ``delay_line``          LINE_DEPTH samples of each branch, MAC and update read ports
-``gen_lane[k].u_mac_lane``  ``mac_lane``            complex MAC, two accumulators, tap bank ``u_bank``
-``u_combiner``              ``combiner``            lane sums, rounding and saturation
+``u_delay_line``            ``delay_line``          LINE_DEPTH samples of each branch, broadcast and update read ports
+``gen_lane[k].u_mac_lane``  ``mac_lane``            complex multiplier, tap adaptation, tap bank ``u_bank``
+``u_combiner``              ``combiner``            output accumulators, rounding and saturation
 ``u_tap_update``            ``tap_update``          update products, bank write-back, snapshot, restore
 ``u_error_unit``            ``error_unit``          slicer, CMA and DD errors, windows, modes
 ``u_decorrelator``          ``decorrelator``        correlation sums and penalties, banks ``u_history1``, ``u_history2``, ``u_correlation_bank``
@@ -102,6 +102,77 @@ n starts, because slot n starts at least 36 clocks after slot n-3.
 The error unit and the decorrelator take a new symbol every 12 clocks. The
 delay line holds TAPS + 12 samples of each branch, so the update port can
 still read the samples of symbol n-5 while those of symbol n+1 come in.
+
+MAC datapath
+------------
+
+In a symbol slot the delay line broadcasts the sample pair of one MAC cycle
+per clock, every lane multiplies it with one of its taps, and the combiner
+adds the lane products into one complex accumulator per output. Product
+p = c x LANES + k of MAC cycle c is computed by lane k and belongs to
+subfilter p mod 4, which feeds output 1 for subfilters 0 and 1 and output 2
+for subfilters 2 and 3. At four lanes, lanes 0 and 1 feed output 1 and lanes
+2 and 3 feed output 2 in every MAC cycle. At three and five lanes a lane
+feeds both outputs in different cycles, and the combiner picks each lane's
+output by the MAC cycle.
+
+Counting from ``slot_start`` in cycle 0, MAC cycle c moves through the units
+as follows.
+
+=====  ==================================================================
+cycle  MAC cycle c
+=====  ==================================================================
+c+3    the delay line reads the pair of MAC cycle c
+c+4    ``mac_valid``, ``mac_cycle``, ``mac_h`` and ``mac_v`` hold it, and each
+       lane's tap operand arrives from its bank (operand stage)
+c+5    each lane's product registers hold k1, k2 and k3, and the combiner
+       adds them to the accumulators
+c+6    the accumulators hold the sum through MAC cycle c
+=====  ==================================================================
+
+With MAC_CYCLES = 10 the last read falls in frame phase 0 of the next frame.
+That read still counts back from the slot's own last sample, because
+``symbol_base`` moves only at the end of a ``slot_start`` cycle. The
+accumulators are final in cycle 15, ``y1`` and ``y2`` are loaded in cycle 16,
+and ``y_valid`` is high in cycle 17. The next slot's first product is added
+in cycle 17 at the earliest, so the accumulators still hold when ``y`` is
+formed.
+
+Each lane forms the complex product of tap a + jb and sample c + jd from
+three real products, k1 = a(c + d), k2 = d(a + b) and k3 = c(b - a). The
+real part ac - bd is k1 - k2 and the imaginary part ad + bc is k1 + k3,
+exactly. For example, with a = 3, b = 2, c = 5 and d = -1 we get k1 = 12,
+k2 = -5 and k3 = -5, so the product is 17 + 7j. The largest magnitude of a
+product is 2^25 (a = -32768 with c + d = -1024), which needs 27 bits.
+``model/check_complex_product.py`` checks the identity and these widths.
+
+The combiner adds the lane products of a MAC cycle and the accumulator in
+one multi-operand adder per rail. Everything wraps modulo 2^32, so the sum
+equals that of the specification's accumulators bit for bit. The first
+product of a slot is added to 2048 instead of the old sum, which puts the
+rounding half into the accumulator, and each rail of ``y`` is
+sat(acc[31:12], 12).
+
+A tap that the update adapts is written back with the other half of its
+word after the odd MAC cycle. The even cycle's adapted tap waits in the low
+half of ``bank_data``, which takes the adapted tap in every cycle that
+issues no bank write. The lane asserts that the cycle before an update write
+issues none. The low half of the macro's write data is gated with the
+registered write, so the macro sees zero data whenever it is not written, as
+it did when the tap had a register of its own.
+
+=====================================  =========  ==================================================
+register                               flops      contents
+=====================================  =========  ==================================================
+delay line ``mac_h``, ``mac_v``        40         broadcast pair; three and five lanes add the next pair
+lane ``tap_operand``                   32         tap of the operand stage
+lane ``product_k1`` to ``product_k3``  81         k1, k2, k3 of the last operand stage
+lane ``bank_data``                     64         bank write data, low half also the waiting adapted tap
+lane ``snapshot_word``                 64         word read for a snapshot, until its write in phase 4
+lane ``u_bank`` read data              64         the macro's output, registered
+combiner ``acc_real``, ``acc_imag``    128        one complex accumulator per output
+combiner ``y1``, ``y2``                48         the rounded, saturated outputs
+=====================================  =========  ==================================================
 
 Penalty and correlation schedule
 --------------------------------
