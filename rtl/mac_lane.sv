@@ -1,11 +1,11 @@
-// One lane of the butterfly: its tap bank, one complex multiplier and the accumulators
+// One lane of the butterfly: its tap bank and one complex multiplier
 //
 // In a symbol slot the lane reads its five tap words in frame phases 1, 3, 5,
 // 7 and 9 and multiplies one tap per cycle with the broadcast sample, so MAC
 // cycle c has its operands in cycle c+4 after slot_start and its product in
-// c+5. When tap_update marks a tap for adaptation, the lane subtracts the
-// correction from the tap it has just used and writes the word back in frame
-// phase 6, 8, 10, 0 or 2. Every other bank access (snapshot, restore,
+// c+5, where the combiner adds it to its output. When tap_update marks a tap
+// for adaptation, the lane subtracts the correction from the tap it has just
+// used and writes the word back in frame phase 6, 8, 10, 0 or 2. Every other bank access (snapshot, restore,
 // configuration, start-up) is requested by tap_update one cycle ahead.
 module mac_lane
   import grundy_xpic_pkg::*;
@@ -45,9 +45,7 @@ module mac_lane
   input  logic [33:0] update_delta_next,
 
   output logic [63:0] read_data,
-  output logic        acc_valid,
-  output logic [63:0] acc1,
-  output logic [63:0] acc2
+  output logic [80:0] products
 );
 
   localparam int TAPS = taps_for(LANES);
@@ -57,29 +55,30 @@ module mac_lane
   localparam logic [1:0] SOURCE_COPY = 2'd1;
   localparam logic [1:0] SOURCE_SNAPSHOT = 2'd2;
 
-  // Product p = c * LANES + LANE of MAC cycle c, for tap p / 4 of subfilter p mod 4
+  // Product p = c * LANES + LANE of MAC cycle c, for tap p / 4 of subfilter
+  // p mod 4. A sample source that serves every MAC cycle gets all ones, so no
+  // cycle decode sits in front of the multipliers at four lanes.
   function automatic logic [15:0] cycles_where(input int what);
     logic [15:0] mask;
+    logic [15:0] every;
     int product;
     mask = '0;
+    every = '0;
     for (int cycle = 0; cycle < MAC_CYCLES; cycle++) begin
       product = cycle * LANES + LANE;
+      every[cycle] = 1'b1;
       if (product < 4 * TAPS) begin
         case (what)
-          0: mask[cycle] = (product % 4) / 2 == 0;
-          1: mask[cycle] = (product % 4) / 2 == 1;
-          2: mask[cycle] = (product % 4) % 2 == 1;
+          0: mask[cycle] = (product % 4) % 2 == 1;
           default: mask[cycle] = product / 4 != (cycle * LANES) / 4;
         endcase
       end
     end
-    return mask;
+    return (mask == every) ? '1 : mask;
   endfunction
 
-  localparam logic [15:0] TO_OUTPUT1 = cycles_where(0);
-  localparam logic [15:0] TO_OUTPUT2 = cycles_where(1);
-  localparam logic [15:0] FROM_V = cycles_where(2);
-  localparam logic [15:0] FROM_NEXT_TAP = cycles_where(3);
+  localparam logic [15:0] FROM_V = cycles_where(0);
+  localparam logic [15:0] FROM_NEXT_TAP = cycles_where(1);
 
   // Saturation of an adapted tap rail
   function automatic logic [15:0] adapt(input logic [15:0] tap, input logic [16:0] delta);
@@ -107,133 +106,60 @@ module mac_lane
     end
   end
 
-  // Operand stage, MAC cycle c in cycle c+4. The macro keeps its output until
-  // its next read (the wrapper holds its read enable low for writes), so
-  // read_data still holds a word in the cycle after it arrives and the high
-  // half is taken from there.
-  logic        operand_valid;
-  logic [3:0]  operand_cycle;
+  // Operand stage, MAC cycle c in cycle c+4, when the delay line's broadcast
+  // holds its samples. The macro keeps its output until its next read (the
+  // wrapper holds its read enable low for writes), so read_data still holds a
+  // word in the cycle after it arrives and the high half is taken from there.
   logic [19:0] sample_operand;
   logic [31:0] tap_operand;
   logic        read_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      operand_valid <= 1'b0;
-      operand_cycle <= '0;
-    end else begin
-      operand_valid <= mac_valid;
-      operand_cycle <= mac_cycle;
-    end
+  always_comb begin
+    case ({FROM_NEXT_TAP[mac_cycle], FROM_V[mac_cycle]})
+      2'b00: sample_operand = mac_h;
+      2'b01: sample_operand = mac_v;
+      2'b10: sample_operand = mac_h_next;
+      default: sample_operand = mac_v_next;
+    endcase
   end
 
   always_ff @(posedge clk) begin
-    case ({FROM_NEXT_TAP[mac_cycle], FROM_V[mac_cycle]})
-      2'b00: sample_operand <= mac_h;
-      2'b01: sample_operand <= mac_v;
-      2'b10: sample_operand <= mac_h_next;
-      default: sample_operand <= mac_v_next;
-    endcase
     tap_operand <= read_valid ? read_data[31:0] : read_data[63:32];
   end
 
-  // Complex product
-  logic signed [25:0] product_rr;
-  logic signed [25:0] product_ii;
-  logic signed [25:0] product_ri;
-  logic signed [25:0] product_ir;
-  logic               product_valid;
-  logic [3:0]         product_cycle;
+  // Complex product from three real products. With tap a + jb and sample
+  // c + jd, the real part ac - bd is k1 - k2 and the imaginary part ad + bc is
+  // k1 + k3, exactly. Each product fits 27 bits for every operand value.
+  logic signed [15:0] tap_real;
+  logic signed [15:0] tap_imag;
+  logic signed [9:0]  sample_real;
+  logic signed [9:0]  sample_imag;
+  logic signed [26:0] product_k1;
+  logic signed [26:0] product_k2;
+  logic signed [26:0] product_k3;
+
+  assign tap_real = tap_operand[15:0];
+  assign tap_imag = tap_operand[31:16];
+  assign sample_real = sample_operand[9:0];
+  assign sample_imag = sample_operand[19:10];
 
   always_ff @(posedge clk) begin
-    product_rr <= signed'(tap_operand[15:0]) * signed'(sample_operand[9:0]);
-    product_ii <= signed'(tap_operand[31:16]) * signed'(sample_operand[19:10]);
-    product_ri <= signed'(tap_operand[15:0]) * signed'(sample_operand[19:10]);
-    product_ir <= signed'(tap_operand[31:16]) * signed'(sample_operand[9:0]);
+    product_k1 <= tap_real * (11'(sample_real) + 11'(sample_imag));
+    product_k2 <= sample_imag * (17'(tap_real) + 17'(tap_imag));
+    product_k3 <= sample_real * (17'(tap_imag) - 17'(tap_real));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_cycle <= '0;
-    end else begin
-      product_valid <= operand_valid;
-      product_cycle <= operand_cycle;
-    end
-  end
+  assign products = {product_k3, product_k2, product_k1};
 
-  // Accumulators, one per output that the lane feeds
-  logic signed [31:0] product_real;
-  logic signed [31:0] product_imag;
-  logic               first_product;
-
-  assign product_real = 32'(product_rr) - 32'(product_ii);
-  assign product_imag = 32'(product_ri) + 32'(product_ir);
-  assign first_product = product_cycle == 4'd0;
-
-  if (TO_OUTPUT1 != '0) begin : gen_output1
-    logic signed [31:0] acc_real;
-    logic signed [31:0] acc_imag;
-
-    always_ff @(posedge clk) begin
-      if (product_valid) begin
-        if (TO_OUTPUT1[product_cycle]) begin
-          acc_real <= (first_product ? 32'sd0 : acc_real) + product_real;
-          acc_imag <= (first_product ? 32'sd0 : acc_imag) + product_imag;
-        end else if (first_product) begin
-          acc_real <= '0;
-          acc_imag <= '0;
-        end
-      end
-    end
-
-    assign acc1 = {acc_imag, acc_real};
-  end else begin : gen_no_output1
-    assign acc1 = '0;
-  end
-
-  if (TO_OUTPUT2 != '0) begin : gen_output2
-    logic signed [31:0] acc_real;
-    logic signed [31:0] acc_imag;
-
-    always_ff @(posedge clk) begin
-      if (product_valid) begin
-        if (TO_OUTPUT2[product_cycle]) begin
-          acc_real <= (first_product ? 32'sd0 : acc_real) + product_real;
-          acc_imag <= (first_product ? 32'sd0 : acc_imag) + product_imag;
-        end else if (first_product) begin
-          acc_real <= '0;
-          acc_imag <= '0;
-        end
-      end
-    end
-
-    assign acc2 = {acc_imag, acc_real};
-  end else begin : gen_no_output2
-    assign acc2 = '0;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      acc_valid <= 1'b0;
-    end else begin
-      acc_valid <= product_valid && product_cycle == 4'(MAC_CYCLES - 1);
-    end
-  end
-
-  // Tap adaptation on the operand stage, both halves written after the odd cycle
+  // Tap adaptation on the operand stage, both halves written after the odd
+  // cycle. The even cycle's tap waits in the low half of bank_data.
   logic [33:0] delta;
   logic [31:0] adapted_tap;
-  logic [31:0] adapted_low_half;
   logic        adapt_low_half;
 
   assign delta = (LANE == 4) ? update_delta_next : update_delta;
   assign adapted_tap = {adapt(tap_operand[31:16], delta[33:17]),
                         adapt(tap_operand[15:0], delta[16:0])};
-
-  always_ff @(posedge clk) begin
-    adapted_low_half <= adapted_tap;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -256,7 +182,7 @@ module mac_lane
   logic       snapshot_write;
 
   assign mac_read_next = (slot_start || slot_frame) && !frame_phase[0] && frame_phase <= 4'd8;
-  assign update_write_next = operand_valid && operand_cycle[0] && (update_now || adapt_low_half);
+  assign update_write_next = mac_valid && mac_cycle[0] && (update_now || adapt_low_half);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -274,7 +200,7 @@ module mac_lane
       if (mac_read_next) begin
         bank_address <= {3'b000, frame_phase[3:1]};
       end else if (update_write_next) begin
-        bank_address <= {3'b000, operand_cycle[3:1]};
+        bank_address <= {3'b000, mac_cycle[3:1]};
       end else begin
         bank_address <= port_address;
       end
@@ -301,25 +227,38 @@ module mac_lane
     snapshot_word <= read_data;
   end
 
-  // Write data is zero unless a write takes it, so no unknown reaches the bank
+  // Write data. The low half of bank_data takes the adapted tap in every
+  // cycle that issues no write, so it holds the even cycle's tap when the odd
+  // cycle issues the update write. That half is gated with the registered
+  // write on its way to the macro, to keep the data pins at zero whenever the
+  // bank is not written.
   logic select_update;
   logic select_data;
   logic select_copy;
   logic select_snapshot;
+  logic write_next;
 
   assign select_update = update_write_next;
   assign select_data = port_request && port_write && port_source == SOURCE_DATA;
   assign select_copy = port_request && port_write && port_source == SOURCE_COPY;
   assign select_snapshot = port_request && port_write && port_source == SOURCE_SNAPSHOT;
+  assign write_next = update_write_next || (port_request && port_write);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_data <= '0;
     end else begin
-      bank_data <= ({64{select_update}} & {adapted_tap, adapted_low_half})
-                 | ({64{select_data}} & {port_data, port_data})
-                 | ({64{select_copy}} & read_data)
-                 | ({64{select_snapshot}} & snapshot_word);
+      bank_data[63:32] <= ({32{select_update}} & adapted_tap)
+                        | ({32{select_data}} & port_data)
+                        | ({32{select_copy}} & read_data[63:32])
+                        | ({32{select_snapshot}} & snapshot_word[63:32]);
+      if (!write_next) begin
+        bank_data[31:0] <= adapted_tap;
+      end else if (!select_update) begin
+        bank_data[31:0] <= ({32{select_data}} & port_data)
+                         | ({32{select_copy}} & read_data[31:0])
+                         | ({32{select_snapshot}} & snapshot_word[31:0]);
+      end
     end
   end
 
@@ -328,7 +267,7 @@ module mac_lane
     .enable     (bank_enable),
     .write      (bank_write),
     .address    (bank_address),
-    .write_data (bank_data),
+    .write_data ({bank_data[63:32], bank_data[31:0] & {32{bank_write}}}),
     .write_mask ({{32{bank_mask[1]}}, {32{bank_mask[0]}}}),
     .read_data  (read_data)
   );
@@ -359,6 +298,11 @@ module mac_lane
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     update_write |=> !update_write);
+
+  // The cycle before an update write issues no write, so bank_data holds the
+  // even cycle's adapted tap
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    update_write_next |-> !bank_write);
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     port_request && !(port_write && port_source == SOURCE_SNAPSHOT) |-> !slot_frame && !slot_start);
