@@ -16,6 +16,7 @@
     "rtl/tap_update.sv",
     "rtl/error_unit.sv",
     "rtl/correlation_multiplier.sv",
+    "rtl/complex_multiplier.sv",
     "rtl/decorrelator.sv",
     "rtl/stream_out.sv",
     "rtl/tx_bus_pipe.sv",

@@ -61,6 +61,10 @@ module decorrelator (
     end
   endfunction
 
+  function automatic logic [23:0] swap_rails(input logic [23:0] symbol);
+    return {symbol[11:0], symbol[23:12]};
+  endfunction
+
   function automatic logic [31:0] history_word(input logic [23:0] symbol);
     return {{4{symbol[23]}}, symbol[23:12], {4{symbol[11]}}, symbol[11:0]};
   endfunction
@@ -272,23 +276,24 @@ module decorrelator (
   logic signed [15:0] rounded_im [5];
   logic        [23:0] penalty_symbol;
   logic        [31:0] penalty_factor;
-  logic signed [27:0] penalty_re_re;
-  logic signed [27:0] penalty_im_im;
-  logic signed [27:0] penalty_re_im;
-  logic signed [27:0] penalty_im_re;
+  logic signed [27:0] penalty_product_re;
+  logic signed [27:0] penalty_product_im;
 
   logic        [23:0] symbol_source [9];
   logic        [31:0] factor_source [5];
 
+  // Output 2 needs y1 conj(c), which is c times y1 with the rails of y1 and
+  // of the product swapped. So y1 enters with its rails swapped, and the sums
+  // of output 2 take the product's rails crosswise.
   assign symbol_source[0] = y2_recent[3];
-  assign symbol_source[1] = y1_recent[0];
-  assign symbol_source[2] = y1_recent[1];
+  assign symbol_source[1] = swap_rails(y1_recent[0]);
+  assign symbol_source[2] = swap_rails(y1_recent[1]);
   assign symbol_source[3] = y2_recent[2];
-  assign symbol_source[4] = y1_recent[2];
+  assign symbol_source[4] = swap_rails(y1_recent[2]);
   assign symbol_source[5] = y2_recent[1];
-  assign symbol_source[6] = y1_recent[3];
+  assign symbol_source[6] = swap_rails(y1_recent[3]);
   assign symbol_source[7] = y2_recent[0];
-  assign symbol_source[8] = y1_recent[4];
+  assign symbol_source[8] = swap_rails(y1_recent[4]);
 
   for (genvar word = 0; word < 5; word++) begin : gen_factor_source
     assign factor_source[word] = {rounded_im[word], rounded_re[word]};
@@ -305,26 +310,23 @@ module decorrelator (
     end
   end
 
-  correlation_multiplier #(
-    .A_BITS (12),
-    .B_BITS (16)
+  complex_multiplier #(
+    .A_BITS   (12),
+    .B_BITS   (16),
+    .OUT_BITS (28)
   ) u_penalty_multiplier (
-    .clk   (clk),
-    .a_re  (penalty_symbol[11:0]),
-    .a_im  (penalty_symbol[23:12]),
-    .b_re  (penalty_factor[15:0]),
-    .b_im  (penalty_factor[31:16]),
-    .re_re (penalty_re_re),
-    .im_im (penalty_im_im),
-    .re_im (penalty_re_im),
-    .im_re (penalty_im_re)
+    .clk  (clk),
+    .a_re (penalty_symbol[11:0]),
+    .a_im (penalty_symbol[23:12]),
+    .b_re (penalty_factor[15:0]),
+    .b_im (penalty_factor[31:16]),
+    .re   (penalty_product_re),
+    .im   (penalty_product_im)
   );
 
-  // Penalty sums, one per output; output 2 takes conj(c)
+  // Penalty sums, one per output
   logic               term_output1;
   logic               term_output2;
-  logic signed [28:0] penalty_term_re;
-  logic signed [28:0] penalty_term_im;
   logic signed [30:0] penalty_sum1_re;
   logic signed [30:0] penalty_sum1_im;
   logic signed [30:0] penalty_sum2_re;
@@ -333,24 +335,14 @@ module decorrelator (
   assign term_output1 = (step == 4'd1) | (step == 4'd3) | (step == 4'd5) | (step == 4'd7) | (step == 4'd9);
   assign term_output2 = (step == 4'd2) | (step == 4'd4) | (step == 4'd6) | (step == 4'd8) | (step == 4'd10);
 
-  always_comb begin
-    if (term_output2) begin
-      penalty_term_re = 29'(penalty_re_re) + 29'(penalty_im_im);
-      penalty_term_im = 29'(penalty_im_re) - 29'(penalty_re_im);
-    end else begin
-      penalty_term_re = 29'(penalty_re_re) - 29'(penalty_im_im);
-      penalty_term_im = 29'(penalty_im_re) + 29'(penalty_re_im);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (term_output1) begin
-      penalty_sum1_re <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_re) + 31'(penalty_term_re);
-      penalty_sum1_im <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_im) + 31'(penalty_term_im);
+      penalty_sum1_re <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_re) + 31'(penalty_product_re);
+      penalty_sum1_im <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_im) + 31'(penalty_product_im);
     end
     if (term_output2) begin
-      penalty_sum2_re <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_re) + 31'(penalty_term_re);
-      penalty_sum2_im <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_im) + 31'(penalty_term_im);
+      penalty_sum2_re <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_re) + 31'(penalty_product_im);
+      penalty_sum2_im <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_im) + 31'(penalty_product_re);
     end
   end
 
