@@ -15,7 +15,6 @@
     "rtl/combiner.sv",
     "rtl/tap_update.sv",
     "rtl/error_unit.sv",
-    "rtl/correlation_multiplier.sv",
     "rtl/complex_multiplier.sv",
     "rtl/decorrelator.sv",
     "rtl/stream_out.sv",

@@ -379,10 +379,8 @@ module decorrelator (
   // with i = 2 - l
   logic        [23:0] product_first;
   logic        [23:0] product_second;
-  logic signed [23:0] product_re_re;
-  logic signed [23:0] product_im_im;
-  logic signed [23:0] product_re_im;
-  logic signed [23:0] product_im_re;
+  logic signed [24:0] conj_re;
+  logic signed [24:0] conj_im;
 
   logic        [23:0] first_source [6];
   logic        [23:0] second_source [6];
@@ -403,29 +401,24 @@ module decorrelator (
     end
   end
 
-  correlation_multiplier #(
-    .A_BITS (12),
-    .B_BITS (12)
+  // y1 conj(y2) is y2 times y1 with the rails of y1 and of the product
+  // swapped
+  complex_multiplier #(
+    .A_BITS   (12),
+    .B_BITS   (12),
+    .OUT_BITS (25)
   ) u_correlation_multiplier (
-    .clk   (clk),
-    .a_re  (product_first[11:0]),
-    .a_im  (product_first[23:12]),
-    .b_re  (product_second[11:0]),
-    .b_im  (product_second[23:12]),
-    .re_re (product_re_re),
-    .im_im (product_im_im),
-    .re_im (product_re_im),
-    .im_re (product_im_re)
+    .clk  (clk),
+    .a_re (product_first[23:12]),
+    .a_im (product_first[11:0]),
+    .b_re (product_second[11:0]),
+    .b_im (product_second[23:12]),
+    .re   (conj_im),
+    .im   (conj_re)
   );
 
-  // y1 times conj(y2)
-  logic signed [24:0] conj_re;
-  logic signed [24:0] conj_im;
   logic signed [24:0] leaving_re;
   logic signed [24:0] leaving_im;
-
-  assign conj_re = 25'(product_re_re) + 25'(product_im_im);
-  assign conj_im = 25'(product_im_re) - 25'(product_re_im);
 
   always_ff @(posedge clk) begin
     leaving_re <= conj_re;
