@@ -324,40 +324,45 @@ module decorrelator (
     .im   (penalty_product_im)
   );
 
-  // Penalty sums, one per output
-  logic               term_output1;
-  logic               term_output2;
-  logic signed [30:0] penalty_sum1_re;
-  logic signed [30:0] penalty_sum1_im;
-  logic signed [30:0] penalty_sum2_re;
-  logic signed [30:0] penalty_sum2_im;
+  // Penalty sums. The terms of the two outputs alternate, so each step adds
+  // its term to the sum of two steps before and the two sums swap places.
+  // Output 1 is complete in penalty_sum at step 10 and output 2 at step 11,
+  // the latter with its rails crossed.
+  logic               sum_clk;
+  logic               sum_clear;
+  logic signed [30:0] penalty_sum_re;
+  logic signed [30:0] penalty_sum_im;
+  logic signed [30:0] penalty_other_re;
+  logic signed [30:0] penalty_other_im;
 
-  assign term_output1 = (step == 4'd1) | (step == 4'd3) | (step == 4'd5) | (step == 4'd7) | (step == 4'd9);
-  assign term_output2 = (step == 4'd2) | (step == 4'd4) | (step == 4'd6) | (step == 4'd8) | (step == 4'd10);
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    ((step != 4'd0) & (step != 4'd11)),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (term_output1) begin
-      penalty_sum1_re <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_re) + 31'(penalty_product_re);
-      penalty_sum1_im <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_im) + 31'(penalty_product_im);
-    end
-    if (term_output2) begin
-      penalty_sum2_re <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_re) + 31'(penalty_product_im);
-      penalty_sum2_im <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_im) + 31'(penalty_product_re);
-    end
+  assign sum_clear = (step == 4'd1) | (step == 4'd2);
+
+  always_ff @(posedge sum_clk) begin
+    penalty_sum_re <= (sum_clear ? 31'sd0 : penalty_other_re) + 31'(penalty_product_re);
+    penalty_sum_im <= (sum_clear ? 31'sd0 : penalty_other_im) + 31'(penalty_product_im);
+    penalty_other_re <= penalty_sum_re;
+    penalty_other_im <= penalty_sum_im;
   end
 
   // Penalty shift and rounding, output 1 at step 10, output 2 at step 11, with
   // the settings of symbol k-2. The sum is doubled first, so a shift of 0
   // passes it unchanged.
-  logic signed [30:0] penalty_sum_re;
-  logic signed [30:0] penalty_sum_im;
   logic signed [31:0] penalty_shifted_re;
   logic signed [31:0] penalty_shifted_im;
+  logic        [11:0] penalty_rail_re;
+  logic        [11:0] penalty_rail_im;
 
-  assign penalty_sum_re = (step == 4'd11) ? penalty_sum2_re : penalty_sum1_re;
-  assign penalty_sum_im = (step == 4'd11) ? penalty_sum2_im : penalty_sum1_im;
   assign penalty_shifted_re = $signed({penalty_sum_re, 1'b0}) >>> settings[2][4:0];
   assign penalty_shifted_im = $signed({penalty_sum_im, 1'b0}) >>> settings[2][4:0];
+  assign penalty_rail_re = round_penalty(penalty_shifted_re);
+  assign penalty_rail_im = round_penalty(penalty_shifted_im);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,8 +370,10 @@ module decorrelator (
       penalty_valid <= 1'b0;
       penalty_output <= 1'b0;
     end else begin
-      if (settings[2][5]) begin
-        penalty <= {round_penalty(penalty_shifted_im), round_penalty(penalty_shifted_re)};
+      if (settings[2][5] & (step == 4'd11)) begin
+        penalty <= {penalty_rail_re, penalty_rail_im};
+      end else if (settings[2][5]) begin
+        penalty <= {penalty_rail_im, penalty_rail_re};
       end else begin
         penalty <= '0;
       end
