@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Identities, ranges and widths of the decorrelator's two complex multipliers."""
+"""Identities, ranges and widths of the decorrelator's multipliers and penalty rails."""
 
 import argparse
 import itertools
@@ -9,7 +9,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from grundy_xpic_model import cmul, cmul_conj, signed  # noqa: E402
+from grundy_xpic_model import cmul, cmul_conj, round_shift, sat, signed  # noqa: E402
 
 # Any 12-bit rail, although the combiner keeps y within +-2047, and the
 # rounded sums as round_sum saturates them
@@ -57,6 +57,34 @@ def correlation(y1, y2, form):
     if form == "unswapped":
         return gauss(y1, y2, CORRELATION_BITS)[0]
     return swap(gauss(swap(y1), y2, CORRELATION_BITS, form)[0])
+
+
+def penalty_rail(total, shift, form="right"):
+    """penalty_rail: 13 bits of the doubled sum shifted, then rounded and saturated."""
+    first = 12 if form == "late_saturation" else 11
+    in_range = all((total >> k) & 1 == (total >> 30) & 1 for k in range(first + shift, 31))
+    if not in_range:
+        return -2047 if total < 0 else 2047
+    window = signed((2 * total) >> shift, 13)
+    return max(-2047, min(2047, (window + 1) >> 1))
+
+
+def check_rails(form, samples, seed):
+    """Every shift against the model's rounding, at the sum bounds and each power of two."""
+    rng = random.Random(seed)
+    low, high = -(1 << (PENALTY_SUM_BITS - 1)), (1 << (PENALTY_SUM_BITS - 1)) - 1
+    totals = {low, high, -1, 0, 1}
+    for bit in range(PENALTY_SUM_BITS - 1):
+        for value in (1 << bit, -(1 << bit)):
+            totals.update(value + delta for delta in (-2, -1, 0, 1))
+    totals.update(rng.randint(low, high) for _ in range(samples))
+    totals = sorted(total for total in totals if low <= total <= high)
+    for shift in range(32):
+        for total in totals:
+            if penalty_rail(total, shift, form) != sat(round_shift(total, shift), 12):
+                return [f"penalty rail: sum {total} shift {shift} gives {penalty_rail(total, shift, form)}, "
+                        f"model {sat(round_shift(total, shift), 12)}"]
+    return []
 
 
 # Each check: name, operand ranges, the design's value, the model's value
@@ -149,22 +177,26 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--samples", type=int, default=20000, help="random operand sets per check")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--form", default="right", choices=["right", "exchanged", "sign", "unswapped"],
+    parser.add_argument("--form", default="right",
+                        choices=["right", "exchanged", "sign", "unswapped", "late_saturation"],
                         help="check a wrong form instead, which must fail")
     parser.add_argument("--verbose", action="store_true", help="print the bounds of every term")
     args = parser.parse_args()
 
     failures = check_identities(args.form, args.samples, args.seed)
+    failures += check_rails(args.form, args.samples // 10, args.seed)
     width_failures, lines = check_widths()
     failures += width_failures
     if args.verbose:
         print("\n".join(lines))
 
-    # A wrong form must be caught, or the identity check proves nothing
+    # A wrong form must be caught, or the checks prove nothing
     if args.form == "right":
         for wrong in ("exchanged", "sign", "unswapped"):
             if not check_identities(wrong, 200, args.seed):
                 failures.append(f"the wrong form '{wrong}' passes the identity check")
+        if not check_rails("late_saturation", 200, args.seed):
+            failures.append("the wrong form 'late_saturation' passes the rail check")
 
     for failure in failures:
         print(f"FAIL {failure}")

@@ -49,12 +49,27 @@ module decorrelator (
     end
   endfunction
 
-  function automatic logic signed [11:0] round_penalty(input logic signed [31:0] value);
-    logic signed [32:0] rounded;
-    rounded = (33'(value) + 33'sd1) >>> 1;
-    if (rounded > 33'sd2047) begin
+  // A penalty rail: the sum doubled, shifted right, rounded and saturated to
+  // +-2047. Only the 13 shifted bits that can reach the rail are formed, and
+  // the rail saturates when the sum bits that land above them are not all
+  // copies of its sign.
+  function automatic logic signed [11:0] penalty_rail(input logic signed [30:0] sum, input logic [4:0] shift);
+    logic signed [31:0] shifted;
+    logic signed [13:0] rounded;
+    logic               in_range;
+    shifted = $signed({sum, 1'b0}) >>> shift;
+    rounded = (14'($signed(shifted[12:0])) + 14'sd1) >>> 1;
+    in_range = 1'b1;
+    for (int k = 11; k < 31; k++) begin
+      if ((k >= 11 + int'(shift)) && (sum[k] != sum[30])) begin
+        in_range = 1'b0;
+      end
+    end
+    if (!in_range) begin
+      return sum[30] ? -12'sd2047 : 12'sd2047;
+    end else if (rounded > 14'sd2047) begin
       return 12'sd2047;
-    end else if (rounded < -33'sd2047) begin
+    end else if (rounded < -14'sd2047) begin
       return -12'sd2047;
     end else begin
       return rounded[11:0];
@@ -354,15 +369,11 @@ module decorrelator (
   // Penalty shift and rounding, output 1 at step 10, output 2 at step 11, with
   // the settings of symbol k-2. The sum is doubled first, so a shift of 0
   // passes it unchanged.
-  logic signed [31:0] penalty_shifted_re;
-  logic signed [31:0] penalty_shifted_im;
-  logic        [11:0] penalty_rail_re;
-  logic        [11:0] penalty_rail_im;
+  logic [11:0] penalty_rail_re;
+  logic [11:0] penalty_rail_im;
 
-  assign penalty_shifted_re = $signed({penalty_sum_re, 1'b0}) >>> settings[2][4:0];
-  assign penalty_shifted_im = $signed({penalty_sum_im, 1'b0}) >>> settings[2][4:0];
-  assign penalty_rail_re = round_penalty(penalty_shifted_re);
-  assign penalty_rail_im = round_penalty(penalty_shifted_im);
+  assign penalty_rail_re = penalty_rail(penalty_sum_re, settings[2][4:0]);
+  assign penalty_rail_im = penalty_rail(penalty_sum_im, settings[2][4:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
