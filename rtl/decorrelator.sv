@@ -185,11 +185,11 @@ module decorrelator (
     end
   end
 
-  // Recent outputs y(k) to y(k-4), shifted at y_valid, and the penalty
-  // settings in effect for the last three symbols
+  // Recent outputs y1(k) to y1(k-4) and y2(k) to y2(k-3), shifted at
+  // y_valid, and the penalty settings in effect for the last three symbols
   logic        recent_clk;
   logic [23:0] y1_recent [5];
-  logic [23:0] y2_recent [5];
+  logic [23:0] y2_recent [4];
   logic [5:0]  settings [3];
 
   clock_gate u_recent_gate (
@@ -203,6 +203,8 @@ module decorrelator (
     if (!rst_n) begin
       for (int k = 0; k < 5; k++) begin
         y1_recent[k] <= '0;
+      end
+      for (int k = 0; k < 4; k++) begin
         y2_recent[k] <= '0;
       end
       for (int k = 0; k < 3; k++) begin
@@ -213,6 +215,8 @@ module decorrelator (
       y2_recent[0] <= y2;
       for (int k = 1; k < 5; k++) begin
         y1_recent[k] <= y1_recent[k-1];
+      end
+      for (int k = 1; k < 4; k++) begin
         y2_recent[k] <= y2_recent[k-1];
       end
       settings[0] <= {decorr_en, penalty_shift};
