@@ -140,11 +140,68 @@ Each penalty is shifted, rounded and saturated in its step and reaches the
 error unit one clock later.
 
 The penalty products read c_l from flops that hold the rounded sum of each
-lag and follow its write-back, so they never wait for a bank read. The
-products read y1 and y2 of symbols k-4 to k from five recent-output registers
-per output. ``DECORR_EN`` and ``PENALTY_SHIFT`` are shifted into a three-deep
-register at each ``y_valid`` (18 flops), and the penalty of symbol k-2 is
-shifted, rounded or forced to zero with the values of its own symbol.
+lag and follow its write-back, so they never wait for a bank read. Both
+outputs take symbols k-4 to k from recent-output registers. Output 1 reads
+y2(k-4) at step 0, before the registers shift, so four registers serve y2 and
+five serve y1. ``DECORR_EN``
+and ``PENALTY_SHIFT`` are shifted into a three-deep register at each
+``y_valid`` (18 flops), and the penalty of symbol k-2 is shifted, rounded or
+forced to zero with the values of its own symbol.
+
+Both multipliers are instances of ``complex_multiplier``, which forms a * b
+from three real products and registers them:
+
+.. code-block:: text
+
+   shared    = b_re (a_re + a_im)
+   real_part = a_im (b_re + b_im)      re = shared - real_part
+   imag_part = a_re (b_re - b_im)      im = shared - imag_part
+
+The differences are taken after the registers. Taking them before made the
+multiplier paths miss the clock at the slow corner, and synthesis grew the
+multipliers by far more than the flops saved.
+
+Neither multiplier negates a rail for a conjugate. Swapping the rails of both
+the operand and the product turns c times y into y conj(c). For example,
+y = 1 + 2j and c = 3 + 4j give c times (2 + 1j) = 2 + 11j, and swapped back
+11 + 2j, which is y conj(c). So the symbols of output 2 enter the penalty
+multiplier with their rails swapped, and the correlation multiplier takes y2
+on b and y1 on a with swapped rails. Its product rails are crossed in the
+wiring, and those of output 2 stay crossed in the penalty sum until the rail is
+rounded.
+
+============================  ===========  ============  =============
+multiplier                    a            b             products kept
+============================  ===========  ============  =============
+``u_penalty_multiplier``      y, 12 bits   c_l, 16 bits  3 x 28 bits
+``u_correlation_multiplier``  y1, 12 bits  y2, 12 bits   3 x 25 bits
+============================  ===========  ============  =============
+
+The products are kept modulo 2^28 and 2^25, which is exact because re and
+im fit. round_sum limits c_l to +-32767, so a penalty term is at most
+2 x 2048 x 32767 < 2^27 in size, and five of them fit the 31-bit sum. Any
+12-bit y1 and y2 give correlation products within +-2^23.
+``python3 model/check_decorrelator_products.py`` checks both multipliers and
+the penalty rail against the model and prints the range of every term with
+``--verbose``. It fails on three wrong forms of the products and one of the
+rail, which ``--form`` selects.
+
+The two penalty sums share one adder per rail. At each of steps 1 to 10 the
+adder adds the term of the step before to the sum held two steps earlier, and
+the two sums swap places, so output 1 is complete in ``penalty_sum`` at step
+10 and output 2 at step 11. Steps 1 and 2 start from zero.
+
+==============================================  =====  ==============================
+register                                        flops  contents
+==============================================  =====  ==============================
+``penalty_sum_re``, ``penalty_sum_im``          62     the sum that the adder just formed
+``penalty_other_re``, ``penalty_other_im``      62     the sum of the other output
+``leaving_re``, ``leaving_im``                  50     leaving product of the lag in update
+==============================================  =====  ==============================
+
+The penalty rail forms only the 13 bits of the doubled and shifted sum that
+can reach it, bits 11 + shift down to shift - 1 of the sum. If the sum bits
+from 11 + shift up to 30 are not all equal to its sign, the rail saturates.
 
 A correlation write before the last sample of symbol n replaces the update of
 slot n+1, while reads and the update of slot n still see the old sum. Two such
