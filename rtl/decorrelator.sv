@@ -49,16 +49,35 @@ module decorrelator (
     end
   endfunction
 
-  function automatic logic signed [11:0] round_penalty(input logic signed [31:0] value);
-    logic signed [32:0] rounded;
-    rounded = (33'(value) + 33'sd1) >>> 1;
-    if (rounded > 33'sd2047) begin
+  // A penalty rail: the sum doubled, shifted right, rounded and saturated to
+  // +-2047. Only the 13 shifted bits that can reach the rail are formed, and
+  // the rail saturates when the sum bits that land above them are not all
+  // copies of its sign.
+  function automatic logic signed [11:0] penalty_rail(input logic signed [30:0] sum, input logic [4:0] shift);
+    logic signed [31:0] shifted;
+    logic signed [13:0] rounded;
+    logic               in_range;
+    shifted = $signed({sum, 1'b0}) >>> shift;
+    rounded = (14'($signed(shifted[12:0])) + 14'sd1) >>> 1;
+    in_range = 1'b1;
+    for (int k = 11; k < 31; k++) begin
+      if ((k >= 11 + int'(shift)) && (sum[k] != sum[30])) begin
+        in_range = 1'b0;
+      end
+    end
+    if (!in_range) begin
+      return sum[30] ? -12'sd2047 : 12'sd2047;
+    end else if (rounded > 14'sd2047) begin
       return 12'sd2047;
-    end else if (rounded < -33'sd2047) begin
+    end else if (rounded < -14'sd2047) begin
       return -12'sd2047;
     end else begin
       return rounded[11:0];
     end
+  endfunction
+
+  function automatic logic [23:0] swap_rails(input logic [23:0] symbol);
+    return {symbol[11:0], symbol[23:12]};
   endfunction
 
   function automatic logic [31:0] history_word(input logic [23:0] symbol);
@@ -166,11 +185,11 @@ module decorrelator (
     end
   end
 
-  // Recent outputs y(k) to y(k-4), shifted at y_valid, and the penalty
-  // settings in effect for the last three symbols
+  // Recent outputs y1(k) to y1(k-4) and y2(k) to y2(k-3), shifted at
+  // y_valid, and the penalty settings in effect for the last three symbols
   logic        recent_clk;
   logic [23:0] y1_recent [5];
-  logic [23:0] y2_recent [5];
+  logic [23:0] y2_recent [4];
   logic [5:0]  settings [3];
 
   clock_gate u_recent_gate (
@@ -184,6 +203,8 @@ module decorrelator (
     if (!rst_n) begin
       for (int k = 0; k < 5; k++) begin
         y1_recent[k] <= '0;
+      end
+      for (int k = 0; k < 4; k++) begin
         y2_recent[k] <= '0;
       end
       for (int k = 0; k < 3; k++) begin
@@ -194,6 +215,8 @@ module decorrelator (
       y2_recent[0] <= y2;
       for (int k = 1; k < 5; k++) begin
         y1_recent[k] <= y1_recent[k-1];
+      end
+      for (int k = 1; k < 4; k++) begin
         y2_recent[k] <= y2_recent[k-1];
       end
       settings[0] <= {decorr_en, penalty_shift};
@@ -272,23 +295,24 @@ module decorrelator (
   logic signed [15:0] rounded_im [5];
   logic        [23:0] penalty_symbol;
   logic        [31:0] penalty_factor;
-  logic signed [27:0] penalty_re_re;
-  logic signed [27:0] penalty_im_im;
-  logic signed [27:0] penalty_re_im;
-  logic signed [27:0] penalty_im_re;
+  logic signed [27:0] penalty_product_re;
+  logic signed [27:0] penalty_product_im;
 
   logic        [23:0] symbol_source [9];
   logic        [31:0] factor_source [5];
 
+  // Output 2 needs y1 conj(c), which is c times y1 with the rails of y1 and
+  // of the product swapped. So y1 enters with its rails swapped, and the sums
+  // of output 2 take the product's rails crosswise.
   assign symbol_source[0] = y2_recent[3];
-  assign symbol_source[1] = y1_recent[0];
-  assign symbol_source[2] = y1_recent[1];
+  assign symbol_source[1] = swap_rails(y1_recent[0]);
+  assign symbol_source[2] = swap_rails(y1_recent[1]);
   assign symbol_source[3] = y2_recent[2];
-  assign symbol_source[4] = y1_recent[2];
+  assign symbol_source[4] = swap_rails(y1_recent[2]);
   assign symbol_source[5] = y2_recent[1];
-  assign symbol_source[6] = y1_recent[3];
+  assign symbol_source[6] = swap_rails(y1_recent[3]);
   assign symbol_source[7] = y2_recent[0];
-  assign symbol_source[8] = y1_recent[4];
+  assign symbol_source[8] = swap_rails(y1_recent[4]);
 
   for (genvar word = 0; word < 5; word++) begin : gen_factor_source
     assign factor_source[word] = {rounded_im[word], rounded_re[word]};
@@ -305,67 +329,55 @@ module decorrelator (
     end
   end
 
-  correlation_multiplier #(
-    .A_BITS (12),
-    .B_BITS (16)
+  complex_multiplier #(
+    .A_BITS   (12),
+    .B_BITS   (16),
+    .OUT_BITS (28)
   ) u_penalty_multiplier (
-    .clk   (clk),
-    .a_re  (penalty_symbol[11:0]),
-    .a_im  (penalty_symbol[23:12]),
-    .b_re  (penalty_factor[15:0]),
-    .b_im  (penalty_factor[31:16]),
-    .re_re (penalty_re_re),
-    .im_im (penalty_im_im),
-    .re_im (penalty_re_im),
-    .im_re (penalty_im_re)
+    .clk  (clk),
+    .a_re (penalty_symbol[11:0]),
+    .a_im (penalty_symbol[23:12]),
+    .b_re (penalty_factor[15:0]),
+    .b_im (penalty_factor[31:16]),
+    .re   (penalty_product_re),
+    .im   (penalty_product_im)
   );
 
-  // Penalty sums, one per output; output 2 takes conj(c)
-  logic               term_output1;
-  logic               term_output2;
-  logic signed [28:0] penalty_term_re;
-  logic signed [28:0] penalty_term_im;
-  logic signed [30:0] penalty_sum1_re;
-  logic signed [30:0] penalty_sum1_im;
-  logic signed [30:0] penalty_sum2_re;
-  logic signed [30:0] penalty_sum2_im;
+  // Penalty sums. The terms of the two outputs alternate, so each step adds
+  // its term to the sum of two steps before and the two sums swap places.
+  // Output 1 is complete in penalty_sum at step 10 and output 2 at step 11,
+  // the latter with its rails crossed.
+  logic               sum_clk;
+  logic               sum_clear;
+  logic signed [30:0] penalty_sum_re;
+  logic signed [30:0] penalty_sum_im;
+  logic signed [30:0] penalty_other_re;
+  logic signed [30:0] penalty_other_im;
 
-  assign term_output1 = (step == 4'd1) | (step == 4'd3) | (step == 4'd5) | (step == 4'd7) | (step == 4'd9);
-  assign term_output2 = (step == 4'd2) | (step == 4'd4) | (step == 4'd6) | (step == 4'd8) | (step == 4'd10);
+  clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    ((step != 4'd0) & (step != 4'd11)),
+    .scan_en   (scan_en),
+    .gated_clk (sum_clk)
+  );
 
-  always_comb begin
-    if (term_output2) begin
-      penalty_term_re = 29'(penalty_re_re) + 29'(penalty_im_im);
-      penalty_term_im = 29'(penalty_im_re) - 29'(penalty_re_im);
-    end else begin
-      penalty_term_re = 29'(penalty_re_re) - 29'(penalty_im_im);
-      penalty_term_im = 29'(penalty_im_re) + 29'(penalty_re_im);
-    end
-  end
+  assign sum_clear = (step == 4'd1) | (step == 4'd2);
 
-  always_ff @(posedge clk) begin
-    if (term_output1) begin
-      penalty_sum1_re <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_re) + 31'(penalty_term_re);
-      penalty_sum1_im <= ((step == 4'd1) ? 31'sd0 : penalty_sum1_im) + 31'(penalty_term_im);
-    end
-    if (term_output2) begin
-      penalty_sum2_re <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_re) + 31'(penalty_term_re);
-      penalty_sum2_im <= ((step == 4'd2) ? 31'sd0 : penalty_sum2_im) + 31'(penalty_term_im);
-    end
+  always_ff @(posedge sum_clk) begin
+    penalty_sum_re <= (sum_clear ? 31'sd0 : penalty_other_re) + 31'(penalty_product_re);
+    penalty_sum_im <= (sum_clear ? 31'sd0 : penalty_other_im) + 31'(penalty_product_im);
+    penalty_other_re <= penalty_sum_re;
+    penalty_other_im <= penalty_sum_im;
   end
 
   // Penalty shift and rounding, output 1 at step 10, output 2 at step 11, with
   // the settings of symbol k-2. The sum is doubled first, so a shift of 0
   // passes it unchanged.
-  logic signed [30:0] penalty_sum_re;
-  logic signed [30:0] penalty_sum_im;
-  logic signed [31:0] penalty_shifted_re;
-  logic signed [31:0] penalty_shifted_im;
+  logic [11:0] penalty_rail_re;
+  logic [11:0] penalty_rail_im;
 
-  assign penalty_sum_re = (step == 4'd11) ? penalty_sum2_re : penalty_sum1_re;
-  assign penalty_sum_im = (step == 4'd11) ? penalty_sum2_im : penalty_sum1_im;
-  assign penalty_shifted_re = $signed({penalty_sum_re, 1'b0}) >>> settings[2][4:0];
-  assign penalty_shifted_im = $signed({penalty_sum_im, 1'b0}) >>> settings[2][4:0];
+  assign penalty_rail_re = penalty_rail(penalty_sum_re, settings[2][4:0]);
+  assign penalty_rail_im = penalty_rail(penalty_sum_im, settings[2][4:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -373,8 +385,10 @@ module decorrelator (
       penalty_valid <= 1'b0;
       penalty_output <= 1'b0;
     end else begin
-      if (settings[2][5]) begin
-        penalty <= {round_penalty(penalty_shifted_im), round_penalty(penalty_shifted_re)};
+      if (settings[2][5] & (step == 4'd11)) begin
+        penalty <= {penalty_rail_re, penalty_rail_im};
+      end else if (settings[2][5]) begin
+        penalty <= {penalty_rail_im, penalty_rail_re};
       end else begin
         penalty <= '0;
       end
@@ -387,10 +401,8 @@ module decorrelator (
   // with i = 2 - l
   logic        [23:0] product_first;
   logic        [23:0] product_second;
-  logic signed [23:0] product_re_re;
-  logic signed [23:0] product_im_im;
-  logic signed [23:0] product_re_im;
-  logic signed [23:0] product_im_re;
+  logic signed [24:0] conj_re;
+  logic signed [24:0] conj_im;
 
   logic        [23:0] first_source [6];
   logic        [23:0] second_source [6];
@@ -411,29 +423,24 @@ module decorrelator (
     end
   end
 
-  correlation_multiplier #(
-    .A_BITS (12),
-    .B_BITS (12)
+  // y1 conj(y2) is y2 times y1 with the rails of y1 and of the product
+  // swapped
+  complex_multiplier #(
+    .A_BITS   (12),
+    .B_BITS   (12),
+    .OUT_BITS (25)
   ) u_correlation_multiplier (
-    .clk   (clk),
-    .a_re  (product_first[11:0]),
-    .a_im  (product_first[23:12]),
-    .b_re  (product_second[11:0]),
-    .b_im  (product_second[23:12]),
-    .re_re (product_re_re),
-    .im_im (product_im_im),
-    .re_im (product_re_im),
-    .im_re (product_im_re)
+    .clk  (clk),
+    .a_re (product_first[23:12]),
+    .a_im (product_first[11:0]),
+    .b_re (product_second[11:0]),
+    .b_im (product_second[23:12]),
+    .re   (conj_im),
+    .im   (conj_re)
   );
 
-  // y1 times conj(y2)
-  logic signed [24:0] conj_re;
-  logic signed [24:0] conj_im;
   logic signed [24:0] leaving_re;
   logic signed [24:0] leaving_im;
-
-  assign conj_re = 25'(product_re_re) + 25'(product_im_im);
-  assign conj_im = 25'(product_im_re) - 25'(product_re_im);
 
   always_ff @(posedge clk) begin
     leaving_re <= conj_re;
