@@ -13,6 +13,7 @@ module combiner
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                mac_valid,
   input  logic [3:0]          mac_cycle,
   input  logic [81*LANES-1:0] lane_products,
@@ -112,12 +113,19 @@ module combiner
 
   assign first_product = product_cycle == 4'd0;
 
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      for (int out_index = 0; out_index < 2; out_index++) begin
-        acc_real[out_index] <= (first_product ? 32'd2048 : acc_real[out_index]) + cycle_real[out_index];
-        acc_imag[out_index] <= (first_product ? 32'd2048 : acc_imag[out_index]) + cycle_imag[out_index];
-      end
+  logic acc_clk;
+
+  clock_gate u_acc_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .scan_en   (scan_en),
+    .gated_clk (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    for (int out_index = 0; out_index < 2; out_index++) begin
+      acc_real[out_index] <= (first_product ? 32'd2048 : acc_real[out_index]) + cycle_real[out_index];
+      acc_imag[out_index] <= (first_product ? 32'd2048 : acc_imag[out_index]) + cycle_imag[out_index];
     end
   end
 
@@ -137,11 +145,18 @@ module combiner
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      y1 <= {saturate(acc_imag[0][31:12]), saturate(acc_real[0][31:12])};
-      y2 <= {saturate(acc_imag[1][31:12]), saturate(acc_real[1][31:12])};
-    end
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (sum_valid),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    y1 <= {saturate(acc_imag[0][31:12]), saturate(acc_real[0][31:12])};
+    y2 <= {saturate(acc_imag[1][31:12]), saturate(acc_real[1][31:12])};
   end
 
   // The accumulators are read one clock after the last product, so no

@@ -139,10 +139,18 @@ module delay_line
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mac_read) begin
-      {mac_v, mac_h} <= entry[INDEX_BITS'(mac_position)];
-    end
+  // Broadcast registers
+  logic broadcast_clk;
+
+  clock_gate u_broadcast_gate (
+    .clk       (clk),
+    .enable    (mac_read),
+    .scan_en   (scan_en),
+    .gated_clk (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    {mac_v, mac_h} <= entry[INDEX_BITS'(mac_position)];
   end
 
   // Update port, primed between slots with the next slot's first sample
@@ -177,10 +185,8 @@ module delay_line
 
     assign next_position = back(mac_position, 5'd1);
 
-    always_ff @(posedge clk) begin
-      if (mac_read) begin
-        {mac_v_next, mac_h_next} <= entry[INDEX_BITS'(next_position)];
-      end
+    always_ff @(posedge broadcast_clk) begin
+      {mac_v_next, mac_h_next} <= entry[INDEX_BITS'(next_position)];
     end
   end
 

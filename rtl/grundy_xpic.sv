@@ -148,6 +148,7 @@ module grundy_xpic #(
   stream_in u_stream_in (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tvalid  (s_axis_tvalid),
@@ -287,6 +288,7 @@ module grundy_xpic #(
   ) u_combiner (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .mac_valid     (mac_valid),
     .mac_cycle     (mac_cycle),
     .lane_products (lane_products),

@@ -4,6 +4,7 @@ module stream_in
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [47:0] s_axis_tdata,
   input  logic [1:0]  s_axis_tuser,
@@ -41,10 +42,19 @@ module stream_in
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (handshake),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_data <= '0;
-    end else if (handshake) begin
+    end else begin
       beat_data <= s_axis_tdata;
     end
   end
