@@ -33,19 +33,18 @@ def rtl_gradient(a, b, c, d, wrong=False):
 
     Returns the signals by name so that their widths can be checked too.
     """
-    signals = {}
-    signals["error_sum"] = (a + b, 13)
-    difference = c - d if wrong else d - c
-    signals["sample_sum"] = (c + d, 11)
-    signals["sample_difference"] = (difference, 11)
+    signals = {
+        "product_real_real": (a * c, 24),
+        "product_imag_imag": (b * d, 24),
+        "product_imag_real": (b * c, 24),
+        "product_real_imag": (a * d, 24),
+    }
     cut = {name: wrap(value, bits) for name, (value, bits) in signals.items()}
-    signals["product_shared"] = (c * cut["error_sum"], 23)
-    signals["product_real"] = (b * cut["sample_difference"], 22)
-    signals["product_imag"] = (a * cut["sample_sum"], 23)
-    cut.update({name: wrap(signals[name][0], signals[name][1])
-                for name in ("product_shared", "product_real", "product_imag")})
-    real = cut["product_shared"] + cut["product_real"]
-    imag = cut["product_shared"] - cut["product_imag"]
+    real = cut["product_real_real"] + cut["product_imag_imag"]
+    if wrong:
+        imag = cut["product_real_imag"] - cut["product_imag_real"]
+    else:
+        imag = cut["product_imag_real"] - cut["product_real_imag"]
     return real, imag, signals
 
 
@@ -72,7 +71,7 @@ def overflows(signals):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--wrong", action="store_true",
-                        help="swap the sample difference, to show that the check can fail")
+                        help="swap the imaginary rail's products, to show that the check can fail")
     args = parser.parse_args()
     failures = []
 

@@ -1,8 +1,9 @@
-// Tap correction e * conj(x), rounded and shifted, in three register stages
+// Tap correction e * conj(x), rounded and shifted, in two register stages
 //
-// With e = a + jb and x = c + jd, the gradient ac + bd + j(bc - ad) is formed
-// from three real products that share c(a+b). Both sample sums fit 11 bits
-// even for a rail of -512, so no sample rail has to be negated.
+// The products, their sums and the rounding bit are formed in one stage, so
+// each rail is a single sum of two products that synthesis builds as one
+// adder tree. The three-product form that shares c(a+b) came out larger here
+// because that product would be built into both trees.
 module update_product (
   input  logic        clk,
   input  logic [23:0] error,
@@ -22,33 +23,13 @@ module update_product (
   assign sample_real = sample[9:0];
   assign sample_imag = sample[19:10];
 
-  // Operand sums
-  logic signed [12:0] error_sum;
-  logic signed [10:0] sample_sum;
-  logic signed [10:0] sample_difference;
-
-  assign error_sum = 13'(error_real) + 13'(error_imag);
-  assign sample_sum = 11'(sample_real) + 11'(sample_imag);
-  assign sample_difference = 11'(sample_imag) - 11'(sample_real);
-
-  // Products
-  logic signed [22:0] product_shared;
-  logic signed [21:0] product_real;
-  logic signed [22:0] product_imag;
-
-  always_ff @(posedge clk) begin
-    product_shared <= 23'(sample_real) * 23'(error_sum);
-    product_real <= 22'(error_imag) * 22'(sample_difference);
-    product_imag <= 23'(error_real) * 23'(sample_sum);
-  end
-
   // Gradient plus the rounding bit
   logic signed [23:0] rounded_real;
   logic signed [23:0] rounded_imag;
 
   always_ff @(posedge clk) begin
-    rounded_real <= 24'(product_shared) + 24'(product_real) + signed'(round_bit);
-    rounded_imag <= 24'(product_shared) - 24'(product_imag) + signed'(round_bit);
+    rounded_real <= 24'(error_real * sample_real) + 24'(error_imag * sample_imag) + signed'(round_bit);
+    rounded_imag <= 24'(error_imag * sample_real) - 24'(error_real * sample_imag) + signed'(round_bit);
   end
 
   // A correction beyond 17 bits saturates the tap either way, so it is
