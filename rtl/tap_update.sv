@@ -1,11 +1,10 @@
 // Tap adaptation, snapshot, restore, indirect tap access and start-up writes
 //
 // In the slot of symbol n we adapt subfilter n mod 4 with the error of symbol
-// n-5, kept here since it arrived. The samples of MAC cycle c are named to the
-// delay line in cycle c+1, one complex multiplier (two with five lanes) forms
-// e * conj(x) from them in cycle c+2, and the rounded, shifted correction
-// reaches the lanes in cycle c+4, together with the tap that the lane has just
-// used. Every other bank access is planned here and
+// n-5, kept here since it arrived. One complex multiplier (two with five
+// lanes) forms e * conj(x) for the taps of MAC cycle c in cycle c+2, and the
+// rounded, shifted correction reaches the lanes in cycle c+4, together with the
+// tap that the lane has just used. Every other bank access is planned here and
 // handed to the lanes one cycle ahead: snapshot writes in frame phase 4,
 // restore and configuration in idle frames, and the initial taps during start-up.
 module tap_update
@@ -169,19 +168,37 @@ module tap_update
     end
   end
 
-  // Update read of the delay line, MAC cycle c named in cycle c+1
+  // Update read of the delay line. Where every read of a slot feeds a product
+  // (four lanes), MAC cycle c is named in cycle c+1 and its sample goes
+  // straight into the product stage. With three or five lanes the last MAC
+  // cycle also names places beyond the taps, which the next symbol can
+  // overwrite in that very cycle, and a later read would then change the write
+  // data of a masked-off bank half. Those builds keep the read in cycle c,
+  // primed between slots with the next slot's first sample, and the product
+  // stage registers the sample first.
+  localparam bit SPARE_READS = MAC_CYCLES * LANES > 4 * TAPS;
+
   logic       update_reading;
   logic [3:0] read_cycle;
   logic [3:0] read_tap;
 
-  assign update_reading = slot_frame && frame_phase >= 4'd1 && frame_phase <= 4'(MAC_CYCLES);
-  assign read_cycle = frame_phase - 4'd1;
   assign read_tap = update_tap(read_cycle, slot_subfilter);
-  assign update_offset = update_reading ? 5'(2 * UPDATE_LAG) + {1'b0, read_tap} : 5'(2 * UPDATE_LAG);
-  assign update_branch = slot_subfilter[0];
 
-  // Samples that a product will take, the named one and (five lanes) the next
-  assign update_used[0] = update_reading && read_tap < 4'(TAPS);
+  if (SPARE_READS) begin : gen_early_read
+    assign update_reading = slot_frame && frame_phase >= 4'd1 && frame_phase < 4'(MAC_CYCLES);
+    assign read_cycle = frame_phase;
+    assign update_offset = update_reading ? 5'(2 * UPDATE_LAG) + {1'b0, read_tap} : 5'(2 * UPDATE_LAG - 2);
+    assign update_branch = update_reading ? slot_subfilter[0] : ~slot_subfilter[0];
+    assign update_used[0] = !update_reading || read_tap < 4'(TAPS);
+  end else begin : gen_late_read
+    assign update_reading = slot_frame && frame_phase >= 4'd1 && frame_phase <= 4'(MAC_CYCLES);
+    assign read_cycle = frame_phase - 4'd1;
+    assign update_offset = update_reading ? 5'(2 * UPDATE_LAG) + {1'b0, read_tap} : 5'(2 * UPDATE_LAG);
+    assign update_branch = slot_subfilter[0];
+    assign update_used[0] = update_reading && read_tap < 4'(TAPS);
+  end
+
+  // Second sample of a product pair (five lanes)
   assign update_used[1] = LANES == 5 && update_reading && read_tap < 4'(TAPS - 1);
 
   // Lanes that take a correction in the MAC cycle now at the operand stage
@@ -237,7 +254,9 @@ module tap_update
     end
   end
 
-  update_product u_product (
+  update_product #(
+    .SAMPLE_STAGE (SPARE_READS)
+  ) u_product (
     .clk        (clk),
     .error      (error_operand),
     .sample     (update_sample),
@@ -247,7 +266,9 @@ module tap_update
   );
 
   if (LANES == 5) begin : gen_second_product
-    update_product u_product_next (
+    update_product #(
+      .SAMPLE_STAGE (SPARE_READS)
+    ) u_product_next (
       .clk        (clk),
       .error      (error_operand),
       .sample     (update_sample_next),

@@ -1,10 +1,13 @@
-// Tap correction e * conj(x), rounded and shifted, in two register stages
+// Tap correction e * conj(x), rounded and shifted, in two register stages, or
+// three with SAMPLE_STAGE, which registers the sample first
 //
 // The products, their sums and the rounding bit are formed in one stage, so
 // each rail is a single sum of two products that synthesis builds as one
 // adder tree. The three-product form that shares c(a+b) came out larger here
 // because that product would be built into both trees.
-module update_product (
+module update_product #(
+  parameter bit SAMPLE_STAGE = 1'b0
+) (
   input  logic        clk,
   input  logic [23:0] error,
   input  logic [19:0] sample,
@@ -13,6 +16,16 @@ module update_product (
   output logic [33:0] delta
 );
 
+  logic [19:0] product_sample;
+
+  if (SAMPLE_STAGE) begin : gen_sample_stage
+    always_ff @(posedge clk) begin
+      product_sample <= sample;
+    end
+  end else begin : gen_sample_direct
+    assign product_sample = sample;
+  end
+
   logic signed [11:0] error_real;
   logic signed [11:0] error_imag;
   logic signed [9:0]  sample_real;
@@ -20,8 +33,8 @@ module update_product (
 
   assign error_real = error[11:0];
   assign error_imag = error[23:12];
-  assign sample_real = sample[9:0];
-  assign sample_imag = sample[19:10];
+  assign sample_real = product_sample[9:0];
+  assign sample_imag = product_sample[19:10];
 
   // Gradient plus the rounding bit
   logic signed [23:0] rounded_real;
