@@ -68,23 +68,8 @@ module error_unit (
     return rail - point;
   endfunction
 
-  // Input capture
-  logic        hold_clk;
-  logic [23:0] y1_hold;
-  logic [23:0] y2_hold;
-  logic        window_end;
-
-  clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (y_valid),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    y1_hold <= y1;
-    y2_hold <= y2;
-  end
+  // Window end of the symbol in flight
+  logic window_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,15 +104,17 @@ module error_unit (
     end
   end
 
-  // Stage 1: distance of the rail's power from the modulus, slicer error
+  // Stage 1: distance of the rail's power from the modulus, slicer error. The
+  // combiner holds y1 and y2 from y_valid until the next symbol, 12 clocks on,
+  // so the rails are read from its registers.
   logic signed [11:0] issue_y;
 
   always_comb begin
     case (issue_rail)
-      2'd0: issue_y = y1_hold[11:0];
-      2'd1: issue_y = y1_hold[23:12];
-      2'd2: issue_y = y2_hold[11:0];
-      default: issue_y = y2_hold[23:12];
+      2'd0: issue_y = y1[11:0];
+      2'd1: issue_y = y1[23:12];
+      2'd2: issue_y = y2[11:0];
+      default: issue_y = y2[23:12];
     endcase
   end
 
@@ -484,11 +471,15 @@ module error_unit (
     end
   end
 
-  // Order checks: a symbol's rails never land in an entry still waiting for
-  // its penalties, the penalties read the oldest entry, and the symbol leaves
-  // the loop only after its correlation is written back
+  // Order checks: the combiner holds a symbol while its rails are issued, a
+  // symbol's rails never land in an entry still waiting for its penalties, the
+  // penalties read the oldest entry, and the symbol leaves the loop only after
+  // its correlation is written back
   assert property (@(posedge clk)
     y_valid |-> ~issue_valid & ~distance_valid & ~product_valid);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    issue_valid |-> $stable(y1) & $stable(y2));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     product_valid & (product_rail == 2'd0) |-> entries_full != 2'd3);
