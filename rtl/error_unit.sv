@@ -104,9 +104,9 @@ module error_unit (
     end
   end
 
-  // Stage 1: distance of the rail's power from the modulus, slicer error. The
-  // combiner holds y1 and y2 from y_valid until the next symbol, 12 clocks on,
-  // so the rails are read from its registers.
+  // Stage 1: distance of the rail's power from the modulus. The combiner holds
+  // y1 and y2 from y_valid until the next symbol, 12 clocks on, so the rails
+  // are read from its registers.
   logic signed [11:0] issue_y;
 
   always_comb begin
@@ -123,6 +123,7 @@ module error_unit (
   logic signed [17:0] distance;
   logic signed [11:0] distance_y;
   logic signed [11:0] distance_dd;
+  logic        [11:0] slicer_magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,15 +138,16 @@ module error_unit (
   always_ff @(posedge clk) begin
     distance <= $signed({3'd0, 15'(24'(issue_y * issue_y) >> 8)}) - $signed({2'd0, modulus});
     distance_y <= issue_y;
-    distance_dd <= slicer_error(issue_y);
   end
 
-  // Stage 2: modulus product and window sums
+  // Stage 2: slicer error, modulus product and window sums
   logic               product_valid;
   logic        [1:0]  product_rail;
   logic signed [29:0] product;
   logic signed [11:0] product_dd;
-  logic        [11:0] slicer_magnitude;
+
+  assign distance_dd = slicer_error(distance_y);
+  assign slicer_magnitude = distance_dd[11] ? 12'(-distance_dd) : distance_dd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,8 +163,6 @@ module error_unit (
     product <= distance_y * distance;
     product_dd <= distance_dd;
   end
-
-  assign slicer_magnitude = distance_dd[11] ? 12'(-distance_dd) : distance_dd;
 
   // Stage 3: mode error, window end after the Q rail
   logic               product_output;
