@@ -1,11 +1,14 @@
-// The error unit forms the total error of both outputs for every symbol and
-// keeps their windowed slicer error and mode. One real datapath of three
-// stages takes the four rails of y(k) in turn (output 1 I and Q, then output
-// 2) from the cycle after y_valid, and the mode errors of symbol k wait in one
-// of three entries until the decorrelator sends the penalties of k, two
-// symbols later. The window sums, mode switches, RESTART and the snapshot
-// start follow the convergence rules, and the symbol count sets the windows.
-module error_unit (
+// The error unit forms the total error of both outputs for every symbol, hands
+// the tap update the one it stores, and keeps the outputs' windowed slicer
+// error and mode. One real datapath of three stages takes the four rails of
+// y(k) in turn (output 1 I and Q, then output 2) from the cycle after y_valid,
+// and the mode errors of symbol k wait in one of three entries until the
+// decorrelator sends the penalties of k, two symbols later. The window sums,
+// mode switches, RESTART and the snapshot start follow the convergence rules,
+// and the symbol count sets the windows.
+module error_unit
+  import grundy_xpic_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -347,7 +350,7 @@ module error_unit (
   logic signed [11:0] base_im;
   logic signed [17:0] total_re;
   logic signed [17:0] total_im;
-  logic        [1:0]  err_clk;
+  logic               err_clk;
 
   logic signed [11:0] read_error [4];
   logic        [1:0]  read_cma;
@@ -396,39 +399,42 @@ module error_unit (
     end
   end
 
-  clock_gate u_err1_gate (
-    .clk       (clk),
-    .enable    (penalty_used & ~penalty_output),
-    .scan_en   (scan_en),
-    .gated_clk (err_clk[0])
-  );
+  // The tap update stores one output's error a symbol, the one of subfilter
+  // (m + 5) mod 4, and counts that subfilter from UPDATE_LAG mod 4 at each
+  // err_valid. The same count here keeps only that output, on both ports.
+  logic [1:0]  kept_subfilter;
+  logic [23:0] kept_error;
+  logic        kept_cma;
 
-  clock_gate u_err2_gate (
-    .clk       (clk),
-    .enable    (penalty_used & penalty_output),
-    .scan_en   (scan_en),
-    .gated_clk (err_clk[1])
-  );
-
-  always_ff @(posedge err_clk[0] or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err1 <= '0;
-      err_cma1 <= 1'b1;
-    end else begin
-      err1 <= {sat12(total_im), sat12(total_re)};
-      err_cma1 <= read_cma[0];
+      kept_subfilter <= 2'(UPDATE_LAG % 4);
+    end else if (err_valid) begin
+      kept_subfilter <= kept_subfilter + 2'd1;
     end
   end
 
-  always_ff @(posedge err_clk[1] or negedge rst_n) begin
+  clock_gate u_err_gate (
+    .clk       (clk),
+    .enable    (penalty_used & (penalty_output == kept_subfilter[1])),
+    .scan_en   (scan_en),
+    .gated_clk (err_clk)
+  );
+
+  always_ff @(posedge err_clk or negedge rst_n) begin
     if (!rst_n) begin
-      err2 <= '0;
-      err_cma2 <= 1'b1;
+      kept_error <= '0;
+      kept_cma <= 1'b1;
     end else begin
-      err2 <= {sat12(total_im), sat12(total_re)};
-      err_cma2 <= read_cma[1];
+      kept_error <= {sat12(total_im), sat12(total_re)};
+      kept_cma <= read_cma[penalty_output];
     end
   end
+
+  assign err1 = kept_error;
+  assign err2 = kept_error;
+  assign err_cma1 = kept_cma;
+  assign err_cma2 = kept_cma;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
