@@ -350,7 +350,6 @@ module error_unit
   logic signed [11:0] base_im;
   logic signed [17:0] total_re;
   logic signed [17:0] total_im;
-  logic               err_clk;
 
   logic signed [11:0] read_error [4];
   logic        [1:0]  read_cma;
@@ -399,51 +398,32 @@ module error_unit
     end
   end
 
-  // The tap update stores one output's error a symbol, the one of subfilter
-  // (m + 5) mod 4, and counts that subfilter from UPDATE_LAG mod 4 at each
-  // err_valid. The same count here keeps only that output, on both ports.
-  logic [1:0]  kept_subfilter;
-  logic [23:0] kept_error;
-  logic        kept_cma;
+  // Errors to the tap update. It stores one output's error a symbol, the one
+  // of subfilter (m + 5) mod 4, which it counts from UPDATE_LAG mod 4 at each
+  // err_valid. The same count is kept here, advanced after output 2's penalty
+  // so that it holds for both, and err_valid marks the penalty of the output
+  // that is stored. The tap update registers the total in that clock.
+  logic [1:0] kept_subfilter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       kept_subfilter <= 2'(UPDATE_LAG % 4);
-    end else if (err_valid) begin
+    end else if (penalty_used & penalty_output) begin
       kept_subfilter <= kept_subfilter + 2'd1;
     end
   end
 
-  clock_gate u_err_gate (
-    .clk       (clk),
-    .enable    (penalty_used & (penalty_output == kept_subfilter[1])),
-    .scan_en   (scan_en),
-    .gated_clk (err_clk)
-  );
-
-  always_ff @(posedge err_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      kept_error <= '0;
-      kept_cma <= 1'b1;
-    end else begin
-      kept_error <= {sat12(total_im), sat12(total_re)};
-      kept_cma <= read_cma[penalty_output];
-    end
-  end
-
-  assign err1 = kept_error;
-  assign err2 = kept_error;
-  assign err_cma1 = kept_cma;
-  assign err_cma2 = kept_cma;
+  assign err_valid = penalty_used & (penalty_output == kept_subfilter[1]);
+  assign err1 = {sat12(total_im), sat12(total_re)};
+  assign err2 = err1;
+  assign err_cma1 = read_cma[penalty_output];
+  assign err_cma2 = err_cma1;
+  assign snapshot_start = err_valid & read_snapshot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_valid <= 1'b0;
-      snapshot_start <= 1'b0;
       symbol_done <= 1'b0;
     end else begin
-      err_valid <= penalty_used & penalty_output;
-      snapshot_start <= penalty_used & penalty_output & read_snapshot;
       symbol_done <= penalty_valid & penalty_output;
     end
   end
