@@ -50,8 +50,9 @@ signal                             from                to                       
 ``y_valid``                        combiner            error_unit, decorrelator,        one symbol pair, one cycle
                                                        stream_out
 ``y1[23:0]``, ``y2[23:0]``         combiner            same                             ``{Q, I}``, 12 bits a rail
-``err_valid``                      error_unit          tap_update                       errors of symbol n-2, one cycle, in the slot of symbol n
-``err1[23:0]``, ``err2[23:0]``     error_unit          tap_update                       total errors ``{Q, I}``
+``err_valid``                      error_unit          tap_update                       error of symbol n-2, one cycle, in the slot of symbol n
+``err1[23:0]``, ``err2[23:0]``     error_unit          tap_update                       total error ``{Q, I}`` of the output whose error is stored, on both,
+                                                                                        valid with ``err_valid`` only
 ``err_cma1``, ``err_cma2``         error_unit          tap_update                       1 if that error was formed in CMA mode
 ``snapshot_start``                 error_unit          tap_update                       with ``err_valid`` of a window end that starts a snapshot;
                                                                                         held with that symbol's mode errors, and not cleared by RESTART
@@ -88,15 +89,15 @@ Timing between units
 event                                                      at most, after slot n starts
 =========================================================  =======================
 ``y_valid`` of symbol n                                    18 clocks
-``err_valid`` of symbol n-2                                30 clocks
+``err_valid`` of symbol n-2                                29 clocks
 ``symbol_done`` of slot n (correlation written back)       30 clocks
 =========================================================  =======================
 
 Each bound counts from the start of slot n, the slot of symbol n. So the
-error of symbol n comes at most 30 clocks after the slot of symbol n+2 starts,
+error of symbol n comes at most 29 clocks after the slot of symbol n+2 starts,
 however many idle frames fall between slots n and n+2. Only with slots n to
-n+2 back to back is that 54 clocks after slot n starts. The update of slot n
-needs ``err_valid`` of symbol n-5, which comes at least 6 clocks before slot
+n+2 back to back is that 53 clocks after slot n starts. The update of slot n
+needs ``err_valid`` of symbol n-5, which comes at least 7 clocks before slot
 n starts, because slot n starts at least 36 clocks after slot n-3.
 
 The error unit and the decorrelator take a new symbol every 12 clocks. The
@@ -158,3 +159,114 @@ into that place and moves the pointer there. No extra bank cycle is needed.
 The rounded value of the written rail is kept in flops from the write until
 the update that takes it (160 flops pending and 160 due), because the bank
 cannot return it in time for the penalties.
+
+Tap update
+----------
+
+The tap update adapts subfilter n mod 4 in the slot of symbol n with the
+error of symbol n-5. It stores the error of symbol m in entry m mod 3 of
+``error_store`` at its ``err_valid``, and copies it to ``error_operand``,
+with its shift, when the slot starts. One complex multiplier in
+``update_product`` (two with five lanes) takes the taps of one MAC cycle each
+clock, and the rounded, shifted correction reaches the lanes together with
+the tap they have just used.
+
+For MAC cycle c, counted in frame phases (a phase past 11 falls in the next
+frame), the update runs as follows:
+
+=====  ===========================================  ===========================================
+phase  four lanes                                   three and five lanes
+=====  ===========================================  ===========================================
+c                                                   ``update_offset`` names the sample
+c+1    ``update_offset`` names the sample           ``update_sample`` holds it
+c+2    ``update_sample`` holds it, and the          ``update_product`` holds it, and the
+       products and rounding bit are summed         products and rounding bit are summed
+c+3    ``rounded_real``, ``rounded_imag``           same
+c+4    ``update_delta`` with ``update_lanes``       same
+=====  ===========================================  ===========================================
+
+With four lanes every read of a slot feeds a product, and no read reaches
+further back than TAPS + 9 samples, so the two samples of the next symbol
+that may already be written never overwrite it. With three or five lanes the
+last MAC cycle also names places beyond the last tap, whose products no lane
+takes. The next symbol can overwrite such a place in the clock of the read.
+A read one clock later would then change the write data of a bank half that
+the lane masks off, so these builds read in phase c and register the sample
+in ``update_product``. Between slots their read is primed with the next
+slot's first sample, so that MAC cycle 0 can be named in phase 0. In both
+forms the lanes and the banks see the same data in every clock.
+
+Each rail of the gradient is one sum of two products of a 12-bit error rail
+and a 10-bit sample rail, plus the rounding bit, and synthesis builds each
+rail as one adder tree. The three-product form, which shares c(a+b) between
+the rails, saved 1,954 um2 while the products had their own register stage.
+In a single stage it came out 922 um2 larger than four products, because the
+shared product is built into both trees. ``model/check_update_product.py``
+checks the arithmetic and every width of the RTL against the model at each
+shift, with sample rails of -512 included.
+
+======================================  ====  ================================================
+register                                bits  holds
+======================================  ====  ================================================
+``error_store``                         75    three errors, each with its CMA flag
+``error_operand``                       24    the error of the slot
+``step_shift``                          5     the shift of the slot, at most 23
+``rounded_real``, ``rounded_imag``      48    gradient plus rounding bit
+``delta``                               34    clamped correction, ``update_delta``
+``product_sample``                      20    the sample, three and five lanes only
+``product_lanes`` to ``update_lanes``   12    lanes that take the correction, a register
+                                              per stage
+``tap_rdata``                           32    word of an indirect tap read
+======================================  ====  ================================================
+
+The rest is slot, snapshot, restore and tap access state. At four lanes the
+tap update and its multiplier hold 266 registers after synthesis.
+
+Error unit
+----------
+
+The error unit takes the four rails of y(k) in turn from the clock after
+``y_valid`` (output 1 I and Q, then output 2). It reads them straight from
+the combiner's ``y1`` and ``y2`` registers, which hold a symbol from its
+``y_valid`` until the next symbol's, at least 12 clocks later. An assertion
+checks that ``y1`` and ``y2`` do not change while the rails are issued, so a
+combiner that gives up this hold fails the testbench.
+
+=========  ================================  ==================================================
+stage      registers                         work
+=========  ================================  ==================================================
+issue      ``issue_valid``, ``issue_rail``   selects the rail, squares it and subtracts the
+                                             modulus
+distance   ``distance``, ``distance_y``      slicer error of ``distance_y``, window sums
+product    ``product``, ``product_dd``       mode error, written to entry k mod 3
+=========  ================================  ==================================================
+
+The slicer error is formed from ``distance_y`` in the distance stage, so it
+needs no register of its own there.
+
+The tap update stores one output's error a symbol, the one of subfilter
+(m + 5) mod 4, and counts that subfilter from 1 (``UPDATE_LAG`` mod 4) at
+each ``err_valid``. The error unit keeps the same count in
+``kept_subfilter``, advanced after output 2's penalty, and raises
+``err_valid`` in the clock of the stored output's penalty. ``err1`` and
+``err2`` both carry that output's total error, formed in the same clock from
+the penalty and the entry, and the tap update registers it in
+``error_store``. For example, with slots back to back the penalties of
+symbol n-2 come 28 and 29 clocks after slot n starts (frame phases 4 and 5),
+and ``err_valid`` falls in the first of them when subfilter (n + 3) mod 4
+belongs to output 1 (HH or HV).
+
+======================================  ====  ================================================
+register                                bits  holds
+======================================  ====  ================================================
+mode error entries                      144   three symbols, four rails of 12 bits
+``entry_cma``, ``entry_snapshot``       9     modes and snapshot start of each entry
+window sums                             40    running slicer error sum of each output
+``window_error1``, ``window_error2``    40    sums of the last complete windows
+pipeline                                70    issue, distance and product stages, of which
+                                              synthesis keeps 19 bits of ``product``
+counts and modes                        22    symbol position, entry pointers,
+                                              ``kept_subfilter``, modes, window flags
+======================================  ====  ================================================
+
+The error unit holds 325 registers after synthesis.
