@@ -1,11 +1,14 @@
-// The error unit forms the total error of both outputs for every symbol and
-// keeps their windowed slicer error and mode. One real datapath of three
-// stages takes the four rails of y(k) in turn (output 1 I and Q, then output
-// 2) from the cycle after y_valid, and the mode errors of symbol k wait in one
-// of three entries until the decorrelator sends the penalties of k, two
-// symbols later. The window sums, mode switches, RESTART and the snapshot
-// start follow the convergence rules, and the symbol count sets the windows.
-module error_unit (
+// The error unit forms the total error of both outputs for every symbol, hands
+// the tap update the one it stores, and keeps the outputs' windowed slicer
+// error and mode. One real datapath of three stages takes the four rails of
+// y(k) in turn (output 1 I and Q, then output 2) from the cycle after y_valid,
+// and the mode errors of symbol k wait in one of three entries until the
+// decorrelator sends the penalties of k, two symbols later. The window sums,
+// mode switches, RESTART and the snapshot start follow the convergence rules,
+// and the symbol count sets the windows.
+module error_unit
+  import grundy_xpic_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -68,23 +71,8 @@ module error_unit (
     return rail - point;
   endfunction
 
-  // Input capture
-  logic        hold_clk;
-  logic [23:0] y1_hold;
-  logic [23:0] y2_hold;
-  logic        window_end;
-
-  clock_gate u_hold_gate (
-    .clk       (clk),
-    .enable    (y_valid),
-    .scan_en   (scan_en),
-    .gated_clk (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    y1_hold <= y1;
-    y2_hold <= y2;
-  end
+  // Window end of the symbol in flight
+  logic window_end;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,15 +107,17 @@ module error_unit (
     end
   end
 
-  // Stage 1: distance of the rail's power from the modulus, slicer error
+  // Stage 1: distance of the rail's power from the modulus. The combiner holds
+  // y1 and y2 from y_valid until the next symbol, 12 clocks on, so the rails
+  // are read from its registers.
   logic signed [11:0] issue_y;
 
   always_comb begin
     case (issue_rail)
-      2'd0: issue_y = y1_hold[11:0];
-      2'd1: issue_y = y1_hold[23:12];
-      2'd2: issue_y = y2_hold[11:0];
-      default: issue_y = y2_hold[23:12];
+      2'd0: issue_y = y1[11:0];
+      2'd1: issue_y = y1[23:12];
+      2'd2: issue_y = y2[11:0];
+      default: issue_y = y2[23:12];
     endcase
   end
 
@@ -136,6 +126,7 @@ module error_unit (
   logic signed [17:0] distance;
   logic signed [11:0] distance_y;
   logic signed [11:0] distance_dd;
+  logic        [11:0] slicer_magnitude;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -150,15 +141,16 @@ module error_unit (
   always_ff @(posedge clk) begin
     distance <= $signed({3'd0, 15'(24'(issue_y * issue_y) >> 8)}) - $signed({2'd0, modulus});
     distance_y <= issue_y;
-    distance_dd <= slicer_error(issue_y);
   end
 
-  // Stage 2: modulus product and window sums
+  // Stage 2: slicer error, modulus product and window sums
   logic               product_valid;
   logic        [1:0]  product_rail;
   logic signed [29:0] product;
   logic signed [11:0] product_dd;
-  logic        [11:0] slicer_magnitude;
+
+  assign distance_dd = slicer_error(distance_y);
+  assign slicer_magnitude = distance_dd[11] ? 12'(-distance_dd) : distance_dd;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -174,8 +166,6 @@ module error_unit (
     product <= distance_y * distance;
     product_dd <= distance_dd;
   end
-
-  assign slicer_magnitude = distance_dd[11] ? 12'(-distance_dd) : distance_dd;
 
   // Stage 3: mode error, window end after the Q rail
   logic               product_output;
@@ -360,7 +350,6 @@ module error_unit (
   logic signed [11:0] base_im;
   logic signed [17:0] total_re;
   logic signed [17:0] total_im;
-  logic        [1:0]  err_clk;
 
   logic signed [11:0] read_error [4];
   logic        [1:0]  read_cma;
@@ -409,48 +398,32 @@ module error_unit (
     end
   end
 
-  clock_gate u_err1_gate (
-    .clk       (clk),
-    .enable    (penalty_used & ~penalty_output),
-    .scan_en   (scan_en),
-    .gated_clk (err_clk[0])
-  );
-
-  clock_gate u_err2_gate (
-    .clk       (clk),
-    .enable    (penalty_used & penalty_output),
-    .scan_en   (scan_en),
-    .gated_clk (err_clk[1])
-  );
-
-  always_ff @(posedge err_clk[0] or negedge rst_n) begin
-    if (!rst_n) begin
-      err1 <= '0;
-      err_cma1 <= 1'b1;
-    end else begin
-      err1 <= {sat12(total_im), sat12(total_re)};
-      err_cma1 <= read_cma[0];
-    end
-  end
-
-  always_ff @(posedge err_clk[1] or negedge rst_n) begin
-    if (!rst_n) begin
-      err2 <= '0;
-      err_cma2 <= 1'b1;
-    end else begin
-      err2 <= {sat12(total_im), sat12(total_re)};
-      err_cma2 <= read_cma[1];
-    end
-  end
+  // Errors to the tap update. It stores one output's error a symbol, the one
+  // of subfilter (m + 5) mod 4, which it counts from UPDATE_LAG mod 4 at each
+  // err_valid. The same count is kept here, advanced after output 2's penalty
+  // so that it holds for both, and err_valid marks the penalty of the output
+  // that is stored. The tap update registers the total in that clock.
+  logic [1:0] kept_subfilter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      err_valid <= 1'b0;
-      snapshot_start <= 1'b0;
+      kept_subfilter <= 2'(UPDATE_LAG % 4);
+    end else if (penalty_used & penalty_output) begin
+      kept_subfilter <= kept_subfilter + 2'd1;
+    end
+  end
+
+  assign err_valid = penalty_used & (penalty_output == kept_subfilter[1]);
+  assign err1 = {sat12(total_im), sat12(total_re)};
+  assign err2 = err1;
+  assign err_cma1 = read_cma[penalty_output];
+  assign err_cma2 = err_cma1;
+  assign snapshot_start = err_valid & read_snapshot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       symbol_done <= 1'b0;
     end else begin
-      err_valid <= penalty_used & penalty_output;
-      snapshot_start <= penalty_used & penalty_output & read_snapshot;
       symbol_done <= penalty_valid & penalty_output;
     end
   end
@@ -484,11 +457,15 @@ module error_unit (
     end
   end
 
-  // Order checks: a symbol's rails never land in an entry still waiting for
-  // its penalties, the penalties read the oldest entry, and the symbol leaves
-  // the loop only after its correlation is written back
+  // Order checks: the combiner holds a symbol while its rails are issued, a
+  // symbol's rails never land in an entry still waiting for its penalties, the
+  // penalties read the oldest entry, and the symbol leaves the loop only after
+  // its correlation is written back
   assert property (@(posedge clk)
     y_valid |-> ~issue_valid & ~distance_valid & ~product_valid);
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    issue_valid |-> $stable(y1) & $stable(y2));
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     product_valid & (product_rail == 2'd0) |-> entries_full != 2'd3);

@@ -1,5 +1,13 @@
-// Tap correction e * conj(x), rounded and shifted, in three register stages
-module update_product (
+// Tap correction e * conj(x), rounded and shifted, in two register stages, or
+// three with SAMPLE_STAGE, which registers the sample first
+//
+// The products, their sums and the rounding bit are formed in one stage, so
+// each rail is a single sum of two products that synthesis builds as one
+// adder tree. The three-product form that shares c(a+b) came out larger here
+// because that product would be built into both trees.
+module update_product #(
+  parameter bit SAMPLE_STAGE = 1'b0
+) (
   input  logic        clk,
   input  logic [23:0] error,
   input  logic [19:0] sample,
@@ -8,26 +16,33 @@ module update_product (
   output logic [33:0] delta
 );
 
-  // Products
-  logic signed [21:0] product_rr;
-  logic signed [21:0] product_ii;
-  logic signed [21:0] product_ir;
-  logic signed [21:0] product_ri;
+  logic [19:0] product_sample;
 
-  always_ff @(posedge clk) begin
-    product_rr <= signed'(error[11:0]) * signed'(sample[9:0]);
-    product_ii <= signed'(error[23:12]) * signed'(sample[19:10]);
-    product_ir <= signed'(error[23:12]) * signed'(sample[9:0]);
-    product_ri <= signed'(error[11:0]) * signed'(sample[19:10]);
+  if (SAMPLE_STAGE) begin : gen_sample_stage
+    always_ff @(posedge clk) begin
+      product_sample <= sample;
+    end
+  end else begin : gen_sample_direct
+    assign product_sample = sample;
   end
+
+  logic signed [11:0] error_real;
+  logic signed [11:0] error_imag;
+  logic signed [9:0]  sample_real;
+  logic signed [9:0]  sample_imag;
+
+  assign error_real = error[11:0];
+  assign error_imag = error[23:12];
+  assign sample_real = product_sample[9:0];
+  assign sample_imag = product_sample[19:10];
 
   // Gradient plus the rounding bit
   logic signed [23:0] rounded_real;
   logic signed [23:0] rounded_imag;
 
   always_ff @(posedge clk) begin
-    rounded_real <= 24'(product_rr) + 24'(product_ii) + signed'(round_bit);
-    rounded_imag <= 24'(product_ir) - 24'(product_ri) + signed'(round_bit);
+    rounded_real <= 24'(error_real * sample_real) + 24'(error_imag * sample_imag) + signed'(round_bit);
+    rounded_imag <= 24'(error_imag * sample_real) - 24'(error_real * sample_imag) + signed'(round_bit);
   end
 
   // A correction beyond 17 bits saturates the tap either way, so it is
