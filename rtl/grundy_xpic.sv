@@ -302,6 +302,7 @@ module grundy_xpic #(
   ) u_tap_update (
     .clk                (core_clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .startup            (startup),
     .startup_count      (startup_count),
     .slot_start         (slot_start),

@@ -14,6 +14,7 @@ module tap_update
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   // Slot timing
   input  logic                  startup,
@@ -147,9 +148,18 @@ module tap_update
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (err_valid) begin
-      error_store[error_entry] <= error_subfilter[1] ? {err_cma2, err2} : {err_cma1, err1};
+  for (genvar entry = 0; entry < 3; entry++) begin : gen_error_entry
+    logic entry_clk;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (err_valid && error_entry == 2'(entry)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      error_store[entry] <= error_subfilter[1] ? {err_cma2, err2} : {err_cma1, err1};
     end
   end
 
@@ -161,11 +171,18 @@ module tap_update
 
   assign chosen_shift = error_store[slot_entry][24] ? cma_shift : dd_shift;
 
-  always_ff @(posedge clk) begin
-    if (slot_start) begin
-      error_operand <= error_store[slot_entry][23:0];
-      step_shift <= (chosen_shift > 5'd23) ? 5'd23 : chosen_shift;
-    end
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk       (clk),
+    .enable    (slot_start),
+    .scan_en   (scan_en),
+    .gated_clk (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    error_operand <= error_store[slot_entry][23:0];
+    step_shift <= (chosen_shift > 5'd23) ? 5'd23 : chosen_shift;
   end
 
   // Update read of the delay line. Where every read of a slot feeds a product
