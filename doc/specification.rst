@@ -37,59 +37,52 @@ written. With fewer, the update of the last tap would read a sample that has
 already been overwritten.
 
 The planned size is the count that synthesis gave for the four-lane RTL at
-commit 86565ed: 44,730 cells, 5,968 of them registers, and 1,038,906 um2
-including the seven SRAMs. It is counted before the layout adds hold
-buffers. Each unit's count includes the SRAM wrappers and clock gates inside
-it.
+commit c53326d: 38,110 cells, 5,178 of them registers, and 939,872 um2
+including the seven SRAMs. It is counted before the layout adds scan, the
+clock tree and repair buffers. Each unit's count includes the SRAM wrappers and
+clock gates inside it. Release 1.0 (commit 325ce17) synthesized to 44,730
+cells, and the area recovery for release 1.1 took the count down by 6,620
+cells and 790 registers without changing what the block does at its ports.
+The run record area-01 gives the report that each change answers.
 
-=================  ========  =================
-unit               cells     first estimate
-=================  ========  =================
-``decorrelator``   12,944    6,000
-``mac_lane`` 0     4,416     3,000
-``mac_lane`` 1     4,445     3,000
-``mac_lane`` 2     4,471     3,000
-``mac_lane`` 3     4,429     3,000
-``tap_update``     4,008     3,000
-``delay_line``     3,982     2,300
-``error_unit``     2,769     3,000
-``combiner``       1,132     500
-``stream_out``     580       600
-``config_regs``    524       1,300
-top level          463
-``tx_bus_pipe``    257       300
-``slot_control``   195       700
-``stream_in``      111       600
-``reset_sync`` x2  4
-total              44,730    about 30,000
-=================  ========  =================
+=================  ========  =========  ========  ============================================
+unit               cells     1.0 cells  saving    reason
+=================  ========  =========  ========  ============================================
+``decorrelator``   10,556    12,941     2,385     three real products in each complex
+                                                  multiplier, one adder per penalty rail,
+                                                  13-bit penalty rails
+``mac_lane``, each 3,105     4,439      1,334     three real products, accumulator moved to the
+                                                  combiner, first tap held in the write
+                                                  register, no sample operand register
+``tap_update``     3,941     4,008      67        product stage folded into the sum stage,
+                                                  clock gates on the error entries
+``delay_line``     3,806     3,982      176       clock gate on the broadcast registers
+``error_unit``     2,167     2,769      602       no copies of y1 and y2, one error register
+``combiner``       2,572     1,132      -1,440    one accumulator per output for all lanes
+``stream_out``     580       580        0
+``config_regs``    503       524        21
+top level          1,066     463        -603      lane pre-adds shared at the top
+``tx_bus_pipe``    257       257        0
+``slot_control``   176       195        19
+``stream_in``      56        111        55        clock gate on the data register
+``reset_sync`` x2  4         4          0
+total              38,110    44,730     6,620
+=================  ========  =========  ========  ============================================
+
+Synthesis at its highest effort, which the recovery also took up, gives 1.5%
+less area on the release 1.0 RTL by itself. Each lane's complex product is
+now formed from three real products, k1 = a(c + d), k2 = d(a + b) and
+k3 = c(b - a) with real part k1 - k2 and imaginary part k1 + k3, which is
+exact in integer arithmetic at one more bit on one operand. The decorrelator
+takes its conjugates by swapping the rails of y and of the product, so no
+sign is chosen after the product registers. Registers still dominate: the
+delay line's 880 flops of samples, the snapshot words and read registers of
+the banks, and the decorrelator's rounded sums and waiting configuration
+values are what the schedule needs.
 
 The requirements give about 30,000 cells, and the first estimate matched
-that. Three lanes synthesized to 40,202 cells before the five-lag change, and
-no lane count from 3 to 5 reaches 30,000. Almost all of the excess sits in the
-decorrelator and the lanes.
-
-The decorrelator holds two complex multipliers, each built from four real
-products registered at full width: 12 x 16 bits for the penalty products
-c_l y and 12 x 12 bits for the correlation products. These two alone take
-7,203 cells, more than the whole unit was given. Around them are 1,530
-registers: the last five outputs of each output, which the penalties of lags
--2 to +2 read, and the three leaving outputs of each from the history banks,
-two complex 31-bit penalty accumulators, the rounded c_l of all five lags
-(160 flops), the rounded values of written correlation rails that wait for
-their slot (320 flops), the place of each sum in the correlation bank, and
-``DECORR_EN`` and ``PENALTY_SHIFT`` of the last three symbols.
-
-A lane holds one complex multiplier as four registered 16 x 10 bit products,
-its operand registers and, at four lanes, one complex 32-bit accumulator. It
-also applies the update's corrections to the taps it has just used (a
-saturating subtraction on each rail, and a 32-bit register that holds the
-word's first tap until the second is done), keeps a 64-bit snapshot word and
-registers its bank's 64-bit read data. That makes about 470 registers a lane, while the first estimate named
-only the multiplier, the accumulators and the bank.
-
-Nothing was added or removed to move the count. Recovering area in the
-decorrelator and the lanes is left for later work.
+that. No lane count from 3 to 5 reaches it (run record synth-01 to synth-03),
+and the recovered four-lane RTL is 27% above it.
 
 Number formats
 --------------
@@ -344,7 +337,8 @@ The 4 x TAPS products of a symbol are numbered p = 4 t + k. Lane
 ``p mod LANES`` computes product p in MAC cycle ``floor(p / LANES)``, and keeps
 its tap at word ``floor(floor(p / LANES) / 2)``, half ``floor(p / LANES) mod 2``
 of its bank (half 0 is bits 31:0). With four lanes, lane k computes subfilter
-k, and tap t sits in word t/2. Each lane keeps one accumulator per output.
+k, and tap t sits in word t/2. The combiner keeps one accumulator per output
+and adds the products of every lane that feeds it in each MAC cycle.
 Addresses 0 to TAP_WORDS-1 of a bank are the working taps and addresses 32 to
 32+TAP_WORDS-1 the saved taps.
 
@@ -437,9 +431,11 @@ Transmit bus
 Freeze
 ------
 
-The RTL is frozen at commit b4fa304 with ``LANES = 4``. The first freeze, at
-three lanes, was lifted for the four-lane size and the five-lag penalty. The
-outline that 52% starting utilization gives for the four-lane scan netlist
-is a die of 1875.36 x 1171.80 um (2,197,547 um2), within the specification's
-2,200,000 um2. A later change to the RTL needs a reason from a report, a
-review or a failing test, and is made as an ECO on the frozen design.
+The RTL is frozen at commit c53326d with ``LANES = 4``. The freeze at commit
+b4fa304 (release 1.0) was lifted for the area recovery of release 1.1, whose
+changes each answer the area report (run record area-01) and keep every port
+and every SRAM pin cycle-exact. The outline that 52% starting utilization
+gives for the recovered scan netlist is a die of 1778.40 x 1111.32 um (1,976,371 um2), within the
+specification's 2,200,000 um2. A later change to the RTL needs a reason from a
+report, a review or a failing test, and is made as an ECO on the frozen
+design.

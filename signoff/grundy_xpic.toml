@@ -113,177 +113,152 @@ reason = "test_mode passes the reset pins straight to the flops, and the tester 
 # each net's straps every 100 um, from flow/feed_points.py
 [power]
 sources.VDD = [
-    ["TopMetal1", 40.49, 50.00], ["TopMetal1", 40.49, 150.00], ["TopMetal1", 40.49, 250.00], ["TopMetal1", 40.49, 350.00],
-    ["TopMetal1", 40.49, 450.00], ["TopMetal1", 40.49, 550.00], ["TopMetal1", 40.49, 650.00], ["TopMetal1", 40.49, 750.00],
-    ["TopMetal1", 40.49, 850.00], ["TopMetal1", 40.49, 950.00], ["TopMetal1", 40.49, 1050.00], ["TopMetal1", 40.49, 1150.00],
-    ["TopMetal1", 117.39, 50.00], ["TopMetal1", 117.39, 150.00], ["TopMetal1", 117.39, 250.00], ["TopMetal1", 117.39, 350.00],
-    ["TopMetal1", 117.39, 450.00], ["TopMetal1", 117.39, 550.00], ["TopMetal1", 117.39, 650.00], ["TopMetal1", 117.39, 750.00],
-    ["TopMetal1", 117.39, 850.00], ["TopMetal1", 117.39, 950.00], ["TopMetal1", 117.39, 1050.00], ["TopMetal1", 117.39, 1150.00],
-    ["TopMetal1", 194.30, 50.00], ["TopMetal1", 194.30, 150.00], ["TopMetal1", 194.30, 250.00], ["TopMetal1", 194.30, 350.00],
-    ["TopMetal1", 194.30, 450.00], ["TopMetal1", 194.30, 550.00], ["TopMetal1", 194.30, 650.00], ["TopMetal1", 194.30, 750.00],
-    ["TopMetal1", 194.30, 850.00], ["TopMetal1", 194.30, 950.00], ["TopMetal1", 194.30, 1050.00], ["TopMetal1", 194.30, 1150.00],
-    ["TopMetal1", 271.20, 50.00], ["TopMetal1", 271.20, 150.00], ["TopMetal1", 271.20, 250.00], ["TopMetal1", 271.20, 350.00],
-    ["TopMetal1", 271.20, 450.00], ["TopMetal1", 271.20, 550.00], ["TopMetal1", 271.20, 650.00], ["TopMetal1", 271.20, 750.00],
-    ["TopMetal1", 271.20, 850.00], ["TopMetal1", 271.20, 950.00], ["TopMetal1", 271.20, 1050.00], ["TopMetal1", 271.20, 1150.00],
-    ["TopMetal1", 348.10, 50.00], ["TopMetal1", 348.10, 150.00], ["TopMetal1", 348.10, 250.00], ["TopMetal1", 348.10, 350.00],
-    ["TopMetal1", 348.10, 450.00], ["TopMetal1", 348.10, 550.00], ["TopMetal1", 348.10, 650.00], ["TopMetal1", 348.10, 750.00],
-    ["TopMetal1", 348.10, 850.00], ["TopMetal1", 348.10, 950.00], ["TopMetal1", 348.10, 1050.00], ["TopMetal1", 348.10, 1150.00],
-    ["TopMetal1", 425.01, 50.00], ["TopMetal1", 425.01, 150.00], ["TopMetal1", 425.01, 250.00], ["TopMetal1", 425.01, 350.00],
-    ["TopMetal1", 425.01, 450.00], ["TopMetal1", 425.01, 550.00], ["TopMetal1", 425.01, 650.00], ["TopMetal1", 425.01, 750.00],
-    ["TopMetal1", 425.01, 850.00], ["TopMetal1", 425.01, 950.00], ["TopMetal1", 425.01, 1050.00], ["TopMetal1", 425.01, 1150.00],
-    ["TopMetal1", 482.52, 50.00], ["TopMetal1", 482.52, 150.00], ["TopMetal1", 482.52, 250.00], ["TopMetal1", 482.52, 350.00],
-    ["TopMetal1", 482.52, 450.00], ["TopMetal1", 482.52, 550.00], ["TopMetal1", 482.52, 650.00], ["TopMetal1", 482.52, 750.00],
-    ["TopMetal1", 482.52, 850.00], ["TopMetal1", 482.52, 950.00], ["TopMetal1", 482.52, 1050.00], ["TopMetal1", 482.52, 1150.00],
-    ["TopMetal1", 501.91, 50.00], ["TopMetal1", 501.91, 150.00], ["TopMetal1", 501.91, 250.00], ["TopMetal1", 501.91, 350.00],
-    ["TopMetal1", 501.91, 450.00], ["TopMetal1", 501.91, 550.00], ["TopMetal1", 501.91, 650.00], ["TopMetal1", 501.91, 750.00],
-    ["TopMetal1", 501.91, 850.00], ["TopMetal1", 501.91, 950.00], ["TopMetal1", 501.91, 1050.00], ["TopMetal1", 501.91, 1150.00],
-    ["TopMetal1", 557.27, 50.00], ["TopMetal1", 557.27, 150.00], ["TopMetal1", 557.27, 250.00], ["TopMetal1", 557.27, 350.00],
-    ["TopMetal1", 557.27, 450.00], ["TopMetal1", 557.27, 550.00], ["TopMetal1", 557.27, 650.00], ["TopMetal1", 557.27, 750.00],
-    ["TopMetal1", 557.27, 850.00], ["TopMetal1", 557.27, 950.00], ["TopMetal1", 557.27, 1050.00], ["TopMetal1", 557.27, 1150.00],
-    ["TopMetal1", 602.47, 50.00], ["TopMetal1", 602.47, 150.00], ["TopMetal1", 602.47, 250.00], ["TopMetal1", 602.47, 350.00],
-    ["TopMetal1", 602.47, 450.00], ["TopMetal1", 602.47, 550.00], ["TopMetal1", 602.47, 650.00], ["TopMetal1", 602.47, 750.00],
-    ["TopMetal1", 602.47, 850.00], ["TopMetal1", 602.47, 950.00], ["TopMetal1", 602.47, 1050.00], ["TopMetal1", 602.47, 1150.00],
-    ["TopMetal1", 656.44, 50.00], ["TopMetal1", 656.44, 150.00], ["TopMetal1", 656.44, 250.00], ["TopMetal1", 656.44, 350.00],
-    ["TopMetal1", 656.44, 450.00], ["TopMetal1", 656.44, 550.00], ["TopMetal1", 656.44, 650.00], ["TopMetal1", 656.44, 750.00],
-    ["TopMetal1", 656.44, 850.00], ["TopMetal1", 656.44, 950.00], ["TopMetal1", 656.44, 1050.00], ["TopMetal1", 656.44, 1150.00],
-    ["TopMetal1", 735.87, 50.00], ["TopMetal1", 735.87, 150.00], ["TopMetal1", 735.87, 250.00], ["TopMetal1", 735.87, 350.00],
-    ["TopMetal1", 735.87, 450.00], ["TopMetal1", 735.87, 550.00], ["TopMetal1", 735.87, 650.00], ["TopMetal1", 735.87, 750.00],
-    ["TopMetal1", 735.87, 850.00], ["TopMetal1", 735.87, 950.00], ["TopMetal1", 735.87, 1050.00], ["TopMetal1", 735.87, 1150.00],
-    ["TopMetal1", 815.31, 50.00], ["TopMetal1", 815.31, 150.00], ["TopMetal1", 815.31, 250.00], ["TopMetal1", 815.31, 350.00],
-    ["TopMetal1", 815.31, 450.00], ["TopMetal1", 815.31, 550.00], ["TopMetal1", 815.31, 650.00], ["TopMetal1", 815.31, 750.00],
-    ["TopMetal1", 815.31, 850.00], ["TopMetal1", 815.31, 950.00], ["TopMetal1", 815.31, 1050.00], ["TopMetal1", 815.31, 1150.00],
-    ["TopMetal1", 894.75, 50.00], ["TopMetal1", 894.75, 150.00], ["TopMetal1", 894.75, 250.00], ["TopMetal1", 894.75, 350.00],
-    ["TopMetal1", 894.75, 450.00], ["TopMetal1", 894.75, 550.00], ["TopMetal1", 894.75, 650.00], ["TopMetal1", 894.75, 750.00],
-    ["TopMetal1", 894.75, 850.00], ["TopMetal1", 894.75, 950.00], ["TopMetal1", 894.75, 1050.00], ["TopMetal1", 894.75, 1150.00],
-    ["TopMetal1", 974.18, 50.00], ["TopMetal1", 974.18, 150.00], ["TopMetal1", 974.18, 250.00], ["TopMetal1", 974.18, 350.00],
-    ["TopMetal1", 974.18, 450.00], ["TopMetal1", 974.18, 550.00], ["TopMetal1", 974.18, 650.00], ["TopMetal1", 974.18, 750.00],
-    ["TopMetal1", 974.18, 850.00], ["TopMetal1", 974.18, 950.00], ["TopMetal1", 974.18, 1050.00], ["TopMetal1", 974.18, 1150.00],
-    ["TopMetal1", 1053.62, 50.00], ["TopMetal1", 1053.62, 150.00], ["TopMetal1", 1053.62, 250.00], ["TopMetal1", 1053.62, 350.00],
-    ["TopMetal1", 1053.62, 450.00], ["TopMetal1", 1053.62, 550.00], ["TopMetal1", 1053.62, 650.00], ["TopMetal1", 1053.62, 750.00],
-    ["TopMetal1", 1053.62, 850.00], ["TopMetal1", 1053.62, 950.00], ["TopMetal1", 1053.62, 1050.00], ["TopMetal1", 1053.62, 1150.00],
-    ["TopMetal1", 1133.05, 50.00], ["TopMetal1", 1133.05, 150.00], ["TopMetal1", 1133.05, 250.00], ["TopMetal1", 1133.05, 350.00],
-    ["TopMetal1", 1133.05, 450.00], ["TopMetal1", 1133.05, 550.00], ["TopMetal1", 1133.05, 650.00], ["TopMetal1", 1133.05, 750.00],
-    ["TopMetal1", 1133.05, 850.00], ["TopMetal1", 1133.05, 950.00], ["TopMetal1", 1133.05, 1050.00], ["TopMetal1", 1133.05, 1150.00],
-    ["TopMetal1", 1212.49, 50.00], ["TopMetal1", 1212.49, 150.00], ["TopMetal1", 1212.49, 250.00], ["TopMetal1", 1212.49, 350.00],
-    ["TopMetal1", 1212.49, 450.00], ["TopMetal1", 1212.49, 550.00], ["TopMetal1", 1212.49, 650.00], ["TopMetal1", 1212.49, 750.00],
-    ["TopMetal1", 1212.49, 850.00], ["TopMetal1", 1212.49, 950.00], ["TopMetal1", 1212.49, 1050.00], ["TopMetal1", 1212.49, 1150.00],
-    ["TopMetal1", 1291.93, 50.00], ["TopMetal1", 1291.93, 150.00], ["TopMetal1", 1291.93, 250.00], ["TopMetal1", 1291.93, 350.00],
-    ["TopMetal1", 1291.93, 450.00], ["TopMetal1", 1291.93, 550.00], ["TopMetal1", 1291.93, 650.00], ["TopMetal1", 1291.93, 750.00],
-    ["TopMetal1", 1291.93, 850.00], ["TopMetal1", 1291.93, 950.00], ["TopMetal1", 1291.93, 1050.00], ["TopMetal1", 1291.93, 1150.00],
-    ["TopMetal1", 1371.36, 50.00], ["TopMetal1", 1371.36, 150.00], ["TopMetal1", 1371.36, 250.00], ["TopMetal1", 1371.36, 350.00],
-    ["TopMetal1", 1371.36, 450.00], ["TopMetal1", 1371.36, 550.00], ["TopMetal1", 1371.36, 650.00], ["TopMetal1", 1371.36, 750.00],
-    ["TopMetal1", 1371.36, 850.00], ["TopMetal1", 1371.36, 950.00], ["TopMetal1", 1371.36, 1050.00], ["TopMetal1", 1371.36, 1150.00],
-    ["TopMetal1", 1427.73, 50.00], ["TopMetal1", 1427.73, 150.00], ["TopMetal1", 1427.73, 250.00], ["TopMetal1", 1427.73, 350.00],
-    ["TopMetal1", 1427.73, 450.00], ["TopMetal1", 1427.73, 550.00], ["TopMetal1", 1427.73, 650.00], ["TopMetal1", 1427.73, 750.00],
-    ["TopMetal1", 1427.73, 850.00], ["TopMetal1", 1427.73, 950.00], ["TopMetal1", 1427.73, 1050.00], ["TopMetal1", 1427.73, 1150.00],
-    ["TopMetal1", 1472.93, 50.00], ["TopMetal1", 1472.93, 150.00], ["TopMetal1", 1472.93, 250.00], ["TopMetal1", 1472.93, 350.00],
-    ["TopMetal1", 1472.93, 450.00], ["TopMetal1", 1472.93, 550.00], ["TopMetal1", 1472.93, 650.00], ["TopMetal1", 1472.93, 750.00],
-    ["TopMetal1", 1472.93, 850.00], ["TopMetal1", 1472.93, 950.00], ["TopMetal1", 1472.93, 1050.00], ["TopMetal1", 1472.93, 1150.00],
-    ["TopMetal1", 1511.42, 50.00], ["TopMetal1", 1511.42, 150.00], ["TopMetal1", 1511.42, 250.00], ["TopMetal1", 1511.42, 350.00],
-    ["TopMetal1", 1511.42, 450.00], ["TopMetal1", 1511.42, 550.00], ["TopMetal1", 1511.42, 650.00], ["TopMetal1", 1511.42, 750.00],
-    ["TopMetal1", 1511.42, 850.00], ["TopMetal1", 1511.42, 950.00], ["TopMetal1", 1511.42, 1050.00], ["TopMetal1", 1511.42, 1150.00],
-    ["TopMetal1", 1552.31, 50.00], ["TopMetal1", 1552.31, 150.00], ["TopMetal1", 1552.31, 250.00], ["TopMetal1", 1552.31, 350.00],
-    ["TopMetal1", 1552.31, 450.00], ["TopMetal1", 1552.31, 550.00], ["TopMetal1", 1552.31, 650.00], ["TopMetal1", 1552.31, 750.00],
-    ["TopMetal1", 1552.31, 850.00], ["TopMetal1", 1552.31, 950.00], ["TopMetal1", 1552.31, 1050.00], ["TopMetal1", 1552.31, 1150.00],
-    ["TopMetal1", 1597.51, 50.00], ["TopMetal1", 1597.51, 150.00], ["TopMetal1", 1597.51, 250.00], ["TopMetal1", 1597.51, 350.00],
-    ["TopMetal1", 1597.51, 450.00], ["TopMetal1", 1597.51, 550.00], ["TopMetal1", 1597.51, 650.00], ["TopMetal1", 1597.51, 750.00],
-    ["TopMetal1", 1597.51, 850.00], ["TopMetal1", 1597.51, 950.00], ["TopMetal1", 1597.51, 1050.00], ["TopMetal1", 1597.51, 1150.00],
-    ["TopMetal1", 1620.86, 50.00], ["TopMetal1", 1620.86, 150.00], ["TopMetal1", 1620.86, 250.00], ["TopMetal1", 1620.86, 350.00],
-    ["TopMetal1", 1620.86, 450.00], ["TopMetal1", 1620.86, 550.00], ["TopMetal1", 1620.86, 650.00], ["TopMetal1", 1620.86, 750.00],
-    ["TopMetal1", 1620.86, 850.00], ["TopMetal1", 1620.86, 950.00], ["TopMetal1", 1620.86, 1050.00], ["TopMetal1", 1620.86, 1150.00],
-    ["TopMetal1", 1646.61, 50.00], ["TopMetal1", 1646.61, 150.00], ["TopMetal1", 1646.61, 250.00], ["TopMetal1", 1646.61, 350.00],
-    ["TopMetal1", 1646.61, 450.00], ["TopMetal1", 1646.61, 550.00], ["TopMetal1", 1646.61, 650.00], ["TopMetal1", 1646.61, 750.00],
-    ["TopMetal1", 1646.61, 850.00], ["TopMetal1", 1646.61, 950.00], ["TopMetal1", 1646.61, 1050.00], ["TopMetal1", 1646.61, 1150.00],
-    ["TopMetal1", 1691.81, 50.00], ["TopMetal1", 1691.81, 150.00], ["TopMetal1", 1691.81, 250.00], ["TopMetal1", 1691.81, 350.00],
-    ["TopMetal1", 1691.81, 450.00], ["TopMetal1", 1691.81, 550.00], ["TopMetal1", 1691.81, 650.00], ["TopMetal1", 1691.81, 750.00],
-    ["TopMetal1", 1691.81, 850.00], ["TopMetal1", 1691.81, 950.00], ["TopMetal1", 1691.81, 1050.00], ["TopMetal1", 1691.81, 1150.00],
-    ["TopMetal1", 1730.30, 50.00], ["TopMetal1", 1730.30, 150.00], ["TopMetal1", 1730.30, 250.00], ["TopMetal1", 1730.30, 350.00],
-    ["TopMetal1", 1730.30, 450.00], ["TopMetal1", 1730.30, 550.00], ["TopMetal1", 1730.30, 650.00], ["TopMetal1", 1730.30, 750.00],
-    ["TopMetal1", 1730.30, 850.00], ["TopMetal1", 1730.30, 950.00], ["TopMetal1", 1730.30, 1050.00], ["TopMetal1", 1730.30, 1150.00],
-    ["TopMetal1", 1771.19, 50.00], ["TopMetal1", 1771.19, 150.00], ["TopMetal1", 1771.19, 250.00], ["TopMetal1", 1771.19, 350.00],
-    ["TopMetal1", 1771.19, 450.00], ["TopMetal1", 1771.19, 550.00], ["TopMetal1", 1771.19, 650.00], ["TopMetal1", 1771.19, 750.00],
-    ["TopMetal1", 1771.19, 850.00], ["TopMetal1", 1771.19, 950.00], ["TopMetal1", 1771.19, 1050.00], ["TopMetal1", 1771.19, 1150.00],
-    ["TopMetal1", 1816.39, 50.00], ["TopMetal1", 1816.39, 150.00], ["TopMetal1", 1816.39, 250.00], ["TopMetal1", 1816.39, 350.00],
-    ["TopMetal1", 1816.39, 450.00], ["TopMetal1", 1816.39, 550.00], ["TopMetal1", 1816.39, 650.00], ["TopMetal1", 1816.39, 750.00],
-    ["TopMetal1", 1816.39, 850.00], ["TopMetal1", 1816.39, 950.00], ["TopMetal1", 1816.39, 1050.00], ["TopMetal1", 1816.39, 1150.00],
-    ["TopMetal1", 1847.78, 50.00], ["TopMetal1", 1847.78, 150.00], ["TopMetal1", 1847.78, 250.00], ["TopMetal1", 1847.78, 350.00],
-    ["TopMetal1", 1847.78, 450.00], ["TopMetal1", 1847.78, 550.00], ["TopMetal1", 1847.78, 650.00], ["TopMetal1", 1847.78, 750.00],
-    ["TopMetal1", 1847.78, 850.00], ["TopMetal1", 1847.78, 950.00], ["TopMetal1", 1847.78, 1050.00], ["TopMetal1", 1847.78, 1150.00],
+    ["TopMetal1", 44.22, 50.00], ["TopMetal1", 44.22, 150.00], ["TopMetal1", 44.22, 250.00], ["TopMetal1", 44.22, 350.00],
+    ["TopMetal1", 44.22, 450.00], ["TopMetal1", 44.22, 550.00], ["TopMetal1", 44.22, 650.00], ["TopMetal1", 44.22, 750.00],
+    ["TopMetal1", 44.22, 850.00], ["TopMetal1", 44.22, 950.00], ["TopMetal1", 44.22, 1050.00], ["TopMetal1", 128.58, 50.00],
+    ["TopMetal1", 128.58, 150.00], ["TopMetal1", 128.58, 250.00], ["TopMetal1", 128.58, 350.00], ["TopMetal1", 128.58, 450.00],
+    ["TopMetal1", 128.58, 550.00], ["TopMetal1", 128.58, 650.00], ["TopMetal1", 128.58, 750.00], ["TopMetal1", 128.58, 850.00],
+    ["TopMetal1", 128.58, 950.00], ["TopMetal1", 128.58, 1050.00], ["TopMetal1", 212.94, 50.00], ["TopMetal1", 212.94, 150.00],
+    ["TopMetal1", 212.94, 250.00], ["TopMetal1", 212.94, 350.00], ["TopMetal1", 212.94, 450.00], ["TopMetal1", 212.94, 550.00],
+    ["TopMetal1", 212.94, 650.00], ["TopMetal1", 212.94, 750.00], ["TopMetal1", 212.94, 850.00], ["TopMetal1", 212.94, 950.00],
+    ["TopMetal1", 212.94, 1050.00], ["TopMetal1", 297.30, 50.00], ["TopMetal1", 297.30, 150.00], ["TopMetal1", 297.30, 250.00],
+    ["TopMetal1", 297.30, 350.00], ["TopMetal1", 297.30, 450.00], ["TopMetal1", 297.30, 550.00], ["TopMetal1", 297.30, 650.00],
+    ["TopMetal1", 297.30, 750.00], ["TopMetal1", 297.30, 850.00], ["TopMetal1", 297.30, 950.00], ["TopMetal1", 297.30, 1050.00],
+    ["TopMetal1", 381.66, 50.00], ["TopMetal1", 381.66, 150.00], ["TopMetal1", 381.66, 250.00], ["TopMetal1", 381.66, 350.00],
+    ["TopMetal1", 381.66, 450.00], ["TopMetal1", 381.66, 550.00], ["TopMetal1", 381.66, 650.00], ["TopMetal1", 381.66, 750.00],
+    ["TopMetal1", 381.66, 850.00], ["TopMetal1", 381.66, 950.00], ["TopMetal1", 381.66, 1050.00], ["TopMetal1", 466.02, 50.00],
+    ["TopMetal1", 466.02, 150.00], ["TopMetal1", 466.02, 250.00], ["TopMetal1", 466.02, 350.00], ["TopMetal1", 466.02, 450.00],
+    ["TopMetal1", 466.02, 550.00], ["TopMetal1", 466.02, 650.00], ["TopMetal1", 466.02, 750.00], ["TopMetal1", 466.02, 850.00],
+    ["TopMetal1", 466.02, 950.00], ["TopMetal1", 466.02, 1050.00], ["TopMetal1", 525.11, 50.00], ["TopMetal1", 525.11, 150.00],
+    ["TopMetal1", 525.11, 250.00], ["TopMetal1", 525.11, 350.00], ["TopMetal1", 525.11, 450.00], ["TopMetal1", 525.11, 550.00],
+    ["TopMetal1", 525.11, 650.00], ["TopMetal1", 525.11, 750.00], ["TopMetal1", 525.11, 850.00], ["TopMetal1", 525.11, 950.00],
+    ["TopMetal1", 525.11, 1050.00], ["TopMetal1", 570.31, 50.00], ["TopMetal1", 570.31, 150.00], ["TopMetal1", 570.31, 250.00],
+    ["TopMetal1", 570.31, 350.00], ["TopMetal1", 570.31, 450.00], ["TopMetal1", 570.31, 550.00], ["TopMetal1", 570.31, 650.00],
+    ["TopMetal1", 570.31, 750.00], ["TopMetal1", 570.31, 850.00], ["TopMetal1", 570.31, 950.00], ["TopMetal1", 570.31, 1050.00],
+    ["TopMetal1", 625.09, 50.00], ["TopMetal1", 625.09, 150.00], ["TopMetal1", 625.09, 250.00], ["TopMetal1", 625.09, 350.00],
+    ["TopMetal1", 625.09, 450.00], ["TopMetal1", 625.09, 550.00], ["TopMetal1", 625.09, 650.00], ["TopMetal1", 625.09, 750.00],
+    ["TopMetal1", 625.09, 850.00], ["TopMetal1", 625.09, 950.00], ["TopMetal1", 625.09, 1050.00], ["TopMetal1", 706.15, 50.00],
+    ["TopMetal1", 706.15, 150.00], ["TopMetal1", 706.15, 250.00], ["TopMetal1", 706.15, 350.00], ["TopMetal1", 706.15, 450.00],
+    ["TopMetal1", 706.15, 550.00], ["TopMetal1", 706.15, 650.00], ["TopMetal1", 706.15, 750.00], ["TopMetal1", 706.15, 850.00],
+    ["TopMetal1", 706.15, 950.00], ["TopMetal1", 706.15, 1050.00], ["TopMetal1", 787.22, 50.00], ["TopMetal1", 787.22, 150.00],
+    ["TopMetal1", 787.22, 250.00], ["TopMetal1", 787.22, 350.00], ["TopMetal1", 787.22, 450.00], ["TopMetal1", 787.22, 550.00],
+    ["TopMetal1", 787.22, 650.00], ["TopMetal1", 787.22, 750.00], ["TopMetal1", 787.22, 850.00], ["TopMetal1", 787.22, 950.00],
+    ["TopMetal1", 787.22, 1050.00], ["TopMetal1", 868.28, 50.00], ["TopMetal1", 868.28, 150.00], ["TopMetal1", 868.28, 250.00],
+    ["TopMetal1", 868.28, 350.00], ["TopMetal1", 868.28, 450.00], ["TopMetal1", 868.28, 550.00], ["TopMetal1", 868.28, 650.00],
+    ["TopMetal1", 868.28, 750.00], ["TopMetal1", 868.28, 850.00], ["TopMetal1", 868.28, 950.00], ["TopMetal1", 868.28, 1050.00],
+    ["TopMetal1", 949.34, 50.00], ["TopMetal1", 949.34, 150.00], ["TopMetal1", 949.34, 250.00], ["TopMetal1", 949.34, 350.00],
+    ["TopMetal1", 949.34, 450.00], ["TopMetal1", 949.34, 550.00], ["TopMetal1", 949.34, 650.00], ["TopMetal1", 949.34, 750.00],
+    ["TopMetal1", 949.34, 850.00], ["TopMetal1", 949.34, 950.00], ["TopMetal1", 949.34, 1050.00], ["TopMetal1", 1030.40, 50.00],
+    ["TopMetal1", 1030.40, 150.00], ["TopMetal1", 1030.40, 250.00], ["TopMetal1", 1030.40, 350.00], ["TopMetal1", 1030.40, 450.00],
+    ["TopMetal1", 1030.40, 550.00], ["TopMetal1", 1030.40, 650.00], ["TopMetal1", 1030.40, 750.00], ["TopMetal1", 1030.40, 850.00],
+    ["TopMetal1", 1030.40, 950.00], ["TopMetal1", 1030.40, 1050.00], ["TopMetal1", 1111.46, 50.00], ["TopMetal1", 1111.46, 150.00],
+    ["TopMetal1", 1111.46, 250.00], ["TopMetal1", 1111.46, 350.00], ["TopMetal1", 1111.46, 450.00], ["TopMetal1", 1111.46, 550.00],
+    ["TopMetal1", 1111.46, 650.00], ["TopMetal1", 1111.46, 750.00], ["TopMetal1", 1111.46, 850.00], ["TopMetal1", 1111.46, 950.00],
+    ["TopMetal1", 1111.46, 1050.00], ["TopMetal1", 1192.53, 50.00], ["TopMetal1", 1192.53, 150.00], ["TopMetal1", 1192.53, 250.00],
+    ["TopMetal1", 1192.53, 350.00], ["TopMetal1", 1192.53, 450.00], ["TopMetal1", 1192.53, 550.00], ["TopMetal1", 1192.53, 650.00],
+    ["TopMetal1", 1192.53, 750.00], ["TopMetal1", 1192.53, 850.00], ["TopMetal1", 1192.53, 950.00], ["TopMetal1", 1192.53, 1050.00],
+    ["TopMetal1", 1273.59, 50.00], ["TopMetal1", 1273.59, 150.00], ["TopMetal1", 1273.59, 250.00], ["TopMetal1", 1273.59, 350.00],
+    ["TopMetal1", 1273.59, 450.00], ["TopMetal1", 1273.59, 550.00], ["TopMetal1", 1273.59, 650.00], ["TopMetal1", 1273.59, 750.00],
+    ["TopMetal1", 1273.59, 850.00], ["TopMetal1", 1273.59, 950.00], ["TopMetal1", 1273.59, 1050.00], ["TopMetal1", 1330.77, 50.00],
+    ["TopMetal1", 1330.77, 150.00], ["TopMetal1", 1330.77, 250.00], ["TopMetal1", 1330.77, 350.00], ["TopMetal1", 1330.77, 450.00],
+    ["TopMetal1", 1330.77, 550.00], ["TopMetal1", 1330.77, 650.00], ["TopMetal1", 1330.77, 750.00], ["TopMetal1", 1330.77, 850.00],
+    ["TopMetal1", 1330.77, 950.00], ["TopMetal1", 1330.77, 1050.00], ["TopMetal1", 1375.97, 50.00], ["TopMetal1", 1375.97, 150.00],
+    ["TopMetal1", 1375.97, 250.00], ["TopMetal1", 1375.97, 350.00], ["TopMetal1", 1375.97, 450.00], ["TopMetal1", 1375.97, 550.00],
+    ["TopMetal1", 1375.97, 650.00], ["TopMetal1", 1375.97, 750.00], ["TopMetal1", 1375.97, 850.00], ["TopMetal1", 1375.97, 950.00],
+    ["TopMetal1", 1375.97, 1050.00], ["TopMetal1", 1414.46, 50.00], ["TopMetal1", 1414.46, 150.00], ["TopMetal1", 1414.46, 250.00],
+    ["TopMetal1", 1414.46, 350.00], ["TopMetal1", 1414.46, 450.00], ["TopMetal1", 1414.46, 550.00], ["TopMetal1", 1414.46, 650.00],
+    ["TopMetal1", 1414.46, 750.00], ["TopMetal1", 1414.46, 850.00], ["TopMetal1", 1414.46, 950.00], ["TopMetal1", 1414.46, 1050.00],
+    ["TopMetal1", 1455.35, 50.00], ["TopMetal1", 1455.35, 150.00], ["TopMetal1", 1455.35, 250.00], ["TopMetal1", 1455.35, 350.00],
+    ["TopMetal1", 1455.35, 450.00], ["TopMetal1", 1455.35, 550.00], ["TopMetal1", 1455.35, 650.00], ["TopMetal1", 1455.35, 750.00],
+    ["TopMetal1", 1455.35, 850.00], ["TopMetal1", 1455.35, 950.00], ["TopMetal1", 1455.35, 1050.00], ["TopMetal1", 1500.55, 50.00],
+    ["TopMetal1", 1500.55, 150.00], ["TopMetal1", 1500.55, 250.00], ["TopMetal1", 1500.55, 350.00], ["TopMetal1", 1500.55, 450.00],
+    ["TopMetal1", 1500.55, 550.00], ["TopMetal1", 1500.55, 650.00], ["TopMetal1", 1500.55, 750.00], ["TopMetal1", 1500.55, 850.00],
+    ["TopMetal1", 1500.55, 950.00], ["TopMetal1", 1500.55, 1050.00], ["TopMetal1", 1523.90, 50.00], ["TopMetal1", 1523.90, 150.00],
+    ["TopMetal1", 1523.90, 250.00], ["TopMetal1", 1523.90, 350.00], ["TopMetal1", 1523.90, 450.00], ["TopMetal1", 1523.90, 550.00],
+    ["TopMetal1", 1523.90, 650.00], ["TopMetal1", 1523.90, 750.00], ["TopMetal1", 1523.90, 850.00], ["TopMetal1", 1523.90, 950.00],
+    ["TopMetal1", 1523.90, 1050.00], ["TopMetal1", 1549.65, 50.00], ["TopMetal1", 1549.65, 150.00], ["TopMetal1", 1549.65, 250.00],
+    ["TopMetal1", 1549.65, 350.00], ["TopMetal1", 1549.65, 450.00], ["TopMetal1", 1549.65, 550.00], ["TopMetal1", 1549.65, 650.00],
+    ["TopMetal1", 1549.65, 750.00], ["TopMetal1", 1549.65, 850.00], ["TopMetal1", 1549.65, 950.00], ["TopMetal1", 1549.65, 1050.00],
+    ["TopMetal1", 1594.85, 50.00], ["TopMetal1", 1594.85, 150.00], ["TopMetal1", 1594.85, 250.00], ["TopMetal1", 1594.85, 350.00],
+    ["TopMetal1", 1594.85, 450.00], ["TopMetal1", 1594.85, 550.00], ["TopMetal1", 1594.85, 650.00], ["TopMetal1", 1594.85, 750.00],
+    ["TopMetal1", 1594.85, 850.00], ["TopMetal1", 1594.85, 950.00], ["TopMetal1", 1594.85, 1050.00], ["TopMetal1", 1633.34, 50.00],
+    ["TopMetal1", 1633.34, 150.00], ["TopMetal1", 1633.34, 250.00], ["TopMetal1", 1633.34, 350.00], ["TopMetal1", 1633.34, 450.00],
+    ["TopMetal1", 1633.34, 550.00], ["TopMetal1", 1633.34, 650.00], ["TopMetal1", 1633.34, 750.00], ["TopMetal1", 1633.34, 850.00],
+    ["TopMetal1", 1633.34, 950.00], ["TopMetal1", 1633.34, 1050.00], ["TopMetal1", 1674.23, 50.00], ["TopMetal1", 1674.23, 150.00],
+    ["TopMetal1", 1674.23, 250.00], ["TopMetal1", 1674.23, 350.00], ["TopMetal1", 1674.23, 450.00], ["TopMetal1", 1674.23, 550.00],
+    ["TopMetal1", 1674.23, 650.00], ["TopMetal1", 1674.23, 750.00], ["TopMetal1", 1674.23, 850.00], ["TopMetal1", 1674.23, 950.00],
+    ["TopMetal1", 1674.23, 1050.00], ["TopMetal1", 1719.43, 50.00], ["TopMetal1", 1719.43, 150.00], ["TopMetal1", 1719.43, 250.00],
+    ["TopMetal1", 1719.43, 350.00], ["TopMetal1", 1719.43, 450.00], ["TopMetal1", 1719.43, 550.00], ["TopMetal1", 1719.43, 650.00],
+    ["TopMetal1", 1719.43, 750.00], ["TopMetal1", 1719.43, 850.00], ["TopMetal1", 1719.43, 950.00], ["TopMetal1", 1719.43, 1050.00],
+    ["TopMetal1", 1750.82, 50.00], ["TopMetal1", 1750.82, 150.00], ["TopMetal1", 1750.82, 250.00], ["TopMetal1", 1750.82, 350.00],
+    ["TopMetal1", 1750.82, 450.00], ["TopMetal1", 1750.82, 550.00], ["TopMetal1", 1750.82, 650.00], ["TopMetal1", 1750.82, 750.00],
+    ["TopMetal1", 1750.82, 850.00], ["TopMetal1", 1750.82, 950.00], ["TopMetal1", 1750.82, 1050.00],
 ]
 sources.VSS = [
-    ["TopMetal1", 45.69, 100.00], ["TopMetal1", 45.69, 200.00], ["TopMetal1", 45.69, 300.00], ["TopMetal1", 45.69, 400.00],
-    ["TopMetal1", 45.69, 500.00], ["TopMetal1", 45.69, 600.00], ["TopMetal1", 45.69, 700.00], ["TopMetal1", 45.69, 800.00],
-    ["TopMetal1", 45.69, 900.00], ["TopMetal1", 45.69, 1000.00], ["TopMetal1", 45.69, 1100.00], ["TopMetal1", 122.59, 100.00],
-    ["TopMetal1", 122.59, 200.00], ["TopMetal1", 122.59, 300.00], ["TopMetal1", 122.59, 400.00], ["TopMetal1", 122.59, 500.00],
-    ["TopMetal1", 122.59, 600.00], ["TopMetal1", 122.59, 700.00], ["TopMetal1", 122.59, 800.00], ["TopMetal1", 122.59, 900.00],
-    ["TopMetal1", 122.59, 1000.00], ["TopMetal1", 122.59, 1100.00], ["TopMetal1", 199.50, 100.00], ["TopMetal1", 199.50, 200.00],
-    ["TopMetal1", 199.50, 300.00], ["TopMetal1", 199.50, 400.00], ["TopMetal1", 199.50, 500.00], ["TopMetal1", 199.50, 600.00],
-    ["TopMetal1", 199.50, 700.00], ["TopMetal1", 199.50, 800.00], ["TopMetal1", 199.50, 900.00], ["TopMetal1", 199.50, 1000.00],
-    ["TopMetal1", 199.50, 1100.00], ["TopMetal1", 276.40, 100.00], ["TopMetal1", 276.40, 200.00], ["TopMetal1", 276.40, 300.00],
-    ["TopMetal1", 276.40, 400.00], ["TopMetal1", 276.40, 500.00], ["TopMetal1", 276.40, 600.00], ["TopMetal1", 276.40, 700.00],
-    ["TopMetal1", 276.40, 800.00], ["TopMetal1", 276.40, 900.00], ["TopMetal1", 276.40, 1000.00], ["TopMetal1", 276.40, 1100.00],
-    ["TopMetal1", 353.30, 100.00], ["TopMetal1", 353.30, 200.00], ["TopMetal1", 353.30, 300.00], ["TopMetal1", 353.30, 400.00],
-    ["TopMetal1", 353.30, 500.00], ["TopMetal1", 353.30, 600.00], ["TopMetal1", 353.30, 700.00], ["TopMetal1", 353.30, 800.00],
-    ["TopMetal1", 353.30, 900.00], ["TopMetal1", 353.30, 1000.00], ["TopMetal1", 353.30, 1100.00], ["TopMetal1", 430.21, 100.00],
-    ["TopMetal1", 430.21, 200.00], ["TopMetal1", 430.21, 300.00], ["TopMetal1", 430.21, 400.00], ["TopMetal1", 430.21, 500.00],
-    ["TopMetal1", 430.21, 600.00], ["TopMetal1", 430.21, 700.00], ["TopMetal1", 430.21, 800.00], ["TopMetal1", 430.21, 900.00],
-    ["TopMetal1", 430.21, 1000.00], ["TopMetal1", 430.21, 1100.00], ["TopMetal1", 487.72, 100.00], ["TopMetal1", 487.72, 200.00],
-    ["TopMetal1", 487.72, 300.00], ["TopMetal1", 487.72, 400.00], ["TopMetal1", 487.72, 500.00], ["TopMetal1", 487.72, 600.00],
-    ["TopMetal1", 487.72, 700.00], ["TopMetal1", 487.72, 800.00], ["TopMetal1", 487.72, 900.00], ["TopMetal1", 487.72, 1000.00],
-    ["TopMetal1", 487.72, 1100.00], ["TopMetal1", 507.11, 100.00], ["TopMetal1", 507.11, 200.00], ["TopMetal1", 507.11, 300.00],
-    ["TopMetal1", 507.11, 400.00], ["TopMetal1", 507.11, 500.00], ["TopMetal1", 507.11, 600.00], ["TopMetal1", 507.11, 700.00],
-    ["TopMetal1", 507.11, 800.00], ["TopMetal1", 507.11, 900.00], ["TopMetal1", 507.11, 1000.00], ["TopMetal1", 507.11, 1100.00],
-    ["TopMetal1", 576.68, 100.00], ["TopMetal1", 576.68, 200.00], ["TopMetal1", 576.68, 300.00], ["TopMetal1", 576.68, 400.00],
-    ["TopMetal1", 576.68, 500.00], ["TopMetal1", 576.68, 600.00], ["TopMetal1", 576.68, 700.00], ["TopMetal1", 576.68, 800.00],
-    ["TopMetal1", 576.68, 900.00], ["TopMetal1", 576.68, 1000.00], ["TopMetal1", 576.68, 1100.00], ["TopMetal1", 661.64, 100.00],
-    ["TopMetal1", 661.64, 200.00], ["TopMetal1", 661.64, 300.00], ["TopMetal1", 661.64, 400.00], ["TopMetal1", 661.64, 500.00],
-    ["TopMetal1", 661.64, 600.00], ["TopMetal1", 661.64, 700.00], ["TopMetal1", 661.64, 800.00], ["TopMetal1", 661.64, 900.00],
-    ["TopMetal1", 661.64, 1000.00], ["TopMetal1", 661.64, 1100.00], ["TopMetal1", 741.07, 100.00], ["TopMetal1", 741.07, 200.00],
-    ["TopMetal1", 741.07, 300.00], ["TopMetal1", 741.07, 400.00], ["TopMetal1", 741.07, 500.00], ["TopMetal1", 741.07, 600.00],
-    ["TopMetal1", 741.07, 700.00], ["TopMetal1", 741.07, 800.00], ["TopMetal1", 741.07, 900.00], ["TopMetal1", 741.07, 1000.00],
-    ["TopMetal1", 741.07, 1100.00], ["TopMetal1", 820.51, 100.00], ["TopMetal1", 820.51, 200.00], ["TopMetal1", 820.51, 300.00],
-    ["TopMetal1", 820.51, 400.00], ["TopMetal1", 820.51, 500.00], ["TopMetal1", 820.51, 600.00], ["TopMetal1", 820.51, 700.00],
-    ["TopMetal1", 820.51, 800.00], ["TopMetal1", 820.51, 900.00], ["TopMetal1", 820.51, 1000.00], ["TopMetal1", 820.51, 1100.00],
-    ["TopMetal1", 899.95, 100.00], ["TopMetal1", 899.95, 200.00], ["TopMetal1", 899.95, 300.00], ["TopMetal1", 899.95, 400.00],
-    ["TopMetal1", 899.95, 500.00], ["TopMetal1", 899.95, 600.00], ["TopMetal1", 899.95, 700.00], ["TopMetal1", 899.95, 800.00],
-    ["TopMetal1", 899.95, 900.00], ["TopMetal1", 899.95, 1000.00], ["TopMetal1", 899.95, 1100.00], ["TopMetal1", 979.38, 100.00],
-    ["TopMetal1", 979.38, 200.00], ["TopMetal1", 979.38, 300.00], ["TopMetal1", 979.38, 400.00], ["TopMetal1", 979.38, 500.00],
-    ["TopMetal1", 979.38, 600.00], ["TopMetal1", 979.38, 700.00], ["TopMetal1", 979.38, 800.00], ["TopMetal1", 979.38, 900.00],
-    ["TopMetal1", 979.38, 1000.00], ["TopMetal1", 979.38, 1100.00], ["TopMetal1", 1058.82, 100.00], ["TopMetal1", 1058.82, 200.00],
-    ["TopMetal1", 1058.82, 300.00], ["TopMetal1", 1058.82, 400.00], ["TopMetal1", 1058.82, 500.00], ["TopMetal1", 1058.82, 600.00],
-    ["TopMetal1", 1058.82, 700.00], ["TopMetal1", 1058.82, 800.00], ["TopMetal1", 1058.82, 900.00], ["TopMetal1", 1058.82, 1000.00],
-    ["TopMetal1", 1058.82, 1100.00], ["TopMetal1", 1138.25, 100.00], ["TopMetal1", 1138.25, 200.00], ["TopMetal1", 1138.25, 300.00],
-    ["TopMetal1", 1138.25, 400.00], ["TopMetal1", 1138.25, 500.00], ["TopMetal1", 1138.25, 600.00], ["TopMetal1", 1138.25, 700.00],
-    ["TopMetal1", 1138.25, 800.00], ["TopMetal1", 1138.25, 900.00], ["TopMetal1", 1138.25, 1000.00], ["TopMetal1", 1138.25, 1100.00],
-    ["TopMetal1", 1217.69, 100.00], ["TopMetal1", 1217.69, 200.00], ["TopMetal1", 1217.69, 300.00], ["TopMetal1", 1217.69, 400.00],
-    ["TopMetal1", 1217.69, 500.00], ["TopMetal1", 1217.69, 600.00], ["TopMetal1", 1217.69, 700.00], ["TopMetal1", 1217.69, 800.00],
-    ["TopMetal1", 1217.69, 900.00], ["TopMetal1", 1217.69, 1000.00], ["TopMetal1", 1217.69, 1100.00], ["TopMetal1", 1297.13, 100.00],
-    ["TopMetal1", 1297.13, 200.00], ["TopMetal1", 1297.13, 300.00], ["TopMetal1", 1297.13, 400.00], ["TopMetal1", 1297.13, 500.00],
-    ["TopMetal1", 1297.13, 600.00], ["TopMetal1", 1297.13, 700.00], ["TopMetal1", 1297.13, 800.00], ["TopMetal1", 1297.13, 900.00],
-    ["TopMetal1", 1297.13, 1000.00], ["TopMetal1", 1297.13, 1100.00], ["TopMetal1", 1376.56, 100.00], ["TopMetal1", 1376.56, 200.00],
-    ["TopMetal1", 1376.56, 300.00], ["TopMetal1", 1376.56, 400.00], ["TopMetal1", 1376.56, 500.00], ["TopMetal1", 1376.56, 600.00],
-    ["TopMetal1", 1376.56, 700.00], ["TopMetal1", 1376.56, 800.00], ["TopMetal1", 1376.56, 900.00], ["TopMetal1", 1376.56, 1000.00],
-    ["TopMetal1", 1376.56, 1100.00], ["TopMetal1", 1453.52, 100.00], ["TopMetal1", 1453.52, 200.00], ["TopMetal1", 1453.52, 300.00],
-    ["TopMetal1", 1453.52, 400.00], ["TopMetal1", 1453.52, 500.00], ["TopMetal1", 1453.52, 600.00], ["TopMetal1", 1453.52, 700.00],
-    ["TopMetal1", 1453.52, 800.00], ["TopMetal1", 1453.52, 900.00], ["TopMetal1", 1453.52, 1000.00], ["TopMetal1", 1453.52, 1100.00],
-    ["TopMetal1", 1516.62, 100.00], ["TopMetal1", 1516.62, 200.00], ["TopMetal1", 1516.62, 300.00], ["TopMetal1", 1516.62, 400.00],
-    ["TopMetal1", 1516.62, 500.00], ["TopMetal1", 1516.62, 600.00], ["TopMetal1", 1516.62, 700.00], ["TopMetal1", 1516.62, 800.00],
-    ["TopMetal1", 1516.62, 900.00], ["TopMetal1", 1516.62, 1000.00], ["TopMetal1", 1516.62, 1100.00], ["TopMetal1", 1571.72, 100.00],
-    ["TopMetal1", 1571.72, 200.00], ["TopMetal1", 1571.72, 300.00], ["TopMetal1", 1571.72, 400.00], ["TopMetal1", 1571.72, 500.00],
-    ["TopMetal1", 1571.72, 600.00], ["TopMetal1", 1571.72, 700.00], ["TopMetal1", 1571.72, 800.00], ["TopMetal1", 1571.72, 900.00],
-    ["TopMetal1", 1571.72, 1000.00], ["TopMetal1", 1571.72, 1100.00], ["TopMetal1", 1626.06, 100.00], ["TopMetal1", 1626.06, 200.00],
-    ["TopMetal1", 1626.06, 300.00], ["TopMetal1", 1626.06, 400.00], ["TopMetal1", 1626.06, 500.00], ["TopMetal1", 1626.06, 600.00],
-    ["TopMetal1", 1626.06, 700.00], ["TopMetal1", 1626.06, 800.00], ["TopMetal1", 1626.06, 900.00], ["TopMetal1", 1626.06, 1000.00],
-    ["TopMetal1", 1626.06, 1100.00], ["TopMetal1", 1672.40, 100.00], ["TopMetal1", 1672.40, 200.00], ["TopMetal1", 1672.40, 300.00],
-    ["TopMetal1", 1672.40, 400.00], ["TopMetal1", 1672.40, 500.00], ["TopMetal1", 1672.40, 600.00], ["TopMetal1", 1672.40, 700.00],
-    ["TopMetal1", 1672.40, 800.00], ["TopMetal1", 1672.40, 900.00], ["TopMetal1", 1672.40, 1000.00], ["TopMetal1", 1672.40, 1100.00],
-    ["TopMetal1", 1735.50, 100.00], ["TopMetal1", 1735.50, 200.00], ["TopMetal1", 1735.50, 300.00], ["TopMetal1", 1735.50, 400.00],
-    ["TopMetal1", 1735.50, 500.00], ["TopMetal1", 1735.50, 600.00], ["TopMetal1", 1735.50, 700.00], ["TopMetal1", 1735.50, 800.00],
-    ["TopMetal1", 1735.50, 900.00], ["TopMetal1", 1735.50, 1000.00], ["TopMetal1", 1735.50, 1100.00], ["TopMetal1", 1790.60, 100.00],
-    ["TopMetal1", 1790.60, 200.00], ["TopMetal1", 1790.60, 300.00], ["TopMetal1", 1790.60, 400.00], ["TopMetal1", 1790.60, 500.00],
-    ["TopMetal1", 1790.60, 600.00], ["TopMetal1", 1790.60, 700.00], ["TopMetal1", 1790.60, 800.00], ["TopMetal1", 1790.60, 900.00],
-    ["TopMetal1", 1790.60, 1000.00], ["TopMetal1", 1790.60, 1100.00], ["TopMetal1", 1852.98, 100.00], ["TopMetal1", 1852.98, 200.00],
-    ["TopMetal1", 1852.98, 300.00], ["TopMetal1", 1852.98, 400.00], ["TopMetal1", 1852.98, 500.00], ["TopMetal1", 1852.98, 600.00],
-    ["TopMetal1", 1852.98, 700.00], ["TopMetal1", 1852.98, 800.00], ["TopMetal1", 1852.98, 900.00], ["TopMetal1", 1852.98, 1000.00],
-    ["TopMetal1", 1852.98, 1100.00],
+    ["TopMetal1", 49.42, 100.00], ["TopMetal1", 49.42, 200.00], ["TopMetal1", 49.42, 300.00], ["TopMetal1", 49.42, 400.00],
+    ["TopMetal1", 49.42, 500.00], ["TopMetal1", 49.42, 600.00], ["TopMetal1", 49.42, 700.00], ["TopMetal1", 49.42, 800.00],
+    ["TopMetal1", 49.42, 900.00], ["TopMetal1", 49.42, 1000.00], ["TopMetal1", 49.42, 1100.00], ["TopMetal1", 133.78, 100.00],
+    ["TopMetal1", 133.78, 200.00], ["TopMetal1", 133.78, 300.00], ["TopMetal1", 133.78, 400.00], ["TopMetal1", 133.78, 500.00],
+    ["TopMetal1", 133.78, 600.00], ["TopMetal1", 133.78, 700.00], ["TopMetal1", 133.78, 800.00], ["TopMetal1", 133.78, 900.00],
+    ["TopMetal1", 133.78, 1000.00], ["TopMetal1", 133.78, 1100.00], ["TopMetal1", 218.14, 100.00], ["TopMetal1", 218.14, 200.00],
+    ["TopMetal1", 218.14, 300.00], ["TopMetal1", 218.14, 400.00], ["TopMetal1", 218.14, 500.00], ["TopMetal1", 218.14, 600.00],
+    ["TopMetal1", 218.14, 700.00], ["TopMetal1", 218.14, 800.00], ["TopMetal1", 218.14, 900.00], ["TopMetal1", 218.14, 1000.00],
+    ["TopMetal1", 218.14, 1100.00], ["TopMetal1", 302.50, 100.00], ["TopMetal1", 302.50, 200.00], ["TopMetal1", 302.50, 300.00],
+    ["TopMetal1", 302.50, 400.00], ["TopMetal1", 302.50, 500.00], ["TopMetal1", 302.50, 600.00], ["TopMetal1", 302.50, 700.00],
+    ["TopMetal1", 302.50, 800.00], ["TopMetal1", 302.50, 900.00], ["TopMetal1", 302.50, 1000.00], ["TopMetal1", 302.50, 1100.00],
+    ["TopMetal1", 386.86, 100.00], ["TopMetal1", 386.86, 200.00], ["TopMetal1", 386.86, 300.00], ["TopMetal1", 386.86, 400.00],
+    ["TopMetal1", 386.86, 500.00], ["TopMetal1", 386.86, 600.00], ["TopMetal1", 386.86, 700.00], ["TopMetal1", 386.86, 800.00],
+    ["TopMetal1", 386.86, 900.00], ["TopMetal1", 386.86, 1000.00], ["TopMetal1", 386.86, 1100.00], ["TopMetal1", 471.22, 100.00],
+    ["TopMetal1", 471.22, 200.00], ["TopMetal1", 471.22, 300.00], ["TopMetal1", 471.22, 400.00], ["TopMetal1", 471.22, 500.00],
+    ["TopMetal1", 471.22, 600.00], ["TopMetal1", 471.22, 700.00], ["TopMetal1", 471.22, 800.00], ["TopMetal1", 471.22, 900.00],
+    ["TopMetal1", 471.22, 1000.00], ["TopMetal1", 471.22, 1100.00], ["TopMetal1", 544.52, 100.00], ["TopMetal1", 544.52, 200.00],
+    ["TopMetal1", 544.52, 300.00], ["TopMetal1", 544.52, 400.00], ["TopMetal1", 544.52, 500.00], ["TopMetal1", 544.52, 600.00],
+    ["TopMetal1", 544.52, 700.00], ["TopMetal1", 544.52, 800.00], ["TopMetal1", 544.52, 900.00], ["TopMetal1", 544.52, 1000.00],
+    ["TopMetal1", 544.52, 1100.00], ["TopMetal1", 630.29, 100.00], ["TopMetal1", 630.29, 200.00], ["TopMetal1", 630.29, 300.00],
+    ["TopMetal1", 630.29, 400.00], ["TopMetal1", 630.29, 500.00], ["TopMetal1", 630.29, 600.00], ["TopMetal1", 630.29, 700.00],
+    ["TopMetal1", 630.29, 800.00], ["TopMetal1", 630.29, 900.00], ["TopMetal1", 630.29, 1000.00], ["TopMetal1", 630.29, 1100.00],
+    ["TopMetal1", 711.35, 100.00], ["TopMetal1", 711.35, 200.00], ["TopMetal1", 711.35, 300.00], ["TopMetal1", 711.35, 400.00],
+    ["TopMetal1", 711.35, 500.00], ["TopMetal1", 711.35, 600.00], ["TopMetal1", 711.35, 700.00], ["TopMetal1", 711.35, 800.00],
+    ["TopMetal1", 711.35, 900.00], ["TopMetal1", 711.35, 1000.00], ["TopMetal1", 711.35, 1100.00], ["TopMetal1", 792.42, 100.00],
+    ["TopMetal1", 792.42, 200.00], ["TopMetal1", 792.42, 300.00], ["TopMetal1", 792.42, 400.00], ["TopMetal1", 792.42, 500.00],
+    ["TopMetal1", 792.42, 600.00], ["TopMetal1", 792.42, 700.00], ["TopMetal1", 792.42, 800.00], ["TopMetal1", 792.42, 900.00],
+    ["TopMetal1", 792.42, 1000.00], ["TopMetal1", 792.42, 1100.00], ["TopMetal1", 873.48, 100.00], ["TopMetal1", 873.48, 200.00],
+    ["TopMetal1", 873.48, 300.00], ["TopMetal1", 873.48, 400.00], ["TopMetal1", 873.48, 500.00], ["TopMetal1", 873.48, 600.00],
+    ["TopMetal1", 873.48, 700.00], ["TopMetal1", 873.48, 800.00], ["TopMetal1", 873.48, 900.00], ["TopMetal1", 873.48, 1000.00],
+    ["TopMetal1", 873.48, 1100.00], ["TopMetal1", 954.54, 100.00], ["TopMetal1", 954.54, 200.00], ["TopMetal1", 954.54, 300.00],
+    ["TopMetal1", 954.54, 400.00], ["TopMetal1", 954.54, 500.00], ["TopMetal1", 954.54, 600.00], ["TopMetal1", 954.54, 700.00],
+    ["TopMetal1", 954.54, 800.00], ["TopMetal1", 954.54, 900.00], ["TopMetal1", 954.54, 1000.00], ["TopMetal1", 954.54, 1100.00],
+    ["TopMetal1", 1035.60, 100.00], ["TopMetal1", 1035.60, 200.00], ["TopMetal1", 1035.60, 300.00], ["TopMetal1", 1035.60, 400.00],
+    ["TopMetal1", 1035.60, 500.00], ["TopMetal1", 1035.60, 600.00], ["TopMetal1", 1035.60, 700.00], ["TopMetal1", 1035.60, 800.00],
+    ["TopMetal1", 1035.60, 900.00], ["TopMetal1", 1035.60, 1000.00], ["TopMetal1", 1035.60, 1100.00], ["TopMetal1", 1116.66, 100.00],
+    ["TopMetal1", 1116.66, 200.00], ["TopMetal1", 1116.66, 300.00], ["TopMetal1", 1116.66, 400.00], ["TopMetal1", 1116.66, 500.00],
+    ["TopMetal1", 1116.66, 600.00], ["TopMetal1", 1116.66, 700.00], ["TopMetal1", 1116.66, 800.00], ["TopMetal1", 1116.66, 900.00],
+    ["TopMetal1", 1116.66, 1000.00], ["TopMetal1", 1116.66, 1100.00], ["TopMetal1", 1197.73, 100.00], ["TopMetal1", 1197.73, 200.00],
+    ["TopMetal1", 1197.73, 300.00], ["TopMetal1", 1197.73, 400.00], ["TopMetal1", 1197.73, 500.00], ["TopMetal1", 1197.73, 600.00],
+    ["TopMetal1", 1197.73, 700.00], ["TopMetal1", 1197.73, 800.00], ["TopMetal1", 1197.73, 900.00], ["TopMetal1", 1197.73, 1000.00],
+    ["TopMetal1", 1197.73, 1100.00], ["TopMetal1", 1278.79, 100.00], ["TopMetal1", 1278.79, 200.00], ["TopMetal1", 1278.79, 300.00],
+    ["TopMetal1", 1278.79, 400.00], ["TopMetal1", 1278.79, 500.00], ["TopMetal1", 1278.79, 600.00], ["TopMetal1", 1278.79, 700.00],
+    ["TopMetal1", 1278.79, 800.00], ["TopMetal1", 1278.79, 900.00], ["TopMetal1", 1278.79, 1000.00], ["TopMetal1", 1278.79, 1100.00],
+    ["TopMetal1", 1356.56, 100.00], ["TopMetal1", 1356.56, 200.00], ["TopMetal1", 1356.56, 300.00], ["TopMetal1", 1356.56, 400.00],
+    ["TopMetal1", 1356.56, 500.00], ["TopMetal1", 1356.56, 600.00], ["TopMetal1", 1356.56, 700.00], ["TopMetal1", 1356.56, 800.00],
+    ["TopMetal1", 1356.56, 900.00], ["TopMetal1", 1356.56, 1000.00], ["TopMetal1", 1356.56, 1100.00], ["TopMetal1", 1419.66, 100.00],
+    ["TopMetal1", 1419.66, 200.00], ["TopMetal1", 1419.66, 300.00], ["TopMetal1", 1419.66, 400.00], ["TopMetal1", 1419.66, 500.00],
+    ["TopMetal1", 1419.66, 600.00], ["TopMetal1", 1419.66, 700.00], ["TopMetal1", 1419.66, 800.00], ["TopMetal1", 1419.66, 900.00],
+    ["TopMetal1", 1419.66, 1000.00], ["TopMetal1", 1419.66, 1100.00], ["TopMetal1", 1474.76, 100.00], ["TopMetal1", 1474.76, 200.00],
+    ["TopMetal1", 1474.76, 300.00], ["TopMetal1", 1474.76, 400.00], ["TopMetal1", 1474.76, 500.00], ["TopMetal1", 1474.76, 600.00],
+    ["TopMetal1", 1474.76, 700.00], ["TopMetal1", 1474.76, 800.00], ["TopMetal1", 1474.76, 900.00], ["TopMetal1", 1474.76, 1000.00],
+    ["TopMetal1", 1474.76, 1100.00], ["TopMetal1", 1529.10, 100.00], ["TopMetal1", 1529.10, 200.00], ["TopMetal1", 1529.10, 300.00],
+    ["TopMetal1", 1529.10, 400.00], ["TopMetal1", 1529.10, 500.00], ["TopMetal1", 1529.10, 600.00], ["TopMetal1", 1529.10, 700.00],
+    ["TopMetal1", 1529.10, 800.00], ["TopMetal1", 1529.10, 900.00], ["TopMetal1", 1529.10, 1000.00], ["TopMetal1", 1529.10, 1100.00],
+    ["TopMetal1", 1575.44, 100.00], ["TopMetal1", 1575.44, 200.00], ["TopMetal1", 1575.44, 300.00], ["TopMetal1", 1575.44, 400.00],
+    ["TopMetal1", 1575.44, 500.00], ["TopMetal1", 1575.44, 600.00], ["TopMetal1", 1575.44, 700.00], ["TopMetal1", 1575.44, 800.00],
+    ["TopMetal1", 1575.44, 900.00], ["TopMetal1", 1575.44, 1000.00], ["TopMetal1", 1575.44, 1100.00], ["TopMetal1", 1638.54, 100.00],
+    ["TopMetal1", 1638.54, 200.00], ["TopMetal1", 1638.54, 300.00], ["TopMetal1", 1638.54, 400.00], ["TopMetal1", 1638.54, 500.00],
+    ["TopMetal1", 1638.54, 600.00], ["TopMetal1", 1638.54, 700.00], ["TopMetal1", 1638.54, 800.00], ["TopMetal1", 1638.54, 900.00],
+    ["TopMetal1", 1638.54, 1000.00], ["TopMetal1", 1638.54, 1100.00], ["TopMetal1", 1693.64, 100.00], ["TopMetal1", 1693.64, 200.00],
+    ["TopMetal1", 1693.64, 300.00], ["TopMetal1", 1693.64, 400.00], ["TopMetal1", 1693.64, 500.00], ["TopMetal1", 1693.64, 600.00],
+    ["TopMetal1", 1693.64, 700.00], ["TopMetal1", 1693.64, 800.00], ["TopMetal1", 1693.64, 900.00], ["TopMetal1", 1693.64, 1000.00],
+    ["TopMetal1", 1693.64, 1100.00], ["TopMetal1", 1756.02, 100.00], ["TopMetal1", 1756.02, 200.00], ["TopMetal1", 1756.02, 300.00],
+    ["TopMetal1", 1756.02, 400.00], ["TopMetal1", 1756.02, 500.00], ["TopMetal1", 1756.02, 600.00], ["TopMetal1", 1756.02, 700.00],
+    ["TopMetal1", 1756.02, 800.00], ["TopMetal1", 1756.02, 900.00], ["TopMetal1", 1756.02, 1000.00], ["TopMetal1", 1756.02, 1100.00],
 ]
