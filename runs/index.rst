@@ -30,4 +30,5 @@ run                                netlist                       reached    setu
 `signoff-02 <signoff-02.rst>`_     LANES = 4, 44,730 cells       sign-off   +0.193 / 0 ns    +0.066 ns  0 (159 gcell edges over the derated capacity)  0           1,187,578 um2
 `signoff-03 <signoff-03.rst>`_     same                          release    +0.484 / 0 ns    +0.059 ns  0 (169 gcell edges over the derated capacity)  0           1,193,689 um2
 `area-01 <area-01-report.rst>`_    release 1.0, 44,730 cells     synthesis  -1.08 / -255 ns  not timed  not placed                                     not routed  1,038,906 um2
+`area-02 <area-02-recovery.rst>`_  recovered, 38,110 cells       sign-off   +0.339 / 0 ns    +0.043 ns  0 (93 gcell edges over the derated capacity)   0           1,083,365 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
