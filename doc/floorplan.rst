@@ -38,10 +38,11 @@ eco         ``7_eco.tcl``         timing ECO with sign-off's parasitics
 A stage reruns only when the content of one of its inputs changes.
 ``make check-place`` holds the grid and the placement to the targets below, ``make
 cts-report`` gives the routed clock figures, and ``tools/README.rst`` names
-the tools behind each step. The figures in this document come from run
-pnr-10, on the four-lane netlist with the five-lag penalty (44,840 cells,
-5,963 flops), and the grid figures from pnr-09. The scripts compute every
-size again from the netlist they are given.
+the tools behind each step. The figures in this document come from
+signoff-04, the whole sign-off run on a clean checkout of the release 1.1
+commit COMMIT11, whose netlist has 38,110 cells and 5,178 flops. Figures of
+earlier runs are named with their run. The scripts compute every size again
+from the netlist they are given.
 
 Die and core
 ------------
@@ -54,34 +55,36 @@ becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2), so the scan flops are counted.
 ===============================  ==============================================
 quantity                         value
 ===============================  ==============================================
-standard cells, scan twins in    775,612 um2
+standard cells, scan twins in    663,610 um2
 macros                           5 x 784.48 x 64.36 + 2 x 416.64 x 118.78
                                  = 351,423 um2
-core area needed                 (775,612 + 351,423) / 0.52 = 2,167,375 um2
-core height                      sqrt(2,167,375 / 1.6) = 1163.9, rounded to
-                                 308 rows of 3.78 = 1164.24 um
-core width                       1.6 x 1164.24 = 1862.78, which is
-                                 3881 sites of 0.48 um = 1862.88 um
-utilization at the floorplan     1,127,035 / 2,168,839 = 52.0%
+core area needed                 (663,610 + 351,423) / 0.52 = 1,951,987 um2
+core height                      sqrt(1,951,987 / 1.6) = 1104.5, rounded to
+                                 292 rows of 3.78 = 1103.76 um
+core width                       1.6 x 1103.76 = 1766.02, which is
+                                 3679 sites of 0.48 um = 1765.92 um
+utilization at the floorplan     1,015,033 / 1,949,152 = 52.1%
 margins                          1 row (3.78 um) north and south,
                                  1.6 x 3.78 = 6.05, rounded to 13 sites
                                  (6.24 um) west and east
-die                              1875.36 x 1171.80 um (1.6004:1),
-                                 2,197,547 um2
+die                              1778.40 x 1111.32 um (1.6003:1),
+                                 1,976,371 um2
 ===============================  ==============================================
 
-The die must stay within the specification's 2,200,000 um2. With margins of
-two rows, as at three lanes, it came to 2,225,311 um2, so the margins are one
-row. The die now has 0.1% in hand, and any growth of the netlist will take it
-over, since the core is fixed by the 52% starting utilization.
+The die must stay within the specification's 2,200,000 um2. On the release
+1.0 netlist, margins of two rows, as at three lanes, gave 2,225,311 um2, so
+the margins were cut to one row, which left only 0.1% in hand. The margins
+stay at one row. The release 1.1 netlist is smaller, and its die has
+223,629 um2 (10.2%) in hand. The core is still fixed by the 52% starting
+utilization, so the die grows and shrinks with the netlist.
 
 The margins are whole rows and whole sites, so the core starts on the cells'
 own grid and the routing tracks (0.48 um in x, 0.42 um in y on Metal1 to
 Metal5) line up with every cell pin without an offset.
 
-Each third of the core is 620.96 um wide. In die coordinates the west third
-runs from x = 6.24 to 627.20 um, the middle third to 1248.16 um and the east
-third to 1869.12 um.
+Each third of the core is 588.64 um wide. In die coordinates the west third
+runs from x = 6.24 to 594.88 um, the middle third to 1183.52 um and the east
+third to 1772.16 um.
 
 Macros
 ------
@@ -97,22 +100,22 @@ the pins.
 =================================================  ======  =======================  ==========
 instance                                           orient  lower-left (um)          pins face
 =================================================  ======  =======================  ==========
-``gen_lane[0].u_mac_lane.u_bank.u_macro``           R90    1421.28, 192.78          east
-``gen_lane[1].u_mac_lane.u_bank.u_macro``           R270   1545.60, 192.78          west
-``gen_lane[2].u_mac_lane.u_bank.u_macro``           R90    1640.16, 192.78          east
-``gen_lane[3].u_mac_lane.u_bank.u_macro``           R270   1764.48, 192.78          west
-``u_decorrelator.u_correlation_bank.u_macro``       R270   550.56, 192.78           west
-``u_decorrelator.u_history1.u_macro``               R0     6.24, 1047.06            south
+``gen_lane[0].u_mac_lane.u_bank.u_macro``           R90    1324.32, 162.54          east
+``gen_lane[1].u_mac_lane.u_bank.u_macro``           R270   1448.64, 162.54          west
+``gen_lane[2].u_mac_lane.u_bank.u_macro``           R90    1543.20, 162.54          east
+``gen_lane[3].u_mac_lane.u_bank.u_macro``           R270   1667.52, 162.54          west
+``u_decorrelator.u_correlation_bank.u_macro``       R270   518.40, 162.54           west
+``u_decorrelator.u_history1.u_macro``               R0     6.24, 986.58             south
 ``u_decorrelator.u_history2.u_macro``               MX     6.24, 3.78               north
 =================================================  ======  =======================  ==========
 
 The tap banks stand upright (64.36 um wide, 784.48 um tall), centred in height
-with about 190 um of core above and below. They are packed from the east edge
+with about 160 um of core above and below. They are packed from the east edge
 of the core: a 40 um strip for the combiner and the output slice, lane 3, a
 60 um channel, lane 2, a 30 um gap, lane 1, a 60 um channel and lane 0.
 Lanes 0 and 1 face each other across their channel, as do lanes 2 and 3, and
-each channel holds both lanes' bank registers. The four banks take 447 um of
-the east third and leave 173 um west of lane 0 for lane arithmetic, which
+each channel holds both lanes' bank registers. The four banks take 448 um of
+the east third and leave 141 um west of lane 0 for lane arithmetic, which
 also spreads into the east half of the middle third.
 
 The placer pulled one of lane 0's read registers to the west of its bank,
@@ -146,11 +149,11 @@ halos already cut out.
 =================================  ======================================  =======
 region                             cells over rows                         use
 =================================  ======================================  =======
-planned, west third                281,058 / 552,705 um2                   50.9%
-planned, middle and east thirds    478,152 / 1,162,159 um2                 41.1%
-placed, west third                 230,440 / 552,705 um2                   41.7%
-placed, middle third               375,684 / 722,946 um2                   52.0%
-placed, east third                 204,271 / 476,769 um2                   42.8%
+planned, west third                241,620 / 479,476 um2                   50.4%
+planned, middle and east thirds    405,587 / 1,017,656 um2                 39.9%
+placed, west third                 206,461 / 500,251 um2                   41.3%
+placed, middle third               343,861 / 649,717 um2                   52.9%
+placed, east third                 167,438 / 447,761 um2                   37.4%
 =================================  ======================================  =======
 
 Every region stays under the 62% that the placement check allows.
@@ -165,29 +168,30 @@ its own, which placement inserts.
 ============================================  =====  ===================================================
 ports                                         edge   position
 ============================================  =====  ===================================================
-``core_clk``                                  west   middle of the core height (y = 585.90 um)
+``core_clk``                                  west   middle of the core height (y = 555.66 um)
 ``core_rst_n``, ``scan_en``, ``test_mode``    west   within 8 um of ``core_clk``
 ``s_axis_*``                                  west   within 150 um of the middle, placed for wire length
 ``scan_in[i]``, ``scan_out[i]``               west   spread between the history banks, chain 0 southmost
 ``m_axis_*``                                  east   within 150 um of the middle
-``tx_bus_in[127:0]``                          north  middle third, bit 0 west, pitch 4.69 um
-``tx_clk``                                    north  between bits 63 and 64 (x = 937.92 um)
+``tx_bus_in[127:0]``                          north  middle third, bit 0 west, pitch 4.44 um
+``tx_clk``                                    north  between bits 63 and 64 (x = 889.44 um)
 ``scan_tx_in``, ``tx_rst_n``                  north  just west of bit 0
-``tx_bus_out[127:0]``                         south  middle third, bit 0 west, pitch 4.69 um
+``tx_bus_out[127:0]``                         south  middle third, bit 0 west, pitch 4.44 um
 ``scan_tx_out``                               south  just west of bit 0
 ============================================  =====  ===================================================
 
 The bus pitch is the middle third less 10 um at each end, over 128 bits:
-(620.96 - 20) / 128 = 4.69 um.
+(588.64 - 20) / 128 = 4.44 um. The pins are then snapped to the Metal4
+tracks, so they stand 4.32 um apart with every fourth gap 4.80 um.
 
 Bus bands
 ---------
 
 A bus stage does not fit in a row: 128 scan flops need 2,150 um of row
-against a 621 um third. Each stage is fenced into a band of 8 rows (30.24 um)
+against a 589 um third. Each stage is fenced into a band of 8 rows (30.24 um)
 across the middle third, stage 1 under the north pins and stage 2 above the
-south pins. A band holds 620.96 x 30.24 = 18,778 um2 of rows for
-128 x 63.5 = 8,129 um2 of flops, 43% full, which leaves room for the hold
+south pins. A band holds 588.64 x 30.24 = 17,800 um2 of rows for
+128 x 63.5 = 8,129 um2 of flops, 46% full, which leaves room for the hold
 buffers that the bus inputs need. The fences are exclusive, so no other
 cell takes their rows. The pins are in bit order and the placer puts each flop
 under its own pin, so the bit order is kept without a fence a bit.
@@ -203,8 +207,9 @@ pins. TopMetal2 is left to the chip.
 part                            design
 ==============================  ===========================================================
 rails                           Metal1, 0.44 um, on every row
-core straps, TopMetal1          VDD and VSS pairs of 3.2 um straps 2 um apart, about
-                                80.64 um between pairs in every column free of tap banks,
+core straps, TopMetal1          VDD and VSS pairs of 3.2 um straps 2 um apart, spread
+                                evenly at about 80.64 um in every column free of tap banks
+                                (84.36 um in the west column, 81.06 um in the middle one),
                                 and one pair in every channel and gap
 core straps, Metal5             2 um, across the whole core, VSS and VDD in turn every
                                 9 rows (34.02 um), each midway between two rails and joined
@@ -245,28 +250,32 @@ wide wires. A shape of the strap's own net may overlap it instead. Over an
 upright bank a strap thus runs unbroken above the bank, whose blockages stop
 at Metal4, and lies over one of the bank's supply stripes of its own net. A
 second pass of the grid generator over the wires in place then adds the
-Metal5 to TopMetal1 vias. In pnr-10 the stage drew 34 straps, 10 of them
-moved off their nominal row, and the placement check found all 1,003
-crossings with a TopMetal1 strap joined, a via on each of the 1,364 rail
-pieces, and the same 1,368 rows before and after the grid.
+Metal5 to TopMetal1 vias. In signoff-04 the stage drew 33 straps, 12 of them
+moved off their nominal row. On the release 1.0 outline (pnr-10) the
+placement check found all 1,003 crossings with a TopMetal1 strap joined, a
+via on each of the 1,364 rail pieces, and the same 1,368 rows before and
+after the grid.
 
 The static drop is small at this size. The Metal1 rails (0.135 ohm/sq, so
-0.31 ohm/um at 0.44 um) are fed from both ends of 80 um spans. At the 81.6 mW
-that sign-off measured on the workload, about 0.29 uA a micron of VDD rail,
-the rail drop is 0.29e-6 x 0.31 x 80.6^2 / 8 = 0.07 mV. A TopMetal1 strap
-(0.021 ohm/sq, so 0.0066 ohm/um) fed only at the north and south ends carries
-about 3.1 mA over 1164 um and drops 2.66e-6 x 0.0066 x 1164^2 / 8 = 3.0 mV,
-against 36 mV for 3% at 1.2 V.
+0.31 ohm/um at 0.44 um) are fed from both ends of spans of at most 84.4 um.
+Sign-off measured 72.0 mW on the workload, which is 60 mA over about
+211,000 um of VDD rail (half of the 1,597,729 um2 of placeable rows over
+3.78 um), or 0.28 uA a micron. The rail drop is then
+0.28e-6 x 0.31 x 84.4^2 / 8 = 0.08 mV. A TopMetal1 strap (0.021 ohm/sq, so
+0.0066 ohm/um) fed only at the north and south ends carries a nineteenth of
+the current, one share for each of the 19 pairs, which is about 3.2 mA over
+1104 um, and drops 2.86e-6 x 0.0066 x 1104^2 / 8 = 2.9 mV, against 36 mV for
+3% at 1.2 V.
 
 Sign-off measures the drop with the supplies fed only where the chip's
 TopMetal2 mesh crosses our straps. The chip runs VDD and VSS straps every
 100 um, the pairs 50 um apart, so ``flow/feed_points.py`` (``make
 feed-points``) places a VDD feed every 100 um along each VDD strap from
 y = 50 um and a VSS feed every 100 um along each VSS strap from y = 100 um.
-At four lanes that gives 384 VDD and 297 VSS points. The points follow the
-straps, so they are derived again whenever the floorplan moves a strap, and
-the sign-off configuration must take the table for the final layout. In
-pnr-09 sign-off found:
+On the release 1.1 outline that gives 319 VDD and 264 VSS points. The
+points follow the straps, so they are derived again whenever the floorplan
+moves a strap, and the sign-off configuration must take the table for the
+final layout. On the release 1.0 outline, sign-off in pnr-09 found:
 
 =================  ===================  ===================
 net                Metal5 straps        without them
@@ -275,9 +284,12 @@ VDD                1.82 mV (0.152%)     1.81 mV (0.150%)
 VSS                1.87 mV (0.156%)     1.85 mV (0.154%)
 =================  ===================  ===================
 
-The drop sits in the rails and vias near the north edge, between two
+The drop sat in the rails and vias near the north edge, between two
 TopMetal1 straps. The Metal5 straps run along the rails and shorten none of
-them, so they leave the drop where it was.
+them, so they left the drop where it was. In signoff-04 the worst drop is
+1.34 mV (0.112%) on VSS, at the first delay buffer of the register tree
+beside the clock pin on the west edge, and 1.10 mV (0.092%) on VDD, at a clock
+buffer at the south end of the channel between lanes 0 and 1.
 
 Clock plan
 ----------
@@ -294,42 +306,44 @@ clock-to-output is about 0.34 ns. Their clock pins therefore come off the
 register tree before it is built and hang on a branch of their own: a trunk
 of ``sg13g2_buf_16`` repeaters every 500 um east from the clock pin along the
 middle of the core, and one ``sg13g2_buf_8`` beside each SRAM clock pin, fed
-from the nearest repeater to its west. The far tap banks lie about 1,750 um
-from the clock pin, and even this direct branch reaches them only about
-0.5 ns before the balanced registers. Six ``sg13g2_buf_2`` in series at the
-root of the register tree make up the rest. They are common to every register
-path, so they add no skew, and the port budgets count from the mean arrival
-at the port registers, so the port timing does not move either. Both parts
+from the nearest repeater to its west. The far tap banks lie about 1,670 um
+from the clock pin, and when the branch was planned (pnr-06) even this direct
+path reached them only about 0.5 ns before the balanced registers. Six
+``sg13g2_buf_2`` in series at the root of the register tree make up the rest.
+They are common to every register path, so they add no skew, and the port
+budgets count from the mean arrival at the port registers, so the port timing
+does not move either. Both parts
 are marked dont-touch, so that repair leaves them alone.
 
 ``tx_clk`` enters at the middle of the bus on the north edge, and its tree
 runs down the middle third to the two bands. ``scan_en`` gets its own buffer
 tree from placement repair, behind its port buffer.
 
-The routed figures of pnr-10, from the flow's own extraction, one timer
-session a corner (``make cts-report``):
+The routed figures of signoff-04, from the flow's own extraction, one timer
+session a corner (the project's clock report, ``make check-clocks``):
 
 ====================================  ===========  ===========
 figure                                slow         fast
 ====================================  ===========  ===========
-``core_clk`` latency at the flops     1.892 to     0.827 to
-                                      2.082 ns     0.909 ns
-``core_clk`` skew                     0.190 ns     0.082 ns
-``tx_clk`` latency / skew             0.679 /      0.314 /
-                                      0.012 ns     0.005 ns
-SRAM clock advance, least             0.910 ns     0.374 ns
-(tap banks of lanes 1 to 3)
-SRAM clock advance, west SRAMs        1.23 to      0.53 to
-                                      1.36 ns      0.58 ns
-SRAM hold slack, least                +0.567 ns    +0.245 ns
+``core_clk`` latency at the flops     2.171 to     0.930 to
+                                      2.331 ns     1.009 ns
+``core_clk`` skew                     0.161 ns     0.080 ns
+``tx_clk`` mean latency / skew        0.789 /      0.352 /
+                                      0.013 ns     0.006 ns
+SRAM clock advance, least             1.200 ns     0.485 ns
+(tap banks of lanes 2 and 3)
+SRAM clock advance, west SRAMs        1.51 to      0.63 to
+                                      1.64 ns      0.69 ns
+SRAM hold slack, least                +0.619 ns    +0.247 ns
 ====================================  ===========  ===========
 
 The advance is the flops' mean early arrival less the SRAM pin's late
-arrival, so OCV is counted. It meets the planned 0.85 ns with 60 ps to spare
-on the three banks beyond the second repeater. The remaining hold misses were
-mended with ``sg13g2_buf_2`` and ``sg13g2_buf_4``: 980 hold buffers of
-9,342 um2 in the routed block (``make check-hold``), 1.11% of the cell area
-against the 8% budget, 722 of them at SRAM inputs and 147 at input ports.
+arrival, so OCV is counted. It meets the planned 0.85 ns with 350 ps to
+spare on the two banks that hang from the last repeater (lanes 2 and 3). The
+remaining hold misses were mended with ``sg13g2_buf_2`` and ``sg13g2_buf_4``:
+290 hold buffers of 2,636 um2 in the routed block (``make check-hold``),
+0.36% of the cell area against the 8% budget, 283 of them at input ports,
+7 between registers and none at SRAM inputs.
 
 Scan
 ----
@@ -356,8 +370,7 @@ stitch moves each onto the last flop of its chain. The chain list is written to
 =====================  ======  ======================================
 chain                  flops   clock
 =====================  ======  ======================================
-``scan_in[0..7]``      713     ``core_clk``, 5,705 flops in all, one
-                               chain of 714
+``scan_in[0..7]``      615     ``core_clk``, 4,920 flops in all
 ``scan_tx_in``         258     ``tx_clk``, both bus stages and the
                                transmit reset synchronizer
 =====================  ======  ======================================
@@ -373,9 +386,9 @@ and its bank registers (pnr-11). Placed timing is
 read at the slow corner with ideal clocks. From the clock tree on, every
 stage loads the slow and the fast corner, so setup is repaired at the slow
 corner to a margin of 0.25 ns and hold at both to 0.05 ns. The setup margin
-covers the 0.07 to 0.16 ns by which sign-off read the routed four-lane block
-below the flow, and lets repair size the weak gates on the lanes' long tap
-write-back wires (pnr-10). Global routing uses
+covers the 0.07 to 0.16 ns by which sign-off read the routed release 1.0
+block below the flow, and lets repair size the weak gates on the lanes' long
+tap write-back wires (pnr-10). Global routing uses
 Metal2 to Metal5 with capacity cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15
 above, and a route that overflows stops the stage. The gaps are filled with
 plain fill cells before detailed routing. Decap cells are barred, because
@@ -385,29 +398,30 @@ them to refill gaps it opens for antenna diodes.
 ===============================  ===============  ===============  ===============
 figure                           placement        clock tree       routed (sign-off)
 ===============================  ===============  ===============  ===============
-``core_clk`` setup WNS / TNS     -0.205 /         +0.447 / 0 ns    +0.551 / 0 ns
-                                 -0.205 ns
-``tx_clk`` setup WNS             +2.855 ns        +2.612 ns        +2.625 ns
-hold WNS                         ideal clocks     +0.055 ns        +0.046 ns
-standard cells                   810,394 um2      838,022 um2      841,212 um2
-global route                     85 gcell edges   not routed       117 gcell edges
+``core_clk`` setup WNS / TNS     +0.056 / 0 ns    +0.483 / 0 ns    +0.339 / 0 ns
+``tx_clk`` setup WNS             +2.855 ns        +2.648 ns        +2.666 ns
+hold WNS                         ideal clocks     +0.052 ns        +0.043 ns
+standard cells                   717,760 um2      731,486 um2      731,942 um2
+global route                     105 gcell edges  not routed       105 gcell edges
                                  over the                          over the
                                  derated                           derated
                                  capacity                          capacity
 detailed route                   not routed       not routed       0 violations
 ===============================  ===============  ===============  ===============
 
-These are the figures of pnr-10. The released block (signoff-03, with the slew
-limit of pnr-11) meets setup with +0.484 ns and hold with +0.059 ns. The
-routed column is sign-off's timing run on
-``6_final.def`` with its own extraction. The one placed miss runs inside the
-delay line, from ``symbol_base`` to ``update_sample``, and the clock tree
-stage repairs it. The worst routed setup path writes an adapted tap into
-lane 3's bank, from the lane's ``tap_operand`` to its ``bank_data``, and the
-worst hold path runs from a stream input to the input slice. No gcell edge
-overflows the real capacity, and the tightest spot, at 108% of what detailed
-routing can fill, lies over lane 0's bank, where the bank leaves only Metal5
-to signals.
+The routed column is sign-off's timing run in signoff-04 on ``6_final.def``
+with its own extraction. Placement meets setup with ideal clocks, and its
+tightest path runs from the delay line's ``update_sample`` to the update
+product's ``rounded_imag``. Paths between the same registers are also the
+worst in the flow's own routed timing (+0.634 ns), but sign-off reads the
+routed block 0.295 ns lower, on another path, which is more than the setup
+margin covers. That path runs from the tap update's ``update_lanes`` to
+lane 3's ``bank_data``. On it a ``sg13g2_nor2_1`` in the middle third drives
+138 fF towards the east strip with a transition of 1.75 ns, well over the
+0.5 ns that placement repair holds nets to. The worst hold path runs from
+``scan_in[7]`` into the delay line. No gcell edge overflows the real capacity, and the tightest spot,
+at 105% of what detailed routing can fill, lies in the lane arithmetic just
+west of lane 0's bank, halfway up the core.
 
 Every stage fails on a warning while the constraints are read, such as a name
 that matches nothing. The floorplan fails on a macro off the grid, outside the

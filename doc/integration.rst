@@ -11,15 +11,15 @@ needs to place, feed, clock, test and time the block. The ports and registers
 are described in the interface document, the floorplan and clock tree in the
 floorplan document.
 
-Layout figures on this page come from the whole sign-off run signoff-03 on
-commit 325ce17, built from a clean checkout, and from the views and project
-checks of the same build.
+Layout figures on this page come from signoff-04, the whole sign-off run on
+a clean checkout of the release 1.1 commit COMMIT11, and from the views and
+project checks of the same build.
 
 Placement and pins
 ------------------
 
 The block is a rectangle of 1.6:1 along west-east,
-1875.36 x 1171.80 um. It is placed
+1778.40 x 1111.32 um. It is placed
 unrotated. A mirror about the north-south axis is possible only if the
 framer and the modulator mirror their bus order with it.
 
@@ -45,9 +45,9 @@ east   Metal3  ``m_axis_*``                                around the middle of 
 =====  ======  ==========================================  ==============================================  ======================
 
 The bus takes the middle third less 10 um at each end, so its pitch is a third
-of the core width less 20 um over 128 bits, about 4.7 um. Snapped to the
-routing grid, the pins stand 4.80 um apart, with every fifth gap or so
-4.32 um. Both bus edges keep
+of the core width less 20 um over 128 bits, (588.64 - 20) / 128 = 4.44 um.
+Snapped to the routing grid, the pins stand 4.32 um apart, with every fourth
+gap 4.80 um. Both bus edges keep
 bit 0 at the west end, which is the framer's and the modulator's own order, so
 the bus needs no crossing in the chip's routing. The exact place of every pin
 is in the abstract.
@@ -70,17 +70,18 @@ TopMetal2       free for the chip, which runs its supply mesh here
 ==============  ================================================================
 
 Nothing of the chip may be placed inside the outline. The block keeps its own
-cells two rows (7.56 um) inside its north and south edges and 25 sites
-(12 um) inside its west and east edges, so it needs no halo outside the
+cells one row (3.78 um) inside its north and south edges and 13 sites
+(6.24 um) inside its west and east edges, so it needs no halo outside the
 outline.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are TopMetal1 straps running north-south across the whole
-core: pairs of 3.2 um straps about 80 um apart, plus one 6 um strap over each
-supply window of every upright SRAM. The abstract
-check counts 59 of them as pins.
+core: 19 pairs of 3.2 um straps, 81 to 84 um apart where no SRAM is in the
+way, plus one 6 um strap over each supply window of every upright SRAM. The
+abstract check counts all 53 of them as pins, 29 on ``VDD`` and 24 on
+``VSS``.
 
 The chip feeds the straps from a TopMetal2 mesh that runs west-east over the
 block, VDD and VSS straps each every 100 um with the pairs 50 um apart, and a
@@ -90,7 +91,7 @@ at y = 100, 200, 300 um and on. The block's drop was measured with the supply
 fed only at these crossings, so the chip must provide this mesh or a finer
 one. The feed points are derived from the routed DEF by
 ``flow/feed_points.py`` (``make feed-points``), which gives
-384 feed points on VDD and 297 on VSS.
+319 feed points on VDD and 264 on VSS.
 
 The specification allows 3% static drop per rail. The chip's and the block's
 drops add, so the 3% is shared between them:
@@ -98,8 +99,8 @@ drops add, so the 3% is shared between them:
 =========================================  ====================================================================
 figure                                     value
 =========================================  ====================================================================
-power on the workload, typical corner      82.3 mW
-worst static drop in the block             0.081% (0.97 mV) on VDD, 0.075% on VSS
+power on the workload, typical corner      72.0 mW
+worst static drop in the block             0.112% (1.34 mV) on VSS, 0.092% (1.10 mV) on VDD
 left to the chip's grid                    2.9%, 3% less the block's drop
 =========================================  ====================================================================
 
@@ -129,25 +130,24 @@ arrival at the block's registers, which lies the block's insertion delay
 after its clock pin. The chip must deliver the clock to the block pin early
 by that delay, so that the block's registers see the same edge as the chip's
 registers they talk to. Any difference comes out of the port budgets. The
-registers at the ports lie within
-0.054 ns
-of the mean at every corner.
+registers at the ports lie within 0.056 ns of the mean at every corner.
 
 ====================================  =========  =========  =========  ===============================================
 figure                                slow       typical    fast       from
 ====================================  =========  =========  =========  ===============================================
-``core_clk`` insertion delay, pin     2.075 ns   1.307 ns   0.877 ns    the comment of ``grundy_xpic_CORNER.lib``
+``core_clk`` insertion delay, pin     2.167 ns   1.351 ns   0.896 ns   the comment of ``grundy_xpic_CORNER.lib``
 to mean register arrival
-``tx_clk`` insertion delay            0.685 ns   0.443 ns   0.311 ns    the comment of ``grundy_xpic_CORNER.lib``
-``core_clk`` skew at the flops        0.217 ns              0.097 ns    ``build/pnr/reports/6_final_clocks.rpt``
-                                                                       (``make cts-report``)
-``tx_clk`` skew at the flops          0.009 ns              0.005 ns    ``build/pnr/reports/6_final_clocks.rpt``
+``tx_clk`` insertion delay            0.734 ns   0.478 ns   0.336 ns   the comment of ``grundy_xpic_CORNER.lib``
+``core_clk`` skew at the flops        0.161 ns              0.080 ns   ``build/checks/clock_report.rpt``
+                                                                       (``make check-clocks``)
+``tx_clk`` skew at the flops          0.013 ns              0.006 ns   ``build/checks/clock_report.rpt``
 ====================================  =========  =========  =========  ===============================================
 
-For example, with a core insertion delay of 2.0 ns at the slow corner, the
-chip's register that drives ``s_axis_tdata`` should take its edge 2.0 ns after
-the edge reaches the block's ``core_clk`` pin, as the block's registers do.
-Its data must then reach the block pin within 2.9 ns of that edge.
+For example, with the core insertion delay of 2.167 ns at the slow corner,
+the chip's register that drives ``s_axis_tdata`` should take its edge
+2.167 ns after the edge reaches the block's ``core_clk`` pin, as the block's
+registers do. Its data must then reach the block pin within 2.9 ns of that
+edge.
 
 The timing models carry the block's tree in their clock arcs, so the chip must
 time them with propagated clocks. With an ideal clock the block's
@@ -189,8 +189,7 @@ has no lockup latch.
 ============  ================  =================  ============  ==============================================
 chain         scan input        scan output        clock         flops
 ============  ================  =================  ============  ==============================================
-core 0 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  714 in chains 0, 1, 3, 4, 5 and 7, 713 in
-                                                                 chains 2 and 6
+core 0 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  615 in each chain
 transmit      ``scan_tx_in``    ``scan_tx_out``    ``tx_clk``    258: both bus stages and the two flops of the
                                                                  transmit reset synchronizer
 ============  ================  =================  ============  ==============================================
@@ -330,14 +329,20 @@ netlist with one ``buf_2`` made ``buf_1``             FAIL, ``sg13g2_buf_1`` 0 i
 DEF with one clock-tree ``buf_2`` made ``buf_1``      cell-usage report FAIL, ``sg13g2_buf_1`` listed with 1 instance
 ====================================================  ==================================================================
 
-In the scratch chip all 270 ``VDD`` and 253 ``VSS`` crossings got their via,
-with the TopMetal1 blockage over the whole outline as well as with one cut
-back to the straps. On the same layout the views' SPEF differs from sign-off's
-own extraction (``signoff run --only slack``) by +2.40% in total capacitance
-and -0.39% in total resistance at each of the three corners. The netlist view
-with the views' SPEF and the flat functional constraints gave +0.590 ns of
-setup slack at the slow corner and +0.043 ns of hold slack at the fast one,
-where sign-off gave +0.651 ns and +0.059 ns.
+On that layout the scratch chip joined all 270 ``VDD`` and 253 ``VSS``
+crossings with a via, with the TopMetal1 blockage over the whole outline as
+well as with one cut back to the straps, and the views' SPEF differed from
+sign-off's own extraction (``signoff run --only slack``) by +2.40% in total
+capacitance and -0.39% in total resistance at each of the three corners.
+
+On the signoff-04 build every read-back check passed. The scratch chip joined
+all 319 ``VDD`` and 264 ``VSS`` crossings, the timing models came within
+1 ps of the flat layout at every port and corner, and the views' SPEF holds
+1.8% more total capacitance than sign-off's extraction at each corner
+(450.2 against 442.1 pF at the typical one). The netlist view with the
+views' SPEF and the flat functional constraints gave +0.376 ns of setup slack
+at the slow corner and +0.063 ns of hold slack at the fast one, where
+sign-off gave +0.339 ns and +0.043 ns.
 
 Not checked at block level
 --------------------------
