@@ -439,4 +439,17 @@ module grundy_xpic #(
   assert property (@(posedge core_clk)
     startup |-> ~s_axis_tready & ~m_axis_tvalid);
 
+  // Error arrival
+  // A slot's penalties come 28 and 29 clocks after it starts, and an error
+  // goes to the tap update only with a penalty, so it arrives at most 29
+  // clocks after the slot of symbol m+2 starts, ahead of slot m+5.
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    penalty_valid & ~penalty_output |-> $past(slot_start, 28));
+
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    penalty_valid & penalty_output |-> $past(slot_start, 29));
+
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    err_valid |-> penalty_valid);
+
 endmodule

@@ -149,7 +149,8 @@ module tap_update
   end
 
   for (genvar entry = 0; entry < 3; entry++) begin : gen_error_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [24:0] stored;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -159,8 +160,10 @@ module tap_update
     );
 
     always_ff @(posedge entry_clk) begin
-      error_store[entry] <= error_subfilter[1] ? {err_cma2, err2} : {err_cma1, err1};
+      stored <= error_subfilter[1] ? {err_cma2, err2} : {err_cma1, err1};
     end
+
+    assign error_store[entry] = stored;
   end
 
   // Error and step of the slot. A shift beyond 23 leaves nothing of a 22-bit
