@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, and again after each
-change to the architecture, by readers who had no part in it and worked
+The plan was reviewed twice before the RTL was written, again after each
+change to the architecture, and once more after the area recovery of release
+1.1, by readers who had no part in it and worked
 concrete cases through it. Each row below is a fault they could show, with the
 fix that went into the specification, the plan or the RTL, or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -387,3 +388,74 @@ slot schedule and budgets and once for its ordering and state. The two found:
        is frozen again at four lanes.
      - ``make bench`` (12 runs), ``make bench-lanes3 bench-lanes5``, and the
        floorplan and placement check on the four-lane netlist (pnr-08)
+
+Fifth review
+------------
+
+The area recovery of release 1.1 moved internal timing without touching the
+bank schedule or the ports: the delay line's broadcast a frame phase later,
+the four-lane update read a cycle later, the error handed to the tap update
+in the clock of its penalty, the first tap held in the lanes' write
+register, and the accumulators moved into the combiner. A reviewer with no
+part in it got the requirements, the specification of release 1.0, the
+changed unit descriptions and the RTL change. The reviewer ran the old and
+new RTL side by side for about 590 random runs at three, four and five
+lanes, with configuration traffic, restarts, restores, stalls and core resets,
+comparing the ports, the transmit bus and the pins of all seven SRAMs every
+cycle, and found no difference after the first reset. The weaknesses found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R36
+     - The error's arrival is now 28 or 29 clocks after the slot of symbol
+       m+2 starts, while the specification still gave at most 30 clocks, a
+       margin of 6 and 54 clocks after slot m, and R30 noted that nothing
+       holds the bound.
+     - minor
+     - The specification gives 28 or 29 clocks, a margin of 7 and 53 clocks.
+       The top level asserts that a slot's penalties come 28 and 29 clocks
+       after it starts and that an error goes out only with a penalty. The
+       first assertion fired at once with 27 in place of 28 in the workload
+       run.
+     - both assertions in every bench run
+   * - R37
+     - The error unit keeps its own copy of the tap update's two-bit
+       subfilter count to choose the output whose error is stored. Both
+       reset only with the core, and nothing ties them together.
+     - minor
+     - None in the RTL. A wrong start value of the copy fails the
+       ``workload`` run with 8 mismatches.
+     - ``workload`` and every run that compares the outputs with the model
+   * - R38
+     - The unit descriptions gave ``y_valid`` at most 18 clocks after the
+       slot starts, where it is exactly 17, and explained the three- and
+       five-lane update read by an overwrite that only five lanes can see.
+     - minor
+     - The unit descriptions give 17 clocks and the reason for each lane
+       count.
+     - ``make bench-lanes3 bench-lanes5``
+   * - R39
+     - Only the four-lane build is laid out. At five lanes synthesis times a
+       new worst path through the five-lane combiner adder (-1.18 ns by the
+       synthesis estimate, against -1.45 ns for release 1.0's RTL at five
+       lanes).
+     - minor
+     - None. The side builds are functional builds of the RTL, and only
+       four lanes are signed off.
+     - ``make bench-lanes3 bench-lanes5``
+   * - R40
+     - Mutant 4 of the draw on the recovered RTL survives.
+     - minor
+     - None. Forcing bit 13 of a lane's imaginary product into each output
+       that the lane feeds was caught within 20,000 cycles. Forced into the
+       output that the lane never feeds (lane 0 into output 2, lane 3 into
+       output 1), it changed nothing, so the mutant is taken to be in a sum
+       that is never selected at four lanes.
+     - the reviewer's side-by-side runs; listed with the survivors

@@ -306,13 +306,16 @@ effect for symbol n, the slot of the update, while the choice between them
 follows the mode of symbol m.
 
 The lag is 5 symbols because the error of symbol m is complete only once its
-penalty has waited for y(m+2), at most 30 clocks after the slot of symbol m+2
-starts. Slots start at least 12 clocks apart, so slot m+4 may start 24 clocks
-after slot m+2, which is too early. Slot m+5 starts at least 36 clocks after
-it, which leaves a margin of 6 clocks. With slots back to back the error is
-complete at most 54 clocks after slot m starts, and slots m+4 and m+5 start
-48 and 60 clocks after it. An idle frame between slots m and m+2 delays the
-error with slot m+2, so 54 clocks after slot m is no bound.
+penalty has waited for y(m+2), 28 or 29 clocks after the slot of symbol m+2
+starts (28 for output 1, 29 for output 2). Slots start at least 12 clocks
+apart, so slot m+4 may start 24 clocks after slot m+2, which is too early.
+Slot m+5 starts at least 36 clocks after it, which leaves a margin of 7
+clocks. With slots back to back the error is complete at most 53 clocks after
+slot m starts, and slots m+4 and m+5 start 48 and 60 clocks after it. An idle
+frame between slots m and m+2 delays the error with slot m+2, so 53 clocks
+after slot m is no bound. The top level asserts that a slot's penalties come
+28 and 29 clocks after it starts and that an error goes to the update only
+with a penalty.
 
 Snapshot and restore
 --------------------

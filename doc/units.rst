@@ -88,7 +88,7 @@ Timing between units
 =========================================================  =======================
 event                                                      at most, after slot n starts
 =========================================================  =======================
-``y_valid`` of symbol n                                    18 clocks
+``y_valid`` of symbol n                                    17 clocks
 ``err_valid`` of symbol n-2                                29 clocks
 ``symbol_done`` of slot n (correlation written back)       30 clocks
 =========================================================  =======================
@@ -317,10 +317,12 @@ With four lanes every read of a slot feeds a product, and no read reaches
 further back than TAPS + 9 samples, so the two samples of the next symbol
 that may already be written never overwrite it. With three or five lanes the
 last MAC cycle also names places beyond the last tap, whose products no lane
-takes. The next symbol can overwrite such a place in the clock of the read.
-A read one clock later would then change the write data of a bank half that
-the lane masks off, so these builds read in phase c and register the sample
-in ``update_product``. Between slots their read is primed with the next
+takes. At five lanes the next symbol's first sample can overwrite such a
+place in any clock, and a read one clock later would then change the write
+data of a bank half that the lane masks off. At three lanes the place is
+overwritten only by the next symbol's second sample, in phase 11 or 0, so
+either read time would do there. Both side builds read in phase c and
+register the sample in ``update_product``, so they share one schedule. Between slots their read is primed with the next
 slot's first sample, so that MAC cycle 0 can be named in phase 0. In both
 forms the lanes and the banks see the same data in every clock.
 
