@@ -151,9 +151,9 @@ region                             cells over rows                         use
 =================================  ======================================  =======
 planned, west third                241,620 / 479,476 um2                   50.4%
 planned, middle and east thirds    405,587 / 1,017,656 um2                 39.9%
-placed, west third                 206,461 / 500,251 um2                   41.3%
-placed, middle third               343,861 / 649,717 um2                   52.9%
-placed, east third                 167,438 / 447,761 um2                   37.4%
+placed, west third                 201,740 / 500,251 um2                   40.3%
+placed, middle third               348,367 / 649,717 um2                   53.6%
+placed, east third                 166,125 / 447,761 um2                   37.1%
 =================================  ======================================  =======
 
 Every region stays under the 62% that the placement check allows.
@@ -258,13 +258,13 @@ after the grid.
 
 The static drop is small at this size. The Metal1 rails (0.135 ohm/sq, so
 0.31 ohm/um at 0.44 um) are fed from both ends of spans of at most 84.4 um.
-Sign-off measured 72.0 mW on the workload, which is 60 mA over about
+Sign-off measured 71.6 mW on the workload, which is 60 mA over about
 211,000 um of VDD rail (half of the 1,597,729 um2 of placeable rows over
 3.78 um), or 0.28 uA a micron. The rail drop is then
 0.28e-6 x 0.31 x 84.4^2 / 8 = 0.08 mV. A TopMetal1 strap (0.021 ohm/sq, so
 0.0066 ohm/um) fed only at the north and south ends carries a nineteenth of
-the current, one share for each of the 19 pairs, which is about 3.2 mA over
-1104 um, and drops 2.86e-6 x 0.0066 x 1104^2 / 8 = 2.9 mV, against 36 mV for
+the current, one share for each of the 19 pairs, which is about 3.1 mA over
+1104 um, and drops 2.84e-6 x 0.0066 x 1104^2 / 8 = 2.9 mV, against 36 mV for
 3% at 1.2 V.
 
 Sign-off measures the drop with the supplies fed only where the chip's
@@ -288,8 +288,8 @@ The drop sat in the rails and vias near the north edge, between two
 TopMetal1 straps. The Metal5 straps run along the rails and shorten none of
 them, so they left the drop where it was. In signoff-04 the worst drop is
 1.34 mV (0.112%) on VSS, at the first delay buffer of the register tree
-beside the clock pin on the west edge, and 1.10 mV (0.092%) on VDD, at a clock
-buffer at the south end of the channel between lanes 0 and 1.
+beside the clock pin on the west edge, and 1.22 mV (0.101%) on VDD, at the
+third buffer of the same chain.
 
 Clock plan
 ----------
@@ -325,25 +325,25 @@ session a corner (the project's clock report, ``make check-clocks``):
 ====================================  ===========  ===========
 figure                                slow         fast
 ====================================  ===========  ===========
-``core_clk`` latency at the flops     2.171 to     0.930 to
-                                      2.331 ns     1.009 ns
-``core_clk`` skew                     0.161 ns     0.080 ns
-``tx_clk`` mean latency / skew        0.789 /      0.352 /
-                                      0.013 ns     0.006 ns
-SRAM clock advance, least             1.200 ns     0.485 ns
+``core_clk`` latency at the flops     2.167 to     0.935 to
+                                      2.409 ns     1.019 ns
+``core_clk`` skew                     0.241 ns     0.084 ns
+``tx_clk`` mean latency / skew        0.725 /      0.324 /
+                                      0.019 ns     0.009 ns
+SRAM clock advance, least             1.237 ns     0.495 ns
 (tap banks of lanes 2 and 3)
-SRAM clock advance, west SRAMs        1.51 to      0.63 to
-                                      1.64 ns      0.69 ns
-SRAM hold slack, least                +0.619 ns    +0.247 ns
+SRAM clock advance, west SRAMs        1.54 to      0.64 to
+                                      1.67 ns      0.70 ns
+SRAM hold slack, least                +0.637 ns    +0.237 ns
 ====================================  ===========  ===========
 
 The advance is the flops' mean early arrival less the SRAM pin's late
-arrival, so OCV is counted. It meets the planned 0.85 ns with 350 ps to
-spare on the two banks that hang from the last repeater (lanes 2 and 3). The
-remaining hold misses were mended with ``sg13g2_buf_2`` and ``sg13g2_buf_4``:
-290 hold buffers of 2,636 um2 in the routed block (``make check-hold``),
-0.36% of the cell area against the 8% budget, 283 of them at input ports,
-7 between registers and none at SRAM inputs.
+arrival, so OCV is counted. It meets the planned 0.85 ns with about 390 ps
+to spare on the two banks that hang from the last repeater (lanes 2 and 3).
+The remaining hold misses were mended with ``sg13g2_buf_2``: 300 hold buffers
+of 2,722 um2 in the routed block (``make check-hold``), 0.37% of the cell area
+against the 8% budget, 297 of them at input ports, 3 between registers and
+none at SRAM inputs.
 
 Scan
 ----
@@ -398,11 +398,11 @@ them to refill gaps it opens for antenna diodes.
 ===============================  ===============  ===============  ===============
 figure                           placement        clock tree       routed (sign-off)
 ===============================  ===============  ===============  ===============
-``core_clk`` setup WNS / TNS     +0.056 / 0 ns    +0.483 / 0 ns    +0.339 / 0 ns
-``tx_clk`` setup WNS             +2.855 ns        +2.648 ns        +2.666 ns
-hold WNS                         ideal clocks     +0.052 ns        +0.043 ns
-standard cells                   717,760 um2      731,486 um2      731,942 um2
-global route                     105 gcell edges  not routed       105 gcell edges
+``core_clk`` setup WNS / TNS     +0.146 / 0 ns    +0.523 / 0 ns    +0.488 / 0 ns
+``tx_clk`` setup WNS             +2.857 ns        +2.665 ns        +2.680 ns
+hold WNS                         ideal clocks     +0.056 ns        +0.034 ns
+standard cells                   716,231 um2      728,119 um2      728,844 um2
+global route                     100 gcell edges  not routed       95 gcell edges
                                  over the                          over the
                                  derated                           derated
                                  capacity                          capacity
@@ -412,16 +412,22 @@ detailed route                   not routed       not routed       0 violations
 The routed column is sign-off's timing run in signoff-04 on ``6_final.def``
 with its own extraction. Placement meets setup with ideal clocks, and its
 tightest path runs from the delay line's ``update_sample`` to the update
-product's ``rounded_imag``. Paths between the same registers are also the
-worst in the flow's own routed timing (+0.634 ns), but sign-off reads the
-routed block 0.295 ns lower, on another path, which is more than the setup
-margin covers. That path runs from the tap update's ``update_lanes`` to
-lane 3's ``bank_data``. On it a ``sg13g2_nor2_1`` in the middle third drives
-138 fF towards the east strip with a transition of 1.75 ns, well over the
-0.5 ns that placement repair holds nets to. The worst hold path runs from
-``scan_in[7]`` into the delay line. No gcell edge overflows the real capacity, and the tightest spot,
-at 105% of what detailed routing can fill, lies in the lane arithmetic just
-west of lane 0's bank, halfway up the core.
+product's ``rounded_real``. Once the block is routed, the worst paths run
+through the decorrelator's penalty multiplier into its ``shared`` register,
+in the flow's own timing (+0.536 ns) as in sign-off, which reads the block
+0.048 ns lower, well inside the setup margin. Sign-off's worst path starts at
+the decorrelator's ``symbol_select`` and is plain logic depth, with no slow
+transition on it. The slowest transition that sign-off finds anywhere is
+2.42 ns, against the library's 2.51 ns, on lane 3's tap write-back. An
+``sg13g2_xor2_1`` west of lane 0's bank drives an ``sg13g2_o21ai_1`` in the
+east strip about 500 um away. That is well over the 0.5 ns that placement
+repair holds nets to, but the gate feeds only two of lane 3's ``bank_data``
+flops, whose worst setup slack is still +0.965 ns. The worst hold path
+runs from the stream input ``s_axis_tuser[0]`` into the input slice. No gcell
+edge overflows the real capacity, and the tightest spot, at 105% of what
+detailed routing can fill, lies in the lane arithmetic at the east edge of
+the middle third, about 145 um west of lane 0's bank and 100 um above the
+middle of the core.
 
 Every stage fails on a warning while the constraints are read, such as a name
 that matches nothing. The floorplan fails on a macro off the grid, outside the

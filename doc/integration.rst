@@ -99,8 +99,8 @@ drops add, so the 3% is shared between them:
 =========================================  ====================================================================
 figure                                     value
 =========================================  ====================================================================
-power on the workload, typical corner      72.0 mW
-worst static drop in the block             0.112% (1.34 mV) on VSS, 0.092% (1.10 mV) on VDD
+power on the workload, typical corner      71.6 mW
+worst static drop in the block             0.112% (1.34 mV) on VSS, 0.101% (1.22 mV) on VDD
 left to the chip's grid                    2.9%, 3% less the block's drop
 =========================================  ====================================================================
 
@@ -130,22 +130,22 @@ arrival at the block's registers, which lies the block's insertion delay
 after its clock pin. The chip must deliver the clock to the block pin early
 by that delay, so that the block's registers see the same edge as the chip's
 registers they talk to. Any difference comes out of the port budgets. The
-registers at the ports lie within 0.056 ns of the mean at every corner.
+registers at the ports lie within 0.063 ns of the mean at every corner.
 
 ====================================  =========  =========  =========  ===============================================
 figure                                slow       typical    fast       from
 ====================================  =========  =========  =========  ===============================================
-``core_clk`` insertion delay, pin     2.167 ns   1.351 ns   0.896 ns   the comment of ``grundy_xpic_CORNER.lib``
+``core_clk`` insertion delay, pin     2.203 ns   1.368 ns   0.903 ns   the comment of ``grundy_xpic_CORNER.lib``
 to mean register arrival
-``tx_clk`` insertion delay            0.734 ns   0.478 ns   0.336 ns   the comment of ``grundy_xpic_CORNER.lib``
-``core_clk`` skew at the flops        0.161 ns              0.080 ns   ``build/checks/clock_report.rpt``
+``tx_clk`` insertion delay            0.666 ns   0.434 ns   0.305 ns   the comment of ``grundy_xpic_CORNER.lib``
+``core_clk`` skew at the flops        0.241 ns              0.084 ns   ``build/checks/clock_report.rpt``
                                                                        (``make check-clocks``)
-``tx_clk`` skew at the flops          0.013 ns              0.006 ns   ``build/checks/clock_report.rpt``
+``tx_clk`` skew at the flops          0.019 ns              0.009 ns   ``build/checks/clock_report.rpt``
 ====================================  =========  =========  =========  ===============================================
 
-For example, with the core insertion delay of 2.167 ns at the slow corner,
+For example, with the core insertion delay of 2.203 ns at the slow corner,
 the chip's register that drives ``s_axis_tdata`` should take its edge
-2.167 ns after the edge reaches the block's ``core_clk`` pin, as the block's
+2.203 ns after the edge reaches the block's ``core_clk`` pin, as the block's
 registers do. Its data must then reach the block pin within 2.9 ns of that
 edge.
 
@@ -339,10 +339,10 @@ On the signoff-04 build every read-back check passed. The scratch chip joined
 all 319 ``VDD`` and 264 ``VSS`` crossings, the timing models came within
 1 ps of the flat layout at every port and corner, and the views' SPEF holds
 1.8% more total capacitance than sign-off's extraction at each corner
-(450.2 against 442.1 pF at the typical one). The netlist view with the
-views' SPEF and the flat functional constraints gave +0.376 ns of setup slack
-at the slow corner and +0.063 ns of hold slack at the fast one, where
-sign-off gave +0.339 ns and +0.043 ns.
+(452.4 against 444.6 pF at the typical one). The netlist view with the
+views' SPEF and the flat functional constraints gave +0.413 ns of setup slack
+at the slow corner and +0.039 ns of hold slack at the fast one, where
+sign-off gave +0.488 ns and +0.034 ns.
 
 Not checked at block level
 --------------------------
