@@ -456,6 +456,7 @@ cycle, and found no difference after the first reset. The weaknesses found:
      - None. Forcing bit 13 of a lane's imaginary product into each output
        that the lane feeds was caught within 20,000 cycles. Forced into the
        output that the lane never feeds (lane 0 into output 2, lane 3 into
-       output 1), it changed nothing, so the mutant is taken to be in a sum
-       that is never selected at four lanes.
-     - the reviewer's side-by-side runs; listed with the survivors
+       output 1), it changed nothing, so the mutant sits in a sum that is
+       never selected at four lanes.
+     - the reviewer's side-by-side runs, and sign-off's mutant group, which
+       proved it equivalent in signoff-04

@@ -40,7 +40,7 @@ A stage reruns only when the content of one of its inputs changes.
 cts-report`` gives the routed clock figures, and ``tools/README.rst`` names
 the tools behind each step. The figures in this document come from
 signoff-04, the whole sign-off run on a clean checkout of the release 1.1
-commit COMMIT11, whose netlist has 38,110 cells and 5,178 flops. Figures of
+commit 719eafb, whose netlist has 38,110 cells and 5,178 flops. Figures of
 earlier runs are named with their run. The scripts compute every size again
 from the netlist they are given.
 

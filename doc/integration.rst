@@ -12,7 +12,7 @@ are described in the interface document, the floorplan and clock tree in the
 floorplan document.
 
 Layout figures on this page come from signoff-04, the whole sign-off run on
-a clean checkout of the release 1.1 commit COMMIT11, and from the views and
+a clean checkout of the release 1.1 commit 719eafb, and from the views and
 project checks of the same build.
 
 Placement and pins

@@ -1,5 +1,67 @@
-Grundy-XPIC 1.0 release note
-============================
+Grundy-XPIC release notes
+=========================
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 719eafb, with the RTL frozen at commit 6c8cc52. It
+does at every port exactly what release 1.0 does, cycle for cycle, in a
+smaller block. The area report of release 1.0 (run record area-01) showed
+that registers held 45% of the routed area and that each complex multiplier
+used four real products. Release 1.1 forms every complex product in the
+lanes and the decorrelator from three real products, keeps one accumulator
+per output in the combiner in place of one per lane, removes pipeline
+registers that the schedule did not need (the lanes' sample operands and
+first-tap holds, the tap update's product stage, the error unit's copies of
+the outputs), replaces hold multiplexers with clock gates, and synthesizes
+at the highest effort. The bank schedule, the decorrelation loop and the
+ports are unchanged, and every bench run is bit-exact with the model at four
+lanes and in the three- and five-lane side builds. The outline was derived
+again from the new scan netlist at 52% starting utilization, with the pins,
+bands and bank arrangement of 1.0.
+
+=================================  ==============  ==============
+figure                             1.0             1.1
+=================================  ==============  ==============
+synthesized cells                  44,730          38,110
+registers                          5,968           5,178
+die                                1875.36 x       1778.40 x
+                                   1171.80 um      1111.32 um
+die area                           2,197,547 um2   1,976,371 um2
+standard cell area, routed         842,266 um2     728,844 um2
+power on the workload, typical     82.3 mW         71.6 mW
+setup slack, slow corner           +0.484 ns       +0.488 ns
+hold slack, fast corner            +0.059 ns       +0.034 ns
+static drop                        0.081%          0.112%
+=================================  ==============  ==============
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+719eafb, with an empty build folder, took 24 minutes on 12 cores and closed
+with::
+
+   SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run on the same build, ``signoff run signoff/grundy_xpic.toml
+--release``, compared every figure with the record and closed with::
+
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The cell-area goal of 758,000 um2 is met with 728,844 um2, and the project's
+own checks passed on the same build (run record signoff-04). The views are
+the same set as release 1.0's, written from the new layout and read back
+against it. The integration notes give the new outline, pin positions,
+feed points and timing figures. Release 1.0 stays buildable from commit
+325ce17.
+
+Open in release 1.1, besides the items of release 1.0 below: no proof holds
+the recovered RTL equal to release 1.0's RTL (the equivalence checker gave no
+answer at the top level within its budget), so the evidence is the bench,
+side-by-side runs of both RTL versions comparing every port and SRAM pin,
+and checks of the new products' arithmetic. Only the four-lane build is laid
+out. Five mutants survive, with no output effect that we could find.
+
+Release 1.0
+-----------
 
 This note releases commit 325ce17, with the RTL frozen at commit b4fa304.
 
@@ -13,7 +75,7 @@ IHP SG13G2 with the fab's yield-approved cell list at 140 MHz, as one hard
 block with its signals on Metal1 to Metal5 and its supply pins on TopMetal1.
 
 Views
------
+~~~~~
 
 The hand-off set is written to ``build/views``. The integration notes
 describe each view, how the chip places, feeds, clocks and tests the block,
@@ -35,7 +97,7 @@ file                                contents
 ==================================  ==================================================
 
 Rebuilding
-----------
+~~~~~~~~~~
 
 From a clean checkout of the released commit, with the tools listed in
 ``tools/README.rst`` and the IHP SG13G2 kit under ``$PDK_ROOT``:
@@ -49,7 +111,7 @@ From a clean checkout of the released commit, with the tools listed in
 read back and held to the routed database before ``make views`` passes.
 
 Sign-off
---------
+~~~~~~~~
 
 ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit 325ce17,
 with an empty build folder, took 24 minutes on 12 cores and closed with::
@@ -69,7 +131,7 @@ corner). Setup is met with +0.484 ns at the slow corner and hold with
 +0.059 ns at the fast corner. The run is recorded in ``runs/signoff-03.rst``.
 
 Open items
-----------
+~~~~~~~~~~
 
 ``signoff/pending`` holds three rows of the project's own, for the two model
 criteria and the mutant survivors below, and no sign-off check. The release

@@ -37,7 +37,7 @@ written. With fewer, the update of the last tap would read a sample that has
 already been overwritten.
 
 The planned size is the count that synthesis gave for the four-lane RTL at
-commit c53326d: 38,110 cells, 5,178 of them registers, and 939,872 um2
+commit 6c8cc52: 38,110 cells, 5,178 of them registers, and 939,872 um2
 including the seven SRAMs. It is counted before the layout adds scan, the
 clock tree and repair buffers. Each unit's count includes the SRAM wrappers and
 clock gates inside it. Release 1.0 (commit 325ce17) synthesized to 44,730
@@ -434,11 +434,14 @@ Transmit bus
 Freeze
 ------
 
-The RTL is frozen at commit c53326d with ``LANES = 4``. The freeze at commit
+The RTL is frozen at commit 6c8cc52 with ``LANES = 4``. The freeze at commit
 b4fa304 (release 1.0) was lifted for the area recovery of release 1.1, whose
 changes each answer the area report (run record area-01) and keep every port
-and every SRAM pin cycle-exact. The outline that 52% starting utilization
-gives for the recovered scan netlist is a die of 1778.40 x 1111.32 um (1,976,371 um2), within the
+and every SRAM pin cycle-exact. The last change, at 6c8cc52, made the tap
+update's error entries named registers, since sign-off's RTL reader could not
+map them as an array, and added the error-arrival assertions of design review
+R36. The outline that 52% starting utilization gives for the recovered scan
+netlist is a die of 1778.40 x 1111.32 um (1,976,371 um2), within the
 specification's 2,200,000 um2. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is made as an ECO on the frozen
 design.

@@ -5,7 +5,7 @@ The candidates of area-01 were made unit by unit on the release 1.0 RTL
 (commit bf0122e), each followed by every bench run at four lanes and the
 three- and five-lane side builds, and by the equivalence of its synthesized
 netlist with its RTL. All fourteen runs stayed bit-exact with the model after
-every step. The units were then joined (RTL frozen at c53326d), synthesized
+every step. The units were then joined (RTL at c53326d), synthesized
 and laid out with the unchanged flow, whose floorplan sizes the core from the
 new scan netlist at 52% starting utilization.
 
@@ -71,7 +71,10 @@ hold at sign-off, fast corner            +0.059 ns       +0.043 ns
 
 The sign-off figures of the recovered RTL come from ``signoff run ... --only
 placement,slack,electrical,goals`` on the layout of c53326d. The routed
-standard-cell area is 13.1% under release 1.0, against the 10% asked.
+standard-cell area is 13.1% under release 1.0, against the 10% asked. The
+whole sign-off run on the final RTL (signoff-04, after the tap update's error
+entries became named registers for sign-off's RTL reader) gives 728,844 um2,
+13.5% under release 1.0, with setup at +0.488 ns and hold at +0.034 ns.
 
 Proofs
 ------

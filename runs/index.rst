@@ -31,4 +31,5 @@ run                                netlist                       reached    setu
 `signoff-03 <signoff-03.rst>`_     same                          release    +0.484 / 0 ns    +0.059 ns  0 (169 gcell edges over the derated capacity)  0           1,193,689 um2
 `area-01 <area-01-report.rst>`_    release 1.0, 44,730 cells     synthesis  -1.08 / -255 ns  not timed  not placed                                     not routed  1,038,906 um2
 `area-02 <area-02-recovery.rst>`_  recovered, 38,110 cells       sign-off   +0.339 / 0 ns    +0.043 ns  0 (93 gcell edges over the derated capacity)   0           1,083,365 um2
+`signoff-04 <signoff-04.rst>`_     same, RTL 6c8cc52             release    +0.488 / 0 ns    +0.034 ns  0 (95 gcell edges over the derated capacity)   0           1,080,267 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
