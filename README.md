@@ -39,7 +39,7 @@ Release 1.0 stays buildable from commit 325ce17.
 | target | limit | measured | from |
 |---|---|---|---|
 | core clock, setup at slow corner | 140 MHz, 0.2 ns uncertainty, 5% OCV | +0.488 ns | sign-off `slack` |
-| transmit clock, setup at slow corner | 125 MHz, 0.25 ns uncertainty | met (+2.67 ns in the flow's extracted timing) | sign-off `slack` |
+| transmit clock, setup at slow corner | 125 MHz, 0.25 ns uncertainty | met (+2.68 ns in the flow's extracted timing) | sign-off `slack` |
 | scan shift, both clocks | 25 MHz | +33.3 ns setup | sign-off `slack`, mode `shift` |
 | hold, every corner and mode | 50 ps uncertainty | +0.034 ns (fast corner) | sign-off `slack` |
 | port budgets | receive 2.9 / 3.2 ns, bus 4.4 / 3.6 ns, from the mean clock arrival | met, port registers within 0.063 ns of the mean | sign-off `sdc`, `clocks` |
