@@ -132,3 +132,4 @@ include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/views.mk
+include eco/eco.mk
