@@ -51,3 +51,61 @@ $(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
 		|| { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(cells|registers|area|worst slack|total negative slack)' $(ECO_SYNTH_DIR)/results.rpt
 	cat $(ECO_SYNTH_DIR)/unit_cells.rpt
+
+# The patch on release 1.1's routed database. Release 1.1 is rebuilt from the
+# frozen scripts into build/pnr; every ECO stage saves its own database here.
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_START := $(PNR_DIR)/6_final
+ECO_LEFS := $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS)
+ECO_ENV = $(PNR_ENV) PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_NETLIST) ECO_START=$(ECO_START).odb \
+	ECO_EDITS=$(ECO_PNR)/edits.tcl
+
+# $(call eco_stage,SCRIPT,THREADS)
+eco_stage = mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports && \
+	$(ECO_ENV) $(ROUTER) -exit -no_init -threads $(2) eco/flow/$(1).tcl > $(ECO_PNR)/logs/$(1).log 2>&1 \
+	|| { tail -n 30 $(ECO_PNR)/logs/$(1).log; exit 1; }
+
+.PHONY: eco-edits eco-patch
+
+eco-edits: $(ECO_PNR)/edits.tcl
+eco-patch: $(ECO_PNR)/8_1_patch.odb
+
+$(ECO_PNR)/edits.sha256: FORCE | $(ECO_NETLIST) $(ECO_START).odb
+	$(call checksum,$@,eco/cone_patch.py $(NETLIST) $(ECO_NETLIST) $(ECO_START).v $(ECO_START).def \
+		$(PNR_DIR)/scan_chains.txt $(ECO_LEFS) $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib)
+
+$(ECO_PNR)/edits.tcl: $(ECO_PNR)/edits.sha256
+	mkdir -p $(ECO_PNR)/reports
+	python3 eco/cone_patch.py --old $(NETLIST) --new $(ECO_NETLIST) --layout-netlist $(ECO_START).v \
+		--layout-def $(ECO_START).def --chains $(PNR_DIR)/scan_chains.txt --lef $(ECO_LEFS) \
+		--liberty $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib --tcl $@.new \
+		--chains-out $(ECO_PNR)/scan_chains.txt --report $(ECO_PNR)/reports/cone_patch.rpt \
+		--new-cells $(ECO_PNR)/new_cells.txt
+	mv $@.new $@
+
+$(ECO_PNR)/8_1_patch.sha256: $(ECO_PNR)/edits.tcl pnr-inputs-changed
+	$(call pnr_inputs,$@,eco/flow/1_patch.tcl $< $(ECO_START).odb $(PNR_COMMON))
+
+$(ECO_PNR)/8_1_patch.odb: $(ECO_PNR)/8_1_patch.sha256
+	$(call eco_stage,1_patch,$(ROUTE_THREADS))
+
+$(ECO_PNR)/8_2_repair.sha256: $(ECO_PNR)/8_1_patch.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,eco/flow/2_repair.tcl $< $(ECO_PNR)/new_cells.txt $(PNR_COMMON))
+
+$(ECO_PNR)/8_2_repair.odb: $(ECO_PNR)/8_2_repair.sha256
+	$(call eco_stage,2_repair,$(ROUTE_THREADS))
+
+$(ECO_PNR)/8_final.sha256: $(ECO_PNR)/8_2_repair.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,eco/flow/3_final.tcl $< $(PNR_RCX_RULES) $(PNR_COMMON))
+
+$(ECO_PNR)/8_final.odb: $(ECO_PNR)/8_final.sha256
+	$(call eco_stage,3_final,$(THREADS))
+
+.PHONY: eco-layout
+eco-layout: $(ECO_PNR)/8_final.gds
+
+$(ECO_PNR)/8_final.gds: flow/gds_merge.py $(ECO_PNR)/8_final.odb $(PNR_GDS) $(PNR_LAYER_MAP)
+	$(PYTHON_LAYOUT) flow/gds_merge.py --def $(ECO_PNR)/8_final.def --map $(PNR_LAYER_MAP) \
+		--lef $(ECO_LEFS) --gds $(PNR_GDS) --output $@ \
+		> $(ECO_PNR)/logs/8_final_gds.log 2>&1 || { tail -n 20 $(ECO_PNR)/logs/8_final_gds.log; exit 1; }
+	tail -n 1 $(ECO_PNR)/logs/8_final_gds.log

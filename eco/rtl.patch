@@ -68,7 +68,7 @@ diff -ruN a/rtl/decorrelator.sv b/rtl/decorrelator.sv
  
    // Indirect correlation access
    input  logic        corr_req,
-@@ -648,6 +651,56 @@
+@@ -648,6 +651,75 @@
    assign written_re = round_sum(correlation_word[31:15]);
    assign written_im = round_sum(correlation_word[63:47]);
  
@@ -87,45 +87,64 @@ diff -ruN a/rtl/decorrelator.sv b/rtl/decorrelator.sv
 +    end
 +  end
 +
-+  // The value that the update write of this step gives its word: the rounded
-+  // sum, or a due rail's written value, and zero on both rails when neither
-+  // rail reaches the floor. A floor of zero passes every value.
++  // The due rails of the word that the next step writes are taken a step
++  // ahead, so that the floor compare follows the rounding directly. Nothing
++  // else writes them in between, because configuration accesses start only
++  // at step 0.
 +  logic signed [15:0] due_re [5];
 +  logic signed [15:0] due_im [5];
++  logic        [2:0]  ahead_address;
++  logic        [1:0]  ahead_rails;
++  logic signed [15:0] ahead_re;
++  logic signed [15:0] ahead_im;
++
++  always_comb begin
++    case (step)
++      4'd2: ahead_address = 3'd4;
++      4'd4: ahead_address = 3'd3;
++      4'd6: ahead_address = 3'd2;
++      4'd8: ahead_address = 3'd1;
++      default: ahead_address = 3'd0;
++    endcase
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      ahead_rails <= '0;
++      ahead_re <= '0;
++      ahead_im <= '0;
++    end else begin
++      ahead_rails <= due_rails[ahead_address];
++      ahead_re <= due_re[ahead_address];
++      ahead_im <= due_im[ahead_address];
++    end
++  end
++
++  // The value that an update write gives its word: the rounded sum or a due
++  // rail's written value, and zero on both rails when neither rail reaches
++  // the floor. A floor of zero passes every value.
++  function automatic logic below(input logic signed [15:0] value, input logic [15:0] floor);
++    logic [16:0] magnitude;
++    magnitude = 17'(value[15] ? ~value : value) + 17'(value[15]);
++    return magnitude < {1'b0, floor};
++  endfunction
++
 +  logic signed [15:0] next_re;
 +  logic signed [15:0] next_im;
-+  logic        [15:0] magnitude_re;
-+  logic        [15:0] magnitude_im;
 +  logic               below_floor;
 +  logic signed [15:0] kept_re;
 +  logic signed [15:0] kept_im;
 +
-+  always_comb begin
-+    next_re = written_re;
-+    next_im = written_im;
-+    for (int word = 0; word < 5; word++) begin
-+      if (update_address == 3'(word)) begin
-+        if (due_rails[word][0]) begin
-+          next_re = due_re[word];
-+        end
-+        if (due_rails[word][1]) begin
-+          next_im = due_im[word];
-+        end
-+      end
-+    end
-+  end
-+
-+  // A rounded value never holds -32768, so each magnitude fits 15 bits
-+  assign magnitude_re = next_re[15] ? 16'(-next_re) : 16'(next_re);
-+  assign magnitude_im = next_im[15] ? 16'(-next_im) : 16'(next_im);
-+  assign below_floor = (magnitude_re < floor_held[1]) & (magnitude_im < floor_held[1]);
++  assign next_re = ahead_rails[0] ? ahead_re : written_re;
++  assign next_im = ahead_rails[1] ? ahead_im : written_im;
++  assign below_floor = below(next_re, floor_held[1]) & below(next_im, floor_held[1]);
 +  assign kept_re = below_floor ? 16'sd0 : next_re;
 +  assign kept_im = below_floor ? 16'sd0 : next_im;
 +
    for (genvar word = 0; word < 5; word++) begin : gen_rounded
      logic               rounded_clk;
      logic               due_clk;
-@@ -659,6 +712,8 @@
+@@ -659,6 +731,8 @@
  
      assign rounded_re[word] = stored_re;
      assign rounded_im[word] = stored_im;
@@ -134,7 +153,7 @@ diff -ruN a/rtl/decorrelator.sv b/rtl/decorrelator.sv
  
      clock_gate u_gate (
        .clk       (clk),
-@@ -672,8 +727,8 @@
+@@ -672,8 +746,8 @@
          stored_re <= '0;
          stored_im <= '0;
        end else begin
@@ -145,6 +164,16 @@ diff -ruN a/rtl/decorrelator.sv b/rtl/decorrelator.sv
        end
      end
  
+@@ -779,4 +853,9 @@
+   assert property (@(posedge clk)
+     corr_req |-> corr_address < 4'd10);
+ 
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    update_write |-> ahead_rails == due_rails[update_address]
++                     & (~ahead_rails[0] | (ahead_re == due_re[update_address]))
++                     & (~ahead_rails[1] | (ahead_im == due_im[update_address])));
++
+ endmodule
 diff -ruN a/rtl/grundy_xpic.sv b/rtl/grundy_xpic.sv
 --- a/rtl/grundy_xpic.sv
 +++ b/rtl/grundy_xpic.sv
