@@ -432,7 +432,7 @@ def main():
         for name in new_registers:
             report.write(f"new register {name}\n")
         for name, master in sorted(edits.cells.items()):
-            report.write(f"added {name} {master}\n")
+            report.write(f"added {name} {master} {edits.origins.get(name, name)}\n")
         for name in sorted(edits.removed):
             report.write(f"removed {name} {routed.instances[name][0]}\n")
     print(f"cone_patch: {len(changed)} changed sinks, {len(new_registers)} new registers, "
@@ -489,6 +489,7 @@ class Edits:
         self.ties = {}
         self.added_loads = defaultdict(int)
         self.conflicts = []
+        self.origins = {}
         self.split_nets = {}
         self.split_origin = {}
         self.splits = 0
@@ -499,6 +500,7 @@ class Edits:
         self.counter += 1
         name = f"{self.prefix}{self.counter}"
         self.cells[name] = master
+        self.origins[name] = origin
         return name
 
     def new_register(self, name, master):
@@ -676,6 +678,28 @@ class Edits:
     def split(self, candidates, where, resolved):
         routed = self.routed
         locations = self.layout.locations
+        # A new load already on a copy moves first, so that old loads stay
+        moved = None
+        for index, (cell, pin, source) in enumerate(resolved):
+            if source[0] == "old" and source[1][1] in candidates and pin not in ("CLK", "GATE", "SCE"):
+                point = self.position.get(cell) or locations.get(cell)
+                distance = abs(point[0] - where[0]) + abs(point[1] - where[1])
+                if moved is None or distance < moved[0]:
+                    moved = (distance, index, point)
+        if moved is not None:
+            _, index, point = moved
+            cell, pin, source = resolved[index]
+            net = source[1][1]
+            buffer = self.new_cell("sg13g2_buf_2", "split")
+            output = self.new_net()
+            self.position[buffer] = ((point[0] + where[0]) / 2, (point[1] + where[1]) / 2)
+            resolved[index] = (cell, pin, ("new", output))
+            resolved.append((buffer, "A", ("old", ("net", net))))
+            resolved.append((buffer, "X", ("new", output)))
+            self.split_origin[output] = net
+            self.added_loads[output] = 1
+            self.splits += 1
+            return output
         best = None
         for net in candidates:
             for name, pin in routed.loads.get(net, []):
@@ -765,6 +789,7 @@ class Edits:
                 tcl.write(f"eco_disconnect {{{escape(name)}}} {pin}\n")
             for cell, pin, source in self.connections:
                 tcl.write(f"eco_connect {{{escape(cell)}}} {pin} {{{escape(source[1] if source[0] == 'new' else source[1] if source[0] == 'fixed' else source[1][1])}}}\n")
+            tcl.write("eco_sweep_nets\n")
             tcl.write("set eco_new_registers {\n")
             for name in self.created_registers:
                 tcl.write(f"  {{{escape(name)}}}\n")
@@ -856,6 +881,17 @@ proc eco_connect {name pin net} {
 }
 proc eco_touched {names} {
   set ::eco_touched_nets $names
+}
+proc eco_sweep_nets {} {
+  set swept 0
+  foreach net [$::eco_block getNets] {
+    if {[$net isSpecial]} continue
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr swept
+    }
+  }
+  puts "eco: $swept nets left without pins removed"
 }
 """
 

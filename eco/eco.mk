@@ -90,7 +90,7 @@ $(ECO_PNR)/8_1_patch.odb: $(ECO_PNR)/8_1_patch.sha256
 	$(call eco_stage,1_patch,$(ROUTE_THREADS))
 
 $(ECO_PNR)/8_2_repair.sha256: $(ECO_PNR)/8_1_patch.odb pnr-inputs-changed
-	$(call pnr_inputs,$@,eco/flow/2_repair.tcl $< $(ECO_PNR)/new_cells.txt $(PNR_COMMON))
+	$(call pnr_inputs,$@,eco/flow/2_repair.tcl tools/eco_repair.tcl $< $(ECO_PNR)/new_cells.txt $(PNR_COMMON))
 
 $(ECO_PNR)/8_2_repair.odb: $(ECO_PNR)/8_2_repair.sha256
 	$(call eco_stage,2_repair,$(ROUTE_THREADS))
@@ -109,3 +109,15 @@ $(ECO_PNR)/8_final.gds: flow/gds_merge.py $(ECO_PNR)/8_final.odb $(PNR_GDS) $(PN
 		--lef $(ECO_LEFS) --gds $(PNR_GDS) --output $@ \
 		> $(ECO_PNR)/logs/8_final_gds.log 2>&1 || { tail -n 20 $(ECO_PNR)/logs/8_final_gds.log; exit 1; }
 	tail -n 1 $(ECO_PNR)/logs/8_final_gds.log
+
+# The frozen table of the ECO's sign-off follows from the patch; make fails
+# when the committed copy differs from the one this build gives
+ECO_FROZEN := signoff/grundy_xpic_eco1.frozen.toml
+
+.PHONY: eco-frozen-table
+eco-frozen-table: $(ECO_PNR)/frozen.toml
+	cmp -s $< $(ECO_FROZEN) || { diff $(ECO_FROZEN) $< | head -n 20; \
+		echo "ECO: $(ECO_FROZEN) differs from this build's; copy $< over it"; exit 1; }
+
+$(ECO_PNR)/frozen.toml: eco/frozen_table.py $(ECO_PNR)/edits.tcl
+	python3 eco/frozen_table.py --report $(ECO_PNR)/reports/cone_patch.rpt --start $(ECO_START).def --output $@

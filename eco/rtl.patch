@@ -38,14 +38,29 @@ diff -ruN a/rtl/config_regs.sv b/rtl/config_regs.sv
    // Commands
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -256,6 +272,7 @@
-       ADDRESS_WINDOW_ERROR1: register_word = {12'd0, window_error1};
-       ADDRESS_WINDOW_ERROR2: register_word = {12'd0, window_error2};
-       ADDRESS_SYMBOL_COUNT: register_word = symbol_count;
-+      ADDRESS_PENALTY_FLOOR: register_word = {16'd0, penalty_floor};
-       default: register_word = 32'd0;
-     endcase
+@@ -270,13 +286,19 @@
+     .gated_clk (reply_clk)
+   );
+ 
++  // The floor joins the reply by an OR, since its address is neither a tap
++  // nor a correlation word and reads as zero from register_word
++  logic [31:0] floor_word;
++
++  assign floor_word = (config_address == ADDRESS_PENALTY_FLOOR) ? {16'd0, penalty_floor} : 32'd0;
++
+   always_ff @(posedge reply_clk) begin
+     if (tap_req) begin
+-      reply_word <= tap_rdata;
++      reply_word <= tap_rdata | floor_word;
+     end else if (corr_req) begin
+-      reply_word <= corr_rdata;
++      reply_word <= corr_rdata | floor_word;
+     end else begin
+-      reply_word <= register_word;
++      reply_word <= register_word | floor_word;
+     end
    end
+ 
 diff -ruN a/rtl/decorrelator.sv b/rtl/decorrelator.sv
 --- a/rtl/decorrelator.sv
 +++ b/rtl/decorrelator.sv
@@ -55,8 +70,8 @@ diff -ruN a/rtl/decorrelator.sv b/rtl/decorrelator.sv
  // top halves of the sums are kept in flops as they are written, so the
 -// penalties never wait for a bank read.
 +// penalties never wait for a bank read. A lag whose rounded sum lies below
-+// the penalty floor of its symbol on both rails is kept as zero, so that its
-+// penalty products are zero.
++// the penalty floor of its symbol on both rails is marked when it is written,
++// and its operand is not selected, so that its penalty products are zero.
  module decorrelator (
    input  logic        clk,
    input  logic        rst_n,
@@ -68,13 +83,107 @@ diff -ruN a/rtl/decorrelator.sv b/rtl/decorrelator.sv
  
    // Indirect correlation access
    input  logic        corr_req,
-@@ -648,6 +651,75 @@
+@@ -113,71 +116,82 @@
+   logic [5:0] first_select;
+   logic [5:0] second_select;
+ 
++  logic [4:0] factor_next;
++  logic [4:0] floored;
++
++  always_comb begin
++    case (step_next)
++      4'd2, 4'd3: factor_next = 5'b01000;
++      4'd4, 4'd5: factor_next = 5'b00100;
++      4'd6, 4'd7: factor_next = 5'b00010;
++      4'd8, 4'd9: factor_next = 5'b00001;
++      default: factor_next = 5'b10000;
++    endcase
++  end
++
++  // A lag below the floor gives no operand at all, so its products are zero
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+-      symbol_select <= 9'b000000001;
+       factor_select <= 5'b10000;
++    end else begin
++      factor_select <= factor_next & ~floored;
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      symbol_select <= 9'b000000001;
+       first_select <= 6'b000001;
+       second_select <= 6'b000001;
+     end else begin
+       case (step_next)
+         4'd1: begin
+           symbol_select <= 9'b000000010;
+-          factor_select <= 5'b10000;
+           first_select <= 6'b000010;
+           second_select <= 6'b000010;
+         end
+         4'd2: begin
+           symbol_select <= 9'b000000001;
+-          factor_select <= 5'b01000;
+           first_select <= 6'b000001;
+           second_select <= 6'b000100;
+         end
+         4'd3: begin
+           symbol_select <= 9'b000000100;
+-          factor_select <= 5'b01000;
+           first_select <= 6'b000010;
+           second_select <= 6'b001000;
+         end
+         4'd4: begin
+           symbol_select <= 9'b000001000;
+-          factor_select <= 5'b00100;
+           first_select <= 6'b000001;
+           second_select <= 6'b010000;
+         end
+         4'd5: begin
+           symbol_select <= 9'b000010000;
+-          factor_select <= 5'b00100;
+           first_select <= 6'b000010;
+           second_select <= 6'b100000;
+         end
+         4'd6: begin
+           symbol_select <= 9'b000100000;
+-          factor_select <= 5'b00010;
+           first_select <= 6'b000100;
+           second_select <= 6'b010000;
+         end
+         4'd7: begin
+           symbol_select <= 9'b001000000;
+-          factor_select <= 5'b00010;
+           first_select <= 6'b001000;
+           second_select <= 6'b100000;
+         end
+         4'd8: begin
+           symbol_select <= 9'b010000000;
+-          factor_select <= 5'b00001;
+           first_select <= 6'b010000;
+           second_select <= 6'b010000;
+         end
+         4'd9: begin
+           symbol_select <= 9'b100000000;
+-          factor_select <= 5'b00001;
+           first_select <= 6'b100000;
+           second_select <= 6'b100000;
+         end
+         default: begin
+           symbol_select <= 9'b000000001;
+-          factor_select <= 5'b10000;
+           first_select <= 6'b000001;
+           second_select <= 6'b000001;
+         end
+@@ -648,6 +662,68 @@
    assign written_re = round_sum(correlation_word[31:15]);
    assign written_im = round_sum(correlation_word[63:47]);
  
 +  // Penalty floors of symbols k and k-1, loaded at y_valid on the data side.
 +  // Slot k writes the rounded sums that the penalty of symbol k-1 reads, so
-+  // its writes take the floor of k-1.
++  // they are judged against the floor of k-1.
 +  logic [15:0] floor_held [2];
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
@@ -87,91 +196,66 @@ diff -ruN a/rtl/decorrelator.sv b/rtl/decorrelator.sv
 +    end
 +  end
 +
-+  // The due rails of the word that the next step writes are taken a step
-+  // ahead, so that the floor compare follows the rounding directly. Nothing
-+  // else writes them in between, because configuration accesses start only
-+  // at step 0.
-+  logic signed [15:0] due_re [5];
-+  logic signed [15:0] due_im [5];
-+  logic        [2:0]  ahead_address;
-+  logic        [1:0]  ahead_rails;
-+  logic signed [15:0] ahead_re;
-+  logic signed [15:0] ahead_im;
++  // A written word is judged in the clock after its write, long before the
++  // next slot's products select it, so the compare stays off both the
++  // rounding and the multiplier paths. The magnitude of a rounded value is its
++  // bits XOR its sign, plus one when it is negative (it never holds -32768).
++  logic        [4:0]  written_word;
++  logic signed [15:0] judged_re;
++  logic signed [15:0] judged_im;
++  logic        [15:0] floor_less;
++  logic               below_floor;
++
++  function automatic logic below(input logic signed [15:0] value, input logic [15:0] floor,
++                                 input logic [15:0] less);
++    logic [15:0] folded;
++    folded = value ^ {16{value[15]}};
++    if (value[15]) begin
++      return (floor != 16'd0) & (folded < less);
++    end else begin
++      return folded < floor;
++    end
++  endfunction
 +
 +  always_comb begin
-+    case (step)
-+      4'd2: ahead_address = 3'd4;
-+      4'd4: ahead_address = 3'd3;
-+      4'd6: ahead_address = 3'd2;
-+      4'd8: ahead_address = 3'd1;
-+      default: ahead_address = 3'd0;
-+    endcase
-+  end
-+
-+  always_ff @(posedge clk or negedge rst_n) begin
-+    if (!rst_n) begin
-+      ahead_rails <= '0;
-+      ahead_re <= '0;
-+      ahead_im <= '0;
-+    end else begin
-+      ahead_rails <= due_rails[ahead_address];
-+      ahead_re <= due_re[ahead_address];
-+      ahead_im <= due_im[ahead_address];
++    judged_re = '0;
++    judged_im = '0;
++    for (int word = 0; word < 5; word++) begin
++      judged_re = judged_re | ({16{written_word[word]}} & rounded_re[word]);
++      judged_im = judged_im | ({16{written_word[word]}} & rounded_im[word]);
 +    end
 +  end
 +
-+  // The value that an update write gives its word: the rounded sum or a due
-+  // rail's written value, and zero on both rails when neither rail reaches
-+  // the floor. A floor of zero passes every value.
-+  function automatic logic below(input logic signed [15:0] value, input logic [15:0] floor);
-+    logic [16:0] magnitude;
-+    magnitude = 17'(value[15] ? ~value : value) + 17'(value[15]);
-+    return magnitude < {1'b0, floor};
-+  endfunction
++  assign floor_less = floor_held[1] - 16'd1;
++  assign below_floor = below(judged_re, floor_held[1], floor_less) & below(judged_im, floor_held[1], floor_less);
 +
-+  logic signed [15:0] next_re;
-+  logic signed [15:0] next_im;
-+  logic               below_floor;
-+  logic signed [15:0] kept_re;
-+  logic signed [15:0] kept_im;
-+
-+  assign next_re = ahead_rails[0] ? ahead_re : written_re;
-+  assign next_im = ahead_rails[1] ? ahead_im : written_im;
-+  assign below_floor = below(next_re, floor_held[1]) & below(next_im, floor_held[1]);
-+  assign kept_re = below_floor ? 16'sd0 : next_re;
-+  assign kept_im = below_floor ? 16'sd0 : next_im;
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      written_word <= '0;
++      floored <= '0;
++    end else begin
++      for (int word = 0; word < 5; word++) begin
++        written_word[word] <= update_write & (update_address == 3'(word));
++        if (written_word[word]) begin
++          floored[word] <= below_floor;
++        end
++      end
++    end
++  end
 +
    for (genvar word = 0; word < 5; word++) begin : gen_rounded
      logic               rounded_clk;
      logic               due_clk;
-@@ -659,6 +731,8 @@
- 
-     assign rounded_re[word] = stored_re;
-     assign rounded_im[word] = stored_im;
-+    assign due_re[word] = due_value[0];
-+    assign due_im[word] = due_value[1];
- 
-     clock_gate u_gate (
-       .clk       (clk),
-@@ -672,8 +746,8 @@
-         stored_re <= '0;
-         stored_im <= '0;
-       end else begin
--        stored_re <= due_rails[word][0] ? due_value[0] : written_re;
--        stored_im <= due_rails[word][1] ? due_value[1] : written_im;
-+        stored_re <= kept_re;
-+        stored_im <= kept_im;
-       end
-     end
- 
-@@ -779,4 +853,9 @@
+@@ -779,4 +855,11 @@
    assert property (@(posedge clk)
      corr_req |-> corr_address < 4'd10);
  
++  // No product selects a word between its write and its judgement
 +  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-+    update_write |-> ahead_rails == due_rails[update_address]
-+                     & (~ahead_rails[0] | (ahead_re == due_re[update_address]))
-+                     & (~ahead_rails[1] | (ahead_im == due_im[update_address])));
++    ((factor_next & written_word) == 5'd0) & ((factor_select & written_word) == 5'd0));
++
++  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++    update_write |-> (factor_next[update_address] == 1'b0) & (factor_select[update_address] == 1'b0));
 +
  endmodule
 diff -ruN a/rtl/grundy_xpic.sv b/rtl/grundy_xpic.sv

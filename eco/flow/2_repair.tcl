@@ -30,15 +30,36 @@ foreach inst [$block getInsts] {
     lappend start_cells $inst
   }
 }
+set start_places {}
 foreach inst $start_cells {
   $inst setDoNotTouch true
+  lappend start_places [list $inst {*}[$inst getLocation] [$inst getOrient]]
 }
 puts "eco: [llength $new_cells] new cells, [llength $start_cells] cells of the start held"
+
+# Tool options of the repair, where the router has any
+set options [file join [file dirname [info script]] .. .. tools eco_repair.tcl]
+if {[file exists $options]} {
+  source $options
+}
 
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Repair may shift a neighbour to make room for a larger cell; every cell of
+# the start goes back to its place, and only the new ones are legalized
+set returned 0
+foreach place $start_places {
+  lassign $place inst x y orient
+  if {[$inst getLocation] ne [list $x $y] || [$inst getOrient] ne $orient} {
+    $inst setLocation $x $y
+    $inst setOrient $orient
+    incr returned
+  }
+}
+puts "eco: $returned cells of the start put back where they were"
 foreach inst $start_cells {
   $inst setDoNotTouch false
   $inst setPlacementStatus LOCKED
