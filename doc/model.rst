@@ -424,6 +424,243 @@ V after 4,000 symbols (0.83, where the split penalty left 0.39) and a clean V
 stream after 16,000 (0.99, with every lag at 4.3e6 to 1.9e7). At lag -1 it
 is still a mixture after 4,000 symbols at LANES = 4 (0.45 H, 0.58 V).
 
+Penalty floor
+-------------
+
+Release 1.2 adds the register ``PENALTY_FLOOR`` (0x0C, reset 0). When the
+rounded sum c_l of a lag is below the floor in magnitude, taken as the larger
+of its two rails, that lag gives no penalty products. The floor is held with
+its symbol as ``PENALTY_SHIFT`` is, and a floor of 0 gives release 1.1
+exactly. Firmware writes 265 to the floor after a window end at which
+``STATUS`` shows both outputs in DD, and 0 after a window end at which either
+output is in CMA. The model of release 1.2 is that of release 1.1 with the
+model patch of the ECO applied, as of commit e8872dc, and every figure marked
+1.2 below comes from it with this firmware rule. The model makes the write
+before the first symbol after the window end. Firmware that polls ``STATUS``
+will write some symbols later, which the model does not show.
+
+Chance correlation
+~~~~~~~~~~~~~~~~~~
+
+Once the outputs carry independent streams, each rail of C_l is a sum of 256
+products whose rails have a variance of P1 P2 / 2, so a rail of c_l has a
+deviation of sqrt(128 P1 P2) / 2^16. At the outputs' measured powers
+(695,099 and 692,648) that is 119.8, or 120.2 at the constellation power of
+696,320. We measured c_l on the eight seeds of the main scenario at release
+1.1, from one window after both outputs are in DD for good up to symbol
+23,999, which gives 69,376 symbols of each lag. The distribution follows the
+analytic one closely, and the mean of every rail is within 11 of zero, so
+little real cross-talk is left once the outputs have separated.
+
+=================  =============  ======================  ======================
+lag                rms of c_l,    larger rail, quantile   sum of both rails,
+                   re / im        0.5 / 0.95 / 0.99       quantile 0.5 / 0.95 /
+                                                          0.99
+=================  =============  ======================  ======================
+-2                 116.6 / 117.3  125 / 261 / 322         178 / 364 / 459
+-1                 115.9 / 116.6  122 / 261 / 328         171 / 363 / 449
+0                  122.6 / 117.3  127 / 270 / 347         179 / 374 / 495
++1                 120.1 / 118.9  129 / 263 / 327         181 / 371 / 470
++2                 117.0 / 127.2  129 / 270 / 346         181 / 387 / 479
+every lag          119.0          126 / 265 / 333         178 / 372 / 468
+analytic           119.8          126 / 268 / 336         178 / 379 / 475
+=================  =============  ======================  ======================
+
+The cross-talk that the penalty has to remove is much larger at first. From
+a same-stream start c_l is about 2,750 (abs(C) = 1.8e8). In the main
+scenario the largest lag is at 272 to 466 on the larger rail after the first
+window and peaks at 612 to 786 between symbols 1,643 and 5,206. It then falls
+to the chance level (151 to 435) by symbol 8,191. The exception is the end of
+a separation from a same-stream start. There output 2's power drops to 2% to
+5% of its final value while it leaves the H stream, so its sums with output 1
+are small although it still carries mostly H. In the decorrelation case c_0
+is 241 at symbol 1,255, when output 2 still correlates 0.78 with H, and the
+largest c_l is 86 at symbol 1,755 (0.35).
+
+Choice of the floor
+~~~~~~~~~~~~~~~~~~~
+
+We take the floor as the 95% quantile of the chance magnitude over every lag,
+which is 265 on the larger rail (268 analytic) and 372 on the sum of both
+rails (379). A lag then passes chance correlation in one symbol of twenty,
+and the chance part of the penalty keeps 19% of its power. For comparison,
+the split penalty's three lags kept 3/5 of the power of five. The 99%
+quantile (333 and 468) is the other rule we tried.
+
+A floor written at start-up, before the first sample, slows the separation
+from a same-stream start. This happens because there the real sums lie below
+the floor for hundreds of symbols (above). In the decorrelation case output 2
+then carries less of the V stream (its correlation with V over the last 1,000
+symbols):
+
+=====  =====  ========  ===========  =================  ==============
+LANES  lag    symbols   release 1.1  larger rail, 265   sum, 372
+=====  =====  ========  ===========  =================  ==============
+4      0      4,000     0.83         0.48               0.52
+4      -1     4,000     0.58         0.50               0.47
+4      0      16,000    0.99         0.77               0.94
+3      0      4,000     0.87         0.52               0.47
+3      -1     4,000     0.86         0.60               0.52
+=====  =====  ========  ===========  =================  ==============
+
+The floor is therefore written only while both outputs are in DD. Until then
+the penalty is exactly that of release 1.1, so acquisition and separation are
+too, and the decorrelation case and the same-stream starts over 24,000
+symbols give the same outputs as release 1.1. If either output drops back to
+CMA, the floor goes back to 0, so a new acquisition also runs with the
+penalty of release 1.1.
+
+Shape
+~~~~~
+
+The table gives the eight seeds at LANES = 4 for each shape and rule, against
+the split penalty. "Short" is the largest amount by which an output's slicer
+error over the last 2,000 of 24,000 symbols is worse than with the split
+penalty, and the error columns give the mean and the worst output.
+
+=========================  ================  ========  ================  ================  ================
+penalty                    short, output     outputs   24,000 symbols,   32,000 symbols,   both outputs in
+                                             over      last 2,000        last 6,000        DD from, mean /
+                                             0.5 dB                                        worst
+=========================  ================  ========  ================  ================  ================
+split penalty              0                 0         -31.4 / -31.0 dB  -31.6 / -31.4 dB  13,024 / 17,152
+release 1.1                1.29, seed 5, 1   3         -31.1 / -30.4 dB  -31.3 / -31.1 dB  15,072 / 19,200
+larger rail 265, start     0.74, seed 3, 2   1         -31.6 / -30.7 dB  -31.8 / -31.5 dB  14,144 / 16,640
+sum 372, start             0.79, seed 3, 2   1         -31.5 / -30.6 dB  -31.8 / -31.5 dB  14,784 / 18,688
+larger rail 265, DD        0.68, seed 3, 2   1         -31.6 / -30.7 dB  -31.8 / -31.5 dB  14,112 / 16,640
+sum 372, DD                0.65, seed 3, 2   1         -31.6 / -30.8 dB  -31.8 / -31.5 dB  14,304 / 16,640
+larger rail 333, DD        3.47, seed 5, 1   2         -31.4 / -28.2 dB  -31.8 / -31.6 dB  14,656 / 22,016
+sum 468, DD                0.63, seed 3, 2   1         -31.6 / -30.8 dB  -31.8 / -31.6 dB  14,016 / 18,176
+=========================  ================  ========  ================  ================  ================
+
+Every candidate leaves output 2 of seed 3 0.6 to 0.8 dB short at 24,000
+symbols, so the criterion of the specification is not met (see below for the
+cause). A shrink toward zero, with each rail reduced by 265 under the same
+DD rule (run on a copy of the model), leaves that output 0.61 dB short, with
+both outputs in DD from 13,888 on average and 17,664 at worst. Three
+candidates make no output settle later than at release 1.1: the larger rail
+at 265, the sum at 468 and the shrink. Their worst outputs lie between 0.61
+and 0.68 dB, which is within the spread of an error taken over 2,000 symbols
+(about 0.1 dB), so they cannot be ranked on it. The larger rail at 265 is the
+choice. Its worst acquisition (16,640) is the earliest of the three, against
+18,176 and 17,664, it needs no subtractors, and it is the shape that the RTL
+builds. The 99% quantile has no margin. At 333 on the larger rail output 1
+of seed 5 dropped out of DD and settled only at 22,016.
+
+Output 2 of seed 3 is late for a reason that no floor reaches. It enters DD
+at 16,640 with every floor and shape above and also with ``DECORR_EN`` = 0
+(``--decorr-off``), against 11,264 with the split penalty's model (13,824
+there without the penalty). The delay therefore comes from release 1.1's
+update schedule (update lag 5, penalty of symbol m in the slot of m+2) and
+not from the penalty. DD then has only about 5,400 symbols to converge before
+the measurement starts, and over the last 6,000 of 32,000 symbols the same
+output is 0.11 dB better than with the split penalty.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The slicer error of output 1 / output 2 per seed at LANES = 4, with the split
+penalty, at release 1.1 and at release 1.2 with the floor:
+
+====  ===============  ===============  ===============  ===============  ===============  ===============
+seed  24,000 symbols, last 2,000                         32,000 symbols, last 6,000
+----  -------------------------------------------------  -------------------------------------------------
+      split            1.1              1.2              split            1.1              1.2
+====  ===============  ===============  ===============  ===============  ===============  ===============
+1     -31.3 / -31.4    -31.4 / -30.8    -31.7 / -31.3    -31.6 / -31.6    -31.4 / -31.2    -31.9 / -31.7
+2     -31.6 / -31.4    -31.3 / -31.2    -31.9 / -31.6    -31.6 / -31.4    -31.4 / -31.3    -31.8 / -31.6
+3     -31.0 / -31.4    -31.2 / -30.5    -31.7 / -30.7    -31.6 / -31.4    -31.4 / -31.1    -31.8 / -31.5
+4     -31.8 / -31.4    -31.3 / -31.2    -31.9 / -31.7    -31.6 / -31.5    -31.3 / -31.4    -31.9 / -31.8
+5     -31.7 / -31.3    -30.4 / -31.0    -31.5 / -31.6    -31.7 / -31.5    -31.4 / -31.3    -31.8 / -31.7
+6     -31.4 / -31.3    -31.4 / -30.9    -31.8 / -31.3    -31.6 / -31.4    -31.4 / -31.2    -31.8 / -31.7
+7     -31.6 / -31.3    -31.2 / -31.0    -31.6 / -31.5    -31.7 / -31.5    -31.5 / -31.2    -31.8 / -31.7
+8     -31.4 / -31.5    -31.1 / -31.2    -31.7 / -31.5    -31.8 / -31.6    -31.4 / -31.2    -31.9 / -31.7
+====  ===============  ===============  ===============  ===============  ===============  ===============
+
+At 24,000 symbols 15 of the 16 outputs are within 0.5 dB of the split
+penalty, and 12 of the 16 are better than with it. At 32,000 symbols every
+output is 0.08 to 0.32 dB better than with the split penalty. The rms penalty
+over the last 2,000 of 24,000 symbols is 2.7 to 6.7, against 8.6 to 10.9 at
+release 1.1 and 6.7 to 9.0 with the split penalty.
+Both outputs are in DD from 14,112 symbols on average and 16,640 at worst,
+against 15,072 and 19,200 at release 1.1 and 13,024 and 17,152 with the split
+penalty. No output settles later than at release 1.1:
+
+====  ===============  ===============  ===============
+seed  DD from, output 1 / output 2
+----  -------------------------------------------------
+      split            1.1              1.2
+====  ===============  ===============  ===============
+1     16,640 / 9,472   13,312 / 13,056  13,312 / 13,056
+2     11,008 / 11,008  15,104 / 12,544  15,104 / 12,544
+3     17,152 / 11,264  16,640 / 16,640  16,640 / 16,640
+4     10,240 / 10,752  14,336 / 9,216   12,288 / 9,216
+5     12,032 / 10,752  19,200 / 13,568  16,128 / 13,568
+6     11,264 / 9,472   8,448 / 14,336   8,448 / 14,336
+7     11,520 / 11,264  11,520 / 11,008  11,520 / 11,008
+8     13,824 / 10,752  16,128 / 11,008  13,568 / 11,008
+====  ===============  ===============  ===============
+
+Output 1 of seeds 4, 5 and 8 first enters DD at the same symbol as at
+release 1.1 (11,776, 16,128 and 11,264). With the floor, seed 5 stays in DD
+from there, and seeds 4 and 8 return to it sooner after dropping out.
+
+From the same-stream starts (seed 2, ``PENALTY_SHIFT`` 10 up to symbol 2,000
+and 13 after) output 2 is never in DD within 24,000 symbols, so the floor is
+never written and every offset gives release 1.1's figures, with output 1 in
+DD from 23,808 at d = -1 only. Over 48,000 symbols, with ``PENALTY_SHIFT``
+back at 15 after symbol 8,000, the floor comes in once output 2 reaches DD:
+
+==  ======================  ======================  ===================
+d   DD from, out 1 / 2,     DD from, out 1 / 2,     MSE out 1 / out 2,
+    release 1.1             release 1.2             release 1.2
+==  ======================  ======================  ===================
+-2  21,504 / 41,984         21,504 / 46,080         -31.8 / -25.6 dB
+-1  21,504 / 32,768         21,504 / 30,976         -31.8 / -32.0 dB
+0   20,224 / 43,776         20,224 / 42,496         -31.8 / -26.9 dB
++1  14,336 / 34,560         14,336 / 36,608         -31.8 / -31.8 dB
++2  21,504 / 45,312         21,504 / 45,312         -31.8 / -25.5 dB
+==  ======================  ======================  ===================
+
+Output 1 enters DD at the same symbol and ends 0.4 to 0.5 dB better. The
+runs are those of release 1.1 until output 2 first enters DD. At four offsets
+that first entry is short, and the floor that it turns on until output 2
+drops back changes the rest of the run, so output 2 settles between 1,792
+symbols earlier and 4,096 later. The outputs end on H and V at every offset,
+as at release 1.1.
+
+Commands
+~~~~~~~~
+
+Every figure of this section at release 1.2 comes from the patched copy of the
+model, made by ``make eco-sources`` (commit e8872dc). ``--floor`` sets the
+floor for every run of the script, ``--floor-shape`` sets the magnitude
+(``larger`` or ``sum``) and ``--floor-at`` sets when it is written (``dd``,
+the firmware rule above, or ``start``, before the first sample). A floor of 0
+prints the figures of release 1.1.
+
+.. code-block:: text
+
+   make eco-sources
+   python3 build/eco1/src/model/figures.py --chance --lanes 4
+   python3 build/eco1/src/model/figures.py --chance --lanes 4 --floor 265 --floor-at start
+   python3 build/eco1/src/model/figures.py --same-stream --lanes 4 --floor 265
+   python3 build/eco1/src/model/figures.py --same-stream --lanes 4 --floor 265 --symbols 32000 --measured 6000
+   python3 build/eco1/src/model/figures.py --same-stream --lanes 4 --floor 265 --symbols 48000 --release 8000 --measured 6000
+   python3 build/eco1/src/model/figures.py --floor 265 --floor-at start
+   python3 build/eco1/src/model/figures.py --same-stream --lanes 4 --decorr-off
+
+``--chance`` prints the statistics of c_l once the outputs are separated, the
+largest lag over the first 8,192 symbols and c_l with output 2's power in
+the decorrelation case. The other rows of the shape table take
+``--floor-shape sum --floor 372``, ``--floor 333``, ``--floor-shape sum
+--floor 468`` and ``--floor-at start`` in the same commands. The split
+penalty's figures come from the model of commit ea4379d run with the figures
+script of commit e41455e, with the ``release`` argument of
+``decorrelation_beats`` added to its case script, by the same
+``--same-stream`` commands without the floor options. The figures print the
+errors to 0.1 dB, and the shortfalls above were taken before that rounding.
+
 What the model leaves out
 -------------------------
 
