@@ -121,3 +121,4 @@ eco-frozen-table: $(ECO_PNR)/frozen.toml
 
 $(ECO_PNR)/frozen.toml: eco/frozen_table.py $(ECO_PNR)/edits.tcl
 	python3 eco/frozen_table.py --report $(ECO_PNR)/reports/cone_patch.rpt --start $(ECO_START).def --output $@
+include eco/bench.mk
