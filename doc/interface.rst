@@ -102,10 +102,18 @@ address    name                type  reset        fields
 0x08       ``WINDOW_ERROR1``   RO    0            ``[19:0]`` last completed window sum of output 1
 0x09       ``WINDOW_ERROR2``   RO    0            ``[19:0]`` last completed window sum of output 2
 0x0A       ``SYMBOL_COUNT``    RO    0            ``[31:0]`` symbols computed since start-up, modulo 2^32
+0x0C       ``PENALTY_FLOOR``   RW    0            ``[15:0]`` F, unsigned: a lag whose rounded sum c_l has both rails below F in magnitude gives no penalty
 0x40-0x7F  ``TAP``             RW                 working tap: address ``[5:4]`` subfilter k, ``[3:0]`` tap t
 0x80-0xBF  ``SAVED_TAP``       RW                 saved tap, laid out as ``TAP``
 0xC0-0xC9  ``CORRELATION``     RW    0            lag l at 0xC0 + 2 (l+2) real part, +1 imaginary part
 =========  ==================  ====  ===========  =============================================
+
+``PENALTY_FLOOR`` is new in release 1.2, and 0 gives the penalty of release
+1.1 exactly. Address 0x0B stays unused. The firmware writes 265 once
+``STATUS`` shows both outputs in DD after a window end, and 0 once it shows
+either in CMA, because a floor near the level of chance correlation also cuts
+the real cross-talk of an output that is still being separated (see the
+model document, "Penalty floor").
 
 A tap reads and writes as ``[15:0]`` real and ``[31:16]`` imaginary. Taps with
 t at or above TAPS read as zero and drop writes. A correlation register is one
@@ -156,6 +164,15 @@ two configuration beats                           carried out in the order recei
 reply and symbol                                  sent in stream order
 register write and the error of earlier symbols   earlier errors keep the old value, including
                                                   the two whose penalties are formed after it
+``PENALTY_FLOOR`` write and the penalty           a write that precedes the last sample of symbol n
+                                                  sets the floor of symbol n and later; the
+                                                  penalties of n-2 and n-1, formed in slots n and
+                                                  n+1 after the write, keep the old floor. A write
+                                                  that arrives in the middle of a slot waits in the
+                                                  input slice for the idle frame after that slot,
+                                                  so it counts for the next symbol whose last
+                                                  sample follows it, as a write just before that
+                                                  sample would
 ``RESTART`` and a window end                      the windows keep their boundaries; the running
                                                   sums restart from zero; the next window end
                                                   judges nothing, even when the ``RESTART`` came at

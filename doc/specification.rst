@@ -165,8 +165,8 @@ The mode error is ``cm`` in CMA mode and ``dd`` in DD mode. The total error is
 with the penalties below, or zero penalty while ``CONTROL.DECORR_EN`` is 0.
 The sum of the two 12-bit terms takes 13 bits before it saturates. The mode
 error of symbol n is formed in the slot of symbol n, with the mode then in
-effect, and waits two slots for its penalty. R, ``PENALTY_SHIFT`` and
-``DECORR_EN`` are the values in effect for symbol n, even though the penalty
+effect, and waits two slots for its penalty. R, ``PENALTY_SHIFT``,
+``PENALTY_FLOOR`` and ``DECORR_EN`` are the values in effect for symbol n, even though the penalty
 is formed in the slot of symbol n+2.
 
 Decorrelation
@@ -209,7 +209,21 @@ m+1:
    pen2(m) = sat((sum over l = -2 to 2 of conj(c_l) * y1(m+l)) >> P with rounding, 12)
 
 P is ``STEP.PENALTY_SHIFT``. Each product c_l y takes 28 bits per rail (at
-most 2 x 32767 x 2047) and the five-term sums are exact in 31 bits. pen1(m) is the direction in which y1(m) raises the sum of
+most 2 x 32767 x 2047) and the five-term sums are exact in 31 bits.
+
+From release 1.2 a lag whose rounded sum is small drops out of both sums.
+With F(m) the ``PENALTY_FLOOR`` in effect for symbol m, c_l is taken as zero
+in pen1(m) and pen2(m) when
+
+.. code-block:: text
+
+   abs(Re c_l) < F(m)  and  abs(Im c_l) < F(m)
+
+that is, when the larger rail lies below the floor. A floor of 0 drops
+nothing. Between independent outputs each rail of c_l has an rms of about
+120, and a floor of 265 drops a lag that carries only chance correlation 19
+times in 20, while the cross-talk of an output pair still being separated
+(2,750 from a same-stream start) passes. pen1(m) is the direction in which y1(m) raises the sum of
 abs(C_l)^2, and pen2(m) the direction for y2(m), so with the error's sign each
 output is pushed away from the other at every lag. Output 1 at lag -2 needs
 y2(m+2) and output 2 at lag +2 needs y1(m+2), which is why the penalty waits
@@ -390,8 +404,8 @@ are completed later, when their penalties are formed. Hence, for a beat that
 precedes the last sample of symbol n:
 
 * a register write takes effect from symbol n. The errors of symbols n-2 and
-  n-1, completed after the write, keep the R, ``PENALTY_SHIFT`` and
-  ``DECORR_EN`` of their own symbols, and the update of slot n and later
+  n-1, completed after the write, keep the R, ``PENALTY_SHIFT``,
+  ``PENALTY_FLOOR`` and ``DECORR_EN`` of their own symbols, and the update of slot n and later
   take ``ADAPT_EN`` and the shifts from the write;
 * a tap write replaces the tap for symbol n and later. The updates of slots n
   to n+4, whose errors belong to symbols n-5 to n-1, are then applied to the

@@ -59,6 +59,8 @@ signal                             from                to                       
 ``symbol_done``                    error_unit          slot_control                     one slot has left the error unit and the
                                                                                         decorrelator
 register fields                    config_regs         datapath                         ``adapt_en`` to ``loss_threshold``
+``penalty_floor[15:0]``            config_regs         decorrelator                     ``PENALTY_FLOOR``, release 1.2; a plain register
+                                                                                        whose load enable is on the data side
 ``cfg_go``                         slot_control        config_regs                      carry out the held configuration beat now
 ``cfg_done``                       config_regs         slot_control                     it has been carried out
 ``tap_req``, ``tap_write``,        config_regs         tap_update                       indirect tap access, in an idle frame
@@ -219,6 +221,20 @@ five serve y1. ``DECORR_EN``
 and ``PENALTY_SHIFT`` are shifted into a three-deep register at each
 ``y_valid`` (18 flops), and the penalty of symbol k-2 is shifted, rounded or
 forced to zero with the values of its own symbol.
+
+Release 1.2 adds the penalty floor. ``PENALTY_FLOOR`` is shifted into two
+registers at each ``y_valid``, so that in the slot of symbol k the second of
+them holds the floor of symbol k-1, whose penalty reads the sums that slot k
+writes. In the clock after each write-back the written lag's rounded rails
+are taken through a one-hot select (``written_word``) and compared with that
+floor, and a flag per lag (``floored``) records whether both rails lie below
+it. The flag clears the lag's bit of ``factor_select`` as it is set a step
+ahead, so the penalty multiplier reads zero for that lag and its products are
+zero. The compare stays off the rounding path into the flops and off the
+multiplier path, and an assertion holds that no product selects a lag
+between its write-back and the clock that judges it. A negative rail never
+holds -32768, so its magnitude is its bits inverted plus one, and the compare
+is against F - 1 for a negative rail and F for a positive one.
 
 Both multipliers are instances of ``complex_multiplier``, which forms a * b
 from three real products and registers them:

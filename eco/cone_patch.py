@@ -547,8 +547,13 @@ class Edits:
         routed = self.routed
         removed = set()
 
+        new_loads = defaultdict(int)
+        for cell, pin, source in self.connections:
+            if source[0] == "old":
+                new_loads[source[1][1]] += 1
+
         def live_loads(net):
-            count = 0
+            count = new_loads.get(net, 0)
             for name, pin in routed.loads.get(net, []):
                 if name in removed or (name, pin) in self.disconnections:
                     continue
@@ -585,7 +590,7 @@ class Edits:
             if source[0] == "old" and source[1][0] == "net":
                 driver = routed.driver.get(source[1][1])
                 if driver and driver[0] in removed:
-                    self.conflicts.append((cell, pin, source[1][1]))
+                    raise SystemExit(f"cone_patch: {cell}/{pin} uses {source[1][1]}, whose driver is removed")
 
     # A first place for each new cell: the mean of the pins it connects to
     def place(self):
@@ -653,6 +658,9 @@ class Edits:
                 candidates = copies(routed, root)
             candidates = candidates + [net for net, origin in self.split_origin.items() if origin in candidates]
             for net in candidates:
+                driver = routed.driver.get(net)
+                if driver and driver[0] in self.removed:
+                    continue
                 loads = sum(1 for n, p in routed.loads.get(net, []) if n not in self.removed
                             and (n, p) not in self.disconnections
                             and not PHYSICAL.match(routed.instances[n][0])) + self.added_loads[net]

@@ -43,9 +43,12 @@ if {[file exists $options]} {
   source $options
 }
 
+# Setup is repaired with the main flow's margin, since sign-off has read up
+# to 0.16 ns less than the router; hold only where it misses, so that paths
+# of the start are not padded again
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Repair may shift a neighbour to make room for a larger cell; every cell of
