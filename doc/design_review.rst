@@ -460,3 +460,133 @@ cycle, and found no difference after the first reset. The weaknesses found:
        never selected at four lanes.
      - the reviewer's side-by-side runs, and sign-off's mutant group, which
        proved it equivalent in signoff-04
+
+Sixth review: the penalty floor
+-------------------------------
+
+The penalty floor of release 1.2 was reviewed twice: first as a plan, before
+any of it was built, and then as built, by two readers who had the
+requirements and the changed sections of the specification, the interface,
+the unit descriptions, the model document and the RTL patch. The plan's
+findings are E1 to E6, the findings on the built change R41 to R46. Neither
+reader found a fault in the RTL: every case they ran agreed with the model
+bit for bit, and the floor compare of the RTL agreed with max(abs(Re),
+abs(Im)) < F over every value from -32767 to 32767 and every floor from 0 to
+0xFFFF in an exhaustive scratch harness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The shortest scan chain is the transmit chain on ``tx_clk``. New core
+       flops stitched there miss shift hold by about 0.5 ns at the fast
+       corner, and no chain may mix clocks.
+     - serious
+     - Each new flop joins the core chain whose band holds it, after the
+       nearest flop of that chain (``eco/cone_patch.py``). The chain list of
+       the ECO's build is ``build/eco1/pnr/scan_chains.txt``.
+     - ``make eco-checks`` (scan shift of every chain of the ECO's netlist)
+       and sign-off's shift-mode hold on the ECO's layout
+   * - E2
+     - An ``except`` entry for a replaced filler matches no change and fails
+       the frozen check.
+     - minor
+     - Fillers are taken out and put back, and the ``except`` list, written
+       by ``eco/frozen_table.py``, names only removed gates and new flops.
+     - sign-off's ``frozen`` group on ``signoff/grundy_xpic_eco1.toml``
+   * - E3
+     - A floor register copied by its data-side cone alone loses its write
+       enable and reloads from every beat.
+     - serious
+     - The register keeps its enable as a multiplexer on the data side,
+       copied with its cone. The first ECO build still broke it in another
+       way (below, R46).
+     - ``floor_hold`` (every beat type between a floor write and its
+       readback) and sign-off's ``equiv`` of the ECO's netlist against the
+       synthesized patch
+   * - E4
+     - The bench has the twelve runs that sign-off allows.
+     - minor
+     - The six floor cases join existing runs, and a run of the workload at
+       floor 0 stays.
+     - sign-off's ``design`` and ``bench`` groups in CI
+   * - E5
+     - A shrink toward zero cannot be built by zeroing products; it needs
+       subtractors.
+     - minor
+     - The model tried the shrink on a copy and chose the dead zone on the
+       larger rail (model document, "Penalty floor"), which needs only a
+       compare and a deselect.
+     - the model document's record and the ECO's cell count
+       (``cells_added``)
+   * - E6
+     - CI gave the patched RTL no mutants or coverage.
+     - serious
+     - ``make signoff-ci-eco`` runs ``design``, ``bench``, ``mutants`` and
+       ``coverage`` of the ECO's configuration, and ``make ci`` includes it.
+     - CI
+   * - R41
+     - The specification said that the cross-talk of outputs still being
+       separated passes a floor of 265. In the decorrelation case with the
+       floor written at start every lag is below 265 for 935 symbols
+       between 1,207 and 2,161, while output 2 still carries mostly H.
+     - minor
+     - The specification now says that the floor is meant for separated
+       outputs and is written only while both outputs are in DD.
+     - ``figures.py --chance --lanes 4 --floor 265 --floor-at start`` and
+       the model document's start-up table
+   * - R42
+     - ``RESTART`` puts both outputs in CMA but leaves the floor at 265 until
+       the next window end, so the start of the new acquisition runs with
+       the floor. With ``RESTART`` after symbol 11,776 of the workload, 256
+       penalties differ from a run in which the floor is cleared with it.
+     - minor
+     - The firmware rule writes 0 ahead of every ``RESTART`` (interface,
+       "Registers", and the model document). The RTL is left as it is.
+     - ``workload_floor``, which now clears the floor and restarts after
+       symbol 11,776 (``backpressure`` run)
+   * - R43
+     - The model document claimed from eight seeds that no output settles
+       later than at release 1.1. With 20 seeds output 1 of seed 20 settles
+       at 23,808 (18,944) and ends at -24.3 dB (-30.3 dB), and with the
+       floor written one symbol later than the model writes it output 1 of
+       seed 4 ends 4.3 dB short.
+     - serious
+     - The model document gives the 20- and 32-seed figures and states that
+       the floor helps on average without removing the slow tail, and that
+       a single run can end worse than at release 1.1.
+       ``penalty_slicer_error`` stays open.
+     - ``figures.py --same-stream --lanes 4 --floor 265 --seeds 20``; the
+       32-seed and delayed-write figures are the review's scratch runs, not
+       committed
+   * - R44
+     - Six entries of the model document's seed table differed by 0.1 dB
+       from what its commands print, and the range of the 32,000-symbol gain
+       was 0.08 to 0.32 dB where the runs give 0.07 to 0.33 dB.
+     - minor
+     - The entries are copied from the printed values.
+     - the commands of the model document
+   * - R45
+     - The 48,000-symbol same-stream table left out release 1.1's error of
+       output 2, which is up to 2.7 dB better than release 1.2's (d = -2).
+     - minor
+     - The table has that column and the text says so.
+     - the same command with ``--floor 0``
+   * - R46
+     - The first ECO build took the net ``_1311_`` of the routed block as
+       the start-up flag, because it is the flag in release 1.1's
+       synthesized netlist. The router had rebuilt that inverter pair with
+       a buffer, so in the layout the net is the flag's complement, and the
+       floor register never loaded.
+     - serious
+     - ``eco/cone_patch.py`` takes a net of the layout only where the
+       layout's own gates give it the new net's function (random values
+       always, and an exhaustive truth table up to 18 inputs).
+     - sign-off's ``equiv``, ``rtl`` and ``gatesim`` of the ECO's layout,
+       which failed on that build

@@ -110,8 +110,10 @@ address    name                type  reset        fields
 
 ``PENALTY_FLOOR`` is new in release 1.2, and 0 gives the penalty of release
 1.1 exactly. Address 0x0B stays unused. The firmware writes 265 once
-``STATUS`` shows both outputs in DD after a window end, and 0 once it shows
-either in CMA, because a floor near the level of chance correlation also cuts
+``STATUS`` shows both outputs in DD after a window end, 0 once it shows
+either in CMA, and 0 ahead of every ``RESTART``, which puts both outputs in
+CMA but leaves the register as it is. The floor is off during acquisition
+because a floor near the level of chance correlation also cuts
 the real cross-talk of an output that is still being separated (see the
 model document, "Penalty floor").
 

@@ -90,6 +90,35 @@ lanes3              3       600      taps, tap reads, a snapshot and a saturatin
 lanes5              5       600      the same at TAPS = 12
 ==================  ======  =======  ===================================================
 
+Release 1.2 adds six cases for the penalty floor. They live in the ECO's
+case patch and appear only in the patched copy (``make eco-sources``, then
+``build/eco1/src/tests/cases``), which the patched ``make_cases.py`` writes
+again unchanged, together with every case above:
+
+==================  ======  =======  ===================================================
+case                LANES   symbols  what it exercises
+==================  ======  =======  ===================================================
+floor_edges         4       520      register writes of the floor's edge values read back,
+                                     floors equal to and one above a lag's larger rail,
+                                     and written correlation words at the rounding and
+                                     saturation edges of c_l against the floor
+floor_timing        4       300      40 floor writes just before and just after a last
+                                     sample, each pinned: one symbol earlier or later
+                                     would change the outputs
+floor_hold          4       300      a floor write, then every beat type that the
+                                     configuration bus carries, then its readback
+floor_traffic       4       1,200    61 random floor writes in traffic
+floor_same_stream   4       1,200    two same-stream starts with the floor at 265
+workload_floor      4       13,000   the workload with the firmware's rule, including a
+                                     ``RESTART`` with the floor cleared ahead of it
+==================  ======  =======  ===================================================
+
+Each floor case is checked when it is written to change an output symbol
+against the model with the floor ignored, and its ``info.txt`` names the
+first symbol that differs. In the patched bench they join the ``config``,
+``decorrelation``, ``restore`` and ``backpressure`` runs, and the
+``workload`` run stays at floor 0 (``eco/README.rst``).
+
 The main cases are built at LANES = 4, the size of the block, and the two
 lane cases are for the RTL built at 3 and 5. The set takes about 1.4 MB. The
 workload is longer than the others because both outputs are in DD only after
@@ -432,8 +461,8 @@ rounded sum c_l of a lag is below the floor in magnitude, taken as the larger
 of its two rails, that lag gives no penalty products. The floor is held with
 its symbol as ``PENALTY_SHIFT`` is, and a floor of 0 gives release 1.1
 exactly. Firmware writes 265 to the floor after a window end at which
-``STATUS`` shows both outputs in DD, and 0 after a window end at which either
-output is in CMA. The model of release 1.2 is that of release 1.1 with the
+``STATUS`` shows both outputs in DD, 0 after a window end at which either
+output is in CMA, and 0 ahead of every ``RESTART``. The model of release 1.2 is that of release 1.1 with the
 model patch of the ECO applied, as of commit e8872dc, and every figure marked
 1.2 below comes from it with this firmware rule. The model makes the write
 before the first symbol after the window end. Firmware that polls ``STATUS``
@@ -508,7 +537,12 @@ the penalty is exactly that of release 1.1, so acquisition and separation are
 too, and the decorrelation case and the same-stream starts over 24,000
 symbols give the same outputs as release 1.1. If either output drops back to
 CMA, the floor goes back to 0, so a new acquisition also runs with the
-penalty of release 1.1.
+penalty of release 1.1. ``RESTART`` puts both outputs in CMA at once but
+leaves the register as it is, so firmware writes 0 ahead of it. Without that
+write the floor stays on until the next window end, and in a model run with
+a ``RESTART`` after symbol 16,000 the outputs of six of the eight seeds
+changed from about symbol 16,010 on (the design review's scratch run, not
+committed).
 
 Shape
 ~~~~~
@@ -568,23 +602,23 @@ seed  24,000 symbols, last 2,000                         32,000 symbols, last 6,
       split            1.1              1.2              split            1.1              1.2
 ====  ===============  ===============  ===============  ===============  ===============  ===============
 1     -31.3 / -31.4    -31.4 / -30.8    -31.7 / -31.3    -31.6 / -31.6    -31.4 / -31.2    -31.9 / -31.7
-2     -31.6 / -31.4    -31.3 / -31.2    -31.9 / -31.6    -31.6 / -31.4    -31.4 / -31.3    -31.8 / -31.6
+2     -31.6 / -31.4    -31.3 / -31.2    -31.9 / -31.6    -31.6 / -31.4    -31.3 / -31.3    -31.8 / -31.7
 3     -31.0 / -31.4    -31.2 / -30.5    -31.7 / -30.7    -31.6 / -31.4    -31.4 / -31.1    -31.8 / -31.5
-4     -31.8 / -31.4    -31.3 / -31.2    -31.9 / -31.7    -31.6 / -31.5    -31.3 / -31.4    -31.9 / -31.8
-5     -31.7 / -31.3    -30.4 / -31.0    -31.5 / -31.6    -31.7 / -31.5    -31.4 / -31.3    -31.8 / -31.7
+4     -31.8 / -31.4    -31.3 / -31.3    -31.8 / -31.7    -31.6 / -31.5    -31.3 / -31.4    -31.9 / -31.8
+5     -31.7 / -31.3    -30.4 / -31.0    -31.5 / -31.5    -31.7 / -31.5    -31.4 / -31.3    -31.8 / -31.7
 6     -31.4 / -31.3    -31.4 / -30.9    -31.8 / -31.3    -31.6 / -31.4    -31.4 / -31.2    -31.8 / -31.7
-7     -31.6 / -31.3    -31.2 / -31.0    -31.6 / -31.5    -31.7 / -31.5    -31.5 / -31.2    -31.8 / -31.7
+7     -31.6 / -31.3    -31.2 / -31.0    -31.7 / -31.5    -31.7 / -31.5    -31.5 / -31.2    -31.8 / -31.7
 8     -31.4 / -31.5    -31.1 / -31.2    -31.7 / -31.5    -31.8 / -31.6    -31.4 / -31.2    -31.9 / -31.7
 ====  ===============  ===============  ===============  ===============  ===============  ===============
 
 At 24,000 symbols 15 of the 16 outputs are within 0.5 dB of the split
 penalty, and 12 of the 16 are better than with it. At 32,000 symbols every
-output is 0.08 to 0.32 dB better than with the split penalty. The rms penalty
+output is 0.07 to 0.33 dB better than with the split penalty. The rms penalty
 over the last 2,000 of 24,000 symbols is 2.7 to 6.7, against 8.6 to 10.9 at
 release 1.1 and 6.7 to 9.0 with the split penalty.
 Both outputs are in DD from 14,112 symbols on average and 16,640 at worst,
 against 15,072 and 19,200 at release 1.1 and 13,024 and 17,152 with the split
-penalty. No output settles later than at release 1.1:
+penalty. On these eight seeds no output settles later than at release 1.1:
 
 ====  ===============  ===============  ===============
 seed  DD from, output 1 / output 2
@@ -605,24 +639,43 @@ Output 1 of seeds 4, 5 and 8 first enters DD at the same symbol as at
 release 1.1 (11,776, 16,128 and 11,264). With the floor, seed 5 stays in DD
 from there, and seeds 4 and 8 return to it sooner after dropping out.
 
+The eight seeds do not tell the whole story. With ``--seeds 20`` some later
+seeds settle later than at release 1.1: output 1 of seed 20 at 23,808
+(18,944 at release 1.1), ending at -24.3 dB with 711 symbol errors in the
+last 2,000 against -30.3 dB and 3, output 2 of seed 10 at 15,104 (10,496)
+and output 1 of seed 18 at 18,432 (13,312). Over 32 seeds, in the design
+review's scratch runs (not committed), the outputs more than 0.5 dB short of
+the split penalty fall from 11 of 64 at release 1.1 to 4 or 5 of 64, the
+mean error improves from -31.00 dB to -31.41 to -31.54 dB, and the worst
+output remains far short at both releases (6.2 dB at release 1.1 on seed 13,
+7.2 dB at release 1.2 on seed 20). The model writes the floor in the symbol
+after the window end; written one symbol later, output 1 of seed 4 settled
+only at 22,016 and ended 4.3 dB short, so 14 of the 16 outputs of the eight
+seeds were within 0.5 dB. The floor therefore helps on average and does not
+remove the slow tail of acquisition, and an individual run can end worse
+than at release 1.1.
+
 From the same-stream starts (seed 2, ``PENALTY_SHIFT`` 10 up to symbol 2,000
 and 13 after) output 2 is never in DD within 24,000 symbols, so the floor is
 never written and every offset gives release 1.1's figures, with output 1 in
 DD from 23,808 at d = -1 only. Over 48,000 symbols, with ``PENALTY_SHIFT``
 back at 15 after symbol 8,000, the floor comes in once output 2 reaches DD:
 
-==  ======================  ======================  ===================
-d   DD from, out 1 / 2,     DD from, out 1 / 2,     MSE out 1 / out 2,
-    release 1.1             release 1.2             release 1.2
-==  ======================  ======================  ===================
--2  21,504 / 41,984         21,504 / 46,080         -31.8 / -25.6 dB
--1  21,504 / 32,768         21,504 / 30,976         -31.8 / -32.0 dB
-0   20,224 / 43,776         20,224 / 42,496         -31.8 / -26.9 dB
-+1  14,336 / 34,560         14,336 / 36,608         -31.8 / -31.8 dB
-+2  21,504 / 45,312         21,504 / 45,312         -31.8 / -25.5 dB
-==  ======================  ======================  ===================
+==  ======================  ======================  ===================  ============
+d   DD from, out 1 / 2,     DD from, out 1 / 2,     MSE out 1 / out 2,   MSE out 2,
+    release 1.1             release 1.2             release 1.2          release 1.1
+==  ======================  ======================  ===================  ============
+-2  21,504 / 41,984         21,504 / 46,080         -31.8 / -25.6 dB     -28.3 dB
+-1  21,504 / 32,768         21,504 / 30,976         -31.8 / -32.0 dB     -31.5 dB
+0   20,224 / 43,776         20,224 / 42,496         -31.8 / -26.9 dB     -27.8 dB
++1  14,336 / 34,560         14,336 / 36,608         -31.8 / -31.8 dB     -31.6 dB
++2  21,504 / 45,312         21,504 / 45,312         -31.8 / -25.5 dB     -25.0 dB
+==  ======================  ======================  ===================  ============
 
-Output 1 enters DD at the same symbol and ends 0.4 to 0.5 dB better. The
+Output 1 enters DD at the same symbol and ends 0.4 to 0.5 dB better. Output 2
+ends up to 2.7 dB worse than at release 1.1 (d = -2), where the floor first
+turns on at 37,376 and output 2 then drops out of DD at 42,496; the release
+1.1 column comes from the same command with ``--floor 0``. The
 runs are those of release 1.1 until output 2 first enters DD. At four offsets
 that first entry is short, and the floor that it turns on until output 2
 drops back changes the rest of the run, so output 2 settles between 1,792

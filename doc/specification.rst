@@ -222,8 +222,11 @@ in pen1(m) and pen2(m) when
 that is, when the larger rail lies below the floor. A floor of 0 drops
 nothing. Between independent outputs each rail of c_l has an rms of about
 120, and a floor of 265 drops a lag that carries only chance correlation 19
-times in 20, while the cross-talk of an output pair still being separated
-(2,750 from a same-stream start) passes. pen1(m) is the direction in which y1(m) raises the sum of
+times in 20. Real cross-talk is not always above it: while an output leaves
+a shared stream its power falls to a few percent and its sums with the other
+output lie below 265 for hundreds of symbols. The floor is therefore meant
+for separated outputs, and firmware writes it only while both outputs are in
+DD (interface, "Registers"). pen1(m) is the direction in which y1(m) raises the sum of
 abs(C_l)^2, and pen2(m) the direction for y2(m), so with the error's sign each
 output is pushed away from the other at every lag. Output 1 at lag -2 needs
 y2(m+2) and output 2 at lag +2 needs y1(m+2), which is why the penalty waits

@@ -29,6 +29,7 @@ PHYSICAL = re.compile(r"^sg13g2_(fill|decap|antenna|tap)")
 SYMMETRIC = re.compile(r"^sg13g2_(and|or|nand|nor|xor|xnor)\d_")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp")
 MAX_LOADS = 8
+SHIELD_LOADS = 3
 
 
 # Netlists
@@ -141,12 +142,12 @@ def read_functions(liberty_files):
 class Simulation:
     WIDTH = 8192
 
-    def __init__(self, netlist, functions, seed_values):
+    def __init__(self, netlist, functions, seed_values, width=None):
         self.netlist = netlist
         self.functions = functions
         self.seed_values = seed_values
         self.values = {}
-        self.mask = (1 << self.WIDTH) - 1
+        self.mask = (1 << (width or self.WIDTH)) - 1
 
     def source(self, key):
         if key not in self.seed_values:
@@ -178,6 +179,58 @@ class Simulation:
                 value = eval(expression, {}, inputs) & self.mask
         self.values[net] = value
         return value
+
+
+# Registers and ports that a net depends on, up to a limit that keeps an
+# exhaustive truth table small
+SUPPORT_LIMIT = 18
+
+
+class Support:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.memo = {}
+
+    def of(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        self.memo[net] = None
+        if net in ("1'b0", "1'b1"):
+            result = frozenset()
+        else:
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                result = None
+            elif driver[0] == "":
+                result = frozenset([("port", driver[1])])
+            else:
+                name, pin = driver
+                master, connections = self.netlist.instances[name]
+                if SEQUENTIAL.match(master):
+                    result = frozenset([("register", name, pin)])
+                else:
+                    result = frozenset()
+                    for input_pin, input_net in connections.items():
+                        if input_pin == pin:
+                            continue
+                        part = self.of(input_net)
+                        if part is None:
+                            result = None
+                            break
+                        result = result | part
+                        if len(result) > SUPPORT_LIMIT:
+                            result = None
+                            break
+        self.memo[net] = result
+        return result
+
+
+def truth_pattern(index, width):
+    """Bit j of the pattern is bit index of j, over width = 2^k rows."""
+    half = 1 << index
+    block = ((1 << half) - 1) << half
+    period = half * 2
+    return block * (((1 << width) - 1) // ((1 << period) - 1))
 
 
 # Structural signatures
@@ -319,21 +372,49 @@ def main():
     new_signatures.keys = old_signatures.keys
 
     # Nets of the old netlist by structure and by value, where the layout still has them.
-    # A value vector stands for a function only where it holds enough ones and
-    # zeros to tell functions apart.
-    old_by_signature = {}
-    old_by_value = {}
-    least = Simulation.WIDTH // 64
+    # Equal value vectors only nominate a net; it is taken when an exhaustive
+    # truth table over its registers and ports proves it equal.
+    old_by_signature = defaultdict(list)
+    old_by_value = defaultdict(list)
     for net in list(old.driver):
         candidate = layout_net(old, routed, net)
         if candidate is None:
             continue
         signature = old_signatures.of(net)
-        old_by_signature.setdefault(signature, candidate)
-        value = old_values.of(net)
-        ones = bin(value).count("1")
-        if least <= ones <= Simulation.WIDTH - least:
-            old_by_value.setdefault(value, candidate)
+        old_by_signature[signature].append(candidate)
+        old_by_value[old_values.of(net)].append((net, candidate))
+    old_support = Support(old)
+    new_support = Support(new)
+    routed_values = Simulation(routed, functions, seeds)
+    routed_support = Support(routed)
+
+    # The router's repairs may rebuild a gate under its old name with the
+    # other polarity, so a net of the layout is taken only where it carries
+    # the new net's function in the layout itself
+    def carried(new_net, layout):
+        if layout[0] != "net" or layout[1] not in routed.driver:
+            return False
+        if routed_values.of(layout[1]) != new_values.of(new_net):
+            return False
+        support = new_support.of(new_net)
+        if support is None:
+            return True
+        if support != routed_support.of(layout[1]):
+            return False
+        width = 1 << len(support)
+        values = {key: truth_pattern(index, width) for index, key in enumerate(sorted(support))}
+        return (Simulation(routed, functions, dict(values), width).of(layout[1])
+                == Simulation(new, functions, dict(values), width).of(new_net))
+
+    def exactly_equal(new_net, old_net):
+        support = new_support.of(new_net)
+        if support is None or support != old_support.of(old_net):
+            return False
+        width = 1 << len(support)
+        values = {key: truth_pattern(index, width) for index, key in enumerate(sorted(support))}
+        old_table = Simulation(old, functions, dict(values), width)
+        new_table = Simulation(new, functions, dict(values), width)
+        return old_table.of(old_net) == new_table.of(new_net)
 
     # Changed and new sinks
     changed = []
@@ -373,12 +454,20 @@ def main():
             return edits.realized[net]
         signature = new_signatures.of(net)
         value = new_values.of(net)
-        if signature in old_by_signature:
-            result = ("old", old_by_signature[signature])
-            edits.reused_structure += 1
-        elif value in old_by_value:
-            result = ("old", old_by_value[value])
-            edits.reused_function += 1
+        candidate = None
+        for layout in old_by_signature.get(signature, []):
+            if carried(net, layout):
+                candidate = layout
+                edits.reused_structure += 1
+                break
+        if candidate is None:
+            for old_net, layout in old_by_value.get(value, []):
+                if exactly_equal(net, old_net) and carried(net, layout):
+                    candidate = layout
+                    edits.reused_function += 1
+                    break
+        if candidate is not None:
+            result = ("old", candidate)
         else:
             driver = new.driver.get(net)
             if driver is None:
@@ -427,6 +516,8 @@ def main():
         report.write(f"cells added {len(edits.cells)}\n")
         report.write(f"cells removed {len(edits.removed)}\n")
         report.write(f"nets touched {len(edits.touched)}\n")
+        report.write(f"buffers taking new loads off old nets {edits.shields}\n")
+        report.write(f"buffers splitting full nets {edits.splits}\n")
         for (name, pin), net in changed:
             report.write(f"sink {name or '(port)'} {pin}\n")
         for name in new_registers:
@@ -493,6 +584,7 @@ class Edits:
         self.split_nets = {}
         self.split_origin = {}
         self.splits = 0
+        self.shields = 0
         self.reused_structure = 0
         self.reused_function = 0
 
@@ -679,7 +771,33 @@ class Edits:
             self.added_loads[best[1]] += 1
             self.touched.add(best[1])
             resolved.append((cell, pin, ("old", ("net", best[1]))))
-        self.connections = resolved
+        self.connections = self.shield(resolved)
+
+    # Several new loads on one old net go behind a new buffer of their own, so
+    # that the old net, which may be on a critical path, takes one load only
+    def shield(self, resolved):
+        groups = defaultdict(list)
+        for index, (cell, pin, source) in enumerate(resolved):
+            if source[0] == "old" and pin not in ("CLK", "GATE", "SCE", "SCD"):
+                groups[source[1][1]].append(index)
+        for net, indices in groups.items():
+            if len(indices) < SHIELD_LOADS:
+                continue
+            for first in range(0, len(indices), MAX_LOADS - 1):
+                chunk = indices[first:first + MAX_LOADS - 1]
+                points = [self.position.get(resolved[i][0]) or self.layout.locations.get(resolved[i][0])
+                          for i in chunk]
+                buffer = self.new_cell("sg13g2_buf_4", "shield")
+                output = self.new_net()
+                self.position[buffer] = mean(points)
+                for i in chunk:
+                    cell, pin, source = resolved[i]
+                    resolved[i] = (cell, pin, ("new", output))
+                resolved.append((buffer, "A", ("old", ("net", net))))
+                resolved.append((buffer, "X", ("new", output)))
+                self.added_loads[net] -= len(chunk) - 1
+                self.shields += 1
+        return resolved
 
     # Every copy of a signal is at its fanout limit: a new buffer takes over the
     # nearest load of the nearest copy and gives the new load room

@@ -122,3 +122,39 @@ eco-frozen-table: $(ECO_PNR)/frozen.toml
 $(ECO_PNR)/frozen.toml: eco/frozen_table.py $(ECO_PNR)/edits.tcl
 	python3 eco/frozen_table.py --report $(ECO_PNR)/reports/cone_patch.rpt --start $(ECO_START).def --output $@
 include eco/bench.mk
+
+# The synthesized patch against the patched RTL
+ECO_EQUIV_DIR := $(ECO_DIR)/equivalence
+
+.PHONY: eco-equivalence eco-checks eco-views eco-all signoff-ci-eco signoff-eco
+
+eco-equivalence: $(ECO_EQUIV_DIR)/passed
+
+$(ECO_EQUIV_DIR)/inputs.sha256: FORCE | $(ECO_NETLIST)
+	$(call checksum,$@,$(ECO_NETLIST) $(ECO_RTL) tools/equivalence.yaml $(EQUIV_LIBS),lanes=$(LANES) $(TOOL_VERSIONS))
+
+$(ECO_EQUIV_DIR)/passed: $(ECO_EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	$(call prove_equivalence,$(ECO_EQUIV_DIR),$(ECO_NETLIST),$(ECO_SYNTH_DIR)/stages,$(ECO_SYNTH_DIR)/sources.f,$(LANES),$(EQUIV_LIBS))
+	touch $@
+
+# The project's checks on the ECO's layout and netlist
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+
+eco-checks: $(ECO_PNR)/8_final.odb $(ECO_NETLIST)
+	$(MAKE) --no-print-directory check-cells check-hold check-clocks check-utilization check-scan \
+		CHECKS_DIR=$(ECO_CHECKS_DIR) FINAL_DEF=$(ECO_PNR)/8_final.def SCAN_CHAINS=$(ECO_PNR)/scan_chains.txt \
+		UTILIZATION_STAGES="floorplan=$(PNR_DIR)/1_floorplan.def patch=$(ECO_PNR)/8_1_patch.def final=$(ECO_PNR)/8_final.def"
+	$(need_simulator)
+	python3 checks/reset_check.py --rtl $(ECO_RTL) --netlist $(ECO_NETLIST) --models $(CHECK_MODELS) \
+		--simulator '$(SIM_FOUR_STATE)' --work $(ECO_CHECKS_DIR)/reset | tee $(ECO_CHECKS_DIR)/reset_check.rpt
+
+# Hand-off views of the ECO's layout
+eco-views: $(ECO_PNR)/8_final.gds
+	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_DIR)/views VIEWS_LAYOUT=$(ECO_PNR)/8_final
+
+eco-all: eco-sources eco-synth eco-equivalence eco-layout eco-frozen-table eco-checks eco-views
+
+# CI: the patched RTL's design, bench, mutants and coverage
+signoff-ci-eco: eco-sources
+	signoff run signoff/$(TOP)_eco1.toml --only design,bench,mutants,coverage -j 4 --out build/signoff_ci_eco

@@ -42,6 +42,96 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $pnr_dir/reports/8_1_patch_legality.rpt
 
+# Clock leaves for the new flops, chosen again at their legal places: the
+# nearest leaf of the same tree that still has room under the fanout limit
+proc tree_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+  set net [$clock getNet]
+  set driver [leaf_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  dict set leaves [$net getName] [tree_root $net]
+}
+set moved_clocks 0
+foreach name $::eco_new_registers {
+  set inst [$block findInst $name]
+  set clock [$inst findITerm CLK]
+  set root [tree_root [$clock getNet]]
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 1e18
+  dict for {leaf leaf_root} $leaves {
+    if {$leaf_root ne $root} continue
+    set net [$block findNet $leaf]
+    if {[llength [$net getITerms]] > 8} continue
+    lassign [[leaf_driver $net] getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best ne "" && $best ne [$clock getNet]} {
+    lappend ::eco_touched_nets [[$clock getNet] getName] [$best getName]
+    $clock disconnect
+    $clock connect $best
+    incr moved_clocks
+  }
+}
+puts "eco: $moved_clocks new flops moved to a nearer clock leaf"
+
+# Nearly every leaf near the patched logic is full, so a new flop may hang on
+# a leaf far away. A long wire there breaks the clock slew limit, so such a
+# flop moves to within 80 um of its leaf's buffer and is legalized again.
+set reach [dbu 80.0]
+set pulled 0
+foreach name $::eco_new_registers {
+  set inst [$block findInst $name]
+  set driver [leaf_driver [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  lassign [$driver getLocation] lx ly
+  set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+  if {$distance > $reach} {
+    set scale [expr {double($reach) / $distance}]
+    $inst setLocation [expr {round($lx + ($x - $lx) * $scale)}] [expr {round($ly + ($y - $ly) * $scale)}]
+    incr pulled
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $pnr_dir/reports/8_1_patch_legality.rpt
+puts "eco: $pulled new flops moved toward their clock leaf"
+
 # Wires of every net whose pins changed are rebuilt
 set rerouted 0
 foreach name $::eco_touched_nets {

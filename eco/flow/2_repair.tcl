@@ -43,12 +43,15 @@ if {[file exists $options]} {
   source $options
 }
 
-# Setup is repaired with the main flow's margin, since sign-off has read up
-# to 0.16 ns less than the router; hold only where it misses, so that paths
-# of the start are not padded again
+# Setup is repaired with a margin of 0.5 ns. The new cones are ripple
+# compares of small cells on placed but unrepaired wires, and sign-off read
+# one of them 0.24 ns worse than the router did with a margin of 0.25 ns.
+# Hold is repaired only where it misses, so that paths of the start are not
+# padded again.
+set eco_repair_setup_margin 0.5
 global_route -start_incremental
 repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_repair_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Repair may shift a neighbour to make room for a larger cell; every cell of
