@@ -136,3 +136,4 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/views.mk
 include eco/eco.mk
+include checks/compare.mk
