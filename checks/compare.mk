@@ -7,7 +7,8 @@ include tools/compare.mk
 
 # Versions and runs. A version is a commit, eco (the patched copy that
 # eco-sources makes) or a folder with design.json and rtl/. The cases come
-# from the newer one. COMPARE_FLOOR adds a run that writes the penalty floor.
+# from the newer one, where the older one has them too. COMPARE_FLOOR adds a
+# run that writes the penalty floor.
 OLD ?=
 NEW ?=
 COMPARE_SIMULATOR ?= two-state

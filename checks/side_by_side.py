@@ -29,7 +29,10 @@ class Version:
         self.label = label
         self.root = root
         with open(os.path.join(root, "design.json")) as handle:
-            self.files = json.load(handle)["files"]
+            files = json.load(handle)["files"]
+        # The ECO's design.json names its files from the project's root
+        prefix = os.path.normpath(root) + os.sep
+        self.files = [name[len(prefix):] if name.startswith(prefix) else name for name in files]
         self.cases = os.path.join(root, "tests", "cases")
 
 
@@ -144,7 +147,7 @@ def case_lanes(folder):
     raise RuntimeError(f"{folder}/info.txt gives no lane count")
 
 
-def plan_runs(args, newer):
+def plan_runs(args, newer, older):
     runs = []
 
     def add(name, lanes, path, gaps, ready, core_resets=0, tx_resets=0):
@@ -161,8 +164,13 @@ def plan_runs(args, newer):
 
     if not os.path.isdir(newer.cases):
         raise RuntimeError(f"{newer.label} has no case folder {newer.cases}")
+    # Only cases that both versions have: a case written for a new function,
+    # such as the penalty floor, is not one the older version can match
     for case in sorted(os.listdir(newer.cases)):
         folder = os.path.join(newer.cases, case)
+        if not os.path.isdir(os.path.join(older.cases, case)):
+            print(f"{case}: left out, since {older.label} has no such case")
+            continue
         if os.path.isfile(os.path.join(folder, "input.hex")):
             add_set(case, case_lanes(folder), os.path.abspath(os.path.join(folder, "input.hex")))
 
@@ -308,7 +316,7 @@ def main():
             sources += written
             print(f"{side}: {version.label}, {len(written)} files, {len(names)} modules and packages "
                   f"renamed with _{side}")
-        runs = plan_runs(args, versions["new"])
+        runs = plan_runs(args, versions["new"], versions["old"])
         if not runs:
             raise RuntimeError("no run to make")
         commands = {}
