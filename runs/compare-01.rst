@@ -18,8 +18,9 @@ beat is an error, and the target exits non-zero on any error or difference.
 Stimulus
 --------
 
-The stimuli are every case of the newer version (its ``tests/cases``; for the
-ECO, the patched copy's) and three random streams. Each stimulus gets six runs.
+The stimuli are every case of the newer version that the older version also
+has (its ``tests/cases``; for the ECO, the patched copy's, less the six floor
+cases) and three random streams. Each stimulus gets six runs.
 
 ==================  ===========  =================  ====================================================
 run                 input gaps   ``m_axis_tready``  resets in traffic
@@ -64,6 +65,15 @@ old          new          simulator   runs   core_clk cycles  tx_clk cycles    t
              tied low
 ===========  ===========  ==========  =====  ===============  ===============  ===========  ======
 
+The rows above ran on the ECO patch as it stood at commit 51bc96f, whose
+decorrelator applied the floor on the rounded sums' write path. The patch
+was reworked after that, so that the floor is judged a clock after each
+write-back and deselects the lag's operand. The comparison was run again on
+the final patch at commit 26e8492, two-state, with the floor cases left out:
+``make compare OLD=719eafb NEW=eco`` gave COMPARE PASS, 90 runs, 5,818,426
+core_clk and 5,194,350 tx_clk cycles, in 41 s. The four-state runs, the bad
+inputs and the proof below were not repeated on the final patch.
+
 The longest runs are ``random-long`` (up to 239,858 core clocks) and
 ``workload`` (up to 215,867). The last row is the proof's tied copy
 (below), run against release 1.1 as a check of the tie itself.
@@ -93,6 +103,8 @@ random streams) and passed the other 54.
 
 Proof of the ECO with the floor at zero
 ---------------------------------------
+
+This section describes the proof attempts on the patch of commit 51bc96f.
 
 ``make floor-zero-proof`` copies the patched RTL and ties the floor register
 low, so that a write to 0x0C is dropped and a read returns zero, as in
