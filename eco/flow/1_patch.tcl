@@ -43,7 +43,9 @@ foreach inst $locked {
 check_placement -verbose -report_file_name $pnr_dir/reports/8_1_patch_legality.rpt
 
 # Clock leaves for the new flops, chosen again at their legal places: the
-# nearest leaf of the same tree that still has room under the fanout limit
+# nearest leaf of the same tree and depth that still has room under the
+# fanout limit. Nets that feed clock gates sit higher in the tree and would
+# clock a flop early.
 proc tree_root {net} {
   while {1} {
     set driver ""
@@ -55,6 +57,23 @@ proc tree_root {net} {
     if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
       return $net
     }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc tree_depth {net} {
+  set depth 0
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
     set net [[$driver findITerm A] getNet]
   }
 }
@@ -75,18 +94,20 @@ foreach inst [$block getInsts] {
   set net [$clock getNet]
   set driver [leaf_driver $net]
   if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-  dict set leaves [$net getName] [tree_root $net]
+  dict set leaves [$net getName] [list [tree_root $net] [tree_depth $net]]
 }
 set moved_clocks 0
 foreach name $::eco_new_registers {
   set inst [$block findInst $name]
   set clock [$inst findITerm CLK]
   set root [tree_root [$clock getNet]]
+  set depth [tree_depth [$clock getNet]]
   lassign [$inst getLocation] x y
   set best ""
   set best_distance 1e18
-  dict for {leaf leaf_root} $leaves {
-    if {$leaf_root ne $root} continue
+  dict for {leaf place} $leaves {
+    lassign $place leaf_root leaf_depth
+    if {$leaf_root ne $root || $leaf_depth != $depth} continue
     set net [$block findNet $leaf]
     if {[llength [$net getITerms]] > 8} continue
     lassign [[leaf_driver $net] getLocation] lx ly
