@@ -11,7 +11,11 @@ exits 0 only on PASS. An input that is missing, unreadable or incomplete gives
 ERROR, never a pass.
 
 Every check has a make target, and ``make checks`` runs them all. Reports go
-to ``build/checks``. The simulator and timer commands come from the tools
+to ``build/checks``. ``make eco-checks`` runs the same checks on the ECO of
+release 1.2: the layout checks on ``build/eco1/pnr/8_final``, the scan shift
+on the ECO's own chain list, utilization at the floorplan, after the patch
+and at the end, and the reset check on the patched RTL and its synthesized
+netlist, with reports in ``build/eco1/checks``. The simulator and timer commands come from the tools
 include (see ``tools/README.rst``).
 
 Checks
