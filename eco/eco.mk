@@ -149,9 +149,20 @@ eco-checks: $(ECO_PNR)/8_final.odb $(ECO_NETLIST)
 	python3 checks/reset_check.py --rtl $(ECO_RTL) --netlist $(ECO_NETLIST) --models $(CHECK_MODELS) \
 		--simulator '$(SIM_FOUR_STATE)' --work $(ECO_CHECKS_DIR)/reset | tee $(ECO_CHECKS_DIR)/reset_check.rpt
 
-# Hand-off views of the ECO's layout
+# Hand-off views of the ECO's layout. The views' own GDS check holds the
+# GDS to the file that a configuration judges, so for the ECO it reads the
+# ECO's configuration; its report is made first, and the views' make then
+# finds it up to date.
+ECO_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DIR=$(ECO_DIR)/views VIEWS_LAYOUT=$(ECO_PNR)/8_final
+
 eco-views: $(ECO_PNR)/8_final.gds
-	$(MAKE) --no-print-directory views VIEWS_DIR=$(ECO_DIR)/views VIEWS_LAYOUT=$(ECO_PNR)/8_final
+	$(ECO_VIEWS_MAKE) $(ECO_DIR)/views/$(TOP).gds $(ECO_DIR)/views/check/layout_pins.txt
+	$(PYTHON_LAYOUT) flow/views_check_gds.py --gds $(ECO_DIR)/views/$(TOP).gds --signoff signoff/$(TOP)_eco1.toml \
+		--def $(ECO_PNR)/8_final.def --pins $(ECO_DIR)/views/check/layout_pins.txt \
+		> $(ECO_DIR)/views/check/gds.rpt.log 2>&1 \
+		|| { grep -E '^FAIL|Error|Traceback' $(ECO_DIR)/views/check/gds.rpt.log | head -n 20; exit 1; }
+	mv $(ECO_DIR)/views/check/gds.rpt.log $(ECO_DIR)/views/check/gds.rpt
+	$(ECO_VIEWS_MAKE) views
 
 eco-all: eco-sources eco-synth eco-equivalence eco-layout eco-frozen-table eco-checks eco-views
 
