@@ -15,6 +15,42 @@ Layout figures on this page come from signoff-04, the whole sign-off run on
 a clean checkout of the release 1.1 commit 719eafb, and from the views and
 project checks of the same build.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed block with a functional ECO, so the
+outline, every pin and its order, the supply straps and their feed points,
+the placement of release 1.1's cells and the clock tree are those below. The
+ECO adds the register ``PENALTY_FLOOR`` (0x0C, reset 0) and the logic that
+applies it, in 841 new cells placed in free sites, and removes 197 gates that
+no longer drive anything. Its views are written from the ECO's layout to
+``build/eco1/views`` (``make eco-views``) and are read back by the same
+checks as release 1.1's. The chip must take them in place of release 1.1's,
+since the netlist, the timing models and the GDS differ.
+
+The firmware must write ``PENALTY_FLOOR`` as 265 once ``STATUS`` shows both
+outputs in DD after a window end, as 0 once it shows either in CMA, and as 0
+ahead of every ``RESTART``. At 0, the reset value, the block behaves as
+release 1.1.
+
+The 58 new flops joined the core chains of their bands, so three core chains
+are longer than the others:
+
+============  ================  =================  ============  ==============================================
+chain         scan input        scan output        clock         flops
+============  ================  =================  ============  ==============================================
+core 0, 1     ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  615
+core 2        ``scan_in[2]``    ``scan_out[2]``    ``core_clk``  618
+core 3        ``scan_in[3]``    ``scan_out[3]``    ``core_clk``  626
+core 4        ``scan_in[4]``    ``scan_out[4]``    ``core_clk``  659
+core 5 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  615
+transmit      ``scan_tx_in``    ``scan_tx_out``    ``tx_clk``    258
+============  ================  =================  ============  ==============================================
+
+The figures in the rest of this page are release 1.1's. Those of release
+1.2 that differ (timing, power, drop, hold buffers, clock figures) are in the
+run record signoff-05.
+
 Placement and pins
 ------------------
 

@@ -169,3 +169,24 @@ eco-all: eco-sources eco-synth eco-equivalence eco-layout eco-frozen-table eco-c
 # CI: the patched RTL's design, bench, mutants and coverage
 signoff-ci-eco: eco-sources
 	signoff run signoff/$(TOP)_eco1.toml --only design,bench,mutants,coverage -j 4 --out build/signoff_ci_eco
+
+# Picture of the ECO's routed layout
+ECO_PICTURE ?= doc/layout_eco1.png
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): flow/picture.tcl $(ECO_PNR)/8_final.odb
+	$(PNR_ENV) DEF=$(ECO_PNR)/8_final.def PNG=$@ WIRES=1 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(ECO_PNR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(ECO_PNR)/logs/picture.log; exit 1; }
+
+# Where the patch's cells went
+ECO_CELLS_PICTURE ?= doc/layout_eco1_cells.png
+
+.PHONY: eco-cells-picture
+eco-cells-picture: $(ECO_CELLS_PICTURE)
+
+$(ECO_CELLS_PICTURE): eco/picture_patch.py $(ECO_PNR)/8_final.odb
+	python3 eco/picture_patch.py --def $(ECO_PNR)/8_final.def --new-cells $(ECO_PNR)/new_cells.txt \
+		--lef $(PNR_MACRO_LEFS) --output $@
