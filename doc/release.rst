@@ -1,6 +1,75 @@
 Grundy-XPIC release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit 641e272. It adds the register ``PENALTY_FLOOR``
+(0x0C, read-write, reset 0) to release 1.1 as a functional ECO on release
+1.1's routed block, whose RTL (frozen at 6c8cc52), testbench, cases, model
+and layout scripts are unchanged, so that make rebuilds it. The RTL, model
+and testbench changes are patches in ``eco/``, applied to a copy, and the ECO
+is a script on the routed database (``eco/README.rst``, run record eco1-01).
+
+When a lag's rounded correlation sum c_l lies below the floor of its symbol
+on both rails, the lag gives no penalty products. The decorrelator judges
+each lag's sum in the clock after its write-back and clears the lag's bit of
+the one-hot operand select, so the compare sits neither on the rounding path
+nor on the multiplier path. A floor of 0 gives release 1.1 exactly. The
+firmware writes 265 once ``STATUS`` shows both outputs in DD after a window
+end, 0 once either is in CMA, and 0 ahead of every ``RESTART``.
+
+=================================  ==============  ==============
+figure                             1.1             1.2
+=================================  ==============  ==============
+cells added                                        836
+cells removed                                      197
+cells resized or moved                             0
+nets rerouted                                      2,014
+standard cell area, routed         728,844 um2     738,836 um2
+setup slack, slow corner           +0.488 ns       +0.120 ns
+hold slack, fast corner            +0.034 ns       +0.041 ns
+power on the workload, typical     71.6 mW        72.4 mW
+scan chains                        8 x 615 + 258   615, 615, 618, 626, 659, 615, 615, 615 + 258
+worst output short of the split    1.29 dB         0.68 dB
+penalty, eight seeds, 24,000
+symbols
+outputs within 0.5 dB of it        13 of 16        15 of 16
+both outputs in DD from, mean /    15,072 /        14,112 /
+worst                              19,200          16,640
+=================================  ==============  ==============
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+641e272, with an empty build folder, rebuilt release 1.1, applied the ECO
+and ran both sign-offs and the project's checks on both builds in 49 minutes
+on 12 cores. It closed with::
+
+   SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grundy_xpic_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The release runs on the same build closed with::
+
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS grundy_xpic_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The frozen check of the ECO's configuration starts from release 1.1's routed
+block and keeps ports, pins, pin order, outline, placement and clock tree,
+with the removed gates and the new flops as clock sinks as its only
+exceptions. The 58 new flops are scan flops with the core reset, stitched
+into the core chains of their bands and clocked from leaves of the core
+tree. The views are written from the ECO's layout to ``build/eco1/views``;
+the chip's outline, pins and feed points are release 1.1's.
+
+Open in release 1.2: the slicer criterion of the specification is still
+missed on one output of the eight seeds (0.68 dB short against 0.5 dB, with
+every floor and shape tried), and on more seeds the floor does not remove the
+slow tail of acquisition (model document, "Penalty floor"). No proof holds
+the patched RTL at floor 0 equal to release 1.1's: the equivalence checker
+gave no answer within 900 s on an earlier form of the patch, and the evidence
+is the side-by-side runs of both RTL versions (run record compare-01). The
+five mutant survivors of release 1.1 survive the draw on the patched RTL as
+well, and none lies in the floor logic.
+
 Release 1.1
 -----------
 

@@ -462,3 +462,10 @@ netlist is a die of 1778.40 x 1111.32 um (1,976,371 um2), within the
 specification's 2,200,000 um2. A later change to the RTL needs a reason from a
 report, a review or a failing test, and is made as an ECO on the frozen
 design.
+
+Release 1.2 is such an ECO. Its RTL is release 1.1's with ``eco/rtl.patch``
+applied, and synthesizes to 38,716 cells, 606 more than release 1.1: 556 in
+the decorrelator (the floor copies, the judge and the flags), 57 in the
+configuration registers (the register and its readback) and small changes
+elsewhere from the same synthesis run, within 40 cells a unit. The routed
+patch adds 836 cells to release 1.1's layout (run record signoff-05).

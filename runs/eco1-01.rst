@@ -67,31 +67,32 @@ and put back after it, and buffers several new loads of one old net behind a
 new buffer. A new path missed sign-off setup by 2 ps after repair with the
 main flow's margin of 0.25 ns, so the ECO repairs with 0.5 ns.
 
+A last change took the new flops' clock leaves only at the depth of the
+flop leaves. Nets that also feed clock gates sit higher in the tree, and
+flops on them were clocked 0.7 ns early, which raised the slow-corner skew
+at the flops from 0.24 to 0.85 ns while every sign-off check still passed.
+
 Result
 ------
 
-The whole sign-off run of ``signoff/grundy_xpic_eco1.toml`` on this build
-(commit 26e8492 with the layout of that commit) passed every group but
-``record``, which had no row yet:
-
-.. code-block:: text
-
-   SIGNOFF FAIL grundy_xpic_eco1 (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
-   PASS  frozen       7 of 7 items passed
-           note: placement: frozen.except allows 197 changes
-           note: clock_tree: frozen.except allows 58 changes
+On the build of commit 641e272 the whole sign-off run of
+``signoff/grundy_xpic_eco1.toml`` passed (run record signoff-05):
 
 ==========================  ===========  ===========
 figure                      release 1.1  ECO
 ==========================  ===========  ===========
-cells added                              841
+cells added                              836
 cells removed                            197
 cells resized or moved                   0
-nets rerouted                            2,043
-routed cell area            728,844 um2  738,822 um2
-setup, slow corner          +0.488 ns    +0.136 ns
-hold, fast corner           +0.034 ns    +0.034 ns
+nets rerouted                            2,014
+routed cell area            728,844 um2  738,836 um2
+setup, slow corner          +0.488 ns    +0.120 ns
+hold, fast corner           +0.034 ns    +0.041 ns
 power on the workload       71.6 mW      72.4 mW
+clock skew, slow / fast     0.241 ns /   0.237 ns /
+                            0.084 ns     0.081 ns
 ==========================  ===========  ===========
 
-The release run of both configurations from a clean checkout is signoff-05.
+Of the 836 added cells, 826 are the patch (58 flops, 57 buffers that keep new
+loads off old nets or split full ones, and the cones) and 10 come from the
+timing repair.

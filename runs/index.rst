@@ -33,4 +33,6 @@ run                                netlist                       reached    setu
 `area-02 <area-02-recovery.rst>`_  recovered, 38,110 cells       sign-off   +0.339 / 0 ns    +0.043 ns  0 (93 gcell edges over the derated capacity)   0           1,083,365 um2
 `signoff-04 <signoff-04.rst>`_     same, RTL 6c8cc52             release    +0.488 / 0 ns    +0.034 ns  0 (95 gcell edges over the derated capacity)   0           1,080,267 um2
 `compare-01 <compare-01.rst>`_     RTL 1.0, 1.1 and ECO          compare    -0.99 / -269 ns  not timed  not placed                                     not routed  944,710 um2 (ECO, floor tied low)
+`eco1-01 <eco1-01.rst>`_           ECO on 1.1, 38,709 cells      sign-off   +0.120 / 0 ns    +0.041 ns  0 (incremental route of 2,014 nets)            0           1,090,259 um2
+`signoff-05 <signoff-05.rst>`_     1.1 and ECO, commit 641e272   release    +0.120 / 0 ns    +0.041 ns  0                                              0           1,090,259 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============

@@ -14,3 +14,18 @@ grundy_xpic,setup_slack_ns,0.488262
 grundy_xpic,synth_cells,38103
 grundy_xpic,timed_endpoints,28048
 grundy_xpic,wire_length_um,2.93919e+06
+grundy_xpic_eco1,bench_cycles_per_symbol,12
+grundy_xpic_eco1,bench_latency_cycles,20
+grundy_xpic_eco1,cell_area_um2,738836
+grundy_xpic_eco1,core_area_um2,1.94915e+06
+grundy_xpic_eco1,die_area_um2,1.97637e+06
+grundy_xpic_eco1,excepted_endpoints,5410
+grundy_xpic_eco1,exceptions,8
+grundy_xpic_eco1,hold_slack_ns,0.040659
+grundy_xpic_eco1,max_delays_ns,55.1428
+grundy_xpic_eco1,period_ns,7.1428
+grundy_xpic_eco1,power_mw,72.3656
+grundy_xpic_eco1,setup_slack_ns,0.120276
+grundy_xpic_eco1,synth_cells,38709
+grundy_xpic_eco1,timed_endpoints,28396
+grundy_xpic_eco1,wire_length_um,3.06797e+06

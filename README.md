@@ -19,79 +19,100 @@ three SRAMs in the west third, the transmit bus bands and the lanes'
 arithmetic in the middle, and the four upright tap banks in two facing pairs
 in the east third.
 
+![Cells of the release 1.2 ECO](doc/layout_eco1_cells.png)
+
+Release 1.2's ECO on the same block: its 826 patch cells (red) among release
+1.1's cells (grey) and the SRAMs (blue), in the decorrelation cluster and
+around the configuration registers (`make eco-cells-picture`; the routed
+layout is `doc/layout_eco1.png`).
+
 ## Status
 
-Release 1.1 is signed off. The whole sign-off run gives SIGNOFF PASS, the
-release run passes, and the project's own checks pass on the same build.
-Figures come from `make signoff` on commit 719eafb, run from a clean
-checkout with an empty build folder (`runs/signoff-04.rst`). The RTL is frozen
-at commit 6c8cc52.
+Release 1.2 is signed off. It is release 1.1 with one new register,
+`PENALTY_FLOOR` (0x0C), made as a functional ECO on release 1.1's routed
+block: the outline, pins, pin order, placement of every release 1.1 cell and
+the clock tree are kept, 836 cells are added and 197 removed. Both
+sign-off configurations give SIGNOFF PASS on the same build, their release
+runs pass, and the project's own checks pass on both layouts. Figures come
+from `make signoff` on commit 641e272, run from a clean checkout with an empty
+build folder (`runs/signoff-05.rst`).
 
-Release 1.1 is release 1.0 made smaller with the same function at every port:
-three real products in each complex multiplier, one accumulator per output,
-pipeline registers that the schedule did not need taken out, clock gates in
-place of hold multiplexers, and synthesis at its highest effort. The routed
-standard-cell area fell from 842,266 to 728,844 um2 (13.5%), the die from
-2,197,547 to 1,976,371 um2 and the workload power from 82.3 to 71.6 mW
-(`runs/area-01-report.rst`, `runs/area-02-recovery.rst`, `doc/release.rst`).
-Release 1.0 stays buildable from commit 325ce17.
+Release 1.1 (commit 719eafb, RTL frozen at 6c8cc52) stays the base that make
+rebuilds: `rtl/`, `tb/`, `tests/cases/`, `model/` and the layout scripts are
+release 1.1's, and every change of release 1.2 is a patch or script in `eco/`
+that make applies to a copy under `build/eco1` (`eco/README.rst`). Release
+1.0 stays buildable from commit 325ce17.
 
-| target | limit | measured | from |
+The floor is off at reset (0), and with 0 the block does what release 1.1
+does, cycle for cycle: side-by-side runs of both RTL versions through every
+release 1.1 case and three random streams compare every port and SRAM pin
+(`runs/compare-01.rst`). When a lag's rounded correlation sum lies below the
+floor on both rails, that lag gives no penalty products. The firmware writes
+265 once `STATUS` shows both outputs in DD after a window end, 0 once either
+is in CMA, and 0 ahead of every `RESTART` (interface document, "Registers";
+model document, "Penalty floor").
+
+| figure | release 1.1 | release 1.2 (ECO) | from |
 |---|---|---|---|
-| core clock, setup at slow corner | 140 MHz, 0.2 ns uncertainty, 5% OCV | +0.488 ns | sign-off `slack` |
-| transmit clock, setup at slow corner | 125 MHz, 0.25 ns uncertainty | met (+2.68 ns in the flow's extracted timing) | sign-off `slack` |
-| scan shift, both clocks | 25 MHz | +33.3 ns setup | sign-off `slack`, mode `shift` |
-| hold, every corner and mode | 50 ps uncertainty | +0.034 ns (fast corner) | sign-off `slack` |
-| port budgets | receive 2.9 / 3.2 ns, bus 4.4 / 3.6 ns, from the mean clock arrival | met, port registers within 0.063 ns of the mean | sign-off `sdc`, `clocks` |
-| throughput | 12 clocks a symbol pair | 12.00 | bench `workload` |
-| latency, last sample to output | 24 clocks | 20 | bench, every run |
-| modes | functional and scan shift, full scan, clock gating | 5,178 scan flops in 9 chains, every flop scanned | sign-off `slack`, `check-scan` |
-| outline | rectangle 1.6:1, 52% starting utilization | 1.6003:1, 52.08% at floorplan (55.42% routed) | `check-utilization` |
-| die area | at most 2,200,000 um2 (goal) | 1,976,371 um2 | sign-off `goals` |
-| standard-cell area | at most 758,000 um2 (goal, 10% under release 1.0) | 728,844 um2 | sign-off `goals` |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals on Metal2 to Metal5; grid of Metal1 rails, Metal5 straps across the core and TopMetal1 straps | sign-off `routing`, `grid`, `check-place` |
-| static IR drop | 3% a rail | 0.112% (1.34 mV), fed at the chip's TopMetal2 crossings | sign-off `ir` |
-| hold buffers | under 8% of cell area | 0.37% (300 buffers) | `check-hold` |
-| removed cells in the routed netlist | zero | zero | `check-cells`, `build/views/cell_usage.rpt` |
-| SRAM clock advance | at least 0.85 ns slow | 1.237 ns slow, 0.495 ns fast | `cts-report` |
-| clock skew at the flops | | 0.241 ns slow, 0.084 ns fast | `cts-report` |
-| four-state reset | no control output unknown after reset | none, on the RTL and the netlist | `check-reset` |
-| DRC and LVS | clean, no waiver | clean (density rules not run, see below) | sign-off `drc`, `lvs` |
-| size | about 30,000 cells (estimate) | 38,110 cells at synthesis, the count that the specification now plans; 37,136 logic cells at sign-off | `make synth`, sign-off `size` |
+| core clock setup, slow corner (140 MHz) | +0.488 ns | +0.120 ns | sign-off `slack` |
+| hold, every corner and mode | +0.034 ns | +0.041 ns | sign-off `slack` |
+| routed standard-cell area (goal 758,000 um2) | 728,844 um2 | 738,836 um2 | sign-off `goals` |
+| cells added / removed / resized or moved (goal: at most 1,000 added) | | 836 / 197 / 0 | sign-off `frozen`, `goals` |
+| nets rerouted | | 2,014 | sign-off `goals` |
+| power on the workload, typical | 71.6 mW | 72.4 mW | sign-off `power` |
+| static IR drop | 0.112% (1.34 mV) | 0.117% (1.40 mV) | sign-off `ir` |
+| die | 1778.40 x 1111.32 um | same | sign-off `frozen` |
+| scan chains | 8 x 615 + 258 | 615, 615, 618, 626, 659, 615, 615, 615 + 258 | `check-scan` |
+| hold buffers | 300 (0.37%) | 300 (0.37%), none added | `check-hold` |
+| clock skew at the flops, slow / fast | 0.241 / 0.084 ns | 0.237 / 0.081 ns | `check-clocks` |
+| utilization, floorplan / routed | 52.08% / 55.42% | 52.08% / 55.94% | `check-utilization` |
+| throughput / latency | 12.00 clocks / 20 | 12.00 clocks / 20 | bench `workload` |
+| DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
+| synthesized cells / registers | 38,110 / 5,178 | 38,709 / 5,236 | `make synth`, `make eco-synth` |
 
-No lane count from 3 to 5 comes near the estimate of 30,000 cells, and only
-four lanes give the seven SRAMs and the 10-tap subfilters. The specification's
-"Sizes" section gives each unit's count, its saving against release 1.0 and
-the reason. Power on the workload is 71.6 mW at the typical corner.
-Fast-corner figures on SRAM paths rest on the kit's fast SRAM view at -55 C
-against the cells at -40 C, and are estimates.
+The remaining rows of release 1.1 (port budgets, modes, layers, removed
+cells, SRAM clock advance, four-state reset) hold for both layouts, with the
+figures in the run record.
+
+On the eight seeds of the main scenario the floor brings 15 of the 16
+outputs within 0.5 dB of the split penalty over the last 2,000 of 24,000
+symbols (13 at release 1.1), and both outputs reach DD from 14,112 symbols on
+average and 16,640 at worst (15,072 and 19,200). The criterion of the
+specification is still missed: output 2 of seed 3 ends 0.68 dB short with
+the floor that was carried (larger rail, 265). The other candidates left the
+worst output 0.61 dB short at best (a shrink toward zero, which needs
+subtractors), 0.63 and 0.65 dB (sum of both rails at 468 and 372) and 3.47 dB
+(larger rail at 333), because that output enters DD only at 16,640 with any
+floor and with the penalty off. Over 32 seeds the floor lowers the outputs more than 0.5 dB
+short from 11 to 5 of 64 but leaves the slow tail of acquisition, and a
+single run can end worse than at release 1.1.
 
 Open items and known weaknesses:
 
-- DRC ran without the density rules. They apply after the chip's fill, which
-  is the chip's step (integration notes, "Fill and density").
-- From a start in which both outputs take one stream, the five-lag penalty
-  separates the outputs at every lag offset from -2 to +2, but neither output
-  pair reaches decision-directed mode within the 24,000 symbols of the model
-  runs. Output 2 builds its taps from zero and takes 33,000 to 45,000
-  symbols (model document, "Five-lag penalty: before and after").
-- On the main scenario's eight seeds, three of the sixteen outputs have a
-  slicer error 0.6 to 1.3 dB worse than with the split penalty over the last
-  2,000 of 24,000 symbols, against the 0.5 dB asked for. Over the last 6,000
-  of 32,000 symbols every output is within 0.4 dB. Acquisition takes 8,448
-  to 19,200 symbols.
-- Five mutants survive (8, 23, 26, 103 and 109). Each changes no output in
-  any run that the ports allow, as far as we can see, and sign-off's prover
-  could not settle them (`tb/README.rst`, "Mutant survivors").
-- No proof holds the recovered RTL equal to release 1.0's. The equivalence
-  checker gave no answer within its budget at the top level, so the evidence
-  is the bit-exact bench, side-by-side runs of the old and new RTL comparing
-  every port and SRAM pin, and checks of the new products' arithmetic
-  (`runs/area-02-recovery.rst`, design review R36 to R40).
+- The slicer criterion of the specification (every output within 0.5 dB of
+  the split penalty over the last 2,000 of 24,000 symbols) is still missed on
+  one output of the eight seeds, as above, after five shapes and floors.
+- From a start in which both outputs take one stream, the penalty separates
+  the outputs at every lag offset from -2 to +2, but neither output pair
+  reaches decision-directed mode within 24,000 symbols; output 2 takes 31,000
+  to 46,000 symbols (model document, "Penalty floor").
+- No proof holds the patched RTL at floor 0 equal to release 1.1's, nor the
+  1.1 RTL equal to 1.0's: the equivalence checker gave no answer within its
+  budget, so the evidence is the side-by-side runs comparing every port and
+  SRAM pin (`runs/compare-01.rst`). The ECO's netlist is proved equal to the
+  synthesized patch and to the patched RTL by sign-off.
+- Five mutants survive the draws on both RTL versions (8, 23, 26, 103 and 109
+  on release 1.1's, the same five as 8, 23, 26, 104 and 110 on the patch),
+  none in the floor logic. Each changes no output in any run that the ports
+  allow, as far as we can see (`tb/README.rst`, "Mutant survivors").
+- DRC ran without the density rules, which apply after the chip's fill
+  (integration notes, "Fill and density").
 - Only the four-lane build is laid out. The three- and five-lane side builds
   are checked for function only (design review R39).
 - The error unit keeps its own copy of the tap update's subfilter count, and
   no assertion ties the two (design review R37).
+- Fast-corner figures on SRAM paths rest on the kit's fast SRAM view at -55 C
+  against the cells at -40 C, and are estimates.
 
 The model criteria and the mutant survivors stand in `signoff/pending` as
 the project's own rows. The release run passes with them listed, since they
@@ -115,10 +136,21 @@ Liberty at three corners, netlist with and without supplies, SPEF, SDC and the
 cell-usage report) to `build/views`. `build/` should be a link to a folder
 outside the checkout.
 
+The ECO of release 1.2 has targets of its own (`eco/README.rst`): `make
+eco-sources` applies the patches to a copy under `build/eco1/src`, `make
+eco-bench` runs the patched bench, `make eco-all` synthesizes the patch,
+applies it to the routed release 1.1 block, runs the project's checks on the
+result and writes its views to `build/eco1/views`. `make ci` also runs
+sign-off's design, bench, mutant and coverage groups of the ECO's
+configuration on the patched RTL, and `make signoff` runs both whole
+sign-offs, release 1.1's and the ECO's, on the same build. `make compare
+OLD=A NEW=B`, outside CI, runs two RTL versions side by side
+(`runs/compare-01.rst`).
+
 The project needs the `signoff` command, which is the sign-off, the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with NumPy,
-and the IHP SG13G2 kit under `$PDK_ROOT`.
+GNU patch, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
 
@@ -130,7 +162,8 @@ and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `doc/model.rst` | reference model, channel scenario, convergence and decorrelation figures |
 | `doc/floorplan.rst` | floorplan, power grid, clock plan and layout stages |
 | `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip |
-| `doc/release.rst` | releases 1.0 and 1.1 |
+| `doc/release.rst` | releases 1.0, 1.1 and 1.2 |
+| `eco/README.rst` | the ECO of release 1.2: patches, layout stages and sign-off |
 | `doc/design_review.rst` | design review findings, fixes and covering runs |
 | `doc/checks.rst` | the project's own checks |
 | `tb/README.rst` | testbench runs, figures and mutant survivors |
