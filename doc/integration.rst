@@ -22,7 +22,7 @@ Release 1.2 is release 1.1's routed block with a functional ECO, so the
 outline, every pin and its order, the supply straps and their feed points,
 the placement of release 1.1's cells and the clock tree are those below. The
 ECO adds the register ``PENALTY_FLOOR`` (0x0C, reset 0) and the logic that
-applies it, in 841 new cells placed in free sites, and removes 197 gates that
+applies it, in 836 new cells placed in free sites, and removes 197 gates that
 no longer drive anything. Its views are written from the ECO's layout to
 ``build/eco1/views`` (``make eco-views``) and are read back by the same
 checks as release 1.1's. The chip must take them in place of release 1.1's,
