@@ -61,16 +61,16 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=decorrelation +case=decorrelation+same_stream +seed=11",
-      "+test=decorrelation +case=same_stream+decorrelation +seed=12 +ready=random",
-      "+test=config +case=config+correlation_writes +seed=21",
-      "+test=config +case=restart_snapshot+config+correlation_writes +seed=22 +ready=random",
-      "+test=backpressure +seed=31",
+      "+test=decorrelation +case=decorrelation+same_stream+floor_same_stream +seed=11",
+      "+test=decorrelation +case=floor_same_stream+same_stream+decorrelation +seed=12 +ready=random",
+      "+test=config +case=config+correlation_writes+floor_timing+floor_edges+floor_hold +seed=21",
+      "+test=config +case=restart_snapshot+config+correlation_writes+floor_hold+floor_edges+floor_timing +seed=22 +ready=random",
+      "+test=backpressure +case=workload+workload_floor +seed=31",
       "+test=core_reset +seed=41",
       "+test=core_reset +seed=42 +ready=random",
       "+test=tx_reset +seed=51",
-      "+test=restore +seed=61",
-      "+test=restore +seed=62 +ready=random",
+      "+test=restore +case=restore+floor_traffic +seed=61",
+      "+test=restore +case=floor_traffic+restore +seed=62 +ready=random",
       "+test=clipped +seed=71"
     ]
   },

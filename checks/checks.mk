@@ -89,3 +89,18 @@ check-reset: $(NETLIST)
 	@mkdir -p $(CHECKS_DIR)
 	python3 checks/reset_check.py --rtl $(RTL) --netlist $(NETLIST) --models $(CHECK_MODELS) \
 		--simulator '$(SIM_FOUR_STATE)' --work $(CHECKS_DIR)/reset | tee $(CHECKS_DIR)/reset_check.rpt
+
+# Design review R37: the error unit's copy of the subfilter count started one
+# off fails the bench at the top level's assertion that ties it to the tap
+# update's count. Outside CI; its run is recorded in the run records.
+.PHONY: probe-subfilter-count
+
+probe-subfilter-count:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/assertion_probe.py --file rtl/error_unit.sv \
+		--line 'kept_subfilter <= 2'"'"'(UPDATE_LAG % 4);' \
+		--replacement 'kept_subfilter <= 2'"'"'(UPDATE_LAG % 4) + 2'"'"'d1;' \
+		--assertion-file rtl/grundy_xpic.sv --assertion 'err_valid |-> u_error_unit.kept_subfilter == u_tap_update.error_subfilter' \
+		--verilator 'verilator $(BENCH_VERILATOR_FLAGS)' --models $(BENCH_MODELS) --testbench $(BENCH_TB) \
+		--plusargs '$(bench_args_workload) +period_ns=$(BENCH_PERIOD_NS)' --work $(CHECKS_DIR)/probe_subfilter_count \
+		2>&1 | tee $(CHECKS_DIR)/probe_subfilter_count.rpt

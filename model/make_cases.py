@@ -13,7 +13,8 @@ from grundy_xpic_model import (  # noqa: E402
     BEAT_DATA, BEAT_SPARE, VERSION, CONTROL, STEP, MODULUS, CONV_THRESHOLD,
     LOSS_THRESHOLD, COMMAND, STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT,
     TAP_BASE, SAVED_TAP_BASE, CORRELATION_BASE, STEP_RESET, MODULUS_RESET,
-    CONV_THRESHOLD_RESET, LOSS_THRESHOLD_RESET, INIT_TAP, LAGS)
+    CONV_THRESHOLD_RESET, LOSS_THRESHOLD_RESET, INIT_TAP, LAGS, PENALTY_FLOOR, below_floor,
+    round_shift, sat, signed)
 from scenario import Scenario, generate, sample_beats  # noqa: E402
 
 LANES = 4
@@ -168,26 +169,31 @@ def decorrelation_beats(offset, decorr_en, symbols=4000, lanes=LANES, release=No
     return stream.beats()
 
 
+def same_stream_start(offset):
+    """RESTART, every working tap written so that y2(k) = y1(k+offset), and every C_l cleared."""
+    centre = sizes(LANES)["CENTRE_TAP"]
+    taps = sizes(LANES)["TAPS"]
+    vh_tap = centre - 2 * offset
+    writes = [write_beat(COMMAND, RESTART)]
+    for k in range(4):
+        for t in range(taps):
+            value = 0
+            if k == 0 and t == centre:
+                value = tap_value(INIT_TAP)
+            elif k == 2 and t == vh_tap:
+                value = tap_value(DECORRELATION_VH_TAP)
+            writes.append(write_beat(tap_address(k, t), value))
+    return writes + [write_beat(address, 0) for address in correlation_addresses()]
+
+
 def same_stream():
     stream = Stream(scenario_beats(SAME_STREAM_SEED, SAME_STREAM_SEGMENT * len(LAGS)))
-    centre = sizes(LANES)["CENTRE_TAP"]
     taps = sizes(LANES)["TAPS"]
     cma, dd = STEP_RESET & 0x1F, (STEP_RESET >> 8) & 0x1F
     stream.before_sample(0, [write_beat(STEP, step_value(cma, dd, SAME_STREAM_PENALTY_SHIFT))])
     for index, offset in enumerate(LAGS):
         first = index * SAME_STREAM_SEGMENT
-        vh_tap = centre - 2 * offset
-        writes = [write_beat(COMMAND, RESTART)]
-        for k in range(4):
-            for t in range(taps):
-                value = 0
-                if k == 0 and t == centre:
-                    value = tap_value(INIT_TAP)
-                elif k == 2 and t == vh_tap:
-                    value = tap_value(DECORRELATION_VH_TAP)
-                writes.append(write_beat(tap_address(k, t), value))
-        writes += [write_beat(address, 0) for address in correlation_addresses()]
-        stream.before_sample(2 * first, writes)
+        stream.before_sample(2 * first, same_stream_start(offset))
         last = first + SAME_STREAM_SEGMENT - 1
         stream.after(first + WINDOW - 1, [read_beat(address) for address in correlation_addresses()])
         stream.after(last, [read_beat(address) for address in correlation_addresses()]
@@ -653,6 +659,344 @@ def correlation_writes():
         "written values change the penalties and, through the updates, the outputs."])
 
 
+# Penalty floor
+class FloorIgnored(GrundyXpicModel):
+    """The model with the penalty floor of every symbol taken as zero."""
+
+    def penalty_sums(self, m, floor=0):
+        return super().penalty_sums(m)
+
+
+def output_symbols(beats, model_class=GrundyXpicModel):
+    return [tdata for tuser, tdata in model_class(LANES).process(beats) if tuser == BEAT_DATA]
+
+
+def first_difference(first, second):
+    for index, (a, b) in enumerate(zip(first, second)):
+        if a != b:
+            return index
+    if len(first) != len(second):
+        return min(len(first), len(second))
+    return None
+
+
+def write_floor_case(name, beats, lines, trace=False):
+    """write_case for a case whose floor must change an output symbol."""
+    symbol = first_difference(output_symbols(beats), output_symbols(beats, FloorIgnored))
+    if symbol is None:
+        sys.exit(f"{name}: the output symbols are the same with the floor ignored")
+
+    def info(model):
+        text = lines(model) if callable(lines) else lines
+        return text + [f"With the floor ignored, output symbol {symbol} is the first to differ."]
+
+    return write_case(name, beats, LANES, info, trace)
+
+
+def floor_write(value):
+    return write_beat(PENALTY_FLOOR, value)
+
+
+def floor_read():
+    return read_beat(PENALTY_FLOOR)
+
+
+def with_bits(beat, bits):
+    """A beat with bits that the interface leaves unnamed set."""
+    return (beat[0], beat[1] | bits)
+
+
+def rounded(word):
+    """c_l of one 32-bit correlation rail."""
+    return sat(round_shift(signed(word, 32), 16), 16)
+
+
+def magnitude(c):
+    return max(abs(c[0]), abs(c[1]))
+
+
+def correlation_words(lag, real, imag):
+    """Writes of every correlation word: lag l at (real, imag), the other lags zero."""
+    values = {lag: (real, imag)}
+    return [write_beat(address, values.get(offset // 2 - 2, (0, 0))[offset % 2])
+            for offset, address in enumerate(correlation_addresses())]
+
+
+def floor_edges():
+    symbols = FLOOR_EDGE_SYMBOLS
+    taps = sizes(LANES)["TAPS"]
+    stream = Stream(scenario_beats(FLOOR_EDGE_SEED, symbols))
+    stream.before_sample(0, [floor_read(), write_beat(STEP, step_value(10, 10, 12))])
+    stream.after(2, [beat for value in FLOOR_REGISTER_EDGES for beat in (floor_write(value), floor_read())])
+
+    # Floors equal to the larger rail of the largest c_l as the sums stand, and
+    # one above, each for one symbol. The sums through symbol m+1, which the
+    # penalty of m reads, do not depend on the floor of m.
+    natural = []
+    for index, symbol in enumerate(FLOOR_NATURAL_SYMBOLS):
+        model = GrundyXpicModel(LANES)
+        model.trace_enabled = True
+        model.process(stream.beats())
+        sums = model.trace[symbol + 1]["correlation"]
+        c = {lag: tuple(rounded(rail) for rail in sums[lag]) for lag in LAGS}
+        lag = max(LAGS, key=lambda lag: magnitude(c[lag]))
+        floor = magnitude(c[lag]) + index % 2
+        assert below_floor(c[lag], floor) == bool(index % 2)
+        stream.mid(symbol, [floor_write(floor), floor_read()])
+        stream.after(symbol, [floor_write(0)])
+        natural.append(f"  symbol {symbol}: c({lag:+d}) = {c[lag][0]:+d}{c[lag][1]:+d}j, floor {floor}")
+
+    # Written sums at the rounding and saturation edges of c_l, the other lags
+    # zero, before each of four symbols. The penalty shift puts the lag's
+    # products near 100, so one kept or dropped lag moves the taps.
+    symbol = FLOOR_EDGE_FIRST
+    for lag, real, imag, floor in FLOOR_CORRELATION_EDGES:
+        level = magnitude((rounded(real), rounded(imag)))
+        shift = (4 * level).bit_length() - 1
+        stream.after(symbol - 1, [write_beat(STEP, step_value(10, 10, shift)),
+                                  floor_write(floor), floor_read()])
+        for _ in range(4):
+            stream.after(symbol - 1, correlation_words(lag, real, imag))
+            symbol += 1
+        stream.after(symbol + 2, [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)])
+        symbol += 3
+    stream.after(symbols - 1, [floor_read()] + [read_beat(address) for address in STATUS_READS])
+
+    def edge(lag, real, imag, floor):
+        c = (rounded(real), rounded(imag))
+        kept = "dropped" if below_floor(c, floor) else "kept"
+        return (f"  C({lag:+d}) = 0x{real:08X}, 0x{imag:08X}: c = {c[0]:+d}{c[1]:+d}j,"
+                f" floor 0x{floor:04X}, {kept}")
+
+    write_floor_case("floor_edges", stream.beats(), [
+        f"Main scenario, seed {FLOOR_EDGE_SEED}. PENALTY_FLOOR is read at reset, then written and read",
+        "back at once with " + ", ".join(f"0x{value:X}" for value in FLOOR_REGISTER_EDGES) + ".",
+        "For one symbol each, the floor is set to the larger rail of the largest",
+        "c_l that the penalty of that symbol reads, or one above it:"] + natural + [
+        f"From symbol {FLOOR_EDGE_FIRST} each row below writes the floor and the shift, then",
+        "every correlation word before each of four symbols (the listed lag, the",
+        "others zero), and reads every tap after their updates:"]
+        + [edge(*row) for row in FLOOR_CORRELATION_EDGES])
+
+
+def floor_timing_beats(writes):
+    stream = Stream(scenario_beats(FLOOR_TIMING_SEED, FLOOR_TIMING_SYMBOLS))
+    stream.before_sample(0, [floor_read(), write_beat(STEP, step_value(10, 10, 12))])
+    for symbol, place, value, reads in writes:
+        beats = [read_beat(address) for address in reads] + [floor_write(value)]
+        if place == "before":
+            stream.mid(symbol, beats)
+        else:
+            stream.after(symbol, beats)
+    stream.after(FLOOR_TIMING_SYMBOLS - 1, [floor_read(), floor_write(0xFFFF), floor_read()])
+    return stream.beats()
+
+
+def first_floor_symbol(symbol, place):
+    return symbol if place == "before" else symbol + 1
+
+
+def floor_timing():
+    # Writes every few symbols, just before or just after a last sample, some
+    # behind reads of the correlation words
+    rng = np.random.default_rng(FLOOR_TIMING_SEED)
+    writes = []
+    symbol = FLOOR_TIMING_FIRST
+    for index in range(FLOOR_TIMING_WRITES):
+        place = ("before", "after")[index % 2]
+        value = FLOOR_TIMING_VALUES[index % len(FLOOR_TIMING_VALUES)]
+        reads = correlation_addresses()[:int(rng.integers(0, 3)) * 2]
+        writes.append((symbol, place, value, reads))
+        symbol += int(rng.integers(1, 4))
+    beats = floor_timing_beats(writes)
+
+    # Each write must give other output symbols if it took effect one symbol
+    # earlier or later
+    outputs = output_symbols(beats)
+    for index, (symbol, place, value, reads) in enumerate(writes):
+        for shift in (-1, 1):
+            moved = list(writes)
+            moved[index] = (symbol + shift, place, value, reads)
+            if output_symbols(floor_timing_beats(moved)) == outputs:
+                sys.exit(f"floor_timing: the floor write at symbol {symbol} ({place}) is not pinned")
+
+    def text(symbol, place, value, reads):
+        behind = f", behind {len(reads)} reads" if reads else ""
+        return (f"  0x{value:04X} {place} the last sample of {symbol},"
+                f" first for symbol {first_floor_symbol(symbol, place)}{behind}")
+
+    write_floor_case("floor_timing", beats, [
+        f"Main scenario, seed {FLOOR_TIMING_SEED}, CMA_SHIFT 10, PENALTY_SHIFT 12. The floor is",
+        "written just before or just after the last sample of a symbol:"]
+        + [text(*write) for write in writes] + [
+        "Each write, taking effect one symbol earlier or later, gives other output",
+        "symbols in the model."])
+
+
+def floor_hold():
+    symbols = FLOOR_HOLD_SYMBOLS
+    value = FLOOR_HOLD_VALUE
+    other = ~value & 0xFFFF
+    stream = Stream(scenario_beats(FLOOR_HOLD_SEED, symbols))
+    stream.before_sample(0, [floor_read(), write_beat(STEP, step_value(10, 10, 12)),
+                             floor_write(value), floor_read()])
+
+    # Sample pairs, and a first sample alone
+    for symbol in range(4):
+        stream.after(symbol, [floor_read()])
+    stream.mid(4, [floor_read()])
+
+    # Spare beats
+    stream.after(5, [spare(0xFFFFFFFFFFFF), floor_read(), spare(other), floor_read()])
+
+    # Reads of every other address with their unnamed bits set
+    addresses = sorted(set(REGISTERS + FLOOR_NEIGHBOURS))
+    stream.after(6, [with_bits(read_beat(address), 0xFF00000000 | other) for address in addresses]
+                 + [with_bits(read_beat(tap_address(1, 2)), other), read_beat(CORRELATION_BASE + 3),
+                    floor_read()])
+
+    # Writes of every other register, and the floor's inverse to unused and
+    # read-only neighbours
+    stream.after(7, [write_beat(CONTROL, 3), write_beat(STEP, step_value(10, 10, 12)),
+                     write_beat(MODULUS, MODULUS_RESET), write_beat(CONV_THRESHOLD, CONV_THRESHOLD_RESET),
+                     write_beat(LOSS_THRESHOLD, LOSS_THRESHOLD_RESET), write_beat(COMMAND, 0),
+                     floor_read()])
+    stream.after(8, [write_beat(address, 0xFFFF0000 | other) for address in FLOOR_NEIGHBOURS]
+                 + [floor_read()] + [read_beat(address) for address in FLOOR_NEIGHBOURS])
+    stream.after(9, [write_beat(tap_address(3, 15), other), write_beat(tap_address(1, 2, True), other),
+                     floor_read(), write_beat(CORRELATION_BASE + 9, 0), floor_read()])
+
+    # The floor itself with unnamed bits set, then traffic to the end
+    stream.after(10, [with_bits(floor_write(other), 0xFF00000000), floor_read(),
+                      floor_write(value), floor_read()])
+    stream.after(FLOOR_HOLD_SYMBOLS - 1, [floor_read()])
+    write_floor_case("floor_hold", stream.beats(), [
+        f"Main scenario, seed {FLOOR_HOLD_SEED}, CMA_SHIFT 10, PENALTY_SHIFT 12. PENALTY_FLOOR is",
+        f"read at reset, written as 0x{value:04X} and read back after sample pairs, a first",
+        "sample alone, spare beats, reads of every other address with their unnamed",
+        "bits set, writes of every other register, writes of the floor's inverse to",
+        "unused and read-only neighbours (" + ", ".join(f"0x{a:02X}" for a in FLOOR_NEIGHBOURS) + "),",
+        "and tap, saved tap and correlation writes. A floor write with unnamed bits",
+        "set is read back as its 16 bits."])
+
+
+def floor_traffic():
+    symbols = FLOOR_TRAFFIC_SYMBOLS
+    rng = np.random.default_rng(FLOOR_TRAFFIC_SEED)
+    stream = Stream(scenario_beats(FLOOR_TRAFFIC_SEED, symbols))
+    stream.before_sample(0, [floor_read(), write_beat(STEP, step_value(13, 10, 12))])
+    ranges = ((0, 1), (1, 64), (64, 1024), (1024, 0x8000), (0x7FFF, 0x8001), (0xFFFF, 0x10000))
+    symbol = 20
+    writes = 0
+    while symbol < symbols - 20:
+        low, high = ranges[int(rng.integers(0, len(ranges)))]
+        value = int(rng.integers(low, high)) | int(rng.integers(0, 0x10000)) << 16
+        beats = [floor_write(value)] + [floor_read()] * int(rng.integers(0, 2))
+        if rng.integers(0, 2):
+            stream.mid(symbol, beats)
+        else:
+            stream.after(symbol, beats)
+        writes += 1
+        symbol += int(rng.integers(1, 40))
+    stream.after(symbols - 1, [floor_write(FLOOR_HOLD_VALUE), floor_read()]
+                 + [read_beat(address) for address in correlation_addresses() + list(STATUS_READS)])
+    write_floor_case("floor_traffic", stream.beats(), lambda model: [
+        f"Main scenario, seed {FLOOR_TRAFFIC_SEED}, PENALTY_SHIFT 12. {writes} floor writes, 1 to 39",
+        "symbols apart and on either side of a last sample, each drawn from 0, 1 to",
+        "63, 64 to 1023, 1024 to 0x7FFF, 0x7FFF and 0x8000, and 0xFFFF, with random",
+        "bits 31:16, and about half are read back at once.",
+        "Mode changes, as the last symbol in the old mode:"] + mode_changes(model), trace=True)
+
+
+def floor_same_stream():
+    segment = FLOOR_SAME_STREAM_SEGMENT
+    taps = sizes(LANES)["TAPS"]
+    cma, dd = STEP_RESET & 0x1F, (STEP_RESET >> 8) & 0x1F
+    stream = Stream(scenario_beats(FLOOR_SAME_STREAM_SEED, segment * len(FLOOR_SAME_STREAM_OFFSETS)))
+    stream.before_sample(0, [floor_read(), write_beat(STEP, step_value(cma, dd, SAME_STREAM_PENALTY_SHIFT)),
+                             floor_write(FIRMWARE_FLOOR), floor_read()])
+    for index, offset in enumerate(FLOOR_SAME_STREAM_OFFSETS):
+        first = index * segment
+        stream.before_sample(2 * first, same_stream_start(offset))
+        stream.after(first + segment - 1, [read_beat(address) for address in correlation_addresses()]
+                     + [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)]
+                     + [read_beat(STATUS), floor_read()])
+
+    def lines(model):
+        text = [
+            f"Main scenario, seed {FLOOR_SAME_STREAM_SEED}, PENALTY_SHIFT {SAME_STREAM_PENALTY_SHIFT},"
+            f" PENALTY_FLOOR {FIRMWARE_FLOOR}. Segments",
+            f"of {segment} symbols start as in same_stream, with output 2 ahead by d. abs(C_d)",
+            "after the first window and at the end:"]
+        for index, offset in enumerate(FLOOR_SAME_STREAM_OFFSETS):
+            first = index * segment
+            start = correlation_at(model, first + WINDOW - 1, offset)
+            end = correlation_at(model, first + segment - 1, offset)
+            text.append(f"  d = {offset:+d}: {start:.2g} to {end:.2g}")
+        return text
+
+    write_floor_case("floor_same_stream", stream.beats(), lines, trace=True)
+
+
+def model_dd_after(model, symbol):
+    """Both outputs in DD as STATUS reads them after the slot of symbol."""
+    following = [entry for entry in model.trace if entry["n"] == symbol + 1]
+    return bool(following) and following[0]["dd1"] and following[0]["dd2"]
+
+
+def workload_floor_beats(writes):
+    stream = Stream(scenario_beats(WORKLOAD_SEED, WORKLOAD_SYMBOLS))
+    stream.before_sample(0, [floor_read()])
+    for symbol, value in writes:
+        stream.after(symbol, [read_beat(STATUS), floor_write(value), floor_read()])
+    # The firmware clears the floor ahead of a RESTART, which leaves it as it is
+    stream.after(WORKLOAD_FLOOR_RESTART, [floor_write(0), write_beat(COMMAND, RESTART), read_beat(STATUS),
+                                          floor_read()])
+    stream.after(WORKLOAD_SYMBOLS - 1, [read_beat(address) for address in STATUS_READS] + [floor_read()])
+    return stream.beats()
+
+
+def workload_floor():
+    # The firmware's rule: after each window end it reads STATUS, writes the
+    # floor once both outputs are in DD and writes 0 once either is not. The
+    # writes are found window by window, since each one changes what follows.
+    writes = []
+    while True:
+        model = GrundyXpicModel(LANES)
+        model.trace_enabled = True
+        model.process(workload_floor_beats(writes))
+        found = None
+        for entry in model.trace:
+            symbol = entry["n"]
+            if symbol % WINDOW != WINDOW - 1 or symbol <= (writes[-1][0] if writes else -1):
+                continue
+            floor = 0
+            for written, value in sorted(writes + [(WORKLOAD_FLOOR_RESTART, 0)]):
+                if written < symbol:
+                    floor = value
+            both = model_dd_after(model, symbol)
+            wanted = FIRMWARE_FLOOR if both else 0
+            if wanted != floor:
+                found = (symbol, wanted)
+                break
+        if found is None:
+            break
+        writes.append(found)
+    beats = workload_floor_beats(writes)
+    write_floor_case("workload_floor", beats, lambda model: [
+        f"The workload case with the firmware's rule for PENALTY_FLOOR: after each window end",
+        f"STATUS is read, and the floor is written as {FIRMWARE_FLOOR} once both outputs are in DD and",
+        "as 0 once either is not, and 0 ahead of a RESTART after symbol",
+        f"{WORKLOAD_FLOOR_RESTART}. Writes, after the window end of symbol:",
+        "  " + ", ".join(f"{symbol} ({value})" for symbol, value in writes) + ".",
+        "Mode changes, as the last symbol in the old mode:"]
+        + mode_changes(model)
+        + ["Snapshots start at the window ends of symbols",
+           f"{snapshot_starts(model)}.",
+           "Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT and",
+           "PENALTY_FLOOR."], trace=True)
+
+
 TAP_RAIL_FIRST = 200
 TAP_RAIL_LAST = 215
 CORRELATION_EDGE_FIRST = 300
@@ -675,10 +1019,42 @@ WORKLOAD_SYMBOLS = 13000
 DECORRELATION_VH_TAP = 4096
 DECORRELATION_PENALTY_SHIFTS = (10, 13)
 DECORRELATION_SWITCH = 2000
+FIRMWARE_FLOOR = 265
+WORKLOAD_FLOOR_RESTART = 11776
+FLOOR_EDGE_SEED = 13
+FLOOR_EDGE_SYMBOLS = 520
+FLOOR_EDGE_FIRST = 350
+FLOOR_NATURAL_SYMBOLS = (280, 290, 300, 310, 320, 330)
+FLOOR_REGISTER_EDGES = (0x7FFF, 0x8000, 0xFFFF, 0xFFFFFFFF, 0xFFFF0000, 0x00018000, 0x5555, 0xAAAA, 1, 0)
+# Lag, real and imaginary rail of the written sum, floor
+FLOOR_CORRELATION_EDGES = (
+    (2, 0x7FFF8000, 0, 0x7FFF), (2, 0x7FFF8000, 0, 0x8000), (1, 0x7FFE8000, 0x00012345, 0x7FFF),
+    (1, 0x7FFE7FFF, 0, 0x7FFF), (0, 0, 0x80000000, 0x7FFF), (0, 0x80008000, 0x80008000, 0xFFFF),
+    (-1, 0x80008001, 0, 0x7FFF), (-1, 0x12338000, 0, 0x1234), (-1, 0x12337FFF, 0, 0x1234),
+    (-2, 0, 0xEDCB8000, 0x1234), (-2, 0, 0xEDCB7FFF, 0x1235), (-2, 0, 0xEDCB7FFF, 0x1236),
+    (0, 0x12338000, 0x12337FFF, 0x1234), (1, 0x12337FFF, 0x12338000, 0x1234),
+    (2, 0x12337FFF, 0xEDCC8000, 0x1234), (0, 0x00008000, 0, 1), (0, 0x00008000, 0, 2),
+    (1, 0, 0xFFFF7FFF, 1), (-2, 0xFFFF7FFF, 0x00008000, 0xFFFF))
+FLOOR_TIMING_SEED = 14
+FLOOR_TIMING_SYMBOLS = 300
+FLOOR_TIMING_FIRST = 40
+FLOOR_TIMING_WRITES = 40
+FLOOR_TIMING_VALUES = (0xFFFF, 0, 0x8000, 0x0040, 0x7FFF, 0x0060, 0x0400, 0)
+FLOOR_HOLD_SEED = 15
+FLOOR_HOLD_SYMBOLS = 300
+FLOOR_HOLD_VALUE = 0x0300
+FLOOR_NEIGHBOURS = (0x0B, 0x0D, 0x0F, 0x1C, 0x2C, 0x4C, 0x8C, 0xCC, 0x00, 0x07, 0x0A)
+FLOOR_TRAFFIC_SEED = 16
+FLOOR_TRAFFIC_SYMBOLS = 1200
+FLOOR_SAME_STREAM_SEED = 17
+FLOOR_SAME_STREAM_SEGMENT = 600
+FLOOR_SAME_STREAM_OFFSETS = (1, -2)
 
 
 CASE_WRITERS = ("workload", "decorrelation", "config", "restore", "clipped", "reset_a", "reset_b",
-                "same_stream", "restart_snapshot", "correlation_writes", "lanes3", "lanes5")
+                "same_stream", "restart_snapshot", "correlation_writes", "lanes3", "lanes5",
+                "floor_edges", "floor_timing", "floor_hold", "floor_traffic", "floor_same_stream",
+                "workload_floor")
 
 
 def main():

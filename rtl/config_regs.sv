@@ -23,6 +23,7 @@ module config_regs
   output logic [4:0]  cma_shift,
   output logic [4:0]  dd_shift,
   output logic [4:0]  penalty_shift,
+  output logic [15:0] penalty_floor,
   output logic [15:0] modulus,
   output logic [19:0] conv_threshold,
   output logic [19:0] loss_threshold,
@@ -70,6 +71,7 @@ module config_regs
   localparam logic [7:0] ADDRESS_WINDOW_ERROR1 = 8'h08;
   localparam logic [7:0] ADDRESS_WINDOW_ERROR2 = 8'h09;
   localparam logic [7:0] ADDRESS_SYMBOL_COUNT = 8'h0A;
+  localparam logic [7:0] ADDRESS_PENALTY_FLOOR = 8'h0C;
   localparam logic [3:0] CORRELATION_WORDS = 4'd10;
 
   // Reset values
@@ -211,6 +213,20 @@ module config_regs
     end
   end
 
+  // Penalty floor. Its load enable is on the data side, so the register holds
+  // its value through every other beat that the configuration bus carries.
+  logic load_floor;
+
+  assign load_floor = register_write & (config_address == ADDRESS_PENALTY_FLOOR);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      penalty_floor <= '0;
+    end else if (load_floor) begin
+      penalty_floor <= config_data[15:0];
+    end
+  end
+
   // Commands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -270,13 +286,19 @@ module config_regs
     .gated_clk (reply_clk)
   );
 
+  // The floor joins the reply by an OR, since its address is neither a tap
+  // nor a correlation word and reads as zero from register_word
+  logic [31:0] floor_word;
+
+  assign floor_word = (config_address == ADDRESS_PENALTY_FLOOR) ? {16'd0, penalty_floor} : 32'd0;
+
   always_ff @(posedge reply_clk) begin
     if (tap_req) begin
-      reply_word <= tap_rdata;
+      reply_word <= tap_rdata | floor_word;
     end else if (corr_req) begin
-      reply_word <= corr_rdata;
+      reply_word <= corr_rdata | floor_word;
     end else begin
-      reply_word <= register_word;
+      reply_word <= register_word | floor_word;
     end
   end
 

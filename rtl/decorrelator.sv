@@ -5,7 +5,9 @@
 // multiplier the leaving and entering product of each lag, while every sum is
 // read, updated and written back in its own pair of bank cycles. The rounded
 // top halves of the sums are kept in flops as they are written, so the
-// penalties never wait for a bank read.
+// penalties never wait for a bank read. A lag whose rounded sum lies below
+// the penalty floor of its symbol on both rails is marked when it is written,
+// and its operand is not selected, so that its penalty products are zero.
 module decorrelator (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +24,7 @@ module decorrelator (
   // Register fields
   input  logic        decorr_en,
   input  logic [4:0]  penalty_shift,
+  input  logic [15:0] penalty_floor,
 
   // Indirect correlation access
   input  logic        corr_req,
@@ -113,71 +116,82 @@ module decorrelator (
   logic [5:0] first_select;
   logic [5:0] second_select;
 
+  logic [4:0] factor_next;
+  logic [4:0] floored;
+
+  always_comb begin
+    case (step_next)
+      4'd2, 4'd3: factor_next = 5'b01000;
+      4'd4, 4'd5: factor_next = 5'b00100;
+      4'd6, 4'd7: factor_next = 5'b00010;
+      4'd8, 4'd9: factor_next = 5'b00001;
+      default: factor_next = 5'b10000;
+    endcase
+  end
+
+  // A lag below the floor gives no operand at all, so its products are zero
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      factor_select <= 5'b10000;
+    end else begin
+      factor_select <= factor_next & ~floored;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_select <= 9'b000000001;
-      factor_select <= 5'b10000;
       first_select <= 6'b000001;
       second_select <= 6'b000001;
     end else begin
       case (step_next)
         4'd1: begin
           symbol_select <= 9'b000000010;
-          factor_select <= 5'b10000;
           first_select <= 6'b000010;
           second_select <= 6'b000010;
         end
         4'd2: begin
           symbol_select <= 9'b000000001;
-          factor_select <= 5'b01000;
           first_select <= 6'b000001;
           second_select <= 6'b000100;
         end
         4'd3: begin
           symbol_select <= 9'b000000100;
-          factor_select <= 5'b01000;
           first_select <= 6'b000010;
           second_select <= 6'b001000;
         end
         4'd4: begin
           symbol_select <= 9'b000001000;
-          factor_select <= 5'b00100;
           first_select <= 6'b000001;
           second_select <= 6'b010000;
         end
         4'd5: begin
           symbol_select <= 9'b000010000;
-          factor_select <= 5'b00100;
           first_select <= 6'b000010;
           second_select <= 6'b100000;
         end
         4'd6: begin
           symbol_select <= 9'b000100000;
-          factor_select <= 5'b00010;
           first_select <= 6'b000100;
           second_select <= 6'b010000;
         end
         4'd7: begin
           symbol_select <= 9'b001000000;
-          factor_select <= 5'b00010;
           first_select <= 6'b001000;
           second_select <= 6'b100000;
         end
         4'd8: begin
           symbol_select <= 9'b010000000;
-          factor_select <= 5'b00001;
           first_select <= 6'b010000;
           second_select <= 6'b010000;
         end
         4'd9: begin
           symbol_select <= 9'b100000000;
-          factor_select <= 5'b00001;
           first_select <= 6'b100000;
           second_select <= 6'b100000;
         end
         default: begin
           symbol_select <= 9'b000000001;
-          factor_select <= 5'b10000;
           first_select <= 6'b000001;
           second_select <= 6'b000001;
         end
@@ -648,6 +662,68 @@ module decorrelator (
   assign written_re = round_sum(correlation_word[31:15]);
   assign written_im = round_sum(correlation_word[63:47]);
 
+  // Penalty floors of symbols k and k-1, loaded at y_valid on the data side.
+  // Slot k writes the rounded sums that the penalty of symbol k-1 reads, so
+  // they are judged against the floor of k-1.
+  logic [15:0] floor_held [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      floor_held[0] <= '0;
+      floor_held[1] <= '0;
+    end else if (y_valid) begin
+      floor_held[0] <= penalty_floor;
+      floor_held[1] <= floor_held[0];
+    end
+  end
+
+  // A written word is judged in the clock after its write, long before the
+  // next slot's products select it, so the compare stays off both the
+  // rounding and the multiplier paths. The magnitude of a rounded value is its
+  // bits XOR its sign, plus one when it is negative (it never holds -32768).
+  logic        [4:0]  written_word;
+  logic signed [15:0] judged_re;
+  logic signed [15:0] judged_im;
+  logic        [15:0] floor_less;
+  logic               below_floor;
+
+  function automatic logic below(input logic signed [15:0] value, input logic [15:0] floor,
+                                 input logic [15:0] less);
+    logic [15:0] folded;
+    folded = value ^ {16{value[15]}};
+    if (value[15]) begin
+      return (floor != 16'd0) & (folded < less);
+    end else begin
+      return folded < floor;
+    end
+  endfunction
+
+  always_comb begin
+    judged_re = '0;
+    judged_im = '0;
+    for (int word = 0; word < 5; word++) begin
+      judged_re = judged_re | ({16{written_word[word]}} & rounded_re[word]);
+      judged_im = judged_im | ({16{written_word[word]}} & rounded_im[word]);
+    end
+  end
+
+  assign floor_less = floor_held[1] - 16'd1;
+  assign below_floor = below(judged_re, floor_held[1], floor_less) & below(judged_im, floor_held[1], floor_less);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written_word <= '0;
+      floored <= '0;
+    end else begin
+      for (int word = 0; word < 5; word++) begin
+        written_word[word] <= update_write & (update_address == 3'(word));
+        if (written_word[word]) begin
+          floored[word] <= below_floor;
+        end
+      end
+    end
+  end
+
   for (genvar word = 0; word < 5; word++) begin : gen_rounded
     logic               rounded_clk;
     logic               due_clk;
@@ -778,5 +854,12 @@ module decorrelator (
 
   assert property (@(posedge clk)
     corr_req |-> corr_address < 4'd10);
+
+  // No product selects a word between its write and its judgement
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    ((factor_next & written_word) == 5'd0) & ((factor_select & written_word) == 5'd0));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    update_write |-> (factor_next[update_address] == 1'b0) & (factor_select[update_address] == 1'b0));
 
 endmodule

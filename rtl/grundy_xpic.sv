@@ -76,6 +76,7 @@ module grundy_xpic #(
   logic [4:0]  cma_shift;
   logic [4:0]  dd_shift;
   logic [4:0]  penalty_shift;
+  logic [15:0] penalty_floor;
   logic [15:0] modulus;
   logic [19:0] conv_threshold;
   logic [19:0] loss_threshold;
@@ -199,6 +200,7 @@ module grundy_xpic #(
     .cma_shift      (cma_shift),
     .dd_shift       (dd_shift),
     .penalty_shift  (penalty_shift),
+    .penalty_floor  (penalty_floor),
     .modulus        (modulus),
     .conv_threshold (conv_threshold),
     .loss_threshold (loss_threshold),
@@ -386,6 +388,7 @@ module grundy_xpic #(
     .symbol_position  (symbol_position),
     .decorr_en        (decorr_en),
     .penalty_shift    (penalty_shift),
+    .penalty_floor    (penalty_floor),
     .corr_req         (corr_req),
     .corr_write       (corr_write),
     .corr_address     (corr_address),
@@ -451,5 +454,16 @@ module grundy_xpic #(
 
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     err_valid |-> penalty_valid);
+
+`ifndef SYNTHESIS
+  // Subfilter count (design review R37)
+  // The error unit keeps its own copy of the tap update's count of the
+  // subfilter whose error is stored. Each advances once a symbol: the tap
+  // update's at err_valid, the copy after output 2's penalty, which is in the
+  // same clock or one penalty later. At every err_valid both still hold the
+  // symbol's count, so they must be equal there.
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+    err_valid |-> u_error_unit.kept_subfilter == u_tap_update.error_subfilter);
+`endif
 
 endmodule
