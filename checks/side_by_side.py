@@ -30,9 +30,8 @@ class Version:
         self.root = root
         with open(os.path.join(root, "design.json")) as handle:
             files = json.load(handle)["files"]
-        # The ECO's design.json names its files from the project's root
-        prefix = os.path.normpath(root) + os.sep
-        self.files = [name[len(prefix):] if name.startswith(prefix) else name for name in files]
+        # An ECO's patched design.json names its files under the ECO's copy
+        self.files = [re.sub(r"^build/eco1/src/", "", name) for name in files]
         self.cases = os.path.join(root, "tests", "cases")
 
 
@@ -40,26 +39,55 @@ def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
 
 
+# A release made as an ECO (release 1.2 at 641e272) keeps its function as
+# patches in eco/ on the RTL of the release below it. Such a commit stands for
+# its patched copy: the patches are applied in the ECO's own order, with no
+# offset and no fuzz, as its make eco-sources did.
+ECO_PATCH_ORDER = ["model", "cases", "rtl", "bench", "design"]
+ECO_BASE = ["rtl", "tb", "tests/cases", "model", "design.json"]
+
+
+def apply_eco_patches(commit, root):
+    names = [f"eco/{name}.patch" for name in ECO_PATCH_ORDER]
+    listed = set(git("ls-tree", "--name-only", commit, "eco/").split())
+    present = [name for name in names if name in listed]
+    if not present:
+        return False
+    for name in present:
+        text = git("show", f"{commit}:{name}") + "\n"
+        result = subprocess.run(["patch", "-p1", "-d", root, "--no-backup-if-mismatch", "--fuzz=0"],
+                                input=text, capture_output=True, text=True)
+        if result.returncode != 0 or re.search(r"offset|fuzz", result.stdout):
+            raise RuntimeError(f"{name} of {commit[:12]} does not apply cleanly: {result.stdout.strip()}")
+    return True
+
+
 def resolve(spec, args):
-    if spec == "eco":
-        if not os.path.isfile(os.path.join(args.eco_sources, "applied")):
-            raise RuntimeError(f"{args.eco_sources} holds no patched sources (make eco-sources)")
-        return Version(spec, "eco", args.eco_sources)
     if os.path.isdir(spec):
         return Version(spec, os.path.basename(os.path.normpath(spec)), spec)
     try:
         commit = git("rev-parse", "--verify", "--quiet", f"{spec}^{{commit}}")
     except subprocess.CalledProcessError:
-        raise RuntimeError(f"{spec} is neither eco, a folder nor a commit")
+        raise RuntimeError(f"{spec} is neither a folder nor a commit")
     root = os.path.join(os.path.dirname(args.work), "versions", commit[:12])
-    if not os.path.isfile(os.path.join(root, "design.json")):
-        os.makedirs(root, exist_ok=True)
-        archive = subprocess.Popen(["git", "archive", commit, "rtl", "design.json", "tests/cases"],
-                                   stdout=subprocess.PIPE)
+    done = os.path.join(root, "extracted")
+    if not os.path.isfile(done):
+        if os.path.isdir(root):
+            subprocess.run(["rm", "-rf", root], check=True)
+        os.makedirs(root)
+        present = [path for path in ECO_BASE if git("ls-tree", "--name-only", commit, path)]
+        archive = subprocess.Popen(["git", "archive", commit, *present], stdout=subprocess.PIPE)
         subprocess.run(["tar", "-x", "-C", root], stdin=archive.stdout, check=True)
         if archive.wait() != 0:
             raise RuntimeError(f"git archive of {commit[:12]} failed")
+        patched = apply_eco_patches(commit, root)
+        with open(done, "w") as handle:
+            handle.write("patched copy\n" if patched else "tree\n")
+    with open(done) as handle:
+        patched = handle.read().startswith("patched")
     label = spec if spec.startswith(commit[:7]) else f"{spec} ({commit[:7]})"
+    if patched:
+        label += ", its ECO patches applied"
     return Version(spec, label, root)
 
 
@@ -283,10 +311,9 @@ def simulate(args, command, run):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--old", required=True, help="eco, a commit, or a folder with design.json and rtl/")
+    parser.add_argument("--old", required=True, help="a commit, or a folder with design.json and rtl/")
     parser.add_argument("--new", required=True, help="the same for the newer version, whose cases are run")
     parser.add_argument("--work", required=True)
-    parser.add_argument("--eco-sources", default="build/eco1/src")
     parser.add_argument("--models", nargs="+", required=True, help="kit cell and SRAM simulation models")
     parser.add_argument("--verilator", default="", help="two-state build command, without sources")
     parser.add_argument("--four-state", default="", help="four-state simulator command with {top} and {filelist}")
