@@ -19,7 +19,7 @@ set db [ord::get_db]
 # sized from the scan-inserted netlist.
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# Core size from the netlist's area
+# Core size from the netlist's area and the planned spares
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -37,13 +37,40 @@ foreach lib [$db getLibs] {
 }
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+
+# Planned spare area
+# One group is its gates, its flop and enough ties for every low input at
+# the fanout limit, plus the tiehi of the flop's reset.
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "floorplan: no cell $name in the views"
+  }
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+set group_area [master_area $spare_flop]
+set low_inputs 1
+foreach {master kind count} $spare_gates {
+  set group_area [expr {$group_area + $count * [master_area $master]}]
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr low_inputs $count
+    }
+  }
+}
+set group_area [expr {$group_area + ceil(double($low_inputs) / $spare_tie_fanout) * [master_area $spare_tie_low] \
+  + [master_area $spare_tie_high]}]
+set spare_area [expr {$spare_groups_planned * $group_area}]
+puts [format "floorplan: %d spare groups planned, %.1f um2 each, %.0f um2" $spare_groups_planned $group_area $spare_area]
+
+set core_area [expr {($cell_area + $spare_area + $macro_area) / $target_utilization}]
 set rows [expr {int(round(sqrt($core_area / $die_aspect) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(round($die_aspect * $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
-  $cell_area $macro_area $core_width $core_height $rows $sites]
+puts [format "floorplan: cells %.0f um2, spares %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
+  $cell_area $spare_area $macro_area $core_width $core_height $rows $sites]
 
 # Margins keep the die's ratio, on the row and site grid that the core starts on
 set core_margin_y [expr {$core_margin_rows * $row_height}]

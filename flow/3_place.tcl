@@ -1,19 +1,18 @@
-# Placement: timing-driven global placement, scan stitching, repair and legalization
+# Placement: scan stitching, port buffers, repair and legalization
 
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage $pnr_dir/2_pdn.odb
+open_stage $pnr_dir/3_2_spares.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Timing-driven placement, then the chains by location
-# The chains go in after the cells have their places, because stitched before,
-# their nets pull each flop towards its chain neighbours and away from its logic.
-global_placement -timing_driven -density $place_density
-
+# Chains by location
+# The chains go in after global placement, because stitched before, their nets
+# pull each flop towards its chain neighbours and away from its logic. The
+# spare flops are placed by then and join the chain of their band.
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
 # Port buffers
@@ -41,6 +40,7 @@ foreach port {scan_en test_mode} {
 set_max_transition $max_slew [current_design]
 estimate_parasitics -placement
 repair_design
+
 detailed_placement
 check_placement -verbose -report_file_name $pnr_dir/reports/3_place_legality.rpt
 global_connect

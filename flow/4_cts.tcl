@@ -98,9 +98,28 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
+# Placement buffers out
+# Timing-driven global placement buffers long nets on ideal clocks, about
+# 4,400 buffers and 38,000 um2 here. Setup repair on the built tree takes
+# most of them out again only on some placements, which swung the routed
+# area by 6,000 um2, so they are all taken out and the repair buffers anew
+# what the real clocks need.
+set placement_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match rebuffer* [$inst getName]] && ![$inst isDoNotTouch]} {
+    lappend placement_buffers [$inst getName]
+  }
+}
+puts "cts: [llength $placement_buffers] placement buffers taken out"
+if {[llength $placement_buffers] > 0} {
+  remove_buffers {*}$placement_buffers
+}
+estimate_parasitics -placement
+
 # Setup at the slow corner, hold at both
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_port_buffers
 detailed_placement
 check_placement -verbose -report_file_name $pnr_dir/reports/4_cts_legality.rpt
 global_connect

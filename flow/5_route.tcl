@@ -22,6 +22,7 @@ report_stage_timing 5_global_route
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+mend_port_buffers
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

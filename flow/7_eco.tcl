@@ -50,6 +50,7 @@ if {$setup_worst < 0.0} {
 if {$hold_worst < 0.0} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
+mend_port_buffers
 if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
   puts [format "eco: setup %.3f ns and hold %.3f ns are met, nothing to repair" $setup_worst $hold_worst]
 }

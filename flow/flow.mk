@@ -49,11 +49,13 @@ endef
 
 PNR_COMMON := flow/settings.tcl flow/library/removed_cells.txt $(PNR_SDC_FILES) $(PNR_VIEWS)
 
-.PHONY: floorplan pdn place cts route finish eco gds check-place place-picture layout-picture \
+.PHONY: floorplan pdn global-place spares place cts route finish eco gds check-place place-picture spares-picture layout-picture \
 	cts-report feed-points pnr-inputs-changed
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
+global-place: $(PNR_DIR)/3_1_global_place.odb
+spares: $(PNR_DIR)/3_2_spares.odb
 place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
@@ -79,7 +81,21 @@ $(PNR_DIR)/2_pdn.sha256: $(PNR_DIR)/1_floorplan.odb pnr-inputs-changed
 $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/2_pdn.sha256
 	$(call pnr_stage,2_pdn,$(THREADS))
 
-$(PNR_DIR)/3_place.sha256: $(PNR_DIR)/2_pdn.odb pnr-inputs-changed
+$(PNR_DIR)/3_1_global_place.sha256: $(PNR_DIR)/2_pdn.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/3_global_place.tcl $< $(PNR_COMMON))
+
+$(PNR_DIR)/3_1_global_place.odb: $(PNR_DIR)/3_1_global_place.sha256
+	$(call pnr_stage,3_global_place,$(THREADS))
+
+# Spare groups, placed after global placement so that the spare flops join
+# the chains by location and legalization works round the groups
+$(PNR_DIR)/3_2_spares.sha256: $(PNR_DIR)/3_1_global_place.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/3_spares.tcl flow/spare_plan.py $< $(PNR_COMMON))
+
+$(PNR_DIR)/3_2_spares.odb: $(PNR_DIR)/3_2_spares.sha256
+	$(call pnr_stage,3_spares,$(THREADS))
+
+$(PNR_DIR)/3_place.sha256: $(PNR_DIR)/3_2_spares.odb pnr-inputs-changed
 	$(call pnr_inputs,$@,flow/3_place.tcl flow/scan_stitch.tcl $< $(PNR_COMMON))
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/3_place.sha256
@@ -137,9 +153,15 @@ cts-report: $(PNR_DIR)/6_final.odb
 
 # Pictures of the placed and the routed layout
 PLACE_PICTURE ?= doc/placement.png
+SPARES_PICTURE ?= doc/spares.png
 LAYOUT_PICTURE ?= doc/layout.png
 
 place-picture: $(PLACE_PICTURE)
+
+spares-picture: $(SPARES_PICTURE)
+
+$(SPARES_PICTURE): flow/spare_picture.py $(PNR_DIR)/3_place.odb
+	python3 flow/spare_picture.py --def $(PNR_DIR)/3_place.def --lef $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --png $@
 
 layout-picture: $(LAYOUT_PICTURE)
 
@@ -153,9 +175,9 @@ $(LAYOUT_PICTURE): flow/picture.tcl $(PNR_DIR)/6_final.odb
 		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/layout_picture.log; exit 1; }
 
-# Floorplan, grid and scan targets held against the placed layout, and the
-# check shown to fail on a copy with one bus pin moved and on a grid stage
-# layout with its short row pieces taken out
+# Floorplan, grid, scan and spare targets held against the placed layout, and
+# the check shown to fail on a copy with one bus pin moved, on a grid stage
+# layout with its short row pieces taken out and on a placement without spares
 check-place: $(PNR_DIR)/3_place.odb
 	python3 checks/placement_check.py --floorplan $(PNR_DIR)/1_floorplan.def --grid $(PNR_DIR)/2_pdn.def \
 		--placed $(PNR_DIR)/3_place.def \

@@ -28,6 +28,40 @@ set tap_bank_master RM_IHPSG13_1P_64x64_c2_bm_bist
 set history_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set bus_band_rows 8
 
+# Spare cells
+# A group holds what a small metal-only fix needs, such as the clear of a
+# 16-bit register on the data side (sixteen AND gates and one or two more).
+# No tie drives more than the library's fanout limit of 8. The floorplan
+# plans area for the count that the reach rules gave on the last layout,
+# derived in the floorplan document; the spare stage places what the rules
+# need on the layout at hand.
+set spare_gates {
+  sg13g2_and2_1 and2 8
+  sg13g2_nand2_1 nand2 1
+  sg13g2_nor2_1 nor2 1
+  sg13g2_or2_1 or2 1
+  sg13g2_xor2_1 xor2 1
+  sg13g2_mux2_1 mux2 1
+  sg13g2_a21oi_1 a21oi 1
+  sg13g2_o21ai_1 o21ai 1
+  sg13g2_inv_2 inv 2
+  sg13g2_buf_2 buf 1
+}
+set spare_flop sg13g2_sdfrbp_1
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_groups_planned 57
+set spare_row_reach 200.0
+set spare_register_reach 100.0
+set spare_register_groups 2
+set spare_register_unit u_config_regs
+# Groups are planned this far inside both reaches, for the sampling of the
+# rows and for registers that legalization and repair move later
+set spare_row_margin 5.0
+set spare_register_margin 12.0
+set spare_group_width 26.0
+
 # Pins
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
@@ -66,10 +100,13 @@ set register_tree_delay_stages 6
 # Repair margins
 # Hold into the SRAMs is repaired with some margin, because the timer of the
 # router reads the clock tree a little differently from sign-off.
-# Setup is repaired to 0.25 ns, since sign-off read up to 0.16 ns less than
-# the routed flow at four lanes, and with 0.05 ns repair left weak gates
-# driving 50 to 115 fF on the lanes' tap write paths.
-set setup_margin 0.25
+# Setup is repaired to 0.15 ns. Release 1.1 used 0.25 ns, because sign-off
+# read up to 0.16 ns less than the routed flow at four lanes and a repair to
+# 0.05 ns left weak gates driving 50 to 115 fF on the lanes' tap write paths.
+# The slew limit of placement repair now keeps those gates strong, and with
+# the spares in the area budget, 0.25 ns cost 5,000 um2 of repair buffers for
+# a routed slack of +0.54 ns where 0.15 ns gave +0.50 ns.
+set setup_margin 0.15
 set max_slew 0.5
 set hold_margin 0.05
 set eco_setup_margin 0.02
@@ -149,6 +186,39 @@ proc save_stage {name} {
   write_db $::pnr_dir/$name.odb
   write_def $::pnr_dir/$name.def
   write_verilog $::pnr_dir/$name.v
+}
+
+# Port buffers
+# Setup repair after the tree can take out a port's buffer and hang logic on
+# the port itself (a reset synchronizer's first stage on core_rst_n once), so
+# each input port gets a buffer of its own again after every repair. An
+# output port that lost its buffer stops the stage.
+proc mend_port_buffers {} {
+  set mended 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {core_clk tx_clk}} continue
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads [$iterm getInst]
+      }
+    }
+    set buffered [expr {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]}]
+    if {[$bterm getIoType] eq "INPUT" && !$buffered && [llength $loads] > 0} {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+        -buffer_name "[$bterm getName]_port_buffer_$mended" -net_name "[$bterm getName]_buffered_$mended"
+      incr mended
+    }
+    if {[$bterm getIoType] eq "OUTPUT" && ([llength $loads] > 0 || $driver eq "" ||
+        ![string match sg13g2_buf_* [[$driver getMaster] getName]])} {
+      error "port buffers: output [$bterm getName] is not driven by a buffer of its own"
+    }
+  }
+  puts "port buffers: $mended input ports given a buffer again"
 }
 
 # Microns to database units
