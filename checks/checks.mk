@@ -36,9 +36,10 @@ define need_simulator
 $(if $(SIM_FOUR_STATE),,$(error SIM_FOUR_STATE is not set: the tools include must give the four-state simulator command))
 endef
 
-.PHONY: checks check-cells check-cells-synth check-hold check-clocks check-utilization check-scan check-reset
+.PHONY: checks check-cells check-cells-synth check-hold check-clocks check-utilization check-scan check-reset \
+	check-spares
 
-checks: check-cells check-hold check-clocks check-utilization check-scan check-reset
+checks: check-cells check-hold check-clocks check-utilization check-scan check-reset check-spares
 
 check-cells:
 	@mkdir -p $(CHECKS_DIR)
@@ -83,6 +84,13 @@ check-scan:
 		--models $(CHECK_MODELS) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS)) --simulator '$(SIM_FOUR_STATE)' \
 		--work $(CHECKS_DIR)/scan_shift \
 		| tee $(CHECKS_DIR)/scan_shift.rpt
+
+# Spare groups of the layout: every spare cell, their area and both reach rules
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/spare_report.py --def $(FINAL_DEF) --lef $(LIB_DIR)/sg13g2_stdcell.lef $(CHECK_SRAM_LEFS) \
+		> $(CHECKS_DIR)/spares.rpt || { grep -E '^FAIL|^SPARES|^spare report' $(CHECKS_DIR)/spares.rpt; exit 1; }
+	grep -E '^groups|configuration register|rows at most|^spare share|^SPARES' $(CHECKS_DIR)/spares.rpt
 
 check-reset: $(NETLIST)
 	$(need_simulator)

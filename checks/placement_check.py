@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Hold the placed layout and the flow's settings to the floorplan and scan targets."""
+"""Hold the placed layout and the flow's settings to the floorplan, scan and spare-cell targets."""
 
 import argparse
+import math
 import os
 import re
 import shutil
@@ -31,6 +32,24 @@ STRAP_SHIFT_ROWS = 3
 # Row pieces shorter than this, between banks and beside them, make the self test's bad grid
 SLIVER_LENGTH = 100.0
 
+# Spare groups
+SPARE_GATES = {"sg13g2_and2_1": 8, "sg13g2_nand2_1": 1, "sg13g2_nor2_1": 1, "sg13g2_or2_1": 1,
+               "sg13g2_xor2_1": 1, "sg13g2_mux2_1": 1, "sg13g2_a21oi_1": 1, "sg13g2_o21ai_1": 1,
+               "sg13g2_inv_2": 2, "sg13g2_buf_2": 1}
+SPARE_AND2 = "sg13g2_and2_1"
+SPARE_FLOP = "sg13g2_sdfrbp_1"
+SPARE_TIE_LOW = "sg13g2_tielo"
+SPARE_TIE_HIGH = "sg13g2_tiehi"
+SPARE_NAME = re.compile(r"spare_g(\d{2,})_")
+TIE_FANOUT = 8
+CONFIG_UNIT = "u_config_regs."
+CONFIG_REACH = 100.0
+CONFIG_GROUPS = 2
+# A 16-bit register clear takes one AND2 a bit
+CONFIG_AND2 = 16
+ROW_REACH = 200.0
+ROW_STEP = 10.0
+
 
 # Views
 
@@ -46,12 +65,14 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO":
-                    macro = {"size": (0.0, 0.0), "pins": {}, "class": ""}
+                    macro = {"size": (0.0, 0.0), "pins": {}, "class": "", "subclass": ""}
                     masters[words[1]] = macro
                 elif macro is None:
                     continue
                 elif words[0] == "CLASS" and pin is None:
-                    macro["class"] = words[1]
+                    kind = " ".join(words[1:]).rstrip(";").split()
+                    macro["class"] = kind[0]
+                    macro["subclass"] = kind[1] if len(kind) > 1 else ""
                 elif words[0] == "SIZE":
                     macro["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":
@@ -71,7 +92,7 @@ def read_lef(paths):
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "regions": {}, "groups": {},
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "row_names": [], "regions": {}, "groups": {},
               "special_layers": set(), "units": 1000.0}
     with open(path) as source:
         text = source.read()
@@ -81,9 +102,10 @@ def read_def(path):
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) / scale for value in die.groups())
 
-    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
+    for row in re.finditer(r"^ROW (\S+) \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups()[1:])
         design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale, y / scale))
+        design["row_names"].append(row.group(1))
 
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for statement in section.split(";"):
@@ -676,9 +698,11 @@ def check_chains(checks, placed, masters):
         chains[f"scan_in[{index}]"] = f"scan_out[{index}]"
     chains["scan_tx_in"] = "scan_tx_out"
     lengths = {}
+    members = {}
     for scan_in, scan_out in chains.items():
         net = placed["pins"].get(scan_in, {}).get("net")
         order = []
+        members[scan_in] = order
         while net is not None:
             loads = scan_loads(placed, net)
             if len(loads) != 1 or loads[0] in seen:
@@ -696,6 +720,260 @@ def check_chains(checks, placed, masters):
     checks.expect(seen == flops, "chains_cover", f"{len(seen)} of {len(flops)} scan flops in a chain")
     core = [lengths[f"scan_in[{index}]"] for index in range(CORE_CHAINS)]
     checks.expect(max(core) - min(core) <= 2, "chains_balanced", f"core chains of {min(core)} to {max(core)} flops")
+    return members
+
+
+# Spares
+
+def spare_cells(design):
+    """Spare instances by group number, and the spare names that give no group."""
+    groups = {}
+    stray = []
+    for name in design["components"]:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append(name)
+        else:
+            stray.append(name)
+    return groups, sorted(stray)
+
+
+def spare_role(master):
+    if master in SPARE_GATES:
+        return "gate"
+    return {SPARE_FLOP: "flop", SPARE_TIE_LOW: "tie low", SPARE_TIE_HIGH: "tie high"}.get(master, "other")
+
+
+def centre(component, masters):
+    box = outline(component, masters)
+    return (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+
+
+def spare_inventory(design, groups):
+    """What differs from the group's cell list, by group."""
+    wanted = dict(SPARE_GATES, **{SPARE_FLOP: 1, SPARE_TIE_HIGH: 1})
+    problems = {}
+    for number, names in groups.items():
+        counts = {}
+        unplaced = 0
+        for name in names:
+            component = design["components"][name]
+            counts[component["master"]] = counts.get(component["master"], 0) + 1
+            if component["place"] is None:
+                unplaced += 1
+        differences = [f"{counts.get(master, 0)} {master}" for master in sorted(set(wanted) | set(counts))
+                       if master != SPARE_TIE_LOW and counts.get(master, 0) != wanted.get(master, 0)]
+        if SPARE_TIE_LOW not in counts:
+            differences.append(f"no {SPARE_TIE_LOW}")
+        if unplaced:
+            differences.append(f"{unplaced} unplaced")
+        if differences:
+            problems[number] = differences
+    return problems
+
+
+def buffered_root(design, masters, net, depth=40):
+    """The input port behind a net through buffers and inverters alone, else where the trace stopped."""
+    for _ in range(depth):
+        driver = driver_of(design, masters, net)
+        if driver is None:
+            return None, f"undriven net {net}"
+        inst, _ = driver
+        if inst == "PIN":
+            return driver[1], None
+        master = design["components"][inst]["master"]
+        if not re.match(r"sg13g2_(buf|inv)_\d+$", master):
+            return None, f"{inst} ({master})"
+        net = net_of(design, inst, "A")
+        if net is None:
+            return None, f"{inst} with its input open"
+    return None, f"over {depth} buffers"
+
+
+def spare_connections(design, masters, groups):
+    """Connection faults of the spare cells by rule, and the most inputs on one tie."""
+    faults = {rule: [] for rule in ("gate_inputs", "gate_outputs", "ties", "flop_ties", "flop_clock", "flop_scan_enable")}
+    fanout = 0
+    for _, names in sorted(groups.items()):
+        roles = {name: spare_role(design["components"][name]["master"]) for name in names}
+
+        def own_tie(net, role):
+            driver = driver_of(design, masters, net) if net else None
+            return driver is not None and roles.get(driver[0]) == role
+
+        for name in names:
+            master = masters[design["components"][name]["master"]]
+            signals = {pin: data["direction"] for pin, data in master["pins"].items() if data["use"] == "SIGNAL"}
+            if roles[name] == "gate":
+                for pin, direction in signals.items():
+                    net = net_of(design, name, pin)
+                    if direction == "INPUT" and not own_tie(net, "tie low"):
+                        faults["gate_inputs"].append(f"{name}/{pin} on {net or 'no net'}")
+                    elif direction == "OUTPUT" and net is not None:
+                        others = [f"{inst}/{other}" for inst, other in design["nets"][net] if (inst, other) != (name, pin)]
+                        if others:
+                            faults["gate_outputs"].append(f"{name}/{pin} shares {net} with {', '.join(others[:2])}")
+            elif roles[name] in ("tie low", "tie high"):
+                allowed = "D" if roles[name] == "tie low" else "RESET_B"
+                for pin, direction in signals.items():
+                    net = net_of(design, name, pin)
+                    if direction != "OUTPUT" or net is None:
+                        continue
+                    loads = [(inst, other) for inst, other in design["nets"][net] if (inst, other) != (name, pin)]
+                    fanout = max(fanout, len(loads))
+                    if len(loads) > TIE_FANOUT:
+                        faults["ties"].append(f"{name} drives {len(loads)} inputs")
+                    for inst, other in loads:
+                        role = roles.get(inst)
+                        if not ((role == "flop" and other == allowed) or (role == "gate" and roles[name] == "tie low")):
+                            faults["ties"].append(f"{name} drives {inst}/{other}")
+            elif roles[name] == "flop":
+                if not own_tie(net_of(design, name, "D"), "tie low"):
+                    faults["flop_ties"].append(f"{name}/D on {net_of(design, name, 'D') or 'no net'}")
+                if not own_tie(net_of(design, name, "RESET_B"), "tie high"):
+                    faults["flop_ties"].append(f"{name}/RESET_B on {net_of(design, name, 'RESET_B') or 'no net'}")
+                for pin, port, rule in (("CLK", "core_clk", "flop_clock"), ("SCE", "scan_en", "flop_scan_enable")):
+                    net = net_of(design, name, pin)
+                    root, stop = buffered_root(design, masters, net) if net else (None, "no net")
+                    if root != port:
+                        faults[rule].append(f"{name}/{pin} from {root or stop}")
+    return faults, fanout
+
+
+def spare_position(design, masters, names):
+    """Centre of the bounding box of a group's placed gates."""
+    boxes = [outline(design["components"][name], masters) for name in names
+             if design["components"][name]["place"] and spare_role(design["components"][name]["master"]) == "gate"]
+    if not boxes:
+        return None
+    return ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2.0,
+            (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2.0)
+
+
+def config_registers(design, masters):
+    registers = {}
+    for name, component in design["components"].items():
+        pins = masters[component["master"]]["pins"]
+        if name.startswith(CONFIG_UNIT) and "CLK" in pins and "GCLK" not in pins and component["place"]:
+            registers[name] = centre(component, masters)
+    return registers
+
+
+def spare_reach(design, masters, groups):
+    """The figures of both reach rules, distances taken as |dx| + |dy| between centres."""
+    positions = {}
+    for number, names in groups.items():
+        position = spare_position(design, masters, names)
+        if position:
+            positions[number] = position
+    and2 = [centre(design["components"][name], masters) for names in groups.values() for name in names
+            if design["components"][name]["master"] == SPARE_AND2 and design["components"][name]["place"]]
+    reach = {"registers": 0, "second": (math.inf, None, None), "and2": (0, None),
+             "points": 0, "rows": len(design["rows"]), "row_worst": (math.inf, None, None, None, None)}
+
+    # Configuration registers
+    registers = config_registers(design, masters)
+    reach["registers"] = len(registers)
+    second = []
+    and2_counts = []
+    for name, (x, y) in sorted(registers.items()):
+        distances = sorted((abs(x - gx) + abs(y - gy), number) for number, (gx, gy) in positions.items())
+        nearest = distances[CONFIG_GROUPS - 1] if len(distances) >= CONFIG_GROUPS else (math.inf, None)
+        second.append((nearest[0], name, nearest[1]))
+        and2_counts.append((sum(1 for ax, ay in and2 if abs(x - ax) + abs(y - ay) <= CONFIG_REACH), name))
+    if registers:
+        reach["second"] = max(second)
+        reach["and2"] = min(and2_counts)
+
+    # Row points, each row sampled end to end on its centre line
+    height = masters_row_height(design) if len(design["rows"]) > 1 else 0.0
+    worst = (-1.0, None, None, None, None)
+    places = sorted(positions.items())
+    for (x0, y0, x1, _), row_name in zip(design["rows"], design["row_names"]):
+        y = y0 + height / 2.0
+        steps = max(1, math.ceil((x1 - x0) / ROW_STEP - 1e-9))
+        for index in range(steps + 1):
+            x = x0 + (x1 - x0) * index / steps
+            distance, number = min(((abs(x - gx) + abs(y - gy), number) for number, (gx, gy) in places),
+                                   default=(math.inf, None))
+            reach["points"] += 1
+            if distance > worst[0]:
+                worst = (distance, x, y, row_name, number)
+    if reach["points"]:
+        reach["row_worst"] = worst
+    return reach
+
+
+def microns_or_none(distance):
+    return "no group" if math.isinf(distance) else f"{distance:.1f} um"
+
+
+def describe_reach(reach):
+    """Lines for the three reach figures, as the check and the spare report print them."""
+    distance, register, group = reach["second"]
+    count, fewest = reach["and2"]
+    row_distance, x, y, row_name, nearest = reach["row_worst"]
+    config = (f"{reach['registers']} configuration registers, worst distance to the second-nearest group "
+              f"{microns_or_none(distance)} (limit {CONFIG_REACH:g})" + (f" at {register}" if register else "")
+              + (f" from g{group}" if group else ""))
+    and2 = (f"fewest spare AND2 within {CONFIG_REACH:g} um of a configuration register {count} "
+            f"(at least {CONFIG_AND2})" + (f" at {fewest}" if fewest else ""))
+    rows = (f"{reach['points']} points on {reach['rows']} rows at most {ROW_STEP:g} um apart, worst distance to the "
+            f"nearest group {microns_or_none(row_distance)} (limit {ROW_REACH:g})"
+            + (f" at ({x:.2f}, {y:.2f}) in {row_name}" if row_name else "") + (f" from g{nearest}" if nearest else ""))
+    return config, and2, rows
+
+
+def reach_passes(reach):
+    return {"config": reach["registers"] > 0 and reach["second"][0] <= CONFIG_REACH,
+            "and2": reach["registers"] > 0 and reach["and2"][0] >= CONFIG_AND2,
+            "rows": reach["points"] > 0 and reach["row_worst"][0] <= ROW_REACH}
+
+
+def check_spares(checks, placed, masters, chains):
+    groups, stray = spare_cells(placed)
+    cells = sum(len(names) for names in groups.values())
+    numbers = sorted(groups, key=int)
+    checks.expect(bool(groups) and not stray, "spare_groups",
+                  f"{len(groups)} groups" + (f" (g{numbers[0]} to g{numbers[-1]})" if numbers else "")
+                  + f", {cells} cells, {len(stray)} spare names without a group {stray[:3]}")
+
+    incomplete = spare_inventory(placed, groups)
+    listed = [f"g{number}: {', '.join(incomplete[number])}" for number in sorted(incomplete, key=int)[:3]]
+    checks.expect(bool(groups) and not incomplete, "spare_inventory",
+                  f"{len(groups) - len(incomplete)} of {len(groups)} groups hold exactly their cell list {listed}")
+
+    faults, fanout = spare_connections(placed, masters, groups)
+    gates = sum(1 for names in groups.values() for name in names
+                if spare_role(placed["components"][name]["master"]) == "gate")
+    flops = [name for names in groups.values() for name in names
+             if spare_role(placed["components"][name]["master"]) == "flop"]
+    checks.expect(bool(groups) and not faults["ties"], "spare_ties",
+                  f"at most {fanout} inputs on a tie (limit {TIE_FANOUT}), each tie on its own group's spares "
+                  f"{faults['ties'][:3]}")
+    checks.expect(gates > 0 and not faults["gate_inputs"], "spare_gate_inputs",
+                  f"{gates} gates with every input on a tie-low net of their group {faults['gate_inputs'][:3]}")
+    checks.expect(gates > 0 and not faults["gate_outputs"], "spare_gate_outputs",
+                  f"{gates} gates with every output unloaded {faults['gate_outputs'][:3]}")
+    checks.expect(bool(flops) and not faults["flop_ties"], "spare_flop_ties",
+                  f"{len(flops)} flops with D on their group's tie-low and RESET_B on its tie-high {faults['flop_ties'][:3]}")
+    checks.expect(bool(flops) and not faults["flop_clock"], "spare_flop_clock",
+                  f"{len(flops)} flops clocked from core_clk through buffers and inverters {faults['flop_clock'][:3]}")
+    checks.expect(bool(flops) and not faults["flop_scan_enable"], "spare_flop_scan_enable",
+                  f"{len(flops)} flops with SCE from scan_en {faults['flop_scan_enable'][:3]}")
+    core_chained = {flop for index in range(CORE_CHAINS) for flop in chains.get(f"scan_in[{index}]", [])}
+    outside = sorted(set(flops) - core_chained)
+    checks.expect(bool(flops) and not outside, "spare_flop_chains",
+                  f"{len(flops) - len(outside)} of {len(flops)} flops in a core chain {outside[:3]}")
+
+    reach = spare_reach(placed, masters, groups)
+    passes = reach_passes(reach)
+    config, and2, rows = describe_reach(reach)
+    checks.expect(passes["config"], "spare_reach_config", config)
+    checks.expect(passes["and2"], "spare_and2_config", and2)
+    checks.expect(passes["rows"], "spare_reach_rows", rows)
 
 
 def run(arguments):
@@ -714,14 +992,65 @@ def run(arguments):
     check_rows(checks, floorplan, [("after the grid", grid), ("after placement", placed)])
     check_grid(checks, grid, core, settings)
     check_bands(checks, placed, masters, core, int(settings["bus_band_rows"]))
-    check_chains(checks, placed, masters)
+    chains = check_chains(checks, placed, masters)
+    check_spares(checks, placed, masters, chains)
     print(f"{checks.passes} passed, {len(checks.failures)} failed")
     return checks.failures
 
 
+def without_spares(text):
+    """A DEF with its spare components gone, nets of spares alone gone and spare pins off the other nets."""
+    removed = {"components": 0, "nets": 0}
+
+    def spare(name):
+        return unescape(name).startswith("spare_")
+
+    def components(match):
+        statements = match.group(2).split(";")
+        kept = []
+        for statement in statements[:-1]:
+            words = statement.split()
+            if len(words) > 1 and words[0] == "-" and spare(words[1]):
+                removed["components"] += 1
+            else:
+                kept.append(statement + ";")
+        return f"COMPONENTS {len(kept)} ;" + "".join(kept) + statements[-1] + "END COMPONENTS"
+
+    def nets(match):
+        statements = match.group(2).split(";")
+        kept = []
+        for statement in statements[:-1]:
+            head, plus, rest = statement.partition("+")
+            terms = re.findall(r"\( (\S+) (\S+) \)", head)
+            if terms and all(spare(inst) for inst, _ in terms):
+                removed["nets"] += 1
+                continue
+            if any(spare(inst) for inst, _ in terms):
+                head = re.sub(r" \( spare_\S+ \S+ \)", "", head)
+            kept.append(head + plus + rest + ";")
+        return f"NETS {len(kept)} ;" + "".join(kept) + statements[-1] + "END NETS"
+
+    def groups(match):
+        statements = match.group(2).split(";")
+        kept = []
+        for statement in statements[:-1]:
+            head, plus, rest = statement.partition("+")
+            name = re.match(r"(\s*- \S+)(.*)", head, re.S)
+            if name:
+                head = name.group(1) + re.sub(r"\s+spare_\S+", "", name.group(2))
+            kept.append(head + plus + rest + ";")
+        return match.group(1) + "".join(kept) + statements[-1] + "END GROUPS"
+
+    text = re.sub(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", components, text, flags=re.M | re.S)
+    text = re.sub(r"^NETS (\d+) ;(.*?)^END NETS", nets, text, flags=re.M | re.S)
+    text = re.sub(r"^(GROUPS \d+ ;)(.*?)^END GROUPS", groups, text, flags=re.M | re.S)
+    return text, removed
+
+
 def self_test(arguments):
-    """The check must fail on a placed layout with one bus pin moved to the wrong edge, and on a grid
-    that has dropped the short row pieces between the banks, as the pnr-04 grid did."""
+    """The check must fail on a placed layout with one bus pin moved to the wrong edge, on a grid
+    that has dropped the short row pieces between the banks, as the pnr-04 grid did, and on the
+    placed layout with its spare groups taken out."""
     with tempfile.TemporaryDirectory() as folder:
         moved = os.path.join(folder, "moved_pin.def")
         with open(arguments.placed) as source:
@@ -756,7 +1085,22 @@ def self_test(arguments):
         print(f"self test: {len(slivers)} row pieces under {SLIVER_LENGTH:g} um taken out of the grid stage's layout")
         caught = "rows_kept after the grid" in run(bad) and bool(slivers)
         print(f"self test: the removed rows {'were' if caught else 'were NOT'} caught")
-    return failed and caught
+
+        bare = os.path.join(folder, "no_spares.def")
+        with open(arguments.placed) as source:
+            text, removed = without_spares(source.read())
+        with open(bare, "w") as target:
+            target.write(text)
+        bad = argparse.Namespace(**vars(arguments))
+        bad.placed = bare
+        print(f"self test: {removed['components']} spare components and {removed['nets']} nets of spares alone "
+              "taken out of the placed layout, spare pins taken off the other nets")
+        rules = {"spare_groups", "spare_inventory", "spare_reach_config", "spare_and2_config", "spare_reach_rows"}
+        missed = rules - set(run(bad))
+        spotted = removed["components"] > 0 and not missed
+        print(f"self test: the placement without spares {'was' if spotted else 'was NOT'} caught"
+              + (f", {sorted(missed)} passed" if missed else ""))
+    return failed and caught and spotted
 
 
 def main():
@@ -766,7 +1110,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--settings", required=True, help="the flow's settings script")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF views")
-    parser.add_argument("--self-test", action="store_true", help="also show that a moved pin and removed rows fail")
+    parser.add_argument("--self-test", action="store_true", help="also show that a moved pin, removed rows and removed spares fail")
     arguments = parser.parse_args()
     passed = not run(arguments)
     if arguments.self_test:

@@ -226,11 +226,13 @@ def main():
         return 2
 
     broken = [scan_in for scan_in, _, _, _, problem in chains if problem]
-    if verdicts[0] == "PASS" and not broken:
+    # A scan flop that no chain reaches cannot be loaded or read by the tester
+    if verdicts[0] == "PASS" and not broken and not unchained:
         total = sum(lengths)
         print(f"SCAN SHIFT PASS: {len(chains)} chains, {total} flops, lengths {' '.join(map(str, lengths))}")
         return 0
-    print(f"SCAN SHIFT FAIL: the trace fails on {len(broken)} of {len(chains)} chains, the simulation says "
+    print(f"SCAN SHIFT FAIL: the trace fails on {len(broken)} of {len(chains)} chains, {len(unchained)} scan flops "
+          f"are on no chain, the simulation says "
           f"{re.search(r'^SHIFT .*$', text, re.M).group()}")
     return 1
 

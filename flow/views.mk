@@ -28,7 +28,8 @@ views_libs = $(LIB_DIR)/sg13g2_stdcell_$(1).lib \
 
 VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v \
 	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/cell_usage.rpt
+	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/cell_usage.rpt \
+	$(VIEWS_DIR)/$(TOP)_spares.rpt
 VIEWS_CHECKS := $(addprefix $(VIEWS_DIR)/check/,gds.rpt abstract.rpt feed.rpt supplies.rpt spef.rpt usage.rpt) \
 	$(foreach corner,$(CORNERS),$(VIEWS_DIR)/check/model_$(corner).rpt \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/check/netlist_$(corner).$(mode).rpt))
@@ -44,7 +45,7 @@ VIEWS_INPUTS := $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).gds \
 	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl \
 	$(foreach corner,$(CORNERS),$(call views_libs,$(corner))) \
 	$(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) $(PNR_RCX_RULES) \
-	checks/cell_usage.py flow/library/removed_cells.txt
+	checks/cell_usage.py flow/library/removed_cells.txt checks/spare_report.py checks/placement_check.py
 
 # $(call views_session,SCRIPT,LOG,ENVIRONMENT)
 views_session = mkdir -p $(VIEWS_DIR)/logs && \
@@ -89,6 +90,13 @@ $(VIEWS_DIR)/cell_usage.rpt: $(VIEWS_DIR)/inputs.sha256
 	$(MAKE) --no-print-directory check-cells FINAL_DEF=$(VIEWS_LAYOUT).def CHECKS_DIR=$(VIEWS_DIR)/work \
 		> $(VIEWS_DIR)/logs/cell_usage.log 2>&1 || { tail -n 20 $(VIEWS_DIR)/logs/cell_usage.log; exit 1; }
 	cp $(VIEWS_DIR)/work/cell_usage.rpt $@
+
+# Spare cells of the layout handed off, for metal-only fixes
+$(VIEWS_DIR)/$(TOP)_spares.rpt: $(VIEWS_DIR)/inputs.sha256
+	mkdir -p $(VIEWS_DIR)/work
+	python3 checks/spare_report.py --def $(VIEWS_LAYOUT).def --lef $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) \
+		> $(VIEWS_DIR)/work/spares.rpt || { grep -E '^FAIL|^SPARES|^spare report' $(VIEWS_DIR)/work/spares.rpt; exit 1; }
+	cp $(VIEWS_DIR)/work/spares.rpt $@
 
 # $(call views_check,REPORT,COMMAND)
 views_check = $(2) > $(1).log 2>&1 || { grep -E '^FAIL|Error|Traceback' $(1).log | head -n 20; exit 1; }; mv $(1).log $(1)
