@@ -54,7 +54,10 @@ def apply_eco_patches(commit, root):
     if not present:
         return False
     for name in present:
-        text = git("show", f"{commit}:{name}") + "\n"
+        # Not through git(), whose strip drops a blank context line that ends
+        # a patch
+        text = subprocess.run(["git", "show", f"{commit}:{name}"], check=True, capture_output=True,
+                              text=True).stdout
         result = subprocess.run(["patch", "-p1", "-d", root, "--no-backup-if-mismatch", "--fuzz=0"],
                                 input=text, capture_output=True, text=True)
         if result.returncode != 0 or re.search(r"offset|fuzz", result.stdout):

@@ -35,4 +35,6 @@ run                                netlist                       reached    setu
 `compare-01 <compare-01.rst>`_     RTL 1.0, 1.1 and ECO          compare    -0.99 / -269 ns  not timed  not placed                                     not routed  944,710 um2 (ECO, floor tied low)
 `eco1-01 <eco1-01.rst>`_           ECO on 1.1, 38,709 cells      sign-off   +0.120 / 0 ns    +0.041 ns  0 (incremental route of 2,014 nets)            0           1,090,259 um2
 `signoff-05 <signoff-05.rst>`_     1.1 and ECO, commit 641e272   release    +0.120 / 0 ns    +0.041 ns  0                                              0           1,090,259 um2
+`compare-02 <compare-02.rst>`_     RTL 1.2 and fold 642aef1      compare    not timed        not timed  not placed                                     not routed  not synthesized
+`fold-01 <fold-01.rst>`_           fold 642aef1, commit c3ca37e  RTL        not timed        not timed  not placed                                     not routed  not synthesized
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
