@@ -113,152 +113,152 @@ reason = "test_mode passes the reset pins straight to the flops, and the tester 
 # each net's straps every 100 um, from flow/feed_points.py
 [power]
 sources.VDD = [
-    ["TopMetal1", 44.22, 50.00], ["TopMetal1", 44.22, 150.00], ["TopMetal1", 44.22, 250.00], ["TopMetal1", 44.22, 350.00],
-    ["TopMetal1", 44.22, 450.00], ["TopMetal1", 44.22, 550.00], ["TopMetal1", 44.22, 650.00], ["TopMetal1", 44.22, 750.00],
-    ["TopMetal1", 44.22, 850.00], ["TopMetal1", 44.22, 950.00], ["TopMetal1", 44.22, 1050.00], ["TopMetal1", 128.58, 50.00],
-    ["TopMetal1", 128.58, 150.00], ["TopMetal1", 128.58, 250.00], ["TopMetal1", 128.58, 350.00], ["TopMetal1", 128.58, 450.00],
-    ["TopMetal1", 128.58, 550.00], ["TopMetal1", 128.58, 650.00], ["TopMetal1", 128.58, 750.00], ["TopMetal1", 128.58, 850.00],
-    ["TopMetal1", 128.58, 950.00], ["TopMetal1", 128.58, 1050.00], ["TopMetal1", 212.94, 50.00], ["TopMetal1", 212.94, 150.00],
-    ["TopMetal1", 212.94, 250.00], ["TopMetal1", 212.94, 350.00], ["TopMetal1", 212.94, 450.00], ["TopMetal1", 212.94, 550.00],
-    ["TopMetal1", 212.94, 650.00], ["TopMetal1", 212.94, 750.00], ["TopMetal1", 212.94, 850.00], ["TopMetal1", 212.94, 950.00],
-    ["TopMetal1", 212.94, 1050.00], ["TopMetal1", 297.30, 50.00], ["TopMetal1", 297.30, 150.00], ["TopMetal1", 297.30, 250.00],
-    ["TopMetal1", 297.30, 350.00], ["TopMetal1", 297.30, 450.00], ["TopMetal1", 297.30, 550.00], ["TopMetal1", 297.30, 650.00],
-    ["TopMetal1", 297.30, 750.00], ["TopMetal1", 297.30, 850.00], ["TopMetal1", 297.30, 950.00], ["TopMetal1", 297.30, 1050.00],
-    ["TopMetal1", 381.66, 50.00], ["TopMetal1", 381.66, 150.00], ["TopMetal1", 381.66, 250.00], ["TopMetal1", 381.66, 350.00],
-    ["TopMetal1", 381.66, 450.00], ["TopMetal1", 381.66, 550.00], ["TopMetal1", 381.66, 650.00], ["TopMetal1", 381.66, 750.00],
-    ["TopMetal1", 381.66, 850.00], ["TopMetal1", 381.66, 950.00], ["TopMetal1", 381.66, 1050.00], ["TopMetal1", 466.02, 50.00],
-    ["TopMetal1", 466.02, 150.00], ["TopMetal1", 466.02, 250.00], ["TopMetal1", 466.02, 350.00], ["TopMetal1", 466.02, 450.00],
-    ["TopMetal1", 466.02, 550.00], ["TopMetal1", 466.02, 650.00], ["TopMetal1", 466.02, 750.00], ["TopMetal1", 466.02, 850.00],
-    ["TopMetal1", 466.02, 950.00], ["TopMetal1", 466.02, 1050.00], ["TopMetal1", 525.11, 50.00], ["TopMetal1", 525.11, 150.00],
-    ["TopMetal1", 525.11, 250.00], ["TopMetal1", 525.11, 350.00], ["TopMetal1", 525.11, 450.00], ["TopMetal1", 525.11, 550.00],
-    ["TopMetal1", 525.11, 650.00], ["TopMetal1", 525.11, 750.00], ["TopMetal1", 525.11, 850.00], ["TopMetal1", 525.11, 950.00],
-    ["TopMetal1", 525.11, 1050.00], ["TopMetal1", 570.31, 50.00], ["TopMetal1", 570.31, 150.00], ["TopMetal1", 570.31, 250.00],
-    ["TopMetal1", 570.31, 350.00], ["TopMetal1", 570.31, 450.00], ["TopMetal1", 570.31, 550.00], ["TopMetal1", 570.31, 650.00],
-    ["TopMetal1", 570.31, 750.00], ["TopMetal1", 570.31, 850.00], ["TopMetal1", 570.31, 950.00], ["TopMetal1", 570.31, 1050.00],
-    ["TopMetal1", 625.09, 50.00], ["TopMetal1", 625.09, 150.00], ["TopMetal1", 625.09, 250.00], ["TopMetal1", 625.09, 350.00],
-    ["TopMetal1", 625.09, 450.00], ["TopMetal1", 625.09, 550.00], ["TopMetal1", 625.09, 650.00], ["TopMetal1", 625.09, 750.00],
-    ["TopMetal1", 625.09, 850.00], ["TopMetal1", 625.09, 950.00], ["TopMetal1", 625.09, 1050.00], ["TopMetal1", 706.15, 50.00],
-    ["TopMetal1", 706.15, 150.00], ["TopMetal1", 706.15, 250.00], ["TopMetal1", 706.15, 350.00], ["TopMetal1", 706.15, 450.00],
-    ["TopMetal1", 706.15, 550.00], ["TopMetal1", 706.15, 650.00], ["TopMetal1", 706.15, 750.00], ["TopMetal1", 706.15, 850.00],
-    ["TopMetal1", 706.15, 950.00], ["TopMetal1", 706.15, 1050.00], ["TopMetal1", 787.22, 50.00], ["TopMetal1", 787.22, 150.00],
-    ["TopMetal1", 787.22, 250.00], ["TopMetal1", 787.22, 350.00], ["TopMetal1", 787.22, 450.00], ["TopMetal1", 787.22, 550.00],
-    ["TopMetal1", 787.22, 650.00], ["TopMetal1", 787.22, 750.00], ["TopMetal1", 787.22, 850.00], ["TopMetal1", 787.22, 950.00],
-    ["TopMetal1", 787.22, 1050.00], ["TopMetal1", 868.28, 50.00], ["TopMetal1", 868.28, 150.00], ["TopMetal1", 868.28, 250.00],
-    ["TopMetal1", 868.28, 350.00], ["TopMetal1", 868.28, 450.00], ["TopMetal1", 868.28, 550.00], ["TopMetal1", 868.28, 650.00],
-    ["TopMetal1", 868.28, 750.00], ["TopMetal1", 868.28, 850.00], ["TopMetal1", 868.28, 950.00], ["TopMetal1", 868.28, 1050.00],
-    ["TopMetal1", 949.34, 50.00], ["TopMetal1", 949.34, 150.00], ["TopMetal1", 949.34, 250.00], ["TopMetal1", 949.34, 350.00],
-    ["TopMetal1", 949.34, 450.00], ["TopMetal1", 949.34, 550.00], ["TopMetal1", 949.34, 650.00], ["TopMetal1", 949.34, 750.00],
-    ["TopMetal1", 949.34, 850.00], ["TopMetal1", 949.34, 950.00], ["TopMetal1", 949.34, 1050.00], ["TopMetal1", 1030.40, 50.00],
-    ["TopMetal1", 1030.40, 150.00], ["TopMetal1", 1030.40, 250.00], ["TopMetal1", 1030.40, 350.00], ["TopMetal1", 1030.40, 450.00],
-    ["TopMetal1", 1030.40, 550.00], ["TopMetal1", 1030.40, 650.00], ["TopMetal1", 1030.40, 750.00], ["TopMetal1", 1030.40, 850.00],
-    ["TopMetal1", 1030.40, 950.00], ["TopMetal1", 1030.40, 1050.00], ["TopMetal1", 1111.46, 50.00], ["TopMetal1", 1111.46, 150.00],
-    ["TopMetal1", 1111.46, 250.00], ["TopMetal1", 1111.46, 350.00], ["TopMetal1", 1111.46, 450.00], ["TopMetal1", 1111.46, 550.00],
-    ["TopMetal1", 1111.46, 650.00], ["TopMetal1", 1111.46, 750.00], ["TopMetal1", 1111.46, 850.00], ["TopMetal1", 1111.46, 950.00],
-    ["TopMetal1", 1111.46, 1050.00], ["TopMetal1", 1192.53, 50.00], ["TopMetal1", 1192.53, 150.00], ["TopMetal1", 1192.53, 250.00],
-    ["TopMetal1", 1192.53, 350.00], ["TopMetal1", 1192.53, 450.00], ["TopMetal1", 1192.53, 550.00], ["TopMetal1", 1192.53, 650.00],
-    ["TopMetal1", 1192.53, 750.00], ["TopMetal1", 1192.53, 850.00], ["TopMetal1", 1192.53, 950.00], ["TopMetal1", 1192.53, 1050.00],
-    ["TopMetal1", 1273.59, 50.00], ["TopMetal1", 1273.59, 150.00], ["TopMetal1", 1273.59, 250.00], ["TopMetal1", 1273.59, 350.00],
-    ["TopMetal1", 1273.59, 450.00], ["TopMetal1", 1273.59, 550.00], ["TopMetal1", 1273.59, 650.00], ["TopMetal1", 1273.59, 750.00],
-    ["TopMetal1", 1273.59, 850.00], ["TopMetal1", 1273.59, 950.00], ["TopMetal1", 1273.59, 1050.00], ["TopMetal1", 1330.77, 50.00],
-    ["TopMetal1", 1330.77, 150.00], ["TopMetal1", 1330.77, 250.00], ["TopMetal1", 1330.77, 350.00], ["TopMetal1", 1330.77, 450.00],
-    ["TopMetal1", 1330.77, 550.00], ["TopMetal1", 1330.77, 650.00], ["TopMetal1", 1330.77, 750.00], ["TopMetal1", 1330.77, 850.00],
-    ["TopMetal1", 1330.77, 950.00], ["TopMetal1", 1330.77, 1050.00], ["TopMetal1", 1375.97, 50.00], ["TopMetal1", 1375.97, 150.00],
-    ["TopMetal1", 1375.97, 250.00], ["TopMetal1", 1375.97, 350.00], ["TopMetal1", 1375.97, 450.00], ["TopMetal1", 1375.97, 550.00],
-    ["TopMetal1", 1375.97, 650.00], ["TopMetal1", 1375.97, 750.00], ["TopMetal1", 1375.97, 850.00], ["TopMetal1", 1375.97, 950.00],
-    ["TopMetal1", 1375.97, 1050.00], ["TopMetal1", 1414.46, 50.00], ["TopMetal1", 1414.46, 150.00], ["TopMetal1", 1414.46, 250.00],
-    ["TopMetal1", 1414.46, 350.00], ["TopMetal1", 1414.46, 450.00], ["TopMetal1", 1414.46, 550.00], ["TopMetal1", 1414.46, 650.00],
-    ["TopMetal1", 1414.46, 750.00], ["TopMetal1", 1414.46, 850.00], ["TopMetal1", 1414.46, 950.00], ["TopMetal1", 1414.46, 1050.00],
-    ["TopMetal1", 1455.35, 50.00], ["TopMetal1", 1455.35, 150.00], ["TopMetal1", 1455.35, 250.00], ["TopMetal1", 1455.35, 350.00],
-    ["TopMetal1", 1455.35, 450.00], ["TopMetal1", 1455.35, 550.00], ["TopMetal1", 1455.35, 650.00], ["TopMetal1", 1455.35, 750.00],
-    ["TopMetal1", 1455.35, 850.00], ["TopMetal1", 1455.35, 950.00], ["TopMetal1", 1455.35, 1050.00], ["TopMetal1", 1500.55, 50.00],
-    ["TopMetal1", 1500.55, 150.00], ["TopMetal1", 1500.55, 250.00], ["TopMetal1", 1500.55, 350.00], ["TopMetal1", 1500.55, 450.00],
-    ["TopMetal1", 1500.55, 550.00], ["TopMetal1", 1500.55, 650.00], ["TopMetal1", 1500.55, 750.00], ["TopMetal1", 1500.55, 850.00],
-    ["TopMetal1", 1500.55, 950.00], ["TopMetal1", 1500.55, 1050.00], ["TopMetal1", 1523.90, 50.00], ["TopMetal1", 1523.90, 150.00],
-    ["TopMetal1", 1523.90, 250.00], ["TopMetal1", 1523.90, 350.00], ["TopMetal1", 1523.90, 450.00], ["TopMetal1", 1523.90, 550.00],
-    ["TopMetal1", 1523.90, 650.00], ["TopMetal1", 1523.90, 750.00], ["TopMetal1", 1523.90, 850.00], ["TopMetal1", 1523.90, 950.00],
-    ["TopMetal1", 1523.90, 1050.00], ["TopMetal1", 1549.65, 50.00], ["TopMetal1", 1549.65, 150.00], ["TopMetal1", 1549.65, 250.00],
-    ["TopMetal1", 1549.65, 350.00], ["TopMetal1", 1549.65, 450.00], ["TopMetal1", 1549.65, 550.00], ["TopMetal1", 1549.65, 650.00],
-    ["TopMetal1", 1549.65, 750.00], ["TopMetal1", 1549.65, 850.00], ["TopMetal1", 1549.65, 950.00], ["TopMetal1", 1549.65, 1050.00],
-    ["TopMetal1", 1594.85, 50.00], ["TopMetal1", 1594.85, 150.00], ["TopMetal1", 1594.85, 250.00], ["TopMetal1", 1594.85, 350.00],
-    ["TopMetal1", 1594.85, 450.00], ["TopMetal1", 1594.85, 550.00], ["TopMetal1", 1594.85, 650.00], ["TopMetal1", 1594.85, 750.00],
-    ["TopMetal1", 1594.85, 850.00], ["TopMetal1", 1594.85, 950.00], ["TopMetal1", 1594.85, 1050.00], ["TopMetal1", 1633.34, 50.00],
-    ["TopMetal1", 1633.34, 150.00], ["TopMetal1", 1633.34, 250.00], ["TopMetal1", 1633.34, 350.00], ["TopMetal1", 1633.34, 450.00],
-    ["TopMetal1", 1633.34, 550.00], ["TopMetal1", 1633.34, 650.00], ["TopMetal1", 1633.34, 750.00], ["TopMetal1", 1633.34, 850.00],
-    ["TopMetal1", 1633.34, 950.00], ["TopMetal1", 1633.34, 1050.00], ["TopMetal1", 1674.23, 50.00], ["TopMetal1", 1674.23, 150.00],
-    ["TopMetal1", 1674.23, 250.00], ["TopMetal1", 1674.23, 350.00], ["TopMetal1", 1674.23, 450.00], ["TopMetal1", 1674.23, 550.00],
-    ["TopMetal1", 1674.23, 650.00], ["TopMetal1", 1674.23, 750.00], ["TopMetal1", 1674.23, 850.00], ["TopMetal1", 1674.23, 950.00],
-    ["TopMetal1", 1674.23, 1050.00], ["TopMetal1", 1719.43, 50.00], ["TopMetal1", 1719.43, 150.00], ["TopMetal1", 1719.43, 250.00],
-    ["TopMetal1", 1719.43, 350.00], ["TopMetal1", 1719.43, 450.00], ["TopMetal1", 1719.43, 550.00], ["TopMetal1", 1719.43, 650.00],
-    ["TopMetal1", 1719.43, 750.00], ["TopMetal1", 1719.43, 850.00], ["TopMetal1", 1719.43, 950.00], ["TopMetal1", 1719.43, 1050.00],
-    ["TopMetal1", 1750.82, 50.00], ["TopMetal1", 1750.82, 150.00], ["TopMetal1", 1750.82, 250.00], ["TopMetal1", 1750.82, 350.00],
-    ["TopMetal1", 1750.82, 450.00], ["TopMetal1", 1750.82, 550.00], ["TopMetal1", 1750.82, 650.00], ["TopMetal1", 1750.82, 750.00],
-    ["TopMetal1", 1750.82, 850.00], ["TopMetal1", 1750.82, 950.00], ["TopMetal1", 1750.82, 1050.00],
+    ["TopMetal1", 44.90, 50.00], ["TopMetal1", 44.90, 150.00], ["TopMetal1", 44.90, 250.00], ["TopMetal1", 44.90, 350.00],
+    ["TopMetal1", 44.90, 450.00], ["TopMetal1", 44.90, 550.00], ["TopMetal1", 44.90, 650.00], ["TopMetal1", 44.90, 750.00],
+    ["TopMetal1", 44.90, 850.00], ["TopMetal1", 44.90, 950.00], ["TopMetal1", 44.90, 1050.00], ["TopMetal1", 130.62, 50.00],
+    ["TopMetal1", 130.62, 150.00], ["TopMetal1", 130.62, 250.00], ["TopMetal1", 130.62, 350.00], ["TopMetal1", 130.62, 450.00],
+    ["TopMetal1", 130.62, 550.00], ["TopMetal1", 130.62, 650.00], ["TopMetal1", 130.62, 750.00], ["TopMetal1", 130.62, 850.00],
+    ["TopMetal1", 130.62, 950.00], ["TopMetal1", 130.62, 1050.00], ["TopMetal1", 216.34, 50.00], ["TopMetal1", 216.34, 150.00],
+    ["TopMetal1", 216.34, 250.00], ["TopMetal1", 216.34, 350.00], ["TopMetal1", 216.34, 450.00], ["TopMetal1", 216.34, 550.00],
+    ["TopMetal1", 216.34, 650.00], ["TopMetal1", 216.34, 750.00], ["TopMetal1", 216.34, 850.00], ["TopMetal1", 216.34, 950.00],
+    ["TopMetal1", 216.34, 1050.00], ["TopMetal1", 302.06, 50.00], ["TopMetal1", 302.06, 150.00], ["TopMetal1", 302.06, 250.00],
+    ["TopMetal1", 302.06, 350.00], ["TopMetal1", 302.06, 450.00], ["TopMetal1", 302.06, 550.00], ["TopMetal1", 302.06, 650.00],
+    ["TopMetal1", 302.06, 750.00], ["TopMetal1", 302.06, 850.00], ["TopMetal1", 302.06, 950.00], ["TopMetal1", 302.06, 1050.00],
+    ["TopMetal1", 387.78, 50.00], ["TopMetal1", 387.78, 150.00], ["TopMetal1", 387.78, 250.00], ["TopMetal1", 387.78, 350.00],
+    ["TopMetal1", 387.78, 450.00], ["TopMetal1", 387.78, 550.00], ["TopMetal1", 387.78, 650.00], ["TopMetal1", 387.78, 750.00],
+    ["TopMetal1", 387.78, 850.00], ["TopMetal1", 387.78, 950.00], ["TopMetal1", 387.78, 1050.00], ["TopMetal1", 473.50, 50.00],
+    ["TopMetal1", 473.50, 150.00], ["TopMetal1", 473.50, 250.00], ["TopMetal1", 473.50, 350.00], ["TopMetal1", 473.50, 450.00],
+    ["TopMetal1", 473.50, 550.00], ["TopMetal1", 473.50, 650.00], ["TopMetal1", 473.50, 750.00], ["TopMetal1", 473.50, 850.00],
+    ["TopMetal1", 473.50, 950.00], ["TopMetal1", 473.50, 1050.00], ["TopMetal1", 533.27, 50.00], ["TopMetal1", 533.27, 150.00],
+    ["TopMetal1", 533.27, 250.00], ["TopMetal1", 533.27, 350.00], ["TopMetal1", 533.27, 450.00], ["TopMetal1", 533.27, 550.00],
+    ["TopMetal1", 533.27, 650.00], ["TopMetal1", 533.27, 750.00], ["TopMetal1", 533.27, 850.00], ["TopMetal1", 533.27, 950.00],
+    ["TopMetal1", 533.27, 1050.00], ["TopMetal1", 578.47, 50.00], ["TopMetal1", 578.47, 150.00], ["TopMetal1", 578.47, 250.00],
+    ["TopMetal1", 578.47, 350.00], ["TopMetal1", 578.47, 450.00], ["TopMetal1", 578.47, 550.00], ["TopMetal1", 578.47, 650.00],
+    ["TopMetal1", 578.47, 750.00], ["TopMetal1", 578.47, 850.00], ["TopMetal1", 578.47, 950.00], ["TopMetal1", 578.47, 1050.00],
+    ["TopMetal1", 634.16, 50.00], ["TopMetal1", 634.16, 150.00], ["TopMetal1", 634.16, 250.00], ["TopMetal1", 634.16, 350.00],
+    ["TopMetal1", 634.16, 450.00], ["TopMetal1", 634.16, 550.00], ["TopMetal1", 634.16, 650.00], ["TopMetal1", 634.16, 750.00],
+    ["TopMetal1", 634.16, 850.00], ["TopMetal1", 634.16, 950.00], ["TopMetal1", 634.16, 1050.00], ["TopMetal1", 717.03, 50.00],
+    ["TopMetal1", 717.03, 150.00], ["TopMetal1", 717.03, 250.00], ["TopMetal1", 717.03, 350.00], ["TopMetal1", 717.03, 450.00],
+    ["TopMetal1", 717.03, 550.00], ["TopMetal1", 717.03, 650.00], ["TopMetal1", 717.03, 750.00], ["TopMetal1", 717.03, 850.00],
+    ["TopMetal1", 717.03, 950.00], ["TopMetal1", 717.03, 1050.00], ["TopMetal1", 799.91, 50.00], ["TopMetal1", 799.91, 150.00],
+    ["TopMetal1", 799.91, 250.00], ["TopMetal1", 799.91, 350.00], ["TopMetal1", 799.91, 450.00], ["TopMetal1", 799.91, 550.00],
+    ["TopMetal1", 799.91, 650.00], ["TopMetal1", 799.91, 750.00], ["TopMetal1", 799.91, 850.00], ["TopMetal1", 799.91, 950.00],
+    ["TopMetal1", 799.91, 1050.00], ["TopMetal1", 882.78, 50.00], ["TopMetal1", 882.78, 150.00], ["TopMetal1", 882.78, 250.00],
+    ["TopMetal1", 882.78, 350.00], ["TopMetal1", 882.78, 450.00], ["TopMetal1", 882.78, 550.00], ["TopMetal1", 882.78, 650.00],
+    ["TopMetal1", 882.78, 750.00], ["TopMetal1", 882.78, 850.00], ["TopMetal1", 882.78, 950.00], ["TopMetal1", 882.78, 1050.00],
+    ["TopMetal1", 965.66, 50.00], ["TopMetal1", 965.66, 150.00], ["TopMetal1", 965.66, 250.00], ["TopMetal1", 965.66, 350.00],
+    ["TopMetal1", 965.66, 450.00], ["TopMetal1", 965.66, 550.00], ["TopMetal1", 965.66, 650.00], ["TopMetal1", 965.66, 750.00],
+    ["TopMetal1", 965.66, 850.00], ["TopMetal1", 965.66, 950.00], ["TopMetal1", 965.66, 1050.00], ["TopMetal1", 1048.54, 50.00],
+    ["TopMetal1", 1048.54, 150.00], ["TopMetal1", 1048.54, 250.00], ["TopMetal1", 1048.54, 350.00], ["TopMetal1", 1048.54, 450.00],
+    ["TopMetal1", 1048.54, 550.00], ["TopMetal1", 1048.54, 650.00], ["TopMetal1", 1048.54, 750.00], ["TopMetal1", 1048.54, 850.00],
+    ["TopMetal1", 1048.54, 950.00], ["TopMetal1", 1048.54, 1050.00], ["TopMetal1", 1131.41, 50.00], ["TopMetal1", 1131.41, 150.00],
+    ["TopMetal1", 1131.41, 250.00], ["TopMetal1", 1131.41, 350.00], ["TopMetal1", 1131.41, 450.00], ["TopMetal1", 1131.41, 550.00],
+    ["TopMetal1", 1131.41, 650.00], ["TopMetal1", 1131.41, 750.00], ["TopMetal1", 1131.41, 850.00], ["TopMetal1", 1131.41, 950.00],
+    ["TopMetal1", 1131.41, 1050.00], ["TopMetal1", 1214.29, 50.00], ["TopMetal1", 1214.29, 150.00], ["TopMetal1", 1214.29, 250.00],
+    ["TopMetal1", 1214.29, 350.00], ["TopMetal1", 1214.29, 450.00], ["TopMetal1", 1214.29, 550.00], ["TopMetal1", 1214.29, 650.00],
+    ["TopMetal1", 1214.29, 750.00], ["TopMetal1", 1214.29, 850.00], ["TopMetal1", 1214.29, 950.00], ["TopMetal1", 1214.29, 1050.00],
+    ["TopMetal1", 1297.16, 50.00], ["TopMetal1", 1297.16, 150.00], ["TopMetal1", 1297.16, 250.00], ["TopMetal1", 1297.16, 350.00],
+    ["TopMetal1", 1297.16, 450.00], ["TopMetal1", 1297.16, 550.00], ["TopMetal1", 1297.16, 650.00], ["TopMetal1", 1297.16, 750.00],
+    ["TopMetal1", 1297.16, 850.00], ["TopMetal1", 1297.16, 950.00], ["TopMetal1", 1297.16, 1050.00], ["TopMetal1", 1355.25, 50.00],
+    ["TopMetal1", 1355.25, 150.00], ["TopMetal1", 1355.25, 250.00], ["TopMetal1", 1355.25, 350.00], ["TopMetal1", 1355.25, 450.00],
+    ["TopMetal1", 1355.25, 550.00], ["TopMetal1", 1355.25, 650.00], ["TopMetal1", 1355.25, 750.00], ["TopMetal1", 1355.25, 850.00],
+    ["TopMetal1", 1355.25, 950.00], ["TopMetal1", 1355.25, 1050.00], ["TopMetal1", 1400.45, 50.00], ["TopMetal1", 1400.45, 150.00],
+    ["TopMetal1", 1400.45, 250.00], ["TopMetal1", 1400.45, 350.00], ["TopMetal1", 1400.45, 450.00], ["TopMetal1", 1400.45, 550.00],
+    ["TopMetal1", 1400.45, 650.00], ["TopMetal1", 1400.45, 750.00], ["TopMetal1", 1400.45, 850.00], ["TopMetal1", 1400.45, 950.00],
+    ["TopMetal1", 1400.45, 1050.00], ["TopMetal1", 1438.94, 50.00], ["TopMetal1", 1438.94, 150.00], ["TopMetal1", 1438.94, 250.00],
+    ["TopMetal1", 1438.94, 350.00], ["TopMetal1", 1438.94, 450.00], ["TopMetal1", 1438.94, 550.00], ["TopMetal1", 1438.94, 650.00],
+    ["TopMetal1", 1438.94, 750.00], ["TopMetal1", 1438.94, 850.00], ["TopMetal1", 1438.94, 950.00], ["TopMetal1", 1438.94, 1050.00],
+    ["TopMetal1", 1479.83, 50.00], ["TopMetal1", 1479.83, 150.00], ["TopMetal1", 1479.83, 250.00], ["TopMetal1", 1479.83, 350.00],
+    ["TopMetal1", 1479.83, 450.00], ["TopMetal1", 1479.83, 550.00], ["TopMetal1", 1479.83, 650.00], ["TopMetal1", 1479.83, 750.00],
+    ["TopMetal1", 1479.83, 850.00], ["TopMetal1", 1479.83, 950.00], ["TopMetal1", 1479.83, 1050.00], ["TopMetal1", 1525.03, 50.00],
+    ["TopMetal1", 1525.03, 150.00], ["TopMetal1", 1525.03, 250.00], ["TopMetal1", 1525.03, 350.00], ["TopMetal1", 1525.03, 450.00],
+    ["TopMetal1", 1525.03, 550.00], ["TopMetal1", 1525.03, 650.00], ["TopMetal1", 1525.03, 750.00], ["TopMetal1", 1525.03, 850.00],
+    ["TopMetal1", 1525.03, 950.00], ["TopMetal1", 1525.03, 1050.00], ["TopMetal1", 1548.38, 50.00], ["TopMetal1", 1548.38, 150.00],
+    ["TopMetal1", 1548.38, 250.00], ["TopMetal1", 1548.38, 350.00], ["TopMetal1", 1548.38, 450.00], ["TopMetal1", 1548.38, 550.00],
+    ["TopMetal1", 1548.38, 650.00], ["TopMetal1", 1548.38, 750.00], ["TopMetal1", 1548.38, 850.00], ["TopMetal1", 1548.38, 950.00],
+    ["TopMetal1", 1548.38, 1050.00], ["TopMetal1", 1574.13, 50.00], ["TopMetal1", 1574.13, 150.00], ["TopMetal1", 1574.13, 250.00],
+    ["TopMetal1", 1574.13, 350.00], ["TopMetal1", 1574.13, 450.00], ["TopMetal1", 1574.13, 550.00], ["TopMetal1", 1574.13, 650.00],
+    ["TopMetal1", 1574.13, 750.00], ["TopMetal1", 1574.13, 850.00], ["TopMetal1", 1574.13, 950.00], ["TopMetal1", 1574.13, 1050.00],
+    ["TopMetal1", 1619.33, 50.00], ["TopMetal1", 1619.33, 150.00], ["TopMetal1", 1619.33, 250.00], ["TopMetal1", 1619.33, 350.00],
+    ["TopMetal1", 1619.33, 450.00], ["TopMetal1", 1619.33, 550.00], ["TopMetal1", 1619.33, 650.00], ["TopMetal1", 1619.33, 750.00],
+    ["TopMetal1", 1619.33, 850.00], ["TopMetal1", 1619.33, 950.00], ["TopMetal1", 1619.33, 1050.00], ["TopMetal1", 1657.82, 50.00],
+    ["TopMetal1", 1657.82, 150.00], ["TopMetal1", 1657.82, 250.00], ["TopMetal1", 1657.82, 350.00], ["TopMetal1", 1657.82, 450.00],
+    ["TopMetal1", 1657.82, 550.00], ["TopMetal1", 1657.82, 650.00], ["TopMetal1", 1657.82, 750.00], ["TopMetal1", 1657.82, 850.00],
+    ["TopMetal1", 1657.82, 950.00], ["TopMetal1", 1657.82, 1050.00], ["TopMetal1", 1698.71, 50.00], ["TopMetal1", 1698.71, 150.00],
+    ["TopMetal1", 1698.71, 250.00], ["TopMetal1", 1698.71, 350.00], ["TopMetal1", 1698.71, 450.00], ["TopMetal1", 1698.71, 550.00],
+    ["TopMetal1", 1698.71, 650.00], ["TopMetal1", 1698.71, 750.00], ["TopMetal1", 1698.71, 850.00], ["TopMetal1", 1698.71, 950.00],
+    ["TopMetal1", 1698.71, 1050.00], ["TopMetal1", 1743.91, 50.00], ["TopMetal1", 1743.91, 150.00], ["TopMetal1", 1743.91, 250.00],
+    ["TopMetal1", 1743.91, 350.00], ["TopMetal1", 1743.91, 450.00], ["TopMetal1", 1743.91, 550.00], ["TopMetal1", 1743.91, 650.00],
+    ["TopMetal1", 1743.91, 750.00], ["TopMetal1", 1743.91, 850.00], ["TopMetal1", 1743.91, 950.00], ["TopMetal1", 1743.91, 1050.00],
+    ["TopMetal1", 1775.30, 50.00], ["TopMetal1", 1775.30, 150.00], ["TopMetal1", 1775.30, 250.00], ["TopMetal1", 1775.30, 350.00],
+    ["TopMetal1", 1775.30, 450.00], ["TopMetal1", 1775.30, 550.00], ["TopMetal1", 1775.30, 650.00], ["TopMetal1", 1775.30, 750.00],
+    ["TopMetal1", 1775.30, 850.00], ["TopMetal1", 1775.30, 950.00], ["TopMetal1", 1775.30, 1050.00],
 ]
 sources.VSS = [
-    ["TopMetal1", 49.42, 100.00], ["TopMetal1", 49.42, 200.00], ["TopMetal1", 49.42, 300.00], ["TopMetal1", 49.42, 400.00],
-    ["TopMetal1", 49.42, 500.00], ["TopMetal1", 49.42, 600.00], ["TopMetal1", 49.42, 700.00], ["TopMetal1", 49.42, 800.00],
-    ["TopMetal1", 49.42, 900.00], ["TopMetal1", 49.42, 1000.00], ["TopMetal1", 49.42, 1100.00], ["TopMetal1", 133.78, 100.00],
-    ["TopMetal1", 133.78, 200.00], ["TopMetal1", 133.78, 300.00], ["TopMetal1", 133.78, 400.00], ["TopMetal1", 133.78, 500.00],
-    ["TopMetal1", 133.78, 600.00], ["TopMetal1", 133.78, 700.00], ["TopMetal1", 133.78, 800.00], ["TopMetal1", 133.78, 900.00],
-    ["TopMetal1", 133.78, 1000.00], ["TopMetal1", 133.78, 1100.00], ["TopMetal1", 218.14, 100.00], ["TopMetal1", 218.14, 200.00],
-    ["TopMetal1", 218.14, 300.00], ["TopMetal1", 218.14, 400.00], ["TopMetal1", 218.14, 500.00], ["TopMetal1", 218.14, 600.00],
-    ["TopMetal1", 218.14, 700.00], ["TopMetal1", 218.14, 800.00], ["TopMetal1", 218.14, 900.00], ["TopMetal1", 218.14, 1000.00],
-    ["TopMetal1", 218.14, 1100.00], ["TopMetal1", 302.50, 100.00], ["TopMetal1", 302.50, 200.00], ["TopMetal1", 302.50, 300.00],
-    ["TopMetal1", 302.50, 400.00], ["TopMetal1", 302.50, 500.00], ["TopMetal1", 302.50, 600.00], ["TopMetal1", 302.50, 700.00],
-    ["TopMetal1", 302.50, 800.00], ["TopMetal1", 302.50, 900.00], ["TopMetal1", 302.50, 1000.00], ["TopMetal1", 302.50, 1100.00],
-    ["TopMetal1", 386.86, 100.00], ["TopMetal1", 386.86, 200.00], ["TopMetal1", 386.86, 300.00], ["TopMetal1", 386.86, 400.00],
-    ["TopMetal1", 386.86, 500.00], ["TopMetal1", 386.86, 600.00], ["TopMetal1", 386.86, 700.00], ["TopMetal1", 386.86, 800.00],
-    ["TopMetal1", 386.86, 900.00], ["TopMetal1", 386.86, 1000.00], ["TopMetal1", 386.86, 1100.00], ["TopMetal1", 471.22, 100.00],
-    ["TopMetal1", 471.22, 200.00], ["TopMetal1", 471.22, 300.00], ["TopMetal1", 471.22, 400.00], ["TopMetal1", 471.22, 500.00],
-    ["TopMetal1", 471.22, 600.00], ["TopMetal1", 471.22, 700.00], ["TopMetal1", 471.22, 800.00], ["TopMetal1", 471.22, 900.00],
-    ["TopMetal1", 471.22, 1000.00], ["TopMetal1", 471.22, 1100.00], ["TopMetal1", 544.52, 100.00], ["TopMetal1", 544.52, 200.00],
-    ["TopMetal1", 544.52, 300.00], ["TopMetal1", 544.52, 400.00], ["TopMetal1", 544.52, 500.00], ["TopMetal1", 544.52, 600.00],
-    ["TopMetal1", 544.52, 700.00], ["TopMetal1", 544.52, 800.00], ["TopMetal1", 544.52, 900.00], ["TopMetal1", 544.52, 1000.00],
-    ["TopMetal1", 544.52, 1100.00], ["TopMetal1", 630.29, 100.00], ["TopMetal1", 630.29, 200.00], ["TopMetal1", 630.29, 300.00],
-    ["TopMetal1", 630.29, 400.00], ["TopMetal1", 630.29, 500.00], ["TopMetal1", 630.29, 600.00], ["TopMetal1", 630.29, 700.00],
-    ["TopMetal1", 630.29, 800.00], ["TopMetal1", 630.29, 900.00], ["TopMetal1", 630.29, 1000.00], ["TopMetal1", 630.29, 1100.00],
-    ["TopMetal1", 711.35, 100.00], ["TopMetal1", 711.35, 200.00], ["TopMetal1", 711.35, 300.00], ["TopMetal1", 711.35, 400.00],
-    ["TopMetal1", 711.35, 500.00], ["TopMetal1", 711.35, 600.00], ["TopMetal1", 711.35, 700.00], ["TopMetal1", 711.35, 800.00],
-    ["TopMetal1", 711.35, 900.00], ["TopMetal1", 711.35, 1000.00], ["TopMetal1", 711.35, 1100.00], ["TopMetal1", 792.42, 100.00],
-    ["TopMetal1", 792.42, 200.00], ["TopMetal1", 792.42, 300.00], ["TopMetal1", 792.42, 400.00], ["TopMetal1", 792.42, 500.00],
-    ["TopMetal1", 792.42, 600.00], ["TopMetal1", 792.42, 700.00], ["TopMetal1", 792.42, 800.00], ["TopMetal1", 792.42, 900.00],
-    ["TopMetal1", 792.42, 1000.00], ["TopMetal1", 792.42, 1100.00], ["TopMetal1", 873.48, 100.00], ["TopMetal1", 873.48, 200.00],
-    ["TopMetal1", 873.48, 300.00], ["TopMetal1", 873.48, 400.00], ["TopMetal1", 873.48, 500.00], ["TopMetal1", 873.48, 600.00],
-    ["TopMetal1", 873.48, 700.00], ["TopMetal1", 873.48, 800.00], ["TopMetal1", 873.48, 900.00], ["TopMetal1", 873.48, 1000.00],
-    ["TopMetal1", 873.48, 1100.00], ["TopMetal1", 954.54, 100.00], ["TopMetal1", 954.54, 200.00], ["TopMetal1", 954.54, 300.00],
-    ["TopMetal1", 954.54, 400.00], ["TopMetal1", 954.54, 500.00], ["TopMetal1", 954.54, 600.00], ["TopMetal1", 954.54, 700.00],
-    ["TopMetal1", 954.54, 800.00], ["TopMetal1", 954.54, 900.00], ["TopMetal1", 954.54, 1000.00], ["TopMetal1", 954.54, 1100.00],
-    ["TopMetal1", 1035.60, 100.00], ["TopMetal1", 1035.60, 200.00], ["TopMetal1", 1035.60, 300.00], ["TopMetal1", 1035.60, 400.00],
-    ["TopMetal1", 1035.60, 500.00], ["TopMetal1", 1035.60, 600.00], ["TopMetal1", 1035.60, 700.00], ["TopMetal1", 1035.60, 800.00],
-    ["TopMetal1", 1035.60, 900.00], ["TopMetal1", 1035.60, 1000.00], ["TopMetal1", 1035.60, 1100.00], ["TopMetal1", 1116.66, 100.00],
-    ["TopMetal1", 1116.66, 200.00], ["TopMetal1", 1116.66, 300.00], ["TopMetal1", 1116.66, 400.00], ["TopMetal1", 1116.66, 500.00],
-    ["TopMetal1", 1116.66, 600.00], ["TopMetal1", 1116.66, 700.00], ["TopMetal1", 1116.66, 800.00], ["TopMetal1", 1116.66, 900.00],
-    ["TopMetal1", 1116.66, 1000.00], ["TopMetal1", 1116.66, 1100.00], ["TopMetal1", 1197.73, 100.00], ["TopMetal1", 1197.73, 200.00],
-    ["TopMetal1", 1197.73, 300.00], ["TopMetal1", 1197.73, 400.00], ["TopMetal1", 1197.73, 500.00], ["TopMetal1", 1197.73, 600.00],
-    ["TopMetal1", 1197.73, 700.00], ["TopMetal1", 1197.73, 800.00], ["TopMetal1", 1197.73, 900.00], ["TopMetal1", 1197.73, 1000.00],
-    ["TopMetal1", 1197.73, 1100.00], ["TopMetal1", 1278.79, 100.00], ["TopMetal1", 1278.79, 200.00], ["TopMetal1", 1278.79, 300.00],
-    ["TopMetal1", 1278.79, 400.00], ["TopMetal1", 1278.79, 500.00], ["TopMetal1", 1278.79, 600.00], ["TopMetal1", 1278.79, 700.00],
-    ["TopMetal1", 1278.79, 800.00], ["TopMetal1", 1278.79, 900.00], ["TopMetal1", 1278.79, 1000.00], ["TopMetal1", 1278.79, 1100.00],
-    ["TopMetal1", 1356.56, 100.00], ["TopMetal1", 1356.56, 200.00], ["TopMetal1", 1356.56, 300.00], ["TopMetal1", 1356.56, 400.00],
-    ["TopMetal1", 1356.56, 500.00], ["TopMetal1", 1356.56, 600.00], ["TopMetal1", 1356.56, 700.00], ["TopMetal1", 1356.56, 800.00],
-    ["TopMetal1", 1356.56, 900.00], ["TopMetal1", 1356.56, 1000.00], ["TopMetal1", 1356.56, 1100.00], ["TopMetal1", 1419.66, 100.00],
-    ["TopMetal1", 1419.66, 200.00], ["TopMetal1", 1419.66, 300.00], ["TopMetal1", 1419.66, 400.00], ["TopMetal1", 1419.66, 500.00],
-    ["TopMetal1", 1419.66, 600.00], ["TopMetal1", 1419.66, 700.00], ["TopMetal1", 1419.66, 800.00], ["TopMetal1", 1419.66, 900.00],
-    ["TopMetal1", 1419.66, 1000.00], ["TopMetal1", 1419.66, 1100.00], ["TopMetal1", 1474.76, 100.00], ["TopMetal1", 1474.76, 200.00],
-    ["TopMetal1", 1474.76, 300.00], ["TopMetal1", 1474.76, 400.00], ["TopMetal1", 1474.76, 500.00], ["TopMetal1", 1474.76, 600.00],
-    ["TopMetal1", 1474.76, 700.00], ["TopMetal1", 1474.76, 800.00], ["TopMetal1", 1474.76, 900.00], ["TopMetal1", 1474.76, 1000.00],
-    ["TopMetal1", 1474.76, 1100.00], ["TopMetal1", 1529.10, 100.00], ["TopMetal1", 1529.10, 200.00], ["TopMetal1", 1529.10, 300.00],
-    ["TopMetal1", 1529.10, 400.00], ["TopMetal1", 1529.10, 500.00], ["TopMetal1", 1529.10, 600.00], ["TopMetal1", 1529.10, 700.00],
-    ["TopMetal1", 1529.10, 800.00], ["TopMetal1", 1529.10, 900.00], ["TopMetal1", 1529.10, 1000.00], ["TopMetal1", 1529.10, 1100.00],
-    ["TopMetal1", 1575.44, 100.00], ["TopMetal1", 1575.44, 200.00], ["TopMetal1", 1575.44, 300.00], ["TopMetal1", 1575.44, 400.00],
-    ["TopMetal1", 1575.44, 500.00], ["TopMetal1", 1575.44, 600.00], ["TopMetal1", 1575.44, 700.00], ["TopMetal1", 1575.44, 800.00],
-    ["TopMetal1", 1575.44, 900.00], ["TopMetal1", 1575.44, 1000.00], ["TopMetal1", 1575.44, 1100.00], ["TopMetal1", 1638.54, 100.00],
-    ["TopMetal1", 1638.54, 200.00], ["TopMetal1", 1638.54, 300.00], ["TopMetal1", 1638.54, 400.00], ["TopMetal1", 1638.54, 500.00],
-    ["TopMetal1", 1638.54, 600.00], ["TopMetal1", 1638.54, 700.00], ["TopMetal1", 1638.54, 800.00], ["TopMetal1", 1638.54, 900.00],
-    ["TopMetal1", 1638.54, 1000.00], ["TopMetal1", 1638.54, 1100.00], ["TopMetal1", 1693.64, 100.00], ["TopMetal1", 1693.64, 200.00],
-    ["TopMetal1", 1693.64, 300.00], ["TopMetal1", 1693.64, 400.00], ["TopMetal1", 1693.64, 500.00], ["TopMetal1", 1693.64, 600.00],
-    ["TopMetal1", 1693.64, 700.00], ["TopMetal1", 1693.64, 800.00], ["TopMetal1", 1693.64, 900.00], ["TopMetal1", 1693.64, 1000.00],
-    ["TopMetal1", 1693.64, 1100.00], ["TopMetal1", 1756.02, 100.00], ["TopMetal1", 1756.02, 200.00], ["TopMetal1", 1756.02, 300.00],
-    ["TopMetal1", 1756.02, 400.00], ["TopMetal1", 1756.02, 500.00], ["TopMetal1", 1756.02, 600.00], ["TopMetal1", 1756.02, 700.00],
-    ["TopMetal1", 1756.02, 800.00], ["TopMetal1", 1756.02, 900.00], ["TopMetal1", 1756.02, 1000.00], ["TopMetal1", 1756.02, 1100.00],
+    ["TopMetal1", 50.10, 100.00], ["TopMetal1", 50.10, 200.00], ["TopMetal1", 50.10, 300.00], ["TopMetal1", 50.10, 400.00],
+    ["TopMetal1", 50.10, 500.00], ["TopMetal1", 50.10, 600.00], ["TopMetal1", 50.10, 700.00], ["TopMetal1", 50.10, 800.00],
+    ["TopMetal1", 50.10, 900.00], ["TopMetal1", 50.10, 1000.00], ["TopMetal1", 50.10, 1100.00], ["TopMetal1", 135.82, 100.00],
+    ["TopMetal1", 135.82, 200.00], ["TopMetal1", 135.82, 300.00], ["TopMetal1", 135.82, 400.00], ["TopMetal1", 135.82, 500.00],
+    ["TopMetal1", 135.82, 600.00], ["TopMetal1", 135.82, 700.00], ["TopMetal1", 135.82, 800.00], ["TopMetal1", 135.82, 900.00],
+    ["TopMetal1", 135.82, 1000.00], ["TopMetal1", 135.82, 1100.00], ["TopMetal1", 221.54, 100.00], ["TopMetal1", 221.54, 200.00],
+    ["TopMetal1", 221.54, 300.00], ["TopMetal1", 221.54, 400.00], ["TopMetal1", 221.54, 500.00], ["TopMetal1", 221.54, 600.00],
+    ["TopMetal1", 221.54, 700.00], ["TopMetal1", 221.54, 800.00], ["TopMetal1", 221.54, 900.00], ["TopMetal1", 221.54, 1000.00],
+    ["TopMetal1", 221.54, 1100.00], ["TopMetal1", 307.26, 100.00], ["TopMetal1", 307.26, 200.00], ["TopMetal1", 307.26, 300.00],
+    ["TopMetal1", 307.26, 400.00], ["TopMetal1", 307.26, 500.00], ["TopMetal1", 307.26, 600.00], ["TopMetal1", 307.26, 700.00],
+    ["TopMetal1", 307.26, 800.00], ["TopMetal1", 307.26, 900.00], ["TopMetal1", 307.26, 1000.00], ["TopMetal1", 307.26, 1100.00],
+    ["TopMetal1", 392.98, 100.00], ["TopMetal1", 392.98, 200.00], ["TopMetal1", 392.98, 300.00], ["TopMetal1", 392.98, 400.00],
+    ["TopMetal1", 392.98, 500.00], ["TopMetal1", 392.98, 600.00], ["TopMetal1", 392.98, 700.00], ["TopMetal1", 392.98, 800.00],
+    ["TopMetal1", 392.98, 900.00], ["TopMetal1", 392.98, 1000.00], ["TopMetal1", 392.98, 1100.00], ["TopMetal1", 478.70, 100.00],
+    ["TopMetal1", 478.70, 200.00], ["TopMetal1", 478.70, 300.00], ["TopMetal1", 478.70, 400.00], ["TopMetal1", 478.70, 500.00],
+    ["TopMetal1", 478.70, 600.00], ["TopMetal1", 478.70, 700.00], ["TopMetal1", 478.70, 800.00], ["TopMetal1", 478.70, 900.00],
+    ["TopMetal1", 478.70, 1000.00], ["TopMetal1", 478.70, 1100.00], ["TopMetal1", 552.68, 100.00], ["TopMetal1", 552.68, 200.00],
+    ["TopMetal1", 552.68, 300.00], ["TopMetal1", 552.68, 400.00], ["TopMetal1", 552.68, 500.00], ["TopMetal1", 552.68, 600.00],
+    ["TopMetal1", 552.68, 700.00], ["TopMetal1", 552.68, 800.00], ["TopMetal1", 552.68, 900.00], ["TopMetal1", 552.68, 1000.00],
+    ["TopMetal1", 552.68, 1100.00], ["TopMetal1", 639.36, 100.00], ["TopMetal1", 639.36, 200.00], ["TopMetal1", 639.36, 300.00],
+    ["TopMetal1", 639.36, 400.00], ["TopMetal1", 639.36, 500.00], ["TopMetal1", 639.36, 600.00], ["TopMetal1", 639.36, 700.00],
+    ["TopMetal1", 639.36, 800.00], ["TopMetal1", 639.36, 900.00], ["TopMetal1", 639.36, 1000.00], ["TopMetal1", 639.36, 1100.00],
+    ["TopMetal1", 722.23, 100.00], ["TopMetal1", 722.23, 200.00], ["TopMetal1", 722.23, 300.00], ["TopMetal1", 722.23, 400.00],
+    ["TopMetal1", 722.23, 500.00], ["TopMetal1", 722.23, 600.00], ["TopMetal1", 722.23, 700.00], ["TopMetal1", 722.23, 800.00],
+    ["TopMetal1", 722.23, 900.00], ["TopMetal1", 722.23, 1000.00], ["TopMetal1", 722.23, 1100.00], ["TopMetal1", 805.11, 100.00],
+    ["TopMetal1", 805.11, 200.00], ["TopMetal1", 805.11, 300.00], ["TopMetal1", 805.11, 400.00], ["TopMetal1", 805.11, 500.00],
+    ["TopMetal1", 805.11, 600.00], ["TopMetal1", 805.11, 700.00], ["TopMetal1", 805.11, 800.00], ["TopMetal1", 805.11, 900.00],
+    ["TopMetal1", 805.11, 1000.00], ["TopMetal1", 805.11, 1100.00], ["TopMetal1", 887.98, 100.00], ["TopMetal1", 887.98, 200.00],
+    ["TopMetal1", 887.98, 300.00], ["TopMetal1", 887.98, 400.00], ["TopMetal1", 887.98, 500.00], ["TopMetal1", 887.98, 600.00],
+    ["TopMetal1", 887.98, 700.00], ["TopMetal1", 887.98, 800.00], ["TopMetal1", 887.98, 900.00], ["TopMetal1", 887.98, 1000.00],
+    ["TopMetal1", 887.98, 1100.00], ["TopMetal1", 970.86, 100.00], ["TopMetal1", 970.86, 200.00], ["TopMetal1", 970.86, 300.00],
+    ["TopMetal1", 970.86, 400.00], ["TopMetal1", 970.86, 500.00], ["TopMetal1", 970.86, 600.00], ["TopMetal1", 970.86, 700.00],
+    ["TopMetal1", 970.86, 800.00], ["TopMetal1", 970.86, 900.00], ["TopMetal1", 970.86, 1000.00], ["TopMetal1", 970.86, 1100.00],
+    ["TopMetal1", 1053.74, 100.00], ["TopMetal1", 1053.74, 200.00], ["TopMetal1", 1053.74, 300.00], ["TopMetal1", 1053.74, 400.00],
+    ["TopMetal1", 1053.74, 500.00], ["TopMetal1", 1053.74, 600.00], ["TopMetal1", 1053.74, 700.00], ["TopMetal1", 1053.74, 800.00],
+    ["TopMetal1", 1053.74, 900.00], ["TopMetal1", 1053.74, 1000.00], ["TopMetal1", 1053.74, 1100.00], ["TopMetal1", 1136.61, 100.00],
+    ["TopMetal1", 1136.61, 200.00], ["TopMetal1", 1136.61, 300.00], ["TopMetal1", 1136.61, 400.00], ["TopMetal1", 1136.61, 500.00],
+    ["TopMetal1", 1136.61, 600.00], ["TopMetal1", 1136.61, 700.00], ["TopMetal1", 1136.61, 800.00], ["TopMetal1", 1136.61, 900.00],
+    ["TopMetal1", 1136.61, 1000.00], ["TopMetal1", 1136.61, 1100.00], ["TopMetal1", 1219.49, 100.00], ["TopMetal1", 1219.49, 200.00],
+    ["TopMetal1", 1219.49, 300.00], ["TopMetal1", 1219.49, 400.00], ["TopMetal1", 1219.49, 500.00], ["TopMetal1", 1219.49, 600.00],
+    ["TopMetal1", 1219.49, 700.00], ["TopMetal1", 1219.49, 800.00], ["TopMetal1", 1219.49, 900.00], ["TopMetal1", 1219.49, 1000.00],
+    ["TopMetal1", 1219.49, 1100.00], ["TopMetal1", 1302.36, 100.00], ["TopMetal1", 1302.36, 200.00], ["TopMetal1", 1302.36, 300.00],
+    ["TopMetal1", 1302.36, 400.00], ["TopMetal1", 1302.36, 500.00], ["TopMetal1", 1302.36, 600.00], ["TopMetal1", 1302.36, 700.00],
+    ["TopMetal1", 1302.36, 800.00], ["TopMetal1", 1302.36, 900.00], ["TopMetal1", 1302.36, 1000.00], ["TopMetal1", 1302.36, 1100.00],
+    ["TopMetal1", 1381.04, 100.00], ["TopMetal1", 1381.04, 200.00], ["TopMetal1", 1381.04, 300.00], ["TopMetal1", 1381.04, 400.00],
+    ["TopMetal1", 1381.04, 500.00], ["TopMetal1", 1381.04, 600.00], ["TopMetal1", 1381.04, 700.00], ["TopMetal1", 1381.04, 800.00],
+    ["TopMetal1", 1381.04, 900.00], ["TopMetal1", 1381.04, 1000.00], ["TopMetal1", 1381.04, 1100.00], ["TopMetal1", 1444.14, 100.00],
+    ["TopMetal1", 1444.14, 200.00], ["TopMetal1", 1444.14, 300.00], ["TopMetal1", 1444.14, 400.00], ["TopMetal1", 1444.14, 500.00],
+    ["TopMetal1", 1444.14, 600.00], ["TopMetal1", 1444.14, 700.00], ["TopMetal1", 1444.14, 800.00], ["TopMetal1", 1444.14, 900.00],
+    ["TopMetal1", 1444.14, 1000.00], ["TopMetal1", 1444.14, 1100.00], ["TopMetal1", 1499.24, 100.00], ["TopMetal1", 1499.24, 200.00],
+    ["TopMetal1", 1499.24, 300.00], ["TopMetal1", 1499.24, 400.00], ["TopMetal1", 1499.24, 500.00], ["TopMetal1", 1499.24, 600.00],
+    ["TopMetal1", 1499.24, 700.00], ["TopMetal1", 1499.24, 800.00], ["TopMetal1", 1499.24, 900.00], ["TopMetal1", 1499.24, 1000.00],
+    ["TopMetal1", 1499.24, 1100.00], ["TopMetal1", 1553.58, 100.00], ["TopMetal1", 1553.58, 200.00], ["TopMetal1", 1553.58, 300.00],
+    ["TopMetal1", 1553.58, 400.00], ["TopMetal1", 1553.58, 500.00], ["TopMetal1", 1553.58, 600.00], ["TopMetal1", 1553.58, 700.00],
+    ["TopMetal1", 1553.58, 800.00], ["TopMetal1", 1553.58, 900.00], ["TopMetal1", 1553.58, 1000.00], ["TopMetal1", 1553.58, 1100.00],
+    ["TopMetal1", 1599.92, 100.00], ["TopMetal1", 1599.92, 200.00], ["TopMetal1", 1599.92, 300.00], ["TopMetal1", 1599.92, 400.00],
+    ["TopMetal1", 1599.92, 500.00], ["TopMetal1", 1599.92, 600.00], ["TopMetal1", 1599.92, 700.00], ["TopMetal1", 1599.92, 800.00],
+    ["TopMetal1", 1599.92, 900.00], ["TopMetal1", 1599.92, 1000.00], ["TopMetal1", 1599.92, 1100.00], ["TopMetal1", 1663.02, 100.00],
+    ["TopMetal1", 1663.02, 200.00], ["TopMetal1", 1663.02, 300.00], ["TopMetal1", 1663.02, 400.00], ["TopMetal1", 1663.02, 500.00],
+    ["TopMetal1", 1663.02, 600.00], ["TopMetal1", 1663.02, 700.00], ["TopMetal1", 1663.02, 800.00], ["TopMetal1", 1663.02, 900.00],
+    ["TopMetal1", 1663.02, 1000.00], ["TopMetal1", 1663.02, 1100.00], ["TopMetal1", 1718.12, 100.00], ["TopMetal1", 1718.12, 200.00],
+    ["TopMetal1", 1718.12, 300.00], ["TopMetal1", 1718.12, 400.00], ["TopMetal1", 1718.12, 500.00], ["TopMetal1", 1718.12, 600.00],
+    ["TopMetal1", 1718.12, 700.00], ["TopMetal1", 1718.12, 800.00], ["TopMetal1", 1718.12, 900.00], ["TopMetal1", 1718.12, 1000.00],
+    ["TopMetal1", 1718.12, 1100.00], ["TopMetal1", 1780.50, 100.00], ["TopMetal1", 1780.50, 200.00], ["TopMetal1", 1780.50, 300.00],
+    ["TopMetal1", 1780.50, 400.00], ["TopMetal1", 1780.50, 500.00], ["TopMetal1", 1780.50, 600.00], ["TopMetal1", 1780.50, 700.00],
+    ["TopMetal1", 1780.50, 800.00], ["TopMetal1", 1780.50, 900.00], ["TopMetal1", 1780.50, 1000.00], ["TopMetal1", 1780.50, 1100.00],
 ]
