@@ -4,19 +4,19 @@ Grundy-XPIC project checks
 Sign-off judges timing, layout, equivalence and the testbench, but several of
 the block's targets are ours to measure: the restricted cell list, the
 hold-buffer budget, the clock structure, the starting utilization, the scan
-chains and the four-state reset behaviour. The scripts in ``checks/`` cover
-exactly these and nothing that sign-off already checks. Each one prints a
-report and a last line that starts with its name and PASS, FAIL or ERROR, and
-exits 0 only on PASS. An input that is missing, unreadable or incomplete gives
-ERROR, never a pass.
+chains, the four-state reset behaviour and the spare cells. The scripts in
+``checks/`` cover exactly these and nothing that sign-off already checks. Each
+one prints a report and a last line that starts with its name and PASS, FAIL
+or ERROR, and exits 0 only on PASS. An input that is missing, unreadable or
+incomplete gives ERROR, never a pass.
 
-Every check has a make target, and ``make checks`` runs them all. Reports go
-to ``build/checks``. ``make eco-checks`` runs the same checks on the ECO of
-release 1.2: the layout checks on ``build/eco1/pnr/8_final``, the scan shift
-on the ECO's own chain list, utilization at the floorplan, after the patch
-and at the end, and the reset check on the patched RTL and its synthesized
-netlist, with reports in ``build/eco1/checks``. The simulator and timer commands come from the tools
-include (see ``tools/README.rst``).
+Every check has a make target, and ``make checks`` runs them all on the
+routed layout. Reports go to ``build/checks``. The spare cells are also held
+to their rules on the placed layout by the placement check (``make
+check-place``, floorplan document, "Spare cells"), which CI runs, and ``make
+probe-subfilter-count`` shows one RTL assertion firing (below). The
+simulator and timer commands come from the tools include (see
+``tools/README.rst``).
 
 Checks
 ------
@@ -40,6 +40,11 @@ check-reset         RTL, synthesized netlist,  no unknown control output        
                     cell and SRAM models                                             ``m_axis_tuser``, ``scan_out``,
                                                                                      ``tx_bus_out`` or ``scan_tx_out``
                                                                                      unknown after its reset acts
+check-spares        final DEF, cell and SRAM   every group complete, two groups      no spare cell, a spare outside a
+                    LEF                        and 16 spare AND2 within 100 um of    group, an incomplete group, or a
+                                               every configuration register, one     reach rule missed
+                                               group within 200 um of every row
+                                               point
 ==================  =========================  ====================================  =====================================
 
 Cell usage
@@ -56,7 +61,9 @@ cell is listed, with zero instances when none is used. On a routed DEF the
 check fails when no net is marked as a clock or no clock-tree buffer is
 found, since the tree's buffers would then go uncounted. Run on the
 synthesized netlist, it does not ask for scan flops, because the flops are
-swapped after the floorplan.
+swapped after the floorplan. The spare cells are counted like any other, so
+a spare of a removed cell would fail the check, and the 57 spare flops
+(``sg13g2_sdfrbp_1``) are among the scan flops.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -70,8 +77,11 @@ another name still count. Buffers on those paths that another step names are
 not counted: synthesis (``_123_``), design repair (``rebuffer``, ``fanout``,
 ``load_slew`` and the like), port buffering and the clock tree. On a placed
 layout, before any hold repair, 123 ``rebuffer`` and 20 ``load_slew`` buffers
-sat in such chains at SRAM inputs. The report splits the area between input
-ports, SRAM inputs and register-to-register paths. Fill and decap cells are
+sat in such chains at SRAM inputs. The spare buffers and inverters carry
+``spare_`` names and sit on no such path, so they are never counted, while
+all spare cells are in the standard-cell area that the check divides by. The
+report splits the area between input ports, SRAM inputs and
+register-to-register paths. Fill and decap cells are
 left out of the standard-cell area. ``HOLD_PREFIXES`` and
 ``HOLD_OTHER_PREFIXES`` change the two lists.
 
@@ -95,27 +105,32 @@ Utilization
 Utilization is the area of standard cells and macros over the core, which is
 the bounding box of the rows. Fill and decap cells (LEF class CORE SPACER)
 are left out. The first stage given (the floorplan) is judged, and the later
-stages are only reported, since clock tree and hold repair add cells on
-purpose. A later stage that has not been built yet is shown as such.
+stages are only reported, since the spare stage, clock tree and hold repair
+add cells on purpose. A later stage that has not been built yet is shown as
+such. The spares are not placed yet at the floorplan, so on the release 2.0
+layout the check judges 51.23%, where the core was sized for 52.0% with the
+planned spares, and reports 54.58% after placement and 55.30% routed.
 
 Scan shift
 ~~~~~~~~~~
 
-The netlist is written from the stitched DEF, so the check sees the layout
-and not a separate file. The chains are first traced in it, from each
-``scan_in`` through buffers and inverters to a scan flop's ``SCD`` pin, then
-from its ``Q`` to the next, until a scan output is reached. The trace gives
-each chain's length and polarity, and reports scan flops that are on no
-chain, a chain that branches or ends elsewhere, and a scan output with more
-than one driver. Where the layout flow lists its chains
-(``build/pnr/scan_chains.txt``), every traced length must equal the listed
-one. The testbench then
-holds ``scan_en`` and ``test_mode`` at 1, clocks both domains at 25 MHz from
-unknown flops and shifts a random pattern into all nine chains at once. A
-chain passes when every output bit after its traced length equals the input
-bit exactly that many clocks earlier, and no shorter delay matches. So the
-simulation also catches faults that the trace cannot see, such as a scan
-enable that does not reach a flop.
+The netlist is written from the stitched DEF, so the check sees the layout and
+not a separate file. The chains are first traced in it, from each ``scan_in``
+through buffers and inverters to a scan flop's ``SCD`` pin, then from its
+``Q`` to the next, until a scan output is reached. The trace gives each
+chain's length and polarity, and reports scan flops that are on no chain, a
+chain that branches or ends elsewhere, and a scan output with more than one
+driver. A scan flop on no chain fails the check, since the tester can neither
+load nor read it. The spare flops are scan flops and are traced like the
+others: on the release 2.0 layout all 5,293 flops are in the nine chains (629
+or 630 in each core chain, 258 in the transmit chain). Where the layout flow
+lists its chains (``build/pnr/scan_chains.txt``), every traced length must
+equal the listed one. The testbench then holds ``scan_en`` and ``test_mode``
+at 1, clocks both domains at 25 MHz from unknown flops and shifts a random
+pattern into all nine chains at once. A chain passes when every output bit
+after its traced length equals the input bit exactly that many clocks earlier,
+and no shorter delay matches. So the simulation also catches faults that the
+trace cannot see, such as a scan enable that does not reach a flop.
 
 Reset
 ~~~~~
@@ -130,6 +145,55 @@ Data outputs are not checked, because an unknown in ``m_axis_tdata`` while
 such as a failed assertion, fails even when the outputs stay known. Note that
 an assertion with ``disable iff (!rst_n)`` still fires at the first clock
 edge, before the synchronizer has driven ``rst_n`` out of the unknown state.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare report reads every cell named ``spare_gNN_...`` from the routed
+DEF and lists it with its master, the lower-left corner of its place, its
+orientation and its group, then counts the spares by cell, gives their area
+and their share of the standard-cell area, and measures both reach rules. A
+group's place is the centre of the bounding box of its gates, and distances
+are x plus y. The register rule takes the 127 flops of ``u_config_regs``
+and needs two groups within 100 um of each and at least 16 spare AND2 within
+the same reach. The row rule samples every row, the bus bands included, at
+10 um and needs a group within 200 um of every sample. The same report, on
+the layout handed off, is ``grundy_xpic_spares.rpt`` in the views.
+
+On the release 2.0 layout:
+
+=========================================================  ===================
+figure                                                     value
+=========================================================  ===================
+groups, cells                                              57, 1,425
+spare area, share of the standard-cell area                16,134 um2, 2.13%
+                                                           of 756,438 um2
+configuration register to its second group, worst          91.7 um
+spare AND2 within 100 um of a configuration register,      16
+fewest
+row point to the nearest group, worst                      196.5 um
+=========================================================  ===================
+
+The placement check holds the placed layout to the same rules and, in
+addition, to each group's connections: at most 8 inputs on a tie and every
+tie on its own group's spares, every gate input on a tie-low net of the
+group and every gate output unloaded, the flop's ``D`` on the group's
+tie-low, ``RESET_B`` on its tie-high, ``CLK`` from ``core_clk`` through
+buffers and inverters, ``SCE`` from ``scan_en``, and the flop in a core
+chain. Its self test takes every spare cell and every net of spares alone
+out of the placed DEF and must then fail.
+
+Assertion probe
+~~~~~~~~~~~~~~~
+
+``make probe-subfilter-count`` (``checks/assertion_probe.py``) changes one
+line of a copy of the RTL, builds the bench on the copy and runs
+``workload``. It passes only when the run fails at the named assertion. The
+copy starts the error unit's ``kept_subfilter`` one off, and the top level's
+assertion that it equals the tap update's ``error_subfilter`` at every
+``err_valid`` (design review R37) fires at ``grundy_xpic.sv:465`` after
+2,482,000 ps, 64 clocks after start-up ends. The probe runs outside CI, and
+run record fold-01 gives its lines.
 
 Bad inputs
 ----------
@@ -158,6 +222,12 @@ check-scan         placed layout whose stitching left the old tie-off buffers on
                    nets named ``scan_out[i]``                                        drivers and no pattern arrives
 check-reset        copy of the RTL in which ``first_held`` of ``slot_control`` has   FAIL, ``s_axis_tready`` unknown from
                    no reset                                                          1949.8 ns on, when start-up ends
+check-spares       global placement DEF of the release 2.0 layout, before the        SPARES FAIL, no spare cells and all
+                   spare stage (``3_1_global_place.def``)                            three reach rules missed
+check-place        placed DEF of a 58-group trial layout with every spare cell and   FAIL, 22 of 77 items, every spare
+                   every net of spares alone taken out (its self test)               item and the chains among them
+probe-subfilter-   copy started with ``+ 2'd0``, which keeps the function            PROBE FAIL, the changed copy did not
+count                                                                                fire the assertion
 =================  ================================================================  =====================================
 
 The last scan case was not made on purpose. The flow stitched the chains by

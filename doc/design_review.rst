@@ -2,12 +2,13 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL was written, again after each
-change to the architecture, and once more after the area recovery of release
-1.1, by readers who had no part in it and worked
-concrete cases through it. Each row below is a fault they could show, with the
-fix that went into the specification, the plan or the RTL, or the reason for
-none, and the test or run that covers it. Bench runs are named by their
-``+test`` argument, and by ``+case`` where they run another case.
+change to the architecture, after the area recovery of release 1.1, for the
+penalty floor of release 1.2 and for release 2.0, by readers who had no part
+in it and worked concrete cases through it. Each row below is a fault they
+could show, with the fix that went into the specification, the plan or the
+RTL, or the reason for none, and the test or run that covers it. Bench runs
+are named by their ``+test`` argument, and by ``+case`` where they run another
+case.
 
 First review
 ------------
@@ -430,9 +431,16 @@ cycle, and found no difference after the first reset. The weaknesses found:
        subfilter count to choose the output whose error is stored. Both
        reset only with the core, and nothing ties them together.
      - minor
-     - None in the RTL. A wrong start value of the copy fails the
-       ``workload`` run with 8 mismatches.
-     - ``workload`` and every run that compares the outputs with the model
+     - None in the RTL up to release 1.2, where a wrong start value of the
+       copy failed the ``workload`` run with 8 mismatches. Release 2.0 asserts
+       at the top level, at every ``err_valid``, that
+       ``u_error_unit.kept_subfilter`` equals
+       ``u_tap_update.error_subfilter``, inside ```ifndef SYNTHESIS``.
+       ``make probe-subfilter-count`` builds the bench on a copy
+       whose copy of the count starts one off, and the assertion fires at
+       ``grundy_xpic.sv:465`` after 2,482,000 ps of ``workload`` (PROBE
+       PASS). With the start unchanged the probe reports PROBE FAIL.
+     - the assertion in every bench run, and the probe (run record fold-01)
    * - R38
      - The unit descriptions gave ``y_valid`` at most 18 clocks after the
        slot starts, where it is exactly 17, and explained the three- and
@@ -473,6 +481,12 @@ reader found a fault in the RTL: every case they ran agreed with the model
 bit for bit, and the floor compare of the RTL agreed with max(abs(Re),
 abs(Im)) < F over every value from -32767 to 32767 and every floor from 0 to
 0xFFFF in an exhaustive scratch harness.
+
+The ECO's scripts, make targets and sign-off configuration named below
+(``eco/``, ``make eco-checks``, ``make signoff-ci-eco``,
+``signoff/grundy_xpic_eco1.toml``) stay at release 1.2's commit 641e272.
+Release 2.0 has the floor in the RTL, and CI's own sign-off step draws the
+mutants and coverage from it, which answers E6 there.
 
 .. list-table::
    :header-rows: 1
@@ -590,3 +604,69 @@ abs(Im)) < F over every value from -32767 to 32767 and every floor from 0 to
        always, and an exhaustive truth table up to 18 inputs).
      - sign-off's ``equiv``, ``rtl`` and ``gatesim`` of the ECO's layout,
        which failed on that build
+
+Seventh review: the floor in the RTL, and spare cells
+------------------------------------------------------
+
+Release 2.0 folds the floor into the RTL and adds spare cells, so that a
+later fix can be made in the metal layers alone. One reader reviewed the
+plan's release 2.0 section with the requirements, the whole plan and the
+sign-off command's notes on closing, logic, layout and project checks, and
+worked the section's areas again from the kit's cell areas. Its findings are
+numbered S1 to S4 again. They are not the second review's S1 to S4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop with its clock pin on a tie cell is an unclocked
+       register. The timer's constraint check counts every register clock
+       pin that no clock reaches, so with forty groups both modes fail
+       sign-off's timing at every corner. Making the flops dont-touch and
+       clocked instead stops the tree builder.
+     - serious
+     - The spare flop takes ``core_clk`` from the tree like any sink, is not
+       dont-touch, and joins the core chain of its band with ``D`` on its
+       group's tie-low and ``RESET_B`` on its tie-high. Only the spare gates,
+       ties and tie nets are dont-touch.
+     - sign-off's timing in both modes, and the scan-shift check over every
+       chain (9 chains, 5,293 flops on the release 2.0 layout)
+   * - S2
+     - Clearing a 16-bit register needs one AND per bit. With one gate of
+       each kind a group gave three or four such bits, so the spares near a
+       register gave six to eight of the sixteen. A reach rule for every
+       configuration, decorrelator and error-unit register needed about 3.7%
+       of the cell area, over the 758,000 um2 goal.
+     - serious
+     - Eight AND2 and one spare flop in each group, two groups within 100 um
+       (x plus y) of every configuration register, and one within 200 um of
+       every point of the rows. The plan expected near 40 groups and 1.5% of
+       the area. The layout needs 57 groups and 2.1%, and the goal is still
+       met (floorplan document, "Spare cells").
+     - the placement check's reach rules and its count of spare AND2 within
+       100 um of every configuration register (at least 16), and sign-off's
+       area goal
+   * - S3
+     - CI's flow stopped at global placement and the spares are placed after
+       it, so a change that moved the configuration registers away from their
+       spares would pass CI.
+     - moderate
+     - CI's flow runs through placement, and so through the spare stage, and
+       its placement check counts the spare gates within reach of every
+       configuration register.
+     - CI, and the placement check's self test, which fails on the placed
+       layout with every spare taken out
+   * - S4
+     - The grown die against the locked limits: would a locked die size fail
+       it?
+     - minor
+     - None. The locked limits bound only the die area, at 2,200,000 um2, and
+       the outline derived again is 2,030,836 um2 (the plan expected about
+       2,015,000).
+     - sign-off's goal on ``die_area_um2``

@@ -20,71 +20,85 @@ The flow is one script per stage in ``flow/``, each reading the previous
 checkpoint from ``build/pnr``, with every size and margin in
 ``settings.tcl``:
 
-==========  ====================  ================================================
-target      script                result
-==========  ====================  ================================================
-floorplan   ``1_floorplan.tcl``   die, macros, pins, bus bands, scan flops swapped
-pdn         ``2_pdn.tcl``         power grid
-place       ``3_place.tcl``       placement, scan chains (``scan_stitch.tcl``),
-                                  port buffers
-cts         ``4_cts.tcl``         clock trees, SRAM clock branch, setup and hold
-                                  repair
-route       ``5_route.tcl``       global route, antennas, fill, detailed route
-finish      ``6_finish.tcl``      ``6_final.odb``, ``.def``, ``.v`` and ``.spef``
-gds         ``gds_merge.py``      ``6_final.gds``
-eco         ``7_eco.tcl``         timing ECO with sign-off's parasitics
-==========  ====================  ================================================
+============  ========================  ==================================================
+target        script                    result
+============  ========================  ==================================================
+floorplan     ``1_floorplan.tcl``       die, macros, pins, bus bands, scan flops swapped
+pdn           ``2_pdn.tcl``             power grid
+global-place  ``3_global_place.tcl``    timing-driven global placement (``3_1_global_place``)
+spares        ``3_spares.tcl``,         spare groups (``3_2_spares``)
+              ``spare_plan.py``
+place         ``3_place.tcl``           scan chains by location (``scan_stitch.tcl``),
+                                        port buffers, repair, legalization (``3_place``)
+cts           ``4_cts.tcl``             clock trees, SRAM clock branch, setup and hold
+                                        repair
+route         ``5_route.tcl``           global route, antennas, fill, detailed route
+finish        ``6_finish.tcl``          ``6_final.odb``, ``.def``, ``.v`` and ``.spef``
+gds           ``gds_merge.py``          ``6_final.gds``
+eco           ``7_eco.tcl``             timing ECO with sign-off's parasitics
+============  ========================  ==================================================
 
 A stage reruns only when the content of one of its inputs changes.
-``make check-place`` holds the grid and the placement to the targets below, ``make
-cts-report`` gives the routed clock figures, and ``tools/README.rst`` names
-the tools behind each step. The figures in this document come from
-signoff-04, the whole sign-off run on a clean checkout of the release 1.1
-commit 719eafb, whose netlist has 38,110 cells and 5,178 flops. Figures of
-earlier runs are named with their run. The scripts compute every size again
-from the netlist they are given.
+``make check-place`` holds the grid, the placement and the spare cells to the
+targets below, ``make cts-report`` gives the routed clock figures, and
+``tools/README.rst`` names the tools behind each step. The figures in this
+document come from the release 2.0 layout (flow run of 2026-12-23), whose
+netlist has 38,716 cells and 5,236 flops, and from the project's checks on
+it. Figures of earlier runs are named with their run. The scripts compute
+every size again from the netlist they are given.
 
 Die and core
 ------------
 
 Utilization counts standard cells and macros over the core, and the core is
-sized so that the scan-inserted netlist fills 52% of it. Every flop is swapped
-to its scan twin before the core is sized (``sg13g2_dfrbpq_1`` at 49.0 um2
-becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2), so the scan flops are counted.
+sized so that the scan-inserted netlist and the planned spare cells fill 52%
+of it. Every flop is swapped to its scan twin before the core is sized
+(``sg13g2_dfrbpq_1`` at 49.0 um2 becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2),
+so the scan flops are counted. The spares are placed only after global
+placement, so the floorplan adds their area from ``spare_groups_planned``
+in ``settings.tcl``, the count that the reach rules gave on the last layout
+(section "Spare cells").
 
 ===============================  ==============================================
 quantity                         value
 ===============================  ==============================================
-standard cells, scan twins in    663,610 um2
+standard cells, scan twins in    674,743 um2
+planned spares                   57 groups x 283.0 um2 = 16,134 um2
 macros                           5 x 784.48 x 64.36 + 2 x 416.64 x 118.78
                                  = 351,423 um2
-core area needed                 (663,610 + 351,423) / 0.52 = 1,951,987 um2
-core height                      sqrt(1,951,987 / 1.6) = 1104.5, rounded to
-                                 292 rows of 3.78 = 1103.76 um
-core width                       1.6 x 1103.76 = 1766.02, which is
-                                 3679 sites of 0.48 um = 1765.92 um
-utilization at the floorplan     1,015,033 / 1,949,152 = 52.1%
+core area needed                 (674,743 + 16,134 + 351,423) / 0.52
+                                 = 2,004,423 um2
+core height                      sqrt(2,004,423 / 1.6) = 1119.3, rounded to
+                                 296 rows of 3.78 = 1118.88 um
+core width                       1.6 x 1118.88 = 1790.21, which is
+                                 3730 sites of 0.48 um = 1790.40 um
+utilization at the floorplan     1,026,166 / 2,003,243 = 51.2%, and 52.0%
+                                 with the planned spares
 margins                          1 row (3.78 um) north and south,
                                  1.6 x 3.78 = 6.05, rounded to 13 sites
                                  (6.24 um) west and east
-die                              1778.40 x 1111.32 um (1.6003:1),
-                                 1,976,371 um2
+die                              1802.88 x 1126.44 um (1.6005:1),
+                                 2,030,836 um2
 ===============================  ==============================================
 
-The die must stay within the specification's 2,200,000 um2. On the release
-1.0 netlist, margins of two rows, as at three lanes, gave 2,225,311 um2, so
-the margins were cut to one row, which left only 0.1% in hand. The margins
-stay at one row. The release 1.1 netlist is smaller, and its die has
-223,629 um2 (10.2%) in hand. The core is still fixed by the 52% starting
-utilization, so the die grows and shrinks with the netlist.
+The die must stay within the specification's 2,200,000 um2, which is the only
+bound on the outline among the locked sign-off limits (goal ``die_area_um2``).
+On the release 1.0 netlist, margins of two rows, as at three lanes, gave
+2,225,311 um2, so the margins were cut to one row, which left only 0.1% in
+hand. The margins stay at one row. The core is fixed by the 52% starting
+utilization, so the die grows and shrinks with the netlist. Release 1.1 and
+1.2 had a die of 1778.40 x 1111.32 um (1,976,371 um2). Release 2.0 adds the
+floor logic of release 1.2 (11,133 um2 more cells) and the spares, so its die
+is 2.8% larger and has 169,164 um2 (7.7%) in hand. The plan expected about
+2,015,000 um2 from its smaller spare estimate (section "Spare cells").
 
 The margins are whole rows and whole sites, so the core starts on the cells'
 own grid and the routing tracks (0.48 um in x, 0.42 um in y on Metal1 to
 Metal5) line up with every cell pin without an offset.
 
-Each third of the core is 588.64 um wide. In die coordinates the west third
-runs from x = 6.24 to 594.88 um, the middle third to 1183.52 um and the east
-third to 1772.16 um.
+Each third of the core is 596.80 um wide. In die coordinates the west third
+runs from x = 6.24 to 603.04 um, the middle third to 1199.84 um and the east
+third to 1796.64 um.
 
 Macros
 ------
@@ -100,22 +114,22 @@ the pins.
 =================================================  ======  =======================  ==========
 instance                                           orient  lower-left (um)          pins face
 =================================================  ======  =======================  ==========
-``gen_lane[0].u_mac_lane.u_bank.u_macro``           R90    1324.32, 162.54          east
-``gen_lane[1].u_mac_lane.u_bank.u_macro``           R270   1448.64, 162.54          west
-``gen_lane[2].u_mac_lane.u_bank.u_macro``           R90    1543.20, 162.54          east
-``gen_lane[3].u_mac_lane.u_bank.u_macro``           R270   1667.52, 162.54          west
-``u_decorrelator.u_correlation_bank.u_macro``       R270   518.40, 162.54           west
-``u_decorrelator.u_history1.u_macro``               R0     6.24, 986.58             south
+``gen_lane[0].u_mac_lane.u_bank.u_macro``           R90    1348.80, 170.10          east
+``gen_lane[1].u_mac_lane.u_bank.u_macro``           R270   1473.12, 170.10          west
+``gen_lane[2].u_mac_lane.u_bank.u_macro``           R90    1567.68, 170.10          east
+``gen_lane[3].u_mac_lane.u_bank.u_macro``           R270   1692.00, 170.10          west
+``u_decorrelator.u_correlation_bank.u_macro``       R270   526.56, 170.10           west
+``u_decorrelator.u_history1.u_macro``               R0     6.24, 1001.70            south
 ``u_decorrelator.u_history2.u_macro``               MX     6.24, 3.78               north
 =================================================  ======  =======================  ==========
 
 The tap banks stand upright (64.36 um wide, 784.48 um tall), centred in height
-with about 160 um of core above and below. They are packed from the east edge
+with about 167 um of core above and below. They are packed from the east edge
 of the core: a 40 um strip for the combiner and the output slice, lane 3, a
 60 um channel, lane 2, a 30 um gap, lane 1, a 60 um channel and lane 0.
 Lanes 0 and 1 face each other across their channel, as do lanes 2 and 3, and
 each channel holds both lanes' bank registers. The four banks take 448 um of
-the east third and leave 141 um west of lane 0 for lane arithmetic, which
+the east third and leave 149 um west of lane 0 for lane arithmetic, which
 also spreads into the east half of the middle third.
 
 The placer pulled one of lane 0's read registers to the west of its bank,
@@ -149,14 +163,21 @@ halos already cut out.
 =================================  ======================================  =======
 region                             cells over rows                         use
 =================================  ======================================  =======
-planned, west third                241,620 / 479,476 um2                   50.4%
-planned, middle and east thirds    405,587 / 1,017,656 um2                 39.9%
-placed, west third                 201,740 / 500,251 um2                   40.3%
-placed, middle third               348,367 / 649,717 um2                   53.6%
-placed, east third                 166,125 / 447,761 um2                   37.1%
+planned, west third                252,066 / 497,506 um2                   50.7%
+planned, middle and east thirds    406,275 / 1,053,223 um2                 38.6%
+placed, west third                 214,591 / 497,506 um2                   43.1%
+placed, middle third               367,634 / 667,748 um2                   55.1%
+placed, east third                 159,720 / 421,570 um2                   37.9%
 =================================  ======================================  =======
 
-Every region stays under the 62% that the placement check allows.
+Every region stays under the 62% that the placement check allows. The placed
+figures include the spare cells.
+
+.. image:: placement.png
+   :alt: Placed layout
+
+The placed release 2.0 layout (``make place-picture``), with the SRAMs
+hatched.
 
 Pins
 ----
@@ -168,30 +189,32 @@ its own, which placement inserts.
 ============================================  =====  ===================================================
 ports                                         edge   position
 ============================================  =====  ===================================================
-``core_clk``                                  west   middle of the core height (y = 555.66 um)
+``core_clk``                                  west   middle of the core height (y = 563.22 um)
 ``core_rst_n``, ``scan_en``, ``test_mode``    west   within 8 um of ``core_clk``
 ``s_axis_*``                                  west   within 150 um of the middle, placed for wire length
 ``scan_in[i]``, ``scan_out[i]``               west   spread between the history banks, chain 0 southmost
 ``m_axis_*``                                  east   within 150 um of the middle
-``tx_bus_in[127:0]``                          north  middle third, bit 0 west, pitch 4.44 um
-``tx_clk``                                    north  between bits 63 and 64 (x = 889.44 um)
+``tx_bus_in[127:0]``                          north  middle third, bit 0 west, pitch 4.51 um
+``tx_clk``                                    north  between bits 63 and 64 (x = 901.44 um)
 ``scan_tx_in``, ``tx_rst_n``                  north  just west of bit 0
-``tx_bus_out[127:0]``                         south  middle third, bit 0 west, pitch 4.44 um
+``tx_bus_out[127:0]``                         south  middle third, bit 0 west, pitch 4.51 um
 ``scan_tx_out``                               south  just west of bit 0
 ============================================  =====  ===================================================
 
 The bus pitch is the middle third less 10 um at each end, over 128 bits:
-(588.64 - 20) / 128 = 4.44 um. The pins are then snapped to the Metal4
-tracks, so they stand 4.32 um apart with every fourth gap 4.80 um.
+(596.80 - 20) / 128 = 4.51 um. The pins are then snapped to the Metal4
+tracks, so they stand 4.32 or 4.80 um apart (78 and 49 of the 127 gaps).
+Pins keep their edges and their order from one outline to the next, and
+their positions move with the outline (integration notes, "Release 2.0").
 
 Bus bands
 ---------
 
 A bus stage does not fit in a row: 128 scan flops need 2,150 um of row
-against a 589 um third. Each stage is fenced into a band of 8 rows (30.24 um)
+against a 597 um third. Each stage is fenced into a band of 8 rows (30.24 um)
 across the middle third, stage 1 under the north pins and stage 2 above the
-south pins. A band holds 588.64 x 30.24 = 17,800 um2 of rows for
-128 x 63.5 = 8,129 um2 of flops, 46% full, which leaves room for the hold
+south pins. A band holds 596.80 x 30.24 = 18,047 um2 of rows for
+128 x 63.5 = 8,129 um2 of flops, 45% full, which leaves room for the hold
 buffers that the bus inputs need. The fences are exclusive, so no other
 cell takes their rows. The pins are in bit order and the placer puts each flop
 under its own pin, so the bit order is kept without a fence a bit.
@@ -209,7 +232,7 @@ part                            design
 rails                           Metal1, 0.44 um, on every row
 core straps, TopMetal1          VDD and VSS pairs of 3.2 um straps 2 um apart, spread
                                 evenly at about 80.64 um in every column free of tap banks
-                                (84.36 um in the west column, 81.06 um in the middle one),
+                                (85.72 um in the west column, 82.88 um in the middle one),
                                 and one pair in every channel and gap
 core straps, Metal5             2 um, across the whole core, VSS and VDD in turn every
                                 9 rows (34.02 um), each midway between two rails and joined
@@ -250,21 +273,20 @@ wide wires. A shape of the strap's own net may overlap it instead. Over an
 upright bank a strap thus runs unbroken above the bank, whose blockages stop
 at Metal4, and lies over one of the bank's supply stripes of its own net. A
 second pass of the grid generator over the wires in place then adds the
-Metal5 to TopMetal1 vias. In signoff-04 the stage drew 33 straps, 12 of them
-moved off their nominal row. On the release 1.0 outline (pnr-10) the
-placement check found all 1,003 crossings with a TopMetal1 strap joined, a
-via on each of the 1,364 rail pieces, and the same 1,368 rows before and
-after the grid.
+Metal5 to TopMetal1 vias. On the release 2.0 layout the stage drew 33
+straps, 13 of them moved off their nominal row, and the placement check
+found all 872 crossings with a TopMetal1 strap joined, a via on each of the
+1,352 rail pieces, and the same 1,356 rows before and after the grid.
 
 The static drop is small at this size. The Metal1 rails (0.135 ohm/sq, so
-0.31 ohm/um at 0.44 um) are fed from both ends of spans of at most 84.4 um.
-Sign-off measured 71.6 mW on the workload, which is 60 mA over about
-211,000 um of VDD rail (half of the 1,597,729 um2 of placeable rows over
-3.78 um), or 0.28 uA a micron. The rail drop is then
-0.28e-6 x 0.31 x 84.4^2 / 8 = 0.08 mV. A TopMetal1 strap (0.021 ohm/sq, so
+0.31 ohm/um at 0.44 um) are fed from both ends of spans of at most 85.7 um.
+Sign-off measured 71.6 mW on the workload at release 1.1, which is 60 mA over
+about 210,000 um of VDD rail (half of the 1,586,824 um2 of placeable rows of
+release 2.0 over 3.78 um), or 0.29 uA a micron. The rail drop is then
+0.29e-6 x 0.31 x 85.7^2 / 8 = 0.08 mV. A TopMetal1 strap (0.021 ohm/sq, so
 0.0066 ohm/um) fed only at the north and south ends carries a nineteenth of
-the current, one share for each of the 19 pairs, which is about 3.1 mA over
-1104 um, and drops 2.84e-6 x 0.0066 x 1104^2 / 8 = 2.9 mV, against 36 mV for
+the current, one share for each of the 19 pairs, which is about 3.2 mA over
+1119 um, and drops 2.82e-6 x 0.0066 x 1119^2 / 8 = 2.9 mV, against 36 mV for
 3% at 1.2 V.
 
 Sign-off measures the drop with the supplies fed only where the chip's
@@ -272,10 +294,12 @@ TopMetal2 mesh crosses our straps. The chip runs VDD and VSS straps every
 100 um, the pairs 50 um apart, so ``flow/feed_points.py`` (``make
 feed-points``) places a VDD feed every 100 um along each VDD strap from
 y = 50 um and a VSS feed every 100 um along each VSS strap from y = 100 um.
-On the release 1.1 outline that gives 319 VDD and 264 VSS points. The
-points follow the straps, so they are derived again whenever the floorplan
-moves a strap, and the sign-off configuration must take the table for the
-final layout. On the release 1.0 outline, sign-off in pnr-09 found:
+On the release 2.0 outline that gives 319 VDD and 264 VSS points, as on
+release 1.1's, at new x positions. The points follow the straps, so they
+are derived again whenever the floorplan moves a strap, and the sign-off
+configuration must take the table for the final layout. Its ``[power]``
+table now holds the points of the release 2.0 layout. On the release 1.0
+outline, sign-off in pnr-09 found:
 
 =================  ===================  ===================
 net                Metal5 straps        without them
@@ -286,10 +310,12 @@ VSS                1.87 mV (0.156%)     1.85 mV (0.154%)
 
 The drop sat in the rails and vias near the north edge, between two
 TopMetal1 straps. The Metal5 straps run along the rails and shorten none of
-them, so they left the drop where it was. In signoff-04 the worst drop is
-1.34 mV (0.112%) on VSS, at the first delay buffer of the register tree
-beside the clock pin on the west edge, and 1.22 mV (0.101%) on VDD, at the
-third buffer of the same chain.
+them, so they left the drop where it was. In signoff-04 (release 1.1) the
+worst drop was 1.34 mV (0.112%) on VSS, at the first delay buffer of the
+register tree beside the clock pin on the west edge, and 1.22 mV (0.101%) on
+VDD, at the third buffer of the same chain. The drop of the release 2.0
+layout (flow run of 2026-12-23) has not been measured yet, and comes from
+sign-off's ``ir`` check.
 
 Clock plan
 ----------
@@ -306,7 +332,7 @@ clock-to-output is about 0.34 ns. Their clock pins therefore come off the
 register tree before it is built and hang on a branch of their own: a trunk
 of ``sg13g2_buf_16`` repeaters every 500 um east from the clock pin along the
 middle of the core, and one ``sg13g2_buf_8`` beside each SRAM clock pin, fed
-from the nearest repeater to its west. The far tap banks lie about 1,670 um
+from the nearest repeater to its west. The far tap banks lie about 1,700 um
 from the clock pin, and when the branch was planned (pnr-06) even this direct
 path reached them only about 0.5 ns before the balanced registers. Six
 ``sg13g2_buf_2`` in series at the root of the register tree make up the rest.
@@ -319,39 +345,161 @@ are marked dont-touch, so that repair leaves them alone.
 runs down the middle third to the two bands. ``scan_en`` gets its own buffer
 tree from placement repair, behind its port buffer.
 
-The routed figures of signoff-04, from the flow's own extraction, one timer
-session a corner (the project's clock report, ``make check-clocks``):
+The routed figures of the release 2.0 layout, from the flow's own
+extraction, one timer session a corner (the project's clock report, ``make
+check-clocks``), over the 5,035 core flops and the 258 transmit flops:
 
 ====================================  ===========  ===========
 figure                                slow         fast
 ====================================  ===========  ===========
-``core_clk`` latency at the flops     2.167 to     0.935 to
-                                      2.409 ns     1.019 ns
-``core_clk`` skew                     0.241 ns     0.084 ns
-``tx_clk`` mean latency / skew        0.725 /      0.324 /
-                                      0.019 ns     0.009 ns
-SRAM clock advance, least             1.237 ns     0.495 ns
+``core_clk`` latency at the flops     2.098 to     0.917 to
+                                      2.259 ns     0.987 ns
+``core_clk`` skew                     0.161 ns     0.070 ns
+``tx_clk`` mean latency / skew        0.656 /      0.304 /
+                                      0.017 ns     0.007 ns
+SRAM clock advance, least             1.117 ns     0.466 ns
 (tap banks of lanes 2 and 3)
-SRAM clock advance, west SRAMs        1.54 to      0.64 to
-                                      1.67 ns      0.70 ns
-SRAM hold slack, least                +0.637 ns    +0.237 ns
+SRAM clock advance, west SRAMs        1.42 to      0.62 to
+                                      1.56 ns      0.67 ns
+SRAM hold slack, least                +0.545 ns    +0.228 ns
+(tap bank of lane 2)
 ====================================  ===========  ===========
 
 The advance is the flops' mean early arrival less the SRAM pin's late
-arrival, so OCV is counted. It meets the planned 0.85 ns with about 390 ps
+arrival, so OCV is counted. It meets the planned 0.85 ns with about 267 ps
 to spare on the two banks that hang from the last repeater (lanes 2 and 3).
-The remaining hold misses were mended with ``sg13g2_buf_2``: 300 hold buffers
-of 2,722 um2 in the routed block (``make check-hold``), 0.37% of the cell area
-against the 8% budget, 297 of them at input ports, 3 between registers and
-none at SRAM inputs.
+The remaining hold misses were mended with ``sg13g2_buf_2`` and a few
+``sg13g2_buf_4``: 464 hold buffers of 4,269 um2 in the routed block (``make
+check-hold``), 0.56% of the cell area against the 8% budget, 378 of them at
+input ports, 63 at SRAM inputs and 23 between registers. The clock trees hold
+16,286 um2 of buffers.
+
+Spare cells
+-----------
+
+A later fix in the metal layers alone needs gates that are already placed
+near the logic it changes. The spare stage places groups of spare cells
+after global placement, so that legalization moves the logic round them and
+the spare flops join the scan chains by location like any other flop. Every
+group holds the same cells:
+
+=====================================================  =====  =========================================
+cell                                                   count  use
+=====================================================  =====  =========================================
+``sg13g2_and2_1``                                      8      one bit each of a register clear
+``sg13g2_nand2_1``, ``sg13g2_nor2_1``,                 1      small decodes
+``sg13g2_or2_1``, ``sg13g2_xor2_1``,                   each
+``sg13g2_mux2_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``
+``sg13g2_inv_2``                                       2
+``sg13g2_buf_2``                                       1
+``sg13g2_sdfrbp_1``                                    1      spare flop, a new register
+``sg13g2_tielo``                                       5      the 37 low inputs, at most 8 on a tie
+``sg13g2_tiehi``                                       1      the flop's ``RESET_B``
+group                                                  25     283.0 um2
+=====================================================  =====  =========================================
+
+No tie drives more than 8 inputs, the fanout limit of the kit's Liberty. The
+cells are named ``spare_gNN_<kind>``, with ``_k`` where a group has several
+of a kind (``spare_g07_and2_3``, ``spare_g07_flop``, ``spare_g07_tielo_2``,
+``spare_g07_tiehi``), and the tie nets ``spare_gNN_low_k`` and
+``spare_gNN_high``, so that the checks and a later fix find them by name.
+The eight AND gates come from the case that the groups are sized for, the
+clear of the 16-bit ``PENALTY_FLOOR`` on a command write, which needs one AND
+per bit and one or two gates for the clear (integration notes, "Spare
+cells").
+
+Every gate input is on one of its group's tie-low nets and every gate output
+is open. Gates, ties and tie nets are dont-touch. Gates and ties are placed
+FIRM on legal sites round the group's planned point, widest first, in rows
+of 26 um, so the group keeps its place through legalization and repair. The
+flop is left PLACED and free, because a spare flop with a tied clock is an
+unclocked register to the timer and fails timing in both modes, and a
+dont-touch flop stops the tree builder. Its ``CLK`` is on ``core_clk`` and
+takes a leaf of the tree, ``SCE`` is on ``scan_en``, ``D`` on the group's
+tie-low and ``RESET_B`` on its tie-high. It is not dont-touch, and the
+normal stitching puts it in the core chain of its band (section "Scan").
+
+Reach
+~~~~~
+
+Distances are taken as x plus y, since wires run that way, from the centre
+of the bounding box of a group's gates. The planner (``flow/spare_plan.py``)
+works inside both rules, because legalization and repair still move the
+registers and the row rule is checked on samples:
+
+==============================================  ======  =========  ====================================
+rule                                            reach   planned    reason for the margin
+==============================================  ======  =========  ====================================
+two groups near every configuration register    100 um  88 um      registers move later, and a group's
+(the 127 flops of ``u_config_regs``)                               AND gates stand up to about 13 um
+                                                                   from its centre
+one group near every point of every row, bus    200 um  195 um     the check samples the rows at 5 um
+bands included
+==============================================  ======  =========  ====================================
+
+The planner takes the configuration registers first. Greedy picks on a
+5 um grid of sites, each taking the site that meets the most open demand,
+give 10 groups. For the rows, diamonds of radius r tile the plane from
+centres r apart in x and y with x + y on a 2r grid. Of 18 shifts of that
+lattice the planner keeps the one that needs the fewest groups: each lattice
+point takes the nearest site (on a row piece at least 26 um long, outside
+the bus-band fences), greedy picks close what the macros and edges leave
+open, and groups that the others make redundant are dropped.
+
+For the rows alone, a lattice of radius r over a W x H core needs about
+W H / (2 r^2) groups for the interior, (W + H) / r more for the part
+diamonds along the edges, and one for the corner. At r = 200 um,
+W = 1790.40 um and H = 1118.88 um that is 25.04 + 14.55 + 1 = 40.6. The
+planner, at 195 um and with the macros and edges, found 43 to 47 groups for
+the rows alone. The double reach over the configuration registers, which
+global placement spreads over about 280 by 250 um, adds about 10, so the
+release 2.0 layout has 57 groups: 1,425 cells and 16,134 um2, 2.1% of the
+routed standard-cell area of 756,438 um2.
+
+This is more than the plan's estimate of about 40 groups and 1.5% of the
+area, which left out the edges and the double cover of the configuration
+registers. The area goal of 758,000 um2 for the routed standard cells is
+still met, with 1,562 um2 to spare.
+
+===============================================  ===========  ================  ================
+figure                                           spare stage  placement check   spare report
+                                                              (``3_place``)     (``6_final``)
+===============================================  ===========  ================  ================
+configuration register to its second group,      90.2 um      91.2 um           91.7 um
+worst (rule 100 um)
+spare AND2 within 100 um of a configuration                   16                16
+register, fewest (rule 16)
+row point to the nearest group, worst            196.6 um     196.5 um          196.5 um
+(rule 200 um)                                    (5 um        (10 um            (10 um
+                                                 samples)     samples)          samples)
+===============================================  ===========  ================  ================
+
+The spare stage checks the reach of the groups as placed and stops when
+either rule fails. ``make check-place``, which CI runs, holds every group to
+its cell list, its ties and their fanout, its gate inputs and outputs, the
+flop's connections and chain, and both rules, and it counts the spare AND
+gates round each configuration register. Its self test, part of every run,
+takes every spare out of the placed layout and must then fail, as it did on
+a trial layout of 58 groups. ``make check-spares`` (checks document,
+"Spare cells") reports the same on the routed layout, and the hand-off views
+carry the list of every spare cell (integration notes, "Spare cells").
+
+.. image:: spares.png
+   :alt: Spare groups over the placed layout
+
+The spare groups over the placed layout (``make spares-picture``): gates in
+red, spare flops in yellow, configuration registers in green, each group's
+200 um diamond in dark red and the SRAMs in blue.
 
 Scan
 ----
 
 Every flop is a scan flop and every clock gate takes ``scan_en`` on its test
-input. Once global placement has given the flops their places, they are
-stitched by location into eight core chains on ``core_clk`` and one transmit
-chain on ``tx_clk``, since the library has no lockup latch. Stitched before
+input. Once global placement has given the flops their places and the spare
+stage has placed the spare flops, they are stitched by location into eight
+core chains on ``core_clk`` and one transmit chain on ``tx_clk``, since the
+library has no lockup latch. Every chain keeps one clock. Stitched before
 placement, the chain nets pulled flops towards their chain neighbours and away
 from their logic (one lane's operand register landed 730 um from its
 multiplier), so the stitch comes after it. The core flops are sorted by height
@@ -367,73 +515,96 @@ stage drives nothing new. The scan outputs are tied low in the RTL, and the
 stitch moves each onto the last flop of its chain. The chain list is written to
 ``build/pnr/scan_chains.txt``.
 
-=====================  ======  ======================================
-chain                  flops   clock
-=====================  ======  ======================================
-``scan_in[0..7]``      615     ``core_clk``, 4,920 flops in all
-``scan_tx_in``         258     ``tx_clk``, both bus stages and the
-                               transmit reset synchronizer
-=====================  ======  ======================================
+=====================  ==========  ======================================
+chain                  flops       clock
+=====================  ==========  ======================================
+``scan_in[0..7]``      629 or 630  ``core_clk``, 5,035 flops in all, the
+                                   57 spare flops among them (630 in
+                                   chains 1, 3 and 6)
+``scan_tx_in``         258         ``tx_clk``, both bus stages and the
+                                   transmit reset synchronizer
+=====================  ==========  ======================================
 
 Placement, routing and finish
 -----------------------------
 
-The design is placed timing-driven, stitched, given its port buffers, then
-repaired for slew, capacitance and fanout, and legalized. The repair holds
-every net to a 0.5 ns transition, well under the library's own limit, so
-that no one-drive gate is left pulling a long wire between a lane's adder
-and its bank registers (pnr-11). Placed timing is
-read at the slow corner with ideal clocks. From the clock tree on, every
-stage loads the slow and the fast corner, so setup is repaired at the slow
-corner to a margin of 0.25 ns and hold at both to 0.05 ns. The setup margin
-covers the 0.07 to 0.16 ns by which sign-off read the routed release 1.0
-block below the flow, and lets repair size the weak gates on the lanes' long
-tap write-back wires (pnr-10). Global routing uses
-Metal2 to Metal5 with capacity cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15
-above, and a route that overflows stops the stage. The gaps are filled with
-plain fill cells before detailed routing. Decap cells are barred, because
-they break the Metal1 spacing rule M1.b, and the router would otherwise use
-them to refill gaps it opens for antenna diodes.
+The design is placed timing-driven, given its spare groups, stitched, given
+its port buffers, then repaired for slew, capacitance and fanout, and
+legalized. The repair holds every net to a 0.5 ns transition, well under the
+library's own limit, so that no one-drive gate is left pulling a long wire
+between a lane's adder and its bank registers (pnr-11). Placed timing is
+read at the slow corner with ideal clocks. Global routing uses Metal2 to
+Metal5 with capacity cut by 0.65 on Metal2, 0.5 on Metal3 and 0.15 above,
+and a route that overflows stops the stage. The gaps are filled with plain
+fill cells before detailed routing. Decap cells are barred, because they
+break the Metal1 spacing rule M1.b, and the router would otherwise use them
+to refill gaps it opens for antenna diodes.
+
+From the clock tree on, every stage loads the slow and the fast corner,
+setup is repaired at the slow corner to a margin of 0.15 ns and hold at both
+corners to 0.05 ns. Release 1.1 repaired setup to 0.25 ns, because sign-off
+had read the routed release 1.0 block 0.07 to 0.16 ns below the flow, and a
+repair to 0.05 ns had left weak gates driving 50 to 115 fF on the lanes'
+tap write-back wires (pnr-10). The slew limit of placement repair now keeps
+those gates strong. With the spares inside the area goal, a margin of
+0.25 ns cost 5,000 um2 of repair buffers for a routed slack of +0.54 ns,
+where 0.15 ns gives +0.50 ns, which still leaves room for sign-off to read
+the block 0.16 ns lower.
+
+Timing-driven global placement buffers long nets for ideal clocks, about
+4,400 buffers and 38,000 um2 on this layout. Setup repair on the built tree
+took most of them out again on some placements and not on others, which
+swung the routed area by 6,000 um2. The clock tree stage therefore takes out
+every placement buffer (the ``rebuffer`` cells that are not dont-touch,
+4,364 here) before its setup repair, which then buffers what the propagated
+clocks need.
+
+A repair can also take out an input port's buffer and hang logic on the port
+itself. On a trial layout setup repair after the tree put the reset
+synchronizer's first stage on ``core_rst_n``, and sign-off's port-buffer
+check failed. Every repair in the clock tree, routing and ECO stages is
+therefore followed by ``mend_port_buffers`` (``settings.tcl``), which gives
+each input port a buffer of its own again and stops the stage if an output
+port has lost its buffer. On this layout it gave two input ports their
+buffer back after the clock tree repair and none after routing.
 
 ===============================  ===============  ===============  ===============
-figure                           placement        clock tree       routed (sign-off)
+figure                           placement        clock tree       routed
 ===============================  ===============  ===============  ===============
-``core_clk`` setup WNS / TNS     +0.146 / 0 ns    +0.523 / 0 ns    +0.488 / 0 ns
-``tx_clk`` setup WNS             +2.857 ns        +2.665 ns        +2.680 ns
-hold WNS                         ideal clocks     +0.056 ns        +0.034 ns
-standard cells                   716,231 um2      728,119 um2      728,844 um2
-global route                     100 gcell edges  not routed       95 gcell edges
+``core_clk`` setup WNS / TNS     +0.084 / 0 ns    +0.456 / 0 ns    +0.499 / 0 ns
+``tx_clk`` setup WNS             +2.856 ns        +2.632 ns        +2.656 ns
+hold WNS, ``core_clk`` /         ideal clocks     +0.053 /         +0.082 /
+``tx_clk``                                        +0.059 ns        +0.077 ns
+standard cells                   741,944 um2      755,219 um2      756,438 um2
+global route                     83 gcell edges   not routed       89 gcell edges
                                  over the                          over the
                                  derated                           derated
                                  capacity                          capacity
 detailed route                   not routed       not routed       0 violations
 ===============================  ===============  ===============  ===============
 
-The routed column is sign-off's timing run in signoff-04 on ``6_final.def``
-with its own extraction. Placement meets setup with ideal clocks, and its
-tightest path runs from the delay line's ``update_sample`` to the update
-product's ``rounded_real``. Once the block is routed, the worst paths run
-through the decorrelator's penalty multiplier into its ``shared`` register,
-in the flow's own timing (+0.536 ns) as in sign-off, which reads the block
-0.048 ns lower, well inside the setup margin. Sign-off's worst path starts at
-the decorrelator's ``symbol_select`` and is plain logic depth, with no slow
-transition on it. The slowest transition that sign-off finds anywhere is
-2.42 ns, against the library's 2.51 ns, on lane 3's tap write-back. An
-``sg13g2_xor2_1`` west of lane 0's bank drives an ``sg13g2_o21ai_1`` in the
-east strip about 500 um away. That is well over the 0.5 ns that placement
-repair holds nets to, but the gate feeds only two of lane 3's ``bank_data``
-flops, whose worst setup slack is still +0.965 ns. The worst hold path
-runs from the stream input ``s_axis_tuser[0]`` into the input slice. No gcell
-edge overflows the real capacity, and the tightest spot, at 105% of what
-detailed routing can fill, lies in the lane arithmetic at the east edge of
-the middle third, about 145 um west of lane 0's bank and 100 um above the
-middle of the core.
+The routed column is the flow's own timing of the release 2.0 layout (flow
+run of 2026-12-23) on ``6_final``, with the flow's extraction. The standard
+cells include the 16,134 um2 of spares, and the routed figure is within the
+goal of 758,000 um2. Placement meets setup with ideal clocks, and its
+tightest path runs from the decorrelator's ``symbol_select`` into the penalty
+multiplier's ``imag_part`` register. Once the block is routed, the worst
+setup path runs from lane 0's ``tap_operand`` into its ``product_k2``
+register. The worst hold paths run from ``tx_bus_in`` into the first bus
+stage and, on ``core_clk``, from a rounded correlation sum of the
+decorrelator to ``scan_out[3]``.
+
+.. image:: layout.png
+   :alt: Routed layout
+
+The routed release 2.0 layout (``make layout-picture``).
 
 Every stage fails on a warning while the constraints are read, such as a name
 that matches nothing. The floorplan fails on a macro off the grid, outside the
 core or on another macro, or on a lane count it was not drawn for. The grid
 stage fails on a supply pin without a net, a grid that is not connected, a
-Metal5 strap with no clear line or a row lost to the grid, the
+Metal5 strap with no clear line or a row lost to the grid, the spare stage
+on a group it cannot place or a reach rule that the placed groups miss, the
 placement on an illegal placement, a supply pin left open by repair or an
 unconstrained endpoint, the routing on global overflow, and the finish on an
 antenna violation. The endpoints reached only from the reset inputs, which a
@@ -446,8 +617,9 @@ ECO
 
 ``6_final`` is the hand-off. The ECO stage reads it with the parasitics of
 the last sign-off timing run (``build/signoff_timing/parasitics``), repairs
-setup and hold only where they fail, legalizes the new cells with every other
-cell locked, routes the touched nets and fills again. Its output
+setup and hold only where they fail, gives the input ports their buffers
+back, legalizes the new cells with every other cell locked, routes the
+touched nets and fills again. Its output
 ``7_eco`` then takes the place of ``6_final``. On the three-lane layout of
 pnr-07 it found setup and hold met (+0.650 and +0.059 ns with sign-off's
 parasitics) and changed nothing. It has not been run at four lanes.

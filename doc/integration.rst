@@ -11,52 +11,66 @@ needs to place, feed, clock, test and time the block. The ports and registers
 are described in the interface document, the floorplan and clock tree in the
 floorplan document.
 
-Layout figures on this page come from signoff-04, the whole sign-off run on
-a clean checkout of the release 1.1 commit 719eafb, and from the views and
-project checks of the same build.
+Layout figures on this page come from the release 2.0 layout (flow run of
+2026-12-23) and from the project's checks of the same build. Release 1.1's
+figures, where they are still given, come from signoff-04, the whole sign-off
+run on a clean checkout of the release 1.1 commit 719eafb.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 is release 1.1's routed block with a functional ECO, so the
-outline, every pin and its order, the supply straps and their feed points,
-the placement of release 1.1's cells and the clock tree are those below. The
-ECO adds the register ``PENALTY_FLOOR`` (0x0C, reset 0) and the logic that
-applies it, in 836 new cells placed in free sites, and removes 197 gates that
-no longer drive anything. Its views are written from the ECO's layout to
-``build/eco1/views`` (``make eco-views``) and are read back by the same
-checks as release 1.1's. The chip must take them in place of release 1.1's,
-since the netlist, the timing models and the GDS differ.
+Release 2.0 has release 1.2's penalty floor in its RTL and adds 57 groups of
+spare cells for later fixes in the metal layers (section "Spare cells"). Release
+1.2 made the floor as an ECO on release 1.1's routed block. Release 2.0 is laid
+out anew, so the chip must take its abstract, netlists, timing models,
+parasitics and GDS in place of release 1.2's. The register map and the firmware
+rule are release 1.2's: ``PENALTY_FLOOR`` (0x0C, reset 0) is written as 265
+once ``STATUS`` shows both outputs in DD after a window end, as 0 once it
+shows either in CMA, and as 0 ahead of every ``RESTART``. At 0, the reset
+value, the block behaves as release 1.1.
 
-The firmware must write ``PENALTY_FLOOR`` as 265 once ``STATUS`` shows both
-outputs in DD after a window end, as 0 once it shows either in CMA, and as 0
-ahead of every ``RESTART``. At 0, the reset value, the block behaves as
-release 1.1.
+The outline is derived again from the new netlist and the planned spares at
+52% starting utilization, so the block grows from 1778.40 x 1111.32 um to
+1802.88 x 1126.44 um. The pins keep their edges, layers and order, and the
+SRAMs keep their arrangement and orientation. The positions move with the
+outline (pin positions in block coordinates, from the routed DEF):
 
-The 58 new flops joined the core chains of their bands, so three core chains
-are longer than the others:
+==================================  =====  ===========================  ===========================
+pins                                edge   release 1.2                  release 2.0
+==================================  =====  ===========================  ===========================
+``core_clk``                        west   y = 555.66                   y = 563.22
+``core_rst_n``, ``scan_en``,        west   y = 559.86, 551.46, 547.68   y = 567.42, 559.02, 555.24
+``test_mode``
+``s_axis_*``                        west   y = 446.88 to 705.18         y = 562.38 to 711.48
+``scan_in[0]`` to ``scan_in[7]``    west   y = 183.96 to 931.56         y = 184.80 to 945.42
+``scan_out[0]`` to ``scan_out[7]``  west   y = 179.76 to 927.36         y = 181.02 to 941.64
+``m_axis_*``                        east   x = 1778.04,                 x = 1802.52,
+                                           y = 406.98 to 514.08         y = 413.28 to 566.58
+``tx_bus_in[0]`` to ``[127]``       north  x = 607.20 to 1171.20,       x = 615.36 to 1187.52,
+                                           y = 1110.96                  y = 1126.08
+``tx_clk``                          north  x = 889.44                   x = 901.44
+``tx_rst_n``, ``scan_tx_in``        north  x = 600.00, 602.88           x = 608.16, 611.04
+``tx_bus_out[0]`` to ``[127]``      south  x = 607.20 to 1171.20,       x = 615.36 to 1187.52,
+                                           y = 0.36                     y = 0.36
+``scan_tx_out``                     south  x = 602.88                   x = 611.04
+==================================  =====  ===========================  ===========================
 
-============  ================  =================  ============  ==============================================
-chain         scan input        scan output        clock         flops
-============  ================  =================  ============  ==============================================
-core 0, 1     ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  615
-core 2        ``scan_in[2]``    ``scan_out[2]``    ``core_clk``  618
-core 3        ``scan_in[3]``    ``scan_out[3]``    ``core_clk``  626
-core 4        ``scan_in[4]``    ``scan_out[4]``    ``core_clk``  659
-core 5 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  615
-transmit      ``scan_tx_in``    ``scan_tx_out``    ``tx_clk``    258
-============  ================  =================  ============  ==============================================
-
-The figures in the rest of this page are release 1.1's. Those of release
-1.2 that differ (timing, power, drop, hold buffers, clock figures) are in the
-run record signoff-05.
+The stream pins are placed for wire length within 150 um of the middle of
+their edge, so their order within the bus changes from one layout to the
+next. The bus bits keep bit 0 at the west end on both edges, each
+``tx_bus_out`` bit straight below the same bit of ``tx_bus_in``, at a pitch
+that grows from 4.44 to 4.51 um with the middle third. The tap banks move
+24.48 um east and 7.56 um north, the correlation bank 8.16 um east and
+7.56 um north, and the north-west history bank 15.12 um north with the edge,
+while the south-west one stays (floorplan document, "Macros"). The supply
+straps follow the new columns, so the feed points are new as well (section
+"Power").
 
 Placement and pins
 ------------------
 
-The block is a rectangle of 1.6:1 along west-east,
-1778.40 x 1111.32 um. It is placed
-unrotated. A mirror about the north-south axis is possible only if the
+The block is a rectangle of 1.6:1 along west-east, 1802.88 x 1126.44 um. It is
+placed unrotated. A mirror about the north-south axis is possible only if the
 framer and the modulator mirror their bus order with it.
 
 Every signal pin is a Metal3 shape on the west and east edges or a Metal4
@@ -81,12 +95,11 @@ east   Metal3  ``m_axis_*``                                around the middle of 
 =====  ======  ==========================================  ==============================================  ======================
 
 The bus takes the middle third less 10 um at each end, so its pitch is a third
-of the core width less 20 um over 128 bits, (588.64 - 20) / 128 = 4.44 um.
-Snapped to the routing grid, the pins stand 4.32 um apart, with every fourth
-gap 4.80 um. Both bus edges keep
-bit 0 at the west end, which is the framer's and the modulator's own order, so
-the bus needs no crossing in the chip's routing. The exact place of every pin
-is in the abstract.
+of the core width less 20 um over 128 bits, (596.80 - 20) / 128 = 4.51 um.
+Snapped to the routing grid, the pins stand 4.32 or 4.80 um apart. Both bus
+edges keep bit 0 at the west end, which is the framer's and the modulator's
+own order, so the bus needs no crossing in the chip's routing. The exact place
+of every pin is in the abstract.
 
 Every pin carries its antenna figures in the abstract (gate area on inputs,
 diffusion area on outputs, and the partial metal area inside the block), so
@@ -114,7 +127,7 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are TopMetal1 straps running north-south across the whole
-core: 19 pairs of 3.2 um straps, 81 to 84 um apart where no SRAM is in the
+core: 19 pairs of 3.2 um straps, 83 to 86 um apart where no SRAM is in the
 way, plus one 6 um strap over each supply window of every upright SRAM. The
 abstract check counts all 53 of them as pins, 29 on ``VDD`` and 24 on
 ``VSS``.
@@ -127,7 +140,8 @@ at y = 100, 200, 300 um and on. The block's drop was measured with the supply
 fed only at these crossings, so the chip must provide this mesh or a finer
 one. The feed points are derived from the routed DEF by
 ``flow/feed_points.py`` (``make feed-points``), which gives
-319 feed points on VDD and 264 on VSS.
+319 feed points on VDD and 264 on VSS, as at release 1.1 but at the new x
+positions of the straps.
 
 The specification allows 3% static drop per rail. The chip's and the block's
 drops add, so the 3% is shared between them:
@@ -135,9 +149,11 @@ drops add, so the 3% is shared between them:
 =========================================  ====================================================================
 figure                                     value
 =========================================  ====================================================================
-power on the workload, typical corner      71.6 mW
-worst static drop in the block             0.112% (1.34 mV) on VSS, 0.101% (1.22 mV) on VDD
-left to the chip's grid                    2.9%, 3% less the block's drop
+power on the workload, typical corner      not yet measured on the release 2.0 layout (flow run of
+                                           2026-12-23), 72.4 mW at release 1.2
+worst static drop in the block             not yet measured on the release 2.0 layout (flow run of
+                                           2026-12-23), 0.117% (1.40 mV) at release 1.2
+left to the chip's grid                    3% less the block's drop, 2.9% at release 1.2
 =========================================  ====================================================================
 
 Current density is not judged at block level, and the drop was taken with an
@@ -165,23 +181,30 @@ The port budgets (receive inputs 2.9 ns, stream outputs 3.2 ns, bus input
 arrival at the block's registers, which lies the block's insertion delay
 after its clock pin. The chip must deliver the clock to the block pin early
 by that delay, so that the block's registers see the same edge as the chip's
-registers they talk to. Any difference comes out of the port budgets. The
-registers at the ports lie within 0.063 ns of the mean at every corner.
+registers they talk to. Any difference comes out of the port budgets. At
+release 1.1 the registers at the ports lay within 0.063 ns of the mean at
+every corner.
 
 ====================================  =========  =========  =========  ===============================================
 figure                                slow       typical    fast       from
 ====================================  =========  =========  =========  ===============================================
-``core_clk`` insertion delay, pin     2.203 ns   1.368 ns   0.903 ns   the comment of ``grundy_xpic_CORNER.lib``
-to mean register arrival
-``tx_clk`` insertion delay            0.666 ns   0.434 ns   0.305 ns   the comment of ``grundy_xpic_CORNER.lib``
-``core_clk`` skew at the flops        0.241 ns              0.084 ns   ``build/checks/clock_report.rpt``
-                                                                       (``make check-clocks``)
-``tx_clk`` skew at the flops          0.019 ns              0.009 ns   ``build/checks/clock_report.rpt``
+``core_clk`` insertion delay, pin     2.180 ns              0.954 ns   ``build/checks/clock_report.rpt``
+to mean register arrival                                               (``make check-clocks``), mean arrival
+``tx_clk`` insertion delay            0.656 ns              0.304 ns   ``build/checks/clock_report.rpt``, mean arrival
+``core_clk`` skew at the flops        0.161 ns              0.070 ns   ``build/checks/clock_report.rpt``
+``tx_clk`` skew at the flops          0.017 ns              0.007 ns   ``build/checks/clock_report.rpt``
 ====================================  =========  =========  =========  ===============================================
 
-For example, with the core insertion delay of 2.203 ns at the slow corner,
+The clock report gives the slow and fast corners from the flow's
+extraction. The comment of each ``grundy_xpic_CORNER.lib`` states the
+insertion delay that the budgets count from, at all three corners, once
+``make views`` has written the models of the release 2.0 layout. At release
+1.1 they gave 2.203, 1.368 and 0.903 ns for ``core_clk`` and 0.666, 0.434 and
+0.305 ns for ``tx_clk``.
+
+For example, with a core insertion delay of 2.180 ns at the slow corner,
 the chip's register that drives ``s_axis_tdata`` should take its edge
-2.203 ns after the edge reaches the block's ``core_clk`` pin, as the block's
+2.180 ns after the edge reaches the block's ``core_clk`` pin, as the block's
 registers do. Its data must then reach the block pin within 2.9 ns of that
 edge.
 
@@ -225,7 +248,8 @@ has no lockup latch.
 ============  ================  =================  ============  ==============================================
 chain         scan input        scan output        clock         flops
 ============  ================  =================  ============  ==============================================
-core 0 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  615 in each chain
+core 0 to 7   ``scan_in[i]``    ``scan_out[i]``    ``core_clk``  629, or 630 in chains 1, 3 and 6, with the 57
+                                                                 spare flops among them
 transmit      ``scan_tx_in``    ``scan_tx_out``    ``tx_clk``    258: both bus stages and the two flops of the
                                                                  transmit reset synchronizer
 ============  ================  =================  ============  ==============================================
@@ -236,8 +260,49 @@ the reset pins act on the flops directly. Both clocks shift at 25 MHz (40 ns)
 and may shift together. The scan ports have the budgets of the ports beside
 them (``scan_in`` 2.9 ns and ``scan_out`` 3.2 ns on ``core_clk``,
 ``scan_tx_in`` 4.4 ns and ``scan_tx_out`` 3.6 ns on ``tx_clk``), since a
-chain's last flop is a functional one. In functional mode the chip must hold
-``scan_en`` and ``test_mode`` low.
+chain's last flop is an ordinary flop of the block. In functional mode the
+chip must hold ``scan_en`` and ``test_mode`` low.
+
+A spare flop shifts like any other and captures 0 from its tie-low data
+input. The chains of release 2.0 differ from release 1.2's (615 to 659
+flops), so the chip's test patterns must be generated again from the
+release 2.0 netlist.
+
+Spare cells
+-----------
+
+The block carries 57 groups of spare cells for fixes in the metal layers
+alone. Each group holds eight ``sg13g2_and2_1``, one each of ``nand2_1``,
+``nor2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``a21oi_1`` and ``o21ai_1``, two
+``inv_2``, one ``buf_2`` and one reset scan flop ``sg13g2_sdfrbp_1``, with
+five tie-low cells and one tie-high cell. Every gate input is tied low within
+its group and every gate output is open. Two groups lie within 100 um (x plus
+y) of every configuration register and one within 200 um of every point of
+the rows (floorplan document, "Spare cells"). ``grundy_xpic_spares.rpt`` in
+the views lists every spare cell with its master, the lower-left corner of
+its place in um, its orientation and its group.
+
+A fix is made on the routed database as follows:
+
+1. Pick the nearest groups from the spare report.
+2. Disconnect each chosen spare's inputs from its tie net, connect them to
+   the function's nets, and connect its output. Unused spares stay tied.
+3. In the flow, read ``6_final.odb``, start ``global_route
+   -start_incremental``, make the connections, remove the old wires of every
+   touched net (``odb::dbWire_destroy``), end with ``global_route
+   -end_incremental``, run ``detailed_route``, and make the fill and the GDS
+   again.
+
+Only the metal and via masks change, since every spare cell is already
+placed. A new register takes a spare flop: its ``D`` comes off the tie, and
+its ``RESET_B`` stays on the tie-high or moves to a reset net. The flop is
+already clocked from the tree and stands in a scan chain, so the chains and
+the clock tree stay as they are.
+
+For example, clearing ``PENALTY_FLOOR`` on a command write, which design
+review R42 left to firmware, takes 16 AND gates, one per bit (the data ANDed
+with the inverted clear), and one or two gates for the clear decode, all from
+the two groups next to the configuration registers.
 
 Fill and density
 ----------------
@@ -275,6 +340,8 @@ file                               contents
 ``grundy_xpic_shift.sdc``
 ``cell_usage.rpt``                 every cell type with its count and area, the clock-tree
                                    and hold buffers of each, and every removed cell at zero
+``grundy_xpic_spares.rpt``         every spare cell with its master, lower-left corner in um,
+                                   orientation and group, and both reach figures
 =================================  ===========================================================
 
 The GDS also holds the unused cells of the kit's SRAM layouts as top cells of
@@ -371,7 +438,9 @@ well as with one cut back to the straps, and the views' SPEF differed from
 sign-off's own extraction (``signoff run --only slack``) by +2.40% in total
 capacitance and -0.39% in total resistance at each of the three corners.
 
-On the signoff-04 build every read-back check passed. The scratch chip joined
+The views of the release 2.0 layout (flow run of 2026-12-23) have not been
+written yet, so the figures below are release 1.1's. On the signoff-04 build
+every read-back check passed. The scratch chip joined
 all 319 ``VDD`` and 264 ``VSS`` crossings, the timing models came within
 1 ps of the flat layout at every port and corner, and the views' SPEF holds
 1.8% more total capacitance than sign-off's extraction at each corner
@@ -396,3 +465,5 @@ Not checked at block level
   the straps were tried in a scratch chip.
 - Density, which is the chip's after fill.
 - Crosstalk, which no limit of the specification asks for.
+- A fix with the spare cells. The steps in "Spare cells" have not been
+  carried out on the release 2.0 layout.

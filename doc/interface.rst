@@ -108,7 +108,7 @@ address    name                type  reset        fields
 0xC0-0xC9  ``CORRELATION``     RW    0            lag l at 0xC0 + 2 (l+2) real part, +1 imaginary part
 =========  ==================  ====  ===========  =============================================
 
-``PENALTY_FLOOR`` is new in release 1.2, and 0 gives the penalty of release
+``PENALTY_FLOOR`` came with release 1.2, and 0 gives the penalty of release
 1.1 exactly. Address 0x0B stays unused. The firmware writes 265 once
 ``STATUS`` shows both outputs in DD after a window end, 0 once it shows
 either in CMA, and 0 ahead of every ``RESTART``, which puts both outputs in

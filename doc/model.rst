@@ -17,11 +17,11 @@ sums, the penalties and total errors of symbol n-2 from the sums through
 symbol n-1, the correlation update with the products of symbol n (or the
 correlation write that replaces it), the window end, and the tap update of
 subfilter n mod 4 with the error of symbol n-5. The mode error of a symbol is
-held with the ``DECORR_EN`` and ``PENALTY_SHIFT`` of its own slot until its
-penalty is formed. A correlation write is held until the slot whose update it
-replaces, and the read of a correlation register returns the sum without it.
-The model has no notion of clocks, so stalls, backpressure and latency are
-left to the testbench.
+held with the ``DECORR_EN``, ``PENALTY_SHIFT`` and ``PENALTY_FLOOR`` of its
+own slot until its penalty is formed. A correlation write is held until the
+slot whose update it replaces, and the read of a correlation register returns
+the sum without it. The model has no notion of clocks, so stalls, backpressure
+and latency are left to the testbench.
 
 Running it
 ----------
@@ -90,10 +90,9 @@ lanes3              3       600      taps, tap reads, a snapshot and a saturatin
 lanes5              5       600      the same at TAPS = 12
 ==================  ======  =======  ===================================================
 
-Release 1.2 adds six cases for the penalty floor. They live in the ECO's
-case patch and appear only in the patched copy (``make eco-sources``, then
-``build/eco1/src/tests/cases``), which the patched ``make_cases.py`` writes
-again unchanged, together with every case above:
+Six cases exercise the penalty floor. Release 1.2 carried them in a patch
+of its ECO, and release 2.0 has them in ``tests/cases``, where
+``make_cases.py`` writes them together with every case above:
 
 ==================  ======  =======  ===================================================
 case                LANES   symbols  what it exercises
@@ -115,16 +114,16 @@ workload_floor      4       13,000   the workload with the firmware's rule, incl
 
 Each floor case is checked when it is written to change an output symbol
 against the model with the floor ignored, and its ``info.txt`` names the
-first symbol that differs. In the patched bench they join the ``config``,
+first symbol that differs. In the bench they join the ``config``,
 ``decorrelation``, ``restore`` and ``backpressure`` runs, and the
-``workload`` run stays at floor 0 (``eco/README.rst``).
+``workload`` run stays at floor 0 (testbench document, "Runs").
 
-The main cases are built at LANES = 4, the size of the block, and the two
-lane cases are for the RTL built at 3 and 5. The set takes about 1.4 MB. The
-workload is longer than the others because both outputs are in DD only after
-11,500 to 19,200 symbols, depending on the seed (below). Its seed is the one
-whose outputs both settle first at LANES = 4, output 2 after symbol 11,007
-and output 1 for good after 11,519.
+The main cases are built at LANES = 4, the size of the block, and the two lane
+cases are for the RTL built at 3 and 5. The set takes about 2.1 MB, 0.75 MB of
+it the floor cases. The workload is longer than the others because both
+outputs are in DD only after 11,500 to 19,200 symbols, depending on the seed
+(below). Its seed is the one whose outputs both settle first at LANES = 4,
+output 2 after symbol 11,007 and output 1 for good after 11,519.
 
 The ``same_stream`` case brings the penalty from a same-stream start to every
 lag in turn, for the bench to compare bit for bit. Each of its five segments
@@ -456,17 +455,19 @@ is still a mixture after 4,000 symbols at LANES = 4 (0.45 H, 0.58 V).
 Penalty floor
 -------------
 
-Release 1.2 adds the register ``PENALTY_FLOOR`` (0x0C, reset 0). When the
+Release 1.2 added the register ``PENALTY_FLOOR`` (0x0C, reset 0). When the
 rounded sum c_l of a lag is below the floor in magnitude, taken as the larger
 of its two rails, that lag gives no penalty products. The floor is held with
 its symbol as ``PENALTY_SHIFT`` is, and a floor of 0 gives release 1.1
 exactly. Firmware writes 265 to the floor after a window end at which
 ``STATUS`` shows both outputs in DD, 0 after a window end at which either
-output is in CMA, and 0 ahead of every ``RESTART``. The model of release 1.2 is that of release 1.1 with the
-model patch of the ECO applied, as of commit e8872dc, and every figure marked
-1.2 below comes from it with this firmware rule. The model makes the write
-before the first symbol after the window end. Firmware that polls ``STATUS``
-will write some symbols later, which the model does not show.
+output is in CMA, and 0 ahead of every ``RESTART``. Release 1.2 made the
+change as an ECO, with the model as a patch on release 1.1's (as of commit
+e8872dc). Release 2.0 has that patched model in ``model/``, file for file (run
+record compare-02), and every figure marked 1.2 below comes from it with this
+firmware rule. The model makes the write before the first symbol after the
+window end. Firmware that polls ``STATUS`` will write some symbols later,
+which the model does not show.
 
 Chance correlation
 ~~~~~~~~~~~~~~~~~~
@@ -685,23 +686,23 @@ as at release 1.1.
 Commands
 ~~~~~~~~
 
-Every figure of this section at release 1.2 comes from the patched copy of the
-model, made by ``make eco-sources`` (commit e8872dc). ``--floor`` sets the
-floor for every run of the script, ``--floor-shape`` sets the magnitude
-(``larger`` or ``sum``) and ``--floor-at`` sets when it is written (``dd``,
-the firmware rule above, or ``start``, before the first sample). A floor of 0
-prints the figures of release 1.1.
+Every figure of this section at release 1.2 was taken on the patched copy of
+the model (commit e8872dc), which is now ``model/`` unchanged, so the commands
+below give them on release 2.0. They were not run again after the fold.
+``--floor`` sets the floor for every run of the script, ``--floor-shape`` sets
+the magnitude (``larger`` or ``sum``) and ``--floor-at`` sets when it is
+written (``dd``, the firmware rule above, or ``start``, before the first
+sample). A floor of 0 prints the figures of release 1.1.
 
 .. code-block:: text
 
-   make eco-sources
-   python3 build/eco1/src/model/figures.py --chance --lanes 4
-   python3 build/eco1/src/model/figures.py --chance --lanes 4 --floor 265 --floor-at start
-   python3 build/eco1/src/model/figures.py --same-stream --lanes 4 --floor 265
-   python3 build/eco1/src/model/figures.py --same-stream --lanes 4 --floor 265 --symbols 32000 --measured 6000
-   python3 build/eco1/src/model/figures.py --same-stream --lanes 4 --floor 265 --symbols 48000 --release 8000 --measured 6000
-   python3 build/eco1/src/model/figures.py --floor 265 --floor-at start
-   python3 build/eco1/src/model/figures.py --same-stream --lanes 4 --decorr-off
+   python3 model/figures.py --chance --lanes 4
+   python3 model/figures.py --chance --lanes 4 --floor 265 --floor-at start
+   python3 model/figures.py --same-stream --lanes 4 --floor 265
+   python3 model/figures.py --same-stream --lanes 4 --floor 265 --symbols 32000 --measured 6000
+   python3 model/figures.py --same-stream --lanes 4 --floor 265 --symbols 48000 --release 8000 --measured 6000
+   python3 model/figures.py --floor 265 --floor-at start
+   python3 model/figures.py --same-stream --lanes 4 --decorr-off
 
 ``--chance`` prints the statistics of c_l once the outputs are separated, the
 largest lag over the first 8,192 symbols and c_l with output 2's power in

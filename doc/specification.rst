@@ -10,7 +10,7 @@ penalty. The block works in slots of 12 clocks, one symbol pair each, at
 140 MHz. This document defines what the block computes, symbol by symbol, and
 the order in which configuration and data meet. The ports, beat formats and
 registers are in the interface description, and the floorplan and clocking in
-the implementation plan.
+the floorplan document.
 
 The reference model in ``model/`` follows this document bit for bit. Every
 figure that the testbench compares comes from it.
@@ -36,38 +36,43 @@ of slot n reads the samples of symbol n-5 (below), down to sample
 written. With fewer, the update of the last tap would read a sample that has
 already been overwritten.
 
-The planned size is the count that synthesis gave for the four-lane RTL at
-commit 6c8cc52: 38,110 cells, 5,178 of them registers, and 939,872 um2
-including the seven SRAMs. It is counted before the layout adds scan, the
-clock tree and repair buffers. Each unit's count includes the SRAM wrappers and
-clock gates inside it. Release 1.0 (commit 325ce17) synthesized to 44,730
-cells, and the area recovery for release 1.1 took the count down by 6,620
-cells and 790 registers without changing what the block does at its ports.
-The run record area-01 gives the report that each change answers.
+The planned size is the count that synthesis gives for the four-lane RTL of
+release 2.0 (commit 642aef1): 38,716 cells, 5,236 of them registers, and
+950,164 um2 including the seven SRAMs. It is counted before the layout adds
+scan, the clock tree, repair buffers and spare cells. Each unit's count
+includes the SRAM wrappers and clock gates inside it. Release 1.0 (commit
+325ce17) synthesized to 44,730 cells, and the area recovery for release 1.1
+took the count down by 6,620 cells and 790 registers without changing what
+the block does at its ports. The run record area-01 gives the report that
+each change answers. The penalty floor of release 1.2 adds 606 cells in
+all: 559 in the decorrelator (the floor's copies, the compare and the flags)
+and 57 in the configuration registers (the register and its readback),
+while the other units move by 40 cells or less either way.
 
-=================  ========  =========  ========  ============================================
-unit               cells     1.0 cells  saving    reason
-=================  ========  =========  ========  ============================================
-``decorrelator``   10,556    12,941     2,385     three real products in each complex
-                                                  multiplier, one adder per penalty rail,
-                                                  13-bit penalty rails
-``mac_lane``, each 3,105     4,439      1,334     three real products, accumulator moved to the
-                                                  combiner, first tap held in the write
-                                                  register, no sample operand register
-``tap_update``     3,941     4,008      67        product stage folded into the sum stage,
-                                                  clock gates on the error entries
-``delay_line``     3,806     3,982      176       clock gate on the broadcast registers
-``error_unit``     2,167     2,769      602       no copies of y1 and y2, one error register
-``combiner``       2,572     1,132      -1,440    one accumulator per output for all lanes
-``stream_out``     580       580        0
-``config_regs``    503       524        21
-top level          1,066     463        -603      lane pre-adds shared at the top
-``tx_bus_pipe``    257       257        0
-``slot_control``   176       195        19
-``stream_in``      56        111        55        clock gate on the data register
-``reset_sync`` x2  4         4          0
-total              38,110    44,730     6,620
-=================  ========  =========  ========  ============================================
+==================  ========  ========  ========  ========  ============================================
+unit                2.0       1.1       1.0       saving,   reason for the saving
+                    cells     cells     cells     1.1
+==================  ========  ========  ========  ========  ============================================
+``decorrelator``    11,115    10,556    12,941    2,385     three real products in each complex
+                                                            multiplier, one adder per penalty rail,
+                                                            13-bit penalty rails
+``mac_lane``, each  3,085 to  3,105     4,439     1,334     three real products, accumulator moved to the
+                    3,127                                   combiner, first tap held in the write
+                                                            register, no sample operand register
+``tap_update``      3,930     3,941     4,008     67        product stage folded into the sum stage,
+                                                            clock gates on the error entries
+``delay_line``      3,774     3,806     3,982     176       clock gate on the broadcast registers
+``error_unit``      2,207     2,167     2,769     602       no copies of y1 and y2, one error register
+``combiner``        2,583     2,572     1,132     -1,440    one accumulator per output for all lanes
+``stream_out``      576       580       580       0
+``config_regs``     560       503       524       21
+top level           1,042     1,066     463       -603      lane pre-adds shared at the top
+``tx_bus_pipe``     257       257       257       0
+``slot_control``    184       176       195       19
+``stream_in``       56        56        111       55        clock gate on the data register
+``reset_sync`` x2   4         4         4         0
+total               38,716    38,110    44,730    6,620
+==================  ========  ========  ========  ========  ============================================
 
 Synthesis at its highest effort, which the recovery also took up, gives 1.5%
 less area on the release 1.0 RTL by itself. Each lane's complex product is
@@ -81,8 +86,9 @@ the banks, and the decorrelator's rounded sums and waiting configuration
 values are what the schedule needs.
 
 The requirements give about 30,000 cells, and the first estimate matched
-that. No lane count from 3 to 5 reaches it (run record synth-01 to synth-03),
-and the recovered four-lane RTL is 27% above it.
+that. No lane count from 3 to 5 reaches it (run record synth-01 to synth-03).
+The recovered four-lane RTL of release 1.1 is 27% above it, and release 2.0
+with the penalty floor 29%.
 
 Number formats
 --------------
@@ -211,7 +217,7 @@ m+1:
 P is ``STEP.PENALTY_SHIFT``. Each product c_l y takes 28 bits per rail (at
 most 2 x 32767 x 2047) and the five-term sums are exact in 31 bits.
 
-From release 1.2 a lag whose rounded sum is small drops out of both sums.
+A lag whose rounded sum is small drops out of both sums (from release 1.2).
 With F(m) the ``PENALTY_FLOOR`` in effect for symbol m, c_l is taken as zero
 in pen1(m) and pen2(m) when
 
@@ -451,21 +457,29 @@ Transmit bus
 Freeze
 ------
 
-The RTL is frozen at commit 6c8cc52 with ``LANES = 4``. The freeze at commit
-b4fa304 (release 1.0) was lifted for the area recovery of release 1.1, whose
-changes each answer the area report (run record area-01) and keep every port
-and every SRAM pin cycle-exact. The last change, at 6c8cc52, made the tap
-update's error entries named registers, since sign-off's RTL reader could not
-map them as an array, and added the error-arrival assertions of design review
-R36. The outline that 52% starting utilization gives for the recovered scan
-netlist is a die of 1778.40 x 1111.32 um (1,976,371 um2), within the
-specification's 2,200,000 um2. A later change to the RTL needs a reason from a
-report, a review or a failing test, and is made as an ECO on the frozen
-design.
+The RTL was frozen at commit 6c8cc52 with ``LANES = 4`` for release 1.1. The
+freeze at commit b4fa304 (release 1.0) was lifted for the area recovery of
+release 1.1, whose changes each answer the area report (run record area-01)
+and keep every port and every SRAM pin cycle-exact. The last change, at
+6c8cc52, made the tap update's error entries named registers, since
+sign-off's RTL reader could not map them as an array, and added the
+error-arrival assertions of design review R36. A later change to the RTL
+needs a reason from a report, a review or a failing test.
 
-Release 1.2 is such an ECO. Its RTL is release 1.1's with ``eco/rtl.patch``
-applied, and synthesizes to 38,716 cells, 606 more than release 1.1: 556 in
-the decorrelator (the floor copies, the judge and the flags), 57 in the
-configuration registers (the register and its readback) and small changes
-elsewhere from the same synthesis run, within 40 cells a unit. The routed
-patch adds 836 cells to release 1.1's layout (run record signoff-05).
+Release 1.2 made the penalty floor as an ECO on release 1.1's frozen design,
+with its RTL as a patch on release 1.1's. Release 2.0 has it in the RTL:
+commit 642aef1 puts release 1.2's patched RTL, model, cases and bench run
+list in place, and adds one assertion at the top level, which synthesis does
+not read, that the error unit's copy of the subfilter count equals the tap
+update's at every stored error (design review R37). The RTL of release 2.0
+is that of commit 642aef1. It is release 1.2's text apart from that
+assertion, and side-by-side runs of both versions agree at every port and
+SRAM pin in 126 runs, and in 127 with a floor written (run record
+compare-02). No equivalence proof of the two was tried. The testbench,
+unchanged since release 1.1, and its eighteen cases, release 1.2's, are
+locked.
+
+The outline that 52% starting utilization gives for the scan netlist of
+release 2.0 and its planned spare cells is a die of 1802.88 x 1126.44 um
+(2,030,836 um2), within the specification's 2,200,000 um2. Release 1.1 and
+1.2 had 1778.40 x 1111.32 um (1,976,371 um2).

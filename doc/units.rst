@@ -28,6 +28,10 @@ instance                    module                  contents
 ``u_tx_bus_pipe``           ``tx_bus_pipe``         two stages of the transmit bus
 ==========================  ======================  =========================================
 
+The layout adds 57 groups of spare cells at the top level, named
+``spare_gNN_...``, which are not in the RTL (floorplan document, "Spare
+cells").
+
 Signals between units
 ---------------------
 
@@ -222,9 +226,9 @@ and ``PENALTY_SHIFT`` are shifted into a three-deep register at each
 ``y_valid`` (18 flops), and the penalty of symbol k-2 is shifted, rounded or
 forced to zero with the values of its own symbol.
 
-Release 1.2 adds the penalty floor. ``PENALTY_FLOOR`` is shifted into two
-registers at each ``y_valid``, so that in the slot of symbol k the second of
-them holds the floor of symbol k-1, whose penalty reads the sums that slot k
+The penalty floor came with release 1.2. ``PENALTY_FLOOR`` is shifted into
+two registers at each ``y_valid``, so that in the slot of symbol k the second
+of them holds the floor of symbol k-1, whose penalty reads the sums that slot k
 writes. In the clock after each write-back the written lag's rounded rails
 are taken through a one-hot select (``written_word``) and compared with that
 floor, and a flag per lag (``floored``) records whether both rails lie below
@@ -401,6 +405,11 @@ the penalty and the entry, and the tap update registers it in
 symbol n-2 come 28 and 29 clocks after slot n starts (frame phases 4 and 5),
 and ``err_valid`` falls in the first of them when subfilter (n + 3) mod 4
 belongs to output 1 (HH or HV).
+
+Both counts reset only with the core. The top level asserts that
+``kept_subfilter`` equals the tap update's ``error_subfilter`` at every
+``err_valid`` (design review R37), so a copy that slips fails the bench at
+the first stored error after it.
 
 ======================================  ====  ================================================
 register                                bits  holds
