@@ -14,103 +14,87 @@ seven SRAMs.
 
 ![Routed layout](doc/layout.png)
 
-The routed block, 1778.40 x 1111.32 um: the decorrelation cluster and its
-three SRAMs in the west third, the transmit bus bands and the lanes'
-arithmetic in the middle, and the four upright tap banks in two facing pairs
-in the east third.
+The routed block of release 2.0, 1802.88 x 1126.44 um: the decorrelation
+cluster and its three SRAMs in the west third, the transmit bus bands and the
+lanes' arithmetic in the middle, and the four upright tap banks in two facing
+pairs in the east third.
 
-![Cells of the release 1.2 ECO](doc/layout_eco1_cells.png)
+![Spare groups](doc/spares.png)
 
-Release 1.2's ECO on the same block: its 826 patch cells (red) among release
-1.1's cells (grey) and the SRAMs (blue), in the decorrelation cluster and
-around the configuration registers (`make eco-cells-picture`; the routed
-layout is `doc/layout_eco1.png`).
+The 57 spare groups over the placement (gates red, spare flops yellow, each
+group's 200 um reach as a diamond), ten of them around the configuration
+registers (green), with the SRAMs in blue (`make spares-picture`).
 
 ## Status
 
-Release 1.2 is signed off. It is release 1.1 with one new register,
-`PENALTY_FLOOR` (0x0C), made as a functional ECO on release 1.1's routed
-block: the outline, pins, pin order, placement of every release 1.1 cell and
-the clock tree are kept, 836 cells are added and 197 removed. Both
-sign-off configurations give SIGNOFF PASS on the same build, their release
-runs pass, and the project's own checks pass on both layouts. Figures come
-from `make signoff` on commit 641e272, run from a clean checkout with an empty
-build folder (`runs/signoff-05.rst`).
+Release 2.0 is built and passes every sign-off check on the layout of the
+flow run of 2026-12-23, but is not yet signed off: its release run on a clean
+checkout is still to come. Until then the signed-off design is release 1.2 at
+commit 641e272 (`runs/signoff-05.rst`), which rebuilds from that commit.
 
-Release 1.1 (commit 719eafb, RTL frozen at 6c8cc52) stays the base that make
-rebuilds: `rtl/`, `tb/`, `tests/cases/`, `model/` and the layout scripts are
-release 1.1's, and every change of release 1.2 is a patch or script in `eco/`
-that make applies to a copy under `build/eco1` (`eco/README.rst`). Release
-1.0 stays buildable from commit 325ce17.
+Release 2.0 is the next base layout. Release 1.2's penalty floor
+(`PENALTY_FLOOR`, 0x0C) is folded into the RTL: `rtl/`, `model/`,
+`design.json`, the bench's run list and the six floor cases are release
+1.2's patched copies, and the one RTL change beyond them is an assertion that
+ties the error unit's copy of the subfilter count to the tap update's
+(design review R37). Side-by-side runs of release 1.2's patched copy and the
+folded RTL through every case compare every port and SRAM pin every cycle
+and agree (`runs/compare-02.rst`). The layout is new: 57 spare groups for
+later metal-only fixes, placed by a stage of their own between global
+placement and the rest of placement, and the outline derived again at 52%
+with their area planned in (floorplan document, "Spare cells"; integration
+notes, "Spare cells").
 
-The floor is off at reset (0), and with 0 the block does what release 1.1
-does, cycle for cycle: side-by-side runs of both RTL versions through every
-release 1.1 case and three random streams compare every port and SRAM pin
-(`runs/compare-01.rst`). When a lag's rounded correlation sum lies below the
-floor on both rails, that lag gives no penalty products. The firmware writes
-265 once `STATUS` shows both outputs in DD after a window end, 0 once either
-is in CMA, and 0 ahead of every `RESTART` (interface document, "Registers";
-model document, "Penalty floor").
-
-| figure | release 1.1 | release 1.2 (ECO) | from |
+| figure | release 1.2 (641e272) | release 2.0 | from |
 |---|---|---|---|
-| core clock setup, slow corner (140 MHz) | +0.488 ns | +0.120 ns | sign-off `slack` |
-| hold, every corner and mode | +0.034 ns | +0.041 ns | sign-off `slack` |
-| routed standard-cell area (goal 758,000 um2) | 728,844 um2 | 738,836 um2 | sign-off `goals` |
-| cells added / removed / resized or moved (goal: at most 1,000 added) | | 836 / 197 / 0 | sign-off `frozen`, `goals` |
-| nets rerouted | | 2,014 | sign-off `goals` |
-| power on the workload, typical | 71.6 mW | 72.4 mW | sign-off `power` |
-| static IR drop | 0.112% (1.34 mV) | 0.117% (1.40 mV) | sign-off `ir` |
-| die | 1778.40 x 1111.32 um | same | sign-off `frozen` |
-| scan chains | 8 x 615 + 258 | 615, 615, 618, 626, 659, 615, 615, 615 + 258 | `check-scan` |
-| hold buffers | 300 (0.37%) | 300 (0.37%), none added | `check-hold` |
-| clock skew at the flops, slow / fast | 0.241 / 0.084 ns | 0.237 / 0.081 ns | `check-clocks` |
-| utilization, floorplan / routed | 52.08% / 55.42% | 52.08% / 55.94% | `check-utilization` |
+| core clock setup, slow corner (140 MHz) | +0.120 ns | +0.389 ns | sign-off `slack` |
+| hold, every corner and mode | +0.041 ns | +0.066 ns | sign-off `slack` |
+| routed standard-cell area, spares counted (goal 758,000 um2) | 738,836 um2 | 756,440 um2 | sign-off `goals` |
+| spare groups / cells / area | none | 57 / 1,425 / 16,134 um2 (2.13%) | `check-spares` |
+| spare reach: configuration registers to their second group / row points to a group | | 91.2 / 196.5 um (rules 100 / 200) | `check-place` |
+| die | 1778.40 x 1111.32 um (1,976,371 um2) | 1802.88 x 1126.44 um (2,030,836 um2) | sign-off `placement` |
+| utilization, floorplan / routed | 52.08% / 55.94% | 51.23% (52% with the planned spares) / 55.30% | `check-utilization` |
+| power on the workload, typical | 72.4 mW | 72.4 mW | sign-off `power` |
+| static IR drop | 0.117% (1.40 mV) | 0.119% (1.42 mV) | sign-off `ir` |
+| scan chains | 615, 615, 618, 626, 659, 615, 615, 615 + 258 | 629 or 630 x 8 + 258 | `check-scan` |
+| hold buffers | 300 (0.37%) | 464 (0.56%) | `check-hold` |
+| clock skew at the flops, slow / fast | 0.237 / 0.081 ns | 0.161 / 0.070 ns | `check-clocks` |
+| synthesized cells / registers | 38,709 / 5,236 | 38,709 / 5,236, and 57 spare flops | sign-off `size`, `make synth` |
 | throughput / latency | 12.00 clocks / 20 | 12.00 clocks / 20 | bench `workload` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
-| synthesized cells / registers | 38,110 / 5,178 | 38,709 / 5,236 | `make synth`, `make eco-synth` |
 
-The remaining rows of release 1.1 (port budgets, modes, layers, removed
-cells, SRAM clock advance, four-state reset) hold for both layouts, with the
-figures in the run record.
-
-On the eight seeds of the main scenario the floor brings 15 of the 16
-outputs within 0.5 dB of the split penalty over the last 2,000 of 24,000
-symbols (13 at release 1.1), and both outputs reach DD from 14,112 symbols on
-average and 16,640 at worst (15,072 and 19,200). The criterion of the
-specification is still missed: output 2 of seed 3 ends 0.68 dB short with
-the floor that was carried (larger rail, 265). The other candidates left the
-worst output 0.61 dB short at best (a shrink toward zero, which needs
-subtractors), 0.63 and 0.65 dB (sum of both rails at 468 and 372) and 3.47 dB
-(larger rail at 333), because that output enters DD only at 16,640 with any
-floor and with the penalty off. Over 32 seeds the floor lowers the outputs more than 0.5 dB
-short from 11 to 5 of 64 but leaves the slow tail of acquisition, and a
-single run can end worse than at release 1.1.
+Release 1.2 rebuilds from its release commit 641e272 (`make signoff` there
+rebuilds release 1.1 and applies the ECO), release 1.1 from 719eafb and
+release 1.0 from 325ce17.
 
 Open items and known weaknesses:
 
 - The slicer criterion of the specification (every output within 0.5 dB of
   the split penalty over the last 2,000 of 24,000 symbols) is still missed on
-  one output of the eight seeds, as above, after five shapes and floors.
-- From a start in which both outputs take one stream, the penalty separates
-  the outputs at every lag offset from -2 to +2, but neither output pair
-  reaches decision-directed mode within 24,000 symbols; output 2 takes 31,000
-  to 46,000 symbols (model document, "Penalty floor").
-- No proof holds the patched RTL at floor 0 equal to release 1.1's, nor the
-  1.1 RTL equal to 1.0's: the equivalence checker gave no answer within its
-  budget, so the evidence is the side-by-side runs comparing every port and
-  SRAM pin (`runs/compare-01.rst`). The ECO's netlist is proved equal to the
-  synthesized patch and to the patched RTL by sign-off.
-- Five mutants survive the draws on both RTL versions (8, 23, 26, 103 and 109
-  on release 1.1's, the same five as 8, 23, 26, 104 and 110 on the patch),
-  none in the floor logic. Each changes no output in any run that the ports
-  allow, as far as we can see (`tb/README.rst`, "Mutant survivors").
+  one output of the eight seeds: output 2 of seed 3 ends 0.68 dB short with
+  the floor at 265, and the best of the five shapes and floors tried left it
+  0.61 dB short (model document, "Penalty floor").
+- From a start in which both outputs take one stream, no output pair reaches
+  decision-directed mode within 24,000 symbols (output 2 takes 32,768 to
+  45,312 symbols).
+- The spares take 57 groups and 2.1% of the cell area, where the plan
+  expected about 40 and 1.5%, because the row reach loses diamonds at the
+  core's edges and the configuration registers are spread (floorplan
+  document, "Spare cells"). The area goal is met with 1,560 um2 to spare, and
+  the routed area varies by about 0.5% between placements of one netlist
+  (`runs/pnr-12-spares.rst`). No metal-only fix has been made with the spares
+  yet.
+- No equivalence proof holds the folded RTL equal to release 1.2's patched
+  copy, nor 1.1 to 1.0; the side-by-side runs are the evidence
+  (`runs/compare-01.rst`, `runs/compare-02.rst`).
+- Five mutants survive the draw on the folded RTL (8, 23, 26, 104 and 110),
+  the same five as on release 1.2 and none in the floor logic; each changes
+  no output in any run that the ports allow, as far as we can see
+  (`tb/README.rst`, "Mutant survivors").
 - DRC ran without the density rules, which apply after the chip's fill
   (integration notes, "Fill and density").
-- Only the four-lane build is laid out. The three- and five-lane side builds
+- Only the four-lane build is laid out; the three- and five-lane side builds
   are checked for function only (design review R39).
-- The error unit keeps its own copy of the tap update's subfilter count, and
-  no assertion ties the two (design review R37).
 - Fast-corner figures on SRAM paths rest on the kit's fast SRAM view at -55 C
   against the cells at -40 C, and are estimates.
 
@@ -125,32 +109,32 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It builds the restricted library views, synthesizes, checks the constraints,
-proves the netlist equal to the RTL, places the block, checks the placement
-against the floorplan, grid and scan targets, proves the placed netlist
+proves the netlist equal to the RTL, places the block through the spare
+stage, checks the placement against the floorplan, grid, scan and spare
+targets (with the spare reach rules), proves the placed netlist
 equal, runs the early sign-off on the netlist and the placement, runs
 sign-off's lock, design, bench, mutant and coverage checks, and then the 3-
 and 5-lane builds against the model. `make signoff` rebuilds every stage to
 GDS, runs the project's own checks (`make checks`), writes the hand-off views
 and runs the whole sign-off. `make views` writes the hand-off set (GDS, LEF,
-Liberty at three corners, netlist with and without supplies, SPEF, SDC and the
-cell-usage report) to `build/views`. `build/` should be a link to a folder
+Liberty at three corners, netlist with and without supplies, SPEF, SDC, the
+cell-usage report and the spare-cell report) to `build/views`. `build/` should be a link to a folder
 outside the checkout.
 
-The ECO of release 1.2 has targets of its own (`eco/README.rst`): `make
-eco-sources` applies the patches to a copy under `build/eco1/src`, `make
-eco-bench` runs the patched bench, `make eco-all` synthesizes the patch,
-applies it to the routed release 1.1 block, runs the project's checks on the
-result and writes its views to `build/eco1/views`. `make ci` also runs
-sign-off's design, bench, mutant and coverage groups of the ECO's
-configuration on the patched RTL, and `make signoff` runs both whole
-sign-offs, release 1.1's and the ECO's, on the same build. `make compare
-OLD=A NEW=B`, outside CI, runs two RTL versions side by side
-(`runs/compare-01.rst`).
+`make compare OLD=A NEW=B`, outside CI, runs two RTL versions side by side,
+every port and SRAM pin compared every cycle; a commit that carries ECO
+patches in `eco/` stands for its patched copy (`runs/compare-02.rst`).
+`make probe-subfilter-count` shows the subfilter-count assertion firing on a
+copy whose count starts one off.
+
+Earlier releases rebuild from their own commits with `make signoff` there:
+release 1.2 (the penalty floor as an ECO on release 1.1's routed block) from
+641e272, release 1.1 from 719eafb and release 1.0 from 325ce17.
 
 The project needs the `signoff` command, which is the sign-off, the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with NumPy,
-GNU patch, and the IHP SG13G2 kit under `$PDK_ROOT`.
+GNU patch (for `make compare` on release 1.2), and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
 
@@ -162,8 +146,7 @@ GNU patch, and the IHP SG13G2 kit under `$PDK_ROOT`.
 | `doc/model.rst` | reference model, channel scenario, convergence and decorrelation figures |
 | `doc/floorplan.rst` | floorplan, power grid, clock plan and layout stages |
 | `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip |
-| `doc/release.rst` | releases 1.0, 1.1 and 1.2 |
-| `eco/README.rst` | the ECO of release 1.2: patches, layout stages and sign-off |
+| `doc/release.rst` | releases 1.0, 1.1, 1.2 and 2.0 |
 | `doc/design_review.rst` | design review findings, fixes and covering runs |
 | `doc/checks.rst` | the project's own checks |
 | `tb/README.rst` | testbench runs, figures and mutant survivors |
