@@ -167,7 +167,7 @@ figure                                                     value
 =========================================================  ===================
 groups, cells                                              57, 1,425
 spare area, share of the standard-cell area                16,134 um2, 2.13%
-                                                           of 756,438 um2
+                                                           of 756,438 um2 in the DEF
 configuration register to its second group, worst          91.7 um
 spare AND2 within 100 um of a configuration register,      16
 fewest
@@ -220,6 +220,8 @@ check-scan         stitched netlist with one ``SCE`` tied to ``1'b0``           
                                                                                      pattern arrives after 398 of 417 clocks
 check-scan         placed layout whose stitching left the old tie-off buffers on     FAIL, all nine scan outputs have two
                    nets named ``scan_out[i]``                                        drivers and no pattern arrives
+check-scan         release 2.0 netlist with one more scan flop, ``SCD`` and ``Q``    FAIL, 1 scan flop on no chain, while
+                   on no chain                                                       all nine chains shift
 check-reset        copy of the RTL in which ``first_held`` of ``slot_control`` has   FAIL, ``s_axis_tready`` unknown from
                    no reset                                                          1949.8 ns on, when start-up ends
 check-spares       global placement DEF of the release 2.0 layout, before the        SPARES FAIL, no spare cells and all

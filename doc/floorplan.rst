@@ -42,9 +42,9 @@ A stage reruns only when the content of one of its inputs changes.
 ``make check-place`` holds the grid, the placement and the spare cells to the
 targets below, ``make cts-report`` gives the routed clock figures, and
 ``tools/README.rst`` names the tools behind each step. The figures in this
-document come from the release 2.0 layout (flow run of 2026-12-23), whose
-netlist has 38,716 cells and 5,236 flops, and from the project's checks on
-it. Figures of earlier runs are named with their run. The scripts compute
+document come from signoff-06, the whole sign-off run on a clean checkout of
+the release 2.0 commit 91f4064, whose netlist has 38,716 cells and 5,236
+flops, and from the project's checks on that build. Figures of earlier runs are named with their run. The scripts compute
 every size again from the netlist they are given.
 
 Die and core
@@ -280,7 +280,7 @@ found all 872 crossings with a TopMetal1 strap joined, a via on each of the
 
 The static drop is small at this size. The Metal1 rails (0.135 ohm/sq, so
 0.31 ohm/um at 0.44 um) are fed from both ends of spans of at most 85.7 um.
-Sign-off measured 71.6 mW on the workload at release 1.1, which is 60 mA over
+Sign-off measured 72.4 mW on the workload of release 2.0, which is 60 mA over
 about 210,000 um of VDD rail (half of the 1,586,824 um2 of placeable rows of
 release 2.0 over 3.78 um), or 0.29 uA a micron. The rail drop is then
 0.29e-6 x 0.31 x 85.7^2 / 8 = 0.08 mV. A TopMetal1 strap (0.021 ohm/sq, so
@@ -313,9 +313,10 @@ TopMetal1 straps. The Metal5 straps run along the rails and shorten none of
 them, so they left the drop where it was. In signoff-04 (release 1.1) the
 worst drop was 1.34 mV (0.112%) on VSS, at the first delay buffer of the
 register tree beside the clock pin on the west edge, and 1.22 mV (0.101%) on
-VDD, at the third buffer of the same chain. The drop of the release 2.0
-layout (flow run of 2026-12-23) has not been measured yet, and comes from
-sign-off's ``ir`` check.
+VDD, at the third buffer of the same chain. In signoff-06 (release 2.0) the
+worst drop was 1.42 mV (0.119%) on VDD, at a leaf buffer of the core clock
+tree in the east third (1339.6, 302.9), and 1.36 mV (0.114%) on VSS, in
+lane 2.
 
 Clock plan
 ----------
@@ -455,7 +456,7 @@ planner, at 195 um and with the macros and edges, found 43 to 47 groups for
 the rows alone. The double reach over the configuration registers, which
 global placement spreads over about 280 by 250 um, adds about 10, so the
 release 2.0 layout has 57 groups: 1,425 cells and 16,134 um2, 2.1% of the
-routed standard-cell area of 756,438 um2.
+routed standard-cell area of 756,438 um2 that sign-off counts.
 
 This is more than the plan's estimate of about 40 groups and 1.5% of the
 area, which left out the edges and the double cover of the configuration
@@ -583,8 +584,11 @@ global route                     83 gcell edges   not routed       89 gcell edge
 detailed route                   not routed       not routed       0 violations
 ===============================  ===============  ===============  ===============
 
-The routed column is the flow's own timing of the release 2.0 layout (flow
-run of 2026-12-23) on ``6_final``, with the flow's extraction. The standard
+The routed column is the flow's own timing of the release 2.0 layout on
+``6_final``, with the flow's extraction. Sign-off, with its own extraction,
+reads +0.389 ns of setup at the slow corner and +0.066 ns of hold, the worst
+over every corner and mode, and 756,438 um2 of routed standard cells
+(signoff-06). The standard
 cells include the 16,134 um2 of spares, and the routed figure is within the
 goal of 758,000 um2. Placement meets setup with ideal clocks, and its
 tightest path runs from the decorrelator's ``symbol_select`` into the penalty

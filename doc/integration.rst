@@ -11,8 +11,9 @@ needs to place, feed, clock, test and time the block. The ports and registers
 are described in the interface document, the floorplan and clock tree in the
 floorplan document.
 
-Layout figures on this page come from the release 2.0 layout (flow run of
-2026-12-23) and from the project's checks of the same build. Release 1.1's
+Layout figures on this page come from signoff-06, the whole sign-off run on a
+clean checkout of the release 2.0 commit 91f4064, and from the project's
+checks and the views of the same build. Release 1.1's
 figures, where they are still given, come from signoff-04, the whole sign-off
 run on a clean checkout of the release 1.1 commit 719eafb.
 
@@ -149,11 +150,9 @@ drops add, so the 3% is shared between them:
 =========================================  ====================================================================
 figure                                     value
 =========================================  ====================================================================
-power on the workload, typical corner      not yet measured on the release 2.0 layout (flow run of
-                                           2026-12-23), 72.4 mW at release 1.2
-worst static drop in the block             not yet measured on the release 2.0 layout (flow run of
-                                           2026-12-23), 0.117% (1.40 mV) at release 1.2
-left to the chip's grid                    3% less the block's drop, 2.9% at release 1.2
+power on the workload, typical corner      72.4 mW (72.4 mW at release 1.2)
+worst static drop in the block             0.119% (1.42 mV) on VDD, 0.114% (1.36 mV) on VSS
+left to the chip's grid                    2.88%, 3% less the block's drop
 =========================================  ====================================================================
 
 Current density is not judged at block level, and the drop was taken with an
@@ -438,16 +437,15 @@ well as with one cut back to the straps, and the views' SPEF differed from
 sign-off's own extraction (``signoff run --only slack``) by +2.40% in total
 capacitance and -0.39% in total resistance at each of the three corners.
 
-The views of the release 2.0 layout (flow run of 2026-12-23) have not been
-written yet, so the figures below are release 1.1's. On the signoff-04 build
-every read-back check passed. The scratch chip joined
-all 319 ``VDD`` and 264 ``VSS`` crossings, the timing models came within
-1 ps of the flat layout at every port and corner, and the views' SPEF holds
-1.8% more total capacitance than sign-off's extraction at each corner
-(452.4 against 444.6 pF at the typical one). The netlist view with the
-views' SPEF and the flat functional constraints gave +0.413 ns of setup slack
-at the slow corner and +0.039 ns of hold slack at the fast one, where
-sign-off gave +0.488 ns and +0.034 ns.
+On the signoff-06 build (release 2.0) every read-back check passed. The
+scratch chip joined all 319 ``VDD`` and 264 ``VSS`` crossings, the timing
+models came within 1 ps of the flat layout at every port and corner, and the
+views' SPEF holds 450.7 pF in total at the typical corner (396.6 pF fast,
+504.8 pF slow). The netlist view with the views' SPEF and the flat functional
+constraints gave +0.347 ns of setup slack at the slow corner and +0.064 ns of
+hold slack at the fast one, where sign-off gave +0.389 ns and +0.066 ns.
+On the signoff-04 build (release 1.1) the same checks gave +0.413 ns and
++0.039 ns against sign-off's +0.488 ns and +0.034 ns.
 
 Not checked at block level
 --------------------------

@@ -1,6 +1,72 @@
 Grundy-XPIC release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 91f4064. It is the next base layout: release 1.2's
+penalty floor is in the RTL, and 57 groups of spare cells are placed for
+later fixes in the metal layers alone. The function is release 1.2's, cycle
+for cycle, with the floor off at reset.
+
+The fold takes release 1.2's patched copies as they are: ``rtl/``,
+``model/``, ``design.json`` with the project's own paths, the six floor cases
+in ``tests/cases/`` and the bench's run list. The testbench is unchanged. The
+only RTL change beyond them is an assertion, outside synthesis, that the
+error unit's copy of the subfilter count equals the tap update's at every
+stored error (design review R37). ``eco/`` and the ECO's sign-off
+configuration left main, and release 1.2 rebuilds from 641e272. Side-by-side
+runs of release 1.2's patched copy and the folded RTL over all eighteen cases
+and three random streams, 126 runs, found no difference at any port or SRAM
+pin (run record compare-02), and the mutants and coverage drawn on the folded
+RTL match release 1.2's draw (run record fold-01).
+
+A spare group holds eight AND2, one each of NAND2, NOR2, OR2, XOR2, MUX2,
+AOI21 and OAI21, two drive-2 inverters, a drive-2 buffer and one reset scan
+flop, with five tie-low cells and one tie-high of its own. The gates and ties
+are ``dont_touch`` and held on their sites. The spare flop is clocked by
+``core_clk`` from the tree and sits in the core chain of its band, with its
+data input tied low and its reset tied inactive. Ten groups lie within 100 um
+of every configuration register, two for each, and all 57 together reach
+every point of the rows within 200 um (floorplan document, "Spare cells").
+The outline is derived again from the scan-inserted netlist plus the planned
+spare area at 52%, and grows by 2.8% (integration notes, "Release 2.0").
+
+=========================================  ==================  ==================
+figure                                     1.2                 2.0
+=========================================  ==================  ==================
+setup slack, slow corner                   +0.120 ns           +0.389 ns
+hold slack, every corner and mode          +0.041 ns           +0.066 ns
+standard cell area, routed, spares in it   738,836 um2         756,438 um2
+spare groups, cells, area                  none                57, 1,425, 16,134 um2
+die                                        1778.40 x 1111.32   1802.88 x 1126.44
+                                           um                  um
+power on the workload, typical             72.4 mW             72.4 mW
+static drop                                0.117%              0.119%
+scan chains                                615 to 659 x 8      629 or 630 x 8
+                                           + 258               + 258
+hold buffers                               300 (0.37%)         464 (0.56%)
+=========================================  ==================  ==================
+
+``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of commit
+91f4064, with an empty build folder, rebuilt the block and ran the project's
+checks, the views and the whole sign-off in 26 minutes on 10 cores (run
+record signoff-06). It closed with::
+
+   SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release run on the same build closed with::
+
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Open in release 2.0: the spares take 2.1% of the cell area, where the plan
+expected about 1.5%, and the area goal holds with 1,562 um2 to spare. The
+slicer criterion and the same-stream criterion of the model stay as at
+release 1.2, and the same five mutants survive. No proof holds the folded RTL
+equal to release 1.2's patched copy; the side-by-side runs are the evidence.
+No metal-only fix has yet been made with the spares.
+
+
 Release 1.2
 -----------
 
@@ -9,7 +75,8 @@ Release 1.2 is commit 641e272. It adds the register ``PENALTY_FLOOR``
 1.1's routed block, whose RTL (frozen at 6c8cc52), testbench, cases, model
 and layout scripts are unchanged, so that make rebuilds it. The RTL, model
 and testbench changes are patches in ``eco/``, applied to a copy, and the ECO
-is a script on the routed database (``eco/README.rst``, run record eco1-01).
+is a script on the routed database (``eco/README.rst`` at 641e272, run
+record eco1-01).
 
 When a lag's rounded correlation sum c_l lies below the floor of its symbol
 on both rails, the lag gives no penalty products. The decorrelator judges
@@ -29,7 +96,7 @@ nets rerouted                                      2,014
 standard cell area, routed         728,844 um2     738,836 um2
 setup slack, slow corner           +0.488 ns       +0.120 ns
 hold slack, fast corner            +0.034 ns       +0.041 ns
-power on the workload, typical     71.6 mW        72.4 mW
+power on the workload, typical     71.6 mW         72.4 mW
 scan chains                        8 x 615 + 258   615, 615, 618, 626, 659, 615, 615, 615 + 258
 worst output short of the split    1.29 dB         0.68 dB
 penalty, eight seeds, 24,000

@@ -123,3 +123,14 @@ Commands
 The same ``diff -ru`` was run on ``model``, ``tests/cases``, ``tb`` and
 ``design.json``. Reports are in ``build/compare/641e272-642aef1``
 (``compare_plain.rpt`` and ``compare_floor265.rpt``).
+
+Release 2.0 commit
+------------------
+
+The release 2.0 commit 91f4064 has the same ``rtl/``, ``model/``,
+``design.json``, ``tests/cases`` and ``tb/bench.mk`` as 642aef1 (``git diff
+--stat 642aef1 91f4064`` on those paths lists only ``tb/README.rst``), and
+the comparison against it was run again::
+
+   make compare OLD=641e272 NEW=91f4064 COMPARE_JOBS=3
+   COMPARE PASS: 641e272, its ECO patches applied against 91f4064, 126 runs, 7,612,406 core_clk and 6,795,906 tx_clk cycles compared, 72 s

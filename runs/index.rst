@@ -37,5 +37,6 @@ run                                netlist                       reached    setu
 `signoff-05 <signoff-05.rst>`_     1.1 and ECO, commit 641e272   release    +0.120 / 0 ns    +0.041 ns  0                                              0           1,090,259 um2
 `compare-02 <compare-02.rst>`_     RTL 1.2 and fold 642aef1      compare    not timed        not timed  not placed                                     not routed  not synthesized
 `fold-01 <fold-01.rst>`_           fold 642aef1, commit c3ca37e  RTL        not timed        not timed  not placed                                     not routed  not synthesized
-`pnr-12 <pnr-12-spares.rst>`_      release 2.0, 38,716 cells     sign-off   +0.389 / 0 ns    +0.066 ns  0                                              0           1,107,863 um2
+`pnr-12 <pnr-12-spares.rst>`_      release 2.0, 38,716 cells     sign-off   +0.389 / 0 ns    +0.066 ns  0                                              0           1,107,861 um2
+`signoff-06 <signoff-06.rst>`_     release 2.0, commit 91f4064   release    +0.389 / 0 ns    +0.066 ns  0                                              0           1,107,861 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============

@@ -94,5 +94,5 @@ A whole sign-off run on this layout (uncommitted scripts equal to commit
 of release 1.1 and fails on the new outline as it must (``cell_area_um2:
 7.5644e+05, recorded as 7.2884e+05``, and the core, die and excepted
 endpoints). Its figures: setup +0.389 ns, hold +0.066 ns, routed cell area
-756,440 um2, die 2,030,800 um2, power 72.4 mW, static drop 0.119% (1.42 mV).
+756,438 um2, die 2,030,800 um2, power 72.4 mW, static drop 0.119% (1.42 mV).
 The record is written by the release run on a clean checkout (signoff-06).

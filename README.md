@@ -27,10 +27,10 @@ registers (green), with the SRAMs in blue (`make spares-picture`).
 
 ## Status
 
-Release 2.0 is built and passes every sign-off check on the layout of the
-flow run of 2026-12-23, but is not yet signed off: its release run on a clean
-checkout is still to come. Until then the signed-off design is release 1.2 at
-commit 641e272 (`runs/signoff-05.rst`), which rebuilds from that commit.
+Release 2.0 is signed off. Its figures come from `make signoff` on commit
+91f4064, run from a clean checkout with an empty build folder, and from the
+release run on the same build (`runs/signoff-06.rst`): SIGNOFF PASS, and the
+project's own checks pass on that layout.
 
 Release 2.0 is the next base layout. Release 1.2's penalty floor
 (`PENALTY_FLOOR`, 0x0C) is folded into the RTL: `rtl/`, `model/`,
@@ -45,13 +45,13 @@ placement and the rest of placement, and the outline derived again at 52%
 with their area planned in (floorplan document, "Spare cells"; integration
 notes, "Spare cells").
 
-| figure | release 1.2 (641e272) | release 2.0 | from |
+| figure | release 1.2 (641e272) | release 2.0 (91f4064) | from |
 |---|---|---|---|
 | core clock setup, slow corner (140 MHz) | +0.120 ns | +0.389 ns | sign-off `slack` |
 | hold, every corner and mode | +0.041 ns | +0.066 ns | sign-off `slack` |
-| routed standard-cell area, spares counted (goal 758,000 um2) | 738,836 um2 | 756,440 um2 | sign-off `goals` |
+| routed standard-cell area, spares counted (goal 758,000 um2) | 738,836 um2 | 756,438 um2 | sign-off `goals` |
 | spare groups / cells / area | none | 57 / 1,425 / 16,134 um2 (2.13%) | `check-spares` |
-| spare reach: configuration registers to their second group / row points to a group | | 91.2 / 196.5 um (rules 100 / 200) | `check-place` |
+| spare reach: configuration registers to their second group / row points to a group | | 91.7 / 196.5 um (rules 100 / 200), at least 16 spare AND2 within 100 um of each register | `check-spares` |
 | die | 1778.40 x 1111.32 um (1,976,371 um2) | 1802.88 x 1126.44 um (2,030,836 um2) | sign-off `placement` |
 | utilization, floorplan / routed | 52.08% / 55.94% | 51.23% (52% with the planned spares) / 55.30% | `check-utilization` |
 | power on the workload, typical | 72.4 mW | 72.4 mW | sign-off `power` |
@@ -80,7 +80,7 @@ Open items and known weaknesses:
 - The spares take 57 groups and 2.1% of the cell area, where the plan
   expected about 40 and 1.5%, because the row reach loses diamonds at the
   core's edges and the configuration registers are spread (floorplan
-  document, "Spare cells"). The area goal is met with 1,560 um2 to spare, and
+  document, "Spare cells"). The area goal is met with 1,562 um2 to spare, and
   the routed area varies by about 0.5% between placements of one netlist
   (`runs/pnr-12-spares.rst`). No metal-only fix has been made with the spares
   yet.
