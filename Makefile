@@ -21,7 +21,8 @@ include tools/tools.mk
 # The included makefiles add their own stages to these two
 all: lib synth check-sdc equivalence place equivalence-place
 
-ci: lib synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci bench-lanes3 bench-lanes5
+ci: lib synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci bench-lanes3 bench-lanes5 \
+	signoff-ci-eco
 
 # A stage's inputs are summed into a checksum file that is rewritten only when
 # the sum changes, so stages rerun on new content and never on a new date alone.
@@ -132,4 +133,5 @@ include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/views.mk
+include eco/eco.mk
 include checks/compare.mk
