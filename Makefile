@@ -120,13 +120,15 @@ early-place: $(PNR_DIR)/3_place.odb
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci
 
-# Every stage, the project's own checks, then the whole sign-off run;
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# Every stage of release 2.0 and of the ECO on it, the project's own checks
+# on both, then the whole sign-off run of each, one after the other;
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: all checks
+signoff: all checks eco-all
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff
+	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_eco2
 
 # Testbench, layout and project checks
 include tb/bench.mk

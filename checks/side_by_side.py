@@ -31,7 +31,7 @@ class Version:
         with open(os.path.join(root, "design.json")) as handle:
             files = json.load(handle)["files"]
         # An ECO's patched design.json names its files under the ECO's copy
-        self.files = [re.sub(r"^build/eco1/src/", "", name) for name in files]
+        self.files = [re.sub(r"^build/eco\d+/src/", "", name) for name in files]
         self.cases = os.path.join(root, "tests", "cases")
 
 
@@ -39,9 +39,9 @@ def git(*words):
     return subprocess.run(["git", *words], check=True, capture_output=True, text=True).stdout.strip()
 
 
-# A release made as an ECO (release 1.2 at 641e272) keeps its function as
-# patches in eco/ on the RTL of the release below it. Such a commit stands for
-# its patched copy: the patches are applied in the ECO's own order, with no
+# A release made as an ECO (release 1.2 at 641e272, release 2.1) keeps its
+# function as patches in eco/ on the RTL of the release below it. Such a
+# commit stands for its patched copy: the patches are applied in the ECO's own order, with no
 # offset and no fuzz, as its make eco-sources did.
 ECO_PATCH_ORDER = ["model", "cases", "rtl", "bench", "design"]
 ECO_BASE = ["rtl", "tb", "tests/cases", "model", "design.json"]
