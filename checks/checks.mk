@@ -90,7 +90,7 @@ check-spares:
 	@mkdir -p $(CHECKS_DIR)
 	python3 checks/spare_report.py --def $(FINAL_DEF) --lef $(LIB_DIR)/sg13g2_stdcell.lef $(CHECK_SRAM_LEFS) \
 		> $(CHECKS_DIR)/spares.rpt || { grep -E '^FAIL|^SPARES|^spare report' $(CHECKS_DIR)/spares.rpt; exit 1; }
-	grep -E '^groups|configuration register|rows at most|^spare share|^SPARES' $(CHECKS_DIR)/spares.rpt
+	grep -E '^groups|configuration register|rows at most|^spare share|^used spares|^g[0-9]+ +spare_|^spares |figure|^SPARES' $(CHECKS_DIR)/spares.rpt
 
 check-reset: $(NETLIST)
 	$(need_simulator)

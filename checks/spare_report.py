@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
-"""Spare cells of a layout: where each one is placed, their area and the two reach rules"""
+"""Spare cells of a layout: where each one is placed, their area, the two reach rules and which are used"""
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from placement_check import (CONFIG_AND2, CONFIG_REACH, ROW_REACH, describe_reach, index_terms, reach_passes,
-                             read_def, read_lef, spare_cells, spare_inventory, spare_reach)
+from placement_check import (CONFIG_AND2, CONFIG_REACH, ROW_REACH, SPARE_AND2, centre, config_registers,
+                             describe_reach, driver_of, index_terms, microns_or_none, net_of, reach_passes, read_def,
+                             read_lef, spare_cells, spare_inventory, spare_reach, spare_role)
 
 # CORE cells that hold no logic, left out of the standard-cell area
 LEFT_OUT = {"SPACER": "fill and decap", "ANTENNACELL": "antenna diodes", "WELLTAP": "tap cells"}
@@ -16,6 +18,92 @@ LEFT_OUT = {"SPACER": "fill and decap", "ANTENNACELL": "antenna diodes", "WELLTA
 def cell_area(masters, master):
     width, height = masters[master]["size"]
     return width * height
+
+
+def loads_of(design, masters, net, driver):
+    """Input pins and output ports on a net, the driver left out."""
+    loads = []
+    for inst, pin in design["nets"].get(net, []):
+        if (inst, pin) == driver:
+            continue
+        if inst == "PIN":
+            if design["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                loads.append((inst, pin))
+            continue
+        component = design["components"].get(inst)
+        direction = masters[component["master"]]["pins"].get(pin, {}).get("direction") if component else None
+        if direction in ("INPUT", "INOUT"):
+            loads.append((inst, pin))
+    return loads
+
+
+def functional_loads(design, masters, net, driver, depth=20):
+    """Loads of a spare flop's output past the buffers, the scan path left out."""
+    found = []
+    for inst, pin in loads_of(design, masters, net, driver):
+        if inst == "PIN":
+            if not pin.startswith("scan_"):
+                found.append((inst, pin))
+        elif re.match(r"sg13g2_buf_\d+$", design["components"][inst]["master"]) and depth > 0:
+            after = net_of(design, inst, "X")
+            if after:
+                found.extend(functional_loads(design, masters, after, (inst, "X"), depth - 1))
+        elif pin != "SCD":
+            found.append((inst, pin))
+    return found
+
+
+def spare_use(design, masters, groups):
+    """Every spare gate and flop, used or free, with the nets that touch it."""
+    spares = []
+    for number, names in sorted(groups.items(), key=lambda item: int(item[0])):
+        ties = {}
+        for name in names:
+            role = spare_role(design["components"][name]["master"])
+            if role in ("tie low", "tie high"):
+                ties[name] = role
+        for name in sorted(names):
+            master = design["components"][name]["master"]
+            role = spare_role(master)
+            if role not in ("gate", "flop"):
+                continue
+            entry = {"name": name, "group": number, "master": master, "role": role, "outputs": [], "moved": []}
+            for pin, data in sorted(masters[master]["pins"].items()):
+                if data["use"] != "SIGNAL":
+                    continue
+                net = net_of(design, name, pin)
+                if data["direction"] == "OUTPUT" and net is not None:
+                    # Every spare flop stands in a scan chain from the start, so its
+                    # chain's next scan input and scan_out port do not make it used
+                    if role == "flop":
+                        loads = functional_loads(design, masters, net, (name, pin))
+                    else:
+                        loads = loads_of(design, masters, net, (name, pin))
+                    entry["outputs"].append((pin, net, loads))
+                elif data["direction"] == "INPUT":
+                    wanted = {"gate": "tie low", "flop": {"D": "tie low", "RESET_B": "tie high"}.get(pin)}[role]
+                    if wanted is None:
+                        continue
+                    driver = driver_of(design, masters, net) if net else None
+                    if driver is None or ties.get(driver[0]) != wanted:
+                        entry["moved"].append((pin, net))
+            entry["used"] = any(loads for _, _, loads in entry["outputs"])
+            spares.append(entry)
+    return spares
+
+
+def free_groups(groups, used):
+    return {number: [name for name in names if name not in used] for number, names in groups.items()}
+
+
+def describe_free_reach(reach):
+    """The group reach figures on free spares alone, worded as figures with no limit."""
+    distance, register, group = reach["second"]
+    row_distance, x, y, row_name, nearest = reach["row_worst"]
+    return [f"free spares, figure: configuration register to the second-nearest group with a free gate, worst "
+            f"{microns_or_none(distance)}" + (f" at {register}" if register else "") + (f" from g{group}" if group else ""),
+            f"free spares, figure: row point to the nearest group with a free gate, worst {microns_or_none(row_distance)}"
+            + (f" at ({x:.2f}, {y:.2f}) in {row_name}" if row_name else "") + (f" from g{nearest}" if nearest else "")]
 
 
 def main():
@@ -95,6 +183,68 @@ def main():
     lines += ["", f"groups: {len(groups)}" + (f" (g{numbers[0]} to g{numbers[-1]})" if numbers else "")]
     lines.extend(describe_reach(reach))
 
+    # Used and free
+    spares = spare_use(design, masters, groups)
+    used = {entry["name"] for entry in spares if entry["used"]}
+    flops = sum(1 for entry in spares if entry["role"] == "flop")
+    lines += ["", f"used spares: {len(used)} of {len(spares)} ({len(spares) - flops} gates, {flops} flops), "
+              f"free spares: {len(spares) - len(used)}",
+              "A spare is used when an output drives a load. A spare flop's scan path (through buffers to the next "
+              "flop's SCD or a scan_ port) does not count."]
+    if used:
+        lines += ["", f"{'group':<6} {'instance':<22} {'cell':<16} {'output':<7} {'net':<28} loads"]
+        for entry in spares:
+            if not entry["used"]:
+                continue
+            for pin, net, loads in entry["outputs"]:
+                if not loads:
+                    continue
+                listed = " ".join(f"{inst}/{other}" for inst, other in loads[:3]) + (" ..." if len(loads) > 3 else "")
+                lines.append(f"g{entry['group']:<5} {entry['name']:<22} {entry['master']:<16} {pin:<7} {net:<28} "
+                             f"{len(loads)}: {listed}")
+    rewired = [entry for entry in spares if not entry["used"]
+               and (entry["moved"] or (entry["role"] == "gate" and entry["outputs"]))]
+    if rewired:
+        lines += ["", "free spares with an input off its tie or an output on a net without a load:"]
+        for entry in rewired:
+            moved = ", ".join(f"{pin} on {net or 'no net'}" for pin, net in entry["moved"])
+            outputs = ", ".join(f"{pin} on {net}" for pin, net, _ in entry["outputs"] if entry["role"] == "gate")
+            lines.append(f"  {entry['name']} ({entry['master']}): " + "; ".join(part for part in (moved, outputs) if part))
+
+    lines += ["", f"{'cell':<18} {'used':>5} {'free':>5}"]
+    for master in sorted({entry["master"] for entry in spares}, key=lambda master: (-counts[master], master)):
+        kind = [entry for entry in spares if entry["master"] == master]
+        taken = sum(1 for entry in kind if entry["used"])
+        lines.append(f"{master:<18} {taken:>5} {len(kind) - taken:>5}")
+    lines.append(f"{'spares':<18} {len(used):>5} {len(spares) - len(used):>5}")
+
+    lines += ["", f"{'group':<6} {'used':>5} {'free':>5}  used cells"]
+    for number in numbers:
+        members = [entry for entry in spares if entry["group"] == number]
+        taken = [entry["name"].split("_", 2)[2] for entry in members if entry["used"]]
+        lines.append(f"g{number:<5} {len(taken):>5} {len(members) - len(taken):>5}  {' '.join(taken) or '-'}")
+
+    # Free AND2 by configuration register
+    registers = config_registers(design, masters)
+    and2 = [(name in used, centre(design["components"][name], masters)) for names in groups.values() for name in names
+            if design["components"][name]["master"] == SPARE_AND2 and design["components"][name]["place"]]
+    lines += ["", f"Spare AND2 within {CONFIG_REACH:g} um (x plus y, centre to centre) of each configuration register",
+              "", f"{'register':<52} {'all':>4} {'free':>4}"]
+    free_and2 = []
+    for name, (x, y) in sorted(registers.items()):
+        near = [taken for taken, (ax, ay) in and2 if abs(x - ax) + abs(y - ay) <= CONFIG_REACH]
+        free_and2.append((sum(1 for taken in near if not taken), name))
+        lines.append(f"{name:<52} {len(near):>4} {free_and2[-1][0]:>4}")
+    fewest = min(free_and2) if free_and2 else (0, None)
+    lines += ["", f"free spares, figure: fewest free spare AND2 within {CONFIG_REACH:g} um of a configuration register "
+              f"{fewest[0]}" + (f" at {fewest[1]}" if fewest[1] else "") + f", over {len(registers)} registers"]
+
+    # Reach of the free spares
+    if used:
+        lines.extend(describe_free_reach(spare_reach(design, masters, free_groups(groups, used))))
+    else:
+        lines.append("free spares, figure: every spare is free, so the reach figures above are those of the free spares")
+
     failures = []
     if not groups:
         failures.append("no spare cells")
@@ -112,7 +262,7 @@ def main():
     lines.extend("FAIL: " + failure for failure in failures)
     verdict = "SPARES FAIL" if failures else "SPARES PASS"
     lines.append(f"{verdict}: {len(groups)} groups, {spare_count} cells, {spare_area:.1f} um2, "
-                 f"{share:.2f}% of the standard-cell area")
+                 f"{share:.2f}% of the standard-cell area, {len(used)} used")
 
     report = "\n".join(lines) + "\n"
     if args.output:
