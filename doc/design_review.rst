@@ -562,9 +562,13 @@ mutants and coverage from it, which answers E6 there.
        penalties differ from a run in which the floor is cleared with it.
      - minor
      - The firmware rule writes 0 ahead of every ``RESTART`` (interface,
-       "Registers", and the model document). The RTL is left as it is.
+       "Registers", and the model document). The RTL is left as it is up to
+       release 2.0. Closed in release 2.1, where ``RESTART`` clears the floor
+       as a write of 0 in its place would (eighth review).
      - ``workload_floor``, which now clears the floor and restarts after
-       symbol 11,776 (``backpressure`` run)
+       symbol 11,776 (``backpressure`` run). In release 2.1
+       ``restart_floor`` and ``command_floor`` (``config`` and ``restore``
+       runs of the patched bench)
    * - R43
      - The model document claimed from eight seeds that no output settles
        later than at release 1.1. With 20 seeds output 1 of seed 20 settles
@@ -670,3 +674,84 @@ numbered S1 to S4 again. They are not the second review's S1 to S4.
        the outline derived again is 2,030,836 um2 (the plan expected about
        2,015,000).
      - sign-off's goal on ``die_area_um2``
+
+Eighth review: RESTART clears the floor
+---------------------------------------
+
+Release 2.1 closes R42 in the block. A ``COMMAND`` beat with ``RESTART`` set
+acts on the floor as a write of 0 in its place in the input stream would,
+and the change is made as a metal-only ECO with the spare cells of release
+2.0 (the ECO 2 notes). The findings of its review are M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The locked ``floor_same_stream`` writes the floor before the
+       ``RESTART`` that opens each segment, with no write of 0. Under the
+       new rule it runs at floor 0, its outputs differ from symbol 18 on,
+       and the bench, the gate-level runs and ``make compare`` fail on the
+       patched copy.
+     - serious
+     - The patched case writes the floor again in the beat after each
+       ``RESTART``, so its outputs are release 2.0's under either rule.
+     - the patched case, whose ``expected.hex`` ``make eco-cases`` holds to
+       release 2.0's, and ``make compare`` over it (run record compare-03,
+       to come)
+   * - M2
+     - One inverter driving all sixteen AND gates is a fanout of 16 against
+       the kit's limit of 8, and the slew limit never asks for a buffer, so
+       nothing in the flow would fix it.
+     - moderate
+     - Both inverters of one spare group take the decode, with eight AND
+       gates each. The connect stage stops on any new or changed net with a
+       fanout over 8.
+     - sign-off's electrical check on the ECO's layout
+   * - M3
+     - The spare stage sets dont-touch on the tie nets as well as on the
+       gates, so moving a spare input off its tie stops the script.
+     - minor
+     - The connect stage releases dont-touch on the gates it uses and on
+       the tie nets that their inputs leave.
+     - the ECO's stages running to their end in ``make signoff``
+   * - M4
+     - A clear "in the cycle in which the beat is accepted" contradicts the
+       stream-order rule. Configuration beats are carried out at slot
+       boundaries (``cfg_go``). A ``RESTART`` that follows the last sample
+       of symbol n-1 can be accepted while slot n-1 runs, before that
+       symbol's floor is copied, so a clear at acceptance would give symbol
+       n-1 the floor 0 where the rule keeps the old one.
+     - serious
+     - The clear uses the decode of the ``RESTART`` beat at ``cfg_go``, in
+       the same cycle as the floor's own load.
+     - the ``RESTART`` cases of the patched bench against the patched model.
+       ``restart_floor`` places ``RESTART`` on both sides of a last sample,
+       with each clear pinned to its symbol
+   * - M5
+     - An incremental detailed route of the changed nets moves neighbouring
+       wires and clock trunks, with hold at +0.066 ns and no cell allowed to
+       repair it.
+     - serious
+     - The changed nets are routed in a scratch session in which every other
+       net is held as a special net, and the routes are spliced back into
+       the patched layout.
+     - sign-off's frozen check, and hold in both modes on the ECO's layout
+   * - M6
+     - No case tells a clear on ``RESTORE`` from a clear on ``RESTART``.
+     - moderate
+     - ``command_floor`` sends ``RESTORE`` alone with the floor set and
+       reads the floor back.
+     - that case, the mutants drawn on the patched RTL, and two variants of
+       the clear made by hand (testbench document, "Release 2.1: the patched
+       bench")
+
+One weakness was found while building the ECO, apart from the findings.
+Release 2.0's router ran other nets' Metal2 over the spare outputs, which had
+no net then, so 22 of the 85 free AND2 near the floor register could not be
+reached with a via. The nearest of the other 63 were taken.

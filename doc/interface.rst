@@ -3,7 +3,9 @@ Grundy-XPIC interface
 
 This page gives what is seen at the ports and in the registers, with the
 outcome wherever two requests meet on one address or resource. The arithmetic
-and the order rules behind it are in the specification.
+and the order rules behind it are in the specification. It describes the block
+as of release 2.1. Release 2.0 differs in one point only, the effect of
+``RESTART`` on ``PENALTY_FLOOR``, which is given under "Registers".
 
 Ports
 -----
@@ -97,12 +99,12 @@ address    name                type  reset        fields
 0x03       ``MODULUS``         RW    0x0983       ``[15:0]`` R, unsigned
 0x04       ``CONV_THRESHOLD``  RW    0x03B60      ``[19:0]``
 0x05       ``LOSS_THRESHOLD``  RW    0x03E80      ``[19:0]``
-0x06       ``COMMAND``         WO    0            ``[0]`` RESTORE, ``[1]`` RESTART; reads return 0
+0x06       ``COMMAND``         WO    0            ``[0]`` RESTORE, ``[1]`` RESTART, which also clears ``PENALTY_FLOOR``. Reads return 0
 0x07       ``STATUS``          RO    0            ``[0]`` output 1 in DD, ``[1]`` output 2 in DD, ``[2]`` a snapshot has completed
 0x08       ``WINDOW_ERROR1``   RO    0            ``[19:0]`` last completed window sum of output 1
 0x09       ``WINDOW_ERROR2``   RO    0            ``[19:0]`` last completed window sum of output 2
 0x0A       ``SYMBOL_COUNT``    RO    0            ``[31:0]`` symbols computed since start-up, modulo 2^32
-0x0C       ``PENALTY_FLOOR``   RW    0            ``[15:0]`` F, unsigned: a lag whose rounded sum c_l has both rails below F in magnitude gives no penalty
+0x0C       ``PENALTY_FLOOR``   RW    0            ``[15:0]`` F, unsigned: a lag whose rounded sum c_l has both rails below F in magnitude gives no penalty. Reset and ``RESTART`` clear it
 0x40-0x7F  ``TAP``             RW                 working tap: address ``[5:4]`` subfilter k, ``[3:0]`` tap t
 0x80-0xBF  ``SAVED_TAP``       RW                 saved tap, laid out as ``TAP``
 0xC0-0xC9  ``CORRELATION``     RW    0            lag l at 0xC0 + 2 (l+2) real part, +1 imaginary part
@@ -110,12 +112,15 @@ address    name                type  reset        fields
 
 ``PENALTY_FLOOR`` came with release 1.2, and 0 gives the penalty of release
 1.1 exactly. Address 0x0B stays unused. The firmware writes 265 once
-``STATUS`` shows both outputs in DD after a window end, 0 once it shows
-either in CMA, and 0 ahead of every ``RESTART``, which puts both outputs in
-CMA but leaves the register as it is. The floor is off during acquisition
-because a floor near the level of chance correlation also cuts
-the real cross-talk of an output that is still being separated (see the
-model document, "Penalty floor").
+``STATUS`` shows both outputs in DD after a window end, and 0 once it shows
+either in CMA. The floor is off during acquisition because a floor near the
+level of chance correlation also cuts the real cross-talk of an output that
+is still being separated (see the model document, "Penalty floor").
+``RESTART`` puts both outputs in CMA and also clears the floor, so a new
+acquisition starts at floor 0 with no write of its own. Release 2.0 leaves
+the floor as it is at a ``RESTART``, and there the firmware must write 0
+ahead of every ``RESTART``. That write is not needed on release 2.1 and does
+no harm there.
 
 A tap reads and writes as ``[15:0]`` real and ``[31:16]`` imaginary. Taps with
 t at or above TAPS read as zero and drop writes. A correlation register is one
@@ -175,6 +180,15 @@ register write and the error of earlier symbols   earlier errors keep the old va
                                                   so it counts for the next symbol whose last
                                                   sample follows it, as a write just before that
                                                   sample would
+``RESTART`` and ``PENALTY_FLOOR``                 a ``RESTART`` acts on the floor exactly as a
+                                                  write of 0 in its place in the input stream
+                                                  would (row above). One that precedes the last
+                                                  sample of symbol n gives symbols n and later
+                                                  the floor 0, and the penalties of n-2 and n-1
+                                                  keep the old floor. A floor write in any later
+                                                  beat, even the next one, takes effect as
+                                                  written. ``RESTORE`` alone leaves the floor as
+                                                  it is, and a beat with both bits set clears it
 ``RESTART`` and a window end                      the windows keep their boundaries; the running
                                                   sums restart from zero; the next window end
                                                   judges nothing, even when the ``RESTART`` came at

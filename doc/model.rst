@@ -179,6 +179,77 @@ before and after the copy of their word show which are overwritten. A second
 snapshot from the window end of 767 meets a RESTART between the samples of
 769 and completes as well.
 
+Release 2.1: RESTART and the floor
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 a ``RESTART`` also clears the penalty floor, as a write of 0
+in its place would (interface document, "Where requests meet"). The model and
+cases of release 2.1 are patches of the ECO, which ``make eco-sources``
+applies to a copy under ``build/eco2/src``, while ``model/`` and
+``tests/cases`` stay as at release 2.0. The model change is one line, in
+which a ``COMMAND`` write with bit 1 sets the floor to 0 along with the modes
+and window sums that it already resets. Because the model carries out a write
+where it stands in the stream and holds each symbol's floor with its mode
+error, this is exactly a write of 0 in the place of the ``RESTART``, and the
+penalties of the two symbols before it keep the old floor.
+
+The patched ``make_cases.py`` writes five more cases, each at LANES = 4 with
+the floor at 265 (``CMA_SHIFT`` 10 and ``PENALTY_SHIFT`` 12 where the case
+sets the shifts):
+
+==================  ======  =======  ===================================================
+case                LANES   symbols  what it exercises
+==================  ======  =======  ===================================================
+restart_floor       4       500      15 ``RESTART`` beats with the floor set and no write
+                                     of 0 ahead, in turn the last configuration beat
+                                     before a last sample and just after one,
+                                     each followed by a floor read and a write back to
+                                     265 four to eleven symbols later
+command_floor       4       420      every kind of ``COMMAND`` beat with the floor set,
+                                     each followed by a floor read: ``RESTORE`` alone
+                                     and with the unnamed bits set, both bits,
+                                     ``RESTART`` with the unnamed bits set, ``RESTART``
+                                     with a floor write in the next beat, release 2.0's
+                                     write of 0 ahead of ``RESTART``, and a ``COMMAND``
+                                     of 0
+reset_floor_a       4       700      the traffic of ``reset_a`` with the floor at 265 and
+                                     a ``RESTART`` before the last sample of 60, cut by
+                                     the core reset while the floor is set again
+reset_floor_b       4       420      the beats of ``reset_b`` after that reset, opened by
+                                     a floor read (0), the floor written after 100 and
+                                     cleared by a ``RESTART`` after 300
+tx_reset_floor      4       600      the floor read after every symbol from 10 on,
+                                     through the transmit resets, with a ``RESTART``
+                                     after 300 and the floor written back after 320
+==================  ======  =======  ===================================================
+
+Each of them is checked when it is written. Its outputs must equal
+those of the same beats with a floor write of 0 ahead of every ``RESTART``,
+in the patched model and in a model whose ``RESTART`` leaves the floor as
+release 2.0 does, and some output symbol must differ between the two models.
+The ``info.txt`` names that symbol (37 in ``restart_floor``, 108 in
+``command_floor``, 75 and 310 in the reset pair, 307 in ``tx_reset_floor``)
+as well as the first symbol that differs with the floor ignored. The writer
+moves each clear of ``restart_floor`` one symbol earlier and one later, and
+each move must change the outputs, so every clear is pinned to its symbol.
+In ``command_floor`` a clear at a ``RESTORE`` or at a ``COMMAND`` of 0, or the
+loss of a floor write that follows a ``RESTART``, must each change the
+outputs. The clear of ``reset_floor_a`` must show more than 20 symbols before
+the earliest core reset that the bench can place (after symbol 209). In the
+patched bench the new cases join the ``config``, ``restore``,
+``core-reset-backpressure`` and ``tx-reset`` runs (testbench document,
+"Release 2.1: the patched bench"). They add 0.14 MB to the set.
+
+Release 2.0's ``floor_same_stream`` writes the floor before the ``RESTART``
+that opens each segment, with no write of 0. Under the new rule it would run
+at floor 0 throughout, and its outputs would differ from symbol 18 on. The
+patched case writes the floor again in the beat after each ``RESTART``, so
+its outputs are the same whether or not ``RESTART`` clears the floor. The
+writer stops if the two models disagree on it, and ``make eco-cases`` checks
+that its ``expected.hex`` is still release 2.0's. ``workload_floor`` keeps
+release 2.0's write of 0 ahead of its ``RESTART``, which gives the same
+outputs under either rule, and no other case of release 2.0 changes.
+
 Scenario
 --------
 
@@ -538,12 +609,13 @@ the penalty is exactly that of release 1.1, so acquisition and separation are
 too, and the decorrelation case and the same-stream starts over 24,000
 symbols give the same outputs as release 1.1. If either output drops back to
 CMA, the floor goes back to 0, so a new acquisition also runs with the
-penalty of release 1.1. ``RESTART`` puts both outputs in CMA at once but
-leaves the register as it is, so firmware writes 0 ahead of it. Without that
-write the floor stays on until the next window end, and in a model run with
-a ``RESTART`` after symbol 16,000 the outputs of six of the eight seeds
-changed from about symbol 16,010 on (the design review's scratch run, not
-committed).
+penalty of release 1.1. Up to release 2.0, ``RESTART`` puts both outputs in
+CMA at once but leaves the register as it is, so firmware writes 0 ahead of
+it. Without that write the floor stays on until the next window end, and in
+a model run with a ``RESTART`` after symbol 16,000 the outputs of six of the
+eight seeds changed from about symbol 16,010 on (the design review's scratch
+run, not committed). Release 2.1 clears the floor with the ``RESTART`` itself,
+which gives the outputs of that write (section "Test cases").
 
 Shape
 ~~~~~
