@@ -11,7 +11,9 @@ or ERROR, and exits 0 only on PASS. An input that is missing, unreadable or
 incomplete gives ERROR, never a pass.
 
 Every check has a make target, and ``make checks`` runs them all on the
-routed layout. Reports go to ``build/checks``. The spare cells are also held
+routed layout. ``make eco-checks`` runs the same checks on release 2.1's
+layout, with reports in ``build/eco2/checks``, and ``make eco-masks``
+compares its masks with release 2.0's. Reports go to ``build/checks``. The spare cells are also held
 to their rules on the placed layout by the placement check (``make
 check-place``, floorplan document, "Spare cells"), which CI runs, and ``make
 probe-subfilter-count`` shows one RTL assertion firing (below). The
@@ -45,6 +47,9 @@ check-spares        final DEF, cell and SRAM   every group complete, two groups 
                                                every configuration register, one     reach rule missed
                                                group within 200 um of every row
                                                point
+eco-masks           release 2.0's and the      no changed mask outside the metal     a changed mask outside the list; an
+                    ECO's GDS, the kit's       and via masks                         unnamed layer, other top cells or an
+                    KLayout layer properties                                         unreadable file (ERROR)
 ==================  =========================  ====================================  =====================================
 
 Cell usage
@@ -174,6 +179,25 @@ fewest
 row point to the nearest group, worst                      196.5 um
 =========================================================  ===================
 
+The report then tells used spares from free ones. A spare is used when an
+output drives a load. A spare flop's own scan path (through buffers to the
+next flop's ``SCD`` or a ``scan_`` port) does not count, since every spare
+flop stands in a chain from the start. The report lists each used spare with
+its group, output net and loads, and any free spare with an input off its tie
+or an output on a net without a load, which a fix left half done would show.
+It counts used and free spares by cell and by group and gives, for every
+configuration register, the spare AND2 within 100 um, all and free. Last come
+the reach figures of the free spares alone: the fewest free AND2 near a
+configuration register and both group reach figures over groups with a free
+gate. These are figures with no limit, so a fix that uses spares does not
+fail the check, while the two rules above are still judged on every spare.
+
+On release 2.1's layout the report gives 18 used and 1,065 free spares (16
+``and2_1`` and 2 ``inv_2`` used), with the fewest free AND2 near a
+configuration register at 7 (``conv_threshold[15]``) and the reach of the free
+groups at 91.7 um and 196.5 um, as before. The used spares by group are in
+the floorplan document ("Spares used by release 2.1").
+
 The placement check holds the placed layout to the same rules and, in
 addition, to each group's connections: at most 8 inputs on a tie and every
 tie on its own group's spares, every gate input on a tie-low net of the
@@ -182,6 +206,31 @@ tie-low, ``RESET_B`` on its tie-high, ``CLK`` from ``core_clk`` through
 buffers and inverters, ``SCE`` from ``scan_en``, and the flop in a core
 chain. Its self test takes every spare cell and every net of spares alone
 out of the placed DEF and must then fail.
+
+Mask comparison
+~~~~~~~~~~~~~~~
+
+A metal-only fix must leave every base-layer mask as it was. ``make
+eco-masks`` runs ``checks/mask_diff.py`` on release 2.0's GDS as make rebuilds
+it and the ECO's merged GDS. Each layer and datatype of either file must
+have a name in the kit's KLayout layer properties. It is read flat from the
+top cell into deep-mode regions on 4 threads, the old and new polygons are
+XORed and merged, and texts are matched by string and position, so a moved
+or renamed label counts as a difference. The report gives, for each layer and
+datatype, the flat shape counts, the XOR shapes and area, the texts found in
+one file only and the box that holds the differences, and then the same by
+mask. Its last line names the masks that differ (``MASKS CHANGED``). With
+``--allowed``, a changed mask outside the list is a ``FAIL`` line and exit
+code 1. Two files with other top cells, a layer without a name or a file that
+does not read give ``MASK DIFF ERROR`` and exit code 2, with no comparison.
+``make eco-masks`` allows every metal and via mask from Metal1 to TopMetal2.
+
+On the ECO's build of 0024903 the comparison of 33 layer and datatype pairs
+on 20 masks took 87.7 s and closed with::
+
+   MASKS CHANGED: Via1 Metal2 Via2 Metal3
+
+The integration notes give the areas and boxes ("Release 2.1").
 
 Assertion probe
 ~~~~~~~~~~~~~~~
@@ -200,7 +249,9 @@ Bad inputs
 
 Each check was seen to fail once on the input below. The small ones are in
 ``tests/cases/checks``, and the others were made in ``build/checks`` from a
-good input by the command given.
+good input by the command given. The cases of the used spares and the masks
+were edited copies of release 2.0's routed DEF and GDS, and each mask case
+compares its copy with release 2.0's GDS.
 
 =================  ================================================================  =====================================
 check              bad input                                                         result
@@ -226,6 +277,14 @@ check-reset        copy of the RTL in which ``first_held`` of ``slot_control`` h
                    no reset                                                          1949.8 ns on, when start-up ends
 check-spares       global placement DEF of the release 2.0 layout, before the        SPARES FAIL, no spare cells and all
                    spare stage (``3_1_global_place.def``)                            three reach rules missed
+check-spares       copy of release 2.0's routed DEF with one spare AND2 edited by    1 used spare, the edited gate with its
+                   hand to drive a floor flop's ``D``                                net and load, 1,082 free
+eco-masks          copy of release 2.0's GDS with one Metal2 rectangle added         MASKS CHANGED: Metal2, and no other
+                                                                                     mask named
+eco-masks          a changed mask outside ``--allowed`` (a renamed Metal3 label,     exit 1, FAIL, Metal3 changed outside
+                   Metal3 left out of the list)                                      the masks allowed to change
+eco-masks          a layer with no name in the layer properties, files with other    exit 2, MASK DIFF ERROR, no
+                   top cells, an unreadable file                                     comparison made
 check-place        placed DEF of a 58-group trial layout with every spare cell and   FAIL, 22 of 77 items, every spare
                    every net of spares alone taken out (its self test)               item and the chains among them
 probe-subfilter-   copy started with ``+ 2'd0``, which keeps the function            PROBE FAIL, the changed copy did not

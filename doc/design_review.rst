@@ -751,7 +751,17 @@ and the change is made as a metal-only ECO with the spare cells of release
        the clear made by hand (testbench document, "Release 2.1: the patched
        bench")
 
-One weakness was found while building the ECO, apart from the findings.
+Two weaknesses were found while building the ECO, apart from the findings.
 Release 2.0's router ran other nets' Metal2 over the spare outputs, which had
 no net then, so 22 of the 85 free AND2 near the floor register could not be
 reached with a via. The nearest of the other 63 were taken.
+
+The side-by-side runs of release 2.0 against 2.1 (run record compare-03)
+found that the top level's assertion on a stalled output beat fires in both
+versions alike in one run with core resets in traffic. It is disabled only
+while the reset pin is low, but the synchronizer asserts the internal reset
+two clocks after the pin, so a pulse of about one cycle can drop the stalled
+beat, as the specification allows, after the pin has risen. The assertion is
+in release 2.0's frozen RTL and outside the floor change, so it stays as it
+is. Its disable should also cover the internal reset, at the next change of
+the RTL.

@@ -47,6 +47,10 @@ the release 2.0 commit 91f4064, whose netlist has 38,716 cells and 5,236
 flops, and from the project's checks on that build. Figures of earlier runs are named with their run. The scripts compute
 every size again from the netlist they are given.
 
+Release 2.1 keeps this floorplan, grid and clock tree as they are. Its ECO
+starts from ``6_final`` and changes only shapes on Via1, Metal2, Via2 and
+Metal3, with stages of its own in ``eco/flow`` (integration notes, "Spare cells").
+
 Die and core
 ------------
 
@@ -407,8 +411,8 @@ of a kind (``spare_g07_and2_3``, ``spare_g07_flop``, ``spare_g07_tielo_2``,
 ``spare_gNN_high``, so that the checks and a later fix find them by name.
 The eight AND gates come from the case that the groups are sized for, the
 clear of the 16-bit ``PENALTY_FLOOR`` on a command write, which needs one AND
-per bit and one or two gates for the clear (integration notes, "Spare
-cells").
+per bit and one or two gates for the clear. Release 2.1 makes that clear
+(integration notes, "Spare cells").
 
 Every gate input is on one of its group's tie-low nets and every gate output
 is open. Gates, ties and tie nets are dont-touch. Gates and ties are placed
@@ -492,6 +496,34 @@ carry the list of every spare cell (integration notes, "Spare cells").
 The spare groups over the placed layout (``make spares-picture``): gates in
 red, spare flops in yellow, configuration registers in green, each group's
 200 um diamond in dark red and the SRAMs in blue.
+
+Spares used by release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 uses 18 spares for the floor clear. Sixteen AND2 take one floor
+bit each, and both inverters of group 02 drive the AND gates' second inputs
+from the existing ``RESTART`` decode, so no spare is needed for the decode
+itself. The AND gates come from four groups, not the two nearest, because
+release 2.0's router ran other nets' Metal2 over open spare outputs: 22 of
+the 85 free AND2 near the floor register had a pin that no via could reach.
+Seven bits sit on groups 00 and 01, with their gates 94 to 144 um (x plus y)
+from their flops.
+
+=====  ===================  ==============  ====
+group  AND2 used            inverters used  free
+=====  ===================  ==============  ====
+g00    5                    0               14
+g01    2                    0               17
+g02    2                    2               15
+g03    7                    0               12
+=====  ===================  ==============  ====
+
+The other 53 groups are untouched, and 1,065 of the 1,083 spare gates and
+flops are free. The reach of the groups stays at 91.7 um and 196.5 um, since
+every group keeps free gates. Near the floor the AND gates run short: the
+fewest free spare AND2 within 100 um of a configuration register is 7 (at
+``conv_threshold[15]``), against 16 in release 2.0. The figures come from the
+spare report on the ECO's build of 0024903 (``make eco-checks``).
 
 Scan
 ----

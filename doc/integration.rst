@@ -11,11 +11,75 @@ needs to place, feed, clock, test and time the block. The ports and registers
 are described in the interface document, the floorplan and clock tree in the
 floorplan document.
 
-Layout figures on this page come from signoff-06, the whole sign-off run on a
-clean checkout of the release 2.0 commit 91f4064, and from the project's
-checks and the views of the same build. Release 1.1's
-figures, where they are still given, come from signoff-04, the whole sign-off
-run on a clean checkout of the release 1.1 commit 719eafb.
+The page describes the block as of release 2.1. Layout figures come from
+signoff-06, the whole sign-off run on a clean checkout of the release 2.0
+commit 91f4064, and from the project's checks and the views of the same
+build. They hold for release 2.1 as well, whose ECO keeps every cell, the
+clock tree, the pins and every mask from Via3 up. Figures of what release
+2.1 changes come from the ECO's build of 0024903. Release 1.1's figures,
+where they are still given, come from signoff-04, the whole sign-off run on
+a clean checkout of the release 1.1 commit 719eafb.
+
+Release 2.1
+-----------
+
+In release 2.1 a ``COMMAND`` beat with ``RESTART`` set clears
+``PENALTY_FLOOR`` exactly as a write of 0 in its place in the input stream
+would (interface document, "Where requests meet"). Nothing else changes at
+the ports or in the register map. The change is a metal-only ECO on release
+2.0's routed block, made with its spare cells (section "Spare cells").
+
+The chip takes release 2.1's GDS, netlists, parasitics and timing models,
+which ``make eco-views`` writes to ``build/eco2/views``. The outline, the
+pins, the feed points and the abstract are release 2.0's, so the block's
+place, the chip's pin routing and its supply mesh stay as they are. The scan
+chains are release 2.0's too, but the sixteen floor flops now capture through
+the new gates, so the test patterns must be generated again from release
+2.1's netlist.
+
+The firmware writes ``PENALTY_FLOOR`` as 265 once ``STATUS`` shows both
+outputs in DD after a window end, and as 0 once it shows either in CMA. A
+``RESTART`` clears the floor by itself, so no write is needed ahead of it. The
+write of 0 ahead of every ``RESTART`` that release 2.0 needs does no harm on
+release 2.1, and firmware that must run on both releases keeps it.
+
+Four masks differ from release 2.0. They were taken by
+``checks/mask_diff.py`` (``make eco-masks``), which compares the two GDS
+files layer by layer (checks document, "Mask comparison"):
+
+======  ========  ============  ================  ==========================================
+mask    datatype  xor shapes    xor area (um2)    differences within (um)
+======  ========  ============  ================  ==========================================
+Via1    19/0      57            1.73              (601.345, 576.565) to (745.055, 656.975)
+Metal2  10/0      141           144.23            (599.415, 576.515) to (748.425, 662.905)
+Via2    29/0      179           6.39              (599.425, 576.565) to (748.415, 662.855)
+Metal3  30/0      82            434.43            (599.375, 576.560) to (763.300, 662.860)
+======  ========  ============  ================  ==========================================
+
+Only the drawing datatypes differ. The pin, text and resistor datatypes of
+Metal2 and Metal3, Metal1, every mask from Via3 up and every base layer are
+unchanged. A chip already on release 2.0's masks needs new Via1, Metal2,
+Via2 and Metal3 masks alone, with its fill on Metal2 and Metal3 made again
+over the block (section "Fill and density").
+
+The ECO uses 18 of the 1,083 spare gates and flops, and 1,065 are left:
+
+=======  ======================================  ====  ====
+group    used cells                              used  free
+=======  ======================================  ====  ====
+g00      ``and2_0``, ``and2_2`` to ``and2_5``    5     14
+g01      ``and2_0``, ``and2_1``                  2     17
+g02      ``and2_0``, ``and2_3``, ``inv_0``,      4     15
+         ``inv_1``
+g03      ``and2_0``, ``and2_2`` to ``and2_7``    7     12
+g04-g56  none                                    0     19 each
+=======  ======================================  ====  ====
+
+After the ECO the fewest free spare AND2 within 100 um of a configuration
+register is 7 (at ``conv_threshold[15]``), against 16 before. The groups'
+reach does not change, because every group still has free gates: 91.7 um
+from a configuration register to its second group and 196.5 um from a point
+of the rows to the nearest group.
 
 Release 2.0
 -----------
@@ -274,34 +338,67 @@ The block carries 57 groups of spare cells for fixes in the metal layers
 alone. Each group holds eight ``sg13g2_and2_1``, one each of ``nand2_1``,
 ``nor2_1``, ``or2_1``, ``xor2_1``, ``mux2_1``, ``a21oi_1`` and ``o21ai_1``, two
 ``inv_2``, one ``buf_2`` and one reset scan flop ``sg13g2_sdfrbp_1``, with
-five tie-low cells and one tie-high cell. Every gate input is tied low within
-its group and every gate output is open. Two groups lie within 100 um (x plus
+five tie-low cells and one tie-high cell. Every free gate has its inputs tied
+low within its group and its output open. Two groups lie within 100 um (x plus
 y) of every configuration register and one within 200 um of every point of
 the rows (floorplan document, "Spare cells"). ``grundy_xpic_spares.rpt`` in
 the views lists every spare cell with its master, the lower-left corner of
-its place in um, its orientation and its group.
+its place in um, its orientation and its group, and which spares are used.
+Release 2.1 uses 18 of them (section "Release 2.1").
 
-A fix is made on the routed database as follows:
+Release 2.1's floor clear is the worked example of a fix. It needs an AND
+gate on each floor bit's data input, after the bit's load-enable multiplexer,
+with the inverted ``RESTART`` decode on the other input. The decode already
+exists: it is ``u_config_regs._0425_``, the output of a NOR3 and the data
+input of ``restart_req``, true only in the cycle of ``cfg_go``. The stages
+start from release 2.0's routed database as make rebuilds it:
 
-1. Pick the nearest groups from the spare report.
-2. Disconnect each chosen spare's inputs from its tie net, connect them to
-   the function's nets, and connect its output. Unused spares stay tied.
-3. In the flow, read ``6_final.odb``, start ``global_route
-   -start_incremental``, make the connections, remove the old wires of every
-   touched net (``odb::dbWire_destroy``), end with ``global_route
-   -end_incremental``, run ``detailed_route``, and make the fill and the GDS
-   again.
+1. ``eco/flow/1_connect.tcl`` checks that the sixteen floor flops are clocked
+   straight from leaves of the core tree, since a clock gate would hold the
+   register through a ``RESTART``, and finds the decode. A spare gate is free
+   while its output has no net. Release 2.0's router ran other nets' Metal2
+   over the open spare outputs, so a pin counts as reachable only where a
+   Via1 fits on it under a free Metal2 track. Of 85 free AND2 near the floor,
+   63 had every pin reachable and 22 were shut in. The stage takes the
+   nearest reachable AND2 to each bit, closest pairs first, and both
+   inverters of the free group nearest to them, eight AND gates on each
+   inverter to stay within the kit's fanout limit of 8.
+2. The same stage releases ``dont_touch`` on the gates it uses and on the
+   tie nets that their inputs leave, moves the inputs, makes the new nets and
+   stops on any fanout over 8. It removes the wiring of every changed net and
+   lists them: 40 nets and a branch of the decode net.
+3. ``eco/flow/2_route.tcl`` reads the DEF into a scratch session and holds
+   every other signal net as a special net with its own wires, so the router
+   cannot move them. The two inverter inputs go on a branch net that starts
+   on the decode net's own Metal2 or Metal3 piece nearest to the inverters.
+   The changed nets and the branch are routed on Metal2 and Metal3 alone
+   (2,865 um of wire), and any violation other than between the decode net
+   and its branch stops the stage.
+4. ``eco/splice_routes.py`` puts the new routes into the patched DEF, after
+   checking that each net connects the same pins in both files, and adds the
+   branch to the decode net, which keeps its own wires and its Metal4.
+5. ``eco/flow/3_final.tcl`` runs the placement check and the router's own
+   check on the joined wiring, which the scratch session saw as two nets,
+   then antennas, supply pins and the grid. It writes the database, DEF and
+   netlist, extracts the whole block and times it. On the ECO's build of
+   0024903 the checks found no violation, setup and hold of ``core_clk``
+   stayed at release 2.0's +0.499 ns and +0.082 ns, and the floor paths have
+   +1.97 ns of setup slack, all at the router's extraction.
+6. ``flow/gds_merge.py`` writes the GDS, and ``make eco-masks`` compares it
+   with release 2.0's and fails on a changed mask outside the metal and via
+   layers. Sign-off's frozen check then holds every cell, the clock tree and
+   every layer from Via3 up to release 2.0's routed block.
 
-Only the metal and via masks change, since every spare cell is already
-placed. A new register takes a spare flop: its ``D`` comes off the tie, and
-its ``RESET_B`` stays on the tie-high or moves to a reset net. The flop is
-already clocked from the tree and stands in a scan chain, so the chains and
-the clock tree stay as they are.
+An incremental detailed route of the changed nets in the full database, the
+method that this section gave up to release 2.0, is not used. It moved
+neighbouring wires and clock trunks and left hold at +0.066 ns with no cell
+allowed to repair it (design review, "Eighth review: RESTART clears the
+floor", M5).
 
-For example, clearing ``PENALTY_FLOOR`` on a command write, which design
-review R42 left to firmware, takes 16 AND gates, one per bit (the data ANDed
-with the inverted clear), and one or two gates for the clear decode, all from
-the two groups next to the configuration registers.
+A new register takes a spare flop in the same way: its ``D`` comes off the
+tie, and its ``RESET_B`` stays on the tie-high or moves to a reset net. The
+flop is already clocked from the tree and stands in a scan chain, so the
+chains and the clock tree stay as they are.
 
 Fill and density
 ----------------
@@ -317,10 +414,12 @@ Views
 ``make views`` writes the hand-off set to ``build/views`` from the routed
 database, ``6_final``, or ``7_eco`` once the ECO stage has made one. ``make
 signoff`` builds the views as well, before its sign-off run. Either target
-reruns a view only when the content of one of its inputs changes. Once the ECO
-stage has run, the sign-off configuration must name ``7_eco`` in its
-``[files]`` as well, or the GDS check fails, since the GDS view must be the
-file that sign-off judged.
+reruns a view only when the content of one of its inputs changes. Once the
+timing ECO stage has run, the sign-off configuration must name ``7_eco`` in
+its ``[files]`` as well, or the GDS check fails, since the GDS view must be
+the file that sign-off judged. ``make eco-views`` writes release 2.1's set to
+``build/eco2/views`` from the ECO's ``9_final``, and for the same reason its
+GDS check reads the ECO's sign-off configuration.
 
 =================================  ===========================================================
 file                               contents
@@ -437,6 +536,14 @@ well as with one cut back to the straps, and the views' SPEF differed from
 sign-off's own extraction (``signoff run --only slack``) by +2.40% in total
 capacitance and -0.39% in total resistance at each of the three corners.
 
+On the ECO's build of 0024903 (release 2.1), ``make eco-views`` passed every
+read-back check. The scratch chip joined all 319 ``VDD`` and 264 ``VSS``
+crossings, the timing models came within 1 ps of the flat layout, and the
+views' SPEF holds 451.4 pF at the typical corner (397.3 pF fast, 505.6 pF
+slow). The netlist view gave +0.347 ns of setup slack at the slow corner and
++0.064 ns of hold slack at the fast one, where sign-off's slack check on the
+same build gave +0.389 ns and +0.066 ns.
+
 On the signoff-06 build (release 2.0) every read-back check passed. The
 scratch chip joined all 319 ``VDD`` and 264 ``VSS`` crossings, the timing
 models came within 1 ps of the flat layout at every port and corner, and the
@@ -463,5 +570,6 @@ Not checked at block level
   the straps were tried in a scratch chip.
 - Density, which is the chip's after fill.
 - Crosstalk, which no limit of the specification asks for.
-- A fix with the spare cells. The steps in "Spare cells" have not been
-  carried out on the release 2.0 layout.
+- Release 2.1's masks against the chip's own copy of release 2.0. The mask
+  comparison reads release 2.0's GDS as make rebuilds it, so the chip should
+  compare its copy with release 2.1's in the same way.

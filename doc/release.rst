@@ -1,6 +1,72 @@
 Grundy-XPIC release notes
 =========================
 
+Release 2.1
+-----------
+
+In release 2.1 a ``COMMAND`` beat with ``RESTART`` set clears
+``PENALTY_FLOOR`` exactly as a write of 0 in its place in the input stream
+would, which closes design review R42. Penalties already formed keep the old
+floor, a floor write in any later beat takes effect as written, and
+``RESTORE`` alone leaves the floor as it is (interface document, "Where
+requests meet"). The firmware no longer has to write 0 ahead of every
+``RESTART``. That write is harmless on release 2.1 and still needed on
+release 2.0.
+
+Release 2.0 is the base. Its RTL, testbench, cases, model and layout scripts
+are unchanged, so make rebuilds release 2.0 into ``build/pnr`` and the ECO is
+applied on top of that build. The RTL, model, case and bench changes are
+patches in ``eco/``, applied to a copy (``make eco-sources``), and the layout
+is a metal-only ECO on release 2.0's routed database with its spare cells
+(``make eco-layout``, ECO 2 notes). Sixteen spare AND2 put the clear on the
+floor bits' data inputs, and two spare inverters carry the existing
+``RESTART`` decode to them. The spares used are the AND2 of groups 00 (5), 01
+(2), 02 (2) and 03 (7) and both inverters of group 02, and 1,065 spares are
+left. The masks of Via1, Metal2, Via2 and Metal3 change. Metal1, every mask
+from Via3 up and the base layers are release 2.0's (integration notes,
+"Release 2.1").
+
+Figures of release 2.1 come from the ECO's build of 0024903.
+
+==========================================  ==================  ==================
+figure                                      2.0                 2.1
+==========================================  ==================  ==================
+cells added, removed, moved, resized                            0
+nets rerouted                                                   42
+masks changed                                                   Via1, Metal2,
+                                                                Via2, Metal3
+spares used, free                           0, 1,083            18, 1,065
+fewest free spare AND2 within 100 um of a   16                  7
+configuration register
+standard cell area, routed, spares in it    756,438 um2         756,438 um2
+setup slack ``core_clk``, router's          +0.499 ns           +0.499 ns
+extraction
+hold slack ``core_clk``, router's           +0.082 ns           +0.082 ns
+extraction
+setup slack through the new gates                               +1.97 ns
+==========================================  ==================  ==================
+
+``signoff/grundy_xpic_eco2.toml`` signs off the patched copy and the ECO's
+layout with the locked limits of release 2.0. Its ``[frozen]`` table starts
+from release 2.0's routed block as make rebuilds it (``build/pnr/6_final.def``),
+keeps ports, pins, pin order, outline, clock tree and base layers, and holds
+every layer from Via3 up with no exception. Its goals allow no cell added,
+removed, moved or resized, and record the count of rerouted nets. ``make
+signoff SIGNOFF_ARGS=--record`` builds release 2.0 and the ECO and runs both
+sign-offs. On a clean checkout (run record signoff-07) it closed with::
+
+   to be filled from signoff-07
+
+The release run on the same build closed with::
+
+   to be filled from signoff-07
+
+Open in release 2.1: the spares near the floor register are running short. Of
+the 85 free AND2 there, 22 could not be reached under release 2.0's Metal2,
+and after the ECO the fewest free AND2 within 100 um of a configuration
+register is 7, so another 16-bit clear there would have to reach further or
+use another kind of gate. The open items of release 2.0 below are unchanged.
+
 Release 2.0
 -----------
 
@@ -14,8 +80,9 @@ The fold takes release 1.2's patched copies as they are: ``rtl/``,
 in ``tests/cases/`` and the bench's run list. The testbench is unchanged. The
 only RTL change beyond them is an assertion, outside synthesis, that the
 error unit's copy of the subfilter count equals the tap update's at every
-stored error (design review R37). ``eco/`` and the ECO's sign-off
-configuration left main, and release 1.2 rebuilds from 641e272. Side-by-side
+stored error (design review R37). Release 1.2's ``eco/`` and its sign-off
+configuration were removed at the fold, and release 1.2 rebuilds from
+641e272. Side-by-side
 runs of release 1.2's patched copy and the folded RTL over all eighteen cases
 and three random streams, 126 runs, found no difference at any port or SRAM
 pin (run record compare-02), and the mutants and coverage drawn on the folded
@@ -64,7 +131,8 @@ expected about 1.5%, and the area goal holds with 1,562 um2 to spare. The
 slicer criterion and the same-stream criterion of the model stay as at
 release 1.2, and the same five mutants survive. No proof holds the folded RTL
 equal to release 1.2's patched copy; the side-by-side runs are the evidence.
-No metal-only fix has yet been made with the spares.
+No metal-only fix had been made with the spares at release 2.0. Release 2.1
+is the first.
 
 
 Release 1.2

@@ -232,7 +232,9 @@ times in 20. Real cross-talk is not always above it: while an output leaves
 a shared stream its power falls to a few percent and its sums with the other
 output lie below 265 for hundreds of symbols. The floor is therefore meant
 for separated outputs, and firmware writes it only while both outputs are in
-DD (interface, "Registers"). pen1(m) is the direction in which y1(m) raises the sum of
+DD (interface, "Registers"). A ``RESTART`` clears it, so each new
+acquisition starts at floor 0 (section "Configuration in stream order").
+pen1(m) is the direction in which y1(m) raises the sum of
 abs(C_l)^2, and pen2(m) the direction for y2(m), so with the error's sign each
 output is pushed away from the other at every lag. Output 1 at lag -2 needs
 y2(m+2) and output 2 at lag +2 needs y1(m+2), which is why the penalty waits
@@ -283,8 +285,9 @@ n mod 256 = 255), after the slicer error of symbol n is added:
   symbol n+1.
 
 The completed sum is kept for the status registers. ``RESTART`` puts both
-outputs in CMA and clears both running sums; the window boundaries stay where
-they are. The first window end after a ``RESTART`` keeps its sums for the
+outputs in CMA, clears both running sums and the penalty floor, and leaves
+the window boundaries where they are. The first window end after a
+``RESTART`` keeps its sums for the
 status registers but changes no mode and starts no snapshot. This holds
 wherever the ``RESTART`` falls, so after every ``RESTART`` the outputs run in
 CMA for at least one whole window before a window end can switch them again:
@@ -427,7 +430,12 @@ precedes the last sample of symbol n:
   sample, the last one counts;
 * ``RESTART`` puts both outputs in CMA from symbol n. The errors of earlier
   symbols keep the mode in which they were formed, and so does the choice of
-  shift for their updates;
+  shift for their updates. It also clears ``PENALTY_FLOOR`` exactly as a
+  write of 0 in its place would: symbol n and later take the floor 0, and the
+  penalties of symbols n-2 and n-1 keep their own floor. A floor write in any
+  later beat, even the next one, takes effect as written. ``RESTORE`` alone
+  leaves the floor as it is, and a beat with both bits set clears it. Release
+  2.0 leaves the floor as it is at a ``RESTART``;
 * a read returns the state after the slot of symbol n-1: the taps that symbol
   n will use, the correlation through symbol n-1 (a correlation write that
   waits for slot n+1 is not seen), and the modes, window sums and status
@@ -478,6 +486,15 @@ SRAM pin in 126 runs, and in 127 with a floor written (run record
 compare-02). No equivalence proof of the two was tried. The testbench,
 unchanged since release 1.1, and its eighteen cases, release 1.2's, are
 locked.
+
+Release 2.1 changes one register of release 2.0: a ``RESTART`` clears the
+penalty floor (design review R42). The RTL change is a patch in ``eco/``,
+applied to a copy of release 2.0's sources, and the synthesized copy is
+proved equal to the patched RTL. Release 2.0's RTL, testbench and cases stay
+locked. The patched bench runs the copy's cases, release 2.0's eighteen with
+``floor_same_stream`` writing the floor again after each ``RESTART``, so its
+outputs are unchanged, and five new cases of the rule (model document,
+"Release 2.1: RESTART and the floor").
 
 The outline that 52% starting utilization gives for the scan netlist of
 release 2.0 and its planned spare cells is a die of 1802.88 x 1126.44 um

@@ -30,7 +30,8 @@ instance                    module                  contents
 
 The layout adds 57 groups of spare cells at the top level, named
 ``spare_gNN_...``, which are not in the RTL (floorplan document, "Spare
-cells").
+cells"). In release 2.1, 16 spare AND2 and two spare inverters carry the
+floor clear of ``config_regs``.
 
 Signals between units
 ---------------------
@@ -64,7 +65,9 @@ signal                             from                to                       
                                                                                         decorrelator
 register fields                    config_regs         datapath                         ``adapt_en`` to ``loss_threshold``
 ``penalty_floor[15:0]``            config_regs         decorrelator                     ``PENALTY_FLOOR``, release 1.2; a plain register
-                                                                                        whose load enable is on the data side
+                                                                                        whose load enable is on the data side. A ``RESTART``
+                                                                                        beat loads 0 at ``cfg_go``, as a write of 0 would
+                                                                                        (release 2.1)
 ``cfg_go``                         slot_control        config_regs                      carry out the held configuration beat now
 ``cfg_done``                       config_regs         slot_control                     it has been carried out
 ``tap_req``, ``tap_write``,        config_regs         tap_update                       indirect tap access, in an idle frame
@@ -76,7 +79,9 @@ register fields                    config_regs         datapath                 
 ``corr_address[3:0]``,                                                                  ``corr_req`` is held up to and including the ``corr_ack`` cycle
 ``corr_wdata``
 ``corr_ack``, ``corr_rdata``       decorrelator        config_regs                      one cycle, 3 clocks after ``corr_req`` is taken; ``corr_rdata`` valid with it
-``restart_req``                    config_regs         error_unit                       RESTART
+``restart_req``                    config_regs         error_unit                       RESTART, one cycle after ``cfg_go``. Its data input,
+                                                                                        the ``RESTART`` decode, also clears ``penalty_floor``
+                                                                                        from release 2.1
 ``symbol_position[7:0]``           error_unit          decorrelator                     n mod 256 of the symbol in flight, advancing one clock after its ``y_valid``
 ``penalty_valid``,                 decorrelator        error_unit                       one output's penalty of symbol n-2 in the slot of symbol n, one cycle,
                                                                                         output 1 (``penalty_output`` 0) first;

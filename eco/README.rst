@@ -139,8 +139,10 @@ so that the GDS view is the file that it judges. The chip's outline, pins
 and feed points are release 2.0's. ``make eco-all`` runs the patches,
 synthesis, equivalence, the layout, the checks and the views.
 
-A comparison of the masks of release 2.0 and the ECO, mask by mask
-(``make eco-masks``), is still to be added. Its result is not yet recorded.
+``make eco-masks`` compares the GDS files of release 2.0 and the ECO mask by
+mask (``checks/mask_diff.py``) and fails on a change outside the metal and
+via masks. On the ECO's build it found Via1, Metal2, Via2 and Metal3 changed
+and every other mask unchanged (integration notes, "Release 2.1").
 
 Sign-off
 --------
@@ -162,8 +164,9 @@ resized, and record the count of rerouted nets.
 ``except``         none
 =================  ==============================================
 
-The frozen check on an early build of the ECO found no cell added, removed,
-moved or resized, 45 nets rerouted, and Metal4 and above and Via3 and above
+The frozen check on the ECO's build found no cell added, removed, moved or
+resized, 42 nets rerouted (the 40 routed anew, the decode net and a tie net
+left with no load), and Metal4 and above and Via3 and above
 unchanged. CI runs the configuration's ``design``, ``bench``, ``mutants``
 and ``coverage`` groups (``make signoff-ci-eco``). ``make signoff`` builds
 release 2.0 and the ECO and runs both whole sign-offs, and ``make
