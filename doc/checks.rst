@@ -225,8 +225,8 @@ code 1. Two files with other top cells, a layer without a name or a file that
 does not read give ``MASK DIFF ERROR`` and exit code 2, with no comparison.
 ``make eco-masks`` allows every metal and via mask from Metal1 to TopMetal2.
 
-On the ECO's build of 0024903 the comparison of 33 layer and datatype pairs
-on 20 masks took 87.7 s and closed with::
+On the build of signoff-07 the comparison of 33 layer and datatype pairs
+on 20 masks took 93.2 s and closed with::
 
    MASKS CHANGED: Via1 Metal2 Via2 Metal3
 

@@ -523,7 +523,7 @@ flops are free. The reach of the groups stays at 91.7 um and 196.5 um, since
 every group keeps free gates. Near the floor the AND gates run short: the
 fewest free spare AND2 within 100 um of a configuration register is 7 (at
 ``conv_threshold[15]``), against 16 in release 2.0. The figures come from the
-spare report on the ECO's build of 0024903 (``make eco-checks``).
+spare report on the build of signoff-07 (``make eco-checks``).
 
 Scan
 ----

@@ -16,7 +16,8 @@ signoff-06, the whole sign-off run on a clean checkout of the release 2.0
 commit 91f4064, and from the project's checks and the views of the same
 build. They hold for release 2.1 as well, whose ECO keeps every cell, the
 clock tree, the pins and every mask from Via3 up. Figures of what release
-2.1 changes come from the ECO's build of 0024903. Release 1.1's figures,
+2.1 changes come from signoff-07, the whole sign-off run on a clean checkout
+of the release 2.1 commit 0024903, and the checks and views of its build. Release 1.1's figures,
 where they are still given, come from signoff-04, the whole sign-off run on
 a clean checkout of the release 1.1 commit 719eafb.
 
@@ -536,7 +537,7 @@ well as with one cut back to the straps, and the views' SPEF differed from
 sign-off's own extraction (``signoff run --only slack``) by +2.40% in total
 capacitance and -0.39% in total resistance at each of the three corners.
 
-On the ECO's build of 0024903 (release 2.1), ``make eco-views`` passed every
+On the build of signoff-07 (release 2.1), ``make eco-views`` passed every
 read-back check. The scratch chip joined all 319 ``VDD`` and 264 ``VSS``
 crossings, the timing models came within 1 ps of the flat layout, and the
 views' SPEF holds 451.4 pF at the typical corner (397.3 pF fast, 505.6 pF

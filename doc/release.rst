@@ -26,7 +26,8 @@ left. The masks of Via1, Metal2, Via2 and Metal3 change. Metal1, every mask
 from Via3 up and the base layers are release 2.0's (integration notes,
 "Release 2.1").
 
-Figures of release 2.1 come from the ECO's build of 0024903.
+Figures of release 2.1 come from signoff-07, ``make signoff`` on a clean
+checkout of 0024903.
 
 ==========================================  ==================  ==================
 figure                                      2.0                 2.1
@@ -39,6 +40,10 @@ spares used, free                           0, 1,083            18, 1,065
 fewest free spare AND2 within 100 um of a   16                  7
 configuration register
 standard cell area, routed, spares in it    756,438 um2         756,438 um2
+setup slack, slow corner, sign-off          +0.389 ns           +0.389 ns
+hold slack, every corner, sign-off          +0.066 ns           +0.066 ns
+power on the workload, typical              72.4 mW             72.4 mW
+static IR drop                              0.119% (1.42 mV)    0.119% (1.42 mV)
 setup slack ``core_clk``, router's          +0.499 ns           +0.499 ns
 extraction
 hold slack ``core_clk``, router's           +0.082 ns           +0.082 ns
@@ -55,11 +60,13 @@ removed, moved or resized, and record the count of rerouted nets. ``make
 signoff SIGNOFF_ARGS=--record`` builds release 2.0 and the ECO and runs both
 sign-offs. On a clean checkout (run record signoff-07) it closed with::
 
-   to be filled from signoff-07
+   SIGNOFF PASS grundy_xpic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grundy_xpic_eco2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-The release run on the same build closed with::
+The release runs on the same build, from a checkout beside the lock, closed with::
 
-   to be filled from signoff-07
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS grundy_xpic_eco2: 31 passed; not applicable: rebuilt, levels, faults
 
 Open in release 2.1: the spares near the floor register are running short. Of
 the 85 free AND2 there, 22 could not be reached under release 2.0's Metal2,

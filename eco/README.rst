@@ -108,11 +108,11 @@ changes. The scratch session is needed because an incremental detailed route
 moves neighbouring wires and clock trunks, and the ECO may not add a cell to
 repair hold (design review M5).
 
-The figures below come from the ECO's build before the release run, which is
-to confirm them:
+The figures below come from the build of signoff-07, whose DEF is the
+ECO's development build's byte for byte:
 
 ===========================================  ===============================
-figure                                       ECO's build
+figure                                       signoff-07's build
 ===========================================  ===============================
 free AND2 near the floor                     85, 63 of them reachable
 floor bits on groups 00 and 01               7, with gates 94 to 144 um

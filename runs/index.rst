@@ -41,4 +41,5 @@ run                                netlist                       reached    setu
 `signoff-06 <signoff-06.rst>`_     release 2.0, commit 91f4064   release    +0.389 / 0 ns    +0.066 ns  0                                              0           1,107,861 um2
 `compare-03 <compare-03.rst>`_     RTL 2.0 and 2.1's copy        compare    not timed        not timed  not placed                                     not routed  not synthesized
 `eco2-01 <eco2-01.rst>`_           ECO on 2.0, 42 nets rerouted  sign-off   +0.389 / 0 ns    +0.066 ns  0 (scratch route of 40 nets and a branch)      0           1,107,861 um2
+`signoff-07 <signoff-07.rst>`_     release 2.1, commit 0024903   release    +0.389 / 0 ns    +0.066 ns  0                                              0           1,107,861 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============

@@ -29,3 +29,18 @@ grundy_xpic_eco1,setup_slack_ns,0.120276
 grundy_xpic_eco1,synth_cells,38709
 grundy_xpic_eco1,timed_endpoints,28396
 grundy_xpic_eco1,wire_length_um,3.06797e+06
+grundy_xpic_eco2,bench_cycles_per_symbol,12
+grundy_xpic_eco2,bench_latency_cycles,20
+grundy_xpic_eco2,cell_area_um2,756438
+grundy_xpic_eco2,core_area_um2,2.00324e+06
+grundy_xpic_eco2,die_area_um2,2.03084e+06
+grundy_xpic_eco2,excepted_endpoints,5410
+grundy_xpic_eco2,exceptions,8
+grundy_xpic_eco2,hold_slack_ns,0.065714
+grundy_xpic_eco2,max_delays_ns,55.1428
+grundy_xpic_eco2,period_ns,7.1428
+grundy_xpic_eco2,power_mw,72.4029
+grundy_xpic_eco2,setup_slack_ns,0.388608
+grundy_xpic_eco2,synth_cells,38724
+grundy_xpic_eco2,timed_endpoints,28510
+grundy_xpic_eco2,wire_length_um,2.94482e+06

@@ -27,48 +27,69 @@ registers (green), with the SRAMs in blue (`make spares-picture`).
 
 ## Status
 
-Release 2.0 is signed off. Its figures come from `make signoff` on commit
-91f4064, run from a clean checkout with an empty build folder, and from the
-release run on the same build (`runs/signoff-06.rst`): SIGNOFF PASS, and the
-project's own checks pass on that layout.
+Release 2.1 is signed off. Its figures come from `make signoff` on commit
+0024903, run from a clean checkout with an empty build folder, which rebuilt
+release 2.0, applied the ECO and ran both whole sign-offs, and from the
+release runs on the same build (`runs/signoff-07.rst`): SIGNOFF PASS on
+`signoff/grundy_xpic_eco2.toml` and on `signoff/grundy_xpic.toml`, and the
+project's own checks pass on both layouts.
 
-Release 2.0 is the next base layout. Release 1.2's penalty floor
-(`PENALTY_FLOOR`, 0x0C) is folded into the RTL: `rtl/`, `model/`,
-`design.json`, the bench's run list and the six floor cases are release
-1.2's patched copies, and the one RTL change beyond them is an assertion that
-ties the error unit's copy of the subfilter count to the tap update's
-(design review R37). Side-by-side runs of release 1.2's patched copy and the
-folded RTL through every case compare every port and SRAM pin every cycle
-and agree (`runs/compare-02.rst`). The layout is new: 57 spare groups for
-later metal-only fixes, placed by a stage of their own between global
-placement and the rest of placement, and the outline derived again at 52%
-with their area planned in (floorplan document, "Spare cells"; integration
-notes, "Spare cells").
+Release 2.1 clears the penalty floor on `RESTART`, exactly as a write of 0 in
+the beat's place would (interface document, "Where requests meet"), so the
+firmware no longer writes 0 ahead of each `RESTART` (design review R42).
+It is a metal-only ECO on release 2.0's routed block: sixteen spare AND2 on
+the floor flops' data inputs and two spare inverters on the `RESTART`
+decode, wired in Metal2 and Metal3, with every other wire held. Release 2.0
+stays the base that make rebuilds: `rtl/`, `tb/`, `tests/cases/`, `model/`
+and the flow are release 2.0's, the RTL, model, case and run-list changes are
+patches in `eco/`, and `eco/flow` is the ECO on the routed database (`eco/README.rst`,
+`runs/eco2-01.rst`).
 
-| figure | release 1.2 (641e272) | release 2.0 (91f4064) | from |
+![Used spares](doc/eco2_spares.png)
+
+The used spares of release 2.1 and their new wires (`make eco-picture`):
+groups 02 and 03 beside the floor register in the south-west, groups 00 and
+01 to the east, and the branch of the decode net from the east along Metal3.
+
+| figure | release 2.0 (91f4064) | release 2.1 (0024903) | from |
 |---|---|---|---|
-| core clock setup, slow corner (140 MHz) | +0.120 ns | +0.389 ns | sign-off `slack` |
-| hold, every corner and mode | +0.041 ns | +0.066 ns | sign-off `slack` |
-| routed standard-cell area, spares counted (goal 758,000 um2) | 738,836 um2 | 756,438 um2 | sign-off `goals` |
-| spare groups / cells / area | none | 57 / 1,425 / 16,134 um2 (2.13%) | `check-spares` |
-| spare reach: configuration registers to their second group / row points to a group | | 91.7 / 196.5 um (rules 100 / 200), at least 16 spare AND2 within 100 um of each register | `check-spares` |
-| die | 1778.40 x 1111.32 um (1,976,371 um2) | 1802.88 x 1126.44 um (2,030,836 um2) | sign-off `placement` |
-| utilization, floorplan / routed | 52.08% / 55.94% | 51.23% (52% with the planned spares) / 55.30% | `check-utilization` |
+| core clock setup, slow corner (140 MHz) | +0.389 ns | +0.389 ns | sign-off `slack` |
+| hold, every corner and mode | +0.066 ns | +0.066 ns | sign-off `slack` |
+| routed standard-cell area, spares counted (goal 758,000 um2) | 756,438 um2 | 756,438 um2 | sign-off `goals` |
+| cells added, removed, moved, resized / nets rerouted | | 0, 0, 0, 0 / 42 | sign-off `frozen` |
+| masks changed against release 2.0 | | Via1, Metal2, Via2, Metal3 | `make eco-masks` |
+| spares used / left | 0 / 1,083 | 18 / 1,065 (16 AND2 of groups 00 to 03, both inverters of group 02) | `check-spares` |
+| fewest free spare AND2 within 100 um of a configuration register | 16 | 7 | `check-spares` |
+| wire length | 2,942,256 um | 2,944,820 um (Metal4 and Metal5 unchanged) | sign-off `routing` |
+| die | 1802.88 x 1126.44 um (2,030,836 um2) | the same | sign-off `placement` |
 | power on the workload, typical | 72.4 mW | 72.4 mW | sign-off `power` |
-| static IR drop | 0.117% (1.40 mV) | 0.119% (1.42 mV) | sign-off `ir` |
-| scan chains | 615, 615, 618, 626, 659, 615, 615, 615 + 258 | 629 or 630 x 8 + 258 | `check-scan` |
-| hold buffers | 300 (0.37%) | 464 (0.56%) | `check-hold` |
-| clock skew at the flops, slow / fast | 0.237 / 0.081 ns | 0.161 / 0.070 ns | `check-clocks` |
-| synthesized cells / registers | 38,709 / 5,236 | 38,709 / 5,236, and 57 spare flops | sign-off `size`, `make synth` |
+| static IR drop | 0.119% (1.42 mV) | 0.119% (1.42 mV) | sign-off `ir` |
+| scan chains | 629 or 630 x 8 + 258 | the same | `check-scan` |
+| hold buffers | 464 (0.56%) | 464 (0.56%) | `check-hold` |
+| clock skew at the flops, slow / fast | 0.161 / 0.070 ns | 0.161 / 0.070 ns | `check-clocks` |
+| synthesized cells / registers | 38,709 / 5,236 | 38,724 / 5,236 (the patched RTL; the layout keeps 2.0's cells) | sign-off `size` |
 | throughput / latency | 12.00 clocks / 20 | 12.00 clocks / 20 | bench `workload` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
 
-Release 1.2 rebuilds from its release commit 641e272 (`make signoff` there
-rebuilds release 1.1 and applies the ECO), release 1.1 from 719eafb and
-release 1.0 from 325ce17.
+Release 2.0 rebuilds from its release commit 91f4064 as well, release 1.2
+(`make signoff` there rebuilds release 1.1 and applies its ECO) from 641e272,
+release 1.1 from 719eafb and release 1.0 from 325ce17.
 
 Open items and known weaknesses:
 
+- The spare outputs lay under other nets' Metal2 in release 2.0, so 22 of
+  the 85 free AND2 near the floor register could not be reached, and seven
+  floor bits use gates 94 to 144 um from their flops. After the ECO the
+  fewest free AND2 within 100 um of a configuration register is 7, against
+  the 16 that a second 16-bit clear needs (floorplan document, "Spare
+  cells").
+- One side-by-side run of release 2.0 against 2.1 ends in an error: release
+  2.0's stream port assertion fires in both versions alike on a short core
+  reset pulse, while every port agrees in the four-state run
+  (`runs/compare-03.rst`, design review).
+- The locked testbench times the transmit resets from the source's progress,
+  so no case places a core access in the first cycle after a transmit reset
+  ends (`tb/README.rst`).
 - The slicer criterion of the specification (every output within 0.5 dB of
   the split penalty over the last 2,000 of 24,000 symbols) is still missed on
   one output of the eight seeds: output 2 of seed 3 ends 0.68 dB short with
@@ -82,15 +103,17 @@ Open items and known weaknesses:
   core's edges and the configuration registers are spread (floorplan
   document, "Spare cells"). The area goal is met with 1,562 um2 to spare, and
   the routed area varies by about 0.5% between placements of one netlist
-  (`runs/pnr-12-spares.rst`). No metal-only fix has been made with the spares
-  yet.
+  (`runs/pnr-12-spares.rst`). Release 2.1 adds no cell, so both hold.
 - No equivalence proof holds the folded RTL equal to release 1.2's patched
   copy, nor 1.1 to 1.0; the side-by-side runs are the evidence
-  (`runs/compare-01.rst`, `runs/compare-02.rst`).
-- Five mutants survive the draw on the folded RTL (8, 23, 26, 104 and 110),
-  the same five as on release 1.2 and none in the floor logic; each changes
-  no output in any run that the ports allow, as far as we can see
-  (`tb/README.rst`, "Mutant survivors").
+  (`runs/compare-01.rst`, `runs/compare-02.rst`). Release 2.1's layout is
+  proved equal to its synthesized patched RTL by sign-off's `equiv` and `rtl`.
+- Five mutants survive the draw on release 2.1's patched RTL (7, 23, 25, 104
+  and 110, the five of release 2.0 under the draw's new numbers) and none in
+  the floor logic; each changes no output in any run that the ports allow,
+  as far as we can see (`tb/README.rst`, "Mutant survivors" and "Release
+  2.1: the patched bench"). The draw put no mutant on the new clear; two
+  variants of it made by hand each fail four runs.
 - DRC ran without the density rules, which apply after the chip's fill
   (integration notes, "Fill and density").
 - Only the four-lane build is laid out; the three- and five-lane side builds
@@ -113,28 +136,33 @@ proves the netlist equal to the RTL, places the block through the spare
 stage, checks the placement against the floorplan, grid, scan and spare
 targets (with the spare reach rules), proves the placed netlist
 equal, runs the early sign-off on the netlist and the placement, runs
-sign-off's lock, design, bench, mutant and coverage checks, and then the 3-
-and 5-lane builds against the model. `make signoff` rebuilds every stage to
-GDS, runs the project's own checks (`make checks`), writes the hand-off views
-and runs the whole sign-off. `make views` writes the hand-off set (GDS, LEF,
+sign-off's lock, design, bench, mutant and coverage checks, then the 3-
+and 5-lane builds against the model, and last applies release 2.1's patches
+and runs the ECO configuration's design, bench, mutant and coverage checks.
+`make signoff` rebuilds release 2.0 to GDS, applies the ECO (`make eco-all`:
+patches, synthesis and proof of the patched RTL, the ECO's layout stages,
+the mask comparison, checks and views), runs the project's own checks on both
+layouts and the whole sign-off of each, release 2.0's first. `make views` writes the hand-off set (GDS, LEF,
 Liberty at three corners, netlist with and without supplies, SPEF, SDC, the
-cell-usage report and the spare-cell report) to `build/views`. `build/` should be a link to a folder
-outside the checkout.
+cell-usage report and the spare-cell report) to `build/views`, and `make
+eco-views` release 2.1's to `build/eco2/views`. `build/` should be a link to
+a folder outside the checkout.
 
 `make compare OLD=A NEW=B`, outside CI, runs two RTL versions side by side,
 every port and SRAM pin compared every cycle; a commit that carries ECO
-patches in `eco/` stands for its patched copy (`runs/compare-02.rst`).
+patches in `eco/` stands for its patched copy (`runs/compare-03.rst`).
 `make probe-subfilter-count` shows the subfilter-count assertion firing on a
 copy whose count starts one off.
 
 Earlier releases rebuild from their own commits with `make signoff` there:
-release 1.2 (the penalty floor as an ECO on release 1.1's routed block) from
-641e272, release 1.1 from 719eafb and release 1.0 from 325ce17.
+release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
+1.1's routed block) from 641e272, release 1.1 from 719eafb and release 1.0
+from 325ce17.
 
 The project needs the `signoff` command, which is the sign-off, the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with NumPy,
-GNU patch (for `make compare` on release 1.2), and the IHP SG13G2 kit under `$PDK_ROOT`.
+GNU patch (for release 2.1's patched copy and `make compare`), and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
 
@@ -146,7 +174,8 @@ GNU patch (for `make compare` on release 1.2), and the IHP SG13G2 kit under `$PD
 | `doc/model.rst` | reference model, channel scenario, convergence and decorrelation figures |
 | `doc/floorplan.rst` | floorplan, power grid, clock plan and layout stages |
 | `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip |
-| `doc/release.rst` | releases 1.0, 1.1, 1.2 and 2.0 |
+| `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0 and 2.1 |
+| `eco/README.rst` | release 2.1's patches, ECO stages, checks and sign-off |
 | `doc/design_review.rst` | design review findings, fixes and covering runs |
 | `doc/checks.rst` | the project's own checks |
 | `tb/README.rst` | testbench runs, figures and mutant survivors |
