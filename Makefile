@@ -21,8 +21,7 @@ include tools/tools.mk
 # The included makefiles add their own stages to these two
 all: lib synth check-sdc equivalence place equivalence-place
 
-ci: lib synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci bench-lanes3 bench-lanes5 \
-	signoff-ci-eco
+ci: lib synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci bench-lanes3 bench-lanes5
 
 # A stage's inputs are summed into a checksum file that is rewritten only when
 # the sum changes, so stages rerun on new content and never on a new date alone.
@@ -120,20 +119,17 @@ early-place: $(PNR_DIR)/3_place.odb
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci
 
-# Every stage of release 2.0 and of the ECO on it, the project's own checks
-# on both, then the whole sign-off run of each, one after the other;
-# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+# Every stage, the project's own checks and the whole sign-off run;
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: all checks eco-all
+signoff: all checks
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff
-	signoff run signoff/$(TOP)_eco2.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_eco2
 
 # Testbench, layout and project checks
 include tb/bench.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/views.mk
-include eco/eco.mk
 include checks/compare.mk

@@ -444,6 +444,7 @@ class GrundyXpicModel:
             if data & 1:
                 self.working = [list(taps) for taps in self.saved]
             if data & 2:
+                self.penalty_floor = 0
                 self.dd_mode = [False, False]
                 self.window_sum = [0, 0]
                 self.window_cut = True

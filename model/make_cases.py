@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from grundy_xpic_model import (  # noqa: E402
     GrundyXpicModel, write_hex, read_beat, write_beat, pack_samples, tap_word, sizes, WINDOW,
-    BEAT_DATA, BEAT_SPARE, VERSION, CONTROL, STEP, MODULUS, CONV_THRESHOLD,
+    BEAT_DATA, BEAT_WRITE, BEAT_SPARE, VERSION, CONTROL, STEP, MODULUS, CONV_THRESHOLD,
     LOSS_THRESHOLD, COMMAND, STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT,
     TAP_BASE, SAVED_TAP_BASE, CORRELATION_BASE, STEP_RESET, MODULUS_RESET,
     CONV_THRESHOLD_RESET, LOSS_THRESHOLD_RESET, INIT_TAP, LAGS, PENALTY_FLOOR, below_floor,
@@ -169,12 +169,17 @@ def decorrelation_beats(offset, decorr_en, symbols=4000, lanes=LANES, release=No
     return stream.beats()
 
 
-def same_stream_start(offset):
-    """RESTART, every working tap written so that y2(k) = y1(k+offset), and every C_l cleared."""
+def same_stream_start(offset, floor=None):
+    """RESTART, every working tap written so that y2(k) = y1(k+offset), and every C_l cleared.
+
+    With a floor, PENALTY_FLOOR is written in the beat after the RESTART.
+    """
     centre = sizes(LANES)["CENTRE_TAP"]
     taps = sizes(LANES)["TAPS"]
     vh_tap = centre - 2 * offset
     writes = [write_beat(COMMAND, RESTART)]
+    if floor is not None:
+        writes.append(floor_write(floor))
     for k in range(4):
         for t in range(taps):
             value = 0
@@ -515,26 +520,36 @@ def clipped():
         "WINDOW_ERROR2 are read after every window end."])
 
 
-def reset_a():
+def reset_a_stream():
     symbols = 700
     stream = Stream(scenario_beats(6, symbols))
     stream.after(100, [write_beat(STEP, step_value(12, 10, 12)),
                        write_beat(tap_address(1, 2), tap_value(-500, 300))])
     for symbol in range(150, symbols, 50):
         stream.mid(symbol, [read_beat(SYMBOL_COUNT), read_beat(tap_address(symbol % 4, 5))])
+    return stream
+
+
+def reset_a():
+    stream = reset_a_stream()
     write_case("reset_a", stream.beats(), LANES, [
         "First part of the core reset run: traffic with writes and reads. The bench",
         "asserts the core reset partway through and checks the outputs it received",
         "before the reset against the start of expected.hex."])
 
 
-def reset_b():
-    symbols = 420
+def reset_b_stream(first=()):
+    symbols = RESET_B_SYMBOLS
     stream = Stream(scenario_beats(7, symbols))
-    stream.before_sample(0, [read_beat(address) for address in REGISTERS])
+    stream.before_sample(0, list(first) + [read_beat(address) for address in REGISTERS])
     for symbol in list(range(248, 262)) + [265, 270, 275]:
         stream.after(symbol, [read_beat(address) for address in correlation_addresses()])
-    stream.after(symbols - 1, [read_beat(address) for address in STATUS_READS])
+    return stream
+
+
+def reset_b():
+    stream = reset_b_stream()
+    stream.after(RESET_B_SYMBOLS - 1, [read_beat(address) for address in STATUS_READS])
     write_case("reset_b", stream.beats(), LANES, [
         "Second part of the core reset run, from a fresh start after the reset:",
         "register reads at reset values, then every correlation word read after",
@@ -917,7 +932,7 @@ def floor_same_stream():
                              floor_write(FIRMWARE_FLOOR), floor_read()])
     for index, offset in enumerate(FLOOR_SAME_STREAM_OFFSETS):
         first = index * segment
-        stream.before_sample(2 * first, same_stream_start(offset))
+        stream.before_sample(2 * first, same_stream_start(offset, FIRMWARE_FLOOR))
         stream.after(first + segment - 1, [read_beat(address) for address in correlation_addresses()]
                      + [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)]
                      + [read_beat(STATUS), floor_read()])
@@ -926,7 +941,9 @@ def floor_same_stream():
         text = [
             f"Main scenario, seed {FLOOR_SAME_STREAM_SEED}, PENALTY_SHIFT {SAME_STREAM_PENALTY_SHIFT},"
             f" PENALTY_FLOOR {FIRMWARE_FLOOR}. Segments",
-            f"of {segment} symbols start as in same_stream, with output 2 ahead by d. abs(C_d)",
+            f"of {segment} symbols start as in same_stream, with output 2 ahead by d, and the",
+            "floor is written again in the beat after each RESTART, so that a RESTART",
+            "that clears the floor and one that leaves it give the same outputs. abs(C_d)",
             "after the first window and at the end:"]
         for index, offset in enumerate(FLOOR_SAME_STREAM_OFFSETS):
             first = index * segment
@@ -935,7 +952,10 @@ def floor_same_stream():
             text.append(f"  d = {offset:+d}: {start:.2g} to {end:.2g}")
         return text
 
-    write_floor_case("floor_same_stream", stream.beats(), lines, trace=True)
+    beats = stream.beats()
+    if all_outputs(beats) != all_outputs(beats, RestartKeepsFloor):
+        sys.exit("floor_same_stream: the outputs depend on whether RESTART clears the floor")
+    write_floor_case("floor_same_stream", beats, lines, trace=True)
 
 
 def model_dd_after(model, symbol):
@@ -949,7 +969,7 @@ def workload_floor_beats(writes):
     stream.before_sample(0, [floor_read()])
     for symbol, value in writes:
         stream.after(symbol, [read_beat(STATUS), floor_write(value), floor_read()])
-    # The firmware clears the floor ahead of a RESTART, which leaves it as it is
+    # The firmware clears the floor ahead of a RESTART, as release 2.0 needs
     stream.after(WORKLOAD_FLOOR_RESTART, [floor_write(0), write_beat(COMMAND, RESTART), read_beat(STATUS),
                                           floor_read()])
     stream.after(WORKLOAD_SYMBOLS - 1, [read_beat(address) for address in STATUS_READS] + [floor_read()])
@@ -995,6 +1015,262 @@ def workload_floor():
            f"{snapshot_starts(model)}.",
            "Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT and",
            "PENALTY_FLOOR."], trace=True)
+
+
+
+# RESTART and the penalty floor
+class RestartKeepsFloor(GrundyXpicModel):
+    """The model with RESTART leaving the penalty floor as it is, as in release 2.0."""
+
+    def write(self, address, data):
+        floor = self.penalty_floor
+        super().write(address, data)
+        if address == COMMAND:
+            self.penalty_floor = floor
+
+
+def all_outputs(beats, model_class=GrundyXpicModel):
+    return model_class(LANES).process(beats)
+
+
+def is_restart(beat):
+    tuser, tdata = beat
+    return tuser == BEAT_WRITE and (tdata >> 40) & 0xFF == COMMAND and bool(tdata & RESTART)
+
+
+def zero_before_restart(beats):
+    """The beats with a floor write of 0 ahead of every RESTART."""
+    result = []
+    for beat in beats:
+        if is_restart(beat):
+            result.append(floor_write(0))
+        result.append(beat)
+    return result
+
+
+def check_restart_clear(name, beats):
+    """The outputs must be those of a floor write of 0 ahead of every RESTART, and some
+    output symbol must differ from a RESTART that leaves the floor. Returns that symbol."""
+    output = all_outputs(beats)
+    zeroed = zero_before_restart(beats)
+    if all_outputs(zeroed) != output or all_outputs(zeroed, RestartKeepsFloor) != output:
+        sys.exit(f"{name}: RESTART does not act on the floor as a write of 0 in its place")
+    symbol = first_difference(output_symbols(beats), output_symbols(beats, RestartKeepsFloor))
+    if symbol is None:
+        sys.exit(f"{name}: the output symbols are the same with RESTART leaving the floor")
+    return symbol
+
+
+def place_beats(stream, symbol, place, beats):
+    if place == "before":
+        stream.mid(symbol, beats)
+    else:
+        stream.after(symbol, beats)
+
+
+def first_cleared_symbol(symbol, place):
+    return symbol if place == "before" else symbol + 1
+
+
+def restart_floor_beats(events, moved=None):
+    """With moved = (index, shift), RESTART leaves the floor and writes of 0 stand for
+    its clear: ahead of every RESTART, except that of event index, which goes shift
+    symbols away."""
+    stream = Stream(scenario_beats(RESTART_FLOOR_SEED, RESTART_FLOOR_SYMBOLS))
+    stream.before_sample(0, [floor_read(), write_beat(STEP, step_value(10, 10, 12)),
+                             floor_write(FIRMWARE_FLOOR), floor_read()])
+    for index, (symbol, place, rewrite) in enumerate(events):
+        restart = [write_beat(COMMAND, RESTART)]
+        if moved is not None and moved[0] == index:
+            place_beats(stream, symbol + moved[1], place, [floor_write(0)])
+        elif moved is not None:
+            restart = [floor_write(0)] + restart
+        if place == "before":
+            stream.mid(symbol, [read_beat(STATUS)] + restart)
+            stream.after(symbol, [floor_read()])
+        else:
+            stream.after(symbol, restart + [floor_read(), read_beat(STATUS)])
+        stream.after(rewrite, [floor_write(FIRMWARE_FLOOR), floor_read()])
+    stream.after(RESTART_FLOOR_SYMBOLS - 1, [floor_read()]
+                 + [read_beat(address) for address in STATUS_READS])
+    return stream.beats()
+
+
+def restart_floor():
+    # RESTART with the floor at 265 and no write of 0 ahead of it, either as the
+    # last configuration beat before a last sample or just after one. The floor
+    # is written back a few symbols later.
+    rng = np.random.default_rng(RESTART_FLOOR_SEED)
+    events = []
+    symbol = RESTART_FLOOR_FIRST
+    while symbol < RESTART_FLOOR_SYMBOLS - 40:
+        place = ("before", "after")[len(events) % 2]
+        rewrite = symbol + int(rng.integers(4, 12))
+        events.append((symbol, place, rewrite))
+        symbol = rewrite + int(rng.integers(8, 30))
+    beats = restart_floor_beats(events)
+    first = check_restart_clear("restart_floor", beats)
+
+    # Each clear must give other output symbols one symbol earlier or later
+    outputs = output_symbols(beats)
+    for index, (symbol, place, _) in enumerate(events):
+        for shift in (-1, 1):
+            moved = restart_floor_beats(events, (index, shift))
+            if output_symbols(moved, RestartKeepsFloor) == outputs:
+                sys.exit(f"restart_floor: the clear of the RESTART at symbol {symbol} ({place}) is not pinned")
+
+    def text(symbol, place, rewrite):
+        return (f"  {place} the last sample of {symbol}: floor 0 for symbols"
+                f" {first_cleared_symbol(symbol, place)} to {rewrite}")
+
+    write_floor_case("restart_floor", beats, [
+        f"Main scenario, seed {RESTART_FLOOR_SEED}, CMA_SHIFT 10, PENALTY_SHIFT 12,"
+        f" PENALTY_FLOOR {FIRMWARE_FLOOR}.",
+        "RESTART comes with the floor set and no write of 0 ahead of it, either as",
+        "the last configuration beat before a last sample or just after one, and the",
+        "floor is read after it and written back a few symbols later:"]
+        + [text(*event) for event in events] + [
+        "The outputs equal those of the same beats with a floor write of 0 ahead of",
+        "each RESTART. Each clear, taking effect one symbol earlier or later, gives",
+        "other output symbols in the model.",
+        f"With RESTART leaving the floor, output symbol {first} is the first to differ."])
+
+
+def command_floor_events():
+    restore_bits = 0xFFFFFFFC | RESTORE
+    restart_bits = 0xFFFFFFFC | RESTART
+    floor = FIRMWARE_FLOOR
+    return [
+        (40, "after", [write_beat(COMMAND, RESTORE), floor_read()], "kept"),
+        (70, "before", [write_beat(COMMAND, restore_bits)], "kept"),
+        (70, "after", [floor_read()], None),
+        (100, "after", [write_beat(COMMAND, RESTART | RESTORE), floor_read()], None),
+        (110, "after", [floor_write(floor), floor_read()], None),
+        (140, "after", [write_beat(COMMAND, RESTART), floor_write(COMMAND_FLOOR_VALUE), floor_read()],
+         "written"),
+        (170, "before", [write_beat(COMMAND, RESTART), floor_write(floor)], "written"),
+        (170, "after", [floor_read()], None),
+        (200, "before", [floor_read(), write_beat(COMMAND, restart_bits)], None),
+        (200, "after", [floor_read()], None),
+        (230, "after", [floor_write(floor), floor_read()], None),
+        (260, "after", [floor_write(0), write_beat(COMMAND, RESTART), floor_read()], None),
+        (270, "after", [floor_write(floor), floor_read()], None),
+        (300, "before", [write_beat(COMMAND, RESTART | RESTORE)], None),
+        (300, "after", [floor_read()], None),
+        (330, "after", [floor_write(floor), floor_read()], None),
+        (360, "after", [write_beat(COMMAND, 0), floor_read()], "kept"),
+    ]
+
+
+def command_floor_beats(events):
+    stream = Stream(scenario_beats(COMMAND_FLOOR_SEED, COMMAND_FLOOR_SYMBOLS))
+    stream.before_sample(0, [floor_read(), write_beat(STEP, step_value(10, 10, 12)),
+                             floor_write(FIRMWARE_FLOOR), floor_read()])
+    for symbol, place, beats, _ in events:
+        place_beats(stream, symbol, place, beats)
+    stream.after(COMMAND_FLOOR_SYMBOLS - 1, [floor_read()]
+                 + [read_beat(address) for address in STATUS_READS])
+    return stream.beats()
+
+
+def command_floor():
+    events = command_floor_events()
+    beats = command_floor_beats(events)
+    first = check_restart_clear("command_floor", beats)
+
+    # A COMMAND beat without RESTART keeps the floor, and a floor write right
+    # after a RESTART stands. Either one done the other way must change the outputs.
+    outputs = output_symbols(beats)
+    for index, (symbol, place, event_beats, check) in enumerate(events):
+        if check is None:
+            continue
+        if check == "kept":
+            changed = [floor_write(0)] + event_beats
+        else:
+            changed = [beat for beat in event_beats if beat[0] != BEAT_WRITE or beat[1] >> 40 != PENALTY_FLOOR]
+        variant = list(events)
+        variant[index] = (symbol, place, changed, check)
+        if output_symbols(command_floor_beats(variant)) == outputs:
+            sys.exit(f"command_floor: the beats {place} the last sample of {symbol} do not reach the outputs")
+
+    write_floor_case("command_floor", beats, [
+        f"Main scenario, seed {COMMAND_FLOOR_SEED}, CMA_SHIFT 10, PENALTY_SHIFT 12,"
+        f" PENALTY_FLOOR {FIRMWARE_FLOOR}, each",
+        "COMMAND beat followed by a read of the floor:",
+        "  after 40: RESTORE alone, the floor stays",
+        "  before the last sample of 70: RESTORE with every unnamed bit set, the floor stays",
+        "  after 100: RESTART and RESTORE in one beat, the floor is cleared",
+        f"  after 140: RESTART, then a floor write of {COMMAND_FLOOR_VALUE} in the next beat, which stands",
+        f"  before the last sample of 170: RESTART, then a floor write of {FIRMWARE_FLOOR} in the next beat",
+        "  before the last sample of 200: RESTART with every unnamed bit set, the floor is cleared",
+        "  after 260: a floor write of 0 ahead of RESTART, the firmware's rule of release 2.0",
+        "  before the last sample of 300: RESTART and RESTORE in one beat",
+        "  after 360: COMMAND written as 0, the floor stays",
+        "The floor is written back to 265 after 110, 230, 270 and 330. The outputs equal",
+        "those of the same beats with a floor write of 0 ahead of each RESTART. A clear",
+        "at a RESTORE or at COMMAND 0, and a floor write after a RESTART that is lost,",
+        "each give other output symbols in the model.",
+        f"With RESTART leaving the floor, output symbol {first} is the first to differ."])
+
+
+def reset_floor_a():
+    stream = reset_a_stream()
+    stream.after(20, [floor_write(FIRMWARE_FLOOR), floor_read()])
+    stream.mid(60, [write_beat(COMMAND, RESTART)])
+    stream.after(60, [floor_read()])
+    stream.after(80, [floor_write(FIRMWARE_FLOOR), floor_read()])
+    for symbol in range(150, 700, 50):
+        stream.after(symbol, [floor_read()])
+    beats = stream.beats()
+    first = check_restart_clear("reset_floor_a", beats)
+
+    # The bench resets the core after 30 to 70 percent of the input beats
+    earliest = sum(1 for tuser, _ in beats[:len(beats) * 30 // 100] if tuser == BEAT_DATA) // 2
+    if first >= earliest - RESET_MARGIN:
+        sys.exit(f"reset_floor_a: the clear first shows at symbol {first}, too close to the reset")
+    write_floor_case("reset_floor_a", beats, [
+        "First part of a core reset run with the floor set: the traffic of reset_a,",
+        f"a floor write of {FIRMWARE_FLOOR} after symbol 20, RESTART before the last sample of",
+        f"60 and the floor written back after 80, with reads of the floor. The bench",
+        "asserts the core reset after 30 to 70 percent of the input beats, after",
+        f"symbol {earliest} at the earliest, while the floor is {FIRMWARE_FLOOR}.",
+        f"With RESTART leaving the floor, output symbol {first} is the first to differ."])
+
+
+def reset_floor_b():
+    stream = reset_b_stream([floor_read()])
+    stream.after(100, [floor_write(FIRMWARE_FLOOR), floor_read()])
+    stream.after(300, [write_beat(COMMAND, RESTART), floor_read()])
+    stream.after(RESET_B_SYMBOLS - 1, [floor_read()] + [read_beat(address) for address in STATUS_READS])
+    beats = stream.beats()
+    first = check_restart_clear("reset_floor_b", beats)
+    write_floor_case("reset_floor_b", beats, [
+        "Second part of the core reset run of reset_floor_a: the beats of reset_b,",
+        "opened by a read of the floor in the first ready cycle after the reset,",
+        f"which returns 0. The floor is written as {FIRMWARE_FLOOR} after symbol 100, and RESTART",
+        "after 300 clears it.",
+        f"With RESTART leaving the floor, output symbol {first} is the first to differ."])
+
+
+def tx_reset_floor():
+    symbols = TX_RESET_FLOOR_SYMBOLS
+    stream = Stream(scenario_beats(TX_RESET_FLOOR_SEED, symbols))
+    stream.before_sample(0, [floor_read(), write_beat(STEP, step_value(10, 10, 12)),
+                             floor_write(FIRMWARE_FLOOR), floor_read()])
+    for symbol in range(10, symbols):
+        stream.after(symbol, [floor_read()])
+    stream.after(300, [write_beat(COMMAND, RESTART), floor_read()])
+    stream.after(320, [floor_write(FIRMWARE_FLOOR), floor_read()])
+    stream.after(symbols - 1, [read_beat(address) for address in STATUS_READS])
+    beats = stream.beats()
+    first = check_restart_clear("tx_reset_floor", beats)
+    write_floor_case("tx_reset_floor", beats, [
+        f"Main scenario, seed {TX_RESET_FLOOR_SEED}, CMA_SHIFT 10, PENALTY_SHIFT 12,"
+        f" PENALTY_FLOOR {FIRMWARE_FLOOR},",
+        "for the transmit reset run. The floor is read after every symbol from 10 on,",
+        "so that it is read in the frames around each transmit reset. RESTART after",
+        "symbol 300 clears it, and it is written back after 320.",
+        f"With RESTART leaving the floor, output symbol {first} is the first to differ."])
 
 
 TAP_RAIL_FIRST = 200
@@ -1049,12 +1325,23 @@ FLOOR_TRAFFIC_SYMBOLS = 1200
 FLOOR_SAME_STREAM_SEED = 17
 FLOOR_SAME_STREAM_SEGMENT = 600
 FLOOR_SAME_STREAM_OFFSETS = (1, -2)
+RESET_B_SYMBOLS = 420
+RESTART_FLOOR_SEED = 18
+RESTART_FLOOR_SYMBOLS = 500
+RESTART_FLOOR_FIRST = 30
+COMMAND_FLOOR_SEED = 19
+COMMAND_FLOOR_SYMBOLS = 420
+COMMAND_FLOOR_VALUE = 400
+RESET_MARGIN = 20
+TX_RESET_FLOOR_SEED = 20
+TX_RESET_FLOOR_SYMBOLS = 600
 
 
 CASE_WRITERS = ("workload", "decorrelation", "config", "restore", "clipped", "reset_a", "reset_b",
                 "same_stream", "restart_snapshot", "correlation_writes", "lanes3", "lanes5",
                 "floor_edges", "floor_timing", "floor_hold", "floor_traffic", "floor_same_stream",
-                "workload_floor")
+                "workload_floor", "restart_floor", "command_floor", "reset_floor_a", "reset_floor_b",
+                "tx_reset_floor")
 
 
 def main():

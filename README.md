@@ -27,27 +27,32 @@ registers (green), with the SRAMs in blue (`make spares-picture`).
 
 ## Status
 
-Release 2.1 is signed off. Its figures come from `make signoff` on commit
-0024903, run from a clean checkout with an empty build folder, which rebuilt
-release 2.0, applied the ECO and ran both whole sign-offs, and from the
-release runs on the same build (`runs/signoff-07.rst`): SIGNOFF PASS on
-`signoff/grundy_xpic_eco2.toml` and on `signoff/grundy_xpic.toml`, and the
-project's own checks pass on both layouts.
+The signed-off design is release 2.1 at commit 0024903. Its figures come
+from `make signoff` on that commit, run from a clean checkout with an empty
+build folder, which rebuilt release 2.0, applied the ECO and ran both whole
+sign-offs, and from the release runs on the same build
+(`runs/signoff-07.rst`): SIGNOFF PASS on `signoff/grundy_xpic_eco2.toml` and
+on `signoff/grundy_xpic.toml`, and the project's own checks pass on both
+layouts. Release 2.1 rebuilds from 0024903 with `make signoff` there.
 
 Release 2.1 clears the penalty floor on `RESTART`, exactly as a write of 0 in
 the beat's place would (interface document, "Where requests meet"), so the
 firmware no longer writes 0 ahead of each `RESTART` (design review R42).
-It is a metal-only ECO on release 2.0's routed block: sixteen spare AND2 on
-the floor flops' data inputs and two spare inverters on the `RESTART`
-decode, wired in Metal2 and Metal3, with every other wire held. Release 2.0
-stays the base that make rebuilds: `rtl/`, `tb/`, `tests/cases/`, `model/`
-and the flow are release 2.0's, the RTL, model, case and run-list changes are
-patches in `eco/`, and `eco/flow` is the ECO on the routed database (`eco/README.rst`,
-`runs/eco2-01.rst`).
+It was made as a metal-only ECO on release 2.0's routed block: sixteen spare
+AND2 on the floor flops' data inputs and two spare inverters on the `RESTART`
+decode, wired in Metal2 and Metal3, with every other wire held
+(`runs/eco2-01.rst`).
+
+Main now works toward release 3.0, a 160 MHz speed grade in release 2.0's
+outline. Release 2.1's patches are folded into `rtl/`, `model/`,
+`design.json`, `tests/cases/` (23 cases) and `tb/bench.mk`; the ECO's
+patches, stages, configuration and CI step have left main. Until release 3.0
+is signed off, the layout that main builds is a development build and not
+the signed-off design.
 
 ![Used spares](doc/eco2_spares.png)
 
-The used spares of release 2.1 and their new wires (`make eco-picture`):
+The used spares of release 2.1 and their new wires (`make eco-picture` at 0024903):
 groups 02 and 03 beside the floor register in the south-west, groups 00 and
 01 to the east, and the branch of the decode net from the east along Metal3.
 
@@ -57,7 +62,7 @@ groups 02 and 03 beside the floor register in the south-west, groups 00 and
 | hold, every corner and mode | +0.066 ns | +0.066 ns | sign-off `slack` |
 | routed standard-cell area, spares counted (goal 758,000 um2) | 756,438 um2 | 756,438 um2 | sign-off `goals` |
 | cells added, removed, moved, resized / nets rerouted | | 0, 0, 0, 0 / 42 | sign-off `frozen` |
-| masks changed against release 2.0 | | Via1, Metal2, Via2, Metal3 | `make eco-masks` |
+| masks changed against release 2.0 | | Via1, Metal2, Via2, Metal3 | `make eco-masks` at 0024903 |
 | spares used / left | 0 / 1,083 | 18 / 1,065 (16 AND2 of groups 00 to 03, both inverters of group 02) | `check-spares` |
 | fewest free spare AND2 within 100 um of a configuration register | 16 | 7 | `check-spares` |
 | wire length | 2,942,256 um | 2,944,820 um (Metal4 and Metal5 unchanged) | sign-off `routing` |
@@ -137,32 +142,29 @@ stage, checks the placement against the floorplan, grid, scan and spare
 targets (with the spare reach rules), proves the placed netlist
 equal, runs the early sign-off on the netlist and the placement, runs
 sign-off's lock, design, bench, mutant and coverage checks, then the 3-
-and 5-lane builds against the model, and last applies release 2.1's patches
-and runs the ECO configuration's design, bench, mutant and coverage checks.
-`make signoff` rebuilds release 2.0 to GDS, applies the ECO (`make eco-all`:
-patches, synthesis and proof of the patched RTL, the ECO's layout stages,
-the mask comparison, checks and views), runs the project's own checks on both
-layouts and the whole sign-off of each, release 2.0's first. `make views` writes the hand-off set (GDS, LEF,
-Liberty at three corners, netlist with and without supplies, SPEF, SDC, the
-cell-usage report and the spare-cell report) to `build/views`, and `make
-eco-views` release 2.1's to `build/eco2/views`. `build/` should be a link to
-a folder outside the checkout.
+and 5-lane builds against the model. `make signoff` builds the block to GDS,
+runs the project's own checks and the whole sign-off. `make views` writes
+the hand-off set (GDS, LEF, Liberty at three corners, netlist with and
+without supplies, SPEF, SDC, the cell-usage report and the spare-cell
+report) to `build/views`. `build/` should be a link to a folder outside the
+checkout.
 
 `make compare OLD=A NEW=B`, outside CI, runs two RTL versions side by side,
 every port and SRAM pin compared every cycle; a commit that carries ECO
-patches in `eco/` stands for its patched copy (`runs/compare-03.rst`).
+patches in `eco/` (release 2.1 at 0024903) stands for its patched copy
+(`runs/compare-03.rst`).
 `make probe-subfilter-count` shows the subfilter-count assertion firing on a
 copy whose count starts one off.
 
 Earlier releases rebuild from their own commits with `make signoff` there:
-release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
+release 2.1 from 0024903 (release 2.0 rebuilt and the ECO applied), release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
 1.1's routed block) from 641e272, release 1.1 from 719eafb and release 1.0
 from 325ce17.
 
 The project needs the `signoff` command, which is the sign-off, the
 synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with NumPy,
-GNU patch (for release 2.1's patched copy and `make compare`), and the IHP SG13G2 kit under `$PDK_ROOT`.
+GNU patch (for `make compare` on commits that carry patches), and the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
 
@@ -175,7 +177,6 @@ GNU patch (for release 2.1's patched copy and `make compare`), and the IHP SG13G
 | `doc/floorplan.rst` | floorplan, power grid, clock plan and layout stages |
 | `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip |
 | `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0 and 2.1 |
-| `eco/README.rst` | release 2.1's patches, ECO stages, checks and sign-off |
 | `doc/design_review.rst` | design review findings, fixes and covering runs |
 | `doc/checks.rst` | the project's own checks |
 | `tb/README.rst` | testbench runs, figures and mutant survivors |
