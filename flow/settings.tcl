@@ -57,9 +57,13 @@ set spare_register_reach 100.0
 set spare_register_groups 2
 set spare_register_unit u_config_regs
 # Groups are planned this far inside both reaches, for the sampling of the
-# rows and for registers that legalization and repair move later
+# rows and for registers that legalization and repair move later. The reach
+# is planned to a group's centre while the check counts each AND2 gate, which
+# stands up to half a group's width (13 um) from it, so the register margin
+# holds that half width on top of the 12 um of later movement: at 12 um the
+# fold of release 2.1 placed a register with 13 AND2 in reach.
 set spare_row_margin 5.0
-set spare_register_margin 12.0
+set spare_register_margin 25.0
 set spare_group_width 26.0
 
 # Pins
