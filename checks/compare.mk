@@ -47,3 +47,40 @@ compare:
 		--simulator $(COMPARE_SIMULATOR) --seeds $(COMPARE_SEEDS) --reset-runs $(COMPARE_RESET_RUNS) \
 		--jobs $(COMPARE_JOBS) $(if $(COMPARE_FLOOR),--floor $(COMPARE_FLOOR)) $(if $(COMPARE_RUNS),--runs $(foreach pattern,$(COMPARE_RUNS),'$(pattern)')) \
 		2>&1 | tee $(COMPARE_DIR)/compare.rpt
+
+# Core reset pulses over one, two and three clock edges on a stalled output
+# beat, on the working tree's RTL in both simulators (run record
+# reset-pulse-01). A run passes when it exits 0, its bench prints RESET PULSE
+# PASS and no RESET PULSE FAIL, so an assertion that fires fails it.
+RESET_PULSE_DIR ?= build/reset_pulse
+RESET_PULSE_RTL ?= $(RTL)
+RESET_PULSE_TB = tests/cases/reset_pulse/reset_pulse_tb.sv
+
+.PHONY: probe-reset-pulse
+
+probe-reset-pulse:
+	@test -n "$(PDK_ROOT)" || { echo "RESET PULSE ERROR: PDK_ROOT is not set"; exit 2; }
+	@rm -rf $(RESET_PULSE_DIR)
+	@mkdir -p $(RESET_PULSE_DIR)
+	@{ echo '+define+FUNCTIONAL'; for file in $(abspath $(COMPARE_MODELS) $(RESET_PULSE_RTL) $(RESET_PULSE_TB)); do \
+		echo $$file; done; } > $(RESET_PULSE_DIR)/files.f
+	@failed=0; \
+	$(COMPARE_VERILATOR) --top-module reset_pulse_tb -Mdir $(RESET_PULSE_DIR)/two_state \
+		$(COMPARE_MODELS) $(RESET_PULSE_RTL) $(RESET_PULSE_TB) > $(RESET_PULSE_DIR)/two_state_build.log 2>&1 \
+		|| { tail -n 20 $(RESET_PULSE_DIR)/two_state_build.log; echo "RESET PULSE ERROR: two-state build failed"; exit 2; }; \
+	for kind in two-state four-state; do \
+		log=$(RESET_PULSE_DIR)/$$kind.log; status=0; \
+		if [ $$kind = two-state ]; then \
+			$(RESET_PULSE_DIR)/two_state/Vreset_pulse_tb > $$log 2>&1 || status=$$?; \
+		else \
+			$(subst {top},reset_pulse_tb,$(subst {filelist},$(RESET_PULSE_DIR)/files.f,$(SIM_FOUR_STATE_SHARED))) \
+				+vcd=$(RESET_PULSE_DIR)/reset_pulse.vcd > $$log 2>&1 || status=$$?; \
+		fi; \
+		grep -E '^RESET PULSE' $$log || true; \
+		if [ $$status -eq 0 ] && grep -qx 'RESET PULSE PASS' $$log && ! grep -q 'RESET PULSE FAIL' $$log; then \
+			echo "$$kind: PASS"; \
+		else \
+			grep -v '^RESET PULSE' $$log | tail -n 4; echo "$$kind: FAIL, exit $$status ($$log)"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "RESET PULSE PROBE PASS"; else echo "RESET PULSE PROBE FAIL"; exit 1; fi

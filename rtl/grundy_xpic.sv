@@ -434,9 +434,9 @@ module grundy_xpic #(
   assign scan_tx_out = 1'b0;
 
   // Stream protocol at the ports
-  // The pin reset disables the checks because a core reset may drop a
-  // stalled beat, and it reaches the flops two clocks after the pin.
-  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  // A core reset may drop a stalled beat. The check is disabled by rst_n, since
+  // a pin pulse over one clock edge has ended before the port flops see it.
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     m_axis_tvalid & ~m_axis_tready |=> m_axis_tvalid & $stable(m_axis_tdata) & $stable(m_axis_tuser));
 
   assert property (@(posedge core_clk)
