@@ -21,7 +21,8 @@ include tools/tools.mk
 # The included makefiles add their own stages to these two
 all: lib synth check-sdc equivalence place equivalence-place
 
-ci: lib synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci bench-lanes3 bench-lanes5
+ci: lib synth check-sdc equivalence early-synth place check-place check-drop-in check-grades equivalence-place early-place signoff-ci \
+	bench-lanes3 bench-lanes5
 
 # A stage's inputs are summed into a checksum file that is rewritten only when
 # the sum changes, so stages rerun on new content and never on a new date alone.
@@ -119,13 +120,15 @@ early-place: $(PNR_DIR)/3_place.odb
 signoff-ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci
 
-# Every stage, the project's own checks and the whole sign-off run;
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# Every stage, the project's own checks, then the whole sign-off run of the
+# 160 MHz and the 140 MHz grade on the same layout, one after the other;
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: all checks
+signoff: all checks check-grades
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff
+	signoff run signoff/$(TOP)_140.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_140
 
 # Testbench, layout and project checks
 include tb/bench.mk

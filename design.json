@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.1428,
-      "target_ns": 7.1428
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "tx_clk",

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock report per clock and corner: insertion delay, skew, SRAM clock advance and SRAM hold"""
+"""Clock report per clock and corner: insertion delay against a reference, skew, SRAM clock advance and SRAM hold"""
 
 import argparse
 import os
@@ -43,6 +43,10 @@ def main():
     parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--rc-script", required=True, help="wire RC settings for corners without SPEF")
     parser.add_argument("--plan-advance", type=float, default=0.85, help="ns of SRAM clock advance planned")
+    parser.add_argument("--insertion", action="append", default=[], metavar="CLOCK:CORNER=NS",
+                        help="reference insertion delay: the mean late arrival at the flops' clock pins")
+    parser.add_argument("--bound", action="append", default=[], metavar="CORNER=NS",
+                        help="largest difference from the reference insertion delay at a corner")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--work", required=True)
@@ -56,6 +60,26 @@ def main():
             corner, path = entry.split("=", 1)
             table.setdefault(corner, []).append(path)
         return table
+
+    def number(text, option, entry):
+        try:
+            return float(text)
+        except ValueError:
+            raise SystemExit(f"clock report: --{option} {entry} has no number")
+
+    references = {}
+    for entry in args.insertion:
+        key, _, value = entry.partition("=")
+        clock, _, corner = key.partition(":")
+        if not (clock and corner and value):
+            raise SystemExit(f"clock report: --insertion {entry} is not CLOCK:CORNER=NS")
+        references[(corner, clock)] = number(value, "insertion", entry)
+    bounds = {}
+    for entry in args.bound:
+        corner, _, value = entry.partition("=")
+        if not (corner and value):
+            raise SystemExit(f"clock report: --bound {entry} is not CORNER=NS")
+        bounds[corner] = number(value, "bound", entry)
 
     libraries = by_corner(args.liberty, "liberty")
     parasitics = by_corner(args.spef, "spef")
@@ -130,6 +154,32 @@ def main():
         print(f"\nThe smallest SRAM clock advance at {judged} is {worst_advance[judged]:.3f} ns, "
               f"which {note} the planned {args.plan_advance:g} ns.")
 
+    # Insertion delay against the reference
+    insertion_notes = []
+    if references:
+        measured = {(corner, name): average for corner, name, _, _, average, _ in clock_rows}
+        print()
+        print("Insertion delay: mean late arrival at the flops' clock pins, against the reference")
+        print(f"{'corner':<8} {'clock':<9} {'mean ns':>8} {'ref ns':>8} {'diff ps':>8} {'bound ps':>9}")
+        for (corner, name), reference in sorted(references.items(), key=lambda item: (item[0][1], item[0][0])):
+            if corner not in args.corners:
+                failures.append(f"insertion reference for {name} at {corner}, a corner not reported")
+                continue
+            if corner not in bounds:
+                failures.append(f"no --bound for corner {corner}")
+                continue
+            if (corner, name) not in measured:
+                failures.append(f"no insertion delay of {name} measured at {corner}")
+                continue
+            difference = measured[(corner, name)] - reference
+            print(f"{corner:<8} {name:<9} {measured[(corner, name)]:>8.3f} {reference:>8.3f} "
+                  f"{difference * 1000:>+8.1f} {bounds[corner] * 1000:>9.1f}")
+            if abs(difference) > bounds[corner] + 1e-9:
+                failures.append(f"{name} insertion delay at {corner} is {measured[(corner, name)]:.4f} ns, "
+                                f"{difference * 1000:+.1f} ps from {reference:.3f} ns, outside "
+                                f"{bounds[corner] * 1000:.0f} ps")
+            insertion_notes.append(f"{corner} {name} insertion {measured[(corner, name)]:.3f}")
+
     print()
     for failure in failures:
         print("FAIL: " + failure)
@@ -138,6 +188,8 @@ def main():
         + (f", SRAM advance {worst_advance[corner]:.3f}" if corner in worst_advance else "")
         + (f", SRAM hold {worst_hold[corner]:.3f}" if corner in worst_hold else "")
         for corner in args.corners if any(row[0] == corner for row in clock_rows))
+    if insertion_notes:
+        summary += "; " + ", ".join(insertion_notes)
     if failures:
         print(f"CLOCK REPORT FAIL: {len(failures)} problem{'s' if len(failures) > 1 else ''}; {summary}")
         return 1

@@ -231,14 +231,21 @@ Clocks
 clock           pin                      functional   shift       setup          hold          reaches
                                                                   uncertainty    uncertainty
 ==============  =======================  ===========  ==========  =============  ============  ==============================
-``core_clk``    west, middle of the      7.1428 ns    40 ns       0.2 ns         0.05 ns       the equalizer and all seven
-                edge                     (140 MHz)    (25 MHz)                                 SRAMs
+``core_clk``    west, middle of the      6.25 ns      40 ns       0.2 ns         0.05 ns       the equalizer and all seven
+                edge                     (160 MHz),   (25 MHz)                                 SRAMs
+                                         7.1428 ns
+                                         (140 MHz)
 ``tx_clk``      north, between bus bits  8.0 ns       40 ns       0.25 ns        0.05 ns       the two bus stages and their
                 63 and 64                (125 MHz)    (25 MHz)                                 reset synchronizer
 ==============  =======================  ===========  ==========  =============  ============  ==============================
 
 ``tx_clk`` is asynchronous to ``core_clk``, and no signal crosses between
 them inside the block, so the chip needs no relation between the two.
+
+The same layout is signed off at both core periods, each grade with its own
+sign-off configuration and design file. The hand-off views carry the 160 MHz
+constraints. A chip that runs the core at 140 MHz times the block with them
+too, since the slower clock only adds slack.
 
 The port budgets (receive inputs 2.9 ns, stream outputs 3.2 ns, bus input
 4.4 ns and output 3.6 ns, all with a minimum of 0) count from the mean clock
@@ -260,11 +267,33 @@ to mean register arrival                                               (``make c
 ====================================  =========  =========  =========  ===============================================
 
 The clock report gives the slow and fast corners from the flow's
-extraction. The comment of each ``grundy_xpic_CORNER.lib`` states the
-insertion delay that the budgets count from, at all three corners, once
-``make views`` has written the models of the release 2.0 layout. At release
-1.1 they gave 2.203, 1.368 and 0.903 ns for ``core_clk`` and 0.666, 0.434 and
-0.305 ns for ``tx_clk``.
+extraction, with the same SPEF at both. Its insertion delay is the mean late
+arrival of the rising edge at the flops' clock pins, with the SDC's 5% late
+derate and the SRAM clock pins left out. ``make check-clocks`` fails when
+either clock's insertion delay lies more than 60 ps (slow) or 25 ps (fast)
+from the release 2.0 figures above, because the chip delivers its clocks
+early by them.
+
+The timing models give the tree in two ways. The comment of each
+``grundy_xpic_CORNER.lib`` states the mean arrival that the budgets count
+from, and the clock-tree arcs of the clock pins give the earliest arrival at
+any register clock pin, SRAMs included, and the latest, both without
+derate. On the release 2.0 layout ``make views`` gave:
+
+==========================  ===============  ===============  ===============
+figure                      slow             typical          fast
+==========================  ===============  ===============  ===============
+``core_clk`` mean arrival   2.102 ns         1.331 ns         0.903 ns
+``core_clk`` tree arcs      0.299-2.219 ns   0.197-1.409 ns   0.138-0.960 ns
+``tx_clk`` mean arrival     0.602 ns         0.404 ns         0.292 ns
+``tx_clk`` tree arcs        0.574-0.628 ns   0.382-0.424 ns   0.273-0.311 ns
+==========================  ===============  ===============  ===============
+
+The arcs are tables over the input slew at the block's clock pin, and these
+are their values at zero slew. The earliest ``core_clk`` arrival is an SRAM
+clock pin on the branch of its own (floorplan document, "Clock plan"). At
+release 1.1 the comments gave 2.203, 1.368 and 0.903 ns for ``core_clk`` and
+0.666, 0.434 and 0.305 ns for ``tx_clk``.
 
 For example, with a core insertion delay of 2.180 ns at the slow corner,
 the chip's register that drives ``s_axis_tdata`` should take its edge
@@ -469,12 +498,12 @@ use. Max and min RC are made as sign-off makes them, with every capacitance of
 the nominal extraction scaled by 1.12 at the slow corner and 0.88 at the fast
 one, and resistance unchanged.
 
-The constraint files are the committed ones read on the routed block and
-written flat, so they source no other script. Each port budget names one
-register near the mean clock arrival at the slow corner as its reference pin.
-Sign-off picks that register at every corner and extracts its own parasitics,
-so timing on the views differs a little from sign-off's (figures at the end of
-the next section).
+The constraint files are the committed ones of the 160 MHz grade, read on
+the routed block and written flat, so they source no other script. Each port
+budget names one register near the mean clock arrival at the slow corner as
+its reference pin. Sign-off picks that register at every corner and extracts
+its own parasitics, so timing on the views differs a little from sign-off's
+(figures at the end of the next section).
 
 What was checked
 ----------------
@@ -497,9 +526,12 @@ scratch chip        generator              at every crossing of a strap with a l
 timing models       OpenROAD               a pin for every port and no other; the comment's reference and
                                            SRAM models; in a wrapper of one instance, every output's late
                                            and early arrival and every clocked input's late and early
-                                           required time within 30 ps of the flat layout's at that corner
+                                           required time within 30 ps of the flat layout's at that corner;
+                                           the clock-tree arcs' earliest and latest arrival within 30 ps
+                                           of the flat tree's
 netlist             OpenSTA                instance count equal to the layout's; linked with each corner's
-                                           Liberty
+                                           Liberty; in the functional mode, each clock's period equal to
+                                           ``design.json``'s
 netlist with        OpenROAD               instance count equal to the layout's; every supply pin on ``VDD``
 supplies                                   or ``VSS``
 SPEF                OpenSTA, and a parser  every driver with a load annotated; the slow and fast capacitance
@@ -531,10 +563,26 @@ netlist with one ``buf_2`` made ``buf_1``             FAIL, ``sg13g2_buf_1`` 0 i
 DEF with one clock-tree ``buf_2`` made ``buf_1``      cell-usage report FAIL, ``sg13g2_buf_1`` listed with 1 instance
 ====================================================  ==================================================================
 
-On that layout the scratch chip joined all 270 ``VDD`` and 253 ``VSS``
-crossings with a via, with the TopMetal1 blockage over the whole outline as
-well as with one cut back to the straps, and the views' SPEF differed from
-sign-off's own extraction (``signoff run --only slack``) by +2.40% in total
+The clock-tree and period checks came later and were seen to fail on a copy
+of the release 2.0 layout (``make views`` with ``PNR_DIR`` and
+``VIEWS_SIGNOFF`` pointing at the copy):
+
+====================================================  ==================================================================
+bad input                                             result
+====================================================  ==================================================================
+slow model given as the fast one                      FAIL, ``core_clk`` latest clock arrival 2.219 ns in the model
+                                                      against 0.960 ns in the layout, and the same for the earliest
+                                                      arrival and for ``tx_clk``
+fast model with its ``max_clock_tree_path`` arcs      FAIL, no clock-tree arc at zero slew for ``core_clk`` and
+renamed                                               ``tx_clk``
+``VIEWS_DESIGN=design_140.json``                      FAIL, ``core_clk`` period 6.2500 ns, the design file gives
+                                                      7.1428 ns
+====================================================  ==================================================================
+
+On the three-lane development layout the scratch chip joined all 270
+``VDD`` and 253 ``VSS`` crossings with a via, with the TopMetal1 blockage
+over the whole outline as well as with one cut back to the straps, and the
+views' SPEF differed from sign-off's own extraction (``signoff run --only slack``) by +2.40% in total
 capacitance and -0.39% in total resistance at each of the three corners.
 
 On the build of signoff-07 (release 2.1), ``make eco-views`` passed every

@@ -23,6 +23,15 @@ VIEWS_CAPACITANCE_SCALE.fast_1p32V_m40C := 0.88
 # The flat constraints name registers by their latency at this corner
 VIEWS_SDC_CORNER := slow_1p08V_125C
 
+# The GDS view must be the file that this configuration's sign-off judges
+VIEWS_SIGNOFF ?= signoff/$(TOP).toml
+
+# The functional constraints handed off clock the block as this design file
+# does (160 MHz)
+VIEWS_DESIGN ?= design.json
+VIEWS_PERIODS = $(shell python3 -c 'import json, sys; \
+	print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open(sys.argv[1]))["clocks"]))' $(VIEWS_DESIGN))
+
 views_libs = $(LIB_DIR)/sg13g2_stdcell_$(1).lib \
 	$(foreach sram,$(PNR_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(VIEWS_SRAM_CORNER.$(1)).lib)
 
@@ -102,8 +111,8 @@ $(VIEWS_DIR)/$(TOP)_spares.rpt: $(VIEWS_DIR)/inputs.sha256
 views_check = $(2) > $(1).log 2>&1 || { grep -E '^FAIL|Error|Traceback' $(1).log | head -n 20; exit 1; }; mv $(1).log $(1)
 
 # The GDS is the file that sign-off's DRC and LVS read, held to the DEF
-$(VIEWS_DIR)/check/gds.rpt: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_PINS) signoff/$(TOP).toml
-	$(call views_check,$@,$(PYTHON_LAYOUT) flow/views_check_gds.py --gds $< --signoff signoff/$(TOP).toml \
+$(VIEWS_DIR)/check/gds.rpt: $(VIEWS_DIR)/$(TOP).gds $(VIEWS_PINS) $(VIEWS_SIGNOFF)
+	$(call views_check,$@,$(PYTHON_LAYOUT) flow/views_check_gds.py --gds $< --signoff $(VIEWS_SIGNOFF) \
 		--def $(VIEWS_LAYOUT).def --pins $(VIEWS_PINS))
 
 $(VIEWS_DIR)/check/abstract.rpt: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_PINS)
@@ -142,8 +151,9 @@ $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/check/fla
 
 # The netlist with each corner's parasitics and each mode's constraints, in
 # the timer alone; the stem is CORNER.MODE
-$(VIEWS_DIR)/check/netlist_%.rpt: $(VIEWS) $(VIEWS_PINS)
+$(VIEWS_DIR)/check/netlist_%.rpt: $(VIEWS) $(VIEWS_PINS) $(VIEWS_DESIGN)
 	CHECK_CORNER=$(basename $*) CHECK_MODE=$(patsubst .%,%,$(suffix $*)) \
+		CHECK_PERIODS='$(if $(filter .func,$(suffix $*)),$(or $(VIEWS_PERIODS),unread))' \
 		CHECK_LIBS='$(call views_libs,$(basename $*))' CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 		CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(basename $*).spef CHECK_SDC=$(VIEWS_DIR)/$(TOP)$(subst .,_,$(suffix $*)).sdc \
 		CHECK_REFERENCE=$(VIEWS_PINS) \

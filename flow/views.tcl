@@ -152,4 +152,20 @@ foreach port [get_ports -filter "direction == output"] {
     [get_property [lindex [get_property $late points] end] arrival] \
     [get_property [lindex [get_property $early points] end] arrival]]
 }
+
+# Flat clock trees
+# The model's clock-tree arcs give the earliest arrival at any register
+# clock pin, SRAMs included, and the latest, both without derate.
+foreach clock [all_clocks] {
+  set early {}
+  set late {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend early [get_property $pin arrival_min_rise]
+    lappend late [get_property $pin arrival_max_rise]
+  }
+  if {[llength $late] == 0} {
+    error "views: no register is clocked by [get_name $clock]"
+  }
+  puts $flat [format "clock %s %.4f %.4f" [get_name $clock] [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
 close $flat

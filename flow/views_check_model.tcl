@@ -128,7 +128,7 @@ set layout_times [split [string trim [read $flat]] \n]
 close $flat
 foreach line $layout_times {
   lassign $line kind port clock
-  if {$clock in {unclocked bounded}} {
+  if {$kind ni {input output} || $clock in {unclocked bounded}} {
     continue
   }
   if {$kind eq "output"} {
@@ -144,6 +144,9 @@ set latest 0.0
 set bounded 0
 foreach line $layout_times {
   lassign $line kind port clock layout_late layout_early
+  if {$kind ni {input output}} {
+    continue
+  }
   if {$clock eq "bounded"} {
     incr bounded
     continue
@@ -188,6 +191,57 @@ puts [format "liberty %s: %d outputs, latest clock to output %.3f ns, model less
   $corner $compared(output) $latest $worst(output)]
 puts [format "liberty %s: %d inputs, required times, model less layout at most %+.3f ns; %d bounded resets not compared" \
   $corner $compared(input) $worst(input) $bounded]
+
+# Clock-tree arcs against the flat layout's tree
+# Each arc is a table over the clock pin's input slew, whose first entry
+# must be at zero slew, as the flat layout's ideal clock source gives.
+proc tree_delay {text clock type} {
+  set start [string first "pin(\"$clock\")" $text]
+  if {$start < 0} {
+    return ""
+  }
+  set stop [string first "pin(\"" $text [expr {$start + 1}]]
+  set block [string range $text $start [expr {$stop < 0 ? "end" : $stop}]]
+  foreach group [lrange [split [string map [list "timing()" \x01] $block] \x01] 1 end] {
+    if {![regexp "timing_type\\s*:\\s*$type\\s*;" $group]} {
+      continue
+    }
+    if {![regexp {cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"\s*([-0-9.eE+]+)} $group -> template value]} {
+      return ""
+    }
+    set axis "lu_table_template\\s*\\(\\s*$template\\s*\\)\[^\"\]*index_1\\s*\\(\\s*\"\\s*(\[-0-9.eE+\]+)"
+    if {![regexp $axis $text -> first_slew] || $first_slew != 0} {
+      return ""
+    }
+    return $value
+  }
+  return ""
+}
+
+set trees 0
+foreach line $layout_times {
+  lassign $line kind clock layout_early layout_late
+  if {$kind ne "clock"} {
+    continue
+  }
+  incr trees
+  set model_early [tree_delay $text $clock min_clock_tree_path]
+  set model_late [tree_delay $text $clock max_clock_tree_path]
+  if {$model_early eq "" || $model_late eq ""} {
+    fail "liberty: $clock has no clock-tree arc at zero slew in the model"
+    continue
+  }
+  puts [format "liberty %s: %s clock tree %.3f to %.3f ns, layout %.3f to %.3f ns" \
+    $corner $clock $model_early $model_late $layout_early $layout_late]
+  foreach {edge model layout} [list earliest $model_early $layout_early latest $model_late $layout_late] {
+    if {abs($model - $layout) > $tolerance} {
+      fail [format "liberty: %s %s clock arrival %.3f ns in the model, %.3f ns in the layout" $clock $edge $model $layout]
+    }
+  }
+}
+if {$trees == 0} {
+  fail "liberty: $::env(CHECK_FLAT) has no clock tree"
+}
 
 if {[llength $failures] > 0} {
   error "views $corner: [llength $failures] failures"

@@ -70,10 +70,32 @@ if {[llength [all_clocks]] == 0} {
   incr failures
 }
 
+# Clock periods against the design file's, in the functional mode
+set periods {}
+set expected [expr {[info exists ::env(CHECK_PERIODS)] ? $::env(CHECK_PERIODS) : ""}]
+if {[llength $expected] % 2} {
+  puts "FAIL sdc: no clock periods read from the design file"
+  incr failures
+  set expected {}
+}
+foreach {name period} $expected {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} {
+    puts "FAIL sdc: no clock $name"
+    incr failures
+  } elseif {abs([get_property $clock period] - $period) > 1e-4} {
+    puts [format "FAIL sdc: %s period %.4f ns, the design file gives %.4f ns" $name [get_property $clock period] $period]
+    incr failures
+  } else {
+    lappend periods [format "%s %.4f ns" $name $period]
+  }
+}
+
 # A path object lives only until the next search, so each slack is taken at once
 set setup [get_property [lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold [get_property [lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "netlist %s: setup %+.3f ns, hold %+.3f ns" $label $setup $hold]
+puts [format "netlist %s: setup %+.3f ns, hold %+.3f ns%s" $label $setup $hold \
+  [expr {[llength $periods] ? "; [join $periods {, }] as the design file gives" : ""}]]
 
 if {$failures > 0} {
   error "views $label: $failures failures"
