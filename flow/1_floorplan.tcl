@@ -64,13 +64,18 @@ set group_area [expr {$group_area + ceil(double($low_inputs) / $spare_tie_fanout
 set spare_area [expr {$spare_groups_planned * $group_area}]
 puts [format "floorplan: %d spare groups planned, %.1f um2 each, %.0f um2" $spare_groups_planned $group_area $spare_area]
 
-set core_area [expr {($cell_area + $spare_area + $macro_area) / $target_utilization}]
-set rows [expr {int(round(sqrt($core_area / $die_aspect) / $row_height))}]
+# The outline is release 2.0's, kept for the chip as a drop-in: the core that
+# 52% sized from release 2.0's scan-inserted netlist. The utilization that
+# this netlist starts at is reported against the 52%.
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($die_aspect * $core_height / $site_width))}]
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
+set start_utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, spares %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
   $cell_area $spare_area $macro_area $core_width $core_height $rows $sites]
+puts [format "floorplan: starting utilization %.1f%% of the core (the outline was sized at %.0f%%)" \
+  [expr {100.0 * $start_utilization}] [expr {100.0 * $target_utilization}]]
 
 # Margins keep the die's ratio, on the row and site grid that the core starts on
 set core_margin_y [expr {$core_margin_rows * $row_height}]
@@ -254,12 +259,46 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   put_pin "scan_out\[$chain\]" west [expr {$y - 2.0}] $pin_layer_horizontal
 }
 
-set stream_span 150.0
-set west_region "left:[expr {$middle_y - $stream_span}]-[expr {$middle_y + $stream_span}]"
-set east_region "right:[expr {$middle_y - $stream_span}]-[expr {$middle_y + $stream_span}]"
-set_io_pin_constraint -pin_names [get_ports s_axis_*] -region $west_region
-set_io_pin_constraint -pin_names [get_ports m_axis_*] -region $east_region
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
+# Every pin keeps release 2.0's place, for the chip as a drop-in. The stream
+# pins were chosen there by the pin placer within 150 um of the middle of the
+# west and east edges, and the pins above by these rules up to the snapping
+# of a pin that falls between two tracks (core_clk, one Metal3 track). All are
+# read from the drop-in reference that the project's drop-in check compares
+# against, and the rules above stay as the way they were first derived.
+set reference_pins [exec python3 -c {
+import json, sys
+reference = json.load(open(sys.argv[1]))
+units = reference["units"]
+x0, y0, x1, y1 = reference["die"]
+for name, pin in sorted(reference["pins"].items()):
+    if pin["use"] != "SIGNAL":
+        continue
+    x, y, orient = pin["positions"][0]
+    layer = pin["shapes"][0][0]
+    if x <= x0 + 1000:
+        edge, position = "west", y
+    elif x >= x1 - 1000:
+        edge, position = "east", y
+    elif y <= y0 + 1000:
+        edge, position = "south", x
+    else:
+        edge, position = "north", x
+    print(name, edge, position / units, layer)
+} [file join $flow_dir .. checks reference release20_drop_in.json]]
+set placed_pins 0
+foreach {name edge position layer} $reference_pins {
+  put_pin $name $edge $position $layer
+  incr placed_pins
+}
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    incr signal_ports
+  }
+}
+if {$placed_pins != $signal_ports} {
+  error "floorplan: $placed_pins signal pins in the drop-in reference for $signal_ports signal ports"
+}
 
 # Bus bands
 # Each bus stage is fenced into a band of rows at its own edge of the middle

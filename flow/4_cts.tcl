@@ -21,7 +21,14 @@ foreach inst [$block getInsts] {
 }
 
 # Register trees
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size
+# Left to itself the tree builder keeps to the buffer family of sg13g2_buf_16
+# (CTS-0934), which it says adds 20% to the latency (CTS-0946): on the first
+# 160 MHz placement tx_clk came out 109 ps later than release 2.0's tree at
+# the slow corner. The chip takes each clock early by the block's insertion
+# delay, so the trees are built from buffers and inverters, as release 2.0's
+# were, and the root trims below bring them to release 2.0's figures.
+set clock_tree_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4}
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_tree_cells
 
 # Hand-built clock buffers
 proc center {iterm} {

@@ -51,8 +51,17 @@ global_connect
 check_supply_pins
 write_db $pnr_dir/5_1_global_route.odb
 
+# Spare outputs
+# Every open spare output keeps a Via1 site free of other nets' Metal2 while
+# the block is routed, so that a later metal-only fix can reach it. The
+# keep-outs go in after the last placement change and come out before the
+# database is saved, so the routed block carries no obstruction.
+source [file join $flow_dir spare_keepout.tcl]
+spare_keepout_add $block
+
 # Detailed route
 detailed_route -output_drc $pnr_dir/reports/5_route_drc.rpt -verbose 1
+spare_keepout_remove $block
 save_stage 5_route
 
 estimate_parasitics -global_routing

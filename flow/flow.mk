@@ -70,7 +70,7 @@ all: gds
 # The netlist and the restricted views are built first when the top Makefile
 # knows how
 $(PNR_DIR)/1_floorplan.sha256: pnr-inputs-changed | $(NETLIST) $(PNR_CELL_LEFS) $(PNR_SLOW_LIBS) $(PNR_FAST_LIBS)
-	$(call pnr_inputs,$@,flow/1_floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(PNR_COMMON))
+	$(call pnr_inputs,$@,flow/1_floorplan.tcl flow/scan_swap.tcl checks/reference/release20_drop_in.json $(NETLIST) $(PNR_COMMON))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
 	$(call pnr_stage,1_floorplan,$(THREADS))
@@ -108,7 +108,7 @@ $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.sha256
 	$(call pnr_stage,4_cts,$(THREADS))
 
 $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/4_cts.odb pnr-inputs-changed
-	$(call pnr_inputs,$@,flow/5_route.tcl $< $(PNR_COMMON))
+	$(call pnr_inputs,$@,flow/5_route.tcl flow/spare_keepout.tcl $< $(PNR_COMMON))
 
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
 	$(call pnr_stage,5_route,$(ROUTE_THREADS))

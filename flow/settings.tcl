@@ -14,8 +14,14 @@ set rc_file $::env(RC_FILE)
 set rcx_rules $::env(RCX_RULES)
 
 # Floorplan
+# Release 2.0's outline, kept as a drop-in from release 3.0 on: 296 rows of
+# 3,730 sites, a core of 1790.40 x 1118.88 um and a die of 1802.88 x
+# 1126.44 um, which 52% starting utilization and a ratio of 1.6 sized from
+# release 2.0's scan-inserted netlist
 set target_utilization 0.52
 set die_aspect 1.6
+set core_rows 296
+set core_sites 3730
 # One row of margin keeps the four-lane die under its 2,200,000 um2 goal,
 # which two rows missed by 1.2%.
 set core_margin_rows 1
@@ -98,8 +104,13 @@ set clock_cluster_size 8
 set sram_clock_buffer sg13g2_buf_8
 set sram_trunk_buffer sg13g2_buf_16
 set sram_repeater_distance 500.0
+# The chain at the root of the register tree is also the trim of core_clk's
+# insertion delay, which the chip relies on (release 2.0's 2.180 ns slow and
+# 0.954 ns fast): a stage of sg13g2_buf_2 there is 0.090 ns slow and 0.039 ns
+# fast. With the buffers and inverters of release 3.0's tree, six stages gave
+# 2.001 and 0.881 ns, so two more bring it back.
 set register_tree_delay_buffer sg13g2_buf_2
-set register_tree_delay_stages 6
+set register_tree_delay_stages 8
 
 # Repair margins
 # Hold into the SRAMs is repaired with some margin, because the timer of the
