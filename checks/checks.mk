@@ -39,7 +39,8 @@ endef
 .PHONY: checks check-cells check-cells-synth check-hold check-clocks check-utilization check-scan check-reset \
 	check-spares
 
-checks: check-cells check-hold check-clocks check-utilization check-scan check-reset check-spares
+checks: check-cells check-hold check-clocks check-utilization check-scan check-reset check-spares check-drop-in-routed \
+	check-spare-access
 
 check-cells:
 	@mkdir -p $(CHECKS_DIR)
@@ -59,7 +60,13 @@ check-hold:
 		$(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit checks/hold_buffers.tcl 2>&1 \
 		| grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(CHECKS_DIR)/hold_buffers.rpt
 
+# The chip delivers each clock early by the block's insertion delay, so the
+# tree must stay near release 2.0's, as its clock report gave them
+CLOCK_INSERTION ?= core_clk:slow=2.180 core_clk:fast=0.954 tx_clk:slow=0.656 tx_clk:fast=0.304
+CLOCK_INSERTION_BOUND ?= slow=0.060 fast=0.025
+
 check-clocks:
+	@mkdir -p $(CHECKS_DIR)
 	python3 checks/clock_report.py --tool "$(OPENROAD)" --threads $(CHECK_THREADS) --design $(CLOCK_DEF) \
 		--lef $(CHECK_LEFS) --sdc constraints/func.sdc --clocks core_clk tx_clk --corners slow fast \
 		--liberty slow=$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -67,7 +74,17 @@ check-clocks:
 		--liberty fast=$(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 		$(foreach sram,$(CHECK_SRAMS),--liberty fast=$(KIT)/sg13g2_sram/lib/$(sram)_fast_1p32V_m55C.lib) \
 		$(if $(CLOCK_SPEF_SLOW),--spef slow=$(CLOCK_SPEF_SLOW)) $(if $(CLOCK_SPEF_FAST),--spef fast=$(CLOCK_SPEF_FAST)) \
+		$(addprefix --insertion ,$(CLOCK_INSERTION)) $(addprefix --bound ,$(CLOCK_INSERTION_BOUND)) \
 		--rc-script $(CHECK_RC_FILE) --work $(CHECKS_DIR)/clocks | tee $(CHECKS_DIR)/clock_report.rpt
+
+# Both speed grades sign off the same layout: their configurations and design
+# files may differ only in the core period, the func constraints and the goals
+GRADE_CONFIGS ?= signoff/grundy_xpic.toml signoff/grundy_xpic_140.toml
+
+.PHONY: check-grades
+
+check-grades:
+	python3 checks/grades.py $(GRADE_CONFIGS)
 
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)
@@ -112,3 +129,66 @@ probe-subfilter-count:
 		--verilator 'verilator $(BENCH_VERILATOR_FLAGS)' --models $(BENCH_MODELS) --testbench $(BENCH_TB) \
 		--plusargs '$(bench_args_workload) +period_ns=$(BENCH_PERIOD_NS)' --work $(CHECKS_DIR)/probe_subfilter_count \
 		2>&1 | tee $(CHECKS_DIR)/probe_subfilter_count.rpt
+
+# Schedule probes
+# Each probe is a patch in tests/cases/probes and the bench run it takes
+# (PATCH:RUN). The patch's own lines name the expected outcome: an assertion,
+# a mismatch with the model, or a pass for a delay inside the budget.
+# Outside CI.
+PROBE_DIR ?= build/h_probes
+PROBE_CASES := tests/cases/probes
+PENALTY_PROBES := penalty_delay_3:workload penalty_delay_2:workload decorrelator_delay_2:config \
+	decorrelator_delay_1:config decorrelator_delay_1_pinned:config
+CORRELATION_PROBES := correlation_write_late:config
+
+probe_patch = $(word 1,$(subst :, ,$(1)))
+probe_run = $(word 2,$(subst :, ,$(1)))
+
+# $(call run_probes,REPORT,PROBES)
+define run_probes
+	@mkdir -p $(PROBE_DIR)
+	@{ failed=0; \
+	$(foreach probe,$(2),echo "probe $(call probe_patch,$(probe)), bench run $(call probe_run,$(probe))"; \
+		python3 checks/assertion_probe.py --patch $(PROBE_CASES)/$(call probe_patch,$(probe)).patch \
+		--verilator 'verilator $(BENCH_VERILATOR_FLAGS)' --models $(BENCH_MODELS) --testbench $(BENCH_TB) \
+		--plusargs '$(bench_args_$(call probe_run,$(probe))) +period_ns=$(BENCH_PERIOD_NS)' \
+		--work $(PROBE_DIR)/$(call probe_patch,$(probe)) || failed=$$((failed + 1)); echo;) \
+	if [ $$failed -eq 0 ]; then echo "PROBES PASS: $(words $(2)) of $(words $(2))"; \
+	else echo "PROBES FAIL: $$failed of $(words $(2)) without the expected outcome"; exit 1; fi; } \
+		2>&1 | tee $(PROBE_DIR)/$(1).rpt
+endef
+
+.PHONY: probe-penalty-path probe-correlation-writes
+
+probe-penalty-path:
+	$(call run_probes,probe_penalty_path,$(PENALTY_PROBES))
+
+probe-correlation-writes:
+	$(call run_probes,probe_correlation_writes,$(CORRELATION_PROBES))
+
+# Drop-in and spare access
+# The drop-in check holds a layout to release 2.0's outline, pins, SRAMs and
+# straps. The spare access check needs the router to read the layout, since
+# the stage files are in its own database format.
+DROP_IN_DEF ?= $(PNR_DIR)/3_place.def
+DROP_IN_REFERENCE ?= checks/reference/release20_drop_in.json
+SPARE_ACCESS_DESIGN ?= $(PNR_DIR)/6_final.odb
+ROUTER ?= openroad
+
+.PHONY: check-drop-in check-drop-in-routed check-spare-access
+
+# The routed block against release 2.0, as the placed one is in CI
+check-drop-in-routed:
+	$(MAKE) --no-print-directory check-drop-in DROP_IN_DEF=$(PNR_DIR)/6_final.def
+
+check-drop-in:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/drop_in.py --def $(DROP_IN_DEF) --reference $(DROP_IN_REFERENCE) --self-test \
+		--output $(CHECKS_DIR)/drop_in.rpt
+
+check-spare-access:
+	@mkdir -p $(CHECKS_DIR)
+	status=0; CHECK_DESIGN=$(SPARE_ACCESS_DESIGN) CHECK_LEF_FILES="$(CHECK_LEFS)" \
+		$(ROUTER) -no_init -threads $(CHECK_THREADS) -exit checks/spare_access.tcl > $(CHECKS_DIR)/spare_access.rpt 2>&1 \
+		|| status=$$?; grep -E '^spare pins|^pins with|^shut in|^spare AND2|^fewest|^FAIL|^SPARE ACCESS' $(CHECKS_DIR)/spare_access.rpt \
+		|| tail -n 5 $(CHECKS_DIR)/spare_access.rpt; exit $$status

@@ -295,3 +295,267 @@ The last scan case was not made on purpose. The flow stitched the chains by
 moving each scan output pin to its chain's last net and kept the buffer that
 had tied the output low, now on a net that still carries the port's name. A
 netlist written from that layout drives each scan output twice.
+
+Drop-in
+-------
+
+Release 3.0 is laid out anew at 160 MHz, but the chip takes it in place of
+release 2.0 without changes of its own. ``make check-drop-in``
+(``checks/drop_in.py``) therefore holds a DEF to release 2.0 in four classes,
+compared exactly in database units:
+
+==========  ================================================================
+class       compared
+==========  ================================================================
+die         the die area
+pins        every pin by name, with its direction and use, the layer and
+            rectangle of each shape in die coordinates, and its placement
+            point and orientation
+srams       every SRAM instance by name, with its master, location and
+            orientation
+straps      every VDD and VSS stripe on Metal5 and TopMetal1, with its layer,
+            width and rectangle
+==========  ================================================================
+
+The order of the pins along each edge follows from their positions, so it is
+not compared on its own. A special wire ends flush at its points, so a stripe's
+rectangle is its path widened by half its width on either side. The via stacks
+below the straps and the Metal5 patches that the grid adds over them (``SHAPE
+DRCFILL``) are not compared, because the chip connects only to the stripes.
+Each class prints one PASS or FAIL line with its counts and the first five
+differences, and the last line is ``DROP IN PASS`` or ``DROP IN FAIL``. A DEF
+that cannot be read, or a pin shape that the script does not read (a polygon
+or a via), gives ``DROP IN ERROR``.
+
+The reference, ``checks/reference/release20_drop_in.json``, was written by the
+same script from release 2.0's routed DEF (commit 91f4064), and its header
+names the generator and the source. It is never edited by hand. To write it
+again:
+
+.. code-block:: text
+
+   python3 checks/drop_in.py --write --def 6_final.def \
+       --reference checks/reference/release20_drop_in.json \
+       --source "release 2.0, commit 91f4064, routed DEF (6_final.def)"
+
+The target reads the placed DEF by default, and ``DROP_IN_DEF`` names another,
+such as the routed one. Every run also makes its self test: it moves the first
+signal pin of a copy of the DEF by one routing track along its edge and must
+then see the pins fail with that pin named. On release 2.0's own files:
+
+===================================  ==========================================
+DEF                                  result
+===================================  ==========================================
+release 2.0 routed (``6_final``)     PASS: 386 pins with 437 shapes, 7 SRAMs, 94
+                                     stripes (41 on Metal5, 53 on TopMetal1)
+release 2.0 placed (``3_place``)     PASS, the same counts
+release 2.1 routed (``9_final``)     PASS, the same counts
+self test on each of them            FAIL: ``core_clk`` moved 0.42 um north (one
+                                     Metal3 track), the only difference
+===================================  ==========================================
+
+The placed DEF already carries the whole power grid, so the straps are
+compared there as well and nothing that the routed DEF has is missing.
+
+Spare pin access
+----------------
+
+A spare gate helps a metal-only fix only if the fix's router can reach every
+one of its pins. Release 2.0 gave the open spare outputs no net, so its router
+ran other nets' Metal2 over them, and release 2.1's fix found 22 of the 85
+free AND2 near the floor register shut in (run record eco2-01).
+``make check-spare-access`` (``checks/spare_access.tcl``) runs the pin-access
+test of release 2.1's connect stage over every spare pin of a routed block. It
+reads the router's database or a DEF with the LEF views (``SPARE_ACCESS_DESIGN``,
+the routed stage by default) and takes about a second.
+
+A pin is reachable where a Via1 fits on its Metal1 and its Metal2 landing is
+clear of every other net. The figures come from the technology LEF:
+
+=================================  ============================================
+item                               value
+=================================  ============================================
+via                                ``Via1_YY_s``, cut 0.19 um
+Metal1 around the cut              0.105 um on two opposite sides and 0.145 um
+                                   on the other two, either way round
+Metal2 landing                     0.20 x 0.72 um, centred on the cut, which
+                                   alone meets the Metal2 minimum area of
+                                   0.144 um2
+clearance to other Metal2          0.21 um, the Metal2 spacing, since a run of
+                                   0.72 um stays below the 1 um where the
+                                   spacing table grows
+via positions                      on a Metal2 track or the centre line of a
+                                   pin shape, and on a Metal3 track or the
+                                   centre height of the shape
+=================================  ============================================
+
+Wires and vias of every net count, supply nets included, and so do Metal2
+obstructions. The pin's own net never blocks it. The tie nets on the tested
+cell's inputs do not block any of its pins either, because the fix that uses
+the cell takes those inputs off their ties and routes the ties again. A pin
+whose own net already lands a Via1 on it is reachable too, since the fix can
+take over that way in. This matters for inputs: on release 2.0, 8 inputs
+(five AND2 ``A`` and three OR2 ``B``) have no clear landing of the full
+0.72 um but are reached by their tie, whose wire leaves the via in one
+direction only.
+
+The connect stage of release 2.1 differed in three points. It took only
+crossings of Metal2 and Metal3 tracks with 0.105 um of Metal1 on all sides.
+On the whole block that finds no legal site at all on ``sg13g2_xor2_1/X``
+and ``sg13g2_or2_1/B`` (114 pins), which the router reaches off the tracks,
+hence the centre lines. It left out the tie nets ``spare_gNN_low_0``,
+``_low_1`` and ``_low_4`` of every group for every pin, these being the ties
+of the AND2 gates and inverters it could take, where we leave out only the
+tested cell's own ties. And it tested the free AND2 within 150 um of the
+floor register alone. Over that window both rules give the same picture: 63
+of 85 free AND2 reachable with the connect stage's rule, exactly as in run
+record eco2-01, and 64 with ours, the one more being a gate whose ``A`` its
+tie reaches.
+
+Every signal pin of the 18 gates and the flop of each group is tested, inputs
+and outputs, 3,477 pins on 1,083 cells. The flop's pins are Metal1 shapes like
+the gates', so the same test applies. Its ``CLK``, ``SCE``, ``SCD`` and ``Q``
+are on live nets and ``Q_N`` is open. Ties are not tested. For each of the
+127 configuration registers (the flops of ``u_config_regs``, found as the
+spare stage finds them) the report counts the spare AND2 within 100 um, x plus
+y between centres as in the spare report, all of them, the free ones and the
+free ones with every pin reachable. The check fails on any spare pin shut in,
+on a register with fewer than 16 free reachable AND2 and on a Metal2
+obstruction left near the spares.
+
+On release 2.0's routed block (``6_final.odb``) it fails, as expected:
+
+=============================================================  =============
+figure                                                         value
+=============================================================  =============
+spare pins tested                                              3,477
+shut in                                                        139, all
+                                                               outputs
+``sg13g2_and2_1/X`` shut in                                    75 of 456
+other outputs shut in: ``xor2`` and ``or2`` 15 each, ``mux2``  64
+12, ``buf`` 9, the flop's ``Q_N`` 4, ``inv`` 3, ``nor2`` and
+``o21ai`` 2 each, ``a21oi`` and ``nand2`` 1 each
+free AND2 with every pin reachable                             381 of 456
+configuration registers with fewer than 16 such AND2           50 of 127
+fewest, at ``conv_threshold[15]``                              9 (of 16)
+``penalty_floor`` bits                                         9 to 14 (of
+                                                               16 to 22)
+=============================================================  =============
+
+The first pins shut in are ``spare_g00_and2_1/X``, ``spare_g01_and2_6/X``,
+``spare_g01_and2_7/X``, ``spare_g01_or2/X`` and ``spare_g01_xor2/X``. Release
+2.1's block fails in the same way with 141 pins shut in and none of the 8
+free AND2 near ``conv_threshold[14]`` reachable. The DEF of release 2.0 gives
+the same figures as its database.
+
+The check was seen to pass once, on a copy of release 2.0's block that is not
+a layout: the keepouts below were added, the wires of the 197 nets with Metal2
+in them were deleted, and the keepouts were removed again. It then found 0
+pins shut in and at least 16 free reachable AND2 at every register. The same
+copy with the 1,083 keepouts left in place failed on them.
+
+Keepouts
+~~~~~~~~
+
+For release 3.0 the layout flow holds a Via1 site free on every open spare
+output while it routes. ``spare_keepout_add`` in ``flow/spare_keepout.tcl``
+places one Metal2 obstruction on each output without a net, gates and the
+flop's ``Q_N`` alike, and ``spare_keepout_remove`` deletes exactly those
+again, by the boxes that the first proc records on the block. They go round
+global and detailed routing, and the keepouts must be gone before the stage
+is saved. Each obstruction is the 0.20 x 0.72 um landing of a site that the
+check accepts, grown by the Metal2 spacing of 0.21 um on every side to
+0.62 x 1.14 um. The landing then stays clear by the spacing even where the
+router keeps its wires only off an obstruction and not a spacing away from
+it. A site on a track is taken before one on a centre line, the one farthest
+from the cell's own inputs first, and only where every pin within reach,
+spare or not, keeps a site of its own clear of the supply Metal2 and of all
+keepouts by the spacing.
+
+Inputs get no keepout. Their ties must still reach them, and the tie's own
+Via1 is the way in for a later fix. A keepout over the whole Metal1 of each
+open output would also cost the inputs too much, as the figures on a copy of
+release 2.0's block show:
+
+==================================================  ========  ===============
+keepout on each open output                         count     pins left with
+                                                              no site
+==================================================  ========  ===============
+one landing grown by 0.21 um (the procs)            1,083     0 (57 lose some)
+every Metal1 shape, not grown                       3,477     228 inputs
+every Metal1 shape grown by 0.21 um                 3,477     570 inputs
+==================================================  ========  ===============
+
+The inputs that lose out are those beside an output in the same cell
+(``nand2`` ``A``, ``nor2`` ``B``, ``a21oi`` ``B1`` and ``o21ai`` ``B1`` in
+every group). On that copy the procs added 1,083 obstructions in 1 to 2 s, the
+block was written and read back with all 1,083 in place, and the remove
+deleted 1,083 and left none, while a second remove stopped with an error. In
+release 2.0's routing 197 nets ran Metal2 through a keepout. No routing run
+with the keepouts has been made yet, so whether the router honours them and
+what they cost in wire length is unchecked until ``check-spare-access`` runs
+on the first routed block of release 3.0. The router's DRC check is no help
+here, because it reported no violation even for an obstruction laid over a
+wire.
+
+Schedule probes
+---------------
+
+Two schedule rules limit how a faster release can stage the error loop. The
+error unit keeps the mode errors of symbol k in entry k mod 3, and with slots
+back to back the output 1 I rail of symbol m+3 goes into symbol m's entry 32
+clocks after slot m+2 starts, while m's penalties arrive at 28 and 29. The
+penalty bus can therefore take 2 more clocks, and 3 must fire the entry checks
+of the error unit. Inside the decorrelator, output 2 is rounded 11 clocks after
+y_valid with the settings of its own symbol, and the next y_valid, 12 clocks
+on at the earliest, shifts them, so the rounding can move by 1 clock and not
+by 2. The correlation bank has a single port that is read at steps 0, 2, 4, 6
+and 8 and written at steps 3, 5, 7, 9 and 11, with nothing to spare.
+
+``make probe-penalty-path`` and ``make probe-correlation-writes`` hold these
+rules with the assertion probe. A probe can now apply a unified diff from
+``tests/cases/probes`` to the copy, in place of one line, and its patch names
+the expected outcome in lines ahead of the first file:
+
+.. code-block:: text
+
+   expect assertion rtl/error_unit.sv: product_valid & (product_rail == 2'd0) |-> entries_full != 2'd3
+   expect mismatch
+   expect pass
+
+An assertion is found by its text in the patched copy, and several may be
+named when more than one can fire first. ``mismatch`` asks for a bench
+failure on output beats that differ from the model, with no assertion, and
+``pass`` asks for a clean pass, for a change that stays inside the budget.
+Any other outcome is ``PROBE FAIL``. A patch that does not apply exactly
+(offsets are allowed, fuzz is not), changes a file outside ``design.json`` or
+names its outcome wrongly gives ``PROBE ERROR``, and so does a build failure
+or a time-out. Each target runs its probes in turn in ``build/h_probes``,
+reports every one and ends with ``PROBES PASS`` or ``PROBES FAIL``.
+
+===========================  ====================================  =========  ==========================================
+patch                        change                                bench run  expected
+===========================  ====================================  =========  ==========================================
+penalty_delay_3              3 register stages on the penalty bus  workload   entry check of the error unit
+                             into the error unit
+penalty_delay_2              the same, 2 stages                    workload   pass
+decorrelator_delay_2         2 stages between the penalty sums     config     mismatch with the model
+                             and the rounding
+decorrelator_delay_1         the same, 1 stage                     config     pass
+decorrelator_delay_1_pinned  1 stage, top level left as it is      config     the top level's penalty time check
+correlation_write_late       every update write one clock later    config     the bank's port check or write-step check
+===========================  ====================================  =========  ==========================================
+
+Note that the top level requires the penalties exactly 28 and 29 clocks after
+their slot starts, so any delay on the path fires there first, as the pinned
+probe shows. The other penalty patches move that check with their delay, or
+tie the error check to the last bus stage, so that they probe the entry rule
+alone. A release that adds stages must do the same.
+
+No assertion covers the rounding delay. It is caught against the model, and
+only by runs whose configuration beats change ``PENALTY_SHIFT`` or
+``DECORR_EN`` ahead of back-to-back slots: the two config runs find it, while
+``workload`` and ``decorrelation`` pass the two-clock copy. Every probe passed,
+in 47 s for the penalty path and 8 s for the correlation writes, and the
+probe was seen to fail on a wrong expected outcome and to stop on a patch
+that does not apply (run record probes-01).
