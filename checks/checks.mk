@@ -192,3 +192,15 @@ check-spare-access:
 		$(ROUTER) -no_init -threads $(CHECK_THREADS) -exit checks/spare_access.tcl > $(CHECKS_DIR)/spare_access.rpt 2>&1 \
 		|| status=$$?; grep -E '^spare pins|^pins with|^shut in|^spare AND2|^fewest|^FAIL|^SPARE ACCESS' $(CHECKS_DIR)/spare_access.rpt \
 		|| tail -n 5 $(CHECKS_DIR)/spare_access.rpt; exit $$status
+
+# Routed standard-cell area by class, and with AREA_REFERENCE set to another
+# routed DEF (release 2.0's, rebuilt from 91f4064), the growth of each class
+AREA_REFERENCE ?=
+
+.PHONY: area-classes
+
+area-classes:
+	@mkdir -p $(CHECKS_DIR)
+	python3 checks/area_classes.py --def $(PNR_DIR)/6_final.def $(if $(AREA_REFERENCE),--reference $(AREA_REFERENCE)) \
+		--lef $(LIB_DIR)/sg13g2_stdcell.lef $(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
+		| tee $(CHECKS_DIR)/area_classes.rpt
