@@ -42,4 +42,11 @@ run                                netlist                       reached    setu
 `compare-03 <compare-03.rst>`_     RTL 2.0 and 2.1's copy        compare    not timed        not timed  not placed                                     not routed  not synthesized
 `eco2-01 <eco2-01.rst>`_           ECO on 2.0, 42 nets rerouted  sign-off   +0.389 / 0 ns    +0.066 ns  0 (scratch route of 40 nets and a branch)      0           1,107,861 um2
 `signoff-07 <signoff-07.rst>`_     release 2.1, commit 0024903   release    +0.389 / 0 ns    +0.066 ns  0                                              0           1,107,861 um2
+`reset-pulse-01`_                  RTL of 6f79fc6, assertion     RTL        not timed        not timed  not placed                                     not routed  not synthesized
+`probes-01 <probes-01.rst>`_       patched copies of 6f79fc6     RTL        not timed        not timed  not placed                                     not routed  not synthesized
+`pnr-13 <pnr-13-160mhz.rst>`_ 1    3.0 at 6.25 ns, 39,972 cells  routed     +0.300 / 0 ns    +0.078 ns  0 (flow)                                       0           1,132,625 um2
+`pnr-13 <pnr-13-160mhz.rst>`_ 2    same, inverters in the trees  routed     +0.386 / 0 ns    +0.053 ns  0 (flow)                                       0           1,130,018 um2
+`pnr-13 <pnr-13-160mhz.rst>`_ 3    same, 8 root stages, 472311c  sign-off   +0.222 / 0 ns    +0.040 ns  0 (104 gcell edges over the derated capacity)  0           1,132,651 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
+
+.. _reset-pulse-01: reset-pulse-01.rst
