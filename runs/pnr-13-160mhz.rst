@@ -71,24 +71,24 @@ reference. Setup +0.386 ns, hold +0.053 ns in the flow.
 Run 3: eight root stages (development build of commit 472311c)
 ---------------------------------------------------------------
 
-===============================  ==============================  ===========
-figure                           run 3                           release 2.0
-===============================  ==============================  ===========
-placement, ideal clocks          +0.100 ns                       
-after the tree and repair        +0.355 ns / hold +0.051 ns
-global route, after repair       +0.361 ns, 104 gcell edges
-                                 over the derated capacity, all
-                                 with free tracks
-routed, flow extraction          +0.366 ns / hold +0.054 ns
-sign-off setup / hold            +0.222 / +0.040 ns              +0.389 ns at 7.1428 ns
-``core_clk`` insertion slow/fast 2.208 / 0.970 ns                2.180 / 0.954 ns
-``tx_clk`` insertion slow/fast   0.664 / 0.306 ns                0.656 / 0.304 ns
-SRAM clock advance, slow         1.133 ns                        1.117 ns
-SRAM hold slack, slow / fast     0.555 / 0.238 ns
-skew ``core_clk`` slow / fast    0.226 / 0.090 ns                0.161 / 0.070 ns
-routed standard cells            781,228 um2                     756,438 um2
-power on the workload            84.7 mW at 160 MHz              72.4 mW
-===============================  ==============================  ===========
+==================================  ==============================  ===========
+figure                              run 3                           release 2.0
+==================================  ==============================  ===========
+placement, ideal clocks             +0.100 ns                       
+after the tree and repair           +0.355 ns / hold +0.051 ns
+global route, after repair          +0.361 ns, 104 gcell edges
+                                    over the derated capacity, all
+                                    with free tracks
+routed, flow extraction             +0.366 ns / hold +0.054 ns
+sign-off setup / hold               +0.222 / +0.040 ns              +0.389 ns at 7.1428 ns
+``core_clk`` insertion slow/fast    2.208 / 0.970 ns                2.180 / 0.954 ns
+``tx_clk`` insertion slow/fast      0.664 / 0.306 ns                0.656 / 0.304 ns
+SRAM clock advance, slow            1.133 ns                        1.117 ns
+SRAM hold slack, slow / fast        0.555 / 0.238 ns
+skew ``core_clk`` slow / fast       0.226 / 0.090 ns                0.161 / 0.070 ns
+routed standard cells               781,228 um2                     756,438 um2
+power on the workload               84.7 mW at 160 MHz              72.4 mW
+==================================  ==============================  ===========
 
 ``signoff run signoff/grundy_xpic.toml`` on it: 29 passed, ``record``
 failed only because the recorded rows were release 2.0's (7.1428 ns).
