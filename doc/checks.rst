@@ -3,21 +3,25 @@ Grundy-XPIC project checks
 
 Sign-off judges timing, layout, equivalence and the testbench, but several of
 the block's targets are ours to measure: the restricted cell list, the
-hold-buffer budget, the clock structure, the starting utilization, the scan
-chains, the four-state reset behaviour and the spare cells. The scripts in
-``checks/`` cover exactly these and nothing that sign-off already checks. Each
-one prints a report and a last line that starts with its name and PASS, FAIL
-or ERROR, and exits 0 only on PASS. An input that is missing, unreadable or
-incomplete gives ERROR, never a pass.
+hold-buffer budget, the clock structure and insertion delays, the starting
+utilization, the scan chains, the four-state reset behaviour, the spare
+cells, the drop-in outline and the agreement of the two speed grades'
+sign-off files. The scripts in ``checks/`` cover exactly these and nothing
+that sign-off already checks. Each one prints a report and a last line that
+starts with its name and PASS, FAIL or ERROR, and exits 0 only on PASS. An
+input that is missing, unreadable or incomplete gives ERROR, never a pass.
 
 Every check has a make target, and ``make checks`` runs them all on the
-routed layout. ``make eco-checks`` runs the same checks on release 2.1's
-layout, with reports in ``build/eco2/checks``, and ``make eco-masks``
-compares its masks with release 2.0's. Reports go to ``build/checks``. The spare cells are also held
-to their rules on the placed layout by the placement check (``make
-check-place``, floorplan document, "Spare cells"), which CI runs, and ``make
-probe-subfilter-count`` shows one RTL assertion firing (below). The
-simulator and timer commands come from the tools include (see
+routed layout, except ``check-grades``, which reads no layout and runs in
+``make ci`` and ``make signoff``, and the area report, which is run by
+hand. Reports go to ``build/checks``. Release 2.1's layout was checked in the
+same way by ``make eco-checks``, and ``make eco-masks`` compared its masks
+with release 2.0's. Both targets and ``checks/mask_diff.py`` left main with
+the ECO at the fold and run from release 2.1's commit 0024903. The spare
+cells are also held to their rules on the placed layout by the placement
+check (``make check-place``, floorplan document, "Spare cells"), which CI
+runs, and ``make probe-subfilter-count`` shows one RTL assertion firing
+(below). The simulator and timer commands come from the tools include (see
 ``tools/README.rst``).
 
 Checks
@@ -32,8 +36,15 @@ check-cells         final DEF (or a netlist    no instance of a removed cell, no
 check-hold          final DEF                  hold buffers under 8% of              8% or more, or no hold buffer found
                                                standard-cell area
 check-clocks        DEF after the clock tree,  both clocks and both corners          a missing clock, corner or Liberty
-                    slow and fast Liberty,     present, every register clocked       file, a register with no clock
-                    functional SDC, SPEF
+                    slow and fast Liberty,     present, every register clocked,      file, a register with no clock, an
+                    functional SDC, SPEF,      each insertion delay within 60 ps     insertion delay out of bounds or not
+                    release 2.0's insertion    (slow) or 25 ps (fast) of release     measured, a corner without a bound
+                    delays                     2.0's
+check-grades        both sign-off              equal but for the design file, the    any other difference, or a period
+                    configurations and their   functional constraints and the        that differs from the design file's;
+                    design files, the          goals, design files equal but for     an unreadable file (ERROR)
+                    functional constraints     the core period, each grade's
+                                               constraints at its file's period
 check-utilization   DEF of each layout stage   52% +/- 1 at the floorplan            any other figure at the floorplan
 check-scan          stitched netlist, cell     every chain shifts in exactly its     a broken, branched or misrouted
                     and SRAM models            traced length                         chain, or a pattern that arrives
@@ -50,6 +61,9 @@ check-spares        final DEF, cell and SRAM   every group complete, two groups 
 eco-masks           release 2.0's and the      no changed mask outside the metal     a changed mask outside the list; an
                     ECO's GDS, the kit's       and via masks                         unnamed layer, other top cells or an
                     KLayout layer properties                                         unreadable file (ERROR)
+area-classes        routed DEF, a reference    none, a report                        a cell that fits no class or a
+                    DEF if given, cell and                                           master that the LEF lacks (ERROR)
+                    SRAM LEF
 ==================  =========================  ====================================  =====================================
 
 Cell usage
@@ -103,6 +117,35 @@ whether it is met, but the limit that binds is the hold-buffer budget. It also
 gives the worst hold slack into each SRAM's inputs at each corner. A corner
 without its own SPEF (``CLOCK_SPEF_SLOW``, ``CLOCK_SPEF_FAST``) is timed with
 placement parasitics, and the report says which was used.
+
+The chip delivers each clock early by the block's insertion delay, the mean
+late arrival at the flops' clock pins (integration notes, "Clocks"), so a
+new tree must keep it. ``make check-clocks`` holds it for both clocks at
+both corners to release 2.0's figures, which ``CLOCK_INSERTION`` gives,
+within ``CLOCK_INSERTION_BOUND``: 60 ps at the slow corner and 25 ps at the
+fast one. A reference at a corner that is not reported, a corner
+without a bound and a clock whose delay was not measured fail too. The
+script judges only the clocks and corners that have a reference, so the
+make target always gives it all four.
+
+Speed grades
+~~~~~~~~~~~~
+
+Both grades sign off one layout, so their sign-off files must not drift
+apart. ``make check-grades`` (``checks/grades.py``) reads the two
+configurations in ``GRADE_CONFIGS`` (``signoff/grundy_xpic.toml`` and
+``signoff/grundy_xpic_140.toml``) and the design file that each names. The
+configurations must be equal once the design file, the goals and the
+functional mode's constraint list are set aside, and the design files equal
+once ``period_ns`` and ``target_ns`` of ``core_clk`` are set aside. In each
+design file ``target_ns`` must equal ``period_ns``, and the first functional
+constraint file that sets ``::core_clk_period`` must set that period. The
+shared settings (``signoff/grundy_xpic_common.toml``) and the locked limits
+are included by name in both, so only the include lists are compared. A file
+that does not read, a configuration without a functional mode, or
+constraints that never set the period stop the check with ``GRADES ERROR``.
+On the committed files it prints both periods, 6.25 ns and 7.1428 ns, and
+passes.
 
 Utilization
 ~~~~~~~~~~~
@@ -207,6 +250,44 @@ buffers and inverters, ``SCE`` from ``scan_en``, and the flop in a core
 chain. Its self test takes every spare cell and every net of spares alone
 out of the placed DEF and must then fail.
 
+Area by class
+~~~~~~~~~~~~~
+
+``make area-classes`` (``checks/area_classes.py``) splits the standard-cell
+area of the routed DEF (``6_final.def``) by what put the cells there. With
+``AREA_REFERENCE`` set to another routed DEF, such as release 2.0's, it also
+gives each class's growth over that one. It is a report with no limit and
+no verdict line, since the area goal is sign-off's. Fill, decap cells and
+macros are left out, as in sign-off's area figure. An instance is classed by
+its name first, in the order of the table, and then by its master:
+
+=================  ===========================================================
+class              instances
+=================  ===========================================================
+spares             names that start with ``spare_``, ties included
+clock tree         ``clkbuf_``, ``clkload``, the root delay chain
+                   (``core_clk_delay``) and the SRAM clock branch
+                   (``sram_clock_``)
+hold buffers       ``hold`` and a number
+antenna diodes     names that start with ``ANTENNA``
+repair buffers     ``rebuffer``, ``load_slew``, ``fanout``, ``split``, ``wire``,
+                   ``max_cap`` or ``max_length`` and a number
+port buffers       ``input`` or ``output`` and a number, and names that end in
+                   ``_port_buffer`` with an optional number
+rebuilt logic      ``remap`` and a number, the logic that setup repair rebuilt
+ties               the other tie-low and tie-high cells
+flops              every other flop and clock gate
+synthesized logic  every other cell with a name that synthesis gives (``_123_``,
+                   a name with ``$`` or an index, or a plain lower-case name)
+=================  ===========================================================
+
+A cell that fits no class stops the report with ``AREA CLASSES ERROR``, so
+no area goes uncounted or into a class by default. While the script was
+written it stopped on the port buffers that the flow names after their port,
+before the port buffer class took them. A master that the LEF files lack
+stops it too. The figures of release 3.0 against release 2.0 are in the
+floorplan document ("Release 3.0").
+
 Mask comparison
 ~~~~~~~~~~~~~~~
 
@@ -289,12 +370,27 @@ check-place        placed DEF of a 58-group trial layout with every spare cell a
                    every net of spares alone taken out (its self test)               item and the chains among them
 probe-subfilter-   copy started with ``+ 2'd0``, which keeps the function            PROBE FAIL, the changed copy did not
 count                                                                                fire the assertion
+check-clocks       copy of the release 2.0 layout against a shifted reference,       FAIL, ``core_clk`` -69.5 ps outside
+                   ``core_clk`` at 2.250 ns slow and ``tx_clk`` at 0.274 ns fast     60 ps (slow), ``tx_clk`` +30.3 ps
+                                                                                     outside 25 ps (fast)
+check-grades       140 MHz configuration naming ``7_eco.def``, with a design file    FAIL, 2 differences, ``files.def``
+                   whose ``tx_clk`` is 7.5 ns                                        and ``clocks[1].period_ns``
+check-grades       140 MHz configuration whose functional constraints set            FAIL, the constraints set 6.25 ns,
+                   ``::core_clk_period`` to 6.25 ns                                  ``design_140.json`` gives 7.1428 ns
+area-classes       small DEF with an instance ``scan_en_buffer_7``                   exit 2, AREA CLASSES ERROR, no class
+                   (``sg13g2_buf_2``)                                                for ``scan_en_buffer_7``
 =================  ================================================================  =====================================
 
 The last scan case was not made on purpose. The flow stitched the chains by
 moving each scan output pin to its chain's last net and kept the buffer that
 had tied the output low, now on a net that still carries the port's name. A
 netlist written from that layout drives each scan output twice.
+
+The shifted reference took the place of release 2.0's figures in the make
+target, and with release 2.0's own figures the same copy passes with every
+difference within 0.5 ps. The grade cases are edited copies of the 140 MHz
+files, and the area case is a DEF of three instances written by hand. They
+were made in scratch folders and are not kept.
 
 Drop-in
 -------
@@ -461,9 +557,9 @@ For release 3.0 the layout flow holds a Via1 site free on every open spare
 output while it routes. ``spare_keepout_add`` in ``flow/spare_keepout.tcl``
 places one Metal2 obstruction on each output without a net, gates and the
 flop's ``Q_N`` alike, and ``spare_keepout_remove`` deletes exactly those
-again, by the boxes that the first proc records on the block. They go round
-global and detailed routing, and the keepouts must be gone before the stage
-is saved. Each obstruction is the 0.20 x 0.72 um landing of a site that the
+again, by the boxes that the first proc records on the block. The routing
+stage adds them after global routing, fill and the last placement change and
+removes them after detailed routing, before the stage is saved. Each obstruction is the 0.20 x 0.72 um landing of a site that the
 check accepts, grown by the Metal2 spacing of 0.21 um on every side to
 0.62 x 1.14 um. The landing then stays clear by the spacing even where the
 router keeps its wires only off an obstruction and not a spacing away from
@@ -491,12 +587,12 @@ The inputs that lose out are those beside an output in the same cell
 every group). On that copy the procs added 1,083 obstructions in 1 to 2 s, the
 block was written and read back with all 1,083 in place, and the remove
 deleted 1,083 and left none, while a second remove stopped with an error. In
-release 2.0's routing 197 nets ran Metal2 through a keepout. No routing run
-with the keepouts has been made yet, so whether the router honours them and
-what they cost in wire length is unchecked until ``check-spare-access`` runs
-on the first routed block of release 3.0. The router's DRC check is no help
-here, because it reported no violation even for an obstruction laid over a
-wire.
+release 2.0's routing 197 nets ran Metal2 through a keepout. The first
+routing with the keepouts, on release 3.0 (the development build of commit
+472311c and the release build of ab4df8a alike), left 0 of 3,660 spare pins shut in (1,140 keepouts, 60 groups), so
+the router honours them. Their cost in wire length is not recorded. The
+router's DRC check is no help here, because it reported no violation even
+for an obstruction laid over a wire.
 
 Schedule probes
 ---------------

@@ -3,12 +3,12 @@ Design review
 
 The plan was reviewed twice before the RTL was written, again after each
 change to the architecture, after the area recovery of release 1.1, for the
-penalty floor of release 1.2 and for release 2.0, by readers who had no part
-in it and worked concrete cases through it. Each row below is a fault they
-could show, with the fix that went into the specification, the plan or the
-RTL, or the reason for none, and the test or run that covers it. Bench runs
-are named by their ``+test`` argument, and by ``+case`` where they run another
-case.
+penalty floor of release 1.2, for releases 2.0 and 2.1 and for the 160 MHz
+grade of release 3.0, by readers who had no part in it and worked concrete
+cases through it. Each row below is a fault they could show, with the fix
+that went into the specification, the plan or the RTL, or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+``+test`` argument, and by ``+case`` where they run another case.
 
 First review
 ------------
@@ -763,5 +763,147 @@ while the reset pin is low, but the synchronizer asserts the internal reset
 two clocks after the pin, so a pulse of about one cycle can drop the stalled
 beat, as the specification allows, after the pin has risen. The assertion is
 in release 2.0's frozen RTL and outside the floor change, so it stays as it
-is. Its disable should also cover the internal reset, at the next change of
-the RTL.
+is there and in release 2.1.
+
+Release 3.0 traced it and closed it (run record reset-pulse-01). In
+``floor_same_stream/resets-1`` the pin pulse covers exactly one clock edge.
+At the next edge ``rst_n`` falls and drops the stalled beat, but the pin is
+already high, so the attempt that started on that edge fails one edge later
+with nothing to disable it. The ports do what the reset rule asks, and the
+fault was in the check. Its disable now follows the synchronized reset
+``rst_n``, as the other assertions of the top level do, and no line of logic
+changed. ``make probe-reset-pulse`` fails before the change and passes after
+it in both simulators, and the side-by-side runs go from 155 of 156 to 156
+of 156. Closed.
+
+Release 3.0: a 160 MHz grade
+----------------------------
+
+Release 3.0 closes release 2.1's function at 6.25 ns (160 MHz) as a drop-in
+for release 2.0's layout, and one layout serves both the 160 MHz and the
+140 MHz grade. One reader reviewed the plan's release 3.0 section with the
+requirements, the whole plan, the sign-off command's notes on timing,
+closing, layout and project checks, and the released specification, units,
+floorplan and integration documents, run records, constraints, sign-off
+configuration and RTL. The reader worked the SRAM read, the multiplier
+paths, the port budgets, hold, scan shift and latency again at 6.25 ns and
+found no fault in them. The model, the interface document, this table, the
+flow scripts and the tap update and slot control RTL were not read in depth.
+The findings are G1 to G5. G6 is a weakness that the schedule probes for G2
+found.
+
+Release 3.0 adds no pipeline stage. The netlist closes at 6.25 ns by
+placement and repair alone (run record pnr-13), so the budgets of G2 and G5
+are not spent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 27 13
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - G1
+     - Neither sign-off run could pass as configured. Sign-off's bench runs
+       at the first clock's ``period_ns`` in the design file, the power
+       workload must run at the SDC's period within 1%, and the constraint
+       check needs ``target_ns`` met in some mode. With only ``target_ns``
+       at 6.25, the 160 MHz run's power workload ran at 7.1428 ns against a
+       6.25 ns SDC and ``power`` failed. A 140 MHz run of the same
+       configuration failed ``sdc``, the period goal and ``record``.
+     - ``design.json`` gives ``core_clk`` a ``period_ns`` and a
+       ``target_ns`` of 6.25. The 140 MHz grade has its own configuration
+       and design file at 7.1428 ns, with no period goal and rows of its
+       own in the record.
+     - ``SIGNOFF PASS`` on both configurations in the release run
+     - closed: make signoff on a clean checkout of ab4df8a gave SIGNOFF
+       PASS on ``grundy_xpic`` (160 MHz, power 84.7 mW at 6.25 ns) and on
+       ``grundy_xpic_140`` (power 74.7 mW at 7.1428 ns), 29 passed each
+       (run record signoff-08)
+   * - G2
+     - The plan gave the penalty path 7 clocks in hand, the margin before
+       the update of slot m+5. The error unit keeps the mode errors of three
+       symbols, symbol k in entry k mod 3. With slots back to back the
+       output 1 I rail of symbol m+3 goes into symbol m's entry 32 clocks
+       after slot m+2 starts, while m's penalties arrive at 28 and 29, so a
+       penalty 3 clocks late uses the wrong entry. In the decorrelator
+       output 2 is rounded 11 clocks after ``y_valid``, and the next
+       ``y_valid`` shifts the settings 12 clocks after it at the earliest,
+       so a rounding 2 clocks late takes the next symbol's
+       ``PENALTY_SHIFT`` and ``DECORR_EN``.
+     - The penalty path has 1 clock in hand in the decorrelator and 2 in
+       the error unit. More needs a fourth mode-error entry and deeper
+       settings registers, derived in the specification first. Release 3.0
+       adds no stage.
+     - The error unit's entry assertion and the locked bench against the
+       model. In the probes (run record probes-01) 3 clocks on the penalty
+       bus fire ``error_unit.sv:470`` and 2 pass, while 2 clocks before the
+       rounding give 8 mismatches, in the ``config`` runs alone, and 1
+       passes. The entry checks fire two clocks before any error goes
+       wrong. The top level's penalty time check is exact (28 and 29
+       clocks), so one added clock fires ``grundy_xpic.sv:449``, and a
+       release that adds a stage must move that check with it. No
+       assertion catches the 2-clock rounding delay (G6).
+     - closed, no stage added
+   * - G3
+     - The spare pin-access rule had no margin. Release 2.0 had exactly 16
+       AND2 within 100 um of its worst configuration register, and in
+       release 2.1 22 of the 85 free AND2 near the floor (26%) were shut in
+       under other nets' Metal2. One shut-in gate breaks the rule, and it
+       shows only after detailed routing. The access test was part of the
+       ECO's connect stage, which left main at the fold.
+     - Metal2 keep-outs hold a Via1 site on every open spare output while
+       the block is routed and come out before the database is saved.
+       ``make check-spare-access`` tests every spare pin of the routed block
+       and runs in ``make checks``.
+     - That check. It fails on release 2.0's routed block (139 pins shut
+       in, 75 of the 456 AND2 outputs among them, 50 of 127 registers under
+       16 free AND2, fewest 9). On the release build of commit ab4df8a (run record signoff-08)
+       it passes with 0 of 3,660 pins shut in.
+     - closed. The margin is still exactly 16 free AND2, at
+       ``u_config_regs.penalty_shift[2]`` in that build.
+   * - G4
+     - Drop-in left the clock insertion delay free. The chip delivers
+       ``core_clk`` early by the block's insertion delay (2.180 ns slow,
+       0.954 ns fast in release 2.0), and the port budgets count from it. A
+       rebuilt tree that moves the fast figure by 51 ps takes 51 ps of hold
+       from every receive input at the chip, more than the 50 ps hold
+       uncertainty, while block sign-off still passes.
+     - The insertion delays of both clocks stay within 25 ps of release
+       2.0's at the fast corner and 60 ps at the slow corner, trimmed at
+       the root of the register tree.
+     - ``make check-clocks``, seen to fail on a shifted reference. On the
+       release build of commit ab4df8a ``core_clk`` is +27.7 ps slow and
+       +16.2 ps fast, ``tx_clk`` +7.7 ps and +1.7 ps.
+     - closed
+   * - G5
+     - The plan's rule for a stage in the correlation multiplier named the
+       wrong hazard. The bank has one port, read at steps 0, 2, 4, 6 and 8
+       and written at steps 3, 5, 7, 9 and 11. Writes moved one step later
+       collide with the reads of lags 0, -1 and -2 and, with slots back to
+       back, with the next slot's first read, and lag -2 is then judged
+       against the next symbol's floor.
+     - Writes stay on the odd steps 3 to 11, each judged before the next
+       ``y_valid``. A stage is absorbed by taking each product one step
+       earlier. Release 3.0 moves no write.
+     - The decorrelator's write-step and bank port assertions and the
+       locked bench. The probe ``correlation_write_late`` fires the port
+       assertion at ``decorrelator.sv:830`` in the first slot (run record
+       probes-01).
+     - closed, no write moved
+   * - G6
+     - No assertion catches a 2-clock delay before the decorrelator's
+       rounding. Only runs whose configuration beats change
+       ``PENALTY_SHIFT`` or ``DECORR_EN`` ahead of back-to-back slots find
+       it. Both ``config`` runs give 8 mismatches from output beat 342,
+       while ``workload`` and ``decorrelation`` pass.
+     - None in release 3.0, which adds no stage. In a scratch copy of the
+       decorrelator, a check that a ``y_valid`` arriving while output 2 is
+       unrounded falls in the rounding clock fired on the 2-clock copy and
+       stayed silent on the RTL and on the 1-clock copy. It is not in
+       ``rtl/``.
+     - the ``config`` and ``config-backpressure`` runs against the model
+       (run record probes-01)
+     - open, listed

@@ -51,6 +51,11 @@ Release 2.1 keeps this floorplan, grid and clock tree as they are. Its ECO
 starts from ``6_final`` and changes only shapes on Via1, Metal2, Via2 and
 Metal3, with stages of its own in ``eco/flow`` (integration notes, "Spare cells").
 
+Release 3.0 is laid out anew at 160 MHz in release 2.0's outline, with its
+pins taken from release 2.0's layout, keep-outs over the spare outputs while
+it is routed and a longer root chain in the clock tree (section "Release
+3.0").
+
 Die and core
 ------------
 
@@ -180,8 +185,8 @@ figures include the spare cells.
 .. image:: placement.png
    :alt: Placed layout
 
-The placed release 2.0 layout (``make place-picture``), with the SRAMs
-hatched.
+The placed release 3.0 layout of the release build (``make
+place-picture``), with the SRAMs hatched.
 
 Pins
 ----
@@ -493,7 +498,8 @@ carry the list of every spare cell (integration notes, "Spare cells").
 .. image:: spares.png
    :alt: Spare groups over the placed layout
 
-The spare groups over the placed layout (``make spares-picture``): gates in
+The spare groups over the placed release 3.0 layout of the development
+build (``make spares-picture``): gates in
 red, spare flops in yellow, configuration registers in green, each group's
 200 um diamond in dark red and the SRAMs in blue.
 
@@ -633,7 +639,8 @@ decorrelator to ``scan_out[3]``.
 .. image:: layout.png
    :alt: Routed layout
 
-The routed release 2.0 layout (``make layout-picture``).
+The routed release 3.0 layout of the release build (``make
+layout-picture``).
 
 Every stage fails on a warning while the constraints are read, such as a name
 that matches nothing. The floorplan fails on a macro off the grid, outside the
@@ -647,6 +654,169 @@ antenna violation. The endpoints reached only from the reset inputs, which a
 set_max_delay bounds, are left to that bound. Each stage writes its database,
 a DEF and a Verilog netlist, and the placed netlist (``build/pnr/3_place.v``)
 is the one that the equivalence check takes.
+
+Release 3.0
+-----------
+
+Release 3.0 is laid out anew at a core period of 6.25 ns (160 MHz) inside
+release 2.0's outline, and the chip takes it in release 2.0's place
+(integration notes, "Release 3.0"). The stages, regions, bands and grid
+above stay as they are. The netlist, synthesized at 6.25 ns, has
+39,972 cells. The figures in this section come from the release build
+of commit ab4df8a (run record signoff-08), whose routed DEF is byte-identical
+to run 3 of run record pnr-13.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is no longer sized from the netlist. ``settings.tcl`` fixes the
+core at release 2.0's 296 rows of 3,730 sites (1790.40 x 1118.88 um), so the
+die stays 1802.88 x 1126.44 um, and the macros and straps, which the scripts
+place from the core, land where release 2.0's did. The starting utilization
+becomes a result:
+
+===============================  ==============================================
+quantity                         value
+===============================  ==============================================
+standard cells, scan twins in    683,945 um2
+planned spares                   57 groups x 283.0 um2 = 16,134 um2
+macros                           351,423 um2
+utilization at the floorplan     (683,945 + 16,134 + 351,423) / 2,003,243
+                                 = 52.5%, against the 52% that sized the
+                                 outline
+routed                           56.54%
+===============================  ==============================================
+
+The pins came out in the wrong places on the first 160 MHz placement. The
+pin placer chooses the stream pins within their stretch of edge from the
+netlist, so 102 of them moved, and ``core_clk``, placed at the middle of the
+core and snapped, sat one Metal3 track off. The floorplan stage now places
+every signal pin from the drop-in reference
+(``checks/reference/release20_drop_in.json``), which was written from
+release 2.0's routed DEF, and stops when the reference holds another number
+of signal pins than the block has signal ports. ``make check-drop-in`` holds
+the placed DEF to the same reference in CI, and ``make
+check-drop-in-routed`` the routed one in ``make checks``. The die, the 386
+pins, the 7 SRAMs and the 94 straps (41 on Metal5, 53 on TopMetal1) are
+release 2.0's exactly (checks document, "Drop-in").
+
+Spare cells
+~~~~~~~~~~~
+
+The groups and reach rules are those of "Spare cells". The register margin
+of the plan goes from 12 to 25 um, so the planner puts two groups within
+75 um of each configuration register, not 88 um. The reach is planned to a
+group's centre, while the checks count each AND2 gate, which can stand half
+a group's width (13 um) from that centre. The margin must therefore hold
+that half width on top of the 12 um by which legalization and repair move a
+register. At 12 um the placement of the folded RTL had a register with only
+13 AND2 in reach. The release build has 60 groups, 1,500 cells and
+16,983 um2, 2.17% of the routed standard-cell area.
+
+Every open spare output also keeps a Via1 site clear of other nets while the
+block is routed. After global routing, fill and the last placement change,
+``spare_keepout_add`` (``flow/spare_keepout.tcl``) lays a Metal2 keep-out
+over one Via1 landing on each open output, 1,140 of them. Detailed routing
+runs around them, and ``spare_keepout_remove`` takes them out before the
+stage is saved, so the routed block carries none. Inputs get no keep-out,
+because their tie nets must still route, and a later fix reuses the tie's
+Via1. The landing, its spacing and the choice of site are in the checks
+document ("Spare pin access"). On the routed block ``make
+check-spare-access`` finds 0 of 3,660 spare pins shut in and at least 16
+free AND2 with every pin reachable within 100 um of every configuration
+register. At the worst register, ``u_config_regs.penalty_shift[2]``, there
+are exactly 16, so the rule still has no gate to spare there.
+
+Clock trees
+~~~~~~~~~~~
+
+The chip takes each clock early by the block's insertion delay, so the
+trees must keep release 2.0's (integration notes, "Release 3.0"). Left to
+itself the tree builder keeps to the ``sg13g2_buf_16`` family and warns that
+this adds about 20% of latency. On the first 160 MHz build ``tx_clk`` came
+out 109 ps later than release 2.0's at the slow corner (0.765 ns), and 38 ps
+at the fast one (0.342 ns). Release 2.0's tree had inverters in it, so the
+flow now gives the tree builder ``sg13g2_buf_16``, ``buf_8``, ``buf_4``,
+``inv_16``, ``inv_8`` and ``inv_4``. That brought ``tx_clk`` to within
+8.7 ps (slow) and 2.8 ps (fast) of release 2.0, but ``core_clk`` then
+arrived 179 ps (slow) and 73 ps (fast) early, at 2.001 and 0.881 ns.
+
+The ``sg13g2_buf_2`` chain at the root of the register tree is the trim for
+``core_clk``. A stage adds 0.090 ns at the slow corner and 0.039 ns at the
+fast one to every register alike, so it moves the insertion delay without
+adding skew. The chain goes from six stages to eight
+(``register_tree_delay_stages``), which gives 2.208 and 0.970 ns.
+
+===================================  ===============  ===============
+figure                               release 3.0      release 2.0
+===================================  ===============  ===============
+``core_clk`` skew, slow / fast       0.226 / 0.090    0.161 / 0.070
+                                     ns               ns
+``tx_clk`` skew, slow / fast         0.019 / 0.010    0.017 / 0.007
+                                     ns               ns
+SRAM clock advance, least, slow      1.133 ns         1.117 ns
+SRAM hold slack, least, slow / fast  +0.555 /         +0.545 /
+                                     +0.238 ns        +0.228 ns
+hold buffers                         326, 2,957 um2,  464, 4,269 um2,
+                                     0.38%            0.56%
+===================================  ===============  ===============
+
+Timing
+~~~~~~
+
+Release 2.0's repair stopped at its margin over 7.1428 ns, so its routed
+block, read at 6.25 ns, misses in six classes by 0.1 to 0.4 ns. The flow
+now repairs setup with the same 0.15 ns margin over 6.25 ns, and placement
+and repair close every class with no change to the RTL:
+
+==================================  ===========================  ============
+class of endpoint, slow corner      release 2.0 read at 6.25 ns  release 3.0
+==================================  ===========================  ============
+tap write-back into ``bank_data``   -0.322 ns                    +0.534 ns
+lane multipliers                    -0.394 ns                    +0.366 ns
+correlation multiplier              -0.328 ns                    +0.445 ns
+correlation write-back              -0.105 ns                    +0.585 ns
+penalty multiplier                  -0.321 ns                    +0.389 ns
+update products                     -0.319 ns                    +0.445 ns
+SRAM read into its register         +1.346 ns                    +1.405 ns
+==================================  ===========================  ============
+
+Both columns are timed on the flow's extraction of the routed block. Setup
+of ``core_clk`` is +0.100 ns after placement with ideal clocks, +0.355 ns
+after the clock tree, +0.227 ns after global routing and +0.361 ns after its
+repair, and +0.366 ns routed, with hold at +0.054 ns. Sign-off's own
+extraction reads the release build at +0.222 ns of setup and +0.043 ns
+of hold (run record pnr-13). The plan's regions beside the bank channels for
+the tap write-back were not needed, with that class at +0.534 ns, and they
+were not tried.
+
+Area
+~~~~
+
+``make area-classes`` with ``AREA_REFERENCE`` set to release 2.0's routed
+DEF splits the growth by class (checks document, "Area by class"):
+
+========================  ===========  ==========
+class                     release 3.0  growth
+========================  ===========  ==========
+flops                     336,207      +862
+synthesized logic         308,698      -12,743
+logic rebuilt by repair   37,926       +34,597
+repair buffers            50,424       +1,408
+port buffers              3,647        +165
+hold buffers              2,957        -1,312
+clock tree                17,636       +949
+ties                      6,750        +15
+spares                    16,983       +849
+total                     781,228      +24,790
+========================  ===========  ==========
+
+Areas are in um2. No pipeline flop is added. Sizing and restructuring by
+setup repair at 6.25 ns take 21,854 um2 of the growth, and buffering
+1,573 um2. The routed standard cells are 3.3% over release 2.0's
+756,438 um2 and within the goal of 794,000 um2. The clock tree class counts
+cells by name, the root chain and the SRAM branch included, so it differs
+from the cell-usage figure under "Clock plan".
 
 ECO
 ---

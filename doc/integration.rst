@@ -11,15 +11,77 @@ needs to place, feed, clock, test and time the block. The ports and registers
 are described in the interface document, the floorplan and clock tree in the
 floorplan document.
 
-The page describes the block as of release 2.1. Layout figures come from
+The page describes the block as of release 3.0, a 160 MHz grade of release
+2.1 laid out anew as a drop-in for release 2.0 (section "Release 3.0").
+Figures of release 3.0 come from the release build of commit ab4df8a (run record signoff-08)
+and will be renewed from the release run. Other layout figures come from
 signoff-06, the whole sign-off run on a clean checkout of the release 2.0
 commit 91f4064, and from the project's checks and the views of the same
 build. They hold for release 2.1 as well, whose ECO keeps every cell, the
 clock tree, the pins and every mask from Via3 up. Figures of what release
 2.1 changes come from signoff-07, the whole sign-off run on a clean checkout
-of the release 2.1 commit 0024903, and the checks and views of its build. Release 1.1's figures,
-where they are still given, come from signoff-04, the whole sign-off run on
-a clean checkout of the release 1.1 commit 719eafb.
+of the release 2.1 commit 0024903, and the checks and views of its build.
+Release 1.1's figures, where they are still given, come from signoff-04, the
+whole sign-off run on a clean checkout of the release 1.1 commit 719eafb.
+
+Release 3.0
+-----------
+
+Release 3.0 runs the core at 160 MHz (6.25 ns). The function, the register
+map and the firmware rules are release 2.1's, cycle for cycle, with the
+same latency of 20 clocks. The same layout is signed off at 140 MHz as
+well, each grade by its own sign-off configuration and design file, and the
+views carry the 160 MHz constraints (section "Clocks").
+
+Nothing changes at the chip's side of the block. The outline, every signal
+pin's shape and place, the SRAMs' places and orientations and the TopMetal1
+and Metal5 straps are release 2.0's exactly, and ``make
+check-drop-in-routed`` compares them with release 2.0's routed DEF (checks
+document, "Drop-in"). On the release build it found the die, 386 pins,
+7 SRAMs and 94 straps unchanged. The feed points follow the straps, so they
+are release 2.0's too, and so are the outline, pin and strap figures in the
+sections below. The cells, the clock trees and the wiring are new, so the
+chip takes release 3.0's GDS, netlists, parasitics and timing models, and
+generates its test patterns again from its netlist.
+
+The chip delivers each clock early by the block's insertion delay, so the
+trees were built to keep release 2.0's, within the bounds of ``make
+check-clocks`` (section "Clocks"):
+
+============  ======  ===========  ===========  ==========  =======
+clock         corner  release 2.0  release 3.0  difference  bound
+============  ======  ===========  ===========  ==========  =======
+``core_clk``  slow    2.180 ns     2.208 ns     +27.7 ps    60 ps
+``core_clk``  fast    0.954 ns     0.970 ns     +16.2 ps    25 ps
+``tx_clk``    slow    0.656 ns     0.664 ns     +7.7 ps     60 ps
+``tx_clk``    fast    0.304 ns     0.306 ns     +1.7 ps     25 ps
+============  ======  ===========  ===========  ==========  =======
+
+A chip that keeps release 2.0's clock advance sees the block's registers
+take each edge later by the difference. That comes out of hold at the
+block's inputs and out of setup at the chip's registers that the block's
+outputs feed, at most 16.2 ps at the fast corner and 27.7 ps at the slow
+one. The timing models state release 3.0's own figures.
+
+Power on the workload rises with the clock, to 84.7 mW at 160 MHz on the
+release build against release 2.0's 72.4 mW at 140 MHz (run record
+pnr-13). The static drop in section "Power" is release 2.0's, and release
+3.0's comes from the release run.
+
+The block carries 60 groups of spare cells, each as in section "Spare
+cells", and none is used. Every open spare output keeps a Via1 site that no
+other net's Metal2 covers. The layout flow holds that site with a Metal2
+keep-out while the block is routed and takes the keep-out away before the
+database is saved, so the routed block and its DEF carry no obstruction. A
+later metal-only fix lands a Via1 on the held site and leaves on Metal2. A
+spare input is reached through the Via1 of its tie net, which the fix takes
+over. ``make check-spare-access`` names any spare pin that has no reachable
+site left. On the release build it found none of the 3,660 spare pins
+shut in, and at least 16 free AND2 with every pin reachable within 100 um of
+every configuration register, exactly 16 at
+``u_config_regs.penalty_shift[2]``. To route its new nets, the fix holds
+every other net in a scratch session, as release 2.1's did (section "Spare
+cells", steps 3 and 4).
 
 Release 2.1
 -----------

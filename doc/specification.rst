@@ -7,10 +7,10 @@ subfilters. Each output acquires blindly with a constant-modulus error, switches
 to decision-directed LMS on 256-QAM once its windowed slicer error is small
 enough, and is kept away from the other output's stream by a decorrelation
 penalty. The block works in slots of 12 clocks, one symbol pair each, at
-140 MHz. This document defines what the block computes, symbol by symbol, and
-the order in which configuration and data meet. The ports, beat formats and
-registers are in the interface description, and the floorplan and clocking in
-the floorplan document.
+160 MHz, or at 140 MHz in the slower grade. This document defines what the
+block computes, symbol by symbol, and the order in which configuration and
+data meet. The ports, beat formats and registers are in the interface
+description, and the floorplan and clocking in the floorplan document.
 
 The reference model in ``model/`` follows this document bit for bit. Every
 figure that the testbench compares comes from it.
@@ -500,3 +500,41 @@ The outline that 52% starting utilization gives for the scan netlist of
 release 2.0 and its planned spare cells is a die of 1802.88 x 1126.44 um
 (2,030,836 um2), within the specification's 2,200,000 um2. Release 1.1 and
 1.2 had 1778.40 x 1111.32 um (1,976,371 um2).
+
+Release 3.0 is a 160 MHz grade (6.25 ns) of release 2.1, and the same layout
+serves the 140 MHz grade. Its function and slot schedule are release 2.1's.
+The ``RESTART`` clear of the floor is folded into ``rtl/config_regs.sv``,
+with release 2.1's model, cases and run list, and release 2.1 rebuilds from
+commit 0024903. No pipeline stage is added, since the netlist closes at
+6.25 ns by placement and repair alone (run record pnr-13), so the latency of
+20 clocks and every port's cycle timing stay as they are. The one other RTL
+change is not synthesized: the top level's stream port assertion is
+disabled by the synchronized core reset in place of the pin (run record
+reset-pulse-01, design review, "Eighth review: RESTART clears the floor").
+
+The budgets that a faster release could spend stand as they are derived
+for release 2.1, and release 3.0 uses none of them:
+
+============================  ==============  ==============================================
+path                          in hand         because
+============================  ==============  ==============================================
+output path                   4 clocks        latency is 20 clocks against the 24 allowed
+penalty, in the error unit    2 clocks        symbol m+3 takes symbol m's mode-error entry
+                                              32 clocks after slot m+2 starts, and m's
+                                              penalties arrive at 28 and 29
+penalty, in the decorrelator  1 clock         output 2 is rounded 11 clocks after
+                                              ``y_valid``, and the next ``y_valid`` shifts
+                                              its settings 12 clocks after it at the earliest
+correlation writes            none            the bank's one port is read at steps 0, 2, 4, 6
+                                              and 8 and written at the odd steps 3 to 11
+tap write-back                up to the next  taps written in slot n are read from symbol
+                              slot's read     n+1 on (section "Tap update")
+============================  ==============  ==============================================
+
+The steps are those of the units description ("Penalty and correlation
+schedule", "Error unit"). Run record probes-01 holds the penalty and write
+budgets with patched copies of the RTL. One clock more than each budget
+fires an assertion or fails the bench, and a delay of exactly the budget
+passes once the top level's penalty time check is moved by the same
+delay. More than these needs a fourth mode-error entry and deeper settings
+registers, derived here first.
