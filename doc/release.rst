@@ -1,6 +1,70 @@
 Grundy-XPIC release notes
 =========================
 
+Release 3.0
+-----------
+
+Release 3.0 is commit ab4df8a. It is a 160 MHz speed grade (6.25 ns at the
+slow corner with OCV, 13.33 MBaud per polarization for a 16 MHz channel) of
+release 2.1's function, and it is signed off at 140 MHz on the same layout.
+For the chip it is a drop-in for release 2.0: the die, every pin's place,
+layer and order, the SRAMs' places and orientations and the power straps,
+so the feed points, are release 2.0's, and the insertion delays of both
+clocks stay within 25 ps (fast corner) and 60 ps (slow corner) of release
+2.0's (integration notes, "Release 3.0").
+
+What changed:
+
+- Release 2.1's clear of ``PENALTY_FLOOR`` on ``RESTART`` is in ``rtl/``,
+  the model and the 23 locked cases; the ECO's patches and stages left main.
+- The stream port assertion is disabled by the synchronized core reset, not
+  the pin (run record reset-pulse-01). No other RTL change; no pipeline
+  stage, so latency, schedule and port timing are release 2.1's.
+- The layout is built anew at 6.25 ns in release 2.0's outline, pins placed
+  from the drop-in reference, trees of buffers and inverters with eight
+  root delay stages on ``core_clk``, and Metal2 keep-outs over the spare
+  outputs while routing (floorplan document, "Release 3.0").
+- New project checks: drop-in, spare pin access, the insertion bounds in
+  the clock check, the grades' files, area by class, and schedule probes.
+
+From ``make signoff`` on a clean checkout of ab4df8a (run record
+signoff-08):
+
+==========================================  ==================  ==================
+figure                                      release 2.1         release 3.0
+==========================================  ==================  ==================
+core clock period                           7.1428 ns           6.25 ns, and 7.1428 ns
+setup, slow corner, 160 MHz                 not met             +0.222 ns
+setup, slow corner, 140 MHz                 +0.389 ns           +1.115 ns
+hold, every corner and mode                 +0.066 ns           +0.043 ns
+routed standard cells                       756,438 um2         781,228 um2
+``core_clk`` insertion, slow / fast         2.180 / 0.954 ns    2.208 / 0.970 ns
+``tx_clk`` insertion, slow / fast           0.656 / 0.304 ns    0.664 / 0.306 ns
+power, typical, workload                    72.4 mW (140 MHz)   84.7 mW (160), 74.7 mW (140)
+static IR drop                              0.119%              0.097%
+spares, groups / used                       57 / 18             60 / 0
+spare pins shut in                          141                 0 of 3,660
+==========================================  ==================  ==================
+
+Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the release runs on the same build (``--release``):
+
+.. code-block:: text
+
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+For the chip nothing changes but the clock: the same outline, pins, SRAMs,
+straps and feed points, the same port budgets in ns, and insertion delays
+within 28 ps of release 2.0's. The hand-off views carry the 160 MHz
+constraints.
+
 Release 2.1
 -----------
 

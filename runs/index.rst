@@ -47,6 +47,7 @@ run                                netlist                       reached    setu
 `pnr-13 <pnr-13-160mhz.rst>`_ 1    3.0 at 6.25 ns, 39,972 cells  routed     +0.300 / 0 ns    +0.078 ns  0 (flow)                                       0           1,132,625 um2
 `pnr-13 <pnr-13-160mhz.rst>`_ 2    same, inverters in the trees  routed     +0.386 / 0 ns    +0.053 ns  0 (flow)                                       0           1,130,018 um2
 `pnr-13 <pnr-13-160mhz.rst>`_ 3    same, 8 root stages, 472311c  sign-off   +0.222 / 0 ns    +0.040 ns  0 (104 gcell edges over the derated capacity)  0           1,132,651 um2
+`signoff-08 <signoff-08.rst>`_     release 3.0, commit ab4df8a   release    +0.222 / 0 ns    +0.043 ns  0                                              0           1,132,651 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
 
 .. _reset-pulse-01: reset-pulse-01.rst

@@ -22,8 +22,17 @@ Verdicts
    SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record (record written)
 
 Both configurations wrote their rows of ``runs/signoff.csv``, the 160 MHz
-rows in place of release 2.0's. The release runs follow on the same build;
-their verdicts are under "Release runs" below.
+rows in place of release 2.0's. The release runs followed on the same build,
+from the same checkout moved to b9f8f73, the commit that adds those rows:
+
+.. code-block:: text
+
+   signoff run signoff/grundy_xpic.toml --release
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/grundy_xpic_140.toml --release
+   SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each took about 8 to 10 minutes on 10 cores.
 
 Figures
 -------
