@@ -63,10 +63,11 @@ block's inputs and out of setup at the chip's registers that the block's
 outputs feed, at most 16.2 ps at the fast corner and 27.7 ps at the slow
 one. The timing models state release 3.0's own figures.
 
-Power on the workload rises with the clock, to 84.7 mW at 160 MHz on the
-release build against release 2.0's 72.4 mW at 140 MHz (run record
-pnr-13). The static drop in section "Power" is release 2.0's, and release
-3.0's comes from the release run.
+Power on the workload rises with the clock, to 84.7 mW at 160 MHz and 74.7
+mW at 140 MHz on the release build, against release 2.0's 72.4 mW at 140
+MHz (run record signoff-08). The static drop in section "Power" is release
+2.0's; release 3.0's is 0.097% (1.16 mV) on VDD at 160 MHz, with the same
+feed points.
 
 The block carries 60 groups of spare cells, each as in section "Spare
 cells", and none is used. Every open spare output keeps a Via1 site that no
