@@ -19,7 +19,7 @@ from netlist import CheckError, read_def_components, read_lef_macros
 # Class of an instance by the last part of its name, first match wins
 NAME_CLASSES = [
     ("spares", re.compile(r"^spare_")),
-    ("clock tree", re.compile(r"^(clkbuf_|clkload|core_clk_delay|sram_clock_)")),
+    ("clock tree", re.compile(r"^(clkbuf_|clkload|core_clk_delay|tx_clk_delay|sram_clock_)")),
     ("hold buffers", re.compile(r"^hold\d")),
     ("antenna diodes", re.compile(r"^ANTENNA")),
     ("repair buffers", re.compile(r"^(rebuffer|load_slew|fanout|split|wire|max_cap|max_length)\d")),

@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 # delay, so the trees are built from buffers and inverters, as release 2.0's
 # were, and the root trims below bring them to release 2.0's figures.
 set clock_tree_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_4}
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_tree_cells
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -buf_list $clock_tree_cells -max_slew $clock_max_slew
 
 # Hand-built clock buffers
 proc center {iterm} {
@@ -69,6 +69,26 @@ foreach iterm $register_tree_root {
   $iterm connect $net
 }
 
+# Transmit tree delay
+# The same chain trims tx_clk's insertion delay, at the root of its tree
+# beside the clock pin on the north edge
+set tx_port [$block findBTerm tx_clk]
+set tx_box [[lindex [$tx_port getBPins] 0] getBBox]
+set tx_x [microns [$tx_box xCenter]]
+set tx_y [expr {[microns [[$block getCoreArea] yMax]] - 4.0}]
+set tx_tree_root {}
+foreach iterm [[$tx_port getNet] getITerms] {
+  lappend tx_tree_root $iterm
+}
+set net [$tx_port getNet]
+for {set stage 0} {$stage < $tx_tree_delay_stages} {incr stage} {
+  set net [add_buffer "tx_clk_delay$stage" $tx_tree_delay_buffer $net $tx_x $tx_y]
+}
+foreach iterm $tx_tree_root {
+  $iterm disconnect
+  $iterm connect $net
+}
+
 # SRAM clock branch
 # A trunk of repeaters runs east from the clock pin along the middle of the
 # core, and each SRAM clock pin gets a buffer of its own beside it, fed from
@@ -93,7 +113,8 @@ foreach iterm $sram_clock_pins {
 
 # Later repair must leave both hand-built parts as they are
 foreach inst [$block getInsts] {
-  if {[string match sram_clock_* [$inst getName]] || [string match core_clk_delay* [$inst getName]]} {
+  if {[string match sram_clock_* [$inst getName]] || [string match core_clk_delay* [$inst getName]] ||
+      [string match tx_clk_delay* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_stage $pnr_dir/5_route.odb both
+open_stage $pnr_dir/5_3_recover.odb both
 set block [ord::get_db_block]
 
 # Layout checks
@@ -23,9 +23,6 @@ foreach net {VDD VSS} {
 save_stage 6_final
 
 # Routed timing
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $pnr_dir/6_final.spef
-read_spef $pnr_dir/6_final.spef
+extract_corner_parasitics 6_final $pnr_dir/6_final.def
 report_stage_timing 6_final
 report_design_area

@@ -31,7 +31,7 @@ PNR_VIEWS := $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) $(PNR_SLOW_LIBS)
 PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) TECH_LEF=$(PNR_TECH_LEF) \
 	CELL_LEFS='$(PNR_CELL_LEFS)' MACRO_LEFS='$(PNR_MACRO_LEFS)' SLOW_LIBS='$(PNR_SLOW_LIBS)' \
 	FAST_LIBS='$(PNR_FAST_LIBS)' RC_FILE=$(PNR_RC_FILE) RCX_RULES=$(PNR_RCX_RULES) \
-	SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR)
+	SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR) EXTRACTOR=$(OPENROAD)
 
 # $(call pnr_stage,STAGE,THREADS)
 pnr_stage = mkdir -p $(PNR_DIR)/logs $(PNR_DIR)/reports && \
@@ -49,7 +49,7 @@ endef
 
 PNR_COMMON := flow/settings.tcl flow/library/removed_cells.txt $(PNR_SDC_FILES) $(PNR_VIEWS)
 
-.PHONY: floorplan pdn global-place spares place cts route finish eco gds check-place place-picture spares-picture layout-picture \
+.PHONY: floorplan pdn global-place spares place cts route recover finish eco gds check-place place-picture spares-picture layout-picture \
 	cts-report feed-points pnr-inputs-changed
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
@@ -59,6 +59,7 @@ spares: $(PNR_DIR)/3_2_spares.odb
 place: $(PNR_DIR)/3_place.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
+recover: $(PNR_DIR)/5_3_recover.odb
 finish: $(PNR_DIR)/6_final.odb
 eco: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.gds
 gds: $(PNR_DIR)/6_final.gds
@@ -113,8 +114,15 @@ $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/4_cts.odb pnr-inputs-changed
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256
 	$(call pnr_stage,5_route,$(ROUTE_THREADS))
 
-$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.odb pnr-inputs-changed
-	$(call pnr_inputs,$@,flow/6_finish.tcl $< $(PNR_RCX_RULES) $(PNR_COMMON))
+# Power recovery on the routed block, with sign-off's view of its parasitics
+$(PNR_DIR)/5_3_recover.sha256: $(PNR_DIR)/5_route.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/5_3_recover.tcl flow/extract.tcl flow/spare_keepout.tcl $< $(PNR_RCX_RULES) $(PNR_COMMON))
+
+$(PNR_DIR)/5_3_recover.odb: $(PNR_DIR)/5_3_recover.sha256
+	$(call pnr_stage,5_3_recover,$(ROUTE_THREADS))
+
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_3_recover.odb pnr-inputs-changed
+	$(call pnr_inputs,$@,flow/6_finish.tcl flow/extract.tcl $< $(PNR_RCX_RULES) $(PNR_COMMON))
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.sha256
 	$(call pnr_stage,6_finish,$(THREADS))
@@ -184,3 +192,49 @@ check-place: $(PNR_DIR)/3_place.odb
 		--settings flow/settings.tcl --lef $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --self-test \
 		> $(PNR_DIR)/reports/placement_check.rpt || { grep -E '^FAIL|passed' $(PNR_DIR)/reports/placement_check.rpt; exit 1; }
 	grep -E 'passed|self test' $(PNR_DIR)/reports/placement_check.rpt
+
+# Power by group and unit on sign-off's workload activity, from the flow's own
+# report and sign-off's instance table of the same layout (a sign-off run with
+# the power check in SIGNOFF_POWER_DIR)
+SIGNOFF_POWER_DIR ?= build/signoff
+PNR_TYP_LIBS ?= $(LIB_DIR)/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(foreach sram,$(PNR_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_typ_1p20V_25C.lib)
+
+.PHONY: power-report class-timing correlation
+
+power-report: $(PNR_DIR)/6_final.odb
+	TYP_LIBS='$(PNR_TYP_LIBS)' POWER_ODB=$(PNR_DIR)/6_final.odb POWER_SPEF=$(PNR_DIR)/6_final_typ.spef \
+		FUNC_SDC=$(FUNC_SDC) POWER_ACTIVITY=$(SIGNOFF_POWER_DIR)/activity/activity.tcl \
+		POWER_OUT=$(PNR_DIR)/reports/6_final_power.tsv \
+		$(ROUTER) -exit -no_init -threads $(THREADS) flow/power_report.tcl > $(PNR_DIR)/logs/6_final_power.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/6_final_power.log; exit 1; }
+	python3 checks/power_groups.py --signoff $(SIGNOFF_POWER_DIR)/power/instances.tsv \
+		--flow $(PNR_DIR)/reports/6_final_power.tsv --report $(SIGNOFF_POWER_DIR)/report.json \
+		--csv $(PNR_DIR)/reports/6_final_power_groups.csv | tee $(PNR_DIR)/reports/6_final_power_groups.rpt
+
+# Worst setup slack by class of endpoint: CLASS_STAGE=place on the placement,
+# otherwise on the routed block with the flow's corner parasitics
+CLASS_STAGE ?= route
+
+class-timing:
+	$(PNR_ENV) CLASS_STAGE=$(CLASS_STAGE) \
+		CLASS_ODB=$(if $(filter place,$(CLASS_STAGE)),$(PNR_DIR)/3_place.odb,$(PNR_DIR)/6_final.odb) \
+		CLASS_SPEF_SLOW=$(PNR_DIR)/6_final_slow.spef CLASS_SPEF_FAST=$(PNR_DIR)/6_final_fast.spef \
+		$(ROUTER) -exit -no_init -threads $(THREADS) flow/class_timing.tcl > $(PNR_DIR)/logs/class_timing_$(CLASS_STAGE).log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/class_timing_$(CLASS_STAGE).log; exit 1; }
+	grep '^class' $(PNR_DIR)/logs/class_timing_$(CLASS_STAGE).log | tee $(PNR_DIR)/reports/class_timing_$(CLASS_STAGE).rpt
+
+# The flow's routed timing against sign-off's parasitics of the same layout
+# (a sign-off run with the parasitics check in SIGNOFF_POWER_DIR): the worst
+# endpoints must agree within 50 ps
+correlation: $(PNR_DIR)/6_final.odb
+	$(PNR_ENV) SLACK_ODB=$(PNR_DIR)/6_final.odb SLACK_SPEF_SLOW=$(PNR_DIR)/6_final_slow.spef \
+		SLACK_SPEF_FAST=$(PNR_DIR)/6_final_fast.spef SLACK_OUT=$(PNR_DIR)/reports/slacks_flow.tsv \
+		$(ROUTER) -exit -no_init -threads $(THREADS) flow/endpoint_slacks.tcl > $(PNR_DIR)/logs/slacks_flow.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/slacks_flow.log; exit 1; }
+	$(PNR_ENV) SLACK_ODB=$(PNR_DIR)/6_final.odb SLACK_SPEF_SLOW=$(SIGNOFF_POWER_DIR)/parasitics/slow_1p08V_125C.spef \
+		SLACK_SPEF_FAST=$(SIGNOFF_POWER_DIR)/parasitics/fast_1p32V_m40C.spef SLACK_OUT=$(PNR_DIR)/reports/slacks_signoff.tsv \
+		$(ROUTER) -exit -no_init -threads $(THREADS) flow/endpoint_slacks.tcl > $(PNR_DIR)/logs/slacks_signoff.log 2>&1 \
+		|| { tail -n 20 $(PNR_DIR)/logs/slacks_signoff.log; exit 1; }
+	python3 checks/slack_compare.py sign-off=$(PNR_DIR)/reports/slacks_signoff.tsv flow=$(PNR_DIR)/reports/slacks_flow.tsv \
+		--bound 0.05 | tee $(PNR_DIR)/reports/correlation.rpt

@@ -101,16 +101,27 @@ set metal5_strap_spacing 0.24
 # No buffer distance is given, because the tree builder then went from 9 to
 # 17 levels and from 1.3 to 2.4 ns of latency.
 set clock_cluster_size 8
+# Slew aimed at on the register clock pins at the slow corner. The tree
+# builder's own aim, 92.5 ps from the libraries' pace, set the tree of
+# release 3.0; 0.2 ns builds it with 1,022 cells in place of 1,145 and about
+# a tenth less clock power, and stays within sign-off's 150 ps at the
+# typical corner.
+set clock_max_slew 0.2
 set sram_clock_buffer sg13g2_buf_8
 set sram_trunk_buffer sg13g2_buf_16
 set sram_repeater_distance 500.0
 # The chain at the root of the register tree is also the trim of core_clk's
 # insertion delay, which the chip relies on (release 2.0's 2.180 ns slow and
-# 0.954 ns fast): a stage of sg13g2_buf_2 there is 0.090 ns slow and 0.039 ns
-# fast. With the buffers and inverters of release 3.0's tree, six stages gave
-# 2.001 and 0.881 ns, so two more bring it back.
+# 0.954 ns fast). With release 3.1's gated leaves and the slower clock edges
+# of the tree a stage of sg13g2_buf_2 there is about 0.108 ns slow and
+# 0.046 ns fast, and seven stages gave 2.314 and 0.993 ns, so six are left.
+# The tree of tx_clk came out 70 ps early at the slow corner with those
+# edges, and one sg13g2_buf_8 at its root brings it back; a sg13g2_buf_2
+# there was 124 ps.
 set register_tree_delay_buffer sg13g2_buf_2
-set register_tree_delay_stages 8
+set register_tree_delay_stages 6
+set tx_tree_delay_buffer sg13g2_buf_8
+set tx_tree_delay_stages 1
 
 # Repair margins
 # Hold into the SRAMs is repaired with some margin, because the timer of the
@@ -124,6 +135,10 @@ set register_tree_delay_stages 8
 set setup_margin 0.15
 set max_slew 0.5
 set hold_margin 0.05
+# Power recovery on the routed block stops 0.20 ns above setup: the
+# 160 MHz grade keeps at least 0.15 ns at sign-off, and the rerouted nets of
+# the resized cells may read up to about 0.05 ns worse than before.
+set recover_setup_margin 0.20
 set eco_setup_margin 0.02
 set eco_hold_margin 0.02
 
@@ -234,6 +249,55 @@ proc mend_port_buffers {} {
     }
   }
   puts "port buffers: $mended input ports given a buffer again"
+}
+
+# Extraction
+# The routed block is timed as sign-off times it: the nominal extraction of
+# OpenROAD on the DEF, with the technology LEF's cut resistances, and its
+# capacitance scaled to maximum and minimum RC at the slow and fast corners,
+# 1.12 and 0.88, as sign-off's SPEF files are. The router's own extraction
+# gives every cut the 2 ohm of setRC.tcl (the LEF has 20 ohm on Via1 to
+# Via4) and read 2% more capacitance with the same rules; with it the flow
+# read the routed block of release 3.0 0.14 ns better than sign-off, and its
+# tap write-back class 0.31 ns better, and with only the cuts and the scale
+# mended 0.06 ns worse.
+set extraction_capacitance_scale {slow 1.12 fast 0.88}
+
+# Writes NAME_typ.spef (nominal), NAME_slow.spef and NAME_fast.spef from the
+# DEF, and reads each scaled one into its corner. NAME.spef is the router's
+# own nominal extraction, the one that release 2.0's insertion delays were
+# read from, so that the clock check compares like with like.
+proc extract_corner_parasitics {name def} {
+  define_process_corner -ext_model_index 0 $::rcx_rules
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $::pnr_dir/$name.spef
+  set nominal_spef $::pnr_dir/${name}_typ.spef
+  file delete $nominal_spef
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$nominal_spef $::env(EXTRACTOR) -exit -no_init -threads 4 \
+    [file join $::flow_dir extract.tcl] > $::pnr_dir/logs/${name}_extract.log 2>@1
+  if {![file exists $nominal_spef]} {
+    error "extraction: no $nominal_spef, see logs/${name}_extract.log"
+  }
+  foreach {corner scale} $::extraction_capacitance_scale {
+    set nominal [open $nominal_spef]
+    set scaled [open $::pnr_dir/${name}_$corner.spef w]
+    set unit_found 0
+    while {[gets $nominal line] >= 0} {
+      if {[regexp {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)} $line -> value unit]} {
+        puts $scaled "*C_UNIT [expr {$value * $scale}] $unit"
+        set unit_found 1
+        break
+      }
+      puts $scaled $line
+    }
+    fcopy $nominal $scaled
+    close $nominal
+    close $scaled
+    if {!$unit_found} {
+      error "extraction: no *C_UNIT line in $nominal_spef"
+    }
+    read_spef -corner $corner $::pnr_dir/${name}_$corner.spef
+  }
 }
 
 # Microns to database units
