@@ -218,16 +218,24 @@ module config_regs
   // A RESTART beat clears it as a write of 0 in its place would.
   logic load_floor;
   logic restart_beat;
+  logic floor_clk;
 
   assign load_floor = register_write & (config_address == ADDRESS_PENALTY_FLOOR);
   assign restart_beat = register_write & (config_address == ADDRESS_COMMAND) & config_data[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_floor_gate (
+    .clk       (clk),
+    .enable    (~rst_n | load_floor | restart_beat),
+    .scan_en   (scan_en),
+    .gated_clk (floor_clk)
+  );
+
+  always_ff @(posedge floor_clk or negedge rst_n) begin
     if (!rst_n) begin
       penalty_floor <= '0;
     end else if (restart_beat) begin
       penalty_floor <= '0;
-    end else if (load_floor) begin
+    end else begin
       penalty_floor <= config_data[15:0];
     end
   end

@@ -254,6 +254,7 @@ module decorrelator (
 
   sram_256x32 u_history1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),
@@ -264,6 +265,7 @@ module decorrelator (
 
   sram_256x32 u_history2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (history_enable),
     .write      (history_write),
     .address    (history_address),
@@ -597,6 +599,7 @@ module decorrelator (
 
   sram_64x64 u_correlation_bank (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (correlation_enable),
     .write      (correlation_write),
     .address    ({1'b0, correlation_place, correlation_address}),
@@ -607,25 +610,50 @@ module decorrelator (
 
   // Start-up only ever follows a core reset, so every sum starts in place 0
   // with nothing pending
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int word = 0; word < 5; word++) begin
-        place[word] <= '0;
-        pending_rails[word] <= '0;
-        pending_place[word] <= '0;
-        due_rails[word] <= '0;
-        due_place[word] <= '0;
+  for (genvar word = 0; word < 5; word++) begin : gen_place
+    logic       place_clk;
+    logic       word_update;
+    logic       word_access;
+    logic [1:0] word_place;
+    logic [1:0] word_pending_rails;
+    logic [1:0] word_pending_place;
+    logic [1:0] word_due_rails;
+    logic [1:0] word_due_place;
+
+    assign place[word] = word_place;
+    assign pending_rails[word] = word_pending_rails;
+    assign pending_place[word] = word_pending_place;
+    assign due_rails[word] = word_due_rails;
+    assign due_place[word] = word_due_place;
+
+    assign word_update = update_write & (update_address == 3'(word));
+    assign word_access = access_bank & access_write & (access_word == 3'(word));
+
+    clock_gate u_place_gate (
+      .clk       (clk),
+      .enable    (word_update | word_access),
+      .scan_en   (scan_en),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_place <= '0;
+        word_pending_rails <= '0;
+        word_pending_place <= '0;
+        word_due_rails <= '0;
+        word_due_place <= '0;
+      end else if (word_update) begin
+        if (word_due_rails != 2'b00) begin
+          word_place <= word_due_place;
+        end
+        word_due_rails <= word_pending_rails;
+        word_due_place <= word_pending_place;
+        word_pending_rails <= '0;
+      end else if (!update_write) begin
+        word_pending_rails <= word_pending_rails | access_rails;
+        word_pending_place <= access_place;
       end
-    end else if (update_write) begin
-      if (moving) begin
-        place[update_address] <= due_place[update_address];
-      end
-      due_rails[update_address] <= pending_rails[update_address];
-      due_place[update_address] <= pending_place[update_address];
-      pending_rails[update_address] <= '0;
-    end else if (access_bank & access_write) begin
-      pending_rails[access_word] <= pending_rails[access_word] | access_rails;
-      pending_place[access_word] <= access_place;
     end
   end
 
@@ -667,11 +695,12 @@ module decorrelator (
   // they are judged against the floor of k-1.
   logic [15:0] floor_held [2];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // On the gated clock of the recent outputs, which runs at y_valid
+  always_ff @(posedge recent_clk or negedge rst_n) begin
     if (!rst_n) begin
       floor_held[0] <= '0;
       floor_held[1] <= '0;
-    end else if (y_valid) begin
+    end else begin
       floor_held[0] <= penalty_floor;
       floor_held[1] <= floor_held[0];
     end

@@ -222,7 +222,19 @@ module error_unit
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Entry state
+  // The gate also opens during reset, so that entry_cma takes its reset value
+  // at the first clock edge of a simulation that starts with the reset low.
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (~rst_n | startup | product_last),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_entry <= '0;
       entry_snapshot <= '0;
@@ -231,7 +243,7 @@ module error_unit
       end
     end else if (startup) begin
       write_entry <= '0;
-    end else if (product_last) begin
+    end else begin
       for (int entry = 0; entry < 3; entry++) begin
         if (write_entry == 2'(entry)) begin
           entry_cma[entry][product_output] <= ~mode_now;

@@ -168,6 +168,7 @@ module grundy_xpic #(
   slot_control u_slot_control (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .handshake     (handshake),
     .sample_valid  (sample_valid),
     .config_valid  (config_valid),

@@ -264,6 +264,7 @@ module mac_lane
 
   sram_64x64 u_bank (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable),
     .write      (bank_write),
     .address    (bank_address),

@@ -9,6 +9,7 @@ module slot_control
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        handshake,
   input  logic        sample_valid,
@@ -49,19 +50,28 @@ module slot_control
   logic       ready_next;
 
   // Start-up
+  // The gate also opens during reset, so that startup takes its reset value
+  // at the first clock edge of a simulation that starts with the reset low.
+  logic startup_clk;
+
   assign startup_end = startup & (startup_count == STARTUP_LAST);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_startup_gate (
+    .clk       (clk),
+    .enable    (~rst_n | startup),
+    .scan_en   (scan_en),
+    .gated_clk (startup_clk)
+  );
+
+  always_ff @(posedge startup_clk or negedge rst_n) begin
     if (!rst_n) begin
       startup <= 1'b1;
       startup_count <= '0;
-    end else if (startup) begin
-      if (startup_end) begin
-        startup <= 1'b0;
-        startup_count <= '0;
-      end else begin
-        startup_count <= startup_count + 9'd1;
-      end
+    end else if (startup_end) begin
+      startup <= 1'b0;
+      startup_count <= '0;
+    end else begin
+      startup_count <= startup_count + 9'd1;
     end
   end
 
@@ -106,10 +116,19 @@ module slot_control
   end
 
   // Symbols computed since start-up
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (slot_start),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= '0;
-    end else if (slot_start) begin
+    end else begin
       symbol_count <= symbol_count + 32'd1;
     end
   end

@@ -1,6 +1,8 @@
-// 256 x 32 single-port SRAM with its read data registered at the macro edge
+// 256 x 32 single-port SRAM with its read data registered at the macro edge,
+// clocked only after a read
 module sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        write,
   input  logic [7:0]  address,
@@ -32,7 +34,26 @@ module sram_256x32 (
     .A_BIST_BM   (32'd0)
   );
 
+  // Read data register
+  // Its clock runs only in the cycle after a read, from the wrapper's own read
+  // registered, since restores, tap replies and configuration reads come in
+  // frames without a slot. The macro's output holds between reads, so the
+  // register loads the same values as when it was clocked every cycle.
+  logic read_pending;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_pending <= enable && !write;
+  end
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_pending),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= macro_data;
   end
 

@@ -310,10 +310,21 @@ module tap_update
   logic       snapshot_pending;
   logic [2:0] snapshot_word;
   logic       snapshot_write;
+  logic       snapshot_clk;
 
   assign snapshot_write = snapshot_pending && frame_phase == 4'd3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Idle between snapshots
+  // The gate opens at every err_valid rather than at snapshot_start, to keep
+  // the entry multiplexer of snapshot_start off the enable path.
+  clock_gate u_snapshot_gate (
+    .clk       (clk),
+    .enable    (err_valid | snapshot_armed | copy_active | snapshot_capture | snapshot_pending),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_armed <= 1'b0;
       snapshot_subfilter <= '0;
@@ -395,7 +406,17 @@ module tap_update
   assign tap_lane = lane_of(tap_product);
   assign tap_cycle = cycle_of(tap_product);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic tap_clk;
+
+  // Idle between accesses
+  clock_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (tap_req | tap_seen | tap_ack | (tap_step != 3'd0)),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_seen <= 1'b0;
       tap_step <= '0;
