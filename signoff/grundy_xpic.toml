@@ -25,3 +25,14 @@ max = 6.25
 [[goal]]
 figure = "cell_area_um2"
 max = 794000
+
+# Power on the workload at 160 MHz, at least 3.7 mW under release 3.0's
+# 84.7 mW
+[[goal]]
+figure = "power_mw"
+max = 81.0
+
+# No power saving out of the timing margin: release 3.0 had +0.222 ns
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
