@@ -379,6 +379,13 @@ check-grades       140 MHz configuration whose functional constraints set       
                    ``::core_clk_period`` to 6.25 ns                                  ``design_140.json`` gives 7.1428 ns
 area-classes       small DEF with an instance ``scan_en_buffer_7``                   exit 2, AREA CLASSES ERROR, no class
                    (``sg13g2_buf_2``)                                                for ``scan_en_buffer_7``
+correlation        release 3.0's routed block timed with the router's former         exit 1, ``before`` differs from
+                   extraction (``slack_compare.py``)                                 sign-off by more than 0.05 ns
+power-report       the flow's instance table cut off after its first lines           exit 1, cannot read the line of
+                   (``power_groups.py``)                                             ``_2358_``
+edge_count.py      a register on a clock made from ``m_axis_tvalid``; a run with     exit 1, the block's clock is neither
+                   an unknown case; a counts file deleted                            a clock port nor a gate output; no
+                                                                                     BENCH PASS; missing counts file
 =================  ================================================================  =====================================
 
 The last scan case was not made on purpose. The flow stitched the chains by
@@ -655,3 +662,34 @@ only by runs whose configuration beats change ``PENALTY_SHIFT`` or
 in 47 s for the penalty path and 8 s for the correlation writes, and the
 probe was seen to fail on a wrong expected outcome and to stop on a patch
 that does not apply (run record probes-01).
+
+Power and correlation
+---------------------
+
+Release 3.1 adds three measurements beside sign-off, for the run records
+(run record power-01). None of them judges a limit of the specification.
+
+``make power-report`` reads the routed block in the router with the
+activity file and ``power/instances.tsv`` of a sign-off run that had the
+power check (``SIGNOFF_POWER_DIR``), and splits sign-off's figure by group
+(tree cells, clock nets, register and gate clock pins, the rest of the
+registers, logic, SRAM macros, leakage) and by unit
+(``flow/power_report.tcl``, ``checks/power_groups.py``). The router weighs
+a register's clock-pin energy at about half of sign-off's, so the clock-pin
+share is scaled by the ratio of the two readings over the registers whose
+data never switch. It stops when sign-off's table does not add up to its
+``power_mw`` within 1%, when an instance is missing from the flow's table
+or has another cell there, or on a line it cannot read.
+
+``make correlation`` times the routed block with the flow's corner SPEF
+files and with sign-off's (``flow/endpoint_slacks.tcl``) and fails when the
+worst slack or any of the 20 worst endpoints differs by more than 50 ps
+(``checks/slack_compare.py``). On the release build of commit 7fa2424 every
+one of them differs by 0 ps.
+
+``checks/edge_count.py`` counts, for every ``always_ff`` block of the RTL,
+the clock edges that reach it and the edges after which it changed, by
+kind of frame, in the bench's own Verilator build with a counter bound in
+(run record power-01). It stops on a register whose clock is neither a
+clock port nor a gate output, on a run without ``BENCH PASS`` and on a
+missing counts file.

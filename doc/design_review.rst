@@ -907,3 +907,88 @@ are not spent.
      - the ``config`` and ``config-backpressure`` runs against the model
        (run record probes-01)
      - open, listed
+
+Release 3.1: power recovery of the 160 MHz grade
+------------------------------------------------
+
+Release 3.1 recovers power on the workload at 160 MHz without giving up
+timing margin, with release 3.0's function, ports, latency and outline. One
+reader reviewed the plan's release 3.1 section against the requirements,
+the whole plan, the README, run records signoff-08, pnr-13 and probes-01,
+the record of figures, the specification from "Decorrelation" to "Freeze",
+the lane, decorrelator, delay line, update, multiplier, clock gate and SRAM
+wrapper RTL, the sign-off configurations, the flow's margins and the kit's
+Liberty for the SRAM macros, the scan flop and the clock gate. The reader
+ran nothing, so the figures of the findings are hand arithmetic on typical
+Liberty values. The insertion-delay trim, the area headroom, the hold-buffer
+budget and CI's time were found sound. The findings are P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 27 13
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - P1
+     - A first goal of 76.0 mW was out of reach. About 21 mW of SRAM access
+       (every access to a word written since its last read) and 4.5 mW that
+       does not scale with ``core_clk`` are fixed; gating registers that
+       clock more often than they load and the recoverable repair cost
+       reach about 80 to 82 mW.
+     - The goal is 81.0 mW (3.7 mW recovered), a goal of the 160 MHz
+       configuration with ``setup_slack_ns`` at least 0.15. The SRAM and
+       idle-operand items are not levers; every lever whose derived saving
+       exceeds its cost goes in.
+     - The breakdown (run record power-01): SRAM macros 21.4 mW, clock
+       network 26.7 mW, of which 17.4 mW in register clock pins. Sign-off's
+       ``power`` and ``goals`` at 160 MHz: 80.7 mW on the release build.
+     - closed
+   * - P2
+     - Read-data enables taken from the slot schedule miss the reads of
+       frames without a slot. In a RESTORE, saved words 32 to 34 reach
+       ``read_data`` three cycles after their reads; a gate open only in MAC
+       phases 1 to 9 keeps working word 4, and all five working words
+       receive taps 8 and 9.
+     - Each wrapper's read-data gate opens on its own read (``enable`` and
+       not ``write``), registered for one cycle. The eight control blocks
+       take their gates from their own load conditions, and the count of
+       loads covers start-up, snapshot, restore, restart and configuration
+       frames.
+     - The locked bench's 12 runs, restore and config among them; ``make
+       compare OLD=ab4df8a`` on the release RTL, 156 of 156 runs equal at
+       every port, two- and four-state; copies with one enable term dropped
+       fail the compare (run record power-01).
+     - closed
+   * - P3
+     - ``tap_operand`` and the update's ``delta`` launch the tightest class,
+       the tap write-back into ``bank_data`` (about +0.22 ns at sign-off);
+       a gated leaf adds up to 0.36 ns of ``slgcp_1`` at the slow corner,
+       for about 0.13 mW.
+     - Registers that launch or capture a class within 0.3 ns at sign-off
+       stay ungated: ``tap_operand``, ``delta``, ``bank_data``, the lanes'
+       products and the decorrelator's multiplier products. The gated
+       leaves are balanced by the tree.
+     - Placement timing by class with the gates in, and routed timing by
+       class (run record power-01); sign-off setup at both grades.
+     - closed
+   * - P4
+     - A rebuilt layout moves the total by about 2.3 mW (release 2.0 to 3.0
+       at one function and clock), more than any single RTL lever.
+     - Each fix is measured by group on its own build, and the drift is
+       taken from release 3.0's netlist rebuilt with release 3.1's flow.
+     - The table by group in run record power-01: drift -0.32 mW, read-data
+       gates -1.61 mW, tree slew -1.14 mW, control gates with the trims
+       -0.97 mW.
+     - closed
+   * - P5
+     - Power recovery down to the flow's 0.15 ns margin, with 50 ps of
+       correlation error, could leave about +0.10 ns at sign-off.
+     - The flow's parasitics now read as sign-off's (0 ps at the worst
+       endpoints), recovery stops at 0.20 ns, and sign-off setup at
+       160 MHz is a goal of at least 0.15 ns.
+     - Sign-off's ``goals`` at 160 MHz; ``make correlation`` (fails beyond
+       50 ps).
+     - closed

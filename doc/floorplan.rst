@@ -33,7 +33,10 @@ place         ``3_place.tcl``           scan chains by location (``scan_stitch.t
 cts           ``4_cts.tcl``             clock trees, SRAM clock branch, setup and hold
                                         repair
 route         ``5_route.tcl``           global route, antennas, fill, detailed route
-finish        ``6_finish.tcl``          ``6_final.odb``, ``.def``, ``.v`` and ``.spef``
+recover       ``5_3_recover.tcl``,      power recovery and hold repair on the routed block,
+              ``extract.tcl``           timed with corner parasitics; touched nets rerouted
+finish        ``6_finish.tcl``,         ``6_final.odb``, ``.def``, ``.v``, the router's own
+              ``extract.tcl``           ``.spef`` and the corner SPEF files
 gds           ``gds_merge.py``          ``6_final.gds``
 eco           ``7_eco.tcl``             timing ECO with sign-off's parasitics
 ============  ========================  ==================================================
@@ -55,6 +58,11 @@ Release 3.0 is laid out anew at 160 MHz in release 2.0's outline, with its
 pins taken from release 2.0's layout, keep-outs over the spare outputs while
 it is routed and a longer root chain in the clock tree (section "Release
 3.0").
+
+Release 3.1 keeps that outline and those pins. Its flow extracts the routed
+block as sign-off does, recovers power on the routed block, builds the
+trees to a slower clock slew and trims both clocks at their roots again
+(section "Release 3.1").
 
 Die and core
 ------------
@@ -817,6 +825,100 @@ setup repair at 6.25 ns take 21,854 um2 of the growth, and buffering
 756,438 um2 and within the goal of 794,000 um2. The clock tree class counts
 cells by name, the root chain and the SRAM branch included, so it differs
 from the cell-usage figure under "Clock plan".
+
+Release 3.1
+-----------
+
+Release 3.1 recovers power at 160 MHz (run record power-01). Its RTL adds
+18 clock gates, and the flow changes in four places. The figures are from
+the release build of commit 7fa2424 (run record signoff-09).
+
+Extraction
+~~~~~~~~~~
+
+The routed block is timed as sign-off times it. ``flow/extract.tcl`` runs
+OpenROAD's extraction on the routed DEF with the technology LEF's cut
+resistances, and ``extract_corner_parasitics`` in ``settings.tcl`` writes
+that nominal SPEF with its capacitance unit scaled by 1.12 for the slow
+corner and 0.88 for the fast one, as sign-off's maximum and minimum RC
+files are. The router's own extraction had every cut at the 2 ohm that
+``setRC.tcl`` writes into the database (the LEF has 20 ohm on Via1 to Via4),
+read 2% more capacitance with the same rules, and read the nominal SPEF at
+both corners. On release 3.0's routed block it read +0.366 ns against
+sign-off's +0.222 ns, and the tap write-back class 0.31 ns better; the
+corner SPEF files now give +0.222 ns at each of the worst endpoints. The
+router's own nominal extraction is still written as ``6_final.spef`` for
+the clock check, because release 2.0's insertion delays were read from
+that extraction; with the LEF's cuts the same tree reads 49 to 82 ps
+later.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+``5_3_recover.tcl`` reads the routed block with those corner parasitics,
+sizes cells down and takes buffers out where setup keeps 0.20 ns
+(``recover_setup_margin``), repairs hold at the fast corner with its
+margin, legalizes with every other cell locked, clears the wires of every
+net whose cell changed and routes them again with the spare keep-outs in.
+The margin is the 0.15 ns setup goal plus the 0.03 to 0.05 ns that the
+rerouted nets lost in the trial runs. Most cells that repair made larger
+sit on paths within 0.2 ns, so the stage recovered little (1,976 um2 and
+0.32 mW on release 3.0's netlist). Hold is now repaired on the correlated
+fast corner, whose smaller capacitance the flow did not see before, and
+the hold buffers rise from 326 to 835.
+
+Clock trees
+~~~~~~~~~~~
+
+The tree builder aimed at 92.5 ps of slew at the register clock pins, from
+the libraries' pace, and built ``core_clk`` with 1,097 cells on release
+3.1's placement. With ``-max_slew 0.2`` (``clock_max_slew``) it builds
+1,022, and the tree's cells and nets draw about 1.1 mW less (run record
+power-01). Sign-off's clock check allows 150 ps at the typical corner and
+passes. Skew grows, because the slower edges and the gated leaves spread
+the arrivals:
+
+===================================  ===============  ===============
+figure                               release 3.1      release 3.0
+===================================  ===============  ===============
+``core_clk`` skew, slow / fast       0.387 / 0.163    0.226 / 0.090
+                                     ns               ns
+SRAM clock advance, least, slow      1.115 ns         1.133 ns
+SRAM hold slack, least, slow / fast  +0.478 /         +0.555 /
+                                     +0.186 ns        +0.238 ns
+hold buffers                         835, 7,657 um2,  326, 2,957 um2,
+                                     0.97%            0.38%
+===================================  ===============  ===============
+
+The gated leaves and the slower edges moved both insertion delays. A stage
+of the ``core_clk`` root chain is now 0.108 ns slow and 0.046 ns fast;
+seven stages gave 2.314 and 0.993 ns, so six are kept
+(``register_tree_delay_stages``). ``tx_clk`` came out 70 ps early at the
+slow corner with no trim; a ``sg13g2_buf_2`` at its root added 124 ps and
+a ``sg13g2_buf_8`` (``tx_tree_delay_buffer``) brings it to +11.9 ps slow
+and +15.3 ps fast of release 2.0 (integration notes, "Release 3.1").
+
+Timing
+~~~~~~
+
+Routed, with the corner parasitics (``make class-timing``):
+
+==================================  ============  ============
+class of endpoint, slow corner      release 3.1   release 3.0
+==================================  ============  ============
+tap write-back into ``bank_data``   +0.250 ns     +0.222 ns
+lane multipliers                    +0.204 ns     +0.321 ns
+correlation multiplier              +0.237 ns     +0.407 ns
+penalty multiplier                  +0.195 ns     +0.315 ns
+update products                     +0.218 ns     +0.386 ns
+SRAM read into its register         +1.536 ns     +1.430 ns
+clock-gate enables, 101 gates       +0.784 ns
+==================================  ============  ============
+
+The release 3.0 column is release 3.0's routed block read with sign-off's
+parasitics (run record power-01). Setup repair and recovery aim at the
+same 0.15 and 0.20 ns as before, now on parasitics that read as sign-off's,
+so the classes sit nearer their margin.
 
 ECO
 ---
