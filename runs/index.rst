@@ -48,6 +48,13 @@ run                                netlist                       reached    setu
 `pnr-13 <pnr-13-160mhz.rst>`_ 2    same, inverters in the trees  routed     +0.386 / 0 ns    +0.053 ns  0 (flow)                                       0           1,130,018 um2
 `pnr-13 <pnr-13-160mhz.rst>`_ 3    same, 8 root stages, 472311c  sign-off   +0.222 / 0 ns    +0.040 ns  0 (104 gcell edges over the derated capacity)  0           1,132,651 um2
 `signoff-08 <signoff-08.rst>`_     release 3.0, commit ab4df8a   release    +0.222 / 0 ns    +0.043 ns  0                                              0           1,132,651 um2
+`power-01 <power-01.rst>`_ base    3.0 rebuilt from ab4df8a      sign-off   +0.222 / 0 ns    +0.043 ns  0                                              0           1,132,651 um2
+`power-01 <power-01.rst>`_ drift   3.0, 3.1's extraction         sign-off   +0.217 / 0 ns    +0.072 ns  0                                              0           1,130,675 um2
+`power-01 <power-01.rst>`_ gated   read-data gates, 40,463       sign-off   +0.267 / 0 ns    +0.067 ns  0                                              0           1,139,603 um2
+`power-01 <power-01.rst>`_ slew    same, 0.2 ns tree slew        sign-off   +0.309 / 0 ns    +0.061 ns  0                                              0           1,138,419 um2
+`power-01 <power-01.rst>`_ trim    all gates, 7 root stages      routed     +0.177 / 0 ns    +0.078 ns  0                                              0           1,138,293 um2
+`power-01 <power-01.rst>`_ rel     same, 6 stages, tx buf_8      sign-off   +0.195 / 0 ns    +0.038 ns  0                                              0           1,138,681 um2
+`signoff-09 <signoff-09.rst>`_     release 3.1, commit 7fa2424   release    +0.195 / 0 ns    +0.038 ns  0                                              0           1,138,681 um2
 =================================  ============================  =========  ===============  =========  =============================================  ==========  =============
 
 .. _reset-pulse-01: reset-pulse-01.rst

@@ -285,3 +285,29 @@ Function and timing of the release RTL
   ns, correlation multiplier +0.237 ns, penalty multiplier +0.195 ns,
   update products +0.218 ns, SRAM read +1.536 ns, the 101 clock-gate enables
   +0.784 ns.
+
+Root trims
+----------
+
+The gated leaves and the slower tree moved both insertion delays, so the
+trims at the roots were set again (``make check-clocks``, against release
+2.0's figures, bounds 60 ps slow and 25 ps fast):
+
+===============================================  ==================  ==================
+build (all from the flow at 0.2 ns tree slew)    ``core_clk``        ``tx_clk``
+                                                 slow / fast         slow / fast
+===============================================  ==================  ==================
+read-data gates, 7 root stages, no ``tx_clk``    -68.8 / -28.7 ps    -69.8 / -20 ps
+trim
+all gates, 8 stages, ``sg13g2_buf_2`` on         +242.3 / +84.9 ps   +56.1 / +33.6 ps
+``tx_clk``
+all gates, 7 stages, ``sg13g2_buf_2``            +133.7 / +38.8 ps   +53.5 / +31.7 ps
+all gates, 6 stages, ``sg13g2_buf_16``           +29.1 / -6.6 ps     +22.2 / +20.9 ps
+all gates, 6 stages, ``sg13g2_buf_8`` (release)  +28.1 / -6.7 ps     +11.9 / +15.3 ps
+===============================================  ==================  ==================
+
+A root stage of ``core_clk`` is about 108 ps slow and 46 ps fast on these
+trees. The ``tx_clk`` cell drives the whole tree's first level, so its size
+sets its delay; a ``sg13g2_buf_8`` there was 83 ps on placement wires
+against 147 ps for a ``sg13g2_buf_2``. The last two builds ran side by side;
+the release keeps the smaller ``tx_clk`` offset.
