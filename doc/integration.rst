@@ -24,6 +24,62 @@ of the release 2.1 commit 0024903, and the checks and views of its build.
 Release 1.1's figures, where they are still given, come from signoff-04, the
 whole sign-off run on a clean checkout of the release 1.1 commit 719eafb.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 with less power at 160 MHz: the same function,
+register map and firmware rules, the same ports' cycle timing and latency
+of 20 clocks, the same outline, pins, SRAMs, straps and feed points (``make
+check-drop-in-routed``: die, 386 pins, 7 SRAMs and 94 straps unchanged).
+The cells, the clock trees and the wiring are new, so the chip takes
+release 3.1's GDS, netlists, parasitics and timing models, and generates
+its test patterns again from its netlist.
+
+Power on the workload, typical corner, from the release build (run record
+signoff-09; by group from ``make power-report``, run record power-01):
+
+==============================================  ==============  ==============  ==============
+figure                                          release 3.1     release 3.1     release 3.0
+                                                160 MHz         140 MHz         160 MHz
+==============================================  ==============  ==============  ==============
+total                                           80.7 mW         71.2 mW         84.7 mW
+clock tree cells and clock nets                 7.29 mW                         9.34 mW
+register and clock-gate clock pins              14.72 mW                        17.37 mW
+registers' data and output nets                 10.54 mW                        10.23 mW
+combinational logic                             26.71 mW                        26.36 mW
+SRAM macros                                     21.41 mW                        21.41 mW
+leakage                                         0.01 mW                         0.01 mW
+static IR drop on VDD                           0.126% (1.51    0.110% (1.32    0.097% (1.16
+                                                mV)             mV)             mV)
+==============================================  ==============  ==============  ==============
+
+The 140 MHz figure is the same layout at 7.1428 ns; its split was not
+made. The SRAM figure rests on the kit's typical Liberty, and the totals on
+a workload run without cell delays, so glitch power is not in them. The
+saving of the gates holds for any traffic in which the registers load as
+rarely as in the workload (run record power-01).
+
+Insertion delays against release 2.0's, the block's own extraction as in
+section "Release 3.0" (``make check-clocks``):
+
+============  ======  ===========  ===========  ==========  =======
+clock         corner  release 2.0  release 3.1  difference  bound
+============  ======  ===========  ===========  ==========  =======
+``core_clk``  slow    2.180 ns     2.208 ns     +28.1 ps    60 ps
+``core_clk``  fast    0.954 ns     0.947 ns     -6.7 ps     25 ps
+``tx_clk``    slow    0.656 ns     0.668 ns     +11.9 ps    60 ps
+``tx_clk``    fast    0.304 ns     0.319 ns     +15.3 ps    25 ps
+============  ======  ===========  ===========  ==========  =======
+
+A chip that keeps release 2.0's clock advance sees the block's registers
+take ``tx_clk`` up to 15.3 ps later at the fast corner, out of hold at the
+transmit bus inputs, and ``core_clk`` up to 28.1 ps later at the slow
+corner, out of setup at the chip's registers that the block's outputs
+feed. The timing models state release 3.1's own figures. Clock skew inside
+the block rose to 0.387 ns at the slow corner (0.226 ns in release 3.0);
+the port registers stay within sign-off's bound of their mean arrival
+(sign-off ``clocks``).
+
 Release 3.0
 -----------
 

@@ -1,6 +1,72 @@
 Grundy-XPIC release notes
 =========================
 
+Release 3.1
+-----------
+
+Release 3.1 is commit 7fa2424. It is release 3.0's function, ports, latency
+and outline at both speed grades, with 4.0 mW less power on the workload at
+160 MHz and the setup margin kept (run record power-01).
+
+What changed:
+
+- Clock gates on registers that load rarely: the seven SRAM wrappers'
+  read-data registers are clocked only in the cycle after their own read,
+  registered, and eight control blocks get gates from their own load
+  conditions. 18 gates, all open in shift mode; the flops stay on the scan
+  chains. Registers on the tightest setup classes stay ungated.
+- The layout flow extracts the routed block as sign-off does and times it at
+  maximum and minimum RC, recovers power on the routed block above 0.20 ns
+  of setup, builds the clock trees to 0.2 ns of slew, and trims both clocks
+  at their roots again (floorplan document, "Release 3.1").
+- Sign-off goals at 160 MHz: ``power_mw`` at most 81.0 and
+  ``setup_slack_ns`` at least 0.15.
+- New measurements: power by group and unit, clock edges against loads,
+  routed timing by class, and the flow's timing against sign-off's (checks
+  document, "Power and correlation").
+
+From ``make signoff`` on a clean checkout of 7fa2424 (run record
+signoff-09):
+
+==========================================  ==================  ==================
+figure                                      release 3.0         release 3.1
+==========================================  ==================  ==================
+power, typical, workload, 160 MHz           84.7 mW             80.7 mW
+power, typical, workload, 140 MHz           74.7 mW             71.2 mW
+setup, slow corner, 160 MHz                 +0.222 ns           +0.195 ns
+setup, slow corner, 140 MHz                 +1.115 ns           +1.088 ns
+hold, every corner and mode                 +0.043 ns           +0.038 ns
+routed standard cells                       781,228 um2         787,259 um2
+``core_clk`` insertion, slow / fast         2.208 / 0.970 ns    2.208 / 0.947 ns
+``tx_clk`` insertion, slow / fast           0.664 / 0.306 ns    0.668 / 0.319 ns
+clock gates, flops behind one               83, 59%             101, 70%
+hold buffers                                326 (0.38%)         835 (0.97%)
+static IR drop                              0.097%              0.126%
+spares, groups / used                       60 / 0              61 / 0
+spare pins shut in                          0 of 3,660          0 of 3,721
+==========================================  ==================  ==================
+
+Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and the release runs on the same build (``--release``):
+
+.. code-block:: text
+
+   signoff run signoff/grundy_xpic.toml --release
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/grundy_xpic_140.toml --release
+   SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+For the chip nothing changes but the power and the trees: the same outline,
+pins, SRAMs, straps and feed points, the same port budgets, and insertion
+delays within 28 ps (slow) and 16 ps (fast) of release 2.0's. The chip takes
+release 3.1's GDS, netlists, parasitics and timing models.
+
 Release 3.0
 -----------
 

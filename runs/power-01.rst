@@ -26,9 +26,12 @@ release     release 3.1 (read-data and control gates)       release 3.1's (all o
                                                             root trims of both trees)
 ==========  ==============================================  ======================================
 
-The base build's routed DEF is byte-identical to release 3.0's, and its
-sign-off figures are release 3.0's: 84.719 mW, setup +0.222 ns, hold +0.043
-ns.
+The base build's sign-off figures are release 3.0's to the last recorded
+digit: 84.719 mW, setup +0.222 ns, hold +0.043 ns. The gated build's
+recovery stage still timed the block with the router's own extraction (its
+cuts and corner scale mended); rebuilt with the final extraction it read
+82.795 mW in place of 82.793 mW, so its split stands for both. The slew
+build has seven root stages on ``core_clk`` and no trim on ``tx_clk``.
 
 Breakdown of release 3.0
 ------------------------

@@ -14,31 +14,31 @@ yield-approved cell list at 160 MHz, and signed off on the same layout at
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 3.0, 1802.88 x 1126.44 um as release 2.0: the decorrelation
+The routed block of release 3.1, 1802.88 x 1126.44 um as release 2.0: the decorrelation
 cluster and its three SRAMs in the west third, the transmit bus bands and the
 lanes' arithmetic in the middle, and the four upright tap banks in two facing
 pairs in the east third.
 
 ![Spare groups](doc/spares.png)
 
-The 60 spare groups of release 3.0 over the placement (gates red, spare
-flops yellow, each group's 200 um reach as a diamond), 13 of them placed for
+The 61 spare groups of release 3.1 over the placement (gates red, spare
+flops yellow, each group's 200 um reach as a diamond), 15 of them placed for
 the configuration registers (green), with the SRAMs in blue (`make
 spares-picture`).
 
 ## Status
 
-Release 3.0 is signed off at both speed grades. The release commit is
-ab4df8a; the commits after it change documents, run records, the record of
-figures and the pending list only. On a clean checkout of ab4df8a with an
-empty build folder, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10`
-built the block, ran the project's checks and views and both whole
-sign-offs in 52 minutes (`runs/signoff-08.rst`):
+Release 3.1 is signed off at both speed grades. The release commit is
+7fa2424; the commits after it change documents, run records, pictures and
+the record of figures only. On a clean checkout of 7fa2424 with an empty
+build folder, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` built
+the block, ran the project's checks and views and both whole sign-offs in
+47 minutes (`runs/signoff-09.rst`):
 
     SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The release runs followed on the same build, from a checkout of b9f8f73
+The release runs followed on the same build, from a checkout of 1b35bfd
 (which adds the record of both runs' figures), beside the lock:
 
     signoff run signoff/grundy_xpic.toml --release
@@ -46,62 +46,102 @@ The release runs followed on the same build, from a checkout of b9f8f73
     signoff run signoff/grundy_xpic_140.toml --release
     SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Release 3.0 is a 160 MHz grade (6.25 ns, 13.33 MBaud per polarization) and
-a drop-in for release 2.0 at the chip: the die, every pin's place and order,
-the SRAMs and the power straps are release 2.0's (`make check-drop-in`), and
-both clocks' insertion delays stay within 28 ps of release 2.0's
-(`make check-clocks`). The function is release 2.1's, whose RESTART clear
-of the penalty floor is now folded into `rtl/`. No pipeline stage was
-added: setup repair at 6.25 ns closed every path class that release 2.0's
-layout missed at that period (`runs/pnr-13-160mhz.rst`), so the schedule,
-the latency and the ports' cycle timing are release 2.1's. The one RTL
-change beyond the fold is the stream port assertion's disable, moved from
-the reset pin to the synchronized reset after a waveform trace
-(`runs/reset-pulse-01.rst`); it is not synthesized.
+Release 3.1 recovers 4.0 mW of the 160 MHz grade's power on the workload:
+80.7 mW against release 3.0's 84.7 mW, under the goal of 81.0 mW, with
+setup at +0.195 ns against the goal of +0.15 ns (`runs/power-01.rst`). A
+breakdown of release 3.0 put a third of the block's power in the clock
+network (26.7 mW, 17.4 mW of it in register clock pins), so the release
+cuts clock edges and tree:
 
-| figure | release 2.1 (0024903) | release 3.0 (ab4df8a) | from |
+- The seven SRAM wrappers clock their read-data registers (384 flops) only
+  in the cycle after their own read, registered, and eight control blocks
+  (224 flops) that load in configuration, restore and start-up frames or
+  once a slot get gates from their own load conditions: 18 gates, every one
+  open in shift mode. Clock edges that reach a register without changing
+  it fall from 8,126 to 2,944 flop-edges a slot. Registers on the tightest
+  setup classes stay ungated (design review P3).
+- The trees aim at 0.2 ns of clock slew in place of the builder's 92.5 ps,
+  with 1,022 in place of 1,097 cells on the core clock; both clocks are
+  trimmed at their roots again to stay within release 2.0's insertion
+  delays.
+- The flow now extracts the routed block as sign-off does (OpenROAD, the
+  LEF's cut resistances, maximum and minimum RC at the slow and fast
+  corners): it read release 3.0's block 0.144 ns better than sign-off and
+  now reads the release's worst 20 endpoints to the picosecond (`make
+  correlation`). A recovery stage sizes down on the routed block above
+  0.20 ns of setup and repairs hold on the correlated fast corner.
+
+The function, the ports' cycle timing and the latency of 20 clocks are
+release 3.0's: `make compare OLD=ab4df8a NEW=7fa2424` finds every port and
+SRAM pin equal every cycle in 156 of 156 runs, two- and four-state. The
+outline, pins, SRAMs and straps are release 2.0's (`make check-drop-in`).
+
+| figure | release 3.0 (ab4df8a) | release 3.1 (7fa2424) | from |
 |---|---|---|---|
-| core clock period | 7.1428 ns | 6.25 ns (and 7.1428 ns) | sign-off `slack` |
-| setup, slow corner, at 160 MHz | not met (-0.394 ns, release 2.0's layout read at 6.25 ns with the flow's extraction) | +0.222 ns | sign-off `slack` |
-| setup, slow corner, at 140 MHz | +0.389 ns | +1.115 ns | sign-off `slack` |
-| hold, every corner and mode | +0.066 ns | +0.043 ns | sign-off `slack` |
-| routed standard-cell area, spares counted | 756,438 um2 | 781,228 um2 (goal 794,000) | sign-off `goals` |
-| utilization, start / routed | 52% / 55.3% | 52.5% / 56.5% | floorplan log, `check-utilization` |
-| core_clk insertion delay, slow / fast | 2.180 / 0.954 ns | 2.208 / 0.970 ns | `check-clocks` |
-| tx_clk insertion delay, slow / fast | 0.656 / 0.304 ns | 0.664 / 0.306 ns | `check-clocks` |
-| clock skew at the flops, slow / fast | 0.161 / 0.070 ns | 0.226 / 0.090 ns | `check-clocks` |
-| SRAM clock advance, slow (at least 0.85) | 1.117 ns | 1.133 ns | `check-clocks` |
-| hold buffers | 464 (0.56%) | 326 (0.38%) | `check-hold` |
-| power on the workload, typical | 72.4 mW at 140 MHz | 84.7 mW at 160 MHz, 74.7 mW at 140 MHz | sign-off `power` |
-| static IR drop | 0.119% (1.42 mV) | 0.097% (1.16 mV) | sign-off `ir` |
-| synthesized cells / registers | 38,724 / 5,236 | 39,972 / 5,236 | sign-off `size` |
+| core clock period | 6.25 ns (and 7.1428 ns) | 6.25 ns (and 7.1428 ns) | sign-off `slack` |
+| power on the workload, 160 MHz (goal at most 81.0) | 84.7 mW | 80.7 mW | sign-off `power`, `goals` |
+| power on the workload, 140 MHz | 74.7 mW | 71.2 mW | sign-off `power` |
+| power by group at 160 MHz: tree cells / clock nets / clock pins | 3.97 / 5.36 / 17.37 mW | 2.63 / 4.66 / 14.72 mW | `power-report` |
+| registers' data and outputs / logic / SRAMs / leakage | 10.23 / 26.36 / 21.41 / 0.01 mW | 10.54 / 26.71 / 21.41 / 0.01 mW | `power-report` |
+| setup, slow corner, at 160 MHz (goal at least 0.15) | +0.222 ns | +0.195 ns | sign-off `slack`, `goals` |
+| setup, slow corner, at 140 MHz | +1.115 ns | +1.088 ns | sign-off `slack` |
+| hold, every corner and mode | +0.043 ns | +0.038 ns | sign-off `slack` |
+| routed standard-cell area, spares counted (goal 794,000) | 781,228 um2 | 787,259 um2 | sign-off `goals` |
+| utilization, start / routed | 52.5% / 56.5% | 52.6% / 56.8% | floorplan log, `check-utilization` |
+| core_clk insertion delay, slow / fast (release 2.0: 2.180 / 0.954) | 2.208 / 0.970 ns | 2.208 / 0.947 ns | `check-clocks` |
+| tx_clk insertion delay, slow / fast (release 2.0: 0.656 / 0.304) | 0.664 / 0.306 ns | 0.668 / 0.319 ns | `check-clocks` |
+| clock skew at the flops, slow / fast | 0.226 / 0.090 ns | 0.387 / 0.163 ns | `check-clocks` |
+| clock slew at the register pins, typical (at most 150 ps) | | 107 ps | sign-off `clocks` |
+| SRAM clock advance, slow (at least 0.85) | 1.133 ns | 1.115 ns | `check-clocks` |
+| hold buffers | 326 (0.38%) | 835 (0.97%) | `check-hold` |
+| clock gates / flops behind one (spares left out) | 83 / 3,079 of 5,236 (59%) | 101 / 3,648 of 5,243 (70%) | routed netlist |
+| static IR drop | 0.097% (1.16 mV) | 0.126% (1.51 mV) | sign-off `ir` |
+| synthesized cells / registers | 39,972 / 5,236 | 40,000 / 5,243 | sign-off `size`, synthesis |
 | throughput / latency | 12.00 clocks / 20 | 12.00 clocks / 20 | bench `workload` |
-| spares: groups, used | 57, 18 used | 60, 0 used | `check-spares` |
-| spare pins shut in / fewest free AND2 near a configuration register | 141 (139 of 3,477 on release 2.0's block) / 7 | 0 of 3,660 / 16 | `check-spare-access`, `check-spares` |
+| spares: groups, used | 60, 0 used | 61, 0 used | `check-spares` |
+| spare pins shut in / fewest free AND2 near a configuration register | 0 of 3,660 / 16 | 0 of 3,721 / 16 | `check-spare-access` |
 | die, pins, SRAMs, straps against release 2.0 | the same | the same | `check-drop-in` |
 | DRC and LVS | clean | clean | sign-off `drc`, `lvs` |
 
-Release 2.1's spare figures are release 2.0's routed block with the ECO's 18
-spares taken; its pin-access figures come from the spare access check run
-on release 2.0's and release 2.1's routed blocks, which it fails.
+Area grew by 6,031 um2 (0.8%) over release 3.0 (`make area-classes` with
+release 3.0's routed DEF as reference): 4,699 um2 of hold buffers, now
+repaired on the correlated fast corner, 2,125 um2 of repair buffers, 1,936
+um2 of logic sized, rebuilt or synthesized anew, 359 um2 of flops and gates
+and 283 um2 of spares (61 groups), less 3,135 um2 of clock tree and 236 um2
+of port buffers and ties.
 
-Area grew by 24,790 um2 (3.3%): 21,854 um2 of logic sized and rebuilt by
-setup repair at 6.25 ns, 1,573 um2 of repair and port buffers, 949 um2 of
-clock tree, 849 um2 of spares (60 groups for 57) and 862 um2 of flops, less
-1,312 um2 of hold buffers; no pipeline flop was added (`make area-classes`,
-`runs/pnr-13-160mhz.rst`).
-
-Release 2.1 rebuilds from 0024903 (`make signoff` there rebuilds release 2.0
-and applies the ECO), release 2.0 from 91f4064, release 1.2 from 641e272,
+Release 3.0 rebuilds from ab4df8a, release 2.1 from 0024903 (`make signoff`
+there rebuilds release 2.0 and applies the ECO), release 2.0 from 91f4064, release 1.2 from 641e272,
 release 1.1 from 719eafb and release 1.0 from 325ce17.
 
 Open items and known weaknesses:
 
 - Spare reach has no margin at the worst register: exactly 16 free AND2
-  within 100 um of `u_config_regs.penalty_shift[2]`, every one with its pins
-  reachable. Release 3.0 keeps the pins open by design (Metal2 keep-outs
-  while routing), but the reach rule itself plans two groups per register
-  (floorplan document, "Release 3.0").
+  within 100 um of `u_config_regs.cfg_done`, every one with its pins
+  reachable (`make check-spare-access`). The layout keeps the pins open by
+  design (Metal2 keep-outs while routing), but the reach rule itself plans
+  two groups per register (floorplan document, "Release 3.0").
+- The power goal is met by 0.31 mW. The saving of the gates holds for any
+  traffic in which the registers load as rarely as in the workload; a
+  traffic that reads the banks more often gets less back. The figure rests
+  on the kit's typical SRAM Liberty and on a workload run without cell
+  delays, so glitch power is not in it (sign-off's note).
+- Setup at 160 MHz keeps +0.195 ns, 0.027 ns less than release 3.0, and
+  the classes sit nearer their margin: the flow now repairs and recovers on
+  parasitics that read as sign-off's, where it used to read them 0.14 to
+  0.31 ns better. The recovery stage gave back little (1,976 um2 and 0.32
+  mW on release 3.0's netlist), because the cells that repair made larger
+  sit on paths within 0.2 ns.
+- Clock skew at the flops rose to 0.387 ns slow (0.226 ns in release 3.0)
+  with the slower tree and the gated leaves, and hold buffers from 326 to
+  835 (0.97%), within the 8% budget. The clock check still reads the
+  router's own extraction, the one that release 2.0's insertion delays were
+  read from; with the LEF's cut resistances the same trees read 49 to 82 ps
+  later (run record power-01).
+- The lanes' `tap_operand` and product registers, the update's `delta`,
+  `bank_data` and the decorrelator's multiplier products stay ungated,
+  since they launch or capture classes within 0.3 ns of the period; they
+  hold 1,280 of the 2,944 idle flop-edges a slot that are left.
 - No assertion catches a two-clock delay of the decorrelator's penalty
   rounding; only the locked bench's config runs do (design review G6,
   `runs/probes-01.rst`). The top-level check that holds the penalties at
@@ -121,16 +161,16 @@ Open items and known weaknesses:
 - From a start in which both outputs take one stream, no output pair reaches
   decision-directed mode within 24,000 symbols (output 2 takes 32,768 to
   45,312 symbols).
-- No equivalence proof holds the folded RTL equal to release 2.1's patched
-  copy, nor 1.2's or 1.1's to their bases; the locked bench and its 23 cases
-  are the evidence that the function is release 2.1's. `make compare` was
-  not run against 0024903's copy for release 3.0: the only RTL change beyond
-  the fold is an assertion, and the side-by-side runs of the working tree
-  against itself pass 156 of 156 (`runs/reset-pulse-01.rst`).
-- Five mutants survive sign-off's draw on release 3.0's RTL (7, 23, 25, 104
-  and 110, release 2.1's five) and none in the floor logic; each changes no
-  output in any run that the ports allow, as far as we can see
-  (`tb/README.rst`, "Mutant survivors").
+- No equivalence proof holds release 3.1's RTL equal to release 3.0's;
+  `make compare OLD=ab4df8a NEW=7fa2424` and the locked bench are the
+  evidence that the function is unchanged, and copies with one gate enable
+  term dropped fail that comparison (`runs/power-01.rst`). One such copy,
+  without the reset term of the error unit's entry gate, still passes,
+  because start-up opens that gate on the second edge of every reset.
+- Three mutants survive sign-off's draw on release 3.1's RTL (7, 24 and 97);
+  7 and 24 are release 3.0's 7 and 25, and 97 holds an access branch of a
+  correlation sum word open in a cycle that the bank port assertion rules
+  out (`tb/README.rst`, "Release 3.1: mutant survivors of the gated RTL").
 - DRC ran without the density rules, which apply after the chip's fill
   (integration notes, "Fill and density").
 - Only the four-lane build is laid out; the three- and five-lane side builds
@@ -156,7 +196,7 @@ die and straps against release 2.0's (`check-drop-in`) and the two grades'
 files against each other (`check-grades`), proves the placed netlist equal,
 runs the early sign-off on the netlist and the placement, runs sign-off's
 lock, design, bench, mutant and coverage checks, then the 3- and 5-lane
-builds against the model. It took 695 s on the release commit.
+builds against the model. It took 409 s on the release commit.
 
 `make signoff` builds the block to GDS, runs the project's own checks
 (`make checks`: cells, hold buffers, clocks with the insertion bounds,
@@ -167,7 +207,13 @@ configuration (`signoff/grundy_xpic.toml`) and of the 140 MHz one
 hand-off set (GDS, LEF, Liberty at three corners, each from a session of its
 own, netlist with and without supplies, SPEF, the 160 MHz and shift SDC, the
 cell-usage report and the spare-cell report) to `build/views`. `make
-area-classes` reports the routed area by class. `build/` should be a link to
+area-classes` reports the routed area by class. `make power-report` splits the
+power of a sign-off run (`SIGNOFF_POWER_DIR`) by group and unit, `make
+class-timing` gives the routed setup slack by class of endpoint, and `make
+correlation` compares the flow's routed timing with a sign-off run's
+parasitics and fails beyond 50 ps; `checks/edge_count.py` counts clock
+edges against loads of every register block in the bench's runs
+(`runs/power-01.rst`). `build/` should be a link to
 a folder outside the checkout.
 
 `make compare OLD=A NEW=B`, outside CI, runs two RTL versions side by side,
