@@ -181,7 +181,9 @@ lane ``tap_operand``                   32         tap of the operand stage
 lane ``product_k1`` to ``product_k3``  81         k1, k2, k3 of the last operand stage
 lane ``bank_data``                     64         bank write data, low half also the waiting adapted tap
 lane ``snapshot_word``                 64         word read for a snapshot, until its write in phase 4
-lane ``u_bank`` read data              64         the macro's output, registered
+lane ``u_bank`` read data              64         the macro's output, registered in the cycle
+                                                  after each read (release 3.1: gated by the
+                                                  wrapper's own read, registered)
 combiner ``acc_real``, ``acc_imag``    128        one complex accumulator per output
 combiner ``y1``, ``y2``                48         the rounded, saturated outputs
 =====================================  =========  ==================================================

@@ -246,7 +246,7 @@ GNU patch (for `make compare` on commits that carry patches), and the IHP SG13G2
 | `doc/model.rst` | reference model, channel scenario, convergence and decorrelation figures |
 | `doc/floorplan.rst` | floorplan, power grid, clock plan and layout stages |
 | `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip |
-| `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0, 2.1 and 3.0 |
+| `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 3.1 |
 | `doc/design_review.rst` | design review findings, fixes and covering runs |
 | `doc/checks.rst` | the project's own checks |
 | `tb/README.rst` | testbench runs, figures and mutant survivors |
