@@ -1,9 +1,9 @@
 # Synthesis of grundy_xpic at the slow corner
 
-set options [dict create lanes {} threads 4]
+set options [dict create lanes {} defines {} sdc constraints/func.sdc threads 4]
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} {
-        error "synth.tcl: bad word '$word', want out=DIR sources=FILE and optionally lanes=N threads=N"
+        error "synth.tcl: bad word '$word', want out=DIR sources=FILE and optionally lanes=N defines=NAME=VALUE,... sdc=FILE threads=N"
     }
     dict set options $key $value
 }
@@ -46,10 +46,13 @@ set_keep_hierarchy -all -across
 if {[dict get $options lanes] ne ""} {
     read_rtl -parameter LANES=[dict get $options lanes]
 }
+foreach define [split [dict get $options defines] ,] {
+    read_rtl -define $define
+}
 read_rtl -top grundy_xpic [words_of [dict get $options sources]]
 
 # Constraints
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
 # Instantiated clock gates stay, even where the enable is constant
 set clock_gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]

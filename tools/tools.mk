@@ -14,15 +14,16 @@ TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>&1 | head -n 1; $(EQUIVALENCE)
 # thread keeps the event order, and so every run, the same.
 SIM_FOUR_STATE := $(SIMULATOR) sim -f {filelist} --top {top} --seed 1 --threads 1 --timescale 1ns/1ps -nospecify
 
-# $(call synthesize,OUTPUT_DIR,SOURCE_LIST,LANES)
-synthesize = $(SYNTHESIS) tools/synth.tcl out=$(1) sources=$(2) lanes=$(3) threads=$(THREADS)
+# $(call synthesize,OUTPUT_DIR,SOURCE_LIST,LANES,DEFINES,SDC)
+synthesize = $(SYNTHESIS) tools/synth.tcl out=$(1) sources=$(2) lanes=$(3) threads=$(THREADS) \
+	$(if $(4),defines=$(subst $(space),$(comma),$(strip $(4)))) $(if $(5),sdc=$(5))
 
 comma := ,
 empty :=
 space := $(empty) $(empty)
 quoted_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
 
-# $(call prove_equivalence,RUN_DIR,NETLIST,STAGES_DIR,SOURCE_LIST,LANES,LIBERTY,SCAN_OUTPUTS)
+# $(call prove_equivalence,RUN_DIR,NETLIST,STAGES_DIR,SOURCE_LIST,LANES,LIBERTY,SCAN_OUTPUTS,DEFINES)
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs
 # in the real run folder with every input copied one folder below. Where the
 # reference holds an x (a read past the end of an array, say), any value of the
@@ -35,7 +36,7 @@ mkdir -p $(1)/in
 $(if $(7),python3 tools/drop_outputs.py $(2) $(1)/in/netlist.v grundy_xpic $(7),cp $(2) $(1)/in/netlist.v)
 cp -r $(3) $(1)/in/stages
 cp $(6) $(1)/in/
-$(SYNTHESIS) ref --top grundy_xpic $(if $(5),-G LANES=$(5)) $(addprefix --lib ,$(6)) $(addprefix --remove-port ,$(7)) \
+$(SYNTHESIS) ref --top grundy_xpic $(if $(5),-G LANES=$(5)) $(addprefix -D ,$(8)) $(addprefix --lib ,$(6)) $(addprefix --remove-port ,$(7)) \
 	--findings $(1)/in/reference.findings -o $(1)/in/reference.v $$(cat $(4)) > $(1)/reference.log 2>&1 \
 	|| { tail -n 20 $(1)/reference.log; exit 1; }
 golden_x=free; \
