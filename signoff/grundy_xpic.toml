@@ -1,5 +1,5 @@
 # Sign-off of the grundy_xpic block at 160 MHz
-include = ["signoff/grundy_xpic.limits.toml", "signoff/grundy_xpic_common.toml"]
+include = ["signoff/grundy_xpic.limits.toml", "signoff/grundy_xpic_common.toml", "signoff/grundy_xpic_4lane_power.toml"]
 design = "design.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Sign-off of the grundy_xpic block at 140 MHz, on the same layout as the
 # 160 MHz configuration
-include = ["signoff/grundy_xpic.limits.toml", "signoff/grundy_xpic_common.toml"]
+include = ["signoff/grundy_xpic.limits.toml", "signoff/grundy_xpic_common.toml", "signoff/grundy_xpic_4lane_power.toml"]
 design = "design_140.json"
 
 [files]
