@@ -64,12 +64,20 @@ set group_area [expr {$group_area + ceil(double($low_inputs) / $spare_tie_fanout
 set spare_area [expr {$spare_groups_planned * $group_area}]
 puts [format "floorplan: %d spare groups planned, %.1f um2 each, %.0f um2" $spare_groups_planned $group_area $spare_area]
 
-# The outline is release 2.0's, kept for the chip as a drop-in: the core that
-# 52% sized from release 2.0's scan-inserted netlist. The utilization that
-# this netlist starts at is reported against the 52%.
-set rows $core_rows
+# A fixed outline is the four-lane drop-in, and the utilization that this
+# netlist starts at is reported against the 52% that sized it. A derived one
+# is sized here at the target utilization and ratio.
+if {$outline eq "fixed"} {
+  set rows $core_rows
+  set sites $core_sites
+} elseif {$outline eq "derived"} {
+  set core_area [expr {($cell_area + $spare_area + $macro_area) / $target_utilization}]
+  set rows [expr {int(round(sqrt($core_area / $die_aspect) / $row_height))}]
+  set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+} else {
+  error "floorplan: outline is fixed or derived, not $outline"
+}
 set core_height [expr {$rows * $row_height}]
-set sites $core_sites
 set core_width [expr {$sites * $site_width}]
 set start_utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, spares %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d rows of %d sites)" \
@@ -147,12 +155,8 @@ set history_height [microns [[$db findMaster $history_master] getHeight]]
 set bank_y [expr {$core_y0 + ($core_y1 - $core_y0 - $bank_height) / 2.0}]
 
 # Tap banks
-# The east third has an arrangement for three and for four lanes. Any other
-# count needs its own, so the floorplan stops rather than guess one. Each
-# entry runs west from the east strip: lane, orientation, gap to the next bank.
-set bank_arrangements [dict create \
-  3 [list 2 R270 $bank_channel 1 R90 $bank_pair_gap 0 R270 0] \
-  4 [list 3 R270 $bank_channel 2 R90 $bank_pair_gap 1 R270 $bank_channel 0 R90 0]]
+# The layout's arrangement runs west from the east strip and must place every
+# bank that the netlist has, so the floorplan stops rather than guess one.
 set lanes 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $tap_bank_master &&
@@ -160,16 +164,14 @@ foreach inst [$block getInsts] {
     incr lanes
   }
 }
-if {![dict exists $bank_arrangements $lanes]} {
-  error "floorplan: no arrangement of the east third for $lanes tap banks"
+if {[llength $bank_arrangement] != 3 * $lanes} {
+  error "floorplan: the $layout arrangement places [expr {[llength $bank_arrangement] / 3}] tap banks, the netlist has $lanes"
 }
 
 # The SRAM pins sit on the bottom edge of the LEF view, so R90 turns them to
-# the east and R270 to the west. At four lanes, lanes 0 and 1 face each other
-# across one channel and lanes 2 and 3 across another, the pairs back to back.
-# At three, lane 0 stands back to back with lane 1 and faces its own logic.
+# the east and R270 to the west.
 set x [expr {$core_x1 - $east_strip - $bank_width}]
-foreach {lane orient gap} [dict get $bank_arrangements $lanes] {
+foreach {lane orient gap} $bank_arrangement {
   set inst [find_macro $tap_bank_master "gen_lane?$lane?*u_mac_lane*u_bank*"]
   put_macro $inst $x $bank_y $orient
   set x [expr {$x - $gap - $bank_width}]
@@ -259,13 +261,23 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
   put_pin "scan_out\[$chain\]" west [expr {$y - 2.0}] $pin_layer_horizontal
 }
 
-# Every pin keeps release 2.0's place, for the chip as a drop-in. The stream
-# pins were chosen there by the pin placer within 150 um of the middle of the
-# west and east edges, and the pins above by these rules up to the snapping
-# of a pin that falls between two tracks (core_clk, one Metal3 track). All are
-# read from the drop-in reference that the project's drop-in check compares
-# against, and the rules above stay as the way they were first derived.
-set reference_pins [exec python3 -c {
+# Pins by the layout's source
+# A fixed pin counts as occupied, and so does every stream pin once placed.
+set placed_pins 0
+set signal_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    incr signal_ports
+  }
+}
+if {$pin_source eq "drop_in"} {
+  # Every pin keeps release 2.0's place, for the chip as a drop-in. The stream
+  # pins were chosen there by the pin placer within 150 um of the middle of the
+  # west and east edges, and the pins above by these rules up to the snapping
+  # of a pin that falls between two tracks (core_clk, one Metal3 track). All are
+  # read from the drop-in reference that the project's drop-in check compares
+  # against, and the rules above stay as the way they were first derived.
+  set reference_pins [exec python3 -c {
 import json, sys
 reference = json.load(open(sys.argv[1]))
 units = reference["units"]
@@ -285,19 +297,95 @@ for name, pin in sorted(reference["pins"].items()):
         edge, position = "north", x
     print(name, edge, position / units, layer)
 } [file join $flow_dir .. checks reference release20_drop_in.json]]
-set placed_pins 0
-foreach {name edge position layer} $reference_pins {
-  put_pin $name $edge $position $layer
-  incr placed_pins
-}
-set signal_ports 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL"} {
-    incr signal_ports
+  foreach {name edge position layer} $reference_pins {
+    put_pin $name $edge $position $layer
+    incr placed_pins
   }
-}
-if {$placed_pins != $signal_ports} {
-  error "floorplan: $placed_pins signal pins in the drop-in reference for $signal_ports signal ports"
+  if {$placed_pins != $signal_ports} {
+    error "floorplan: $placed_pins signal pins in the drop-in reference for $signal_ports signal ports"
+  }
+} elseif {$pin_source eq "edge_rules"} {
+  # The receive stream takes the west edge upwards from just above the clock
+  # and reset pins, stepping over the scan ports, and the output stream the
+  # east edge about its middle, both in port order.
+  proc stream_pins {pattern} {
+    set names {}
+    foreach port [get_ports $pattern] {
+      set name [get_full_name $port]
+      if {[regexp {^(.*)\[([0-9]+)\]$} $name -> base bit]} {
+        lappend names [list $base $bit $name]
+      } else {
+        lappend names [list $name -1 $name]
+      }
+    }
+    set ordered {}
+    foreach entry [lsort -index 1 -integer [lsort -index 0 $names]] {
+      lappend ordered [lindex $entry 2]
+    }
+    return $ordered
+  }
+
+  proc edge_pin_positions {edge} {
+    set positions {}
+    foreach bterm [$::block getBTerms] {
+      foreach pin [$bterm getBPins] {
+        if {[$pin getPlacementStatus] eq "NONE"} continue
+        set box [$pin getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set die [$::block getDieArea]
+        if {$edge eq "west" && $x < [microns [$die xMin]] + 1.0} { lappend positions $y }
+        if {$edge eq "east" && $x > [microns [$die xMax]] - 1.0} { lappend positions $y }
+      }
+    }
+    return $positions
+  }
+
+  proc place_stream {names edge first_y} {
+    set taken [edge_pin_positions $edge]
+    set y $first_y
+    foreach name $names {
+      while {1} {
+        set clear 1
+        foreach other $taken {
+          if {abs($other - $y) < $::stream_pin_clearance} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} break
+        set y [expr {$y + $::stream_pin_pitch}]
+      }
+      put_pin $name $edge $y $::pin_layer_horizontal
+      lappend taken $y
+      set y [expr {$y + $::stream_pin_pitch}]
+    }
+    return $y
+  }
+
+  set receive [concat [stream_pins s_axis_tdata*] [stream_pins s_axis_tuser*] s_axis_tvalid s_axis_tready]
+  set output [concat [stream_pins m_axis_tdata*] [stream_pins m_axis_tuser*] m_axis_tvalid m_axis_tready]
+  set last_y [place_stream $receive west [expr {$middle_y + 10.0}]]
+  if {$last_y > $open_y1} {
+    error "floorplan: the receive stream runs past the history bank to $last_y um"
+  }
+  place_stream $output east [expr {$middle_y - [llength $output] * $stream_pin_pitch / 2.0}]
+
+  set placed_pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach pin [$bterm getBPins] {
+      if {[$pin getPlacementStatus] ne "NONE"} {
+        incr placed_pins
+        break
+      }
+    }
+  }
+  if {$placed_pins != $signal_ports} {
+    error "floorplan: the edge rules placed $placed_pins of $signal_ports signal pins"
+  }
+} else {
+  error "floorplan: pin source is drop_in or edge_rules, not $pin_source"
 }
 
 # Bus bands

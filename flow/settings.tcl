@@ -14,17 +14,8 @@ set rc_file $::env(RC_FILE)
 set rcx_rules $::env(RCX_RULES)
 
 # Floorplan
-# Release 2.0's outline, kept as a drop-in from release 3.0 on: 296 rows of
-# 3,730 sites, a core of 1790.40 x 1118.88 um and a die of 1802.88 x
-# 1126.44 um, which 52% starting utilization and a ratio of 1.6 sized from
-# release 2.0's scan-inserted netlist
 set target_utilization 0.52
 set die_aspect 1.6
-set core_rows 296
-set core_sites 3730
-# One row of margin keeps the four-lane die under its 2,200,000 um2 goal,
-# which two rows missed by 1.2%.
-set core_margin_rows 1
 set macro_halo 6.0
 set bank_channel 60.0
 set bank_pair_gap 30.0
@@ -57,7 +48,6 @@ set spare_flop sg13g2_sdfrbp_1
 set spare_tie_low sg13g2_tielo
 set spare_tie_high sg13g2_tiehi
 set spare_tie_fanout 8
-set spare_groups_planned 57
 set spare_row_reach 200.0
 set spare_register_reach 100.0
 set spare_register_groups 2
@@ -149,6 +139,19 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_cells {sg13g2_decap_4 sg13g2_decap_8}
+
+# Layout
+# The outline, the pin source, the bank arrangement and the planned spares
+# belong to each layout: the four-lane drop-in or the five-lane derivative.
+set layout four_lane
+if {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne ""} {
+  set layout $::env(LAYOUT)
+}
+set layout_settings [file join $flow_dir layout_$layout.tcl]
+if {![file exists $layout_settings]} {
+  error "settings: no layout $layout ($layout_settings)"
+}
+source $layout_settings
 
 # Reading the views and checkpoints
 

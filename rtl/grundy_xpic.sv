@@ -1,5 +1,10 @@
 module grundy_xpic #(
+  // Lane count of the build: 4 unless GRUNDY_XPIC_LANES names another
+`ifdef GRUNDY_XPIC_LANES
+  parameter int LANES = `GRUNDY_XPIC_LANES
+`else
   parameter int LANES = 4
+`endif
 ) (
   // Clocks and resets
   input  logic         core_clk,

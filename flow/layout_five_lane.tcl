@@ -1,0 +1,24 @@
+# Five-lane layout, the derivative's own outline
+
+# Outline
+# Sized from the scan-inserted five-lane netlist, its planned spares and its
+# eight SRAMs at the starting utilization and ratio above, with one row of
+# margin as at four lanes
+set outline derived
+set core_margin_rows 1
+
+# Pins by the edge rules: the bus in the middle third of the north and south
+# edges in bit order, the receive stream on the west edge and the output
+# stream on the east edge
+set pin_source edge_rules
+set stream_pin_pitch 2.52
+set stream_pin_clearance 2.0
+
+# Tap banks
+# Five banks cannot all face a partner, so lanes 0 to 3 keep the four-lane
+# pairs at the east strip and lane 4 stands alone west of them, back to back
+# with lane 0 and facing its own logic in the middle third.
+set bank_arrangement [list 3 R270 $bank_channel 2 R90 $bank_pair_gap 1 R270 $bank_channel 0 R90 $bank_pair_gap 4 R270 0]
+
+# Spare groups planned for the area
+set spare_groups_planned 75
