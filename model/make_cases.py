@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the bit-exact test cases under tests/cases from the reference model."""
 
+import argparse
 import sys
 from pathlib import Path
 
@@ -149,9 +150,9 @@ def correlation_at(model, n, lag):
     return abs(complex(*model.trace[n]["correlation"][lag]))
 
 
-def decorrelation_beats(offset, decorr_en, symbols=4000, lanes=LANES, release=None):
+def decorrelation_beats(offset, decorr_en, symbols=4000, lanes=None, release=None):
     """Both outputs on the H stream, output 2 ahead of output 1 by offset symbols."""
-    centre = sizes(lanes)["CENTRE_TAP"]
+    centre = sizes(lanes or LANES)["CENTRE_TAP"]
     lag_taps = -2 * offset
     cma, dd = STEP_RESET & 0x1F, (STEP_RESET >> 8) & 0x1F
     first, second = DECORRELATION_PENALTY_SHIFTS
@@ -619,8 +620,19 @@ def restart_snapshot():
     stream.after(780, [read_beat(STATUS)] + [read_beat(tap_address(k, t, True)) for k, t in saved_taps])
     stream.after(1023, [read_beat(address) for address in STATUS_READS])
     stream.after(symbols - 1, [read_beat(address) for address in STATUS_READS])
-    writes = [f"  after {symbol}: 0x{tap_address(k, t, True):02X} (word {t // 2})"
-              for symbol, k, t, _ in SAVED_TAP_WRITES]
+    words = [(4 * t + k) // LANES // 2 for _, k, t, _ in SAVED_TAP_WRITES]
+    writes = [f"  after {symbol}: 0x{tap_address(k, t, True):02X} (word {word})"
+              for (symbol, k, t, _), word in zip(SAVED_TAP_WRITES, words)]
+    # Word i is copied in the slot of symbol 260 + i, after a write placed after 259 + i
+    ordinals = ("first", "second", "third", "fourth", "fifth")
+    early = [ordinal for ordinal, (symbol, _, _, _), word in zip(ordinals, SAVED_TAP_WRITES, words)
+             if symbol < 260 + word]
+    if not early:
+        overwritten = "None precedes that copy."
+    elif len(early) == 1:
+        overwritten = f"The {early[0]} precedes that copy and is overwritten by it."
+    else:
+        overwritten = f"The {', '.join(early[:-1])} and {early[-1]} precede that copy and are overwritten by it."
     write_case("restart_snapshot", stream.beats(), LANES, lambda model: [
         "Main scenario, seed 3, both thresholds at 0xFFFFF. The window end of symbol 255",
         "switches both outputs to DD and starts a snapshot (word i copied in the slot",
@@ -629,7 +641,7 @@ def restart_snapshot():
         "and the full window 256 to 511 changes no mode. SAVED_TAP writes, each read",
         "back at once, land on both sides of the copy of their word:"]
         + writes + [
-        "The first, second and fourth precede that copy and are overwritten by it.",
+        overwritten,
         "The window end of symbol 767 starts another snapshot, and a RESTART between",
         "the samples of symbol 769 leaves it to complete as well.",
         f"Snapshots start at the window ends of symbols {snapshot_starts(model)}."], trace=True)
@@ -1003,19 +1015,31 @@ def workload_floor():
             break
         writes.append(found)
     beats = workload_floor_beats(writes)
-    write_floor_case("workload_floor", beats, lambda model: [
-        f"The workload case with the firmware's rule for PENALTY_FLOOR: after each window end",
-        f"STATUS is read, and the floor is written as {FIRMWARE_FLOOR} once both outputs are in DD and",
-        "as 0 once either is not, and 0 ahead of a RESTART after symbol",
-        f"{WORKLOAD_FLOOR_RESTART}. Writes, after the window end of symbol:",
-        "  " + ", ".join(f"{symbol} ({value})" for symbol, value in writes) + ".",
-        "Mode changes, as the last symbol in the old mode:"]
-        + mode_changes(model)
-        + ["Snapshots start at the window ends of symbols",
-           f"{snapshot_starts(model)}.",
-           "Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT and",
-           "PENALTY_FLOOR."], trace=True)
 
+    def lines(model):
+        return [
+            f"The workload case with the firmware's rule for PENALTY_FLOOR: after each window end",
+            f"STATUS is read, and the floor is written as {FIRMWARE_FLOOR} once both outputs are in DD and",
+            "as 0 once either is not, and 0 ahead of a RESTART after symbol",
+            f"{WORKLOAD_FLOOR_RESTART}. Writes, after the window end of symbol:",
+            "  " + (", ".join(f"{symbol} ({value})" for symbol, value in writes) or "none") + ".",
+            "Mode changes, as the last symbol in the old mode:"] + mode_changes(model) + [
+            "Snapshots start at the window ends of symbols",
+            f"{snapshot_starts(model)}.",
+            "Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT and",
+            "PENALTY_FLOOR."]
+
+    if writes:
+        write_floor_case("workload_floor", beats, lines, trace=True)
+        return
+
+    # At five lanes neither output reaches DD in this scenario, so the rule
+    # writes no floor and the case can only read it. It is written all the
+    # same, because the bench's backpressure run plays it.
+    print("workload_floor: no floor write, so the floor changes no output symbol", file=sys.stderr)
+    write_case("workload_floor", beats, LANES, lambda model: lines(model) + [
+        "Neither output reaches DD, so the rule writes no floor and the output",
+        "symbols are those with the floor ignored."], trace=True)
 
 
 # RESTART and the penalty floor
@@ -1344,9 +1368,28 @@ CASE_WRITERS = ("workload", "decorrelation", "config", "restore", "clipped", "re
                 "tx_reset_floor")
 
 
+# The cases that the bench's twelve runs read, by +case= or as a test's default
+BENCH_CASES = ("workload", "decorrelation", "same_stream", "floor_same_stream", "config",
+               "correlation_writes", "floor_timing", "floor_edges", "floor_hold", "restart_floor",
+               "restart_snapshot", "workload_floor", "reset_a", "reset_b", "reset_floor_a",
+               "reset_floor_b", "tx_reset_floor", "restore", "floor_traffic", "command_floor", "clipped")
+
+
 def main():
-    names = sys.argv[1:] or CASE_WRITERS
-    unknown = [name for name in names if name not in CASE_WRITERS]
+    global LANES, CASES, COMMAND_LINE
+    parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
+    parser.add_argument("names", nargs="*", metavar="CASE", help="cases to write, else all")
+    parser.add_argument("--five-lane", action="store_true",
+                        help="write the cases of the bench's twelve runs at LANES = 5 into tests/cases/five_lane")
+    args = parser.parse_args()
+    writers = CASE_WRITERS
+    if args.five_lane:
+        LANES = 5
+        CASES = CASES / "five_lane"
+        COMMAND_LINE += " --five-lane"
+        writers = BENCH_CASES
+    names = args.names or writers
+    unknown = [name for name in names if name not in writers]
     if unknown:
         sys.exit(f"unknown case {', '.join(unknown)}")
     for name in names:

@@ -1,6 +1,7 @@
 # Testbench build and runs, included by the project Makefile
 
 BENCH_DIR ?= build/bench
+BENCH_5LANE_DIR ?= build/5lane/bench
 BENCH_THREADS ?= 4
 BENCH_PERIOD_NS ?= 7.1428
 ifndef BENCH_RTL
@@ -42,11 +43,17 @@ bench_args_clipped = +test=clipped +seed=71
 bench_args_lanes3 = +test=lanes +case=lanes3 +seed=83
 bench_args_lanes5 = +test=lanes +case=lanes5 +seed=85
 
-.PHONY: bench bench-build bench-lanes3 bench-lanes5 $(addprefix bench-,$(BENCH_RUNS))
+.PHONY: bench bench-build bench-lanes3 bench-lanes5 $(addprefix bench-,$(BENCH_RUNS)) \
+	bench-5lane bench-5lane-build $(addprefix bench5-,$(BENCH_RUNS))
 
 bench: $(addprefix bench-,$(BENCH_RUNS))
 
 bench-build: $(BENCH_DIR)/default/Vgrundy_xpic_tb
+
+# The five-lane derivative: the same runs on the cases in tests/cases/five_lane
+bench-5lane: $(addprefix bench5-,$(BENCH_RUNS))
+
+bench-5lane-build: $(BENCH_5LANE_DIR)/default/Vgrundy_xpic_tb
 
 $(BENCH_DIR)/default/Vgrundy_xpic_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
@@ -57,26 +64,34 @@ $(BENCH_DIR)/lanes3/Vgrundy_xpic_tb $(BENCH_DIR)/lanes5/Vgrundy_xpic_tb: $(BENCH
 		$(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
 	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
 	@mkdir -p $(@D)
-	verilator $(BENCH_VERILATOR_FLAGS) -DBENCH_LANES=$* -Mdir $(@D) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
+	verilator $(BENCH_VERILATOR_FLAGS) -DGRUNDY_XPIC_LANES=$* -Mdir $(@D) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
+
+$(BENCH_5LANE_DIR)/default/Vgrundy_xpic_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk design.json
+	@test -n "$(PDK_ROOT)" || { echo "PDK_ROOT is not set"; exit 1; }
+	@mkdir -p $(@D)
+	verilator $(BENCH_VERILATOR_FLAGS) -DGRUNDY_XPIC_LANES=5 -Mdir $(@D) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB)
 
 # A run passes when it exits 0, no line says BENCH FAIL and its last line
 # before the simulator's closing report (lines that start with a dash) is
 # BENCH PASS.
 define bench_run
-	@mkdir -p $(BENCH_DIR)/logs
+	@mkdir -p $(3)
 	@echo "bench $(2): $(bench_args_$(2))"
 	@start=$$(date +%s%N); status=0; \
-	$(1) $(bench_args_$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/logs/$(2).log 2>&1 || status=$$?; \
+	$(1) $(bench_args_$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(3)/$(2).log 2>&1 || status=$$?; \
 	end=$$(date +%s%N); \
-	grep -E '^(FIGURE|BENCH|MISMATCH|bench:)' $(BENCH_DIR)/logs/$(2).log | tail -n 12 || true; \
+	grep -E '^(FIGURE|BENCH|MISMATCH|bench:)' $(3)/$(2).log | tail -n 12 || true; \
 	echo "bench $(2): $$(( (end - start) / 1000000 )) ms, exit $$status"; \
 	test $$status -eq 0 && \
-	grep -v '^- ' $(BENCH_DIR)/logs/$(2).log | tail -n 1 | grep -qx 'BENCH PASS' && \
-	! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$(2).log
+	grep -v '^- ' $(3)/$(2).log | tail -n 1 | grep -qx 'BENCH PASS' && \
+	! grep -q 'BENCH FAIL' $(3)/$(2).log
 endef
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_DIR)/default/Vgrundy_xpic_tb
-	$(call bench_run,$<,$*)
+	$(call bench_run,$<,$*,$(BENCH_DIR)/logs)
 
 bench-lanes3 bench-lanes5: bench-%: $(BENCH_DIR)/%/Vgrundy_xpic_tb
-	$(call bench_run,$<,$*)
+	$(call bench_run,$<,$*,$(BENCH_DIR)/logs)
+
+$(addprefix bench5-,$(BENCH_RUNS)): bench5-%: $(BENCH_5LANE_DIR)/default/Vgrundy_xpic_tb
+	$(call bench_run,$<,$*,$(BENCH_5LANE_DIR)/logs)

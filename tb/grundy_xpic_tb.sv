@@ -15,11 +15,18 @@ module grundy_xpic_tb;
   localparam int STEADY_MIN_SYMBOLS = 64;
   localparam int WINDOW_CHECK_SYMBOLS = 271;
   localparam logic [51:0] TERMINATOR = 52'h8000000000000;
-`ifdef BENCH_LANES
-  localparam int BUILD_LANES = `BENCH_LANES;
+  localparam real TX_PERIOD_NS = 8.0;
+  localparam int TX_MARK_DRIVE_EDGE = 2;
+  localparam int TX_MARK_SHOW_EDGE = 5;
+  localparam logic [127:0] TX_MARK = 128'h7a5c_0f1e_2d3c_4b5a_6978_8796_a5b4_0000;
+
+  // The top takes its lane count from the same define
+`ifdef GRUNDY_XPIC_LANES
+  localparam int BUILD_LANES = `GRUNDY_XPIC_LANES;
 `else
   localparam int BUILD_LANES = 4;
 `endif
+  localparam string FIVE_LANE_FOLDER = "five_lane";
 
   typedef logic [51:0] beat_t;
 
@@ -41,13 +48,7 @@ module grundy_xpic_tb;
   logic [7:0]   scan_out;
   logic         scan_tx_out;
 
-  // The lane builds pass BENCH_LANES, because -G reaches only the top, which
-  // is this bench. The sign-off build leaves LANES at its default.
-`ifdef BENCH_LANES
-  grundy_xpic #(.LANES(`BENCH_LANES)) dut (
-`else
   grundy_xpic dut (
-`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .tx_clk        (tx_clk),
@@ -73,6 +74,7 @@ module grundy_xpic_tb;
   // Run settings
   string test_name = "workload";
   string case_root = "tests/cases";
+  string case_folder = "";
   string case_names[$];
   int unsigned seed = 1;
   real core_period_ns = 7.1428;
@@ -201,7 +203,7 @@ module grundy_xpic_tb;
     int lanes;
     string line;
     string path;
-    path = {case_root, "/", name, "/info.txt"};
+    path = {case_folder, "/", name, "/info.txt"};
     fd = $fopen(path, "r");
     if (fd == 0) return $sformatf("cannot open %s", path);
     lanes = 0;
@@ -219,8 +221,8 @@ module grundy_xpic_tb;
     beat_t input_beats[$];
     beat_t expected_beats[$];
     reason = case_lanes(name);
-    if (reason == "") reason = load_beats({case_root, "/", name, "/input.hex"}, input_beats);
-    if (reason == "") reason = load_beats({case_root, "/", name, "/expected.hex"}, expected_beats);
+    if (reason == "") reason = load_beats({case_folder, "/", name, "/input.hex"}, input_beats);
+    if (reason == "") reason = load_beats({case_folder, "/", name, "/expected.hex"}, expected_beats);
     if (reason != "") return reason;
     input_start.push_back(case_input.size());
     expected_start.push_back(case_expected.size());
@@ -348,6 +350,11 @@ module grundy_xpic_tb;
       fail($sformatf("core_clk period %f ns is out of range", core_period_ns));
     if (finished) disable settings;
 
+    // The five-lane build reads the run cases from their own folder, and
+    // the lanes test keeps its own case in the main one
+    case_folder = case_root;
+    if (BUILD_LANES == 5 && test_name != "lanes") case_folder = {case_root, "/", FIVE_LANE_FOLDER};
+
     seed_streams(seed);
 
     reason = "";
@@ -373,6 +380,7 @@ module grundy_xpic_tb;
     text = case_names[0];
     for (int i = 1; i < case_names.size(); i++) text = {text, " then ", case_names[i]};
     note($sformatf("bench: test %s, case %s, seed %0d, core_clk %.4f ns", test_name, text, seed, core_period_ns));
+    note($sformatf("bench: %0d lanes, cases from %s", BUILD_LANES, case_folder));
     text = random_gaps ? "random" : "none";
     note($sformatf("bench: input gaps %s", text));
     text = random_ready ? "random" : "always high";
@@ -392,7 +400,7 @@ module grundy_xpic_tb;
   initial begin
     #1.7;
     forever begin
-      #4.0 tx_clk = ~tx_clk;
+      #(TX_PERIOD_NS / 2.0) tx_clk = ~tx_clk;
     end
   end
 
@@ -445,6 +453,19 @@ module grundy_xpic_tb;
   bit tx_judged = 1'b0;
   int tx_resets_done = 0;
   int tx_checked = 0;
+  logic [127:0] tx_mark_word = '0;
+  int tx_marks_checked = 0;
+
+  // Receive access after a transmit reset
+  bit receive_hold = 1'b0;
+  bit receive_quiet = 1'b0;
+  realtime tx_release_due = 0.0;
+  realtime receive_release_due = 0.0;
+  realtime tx_release_time = 0.0;
+  realtime core_edge_time = 0.0;
+  realtime core_edge_spacing = 0.0;
+  longint receive_access_cycle = -1;
+  int receive_accesses = 0;
 
   task automatic start_epoch();
     second_sample = 1'b0;
@@ -624,6 +645,16 @@ module grundy_xpic_tb;
     bit in_early_reset;
     in_early_reset = (core_in_reset && core_reset_edges <= RESET_ACT_EDGES) || core_resets_seen == 0;
     accepted = s_axis_tvalid && s_axis_tready === 1'b1;
+    if (cycle == receive_access_cycle) begin
+      if (!accepted) fail($sformatf("receive beat %0d not taken in the first core_clk cycle after transmit reset %0d ended, cycle %0d",
+                                    source_index, tx_resets_done, cycle));
+      else begin
+        receive_accesses++;
+        note($sformatf("bench: transmit reset %0d released at %.3f ns, receive beat %0d taken at %.3f ns, cycle %0d",
+                       tx_resets_done, tx_release_time, source_index, $realtime, cycle));
+      end
+      receive_access_cycle = -1;
+    end
     if (accepted) begin
       if (!in_early_reset) accept_step(source_beats[source_index]);
       source_index++;
@@ -641,6 +672,36 @@ module grundy_xpic_tb;
     end
 
     if (s_axis_tvalid && !accepted) return;
+
+    // Hold for the end of a transmit reset. Ready is registered and, with the
+    // source quiet and no first sample held, stays high once seen high, so the
+    // beat placed on the port for the first core edge after the release is
+    // taken at that edge.
+    if (receive_hold && !second_sample) begin
+      if (receive_release_due > 0.0 && $realtime <= receive_release_due &&
+          receive_release_due < $realtime + core_edge_spacing) begin
+        if (source_index >= source_beats.size()) begin
+          fail($sformatf("no input beat left for the access after transmit reset %0d", tx_resets_done));
+          return;
+        end
+        s_axis_tdata <= source_beats[source_index][47:0];
+        s_axis_tuser <= source_beats[source_index][49:48];
+        s_axis_tvalid <= 1'b1;
+        receive_access_cycle = cycle + 1;
+        receive_hold = 1'b0;
+        receive_quiet = 1'b0;
+        receive_release_due = 0.0;
+        gap_left = 0;
+        return;
+      end
+      if (!s_axis_tvalid && s_axis_tready === 1'b1) receive_quiet = 1'b1;
+      idle_data = next_random(IDLE_STREAM);
+      s_axis_tdata <= idle_data[47:0];
+      s_axis_tuser <= idle_data[49:48];
+      s_axis_tvalid <= 1'b0;
+      return;
+    end
+
     if (source_index < source_beats.size() && gap_left == 0) begin
       s_axis_tdata <= source_beats[source_index][47:0];
       s_axis_tuser <= source_beats[source_index][49:48];
@@ -697,8 +758,10 @@ module grundy_xpic_tb;
     longint steady_cycles;
     note($sformatf("bench: latency checked on %0d symbols, worst %0d cycles", latency_symbols, worst_latency));
     if (config_phase_run) note($sformatf("bench: %0d configuration beats", config_beats_sent));
-    if (tx_reset_run) note($sformatf("bench: %0d transmit resets in traffic", tx_resets_done));
-    note($sformatf("bench: transmit bus checked on %0d tx_clk cycles", tx_checked));
+    if (tx_reset_run) note($sformatf("bench: %0d transmit resets in traffic, %0d receive beats taken in the first cycle after one",
+                                     tx_resets_done, receive_accesses));
+    note($sformatf("bench: transmit bus checked on %0d tx_clk cycles, %0d marked words after a transmit reset",
+                   tx_checked, tx_marks_checked));
 
     if (figures_run) begin
       steady = 0;
@@ -725,6 +788,10 @@ module grundy_xpic_tb;
     if (core_reset_run && core_resets_seen < 2) fail("the core reset never came");
     if (tx_reset_run && tx_resets_done < tx_reset_pulses)
       fail($sformatf("only %0d of %0d transmit resets came in traffic", tx_resets_done, tx_reset_pulses));
+    if (tx_reset_run && receive_accesses < tx_reset_pulses)
+      fail($sformatf("only %0d of %0d transmit resets had a receive beat in their first cycle", receive_accesses, tx_reset_pulses));
+    if (tx_marks_checked < 1 + tx_resets_done)
+      fail($sformatf("only %0d of %0d transmit resets had their marked word checked", tx_marks_checked, 1 + tx_resets_done));
     if (mismatches > 0) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
     if (latency_symbols == 0) fail("no symbol left without an output stall in front of it, so latency went unchecked");
 
@@ -748,6 +815,8 @@ module grundy_xpic_tb;
 
   always @(posedge core_clk) begin
     cycle++;
+    core_edge_spacing = $realtime - core_edge_time;
+    core_edge_time = $realtime;
     if (!finished) reset_step();
     if (!finished && core_resets_seen > 0) sink_step();
     if (!finished) source_step();
@@ -798,7 +867,11 @@ module grundy_xpic_tb;
     end
   end
 
-  // Transmit bus
+  // Transmit bus. The synchronizer releases the bus pipe at the second tx_clk
+  // edge with the pin high (high edge 2), so the words sampled at high edges
+  // 1 and 2 are dropped and tx_bus_out stays zero through high edge 4. The
+  // word driven after the release shows at high edge 5, and it is a marked
+  // word rather than a random one.
   always @(posedge tx_clk) begin
     logic [127:0] observed;
     logic [127:0] expected;
@@ -822,11 +895,25 @@ module grundy_xpic_tb;
       end else begin
         tx_low_edges = 0;
         tx_high_edges++;
+        if (tx_reset_acted && tx_high_edges == TX_MARK_DRIVE_EDGE && tx_release_due > 0.0) begin
+          if ($realtime - tx_release_due > 0.001 || tx_release_due - $realtime > 0.001)
+            fail($sformatf("transmit reset released at %.3f ns, not at %.3f ns as the bench placed its receive beat",
+                           $realtime, tx_release_due));
+          tx_release_due = 0.0;
+          tx_release_time = $realtime;
+        end
         if (tx_judged) begin
           tx_checked++;
-          if (!tx_resumed && tx_reset_acted && tx_high_edges <= 3) begin
+          if (!tx_resumed && tx_reset_acted && tx_high_edges < TX_MARK_SHOW_EDGE) begin
             if (observed !== '0)
               fail($sformatf("tx_bus_out is %h in tx_clk cycle %0d after transmit reset, not zero", observed, tx_high_edges));
+          end else if (!tx_resumed && tx_reset_acted && tx_high_edges == TX_MARK_SHOW_EDGE) begin
+            if (observed !== tx_mark_word)
+              fail($sformatf("tx_bus_out is %h two tx_clk cycles after the marked word %h, driven in the first cycle after the release",
+                             observed, tx_mark_word));
+            tx_marks_checked++;
+            tx_resumed = 1'b1;
+            tx_reset_acted = 1'b0;
           end else if (!tx_resumed) begin
             if (observed === expected && observed !== '0) begin
               tx_resumed = 1'b1;
@@ -844,6 +931,10 @@ module grundy_xpic_tb;
     end
 
     next_word = {next_random(TX_STREAM), next_random(TX_STREAM)};
+    if (!finished && tx_rst_n === 1'b1 && tx_reset_acted && tx_high_edges == TX_MARK_DRIVE_EDGE) begin
+      tx_mark_word = TX_MARK | 128'(tx_resets_done);
+      next_word = tx_mark_word;
+    end
     tx_sent[2] = tx_sent[1];
     tx_sent[1] = tx_sent[0];
     tx_sent[0] = next_word;
@@ -864,10 +955,19 @@ module grundy_xpic_tb;
       for (int pulse = 0; pulse < tx_reset_pulses; pulse++) begin
         wait (core_running && source_index >= source_beats.size() * (pulse + 1) / (tx_reset_pulses + 1));
         @(posedge tx_clk);
-        offset = 8.0 * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
+        offset = TX_PERIOD_NS * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
         #(offset) tx_rst_n = 1'b0;
         repeat (4 + random_below(RESET_STREAM, 12)) @(posedge tx_clk);
-        offset = 8.0 * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
+
+        // Hold the receive source until ready is up, then release between
+        // two tx_clk edges. The synchronizer lets go two edges after the
+        // edge before the pin rises.
+        receive_hold = 1'b1;
+        wait (receive_quiet);
+        @(posedge tx_clk);
+        tx_release_due = $realtime + 2.0 * TX_PERIOD_NS;
+        receive_release_due = tx_release_due;
+        offset = TX_PERIOD_NS * real'(1 + random_below(RESET_STREAM, 98)) / 100.0;
         #(offset) tx_rst_n = 1'b1;
         tx_resets_done++;
       end
