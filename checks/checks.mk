@@ -6,6 +6,9 @@ OPENROAD ?= openroad
 PNR_DIR ?= build/pnr
 LIB_DIR ?= build/lib
 NETLIST ?= build/synth/grundy_xpic.v
+LAYOUT ?= four_lane
+FUNC_SDC ?= constraints/func.sdc
+DEFINES ?=
 KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -39,8 +42,9 @@ endef
 .PHONY: checks check-cells check-cells-synth check-hold check-clocks check-utilization check-scan check-reset \
 	check-spares
 
-checks: check-cells check-hold check-clocks check-utilization check-scan check-reset check-spares check-drop-in-routed \
-	check-spare-access
+# Only the four-lane layout is a drop-in for release 2.0
+checks: check-cells check-hold check-clocks check-utilization check-scan check-reset check-spares check-spare-access \
+	$(if $(filter four_lane,$(LAYOUT)),check-drop-in-routed)
 
 check-cells:
 	@mkdir -p $(CHECKS_DIR)
@@ -61,14 +65,18 @@ check-hold:
 		| grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(CHECKS_DIR)/hold_buffers.rpt
 
 # The chip delivers each clock early by the block's insertion delay, so the
-# tree must stay near release 2.0's, as its clock report gave them
+# four-lane tree must stay near release 2.0's, as its clock report gave them.
+# The five-lane derivative has no earlier tree to keep, so its insertion
+# delays are only reported.
+ifeq ($(LAYOUT),four_lane)
 CLOCK_INSERTION ?= core_clk:slow=2.180 core_clk:fast=0.954 tx_clk:slow=0.656 tx_clk:fast=0.304
 CLOCK_INSERTION_BOUND ?= slow=0.060 fast=0.025
+endif
 
 check-clocks:
 	@mkdir -p $(CHECKS_DIR)
 	python3 checks/clock_report.py --tool "$(OPENROAD)" --threads $(CHECK_THREADS) --design $(CLOCK_DEF) \
-		--lef $(CHECK_LEFS) --sdc constraints/func.sdc --clocks core_clk tx_clk --corners slow fast \
+		--lef $(CHECK_LEFS) --sdc $(FUNC_SDC) --clocks core_clk tx_clk --corners slow fast \
 		--liberty slow=$(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
 		$(foreach sram,$(CHECK_SRAMS),--liberty slow=$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
 		--liberty fast=$(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -112,8 +120,9 @@ check-spares:
 check-reset: $(NETLIST)
 	$(need_simulator)
 	@mkdir -p $(CHECKS_DIR)
-	python3 checks/reset_check.py --rtl $(RTL) --netlist $(NETLIST) --models $(CHECK_MODELS) \
-		--simulator '$(SIM_FOUR_STATE)' --work $(CHECKS_DIR)/reset | tee $(CHECKS_DIR)/reset_check.rpt
+	python3 checks/reset_check.py --rtl $(RTL) $(addprefix --define ,$(DEFINES)) --netlist $(NETLIST) \
+		--models $(CHECK_MODELS) --simulator '$(SIM_FOUR_STATE)' --work $(CHECKS_DIR)/reset \
+		| tee $(CHECKS_DIR)/reset_check.rpt
 
 # Design review R37: the error unit's copy of the subfilter count started one
 # off fails the bench at the top level's assertion that ties it to the tap
@@ -192,6 +201,20 @@ check-spare-access:
 		$(ROUTER) -no_init -threads $(CHECK_THREADS) -exit checks/spare_access.tcl > $(CHECKS_DIR)/spare_access.rpt 2>&1 \
 		|| status=$$?; grep -E '^spare pins|^pins with|^shut in|^spare AND2|^fewest|^FAIL|^SPARE ACCESS' $(CHECKS_DIR)/spare_access.rpt \
 		|| tail -n 5 $(CHECKS_DIR)/spare_access.rpt; exit $$status
+
+# Release 3.1's four-lane build
+# Release 4.0 must build release 3.1's four-lane netlist and routed layout
+# byte for byte. The reference sums come from a clean build of release 3.1
+# (commit 7fa2424), one sha256sum line a file, named from the project root.
+RELEASE31_REFERENCE ?= checks/reference/release31.sha256
+RELEASE31_NETLIST ?= build/synth/grundy_xpic.v
+RELEASE31_DEF ?= build/pnr/6_final.def
+
+.PHONY: check-release31
+
+check-release31:
+	python3 checks/same_build.py --reference $(RELEASE31_REFERENCE) \
+		build/synth/grundy_xpic.v=$(RELEASE31_NETLIST) build/pnr/6_final.def=$(RELEASE31_DEF)
 
 # Routed standard-cell area by class, and with AREA_REFERENCE set to another
 # routed DEF (release 2.0's, rebuilt from 91f4064), the growth of each class

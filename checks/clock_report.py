@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Clock report per clock and corner: insertion delay against a reference, skew, SRAM clock advance and SRAM hold"""
+"""Clock report per clock and corner: insertion delay, against a reference when given, skew, SRAM clock advance
+and SRAM hold"""
 
 import argparse
 import os
@@ -111,6 +112,14 @@ def main():
             errors = [" ".join(result[1:]) for result in results if result[0] == "error"]
             failures.append(f"corner {corner} did not finish ({errors[0] if errors else log_path})")
             continue
+
+        # Every section must be there, with or without a reference
+        kinds = {result[0] for result in results}
+        absent = [kind for kind in ("parasitics", "unclocked", "sram", "sram_hold") if kind not in kinds]
+        reported = {result[1] for result in results if result[0] in ("clock", "missing_clock") and len(result) > 1}
+        absent += [f"clock {name}" for name in args.clocks if name not in reported]
+        if absent:
+            failures.append(f"corner {corner}: no {', no '.join(absent)} in {log_path}")
         for result in results:
             kind = result[0]
             if kind == "parasitics":
@@ -153,6 +162,8 @@ def main():
         note = "meets" if worst_advance[judged] >= args.plan_advance else "is below"
         print(f"\nThe smallest SRAM clock advance at {judged} is {worst_advance[judged]:.3f} ns, "
               f"which {note} the planned {args.plan_advance:g} ns.")
+    else:
+        failures.append(f"no SRAM clock advance at {judged} to judge against the planned {args.plan_advance:g} ns")
 
     # Insertion delay against the reference
     insertion_notes = []
@@ -179,6 +190,9 @@ def main():
                                 f"{difference * 1000:+.1f} ps from {reference:.3f} ns, outside "
                                 f"{bounds[corner] * 1000:.0f} ps")
             insertion_notes.append(f"{corner} {name} insertion {measured[(corner, name)]:.3f}")
+    else:
+        print("\nNo reference insertion delay was given, so the mean late arrivals above are reported and not bounded.")
+        insertion_notes = [f"{corner} {name} insertion {average:.3f}" for corner, name, _, _, average, _ in clock_rows]
 
     print()
     for failure in failures:

@@ -5,9 +5,9 @@ import argparse
 import math
 import os
 import re
-import shutil
 import sys
 import tempfile
+import tomllib
 
 CORE_CHAINS = 8
 TARGET_UTILIZATION = 0.52
@@ -15,18 +15,15 @@ UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.005
 SITE_WIDTH = 0.48
-# The specification's goal for the outline
-DIE_AREA_LIMIT = 2200000.0
-BANK_CHANNEL = 60.0
+# Sign-off goal that bounds the outline
+DIE_AREA_FIGURE = "die_area_um2"
+PROJECT_ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 REGION_LIMIT = 0.62
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TAP_BANK = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 HISTORY_BANK = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-# Lanes whose bank pins face east, and the pairs that share a channel, by lane count
-BANK_ARRANGEMENTS = {
-    3: {"pins_east": {1}, "channels": [(1, 2)]},
-    4: {"pins_east": {0, 2}, "channels": [(0, 1), (2, 3)]},
-}
+# The bank view has its pins on its south edge, so R90 turns them east and R270 west
+BANK_PIN_SIDES = {"R90": "east", "R270": "west"}
 # Core Metal5 straps may move this many rows off their nominal line
 STRAP_SHIFT_ROWS = 3
 # Row pieces shorter than this, between banks and beside them, make the self test's bad grid
@@ -275,14 +272,115 @@ class Checks:
             print(f"FAIL  {name}: {detail}")
 
 
-def read_settings(path):
-    settings = {}
+class SettingsError(Exception):
+    pass
+
+
+def read_settings(path, known=None):
+    """Plain settings of a flow script, and lists built with [list ...] with their variables filled in."""
+    settings = dict(known or {})
     with open(path) as source:
         for line in source:
             match = re.match(r"set (\w+) (\S+)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
+            listed = re.match(r"set (\w+) \[list ([^\]]*)\]\s*$", line)
+            if listed:
+                words = []
+                for word in listed.group(2).split():
+                    if word.startswith("$"):
+                        if word[1:] not in settings:
+                            raise SettingsError(f"{path}: {listed.group(1)} uses {word}, which is not set before it")
+                        word = settings[word[1:]]
+                    words.append(word)
+                settings[listed.group(1)] = words
     return settings
+
+
+def read_layout(path, settings):
+    """Outline, pin source, bank arrangement and planned spares of one layout, on top of the shared settings."""
+    layout = read_settings(path, settings)
+    for name in ("outline", "pin_source", "bank_arrangement", "spare_groups_planned", "bank_channel"):
+        if name not in layout:
+            raise SettingsError(f"{path}: {name} is not set")
+    if layout["outline"] not in ("fixed", "derived"):
+        raise SettingsError(f"{path}: outline is fixed or derived, not {layout['outline']}")
+    if layout["pin_source"] not in ("drop_in", "edge_rules"):
+        raise SettingsError(f"{path}: pin_source is drop_in or edge_rules, not {layout['pin_source']}")
+    words = layout["bank_arrangement"]
+    if not isinstance(words, list) or not words or len(words) % 3:
+        raise SettingsError(f"{path}: bank_arrangement is not a list of lane, orientation and gap")
+    try:
+        entries = [(int(lane), orient, float(gap)) for lane, orient, gap in zip(words[0::3], words[1::3], words[2::3])]
+        channel = float(layout["bank_channel"])
+        planned = int(layout["spare_groups_planned"])
+    except ValueError as error:
+        raise SettingsError(f"{path}: {error}")
+    unknown = [orient for _, orient, _ in entries if orient not in BANK_PIN_SIDES]
+    if unknown:
+        raise SettingsError(f"{path}: bank orientation {unknown[0]} is neither R90 nor R270")
+
+    # Entries run west from the east strip. Two neighbours share a channel when
+    # the channel separates them and the western one's pins face east.
+    channels = []
+    for (east, east_orient, gap), (west, west_orient, _) in zip(entries, entries[1:]):
+        facing = BANK_PIN_SIDES[west_orient] == "east" and BANK_PIN_SIDES[east_orient] == "west"
+        if facing and abs(gap - channel) < 1e-6:
+            channels.append((west, east))
+    return {"outline": layout["outline"], "pin_source": layout["pin_source"],
+            "lanes": sorted(lane for lane, _, _ in entries),
+            "pins_east": {lane for lane, orient, _ in entries if BANK_PIN_SIDES[orient] == "east"},
+            "channels": sorted(channels), "channel": channel, "spare_groups": planned}
+
+
+def die_area_bound(path):
+    """The die area goal's max from a sign-off configuration and the files it includes, with the file that
+    holds it, or None and the reason."""
+    goals = []
+    pending = [path]
+    seen = set()
+    while pending:
+        current = pending.pop(0)
+        if os.path.realpath(current) in seen:
+            continue
+        seen.add(os.path.realpath(current))
+        try:
+            with open(current, "rb") as source:
+                configuration = tomllib.load(source)
+        except OSError as error:
+            return None, f"cannot read {current} ({error.strerror})"
+        except tomllib.TOMLDecodeError as error:
+            return None, f"{current} does not parse ({error})"
+        includes = configuration.get("include", [])
+        if not isinstance(includes, list):
+            return None, f"{current}: include is not a list"
+        pending.extend(os.path.join(PROJECT_ROOT, name) for name in includes)
+        goals.extend((current, goal) for goal in configuration.get("goal", [])
+                     if isinstance(goal, dict) and goal.get("figure") == DIE_AREA_FIGURE)
+    if len(goals) != 1:
+        return None, f"{len(goals)} {DIE_AREA_FIGURE} goals in {path} and its includes, one wanted"
+    source, goal = goals[0]
+    bound = goal.get("max")
+    if isinstance(bound, bool) or not isinstance(bound, (int, float)):
+        return None, f"the {DIE_AREA_FIGURE} goal in {source} has no number for max"
+    return float(bound), os.path.relpath(os.path.realpath(source), PROJECT_ROOT)
+
+
+def planned_spare_area(masters, groups):
+    """Area of the planned spare groups as the floorplan sizes it: gates, flop, enough tie-lows for every
+    low input at the fanout limit and the tie-high of the flop's reset."""
+    def area(name):
+        width, height = masters[name]["size"]
+        return width * height
+
+    group = area(SPARE_FLOP) + area(SPARE_TIE_HIGH)
+    low_inputs = 1
+    for master, count in SPARE_GATES.items():
+        group += count * area(master)
+        low_inputs += count * sum(1 for pin in masters[master]["pins"].values()
+                                  if pin["use"] == "SIGNAL" and pin["direction"] == "INPUT")
+    group += math.ceil(low_inputs / TIE_FANOUT) * area(SPARE_TIE_LOW)
+    return groups * group
 
 
 def core_box(design):
@@ -337,7 +435,7 @@ def trace_back(design, masters, net, through=("A", "CLK"), depth=20):
     return None
 
 
-def check_floorplan(checks, floorplan, masters):
+def check_floorplan(checks, floorplan, masters, bound, layout):
     die = floorplan["die"]
     core = core_box(floorplan)
     core_height = core[3] - core[1] + masters_row_height(floorplan)
@@ -351,15 +449,28 @@ def check_floorplan(checks, floorplan, masters):
     checks.expect(abs(margins[0] - ASPECT * margins[1]) <= SITE_WIDTH / 2 + 1e-6, "margins",
                   f"{margins[0]:.2f} um west and east, {margins[1]:.2f} um south and north")
     die_area = (die[2] - die[0]) * (die[3] - die[1])
-    checks.expect(die_area <= DIE_AREA_LIMIT, "die_area", f"{die_area:,.0f} um2 against {DIE_AREA_LIMIT:,.0f}")
+    limit, source = bound
+    if limit is None:
+        checks.expect(False, "die_area", f"{die_area:,.0f} um2, no bound: {source}")
+    else:
+        checks.expect(die_area <= limit, "die_area", f"{die_area:,.0f} um2 against {limit:,.0f} ({source})")
 
+    # A fixed outline was sized from an older netlist and is held as before. A
+    # derived one must start at the target with the planned spares.
     area = 0.0
     for component in floorplan["components"].values():
         width, height = masters[component["master"]]["size"]
         area += width * height
-    utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
-    checks.expect(abs(utilization - TARGET_UTILIZATION) < UTILIZATION_TOLERANCE, "utilization",
-                  f"{100 * utilization:.1f}% of the core at the floorplan, cells and macros")
+    if layout["outline"] == "derived":
+        spares = planned_spare_area(masters, layout["spare_groups"])
+        utilization = (area + spares) / ((core[2] - core[0]) * (core[3] - core[1]))
+        checks.expect(abs(utilization - TARGET_UTILIZATION) < UTILIZATION_TOLERANCE, "utilization",
+                      f"{100 * utilization:.1f}% of the core at the floorplan, cells and macros with "
+                      f"{layout['spare_groups']} planned spare groups ({spares:,.0f} um2)")
+    else:
+        utilization = area / ((core[2] - core[0]) * (core[3] - core[1]))
+        checks.expect(abs(utilization - TARGET_UTILIZATION) < UTILIZATION_TOLERANCE, "utilization",
+                      f"{100 * utilization:.1f}% of the core at the floorplan, cells and macros")
     return core
 
 
@@ -368,7 +479,7 @@ def masters_row_height(design):
     return min(b - a for a, b in zip(heights, heights[1:]))
 
 
-def check_macros(checks, placed, masters, core, halo):
+def check_macros(checks, placed, masters, core, halo, layout):
     third = (core[2] - core[0]) / 3.0
     middle = (core[0] + third, core[0] + 2 * third)
     macros = {name: component for name, component in placed["components"].items()
@@ -414,21 +525,21 @@ def check_macros(checks, placed, masters, core, halo):
         lane = re.search(r"gen_lane\[(\d+)\]", name)
         if component["master"] == TAP_BANK and lane:
             banks[int(lane.group(1))] = (name, component)
-    arrangement = BANK_ARRANGEMENTS.get(len(banks))
-    checks.expect(arrangement is not None and sorted(banks) == list(range(len(banks))), "tap_banks",
-                  f"lanes {sorted(banks)}")
-    if arrangement is None:
+    arranged = sorted(banks) == layout["lanes"] == list(range(len(banks)))
+    checks.expect(arranged, "tap_banks", f"lanes {sorted(banks)}"
+                  + ("" if arranged else f", the layout's arrangement places {layout['lanes']}"))
+    if not arranged:
         return
     for lane, (name, component) in sorted(banks.items()):
         box = boxes[name]
         edge = pin_edge(component, masters)
-        wanted = "east" if lane in arrangement["pins_east"] else "west"
+        wanted = "east" if lane in layout["pins_east"] else "west"
         upright = box[3] - box[1] > box[2] - box[0]
         checks.expect(upright and box[0] >= middle[1] and edge == wanted, f"tap_bank {lane}",
                       f"{'upright' if upright else 'lying'}, pins {edge}, x {box[0]:.2f}")
-    for west, east in arrangement["channels"]:
+    for west, east in layout["channels"]:
         channel = boxes[banks[east][0]][0] - boxes[banks[west][0]][2]
-        checks.expect(abs(channel - BANK_CHANNEL) < 0.5, f"bank_channel {west}-{east}", f"{channel:.2f} um")
+        checks.expect(abs(channel - layout["channel"]) < 0.5, f"bank_channel {west}-{east}", f"{channel:.2f} um")
     east = max(boxes[name][2] for name, _ in banks.values())
     checks.expect(core[2] - east < 0.1 * (core[2] - core[0]), "banks_pushed_east",
                   f"{core[2] - east:.2f} um from the east edge of the core")
@@ -506,6 +617,53 @@ def check_pins(checks, placed, core):
             x = placed["pins"][scan]["location"][0]
             beside = min(abs(x - xs[0]), abs(x - xs[-1])) < 20.0
             checks.expect(beside, f"{scan}_beside_bus", f"x {x:.2f}")
+
+
+def check_edge_pins(checks, placed, core):
+    """Pins placed by the floorplan's edge rules, each group of ports on its own edge."""
+    die = placed["die"]
+    third = (core[2] - core[0]) / 3.0
+    middle = (core[0] + third, core[0] + 2 * third)
+    pins = {name: pin for name, pin in placed["pins"].items() if not pin["special"]}
+
+    def off_edge(names, edge):
+        return [name for name in names if name not in pins or pins[name]["location"] is None
+                or pin_side(pins[name], die) != edge]
+
+    # The bus in bit order across the middle third, the neighbours' order
+    for bus, edge, rule in (("tx_bus_in", "north", "bus_in_pins"), ("tx_bus_out", "south", "bus_out_pins")):
+        names = [f"{bus}[{bit}]" for bit in range(128)]
+        away = off_edge(names, edge)
+        xs = [pins[name]["location"][0] for name in names if name in pins and pins[name]["location"]]
+        back = [bit + 1 for bit, (a, b) in enumerate(zip(xs, xs[1:])) if b <= a]
+        within = len(xs) == 128 and min(xs) >= middle[0] and max(xs) <= middle[1]
+        checks.expect(not away and not back and within, rule,
+                      f"{128 - len(away)} of 128 bits on the {edge} edge, x {min(xs, default=0):.2f} to "
+                      f"{max(xs, default=0):.2f} in a middle third of {middle[0]:.2f} to {middle[1]:.2f}, "
+                      f"{len(back)} out of bit order" + (f" from bit {back[0]}" if back else "")
+                      + (f", off the edge {away[:3]}" if away else ""))
+
+    # Streams, clocks, resets and scan ports
+    receive = sorted(name for name in pins if name.startswith("s_axis_"))
+    output = sorted(name for name in pins if name.startswith("m_axis_"))
+    core_ports = ["core_clk", "core_rst_n", "scan_en", "test_mode"] + \
+        [f"scan_{side}[{index}]" for index in range(CORE_CHAINS) for side in ("in", "out")]
+    groups = (("receive_stream_pins", receive, "west"), ("output_stream_pins", output, "east"),
+              ("core_control_pins", core_ports, "west"),
+              ("tx_control_pins", ["tx_clk", "tx_rst_n", "scan_tx_in"], "north"),
+              ("tx_scan_out_pin", ["scan_tx_out"], "south"))
+    for rule, names, edge in groups:
+        away = off_edge(names, edge)
+        checks.expect(bool(names) and not away, rule,
+                      f"{len(names) - len(away)} of {len(names)} on the {edge} edge" + (f", not there {away[:4]}" if away else ""))
+
+    ruled = {name for bus in ("tx_bus_in", "tx_bus_out") for name in (f"{bus}[{bit}]" for bit in range(128))}
+    ruled |= {name for _, names, _ in groups for name in names}
+    stray = sorted(set(pins) - ruled)
+    checks.expect(not stray, "pins_by_rule", f"{len(pins) - len(stray)} of {len(pins)} signal pins under a rule {stray[:4]}")
+
+    layers = {pin["layer"] for pin in pins.values()}
+    checks.expect(layers <= set(SIGNAL_LAYERS), "pin_layers", f"{sorted(layers)}")
 
 
 def check_layers(checks, placed, settings):
@@ -982,11 +1140,15 @@ def run(arguments):
     placed = read_def(arguments.placed)
     index_terms(placed)
     settings = read_settings(arguments.settings)
+    layout = read_layout(arguments.layout, settings)
     checks = Checks()
-    core = check_floorplan(checks, floorplan, masters)
-    check_macros(checks, placed, masters, core, float(settings["macro_halo"]))
+    core = check_floorplan(checks, floorplan, masters, die_area_bound(arguments.config), layout)
+    check_macros(checks, placed, masters, core, float(settings["macro_halo"]), layout)
     check_regions(checks, placed, masters, core)
-    check_pins(checks, placed, core)
+    if layout["pin_source"] == "edge_rules":
+        check_edge_pins(checks, placed, core)
+    else:
+        check_pins(checks, placed, core)
     check_layers(checks, placed, settings)
     grid = read_def(arguments.grid)
     check_rows(checks, floorplan, [("after the grid", grid), ("after placement", placed)])
@@ -1047,30 +1209,57 @@ def without_spares(text):
     return text, removed
 
 
+PIN_PLACEMENT = r"(    - {name} [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)"
+DIE_AREA = r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)"
+
+
+def pin_point(text, name):
+    statement = re.search(PIN_PLACEMENT.format(name=re.escape(name)), text)
+    return (int(statement.group(2)), int(statement.group(3))) if statement else None
+
+
+def moved_pin(text, name, x, y, orient=None):
+    """The DEF text with one pin placed at x, y in database units, or None."""
+    statement = re.search(PIN_PLACEMENT.format(name=re.escape(name)), text)
+    if statement is None:
+        return None
+    return (text[:statement.start(2)] + f"{x} {y}" + statement.group(4) + (orient or statement.group(5))
+            + text[statement.end(5):])
+
+
+def bad_run(arguments, folder, label, subject, stage, text, rules):
+    """Runs the check with one stage's DEF replaced by text and tells whether every rule failed."""
+    if text is None:
+        print(f"self test: {label}: the case could not be made")
+        return False
+    path = os.path.join(folder, f"{stage}.def")
+    with open(path, "w") as target:
+        target.write(text)
+    bad = argparse.Namespace(**vars(arguments))
+    setattr(bad, stage, path)
+    print(f"self test: {label}")
+    missed = set(rules) - set(run(bad))
+    print(f"self test: {subject} {'NOT ' if missed else ''}caught" + (f", {sorted(missed)} passed" if missed else ""))
+    return not missed
+
+
 def self_test(arguments):
     """The check must fail on a placed layout with one bus pin moved to the wrong edge, on a grid
-    that has dropped the short row pieces between the banks, as the pnr-04 grid did, and on the
-    placed layout with its spare groups taken out."""
+    that has dropped the short row pieces between the banks, as the pnr-04 grid did, on the
+    placed layout with its spare groups taken out and on a die over the configuration's bound.
+    Pins placed by the edge rules must also fail with one bus pin out of bit order and with one
+    receive stream pin on the east edge."""
+    layout = read_layout(arguments.layout, read_settings(arguments.settings))
+    edge_rules = layout["pin_source"] == "edge_rules"
+    with open(arguments.placed) as source:
+        placed = source.read()
+    die = [int(value) for value in re.search(DIE_AREA, placed).groups()]
+    results = []
     with tempfile.TemporaryDirectory() as folder:
-        moved = os.path.join(folder, "moved_pin.def")
-        with open(arguments.placed) as source:
-            text = source.read()
-        statement = re.search(r"(    - tx_bus_in\[5\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) )(\w+)", text, re.S)
-        if statement is None:
-            print("FAIL  self_test: no placed pin tx_bus_in[5] to move")
-            return False
-        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
-        moved_text = text[:statement.start(2)] + f"{die[2]} {int(die[3]) // 2}" + statement.group(4) + "W" + text[statement.end(5):]
-        with open(moved, "w") as target:
-            target.write(moved_text)
-        shutil.copy(arguments.floorplan, os.path.join(folder, "floorplan.def"))
-        bad = argparse.Namespace(**vars(arguments))
-        bad.placed = moved
-        print("self test: tx_bus_in[5] moved to the east edge")
-        failed = "pin_sides" in run(bad)
-        print(f"self test: the moved pin {'was' if failed else 'was NOT'} caught")
+        text = moved_pin(placed, "tx_bus_in[5]", die[2], die[3] // 2, "W")
+        results.append(bad_run(arguments, folder, "tx_bus_in[5] moved to the east edge", "the moved pin was", "placed", text,
+                               ["bus_in_pins" if edge_rules else "pin_sides"]))
 
-        cut = os.path.join(folder, "rows_removed.def")
         with open(arguments.grid) as source:
             text = source.read()
         scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -1078,29 +1267,48 @@ def self_test(arguments):
                    if int(row.group(1)) * int(row.group(2)) / scale < SLIVER_LENGTH]
         for row in reversed(slivers):
             text = text[:row.start()] + text[row.end():]
-        with open(cut, "w") as target:
-            target.write(text)
-        bad = argparse.Namespace(**vars(arguments))
-        bad.grid = cut
-        print(f"self test: {len(slivers)} row pieces under {SLIVER_LENGTH:g} um taken out of the grid stage's layout")
-        caught = "rows_kept after the grid" in run(bad) and bool(slivers)
-        print(f"self test: the removed rows {'were' if caught else 'were NOT'} caught")
+        results.append(bool(slivers) and bad_run(
+            arguments, folder, f"{len(slivers)} row pieces under {SLIVER_LENGTH:g} um taken out of the grid stage's layout",
+            "the removed rows were", "grid", text, ["rows_kept after the grid"]))
 
-        bare = os.path.join(folder, "no_spares.def")
-        with open(arguments.placed) as source:
-            text, removed = without_spares(source.read())
-        with open(bare, "w") as target:
-            target.write(text)
-        bad = argparse.Namespace(**vars(arguments))
-        bad.placed = bare
-        print(f"self test: {removed['components']} spare components and {removed['nets']} nets of spares alone "
-              "taken out of the placed layout, spare pins taken off the other nets")
-        rules = {"spare_groups", "spare_inventory", "spare_reach_config", "spare_and2_config", "spare_reach_rows"}
-        missed = rules - set(run(bad))
-        spotted = removed["components"] > 0 and not missed
-        print(f"self test: the placement without spares {'was' if spotted else 'was NOT'} caught"
-              + (f", {sorted(missed)} passed" if missed else ""))
-    return failed and caught and spotted
+        text, removed = without_spares(placed)
+        rules = ["spare_groups", "spare_inventory", "spare_reach_config", "spare_and2_config", "spare_reach_rows"]
+        results.append(removed["components"] > 0 and bad_run(
+            arguments, folder, f"{removed['components']} spare components and {removed['nets']} nets of spares alone "
+            "taken out of the placed layout, spare pins taken off the other nets", "the placement without spares was",
+            "placed", text, rules))
+
+        # The die is grown about its origin to 2% over the bound, keeping its ratio
+        bound, _ = die_area_bound(arguments.config)
+        with open(arguments.floorplan) as source:
+            text = source.read()
+        box = re.search(DIE_AREA, text)
+        units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        if bound is None:
+            text = None
+        else:
+            x0, y0, x1, y1 = (int(value) for value in box.groups())
+            grow = math.sqrt(1.02 * bound * units * units / ((x1 - x0) * (y1 - y0)))
+            x1, y1 = x0 + round((x1 - x0) * grow), y0 + round((y1 - y0) * grow)
+            text = text[:box.start()] + f"DIEAREA ( {x0} {y0} ) ( {x1} {y1} )" + text[box.end():]
+        results.append(bad_run(arguments, folder, f"floorplan die grown to 2% over the bound of "
+                               f"{bound or 0:,.0f} um2", "the die over the bound was", "floorplan", text, ["die_area"]))
+
+        if edge_rules:
+            neighbours = [pin_point(placed, f"tx_bus_out[{bit}]") for bit in (41, 42)]
+            point = pin_point(placed, "tx_bus_out[40]")
+            text = None
+            if None not in neighbours and point:
+                text = moved_pin(placed, "tx_bus_out[40]", (neighbours[0][0] + neighbours[1][0]) // 2, point[1])
+            results.append(bad_run(arguments, folder, "tx_bus_out[40] moved between bits 41 and 42",
+                                   "the bus pin out of order was", "placed", text, ["bus_out_pins"]))
+
+            point = pin_point(placed, "s_axis_tvalid")
+            text = moved_pin(placed, "s_axis_tvalid", die[2], point[1], "W") if point else None
+            results.append(bad_run(arguments, folder, "s_axis_tvalid moved to the east edge",
+                                   "the receive stream pin on the east edge was", "placed", text,
+                                   ["receive_stream_pins"]))
+    return all(results)
 
 
 def main():
@@ -1109,12 +1317,19 @@ def main():
     parser.add_argument("--grid", required=True, help="DEF of the power grid stage")
     parser.add_argument("--placed", required=True, help="DEF of the placement stage")
     parser.add_argument("--settings", required=True, help="the flow's settings script")
+    parser.add_argument("--layout", required=True, help="the layout's settings script, such as flow/layout_four_lane.tcl")
+    parser.add_argument("--config", required=True, help="sign-off configuration whose goal bounds the die area")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF views")
-    parser.add_argument("--self-test", action="store_true", help="also show that a moved pin, removed rows and removed spares fail")
+    parser.add_argument("--self-test", action="store_true",
+                        help="also show that moved pins, removed rows, removed spares and a die over the bound fail")
     arguments = parser.parse_args()
-    passed = not run(arguments)
-    if arguments.self_test:
-        passed = self_test(arguments) and passed
+    try:
+        passed = not run(arguments)
+        if arguments.self_test:
+            passed = self_test(arguments) and passed
+    except (SettingsError, OSError) as error:
+        print(f"FAIL  settings: {error}")
+        passed = False
     sys.exit(0 if passed else 1)
 
 

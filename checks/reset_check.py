@@ -17,6 +17,8 @@ def simulate(args, name, sources):
     filelist = os.path.join(work, "files.f")
     with open(filelist, "w") as handle:
         handle.write("+define+FUNCTIONAL\n")
+        for define in args.define:
+            handle.write(f"+define+{define}\n")
         for directory in args.include:
             handle.write(f"+incdir+{os.path.abspath(directory)}\n")
         for path in args.models + sources + [TESTBENCH]:
@@ -52,6 +54,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--rtl", nargs="+", default=[], help="RTL sources of the design")
     parser.add_argument("--include", nargs="*", default=[], help="include folders of the RTL")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME[=VALUE]",
+                        help="a macro of the RTL, such as GRUNDY_XPIC_LANES=5")
     parser.add_argument("--netlist", nargs="*", default=[], help="gate-level netlists")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro simulation models")
     parser.add_argument("--simulator", default=os.environ.get("SIM_FOUR_STATE", ""),
@@ -62,6 +66,10 @@ def main():
 
     if not args.simulator:
         print("RESET CHECK ERROR: no simulator command (SIM_FOUR_STATE)")
+        return 2
+    malformed = [define for define in args.define if not re.fullmatch(r"[A-Za-z_]\w*(=\S*)?", define)]
+    if malformed:
+        print(f"RESET CHECK ERROR: --define {malformed[0]} is not NAME or NAME=VALUE")
         return 2
     runs = []
     if args.rtl:

@@ -1,5 +1,6 @@
 # Constraint check of one mode on a gate netlist, in OpenSTA
-# Environment: NETLIST, MODE (func or shift), REPORT_DIR, PDK_ROOT
+# Environment: NETLIST, MODE (func or shift), MODE_SDC (constraints/MODE.sdc
+# when unset), REPORT_DIR, PDK_ROOT
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty build/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -10,8 +11,13 @@ link_design grundy_xpic
 
 # Any warning while the constraints are read counts as a failure, such as a name that matches nothing
 set mode $::env(MODE)
+set sdc constraints/$mode.sdc
+if {[info exists ::env(MODE_SDC)] && $::env(MODE_SDC) ne ""} {
+    set sdc $::env(MODE_SDC)
+}
+puts "CHECK $mode: constraints $sdc"
 log_begin $::env(REPORT_DIR)/check_$mode.log
-read_sdc constraints/$mode.sdc
+read_sdc $sdc
 log_end
 
 set channel [open $::env(REPORT_DIR)/check_$mode.log r]

@@ -5,8 +5,8 @@ Sign-off judges timing, layout, equivalence and the testbench, but several of
 the block's targets are ours to measure: the restricted cell list, the
 hold-buffer budget, the clock structure and insertion delays, the starting
 utilization, the scan chains, the four-state reset behaviour, the spare
-cells, the drop-in outline and the agreement of the two speed grades'
-sign-off files. The scripts in ``checks/`` cover exactly these and nothing
+cells, the drop-in outline, the agreement of the two speed grades'
+sign-off files and a four-lane build that is still release 3.1's. The scripts in ``checks/`` cover exactly these and nothing
 that sign-off already checks. Each one prints a report and a last line that
 starts with its name and PASS, FAIL or ERROR, and exits 0 only on PASS. An
 input that is missing, unreadable or incomplete gives ERROR, never a pass.
@@ -14,7 +14,10 @@ input that is missing, unreadable or incomplete gives ERROR, never a pass.
 Every check has a make target, and ``make checks`` runs them all on the
 routed layout, except ``check-grades``, which reads no layout and runs in
 ``make ci`` and ``make signoff``, and the area report, which is run by
-hand. Reports go to ``build/checks``. Release 2.1's layout was checked in the
+hand. Reports go to ``build/checks``. From release 4.0 on there are two
+layouts, and ``make five-lane-checks`` runs the same checks on the five-lane
+derivative with its reports in ``build/5lane/checks`` (section "Two
+layouts"). Release 2.1's layout was checked in the
 same way by ``make eco-checks``, and ``make eco-masks`` compared its masks
 with release 2.0's. Both targets and ``checks/mask_diff.py`` left main with
 the ECO at the fold and run from release 2.1's commit 0024903. The spare
@@ -37,9 +40,10 @@ check-hold          final DEF                  hold buffers under 8% of         
                                                standard-cell area
 check-clocks        DEF after the clock tree,  both clocks and both corners          a missing clock, corner or Liberty
                     slow and fast Liberty,     present, every register clocked,      file, a register with no clock, an
-                    functional SDC, SPEF,      each insertion delay within 60 ps     insertion delay out of bounds or not
-                    release 2.0's insertion    (slow) or 25 ps (fast) of release     measured, a corner without a bound
-                    delays                     2.0's
+                    the layout's functional    at four lanes each insertion delay    insertion delay out of bounds or not
+                    SDC, SPEF, release 2.0's   within 60 ps (slow) or 25 ps (fast)   measured, a corner without a bound,
+                    insertion delays (four     of release 2.0's                      a section missing from a corner's
+                    lanes)                                                           report
 check-grades        both sign-off              equal but for the design file, the    any other difference, or a period
                     configurations and their   functional constraints and the        that differs from the design file's;
                     design files, the          goals, design files equal but for     an unreadable file (ERROR)
@@ -49,8 +53,10 @@ check-utilization   DEF of each layout stage   52% +/- 1 at the floorplan       
 check-scan          stitched netlist, cell     every chain shifts in exactly its     a broken, branched or misrouted
                     and SRAM models            traced length                         chain, or a pattern that arrives
                                                                                      early, late or never
-check-reset         RTL, synthesized netlist,  no unknown control output             ``s_axis_tready``, ``m_axis_tvalid``,
-                    cell and SRAM models                                             ``m_axis_tuser``, ``scan_out``,
+check-reset         RTL with the layout's      no unknown control output             ``s_axis_tready``, ``m_axis_tvalid``,
+                    defines, synthesized                                             ``m_axis_tuser``, ``scan_out``,
+                    netlist, cell and SRAM
+                    models
                                                                                      ``tx_bus_out`` or ``scan_tx_out``
                                                                                      unknown after its reset acts
 check-spares        final DEF, cell and SRAM   every group complete, two groups      no spare cell, a spare outside a
@@ -64,6 +70,9 @@ eco-masks           release 2.0's and the      no changed mask outside the metal
 area-classes        routed DEF, a reference    none, a report                        a cell that fits no class or a
                     DEF if given, cell and                                           master that the LEF lacks (ERROR)
                     SRAM LEF
+check-release31     four-lane netlist and      both files byte for byte as in        a changed file (FAIL), a missing
+                    routed DEF, reference      release 3.1's build                   file or reference, an unreadable
+                    sums                                                             line (ERROR)
 ==================  =========================  ====================================  =====================================
 
 Cell usage
@@ -126,7 +135,17 @@ within ``CLOCK_INSERTION_BOUND``: 60 ps at the slow corner and 25 ps at the
 fast one. A reference at a corner that is not reported, a corner
 without a bound and a clock whose delay was not measured fail too. The
 script judges only the clocks and corners that have a reference, so the
-make target always gives it all four.
+make target always gives it all four on the four-lane layout.
+
+The five-lane derivative has no earlier tree that the chip was built
+around, so ``make five-lane-checks`` leaves ``CLOCK_INSERTION`` and
+``CLOCK_INSERTION_BOUND`` empty. The report then gives the insertion delays,
+skew and SRAM clock advance with no bound on the delays, and reads the
+layout's own constraints (``FUNC_SDC``, ``constraints/func_140.sdc``). With or
+without a reference, every corner's report must hold the parasitics line,
+the arrivals of every clock named, the SRAM clock pins, their hold slack and
+the count of unclocked registers, and the SRAM advance must be there to
+state at the judged corner. A missing section fails the check.
 
 Speed grades
 ~~~~~~~~~~~~
@@ -193,6 +212,13 @@ Data outputs are not checked, because an unknown in ``m_axis_tdata`` while
 such as a failed assertion, fails even when the outputs stay known. Note that
 an assertion with ``disable iff (!rst_n)`` still fires at the first clock
 edge, before the synchronizer has driven ``rst_n`` out of the unknown state.
+
+The RTL is compiled with the layout's defines (``--define``, from
+``DEFINES``), so at five lanes it is built with ``GRUNDY_XPIC_LANES=5``. Each
+define goes into the simulator's file list as ``+define+``, and the netlist
+runs get the same list, where it changes nothing. A small top that prints the
+lane count of ``grundy_xpic`` read 5 with that file list and 4 without the
+define.
 
 Spare cells
 ~~~~~~~~~~~
@@ -325,6 +351,151 @@ assertion that it equals the tap update's ``error_subfilter`` at every
 2,482,000 ps, 64 clocks after start-up ends. The probe runs outside CI, and
 run record fold-01 gives its lines.
 
+Release 3.1's build
+~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 adds the five-lane derivative without changing the four-lane
+block, so the four-lane build must come out byte for byte as release 3.1's.
+``make check-release31`` (``checks/same_build.py``) compares the sha256 sums
+of the synthesized netlist and the routed DEF (``RELEASE31_NETLIST`` and
+``RELEASE31_DEF``, ``build/synth/grundy_xpic.v`` and
+``build/pnr/6_final.def`` by default) with
+``checks/reference/release31.sha256``. The reference holds ``sha256sum``
+lines with the paths from the project root, written from a clean build of
+release 3.1 (commit 7fa2424), and comment lines that start with ``#``. The
+check prints one line a file with both sums. A changed file fails it, and a
+file that cannot be read, a reference that is missing or has a line it
+cannot read, and a file of the reference that was not given stop it with
+``SAME BUILD ERROR``. On the four-lane build of release 4.0 both files are
+the same. A copy of the netlist in a scratch folder with one byte changed
+(the ``g`` of ``module grundy_xpic`` made upper case) fails:
+
+.. code-block:: text
+
+   cp build/synth/grundy_xpic.v $SCRATCH/netlist_one_byte.v
+   printf G | dd of=$SCRATCH/netlist_one_byte.v bs=1 seek=74 conv=notrunc
+   make check-release31 RELEASE31_NETLIST=$SCRATCH/netlist_one_byte.v
+
+   changed  build/synth/grundy_xpic.v  6cd4cdfac4930429259592fd555b0859935b9f987671da7f64bac084916b93c0  reference 0ade959955451d624243550e48d9803b483e2e88e459153a4f9363817291cf0a  ($SCRATCH/netlist_one_byte.v)
+   same     build/pnr/6_final.def  7b06782df2cbc5076a0f52c3e2d9271c2665e5ed092534b22c35d0375f695638  reference 7b06782df2cbc5076a0f52c3e2d9271c2665e5ed092534b22c35d0375f695638
+   SAME BUILD FAIL: 1 of 2 files changed: build/synth/grundy_xpic.v
+
+Two layouts
+-----------
+
+The four-lane block stays a drop-in for release 2.0, while the five-lane
+derivative has an outline of its own. Both are built by the same rules, and
+``make five-lane-TARGET`` runs a target with the five-lane variables of the
+Makefile. Every project check reads only its own layout's stage files,
+netlist and report folder (``PNR_DIR``, ``NETLIST``, ``CHECKS_DIR``), and
+the rules of the cell, hold, utilization, scan, spare and spare access checks
+are the same at both lane counts (8 core chains, the same reach rules). What
+differs is this:
+
+==========================  ==================================  ==================================
+item                        four lanes                          five lanes
+==========================  ==================================  ==================================
+layout settings             ``flow/layout_four_lane.tcl``       ``flow/layout_five_lane.tcl``
+sign-off configuration      ``signoff/grundy_xpic.toml``,       ``signoff/grundy_xpic_5lane.toml``,
+and its die area goal       2,200,000 um2                       2,650,000 um2
+functional constraints      ``constraints/func.sdc``            ``constraints/func_140.sdc``
+RTL defines                 none                                ``GRUNDY_XPIC_LANES=5``
+insertion delays            within 60 ps (slow) and 25 ps       reported, not bounded
+                            (fast) of release 2.0's
+drop-in check               ``check-drop-in-routed`` in         not run
+                            ``make checks``
+pins in the placement       release 2.0's places                the edge rules
+check
+==========================  ==================================  ==================================
+
+``make check-sdc`` reads the functional constraints of the layout too.
+``constraints/check.tcl`` takes the file from ``MODE_SDC`` and falls back on
+``constraints/MODE.sdc``, and the target gives it ``FUNC_SDC`` for the
+functional mode. Its first line names the file read.
+
+Placement check
+~~~~~~~~~~~~~~~
+
+``make check-place`` gives the placement check the layout's settings
+(``--layout flow/layout_$(LAYOUT).tcl``) and its sign-off configuration
+(``--config $(CONFIG)``). The die area bound is the ``max`` of the
+configuration's ``die_area_um2`` goal. The check reads the configuration
+and the files of its ``include`` list, which are named from the project root,
+and exactly one such goal must be found. A missing file, a file that does not
+parse and a missing or doubled goal fail the die area item.
+
+The tap banks are judged by the layout's ``bank_arrangement``, which runs
+west from the east strip. A bank at R90 has its pins to the east and one at
+R270 to the west, and two neighbours share a channel when the bank channel
+(60 um) separates them and their pins face each other. The four-lane
+arrangement gives lanes 0 and 2 pins east and the channels 0-1 and 2-3, as
+before. The five-lane one gives the same, with lane 4 alone at the west end,
+its pins to the west, facing the middle third. Every bank of the layout must
+be in the arrangement.
+
+The pins are judged by the layout's pin source. For the drop-in, nothing
+changed. For the edge rules, each group of ports must be on its own edge:
+
+=======================  ====================================================  ======
+item                     ports                                                 edge
+=======================  ====================================================  ======
+``bus_in_pins``          ``tx_bus_in[i]``, inside the middle third of the      north
+                         core's width, x rising strictly with i
+``bus_out_pins``         ``tx_bus_out[i]``, the same                           south
+``receive_stream_pins``  every ``s_axis_*`` pin                                west
+``output_stream_pins``   every ``m_axis_*`` pin                                east
+``core_control_pins``    ``core_clk``, ``core_rst_n``, ``scan_en``,            west
+                         ``test_mode``, ``scan_in[i]``, ``scan_out[i]``
+``tx_control_pins``      ``tx_clk``, ``tx_rst_n``, ``scan_tx_in``              north
+``tx_scan_out_pin``      ``scan_tx_out``                                       south
+``pins_by_rule``         every signal pin, which must come under one of the    any
+                         rules above
+=======================  ====================================================  ======
+
+The starting utilization is held to 52% +/- 1 on both layouts. The fixed
+four-lane outline keeps its rule, cells and macros of the floorplan over the
+core. A derived outline counts the planned spare groups of the layout
+(``spare_groups_planned``) on top, each at the area that the floorplan plans
+for it (283.0 um2 with the restricted views). The self test now also grows
+the floorplan's die about its origin to 2% over the configuration's bound,
+keeping its ratio, and on a layout with the edge rules moves one bus pin
+out of bit order and one receive stream pin to the east edge. Each case must
+fail its item.
+
+Results
+~~~~~~~
+
+The checks were run on the four-lane build of release 4.0, whose netlist and
+routed DEF are those of release 3.1, and on the first five-lane layout (75
+planned spare groups), each report in a folder of its own:
+
+====================  ========================================  ========================================
+check                 four lanes                                five lanes
+====================  ========================================  ========================================
+check-place           77 passed, self test caught 4 of 4        82 passed, 1 failed (``spare_and2_config``),
+                                                                self test caught 6 of 6
+check-sdc             func and shift PASS                       func (``func_140.sdc``) and shift PASS
+check-cells           PASS, 5,304 scan flops                    PASS, 5,900 scan flops
+check-hold            PASS, 0.97% of cell area                  PASS, 0.85% of cell area
+check-clocks          PASS, insertion 2.208 and 0.947 ns        PASS, insertion 2.068 and 0.912 ns
+                      (``core_clk``), 0.668 and 0.319 ns        (``core_clk``), 0.733 and 0.358 ns
+                      (``tx_clk``), all within bounds, SRAM     (``tx_clk``), not bounded, SRAM advance
+                      advance 1.115 ns                          0.951 ns
+check-utilization     PASS, 51.82% at the floorplan             PASS, 51.13% at the floorplan
+check-scan            PASS, 9 chains, 5,304 flops               PASS, 9 chains, 5,900 flops
+check-reset           PASS, RTL and netlist                     PASS, RTL (5 lanes) and netlist
+check-spares          PASS, 61 groups                           FAIL, 15 spare AND2 within 100 um of
+                                                                ``u_config_regs.reply_word[12]``
+check-spare-access    PASS, 0 pins shut in                      FAIL, 0 pins shut in, 15 free reachable
+                                                                AND2 at the same register
+check-drop-in-routed  PASS                                      not run
+check-release31       PASS, both files the same                 not run
+====================  ========================================  ========================================
+
+The five-lane failures are one finding of the layout and not of the checks.
+Three checks see the same register with one spare AND2 short of the 16 that
+the rule needs, so the spare groups of that layout need another look.
+
 Bad inputs
 ----------
 
@@ -386,12 +557,37 @@ power-report       the flow's instance table cut off after its first lines      
 edge_count.py      a register on a clock made from ``m_axis_tvalid``; a run with     exit 1, the block's clock is neither
                    an unknown case; a counts file deleted                            a clock port nor a gate output; no
                                                                                      BENCH PASS; missing counts file
+check-place        five-lane self test, ``tx_bus_out[40]`` moved between bits 41     FAIL, ``bus_out_pins``, out of bit
+                   and 42                                                            order from bit 41
+check-place        five-lane self test, ``s_axis_tvalid`` moved to the east edge     FAIL, ``receive_stream_pins``, 51 of
+                                                                                     52 on the west edge
+check-place        self test, the floorplan's die grown to 2% over the bound         FAIL, ``die_area``, 2,703,000 um2
+                                                                                     against 2,650,000 (five lanes) and
+                                                                                     2,244,001 against 2,200,000 (four)
+check-place        a configuration without a die area goal, and one that does not    FAIL, ``die_area`` without a bound,
+                   exist                                                             76 of 77 items passed
+check-place        five-lane layout judged with ``layout_four_lane.tcl``             FAIL, ``tap_banks``, the arrangement
+                                                                                     places lanes 0 to 3 of 0 to 4
+check-clocks       four-lane routed block with no reference, the timer's SRAM        FAIL, no SRAM section at either
+                   lines taken out of its output                                     corner, no SRAM advance to state
+check-clocks       the same, the arrivals of ``tx_clk`` taken out                    FAIL, no clock ``tx_clk`` at either
+                                                                                     corner
+check-reset        ``--define "GRUNDY XPIC"``                                        exit 2, RESET CHECK ERROR, not NAME
+                                                                                     or NAME=VALUE
+check-sdc          ``MODE_SDC`` naming a file that does not exist                    exit 1, the file cannot be opened
+check-release31    copy of the four-lane netlist with one byte changed               exit 1, SAME BUILD FAIL, 1 of 2
+                                                                                     files changed
 =================  ================================================================  =====================================
 
 The last scan case was not made on purpose. The flow stitched the chains by
 moving each scan output pin to its chain's last net and kept the buffer that
 had tied the output low, now on a net that still carries the port's name. A
 netlist written from that layout drives each scan output twice.
+
+The clock cases of release 4.0 ran the timer through a wrapper that dropped
+the lines named from its output, as a corner script that stopped short
+would. They and the new placement cases were made in scratch folders and are
+not kept.
 
 The shifted reference took the place of release 2.0's figures in the make
 target, and with release 2.0's own figures the same copy passes with every

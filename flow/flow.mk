@@ -11,6 +11,8 @@ LIB_DIR ?= build/lib
 NETLIST ?= build/synth/grundy_xpic.v
 
 PNR_DIR ?= build/pnr
+# Outline, pins and banks of the layout: four_lane or five_lane
+LAYOUT ?= four_lane
 FUNC_SDC ?= constraints/func.sdc
 PNR_SDC_FILES ?= $(FUNC_SDC) constraints/interfaces.sdc
 PNR_SRAMS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -28,7 +30,7 @@ PNR_LAYER_MAP ?= $(PLATFORM)/sg13g2.map
 SIGNOFF_SPEF_DIR ?= build/signoff_timing/parasitics
 
 PNR_VIEWS := $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) $(PNR_SLOW_LIBS) $(PNR_FAST_LIBS)
-PNR_ENV = PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) TECH_LEF=$(PNR_TECH_LEF) \
+PNR_ENV = LAYOUT=$(LAYOUT) PNR_DIR=$(PNR_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) TECH_LEF=$(PNR_TECH_LEF) \
 	CELL_LEFS='$(PNR_CELL_LEFS)' MACRO_LEFS='$(PNR_MACRO_LEFS)' SLOW_LIBS='$(PNR_SLOW_LIBS)' \
 	FAST_LIBS='$(PNR_FAST_LIBS)' RC_FILE=$(PNR_RC_FILE) RCX_RULES=$(PNR_RCX_RULES) \
 	SIGNOFF_SPEF_DIR=$(SIGNOFF_SPEF_DIR) EXTRACTOR=$(OPENROAD)
@@ -47,7 +49,7 @@ define pnr_inputs
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-PNR_COMMON := flow/settings.tcl flow/library/removed_cells.txt $(PNR_SDC_FILES) $(PNR_VIEWS)
+PNR_COMMON := flow/settings.tcl flow/layout_$(LAYOUT).tcl flow/library/removed_cells.txt $(PNR_SDC_FILES) $(PNR_VIEWS)
 
 .PHONY: floorplan pdn global-place spares place cts route recover finish eco gds check-place place-picture spares-picture layout-picture \
 	cts-report feed-points pnr-inputs-changed
@@ -189,7 +191,8 @@ $(LAYOUT_PICTURE): flow/picture.tcl $(PNR_DIR)/6_final.odb
 check-place: $(PNR_DIR)/3_place.odb
 	python3 checks/placement_check.py --floorplan $(PNR_DIR)/1_floorplan.def --grid $(PNR_DIR)/2_pdn.def \
 		--placed $(PNR_DIR)/3_place.def \
-		--settings flow/settings.tcl --lef $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --self-test \
+		--settings flow/settings.tcl --layout flow/layout_$(LAYOUT).tcl --config $(CONFIG) \
+		--lef $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) --self-test \
 		> $(PNR_DIR)/reports/placement_check.rpt || { grep -E '^FAIL|passed' $(PNR_DIR)/reports/placement_check.rpt; exit 1; }
 	grep -E 'passed|self test' $(PNR_DIR)/reports/placement_check.rpt
 

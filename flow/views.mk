@@ -1,6 +1,6 @@
 # Hand-off views of the routed block; the top Makefile includes this after flow/flow.mk
 
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
 VIEWS_MODES := func shift
 
 # A model's output arrival may differ from the flat layout's by this much (ns)
@@ -51,7 +51,7 @@ VIEWS_INPUTS := $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).gds \
 	flow/views_check_model.tcl flow/views_check_netlist.tcl flow/views_check_abstract.tcl \
 	flow/views_check_feed.tcl flow/views_check_supplies.tcl flow/views_check_gds.py flow/views_check_spef.py \
 	flow/views_check_usage.py \
-	constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl \
+	$(FUNC_SDC) constraints/shift.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl \
 	$(foreach corner,$(CORNERS),$(call views_libs,$(corner))) \
 	$(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) $(PNR_RCX_RULES) \
 	checks/cell_usage.py flow/library/removed_cells.txt checks/spare_report.py checks/placement_check.py
@@ -82,7 +82,7 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v $(V
 # set_driving_cell, which would put the slow library's buffer into every arc
 $(VIEWS_DIR)/work/func.sdc: $(VIEWS_DIR)/inputs.sha256
 	mkdir -p $(dir $@)
-	cp constraints/func.sdc $@
+	cp $(FUNC_SDC) $@
 	grep -v '^set_driving_cell' constraints/interfaces.sdc > $(dir $@)interfaces.sdc
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/check/flat_%.txt: $(VIEWS_DIR)/work/func.sdc
@@ -92,7 +92,8 @@ $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/check/flat_%.t
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_$(VIEWS_SDC_CORNER).spef
 	$(call views_session,flow/views_constraints.tcl,$*,VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_LAYOUT).odb \
-		VIEWS_MODE=$* VIEWS_LIBS='$(call views_libs,$(VIEWS_SDC_CORNER))' VIEWS_SPEF=$< VIEWS_SDC=constraints/$*.sdc)
+		VIEWS_MODE=$* VIEWS_LIBS='$(call views_libs,$(VIEWS_SDC_CORNER))' VIEWS_SPEF=$< \
+		VIEWS_SDC=$(if $(filter func,$*),$(FUNC_SDC),constraints/$*.sdc))
 
 $(VIEWS_DIR)/cell_usage.rpt: $(VIEWS_DIR)/inputs.sha256
 	mkdir -p $(VIEWS_DIR)/logs
