@@ -21,4 +21,10 @@ set stream_pin_clearance 2.0
 set bank_arrangement [list 3 R270 $bank_channel 2 R90 $bank_pair_gap 1 R270 $bank_channel 0 R90 $bank_pair_gap 4 R270 0]
 
 # Spare groups planned for the area
-set spare_groups_planned 75
+set spare_groups_planned 77
+
+# At five lanes the second group of u_config_regs.reply_word[12] was placed
+# 3.9 um further out than planned and its AND2 gates ran 17 um away from the
+# register, which left 15 in reach where the rule needs 16, so the register
+# groups are planned 10 um further inside the reach here.
+set spare_register_margin 35.0
