@@ -107,14 +107,34 @@ def write_case(name, beats, lanes, lines, trace=False):
 # Cases
 def workload():
     stream = Stream(scenario_beats(WORKLOAD_SEED, WORKLOAD_SYMBOLS))
+    if LANES == 5:
+        stream.before_sample(0, start_tap_writes())
     stream.after(WORKLOAD_SYMBOLS - 1, [read_beat(address) for address in STATUS_READS])
     write_case("workload", stream.beats(), LANES, lambda model: [
-        f"Main scenario, seed {WORKLOAD_SEED}, with the reset register values, sustained.",
+        f"Main scenario, seed {WORKLOAD_SEED}, with the reset register values, sustained."]
+        + start_tap_lines() + [
         "Mode changes, as the last symbol in the old mode:"]
         + mode_changes(model)
         + ["Snapshots start at the window ends of symbols",
            f"{snapshot_starts(model)}.",
            "Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2 and SYMBOL_COUNT."], trace=True)
+
+
+def start_tap_writes():
+    """HH and VV start from FIVE_LANE_START_TAP in place of CENTRE_TAP."""
+    centre = sizes(LANES)["CENTRE_TAP"]
+    return [write_beat(tap_address(k, t), value) for k in (0, 3)
+            for t, value in ((centre, 0), (FIVE_LANE_START_TAP, tap_value(INIT_TAP)))]
+
+
+def start_tap_lines():
+    if LANES != 5:
+        return []
+    centre = sizes(LANES)["CENTRE_TAP"]
+    return [
+        f"Writes before the first sample move the HH and VV start tap from tap {centre}",
+        f"to tap {FIVE_LANE_START_TAP}. Tap {centre} reads the sample between two symbols, from which",
+        "neither output reaches DD within this case (model/five_lane_convergence.py)."]
 
 
 def mode_changes(model):
@@ -298,6 +318,14 @@ def config():
     place(140, [write_beat(CONTROL, 2)])
     place(150, [write_beat(CONTROL, 3), write_beat(STEP, STEP_RESET)])
 
+    # Five lanes: one update of each subfilter at a shift of 7, the largest
+    # whose rounding reads bit 6 of the gradient, so that the second update
+    # product's low bits reach the taps. Every tap is read before RESTORE.
+    if LANES == 5:
+        stream.after(SMALL_SHIFT_FIRST, [write_beat(STEP, step_value(SMALL_SHIFT, SMALL_SHIFT, 15))])
+        stream.after(SMALL_SHIFT_FIRST + 4, [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)]
+                     + [write_beat(STEP, STEP_RESET), write_beat(COMMAND, RESTORE)])
+
     # Taps at the rails of their range, two per lane, none at the centre. With
     # both shifts at 24 every correction rounds to zero, so a tap written as
     # -32768 must read back as -32767 after the update of its subfilter.
@@ -343,6 +371,8 @@ def config():
     stream.after(symbol, [write_beat(STEP, STEP_RESET), write_beat(COMMAND, RESTORE)]
                  + [write_beat(address, 0) for address in correlation_addresses()])
     quiet = [(TAP_RAIL_FIRST, TAP_RAIL_LAST), (CORRELATION_EDGE_FIRST - 1, symbol)]
+    if LANES == 5:
+        quiet.append((SMALL_SHIFT_FIRST, SMALL_SHIFT_FIRST + 4))
 
     # Correlation writes in traffic. A write placed before the last sample of
     # symbol n replaces the update of slot n+1, so a read after symbol n still
@@ -433,7 +463,17 @@ def config():
         "Thresholds force a switch to DD and a snapshot at the window end of symbol",
         "511 with tap writes during it, then RESTART in the middle of a window (its",
         "end at 767 changes no mode), a switch to DD at 1023, a loss back to CMA at",
-        "1279, and RESTART with RESTORE."])
+        "1279, and RESTART with RESTORE."] + small_shift_lines())
+
+
+def small_shift_lines():
+    if LANES != 5:
+        return []
+    return [
+        f"Five lanes only: after symbol {SMALL_SHIFT_FIRST} both update shifts are {SMALL_SHIFT} for one update",
+        "of each subfilter, so that the rounding of every correction reads bit 6 of",
+        f"the gradient. Every tap is read after symbol {SMALL_SHIFT_FIRST + 4}, then the shifts go back",
+        "to their reset values and RESTORE puts the start-up taps back."]
 
 
 def restore():
@@ -978,6 +1018,8 @@ def model_dd_after(model, symbol):
 
 def workload_floor_beats(writes):
     stream = Stream(scenario_beats(WORKLOAD_SEED, WORKLOAD_SYMBOLS))
+    if LANES == 5:
+        stream.before_sample(0, start_tap_writes())
     stream.before_sample(0, [floor_read()])
     for symbol, value in writes:
         stream.after(symbol, [read_beat(STATUS), floor_write(value), floor_read()])
@@ -1017,29 +1059,22 @@ def workload_floor():
     beats = workload_floor_beats(writes)
 
     def lines(model):
-        return [
+        return ([
             f"The workload case with the firmware's rule for PENALTY_FLOOR: after each window end",
             f"STATUS is read, and the floor is written as {FIRMWARE_FLOOR} once both outputs are in DD and",
             "as 0 once either is not, and 0 ahead of a RESTART after symbol",
             f"{WORKLOAD_FLOOR_RESTART}. Writes, after the window end of symbol:",
-            "  " + (", ".join(f"{symbol} ({value})" for symbol, value in writes) or "none") + ".",
+            "  " + (", ".join(f"{symbol} ({value})" for symbol, value in writes) or "none") + "."]
+            + start_tap_lines() + [
             "Mode changes, as the last symbol in the old mode:"] + mode_changes(model) + [
             "Snapshots start at the window ends of symbols",
             f"{snapshot_starts(model)}.",
             "Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT and",
-            "PENALTY_FLOOR."]
+            "PENALTY_FLOOR."])
 
-    if writes:
-        write_floor_case("workload_floor", beats, lines, trace=True)
-        return
-
-    # At five lanes neither output reaches DD in this scenario, so the rule
-    # writes no floor and the case can only read it. It is written all the
-    # same, because the bench's backpressure run plays it.
-    print("workload_floor: no floor write, so the floor changes no output symbol", file=sys.stderr)
-    write_case("workload_floor", beats, LANES, lambda model: lines(model) + [
-        "Neither output reaches DD, so the rule writes no floor and the output",
-        "symbols are those with the floor ignored."], trace=True)
+    if not writes:
+        sys.exit("workload_floor: no output reaches DD, so the rule writes no floor")
+    write_floor_case("workload_floor", beats, lines, trace=True)
 
 
 # RESTART and the penalty floor
@@ -1297,6 +1332,8 @@ def tx_reset_floor():
         f"With RESTART leaving the floor, output symbol {first} is the first to differ."])
 
 
+SMALL_SHIFT_FIRST = 170
+SMALL_SHIFT = 7
 TAP_RAIL_FIRST = 200
 TAP_RAIL_LAST = 215
 CORRELATION_EDGE_FIRST = 300
@@ -1312,6 +1349,7 @@ CORRELATION_WRITES_PENALTY_SHIFT = 12
 SAVED_TAP_WRITES = ((259, 1, 0, 0x00030003), (261, 0, 4, 0x00010001), (262, 2, 5, 0x00020002),
                     (263, 3, 8, 0x00040004), (264, 0, 9, 0x00050005))
 WORKLOAD_SEED = 7
+FIVE_LANE_START_TAP = 5
 SAME_STREAM_SEED = 10
 SAME_STREAM_SEGMENT = 800
 SAME_STREAM_PENALTY_SHIFT = 10
