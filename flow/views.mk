@@ -46,7 +46,7 @@ VIEWS_FLAT := $(foreach corner,$(CORNERS),$(VIEWS_DIR)/check/flat_$(corner).txt)
 VIEWS_PINS := $(VIEWS_DIR)/check/layout_pins.txt
 VIEWS_LEFS := $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS)
 
-VIEWS_INPUTS := $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).gds \
+VIEWS_INPUTS := $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).gds flow/views.mk \
 	flow/views.tcl flow/views_abstract.tcl flow/views_constraints.tcl \
 	flow/views_check_model.tcl flow/views_check_netlist.tcl flow/views_check_abstract.tcl \
 	flow/views_check_feed.tcl flow/views_check_supplies.tcl flow/views_check_gds.py flow/views_check_spef.py \
@@ -80,14 +80,15 @@ $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_supplies.v $(V
 
 # The timing models are written from the functional constraints without
 # set_driving_cell, which would put the slow library's buffer into every arc
+# A grade's constraints source func.sdc beside them, so both are copied.
 $(VIEWS_DIR)/work/func.sdc: $(VIEWS_DIR)/inputs.sha256
 	mkdir -p $(dir $@)
-	cp $(FUNC_SDC) $@
+	cp $(sort constraints/func.sdc $(FUNC_SDC)) $(dir $@)
 	grep -v '^set_driving_cell' constraints/interfaces.sdc > $(dir $@)interfaces.sdc
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef $(VIEWS_DIR)/check/flat_%.txt: $(VIEWS_DIR)/work/func.sdc
 	$(call views_session,flow/views.tcl,$*,VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_LAYOUT).odb VIEWS_CORNER=$* \
-		VIEWS_LIBS='$(call views_libs,$*)' VIEWS_SDC=$< VIEWS_TECH_LEF=$(PNR_TECH_LEF) \
+		VIEWS_LIBS='$(call views_libs,$*)' VIEWS_SDC=$(dir $<)$(notdir $(FUNC_SDC)) VIEWS_TECH_LEF=$(PNR_TECH_LEF) \
 		VIEWS_RCX_RULES=$(PNR_RCX_RULES) VIEWS_CAPACITANCE_SCALE=$(VIEWS_CAPACITANCE_SCALE.$*))
 
 $(VIEWS_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/$(TOP)_$(VIEWS_SDC_CORNER).spef
