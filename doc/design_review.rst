@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed twice before the RTL was written, again after each
 change to the architecture, after the area recovery of release 1.1, for the
-penalty floor of release 1.2, for releases 2.0 and 2.1 and for the 160 MHz
-grade of release 3.0, by readers who had no part in it and worked concrete
+penalty floor of release 1.2, for releases 2.0 and 2.1, for the 160 MHz
+grade of release 3.0, for the power recovery of release 3.1 and for the
+five-lane derivative of release 4.0, by readers who had no part in it and worked concrete
 cases through it. Each row below is a fault they could show, with the fix
 that went into the specification, the plan or the RTL, or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -992,3 +993,132 @@ budget and CI's time were found sound. The findings are P1 to P5.
      - Sign-off's ``goals`` at 160 MHz; ``make correlation`` (fails beyond
        50 ps).
      - closed
+
+Release 4.0: the five-lane derivative
+-------------------------------------
+
+Release 4.0 adds the same block at five lanes, at 140 MHz in an outline of
+its own, and keeps the four-lane block as released. One reader reviewed
+the plan's release 4.0 section against the requirements and the released
+documents: the specification, floorplan and units documents, the run
+records on the lane count and signoff-09, this table, the testbench and its
+notes, the design file, the sign-off configurations, the constraints, the
+flow's settings and floorplan stage, the placement check, the Makefile and
+CI. The reader ran nothing but the sign-off command's help. The macro area
+(401,910 um2), the die (about 2,490,000 um2 from the plan's cell estimate
+and about 2,550,000 um2 from a count unit by unit, both under the
+specification's 2,650,000 um2), the east third (661 um wide, about 596 um
+of it for five banks, 65 um left for lane logic), the pin room, the bank
+port schedule (9 of 12 cycles), the latency (20 clocks, or 21 with a
+combiner stage), the bench's time, the scan chain length, the SRAM clock
+advance, the IR drop and the hold-buffer budget were recomputed and found
+sound. The built layout has a die of 2,465,000 um2, 62.6 um of the east
+third left west of lane 4's strip, chains of 706 flops and no combiner
+stage. The findings are D1 to D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 27 13
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - D1
+     - The layout flow and the placement check served the four-lane
+       outline only. The core is fixed at release 2.0's 296 rows of 3,730
+       sites and every pin comes from release 2.0's routed block. A
+       five-lane netlist in that outline starts at about 64% utilization
+       against the check's 52% +/- 1 and leaves about 1 um of the east
+       third for lane logic. Sized from the netlist, its die of about
+       2,490,000 um2 fails the check's fixed bound of 2,200,000 um2, and the
+       drop-in pins put ``tx_bus_in[0..11]`` at x = 615 to 665 um, west of
+       the new middle third. The check also knows three and four banks
+       only.
+     - The outline (fixed or derived), the pin source (drop-in or edge
+       rules), the bank arrangement and the planned spares are settings of
+       each layout, with the four-lane values unchanged. The placement
+       check reads the die bound from the configuration's
+       ``die_area_um2`` goal and the banks and pin rules from the layout.
+     - The placement check on both layouts: four lanes 77 passed, five
+       lanes 83 passed, and its self test fails a die 2% over the bound,
+       a bus pin out of bit order and ``s_axis_tvalid`` on the east edge.
+       ``check-drop-in`` on the four-lane placement and ``check-release31``
+       on its build (checks document, "Two layouts").
+     - closed
+   * - D2
+     - A transmit-reset check at the pin's release fails on correct RTL.
+       The synchronizer has no asynchronous release, so when ``tx_rst_n``
+       rises between edges E-1 and E0 the bus stages leave reset at E1. A
+       word driven in the first ``tx_clk`` cycle after the pin rises is
+       sampled at E1, while the stages are still in reset, and is dropped,
+       so a check for it two cycles later reads zero.
+     - The end of a transmit reset is the synchronizer's release, and the
+       specification states that the words sampled at the first two edges
+       after the pin rises are dropped (specification, "Resets"). The bench
+       drives a marked word in the cycle after the release and checks it
+       two cycles later, and takes a receive beat in the first core cycle
+       after the reset ends.
+     - The ``tx_reset`` run at both lane counts, 12 of 12 runs passing. It
+       fails on a copy that drops the first word after the release
+       (``BENCH FAIL tx_reset: tx_bus_out is 000...0 two tx_clk cycles
+       after the marked word``) and on one that holds ``s_axis_tready``
+       low five cycles after the release; release 3.1's bench passes both
+       copies (testbench notes, "Transmit reset").
+     - closed, and with it the open item that no case accessed the core
+       in the first cycle after a transmit reset
+   * - D3
+     - The five-lane configuration cannot share the four-lane settings
+       file, whose ``[power]`` feed points are the four-lane straps, since
+       included files cannot override one another. A file of its own with
+       only feed points, views, macros and ports has no scan
+       ``[[inserted]]`` entry, so the RTL comparison reads ``scan_out``
+       tied low against the chain's output, and no reset ``[[crossing]]``
+       entries, so both reset pins fail the crossing check.
+     - One layout-independent file for all three configurations, with the
+       views, corners, port budgets, macros, the scan entry and the three
+       reset entries, and one file for each layout with its feed points
+       only (420 VDD and 348 VSS at five lanes).
+     - Sign-off's ``rtl`` and ``crossings`` checks. The development run of
+       the five-lane sign-off passed both (7 of 7 and 5 of 5) and the
+       ``ir`` check on the five-lane feed points. The four-lane
+       configurations pass ``lock`` and ``design`` with the new files;
+       their whole runs are the release run's.
+     - closed at five lanes; four lanes with the release run
+   * - D4
+     - CI left the derivative's mutants and coverage out. Code that only
+       five lanes switch on (the second update product, the lanes' sample
+       choice by MAC cycle) is constant at four lanes, so the four-lane
+       draw and coverage never reach it. Run one after the other, the
+       derivative would add about 14 to 24 minutes to release 3.1's 409 s,
+       and that time was not derived.
+     - The five-lane CI list runs synthesis, the constraint check, both
+       proofs, the flow to placement with the placement check, both early
+       runs and sign-off's lock, design, bench, mutant and coverage groups
+       on ``grundy_xpic_5lane``, side by side with the four-lane list, each
+       in its own folders, and the time is recorded.
+     - CI's log and time: ``ci: four-lane passed, five-lane passed, 610 s
+       in all`` on a fresh clone of 0ec9e74 (run record ci-01). The
+       five-lane mutant group catches 28 of 30 in ``all`` and 19 of 20 in
+       ``control`` on the cases of 1384a8a (survivors 8, 26 and 98).
+     - closed
+   * - D5
+     - "Within the record's 2%" was looser than the four-lane goals. The
+       160 MHz grade has 0.31 mW of power and 0.045 ns of setup in hand,
+       and a netlist rebuilt with changed flow settings once moved by
+       0.32 mW. Release 4.0 edits the flow's settings, the floorplan stage
+       and the synthesis script, so a four-lane rebuild at 81.01 mW would
+       be within 2% of the record and still fail the 160 MHz goal.
+     - The four-lane synthesized netlist and routed DEF stay byte for byte
+       release 3.1's, shown by hash in ``make signoff`` (``make
+       check-release31``), and the netlist is proved equal to release
+       3.1's RTL (``make equivalence-release31``).
+     - A clean build of 7fa2424 and the build of the release 4.0 tree give
+       the same sha256 for both files, and the check fails on a netlist
+       copy with one byte changed (``SAME BUILD FAIL: 1 of 2 files
+       changed``). ``equivalence-release31`` proves the netlist equal.
+       ``make compare OLD=7fa2424 NEW=62de201``: 156 runs pass, two- and
+       four-state. SIGNOFF PASS on both four-lane configurations is the
+       release run's.
+     - closed by hash; the four-lane sign-offs follow in the release run

@@ -11,14 +11,18 @@ combiner and the output slice the east third. No SRAM sits in the middle
 third, because the SRAMs block Metal1 to Metal4 and the bus needs Metal2 and
 Metal4 tracks from edge to edge.
 
-The floorplan is drawn for four lanes (``LANES = 4``), and keeps the
-three-lane arrangement of the east third as well. The floorplan stage stops on
-a netlist with any other number of tap banks, since five lanes would need an
-arrangement of their own.
+The floorplan is drawn for four lanes (``LANES = 4``). The five-lane
+derivative of release 4.0 has an outline, pins and bank arrangement of its
+own, and the same stages, grid, bands, spare rules and clock plan (section
+"Release 4.0: the five-lane derivative"). The floorplan stage takes the
+outline, the pin source, the bank arrangement and the planned spares from
+the layout's settings file, and stops on a netlist whose tap banks that
+arrangement does not place.
 
 The flow is one script per stage in ``flow/``, each reading the previous
-checkpoint from ``build/pnr``, with every size and margin in
-``settings.tcl``:
+checkpoint from ``build/pnr`` (``build/5lane/pnr`` for the derivative), with
+every size and margin in ``settings.tcl`` and what belongs to one layout in
+``layout_four_lane.tcl`` or ``layout_five_lane.tcl``:
 
 ============  ========================  ==================================================
 target        script                    result
@@ -64,6 +68,10 @@ block as sign-off does, recovers power on the routed block, builds the
 trees to a slower clock slew and trims both clocks at their roots again
 (section "Release 3.1").
 
+Release 4.0 builds the four-lane layout byte for byte as release 3.1's and
+adds the five-lane derivative in an outline of its own (section "Release
+4.0: the five-lane derivative").
+
 Die and core
 ------------
 
@@ -73,8 +81,8 @@ of it. Every flop is swapped to its scan twin before the core is sized
 (``sg13g2_dfrbpq_1`` at 49.0 um2 becomes ``sg13g2_sdfrbpq_1`` at 63.5 um2),
 so the scan flops are counted. The spares are placed only after global
 placement, so the floorplan adds their area from ``spare_groups_planned``
-in ``settings.tcl``, the count that the reach rules gave on the last layout
-(section "Spare cells").
+in the layout's settings, the count that the reach rules gave on the last
+layout (section "Spare cells").
 
 ===============================  ==============================================
 quantity                         value
@@ -157,9 +165,11 @@ The strips of a facing pair are one inclusive region, 48 um wide between the
 halos, which takes both lanes' 128 read flops (8,130 um2 in 37,700 um2) and
 leaves the rest of the channel to other cells.
 
-At three lanes (``LANES = 3``) lanes 1 and 2 face each other across one
-channel at the east end, and lane 0 stands back to back with lane 1 and faces
-west, its strip in front of it among its own logic.
+The three-lane layout of run record pnr-05 had lanes 1 and 2 facing each
+other across one channel at the east end, and lane 0 back to back with lane
+1, facing west with its strip in front of it among its own logic. No layout
+settings file holds that arrangement now, and the five-lane derivative
+stands lane 4 alone in the same way.
 
 The correlation bank stands upright at the east side of the west third, its
 east edge 12 um inside the boundary, with its pins facing the decorrelator to
@@ -652,9 +662,10 @@ layout-picture``).
 
 Every stage fails on a warning while the constraints are read, such as a name
 that matches nothing. The floorplan fails on a macro off the grid, outside the
-core or on another macro, or on a lane count it was not drawn for. The grid
-stage fails on a supply pin without a net, a grid that is not connected, a
-Metal5 strap with no clear line or a row lost to the grid, the spare stage
+core or on another macro, or on tap banks that the layout's arrangement does
+not place. The grid stage fails on a supply pin without a net, a grid that
+is not connected, a Metal5 strap with no clear line or a row lost to the
+grid, the spare stage
 on a group it cannot place or a reach rule that the placed groups miss, the
 placement on an illegal placement, a supply pin left open by repair or an
 unconstrained endpoint, the routing on global overflow, and the finish on an
@@ -677,8 +688,9 @@ to run 3 of run record pnr-13.
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The outline is no longer sized from the netlist. ``settings.tcl`` fixes the
-core at release 2.0's 296 rows of 3,730 sites (1790.40 x 1118.88 um), so the
+The outline is no longer sized from the netlist. The four-lane layout's
+settings (``layout_four_lane.tcl`` from release 4.0 on) fix the core at
+release 2.0's 296 rows of 3,730 sites (1790.40 x 1118.88 um), so the
 die stays 1802.88 x 1126.44 um, and the macros and straps, which the scripts
 place from the core, land where release 2.0's did. The starting utilization
 becomes a result:
@@ -919,6 +931,318 @@ The release 3.0 column is release 3.0's routed block read with sign-off's
 parasitics (run record power-01). Setup repair and recovery aim at the
 same 0.15 and 0.20 ns as before, now on parasitics that read as sign-off's,
 so the classes sit nearer their margin.
+
+Release 4.0: the five-lane derivative
+-------------------------------------
+
+The five-lane derivative is laid out at 140 MHz in an outline of its own,
+sized from its own netlist at 52% starting utilization and 1.6:1, as the
+four-lane outline was first sized. The stages, the bus bands, the grid
+rules, the spare rules, the clock plan and the placement check are the
+four-lane ones. The figures in this section come from the released layout
+(run C of run record pnr-14, commit 0ec9e74), the project's checks on it
+and a development run of the five-lane sign-off on that layout.
+
+Layout settings
+~~~~~~~~~~~~~~~
+
+Four things differ between the layouts, and each layout keeps them in its
+own settings file, which ``settings.tcl`` sources by ``LAYOUT``:
+
+=============================  =============================  ===============================
+setting                        ``layout_four_lane.tcl``       ``layout_five_lane.tcl``
+=============================  =============================  ===============================
+``outline``                    ``fixed``: 296 rows of 3,730   ``derived`` from the netlist at
+                               sites, release 2.0's           52% and 1.6:1
+``core_margin_rows``           1                              1
+``pin_source``                 ``drop_in``: every pin from    ``edge_rules``: the rules of
+                               release 2.0's routed block     section "Pins" for the bus, the
+                                                              streams on the west and east
+                                                              edges at 2.52 um
+``bank_arrangement``           3 R270, channel, 2 R90, gap,   the same, then gap, 4 R270
+                               1 R270, channel, 0 R90
+``spare_groups_planned``       57                             77
+``spare_register_margin``      25 um (``settings.tcl``)       35 um
+=============================  =============================  ===============================
+
+The four-lane values are release 3.1's, moved out of ``settings.tcl``
+unchanged, so the four-lane netlist and routed DEF rebuild byte for byte as
+release 3.1's (``make check-release31``). The placement check reads the same file, and the die
+bound from the configuration's ``die_area_um2`` goal (checks document,
+"Two layouts").
+
+The register margin is 10 um wider at five lanes. On the first five-lane
+layout the second group of ``u_config_regs.reply_word[12]`` was placed 3.9
+um further from the register than planned and its row of AND2 ran 17 um
+east, to 107 um, which left 15 spare AND2 within reach where the rule needs
+16 (run record pnr-14, run A). At 35 um the planner puts both groups within
+65 um of every configuration register, and the placed layout keeps 16 at the
+worst one.
+
+Outline
+~~~~~~~
+
+===============================  ==============================================
+quantity                         value
+===============================  ==============================================
+standard cells, scan twins in    842,352 um2
+planned spares                   77 groups x 283.0 um2 = 21,795 um2
+macros                           6 x 784.48 x 64.36 + 2 x 416.64 x 118.78
+                                 = 401,912 um2
+core area needed                 (842,352 + 21,795 + 401,912) / 0.52
+                                 = 2,434,729 um2
+core height                      sqrt(2,434,729 / 1.6) = 1233.6, rounded to
+                                 326 rows of 3.78 = 1232.28 um
+core width                       2,434,729 / 1232.28 = 1975.8, which is
+                                 4,116 sites of 0.48 um = 1975.68 um
+utilization at the floorplan     1,244,264 / 2,434,591 = 51.1%, and 52.0%
+                                 with the planned spares
+margins                          1 row (3.78 um) north and south, 13 sites
+                                 (6.24 um) west and east
+die                              1988.16 x 1239.84 um (1.6036:1),
+                                 2,465,000 um2
+===============================  ==============================================
+
+The die is 7.0% under the specification's 2,650,000 um2 for five lanes
+and 21% larger than the four-lane die. Each third of the core is
+658.56 um wide: the west third runs from x = 6.24 to 664.80 um, the middle
+third to 1323.36 um and the east third to 1981.92 um.
+
+Macros
+~~~~~~
+
+=================================================  ======  =======================  ==========
+instance                                           orient  lower-left (um)          pins face
+=================================================  ======  =======================  ==========
+``gen_lane[4].u_mac_lane.u_bank.u_macro``           R270   1440.00, 226.80          west
+``gen_lane[0].u_mac_lane.u_bank.u_macro``           R90    1534.08, 226.80          east
+``gen_lane[1].u_mac_lane.u_bank.u_macro``           R270   1658.40, 226.80          west
+``gen_lane[2].u_mac_lane.u_bank.u_macro``           R90    1752.96, 226.80          east
+``gen_lane[3].u_mac_lane.u_bank.u_macro``           R270   1877.28, 226.80          west
+``u_decorrelator.u_correlation_bank.u_macro``       R270   588.00, 226.80           west
+``u_decorrelator.u_history1.u_macro``               R0     6.24, 1115.10            south
+``u_decorrelator.u_history2.u_macro``               MX     6.24, 3.78               north
+=================================================  ======  =======================  ==========
+
+Five banks cannot all face a partner. Lanes 0 to 3 keep the four-lane
+packing from the east edge: a 40 um strip, lane 3, a 60 um channel, lane 2,
+a 30 um gap, lane 1, a 60 um channel and lane 0. Lane 4 stands alone west of
+them, back to back with lane 0 across another 30 um gap, its pins facing
+the middle third where its logic is. The read-data strips are 48 um wide:
+lanes 2 and 3 share x = 1823.28 to 1871.32 um, lanes 0 and 1 share 1604.40
+to 1652.44 um, and lane 4 has 1386.00 to 1434.00 um to itself, in front of
+its pins. The banks stand centred in height with about 223 um of core above
+and below.
+
+The five banks and their strips take the east third from x = 1386.00 um,
+which leaves 62.6 um of it west of lane 4's strip for lane logic, against
+149 um west of lane 0 at four lanes. The lanes' arithmetic therefore sits
+in the middle third and in the rows under the banks. From the placement of
+run C, by cell count:
+
+============================  ==========  ==========  ==========  =============================
+unit                          west        middle      east        where
+============================  ==========  ==========  ==========  =============================
+``u_delay_line``              0%          100%        0%          x = 700 to 1,250 um
+``gen_lane[4]``               0%          93%         7%          middle, west of its bank
+``gen_lane[0]``, ``[1]``,     0%          72 to 80%   20 to 28%   middle, and under the banks
+``[3]``
+``gen_lane[2]``               0%          4%          96%         east third, round its bank
+``u_tap_update``              7%          10%         83%         mostly above the banks, x =
+                                                                  1,300 to 1,800 um
+``u_combiner``                1%          99%         0%          x = 600 to 1,100 um
+``u_stream_out``              9%          91%         0%          x = 670 to 760 um
+``u_decorrelator``            100%        0%          0%
+============================  ==========  ==========  ==========  =============================
+
+The delay line, whose broadcast registers feed all five lanes and the
+update unit, sits in the middle third among lanes 0, 1, 3 and 4. The update
+unit, which reads and writes all five banks, spreads over the rows above
+the banks. No region holds either: the timing-driven placer put them there,
+and their nets were repaired like any other. The combiner and the output
+slice sit at the west end of the middle third (at four lanes the placer put
+them between x = 780 and 1,190 um), and the output stream runs from there
+to the east edge. The correlation bank stands at the east side of the west
+third, its east edge 12.4 um inside the boundary, and the history banks lie
+in the north-west and south-west corners, as at four lanes.
+
+The placement check weighs the placed cells of each third against its rows:
+39.9% in the west third, 56.8% in the middle third and 41.5% in the east
+third, all under 62%.
+
+.. image:: placement_5lane.png
+   :alt: Placed five-lane layout
+
+The placed five-lane layout of run C (``make five-lane-place-picture``).
+
+Pins
+~~~~
+
+The pins follow the rules of section "Pins", and the edge rules in the
+floorplan stage place them from the outline:
+
+============================================  =====  ===================================================
+ports                                         edge   position
+============================================  =====  ===================================================
+``core_clk``                                  west   middle of the core height (y = 619.92 um)
+``core_rst_n``, ``scan_en``, ``test_mode``    west   within 8 um of ``core_clk``
+``s_axis_*``                                  west   from 10 um above the middle upward, port order,
+                                                     2.52 um pitch (y = 630.00 to 766.08 um)
+``scan_in[i]``, ``scan_out[i]``               west   spread between the history banks, chain 0
+                                                     southmost (y = 188.16 to 1051.68 um)
+``m_axis_*``                                  east   about the middle, port order (y = 554.40 to
+                                                     682.92 um)
+``tx_bus_in[127:0]``                          north  middle third, bit 0 west (x = 677.28 to
+                                                     1310.88 um)
+``tx_clk``                                    north  between bits 63 and 64 (x = 994.08 um)
+``tx_rst_n``, ``scan_tx_in``                  north  just west of bit 0 (x = 669.60, 672.96 um)
+``tx_bus_out[127:0]``                         south  straight below the same bit of ``tx_bus_in``
+``scan_tx_out``                               south  just west of bit 0 (x = 672.96 um)
+============================================  =====  ===================================================
+
+The bus pitch is (658.56 - 20) / 128 = 4.99 um, snapped to the Metal4
+tracks at 4.80 or 5.28 um (77 and 50 of the 127 gaps). The stream pins run
+in port order, and the receive stream steps over any scan pin closer than
+2 um. The west edge holds 72 pins in the 990 um between the history banks.
+
+Grid and feed points
+~~~~~~~~~~~~~~~~~~~~
+
+The grid follows the rules of section "Power grid" on the new outline:
+TopMetal1 pairs of 3.2 um at about 80.64 um in every column free of tap
+banks, one pair in every channel and gap, one 6 um strap over each supply
+window of every upright bank, and the banks' own grids. The grid stage drew
+36 Metal5 straps across the core, 12 of them moved off their nominal row,
+and the placement check found all 1,152 crossings with a TopMetal1 strap
+joined and a via on every one of the 1,593 rail pieces. The abstract has 64
+TopMetal1 straps as pins. ``make five-lane-feed-points`` gives 420 VDD and
+348 VSS feed points on the chip's 100 um mesh, and they stand in the
+derivative's own power file of sign-off (``grundy_xpic_5lane_power.toml``).
+The development sign-off run measured 0.080% (0.96 mV) on VDD and 0.069%
+(0.83 mV) on VSS.
+
+Three layout runs
+~~~~~~~~~~~~~~~~~
+
+================  ===================================  ==========================================
+run               settings                             result
+================  ===================================  ==========================================
+A                 75 groups planned (70 at first),     spare AND2 near
+                  register margin 25 um                ``u_config_regs.reply_word[12]``: 15, the
+                                                       rule needs 16; the spare checks fail
+B                 75 planned, register margin 35 um    the spare stage places 77 groups, 24 of
+                                                       them for the configuration registers;
+                                                       fewest AND2 16
+C (released)      77 planned, margin 35 um             77 placed; every project check passes
+================  ===================================  ==========================================
+
+Run A decided the margin and run B the planned count, which the floorplan
+needs because it sizes the core from it. With 70 groups planned the spare
+stage asked for 75, and with 75 planned it placed 71 (18 for the
+configuration registers), since every plan moves the outline and the
+placement. Run record pnr-14 gives the figures of each run.
+
+Timing at placement
+~~~~~~~~~~~~~~~~~~~
+
+Placement with ideal clocks, at the slow corner with OCV and uncertainty,
+scan flops and clock gates in (``make five-lane-class-timing
+CLASS_STAGE=place``). The five-lane column is run A, which has the same
+netlist as run C with 75 groups planned. The four-lane column is the
+release 3.1 placement at 6.25 ns:
+
+==================================  ====================  ====================
+class of endpoint, slow corner      five lanes, 7.1428    four lanes, 6.25 ns
+                                    ns (run A)
+==================================  ====================  ====================
+tap write-back into ``bank_data``   +0.546 ns             +0.366 ns
+lane multipliers                    -0.120 ns             +0.208 ns
+lane tap operands                   +3.862 ns             +3.542 ns
+correlation multiplier              +0.357 ns             +0.016 ns
+correlation word                    +0.726 ns             +0.508 ns
+penalty multiplier                  +0.076 ns             +0.100 ns
+update products                     +0.406 ns             +0.184 ns
+SRAM read into its register         +0.554 ns             +0.170 ns
+clock-gate enables                  +2.622 ns (105)       +1.212 ns (101)
+all                                 -0.120 ns             -0.002 ns
+==================================  ====================  ====================
+
+Only the lane multipliers came within 0.1 ns of the period at placement.
+Their path starts at the delay line's ``mac_cycle``, which selects each
+lane's sample by MAC cycle, and runs through that choice into the product
+registers. Placement of run C read +0.142 ns (2.0% of the period), and the
+tree's repair closed the class in both runs. The five-lane combiner sum,
+which design review R39 estimated at -1.18 ns after synthesis, is not among
+the worst endpoints after placement repair. No RTL change was needed, so
+the latency stays 20 clocks and the top level's penalty time checks stay
+at 28 and 29 clocks.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built as in section "Release 3.1", with six root delay
+stages on ``core_clk`` and the ``sg13g2_buf_8`` at the root of ``tx_clk``.
+The tree builder put 1,102 buffers on ``core_clk`` for 5,648 sinks and 42 on
+``tx_clk`` for 258. The derivative has no earlier tree that the chip was
+built around, so its insertion delays are recorded and not bounded
+(``make five-lane-check-clocks``, the router's own extraction):
+
+===================================  ===============  ===============
+figure                               slow             fast
+===================================  ===============  ===============
+``core_clk`` insertion delay         2.121 ns         0.937 ns
+``core_clk`` skew                    0.334 ns         0.122 ns
+``tx_clk`` insertion delay           0.718 ns         0.350 ns
+``tx_clk`` skew                      0.011 ns         0.007 ns
+SRAM clock advance, least            1.004 ns         0.423 ns
+(tap bank of lane 2)
+SRAM clock advance, lane 4's bank    1.181 ns         0.507 ns
+SRAM hold slack, least               +0.559 ns        +0.251 ns
+===================================  ===============  ===============
+
+The advance meets the planned 0.85 ns with 154 ps to spare. Lane 4's bank,
+the westmost, gets its clock about 0.17 ns before those of lanes 0 to 3.
+Hold was repaired with 932 buffers (8,509.5 um2, 0.91% of the cell area):
+478 at input ports, 237 at SRAM inputs and 217 between registers.
+
+Routed
+~~~~~~
+
+===============================  ===============  ===============  ===============
+figure                           placement        clock tree       routed
+===============================  ===============  ===============  ===============
+``core_clk`` setup WNS / TNS     +0.142 / 0 ns    +0.481 / 0 ns    +0.183 / 0 ns
+``tx_clk`` setup WNS             +2.848 ns        +2.496 ns        +2.506 ns
+hold WNS, ``core_clk`` /         ideal clocks     +0.050 /         +0.095 /
+``tx_clk``                                        +0.050 ns        +0.083 ns
+utilization                      54.54%           55.13%           55.13%
+global route                     161 gcell edges  not routed       250 gcell edges
+                                 over the                          over the
+                                 derated                           derated
+                                 capacity                          capacity, all
+                                                                   with free tracks
+detailed route                   not routed       not routed       0 violations
+===============================  ===============  ===============  ===============
+
+Global routing after the tree read +0.083 ns and its repair +0.563 ns.
+It left 346 tracks over the derated capacity on 295 gcell edges, and 268
+on 250 after the repair's incremental route. The router's own extraction
+read the routed block at +0.561 ns, and the corner parasitics that read as
+sign-off's at +0.431 ns. The recovery stage
+then sized down above 0.20 ns and took the block to +0.183 ns and
+4,389 um2 less area. The routed standard cells come to 940,170 um2 without
+fill and decap, 2.32% of it in 77 spare groups. Detailed routing cleared
+the global router's overflow, as at four lanes.
+
+The development sign-off run on this layout read +0.183 ns of setup at
+the slow corner, where the worst path runs from the delay line's
+``mac_cycle[1]`` into ``gen_lane[3]``'s ``product_k1``, and +0.083 ns of
+hold, into the first bus stage at the fast corner.
+
+.. image:: layout_5lane.png
+   :alt: Routed five-lane layout
+
+The routed five-lane layout of run C (``make five-lane-layout-picture``).
 
 ECO
 ---

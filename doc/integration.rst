@@ -2,17 +2,21 @@ Grundy-XPIC integration notes
 =============================
 
 Grundy-XPIC is handed to the chip as one hard block, ``grundy_xpic``, with
-four lanes and seven SRAMs. It is routed on Metal1 to Metal5, its supply pins
-are TopMetal1 straps, and TopMetal2 is left to the chip. The receive stream
-enters on the west edge, the separated symbols leave on the east edge, and the
-transmit framer's 128-bit bus crosses the middle third from the framer on the
-north side to the modulator on the south side. This page gives what the chip
+four lanes and seven SRAMs, and from release 4.0 also as a five-lane
+derivative with eight SRAMs in an outline of its own (section "Release
+4.0: the five-lane derivative"). Each is routed on Metal1 to Metal5, its
+supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The
+receive stream enters on the west edge, the separated symbols leave on the
+east edge, and the transmit framer's 128-bit bus crosses the middle third
+from the framer on the north side to the modulator on the south side. This page gives what the chip
 needs to place, feed, clock, test and time the block. The ports and registers
 are described in the interface document, the floorplan and clock tree in the
 floorplan document.
 
-The page describes the block as of release 3.0, a 160 MHz grade of release
-2.1 laid out anew as a drop-in for release 2.0 (section "Release 3.0").
+Apart from its first section, the page describes the four-lane block as
+of release 3.0, a 160 MHz grade of release 2.1 laid out anew as a drop-in
+for release 2.0 (section "Release 3.0"). Release 3.1 and the four-lane
+block of release 4.0 keep that outline, those pins and those feed points.
 Figures of release 3.0 come from the release build of commit ab4df8a (run record signoff-08)
 and will be renewed from the release run. Other layout figures come from
 signoff-06, the whole sign-off run on a clean checkout of the release 2.0
@@ -23,6 +27,218 @@ clock tree, the pins and every mask from Via3 up. Figures of what release
 of the release 2.1 commit 0024903, and the checks and views of its build.
 Release 1.1's figures, where they are still given, come from signoff-04, the
 whole sign-off run on a clean checkout of the release 1.1 commit 719eafb.
+
+Release 4.0: the five-lane derivative
+-------------------------------------
+
+Release 4.0 adds ``grundy_xpic`` at five lanes, a hard block of its own for
+hops with more delay spread, at 140 MHz only. Its ports, beat formats,
+register map, firmware rules, resets, scan scheme and port budgets are the
+four-lane block's (interface document, "Five-lane derivative"), and so are
+the layers it uses and leaves to the chip. Its outline, pin places, SRAMs,
+straps, feed points and clock trees are new, so the chip takes it as a new
+block with its own views. The four-lane block of release 3.1 is unchanged
+and stays the drop-in for release 2.0. The figures below come from the
+released five-lane layout (commit 0ec9e74), the project's checks and views
+of that build, and a development run of the five-lane sign-off on it.
+
+Outline, pins and macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block is a rectangle of 1988.16 x 1239.84 um (2,465,000 um2, 1.6036:1
+along west-east), placed unrotated. It keeps its cells one row (3.78 um)
+inside its north and south edges and 13 sites (6.24 um) inside its west
+and east edges, as the four-lane block does, so it needs no halo outside
+the outline.
+
+Every port keeps its edge and layer, and the bus keeps bit 0 at the west
+end on both edges. The places are new (pin positions in block coordinates,
+from the routed DEF):
+
+==================================  =====  ================================
+pins                                edge   five lanes
+==================================  =====  ================================
+``core_clk``                        west   y = 619.92
+``core_rst_n``, ``scan_en``,        west   y = 624.12, 615.72, 611.94
+``test_mode``
+``s_axis_*``                        west   y = 630.00 to 766.08, port order
+``scan_in[0]`` to ``scan_in[7]``    west   y = 191.94 to 1051.68
+``scan_out[0]`` to ``scan_out[7]``  west   y = 188.16 to 1047.90
+``m_axis_*``                        east   x = 1987.80, y = 554.40 to
+                                           682.92, port order
+``tx_bus_in[0]`` to ``[127]``       north  x = 677.28 to 1310.88,
+                                           y = 1239.48
+``tx_clk``                          north  x = 994.08
+``tx_rst_n``, ``scan_tx_in``        north  x = 669.60, 672.96
+``tx_bus_out[0]`` to ``[127]``      south  x = 677.28 to 1310.88, y = 0.36
+``scan_tx_out``                     south  x = 672.96
+==================================  =====  ================================
+
+The bus takes the middle third of the core less 10 um at each end, 4.99 um
+a bit, and snapped to the Metal4 tracks the pins stand 4.80 or 5.28 um
+apart. Each ``tx_bus_out`` bit lies straight below the same bit of
+``tx_bus_in``. The stream pins are in port order, ``tdata`` bit 0 first,
+then ``tuser``, ``tvalid`` and ``tready``. The abstract holds 384 signal
+pins and every one of their places.
+
+The block holds eight SRAMs: five 64x64 tap banks standing upright in the
+east third (lane 4 at x = 1440.00 um, then lanes 0 to 3 up to x =
+1877.28 um), the 64x64 correlation bank upright at x = 588.00 um, and the
+two 256x32 history banks in the north-west and south-west corners
+(floorplan document, "Release 4.0: the five-lane derivative"). Their
+blockages are inside the block's Metal1 to TopMetal1 blockage, so the chip
+sees none of them.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are TopMetal1 straps across the whole core, laid by the
+same rules as at four lanes, and the abstract has 64 of them as pins. The
+chip feeds them from the same TopMetal2 mesh, VDD and VSS lines each every
+100 um with the pairs 50 um apart (VDD at y = 50, 150, 250 um and on, VSS
+at y = 100, 200, 300 um and on, in block coordinates). That gives 420 VDD
+and 348 VSS feed points (``make five-lane-feed-points``), and the scratch
+chip of the views check joined every one of them with a via.
+
+=========================================  ==================================================
+figure                                     five lanes, 140 MHz
+=========================================  ==================================================
+power on the workload, typical corner      89.7 mW (89.735 mW)
+worst static drop in the block             0.080% (0.96 mV) on VDD, 0.069% (0.83 mV) on VSS
+left to the chip's grid                    2.92%, 3% less the block's drop
+=========================================  ==================================================
+
+The power is the development sign-off run's total on the bench's workload
+at 7.1428 ns, against 71.2 mW for the four-lane block at 140 MHz. By group
+(``make five-lane-power-report`` on that run, whose instance table it
+matches to the microwatt):
+
+=============================================  =========
+group                                          mW
+=============================================  =========
+clock-tree cells                               2.826
+clock nets, wires and sink pins                4.969
+register and clock-gate clock pins             15.517
+register internal power beyond the clock pin   7.844
+register output nets                           3.625
+combinational logic                            30.243
+SRAM macros (the kit's typical Liberty)        24.698
+leakage                                        0.013
+=============================================  =========
+
+The lanes take 39.3 mW of it (18.8 mW in their tap banks), the top level's
+tree, repair and port cells 17.1 mW and the decorrelator 15.8 mW. The
+fifth tap bank and lane account for most of the rise over the four-lane
+block.
+The worst drop on both nets lies in the 30 um gap between the tap banks of
+lanes 1 and 2 (x = 1743 to 1745 um), in cells of lanes 2 and 3.
+
+The total rests on the kit's typical SRAM Liberty and on a workload run
+without cell delays, so glitch power is not in it. The drop was taken with
+an ideal mesh at the feed points, and current density was not judged.
+
+Clocks
+~~~~~~
+
+The derivative runs ``core_clk`` at 7.1428 ns (140 MHz) only, ``tx_clk``
+at 8.0 ns and both at 40 ns in shift, with the four-lane block's
+uncertainties and port budgets. The views carry these 140 MHz constraints.
+
+The chip delivers each clock early by the block's insertion delay, and the
+port budgets count from it. The four-lane block keeps release 2.0's
+insertion delays within 25 ps (fast) and 60 ps (slow). The derivative has
+no earlier tree to keep, so its delays are recorded and not bounded, and
+the chip must take these figures (``make five-lane-check-clocks``, the
+block's own extraction, mean late arrival at the flops):
+
+=============================  ===========  ===========  ========================
+figure                         slow         fast         four lanes, release 3.1
+=============================  ===========  ===========  ========================
+``core_clk`` insertion delay   2.121 ns     0.937 ns     2.208 / 0.947 ns
+``tx_clk`` insertion delay     0.718 ns     0.350 ns     0.668 / 0.319 ns
+``core_clk`` skew at the       0.334 ns     0.122 ns     0.387 / 0.163 ns
+flops
+``tx_clk`` skew at the flops   0.011 ns     0.007 ns     0.017 / 0.013 ns
+SRAM clock advance, least      1.004 ns     0.423 ns     1.115 / 0.442 ns
+(planned at least 0.85 slow)
+=============================  ===========  ===========  ========================
+
+The timing models state their own reference in their comments, with the
+views' extraction and each corner in a session of its own: the ``core_clk``
+budgets count from 2.043 ns (slow), 1.311 ns (typical) and 0.900 ns (fast)
+after the pin, and the ``tx_clk`` budgets from 0.705, 0.480 and 0.354 ns.
+Their clock-tree arcs span 0.306 to 2.283 ns on ``core_clk`` and 0.670 to
+0.734 ns on ``tx_clk`` at the slow corner. As at four lanes, the chip must
+time the models with propagated clocks.
+
+Test and spares
+~~~~~~~~~~~~~~~
+
+The eight core chains hold 706 flops each and the transmit chain 258, 5,906
+flops in all with the 77 spare flops (``make five-lane-check-scan``). The
+chip generates the derivative's test patterns from its own netlist.
+
+The block carries 77 spare groups of the four-lane kind (1,925 cells,
+21,794.6 um2, 2.32% of the standard-cell area), none used. Two groups lie
+within 100 um of every configuration register and one within 200 um of
+every point of the rows (69.7 and 194.8 um at the worst). ``make
+five-lane-check-spare-access`` found none of the 4,697 spare pins shut in,
+and at least 16 free AND2 with every pin reachable within 100 um of every
+configuration register, exactly 16 at ``u_config_regs.modulus[13]``, so
+the rule has no gate to spare there. ``grundy_xpic_spares.rpt`` lists every
+spare cell.
+
+Views
+~~~~~
+
+``make five-lane-views`` writes the same set as ``make views`` to
+``build/5lane/views``, from the derivative's ``6_final`` and with
+``func_140.sdc`` as its functional constraints. Every read-back check of
+section "What was checked" passed on it: the GDS (1988.16 x 1239.84 um,
+164,347 instances, 384 pin labels), the abstract, the 420 and 348 feed
+crossings in the scratch chip, the three timing models within 2 ps of the
+flat layout at every port and on both clock trees, the netlist with and
+without supplies, the SPEF (601.1 pF at the typical corner, 529.0 pF fast,
+673.2 pF slow) and the cell-usage report. The netlist view with the views'
+SPEF and the flat constraints gave:
+
+==============  ================  ==============
+corner          setup, ``func``   hold, ``func``
+==============  ================  ==============
+slow            +0.108 ns         +0.292 ns
+typical         +2.267 ns         +0.174 ns
+fast            +2.864 ns         +0.083 ns
+==============  ================  ==============
+
+where the development sign-off run gave +0.183 ns of setup at the slow
+corner and +0.083 ns of hold over every corner and mode. The views read
+the slow corner 0.075 ns lower than sign-off, because each port budget
+names one reference register and the views' extraction is not sign-off's
+(section "Views").
+
+What differs from the four-lane block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ===============================  ===============================
+item                              four lanes, release 3.1          five lanes, release 4.0
+================================  ===============================  ===============================
+die                               1802.88 x 1126.44 um             1988.16 x 1239.84 um
+pin places                        release 2.0's (drop-in)          by the edge rules
+SRAMs                             7 (4 tap banks)                  8 (5 tap banks)
+TopMetal1 straps as pins          53                               64
+feed points, VDD / VSS            319 / 264                        420 / 348
+core clock                        160 MHz, or 140 MHz              140 MHz
+insertion delays                  within bounds of release 2.0's   recorded, not bounded
+scan chains                       8 x 630 or 631 + 258             8 x 706 + 258
+spare groups                      61                               77
+``VERSION``                       0x5850040A                       0x5850050C
+views                             ``build/views``                  ``build/5lane/views``
+================================  ===============================  ===============================
+
+A chip that has room for the four-lane block does not have room for the
+derivative, which is 185.28 um wider and 113.40 um taller, and its pin
+places move with it. Nothing of the four-lane hand-off serves the
+derivative.
 
 Release 3.1
 -----------

@@ -198,3 +198,38 @@ register write and the error of earlier symbols   earlier errors keep the old va
                                                   follows symbol n and sets ``STATUS`` bit 2; a
                                                   ``RESTART`` puts the outputs in CMA all the same
 ================================================  ===================================================
+
+Five-lane derivative
+--------------------
+
+The five-lane derivative of release 4.0 has the same ports, beat formats,
+handshake timing and register map as the four-lane block. Only the sizes
+change (specification, "Sizes"), and with them what the registers show:
+
+=================  ======================================================
+item               five lanes
+=================  ======================================================
+``VERSION``        0x5850050C: LANES 5, TAPS 12
+``TAP``            taps 0 to 11 of each subfilter; taps 12 to 15 read as
+                   zero and drop writes
+``SAVED_TAP``      laid out as ``TAP``
+centre tap         tap 6 (``INIT_TAP`` at start-up, HH and VV)
+=================  ======================================================
+
+The lane count is not a port or a register. The RTL takes it from the
+define ``GRUNDY_XPIC_LANES``, so a simulation of the five-lane RTL must
+compile every file with ``GRUNDY_XPIC_LANES=5``. Without the define the RTL
+is the four-lane block. The derivative's netlists have their lane count
+built in.
+
+The derivative is a block of its own, with a die of 1988.16 x 1239.84 um,
+and its pins are placed by the edge rules rather than at release 2.0's
+places. Each port keeps its edge and layer: the bus on the north and south
+edges in the middle third in bit order, the receive stream and the core's
+clock, reset and scan pins on the west edge and the output stream on the
+east edge. The places are in the integration notes ("Release 4.0: the
+five-lane derivative") and in the abstract.
+
+Firmware that needs the specification's acquisition time at five lanes
+moves the main taps of HH and VV from tap 6 to tap 5 with four ``TAP``
+writes before the first sample (specification, "Convergence").

@@ -1,6 +1,144 @@
 Grundy-XPIC release notes
 =========================
 
+Release 4.0
+-----------
+
+Release 4.0 adds a five-lane derivative of the block, ``grundy_xpic`` built
+with ``GRUNDY_XPIC_LANES=5``, for hops with more delay spread. It has 12
+taps a subfilter, eight SRAMs and the same slot of 12 clocks, and it runs
+at 140 MHz in an outline of its own, 1988.16 x 1239.84 um. Its ports,
+register map, firmware rules and latency of 20 clocks are the four-lane
+block's. The four-lane block of release 3.1 stays as it is at both speed
+grades, and its synthesized netlist and routed DEF rebuild byte for byte.
+
+What changed:
+
+- The sign-off settings are split into one layout-independent file that
+  all three configurations include (views, corners, port budgets, macros,
+  the scan entry and the three reset entries) and one file of feed points
+  for each layout. ``signoff/grundy_xpic_5lane.toml`` signs off the
+  derivative against the specification's five-lane limits, with
+  ``design_5lane.json`` (design review D3).
+- One define, ``GRUNDY_XPIC_LANES``, sets the top's default lane count and
+  the testbench's build. Without it the RTL is the four-lane block, and no
+  build overrides a parameter.
+- Synthesis takes the RTL defines and its constraints file, and the
+  equivalence reference takes the same defines.
+- The layout flow reads the outline, the pin source, the bank arrangement
+  and the planned spares from the layout's settings file:
+  ``flow/layout_four_lane.tcl`` holds release 3.1's values and
+  ``flow/layout_five_lane.tcl`` derives the outline at 52% and 1.6:1,
+  places pins by the edge rules and stands lane 4 alone west of the four
+  paired banks (floorplan document, "Release 4.0: the five-lane
+  derivative"). ``make five-lane-TARGET`` runs any target on the derivative
+  in ``build/5lane`` (design review D1).
+- The placement check reads the die bound from the configuration's goal
+  and the banks and pin rules from the layout. The clock, reset and
+  constraint checks take the layout's constraints and defines, and every
+  project check runs on both layouts (``make checks``, ``make
+  five-lane-checks``). The five-lane insertion delays are recorded, not
+  bounded.
+- ``make check-release31`` compares the four-lane netlist and routed DEF
+  with release 3.1's by hash, and ``make equivalence-release31`` proves the
+  four-lane netlist equal to release 3.1's RTL (design review D5).
+- The testbench takes its lane count from the define and runs its twelve
+  runs at five lanes on cases in ``tests/cases/five_lane``, which the
+  model's case writer makes. The transmit-reset run drives a marked word in
+  the first ``tx_clk`` cycle after the synchronizer's release and a receive
+  beat in the first core cycle after the reset ends (design review D2).
+- The five-lane workload cases start the main taps on tap 5, so that both
+  outputs reach DD and the snapshot and floor paths run (run record
+  acquisition-01), and the five-lane ``config`` case runs one update at a
+  shift of 7, which catches a mutant of the second update product.
+- CI runs the two lane counts side by side, the derivative with its own
+  mutant and coverage groups, in 610 s (run record ci-01, design review
+  D4).
+- ``make five-lane-views`` writes the derivative's hand-off set to
+  ``build/5lane/views`` with the 140 MHz constraints (integration notes,
+  "Release 4.0: the five-lane derivative").
+
+Figures of the derivative, from a development run of the five-lane
+sign-off on commit 0ec9e74's layout and the project's checks and views of
+that build (run records synth-04 and pnr-14):
+
+==========================================  ==============================
+figure                                      five lanes, 140 MHz
+==========================================  ==============================
+synthesized cells / registers               52,814 / 5,829
+die (goal at most 2,650,000 um2)            1988.16 x 1239.84 um,
+                                            2,465,000 um2
+utilization, start / routed                 52.0% (51.1% without the
+                                            planned spares) / 55.1%
+setup, slow corner                          +0.183 ns
+hold, every corner and mode                 +0.083 ns
+power, typical, workload                    89.7 mW
+static IR drop                              0.080% (0.96 mV) on VDD
+routed standard cells                       940,169 um2
+``core_clk`` insertion, slow / fast         2.121 / 0.937 ns
+``tx_clk`` insertion, slow / fast           0.718 / 0.350 ns
+``core_clk`` skew, slow / fast              0.334 / 0.122 ns
+SRAM clock advance, slow                    1.004 ns
+hold buffers                                932 (0.91%)
+spares, groups / used                       77 / 0
+spare pins shut in / fewest free AND2       0 of 4,697 / 16
+near a configuration register
+scan chains                                 8 x 706 + 258
+throughput / latency                        12.00 clocks / 20
+mutants caught, ``all`` / ``control``       28 of 30 / 19 of 20
+DRC / LVS                                   0 violations (density rules
+                                            left to the chip) / clean
+==========================================  ==============================
+
+Verdict of that run:
+
+.. code-block:: text
+
+   SIGNOFF FAIL grundy_xpic_5lane (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check passed but ``record``, because ``runs/signoff.csv`` has no row
+for ``grundy_xpic_5lane`` until a run with ``--record`` writes it. The
+release run of ``make signoff`` on a clean checkout, which records it,
+is still to come.
+
+The four-lane block is unchanged:
+
+- A clean build of release 3.1 (7fa2424) and the build of the release 4.0
+  tree give the same synthesized netlist and routed DEF byte for byte
+  (sha256 ``0ade9599...cf0a`` and ``7b06782d...5638``, kept in
+  ``checks/reference/release31.sha256``).
+- ``make equivalence-release31`` proves the four-lane netlist equal to
+  release 3.1's RTL.
+- ``make compare OLD=7fa2424 NEW=62de201``, the commit of the define,
+  passes 156 runs two-state (8,050,451 ``core_clk`` and 7,186,952
+  ``tx_clk`` cycles compared) and 156 four-state. No other RTL file changed.
+- Sign-off's lock, design, bench, coverage and mutant groups pass on the
+  four-lane configurations with release 4.0's bench, and the survivors are
+  release 3.1's 7, 24 and 97.
+
+For the chip, the four-lane hand-off is release 3.1's. The derivative is a
+new block with its own views.
+
+Open in release 4.0:
+
+- From the reset taps the five-lane outputs acquire more slowly (both in
+  DD from 19,968 to 30,208 symbols over eight seeds), because the centre
+  tap 6 reads the sample between two symbols. The specification's 20,000
+  symbols hold at five lanes only when the firmware starts the main taps on
+  tap 5 by tap writes. The RTL keeps ``CENTRE_TAP`` at 6, the planned
+  size, and whether to change it is a product decision.
+- Three mutants survive the five-lane draw, 8, 26 and 98, which are the
+  four-lane 7, 24 and 97 with the same reasons (testbench notes,
+  "Five-lane survivors"). The four-lane survivors stay 7, 24 and 97.
+- ``restart_snapshot`` is weaker at five lanes: only one of its five
+  saved-tap writes lands before the copy of its word.
+- Spare reach at five lanes has no margin: exactly 16 free AND2 near
+  ``u_config_regs.modulus[13]``.
+- The five-lane insertion delays are recorded, not bounded, since no chip
+  tree has been built around them.
+- The open items of release 3.1 stand, except the transmit-reset access,
+  which the new transmit-reset run closes (design review D2).
+
 Release 3.1
 -----------
 
@@ -445,11 +583,22 @@ From a clean checkout of the released commit, with the tools listed in
 
 .. code-block:: sh
 
-   make signoff    # every stage to GDS, the project's checks, the views and the whole sign-off run
-   make views      # the views alone, from the routed database already built
+   make signoff              # both layouts to GDS, the project's checks, the views and every sign-off run
+   make views                # the four-lane views alone, from the routed database already built
+   make five-lane-views      # the same for the five-lane derivative
+   make five-lane-TARGET     # any target of the Makefile on the derivative, in build/5lane
 
 ``build/`` should be a link to a folder outside the checkout. Each view is
 read back and held to the routed database before ``make views`` passes.
+
+From release 4.0 on, ``make signoff`` builds and checks both layouts. For
+the four-lane block it runs every stage, ``make checks``, the grades' check,
+``make check-release31``, ``make equivalence-release31`` and the views. For
+the derivative it runs ``make five-lane-all``, ``five-lane-checks`` and
+``five-lane-views``. Then it runs the whole sign-off of ``grundy_xpic``
+(160 MHz), ``grundy_xpic_140`` and ``grundy_xpic_5lane``, one after the
+other, into ``build/signoff``, ``build/signoff_140`` and
+``build/5lane/signoff``.
 
 Sign-off
 ~~~~~~~~
@@ -470,6 +619,12 @@ nine scan chains shifted through, the four-state reset check on the RTL and
 the netlist, and the clock report (SRAM clock advance 1.111 ns at the slow
 corner). Setup is met with +0.484 ns at the slow corner and hold with
 +0.059 ns at the fast corner. The run is recorded in ``runs/signoff-03.rst``.
+
+From release 4.0 on, the same command ends with three verdicts, one for each
+of ``grundy_xpic``, ``grundy_xpic_140`` and ``grundy_xpic_5lane``, and with
+``SIGNOFF_ARGS=--record`` it writes the rows of all three to
+``runs/signoff.csv``. Release 4.0's run on a clean checkout is still to
+come.
 
 Open items
 ~~~~~~~~~~

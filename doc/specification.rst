@@ -7,9 +7,9 @@ subfilters. Each output acquires blindly with a constant-modulus error, switches
 to decision-directed LMS on 256-QAM once its windowed slicer error is small
 enough, and is kept away from the other output's stream by a decorrelation
 penalty. The block works in slots of 12 clocks, one symbol pair each, at
-160 MHz, or at 140 MHz in the slower grade. This document defines what the
-block computes, symbol by symbol, and the order in which configuration and
-data meet. The ports, beat formats and registers are in the interface
+160 MHz, or at 140 MHz in the slower grade and in the five-lane derivative.
+This document defines what the block computes, symbol by symbol, and the
+order in which configuration and data meet. The ports, beat formats and registers are in the interface
 description, and the floorplan and clocking in the floorplan document.
 
 The reference model in ``model/`` follows this document bit for bit. Every
@@ -18,17 +18,28 @@ figure that the testbench compares comes from it.
 Sizes
 -----
 
-``LANES`` sets the size. It is 4, and the RTL also builds at 3 and 5.
+``LANES`` sets the size. The block has four lanes, and the five-lane
+derivative of release 4.0 has five. The RTL also builds at three. The top
+takes its default lane count from the define ``GRUNDY_XPIC_LANES`` and has
+four lanes when the define is absent, so a build at five lanes sets
+``GRUNDY_XPIC_LANES=5`` and overrides no parameter.
 
-=====================  =============================  ==================
-name                   value                          LANES = 4
-=====================  =============================  ==================
-``TAPS``               floor(10 x LANES / 4)          10
-``CENTRE_TAP``         floor(TAPS / 2)                5
-``MAC_CYCLES``         ceil(4 x TAPS / LANES)         10
-``TAP_WORDS``          ceil(MAC_CYCLES / 2)           5
-``LINE_DEPTH``         TAPS + 12 samples per branch   22
-=====================  =============================  ==================
+=====================  =============================  ============  ============
+name                   value                          LANES = 4     LANES = 5
+=====================  =============================  ============  ============
+``TAPS``               floor(10 x LANES / 4)          10            12
+``CENTRE_TAP``         floor(TAPS / 2)                5             6
+``MAC_CYCLES``         ceil(4 x TAPS / LANES)         10            10
+``TAP_WORDS``          ceil(MAC_CYCLES / 2)           5             5
+``LINE_DEPTH``         TAPS + 12 samples per branch   22            24
+SRAMs                  LANES + 3                      7             8
+=====================  =============================  ============  ============
+
+Each lane has a tap bank of its own, beside the correlation bank and the
+two history banks. At five lanes the 48 products of a symbol take 10 MAC
+cycles on 50 lane-cycles, so the slot keeps its 12 clocks and its 10 MAC
+cycles. Each tap bank's one port then takes 5 reads, at most 3 update
+writes and 1 snapshot write a slot, 9 of its 12 cycles.
 
 The delay line holds TAPS + 2 x 5 + 2 samples per branch because the update
 of slot n reads the samples of symbol n-5 (below), down to sample
@@ -89,6 +100,47 @@ The requirements give about 30,000 cells, and the first estimate matched
 that. No lane count from 3 to 5 reaches it (run record synth-01 to synth-03).
 The recovered four-lane RTL of release 1.1 is 27% above it, and release 2.0
 with the penalty floor 29%.
+
+Five-lane size
+~~~~~~~~~~~~~~
+
+The five-lane derivative was planned at about 50,000 to 52,000 cells and
+6,000 registers: release 3.1's four-lane RTL plus a fifth lane, the next
+broadcast pair of the delay line, the second update product and the
+five-lane combiner. Its first synthesis, at 140 MHz with the same script
+(run record synth-04), gave 52,814 cells, 5,829 of them registers, and
+1,159,654 um2 with the eight SRAMs, before scan. That is 1.6% over the upper
+end of the estimate. The four-lane column is release 3.1's netlist,
+synthesized at 160 MHz:
+
+====================  ===================  ===================  =======  ==================================================
+unit                  five lanes           four lanes           growth   reason
+                      (140 MHz)            (release 3.1)
+====================  ===================  ===================  =======  ==================================================
+``mac_lane``, lanes   3,558 to 3,641       3,185 to 3,200       +1,634   each lane chooses its sample among both branches
+0 to 3, each                                                             and two broadcast pairs by MAC cycle, where at
+                                                                         four lanes each lane's source is fixed
+``mac_lane``, lane 4  3,608                                     +3,608   the fifth lane itself
+``combiner``          5,190                2,638                +2,552   the adder tree of five lanes, each of which feeds
+                                                                         both outputs in different cycles
+``delay_line``        7,022                3,802                +3,220   the next broadcast pair to five lanes, and 24
+                                                                         samples deep in place of 22
+``tap_update``        6,945                3,989                +2,956   the second update product
+``decorrelator``      11,178               11,808               -630     less upsizing at 140 MHz
+top level             637                  1,104                -467     less upsizing at 140 MHz
+``error_unit``        2,188                2,237                -49
+``config_regs``       571                  584                  -13
+``stream_out``        583                  584                  -1
+``slot_control``      172                  175                  -3
+``stream_in``         56                   56                   0
+``tx_bus_pipe``       257                  257                  0
+``reset_sync`` x2     4                    4                    0
+total                 52,814               40,007               +12,807
+====================  ===================  ===================  =======  ==================================================
+
+The first five rows add 13,970 cells, against the 10,500 to 11,600 that the
+estimate gave them. The estimate left out the lanes' sample choice, and the
+units that shrank at the slower clock give back 1,163.
 
 Number formats
 --------------
@@ -313,6 +365,31 @@ slowest of eight seeds at symbol 19,200), and their slicer error is then at
 most -30 dB relative to the constellation power. That figure is the error
 floor of the block.
 
+At five lanes the 20,000-symbol figure holds only when the firmware starts
+the main taps on tap 5. Tap t reads sample 2n+1-t, so an odd centre tap (5
+at four lanes) reads the first sample of a symbol, which falls on the symbol
+time in the main scenario, and the even centre tap of five lanes (6) reads
+the sample halfway between two symbols. Through the pulse that sample holds
+0.75 of one symbol and 0.49 of its neighbour, where a sample on the symbol
+time holds 0.98 and at most 0.10 of a neighbour. CMA must then move the main
+tap by a whole sample before the window sums can fall below
+``CONV_THRESHOLD``. Over seeds 1 to 8 and 32,768 symbols
+(``model/five_lane_convergence.py``), both outputs are in DD from these
+symbols:
+
+=============================================  ===============  ================
+start                                          mean             range
+=============================================  ===============  ================
+four lanes, reset taps (tap 5)                 13,312           11,008 to 16,640
+five lanes, reset taps (tap 6)                 24,672           19,968 to 30,208
+five lanes, HH and VV started on tap 5         13,568           11,264 to 16,384
+=============================================  ===============  ================
+
+For the five-lane figure the firmware writes ``TAP`` 0x45 and 0x75 (tap 5
+of HH and VV) with the reset value of the centre tap, 8192, and tap 6 of
+both with 0, before the first sample. The RTL keeps ``CENTRE_TAP`` at
+floor(TAPS / 2) = 6.
+
 Tap update
 ----------
 
@@ -457,6 +534,13 @@ to their reset values and start-up runs again. It never touches the transmit
 bus. A transmit reset clears both bus stages, so ``tx_bus_out`` is low while it
 lasts and for two ``tx_clk`` cycles after, and it never touches the core.
 
+The end of a transmit reset is the synchronizer's release, not the pin's.
+The synchronizer has no asynchronous release, so when ``tx_rst_n`` rises
+between ``tx_clk`` edges E-1 and E0, the bus stages leave reset at E1, the
+second edge after the pin rises. The words sampled at E0 and E1 are dropped.
+The word on ``tx_bus_in`` in the cycle after E1 is the first that is passed
+on, and it appears on ``tx_bus_out`` two cycles later.
+
 Transmit bus
 ------------
 
@@ -538,3 +622,13 @@ fires an assertion or fails the bench, and a delay of exactly the budget
 passes once the top level's penalty time check is moved by the same
 delay. More than these needs a fourth mode-error entry and deeper settings
 registers, derived here first.
+
+Release 4.0 adds the five-lane derivative. Its one RTL change is the top's
+default lane count, which the define ``GRUNDY_XPIC_LANES`` sets (commit
+62de201). Without the define the four-lane netlist and routed layout come
+out byte for byte as release 3.1's, the netlist is proved equal to release
+3.1's RTL, and side-by-side runs of release 3.1 and 62de201 agree at every
+port and SRAM pin in 156 runs, two- and four-state. The derivative closes
+140 MHz by placement and repair alone, so it adds no combiner stage, its
+latency is 20 clocks and the top level's penalty time checks stay at 28 and
+29 clocks.

@@ -10,14 +10,20 @@ outputs, and sends one symbol pair every 12 clocks on a 48-bit AXI4-Stream
 output. The transmit framer's 128-bit bus crosses the block on its own clock
 through two pipeline stages. The block is closed on IHP SG13G2 with the fab's
 yield-approved cell list at 160 MHz, and signed off on the same layout at
-140 MHz, as one flat level with four lanes and seven SRAMs.
+140 MHz, as one flat level with four lanes and seven SRAMs. Release 4.0
+adds a five-lane derivative, the same RTL built with 12 taps a subfilter
+and eight SRAMs, at 140 MHz in an outline of its own.
 
-![Routed layout](doc/layout.png)
+| four lanes, release 3.1 | five lanes, release 4.0 |
+|---|---|
+| ![Routed four-lane layout](doc/layout.png) | ![Routed five-lane layout](doc/layout_5lane.png) |
 
-The routed block of release 3.1, 1802.88 x 1126.44 um as release 2.0: the decorrelation
-cluster and its three SRAMs in the west third, the transmit bus bands and the
-lanes' arithmetic in the middle, and the four upright tap banks in two facing
-pairs in the east third.
+Left, the routed four-lane block of release 3.1, 1802.88 x 1126.44 um as
+release 2.0: the decorrelation cluster and its three SRAMs in the west
+third, the transmit bus bands and the lanes' arithmetic in the middle, and
+the four upright tap banks in two facing pairs in the east third. Right,
+the routed five-lane derivative, 1988.16 x 1239.84 um, with the same
+thirds and a fifth tap bank standing alone west of the two pairs.
 
 ![Spare groups](doc/spares.png)
 
@@ -28,9 +34,63 @@ spares-picture`).
 
 ## Status
 
-Release 3.1 is signed off at both speed grades. The release commit is
-7fa2424; the commits after it change documents, run records, pictures and
-the record of figures only. On a clean checkout of 7fa2424 with an empty
+Release 3.1 at commit 7fa2424 stays the signed-off four-lane design, at
+both speed grades. Release 4.0 adds the five-lane derivative and builds the
+four-lane block byte for byte as release 3.1's. The release sign-off of
+4.0 is pending: it needs a clean `make signoff` run, which builds and signs
+off both layouts, and this README will be updated from it.
+
+### Release 4.0: the five-lane derivative
+
+The derivative's figures come from a development run of the five-lane
+sign-off on commit 0ec9e74's layout, with the five-lane cases of 1384a8a
+(`runs/pnr-14-five-lane.rst`). Every check of that run passed but
+`record`, which needs the figures that a run with `--record` writes:
+
+    SIGNOFF FAIL grundy_xpic_5lane (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every target of the requirements, and the specification's five-lane limits,
+against the derivative as measured:
+
+| target | limit | five lanes, measured | from |
+|---|---|---|---|
+| core clock, setup at the slow corner with OCV | 140 MHz (7.1428 ns) | +0.183 ns | sign-off `slack` |
+| hold, every corner and mode | 0 ns, 50 ps uncertainty | +0.083 ns | sign-off `slack` |
+| transmit clock, no crossing inside | 125 MHz (8.0 ns) | +2.52 ns setup; the only crossings are the two reset pins, into their synchronizers | sign-off `slack`, `crossings` |
+| scan shift | 25 MHz (40 ns) | +33.04 ns setup, +0.083 ns hold | sign-off `slack` |
+| port budgets: receive 2.9, output 3.2, bus 4.4 and 3.6 ns | met | every port constrained and met | sign-off `constrained`, `slack` |
+| full scan and clock gating | every flop on a chain | 5,906 scan flops in 8 x 706 + 258, 105 clock gates | `check-scan`, `check-cells` |
+| outline | rectangle, 1.6:1 along west-east | 1988.16 x 1239.84 um, 1.6036:1 | placement check |
+| starting utilization | 52% | 52.0%, 51.1% without the planned spares | floorplan, `check-utilization` |
+| die area (five-lane limit) | at most 2,650,000 um2 | 2,465,000 um2 | sign-off `goals` |
+| pins | bus in the middle third of north and south in order, receive west, output east | as required | placement check |
+| layers | signals Metal1-Metal5, grid Metal5 and TopMetal1, TopMetal2 free | as required | sign-off `routing`, placement check |
+| static IR drop | 3% per rail | 0.080% (0.96 mV) VDD, 0.069% (0.83 mV) VSS | sign-off `ir` |
+| hold buffers | under 8% of cell area | 932, 0.91% | `check-hold` |
+| removed cells in the routed netlist | 0 | 0 | `check-cells` |
+| throughput | 1 symbol pair every 12 clocks | 12.00 clocks | bench `workload`, sign-off `goals` |
+| latency | at most 24 clocks | 20 clocks | bench `workload`, sign-off `goals` |
+| size (five-lane limit) | 100,000 cells | 51,445 (buffers and ties aside), 52,814 synthesized | sign-off `size`, synthesis |
+| DRC and LVS | clean | 0 violations, clean (DRC without the density rules) | sign-off `drc`, `lvs` |
+| power on the workload | none | 89.7 mW at 140 MHz: logic 30.2, SRAMs 24.7, clock pins 15.5, register internal 7.8, clock nets 5.0, register outputs 3.6, tree cells 2.8 mW | sign-off `power`, `power-report` |
+| clock insertion delay, slow / fast | none for a new outline | `core_clk` 2.121 / 0.937 ns, `tx_clk` 0.718 / 0.350 ns | `check-clocks` |
+| SRAM clock advance, slow | planned at least 0.85 ns | 1.004 ns | `check-clocks` |
+| spares: groups, pins shut in, fewest free AND2 near a configuration register | reach rules, 16 | 77, 0 of 4,697, 16 | `check-spares`, `check-spare-access` |
+| mutants caught, `all` / `control` | | 28 of 30 / 19 of 20 | sign-off `mutants` |
+
+The four-lane block of release 4.0 is release 3.1's. A clean build of
+7fa2424 and the build of the release 4.0 tree give the same four-lane
+netlist and routed DEF by sha256 (`make check-release31`), the netlist is
+proved equal to release 3.1's RTL (`make equivalence-release31`), and
+`make compare OLD=7fa2424 NEW=62de201` passes 156 runs, two- and
+four-state. The whole four-lane sign-offs of release 4.0 are part of the
+pending release run.
+
+### Release 3.1: the four-lane block
+
+Release 3.1 is signed off at both speed grades from commit 7fa2424, and
+the commits after it up to 86d2aa0 change documents, run records, pictures
+and the record of figures only. On a clean checkout of 7fa2424 with an empty
 build folder, `make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` built
 the block, ran the project's checks and views and both whole sign-offs in
 47 minutes (`runs/signoff-09.rst`):
@@ -114,7 +174,30 @@ Release 3.0 rebuilds from ab4df8a, release 2.1 from 0024903 (`make signoff`
 there rebuilds release 2.0 and applies the ECO), release 2.0 from 91f4064, release 1.2 from 641e272,
 release 1.1 from 719eafb and release 1.0 from 325ce17.
 
-Open items and known weaknesses:
+## Open items and known weaknesses
+
+Of the five-lane derivative:
+
+- The release sign-off of release 4.0 is pending a clean `make signoff`
+  run; the figures above are the development run's.
+- From the reset taps the five-lane outputs acquire more slowly: both are
+  in DD from 19,968 to 30,208 symbols over eight seeds (24,672 on average),
+  because the centre tap 6 reads the sample halfway between two symbols.
+  The specification's 20,000 symbols hold at five lanes only when the
+  firmware starts the main taps on tap 5 by tap writes (13,568 on average,
+  `runs/acquisition-01-five-lane.rst`). The RTL keeps the planned size,
+  `CENTRE_TAP` 6, and whether to change it is a product decision.
+- Three mutants survive the five-lane draw, 8, 26 and 98. They are the
+  four-lane 7, 24 and 97, with the same reasons (`tb/README.rst`,
+  "Five-lane survivors").
+- `restart_snapshot` is weaker at five lanes: only one of its five
+  saved-tap writes lands before the copy of its word (three at four lanes).
+- Spare reach has no margin at five lanes either: exactly 16 free AND2
+  within 100 um of `u_config_regs.modulus[13]`.
+- The five-lane insertion delays are recorded and not bounded, since no
+  chip tree has been built around them.
+
+Of the four-lane block, carried from release 3.1:
 
 - Spare reach has no margin at the worst register: exactly 16 free AND2
   within 100 um of `u_config_regs.cfg_done`, every one with its pins
@@ -150,9 +233,6 @@ Open items and known weaknesses:
 - The write-back regions beside the bank channels that the plan proposed for
   the tap write-back class were not built, since that class met 6.25 ns
   without them.
-- The locked testbench times the transmit resets from the source's progress,
-  so no case places a core access in the first cycle after a transmit reset
-  ends (`tb/README.rst`).
 - The slicer criterion of the specification (every output within 0.5 dB of
   the split penalty over the last 2,000 of 24,000 symbols) is still missed on
   one output of the eight seeds: output 2 of seed 3 ends 0.68 dB short with
@@ -173,10 +253,15 @@ Open items and known weaknesses:
   out (`tb/README.rst`, "Release 3.1: mutant survivors of the gated RTL").
 - DRC ran without the density rules, which apply after the chip's fill
   (integration notes, "Fill and density").
-- Only the four-lane build is laid out; the three- and five-lane side builds
-  are checked for function only (design review R39).
+- The three-lane side build is checked for function only (design review
+  R39).
 - Fast-corner figures on SRAM paths rest on the kit's fast SRAM view at -55 C
   against the cells at -40 C, and are estimates.
+
+The case that the requirements ask for, a core access in the first cycle
+after a transmit reset ends, is closed: the testbench now drives one after
+the synchronizer's release, and a marked bus word, and fails on copies of
+the RTL that drop either (design review D2).
 
 The model criteria and the mutant survivors stand in `signoff/pending` as
 the project's own rows. The release run passes with them listed, since they
@@ -188,33 +273,47 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It builds the restricted library views, synthesizes at 6.25 ns, checks the
-constraints, proves the netlist equal to the RTL, places the block through
-the spare stage, checks the placement against the floorplan, grid, scan and
-spare targets (with the spare reach rules), checks the placed pins, SRAMs,
-die and straps against release 2.0's (`check-drop-in`) and the two grades'
-files against each other (`check-grades`), proves the placed netlist equal,
-runs the early sign-off on the netlist and the placement, runs sign-off's
-lock, design, bench, mutant and coverage checks, then the 3- and 5-lane
-builds against the model. It took 409 s on the release commit.
+It builds the restricted library views once, then runs the two lane counts
+side by side, each in its own build folders, and prints both logs and the
+time taken (`build/ci/time.txt`). The four-lane side synthesizes at
+6.25 ns, checks the constraints, proves the netlist equal to the RTL,
+places the block through the spare stage, checks the placement against the
+floorplan, grid, scan and spare targets (with the spare reach rules),
+checks the placed pins, SRAMs, die and straps against release 2.0's
+(`check-drop-in`) and the two grades' files against each other
+(`check-grades`), proves the placed netlist equal, runs the early sign-off
+on the netlist and the placement, runs sign-off's lock, design, bench,
+mutant and coverage checks, then the 3- and 5-lane side builds of the bench
+against the model. The five-lane side does the same for the derivative at
+140 MHz, with its own outline, pin rules and sign-off configuration, and
+without the drop-in and grade checks. On a fresh clone of 0ec9e74 it took
+610 s (`runs/ci-01-two-layouts.rst`), against 409 s for release 3.1's CI.
 
-`make signoff` builds the block to GDS, runs the project's own checks
-(`make checks`: cells, hold buffers, clocks with the insertion bounds,
-utilization, scan shift, reset, spares, drop-in on the routed block, spare
-pin access) and the hand-off views, then the whole sign-off of the 160 MHz
-configuration (`signoff/grundy_xpic.toml`) and of the 140 MHz one
-(`signoff/grundy_xpic_140.toml`) on the same layout. `make views` writes the
-hand-off set (GDS, LEF, Liberty at three corners, each from a session of its
-own, netlist with and without supplies, SPEF, the 160 MHz and shift SDC, the
-cell-usage report and the spare-cell report) to `build/views`. `make
-area-classes` reports the routed area by class. `make power-report` splits the
-power of a sign-off run (`SIGNOFF_POWER_DIR`) by group and unit, `make
-class-timing` gives the routed setup slack by class of endpoint, and `make
-correlation` compares the flow's routed timing with a sign-off run's
-parasitics and fails beyond 50 ps; `checks/edge_count.py` counts clock
-edges against loads of every register block in the bench's runs
-(`runs/power-01.rst`). `build/` should be a link to
-a folder outside the checkout.
+`make signoff` builds both layouts to GDS, runs the project's own checks on
+each (`make checks` and `make five-lane-checks`: cells, hold buffers,
+clocks, utilization, scan shift, reset, spares, spare pin access, and on the
+four-lane block the insertion bounds and the drop-in on the routed block),
+writes both hand-off sets, checks the two grades' files, compares the
+four-lane netlist and routed DEF with release 3.1's by hash (`make
+check-release31`) and proves that netlist equal to release 3.1's RTL (`make
+equivalence-release31`). It then runs the whole sign-off of the 160 MHz
+configuration (`signoff/grundy_xpic.toml`), of the 140 MHz one
+(`signoff/grundy_xpic_140.toml`) on the same layout, and of the five-lane
+derivative (`signoff/grundy_xpic_5lane.toml`) on its own. `make
+five-lane-TARGET` runs any target on the derivative in `build/5lane`, with
+its define, its 140 MHz constraints and its layout settings. `make views`
+writes the four-lane hand-off set (GDS, LEF, Liberty at three corners, each
+from a session of its own, netlist with and without supplies, SPEF, the
+160 MHz and shift SDC, the cell-usage report and the spare-cell report) to
+`build/views`, and `make five-lane-views` the derivative's, with the
+140 MHz SDC, to `build/5lane/views`. `make area-classes` reports the routed
+area by class. `make power-report` splits the power of a sign-off run
+(`SIGNOFF_POWER_DIR`) by group and unit, `make class-timing` gives the
+routed setup slack by class of endpoint, and `make correlation` compares
+the flow's routed timing with a sign-off run's parasitics and fails beyond
+50 ps; `checks/edge_count.py` counts clock edges against loads of every
+register block in the bench's runs (`runs/power-01.rst`). `build/` should
+be a link to a folder outside the checkout.
 
 `make compare OLD=A NEW=B`, outside CI, runs two RTL versions side by side,
 every port and SRAM pin compared every cycle; a commit that carries ECO
@@ -227,14 +326,19 @@ correlation bank (`runs/probes-01.rst`), and `make probe-reset-pulse` the
 stream port assertion on core reset pulses over one to three clock edges.
 
 Earlier releases rebuild from their own commits with `make signoff` there:
-release 2.1 from 0024903 (release 2.0 rebuilt and the ECO applied), release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
+release 3.1 from 7fa2424, release 3.0 from ab4df8a, release 2.1 from 0024903 (release 2.0 rebuilt and the ECO applied), release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
 1.1's routed block) from 641e272, release 1.1 from 719eafb and release 1.0
 from 325ce17.
 
-The project needs the `signoff` command, which is the sign-off, the
-synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, OpenROAD, OpenSTA, KLayout, Verilator, Python 3 with NumPy,
-GNU patch (for `make compare` on commits that carry patches), and the IHP SG13G2 kit under `$PDK_ROOT`.
+The project needs these tools:
+
+- `signoff`, the installed sign-off command;
+- the synthesis, layout, simulation and equivalence tools named in
+  `tools/README.rst`, with the step each one runs;
+- OpenROAD, OpenSTA, KLayout and Verilator;
+- Python 3 with NumPy;
+- GNU patch, for `make compare` on commits that carry patches;
+- the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
 
@@ -245,8 +349,8 @@ GNU patch (for `make compare` on commits that carry patches), and the IHP SG13G2
 | `doc/units.rst` | units and the signals between them |
 | `doc/model.rst` | reference model, channel scenario, convergence and decorrelation figures |
 | `doc/floorplan.rst` | floorplan, power grid, clock plan and layout stages |
-| `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip |
-| `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0 and 3.1 |
+| `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip, for both blocks |
+| `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0, 3.1 and 4.0 |
 | `doc/design_review.rst` | design review findings, fixes and covering runs |
 | `doc/checks.rst` | the project's own checks |
 | `tb/README.rst` | testbench runs, figures and mutant survivors |
