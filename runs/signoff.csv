@@ -29,6 +29,21 @@ grundy_xpic_140,setup_slack_ns,1.08803
 grundy_xpic_140,synth_cells,40000
 grundy_xpic_140,timed_endpoints,28582
 grundy_xpic_140,wire_length_um,3.0912e+06
+grundy_xpic_5lane,bench_cycles_per_symbol,12
+grundy_xpic_5lane,bench_latency_cycles,20
+grundy_xpic_5lane,cell_area_um2,940169
+grundy_xpic_5lane,core_area_um2,2.43459e+06
+grundy_xpic_5lane,die_area_um2,2.465e+06
+grundy_xpic_5lane,excepted_endpoints,5740
+grundy_xpic_5lane,exceptions,8
+grundy_xpic_5lane,hold_slack_ns,0.082825
+grundy_xpic_5lane,max_delays_ns,55.1428
+grundy_xpic_5lane,period_ns,7.1428
+grundy_xpic_5lane,power_mw,89.7346
+grundy_xpic_5lane,setup_slack_ns,0.183345
+grundy_xpic_5lane,synth_cells,52806
+grundy_xpic_5lane,timed_endpoints,31560
+grundy_xpic_5lane,wire_length_um,3.8306e+06
 grundy_xpic_eco1,bench_cycles_per_symbol,12
 grundy_xpic_eco1,bench_latency_cycles,20
 grundy_xpic_eco1,cell_area_um2,738836
