@@ -39,8 +39,10 @@ the layers it uses and leaves to the chip. Its outline, pin places, SRAMs,
 straps, feed points and clock trees are new, so the chip takes it as a new
 block with its own views. The four-lane block of release 3.1 is unchanged
 and stays the drop-in for release 2.0. The figures below come from the
-released five-lane layout (commit 0ec9e74), the project's checks and views
-of that build, and a development run of the five-lane sign-off on it.
+released five-lane layout (commit 0ec9e74, rebuilt byte for byte by the
+release run of 3535668), the project's checks and views of that build,
+and a development run of the five-lane sign-off on it, whose figures the
+release run (run record signoff-10) repeats.
 
 Outline, pins and macros
 ~~~~~~~~~~~~~~~~~~~~~~~~

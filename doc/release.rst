@@ -58,9 +58,10 @@ What changed:
   ``build/5lane/views`` with the 140 MHz constraints (integration notes,
   "Release 4.0: the five-lane derivative").
 
-Figures of the derivative, from a development run of the five-lane
-sign-off on commit 0ec9e74's layout and the project's checks and views of
-that build (run records synth-04 and pnr-14):
+Release 4.0 is commit 3535668. Figures of the derivative, from ``make
+signoff`` on a clean checkout of it (run record signoff-10), whose
+five-lane routed DEF is that of the development build of run records
+synth-04 and pnr-14:
 
 ==========================================  ==============================
 figure                                      five lanes, 140 MHz
@@ -90,16 +91,26 @@ DRC / LVS                                   0 violations (density rules
                                             left to the chip) / clean
 ==========================================  ==============================
 
-Verdict of that run:
+Verdicts of that run, which built both layouts in 77 minutes:
 
 .. code-block:: text
 
-   SIGNOFF FAIL grundy_xpic_5lane (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+   SAME BUILD PASS: 2 files as in checks/reference/release31.sha256
+   SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grundy_xpic_5lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Every check passed but ``record``, because ``runs/signoff.csv`` has no row
-for ``grundy_xpic_5lane`` until a run with ``--record`` writes it. The
-release run of ``make signoff`` on a clean checkout, which records it,
-is still to come.
+and the release runs on the same build, from 20ac2f9 (which adds the
+five-lane record):
+
+.. code-block:: text
+
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS grundy_xpic_5lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The four-lane configurations give release 3.1's figures to the last
+digit.
 
 The four-lane block is unchanged:
 

@@ -61,6 +61,8 @@ run                                netlist                       reached    setu
 `ci-01`_ 4                         CI of 0ec9e74, four lanes     placement  -0.002 / -0.002 ns  -0.659 ns  0 (102 gcell edges over the derated capacity)  not routed  1,109,613 um2
 `ci-01`_ 5                         CI of 0ec9e74, five lanes     placement  +0.142 / 0 ns       -0.675 ns  0 (161 gcell edges over the derated capacity)  not routed  1,327,911 um2
 `acquisition-01`_                  five-lane cases, 1384a8a      model      not timed           not timed  not placed                                     not routed  not synthesized
+`signoff-10`_ 4                    release 4.0, four lanes       release    +0.195 / 0 ns       +0.038 ns  0                                              0           1,138,681 um2
+`signoff-10`_ 5                    release 4.0, five lanes       release    +0.183 / 0 ns       +0.083 ns  0 (250 gcell edges over the derated capacity)  0           1,342,081 um2
 =================================  ============================  =========  ==================  =========  =============================================  ==========  =============
 
 .. _reset-pulse-01: reset-pulse-01.rst
@@ -68,3 +70,4 @@ run                                netlist                       reached    setu
 .. _pnr-14: pnr-14-five-lane.rst
 .. _ci-01: ci-01-two-layouts.rst
 .. _acquisition-01: acquisition-01-five-lane.rst
+.. _signoff-10: signoff-10.rst

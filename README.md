@@ -34,20 +34,32 @@ spares-picture`).
 
 ## Status
 
-Release 3.1 at commit 7fa2424 stays the signed-off four-lane design, at
-both speed grades. Release 4.0 adds the five-lane derivative and builds the
-four-lane block byte for byte as release 3.1's. The release sign-off of
-4.0 is pending: it needs a clean `make signoff` run, which builds and signs
-off both layouts, and this README will be updated from it.
+Release 4.0 is signed off on all three configurations: the four-lane block
+at 160 MHz and 140 MHz, which is release 3.1's byte for byte and stays the
+signed-off four-lane design of commit 7fa2424, and the five-lane derivative
+at 140 MHz. The release commit is 3535668; the commits after it change
+documents, run records and the record of figures only. On a clean checkout
+of 3535668 with an empty build folder, `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=10` built both layouts, ran the project's checks and views on
+each and the three whole sign-offs in 77 minutes (`runs/signoff-10.rst`):
+
+    SAME BUILD PASS: 2 files as in checks/reference/release31.sha256
+    SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS grundy_xpic_5lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The release runs followed on the same build from 20ac2f9, which adds the
+five-lane record:
+
+    SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS grundy_xpic_5lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ### Release 4.0: the five-lane derivative
 
-The derivative's figures come from a development run of the five-lane
-sign-off on commit 0ec9e74's layout, with the five-lane cases of 1384a8a
-(`runs/pnr-14-five-lane.rst`). Every check of that run passed but
-`record`, which needs the figures that a run with `--record` writes:
-
-    SIGNOFF FAIL grundy_xpic_5lane (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+The derivative's figures come from the release run of 3535668
+(`runs/signoff-10.rst`), whose five-lane routed DEF is byte for byte that of
+the development build of 0ec9e74 (`runs/pnr-14-five-lane.rst`).
 
 Every target of the requirements, and the specification's five-lane limits,
 against the derivative as measured:
@@ -83,8 +95,9 @@ The four-lane block of release 4.0 is release 3.1's. A clean build of
 netlist and routed DEF by sha256 (`make check-release31`), the netlist is
 proved equal to release 3.1's RTL (`make equivalence-release31`), and
 `make compare OLD=7fa2424 NEW=62de201` passes 156 runs, two- and
-four-state. The whole four-lane sign-offs of release 4.0 are part of the
-pending release run.
+four-state. The four-lane sign-offs of release 4.0 give release 3.1's
+figures to the last digit: 80.691 mW and +0.195 ns at 160 MHz, 71.164 mW
+and +1.088 ns at 140 MHz, hold +0.038 ns, 787,259 um2.
 
 ### Release 3.1: the four-lane block
 
@@ -178,8 +191,6 @@ release 1.1 from 719eafb and release 1.0 from 325ce17.
 
 Of the five-lane derivative:
 
-- The release sign-off of release 4.0 is pending a clean `make signoff`
-  run; the figures above are the development run's.
 - From the reset taps the five-lane outputs acquire more slowly: both are
   in DD from 19,968 to 30,208 symbols over eight seeds (24,672 on average),
   because the centre tap 6 reads the sample halfway between two symbols.
