@@ -8,7 +8,13 @@ include tools/compare.mk
 # rtl/; a commit that carries ECO patches in eco/ (release 1.2 at 641e272)
 # stands for its patched copy. The cases come from the newer one, where the
 # older one has them too. COMPARE_FLOOR adds a run that writes the penalty
-# floor.
+# floor. The five-lane derivative reads design_5lane.json and the cases in
+# tests/cases/five_lane. Where the newer version rewrote a case for its new
+# function, COMPARE_CASES_FROM=old runs the older one's. COMPARE_PLUSARGS goes
+# to every run. Release 4.0 against release 4.1's patched copy:
+#   make compare OLD=3535668 NEW=build/eco1/src COMPARE_DESIGN=design_5lane.json \
+#     COMPARE_CASE_SET=five_lane COMPARE_CASES_FROM=old COMPARE_RESET_RUNS=0 \
+#     COMPARE_RUNS='workload/* workload_floor/*' COMPARE_PLUSARGS=+sram_from=300
 OLD ?=
 NEW ?=
 COMPARE_SIMULATOR ?= two-state
@@ -17,6 +23,11 @@ COMPARE_RESET_RUNS ?= 2
 COMPARE_RUNS ?=
 COMPARE_FLOOR ?=
 COMPARE_JOBS ?= 4
+COMPARE_DESIGN ?= design.json
+COMPARE_CASE_SET ?=
+COMPARE_CASES_FROM ?= new
+COMPARE_TESTBENCH ?= checks/side_by_side_tb.sv
+COMPARE_PLUSARGS ?=
 
 compare_name = $(subst /,_,$(notdir $(patsubst %/,%,$(1))))
 COMPARE_DIR ?= build/compare/$(call compare_name,$(OLD))-$(call compare_name,$(NEW))
@@ -45,7 +56,9 @@ compare:
 	python3 checks/side_by_side.py --old $(OLD) --new $(NEW) --work $(COMPARE_DIR) \
 		--models $(COMPARE_MODELS) --verilator '$(COMPARE_VERILATOR)' --four-state '$(SIM_FOUR_STATE_SHARED)' \
 		--simulator $(COMPARE_SIMULATOR) --seeds $(COMPARE_SEEDS) --reset-runs $(COMPARE_RESET_RUNS) \
-		--jobs $(COMPARE_JOBS) $(if $(COMPARE_FLOOR),--floor $(COMPARE_FLOOR)) $(if $(COMPARE_RUNS),--runs $(foreach pattern,$(COMPARE_RUNS),'$(pattern)')) \
+		--jobs $(COMPARE_JOBS) --design $(COMPARE_DESIGN) --cases-from $(COMPARE_CASES_FROM) \
+		--testbench $(COMPARE_TESTBENCH) $(if $(COMPARE_PLUSARGS),--plusargs $(COMPARE_PLUSARGS)) \
+		$(if $(COMPARE_CASE_SET),--case-set $(COMPARE_CASE_SET)) $(if $(COMPARE_FLOOR),--floor $(COMPARE_FLOOR)) $(if $(COMPARE_RUNS),--runs $(foreach pattern,$(COMPARE_RUNS),'$(pattern)')) \
 		2>&1 | tee $(COMPARE_DIR)/compare.rpt
 
 # Core reset pulses over one, two and three clock edges on a stalled output

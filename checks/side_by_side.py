@@ -24,15 +24,18 @@ TERMINATOR = "8000000000000"
 
 
 class Version:
-    def __init__(self, spec, label, root):
+    def __init__(self, spec, label, root, design="design.json", case_set=""):
         self.spec = spec
         self.label = label
         self.root = root
-        with open(os.path.join(root, "design.json")) as handle:
+        path = os.path.join(root, design)
+        if not os.path.isfile(path):
+            raise RuntimeError(f"{label} has no {design}")
+        with open(path) as handle:
             files = json.load(handle)["files"]
-        # An ECO's patched design.json names its files under the ECO's copy
+        # An ECO's patched design file names its files under the ECO's copy
         self.files = [re.sub(r"^build/eco\d+/src/", "", name) for name in files]
-        self.cases = os.path.join(root, "tests", "cases")
+        self.cases = os.path.join(root, "tests", "cases", case_set)
 
 
 def git(*words):
@@ -67,18 +70,20 @@ def apply_eco_patches(commit, root):
 
 def resolve(spec, args):
     if os.path.isdir(spec):
-        return Version(spec, os.path.basename(os.path.normpath(spec)), spec)
+        return Version(spec, os.path.basename(os.path.normpath(spec)), spec, args.design, args.case_set)
     try:
         commit = git("rev-parse", "--verify", "--quiet", f"{spec}^{{commit}}")
     except subprocess.CalledProcessError:
         raise RuntimeError(f"{spec} is neither a folder nor a commit")
     root = os.path.join(os.path.dirname(args.work), "versions", commit[:12])
     done = os.path.join(root, "extracted")
-    if not os.path.isfile(done):
+    # A copy extracted for another design file is extracted again
+    if not os.path.isfile(done) or not os.path.isfile(os.path.join(root, args.design)):
         if os.path.isdir(root):
             subprocess.run(["rm", "-rf", root], check=True)
         os.makedirs(root)
-        present = [path for path in ECO_BASE if git("ls-tree", "--name-only", commit, path)]
+        present = [path for path in sorted(set(ECO_BASE + [args.design]))
+                   if git("ls-tree", "--name-only", commit, path)]
         archive = subprocess.Popen(["git", "archive", commit, *present], stdout=subprocess.PIPE)
         subprocess.run(["tar", "-x", "-C", root], stdin=archive.stdout, check=True)
         if archive.wait() != 0:
@@ -91,7 +96,7 @@ def resolve(spec, args):
     label = spec if spec.startswith(commit[:7]) else f"{spec} ({commit[:7]})"
     if patched:
         label += ", its ECO patches applied"
-    return Version(spec, label, root)
+    return Version(spec, label, root, args.design, args.case_set)
 
 
 # Every module, package and interface that a version declares takes its own
@@ -193,14 +198,17 @@ def plan_runs(args, newer, older):
         for index in range(1, args.reset_runs + 1):
             add(f"{name}/resets-{index}", lanes, path, "random", "random", core_resets=2, tx_resets=3)
 
-    if not os.path.isdir(newer.cases):
-        raise RuntimeError(f"{newer.label} has no case folder {newer.cases}")
+    # The cases come from the newer version unless the older one's are asked
+    # for, as when the newer one rewrote a case for its new function
+    source, other = (older, newer) if args.cases_from == "old" else (newer, older)
+    if not os.path.isdir(source.cases):
+        raise RuntimeError(f"{source.label} has no case folder {source.cases}")
     # Only cases that both versions have: a case written for a new function,
     # such as the penalty floor, is not one the older version can match
-    for case in sorted(os.listdir(newer.cases)):
-        folder = os.path.join(newer.cases, case)
-        if not os.path.isdir(os.path.join(older.cases, case)):
-            print(f"{case}: left out, since {older.label} has no such case")
+    for case in sorted(os.listdir(source.cases)):
+        folder = os.path.join(source.cases, case)
+        if not os.path.isdir(os.path.join(other.cases, case)):
+            print(f"{case}: left out, since {other.label} has no such case")
             continue
         if os.path.isfile(os.path.join(folder, "input.hex")):
             add_set(case, case_lanes(folder), os.path.abspath(os.path.join(folder, "input.hex")))
@@ -239,9 +247,9 @@ def build_two_state(args, lanes, sources):
     folder = os.path.join(args.work, f"build_lanes{lanes}")
     binary = os.path.join(folder, f"V{TOP}")
     command = shlex.split(args.verilator) + [f"-DCOMPARE_LANES={lanes}", "--top-module", TOP, "-Mdir", folder] \
-        + args.models + sources + [TESTBENCH]
+        + args.models + sources + [args.testbench]
     stamp = os.path.join(folder, "inputs.sha256")
-    digest = file_digest(args.models + sources + [TESTBENCH], command)
+    digest = file_digest(args.models + sources + [args.testbench], command)
     if os.path.isfile(binary) and os.path.isfile(stamp) and read_text(stamp) == digest:
         print(f"build lanes {lanes}: up to date")
         return [binary]
@@ -268,7 +276,7 @@ def build_four_state(args, lanes, sources):
     filelist = os.path.join(folder, "files.f")
     with open(filelist, "w") as handle:
         handle.write(f"+define+FUNCTIONAL\n+define+COMPARE_LANES={lanes}\n")
-        for path in args.models + sources + [TESTBENCH]:
+        for path in args.models + sources + [args.testbench]:
             handle.write(os.path.abspath(path) + "\n")
     return shlex.split(args.four_state.format(top=TOP, filelist=filelist))
 
@@ -279,7 +287,8 @@ VERDICT = re.compile(r"^COMPARE (PASS|FAIL|ERROR)(?: (.*))?$", re.M)
 def simulate(args, command, run):
     log_path = os.path.join(args.work, "logs", run["name"].replace("/", "_") + ".log")
     words = [f"+name={run['name']}", f"+beats={run['beats']}", f"+seed={run['seed']}", f"+gaps={run['gaps']}",
-             f"+ready={run['ready']}", f"+core_resets={run['core_resets']}", f"+tx_resets={run['tx_resets']}"]
+             f"+ready={run['ready']}", f"+core_resets={run['core_resets']}", f"+tx_resets={run['tx_resets']}"] \
+        + args.plusargs
     start = time.time()
     try:
         with open(log_path, "w") as log:
@@ -315,7 +324,7 @@ def simulate(args, command, run):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--old", required=True, help="a commit, or a folder with design.json and rtl/")
-    parser.add_argument("--new", required=True, help="the same for the newer version, whose cases are run")
+    parser.add_argument("--new", required=True, help="the same for the newer version")
     parser.add_argument("--work", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="kit cell and SRAM simulation models")
     parser.add_argument("--verilator", default="", help="two-state build command, without sources")
@@ -324,8 +333,13 @@ def main():
     parser.add_argument("--seeds", type=int, default=3, help="runs with random gaps and ready per stimulus")
     parser.add_argument("--reset-runs", type=int, default=2, help="runs with resets in traffic per stimulus")
     parser.add_argument("--floor", type=lambda text: int(text, 0), help="add a run that writes this penalty floor")
+    parser.add_argument("--design", default="design.json", help="design file of both versions, such as design_5lane.json")
+    parser.add_argument("--case-set", default="", help="folder under tests/cases, such as five_lane")
+    parser.add_argument("--cases-from", choices=["new", "old"], default="new", help="version whose cases are run")
     parser.add_argument("--runs", nargs="*", default=[], help="only the runs whose names match these patterns")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--testbench", default=TESTBENCH, help="side-by-side testbench")
+    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     args.work = os.path.abspath(args.work)
@@ -357,7 +371,7 @@ def main():
         print(f"COMPARE ERROR: {error}")
         return 2
 
-    print(f"{len(runs)} runs, {args.jobs} at a time; cases from {versions['new'].cases}")
+    print(f"{len(runs)} runs, {args.jobs} at a time; cases from {versions[args.cases_from].cases}")
     start = time.time()
     results = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:

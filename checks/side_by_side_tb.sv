@@ -138,6 +138,7 @@ module side_by_side_tb;
   bit random_ready = 1'b0;
   int core_resets = 0;
   int tx_resets = 0;
+  longint sram_from = 0;
   beat_t beats[$];
   bit settings_done = 1'b0;
   bit finished = 1'b0;
@@ -226,6 +227,7 @@ module side_by_side_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("core_resets=%d", core_resets));
     void'($value$plusargs("tx_resets=%d", tx_resets));
+    void'($value$plusargs("sram_from=%d", sram_from));
     if ($value$plusargs("gaps=%s", text)) random_gaps = text == "random";
     if ($value$plusargs("ready=%s", text)) random_ready = text == "random";
 
@@ -297,7 +299,8 @@ module side_by_side_tb;
 
   task automatic compare_all();
     compare_outputs();
-    for (int index = 0; index < SRAMS; index++) compare_sram(index);
+    if (core_cycles >= sram_from)
+      for (int index = 0; index < SRAMS; index++) compare_sram(index);
     if (mismatch != "") begin
       $display("COMPARE MISMATCH %s", mismatch);
       finish_run("FAIL", "");
