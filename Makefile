@@ -23,22 +23,27 @@ include tools/tools.mk
 # The included makefiles add their own stages to these two
 all: lib synth check-sdc equivalence place equivalence-place
 
-# CI builds the two lane counts side by side, each in its own folders, and
-# prints both logs and the time taken
+# CI builds the two lane counts side by side, each in its own folders, with
+# release 4.1's patched copy beside them, and prints the logs and the time
+# taken
 CI_FOUR_LANE := synth check-sdc equivalence early-synth place check-place check-drop-in check-grades equivalence-place \
 	early-place signoff-ci bench-lanes3 bench-lanes5
 CI_FIVE_LANE := synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci
+CI_ECO := eco-sources eco-cases-check eco-synth eco-equivalence signoff-ci-eco
 
 ci: lib
 	@mkdir -p build/ci
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory $(CI_FOUR_LANE) > build/ci/four_lane.log 2>&1 & four=$$!; \
 	$(MAKE) --no-print-directory $(CI_FIVE_LANE) $(FIVE_LANE) > build/ci/five_lane.log 2>&1 & five=$$!; \
-	wait $$four || status=1; four_end=$$(date +%s); \
-	wait $$five || status=$$((status + 2)); end=$$(date +%s); \
-	for lanes in four five; do echo "==== $$lanes-lane CI log"; cat build/ci/$${lanes}_lane.log; done; \
+	$(MAKE) --no-print-directory $(CI_ECO) > build/ci/eco.log 2>&1 & eco=$$!; \
+	wait $$four || status=1; \
+	wait $$five || status=$$((status + 2)); \
+	wait $$eco || status=$$((status + 4)); end=$$(date +%s); \
+	for part in four_lane five_lane eco; do echo "==== $$part CI log"; cat build/ci/$$part.log; done; \
 	echo "ci: four-lane $$([ $$((status & 1)) -eq 0 ] && echo passed || echo FAILED)," \
-		"five-lane $$([ $$((status & 2)) -eq 0 ] && echo passed || echo FAILED), $$((end - start)) s in all" \
+		"five-lane $$([ $$((status & 2)) -eq 0 ] && echo passed || echo FAILED)," \
+		"release 4.1 copy $$([ $$((status & 4)) -eq 0 ] && echo passed || echo FAILED), $$((end - start)) s in all" \
 		| tee build/ci/time.txt; \
 	exit $$status
 
@@ -160,17 +165,21 @@ signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_BUILD)/signoff_ci
 
 # Both layouts with every stage, the project's own checks and the hand-off
-# views, the four-lane build held to release 3.1's, then the whole sign-off
-# runs one after the other: the 160 MHz and the 140 MHz grade on the
-# four-lane layout and the five-lane derivative on its own;
+# views, the four-lane build held to release 3.1's and the five-lane build to
+# release 4.0's, the ECO of release 4.1 on the five-lane block with its
+# checks and views, then the whole sign-off runs one after the other: the
+# 160 MHz and the 140 MHz grade on the four-lane layout, the five-lane
+# derivative of release 4.0 and its ECO of release 4.1;
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: all checks check-grades check-release31 equivalence-release31 five-lane-all five-lane-checks five-lane-views
+signoff: all checks check-grades check-release31 equivalence-release31 five-lane-all five-lane-checks five-lane-views \
+		check-release40 eco-all
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff
 	signoff run signoff/$(TOP)_140.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_140
 	signoff run signoff/$(TOP)_5lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/5lane/signoff
+	signoff run signoff/$(TOP)_5lane_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/eco1/signoff
 
 # Five-lane derivative
 # The same rules build it in folders of its own, with the lane count set by
@@ -191,3 +200,4 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/views.mk
 include checks/compare.mk
+include eco/eco.mk
