@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice before the RTL was written, again after each
 change to the architecture, after the area recovery of release 1.1, for the
 penalty floor of release 1.2, for releases 2.0 and 2.1, for the 160 MHz
-grade of release 3.0, for the power recovery of release 3.1 and for the
-five-lane derivative of release 4.0, by readers who had no part in it and worked concrete
+grade of release 3.0, for the power recovery of release 3.1, for the
+five-lane derivative of release 4.0 and for its centre tap in release 4.1,
+by readers who had no part in it and worked concrete
 cases through it. Each row below is a fault they could show, with the fix
 that went into the specification, the plan or the RTL, or the reason for
 none, and the test or run that covers it. Bench runs are named by their
@@ -1122,3 +1123,82 @@ stage. The findings are D1 to D5.
        four-state. SIGNOFF PASS on both four-lane configurations is the
        release run's.
      - closed by hash; the four-lane sign-offs follow in the release run
+
+Release 4.1: the five-lane centre tap
+-------------------------------------
+
+Release 4.1 moves the five-lane derivative's centre tap from tap 6 to tap
+5, so that both outputs reach DD from the reset taps within the
+specification's 20,000 symbols, and makes the change as a metal-only ECO on
+release 4.0's routed derivative (release 4.1's ECO notes). The plan of the
+change was reviewed, and the findings are T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 27 13
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - T1
+     - Side-by-side runs of release 4.0 and 4.1 cannot show the ECO's
+       scope. Every five-lane case from the reset taps differs between the
+       two by design, and runs that agree say nothing about states that
+       their cases never reach, so the runs cannot show that nothing
+       outside start-up changed.
+     - The scope is proved on the netlists. Release 4.0's routed netlist
+       is swept against the ECO'd one register by register, every point
+       that differs must be reached from the request or mask nets, and
+       with the start-up counter held to its reachable states and steps 10
+       to 13 left out the two are proved equal. The side-by-side runs keep
+       only release 4.0's two workload cases, which write the start taps
+       before the first sample, with the SRAM pins compared from core
+       cycle 300.
+     - ``make eco-scope``: 150 points differ, all expected, none outside
+       steps 10 to 13. It fails on a copy with a changed combiner gate (52
+       unexpected points) and on a wrong step decode (66 points outside
+       steps 10 to 13). ``make compare OLD=3535668 NEW=build/eco1/src``
+       on the two workload cases: 8 of 8 runs agree, two- and four-state
+       (release 4.1's ECO notes, "Checks, proofs and views").
+     - closed
+   * - T2
+     - A goal of 20,000 symbols on the bench's DD figure cannot tell
+       release 4.0 from 4.1. Release 4.0's reset taps bring both outputs
+       into DD after 19,968 symbols on one seed, so a run that reverted to
+       tap 6 could still pass.
+     - The sign-off goal ``bench_dd_entry_symbols`` is at most 16,384, and
+       the specification gives both measures of DD entry for all eight
+       seeds, first entry and staying to the end.
+     - The bench's figure of 13,056 at the workload's seed on the patched
+       copy, and the eight-seed table of the patched
+       ``five_lane_convergence.py`` (specification, "Convergence").
+     - closed; sign-off's goals check judges the bound in the release run
+   * - T3
+     - The plan gave the new centre as "the odd tap at or just below the
+       middle". Read at ten taps that gives 3, which would change the
+       four-lane block as well.
+     - The specification states the rule against ``TAPS / 2``:
+       ``CENTRE_TAP = (TAPS / 2 - 1) | 1``, which gives 3, 5 and 5 at
+       three, four and five lanes. ``make eco-cases`` refuses a patch that
+       changes a four-lane case.
+     - The specification's size table. The four-lane netlist's hash is
+       unchanged (``make check-release31`` in ``make signoff``), and every
+       four-lane case is byte-identical in the patched copy.
+     - closed
+   * - T4
+     - The pending row ``five_lane_acquisition`` records that from the
+       reset taps the derivative reaches DD only after 19,968 to 30,208
+       symbols. Release 4.1 answers it, but left in the list it would
+       describe release 4.0 as if it were current, and taken out without a
+       measurement it would rest on the plan alone.
+     - The row is removed once the patched model has both outputs in DD
+       within 20,000 symbols from the reset taps on all eight seeds.
+       Release 4.0's figures stay in run record acquisition-01 and the
+       release notes.
+     - The patched ``five_lane_convergence.py``, which fails when a seed
+       misses the figure: from the reset taps the slowest seed stays in DD
+       from symbol 19,456. ``signoff/pending`` has no five-lane acquisition
+       row.
+     - closed

@@ -202,9 +202,10 @@ register write and the error of earlier symbols   earlier errors keep the old va
 Five-lane derivative
 --------------------
 
-The five-lane derivative of release 4.0 has the same ports, beat formats,
-handshake timing and register map as the four-lane block. Only the sizes
-change (specification, "Sizes"), and with them what the registers show:
+The five-lane derivative of releases 4.0 and 4.1 has the same ports, beat
+formats, handshake timing and register map as the four-lane block. Only the
+sizes change (specification, "Sizes"), and with them what the registers
+show:
 
 =================  ======================================================
 item               five lanes
@@ -213,8 +214,21 @@ item               five lanes
 ``TAP``            taps 0 to 11 of each subfilter; taps 12 to 15 read as
                    zero and drop writes
 ``SAVED_TAP``      laid out as ``TAP``
-centre tap         tap 6 (``INIT_TAP`` at start-up, HH and VV)
+centre tap         tap 5 from release 4.1, tap 6 in release 4.0
 =================  ======================================================
+
+The two releases differ only in the centre tap, and so in the values that
+``TAP`` and ``SAVED_TAP`` read after start-up:
+
+=============================  ====================  ====================
+tap of HH and VV, after reset  release 4.0           release 4.1
+=============================  ====================  ====================
+tap 5                          0                     ``INIT_TAP``, 8192
+tap 6                          ``INIT_TAP``, 8192    0
+every other tap                0                     0
+=============================  ====================  ====================
+
+Every tap of HV and VH reads 0 in both.
 
 The lane count is not a port or a register. The RTL takes it from the
 define ``GRUNDY_XPIC_LANES``, so a simulation of the five-lane RTL must
@@ -230,6 +244,9 @@ clock, reset and scan pins on the west edge and the output stream on the
 east edge. The places are in the integration notes ("Release 4.0: the
 five-lane derivative") and in the abstract.
 
-Firmware that needs the specification's acquisition time at five lanes
-moves the main taps of HH and VV from tap 6 to tap 5 with four ``TAP``
-writes before the first sample (specification, "Convergence").
+On release 4.0, firmware that needs the specification's acquisition time
+at five lanes moves the main taps of HH and VV from tap 6 to tap 5 with four
+``TAP`` writes before the first sample (specification, "Convergence").
+Release 4.1 starts there from reset, so the writes are no longer needed.
+They write the start-up values again and do no harm, so firmware that
+serves both releases can keep them.

@@ -28,12 +28,22 @@ four lanes when the define is absent, so a build at five lanes sets
 name                   value                          LANES = 4     LANES = 5
 =====================  =============================  ============  ============
 ``TAPS``               floor(10 x LANES / 4)          10            12
-``CENTRE_TAP``         floor(TAPS / 2)                5             6
+``CENTRE_TAP``         (TAPS / 2 - 1) | 1             5             5
 ``MAC_CYCLES``         ceil(4 x TAPS / LANES)         10            10
 ``TAP_WORDS``          ceil(MAC_CYCLES / 2)           5             5
 ``LINE_DEPTH``         TAPS + 12 samples per branch   22            24
 SRAMs                  LANES + 3                      7             8
 =====================  =============================  ============  ============
+
+``CENTRE_TAP`` is (TAPS / 2 - 1) | 1 in integer arithmetic, tap 3, 5 and
+5 at three, four and five lanes. It is odd because an odd tap reads the
+sample on the symbol time ("Convergence"). The rule is stated against
+TAPS / 2, since a rule in words such as "the odd tap at or just below the
+middle" can be read as 3 at ten taps. Release 4.0's derivative had
+floor(TAPS / 2), tap 6, and release 4.1's has tap 5. The RTL, model and
+cases of release 4.1 are release 4.0's with the patches of its ECO
+(release 4.1's ECO notes), and the centre tap is the only change to what
+the block computes.
 
 Each lane has a tap bank of its own, beside the correlation bank and the
 two history banks. At five lanes the 48 products of a symbol take 10 MAC
@@ -365,30 +375,59 @@ slowest of eight seeds at symbol 19,200), and their slicer error is then at
 most -30 dB relative to the constellation power. That figure is the error
 floor of the block.
 
-At five lanes the 20,000-symbol figure holds only when the firmware starts
-the main taps on tap 5. Tap t reads sample 2n+1-t, so an odd centre tap (5
-at four lanes) reads the first sample of a symbol, which falls on the symbol
-time in the main scenario, and the even centre tap of five lanes (6) reads
-the sample halfway between two symbols. Through the pulse that sample holds
-0.75 of one symbol and 0.49 of its neighbour, where a sample on the symbol
-time holds 0.98 and at most 0.10 of a neighbour. CMA must then move the main
-tap by a whole sample before the window sums can fall below
-``CONV_THRESHOLD``. Over seeds 1 to 8 and 32,768 symbols
-(``model/five_lane_convergence.py``), both outputs are in DD from these
-symbols:
+The 20,000-symbol figure is measured to the symbol from which both outputs
+stay in DD until the end of the run. At five lanes it holds from release 4.1
+on, whose centre tap is 5. Tap t reads sample 2n+1-t, so an odd centre tap
+reads the first sample of a symbol, which falls on the symbol time in the
+main scenario. Release 4.0's centre tap 6 reads the sample halfway between
+two symbols. Through the pulse that sample holds 0.75 of one symbol and 0.49
+of its neighbour, where a sample on the symbol time holds 0.98 and at most
+0.10 of a neighbour. CMA must then move the main tap by a whole sample
+before the window sums can fall below ``CONV_THRESHOLD``.
 
-=============================================  ===============  ================
-start                                          mean             range
-=============================================  ===============  ================
-four lanes, reset taps (tap 5)                 13,312           11,008 to 16,640
-five lanes, reset taps (tap 6)                 24,672           19,968 to 30,208
-five lanes, HH and VV started on tap 5         13,568           11,264 to 16,384
-=============================================  ===============  ================
+Over seeds 1 to 8 and 32,768 symbols from the reset taps
+(``model/five_lane_convergence.py`` of release 4.1), both outputs are in DD
+from these symbols. "First" is the first symbol from which both are in DD
+at once, and "to the end" the symbol from which both stay there. An output
+can still fall back to CMA after the first, as output 2 does at seed 7.
 
-For the five-lane figure the firmware writes ``TAP`` 0x45 and 0x75 (tap 5
-of HH and VV) with the reset value of the centre tap, 8192, and tap 6 of
-both with 0, before the first sample. The RTL keeps ``CENTRE_TAP`` at
-floor(TAPS / 2) = 6.
+================================  =========================  ==========================================
+start                             first, mean (range)        to the end, mean (range)
+================================  =========================  ==========================================
+four lanes (tap 5)                13,312 (11,008 to 16,640)  15,072 (11,520 to 19,200)
+five lanes, release 4.1 (tap 5)   13,568 (11,264 to 16,384)  15,840 (11,776 to 19,456)
+five lanes, release 4.0 (tap 6)   24,672 (19,968 to 30,208)  never on seed 5, 24,576 to 31,232 on the
+                                                             other seven
+================================  =========================  ==========================================
+
+Release 4.1 at five lanes, seed by seed:
+
+======  ======  ==========
+seed    first   to the end
+======  ======  ==========
+1       13,056  17,664
+2       11,776  19,456
+3       16,384  16,384
+4       14,848  14,848
+5       14,080  18,176
+6       15,360  15,360
+7       11,264  13,056
+8       11,776  11,776
+======  ======  ==========
+
+The testbench's figure ``dd_entry_symbols`` is the second measure in the
+five-lane ``workload`` case at seed 7, 13,056. The case reads ``STATUS``
+after every window end, and the bench takes the first symbol of the window
+in which its last run of replies with both outputs in DD begins, which is
+where a mode change takes effect. Sign-off holds the figure to at
+most 16,384. A bound of 20,000 would not tell release 4.1 from release 4.0,
+whose reset taps bring both outputs into DD at 19,968 on one seed.
+
+Release 4.0 reaches the four-lane times at five lanes only when the firmware
+writes ``TAP`` 0x45 and 0x75 (tap 5 of HH and VV) with the reset value of
+the centre tap, 8192, and tap 6 of both with 0, before the first sample,
+which gives the release 4.1 figures above. On release 4.1 those are the
+start-up values, so the writes are not needed and do no harm.
 
 Tap update
 ----------

@@ -62,10 +62,10 @@ eco-picture: $(ECO_PNR)/9_final.odb
 	{ cat $(ECO_PNR)/9_1_changed_nets.txt; cut -d ' ' -f 1 $(ECO_PNR)/9_1_branch.txt | sort -u; } > $(ECO_PNR)/picture_nets.txt
 	$(PYTHON_LAYOUT) flow/eco_picture.py --def $(ECO_PNR)/9_final.def --lef $(ECO_LEFS) --map $(PNR_LAYER_MAP) \
 		--nets $(ECO_PNR)/picture_nets.txt --instances $(ECO_PNR)/9_1_used_spares.txt \
-		--title "Release 4.1 ECO: used spares and their nets" --png doc/eco1_spares.png
+		--title "Release 4.1 ECO: used spares and their nets" --png doc/release41_spares.png
 
 eco-layout-picture: $(ECO_PNR)/9_final.odb
-	$(ECO_ENV) DEF=$(ECO_PNR)/9_final.def PNG=doc/eco1_layout.png WIRES=1 QT_QPA_PLATFORM=offscreen \
+	$(ECO_ENV) DEF=$(ECO_PNR)/9_final.def PNG=doc/release41_layout.png WIRES=1 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(ECO_PNR)/logs/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(ECO_PNR)/logs/layout_picture.log; exit 1; }
 

@@ -63,6 +63,7 @@ run                                netlist                       reached    setu
 `acquisition-01`_                  five-lane cases, 1384a8a      model      not timed           not timed  not placed                                     not routed  not synthesized
 `signoff-10`_ 4                    release 4.0, four lanes       release    +0.195 / 0 ns       +0.038 ns  0                                              0           1,138,681 um2
 `signoff-10`_ 5                    release 4.0, five lanes       release    +0.183 / 0 ns       +0.083 ns  0 (250 gcell edges over the derated capacity)  0           1,342,081 um2
+`eco-5lane-01`_                    ECO on 4.0, 30 nets rerouted  routed     +0.104 / 0 ns       +0.095 ns  0 (scratch route of 18 nets and 10 branches)   0 new       1,342,081 um2
 =================================  ============================  =========  ==================  =========  =============================================  ==========  =============
 
 .. _reset-pulse-01: reset-pulse-01.rst
@@ -71,3 +72,4 @@ run                                netlist                       reached    setu
 .. _ci-01: ci-01-two-layouts.rst
 .. _acquisition-01: acquisition-01-five-lane.rst
 .. _signoff-10: signoff-10.rst
+.. _eco-5lane-01: eco-5lane-01.rst
