@@ -4,7 +4,8 @@ Grundy-XPIC integration notes
 Grundy-XPIC is handed to the chip as one hard block, ``grundy_xpic``, with
 four lanes and seven SRAMs, and from release 4.0 also as a five-lane
 derivative with eight SRAMs in an outline of its own (section "Release
-4.0: the five-lane derivative"). Each is routed on Metal1 to Metal5, its
+4.0: the five-lane derivative"), which ships as release 4.1 (section
+"Release 4.1: the derivative's centre tap on tap 5"). Each is routed on Metal1 to Metal5, its
 supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The
 receive stream enters on the west edge, the separated symbols leave on the
 east edge, and the transmit framer's 128-bit bus crosses the middle third
@@ -27,6 +28,85 @@ clock tree, the pins and every mask from Via3 up. Figures of what release
 of the release 2.1 commit 0024903, and the checks and views of its build.
 Release 1.1's figures, where they are still given, come from signoff-04, the
 whole sign-off run on a clean checkout of the release 1.1 commit 719eafb.
+
+Release 4.1: the derivative's centre tap on tap 5
+-------------------------------------------------
+
+Release 4.1 is the five-lane derivative with its reset centre tap on tap 5
+(interface document, "Taps"). Nothing else changes at the ports or in the
+register map, and the four-lane block is not touched. The change is a
+metal-only ECO on release 4.0's routed derivative, made with its spare
+cells (ECO notes).
+
+The chip takes release 4.1's GDS, netlists, parasitics and timing models,
+which ``make eco-views`` writes to ``build/eco1/views``. The outline, the
+pins, the feed points, the abstract, the clock trees and every base layer
+are release 4.0's, so the block's place, the chip's pin routing, its supply
+mesh and its clock budget stay as they are. The scan chains are release
+4.0's too, but the lanes' bank registers now capture through the new gates,
+so the test patterns must be generated again from release 4.1's netlist.
+
+``VERSION`` reads 0x5850050C on both releases of the derivative. Firmware
+that must tell them apart reads tap 5 of HH (``TAP`` 0x45) before the first
+sample: 8192 on release 4.1 and 0 on release 4.0. On release 4.1 the start
+taps that release 4.0's firmware writes before the first sample (tap 5 of
+HH and VV to 8192, tap 6 of both to 0) are the reset values, so the writes
+are not needed and do no harm, and firmware that must run on both keeps
+them.
+
+Four masks differ from release 4.0, as ``checks/mask_diff.py`` found them
+(``make eco-masks``, comparing the two GDS files layer by layer):
+
+======  ========  ============  ================  ==========================================
+mask    datatype  xor shapes    xor area (um2)    differences within (um)
+======  ========  ============  ================  ==========================================
+Via1    19/0      32            0.95              (1099.585, 602.605) to (1206.310, 727.955)
+Metal2  10/0      129           318.08            (1069.815, 581.135) to (1206.320, 729.265)
+Via2    29/0      164           5.82              (1069.825, 581.185) to (1206.310, 729.215)
+Metal3  30/0      71            193.55            (1069.775, 581.180) to (1206.360, 729.220)
+======  ========  ============  ================  ==========================================
+
+Only the drawing datatypes differ. Metal1, every mask from Via3 up, and
+every base layer are unchanged. A chip already on release 4.0's masks needs
+new Via1, Metal2, Via2 and Metal3 masks alone, with its fill on Metal2 and
+Metal3 made again over the block.
+
+The ECO uses 10 of the 1,463 spare gates and flops, all in group g46, and
+1,453 are left:
+
+=======  ====================================================  ====  ====
+group    used cells                                            used  free
+=======  ====================================================  ====  ====
+g46      ``or2``, ``nor2``, ``nand2``, ``a21oi``, ``o21ai``,   10    9
+         ``mux2``, ``inv_0``, ``inv_1``, ``and2_6``, ``and2_7``
+others   none                                                  0     19 each
+=======  ====================================================  ====  ====
+
+No AND2 within 100 um of a configuration register was taken, so the fewest
+free spare AND2 in reach of one stays 16 (at ``u_config_regs.modulus[13]``),
+and every spare pin can still be reached (0 of 4,697 shut in). Group g46
+has no free OR2, NOR2, NAND2, A21OI, O21AI, MUX2 or inverter left, but its
+six AND2, its XOR2, its buffer and its flop remain, and every other group
+is whole.
+
+==========================================  ==============  ==============
+figure                                      release 4.0     release 4.1
+==========================================  ==============  ==============
+setup, slow corner, 140 MHz                 +0.183 ns       +0.105 ns
+hold, every corner and mode                 +0.083 ns       +0.083 ns
+power on the workload, 140 MHz              89.735 mW       89.023 mW
+static IR drop, VDD                         0.080%          0.080%
+routed standard cells                       940,169 um2     940,169 um2
+clock insertion ``core_clk``, slow / fast   2.121 / 0.937   2.121 / 0.937
+skew ``core_clk``, slow / fast              0.334 / 0.122   0.334 / 0.122
+hold buffers                                932, 0.91%      932, 0.91%
+==========================================  ==============  ==============
+
+Figures of release 4.1 come from signoff-11, the whole sign-off run on a
+clean checkout of the release 4.1 commit c7138a0, and the checks and views
+of its build. The two power figures come from different workloads: release
+4.1's five-lane workload case starts from the reset taps and runs 14,336
+symbols, release 4.0's started from firmware start taps and ran 13,000.
 
 Release 4.0: the five-lane derivative
 -------------------------------------

@@ -1,6 +1,65 @@
 Grundy-XPIC release notes
 =========================
 
+Release 4.1
+-----------
+
+Release 4.1 moves the five-lane derivative's reset centre tap from tap 6 to
+tap 5. The rule is ``CENTRE_TAP = (TAPS / 2 - 1) | 1``, which is 3, 5 and 5
+at three, four and five lanes, so only the derivative changes. An odd tap
+reads the sample on the symbol time, and from its reset taps the derivative
+now reaches DD as the four-lane block does: both outputs first in DD within
+11,264 to 16,384 symbols over eight seeds of the model, and in DD to the end
+within 11,776 to 19,456, where release 4.0 took 19,968 to 30,208 to first
+reach it (specification, "Convergence"). The firmware no longer needs to
+write the start taps of HH and VV, and the writes do no harm.
+
+The derivative of release 4.1 is release 4.0's routed block with a
+metal-only ECO: ten spare gates of group g46 are connected and only Via1,
+Metal2, Via2 and Metal3 change. Its ports, register map, outline, pins,
+feed points, clock trees, scan chains and base layers are release 4.0's.
+``VERSION`` still reads 0x5850050C (integration notes, "Release 4.1").
+The four-lane block is unchanged at both grades and rebuilds byte for byte
+as release 3.1's.
+
+What changed:
+
+- ``eco/`` holds the change as patches on a copy of release 4.0's RTL,
+  model, cases, testbench and design file (``make eco-sources`` into
+  ``build/eco1/src``), and the ECO as stages on release 4.0's routed
+  derivative, which make rebuilds and holds to release 4.0's hashes (``make
+  check-release40``). Main's RTL, model, cases, bench and layout scripts
+  stay as released (ECO notes).
+- The ECO swaps the request logic of lanes 0 and 4 by their tap decodes and
+  loads, gives lane 2's request not steps 10 to 13 from a spare OR2,
+  rebuilds lane 3's request with steps 12 and 13 in spare gates, and ORs
+  and ANDs the steps into the two mask bits. Nets that lose a pin but run
+  on Metal4 or Metal5 keep that wiring and lose only what led to the pin
+  (run record eco-5lane-01).
+- ``signoff/grundy_xpic_5lane_eco1.toml`` signs off the ECO against the
+  specification's five-lane limits, with a ``[frozen]`` table from release
+  4.0's routed DEF that holds ports, pins, pin order, outline, clock tree,
+  base layers and every layer from Via3 up, and goals of no cell added,
+  removed, moved or resized and of DD entry within 16,384 symbols.
+- The patched bench prints ``FIGURE dd_entry_symbols``, 13,056 in the
+  five-lane workload run, which now starts from the reset taps. New
+  five-lane cases read the new centre before the first sample and after a
+  ``RESTORE`` and a core reset, and ``restart_snapshot`` lands three of its
+  five saved-tap writes before their word's copy, as at four lanes
+  (testbench notes, "Release 4.1").
+- The scope of the change is proved: release 4.0's routed netlist against
+  release 4.1's differs at 150 register inputs, all bank inputs that the
+  four request nets and the two mask bits reach, and nowhere outside
+  start-up steps 10 to 13 (``make eco-scope``). The ECO'd netlist is proved
+  equal to the patched RTL's synthesized netlist, which is proved equal to
+  the patched RTL.
+- Release 4.0's two five-lane workload cases give the same ports in every
+  cycle on both releases (run record compare-04).
+- CI also applies the patches, synthesizes and proves the patched RTL and
+  runs its design, bench, mutant and coverage groups, in 543 s with the two
+  lane counts beside it.
+- The pending row of the five-lane acquisition is closed (design review T4).
+
 Release 4.0
 -----------
 

@@ -64,6 +64,8 @@ run                                netlist                       reached    setu
 `signoff-10`_ 4                    release 4.0, four lanes       release    +0.195 / 0 ns       +0.038 ns  0                                              0           1,138,681 um2
 `signoff-10`_ 5                    release 4.0, five lanes       release    +0.183 / 0 ns       +0.083 ns  0 (250 gcell edges over the derated capacity)  0           1,342,081 um2
 `eco-5lane-01`_                    ECO on 4.0, 30 nets rerouted  routed     +0.104 / 0 ns       +0.095 ns  0 (scratch route of 18 nets and 10 branches)   0 new       1,342,081 um2
+`signoff-11`_                      release 4.1, five lanes       release    +0.105 / 0 ns       +0.083 ns  0 (scratch route of 18 nets and 10 branches)   0           1,342,081 um2
+`compare-04 <compare-04.rst>`_     RTL 4.0 and 4.1's copy        compare    not timed           not timed  not placed                                     not routed  not synthesized
 =================================  ============================  =========  ==================  =========  =============================================  ==========  =============
 
 .. _reset-pulse-01: reset-pulse-01.rst
@@ -73,3 +75,4 @@ run                                netlist                       reached    setu
 .. _acquisition-01: acquisition-01-five-lane.rst
 .. _signoff-10: signoff-10.rst
 .. _eco-5lane-01: eco-5lane-01.rst
+.. _signoff-11: signoff-11.rst

@@ -44,6 +44,22 @@ grundy_xpic_5lane,setup_slack_ns,0.183345
 grundy_xpic_5lane,synth_cells,52806
 grundy_xpic_5lane,timed_endpoints,31560
 grundy_xpic_5lane,wire_length_um,3.8306e+06
+grundy_xpic_5lane_eco1,bench_cycles_per_symbol,12
+grundy_xpic_5lane_eco1,bench_dd_entry_symbols,13056
+grundy_xpic_5lane_eco1,bench_latency_cycles,20
+grundy_xpic_5lane_eco1,cell_area_um2,940169
+grundy_xpic_5lane_eco1,core_area_um2,2.43459e+06
+grundy_xpic_5lane_eco1,die_area_um2,2.465e+06
+grundy_xpic_5lane_eco1,excepted_endpoints,5740
+grundy_xpic_5lane_eco1,exceptions,8
+grundy_xpic_5lane_eco1,hold_slack_ns,0.082825
+grundy_xpic_5lane_eco1,max_delays_ns,55.1428
+grundy_xpic_5lane_eco1,period_ns,7.1428
+grundy_xpic_5lane_eco1,power_mw,89.0232
+grundy_xpic_5lane_eco1,setup_slack_ns,0.105004
+grundy_xpic_5lane_eco1,synth_cells,52002
+grundy_xpic_5lane_eco1,timed_endpoints,31560
+grundy_xpic_5lane_eco1,wire_length_um,3.83278e+06
 grundy_xpic_eco1,bench_cycles_per_symbol,12
 grundy_xpic_eco1,bench_latency_cycles,20
 grundy_xpic_eco1,cell_area_um2,738836

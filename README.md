@@ -12,7 +12,9 @@ through two pipeline stages. The block is closed on IHP SG13G2 with the fab's
 yield-approved cell list at 160 MHz, and signed off on the same layout at
 140 MHz, as one flat level with four lanes and seven SRAMs. Release 4.0
 adds a five-lane derivative, the same RTL built with 12 taps a subfilter
-and eight SRAMs, at 140 MHz in an outline of its own.
+and eight SRAMs, at 140 MHz in an outline of its own. Release 4.1 moves the
+derivative's reset centre tap to tap 5, as a metal-only ECO on release
+4.0's routed derivative, and the derivative ships as release 4.1.
 
 | four lanes, release 3.1 | five lanes, release 4.0 |
 |---|---|
@@ -34,29 +36,81 @@ spares-picture`).
 
 ## Status
 
-Release 4.0 is signed off on all three configurations: the four-lane block
-at 160 MHz and 140 MHz, which is release 3.1's byte for byte and stays the
-signed-off four-lane design of commit 7fa2424, and the five-lane derivative
-at 140 MHz. The release commit is 3535668; the commits after it change
-documents, run records and the record of figures only. On a clean checkout
-of 3535668 with an empty build folder, `make signoff SIGNOFF_ARGS=--record
-SIGNOFF_CORES=10` built both layouts, ran the project's checks and views on
-each and the three whole sign-offs in 77 minutes (`runs/signoff-10.rst`):
+Release 4.1 is signed off on all four configurations: the four-lane block at
+160 MHz and 140 MHz (release 3.1's byte for byte), release 4.0's five-lane
+derivative at 140 MHz, and release 4.1's derivative at 140 MHz, which is
+release 4.0's routed block with a metal-only ECO. The release commit is
+c7138a0; the commits after it change documents, run records and the record
+of figures only. On a clean checkout of c7138a0 with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=10` built both layouts,
+held them to release 3.1's and release 4.0's hashes, built and checked the
+ECO, and ran the four whole sign-offs in 113 minutes (`runs/signoff-11.rst`):
 
     SAME BUILD PASS: 2 files as in checks/reference/release31.sha256
+    SAME BUILD PASS: 2 files as in checks/reference/release40.sha256
     SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS grundy_xpic_5lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS grundy_xpic_5lane_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The release runs followed on the same build from 20ac2f9, which adds the
-five-lane record:
+The release runs on the same build, with `--release`, are recorded in
+`runs/signoff-11.rst`.
 
-    SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
-    SIGNOFF PASS grundy_xpic_5lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+### Release 4.1: the derivative's centre tap on tap 5
+
+Release 4.1 moves the five-lane derivative's reset centre tap from tap 6 to
+tap 5, by the rule `CENTRE_TAP = (TAPS / 2 - 1) | 1` (3, 5 and 5 at three,
+four and five lanes). Tap 6 reads the sample halfway between two symbols,
+so from its reset taps release 4.0's derivative missed the specification's
+20,000 symbols to DD; from tap 5 it acquires as the four-lane block does.
+The derivative ships as release 4.1 on release 4.0's base layers: the
+change is a metal-only ECO on release 4.0's routed derivative, with ten
+spare gates of group g46 connected and only Via1, Metal2, Via2 and Metal3
+changed (`eco/README.rst`, run record `runs/eco-5lane-01.rst`). Main's RTL,
+model, cases and bench stay as released, the change lives as patches in
+`eco/`, and `make signoff` rebuilds release 4.0's derivative byte for byte
+before it applies the ECO.
+
+| release 4.1 ECO'd layout | used spares and their new wires |
+|---|---|
+| ![ECO'd five-lane layout](doc/release41_layout.png) | ![Used spares](doc/release41_spares.png) |
+
+| figure | release 4.0 | release 4.1 | from |
+|---|---|---|---|
+| setup, slow corner, 140 MHz | +0.183 ns | +0.105 ns | sign-off `slack` |
+| hold, every corner and mode | +0.083 ns | +0.083 ns | sign-off `slack` |
+| power on the workload, 140 MHz | 89.735 mW (13,000 symbols from firmware start taps) | 89.023 mW (14,336 symbols from the reset taps) | sign-off `power` |
+| static IR drop, VDD | 0.080% | 0.080% | sign-off `ir` |
+| cells added, removed, moved, resized | | 0, 0, 0, 0 | sign-off `frozen` |
+| nets rerouted | | 30 | sign-off `frozen` |
+| masks changed | | Via1, Metal2, Via2, Metal3 | `make eco-masks` |
+| spares used / left | 0 / 1,463 | 10 (all in g46) / 1,453 | `check-spares` |
+| fewest free AND2 near a configuration register | 16 | 16 | `check-spare-access` |
+| DD entry from the reset taps, bench seed | neither output in DD within the case's 13,000 symbols (`runs/acquisition-01-five-lane.rst`) | 13,056 symbols (goal at most 16,384) | bench `workload`, sign-off `goals` |
+| DD entry from the reset taps, eight seeds, first / to the end | 19,968 to 30,208 / 24,576 to 31,232, never on seed 5 | 11,264 to 16,384 / 11,776 to 19,456 | model, `five_lane_convergence.py` |
+| throughput, latency | 12.00 clocks, 20 | 12.00 clocks, 20 | bench `workload` |
+
+Every other target of the table below holds for release 4.1 with release
+4.0's figure, scan shift setup aside (+32.962 ns against +33.041 ns): the
+ECO keeps every cell, the clock trees (insertion delays
+and skew as release 4.0's), the pins, the outline and the scan chains.
+
+The scope of the change is proved (`make eco-scope`): release 4.0's routed
+netlist and release 4.1's differ at 150 register inputs, the bank enable,
+write, data and mask registers that the four request nets and the two mask
+bits reach, and with the start-up counter held to the states it reaches from
+reset they are proved equal outside steps 10 to 13. The ECO'd netlist is
+proved equal to the patched RTL's synthesized netlist (`make
+eco-equivalence-final`), which is proved equal to the patched RTL (`make
+eco-equivalence`), and sign-off's `equiv` and `rtl` pass. Release 4.0's two
+five-lane workload cases, which write the start taps before the first
+sample, give the same ports in every cycle on both releases, two- and
+four-state (`runs/compare-04.rst`).
 
 ### Release 4.0: the five-lane derivative
 
+Release 4.0's derivative rebuilds byte for byte in release 4.1's run
+(`make check-release40`), and its sign-off there gives the same figures.
 The derivative's figures come from the release run of 3535668
 (`runs/signoff-10.rst`), whose five-lane routed DEF is byte for byte that of
 the development build of 0ec9e74 (`runs/pnr-14-five-lane.rst`).
@@ -191,20 +245,31 @@ release 1.1 from 719eafb and release 1.0 from 325ce17.
 
 Of the five-lane derivative:
 
-- From the reset taps the five-lane outputs acquire more slowly: both are
-  in DD from 19,968 to 30,208 symbols over eight seeds (24,672 on average),
-  because the centre tap 6 reads the sample halfway between two symbols.
-  The specification's 20,000 symbols hold at five lanes only when the
-  firmware starts the main taps on tap 5 by tap writes (13,568 on average,
-  `runs/acquisition-01-five-lane.rst`). The RTL keeps the planned size,
-  `CENTRE_TAP` 6, and whether to change it is a product decision.
-- Three mutants survive the five-lane draw, 8, 26 and 98. They are the
-  four-lane 7, 24 and 97, with the same reasons (`tb/README.rst`,
-  "Five-lane survivors").
-- `restart_snapshot` is weaker at five lanes: only one of its five
-  saved-tap writes lands before the copy of its word (three at four lanes).
-- Spare reach has no margin at five lanes either: exactly 16 free AND2
-  within 100 um of `u_config_regs.modulus[13]`.
+- Release 4.1's setup margin is +0.105 ns against release 4.0's +0.183 ns.
+  The spares lie 170 to 200 um from the lane logic, and lane 3's request,
+  whose inverse cannot take the start-up steps on any input of its own, is
+  rebuilt in spare group g46 and travels there and back (run record
+  eco-5lane-01).
+- The nets that the ECO edits were found once, by comparing every net of
+  release 4.0's netlist with the RTL's requests, mask and start-up decode
+  over a simulated run, and by substituting inputs in the lanes' request
+  logic. That analysis is not part of the flow: the connect stage names the
+  nets, checks their structure, and the proofs hold the result.
+- `VERSION` reads 0x5850050C on both derivatives. Firmware tells release
+  4.1 from 4.0 by tap 5 of HH, which reads 8192 before the first sample on
+  release 4.1 and 0 on release 4.0.
+- The scan chains are release 4.0's, but the lanes' bank registers now
+  capture through the new gates, so the test patterns must be made again
+  from release 4.1's netlist.
+- Three mutants survive the five-lane draw, 8, 26 and 98, on release 4.0's
+  RTL and on release 4.1's patched copy. They are the four-lane 7, 24 and
+  97, with the same reasons (`tb/README.rst`, "Five-lane survivors").
+- Main's bench is release 4.0's, whose five-lane `restart_snapshot` lands
+  only one of its five saved-tap writes before the copy of its word; the
+  patched bench of release 4.1 lands three, as at four lanes.
+- Spare reach has no margin at five lanes: exactly 16 free AND2 within
+  100 um of `u_config_regs.modulus[13]`, before and after the ECO, which
+  took no AND2 within reach of a configuration register.
 - The five-lane insertion delays are recorded and not bounded, since no
   chip tree has been built around them.
 
@@ -285,8 +350,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It builds the restricted library views once, then runs the two lane counts
-side by side, each in its own build folders, and prints both logs and the
-time taken (`build/ci/time.txt`). The four-lane side synthesizes at
+and release 4.1's patched copy side by side, each in its own build folders,
+and prints the logs and the time taken (`build/ci/time.txt`). The four-lane side synthesizes at
 6.25 ns, checks the constraints, proves the netlist equal to the RTL,
 places the block through the spare stage, checks the placement against the
 floorplan, grid, scan and spare targets (with the spare reach rules),
@@ -297,8 +362,12 @@ on the netlist and the placement, runs sign-off's lock, design, bench,
 mutant and coverage checks, then the 3- and 5-lane side builds of the bench
 against the model. The five-lane side does the same for the derivative at
 140 MHz, with its own outline, pin rules and sign-off configuration, and
-without the drop-in and grade checks. On a fresh clone of 0ec9e74 it took
-610 s (`runs/ci-01-two-layouts.rst`), against 409 s for release 3.1's CI.
+without the drop-in and grade checks. The third part applies release 4.1's
+patches, checks that the patched case writer gives the copy's cases again,
+synthesizes the patched RTL at five lanes, proves it, and runs sign-off's
+design, bench, mutant and coverage groups on the copy. On a fresh clone of
+0ec9e74 the two lane counts took 610 s (`runs/ci-01-two-layouts.rst`), and
+with the patched copy beside them a fresh clone of c7138a0 took 543 s.
 
 `make signoff` builds both layouts to GDS, runs the project's own checks on
 each (`make checks` and `make five-lane-checks`: cells, hold buffers,
@@ -307,10 +376,16 @@ four-lane block the insertion bounds and the drop-in on the routed block),
 writes both hand-off sets, checks the two grades' files, compares the
 four-lane netlist and routed DEF with release 3.1's by hash (`make
 check-release31`) and proves that netlist equal to release 3.1's RTL (`make
-equivalence-release31`). It then runs the whole sign-off of the 160 MHz
-configuration (`signoff/grundy_xpic.toml`), of the 140 MHz one
-(`signoff/grundy_xpic_140.toml`) on the same layout, and of the five-lane
-derivative (`signoff/grundy_xpic_5lane.toml`) on its own. `make
+equivalence-release31`), compares the five-lane netlist and routed DEF with
+release 4.0's (`make check-release40`), and builds release 4.1 with `make
+eco-all`: the patched copy, its synthesis and proof, the ECO on the
+five-lane block, the proof of the ECO'd netlist, the scope proof, the mask
+comparison, the project's checks and the views (`eco/README.rst`). It then
+runs the whole sign-off of the 160 MHz configuration
+(`signoff/grundy_xpic.toml`), of the 140 MHz one
+(`signoff/grundy_xpic_140.toml`) on the same layout, of release 4.0's
+five-lane derivative (`signoff/grundy_xpic_5lane.toml`) and of release
+4.1's (`signoff/grundy_xpic_5lane_eco1.toml`). `make
 five-lane-TARGET` runs any target on the derivative in `build/5lane`, with
 its define, its 140 MHz constraints and its layout settings. `make views`
 writes the four-lane hand-off set (GDS, LEF, Liberty at three corners, each
@@ -329,7 +404,9 @@ be a link to a folder outside the checkout.
 `make compare OLD=A NEW=B`, outside CI, runs two RTL versions side by side,
 every port and SRAM pin compared every cycle; a commit that carries ECO
 patches in `eco/` (release 2.1 at 0024903) stands for its patched copy
-(`runs/compare-03.rst`).
+(`runs/compare-03.rst`), and a folder such as `build/eco1/src` for itself;
+release 4.0 against release 4.1 runs the five-lane workload cases
+(`runs/compare-04.rst`).
 `make probe-subfilter-count` shows the subfilter-count assertion firing on a
 copy whose count starts one off, `make probe-penalty-path` and `make
 probe-correlation-writes` the schedule probes of the penalty path and the
@@ -337,7 +414,7 @@ correlation bank (`runs/probes-01.rst`), and `make probe-reset-pulse` the
 stream port assertion on core reset pulses over one to three clock edges.
 
 Earlier releases rebuild from their own commits with `make signoff` there:
-release 3.1 from 7fa2424, release 3.0 from ab4df8a, release 2.1 from 0024903 (release 2.0 rebuilt and the ECO applied), release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
+release 4.0 from 3535668, release 3.1 from 7fa2424, release 3.0 from ab4df8a, release 2.1 from 0024903 (release 2.0 rebuilt and the ECO applied), release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
 1.1's routed block) from 641e272, release 1.1 from 719eafb and release 1.0
 from 325ce17.
 
@@ -348,7 +425,8 @@ The project needs these tools:
   `tools/README.rst`, with the step each one runs;
 - OpenROAD, OpenSTA, KLayout and Verilator;
 - Python 3 with NumPy;
-- GNU patch, for `make compare` on commits that carry patches;
+- GNU patch, for release 4.1's patched copy and for `make compare` on
+  commits that carry patches;
 - the IHP SG13G2 kit under `$PDK_ROOT`.
 
 ## Documents
@@ -361,7 +439,8 @@ The project needs these tools:
 | `doc/model.rst` | reference model, channel scenario, convergence and decorrelation figures |
 | `doc/floorplan.rst` | floorplan, power grid, clock plan and layout stages |
 | `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip, for both blocks |
-| `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0, 3.1 and 4.0 |
+| `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0, 3.1, 4.0 and 4.1 |
+| `eco/README.rst` | release 4.1's ECO: patches, edits, stages, proofs and sign-off |
 | `doc/design_review.rst` | design review findings, fixes and covering runs |
 | `doc/checks.rst` | the project's own checks |
 | `tb/README.rst` | testbench runs, figures and mutant survivors |
