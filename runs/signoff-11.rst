@@ -103,3 +103,22 @@ a note. DRC ran without the density rules, as for every configuration.
 
 Release runs
 ------------
+The release runs followed on the same build, from the same checkout moved
+to c5aeddb, the commit that adds the ECO's rows, one after the other on 10
+cores (9, 8, 11 and 13 minutes). The record check of each compared its
+figures with the rows and passed (18 of 18 for the ECO):
+
+.. code-block:: text
+
+   signoff run signoff/grundy_xpic.toml --release
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/grundy_xpic_140.toml --release
+   SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/grundy_xpic_5lane.toml --release
+   SIGNOFF PASS grundy_xpic_5lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/grundy_xpic_5lane_eco1.toml --release
+   SIGNOFF PASS grundy_xpic_5lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO used 10 of the 1,463 spare gates and flops, all in group g46, and
+1,453 are left (integration notes, "Release 4.1"). CI passed on c5aeddb in
+528 s, with the release runs on the same machine at the time.

@@ -53,8 +53,16 @@ ECO, and ran the four whole sign-offs in 113 minutes (`runs/signoff-11.rst`):
     SIGNOFF PASS grundy_xpic_5lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS grundy_xpic_5lane_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The release runs on the same build, with `--release`, are recorded in
-`runs/signoff-11.rst`.
+The release runs followed on the same build from c5aeddb, which adds the
+ECO's record rows:
+
+    SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS grundy_xpic_5lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS grundy_xpic_5lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+CI (`.ci/run`, fresh clone, empty HOME) passed on c5aeddb in 528 s with the
+two lane counts and release 4.1's patched copy side by side.
 
 ### Release 4.1: the derivative's centre tap on tap 5
 
