@@ -23,27 +23,22 @@ include tools/tools.mk
 # The included makefiles add their own stages to these two
 all: lib synth check-sdc equivalence place equivalence-place
 
-# CI builds the two lane counts side by side, each in its own folders, with
-# release 4.1's patched copy beside them, and prints the logs and the time
-# taken
+# CI builds the two lane counts side by side, each in its own folders, and
+# prints the logs and the time taken
 CI_FOUR_LANE := synth check-sdc equivalence early-synth place check-place check-drop-in check-grades equivalence-place \
 	early-place signoff-ci bench-lanes3 bench-lanes5
 CI_FIVE_LANE := synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci
-CI_ECO := eco-sources eco-cases-check eco-synth eco-equivalence signoff-ci-eco
 
 ci: lib
 	@mkdir -p build/ci
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory $(CI_FOUR_LANE) > build/ci/four_lane.log 2>&1 & four=$$!; \
 	$(MAKE) --no-print-directory $(CI_FIVE_LANE) $(FIVE_LANE) > build/ci/five_lane.log 2>&1 & five=$$!; \
-	$(MAKE) --no-print-directory $(CI_ECO) > build/ci/eco.log 2>&1 & eco=$$!; \
 	wait $$four || status=1; \
-	wait $$five || status=$$((status + 2)); \
-	wait $$eco || status=$$((status + 4)); end=$$(date +%s); \
-	for part in four_lane five_lane eco; do echo "==== $$part CI log"; cat build/ci/$$part.log; done; \
+	wait $$five || status=$$((status + 2)); end=$$(date +%s); \
+	for part in four_lane five_lane; do echo "==== $$part CI log"; cat build/ci/$$part.log; done; \
 	echo "ci: four-lane $$([ $$((status & 1)) -eq 0 ] && echo passed || echo FAILED)," \
-		"five-lane $$([ $$((status & 2)) -eq 0 ] && echo passed || echo FAILED)," \
-		"release 4.1 copy $$([ $$((status & 4)) -eq 0 ] && echo passed || echo FAILED), $$((end - start)) s in all" \
+		"five-lane $$([ $$((status & 2)) -eq 0 ] && echo passed || echo FAILED), $$((end - start)) s in all" \
 		| tee build/ci/time.txt; \
 	exit $$status
 
@@ -164,22 +159,36 @@ early-place: $(PNR_DIR)/3_place.odb
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_BUILD)/signoff_ci
 
+# The five-lane netlist against release 4.1's RTL: release 4.1's release
+# commit with its RTL patch applied, as its make eco-sources did. It holds
+# while the five-lane function is release 4.1's cycle for cycle.
+RELEASE41 := c7138a0
+RELEASE41_DIR := build/5lane/release41
+
+.PHONY: equivalence-release41
+
+equivalence-release41: FORCE
+	$(MAKE) --no-print-directory five-lane-synth
+	rm -rf $(RELEASE41_DIR)/rtl && mkdir -p $(RELEASE41_DIR)
+	git archive $(RELEASE41) rtl design_5lane.json eco/rtl.patch | tar -x -C $(RELEASE41_DIR)
+	patch -p1 -d $(RELEASE41_DIR) --no-backup-if-mismatch --fuzz=0 < $(RELEASE41_DIR)/eco/rtl.patch > $(RELEASE41_DIR)/patch.log
+	! grep -q 'offset\|fuzz' $(RELEASE41_DIR)/patch.log
+	python3 -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
+		$(RELEASE41_DIR)/design_5lane.json $(RELEASE41_DIR) > $(RELEASE41_DIR)/sources.f
+	$(call prove_equivalence,$(RELEASE41_DIR)/equivalence,build/5lane/synth/$(TOP).v,build/5lane/synth/stages,$(RELEASE41_DIR)/sources.f,,$(EQUIV_LIBS),,GRUNDY_XPIC_LANES=5)
+
 # Both layouts with every stage, the project's own checks and the hand-off
-# views, the four-lane build held to release 3.1's and the five-lane build to
-# release 4.0's, the ECO of release 4.1 on the five-lane block with its
-# checks and views, then the whole sign-off runs one after the other: the
-# 160 MHz and the 140 MHz grade on the four-lane layout, the five-lane
-# derivative of release 4.0 and its ECO of release 4.1;
+# views, the four-lane build held to release 3.1's hashes and proved against
+# its RTL, then the whole sign-off runs one after the other: the 160 MHz and
+# the 140 MHz grade on the four-lane layout, then the five-lane derivative;
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: all checks check-grades check-release31 equivalence-release31 five-lane-all five-lane-checks five-lane-views \
-		check-release40 eco-all
+signoff: all checks check-grades check-release31 equivalence-release31 five-lane-all five-lane-checks five-lane-views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff
 	signoff run signoff/$(TOP)_140.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_140
 	signoff run signoff/$(TOP)_5lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/5lane/signoff
-	signoff run signoff/$(TOP)_5lane_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/eco1/signoff
 
 # Five-lane derivative
 # The same rules build it in folders of its own, with the lane count set by
@@ -200,4 +209,3 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/views.mk
 include checks/compare.mk
-include eco/eco.mk

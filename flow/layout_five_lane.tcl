@@ -28,3 +28,8 @@ set spare_groups_planned 77
 # register, which left 15 in reach where the rule needs 16, so the register
 # groups are planned 10 um further inside the reach here.
 set spare_register_margin 35.0
+# The folded netlist of release 5.0 placed one group of 74 so that a row
+# point 5.6 um past the planner's 195 um was 200.4 um from its group, where
+# the rule allows 200: the planner samples every few rows and the check reads
+# every row, so the row groups are planned 10 um inside the reach here.
+set spare_row_margin 10.0

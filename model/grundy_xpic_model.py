@@ -53,7 +53,8 @@ def sizes(lanes):
     mac_cycles = -(-4 * taps // lanes)
     return {
         "TAPS": taps,
-        "CENTRE_TAP": taps // 2,
+        # Odd, so that the centre tap reads the sample on the symbol time
+        "CENTRE_TAP": (taps // 2 - 1) | 1,
         "MAC_CYCLES": mac_cycles,
         "TAP_WORDS": -(-mac_cycles // 2),
         "LINE_DEPTH": taps + 2 * UPDATE_LAG + 2,

@@ -106,13 +106,24 @@ def write_case(name, beats, lanes, lines, trace=False):
 
 # Cases
 def workload():
-    stream = Stream(scenario_beats(WORKLOAD_SEED, WORKLOAD_SYMBOLS))
+    # At five lanes STATUS is read after every window end, so that the bench
+    # can tell from which symbol both outputs stay in DD. The case runs past
+    # that symbol, since output 2 leaves DD once before it.
+    symbols = FIVE_LANE_WORKLOAD_SYMBOLS if LANES == 5 else WORKLOAD_SYMBOLS
+    stream = Stream(scenario_beats(WORKLOAD_SEED, symbols))
     if LANES == 5:
-        stream.before_sample(0, start_tap_writes())
-    stream.after(WORKLOAD_SYMBOLS - 1, [read_beat(address) for address in STATUS_READS])
-    write_case("workload", stream.beats(), LANES, lambda model: [
+        for symbol in range(WINDOW - 1, symbols - 1, WINDOW):
+            stream.after(symbol, [read_beat(STATUS)])
+    stream.after(symbols - 1, [read_beat(address) for address in STATUS_READS])
+    beats = stream.beats()
+    entry = None
+    if LANES == 5:
+        entry = dd_entry_symbol(beats)
+        if entry is None:
+            sys.exit("workload: the case ends with an output outside DD")
+    write_case("workload", beats, LANES, lambda model: [
         f"Main scenario, seed {WORKLOAD_SEED}, with the reset register values, sustained."]
-        + start_tap_lines() + [
+        + dd_entry_lines(entry) + [
         "Mode changes, as the last symbol in the old mode:"]
         + mode_changes(model)
         + ["Snapshots start at the window ends of symbols",
@@ -120,21 +131,28 @@ def workload():
            "Then reads of STATUS, WINDOW_ERROR1, WINDOW_ERROR2 and SYMBOL_COUNT."], trace=True)
 
 
-def start_tap_writes():
-    """HH and VV start from FIVE_LANE_START_TAP in place of CENTRE_TAP."""
-    centre = sizes(LANES)["CENTRE_TAP"]
-    return [write_beat(tap_address(k, t), value) for k in (0, 3)
-            for t, value in ((centre, 0), (FIVE_LANE_START_TAP, tap_value(INIT_TAP)))]
+def dd_entry_symbol(beats):
+    """First symbol of the DD period of both outputs that lasts to the end, or None."""
+    model = GrundyXpicModel(LANES)
+    model.trace_enabled = True
+    model.process(beats)
+    entry = None
+    for item in model.trace:
+        if item["dd1"] and item["dd2"]:
+            entry = item["n"] if entry is None else entry
+        else:
+            entry = None
+    return entry
 
 
-def start_tap_lines():
-    if LANES != 5:
+def dd_entry_lines(entry):
+    if entry is None:
         return []
     centre = sizes(LANES)["CENTRE_TAP"]
     return [
-        f"Writes before the first sample move the HH and VV start tap from tap {centre}",
-        f"to tap {FIVE_LANE_START_TAP}. Tap {centre} reads the sample between two symbols, from which",
-        "neither output reaches DD within this case (model/five_lane_convergence.py)."]
+        f"The run starts from the reset taps, HH and VV on tap {centre}, and STATUS is read after",
+        f"every window end. Both outputs are in DD from symbol {entry} to the end, the",
+        "bench's figure dd_entry_symbols."]
 
 
 def mode_changes(model):
@@ -649,7 +667,7 @@ def restart_snapshot():
     stream.after(255, [write_beat(COMMAND, RESTART), read_beat(STATUS)])
 
     # Saved-tap writes on both sides of the copy of their word
-    for symbol, k, t, value in SAVED_TAP_WRITES:
+    for symbol, k, t, value in SAVED_TAP_WRITES[LANES]:
         stream.after(symbol, [write_beat(tap_address(k, t, True), value),
                               read_beat(tap_address(k, t, True))])
     stream.after(270, [read_beat(STATUS)] + [read_beat(tap_address(k, t, True)) for k, t in saved_taps])
@@ -660,13 +678,18 @@ def restart_snapshot():
     stream.after(780, [read_beat(STATUS)] + [read_beat(tap_address(k, t, True)) for k, t in saved_taps])
     stream.after(1023, [read_beat(address) for address in STATUS_READS])
     stream.after(symbols - 1, [read_beat(address) for address in STATUS_READS])
-    words = [(4 * t + k) // LANES // 2 for _, k, t, _ in SAVED_TAP_WRITES]
+    words = [(4 * t + k) // LANES // 2 for _, k, t, _ in SAVED_TAP_WRITES[LANES]]
     writes = [f"  after {symbol}: 0x{tap_address(k, t, True):02X} (word {word})"
-              for (symbol, k, t, _), word in zip(SAVED_TAP_WRITES, words)]
+              for (symbol, k, t, _), word in zip(SAVED_TAP_WRITES[LANES], words)]
     # Word i is copied in the slot of symbol 260 + i, after a write placed after 259 + i
     ordinals = ("first", "second", "third", "fourth", "fifth")
-    early = [ordinal for ordinal, (symbol, _, _, _), word in zip(ordinals, SAVED_TAP_WRITES, words)
+    early = [ordinal for ordinal, (symbol, _, _, _), word in zip(ordinals, SAVED_TAP_WRITES[LANES], words)
              if symbol < 260 + word]
+    sides = {}
+    for (symbol, _, _, _), word in zip(SAVED_TAP_WRITES[LANES], words):
+        sides.setdefault(word, set()).add(symbol < 260 + word)
+    if sum(len(side) == 2 for side in sides.values()) < 2:
+        sys.exit("restart_snapshot: fewer than two words take a saved-tap write on each side of their copy")
     if not early:
         overwritten = "None precedes that copy."
     elif len(early) == 1:
@@ -1018,8 +1041,6 @@ def model_dd_after(model, symbol):
 
 def workload_floor_beats(writes):
     stream = Stream(scenario_beats(WORKLOAD_SEED, WORKLOAD_SYMBOLS))
-    if LANES == 5:
-        stream.before_sample(0, start_tap_writes())
     stream.before_sample(0, [floor_read()])
     for symbol, value in writes:
         stream.after(symbol, [read_beat(STATUS), floor_write(value), floor_read()])
@@ -1064,8 +1085,7 @@ def workload_floor():
             f"STATUS is read, and the floor is written as {FIRMWARE_FLOOR} once both outputs are in DD and",
             "as 0 once either is not, and 0 ahead of a RESTART after symbol",
             f"{WORKLOAD_FLOOR_RESTART}. Writes, after the window end of symbol:",
-            "  " + (", ".join(f"{symbol} ({value})" for symbol, value in writes) or "none") + "."]
-            + start_tap_lines() + [
+            "  " + (", ".join(f"{symbol} ({value})" for symbol, value in writes) or "none") + ".",
             "Mode changes, as the last symbol in the old mode:"] + mode_changes(model) + [
             "Snapshots start at the window ends of symbols",
             f"{snapshot_starts(model)}.",
@@ -1332,6 +1352,95 @@ def tx_reset_floor():
         f"With RESTART leaving the floor, output symbol {first} is the first to differ."])
 
 
+# Centre tap of the reset taps
+def startup_taps():
+    """Every working and saved tap as start-up leaves it."""
+    model = GrundyXpicModel(LANES)
+    return [list(taps) for taps in model.working], [list(taps) for taps in model.saved]
+
+
+def tap_reads(saved=False):
+    return [read_beat(tap_address(k, t, saved)) for k in range(4) for t in range(sizes(LANES)["TAPS"])]
+
+
+def centre_pair():
+    """The reset centre tap and tap TAPS / 2, 5 and 6 at five lanes."""
+    centre = sizes(LANES)["CENTRE_TAP"]
+    half = sizes(LANES)["TAPS"] // 2
+    if centre == half:
+        sys.exit(f"the centre tap at {LANES} lanes is TAPS / 2, so the centre cases check nothing new")
+    return centre, half
+
+
+def centre_marks(saved):
+    """Writes of marked values to the centre pair of HH and VV."""
+    return [write_beat(tap_address(k, t, saved), tap_value(-1000 * (k + 1) - t, 100 * t + (saved << 8)))
+            for k in (0, 3) for t in centre_pair()]
+
+
+def centre_taps():
+    symbols = CENTRE_TAPS_SYMBOLS
+    pair = centre_pair()
+    stream = Stream(scenario_beats(CENTRE_TAPS_SEED, symbols))
+    stream.before_sample(0, tap_reads() + tap_reads(saved=True))
+    stream.after(CENTRE_TAPS_WRITE, centre_marks(saved=False)
+                 + [read_beat(tap_address(k, t)) for k in (0, 3) for t in pair])
+    stream.mid(CENTRE_TAPS_RESTORE, [write_beat(COMMAND, RESTORE)])
+    stream.after(CENTRE_TAPS_RESTORE, tap_reads() + [read_beat(STATUS)])
+    stream.after(symbols - 1, tap_reads() + tap_reads(saved=True) + [read_beat(STATUS)])
+    beats = stream.beats()
+
+    # RESTORE must come before the first snapshot, with the marks still in place
+    model = GrundyXpicModel(LANES)
+    restore = next(index for index, beat in enumerate(beats) if beat == write_beat(COMMAND, RESTORE))
+    model.process(beats[:restore])
+    if model.snapshot_taken or model.snapshot_first is not None:
+        sys.exit("centre_taps: a snapshot starts before the RESTORE")
+    working, saved = startup_taps()
+    if model.saved != saved or any(model.working[k][t] == working[k][t] for k in (0, 3) for t in pair):
+        sys.exit("centre_taps: the RESTORE has no written centre tap to put back")
+    model.process(beats[restore:restore + 1])
+    if model.working != working:
+        sys.exit("centre_taps: the RESTORE does not give the start-up taps")
+    write_case("centre_taps", beats, LANES, [
+        f"Main scenario, seed {CENTRE_TAPS_SEED}. Every working and saved tap is read before the first",
+        f"sample: tap {pair[0]} of HH and VV reads {INIT_TAP}, and tap {pair[1]} and every other tap 0.",
+        f"After symbol {CENTRE_TAPS_WRITE} taps {pair[0]} and {pair[1]} of HH and VV are written and read back,",
+        f"and RESTORE between the samples of symbol {CENTRE_TAPS_RESTORE}, before any snapshot, puts",
+        f"back the start-up taps with tap {pair[0]} as the centre. Every tap is read after it",
+        "and at the end."])
+
+
+def reset_centre_a():
+    stream = reset_a_stream()
+    stream.after(CENTRE_RESET_WRITE, centre_marks(saved=False) + centre_marks(saved=True)
+                 + [read_beat(tap_address(k, t, saved)) for saved in (False, True) for k in (0, 3)
+                    for t in centre_pair()])
+    beats = stream.beats()
+
+    # The bench resets the core after 30 to 70 percent of the input beats
+    earliest = sum(1 for tuser, _ in beats[:len(beats) * 30 // 100] if tuser == BEAT_DATA) // 2
+    if CENTRE_RESET_WRITE >= earliest - RESET_MARGIN:
+        sys.exit(f"reset_centre_a: the writes after symbol {CENTRE_RESET_WRITE} come too close to the reset")
+    pair = centre_pair()
+    write_case("reset_centre_a", beats, LANES, [
+        "First part of a core reset run for the centre tap: the traffic of reset_a,",
+        f"with taps {pair[0]} and {pair[1]} of HH and VV, working and saved, written after symbol",
+        f"{CENTRE_RESET_WRITE} and read back. The bench asserts the core reset after 30 to 70",
+        f"percent of the input beats, after symbol {earliest} at the earliest."])
+
+
+def reset_centre_b():
+    stream = reset_b_stream(tap_reads() + tap_reads(saved=True))
+    stream.after(RESET_B_SYMBOLS - 1, tap_reads() + [read_beat(address) for address in STATUS_READS])
+    pair = centre_pair()
+    write_case("reset_centre_b", stream.beats(), LANES, [
+        "Second part of the core reset run of reset_centre_a: the beats of reset_b,",
+        "opened by reads of every working and saved tap, the first of them in the",
+        f"first ready cycle after the reset. Start-up has written tap {pair[0]} of HH and VV",
+        f"as {INIT_TAP} again, and tap {pair[1]} and every other tap as 0."])
+
+
 SMALL_SHIFT_FIRST = 170
 SMALL_SHIFT = 7
 TAP_RAIL_FIRST = 200
@@ -1345,15 +1454,21 @@ CORRELATION_EDGES = (0x7FFF7FFF, 0x7FFF8000, 0x7FFFFFFF, 0x7FBF7FFF, 0x7FBF8000,
                      0x80008001, 0x80008000, 0x80007FFF, 0x80408001, 0x80408000, 0x80410000)
 CORRELATION_WRITES_FIRST = 300
 CORRELATION_WRITES_PENALTY_SHIFT = 12
-# Symbol after which the write is placed, subfilter, tap, value
-SAVED_TAP_WRITES = ((259, 1, 0, 0x00030003), (261, 0, 4, 0x00010001), (262, 2, 5, 0x00020002),
-                    (263, 3, 8, 0x00040004), (264, 0, 9, 0x00050005))
+# Symbol after which the write is placed, subfilter, tap, value, by lane count.
+# The five-lane taps lie in words 0, 2 and 4 as at four lanes, so that three
+# writes land before the copy of their word and two after it at both counts.
+SAVED_TAP_WRITES = {
+    4: ((259, 1, 0, 0x00030003), (261, 0, 4, 0x00010001), (262, 2, 5, 0x00020002),
+        (263, 3, 8, 0x00040004), (264, 0, 9, 0x00050005)),
+    5: ((259, 1, 0, 0x00030003), (261, 0, 5, 0x00010001), (262, 2, 5, 0x00020002),
+        (263, 3, 10, 0x00040004), (264, 0, 11, 0x00050005)),
+}
 WORKLOAD_SEED = 7
-FIVE_LANE_START_TAP = 5
 SAME_STREAM_SEED = 10
 SAME_STREAM_SEGMENT = 800
 SAME_STREAM_PENALTY_SHIFT = 10
 WORKLOAD_SYMBOLS = 13000
+FIVE_LANE_WORKLOAD_SYMBOLS = 14336
 DECORRELATION_VH_TAP = 4096
 DECORRELATION_PENALTY_SHIFTS = (10, 13)
 DECORRELATION_SWITCH = 2000
@@ -1397,6 +1512,11 @@ COMMAND_FLOOR_VALUE = 400
 RESET_MARGIN = 20
 TX_RESET_FLOOR_SEED = 20
 TX_RESET_FLOOR_SYMBOLS = 600
+CENTRE_TAPS_SEED = 21
+CENTRE_TAPS_SYMBOLS = 400
+CENTRE_TAPS_WRITE = 200
+CENTRE_TAPS_RESTORE = 204
+CENTRE_RESET_WRITE = 20
 
 
 CASE_WRITERS = ("workload", "decorrelation", "config", "restore", "clipped", "reset_a", "reset_b",
@@ -1412,6 +1532,9 @@ BENCH_CASES = ("workload", "decorrelation", "same_stream", "floor_same_stream", 
                "restart_snapshot", "workload_floor", "reset_a", "reset_b", "reset_floor_a",
                "reset_floor_b", "tx_reset_floor", "restore", "floor_traffic", "command_floor", "clipped")
 
+# Cases of the five-lane centre tap, which only the five-lane runs read
+FIVE_LANE_CASES = ("centre_taps", "reset_centre_a", "reset_centre_b")
+
 
 def main():
     global LANES, CASES, COMMAND_LINE
@@ -1425,7 +1548,7 @@ def main():
         LANES = 5
         CASES = CASES / "five_lane"
         COMMAND_LINE += " --five-lane"
-        writers = BENCH_CASES
+        writers = BENCH_CASES + FIVE_LANE_CASES
     names = args.names or writers
     unknown = [name for name in names if name not in writers]
     if unknown:

@@ -40,6 +40,13 @@ bench_args_tx-reset = +test=tx_reset +case=tx_reset_floor+workload +seed=51
 bench_args_restore = +test=restore +case=restore+floor_traffic+command_floor +seed=61
 bench_args_restore-backpressure = +test=restore +case=command_floor+floor_traffic+restore +seed=62 +ready=random
 bench_args_clipped = +test=clipped +seed=71
+# The five-lane runs keep release 4.1's case lists: its core reset run starts
+# from the reset centre taps of both resets, and its restore runs restore the
+# centre taps; the other lists are the four-lane runs'
+$(foreach run,$(BENCH_RUNS),$(eval bench5_args_$(run) = $$(bench_args_$(run))))
+bench5_args_core-reset = +test=core_reset +case=reset_centre_a+reset_centre_b +seed=41
+bench5_args_restore = +test=restore +case=restore+floor_traffic+command_floor+centre_taps +seed=61
+bench5_args_restore-backpressure = +test=restore +case=centre_taps+command_floor+floor_traffic+restore +seed=62 +ready=random
 bench_args_lanes3 = +test=lanes +case=lanes3 +seed=83
 bench_args_lanes5 = +test=lanes +case=lanes5 +seed=85
 
@@ -74,11 +81,12 @@ $(BENCH_5LANE_DIR)/default/Vgrundy_xpic_tb: $(BENCH_RTL) $(BENCH_TB) tb/bench.mk
 # A run passes when it exits 0, no line says BENCH FAIL and its last line
 # before the simulator's closing report (lines that start with a dash) is
 # BENCH PASS.
+# $(call bench_run,BINARY,RUN,LOG_DIR[,ARGUMENT_PREFIX])
 define bench_run
 	@mkdir -p $(3)
-	@echo "bench $(2): $(bench_args_$(2))"
+	@echo "bench $(2): $($(or $(4),bench_args_)$(2))"
 	@start=$$(date +%s%N); status=0; \
-	$(1) $(bench_args_$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(3)/$(2).log 2>&1 || status=$$?; \
+	$(1) $($(or $(4),bench_args_)$(2)) $(BENCH_PLUSARGS) +period_ns=$(BENCH_PERIOD_NS) > $(3)/$(2).log 2>&1 || status=$$?; \
 	end=$$(date +%s%N); \
 	grep -E '^(FIGURE|BENCH|MISMATCH|bench:)' $(3)/$(2).log | tail -n 12 || true; \
 	echo "bench $(2): $$(( (end - start) / 1000000 )) ms, exit $$status"; \
@@ -94,4 +102,4 @@ bench-lanes3 bench-lanes5: bench-%: $(BENCH_DIR)/%/Vgrundy_xpic_tb
 	$(call bench_run,$<,$*,$(BENCH_DIR)/logs)
 
 $(addprefix bench5-,$(BENCH_RUNS)): bench5-%: $(BENCH_5LANE_DIR)/default/Vgrundy_xpic_tb
-	$(call bench_run,$<,$*,$(BENCH_5LANE_DIR)/logs)
+	$(call bench_run,$<,$*,$(BENCH_5LANE_DIR)/logs,bench5_args_)

@@ -14,6 +14,8 @@ module grundy_xpic_tb;
   localparam int STEADY_SKIP = 16;
   localparam int STEADY_MIN_SYMBOLS = 64;
   localparam int WINDOW_CHECK_SYMBOLS = 271;
+  localparam int WINDOW_SYMBOLS = 256;
+  localparam logic [7:0] STATUS_ADDRESS = 8'h07;
   localparam logic [51:0] TERMINATOR = 52'h8000000000000;
   localparam real TX_PERIOD_NS = 8.0;
   localparam int TX_MARK_DRIVE_EDGE = 2;
@@ -444,6 +446,14 @@ module grundy_xpic_tb;
   bit draining = 1'b0;
   int drain_left = 0;
 
+  // Modes of both outputs from the STATUS replies
+  int symbols_received = 0;
+  int status_replies = 0;
+  int last_status_symbol = 0;
+  bit status_gap = 1'b0;
+  bit both_dd = 1'b0;
+  int dd_entry_symbol = 0;
+
   // Transmit bus state
   logic [127:0] tx_sent[3] = '{default: '0};
   int tx_low_edges = 0;
@@ -477,6 +487,11 @@ module grundy_xpic_tb;
     was_stalled = 1'b0;
     gap_left = 0;
     held_phase_seen = '{default: 1'b0};
+    symbols_received = 0;
+    status_replies = 0;
+    last_status_symbol = 0;
+    status_gap = 1'b0;
+    both_dd = 1'b0;
   endtask
 
   // Reset and start-up
@@ -560,6 +575,27 @@ module grundy_xpic_tb;
     end
   endtask
 
+  // STATUS bits 1:0 are the modes of the two outputs, and an output enters DD
+  // only at a window end. With STATUS read at least once a window, the last
+  // run of replies with both bits set begins in the window whose first symbol
+  // is the first with both outputs in DD to the end of the run.
+  task automatic dd_step(input logic [49:0] beat);
+    if (beat[49:48] == 2'd0) begin
+      symbols_received++;
+      return;
+    end
+    if (beat[49:48] != 2'd2 || beat[47:40] != STATUS_ADDRESS) return;
+    status_replies++;
+    if (symbols_received - last_status_symbol > WINDOW_SYMBOLS) status_gap = 1'b1;
+    last_status_symbol = symbols_received;
+    if (beat[1:0] == 2'b11) begin
+      if (!both_dd) dd_entry_symbol = symbols_received / WINDOW_SYMBOLS * WINDOW_SYMBOLS;
+      both_dd = 1'b1;
+    end else begin
+      both_dd = 1'b0;
+    end
+  endtask
+
   task automatic sink_step();
     logic [49:0] beat;
     beat = {m_axis_tuser, m_axis_tdata};
@@ -592,6 +628,7 @@ module grundy_xpic_tb;
                    describe(expect_beats[expect_index][49:0]), describe(beat)));
           if (mismatches >= mismatch_reports) fail($sformatf("%0d mismatches, first: %s", mismatches, first_mismatch));
         end
+        dd_step(beat);
         expect_index++;
         head_seen = 1'b0;
         progress_cycle = cycle;
@@ -776,6 +813,14 @@ module grundy_xpic_tb;
       average = real'(steady_cycles) / real'(steady);
       note($sformatf("FIGURE cycles_per_symbol %.2f", average));
       note($sformatf("FIGURE latency_cycles %0d", worst_latency));
+
+      // No figure unless both outputs are in DD at the end
+      if (status_replies == 0 || status_gap || symbols_received - last_status_symbol > WINDOW_SYMBOLS)
+        note($sformatf("bench: no DD figure, STATUS read %0d times and not after every window end", status_replies));
+      else if (!both_dd)
+        note("bench: no DD figure, the last STATUS read shows an output outside DD");
+      else
+        note($sformatf("FIGURE dd_entry_symbols %0d", dd_entry_symbol));
       if (average > CYCLES_PER_SYMBOL_LIMIT)
         fail($sformatf("%.2f cycles per symbol, more than %.1f", average, CYCLES_PER_SYMBOL_LIMIT));
     end

@@ -15,6 +15,9 @@ adds a five-lane derivative, the same RTL built with 12 taps a subfilter
 and eight SRAMs, at 140 MHz in an outline of its own. Release 4.1 moves the
 derivative's reset centre tap to tap 5, as a metal-only ECO on release
 4.0's routed derivative, and the derivative ships as release 4.1.
+Release 5.0, in progress on main, folds release 4.1 into the RTL and is to
+give the derivative a 160 MHz grade on a new layout; until it signs off,
+the signed-off derivative is release 4.1 at c7138a0.
 
 | four lanes, release 3.1 | five lanes, release 4.0 |
 |---|---|
@@ -35,6 +38,31 @@ the configuration registers (green), with the SRAMs in blue (`make
 spares-picture`).
 
 ## Status
+
+### Release 5.0, in progress
+
+Main now holds release 4.1's function in its own sources: the patches of
+release 4.1's ECO are folded into `rtl/`, `model/`, the five-lane cases,
+`tests/cases/lanes5`, the testbench, `tb/bench.mk` and `design_5lane.json`,
+and `eco/` with its make rules and `signoff/grundy_xpic_5lane_eco1.toml`
+has left main. Release 4.1 rebuilds from c7138a0 and release 4.0 from
+3535668. On the fold:
+
+- the four-lane synthesized netlist is release 3.1's byte for byte
+  (`build/synth/grundy_xpic.v`, sha256 0ade9599..., as in
+  `checks/reference/release31.sha256`), since `CENTRE_TAP` is 5 at four
+  lanes before and after;
+- the five-lane synthesized netlist is byte-identical to the one that
+  release 4.1 synthesized from its patched copy (sha256 4ea6461f...), and
+  `make equivalence-release41` proves it equal to release 4.1's patched
+  RTL, read from c7138a0 with its RTL patch applied;
+- sign-off's lock check passes on both lane counts against the lock, which
+  now holds release 4.1's patched testbench and five-lane cases.
+
+The derivative's layout on main is still release 4.0's at 140 MHz, so its
+sign-off figures below are release 4.1's until release 5.0 signs off.
+
+### Release 4.1
 
 Release 4.1 is signed off on all four configurations: the four-lane block at
 160 MHz and 140 MHz (release 3.1's byte for byte), release 4.0's five-lane
@@ -74,10 +102,10 @@ so from its reset taps release 4.0's derivative missed the specification's
 The derivative ships as release 4.1 on release 4.0's base layers: the
 change is a metal-only ECO on release 4.0's routed derivative, with ten
 spare gates of group g46 connected and only Via1, Metal2, Via2 and Metal3
-changed (`eco/README.rst`, run record `runs/eco-5lane-01.rst`). Main's RTL,
-model, cases and bench stay as released, the change lives as patches in
-`eco/`, and `make signoff` rebuilds release 4.0's derivative byte for byte
-before it applies the ECO.
+changed (`eco/README.rst` at c7138a0, run record `runs/eco-5lane-01.rst`).
+At c7138a0 main's RTL, model, cases and bench stay as release 4.0 released
+them, the change lives as patches in `eco/`, and `make signoff` rebuilds
+release 4.0's derivative byte for byte before it applies the ECO.
 
 | release 4.1 ECO'd layout | used spares and their new wires |
 |---|---|
@@ -358,7 +386,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It builds the restricted library views once, then runs the two lane counts
-and release 4.1's patched copy side by side, each in its own build folders,
+side by side, each in its own build folders,
 and prints the logs and the time taken (`build/ci/time.txt`). The four-lane side synthesizes at
 6.25 ns, checks the constraints, proves the netlist equal to the RTL,
 places the block through the spare stage, checks the placement against the
@@ -370,12 +398,10 @@ on the netlist and the placement, runs sign-off's lock, design, bench,
 mutant and coverage checks, then the 3- and 5-lane side builds of the bench
 against the model. The five-lane side does the same for the derivative at
 140 MHz, with its own outline, pin rules and sign-off configuration, and
-without the drop-in and grade checks. The third part applies release 4.1's
-patches, checks that the patched case writer gives the copy's cases again,
-synthesizes the patched RTL at five lanes, proves it, and runs sign-off's
-design, bench, mutant and coverage groups on the copy. On a fresh clone of
+without the drop-in and grade checks. On a fresh clone of
 0ec9e74 the two lane counts took 610 s (`runs/ci-01-two-layouts.rst`), and
-with the patched copy beside them a fresh clone of c7138a0 took 543 s.
+with release 4.1's patched copy as a third part a fresh clone of c7138a0
+took 543 s.
 
 `make signoff` builds both layouts to GDS, runs the project's own checks on
 each (`make checks` and `make five-lane-checks`: cells, hold buffers,
@@ -384,16 +410,13 @@ four-lane block the insertion bounds and the drop-in on the routed block),
 writes both hand-off sets, checks the two grades' files, compares the
 four-lane netlist and routed DEF with release 3.1's by hash (`make
 check-release31`) and proves that netlist equal to release 3.1's RTL (`make
-equivalence-release31`), compares the five-lane netlist and routed DEF with
-release 4.0's (`make check-release40`), and builds release 4.1 with `make
-eco-all`: the patched copy, its synthesis and proof, the ECO on the
-five-lane block, the proof of the ECO'd netlist, the scope proof, the mask
-comparison, the project's checks and the views (`eco/README.rst`). It then
+equivalence-release31`). It then
 runs the whole sign-off of the 160 MHz configuration
 (`signoff/grundy_xpic.toml`), of the 140 MHz one
-(`signoff/grundy_xpic_140.toml`) on the same layout, of release 4.0's
-five-lane derivative (`signoff/grundy_xpic_5lane.toml`) and of release
-4.1's (`signoff/grundy_xpic_5lane_eco1.toml`). `make
+(`signoff/grundy_xpic_140.toml`) on the same layout, and of the
+five-lane derivative (`signoff/grundy_xpic_5lane.toml`). `make
+equivalence-release41` proves the five-lane netlist equal to release
+4.1's patched RTL, read from c7138a0. `make
 five-lane-TARGET` runs any target on the derivative in `build/5lane`, with
 its define, its 140 MHz constraints and its layout settings. `make views`
 writes the four-lane hand-off set (GDS, LEF, Liberty at three corners, each
@@ -422,7 +445,7 @@ correlation bank (`runs/probes-01.rst`), and `make probe-reset-pulse` the
 stream port assertion on core reset pulses over one to three clock edges.
 
 Earlier releases rebuild from their own commits with `make signoff` there:
-release 4.0 from 3535668, release 3.1 from 7fa2424, release 3.0 from ab4df8a, release 2.1 from 0024903 (release 2.0 rebuilt and the ECO applied), release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
+release 4.1 from c7138a0 (release 4.0's derivative rebuilt and its ECO applied), release 4.0 from 3535668, release 3.1 from 7fa2424, release 3.0 from ab4df8a, release 2.1 from 0024903 (release 2.0 rebuilt and the ECO applied), release 2.0 from 91f4064, release 1.2 (the penalty floor as an ECO on release
 1.1's routed block) from 641e272, release 1.1 from 719eafb and release 1.0
 from 325ce17.
 
@@ -433,7 +456,7 @@ The project needs these tools:
   `tools/README.rst`, with the step each one runs;
 - OpenROAD, OpenSTA, KLayout and Verilator;
 - Python 3 with NumPy;
-- GNU patch, for release 4.1's patched copy and for `make compare` on
+- GNU patch, for `make equivalence-release41` and for `make compare` on
   commits that carry patches;
 - the IHP SG13G2 kit under `$PDK_ROOT`.
 
@@ -448,7 +471,6 @@ The project needs these tools:
 | `doc/floorplan.rst` | floorplan, power grid, clock plan and layout stages |
 | `doc/integration.rst` | pins, clocks, resets, scan, power feed and views for the chip, for both blocks |
 | `doc/release.rst` | releases 1.0, 1.1, 1.2, 2.0, 2.1, 3.0, 3.1, 4.0 and 4.1 |
-| `eco/README.rst` | release 4.1's ECO: patches, edits, stages, proofs and sign-off |
 | `doc/design_review.rst` | design review findings, fixes and covering runs |
 | `doc/checks.rst` | the project's own checks |
 | `tb/README.rst` | testbench runs, figures and mutant survivors |
