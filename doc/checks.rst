@@ -17,10 +17,11 @@ routed layout, except ``check-grades``, which reads no layout and runs in
 hand. Reports go to ``build/checks``. From release 4.0 on there are two
 layouts, and ``make five-lane-checks`` runs the same checks on the five-lane
 derivative with its reports in ``build/5lane/checks`` (section "Two
-layouts"). Release 2.1's layout was checked in the
-same way by ``make eco-checks``, and ``make eco-masks`` compared its masks
-with release 2.0's. Both targets and ``checks/mask_diff.py`` left main with
-the ECO at the fold and run from release 2.1's commit 0024903. The spare
+layouts"). The ECO layouts of release 2.1 and release 4.1 were checked in
+the same way by ``make eco-checks``, and ``make eco-masks`` compared their
+masks with those of release 2.0 and release 4.0. Both targets and
+``checks/mask_diff.py`` are no longer on main. They run from release 2.1's
+commit 0024903 and release 4.1's release commit c7138a0. The spare
 cells are also held to their rules on the placed layout by the placement
 check (``make check-place``, floorplan document, "Spare cells"), which CI
 runs, and ``make probe-subfilter-count`` shows one RTL assertion firing
@@ -64,9 +65,6 @@ check-spares        final DEF, cell and SRAM   every group complete, two groups 
                                                every configuration register, one     reach rule missed
                                                group within 200 um of every row
                                                point
-eco-masks           release 2.0's and the      no changed mask outside the metal     a changed mask outside the list; an
-                    ECO's GDS, the kit's       and via masks                         unnamed layer, other top cells or an
-                    KLayout layer properties                                         unreadable file (ERROR)
 area-classes        routed DEF, a reference    none, a report                        a cell that fits no class or a
                     DEF if given, cell and                                           master that the LEF lacks (ERROR)
                     SRAM LEF
@@ -317,11 +315,14 @@ floorplan document ("Release 3.0").
 Mask comparison
 ~~~~~~~~~~~~~~~
 
-A metal-only fix must leave every base-layer mask as it was. ``make
-eco-masks`` runs ``checks/mask_diff.py`` on release 2.0's GDS as make rebuilds
-it and the ECO's merged GDS. Each layer and datatype of either file must
-have a name in the kit's KLayout layer properties. It is read flat from the
-top cell into deep-mode regions on 4 threads, the old and new polygons are
+A metal-only fix must leave every base-layer mask as it was. At release
+2.1, ``make eco-masks`` ran ``checks/mask_diff.py`` on release 2.0's GDS as
+make rebuilt it and the ECO's merged GDS, and release 4.1's ECO ran the same
+comparison on release 4.0's five-lane GDS and its own (at c7138a0). The
+target and the script are no longer on main. Each layer and datatype of
+either file must have a name in the kit's KLayout layer properties. It is
+read flat from the top cell into deep-mode regions on 4 threads, the old and
+new polygons are
 XORed and merged, and texts are matched by string and position, so a moved
 or renamed label counts as a difference. The report gives, for each layer and
 datatype, the flat shape counts, the XOR shapes and area, the texts found in
@@ -330,7 +331,8 @@ mask. Its last line names the masks that differ (``MASKS CHANGED``). With
 ``--allowed``, a changed mask outside the list is a ``FAIL`` line and exit
 code 1. Two files with other top cells, a layer without a name or a file that
 does not read give ``MASK DIFF ERROR`` and exit code 2, with no comparison.
-``make eco-masks`` allows every metal and via mask from Metal1 to TopMetal2.
+Release 2.1's ``make eco-masks`` allowed every metal and via mask from Metal1
+to TopMetal2.
 
 On the build of signoff-07 the comparison of 33 layer and datatype pairs
 on 20 masks took 93.2 s and closed with::
@@ -503,7 +505,8 @@ Each check was seen to fail once on the input below. The small ones are in
 ``tests/cases/checks``, and the others were made in ``build/checks`` from a
 good input by the command given. The cases of the used spares and the masks
 were edited copies of release 2.0's routed DEF and GDS, and each mask case
-compares its copy with release 2.0's GDS.
+compares its copy with release 2.0's GDS (release 2.1's ``eco-masks``, which
+is no longer on main).
 
 =================  ================================================================  =====================================
 check              bad input                                                         result

@@ -55,8 +55,9 @@ flops, and from the project's checks on that build. Figures of earlier runs are 
 every size again from the netlist they are given.
 
 Release 2.1 keeps this floorplan, grid and clock tree as they are. Its ECO
-starts from ``6_final`` and changes only shapes on Via1, Metal2, Via2 and
-Metal3, with stages of its own in ``eco/flow`` (integration notes, "Spare cells").
+started from ``6_final`` and changed only shapes on Via1, Metal2, Via2 and
+Metal3, with stages of its own in ``eco/flow`` at its commit 0024903
+(integration notes, "Spare cells").
 
 Release 3.0 is laid out anew at 160 MHz in release 2.0's outline, with its
 pins taken from release 2.0's layout, keep-outs over the spare outputs while
@@ -70,7 +71,10 @@ trees to a slower clock slew and trims both clocks at their roots again
 
 Release 4.0 builds the four-lane layout byte for byte as release 3.1's and
 adds the five-lane derivative in an outline of its own (section "Release
-4.0: the five-lane derivative").
+4.0: the five-lane derivative"). Release 4.1 changed that routed derivative
+by a metal-only ECO on Via1, Metal2, Via2 and Metal3, with stages of its own
+in ``eco/flow`` at its release commit c7138a0. Release 5.0, in progress,
+folds its RTL change into main's sources.
 
 Die and core
 ------------
@@ -547,7 +551,8 @@ flops are free. The reach of the groups stays at 91.7 um and 196.5 um, since
 every group keeps free gates. Near the floor the AND gates run short: the
 fewest free spare AND2 within 100 um of a configuration register is 7 (at
 ``conv_threshold[15]``), against 16 in release 2.0. The figures come from the
-spare report on the build of signoff-07 (``make eco-checks``).
+spare report on the build of signoff-07 (``make eco-checks`` at commit
+0024903).
 
 Scan
 ----

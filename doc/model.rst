@@ -34,10 +34,14 @@ taps of the subfilter that the slot updated. ``--check`` compares the output
 with ``expected.hex``. The lane count is read from the case's ``info.txt``.
 
 ``python3 model/make_cases.py`` writes every case under ``tests/cases``, and
-running it again gives the same files. ``python3 model/figures.py`` prints the
-Wiener bounds, acquisition of eight seeds and the decorrelation runs for
-LANES = 4 and 3 (about 25 s on four processes). ``--same-stream`` prints the
-same-stream starts at every lag offset and the eight seeds only, and
+running it again gives the same files. With ``--five-lane`` it writes the
+cases of the five-lane runs at LANES = 5 into ``tests/cases/five_lane``,
+release 4.1's ``centre_taps``, ``reset_centre_a`` and ``reset_centre_b``
+among them (testbench document, "Release 4.1: the patched five-lane
+bench"). ``python3 model/figures.py`` prints the Wiener bounds, acquisition
+of eight seeds and the decorrelation runs for LANES = 4 and 3 (about 25 s
+on four processes). ``--same-stream`` prints the same-stream starts at
+every lag offset and the eight seeds only, and
 ``--symbols``, ``--release``, ``--measured``, ``--penalty-shift`` and
 ``--decorr-off`` set the run length, a return of PENALTY_SHIFT to its reset
 value, the length over which errors are taken and the seeds' penalty
@@ -183,10 +187,11 @@ Release 2.1: RESTART and the floor
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In release 2.1 a ``RESTART`` also clears the penalty floor, as a write of 0
-in its place would (interface document, "Where requests meet"). The model and
-cases of release 2.1 are patches of the ECO, which ``make eco-sources``
-applies to a copy under ``build/eco2/src``, while ``model/`` and
-``tests/cases`` stay as at release 2.0. The model change is one line, in
+in its place would (interface document, "Where requests meet"). At release
+2.1's commit 0024903 the model and cases were patches of the ECO, which
+``make eco-sources`` applied to a copy under ``build/eco2/src``, while
+``model/`` and ``tests/cases`` stayed as at release 2.0. Release 3.0 put
+them in ``model/`` and ``tests/cases``. The model change is one line, in
 which a ``COMMAND`` write with bit 1 sets the floor to 0 along with the modes
 and window sums that it already resets. Because the model carries out a write
 where it stands in the stream and holds each symbol's floor with its mode
@@ -245,10 +250,11 @@ that opens each segment, with no write of 0. Under the new rule it would run
 at floor 0 throughout, and its outputs would differ from symbol 18 on. The
 patched case writes the floor again in the beat after each ``RESTART``, so
 its outputs are the same whether or not ``RESTART`` clears the floor. The
-writer stops if the two models disagree on it, and ``make eco-cases`` checks
-that its ``expected.hex`` is still release 2.0's. ``workload_floor`` keeps
-release 2.0's write of 0 ahead of its ``RESTART``, which gives the same
-outputs under either rule, and no other case of release 2.0 changes.
+writer stops if the two models disagree on it, and at release 2.1 ``make
+eco-cases`` checked that its ``expected.hex`` was still release 2.0's.
+``workload_floor`` keeps release 2.0's write of 0 ahead of its ``RESTART``,
+which gives the same outputs under either rule, and no other case of release
+2.0 changes.
 
 Scenario
 --------

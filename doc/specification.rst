@@ -39,11 +39,12 @@ SRAMs                  LANES + 3                      7             8
 5 at three, four and five lanes. It is odd because an odd tap reads the
 sample on the symbol time ("Convergence"). The rule is stated against
 TAPS / 2, since a rule in words such as "the odd tap at or just below the
-middle" can be read as 3 at ten taps. Release 4.0's derivative had
-floor(TAPS / 2), tap 6, and release 4.1's has tap 5. The RTL, model and
-cases of release 4.1 are release 4.0's with the patches of its ECO
-(release 4.1's ECO notes), and the centre tap is the only change to what
-the block computes.
+middle" can be read as 3 at ten taps. The RTL (``tap_update.sv``) and the
+model set the centre tap by this rule at every lane count. Release 4.0 had
+floor(TAPS / 2), which gives the same tap at three and four lanes but tap 6
+at five. Release 4.1 moved the five-lane centre to tap 5 with patches of
+its ECO, which the release 5.0 fold applied to main's RTL and model. The
+centre tap is the only change since release 4.0 to what the block computes.
 
 Each lane has a tap bank of its own, beside the correlation bank and the
 two history banks. At five lanes the 48 products of a symbol take 10 MAC
@@ -386,7 +387,8 @@ of its neighbour, where a sample on the symbol time holds 0.98 and at most
 before the window sums can fall below ``CONV_THRESHOLD``.
 
 Over seeds 1 to 8 and 32,768 symbols from the reset taps
-(``model/five_lane_convergence.py`` of release 4.1), both outputs are in DD
+(``model/five_lane_convergence.py``, which runs release 4.0's centre as a
+start tap of 6), both outputs are in DD
 from these symbols. "First" is the first symbol from which both are in DD
 at once, and "to the end" the symbol from which both stay there. An output
 can still fall back to CMA after the first, as output 2 does at seed 7.
@@ -426,8 +428,8 @@ whose reset taps bring both outputs into DD at 19,968 on one seed.
 Release 4.0 reaches the four-lane times at five lanes only when the firmware
 writes ``TAP`` 0x45 and 0x75 (tap 5 of HH and VV) with the reset value of
 the centre tap, 8192, and tap 6 of both with 0, before the first sample,
-which gives the release 4.1 figures above. On release 4.1 those are the
-start-up values, so the writes are not needed and do no harm.
+which gives the release 4.1 figures above. From release 4.1 on those are
+the start-up values, so the writes are not needed and do no harm.
 
 Tap update
 ----------
@@ -611,13 +613,13 @@ unchanged since release 1.1, and its eighteen cases, release 1.2's, are
 locked.
 
 Release 2.1 changes one register of release 2.0: a ``RESTART`` clears the
-penalty floor (design review R42). The RTL change is a patch in ``eco/``,
-applied to a copy of release 2.0's sources, and the synthesized copy is
-proved equal to the patched RTL. Release 2.0's RTL, testbench and cases stay
-locked. The patched bench runs the copy's cases, release 2.0's eighteen with
-``floor_same_stream`` writing the floor again after each ``RESTART``, so its
-outputs are unchanged, and five new cases of the rule (model document,
-"Release 2.1: RESTART and the floor").
+penalty floor (design review R42). At its commit 0024903 the RTL change was
+a patch in ``eco/``, applied to a copy of release 2.0's sources, and the
+synthesized copy was proved equal to the patched RTL. Release 2.0's RTL,
+testbench and cases stayed locked. The patched bench ran the copy's cases,
+release 2.0's eighteen with ``floor_same_stream`` writing the floor again
+after each ``RESTART``, so its outputs are unchanged, and five new cases of
+the rule (model document, "Release 2.1: RESTART and the floor").
 
 The outline that 52% starting utilization gives for the scan netlist of
 release 2.0 and its planned spare cells is a die of 1802.88 x 1126.44 um
@@ -671,3 +673,13 @@ port and SRAM pin in 156 runs, two- and four-state. The derivative closes
 140 MHz by placement and repair alone, so it adds no combiner stage, its
 latency is 20 clocks and the top level's penalty time checks stay at 28 and
 29 clocks.
+
+Release 4.1 changes only the five-lane centre tap ("Sizes"). It was made as
+a metal-only ECO on release 4.0's routed derivative, with the RTL, model,
+cases, testbench and bench run list as patches applied to a copy of release
+4.0's sources, and it rebuilds from commit c7138a0. Release 5.0, in
+progress, folds those patches into main's sources. On the fold the
+four-lane netlist is still release 3.1's byte for byte, the five-lane
+netlist is byte for byte the one that release 4.1 synthesized from its
+patched copy, and ``make equivalence-release41`` proved it equal to release
+4.1's patched RTL, read from c7138a0 with its RTL patch applied.
