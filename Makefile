@@ -27,7 +27,8 @@ all: lib synth check-sdc equivalence place equivalence-place
 # prints the logs and the time taken
 CI_FOUR_LANE := synth check-sdc equivalence early-synth place check-place check-drop-in check-grades equivalence-place \
 	early-place signoff-ci bench-lanes3 bench-lanes5
-CI_FIVE_LANE := synth check-sdc equivalence early-synth place check-place equivalence-place early-place signoff-ci
+CI_FIVE_LANE := synth check-sdc equivalence early-synth place check-place check-drop-in check-grades equivalence-place \
+	early-place signoff-ci
 
 ci: lib
 	@mkdir -p build/ci
@@ -180,25 +181,31 @@ equivalence-release41: FORCE
 # Both layouts with every stage, the project's own checks and the hand-off
 # views, the four-lane build held to release 3.1's hashes and proved against
 # its RTL, then the whole sign-off runs one after the other: the 160 MHz and
-# the 140 MHz grade on the four-lane layout, then the five-lane derivative;
+# the 140 MHz grade on the four-lane layout, then the same two grades on the
+# five-lane layout;
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: all checks check-grades check-release31 equivalence-release31 five-lane-all five-lane-checks five-lane-views
+signoff: all checks check-grades check-release31 equivalence-release31 five-lane-all five-lane-eco five-lane-checks \
+		five-lane-check-grades five-lane-views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff
 	signoff run signoff/$(TOP)_140.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_140
 	signoff run signoff/$(TOP)_5lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/5lane/signoff
+	signoff run signoff/$(TOP)_5lane_140.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/5lane/signoff_140
 
 # Five-lane derivative
 # The same rules build it in folders of its own, with the lane count set by
-# the define, synthesis and layout at 140 MHz and its own outline:
-# make five-lane-TARGET
-FIVE_LANE := DEFINES=GRUNDY_XPIC_LANES=5 SYNTH_SDC=constraints/func_140.sdc FUNC_SDC=constraints/func_140.sdc \
+# the define, synthesis and layout at 160 MHz and its own layout settings
+# (release 4.0's outline, pins and banks): make five-lane-TARGET
+FIVE_LANE := DEFINES=GRUNDY_XPIC_LANES=5 SYNTH_SDC=constraints/func.sdc FUNC_SDC=constraints/func.sdc \
 	LAYOUT=five_lane SYNTH_DIR=build/5lane/synth PNR_DIR=build/5lane/pnr CHECKS_DIR=build/5lane/checks \
 	EQUIV_DIR=build/5lane/equivalence EQUIV_PLACE_DIR=build/5lane/equivalence_place \
 	CONFIG=signoff/grundy_xpic_5lane.toml SIGNOFF_BUILD=build/5lane \
-	VIEWS_DIR=build/5lane/views VIEWS_SIGNOFF=signoff/grundy_xpic_5lane.toml VIEWS_DESIGN=design_5lane.json
+	VIEWS_DIR=build/5lane/views VIEWS_SIGNOFF=signoff/grundy_xpic_5lane.toml VIEWS_DESIGN=design_5lane.json \
+	GRADE_CONFIGS='signoff/grundy_xpic_5lane.toml signoff/grundy_xpic_5lane_140.toml' \
+	VIEWS_MODES='func func_140 shift' VIEWS_DESIGN_140=design_5lane_140.json \
+	SIGNOFF_SPEF_DIR=build/5lane/signoff_timing/parasitics FINAL_DEF=build/5lane/pnr/7_eco.def
 
 five-lane-%: FORCE
 	$(MAKE) --no-print-directory $* $(FIVE_LANE)

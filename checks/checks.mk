@@ -32,7 +32,7 @@ CLOCK_SPEF ?= $(wildcard $(basename $(CLOCK_DEF)).spef)
 CLOCK_SPEF_SLOW ?= $(CLOCK_SPEF)
 CLOCK_SPEF_FAST ?= $(CLOCK_SPEF)
 UTILIZATION_STAGES ?= floorplan=$(PNR_DIR)/1_floorplan.def place=$(PNR_DIR)/3_place.def \
-	cts=$(PNR_DIR)/4_cts.def route=$(PNR_DIR)/5_route.def final=$(PNR_DIR)/6_final.def
+	cts=$(PNR_DIR)/4_cts.def route=$(PNR_DIR)/5_route.def final=$(FINAL_DEF)
 
 # The simulator's command line comes from the tools include
 define need_simulator
@@ -42,9 +42,10 @@ endef
 .PHONY: checks check-cells check-cells-synth check-hold check-clocks check-utilization check-scan check-reset \
 	check-spares
 
-# Only the four-lane layout is a drop-in for release 2.0
+# Both layouts are drop-ins: the four-lane for release 2.0, the five-lane for
+# release 4.0
 checks: check-cells check-hold check-clocks check-utilization check-scan check-reset check-spares check-spare-access \
-	$(if $(filter four_lane,$(LAYOUT)),check-drop-in-routed)
+	check-drop-in-routed
 
 check-cells:
 	@mkdir -p $(CHECKS_DIR)
@@ -65,11 +66,13 @@ check-hold:
 		| grep -v '^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components' | tee $(CHECKS_DIR)/hold_buffers.rpt
 
 # The chip delivers each clock early by the block's insertion delay, so the
-# four-lane tree must stay near release 2.0's, as its clock report gave them.
-# The five-lane derivative has no earlier tree to keep, so its insertion
-# delays are only reported.
+# four-lane tree must stay near release 2.0's and the five-lane tree near
+# release 4.0's, as their clock reports gave them.
 ifeq ($(LAYOUT),four_lane)
 CLOCK_INSERTION ?= core_clk:slow=2.180 core_clk:fast=0.954 tx_clk:slow=0.656 tx_clk:fast=0.304
+CLOCK_INSERTION_BOUND ?= slow=0.060 fast=0.025
+else ifeq ($(LAYOUT),five_lane)
+CLOCK_INSERTION ?= core_clk:slow=2.121 core_clk:fast=0.937 tx_clk:slow=0.718 tx_clk:fast=0.350
 CLOCK_INSERTION_BOUND ?= slow=0.060 fast=0.025
 endif
 
@@ -176,19 +179,20 @@ probe-correlation-writes:
 	$(call run_probes,probe_correlation_writes,$(CORRELATION_PROBES))
 
 # Drop-in and spare access
-# The drop-in check holds a layout to release 2.0's outline, pins, SRAMs and
-# straps. The spare access check needs the router to read the layout, since
+# The drop-in check holds a layout to its reference's outline, pins, SRAMs
+# and straps: release 2.0's at four lanes, release 4.0's at five. The spare
+# access check needs the router to read the layout, since
 # the stage files are in its own database format.
 DROP_IN_DEF ?= $(PNR_DIR)/3_place.def
-DROP_IN_REFERENCE ?= checks/reference/release20_drop_in.json
-SPARE_ACCESS_DESIGN ?= $(PNR_DIR)/6_final.odb
+DROP_IN_REFERENCE ?= checks/reference/$(if $(filter five_lane,$(LAYOUT)),release40,release20)_drop_in.json
+SPARE_ACCESS_DESIGN ?= $(basename $(FINAL_DEF)).odb
 ROUTER ?= openroad
 
 .PHONY: check-drop-in check-drop-in-routed check-spare-access
 
-# The routed block against release 2.0, as the placed one is in CI
+# The routed block against its reference, as the placed one is in CI
 check-drop-in-routed:
-	$(MAKE) --no-print-directory check-drop-in DROP_IN_DEF=$(PNR_DIR)/6_final.def
+	$(MAKE) --no-print-directory check-drop-in DROP_IN_DEF=$(FINAL_DEF)
 
 check-drop-in:
 	@mkdir -p $(CHECKS_DIR)
@@ -224,6 +228,6 @@ AREA_REFERENCE ?=
 
 area-classes:
 	@mkdir -p $(CHECKS_DIR)
-	python3 checks/area_classes.py --def $(PNR_DIR)/6_final.def $(if $(AREA_REFERENCE),--reference $(AREA_REFERENCE)) \
+	python3 checks/area_classes.py --def $(FINAL_DEF) $(if $(AREA_REFERENCE),--reference $(AREA_REFERENCE)) \
 		--lef $(LIB_DIR)/sg13g2_stdcell.lef $(foreach sram,$(CHECK_SRAMS),$(KIT)/sg13g2_sram/lef/$(sram).lef) \
 		| tee $(CHECKS_DIR)/area_classes.rpt

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Outline, pins, SRAMs and power straps of a DEF against release 2.0's, for a drop-in layout"""
+"""Outline, pins, SRAMs and power straps of a DEF against a released layout's (release 2.0's at four lanes,
+release 4.0's at five), for a drop-in layout"""
 
 import argparse
 import json
@@ -238,7 +239,7 @@ def check(def_path, reference, output):
     counts = (f"die, {len(layout['pins'])} pins, {len(layout['srams'])} SRAMs, "
               f"{len(layout['straps'])} straps")
     output.append(f"DROP IN {'PASS' if passed else 'FAIL'}: {counts}" +
-                  ("" if passed else f", {' '.join(failed)} differ from release 2.0"))
+                  ("" if passed else f", {' '.join(failed)} differ from the reference"))
     return passed, results
 
 
@@ -276,25 +277,48 @@ def moved_pin_copy(def_path, folder):
     return path, name, f"{name} moved {step} DBU {direction}, one {layer} track"
 
 
+def moved_sram_copy(def_path, folder):
+    """A copy of the DEF with its first SRAM one placement site (0.48 um) west."""
+    with open(def_path) as handle:
+        text = handle.read()
+    start = re.search(r"^\s*COMPONENTS \d+ ;", text, re.M)
+    if start is None:
+        raise DefError(f"{def_path} has no COMPONENTS section")
+    sram = re.compile(rf"^\s*- (\S+) ({SRAM_PREFIX}\S*)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", re.M | re.S)
+    found = sram.search(text, start.end())
+    if found is None:
+        raise DefError(f"{def_path} has no placed SRAM to move")
+    name = unescape(found.group(1))
+    moved = text[:found.start(3)] + f"{int(found.group(3)) - 480} {found.group(4)}" + text[found.end(4):]
+    path = os.path.join(folder, "moved_sram.def")
+    with open(path, "w") as handle:
+        handle.write(moved)
+    return path, name, f"{name} moved 480 DBU west, one placement site"
+
+
 def self_test(def_path, reference, output):
-    with tempfile.TemporaryDirectory() as folder:
-        path, name, what = moved_pin_copy(def_path, folder)
-        output.append("")
-        output.append(f"self test: {what}, in a copy of {def_path}")
-        passed, results = check(path, reference, output)
-    pins = next(entry for entry in results if entry[0] == "pins")
-    caught = not passed and not pins[1] and any(note.startswith(f"{name} is ") for note in pins[3])
-    output.append(f"self test: the moved pin {'was' if caught else 'was NOT'} caught")
-    return caught
+    """The check must fail on a copy with one pin moved by a track and on one with an SRAM moved by a site."""
+    caught_all = True
+    for make_copy, kind in ((moved_pin_copy, "pins"), (moved_sram_copy, "srams")):
+        with tempfile.TemporaryDirectory() as folder:
+            path, name, what = make_copy(def_path, folder)
+            output.append("")
+            output.append(f"self test: {what}, in a copy of {def_path}")
+            passed, results = check(path, reference, output)
+        entry = next(entry for entry in results if entry[0] == kind)
+        caught = not passed and not entry[1] and any(note.startswith(f"{name} is ") for note in entry[3])
+        output.append(f"self test: the moved {kind[:-1]} {'was' if caught else 'was NOT'} caught")
+        caught_all = caught and caught_all
+    return caught_all
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
-    parser.add_argument("--reference", required=True, help="reference file of release 2.0")
+    parser.add_argument("--reference", required=True, help="reference file of the released layout")
     parser.add_argument("--write", action="store_true", help="write the reference from the DEF instead of comparing")
     parser.add_argument("--source", help="what the DEF is, for the reference's header (with --write)")
-    parser.add_argument("--self-test", action="store_true", help="also show that one pin moved by a track fails")
+    parser.add_argument("--self-test", action="store_true", help="also show that one pin moved by a track and one SRAM moved by a site fail")
     parser.add_argument("--output", help="write the report here too")
     args = parser.parse_args()
 

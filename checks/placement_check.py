@@ -327,7 +327,11 @@ def read_layout(path, settings):
         facing = BANK_PIN_SIDES[west_orient] == "east" and BANK_PIN_SIDES[east_orient] == "west"
         if facing and abs(gap - channel) < 1e-6:
             channels.append((west, east))
+    counts_spares = layout.get("outline_counts_spares", "0")
+    if counts_spares not in ("0", "1"):
+        raise SettingsError(f"{path}: outline_counts_spares is 0 or 1, not {counts_spares}")
     return {"outline": layout["outline"], "pin_source": layout["pin_source"],
+            "counts_spares": layout["outline"] == "derived" or counts_spares == "1",
             "lanes": sorted(lane for lane, _, _ in entries),
             "pins_east": {lane for lane, orient, _ in entries if BANK_PIN_SIDES[orient] == "east"},
             "channels": sorted(channels), "channel": channel, "spare_groups": planned}
@@ -455,13 +459,15 @@ def check_floorplan(checks, floorplan, masters, bound, layout):
     else:
         checks.expect(die_area <= limit, "die_area", f"{die_area:,.0f} um2 against {limit:,.0f} ({source})")
 
-    # A fixed outline was sized from an older netlist and is held as before. A
-    # derived one must start at the target with the planned spares.
+    # A fixed outline was sized from an older netlist and is held as before,
+    # with the planned spares where that netlist's outline counted them (the
+    # five-lane drop-in of release 4.0). A derived one must start at the
+    # target with the planned spares.
     area = 0.0
     for component in floorplan["components"].values():
         width, height = masters[component["master"]]["size"]
         area += width * height
-    if layout["outline"] == "derived":
+    if layout["counts_spares"]:
         spares = planned_spare_area(masters, layout["spare_groups"])
         utilization = (area + spares) / ((core[2] - core[0]) * (core[3] - core[1]))
         checks.expect(abs(utilization - TARGET_UTILIZATION) < UTILIZATION_TOLERANCE, "utilization",

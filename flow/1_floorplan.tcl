@@ -271,12 +271,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$pin_source eq "drop_in"} {
-  # Every pin keeps release 2.0's place, for the chip as a drop-in. The stream
-  # pins were chosen there by the pin placer within 150 um of the middle of the
-  # west and east edges, and the pins above by these rules up to the snapping
-  # of a pin that falls between two tracks (core_clk, one Metal3 track). All are
-  # read from the drop-in reference that the project's drop-in check compares
-  # against, and the rules above stay as the way they were first derived.
+  # Every pin keeps its place in the drop-in reference, release 2.0's at four
+  # lanes and release 4.0's at five, for the chip as a drop-in. In release 2.0
+  # the stream pins were chosen by the pin placer within 150 um of the middle
+  # of the west and east edges, and the pins above by these rules up to the
+  # snapping of a pin that falls between two tracks (core_clk, one Metal3
+  # track); release 4.0 placed its pins by the edge rules below. All are read
+  # from the drop-in reference that the project's drop-in check compares
+  # against, and the rules stay as the way they were first derived.
   set reference_pins [exec python3 -c {
 import json, sys
 reference = json.load(open(sys.argv[1]))
@@ -296,7 +298,7 @@ for name, pin in sorted(reference["pins"].items()):
     else:
         edge, position = "north", x
     print(name, edge, position / units, layer)
-} [file join $flow_dir .. checks reference release20_drop_in.json]]
+} [file join $flow_dir .. checks reference $drop_in_reference]]
   foreach {name edge position layer} $reference_pins {
     put_pin $name $edge $position $layer
     incr placed_pins

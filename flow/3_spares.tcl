@@ -51,7 +51,8 @@ set planner [file join $flow_dir spare_plan.py]
 set reach_options [list --row-reach $spare_row_reach --register-reach $spare_register_reach \
   --register-groups $spare_register_groups]
 puts [exec python3 $planner --input $plan_input --output $plan {*}$reach_options \
-  --row-margin $spare_row_margin --register-margin $spare_register_margin --group-width $spare_group_width]
+  --row-margin $spare_row_margin --register-margin $spare_register_margin --group-width $spare_group_width \
+  --minimum-groups $spare_groups_minimum]
 
 # Group layout
 # Each group is laid out on legal sites around its planned point, widest

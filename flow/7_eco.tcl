@@ -14,9 +14,15 @@ foreach {layer adjustment} $layer_adjustments {
 
 # Sign-off parasitics
 # A sign-off timing run on 6_final leaves one SPEF a corner. Without them the
-# round times the router's own extraction, which reads a little better.
+# round times the final stage's corner parasitics, which read as sign-off's,
+# and without those the router's own nominal extraction, which reads up to
+# 0.24 ns better on the five-lane block at 6.25 ns (run record pnr-15).
 set slow_spef [glob -nocomplain $::env(SIGNOFF_SPEF_DIR)/slow_*.spef]
 set fast_spef [glob -nocomplain $::env(SIGNOFF_SPEF_DIR)/fast_*.spef]
+if {!([llength $slow_spef] == 1 && [llength $fast_spef] == 1)} {
+  set slow_spef [glob -nocomplain $pnr_dir/6_final_slow.spef]
+  set fast_spef [glob -nocomplain $pnr_dir/6_final_fast.spef]
+}
 if {[llength $slow_spef] == 1 && [llength $fast_spef] == 1} {
   read_spef -corner slow [lindex $slow_spef 0]
   read_spef -corner fast [lindex $fast_spef 0]
@@ -31,7 +37,7 @@ if {[llength $slow_spef] == 1 && [llength $fast_spef] == 1} {
 report_stage_timing 7_eco_input
 
 # Repair
-# Only a miss of setup or hold is repaired. Every placed cell is locked while
+# Only a slack under the round's margin, setup or hold, is repaired. Every placed cell is locked while
 # the new and resized cells are legalized, so the rest of the routing stays
 # where it is.
 set setup_worst [worst_slack max]
@@ -44,15 +50,15 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-if {$setup_worst < 0.0} {
+if {$setup_worst < $eco_setup_margin} {
   repair_timing -setup -setup_margin $eco_setup_margin
 }
-if {$hold_worst < 0.0} {
+if {$hold_worst < $eco_hold_margin} {
   repair_timing -hold -hold_margin $eco_hold_margin
 }
 mend_port_buffers
-if {$setup_worst >= 0.0 && $hold_worst >= 0.0} {
-  puts [format "eco: setup %.3f ns and hold %.3f ns are met, nothing to repair" $setup_worst $hold_worst]
+if {$setup_worst >= $eco_setup_margin && $hold_worst >= $eco_hold_margin} {
+  puts [format "eco: setup %.3f ns and hold %.3f ns are above the margins, nothing to repair" $setup_worst $hold_worst]
 }
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
@@ -75,9 +81,7 @@ if {$antennas > 0} {
 }
 save_stage 7_eco
 
-define_process_corner -ext_model_index 0 $rcx_rules
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $pnr_dir/7_eco.spef
-read_spef $pnr_dir/7_eco.spef
+# Routed timing, with the corner parasitics of the final stage
+extract_corner_parasitics 7_eco $pnr_dir/7_eco.def
 report_stage_timing 7_eco
 report_design_area

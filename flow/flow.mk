@@ -73,7 +73,7 @@ all: gds
 # The netlist and the restricted views are built first when the top Makefile
 # knows how
 $(PNR_DIR)/1_floorplan.sha256: pnr-inputs-changed | $(NETLIST) $(PNR_CELL_LEFS) $(PNR_SLOW_LIBS) $(PNR_FAST_LIBS)
-	$(call pnr_inputs,$@,flow/1_floorplan.tcl flow/scan_swap.tcl checks/reference/release20_drop_in.json $(NETLIST) $(PNR_COMMON))
+	$(call pnr_inputs,$@,flow/1_floorplan.tcl flow/scan_swap.tcl checks/reference/release20_drop_in.json $(if $(filter five_lane,$(LAYOUT)),checks/reference/release40_drop_in.json) $(NETLIST) $(PNR_COMMON))
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256
 	$(call pnr_stage,1_floorplan,$(THREADS))

@@ -61,6 +61,8 @@ set spare_register_unit u_config_regs
 set spare_row_margin 5.0
 set spare_register_margin 25.0
 set spare_group_width 26.0
+# A layout may keep redundant row groups up to a count of its own
+set spare_groups_minimum 0
 
 # Pins
 set pin_layer_vertical Metal4
@@ -147,6 +149,9 @@ set layout four_lane
 if {[info exists ::env(LAYOUT)] && $::env(LAYOUT) ne ""} {
   set layout $::env(LAYOUT)
 }
+# A drop-in layout reads its pins from this reference, which the project's
+# drop-in check compares against; the five-lane layout names its own
+set drop_in_reference release20_drop_in.json
 set layout_settings [file join $flow_dir layout_$layout.tcl]
 if {![file exists $layout_settings]} {
   error "settings: no layout $layout ($layout_settings)"

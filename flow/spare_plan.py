@@ -55,10 +55,13 @@ def within(points, sites, reach, chunk=2000):
                       for start in range(0, len(points), chunk)])
 
 
-def prune(picks, keep, sample_hits):
-    """Row groups that the others make redundant are dropped, last first, and the register groups kept"""
+def prune(picks, keep, sample_hits, minimum=0):
+    """Row groups that the others make redundant are dropped, last first, down to no fewer than minimum
+    groups, and the register groups kept"""
     picks = list(dict.fromkeys(picks))
     for pick in list(reversed(picks[keep:])):
+        if len(picks) <= minimum:
+            break
         rest = [other for other in picks if other != pick]
         if sample_hits[:, rest].any(axis=1).all():
             picks = rest
@@ -97,6 +100,8 @@ def main():
     parser.add_argument("--register-margin", type=float, default=0.0, help="kept back from the register reach")
     parser.add_argument("--sample-step", type=float, default=10.0)
     parser.add_argument("--site-step", type=float, default=20.0)
+    parser.add_argument("--minimum-groups", type=int, default=0,
+                        help="redundant row groups are kept up to this many groups in all")
     parser.add_argument("--group-width", type=float, default=26.0, help="row length that a group takes")
     args = parser.parse_args()
 
@@ -166,7 +171,7 @@ def main():
                     raise RuntimeError(f"{int(open_samples.sum())} row points out of reach of every site")
                 picks.append(pick)
                 open_samples &= ~sample_hits[:, pick]
-            picks = prune(picks, len(register_picks), sample_hits)
+            picks = prune(picks, len(register_picks), sample_hits, args.minimum_groups)
             if best is None or len(picks) < len(best):
                 best = picks
     chosen = best

@@ -1,7 +1,9 @@
 # Hand-off views of the routed block; the top Makefile includes this after flow/flow.mk
 
 VIEWS_DIR ?= build/views
-VIEWS_MODES := func shift
+# A mode func_GRADE hands off the constraints of a second speed grade of the
+# same layout, constraints/func_GRADE.sdc, with the periods of VIEWS_DESIGN_GRADE
+VIEWS_MODES ?= func shift
 
 # A model's output arrival may differ from the flat layout's by this much (ns)
 VIEWS_TOLERANCE ?= 0.03
@@ -29,8 +31,10 @@ VIEWS_SIGNOFF ?= signoff/$(TOP).toml
 # The functional constraints handed off clock the block as this design file
 # does (160 MHz)
 VIEWS_DESIGN ?= design.json
-VIEWS_PERIODS = $(shell python3 -c 'import json, sys; \
-	print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open(sys.argv[1]))["clocks"]))' $(VIEWS_DESIGN))
+views_periods = $(shell python3 -c 'import json, sys; \
+	print(" ".join("%s %s" % (c["port"], c["period_ns"]) for c in json.load(open(sys.argv[1]))["clocks"]))' $(1))
+VIEWS_PERIODS = $(call views_periods,$(VIEWS_DESIGN))
+VIEWS_DESIGN_140 ?=
 
 views_libs = $(LIB_DIR)/sg13g2_stdcell_$(1).lib \
 	$(foreach sram,$(PNR_SRAMS),$(KIT)/sg13g2_sram/lib/$(sram)_$(VIEWS_SRAM_CORNER.$(1)).lib)
@@ -52,6 +56,7 @@ VIEWS_INPUTS := $(VIEWS_LAYOUT).odb $(VIEWS_LAYOUT).def $(VIEWS_LAYOUT).gds flow
 	flow/views_check_feed.tcl flow/views_check_supplies.tcl flow/views_check_gds.py flow/views_check_spef.py \
 	flow/views_check_usage.py \
 	$(FUNC_SDC) constraints/shift.sdc constraints/interfaces.sdc /opt/signoff/sdc.tcl \
+	$(foreach mode,$(filter func_%,$(VIEWS_MODES)),constraints/$(mode).sdc $(VIEWS_DESIGN_$(mode:func_%=%))) \
 	$(foreach corner,$(CORNERS),$(call views_libs,$(corner))) \
 	$(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_MACRO_LEFS) $(PNR_RCX_RULES) \
 	checks/cell_usage.py flow/library/removed_cells.txt checks/spare_report.py checks/placement_check.py
@@ -155,7 +160,7 @@ $(VIEWS_DIR)/check/model_%.rpt: $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/check/fla
 # the timer alone; the stem is CORNER.MODE
 $(VIEWS_DIR)/check/netlist_%.rpt: $(VIEWS) $(VIEWS_PINS) $(VIEWS_DESIGN)
 	CHECK_CORNER=$(basename $*) CHECK_MODE=$(patsubst .%,%,$(suffix $*)) \
-		CHECK_PERIODS='$(if $(filter .func,$(suffix $*)),$(or $(VIEWS_PERIODS),unread))' \
+		CHECK_PERIODS='$(if $(filter .func,$(suffix $*)),$(or $(VIEWS_PERIODS),unread),$(if $(filter .func_%,$(suffix $*)),$(or $(call views_periods,$(VIEWS_DESIGN_$(patsubst .func_%,%,$(suffix $*)))),unread)))' \
 		CHECK_LIBS='$(call views_libs,$(basename $*))' CHECK_NETLIST=$(VIEWS_DIR)/$(TOP).v \
 		CHECK_SPEF=$(VIEWS_DIR)/$(TOP)_$(basename $*).spef CHECK_SDC=$(VIEWS_DIR)/$(TOP)$(subst .,_,$(suffix $*)).sdc \
 		CHECK_REFERENCE=$(VIEWS_PINS) \
