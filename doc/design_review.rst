@@ -1202,3 +1202,83 @@ change was reviewed, and the findings are T1 to T4.
        from symbol 19,456. ``signoff/pending`` has no five-lane acquisition
        row.
      - closed
+
+Release 5.0: the five-lane derivative at 160 MHz
+------------------------------------------------
+
+Release 5.0 folds release 4.1 into the RTL and gives the five-lane
+derivative the 160 MHz grade on a new layout in release 4.0's outline, as
+a drop-in for release 4.1 (plan, "Release 5.0: the five-lane derivative at
+160 MHz"). The plan of the change was reviewed, and the findings are V1 to
+V5. Release 5.0 is in progress; the status column says what has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 25 27 13
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - V1
+     - The plan kept the TopMetal1 straps but let the SRAMs move. The
+       upright banks take their array supply only from the TopMetal1
+       straps over their supply windows, so a bank moved to widen the lane
+       strip loses its supply or needs a new strap, which moves the chip's
+       feed points.
+     - The die, every pin, the SRAMs' positions and orientations and every
+       strap stay release 4.0's. The five-lane layout reads release 4.0's
+       outline and pins from ``checks/reference/release40_drop_in.json``,
+       written by ``checks/drop_in.py --write`` from release 4.0's routed
+       DEF.
+     - ``make five-lane-check-drop-in`` (CI, on the placement) and
+       ``make five-lane-check-drop-in-routed`` (``make five-lane-checks``),
+       with a self test that fails on a copy with one pin moved by a track
+       and on one with an SRAM moved by a site; LVS and the grid check in
+       sign-off.
+     - drop-in passed on the placement and the routed block of run record
+       pnr-15; sign-off open
+   * - V2
+     - The two power bounds contradicted each other: on one layout the
+       grades scale by 1.133, so a layout that just meets 105.0 mW at
+       160 MHz reads 92.65 mW at 140 MHz and fails 92.0, and 92.0 left
+       less than a rebuild's drift.
+     - One allowance of 5% over release 4.1 at both grades: 106.0 mW at
+       160 MHz and 93.5 mW at 140 MHz, goals of
+       ``signoff/grundy_xpic_5lane.toml`` and
+       ``signoff/grundy_xpic_5lane_140.toml``, with the breakdown by group.
+     - Sign-off's ``power`` and ``goals`` in both five-lane configurations
+       in the release run, and ``make five-lane-power-report``.
+     - open: sign-off at 160 MHz on pnr-15's run 2 read 107.64 mW; the
+       140 MHz grade not run
+   * - V3
+     - The fallback "released only if it meets every goal that release 4.1
+       meets" took in the ECO's goals of no cell added, removed, moved or
+       resized, which no new layout meets, and the DD bound of 16,384
+       symbols would have left main with the ECO's configuration.
+     - ``bench_dd_entry_symbols`` at most 16,384 in both five-lane
+       configurations; the fallback names its goals.
+     - Sign-off's ``goals`` in both five-lane configurations. The bench
+       figure is 13,056 symbols on the fold (CI's bench group).
+     - goals written; sign-off open
+   * - V4
+     - Not a fault. Adding four-lane versions of the new cases was said to
+       fail the lock, but the lock compares only the files it holds.
+     - None needed. The four-lane runs keep their case lists; no four-lane
+       versions of the new cases were added.
+     - Sign-off's ``lock`` check on both lane counts.
+     - closed, no change
+   * - V5
+     - A fixed die and a bound on routed cell area do not hold the
+       specification's 52% starting utilization: a scan-inserted netlist
+       34,000 um2 larger starts near 53.4% and still routes under the
+       area bound.
+     - The five-lane layout's fixed outline counts the planned spares, as
+       release 4.0's derived outline did, and the placement check holds
+       the floorplan to 52% within 1% (``outline_counts_spares`` in
+       ``flow/layout_five_lane.tcl``).
+     - ``make five-lane-check-place`` (CI): the 6.25 ns netlist starts at
+       52.8% (pnr-15).
+     - passed at 52.8%; the check's own self tests do not yet include a
+       floorplan over the utilization tolerance

@@ -1,6 +1,28 @@
 Grundy-XPIC release notes
 =========================
 
+Release 5.0 (in progress)
+-------------------------
+
+Release 5.0 is to give the five-lane derivative the 160 MHz grade on a new
+layout that is a drop-in for release 4.1, signed off at 160 and 140 MHz.
+It is not released. What is on main:
+
+- The fold: release 4.1's patches are in ``rtl/``, ``model/``, the cases,
+  the testbench and ``design_5lane.json``, and ``eco/`` has left main.
+  The four-lane netlist is release 3.1's byte for byte, and the five-lane
+  netlist is the one that release 4.1 synthesized from its patched copy,
+  proved equal to release 4.1's patched RTL (``make equivalence-release41``).
+- The five-lane flow at 6.25 ns in release 4.0's outline, pins, SRAMs and
+  straps, held by the drop-in check, with its insertion delays bounded
+  against release 4.0's (run record pnr-15).
+- Two configurations, ``grundy_xpic_5lane`` at 160 MHz and
+  ``grundy_xpic_5lane_140``, with release 5.0's goals.
+
+The derivative that ships stays release 4.1 (c7138a0) until release 5.0
+passes both configurations. ``VERSION`` stays, since the function is
+release 4.1's.
+
 Release 4.1
 -----------
 

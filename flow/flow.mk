@@ -180,8 +180,10 @@ $(PLACE_PICTURE): flow/picture.tcl $(PNR_DIR)/3_place.odb
 		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/picture.log; exit 1; }
 
+# The hand-off stage's DEF (FINAL_DEF of the checks): 6_final, or 7_eco where
+# the layout's flow ends with the timing ECO round
 $(LAYOUT_PICTURE): flow/picture.tcl $(PNR_DIR)/6_final.odb
-	$(PNR_ENV) DEF=$(PNR_DIR)/6_final.def PNG=$@ WIRES=1 QT_QPA_PLATFORM=offscreen \
+	$(PNR_ENV) DEF=$(FINAL_DEF) PNG=$@ WIRES=1 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_init -threads $(THREADS) flow/picture.tcl > $(PNR_DIR)/logs/layout_picture.log 2>&1 \
 		|| { tail -n 20 $(PNR_DIR)/logs/layout_picture.log; exit 1; }
 

@@ -66,11 +66,14 @@ run                                netlist                       reached    setu
 `eco-5lane-01`_                    ECO on 4.0, 30 nets rerouted  routed     +0.104 / 0 ns       +0.095 ns  0 (scratch route of 18 nets and 10 branches)   0 new       1,342,081 um2
 `signoff-11`_                      release 4.1, five lanes       release    +0.105 / 0 ns       +0.083 ns  0 (scratch route of 18 nets and 10 branches)   0           1,342,081 um2
 `compare-04 <compare-04.rst>`_     RTL 4.0 and 4.1's copy        compare    not timed           not timed  not placed                                     not routed  not synthesized
+`pnr-15`_ 1                        5 lanes, 6.25 ns, 73 spares   routed     -0.052 / -0.052 ns  +0.089 ns  0 (647 gcell edges over the derated capacity)  0           1,397,257 um2
+`pnr-15`_ 2                        same, 77 spares, ECO round    sign-off   +0.065 / 0 ns       +0.086 ns  0 (644 gcell edges over the derated capacity)  0           1,416,112 um2
 =================================  ============================  =========  ==================  =========  =============================================  ==========  =============
 
 .. _reset-pulse-01: reset-pulse-01.rst
 .. _synth-04: synth-04-five-lane.rst
 .. _pnr-14: pnr-14-five-lane.rst
+.. _pnr-15: pnr-15-five-lane-160mhz.rst
 .. _ci-01: ci-01-two-layouts.rst
 .. _acquisition-01: acquisition-01-five-lane.rst
 .. _signoff-10: signoff-10.rst

@@ -59,8 +59,51 @@ has left main. Release 4.1 rebuilds from c7138a0 and release 4.0 from
 - sign-off's lock check passes on both lane counts against the lock, which
   now holds release 4.1's patched testbench and five-lane cases.
 
-The derivative's layout on main is still release 4.0's at 140 MHz, so its
-sign-off figures below are release 4.1's until release 5.0 signs off.
+Main's five-lane flow is now release 5.0's: synthesis and layout at 6.25 ns
+in release 4.0's outline, with release 4.0's pins, SRAMs and straps
+(`checks/reference/release40_drop_in.json`), 77 spare groups and a timing
+ECO round as the hand-off stage. `signoff/grundy_xpic_5lane.toml` is the
+derivative at 160 MHz and `signoff/grundy_xpic_5lane_140.toml` the same
+layout at 140 MHz, with release 5.0's goals. **Neither is signed off yet**;
+the signed-off derivative is release 4.1 at c7138a0, and the figures below
+for the derivative are release 4.1's. The second layout attempt at 6.25 ns
+(`runs/pnr-15-five-lane-160mhz.rst`, flow settings of commit 640bf64):
+
+| figure | release 5.0, run 2 of pnr-15 | goal |
+|---|---|---|
+| setup, slow corner, 6.25 ns | +0.065 ns (sign-off `slack`) | at least +0.10 ns |
+| hold, every corner and mode | +0.086 ns (sign-off `slack`) | positive |
+| power on the workload, 160 MHz | 107.64 mW (sign-off `power`) | at most 106.0 mW |
+| starting utilization | 52.8% with the planned spares | 52% within 1% |
+| die, pins, SRAMs, straps | as release 4.0's (`DROP IN PASS`) | release 4.0's |
+| insertion delay core_clk fast / slow | 0.931 / 2.109 ns | 0.937 +- 0.025 / 2.121 +- 0.060 ns |
+| insertion delay tx_clk fast / slow | 0.347 / 0.721 ns | 0.350 +- 0.025 / 0.718 +- 0.060 ns |
+| SRAM clock advance, slow | 1.006 ns | at least 0.85 ns |
+| hold buffers | 1.04% of cell area | under 8% |
+| routed standard cells | 1,014,200 um2 (sign-off `placement`) | at most 987,000 um2 |
+| spare groups | 77, 16 for the configuration registers | 77 |
+| latency, clocks per symbol, DD entry | 20, 12.00, 13,056 symbols (bench, 6.25 ns) | 24, 12, 16,384 |
+
+![Release 5.0 five-lane layout, run 2 of pnr-15](doc/release50_layout.png)
+
+The routed five-lane block of run 2 after the timing ECO round (`make
+five-lane-layout-picture LAYOUT_PICTURE=doc/release50_layout.png`): release
+4.0's die, pins, banks and straps, with new placement, trees and routing.
+
+One whole sign-off of that block at 160 MHz (run record pnr-15) passed
+every check of the layout and the function (28 passed) and failed three
+goals and the record (the run was not recorded):
+
+    FAIL  goals        5 of 8 items passed, 0 s
+            fail setup_slack_ns: 0.065181 (at least 0.1)
+            fail power_mw: 107.64 (at most 106)
+            fail cell_area_um2: 1.0142e+06 (at most 9.87e+05)
+    SIGNOFF FAIL grundy_xpic_5lane (not signed off): 28 passed; failed: goals, record; not applicable: frozen, rebuilt, levels, faults
+
+Open for release 5.0: the setup, power and area goals at 160 MHz, the
+140 MHz configuration, the power breakdown and release 3.1's physical
+recovery, the spare pin access and spare reach checks on the routed block,
+the views, and the release run.
 
 ### Release 4.1
 
@@ -397,8 +440,9 @@ checks the placed pins, SRAMs, die and straps against release 2.0's
 on the netlist and the placement, runs sign-off's lock, design, bench,
 mutant and coverage checks, then the 3- and 5-lane side builds of the bench
 against the model. The five-lane side does the same for the derivative at
-140 MHz, with its own outline, pin rules and sign-off configuration, and
-without the drop-in and grade checks. On a fresh clone of
+160 MHz, with its own layout settings, its drop-in check against release
+4.0's routed block, its two grades' files and its sign-off configuration,
+without the lane-count side builds. On a fresh clone of
 0ec9e74 the two lane counts took 610 s (`runs/ci-01-two-layouts.rst`), and
 with release 4.1's patched copy as a third part a fresh clone of c7138a0
 took 543 s.
@@ -414,16 +458,18 @@ equivalence-release31`). It then
 runs the whole sign-off of the 160 MHz configuration
 (`signoff/grundy_xpic.toml`), of the 140 MHz one
 (`signoff/grundy_xpic_140.toml`) on the same layout, and of the
-five-lane derivative (`signoff/grundy_xpic_5lane.toml`). `make
+five-lane derivative at 160 and 140 MHz (`signoff/grundy_xpic_5lane.toml`,
+`signoff/grundy_xpic_5lane_140.toml`) on its layout after the timing ECO
+round (`make five-lane-eco`). `make
 equivalence-release41` proves the five-lane netlist equal to release
 4.1's patched RTL, read from c7138a0. `make
 five-lane-TARGET` runs any target on the derivative in `build/5lane`, with
-its define, its 140 MHz constraints and its layout settings. `make views`
+its define, its 160 MHz constraints and its layout settings. `make views`
 writes the four-lane hand-off set (GDS, LEF, Liberty at three corners, each
 from a session of its own, netlist with and without supplies, SPEF, the
 160 MHz and shift SDC, the cell-usage report and the spare-cell report) to
 `build/views`, and `make five-lane-views` the derivative's, with the
-140 MHz SDC, to `build/5lane/views`. `make area-classes` reports the routed
+160 MHz, 140 MHz and shift SDC, to `build/5lane/views`. `make area-classes` reports the routed
 area by class. `make power-report` splits the power of a sign-off run
 (`SIGNOFF_POWER_DIR`) by group and unit, `make class-timing` gives the
 routed setup slack by class of endpoint, and `make correlation` compares
