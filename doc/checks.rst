@@ -133,17 +133,17 @@ within ``CLOCK_INSERTION_BOUND``: 60 ps at the slow corner and 25 ps at the
 fast one. A reference at a corner that is not reported, a corner
 without a bound and a clock whose delay was not measured fail too. The
 script judges only the clocks and corners that have a reference, so the
-make target always gives it all four on the four-lane layout.
+make target always gives it all four.
 
-The five-lane derivative has no earlier tree that the chip was built
-around, so ``make five-lane-checks`` leaves ``CLOCK_INSERTION`` and
-``CLOCK_INSERTION_BOUND`` empty. The report then gives the insertion delays,
-skew and SRAM clock advance with no bound on the delays, and reads the
-layout's own constraints (``FUNC_SDC``, ``constraints/func_140.sdc``). With or
-without a reference, every corner's report must hold the parasitics line,
-the arrivals of every clock named, the SRAM clock pins, their hold slack and
-the count of unclocked registers, and the SRAM advance must be there to
-state at the judged corner. A missing section fails the check.
+``make five-lane-checks`` holds the five-lane tree in the same way to
+release 4.0's figures, ``core_clk`` at 2.121 ns (slow) and 0.937 ns (fast)
+and ``tx_clk`` at 0.718 and 0.350 ns, within the same 60 and 25 ps. The
+report reads the layout's ``FUNC_SDC``, which is ``constraints/func.sdc`` on
+both layouts. With or without a reference, every corner's report must hold
+the parasitics line, the arrivals of every clock named, the SRAM clock pins,
+their hold slack and the count of unclocked registers, and the SRAM advance
+must be there to state at the judged corner. A missing section fails the
+check.
 
 Speed grades
 ~~~~~~~~~~~~
@@ -400,13 +400,16 @@ item                        four lanes                          five lanes
 layout settings             ``flow/layout_four_lane.tcl``       ``flow/layout_five_lane.tcl``
 sign-off configuration      ``signoff/grundy_xpic.toml``,       ``signoff/grundy_xpic_5lane.toml``,
 and its die area goal       2,200,000 um2                       2,650,000 um2
-functional constraints      ``constraints/func.sdc``            ``constraints/func_140.sdc``
+functional constraints      ``constraints/func.sdc``, and       ``constraints/func.sdc``, and
+                            ``func_140.sdc`` in                 ``func_140.sdc`` in
+                            ``grundy_xpic_140.toml``            ``grundy_xpic_5lane_140.toml``
 RTL defines                 none                                ``GRUNDY_XPIC_LANES=5``
-insertion delays            within 60 ps (slow) and 25 ps       reported, not bounded
-                            (fast) of release 2.0's
-drop-in check               ``check-drop-in-routed`` in         not run
-                            ``make checks``
-pins in the placement       release 2.0's places                the edge rules
+insertion delays            within 60 ps (slow) and 25 ps       within 60 ps (slow) and 25 ps
+                            (fast) of release 2.0's             (fast) of release 4.0's
+drop-in check               ``check-drop-in-routed`` in         the same, against release 4.0's
+                            ``make checks``, against release
+                            2.0's
+pins in the placement       release 2.0's places                release 4.0's places
 check
 ==========================  ==================================  ==================================
 

@@ -657,7 +657,9 @@ clock           pin                      functional   shift       setup         
 ==============  =======================  ===========  ==========  =============  ============  ==============================
 
 ``tx_clk`` is asynchronous to ``core_clk``, and no signal crosses between
-them inside the block, so the chip needs no relation between the two.
+them inside the block, so the chip needs no relation between the two. Either
+clock may stop between edges while its domain is out of reset. The other
+domain is not affected, and the stopped one resumes where it stood.
 
 The same layout is signed off at both core periods, each grade with its own
 sign-off configuration and design file. The hand-off views carry the 160 MHz
@@ -728,13 +730,15 @@ Resets
 Both resets are active low and asynchronous at the pins. In functional mode
 each passes a two-flop synchronizer in its own domain, so a reset takes effect
 on the second rising clock edge after the pin falls and ends on the second
-edge after it rises. The clock must run while a reset is asserted.
+edge after it rises. The clock must run while a reset is asserted, and a
+reset acts only if its pin stays low across at least two rising edges of its
+clock. A shorter pulse may be ignored.
 
 ==============  ===================================================  ===================================================
 reset           while asserted                                       after release
 ==============  ===================================================  ===================================================
 ``core_rst_n``  symbols in flight and unsent replies are dropped,    start-up writes the initial taps and clears the
-                every core register takes its reset value,           correlation and history words (about 260 clocks);
+                every core register takes its reset value,           correlation and history words (260 clocks);
                 ``s_axis_tready`` and ``m_axis_tvalid`` are low.     both handshake outputs stay low until it ends.
                 The transmit bus keeps running.
 ``tx_rst_n``    both bus stages are cleared and ``tx_bus_out`` is    ``tx_bus_out`` stays low for two more ``tx_clk``

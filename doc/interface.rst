@@ -48,7 +48,9 @@ Beat types
 0               data      input: one T/2 sample pair; output: one symbol pair
 1               write     ``[47:40]`` register address, ``[31:0]`` data
 2               read      input: ``[47:40]`` address; output: the reply
-3               spare     input: accepted and dropped; never sent
+3               spare     input: accepted and dropped, which holds
+                          ``s_axis_tready`` low in the next cycle only;
+                          never sent
 ==============  ========  ===================================================
 
 Bits not named are zero when sent and ignored when received.
@@ -74,15 +76,21 @@ is high when the block can take any beat that may come next:
 * after a first sample: only in the last two cycles of a frame, if an output
   place is free;
 * never while a configuration beat is waiting to be carried out, during
-  start-up or in reset.
+  start-up, in reset or in the cycle after a beat is taken.
 
 With a source that always has data, the block takes the first sample in the
 first cycle of a frame and the last in its eleventh, one symbol every 12
 clocks. A configuration beat costs one idle frame, plus the time that the last
-earlier symbol takes to reach the correlation sums (under 36 clocks).
+earlier symbol takes to reach the correlation sums (under 36 clocks). With
+an output place free, ``s_axis_tready`` is high again at most 43 clocks after
+the rising edge at which a configuration beat is taken. The longest case is a
+``TAP`` or ``SAVED_TAP`` read taken in the first cycle of the last earlier
+symbol's slot.
 
-The output holds four places. ``m_axis_tdata`` and ``m_axis_tuser`` hold while
-``m_axis_tvalid`` is high and ``m_axis_tready`` low.
+The output holds four places. A place is free again from the second cycle
+after the one in which its beat is taken at ``m_axis``. ``m_axis_tdata`` and
+``m_axis_tuser`` hold while ``m_axis_tvalid`` is high and ``m_axis_tready``
+low.
 
 Registers
 ---------
@@ -110,6 +118,9 @@ address    name                type  reset        fields
 0xC0-0xC9  ``CORRELATION``     RW    0            lag l at 0xC0 + 2 (l+2) real part, +1 imaginary part
 =========  ==================  ====  ===========  =============================================
 
+Bits outside a register's fields read as zero, and writes to them are
+dropped.
+
 ``PENALTY_FLOOR`` came with release 1.2, and 0 gives the penalty of release
 1.1 exactly. Address 0x0B stays unused. The firmware writes 265 once
 ``STATUS`` shows both outputs in DD after a window end, and 0 once it shows
@@ -121,6 +132,12 @@ acquisition starts at floor 0 with no write of its own. Release 2.0 leaves
 the floor as it is at a ``RESTART``, and there the firmware must write 0
 ahead of every ``RESTART``. That write is not needed on release 2.1 and does
 no harm there.
+
+The firmware holds ``ADAPT_EN`` low from a ``RESTORE`` until 256 symbols
+after it, because until then the tap updates and the penalty still use
+outputs of the earlier taps. The updates of the five slots after a
+``RESTORE`` take errors formed with those taps, and the correlation sums hold
+their outputs for 256 symbols.
 
 A tap reads and writes as ``[15:0]`` real and ``[31:16]`` imaginary. Taps with
 t at or above TAPS read as zero and drop writes. A correlation register is one

@@ -262,7 +262,7 @@ Scenario
 ``model/scenario.py`` builds the 2x2 channel. Two independent 256-QAM streams
 (levels +/-1 to +/-15 per rail) pass through a raised-cosine pulse (roll-off
 0.25, 0.1 symbol timing offset) sampled at T/2. Each branch sees its own
-stream through five T/2 paths with echoes at -19 to -24 dB, and the other
+stream through five T/2 paths with echoes at -19 to -34 dB, and the other
 stream through four paths at -12 dB (H) and -14 dB (V) in total. The branches
 are turned by 20 and -25 degrees, white noise gives 32 dB SNR, and the result
 is scaled to 190 rms per rail and rounded to 10 bits. Draws are made for at
@@ -270,6 +270,23 @@ least 32,768 symbols and cut, so a short run of a seed is a prefix of a long
 one. The Wiener solution with the block's tap span reaches -32.9 dB with 7
 taps (LANES = 3) and -33.4 dB with 10 taps (LANES = 4), as slicer error power
 relative to the constellation power, which is 696,320 at the output scale.
+
+The paths are fixed, and a seed draws only the streams and the noise. Seed s
+takes both streams and then the noise from ``numpy.random.default_rng(s)``,
+and the eight draws behind the acquisition figures are seeds 1 to 8. Path k
+of a branch is delayed by k T/2 samples, so each branch's own stream has its
+main path at delay 2. The gains are amplitudes, and the four cross paths of
+a branch are scaled together to -12 dB (H) or -14 dB (V) in power.
+
+===========  =============  =============  ==========  ==========
+delay (T/2)  H, own stream  V, own stream  H, from V   V, from H
+===========  =============  =============  ==========  ==========
+0            0.03j          0.02j          0.1         -0.15j
+1            -0.06 + 0.03j  0.05 - 0.03j   1.0         1.0
+2            1.0            1.0            0.3j        0.25
+3            0.1 + 0.05j    -0.08 + 0.06j  -0.2        0.1 + 0.1j
+4            -0.03j         0.03
+===========  =============  =============  ==========  ==========
 
 Reset values
 ------------

@@ -374,7 +374,9 @@ cross-talk of -12 and -14 dB, branch phases of 20 and -25 degrees, 32 dB SNR),
 both outputs settle in DD, one stream each, within 20,000 symbols (the
 slowest of eight seeds at symbol 19,200), and their slicer error is then at
 most -30 dB relative to the constellation power. That figure is the error
-floor of the block.
+floor of the block. The 20,000-symbol and -30 dB figures are measured on the
+model's eight draws of the main scenario (model document, "Scenario") and
+are not a bound for every channel that fits its description.
 
 The 20,000-symbol figure is measured to the symbol from which both outputs
 stay in DD until the end of the run. At five lanes it holds from release 4.1
@@ -495,10 +497,11 @@ Start-up
 After a core reset the banks hold unknown data. The start-up sequence writes
 the initial taps (``INIT_TAP`` = 8192 at the centre tap of HH and VV, every
 other tap zero) into the working and saved words, clears the five correlation
-words and clears all 256 words of both history banks. It takes
-``STARTUP_CYCLES`` clocks, about 260. ``s_axis_tready`` and ``m_axis_tvalid``
-stay low until it ends, and the symbol count, modes and window sums start
-from zero.
+words and clears all 256 words of both history banks. Start-up takes 260
+clocks (``STARTUP_CYCLES``), so ``s_axis_tready`` first goes high on the
+260th rising edge after the one at which the core reset ends.
+``m_axis_tvalid`` stays low until then too, and the symbol count, modes and
+window sums start from zero.
 
 The symbol slot
 ---------------
@@ -569,11 +572,13 @@ Resets
 ------
 
 ``core_rst_n`` and ``tx_rst_n`` each pass a reset synchronizer in their own
-domain, which asserts and releases on a clock edge. A core reset empties the
-core: symbols in flight and unsent replies are dropped, the registers return
-to their reset values and start-up runs again. It never touches the transmit
-bus. A transmit reset clears both bus stages, so ``tx_bus_out`` is low while it
-lasts and for two ``tx_clk`` cycles after, and it never touches the core.
+domain, which asserts and releases on a clock edge. The width that a reset
+pulse needs is given in the integration notes ("Resets"). A core reset
+empties the core: symbols in flight and unsent replies are dropped, the
+registers return to their reset values and start-up runs again. It never
+touches the transmit bus. A transmit reset clears both bus stages, so
+``tx_bus_out`` is low while it lasts and for two ``tx_clk`` cycles after, and
+it never touches the core.
 
 The end of a transmit reset is the synchronizer's release, not the pin's.
 The synchronizer has no asynchronous release, so when ``tx_rst_n`` rises
