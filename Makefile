@@ -119,7 +119,8 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	touch $@
 
 # The four-lane netlist against release 3.1's RTL, read from the repository's
-# history, since the four-lane block stays as released
+# history. It held up to commit fb4c988 and fails since the correlation write
+# rule changed the function, so it stays out of the build and of CI.
 RELEASE31 := 7fa2424
 RELEASE31_DIR := build/release31
 
@@ -161,8 +162,9 @@ signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_BUILD)/signoff_ci
 
 # The five-lane netlist against release 4.1's RTL: release 4.1's release
-# commit with its RTL patch applied, as its make eco-sources did. It holds
-# while the five-lane function is release 4.1's cycle for cycle.
+# commit with its RTL patch applied, as its make eco-sources did. It held up
+# to commit fb4c988 and fails since the correlation write rule changed the
+# function, so it stays out of the build and of CI.
 RELEASE41 := c7138a0
 RELEASE41_DIR := build/5lane/release41
 
@@ -179,15 +181,14 @@ equivalence-release41: FORCE
 	$(call prove_equivalence,$(RELEASE41_DIR)/equivalence,build/5lane/synth/$(TOP).v,build/5lane/synth/stages,$(RELEASE41_DIR)/sources.f,,$(EQUIV_LIBS),,GRUNDY_XPIC_LANES=5)
 
 # Both layouts with every stage, the project's own checks and the hand-off
-# views, the four-lane build held to release 3.1's hashes and proved against
-# its RTL, then the whole sign-off runs one after the other: the 160 MHz and
+# views, then the whole sign-off runs one after the other: the 160 MHz and
 # the 140 MHz grade on the four-lane layout, then the same two grades on the
 # five-lane layout;
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv
 SIGNOFF_CORES ?= 12
 SIGNOFF_ARGS ?=
 
-signoff: all checks check-grades check-release31 equivalence-release31 five-lane-all five-lane-eco five-lane-checks \
+signoff: all checks check-grades five-lane-all five-lane-eco five-lane-checks \
 		five-lane-check-grades five-lane-views
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff
 	signoff run signoff/$(TOP)_140.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff_140

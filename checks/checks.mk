@@ -207,9 +207,11 @@ check-spare-access:
 		|| tail -n 5 $(CHECKS_DIR)/spare_access.rpt; exit $$status
 
 # Release 3.1's four-lane build
-# Release 4.0 must build release 3.1's four-lane netlist and routed layout
-# byte for byte. The reference sums come from a clean build of release 3.1
-# (commit 7fa2424), one sha256sum line a file, named from the project root.
+# Release 4.0 to commit fb4c988 built release 3.1's four-lane netlist and
+# routed layout byte for byte. The correlation write rule changed both, so the
+# check stays out of the build and of CI. The reference sums come from a clean
+# build of release 3.1 (commit 7fa2424), one sha256sum line a file, named from
+# the project root.
 RELEASE31_REFERENCE ?= checks/reference/release31.sha256
 RELEASE31_NETLIST ?= build/synth/grundy_xpic.v
 RELEASE31_DEF ?= build/pnr/6_final.def

@@ -149,10 +149,19 @@ symbol ahead and 0xC2 and 0xC3 (lag -1) when it is one symbol behind.
 A write to a correlation register that precedes the last sample of symbol n
 in the input stream replaces the correlation update whose result first shapes
 the error of symbol n. That is the update in the slot of symbol n+1, so the
-sum after symbol n+1 is the written value and the products of symbol n+2 on
-are added to it. The errors of symbols before n never see the write, because
-their samples came before it. A read before that slot still returns the sum
-as updated, without the write.
+sum after symbol n+1 is the written value. The errors of symbols before n
+never see the write, because their samples came before it. A read before that
+slot still returns the sum as updated, without the write.
+
+The written value stands for the window that it replaced, and it shapes the
+error of symbol n only. The update of slot n+2 starts the rail again from the
+product of symbol n+2 alone, and the updates up to slot n+257 subtract no
+leaving product, because the pairs that leave then were in the replaced
+window. So after slot t the rail reads the sum of the products of symbols n+2
+to t, and from slot n+257 on it reads the sum over the last 256 pairs again.
+A write of 0 therefore clears the rail, and a write of the value just read
+holds it for one symbol. Each rail follows the rule on its own, so a write to
+one rail of a lag leaves the other as it is.
 
 Where requests meet
 -------------------
@@ -177,11 +186,15 @@ tap write and the update of that tap              the tap is used from the symbo
 ``RESTORE`` and a snapshot in progress            the restore copies the saved words as they stand;
                                                   the snapshot goes on with its remaining words
 correlation write and the correlation update      the write replaces the update of slot n+1 (above);
-                                                  the update of slot n is made as usual, and those
-                                                  of symbols n+2 on add to the written value
+                                                  the update of slot n is made as usual, that of
+                                                  n+2 starts the rail again from its own product,
+                                                  and those up to n+257 subtract nothing
 two correlation writes to one register            before the same last sample: the last one counts;
-                                                  before consecutive ones: each replaces its own
-                                                  slot's update
+                                                  before later ones: each replaces its own slot's
+                                                  update and starts the rail again from the next,
+                                                  so the 256 updates without a leaving product
+                                                  count from the last write
+writes to both rails of one lag                   each rail starts again from its own write's slot
 correlation read and the correlation update       the read returns the sum through the last symbol,
                                                   without a write that waits for its slot
 two configuration beats                           carried out in the order received

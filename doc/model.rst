@@ -20,7 +20,9 @@ subfilter n mod 4 with the error of symbol n-5. The mode error of a symbol is
 held with the ``DECORR_EN``, ``PENALTY_SHIFT`` and ``PENALTY_FLOOR`` of its
 own slot until its penalty is formed. A correlation write is held until the
 slot whose update it replaces, and the read of a correlation register returns
-the sum without it. The model has no notion of clocks, so stalls, backpressure
+the sum without it. The written rail then starts again from the next slot's
+product and drops no leaving product for 256 slots (specification,
+"Decorrelation"). The model has no notion of clocks, so stalls, backpressure
 and latency are left to the testbench.
 
 Running it
@@ -89,6 +91,10 @@ restart_snapshot    4       1,100    RESTART just after a snapshot's window end 
                                      window start, SAVED_TAP writes around each copy
 correlation_writes  4       700      real samples, correlation writes that change the
                                      outputs through both rails' rounding
+correlation_window  4       900      correlation writes of the value read and of 0, a
+                                     second write within 256 symbols, both rails of one
+                                     lag, and every register read within and past the
+                                     256 symbols after each write
 lanes3              3       600      taps, tap reads, a snapshot and a saturating tap in
                                      every lane at TAPS = 7
 lanes5              5       600      the same at TAPS = 12
@@ -167,12 +173,13 @@ saturation constant in the rounding of the imaginary rail. The
 the initial taps every output, product and imaginary correlation rail stays
 exactly real until a penalty has an imaginary part. After symbol 300 both
 rails of C_0 are written as 0x7FFF8000, the real rail last, with
-PENALTY_SHIFT 12. The imaginary rail then holds 0x7FFF8000 through the next
-four updates, so the rounding of an updated sum meets the saturation edge as
-well as that of the written value. Later writes put C_+1 and C_0 at the
-negative edge and at 0x7FBF8000. With either mutant applied to a copy of the
-RTL, the bench fails on this case (first differing output beat 317 for the
-rounding constant, 315 for the pending value) and passes ``config``.
+PENALTY_SHIFT 12. The written value sets c_0 for the penalty of one symbol,
+so the rounding of the written value meets the saturation edge, and the next
+update starts both rails again from their own products. Later writes put
+C_+1 and C_0 at the negative edge and at 0x7FBF8000. With either mutant
+applied to a copy of the RTL of commit 751e1e3, the bench failed on this case (first
+differing output beat 317 for the rounding constant, 315 for the pending
+value) and passed ``config``.
 
 The ``restart_snapshot`` case forces a snapshot at the window end of symbol
 255 (both thresholds at 0xFFFFF) and sends RESTART right after it, before that

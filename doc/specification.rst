@@ -267,6 +267,20 @@ that completes it. Outputs of symbols before symbol 0 are zero, and start-up
 clears every C_l. A product takes 24 bits per rail (at most 2 x 2047^2), and
 C_l is 32 bits per rail and wraps.
 
+A write of W to one rail of C_l replaces that rail's update in slot s (the
+interface description, "Registers", gives which slot). The written value
+stands for the window that it replaced, so the rail starts again after it and
+drops no leaving product until every pair of that window has left:
+
+.. code-block:: text
+
+   C_l(s) = W
+   C_l(t) = sum over j = s+1 to t of p_l(j)      for s+1 <= t <= s+256
+
+From slot s+256 on the rail is again the sum over the last 256 pairs, and
+the recurrence above holds. A later write to the rail starts it again by the
+same rule, and the other rail of the lag keeps its own.
+
 Both errors take all five lags. The penalty of symbol m is formed in the slot
 of symbol m+2, when y1(m+2) and y2(m+2) exist, from the sums through symbol
 m+1:

@@ -315,6 +315,16 @@ The rounded value of the written rail is kept in flops from the write until
 the update that takes it (160 flops pending and 160 due), because the bank
 cannot return it in time for the penalties.
 
+A written value stands for the window that it replaced, so the rail must not
+lose the pairs of that window again as they leave. Each rail keeps a restart
+flag and the symbol position of its replaced slot (90 flops). The update that
+takes a due rail sets the flag and loads the position. While the flag is set,
+the update of that rail subtracts no leaving product, and in the slot after
+the replaced one it also drops the stored sum, so the rail starts again from
+that slot's product. The flag clears with the update 256 slots after the
+replaced one, found by the position's match. Only the word in update is
+compared, so one pair of comparators a rail serves all five words.
+
 Tap update
 ----------
 

@@ -199,6 +199,7 @@ class GrundyXpicModel:
         self.y2 = {}
         self.correlation = {lag: [0, 0] for lag in LAGS}
         self.correlation_writes = {}
+        self.correlation_restarts = {}
 
         self.dd_mode = [False, False]
         self.window_sum = [0, 0]
@@ -410,14 +411,27 @@ class GrundyXpicModel:
         return sum1, sum2
 
     def update_correlation(self, n):
-        """Add the products of symbol n and drop those of n-256, unless a write replaces it."""
+        """Add the products of symbol n and drop those of n-256, unless a write replaces it.
+
+        A written value stands for the window that it replaced, in slot s. The
+        update of s+1 starts again from that slot's products alone, and up to
+        s+256 no leaving product is dropped, so from s+256 on the sum is again
+        the last 256 pairs'.
+        """
         written = self.correlation_writes.pop(n, {})
         for lag in LAGS:
             entering = self.product(lag, n)
             leaving = self.product(lag, n - WINDOW)
             for rail in range(2):
-                if (lag, rail) in written:
-                    self.correlation[lag][rail] = written[(lag, rail)]
+                key = (lag, rail)
+                restart = self.correlation_restarts.get(key)
+                if key in written:
+                    self.correlation[lag][rail] = written[key]
+                    self.correlation_restarts[key] = n
+                elif restart is not None and n == restart + 1:
+                    self.correlation[lag][rail] = wrap32(entering[rail])
+                elif restart is not None and n <= restart + WINDOW:
+                    self.correlation[lag][rail] = wrap32(self.correlation[lag][rail] + entering[rail])
                 else:
                     self.correlation[lag][rail] = wrap32(
                         self.correlation[lag][rail] + entering[rail] - leaving[rail])

@@ -3,6 +3,7 @@
 
 import argparse
 import sys
+import textwrap
 from pathlib import Path
 
 import numpy as np
@@ -10,9 +11,9 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from grundy_xpic_model import (  # noqa: E402
-    GrundyXpicModel, write_hex, read_beat, write_beat, pack_samples, tap_word, sizes, WINDOW,
-    BEAT_DATA, BEAT_WRITE, BEAT_SPARE, VERSION, CONTROL, STEP, MODULUS, CONV_THRESHOLD,
-    LOSS_THRESHOLD, COMMAND, STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT,
+    GrundyXpicModel, write_hex, read_beat, write_beat, pack_samples, unpack_symbols, tap_word,
+    sizes, WINDOW, BEAT_DATA, BEAT_WRITE, BEAT_READ, BEAT_SPARE, VERSION, CONTROL, STEP, MODULUS,
+    CONV_THRESHOLD, LOSS_THRESHOLD, COMMAND, STATUS, WINDOW_ERROR1, WINDOW_ERROR2, SYMBOL_COUNT,
     TAP_BASE, SAVED_TAP_BASE, CORRELATION_BASE, STEP_RESET, MODULUS_RESET,
     CONV_THRESHOLD_RESET, LOSS_THRESHOLD_RESET, INIT_TAP, LAGS, PENALTY_FLOOR, below_floor,
     round_shift, sat, signed)
@@ -723,9 +724,7 @@ def correlation_writes():
     pair = (CORRELATION_BASE + 4, CORRELATION_BASE + 5)
     stream.before_sample(0, [write_beat(STEP, step_value(13, 10, CORRELATION_WRITES_PENALTY_SHIFT))])
 
-    # With real samples and taps every imaginary product is zero, so the
-    # written imaginary rail of C_0 stays exact through the next updates.
-    # The real rail is written last, so the last access names its word.
+    # The real rail is written last, so the last access names its word
     first = CORRELATION_WRITES_FIRST
     stream.after(first, [read_beat(pair[0]), read_beat(pair[1]),
                          write_beat(pair[1], 0x7FFF8000), write_beat(pair[0], 0x7FFF8000)])
@@ -742,11 +741,131 @@ def correlation_writes():
         "every output and product stays real until a penalty has an imaginary part.",
         f"PENALTY_SHIFT is {CORRELATION_WRITES_PENALTY_SHIFT}.",
         f"After symbol {first} both rails of C_0 are written as 0x7FFF8000, which c_l rounds",
-        "to 32768 and saturates to 32767. The imaginary rail then stays exact through",
-        "the updates that follow, so the rounding of an updated sum meets the same edge.",
+        "to 32768 and saturates to 32767, for the penalty of one symbol. The next update",
+        "starts both rails again from its own products, so the imaginary rail is zero",
+        "until a penalty has an imaginary part.",
         f"After {first + 100} C_+1 is written at the negative edge (0x80008000, 0x80007FFF),",
         f"after {first + 200} C_0 again (0x80410000 real, 0x7FBF8000 imaginary). The",
         "written values change the penalties and, through the updates, the outputs."])
+
+
+def correlation_window_sums(beats, output):
+    """Check every correlation read against the outputs sent and the write rule.
+
+    The sums are formed here from the output symbols alone, per the definition
+    of C_l, and a write stands for the window that it replaced: its slot holds
+    the written value, and the rail then sums the products from the next slot
+    until the window is whole again. Returns the number of reads checked.
+    """
+    y1, y2 = [], []
+    products = []
+    writes = {}
+    samples = 0
+    replies = iter(output)
+    checked = 0
+
+    def symbol(series, index):
+        return series[index] if index >= 0 else (0, 0)
+
+    # y1(m) conj(y2(m-l)), at the symbol j that completes the pair
+    def product(lag, j):
+        a = symbol(y1, j + min(lag, 0))
+        b = symbol(y2, j - max(lag, 0))
+        return (a[0] * b[0] + a[1] * b[1], a[1] * b[0] - a[0] * b[1])
+
+    def expected(lag, rail, last):
+        history = [(slot, value) for slot, value in writes.get((lag, rail), ()) if slot <= last]
+        first = last - WINDOW + 1
+        if history:
+            slot, value = history[-1]
+            if slot == last:
+                return value & 0xFFFFFFFF
+            first = max(first, slot + 1)
+        total = sum(products[j][lag][rail] for j in range(max(first, 0), last + 1))
+        return total & 0xFFFFFFFF
+
+    for tuser, tdata in beats:
+        address = (tdata >> 40) & 0xFF
+        if tuser == BEAT_DATA:
+            samples += 1
+            if samples % 2 == 0:
+                reply_user, reply_data = next(replies)
+                if reply_user != BEAT_DATA:
+                    sys.exit("correlation_window: an output beat out of stream order")
+                first_output, second_output = unpack_symbols(reply_data)
+                y1.append(first_output)
+                y2.append(second_output)
+                products.append({lag: product(lag, len(y1) - 1) for lag in LAGS})
+        elif tuser == BEAT_WRITE and CORRELATION_BASE <= address < CORRELATION_BASE + 10:
+            # Replaces the update of the slot after the symbol whose last sample follows
+            offset = address - CORRELATION_BASE
+            slot = samples // 2 + 1
+            history = writes.setdefault((offset // 2 - 2, offset % 2), [])
+            if history and history[-1][0] == slot:
+                history.pop()
+            history.append((slot, tdata & 0xFFFFFFFF))
+        elif tuser == BEAT_READ:
+            reply_user, reply_data = next(replies)
+            if reply_user != BEAT_READ or (reply_data >> 40) & 0xFF != address:
+                sys.exit(f"correlation_window: no reply to the read of 0x{address:02X} in its place")
+            if CORRELATION_BASE <= address < CORRELATION_BASE + 10:
+                offset = address - CORRELATION_BASE
+                last = samples // 2 - 1
+                want = expected(offset // 2 - 2, offset % 2, last)
+                got = reply_data & 0xFFFFFFFF
+                if got != want:
+                    sys.exit(f"correlation_window: 0x{address:02X} after symbol {last} reads"
+                             f" 0x{got:08X}, the rule gives 0x{want:08X}")
+                checked += 1
+    return checked
+
+
+def correlation_window():
+    symbols = CORRELATION_WINDOW_SYMBOLS
+    rng = np.random.default_rng(CORRELATION_WINDOW_SEED)
+    rails = rng.integers(-300, 301, (2 * symbols, 4))
+    stream = Stream([(BEAT_DATA, pack_samples((int(a), int(b)), (int(c), int(d))))
+                     for a, b, c, d in rails])
+    lag0, lag1 = CORRELATION_BASE + 4, CORRELATION_BASE + 6
+    first = CORRELATION_WINDOW_FIRST
+
+    # The write back takes the value that the read returns
+    stream.after(first, [read_beat(lag0)])
+    output = GrundyXpicModel(LANES).process(stream.beats())
+    reply = next(tdata for tuser, tdata in output if tuser == BEAT_READ) & 0xFFFFFFFF
+    stream.after(first, [write_beat(lag0, reply), write_beat(lag1, 0)])
+
+    second, both, twice = CORRELATION_WINDOW_SECOND, CORRELATION_WINDOW_BOTH, CORRELATION_WINDOW_TWICE
+    stream.after(second, [write_beat(lag1, 0xFFFF0000), write_beat(CORRELATION_BASE + 3, 0x00400000)])
+    stream.mid(both, [write_beat(CORRELATION_BASE, 0x00ABCDEF), write_beat(CORRELATION_BASE + 1, 0xFF543210)])
+    stream.after(twice, [write_beat(CORRELATION_BASE + 9, 0x7FFFFFFF),
+                         write_beat(CORRELATION_BASE + 9, 0x00000123)])
+
+    # Each write replaces the update of slot s, from s+1 the rail sums the
+    # products since s, and from s+256 the last 256 pairs again
+    slots = (first + 2, second + 2, both + 1, twice + 2)
+    steps = (-1, 0, 1, WINDOW - 1, WINDOW, WINDOW + 1)
+    reads = sorted({slot + step for slot in slots for step in steps} | {first + 1, first + 300, symbols - 1})
+    for symbol in reads:
+        stream.after(symbol, [read_beat(address) for address in correlation_addresses()])
+
+    beats = stream.beats()
+    checked = correlation_window_sums(beats, GrundyXpicModel(LANES).process(beats))
+    write_case("correlation_window", beats, LANES, [
+        f"Every sample rail random within +-300 (seed {CORRELATION_WINDOW_SEED}), reset registers.",
+        f"After symbol {first} C_0 real (0xC4) is read and written back with the value read",
+        f"(0x{reply:08X}), and C_+1 real (0xC6) is written as 0. Both replace the update of",
+        f"slot {slots[0]}. After {second} C_+1 real is written again (0xFFFF0000) and C_-1",
+        f"imaginary (0xC3) as 0x00400000, for slot {slots[1]}. Between the samples of {both}",
+        f"both rails of C_-2 are written (0x00ABCDEF, 0xFF543210), for slot {slots[2]}, and",
+        f"after {twice} C_+2 imaginary (0xC9) twice, 0x7FFFFFFF then 0x00000123, for slot {slots[3]}.",
+        "A written rail reads the written value after its slot s, the sum of the",
+        "products of s+1 to t after slot t up to s+255, and the sum over the last",
+        "256 pairs from s+256 on. The other rails keep the sum over the last 256",
+        "pairs throughout, and a read before slot s returns the sum without the write.",
+        *textwrap.wrap(f"Every correlation register is read after symbols {', '.join(map(str, reads))}."
+                       f" The case writer checks all {checked} replies against the sums formed from"
+                       " the output symbols by this rule.", 80)])
 
 
 # Penalty floor
@@ -1454,6 +1573,12 @@ CORRELATION_EDGES = (0x7FFF7FFF, 0x7FFF8000, 0x7FFFFFFF, 0x7FBF7FFF, 0x7FBF8000,
                      0x80008001, 0x80008000, 0x80007FFF, 0x80408001, 0x80408000, 0x80410000)
 CORRELATION_WRITES_FIRST = 300
 CORRELATION_WRITES_PENALTY_SHIFT = 12
+CORRELATION_WINDOW_SEED = 22
+CORRELATION_WINDOW_SYMBOLS = 900
+CORRELATION_WINDOW_FIRST = 299
+CORRELATION_WINDOW_SECOND = 399
+CORRELATION_WINDOW_BOTH = 450
+CORRELATION_WINDOW_TWICE = 499
 # Symbol after which the write is placed, subfilter, tap, value, by lane count.
 # The five-lane taps lie in words 0, 2 and 4 as at four lanes, so that three
 # writes land before the copy of their word and two after it at both counts.
@@ -1523,14 +1648,15 @@ CASE_WRITERS = ("workload", "decorrelation", "config", "restore", "clipped", "re
                 "same_stream", "restart_snapshot", "correlation_writes", "lanes3", "lanes5",
                 "floor_edges", "floor_timing", "floor_hold", "floor_traffic", "floor_same_stream",
                 "workload_floor", "restart_floor", "command_floor", "reset_floor_a", "reset_floor_b",
-                "tx_reset_floor")
+                "tx_reset_floor", "correlation_window")
 
 
 # The cases that the bench's twelve runs read, by +case= or as a test's default
 BENCH_CASES = ("workload", "decorrelation", "same_stream", "floor_same_stream", "config",
                "correlation_writes", "floor_timing", "floor_edges", "floor_hold", "restart_floor",
                "restart_snapshot", "workload_floor", "reset_a", "reset_b", "reset_floor_a",
-               "reset_floor_b", "tx_reset_floor", "restore", "floor_traffic", "command_floor", "clipped")
+               "reset_floor_b", "tx_reset_floor", "restore", "floor_traffic", "command_floor", "clipped",
+               "correlation_window")
 
 # Cases of the five-lane centre tap, which only the five-lane runs read
 FIVE_LANE_CASES = ("centre_taps", "reset_centre_a", "reset_centre_b")

@@ -554,8 +554,91 @@ module decorrelator (
   end
 
   assign update_sum = (step == 4'd2) | (step == 4'd4) | (step == 4'd6) | (step == 4'd8) | (step == 4'd10);
-  assign updated_re = $signed(correlation_data[31:0]) + 32'(conj_re) - 32'(leaving_re);
-  assign updated_im = $signed(correlation_data[63:32]) + 32'(conj_im) - 32'(leaving_im);
+
+  // Restarted rails. A write stands for the window that it replaced, so for
+  // the 256 updates after it the rail drops no leaving product, and the first
+  // of them also drops the written value. The rail then holds the products
+  // since the write, and from the 256th on the sum of the last 256 pairs.
+  // The position kept is that of the replaced slot's updates.
+  logic [4:0] update_word;
+  logic [1:0] restart_active [5];
+  logic [7:0] restart_position [5][2];
+  logic [1:0] active_selected;
+  logic [7:0] position_selected [2];
+  logic [1:0] keep_sum;
+  logic [1:0] restart_last;
+  logic [7:0] previous_position;
+
+  assign update_word = {step == 4'd2, step == 4'd4, step == 4'd6, step == 4'd8, step == 4'd10};
+  assign previous_position = symbol_position - 8'd1;
+
+  always_comb begin
+    active_selected = '0;
+    for (int rail = 0; rail < 2; rail++) begin
+      position_selected[rail] = '0;
+      for (int word = 0; word < 5; word++) begin
+        active_selected[rail] = active_selected[rail] | (update_word[word] & restart_active[word][rail]);
+        position_selected[rail] = position_selected[rail] | ({8{update_word[word]}} & restart_position[word][rail]);
+      end
+      keep_sum[rail] = ~(active_selected[rail] & (position_selected[rail] == previous_position));
+      restart_last[rail] = position_selected[rail] == symbol_position;
+    end
+  end
+
+  for (genvar word = 0; word < 5; word++) begin : gen_restart
+    logic       active_clk;
+    logic [1:0] active;
+
+    assign restart_active[word] = active;
+
+    clock_gate u_active_gate (
+      .clk       (clk),
+      .enable    (update_word[word] & ((due_rails[word] | active) != 2'b00)),
+      .scan_en   (scan_en),
+      .gated_clk (active_clk)
+    );
+
+    always_ff @(posedge active_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        active <= '0;
+      end else begin
+        for (int rail = 0; rail < 2; rail++) begin
+          if (due_rails[word][rail]) begin
+            active[rail] <= 1'b1;
+          end else if (restart_last[rail]) begin
+            active[rail] <= 1'b0;
+          end
+        end
+      end
+    end
+
+    for (genvar rail = 0; rail < 2; rail++) begin : gen_rail
+      logic       position_clk;
+      logic [7:0] position;
+
+      assign restart_position[word][rail] = position;
+
+      clock_gate u_position_gate (
+        .clk       (clk),
+        .enable    (update_word[word] & due_rails[word][rail]),
+        .scan_en   (scan_en),
+        .gated_clk (position_clk)
+      );
+
+      always_ff @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          position <= '0;
+        end else begin
+          position <= symbol_position;
+        end
+      end
+    end
+  end
+
+  assign updated_re = (keep_sum[0] ? $signed(correlation_data[31:0]) : 32'sd0) + 32'(conj_re)
+                      - (active_selected[0] ? 32'sd0 : 32'(leaving_re));
+  assign updated_im = (keep_sum[1] ? $signed(correlation_data[63:32]) : 32'sd0) + 32'(conj_im)
+                      - (active_selected[1] ? 32'sd0 : 32'(leaving_im));
 
   assign startup_write = startup & (startup_count < 9'd5);
   assign access_bank = access_state == 2'd1;
