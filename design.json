@@ -63,8 +63,8 @@
       "+test=workload",
       "+test=decorrelation +case=decorrelation+same_stream+floor_same_stream +seed=11",
       "+test=decorrelation +case=floor_same_stream+same_stream+decorrelation +seed=12 +ready=random",
-      "+test=config +case=config+correlation_writes+floor_timing+floor_edges+floor_hold+restart_floor+correlation_window +seed=21",
-      "+test=config +case=restart_floor+restart_snapshot+config+correlation_writes+floor_hold+floor_edges+floor_timing+correlation_window +seed=22 +ready=random",
+      "+test=config +case=config+correlation_writes+floor_timing+floor_edges+floor_hold+restart_floor+correlation_window+correlation_edge +seed=21",
+      "+test=config +case=restart_floor+restart_snapshot+config+correlation_writes+floor_hold+floor_edges+floor_timing+correlation_window+correlation_edge +seed=22 +ready=random",
       "+test=backpressure +case=workload+workload_floor +seed=31",
       "+test=core_reset +seed=41",
       "+test=core_reset +case=reset_floor_a+reset_floor_b +seed=42 +ready=random",

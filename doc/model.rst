@@ -95,6 +95,10 @@ correlation_window  4       900      correlation writes of the value read and of
                                      second write within 256 symbols, both rails of one
                                      lag, and every register read within and past the
                                      256 symbols after each write
+correlation_edge    4       338      outputs held at the rails bring the imaginary sum of
+                                     C_0 to 0x7FBF4E17 in the 256th slot after a write
+                                     of 0, just below the saturation of c_l, and the
+                                     taps that its penalty moves are read back
 lanes3              3       600      taps, tap reads, a snapshot and a saturating tap in
                                      every lane at TAPS = 7
 lanes5              5       600      the same at TAPS = 12

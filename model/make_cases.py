@@ -868,6 +868,117 @@ def correlation_window():
                        " the output symbols by this rule.", 80)])
 
 
+class EdgeSaturation(GrundyXpicModel):
+    """The model with c_l of an updated imaginary rail saturated whenever bits
+    31:16 of the sum are 0x7FBF, as the rounding would with that compare
+    constant. Written rails round as before.
+    """
+
+    def __init__(self, lanes):
+        self.saturated = []
+        super().__init__(lanes)
+
+    def penalty_sums(self, m, floor=0):
+        # 0x7FFF0000 rounds to 32767, the saturated value
+        changed = []
+        for lag in LAGS:
+            rails = self.correlation[lag]
+            written = self.correlation_restarts.get((lag, 1)) == self.symbol - 1
+            if not written and rails[1] >> 16 == 0x7FBF:
+                changed.append((lag, rails[1]))
+                rails[1] = 0x7FFF0000
+        if changed:
+            self.saturated.append(self.symbol)
+        sums = super().penalty_sums(m, floor)
+        for lag, value in changed:
+            self.correlation[lag][1] = value
+        return sums
+
+
+def correlation_edge():
+    taps = sizes(LANES)["TAPS"]
+    centre = sizes(LANES)["CENTRE_TAP"]
+    restart = CORRELATION_EDGE_RESTART
+    full = restart + 2 + WINDOW
+    symbols = full + CORRELATION_EDGE_TAIL
+    short = CORRELATION_EDGE_SHORT_RAIL
+
+    # The centre tap at full scale reads the first sample of the symbol
+    # (centre - 1) / 2 earlier, so both outputs sit at the rails, y1 at
+    # -2047 + 2047j and y2 at 2047 + 2047j, times the sign pattern. Lag 0
+    # gets 2 x 2047^2 on its imaginary rail from every symbol, and the
+    # pattern's sums at lags 1 and 2 cancel over every 256 symbols.
+    delay = (centre - 1) // 2
+    data = []
+    for symbol in range(symbols):
+        sign = CORRELATION_EDGE_SIGNS[symbol % len(CORRELATION_EDGE_SIGNS)]
+        imag = short if symbol + delay == full else 511
+        beat = (BEAT_DATA, pack_samples((-511 * sign, 511 * sign), (511 * sign, imag * sign)))
+        data += [beat, beat]
+    stream = Stream(data)
+
+    # With R at the CMA radius of a rail at 2047 the mode error is zero, so
+    # each error is the penalty alone, and the floor keeps only lag 0
+    modulus = (2047 * 2047) >> 8
+    stream.before_sample(0, [write_beat(CONTROL, 2),
+                             write_beat(STEP, step_value(CORRELATION_EDGE_CMA_SHIFT, 10, 15)),
+                             write_beat(MODULUS, modulus),
+                             write_beat(PENALTY_FLOOR, CORRELATION_EDGE_FLOOR),
+                             write_beat(tap_address(0, centre), tap_value(32767)),
+                             write_beat(tap_address(3, centre), tap_value(32767))])
+
+    # The write of 0 replaces the update of slot restart + 2, so slot full is
+    # the last without a leaving product and the first with 256 products
+    lag0 = (CORRELATION_BASE + 4, CORRELATION_BASE + 5)
+    stream.after(restart, [write_beat(lag0[1], 0)])
+    stream.after(full - 1, [read_beat(lag0[0]), read_beat(lag0[1])])
+    stream.after(full, [read_beat(lag0[0]), read_beat(lag0[1]), write_beat(CONTROL, 3)])
+    adapt_last = full + CORRELATION_EDGE_UPDATES
+    stream.after(adapt_last, [write_beat(CONTROL, 2)])
+    stream.after(adapt_last + 1, [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)]
+                 + [read_beat(address) for address in correlation_addresses()])
+    stream.after(symbols - 1, [read_beat(tap_address(k, t)) for k in range(4) for t in range(taps)]
+                 + [read_beat(address) for address in correlation_addresses()])
+    beats = stream.beats()
+
+    # Slot full must be the first whose imaginary lag 0 sum has bits 31:16 at
+    # 0x7FBF, entered from below with the rail's 256th product, and the
+    # penalty it feeds must reach an update
+    model = GrundyXpicModel(LANES)
+    model.trace_enabled = True
+    output = model.process(beats)
+    sums = [entry["correlation"][0][1] for entry in model.trace]
+    edge = [symbol for symbol, value in enumerate(sums) if value >> 16 == 0x7FBF]
+    if not edge or edge[0] != full or sums[full - 1] >= 0x7FBF0000:
+        sys.exit(f"correlation_edge: the imaginary sum of C_0 reaches 0x7FBF0000 first after"
+                 f" slot {edge[0] if edge else None} from 0x{sums[full - 1] & 0xFFFFFFFF:08X},"
+                 f" not after slot {full} from below")
+    value = sums[full]
+    mutant = EdgeSaturation(LANES)
+    changed = first_difference(output, mutant.process(beats))
+    if changed is None or not mutant.saturated or mutant.saturated[0] != full + 1:
+        sys.exit(f"correlation_edge: saturating c_l at 0x7FBF changes no output from the"
+                 f" penalty of slot {full + 1}")
+    pattern = ", ".join("+" if sign > 0 else "-" for sign in CORRELATION_EDGE_SIGNS)
+    text = (
+        f"Both branches at +-511 on both rails, signed by the pattern {pattern} over the symbols."
+        f" Before the first sample ADAPT_EN is cleared, tap {centre} of HH and VV is written as"
+        f" 32767, MODULUS as {modulus}, PENALTY_FLOOR as {CORRELATION_EDGE_FLOOR} and CMA_SHIFT as"
+        f" {CORRELATION_EDGE_CMA_SHIFT}, so y1 = +-(-2047 + 2047j) and y2 = +-(2047 + 2047j), the"
+        " CMA error is zero and only lag 0 passes the floor. Every lag 0 product is 2 x 2047^2"
+        f" on the imaginary rail. After symbol {restart} C_0 imaginary (0xC5) is written as 0,"
+        f" which restarts the rail from slot {restart + 3}. Output 2 of symbol {full} has"
+        f" {abs(model.trace[full]['y2'][1])} in place of 2047 on its imaginary rail, so after"
+        f" slot {full}, the last that drops no leaving product, the rail holds 255 full products"
+        f" and one smaller, 0x{value & 0xFFFFFFFF:08X}, which c_l rounds to {rounded(value)}."
+        f" 0xC4 and 0xC5 are read after symbols {full - 1} and {full}. ADAPT_EN is set for the"
+        f" updates of slots {full + 1} to {adapt_last}, whose errors include that of symbol"
+        f" {full - 1}, formed with this c_l. Every tap and correlation register is read after"
+        f" symbols {adapt_last + 1} and {symbols - 1}. With c_l saturated at 32767 for an updated"
+        f" sum of 0x7FBF0000 to 0x7FBFFFFF, output beat {changed} is the first to differ.")
+    write_case("correlation_edge", beats, LANES, textwrap.wrap(text, 80))
+
+
 # Penalty floor
 class FloorIgnored(GrundyXpicModel):
     """The model with the penalty floor of every symbol taken as zero."""
@@ -1579,6 +1690,13 @@ CORRELATION_WINDOW_FIRST = 299
 CORRELATION_WINDOW_SECOND = 399
 CORRELATION_WINDOW_BOTH = 450
 CORRELATION_WINDOW_TWICE = 499
+CORRELATION_EDGE_RESTART = 40
+CORRELATION_EDGE_SIGNS = (1, 1, 1, -1)
+CORRELATION_EDGE_SHORT_RAIL = 125
+CORRELATION_EDGE_CMA_SHIFT = 10
+CORRELATION_EDGE_FLOOR = 1024
+CORRELATION_EDGE_UPDATES = 8
+CORRELATION_EDGE_TAIL = 40
 # Symbol after which the write is placed, subfilter, tap, value, by lane count.
 # The five-lane taps lie in words 0, 2 and 4 as at four lanes, so that three
 # writes land before the copy of their word and two after it at both counts.
@@ -1648,7 +1766,7 @@ CASE_WRITERS = ("workload", "decorrelation", "config", "restore", "clipped", "re
                 "same_stream", "restart_snapshot", "correlation_writes", "lanes3", "lanes5",
                 "floor_edges", "floor_timing", "floor_hold", "floor_traffic", "floor_same_stream",
                 "workload_floor", "restart_floor", "command_floor", "reset_floor_a", "reset_floor_b",
-                "tx_reset_floor", "correlation_window")
+                "tx_reset_floor", "correlation_window", "correlation_edge")
 
 
 # The cases that the bench's twelve runs read, by +case= or as a test's default
@@ -1656,7 +1774,7 @@ BENCH_CASES = ("workload", "decorrelation", "same_stream", "floor_same_stream", 
                "correlation_writes", "floor_timing", "floor_edges", "floor_hold", "restart_floor",
                "restart_snapshot", "workload_floor", "reset_a", "reset_b", "reset_floor_a",
                "reset_floor_b", "tx_reset_floor", "restore", "floor_traffic", "command_floor", "clipped",
-               "correlation_window")
+               "correlation_window", "correlation_edge")
 
 # Cases of the five-lane centre tap, which only the five-lane runs read
 FIVE_LANE_CASES = ("centre_taps", "reset_centre_a", "reset_centre_b")

@@ -31,8 +31,8 @@ BENCH_RUNS = workload decorrelation decorrelation-backpressure config config-bac
 bench_args_workload = +test=workload
 bench_args_decorrelation = +test=decorrelation +case=decorrelation+same_stream+floor_same_stream +seed=11
 bench_args_decorrelation-backpressure = +test=decorrelation +case=floor_same_stream+same_stream+decorrelation +seed=12 +ready=random
-bench_args_config = +test=config +case=config+correlation_writes+floor_timing+floor_edges+floor_hold+restart_floor+correlation_window +seed=21
-bench_args_config-backpressure = +test=config +case=restart_floor+restart_snapshot+config+correlation_writes+floor_hold+floor_edges+floor_timing+correlation_window +seed=22 +ready=random
+bench_args_config = +test=config +case=config+correlation_writes+floor_timing+floor_edges+floor_hold+restart_floor+correlation_window+correlation_edge +seed=21
+bench_args_config-backpressure = +test=config +case=restart_floor+restart_snapshot+config+correlation_writes+floor_hold+floor_edges+floor_timing+correlation_window+correlation_edge +seed=22 +ready=random
 bench_args_backpressure = +test=backpressure +case=workload+workload_floor +seed=31
 bench_args_core-reset = +test=core_reset +seed=41
 bench_args_core-reset-backpressure = +test=core_reset +case=reset_floor_a+reset_floor_b +seed=42 +ready=random
