@@ -50,3 +50,10 @@ set spare_row_margin 10.0
 # The ECO round on the routed block repairs to the 160 MHz goal of +0.10 ns
 # at sign-off with 0.05 ns for the flow's parasitics against sign-off's
 set eco_setup_margin 0.15
+
+# Root trim of core_clk
+# This layout's register tree reaches the flops 132 ps late at the slow corner
+# and 34 ps late at the fast one against release 4.0's 2.121 and 0.937 ns
+# with the default six stages (2.253 and 0.971 ns). One stage less of the
+# chain, about 0.108 and 0.046 ns, brings it within the bounds.
+set register_tree_delay_stages 5

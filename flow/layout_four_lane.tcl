@@ -23,3 +23,10 @@ set bank_arrangement [list 3 R270 $bank_channel 2 R90 $bank_pair_gap 1 R270 $ban
 
 # Spare groups planned for the area
 set spare_groups_planned 57
+
+# Root trim of core_clk
+# This layout's register tree reaches the flops 0.211 ns early at the slow
+# corner and 89 ps early at the fast one against release 2.0's 2.180 and
+# 0.954 ns with the default six stages (1.969 and 0.865 ns). Two more stages
+# of the chain, about 0.108 and 0.046 ns each, bring it within the bounds.
+set register_tree_delay_stages 8

@@ -107,6 +107,7 @@ set sram_repeater_distance 500.0
 # 0.954 ns fast). With release 3.1's gated leaves and the slower clock edges
 # of the tree a stage of sg13g2_buf_2 there is about 0.108 ns slow and
 # 0.046 ns fast, and seven stages gave 2.314 and 0.993 ns, so six are left.
+# A layout sets its own count when its tree comes out otherwise.
 # The tree of tx_clk came out 70 ps early at the slow corner with those
 # edges, and one sg13g2_buf_8 at its root brings it back; a sg13g2_buf_2
 # there was 124 ps.
