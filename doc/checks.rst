@@ -6,18 +6,19 @@ the block's targets are ours to measure: the restricted cell list, the
 hold-buffer budget, the clock structure and insertion delays, the starting
 utilization, the scan chains, the four-state reset behaviour, the spare
 cells, the drop-in outline, the agreement of the two speed grades'
-sign-off files and a four-lane build that is still release 3.1's. The scripts in ``checks/`` cover exactly these and nothing
+sign-off files and, up to commit fb4c988, a four-lane build that was still
+release 3.1's. The scripts in ``checks/`` cover exactly these and nothing
 that sign-off already checks. Each one prints a report and a last line that
 starts with its name and PASS, FAIL or ERROR, and exits 0 only on PASS. An
 input that is missing, unreadable or incomplete gives ERROR, never a pass.
 
 Every check has a make target, and ``make checks`` runs them all on the
 routed layout, except ``check-grades``, which reads no layout and runs in
-``make ci`` and ``make signoff``, and the area report, which is run by
-hand. Reports go to ``build/checks``. From release 4.0 on there are two
-layouts, and ``make five-lane-checks`` runs the same checks on the five-lane
-derivative with its reports in ``build/5lane/checks`` (section "Two
-layouts"). The ECO layouts of release 2.1 and release 4.1 were checked in
+``make ci`` and ``make signoff``, and the area report and
+``check-release31``, which are run by hand. Reports go to ``build/checks``.
+From release 4.0 on there are two layouts, and ``make five-lane-checks``
+runs the same checks on the five-lane derivative with its reports in
+``build/5lane/checks`` (section "Two layouts"). The ECO layouts of release 2.1 and release 4.1 were checked in
 the same way by ``make eco-checks``, and ``make eco-masks`` compared their
 masks with those of release 2.0 and release 4.0. Both targets and
 ``checks/mask_diff.py`` are no longer on main. They run from release 2.1's
@@ -356,8 +357,10 @@ run record fold-01 gives its lines.
 Release 3.1's build
 ~~~~~~~~~~~~~~~~~~~
 
-Release 4.0 adds the five-lane derivative without changing the four-lane
-block, so the four-lane build must come out byte for byte as release 3.1's.
+Release 4.0 added the five-lane derivative without changing the four-lane
+block, and up to commit fb4c988 the four-lane build came out byte for byte
+as release 3.1's. The correlation write rule changed the netlist and the
+routed DEF, so the check now fails and stays out of the build and of CI.
 ``make check-release31`` (``checks/same_build.py``) compares the sha256 sums
 of the synthesized netlist and the routed DEF (``RELEASE31_NETLIST`` and
 ``RELEASE31_DEF``, ``build/synth/grundy_xpic.v`` and
@@ -368,9 +371,9 @@ release 3.1 (commit 7fa2424), and comment lines that start with ``#``. The
 check prints one line a file with both sums. A changed file fails it, and a
 file that cannot be read, a reference that is missing or has a line it
 cannot read, and a file of the reference that was not given stop it with
-``SAME BUILD ERROR``. On the four-lane build of release 4.0 both files are
-the same. A copy of the netlist in a scratch folder with one byte changed
-(the ``g`` of ``module grundy_xpic`` made upper case) fails:
+``SAME BUILD ERROR``. On the four-lane build of release 4.0 both files were
+the same, and a copy of its netlist in a scratch folder with one byte
+changed (the ``g`` of ``module grundy_xpic`` made upper case) failed:
 
 .. code-block:: text
 

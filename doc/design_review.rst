@@ -1045,8 +1045,8 @@ stage. The findings are D1 to D5.
      - The placement check on both layouts: four lanes 77 passed, five
        lanes 83 passed, and its self test fails a die 2% over the bound,
        a bus pin out of bit order and ``s_axis_tvalid`` on the east edge.
-       ``check-drop-in`` on the four-lane placement and ``check-release31``
-       on its build (checks document, "Two layouts").
+       ``check-drop-in`` on the four-lane placement, and ``check-release31``
+       on its build up to commit fb4c988 (checks document, "Two layouts").
      - closed
    * - D2
      - A transmit-reset check at the pin's release fails on correct RTL.
@@ -1111,18 +1111,21 @@ stage. The findings are D1 to D5.
        0.32 mW. Release 4.0 edits the flow's settings, the floorplan stage
        and the synthesis script, so a four-lane rebuild at 81.01 mW would
        be within 2% of the record and still fail the 160 MHz goal.
-     - The four-lane synthesized netlist and routed DEF stay byte for byte
-       release 3.1's, shown by hash in ``make signoff`` (``make
-       check-release31``), and the netlist is proved equal to release
-       3.1's RTL (``make equivalence-release31``).
+     - The four-lane synthesized netlist and routed DEF stayed byte for
+       byte release 3.1's up to commit fb4c988, shown by hash in ``make
+       signoff`` (``make check-release31``), and the netlist was proved
+       equal to release 3.1's RTL (``make equivalence-release31``). Both
+       checks are now out of the build.
      - A clean build of 7fa2424 and the build of the release 4.0 tree give
        the same sha256 for both files, and the check fails on a netlist
        copy with one byte changed (``SAME BUILD FAIL: 1 of 2 files
-       changed``). ``equivalence-release31`` proves the netlist equal.
+       changed``). ``equivalence-release31`` proved the netlist equal up
+       to commit fb4c988.
        ``make compare OLD=7fa2424 NEW=62de201``: 156 runs pass, two- and
        four-state. SIGNOFF PASS on both four-lane configurations is the
        release run's.
-     - closed by hash; the four-lane sign-offs follow in the release run
+     - closed by hash up to commit fb4c988; the four-lane sign-offs
+       follow in the release run
 
 Release 4.1: the five-lane centre tap
 -------------------------------------
@@ -1183,9 +1186,10 @@ change was reviewed, and the findings are T1 to T4.
        ``CENTRE_TAP = (TAPS / 2 - 1) | 1``, which gives 3, 5 and 5 at
        three, four and five lanes. ``make eco-cases`` refuses a patch that
        changes a four-lane case.
-     - The specification's size table. The four-lane netlist's hash is
-       unchanged (``make check-release31`` in ``make signoff``), and every
-       four-lane case is byte-identical in the patched copy.
+     - The specification's size table. Up to commit fb4c988 the four-lane
+       netlist's hash was unchanged (``make check-release31`` in ``make
+       signoff``), and every four-lane case is byte-identical in the
+       patched copy.
      - closed
    * - T4
      - The pending row ``five_lane_acquisition`` records that from the

@@ -69,8 +69,8 @@ block as sign-off does, recovers power on the routed block, builds the
 trees to a slower clock slew and trims both clocks at their roots again
 (section "Release 3.1").
 
-Release 4.0 builds the four-lane layout byte for byte as release 3.1's and
-adds the five-lane derivative in an outline of its own (section "Release
+Release 4.0 built the four-lane layout byte for byte as release 3.1's and
+added the five-lane derivative in an outline of its own (section "Release
 4.0: the five-lane derivative"). Release 4.1 changed that routed derivative
 by a metal-only ECO on Via1, Metal2, Via2 and Metal3, with stages of its own
 in ``eco/flow`` at its release commit c7138a0. Release 5.0, in progress,
@@ -366,11 +366,12 @@ of ``sg13g2_buf_16`` repeaters every 500 um east from the clock pin along the
 middle of the core, and one ``sg13g2_buf_8`` beside each SRAM clock pin, fed
 from the nearest repeater to its west. The far tap banks lie about 1,700 um
 from the clock pin, and when the branch was planned (pnr-06) even this direct
-path reached them only about 0.5 ns before the balanced registers. Six
-``sg13g2_buf_2`` in series at the root of the register tree make up the rest.
-They are common to every register path, so they add no skew, and the port
-budgets count from the mean arrival at the port registers, so the port timing
-does not move either. Both parts
+path reached them only about 0.5 ns before the balanced registers. A chain
+of ``sg13g2_buf_2`` at the root of the register tree makes up the rest, six
+stages in release 2.0 (each layout sets its own count, section "Layout
+settings"). The chain is common to every register path, so it adds no skew,
+and the port budgets count from the mean arrival at the port registers, so
+the port timing does not move either. Both parts
 are marked dont-touch, so that repair leaves them alone.
 
 ``tx_clk`` enters at the middle of the bus on the north edge, and its tree
@@ -909,9 +910,10 @@ hold buffers                         835, 7,657 um2,  326, 2,957 um2,
 
 The gated leaves and the slower edges moved both insertion delays. A stage
 of the ``core_clk`` root chain is now 0.108 ns slow and 0.046 ns fast;
-seven stages gave 2.314 and 0.993 ns, so six are kept
-(``register_tree_delay_stages``). ``tx_clk`` came out 70 ps early at the
-slow corner with no trim; a ``sg13g2_buf_2`` at its root added 124 ps and
+seven stages gave 2.314 and 0.993 ns, so release 3.1 kept six
+(``register_tree_delay_stages``, still the default in ``settings.tcl``).
+``tx_clk`` came out 70 ps early at the slow corner with no trim; a
+``sg13g2_buf_2`` at its root added 124 ps and
 a ``sg13g2_buf_8`` (``tx_tree_delay_buffer``) brings it to +11.9 ps slow
 and +15.3 ps fast of release 2.0 (integration notes, "Release 3.1").
 
@@ -971,10 +973,14 @@ setting                        ``layout_four_lane.tcl``       ``layout_five_lane
 =============================  =============================  ===============================
 
 The four-lane values are release 3.1's, moved out of ``settings.tcl``
-unchanged, so the four-lane netlist and routed DEF rebuild byte for byte as
-release 3.1's (``make check-release31``). The placement check reads the same file, and the die
-bound from the configuration's ``die_area_um2`` goal (checks document,
-"Two layouts").
+unchanged. Up to commit fb4c988 the four-lane netlist and routed DEF rebuilt
+byte for byte as release 3.1's (``make check-release31``, now out of the
+build). The placement check reads the same file, and the die bound from the
+configuration's ``die_area_um2`` goal (checks document, "Two layouts").
+Each layout also sets its own root trim of ``core_clk``
+(``register_tree_delay_stages``), 8 stages at four lanes and 5 at five
+against the 6 of ``settings.tcl``, to keep its insertion delays within
+their bounds (checks document, "Clocks").
 
 The register margin is 10 um wider at five lanes. On the first five-lane
 layout the second group of ``u_config_regs.reply_word[12]`` was placed 3.9
@@ -1185,11 +1191,12 @@ at 28 and 29 clocks.
 Clock trees
 ~~~~~~~~~~~
 
-The trees are built as in section "Release 3.1", with six root delay
-stages on ``core_clk`` and the ``sg13g2_buf_8`` at the root of ``tx_clk``.
-The tree builder put 1,102 buffers on ``core_clk`` for 5,648 sinks and 42 on
-``tx_clk`` for 258. The derivative has no earlier tree that the chip was
-built around, so its insertion delays are recorded and not bounded
+The trees are built as in section "Release 3.1", with the ``sg13g2_buf_8``
+at the root of ``tx_clk``. Run C had six root delay stages on ``core_clk``,
+and the layout now sets five (section "Layout settings"). The tree builder
+put 1,102 buffers on ``core_clk`` for 5,648 sinks and 42 on ``tx_clk`` for
+258. The derivative has no earlier tree that the chip was built around, so
+its insertion delays are recorded and not bounded
 (``make five-lane-check-clocks``, the router's own extraction):
 
 ===================================  ===============  ===============

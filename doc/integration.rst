@@ -74,13 +74,13 @@ Metal3 made again over the block.
 The ECO uses 10 of the 1,463 spare gates and flops, all in group g46, and
 1,453 are left:
 
-=======  ====================================================  ====  ====
-group    used cells                                            used  free
-=======  ====================================================  ====  ====
-g46      ``or2``, ``nor2``, ``nand2``, ``a21oi``, ``o21ai``,   10    9
+=======  ========================================================  ====  =======
+group    used cells                                                used  free
+=======  ========================================================  ====  =======
+g46      ``or2``, ``nor2``, ``nand2``, ``a21oi``, ``o21ai``,       10    9
          ``mux2``, ``inv_0``, ``inv_1``, ``and2_6``, ``and2_7``
-others   none                                                  0     19 each
-=======  ====================================================  ====  ====
+others   none                                                      0     19 each
+=======  ========================================================  ====  =======
 
 No AND2 within 100 um of a configuration register was taken, so the fewest
 free spare AND2 in reach of one stays 16 (at ``u_config_regs.modulus[13]``),

@@ -685,9 +685,9 @@ registers, derived here first.
 
 Release 4.0 adds the five-lane derivative. Its one RTL change is the top's
 default lane count, which the define ``GRUNDY_XPIC_LANES`` sets (commit
-62de201). Without the define the four-lane netlist and routed layout come
-out byte for byte as release 3.1's, the netlist is proved equal to release
-3.1's RTL, and side-by-side runs of release 3.1 and 62de201 agree at every
+62de201). Without the define the four-lane netlist and routed layout came
+out byte for byte as release 3.1's, the netlist was proved equal to release
+3.1's RTL, and side-by-side runs of release 3.1 and 62de201 agreed at every
 port and SRAM pin in 156 runs, two- and four-state. The derivative closes
 140 MHz by placement and repair alone, so it adds no combiner stage, its
 latency is 20 clocks and the top level's penalty time checks stay at 28 and
@@ -697,8 +697,11 @@ Release 4.1 changes only the five-lane centre tap ("Sizes"). It was made as
 a metal-only ECO on release 4.0's routed derivative, with the RTL, model,
 cases, testbench and bench run list as patches applied to a copy of release
 4.0's sources, and it rebuilds from commit c7138a0. Release 5.0, in
-progress, folds those patches into main's sources. On the fold the
-four-lane netlist is still release 3.1's byte for byte, the five-lane
-netlist is byte for byte the one that release 4.1 synthesized from its
+progress, folds those patches into main's sources. Up to commit fb4c988
+the four-lane netlist was still release 3.1's byte for byte, the five-lane
+netlist was byte for byte the one that release 4.1 synthesized from its
 patched copy, and ``make equivalence-release41`` proved it equal to release
-4.1's patched RTL, read from c7138a0 with its RTL patch applied.
+4.1's patched RTL, read from c7138a0 with its RTL patch applied. The
+correlation write rule ("Decorrelation") changes the function at both lane
+counts, so neither netlist is a released one now, and neither comparison is
+part of the build.
