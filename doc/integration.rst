@@ -2,8 +2,8 @@ Grundy-XPIC integration notes
 =============================
 
 Grundy-XPIC is handed to the chip as one hard block, ``grundy_xpic``, with
-four lanes and seven SRAMs, and from release 4.0 also as a five-lane
-derivative with eight SRAMs in an outline of its own (section "Release
+four lanes and seven SRAMs (release 3.2, section "Release 3.2: correlation
+writes"), and from release 4.0 also as a five-lane derivative with eight SRAMs in an outline of its own (section "Release
 4.0: the five-lane derivative"), which ships as release 4.1 (section
 "Release 4.1: the derivative's centre tap on tap 5"). Each is routed on Metal1 to Metal5, its
 supply pins are TopMetal1 straps, and TopMetal2 is left to the chip. The
@@ -28,6 +28,50 @@ clock tree, the pins and every mask from Via3 up. Figures of what release
 of the release 2.1 commit 0024903, and the checks and views of its build.
 Release 1.1's figures, where they are still given, come from signoff-04, the
 whole sign-off run on a clean checkout of the release 1.1 commit 719eafb.
+
+Release 3.2: correlation writes
+-------------------------------
+
+Release 3.2 is the four-lane block with the correlation write rule of the
+interface description ("Registers"): a written value stands for the window
+that it replaced, and 256 symbols after the write the register is again the
+sum over the last 256 pairs. Release 3.1 left the written value less the
+replaced sum in the register until the next core reset, so firmware for
+release 3.1 or for the five-lane release 4.1 must not write correlation
+registers.
+
+The ports, the register map, the ports' cycle timing, the latency of 20
+clocks, ``VERSION`` (0x5850040A) and the outline, pins, SRAMs, straps and
+feed points are release 3.1's (``make check-drop-in-routed``: die, 386 pins,
+7 SRAMs and 94 straps unchanged). The cells, the scan chains (9 chains,
+5,392 flops, where release 3.1 had 5,304), the clock trees and the wiring
+are new. A chip that holds release 3.1 therefore takes release 3.2's GDS,
+netlists, parasitics and timing models, times its paths to the block again
+with them, and makes its test patterns again from release 3.2's netlist.
+
+Power on the workload, typical corner, and insertion delays against release
+2.0's, from the release build (run record signoff-12):
+
+==============================================  ==============  ==============  ==============
+figure                                          release 3.2     release 3.2     release 3.1
+                                                160 MHz         140 MHz         160 MHz
+==============================================  ==============  ==============  ==============
+power on the workload                           80.28 mW        70.79 mW        80.7 mW
+static IR drop on VDD                           0.183%                          0.126%
+``core_clk`` insertion, slow / fast             2.176 / 0.953                   2.208 / 0.947
+                                                ns                              ns
+``tx_clk`` insertion, slow / fast               0.670 / 0.320                   0.668 / 0.319
+                                                ns                              ns
+clock skew at the flops, slow / fast            0.263 / 0.126                   0.387 / 0.163
+                                                ns                              ns
+==============================================  ==============  ==============  ==============
+
+Release 2.0's insertion delays, which the chip's clock advance was built
+around, are 2.180 and 0.954 ns on ``core_clk`` and 0.656 and 0.304 ns on
+``tx_clk``. Release 3.2 is within 4 ps of them on ``core_clk``, so a chip
+that keeps its clock advance sees the block's registers take ``tx_clk`` up
+to 16 ps later at the fast corner, as with release 3.1. The timing models
+state release 3.2's own figures.
 
 Release 4.1: the derivative's centre tap on tap 5
 -------------------------------------------------

@@ -1,6 +1,74 @@
 Grundy-XPIC release notes
 =========================
 
+Release 3.2
+-----------
+
+Release 3.2 is the four-lane block with a correlation write that no longer
+leaves a lasting offset. Up to release 3.1, and in the five-lane releases
+4.0 and 4.1, a write to a correlation register put the written value in
+place of the sum, but every pair of the replaced window was still
+subtracted as it left, so the written value less the replaced sum stayed in
+the register, and in the penalty of that lag, until the next core reset.
+
+From release 3.2 a written value stands for the window that it replaced.
+It is the sum after the slot whose update it replaces and shapes the error
+of one symbol. The next update starts the rail again from its own product,
+and no leaving product is subtracted until every pair of the replaced
+window has left, so 256 symbols after the write the rail is again the sum
+over the last 256 pairs (interface description, "Registers"; specification,
+"Decorrelation"). A write of 0 clears a rail, and a write of the value just
+read holds it for one symbol. Each rail keeps a restart flag and the
+position of its replaced slot, 90 flops in all.
+
+Everything else is release 3.1's: the register map, the ports' cycle
+timing, 12 clocks a symbol and a latency of 20 clocks, and the outline,
+pins, SRAMs and straps of release 2.0 (``make check-drop-in-routed``).
+``VERSION`` reads 0x5850040A as before. The cells, the scan chains, the
+clock trees and the wiring are new, since the layout was made again by the
+flow, with eight root trim stages on ``core_clk`` where release 3.1 had six.
+
+Firmware on release 3.1 or 4.1 should not write correlation registers,
+since the offset stays until a core reset. On release 3.2 a write behaves
+as above.
+
+Cases: five cases that write correlation registers have new expected
+outputs at both lane counts (``config``, ``correlation_writes``,
+``floor_edges``, ``floor_same_stream``, ``same_stream``), with their inputs
+unchanged; ``floor_hold``'s outputs do not change. Two new cases join both
+config runs: ``correlation_window``, which reads every correlation register
+within and past the 256 symbols after its writes and fails on release 3.1's
+RTL, and ``correlation_edge``, which drives an updated sum to the rounding's
+saturation compare (model document, "Test cases").
+
+From ``make signoff`` on a clean checkout of db327de, whose four-lane
+sign-offs passed before the machine stopped in its five-lane sign-offs:
+
+==========================================  ==================  ==================
+figure                                      release 3.1         release 3.2
+==========================================  ==================  ==================
+power, typical, workload, 160 MHz           80.7 mW             80.28 mW
+power, typical, workload, 140 MHz           71.2 mW             70.79 mW
+setup, slow corner, 160 MHz                 +0.195 ns           +0.190 ns
+setup, slow corner, 140 MHz                 +1.088 ns           +1.083 ns
+hold, every corner and mode                 +0.038 ns           +0.069 ns
+routed standard cells                       787,259 um2         782,843 um2
+synthesized cells / registers               40,000 / 5,243      40,690 / 5,333
+``core_clk`` insertion, slow / fast         2.208 / 0.947 ns    2.176 / 0.953 ns
+``tx_clk`` insertion, slow / fast           0.668 / 0.319 ns    0.670 / 0.320 ns
+hold buffers                                835 (0.97%)         605 (0.70%)
+static IR drop                              0.126%              0.183%
+spares, groups / used                       61 / 0              59 / 0
+spare pins shut in                          0 of 3,721          0 of 3,599
+==========================================  ==================  ==================
+
+Verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
 Release 5.0 (in progress)
 -------------------------
 
@@ -9,19 +77,25 @@ layout that is a drop-in for release 4.1, signed off at 160 and 140 MHz.
 It is not released. What is on main:
 
 - The fold: release 4.1's patches are in ``rtl/``, ``model/``, the cases,
-  the testbench and ``design_5lane.json``, and ``eco/`` has left main.
-  The four-lane netlist is release 3.1's byte for byte, and the five-lane
-  netlist is the one that release 4.1 synthesized from its patched copy,
-  proved equal to release 4.1's patched RTL (``make equivalence-release41``).
+  the testbench and ``design_5lane.json``, and ``eco/`` has left main. Up
+  to commit fb4c988 the five-lane netlist was the one that release 4.1
+  synthesized from its patched copy (``make equivalence-release41``).
+- Release 3.2's correlation write rule, at five lanes as at four.
 - The five-lane flow at 6.25 ns in release 4.0's outline, pins, SRAMs and
   straps, held by the drop-in check, with its insertion delays bounded
-  against release 4.0's (run record pnr-15).
+  against release 4.0's, and five root trim stages on ``core_clk``.
 - Two configurations, ``grundy_xpic_5lane`` at 160 MHz and
   ``grundy_xpic_5lane_140``, with release 5.0's goals.
 
-The derivative that ships stays release 4.1 (c7138a0) until release 5.0
-passes both configurations. ``VERSION`` stays, since the function is
-release 4.1's.
+On the five-lane layout with the rule (run record signoff-12), setup is
++0.154 ns at 6.25 ns against the goal of +0.10 ns, and hold +0.080 ns, but
+power is 107.07 mW against 106.0 mW at 160 MHz and 94.27 mW against 93.5 mW
+at 140 MHz, and the routed cells take 1,014,200 um2 against 987,000 um2, so
+neither five-lane configuration is signed off.
+
+The derivative that ships stays release 4.1 (c7138a0), with the
+correlation write fault of the releases before 3.2, until release 5.0
+passes both configurations. ``VERSION`` stays 0x5850050C.
 
 Release 4.1
 -----------
@@ -41,7 +115,7 @@ metal-only ECO: ten spare gates of group g46 are connected and only Via1,
 Metal2, Via2 and Metal3 change. Its ports, register map, outline, pins,
 feed points, clock trees, scan chains and base layers are release 4.0's.
 ``VERSION`` still reads 0x5850050C (integration notes, "Release 4.1").
-The four-lane block is unchanged at both grades and rebuilds byte for byte
+The four-lane block was unchanged at both grades and rebuilt byte for byte
 as release 3.1's.
 
 What changed:

@@ -1,34 +1,34 @@
 name,figure,value
 grundy_xpic,bench_cycles_per_symbol,12
 grundy_xpic,bench_latency_cycles,20
-grundy_xpic,cell_area_um2,787259
+grundy_xpic,cell_area_um2,782843
 grundy_xpic,core_area_um2,2.00324e+06
 grundy_xpic,die_area_um2,2.03084e+06
-grundy_xpic,excepted_endpoints,5416
+grundy_xpic,excepted_endpoints,5596
 grundy_xpic,exceptions,8
-grundy_xpic,hold_slack_ns,0.038299
+grundy_xpic,hold_slack_ns,0.069358
 grundy_xpic,max_delays_ns,54.25
 grundy_xpic,period_ns,6.25
-grundy_xpic,power_mw,80.691
-grundy_xpic,setup_slack_ns,0.19523
-grundy_xpic,synth_cells,40000
-grundy_xpic,timed_endpoints,28582
-grundy_xpic,wire_length_um,3.0912e+06
+grundy_xpic,power_mw,80.2816
+grundy_xpic,setup_slack_ns,0.190474
+grundy_xpic,synth_cells,40690
+grundy_xpic,timed_endpoints,29148
+grundy_xpic,wire_length_um,3.0573e+06
 grundy_xpic_140,bench_cycles_per_symbol,12
 grundy_xpic_140,bench_latency_cycles,20
-grundy_xpic_140,cell_area_um2,787259
+grundy_xpic_140,cell_area_um2,782843
 grundy_xpic_140,core_area_um2,2.00324e+06
 grundy_xpic_140,die_area_um2,2.03084e+06
-grundy_xpic_140,excepted_endpoints,5416
+grundy_xpic_140,excepted_endpoints,5596
 grundy_xpic_140,exceptions,8
-grundy_xpic_140,hold_slack_ns,0.038299
+grundy_xpic_140,hold_slack_ns,0.069358
 grundy_xpic_140,max_delays_ns,55.1428
 grundy_xpic_140,period_ns,7.1428
-grundy_xpic_140,power_mw,71.1645
-grundy_xpic_140,setup_slack_ns,1.08803
-grundy_xpic_140,synth_cells,40000
-grundy_xpic_140,timed_endpoints,28582
-grundy_xpic_140,wire_length_um,3.0912e+06
+grundy_xpic_140,power_mw,70.7884
+grundy_xpic_140,setup_slack_ns,1.08327
+grundy_xpic_140,synth_cells,40690
+grundy_xpic_140,timed_endpoints,29148
+grundy_xpic_140,wire_length_um,3.0573e+06
 grundy_xpic_5lane,bench_cycles_per_symbol,12
 grundy_xpic_5lane,bench_latency_cycles,20
 grundy_xpic_5lane,cell_area_um2,940169

@@ -10,20 +10,23 @@ outputs, and sends one symbol pair every 12 clocks on a 48-bit AXI4-Stream
 output. The transmit framer's 128-bit bus crosses the block on its own clock
 through two pipeline stages. The block is closed on IHP SG13G2 with the fab's
 yield-approved cell list at 160 MHz, and signed off on the same layout at
-140 MHz, as one flat level with four lanes and seven SRAMs. Release 4.0
+140 MHz, as one flat level with four lanes and seven SRAMs; release 3.2
+fixes a correlation write that left an offset until the next core reset.
+Release 4.0
 adds a five-lane derivative, the same RTL built with 12 taps a subfilter
 and eight SRAMs, at 140 MHz in an outline of its own. Release 4.1 moves the
 derivative's reset centre tap to tap 5, as a metal-only ECO on release
 4.0's routed derivative, and the derivative ships as release 4.1.
-Release 5.0, in progress on main, folds release 4.1 into the RTL and is to
-give the derivative a 160 MHz grade on a new layout; until it signs off,
-the signed-off derivative is release 4.1 at c7138a0.
+Release 5.0, in progress on main, folds release 4.1 into the RTL with
+release 3.2's correlation write rule and is to give the derivative a 160 MHz
+grade on a new layout; until it signs off, the signed-off derivative is
+release 4.1 at c7138a0.
 
-| four lanes, release 3.1 | five lanes, release 4.0 |
+| four lanes, release 3.2 | five lanes, release 4.0 |
 |---|---|
 | ![Routed four-lane layout](doc/layout.png) | ![Routed five-lane layout](doc/layout_5lane.png) |
 
-Left, the routed four-lane block of release 3.1, 1802.88 x 1126.44 um as
+Left, the routed four-lane block of release 3.2, 1802.88 x 1126.44 um as
 release 2.0: the decorrelation cluster and its three SRAMs in the west
 third, the transmit bus bands and the lanes' arithmetic in the middle, and
 the four upright tap banks in two facing pairs in the east third. Right,
@@ -32,78 +35,130 @@ thirds and a fifth tap bank standing alone west of the two pairs.
 
 ![Spare groups](doc/spares.png)
 
-The 61 spare groups of release 3.1 over the placement (gates red, spare
-flops yellow, each group's 200 um reach as a diamond), 15 of them placed for
+The 59 spare groups of release 3.2 over the placement (gates red, spare
+flops yellow, each group's 200 um reach as a diamond), 12 of them placed for
 the configuration registers (green), with the SRAMs in blue (`make
 spares-picture`).
 
 ## Status
 
+Figures in this section come from the run of `make signoff` on a clean
+checkout of db327de unless a run record is named.
+
+### Release 3.2: correlation writes
+
+Release 3.2 is the four-lane block with a correlation write that no longer
+leaves a lasting offset. Before it, a write put the written value in place
+of the sum but every pair of the replaced window was still subtracted as it
+left, so the written value less the replaced sum stayed in the register and
+in its penalty until the next core reset. Now a written value stands for the
+window that it replaced: it is the sum after its slot and shapes the error
+of one symbol, the next update starts the rail again from its own product,
+and no leaving product is subtracted until every pair of that window has
+left, so 256 symbols after a write the register is again the sum over the
+last 256 pairs (interface description, "Registers"; specification,
+"Decorrelation"). Each rail keeps a restart flag and its replaced slot's
+position (90 flops). The model follows the rule; five cases that write
+correlation registers have new expected outputs with their inputs
+unchanged, and two new cases in both config runs read every register within
+and past the 256 symbols after their writes (`correlation_window`, which
+fails on release 3.1's RTL) and reach the rounding's saturation compare
+with an updated sum (`correlation_edge`).
+
+The four-lane layout was made again by the flow, with release 2.0's
+outline, pins, SRAMs and straps (`DROP IN PASS`) and eight root trim stages
+on `core_clk`, since this layout's tree reached the flops 0.211 ns early
+with six. On a clean checkout of db327de with an empty build folder,
+`make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` built both layouts,
+ran the project's checks and views and the two four-lane sign-offs:
+
+    SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The machine stopped during that run's five-lane sign-offs, so it has no
+run record; the release run is to be made again from a later commit.
+
+| figure | release 3.1 (7fa2424) | release 3.2 | goal, from |
+|---|---|---|---|
+| core clock period | 6.25 ns (and 7.1428 ns) | 6.25 ns (and 7.1428 ns) | sign-off `slack` |
+| power on the workload, 160 MHz | 80.7 mW | 80.28 mW | at most 81.0, sign-off `power`, `goals` |
+| power on the workload, 140 MHz | 71.2 mW | 70.79 mW | sign-off `power` |
+| power by group at 160 MHz: tree cells / clock nets / clock pins | 2.63 / 4.66 / 14.72 mW | 2.83 / 4.71 / 14.76 mW | `power-report` |
+| registers' data and outputs / logic / SRAMs / leakage | 10.54 / 26.71 / 21.41 / 0.01 mW | 10.39 / 26.17 / 21.41 / 0.01 mW | `power-report` |
+| setup, slow corner, 160 MHz | +0.195 ns | +0.190 ns | at least +0.15, sign-off `slack`, `goals` |
+| setup, slow corner, 140 MHz | +1.088 ns | +1.083 ns | sign-off `slack` |
+| hold, every corner and mode | +0.038 ns | +0.069 ns | positive, sign-off `slack` |
+| routed standard-cell area, spares counted | 787,259 um2 | 782,843 um2 | at most 794,000, sign-off `goals` |
+| utilization, start / routed | 52.6% / 56.8% | 52.35% / 56.62% | 52% within 1%, `check-utilization` |
+| core_clk insertion delay, slow / fast (release 2.0: 2.180 / 0.954) | 2.208 / 0.947 ns | 2.176 / 0.953 ns | within 60 / 25 ps, `check-clocks` |
+| tx_clk insertion delay, slow / fast (release 2.0: 0.656 / 0.304) | 0.668 / 0.319 ns | 0.670 / 0.320 ns | within 60 / 25 ps, `check-clocks` |
+| clock skew at the flops, slow / fast | 0.387 / 0.163 ns | 0.263 / 0.126 ns | `check-clocks` |
+| SRAM clock advance, slow | 1.115 ns | 1.102 ns | at least 0.85, `check-clocks` |
+| hold buffers | 835 (0.97%) | 605 (0.70%) | under 8%, `check-hold` |
+| static IR drop | 0.126% (1.51 mV) | 0.183% (2.20 mV) | at most 3%, sign-off `ir` |
+| synthesized cells / registers | 40,000 / 5,243 | 40,690 / 5,333 | sign-off `size`, synthesis |
+| scan chains | 9, 5,304 flops | 9, 5,392 flops | `check-scan` |
+| throughput / latency | 12.00 clocks / 20 | 12.00 clocks / 20 | at most 12 / 24, bench `workload` |
+| spares: groups, used | 61, 0 used | 59, 0 used | `check-spares` |
+| spare pins shut in / fewest free AND2 near a configuration register | 0 of 3,721 / 16 | 0 of 3,599 / 16 | `check-spare-access` |
+| die, pins, SRAMs, straps against release 2.0 | the same | the same | `check-drop-in` |
+
+The layout picture at the top is release 3.2's (`make layout-picture`).
+
+Release 3.1 rebuilds from 7fa2424. `make check-release31`, `make
+equivalence-release31` and `make equivalence-release41` hold up to commit
+fb4c988 and stay in the tree outside the build and CI, since the rule
+changed the function at both lane counts.
+
 ### Release 5.0, in progress
 
-Main now holds release 4.1's function in its own sources: the patches of
-release 4.1's ECO are folded into `rtl/`, `model/`, the five-lane cases,
-`tests/cases/lanes5`, the testbench, `tb/bench.mk` and `design_5lane.json`,
-and `eco/` with its make rules and `signoff/grundy_xpic_5lane_eco1.toml`
-has left main. Release 4.1 rebuilds from c7138a0 and release 4.0 from
-3535668. On the fold:
+Main holds release 4.1's function in its own sources, with release 3.2's
+correlation write rule: the patches of release 4.1's ECO are folded into
+`rtl/`, `model/`, the five-lane cases, `tests/cases/lanes5`, the testbench,
+`tb/bench.mk` and `design_5lane.json`, and `eco/` with its make rules and
+`signoff/grundy_xpic_5lane_eco1.toml` has left main. Release 4.1, with its
+ECO scripts and patches, rebuilds from c7138a0 and release 4.0 from
+3535668.
 
-- the four-lane synthesized netlist is release 3.1's byte for byte
-  (`build/synth/grundy_xpic.v`, sha256 0ade9599..., as in
-  `checks/reference/release31.sha256`), since `CENTRE_TAP` is 5 at four
-  lanes before and after;
-- the five-lane synthesized netlist is byte-identical to the one that
-  release 4.1 synthesized from its patched copy (sha256 4ea6461f...), and
-  `make equivalence-release41` proves it equal to release 4.1's patched
-  RTL, read from c7138a0 with its RTL patch applied;
-- sign-off's lock check passes on both lane counts against the lock, which
-  now holds release 4.1's patched testbench and five-lane cases.
+Main's five-lane flow is release 5.0's: synthesis and layout at 6.25 ns in
+release 4.0's outline, with release 4.0's pins, SRAMs and straps
+(`checks/reference/release40_drop_in.json`), 77 spare groups, five root trim
+stages on `core_clk` and a timing ECO round as the hand-off stage.
+`signoff/grundy_xpic_5lane.toml` is the derivative at 160 MHz and
+`signoff/grundy_xpic_5lane_140.toml` the same layout at 140 MHz, with
+release 5.0's goals. **Neither is signed off**: the layout passes every
+check of the layout and the function but misses release 5.0's power and
+area goals. The derivative that ships stays release 4.1 at c7138a0, which
+has the correlation write fault of the releases before 3.2, so its firmware
+must not write correlation registers.
 
-Main's five-lane flow is now release 5.0's: synthesis and layout at 6.25 ns
-in release 4.0's outline, with release 4.0's pins, SRAMs and straps
-(`checks/reference/release40_drop_in.json`), 77 spare groups and a timing
-ECO round as the hand-off stage. `signoff/grundy_xpic_5lane.toml` is the
-derivative at 160 MHz and `signoff/grundy_xpic_5lane_140.toml` the same
-layout at 140 MHz, with release 5.0's goals. **Neither is signed off yet**;
-the signed-off derivative is release 4.1 at c7138a0, and the figures below
-for the derivative are release 4.1's. The second layout attempt at 6.25 ns
-(`runs/pnr-15-five-lane-160mhz.rst`, flow settings of commit 640bf64):
-
-| figure | release 5.0, run 2 of pnr-15 | goal |
+| figure | release 5.0 layout with the rule | goal |
 |---|---|---|
-| setup, slow corner, 6.25 ns | +0.065 ns (sign-off `slack`) | at least +0.10 ns |
-| hold, every corner and mode | +0.086 ns (sign-off `slack`) | positive |
-| power on the workload, 160 MHz | 107.64 mW (sign-off `power`) | at most 106.0 mW |
-| starting utilization | 52.8% with the planned spares | 52% within 1% |
-| die, pins, SRAMs, straps | as release 4.0's (`DROP IN PASS`) | release 4.0's |
-| insertion delay core_clk fast / slow | 0.931 / 2.109 ns | 0.937 +- 0.025 / 2.121 +- 0.060 ns |
-| insertion delay tx_clk fast / slow | 0.347 / 0.721 ns | 0.350 +- 0.025 / 0.718 +- 0.060 ns |
-| SRAM clock advance, slow | 1.006 ns | at least 0.85 ns |
-| hold buffers | 1.04% of cell area | under 8% |
+| setup, slow corner, 6.25 ns | +0.154 ns (sign-off `slack`) | at least +0.10 ns |
+| setup, slow corner, 7.1428 ns | +1.046 ns | |
+| hold, every corner and mode | +0.080 ns | positive |
+| power on the workload, 160 MHz | 107.07 mW | at most 106.0 mW |
+| power on the workload, 140 MHz | 94.27 mW | at most 93.5 mW |
 | routed standard cells | 1,014,200 um2 (sign-off `placement`) | at most 987,000 um2 |
-| spare groups | 77, 16 for the configuration registers | 77 |
-| latency, clocks per symbol, DD entry | 20, 12.00, 13,056 symbols (bench, 6.25 ns) | 24, 12, 16,384 |
+| starting utilization | 52.08% (`check-utilization`) | 52% within 1% |
+| die, pins, SRAMs, straps | as release 4.0's (`DROP IN PASS`) | release 4.0's |
+| insertion delay core_clk fast / slow | 0.916 / 2.127 ns | 0.937 +- 0.025 / 2.121 +- 0.060 ns |
+| insertion delay tx_clk fast / slow | 0.340 / 0.702 ns | 0.350 +- 0.025 / 0.718 +- 0.060 ns |
+| SRAM clock advance, slow | 1.021 ns | at least 0.85 ns |
+| hold buffers | 749 (0.67% of cell area) | under 8% |
+| synthesized cells / registers, scan flops | 54,846 / 5,919, 5,996 | |
+| spare groups | 77, 0 of 4,697 spare pins shut in, fewest free AND2 16 | 77 |
+| latency, clocks per symbol, DD entry | 20 clocks, 12.00 clocks, 13,056 symbols (bench `workload`) | 24, 12, 16,384 |
 
-![Release 5.0 five-lane layout, run 2 of pnr-15](doc/release50_layout.png)
+![Release 5.0 five-lane layout](doc/release50_layout.png)
 
-The routed five-lane block of run 2 after the timing ECO round (`make
+The routed five-lane block after the timing ECO round (`make
 five-lane-layout-picture LAYOUT_PICTURE=doc/release50_layout.png`): release
 4.0's die, pins, banks and straps, with new placement, trees and routing.
 
-One whole sign-off of that block at 160 MHz (run record pnr-15) passed
-every check of the layout and the function (28 passed) and failed three
-goals and the record (the run was not recorded):
-
-    FAIL  goals        5 of 8 items passed, 0 s
-            fail setup_slack_ns: 0.065181 (at least 0.1)
-            fail power_mw: 107.64 (at most 106)
-            fail cell_area_um2: 1.0142e+06 (at most 9.87e+05)
-    SIGNOFF FAIL grundy_xpic_5lane (not signed off): 28 passed; failed: goals, record; not applicable: frozen, rebuilt, levels, faults
-
-Open for release 5.0: the setup, power and area goals at 160 MHz, the
-140 MHz configuration, the power breakdown and release 3.1's physical
-recovery, the spare pin access and spare reach checks on the routed block,
-the views, and the release run.
+Open for release 5.0: the power and area goals at both grades, the power
+breakdown and release 3.1's physical recovery on this layout, and the
+release run (run record pnr-15 gives the first attempts).
 
 ### Release 4.1
 
@@ -341,38 +396,44 @@ Of the five-lane derivative:
   capture through the new gates, so the test patterns must be made again
   from release 4.1's netlist.
 - Three mutants survive the five-lane draw, 8, 26 and 98, on release 4.0's
-  RTL and on release 4.1's patched copy. They are the four-lane 7, 24 and
-  97, with the same reasons (`tb/README.rst`, "Five-lane survivors").
-- Main's bench is release 4.0's, whose five-lane `restart_snapshot` lands
-  only one of its five saved-tap writes before the copy of its word; the
-  patched bench of release 4.1 lands three, as at four lanes.
+  RTL, on release 4.1's patched copy and on main's five-lane RTL with the
+  correlation write rule. They are the four-lane 7, 24 and 97, with the same
+  reasons (`tb/README.rst`, "Five-lane survivors").
+- Release 4.1 has the correlation write fault of the releases before 3.2:
+  a write leaves the written value less the replaced sum in the register
+  and its penalty until the next core reset, so its firmware must not write
+  correlation registers.
 - Spare reach has no margin at five lanes: exactly 16 free AND2 within
   100 um of `u_config_regs.modulus[13]`, before and after the ECO, which
   took no AND2 within reach of a configuration register.
-- The five-lane insertion delays are recorded and not bounded, since no
-  chip tree has been built around them.
+- Release 4.1's insertion delays are release 4.0's, recorded and not
+  bounded; main's five-lane layout is held to them.
 
-Of the four-lane block, carried from release 3.1:
+Of the four-lane block, release 3.2:
 
+- A correlation write holds its value for the error of one symbol and then
+  starts the rail again, so writing back the values read does not restore
+  the sums after a `RESTORE`; they refill over 256 symbols. A write of 0
+  clears a rail.
 - Spare reach has no margin at the worst register: exactly 16 free AND2
-  within 100 um of `u_config_regs.cfg_done`, every one with its pins
+  within 100 um of `u_config_regs.penalty_floor[4]`, every one with its pins
   reachable (`make check-spare-access`). The layout keeps the pins open by
   design (Metal2 keep-outs while routing), but the reach rule itself plans
   two groups per register (floorplan document, "Release 3.0").
-- The power goal is met by 0.31 mW. The saving of the gates holds for any
+- The power goal is met by 0.72 mW (80.28 mW). The saving of the gates holds for any
   traffic in which the registers load as rarely as in the workload; a
   traffic that reads the banks more often gets less back. The figure rests
   on the kit's typical SRAM Liberty and on a workload run without cell
   delays, so glitch power is not in it (sign-off's note).
-- Setup at 160 MHz keeps +0.195 ns, 0.027 ns less than release 3.0, and
+- Setup at 160 MHz is +0.190 ns, 0.032 ns less than release 3.0, and
   the classes sit nearer their margin: the flow now repairs and recovers on
   parasitics that read as sign-off's, where it used to read them 0.14 to
   0.31 ns better. The recovery stage gave back little (1,976 um2 and 0.32
   mW on release 3.0's netlist), because the cells that repair made larger
   sit on paths within 0.2 ns.
-- Clock skew at the flops rose to 0.387 ns slow (0.226 ns in release 3.0)
-  with the slower tree and the gated leaves, and hold buffers from 326 to
-  835 (0.97%), within the 8% budget. The clock check still reads the
+- Clock skew at the flops is 0.263 ns slow (0.387 ns in release 3.1, 0.226
+  ns in release 3.0), and hold buffers number 605 (0.70%, 835 in release
+  3.1), within the 8% budget. The clock check still reads the
   router's own extraction, the one that release 2.0's insertion delays were
   read from; with the LEF's cut resistances the same trees read 49 to 82 ps
   later (run record power-01).
@@ -402,8 +463,8 @@ Of the four-lane block, carried from release 3.1:
   term dropped fail that comparison (`runs/power-01.rst`). One such copy,
   without the reset term of the error unit's entry gate, still passes,
   because start-up opens that gate on the second edge of every reset.
-- Three mutants survive sign-off's draw on release 3.1's RTL (7, 24 and 97);
-  7 and 24 are release 3.0's 7 and 25, and 97 holds an access branch of a
+- Three mutants survive sign-off's draw on release 3.2's RTL (7, 24 and 97),
+  as on release 3.1's; 7 and 24 are release 3.0's 7 and 25, and 97 holds an access branch of a
   correlation sum word open in a cycle that the bank port assertion rules
   out (`tb/README.rst`, "Release 3.1: mutant survivors of the gated RTL").
 - DRC ran without the density rules, which apply after the chip's fill
@@ -451,18 +512,18 @@ took 543 s.
 each (`make checks` and `make five-lane-checks`: cells, hold buffers,
 clocks, utilization, scan shift, reset, spares, spare pin access, and on the
 four-lane block the insertion bounds and the drop-in on the routed block),
-writes both hand-off sets, checks the two grades' files, compares the
-four-lane netlist and routed DEF with release 3.1's by hash (`make
-check-release31`) and proves that netlist equal to release 3.1's RTL (`make
-equivalence-release31`). It then
+writes both hand-off sets and checks the two grades' files. It then
 runs the whole sign-off of the 160 MHz configuration
 (`signoff/grundy_xpic.toml`), of the 140 MHz one
 (`signoff/grundy_xpic_140.toml`) on the same layout, and of the
 five-lane derivative at 160 and 140 MHz (`signoff/grundy_xpic_5lane.toml`,
 `signoff/grundy_xpic_5lane_140.toml`) on its layout after the timing ECO
-round (`make five-lane-eco`). `make
-equivalence-release41` proves the five-lane netlist equal to release
-4.1's patched RTL, read from c7138a0. `make
+round (`make five-lane-eco`). `make check-release31` (the four-lane
+netlist and routed DEF against release 3.1's by hash), `make
+equivalence-release31` (the four-lane netlist against release 3.1's RTL) and
+`make equivalence-release41` (the five-lane netlist against release 4.1's
+patched RTL) pass at commit fb4c988 and fail since the correlation write
+rule, so they stay in the tree outside the build and CI. `make
 five-lane-TARGET` runs any target on the derivative in `build/5lane`, with
 its define, its 160 MHz constraints and its layout settings. `make views`
 writes the four-lane hand-off set (GDS, LEF, Liberty at three corners, each
