@@ -41,8 +41,9 @@ within and past the 256 symbols after its writes and fails on release 3.1's
 RTL, and ``correlation_edge``, which drives an updated sum to the rounding's
 saturation compare (model document, "Test cases").
 
-From ``make signoff`` on a clean checkout of db327de, whose four-lane
-sign-offs passed before the machine stopped in its five-lane sign-offs:
+Release 3.2 is signed off from commit a46ed2d, whose sources and flow are
+those of db327de. From ``make signoff`` on a clean checkout of a46ed2d
+(run record signoff-12):
 
 ==========================================  ==================  ==================
 figure                                      release 3.1         release 3.2
@@ -90,7 +91,7 @@ It is not released. What is on main:
 On the five-lane layout with the rule (run record signoff-12), setup is
 +0.154 ns at 6.25 ns against the goal of +0.10 ns, and hold +0.080 ns, but
 power is 107.07 mW against 106.0 mW at 160 MHz and 94.27 mW against 93.5 mW
-at 140 MHz, and the routed cells take 1,014,200 um2 against 987,000 um2, so
+at 140 MHz, and the routed cells take 1,014,224 um2 against 987,000 um2, so
 neither five-lane configuration is signed off.
 
 The derivative that ships stays release 4.1 (c7138a0), with the

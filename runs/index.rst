@@ -68,6 +68,8 @@ run                                netlist                       reached    setu
 `compare-04 <compare-04.rst>`_     RTL 4.0 and 4.1's copy        compare    not timed           not timed  not placed                                     not routed  not synthesized
 `pnr-15`_ 1                        5 lanes, 6.25 ns, 73 spares   routed     -0.052 / -0.052 ns  +0.089 ns  0 (647 gcell edges over the derated capacity)  0           1,397,257 um2
 `pnr-15`_ 2                        same, 77 spares, ECO round    sign-off   +0.065 / 0 ns       +0.086 ns  0 (644 gcell edges over the derated capacity)  0           1,416,112 um2
+`signoff-12`_ 4                    release 3.2, four lanes       release    +0.190 / 0 ns       +0.069 ns  0 (146 gcell edges over the derated capacity)  0           1,134,265 um2
+`signoff-12`_ 5                    5 lanes, 6.25 ns, the rule    sign-off   +0.154 / 0 ns       +0.080 ns  0 (567 gcell edges over the derated capacity)  0           1,416,136 um2
 =================================  ============================  =========  ==================  =========  =============================================  ==========  =============
 
 .. _reset-pulse-01: reset-pulse-01.rst
@@ -79,3 +81,4 @@ run                                netlist                       reached    setu
 .. _signoff-10: signoff-10.rst
 .. _eco-5lane-01: eco-5lane-01.rst
 .. _signoff-11: signoff-11.rst
+.. _signoff-12: signoff-12.rst

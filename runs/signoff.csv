@@ -30,20 +30,37 @@ grundy_xpic_140,synth_cells,40690
 grundy_xpic_140,timed_endpoints,29148
 grundy_xpic_140,wire_length_um,3.0573e+06
 grundy_xpic_5lane,bench_cycles_per_symbol,12
+grundy_xpic_5lane,bench_dd_entry_symbols,13056
 grundy_xpic_5lane,bench_latency_cycles,20
-grundy_xpic_5lane,cell_area_um2,940169
+grundy_xpic_5lane,cell_area_um2,1.01422e+06
 grundy_xpic_5lane,core_area_um2,2.43459e+06
 grundy_xpic_5lane,die_area_um2,2.465e+06
-grundy_xpic_5lane,excepted_endpoints,5740
+grundy_xpic_5lane,excepted_endpoints,5920
 grundy_xpic_5lane,exceptions,8
-grundy_xpic_5lane,hold_slack_ns,0.082825
-grundy_xpic_5lane,max_delays_ns,55.1428
-grundy_xpic_5lane,period_ns,7.1428
-grundy_xpic_5lane,power_mw,89.7346
-grundy_xpic_5lane,setup_slack_ns,0.183345
-grundy_xpic_5lane,synth_cells,52806
-grundy_xpic_5lane,timed_endpoints,31560
-grundy_xpic_5lane,wire_length_um,3.8306e+06
+grundy_xpic_5lane,hold_slack_ns,0.079924
+grundy_xpic_5lane,max_delays_ns,54.25
+grundy_xpic_5lane,period_ns,6.25
+grundy_xpic_5lane,power_mw,107.075
+grundy_xpic_5lane,setup_slack_ns,0.153528
+grundy_xpic_5lane,synth_cells,54846
+grundy_xpic_5lane,timed_endpoints,32130
+grundy_xpic_5lane,wire_length_um,4.16751e+06
+grundy_xpic_5lane_140,bench_cycles_per_symbol,12
+grundy_xpic_5lane_140,bench_dd_entry_symbols,13056
+grundy_xpic_5lane_140,bench_latency_cycles,20
+grundy_xpic_5lane_140,cell_area_um2,1.01422e+06
+grundy_xpic_5lane_140,core_area_um2,2.43459e+06
+grundy_xpic_5lane_140,die_area_um2,2.465e+06
+grundy_xpic_5lane_140,excepted_endpoints,5920
+grundy_xpic_5lane_140,exceptions,8
+grundy_xpic_5lane_140,hold_slack_ns,0.079924
+grundy_xpic_5lane_140,max_delays_ns,55.1428
+grundy_xpic_5lane_140,period_ns,7.1428
+grundy_xpic_5lane_140,power_mw,94.2673
+grundy_xpic_5lane_140,setup_slack_ns,1.04633
+grundy_xpic_5lane_140,synth_cells,54846
+grundy_xpic_5lane_140,timed_endpoints,32130
+grundy_xpic_5lane_140,wire_length_um,4.16751e+06
 grundy_xpic_5lane_eco1,bench_cycles_per_symbol,12
 grundy_xpic_5lane_eco1,bench_dd_entry_symbols,13056
 grundy_xpic_5lane_eco1,bench_latency_cycles,20

@@ -42,8 +42,8 @@ spares-picture`).
 
 ## Status
 
-Figures in this section come from the run of `make signoff` on a clean
-checkout of db327de unless a run record is named.
+Figures in this section come from the release run of commit a46ed2d
+(`runs/signoff-12.rst`) unless a run record is named.
 
 ### Release 3.2: correlation writes
 
@@ -68,15 +68,25 @@ with an updated sum (`correlation_edge`).
 The four-lane layout was made again by the flow, with release 2.0's
 outline, pins, SRAMs and straps (`DROP IN PASS`) and eight root trim stages
 on `core_clk`, since this layout's tree reached the flops 0.211 ns early
-with six. On a clean checkout of db327de with an empty build folder,
-`make signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=12` built both layouts,
-ran the project's checks and views and the two four-lane sign-offs:
+with six. Release 3.2 is signed off from commit a46ed2d, whose sources
+and flow are those of db327de; the commits after a46ed2d change documents,
+run records and the record of figures only. On a clean checkout of a46ed2d
+with an empty build folder, `make signoff SIGNOFF_ARGS=--record
+SIGNOFF_CORES=12` built both layouts, ran the project's checks and views
+and the sign-offs in 98 minutes, and stopped at the five-lane sign-off,
+which fails on release 5.0's goals:
 
     SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF FAIL grundy_xpic_5lane (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-The machine stopped during that run's five-lane sign-offs, so it has no
-run record; the release run is to be made again from a later commit.
+The 140 MHz sign-off of the same five-lane layout followed on that build
+by hand (`signoff run signoff/grundy_xpic_5lane_140.toml --record`):
+
+    SIGNOFF FAIL grundy_xpic_5lane_140 (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The release runs of the two four-lane configurations are to follow on the
+same build.
 
 | figure | release 3.1 (7fa2424) | release 3.2 | goal, from |
 |---|---|---|---|
@@ -139,7 +149,7 @@ must not write correlation registers.
 | hold, every corner and mode | +0.080 ns | positive |
 | power on the workload, 160 MHz | 107.07 mW | at most 106.0 mW |
 | power on the workload, 140 MHz | 94.27 mW | at most 93.5 mW |
-| routed standard cells | 1,014,200 um2 (sign-off `placement`) | at most 987,000 um2 |
+| routed standard cells | 1,014,224 um2 (sign-off `placement`) | at most 987,000 um2 |
 | starting utilization | 52.08% (`check-utilization`) | 52% within 1% |
 | die, pins, SRAMs, straps | as release 4.0's (`DROP IN PASS`) | release 4.0's |
 | insertion delay core_clk fast / slow | 0.916 / 2.127 ns | 0.937 +- 0.025 / 2.121 +- 0.060 ns |
