@@ -70,6 +70,16 @@ Verdicts:
    SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
+Release runs on the same build, from 4a204cb, which adds the record of
+those figures:
+
+.. code-block:: text
+
+   signoff run signoff/grundy_xpic.toml --release
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/grundy_xpic_140.toml --release
+   SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Release 5.0 (in progress)
 -------------------------
 

@@ -131,6 +131,18 @@ density rules, as for every configuration.
 Release runs
 ------------
 
-The release runs of ``grundy_xpic`` and ``grundy_xpic_140`` are to follow
-on the same build.
+The release runs followed on the same build, from the same checkout moved
+to 4a204cb, the commit that adds this run's rows, one after the other on 8
+cores (10 and 11 minutes), with CI running beside the first. The record
+check of each compared its figures with the rows and passed (17 of 17):
+
+.. code-block:: text
+
+   signoff run signoff/grundy_xpic.toml --release
+   SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/grundy_xpic_140.toml --release
+   SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+CI (``.ci/run``, fresh clone of 4a204cb, empty HOME) passed in 885 s:
+``ci: four-lane passed, five-lane passed, 883 s in all``.
 

@@ -85,8 +85,13 @@ by hand (`signoff run signoff/grundy_xpic_5lane_140.toml --record`):
 
     SIGNOFF FAIL grundy_xpic_5lane_140 (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
 
-The release runs of the two four-lane configurations are to follow on the
-same build.
+The release runs followed on the same build from 4a204cb, which adds the
+record of those runs' figures:
+
+    signoff run signoff/grundy_xpic.toml --release
+    SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/grundy_xpic_140.toml --release
+    SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 | figure | release 3.1 (7fa2424) | release 3.2 | goal, from |
 |---|---|---|---|
@@ -516,7 +521,8 @@ against the model. The five-lane side does the same for the derivative at
 without the lane-count side builds. On a fresh clone of
 0ec9e74 the two lane counts took 610 s (`runs/ci-01-two-layouts.rst`), and
 with release 4.1's patched copy as a third part a fresh clone of c7138a0
-took 543 s.
+took 543 s. A fresh clone of 4a204cb took 885 s, with a release run of
+sign-off beside it.
 
 `make signoff` builds both layouts to GDS, runs the project's own checks on
 each (`make checks` and `make five-lane-checks`: cells, hold buffers,
