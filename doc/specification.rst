@@ -265,7 +265,7 @@ A pair enters the sum when the later of its two symbols is produced and leaves
 Both lines are the pair y1(m) conj(y2(m-l)) above, written at the symbol j
 that completes it. Outputs of symbols before symbol 0 are zero, and start-up
 clears every C_l. A product takes 24 bits per rail (at most 2 x 2047^2), and
-C_l is 32 bits per rail and wraps.
+C_l is 32 bits per rail and never wraps.
 
 A write of W to one rail of C_l replaces that rail's update in slot s (the
 interface description, "Registers", gives which slot). The written value
@@ -340,7 +340,8 @@ because lags +1 and +2 pushed only output 1.
 
 The sums run whatever ``DECORR_EN`` is. The largest value of ``abs(C_l)`` is
 256 x 2 x 2047^2, which is below 2^31, because outputs saturate symmetrically.
-Configuration can write any value, and the sum then wraps.
+Configuration can write any value, and the next update drops it, so no sum
+wraps.
 
 The correlation bank holds one lag per word and is read and written once per
 lag in every slot, which takes 10 of the 12 cycles and leaves 2 for
