@@ -103,6 +103,12 @@ On the five-lane layout with the rule (run record signoff-12), setup is
 power is 107.07 mW against 106.0 mW at 160 MHz and 94.27 mW against 93.5 mW
 at 140 MHz, and the routed cells take 1,014,224 um2 against 987,000 um2, so
 neither five-lane configuration is signed off.
+The four misses stand in ``signoff/pending`` as sign-off rows with their
+figures (``grundy_xpic_5lane:goals:power_mw``,
+``grundy_xpic_5lane:goals:cell_area_um2`` and the same two for
+``grundy_xpic_5lane_140``), so both five-lane sign-offs end SIGNOFF OPEN and
+``make signoff`` runs through all four configurations (run record
+signoff-13).
 
 The derivative that ships stays release 4.1 (c7138a0), with the
 correlation write fault of the releases before 3.2, until release 5.0

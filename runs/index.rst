@@ -70,6 +70,8 @@ run                                netlist                       reached    setu
 `pnr-15`_ 2                        same, 77 spares, ECO round    sign-off   +0.065 / 0 ns       +0.086 ns  0 (644 gcell edges over the derated capacity)  0           1,416,112 um2
 `signoff-12`_ 4                    release 3.2, four lanes       release    +0.190 / 0 ns       +0.069 ns  0 (146 gcell edges over the derated capacity)  0           1,134,265 um2
 `signoff-12`_ 5                    5 lanes, 6.25 ns, the rule    sign-off   +0.154 / 0 ns       +0.080 ns  0 (567 gcell edges over the derated capacity)  0           1,416,136 um2
+`signoff-13`_ 4                    make signoff, d1f7605         sign-off   +0.190 / 0 ns       +0.069 ns  0 (146 gcell edges over the derated capacity)  0           1,134,265 um2
+`signoff-13`_ 5                    same, goals listed, open      sign-off   +0.154 / 0 ns       +0.080 ns  0 (567 gcell edges over the derated capacity)  0           1,416,136 um2
 =================================  ============================  =========  ==================  =========  =============================================  ==========  =============
 
 .. _reset-pulse-01: reset-pulse-01.rst
@@ -82,3 +84,4 @@ run                                netlist                       reached    setu
 .. _eco-5lane-01: eco-5lane-01.rst
 .. _signoff-11: signoff-11.rst
 .. _signoff-12: signoff-12.rst
+.. _signoff-13: signoff-13.rst

@@ -74,7 +74,10 @@ run records and the record of figures only. On a clean checkout of a46ed2d
 with an empty build folder, `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_CORES=12` built both layouts, ran the project's checks and views
 and the sign-offs in 98 minutes, and stopped at the five-lane sign-off,
-which fails on release 5.0's goals:
+which failed there on release 5.0's goals. From d1f7605 on those goals are
+rows of `signoff/pending`, and `make signoff` runs through all four
+configurations (section "Release 5.0, in progress"). The verdicts of the
+run of a46ed2d:
 
     SIGNOFF PASS grundy_xpic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS grundy_xpic_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -143,7 +146,21 @@ stages on `core_clk` and a timing ECO round as the hand-off stage.
 `signoff/grundy_xpic_5lane_140.toml` the same layout at 140 MHz, with
 release 5.0's goals. **Neither is signed off**: the layout passes every
 check of the layout and the function but misses release 5.0's power and
-area goals. The derivative that ships stays release 4.1 at c7138a0, which
+area goals. The four misses stand in `signoff/pending` as sign-off rows,
+`grundy_xpic_5lane:goals:power_mw`, `grundy_xpic_5lane:goals:cell_area_um2`
+and the same two for `grundy_xpic_5lane_140`, each with its figure, so both
+five-lane sign-offs end SIGNOFF OPEN, which is not signed off. On a clean
+checkout of d1f7605 with an empty build folder and an empty HOME, `make
+signoff SIGNOFF_CORES=12` ran through all four configurations in 120
+minutes and ended with exit status 0, with every figure and both routed
+DEFs as in run record signoff-12 (run record signoff-13):
+
+    SIGNOFF PASS grundy_xpic: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS grundy_xpic_140: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN grundy_xpic_5lane (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN grundy_xpic_5lane_140 (not signed off): 29 passed; open: goals; not applicable: frozen, rebuilt, levels, faults
+
+The derivative that ships stays release 4.1 at c7138a0, which
 has the correlation write fault of the releases before 3.2, so its firmware
 must not write correlation registers.
 
@@ -394,6 +411,12 @@ release 1.1 from 719eafb and release 1.0 from 325ce17.
 
 Of the five-lane derivative:
 
+- Release 5.0's layout misses its power and area goals at both grades:
+  107.07 mW against 106.0 at 160 MHz, 94.27 mW against 93.5 at 140 MHz,
+  and 1,014,224 um2 of routed cells against 987,000 (run records signoff-12
+  and signoff-13). They are sign-off rows of `signoff/pending`, and
+  `grundy_xpic_5lane` and `grundy_xpic_5lane_140` end SIGNOFF OPEN, not
+  signed off.
 - Release 4.1's setup margin is +0.105 ns against release 4.0's +0.183 ns.
   The spares lie 170 to 200 um from the lane logic, and lane 3's request,
   whose inverse cannot take the start-up steps on any input of its own, is
@@ -496,7 +519,10 @@ the RTL that drop either (design review D2).
 
 The model criteria and the mutant survivors stand in `signoff/pending` as
 the project's own rows. The release run passes with them listed, since they
-are not sign-off checks.
+are not sign-off checks. Release 5.0's four missed goals stand there as
+sign-off rows of `grundy_xpic_5lane` and `grundy_xpic_5lane_140` with their
+figures, so those two sign-offs end SIGNOFF OPEN; the rows do not apply to
+the four-lane configurations.
 
 ## Building and testing
 
@@ -534,7 +560,10 @@ runs the whole sign-off of the 160 MHz configuration
 (`signoff/grundy_xpic_140.toml`) on the same layout, and of the
 five-lane derivative at 160 and 140 MHz (`signoff/grundy_xpic_5lane.toml`,
 `signoff/grundy_xpic_5lane_140.toml`) on its layout after the timing ECO
-round (`make five-lane-eco`). `make check-release31` (the four-lane
+round (`make five-lane-eco`). The four-lane sign-offs end SIGNOFF PASS and
+the five-lane ones SIGNOFF OPEN on release 5.0's power and area goals, which
+`signoff/pending` lists, so the command ends with exit status 0 (run record
+signoff-13). `make check-release31` (the four-lane
 netlist and routed DEF against release 3.1's by hash), `make
 equivalence-release31` (the four-lane netlist against release 3.1's RTL) and
 `make equivalence-release41` (the five-lane netlist against release 4.1's
