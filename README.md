@@ -74,8 +74,8 @@ run records and the record of figures only. On a clean checkout of a46ed2d
 with an empty build folder, `make signoff SIGNOFF_ARGS=--record
 SIGNOFF_CORES=12` built both layouts, ran the project's checks and views
 and the sign-offs in 98 minutes, and stopped at the five-lane sign-off,
-which failed there on release 5.0's goals. From d1f7605 on those goals are
-rows of `signoff/pending`, and `make signoff` runs through all four
+which failed there on release 5.0's goals. Those goals are now rows of
+`signoff/pending`, and `make signoff` runs through all four
 configurations (section "Release 5.0, in progress"). The verdicts of the
 run of a46ed2d:
 
